@@ -1,0 +1,212 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst   ports, datagrams and registers of the detector
+.. ---------------------------------------------------------------------------
+
+==========================================
+nuoro-mtd Interface
+==========================================
+
+1 Overview
+==========
+
+The detector is seen from outside through its pins, through the UDP datagrams
+on its Ethernet port and through its registers, which the flight computer
+reads and writes with register datagrams. The pin assignment, I/O standards
+and banks are given in the pin plan. This document gives the behaviour at
+those pins, the datagram formats and the register map.
+
+2 Datagrams
+===========
+
+2.1 Framing
+-----------
+
+Every datagram is an Ethernet II frame carrying IPv4 and UDP. The IPv4 header
+has no options, a time to live of 64, the don't-fragment bit set and an
+identification that increments with every datagram sent. The UDP checksum is
+sent as zero. Detection and status datagrams go from ``local_port`` to the
+host MAC address, IP address and port set in the registers. A register reply
+goes to the MAC address, IP address and port that sent the request. All
+multi-byte fields are big-endian. The payload is a sequence of 32-bit words.
+
+2.2 Detection Datagram
+----------------------
+
+One detection datagram is sent for every good frame of a channel, whether or
+not the frame was segmented. Its payload is listed below.
+
+======  ========  ==================================================================
+Word    Bits      Field
+======  ========  ==================================================================
+0       31:16     magic, 0x4E4D
+0       15:8      type, 0x01
+0       7:0       version, 0x01
+1       31:24     channel
+1       23:16     flags: bit 0 fit valid, bit 1 segmented, bit 2 truncated,
+                  bit 3 label table overflow, bit 4 motion outside the
+                  warp envelope
+1       15:0      frame tag
+2       31:0      time of the frame's end in microseconds
+3       31:24     effective reference distance k_e
+3       23:16     number of boxes in this datagram, 0 to 64
+3       15:0      number of boxes found after the size filter
+4       31:16     pair count N
+4       15:0      inliers of the best hypothesis
+5 to 8  31:0      m11, m12, m21, m22 of G_i, sign-extended, LSB 2^-16
+9, 10   31:0      t1, t2 of G_i, sign-extended, LSB 1/256 pixel
+11      31:24     configuration generation in force for the frame
+11      23:0      reserved, zero
+12 + 2j 31:16     box j, x0
+12 + 2j 15:0      box j, y0
+13 + 2j 31:16     box j, x1
+13 + 2j 15:0      box j, y1
+======  ========  ==================================================================
+
+G_i maps a pixel of this frame to the previous frame in coordinates centred
+on the frame (specification section 5.1). When the fit is invalid, words 5 to
+10 are zero. A payload is 48 bytes plus 8 bytes a box, so at most 560 bytes.
+
+2.3 Status Datagram
+-------------------
+
+A status datagram is sent every ``status_period`` microseconds and at once on
+every change of a channel's loss state. Its payload is listed below.
+
+======  ========  ==================================================================
+Word    Bits      Field
+======  ========  ==================================================================
+0       31:16     magic, 0x4E4D
+0       15:8      type, 0x02
+0       7:0       version, 0x01
+1       31:16     status sequence number
+1       15:8      number of channels, 2
+1       7:0       reason: 0 periodic, 1 loss state change
+2       31:0      time in microseconds
+3 + 3c  31        channel c lost
+3 + 3c  30:24     channel c loss causes, as ``cam_status`` bits 6 to 0
+3 + 3c  23:16     configuration generation last taken by the channel
+3 + 3c  15:0      frame tag of the first frame that used that generation
+4 + 3c  31:16     good frames of channel c, modulo 2^16
+4 + 3c  15:0      bad frames of channel c, modulo 2^16
+5 + 3c  31:16     detection datagrams of channel c, modulo 2^16
+5 + 3c  15:0      detection datagrams of channel c dropped, modulo 2^16
+======  ========  ==================================================================
+
+2.4 Register Datagrams
+----------------------
+
+A register request is sent to ``register_port`` and holds up to 16
+operations. The reply has the same layout, with type 0x11, and carries the
+sequence number of the request. The layout is listed below.
+
+=========  ========  ===============================================================
+Word       Bits      Field
+=========  ========  ===============================================================
+0          31:16     magic, 0x4E4D
+0          15:8      type, 0x10 request, 0x11 reply
+0          7:0       version, 0x01
+1          31:16     sequence number
+1          7:0       number of operations, 1 to 16
+2 + 2n     31:24     operation n: 0 read, 1 write
+2 + 2n     23:16     reply status: 0 done, 1 time-out, 2 no such register
+2 + 2n     15:0      register byte address
+3 + 2n     31:0      write data, or read data in the reply
+=========  ========  ===============================================================
+
+Operations are performed in order. A read returns the value after every
+earlier operation of the same request. An access to a register of a domain
+that does not answer within 1 microsecond ends with status 1 and read data
+zero, and the remaining operations are still performed. A request with a bad
+magic, type, version or count is dropped and counted.
+
+3 Registers
+===========
+
+3.1 Access Rules
+----------------
+
+Registers are 32 bits wide at byte addresses that are multiples of four. Bits
+not listed read as zero and ignore writes. A read of an unused address returns
+zero with status 2. Event bits are cleared by writing one, and when hardware
+sets a bit in the same clock as the host clears it, the bit stays set. A write
+of a value outside a field's legal range is clamped into the range as stated,
+and a read returns the clamped value.
+
+Core registers are shadowed. A write takes effect in the system clock at
+once, increments the channel's configuration generation and is carried to the
+channel as one block. The channel takes the newest block at the start of each
+frame and uses it for every stage of that frame, so a write never changes a
+frame in progress. The status datagram reports the frame tag of the first
+frame that used each generation.
+
+3.2 Global Registers
+--------------------
+
+The global registers are listed below.
+
+=======  ==================  ======  ============  =================================================
+Address  Name                Access  Reset         Description
+=======  ==================  ======  ============  =================================================
+0x0000   id                  RO      0x4E4D5444    identification
+0x0004   version             RO      see text      variant (31:24, 0x41 or 0x42), channels (23:16),
+                                                   version (15:0)
+0x0008   control             RW      0x00000007    bit 0 detection datagrams on, bit 1 status
+                                                   datagrams on, bit 2 video out on
+0x000C   domain_reset        RW      0x00000000    bits 0 cam0, 1 cam1, 2 pix, 3 fit, 4 eth_rx,
+                                                   5 vid hold that domain in reset. Writing one
+                                                   to bit 8 resets the system domain once.
+0x0010   status_period       RW      33,333        status datagram period in microseconds
+0x0014   local_mac_high      RW      0x0000020A    local MAC address, bits 47:32
+0x0018   local_mac_low       RW      0x4E4D0001    local MAC address, bits 31:0
+0x001C   local_ip            RW      0xC0A80A02    local IPv4 address
+0x0020   host_mac_high       RW      0x0000FFFF    host MAC address, bits 47:32
+0x0024   host_mac_low        RW      0xFFFFFFFF    host MAC address, bits 31:0
+0x0028   host_ip             RW      0xC0A80A01    host IPv4 address
+0x002C   ports               RW      0x13881389    host port (31:16), register port (15:0)
+0x0030   time_us             RO      0             microsecond time
+0x0034   scratch             RW      0             no function
+0x0038   events              W1C     0             bit 0 detection datagram dropped, bit 1 bad
+                                                   register request, bit 2 register time-out
+=======  ==================  ======  ============  =================================================
+
+3.3 Channel Registers
+---------------------
+
+The registers of channel c are at 0x0100 + 0x0100 c and are listed below. The
+defaults of W, H and the timeouts follow the variant.
+
+=======  =====================  ======  ==========  ==================================================
+Offset   Name                   Access  Reset       Description
+=======  =====================  ======  ==========  ==================================================
+0x00     cam_width              RW      W           pixels a line, 64 to 2,047
+0x04     cam_height             RW      H           lines a frame, 64 to 2,047
+0x08     cam_control            RW      0x1         bit 0 sensor reset_n, bit 1 power-down,
+                                                    bit 2 frame sync output
+0x0C     cam_status             RO      0           bit 7 lost, bits 6:0 causes since the last
+                                                    good frame: 0 clock stopped, 1 line time-out,
+                                                    2 frame time-out, 3 short line, 4 long line,
+                                                    5 short frame, 6 aborted
+0x10     line_timeout           RW      see text    system clocks without a line start inside a
+                                                    frame before a loss
+0x14     frame_timeout          RW      41,667      microseconds without a start of frame
+0x18     clock_timeout          RW      1,000       microseconds without a camera clock edge
+0x1C     frames_good            RO      0           good frames, wraps
+0x20     frames_bad             RO      0           bad frames, wraps
+0x24     loss_events            RO      0           entries into the lost state, wraps
+0x40     texture_min            RW      800         template texture minimum, 16 bits
+0x44     uniqueness             RW      13          clamped to 0 to 16
+0x48     fit_seed               RW      0x5EED1234  sampler seed
+0x4C     fit_hypotheses         RW      1,024       clamped to 1,024 to 65,535
+0x50     fit_area_min           RW      40          minimum |D| in units of 2^16
+0x54     fit_inlier_threshold   RW      16          T in 1/16 pixel, 8 bits
+0x58     fit_pairs_min          RW      16          11 bits
+0x5C     fit_inliers_min        RW      12          11 bits
+0x60     seg_distance           RW      2           k, clamped to 1 to 4
+0x64     seg_threshold          RW      24          8 bits
+0x68     median_window          RW      3           3, 5 or 7, other values rounded up, above 7 to 7
+0x6C     median_votes           RW      5           clamped to 1 to 49
+0x70     dilate_window          RW      3           3, 5 or 7, as median_window
+0x74     seg_box_min            RW      4           11 bits
+0x78     config_generation      RO      0           generation of the newest write
+0x7C     config_first_tag       RO      0           tag of the first frame that used it
+=======  =====================  ======  ==========  ==================================================

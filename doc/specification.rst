@@ -1,0 +1,838 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst   nuoro-mtd moving-target detector specification
+.. ---------------------------------------------------------------------------
+
+==========================================
+nuoro-mtd Moving-Target Detector
+==========================================
+
+1 Design
+========
+
+The detector finds moving objects in the video of a drone gimbal camera. It
+is one Verilog design built in two variants for the LFE5U-85F in the CABGA554
+package, speed grade 7. Variant A processes one 1920 x 1080 channel at 30
+frames a second and searches plus or minus 16 pixels. Variant B processes two
+independent 1280 x 720 channels at 30 frames a second and searches plus or
+minus 12 pixels. A widened variant B searches plus or minus 13 pixels and is
+specified here so that its sizes are known, but it is not yet built.
+
+Each channel is a frame pipeline. While frame *i* arrives, the block matcher
+compares it with 9 x 9 templates cut from frame *i-1* and writes point pairs.
+At the end of frame *i* the RANSAC fitter estimates the affine motion between
+the two frames. The segmenter then reads frame *i* and two earlier reference
+frames from SDRAM, warps both references onto frame *i* with the composed
+motion, marks pixels that differ from both, filters the mask with a median and
+a dilation, and labels the blobs. The detection list leaves on Ethernet as one
+UDP datagram carrying the frame's affine parameters and up to 64 boxes.
+
+A shell holds every I/O cell, the PLL, the SDRAM controller, the Ethernet port,
+the video output and the health logic. The shell is one module with the same
+parameters in both variants and is kept as its own hierarchy level through
+synthesis, so its pins and placement are identical in both images.
+
+The bit-exact C model implements the arithmetic of sections 5 to 7 exactly.
+Every pair, parameter set and detection list of the RTL must equal the model's
+for the same input frames and register settings.
+
+1.1 Variants
+------------
+
+The build parameters of each variant are listed below. The variant is chosen
+at build time by the Verilog define ``MTD_VARIANT_A`` or ``MTD_VARIANT_B``.
+
+========================  ===========  ===========  ===============
+Parameter                 A            B            B widened
+========================  ===========  ===========  ===============
+Channels                  1            2            2
+Frame width W             1920         1280         1280
+Frame height H            1080         720          720
+Search range R            16           12           13
+Scoring lanes K           8            4            4
+Hypotheses H              1,024        1,024        1,024
+========================  ===========  ===========  ===============
+
+1.2 Departures from the plan
+----------------------------
+
+The plan of the detector was reviewed twice. This specification follows it
+except where listed below, and the review table in the design review document
+records each finding.
+
+* The segmenter differences frame *i* against two references, at distances
+  *k* and *2k*, and marks a pixel only where it differs from both. A single
+  reference marks both the new and the vacated position of a mover that has
+  moved more than its own size, and no threshold or window can tell them apart.
+* The reference distance is limited by the number of consecutive valid fits
+  that end at frame *i*. An invalid or missing fit therefore breaks the chain,
+  and the distance grows back as valid fits accumulate.
+* A frame with an invalid fit is not segmented. Its datagram is sent with no
+  boxes and the fit-invalid flag, because segmentation with a stale motion
+  gives false boxes over textured ground.
+* Short lines, long lines and short frames are detected in the camera domain,
+  which ends the frame as bad at once and starts the next frame normally. The
+  loss flag returned from the system clock aborts a capture only when the loss
+  was detected during the frame now being captured, so a whole frame that
+  follows a short one is kept.
+* Each segmenter has one SDRAM read port that carries its three streams, so
+  the arbiter serves three ports in variant A and five in variant B.
+* The delay bound of a gray-coded pointer limits the skew between its bits to
+  less than one source clock period, in addition to the latency bound of one
+  destination period.
+
+2 Pixel Stream
+==============
+
+2.1 Camera Input
+----------------
+
+Each camera port carries 10-bit monochrome pixels on the rising edge of its
+pixel clock. VSYNC is a high pulse that starts a frame. HSYNC is high while
+the pixels of a line are valid. The pixel is reduced to 8 bits by keeping
+bits 9 to 2.
+
+The capture counts lines and pixels against the programmed width and height.
+The frame ends as *good* at the last pixel of line *height - 1* when every
+line held exactly *width* pixels. The frame ends as *bad* at once in the
+following cases, and the capture then waits for the next VSYNC.
+
+* A line holds fewer or more than *width* pixels.
+* VSYNC arrives before *height* lines have been received.
+* An abort from the health logic arrives whose frame number is the current
+  frame's (section 9).
+
+A line that starts after the last line of a good frame and before the next
+VSYNC is ignored and counted.
+
+2.2 Pixel-Domain Stream
+-----------------------
+
+The camera FIFO delivers the frame to the pixel clock as a stream of 12-bit
+words, one a clock at most. The fields are listed below.
+
+==========  ======  ==================================================
+Field       Bits    Meaning
+==========  ======  ==================================================
+pixel       7:0     8-bit pixel
+sof         8       first pixel of a frame
+eol         9       last pixel of a line
+eof         10      last word of a frame, carries the frame status
+good        11      with eof, the frame is whole
+==========  ======  ==================================================
+
+A frame that ends bad is closed by one word with eof set and good clear,
+which carries no pixel. Every unit processes a frame as it arrives and acts on
+the status at eof. Each channel counts the frames that start on the pixel side
+in a 16-bit frame tag, which is incremented at every sof, so a bad frame also
+uses a tag.
+
+3 Clocks and Resets
+===================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. The system PLL runs its VCO at 625 MHz from the
+25 MHz board oscillator.
+
+==============  ============  =============================  ================================================
+Clock           Frequency     Source                         Logic
+==============  ============  =============================  ================================================
+cam0_clk        74.25 MHz     cam0_pclk pin                  camera 0 capture, FIFO write side
+cam1_clk        74.25 MHz     cam1_pclk pin                  camera 1 capture, FIFO write side
+pix_clk         89.286 MHz    PLL CLKOS2, 625 / 7            frame writer, matchers, segmenters, slots
+fit_clk         69.444 MHz    PLL CLKOS3, 625 / 9            fitters and motion composition
+sys_clk         125 MHz       PLL CLKOP, 625 / 5             SDRAM, arbiter, Ethernet transmit, registers
+sdram_fwd_clk   125 MHz       PLL CLKOS, 625 / 5, shifted    the sdram_clk pin only
+eth_rx_clk      125 MHz       eth_rxc pin                    RGMII receive, FIFO write side
+vid_clk         74.25 MHz     clk_vid pin                    video timing, overlay, video output
+==============  ============  =============================  ================================================
+
+The two camera clocks are unrelated to each other and to the oscillators.
+The pixel clock is 20 percent above the camera clock, so the core takes one
+pixel a clock and the camera FIFOs only absorb phase and drift.
+
+3.2 Resets
+----------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously by a two-stage synchronizer. The reset_n pin and the PLL lock
+reset every domain. The register ``domain_reset`` resets one domain alone.
+
+A reset of one domain leaves the others running. A port whose logic is in
+reset refuses transfers, and the far side of every crossing sees a
+synchronized not-ready flag. Each side of a crossing is held in reset by its
+own reset or by the synchronized reset of its peer, and neither side leaves
+reset until both are ready. A frame, burst, datagram or register access in
+flight across a crossing when either side resets is discarded whole and
+counted. What a reset of each domain does is listed below.
+
+==========  ===================================================================
+Domain      Effect of a reset of this domain alone
+==========  ===================================================================
+cam0/cam1   The capture waits for the next VSYNC. The frame in progress ends
+            bad on the pixel side.
+pix         Matchers, segmenters and slot state are cleared. Every stored
+            frame is invalid, so each channel restarts as after a camera loss.
+fit         The pair banks are released and the motion history is cleared, so
+            each channel's chain restarts.
+sys         The SDRAM is initialized again, every stored frame is invalid,
+            pending register writes are lost and the registers return to
+            their reset values.
+eth_rx      The received frame in progress is dropped.
+vid         Video timing restarts at the top of a frame.
+==========  ===================================================================
+
+4 Block Matcher
+===============
+
+4.1 Tile Geometry
+-----------------
+
+The frame is divided into square tiles of pitch P = 2R + 11. A template is the
+9 x 9 block at the centre of a tile of frame *i-1*. In frame *i*, every 9 x 9
+window that lies wholly inside the same tile is a candidate, so the search
+reaches offsets of R + 1 in each axis. A best match is accepted only at
+offsets of at most R, and the outer ring of candidates gives the neighbours
+that the sub-pixel refinement of a match at exactly R needs.
+
+The grid has TX = floor(W / P) columns and TY = floor(H / P) rows and is
+centred in the frame, with its origin at X0 = floor((W - TX P) / 2) and
+Y0 = floor((H - TY P) / 2). Tile (tx, ty) covers columns X0 + tx P to
+X0 + tx P + P - 1 and the rows likewise. Its template centre is at tile offset
+c = R + 5 in both axes. The geometry is derived below.
+
+=================  ==========  ==========  ===========
+Quantity           A           B           B widened
+=================  ==========  ==========  ===========
+P = 2R + 11        43          35          37
+TX x TY            44 x 25     36 x 20     34 x 19
+Templates          1,100       720         646
+X0, Y0             14, 2       10, 10      11, 8
+c = R + 5          21          17          18
+Candidates         35 x 35     27 x 27     29 x 29
+=================  ==========  ==========  ===========
+
+4.2 Search
+----------
+
+A candidate window has its top-left pixel at tile offset (wx, wy), with both
+in 0 to 2R + 2. Its offset is d = (wx - R - 1, wy - R - 1), so d covers
+-(R + 1) to R + 1. The score is the sum of absolute differences
+
+  SAD(d) = sum over j, k in 0..8 of | f_i(x0 + wx + j, y0 + wy + k) - T(j, k) |
+
+where (x0, y0) is the tile origin and T is the template. The score has 15 bits
+(at most 81 x 255 = 20,655). Candidates are evaluated in raster order of their
+bottom-right pixel, which is the order in which the frame streams. The
+matcher evaluates one candidate a pixel clock.
+
+4.3 Best Tracker
+----------------
+
+Each tile keeps a best score B at offset b, a second score S, and four
+neighbour scores sL, sR, sU and sD. All scores start at MAX = 32,767. Two
+offsets are *near* when they differ by at most 1 in both axes. For each
+candidate of the tile with score s at offset p, in candidate order:
+
+1. If s < B, the candidate becomes the best. If B was not MAX and the old best
+   is not near p, S = min(S, B). Then B = s and b = p. sL takes the score of
+   the candidate at p - (1, 0) and sU the score of the candidate at
+   p - (0, 1), or MAX where that candidate is outside the tile. sR and sD are
+   set to MAX.
+2. Otherwise, if p is not near b, S = min(S, s). If p = b + (1, 0), sR = s. If
+   p = b + (0, 1), sD = s.
+
+A candidate that was counted into S stays there even when a later best is near
+it. This makes the uniqueness test slightly stricter than a true second-best
+search and keeps the rule exact in one pass. The score above a candidate comes
+from the score line, which keeps the scores of the previous candidate row.
+
+4.4 Pair Validity and Sub-Pixel Offset
+--------------------------------------
+
+When the last candidate of a tile has been evaluated, the tile gives a pair
+only if all of the following hold.
+
+* The template of frame *i-1* is present and its texture is at least
+  ``texture_min``.
+* 16 B < U S, where U is ``uniqueness`` (a value from 0 to 16).
+* |b.x| <= R and |b.y| <= R.
+
+The texture of a template is the sum of the absolute differences between
+horizontally adjacent pixels (72 terms) and vertically adjacent pixels (72
+terms) inside the 9 x 9 block, 16 bits wide.
+
+The sub-pixel offset in each axis comes from a parabola through the best and
+its two neighbours. For the x axis, with n = sL - sR and e = sL + sR - 2B,
+
+  q = sign(n) floor((16 |n| + e) / (2 e)) when e > 0, and q = 0 when e = 0.
+
+Because B is the minimum, |n| <= e and q lies in -8 to 8. The y axis uses sU
+and sD. The pair offset in units of 1/16 pixel is dx = 16 b.x + q_x and
+dy = 16 b.y + q_y.
+
+4.5 Templates
+-------------
+
+The template of tile (tx, ty) of frame *i* is the 9 x 9 block whose top-left
+pixel is at tile offset (R + 1, R + 1). It is cut while frame *i* streams and
+stored with its texture. The template store keeps TY + 1 tile rows, because the
+new template of a tile is cut R + 1 lines before the last candidate that uses
+the old one. Templates of a frame that ends bad are marked absent, so the next
+frame gives no pairs.
+
+4.6 Pair Format
+---------------
+
+Pairs are written to the pair buffer in tile raster order (ty, then tx), and
+only valid pairs are written. The count N of a frame lies in 0 to TX TY. A pair
+is one 32-bit word, laid out as below.
+
+=======  ======  =========================================================
+Field    Bits    Meaning
+=======  ======  =========================================================
+ty       31:26   tile row
+tx       25:20   tile column
+dx       19:10   x offset, signed, 1/16 pixel
+dy       9:0     y offset, signed, 1/16 pixel
+=======  ======  =========================================================
+
+The template centre of the tile in frame *i-1* is at
+xp = X0 + tx P + R + 5 and yp = Y0 + ty P + R + 5. The pair says that this
+point appears in frame *i* at (xp + dx / 16, yp + dy / 16).
+
+5 RANSAC Fitter
+===============
+
+5.1 Motion Model
+----------------
+
+The fitter estimates G, the affine map from a point of frame *i* to its
+position in frame *i-1*, because the warp needs that direction. Coordinates
+are centred on the frame, with X = x - W / 2 and Y = y - H / 2 in pixels. The
+map is
+
+  G(X, Y) = (X, Y) + M (X, Y) + t
+
+with M a 2 x 2 matrix and t a translation. The formats are listed below.
+
+==========  =======  ===========  ===================  ==============
+Quantity    Width    LSB          Range                Signed
+==========  =======  ===========  ===================  ==============
+m11..m22    18       2^-16        -2 to 2 - 2^-16      yes
+t1, t2      20       1/256 px     -2,048 to 2,048 px   yes
+x, y        16       1/16 px      centred coordinate   yes
+s_x, s_y    10       1/16 px      pair displacement    yes
+==========  =======  ===========  ===================  ==============
+
+For a pair, the fitter uses the point of frame *i*, x = 16 (xp - W / 2) + dx
+and y = 16 (yp - H / 2) + dy, and its displacement to frame *i-1*,
+s_x = -dx and s_y = -dy. All shifts below are arithmetic and round toward minus
+infinity. A division written trunc() rounds toward zero.
+
+5.2 Sampler
+-----------
+
+The sampler is a 32-bit xorshift generator. It is seeded for frame *i* of
+channel ch as
+
+  z = seed XOR (tag_i << 16) XOR (ch << 8), and z = 0x9E3779B9 when that is 0,
+
+where seed is the register ``fit_seed`` and tag_i the 16-bit frame tag of
+frame *i*. One step is z ^= z << 13, z ^= z >> 17, z ^= z << 5, all modulo
+2^32. Eight steps are discarded after seeding. Each later step gives one
+index, (z N) >> 32, in 0 to N - 1. Hypothesis h uses the three indices of
+steps 3h, 3h + 1 and 3h + 2.
+
+5.3 Hypothesis Solve
+--------------------
+
+For indices i1, i2 and i3 with points (x_k, y_k) and displacements
+(sx_k, sy_k):
+
+* a2 = x2 - x1, b2 = y2 - y1, a3 = x3 - x1, b3 = y3 - y1
+* D = a2 b3 - a3 b2
+* p2 = sx2 - sx1, p3 = sx3 - sx1, q2 = sy2 - sy1, q3 = sy3 - sy1
+* n11 = p2 b3 - p3 b2, n12 = a2 p3 - a3 p2, n21 = q2 b3 - q3 b2,
+  n22 = a2 q3 - a3 q2
+* m_rc = trunc(n_rc 2^16 / D)
+* t1 = 16 sx1 - ((m11 x1 + m12 y1) >> 12), t2 = 16 sy1 - ((m21 x1 + m22 y1) >> 12)
+
+The hypothesis is rejected when two indices are equal, when
+|D| < 2^16 ``fit_area_min``, when any |n_rc 2^16| >= 2^17 |D|, or when a
+translation lies outside its 20-bit range. A rejected hypothesis counts
+against the budget and never becomes the best.
+
+5.4 Scoring
+-----------
+
+A hypothesis (M, t) is scored against every pair of the frame. For a pair,
+
+* e_x = ((m11 x + m12 y + (t1 << 12)) >> 16) - s_x, likewise e_y
+* r = min(|e_x|, 255)^2 + min(|e_y|, 255)^2
+* the cost is min(r, T^2), and the pair is an inlier when r < T^2
+
+where T is ``fit_inlier_threshold`` in 1/16 pixel. The score is the sum of the
+costs. The best hypothesis is the one with the lowest score, and a tie goes to
+the lower hypothesis index. The K lanes score hypotheses pass K to pass K + K
+- 1 in one pass over the pairs, and H / K passes make the budget.
+
+5.5 Refit
+---------
+
+One more pass over the pairs selects the inliers of the best hypothesis and
+accumulates, over the n inliers, the sums of xs, ys, xs^2, xs ys, ys^2, s_x,
+s_y, xs s_x, ys s_x, xs s_y and ys s_y, where xs = x >> 4 and ys = y >> 4 are
+whole pixels. With the n-scaled moments
+
+  Cab = n Sab - Sa Sb
+
+the least-squares solution is
+
+* Det = Cxx Cyy - Cxy^2
+* m11 = trunc((Cxu Cyy - Cyu Cxy) 2^12 / Det),
+  m12 = trunc((Cyu Cxx - Cxu Cxy) 2^12 / Det), where u stands for s_x
+* m21 and m22 likewise with s_y
+* t1 = trunc((16 Su - ((m11 Sx + m12 Sy) >> 8)) / n), likewise t2
+
+The refit replaces the best hypothesis unless Det <= 0 or a result lies
+outside its range, in which case the best hypothesis is reported.
+
+5.6 Fit Validity
+----------------
+
+The fit is valid when N >= ``fit_pairs_min``, at least one hypothesis was not
+rejected, and the best hypothesis has at least ``fit_inliers_min`` inliers.
+A frame whose pairs were not formed, because frame *i-1* or frame *i* was bad,
+has no fit and counts as invalid.
+
+5.7 Composition
+---------------
+
+Let c_i be the number of consecutive valid fits that end with the fit of frame
+*i*. The effective distance is k_e = min(k, floor(c_i / 2)), where k is
+``seg_distance``. A frame with k_e = 0 is not segmented. Otherwise the
+segmenter uses G1 = G(i to i - k_e) and G2 = G(i to i - 2 k_e), built by
+
+  C_1 = G_i and C_(n+1) = G_(i-n) applied after C_n.
+
+For the outer map (Ma, ta) and the inner map (Mc, tc) the composed map is
+
+* M = Mc + Ma + ((Ma Mc) >> 16), each entry of the product summed before the
+  shift
+* t = tc + ta + ((Ma tc) >> 16)
+
+and each entry saturates to its range. A frame is segmented only when every
+entry of M in both G1 and G2 has a magnitude of at most 4,096, which is 1/16
+and corresponds to a composed rotation of about 3.6 degrees or a zoom of about
+6 percent. Otherwise the frame is reported with the out-of-envelope flag and
+no boxes. The bound keeps the source rows that one 64-pixel strip of an output
+row needs within the strip cache of section 6.1. The fitter keeps the last eight fits
+of its channel and clears them at a reset of its domain or after a camera
+loss.
+
+6 Segmenter
+===========
+
+6.1 Warp
+--------
+
+For each pixel (x, y) of frame *i*, with X = x - W / 2 and Y = y - H / 2, the
+source position in a reference under a map (M, t) is, in 1/256 pixel,
+
+* U = 256 X + ((m11 X + m12 Y) >> 8) + t1
+* V = 256 Y + ((m21 X + m22 Y) >> 8) + t2
+
+The source pixel is u0 = (U >> 8) + W / 2 with fraction fu = (U >> 4) & 15,
+and v0, fv likewise. The source is inside when 0 <= u0 <= W - 2 and
+0 <= v0 <= H - 2. The bilinear value from the four source pixels a = p(u0, v0),
+b = p(u0 + 1, v0), c = p(u0, v0 + 1) and d = p(u0 + 1, v0 + 1) is
+
+  w = ((a (16 - fu) + b fu) (16 - fv) + (c (16 - fu) + d fu) fv + 128) >> 8.
+
+6.2 Change Mask
+---------------
+
+A pixel is changed when both sources are inside and both
+|f_i(x, y) - w1| > ``seg_threshold`` and |f_i(x, y) - w2| > ``seg_threshold``.
+The second reference removes the place that a mover has left, because that
+ground matches the older reference.
+
+6.3 Median and Dilation
+-----------------------
+
+The median passes a pixel when at least ``median_votes`` of the
+``median_window`` x ``median_window`` pixels centred on it are changed. The
+dilation sets a pixel when any of the ``dilate_window`` x ``dilate_window``
+median outputs centred on it is set. Both windows are 3, 5 or 7, and
+positions outside the frame count as unchanged.
+
+6.4 Blob Labelling
+------------------
+
+Blobs are the 8-connected components of the dilated mask, found in one raster
+pass over runs. A run is a maximal horizontal interval of set pixels. A run
+[a, b] of row y touches a run [c, d] of row y - 1 when c <= b + 1 and
+d >= a - 1. The label table holds L entries, each with a parent and a box,
+where L is 512 in variant A and 384 in variant B. For each row y:
+
+1. The runs of the row are taken in increasing x. A run that touches no
+   labelled run of row y - 1 takes the lowest free label, with the box of the
+   run. When no label is free, the run stays unlabelled, the frame's
+   table-overflow flag is set and the run is ignored from then on.
+2. A run that touches labelled runs takes the root of the first one it
+   touches. Each further touched run whose root differs is merged, the root
+   with the higher index becoming a child of the lower, whose box grows to
+   the union. The run's box is then added to the root.
+3. At the end of the row, every run of the row is given its root. Then the
+   table is scanned in increasing label index. A root whose box ends above
+   row y is closed and emitted, and its label is freed. A label that is not a
+   root is freed.
+
+After the last row, every remaining root is emitted in increasing label index.
+The root of a label is found by following parents until a label is its own
+parent.
+
+6.5 Detection List
+------------------
+
+An emitted box (x0, y0, x1, y1) is shrunk by the dilation radius
+r = (dilate_window - 1) / 2 on every side. Where the shrunk box would be
+empty in an axis, both ends take the floor of the mean of the unshrunk ends.
+Box corners are inclusive, so the width of a box is x1 - x0 + 1 and its
+height y1 - y0 + 1. A box whose width or height is below ``seg_box_min`` is
+dropped. The list
+keeps the first 64 boxes in emission order. Further boxes are counted in the
+total and set the truncated flag.
+
+7 Frame Memory
+==============
+
+7.1 Slots
+---------
+
+The SDRAM holds 8M 32-bit words. Each channel owns 16 frame slots, and frame
+tag *i* is written to slot i mod 16. A frame is stored row by row as 8-bit
+pixels, four to a word, with pixel 4j in bits 7 to 0. The layout is listed
+below.
+
+==================  ==========================  ==========================
+Quantity            A                           B
+==================  ==========================  ==========================
+Words a row         480                         320
+Slot size           2^19 words (2 MB)           2^18 words (1 MB)
+Word address        slot << 19 | y 480 + x / 4  ch << 22 | slot << 18 |
+                                                y 320 + x / 4
+Used                32 MB                       32 MB
+==================  ==========================  ==========================
+
+The segmenter of frame *i* reads slots i, i - k_e and i - 2 k_e, and video out
+reads the slot named by the newest list. With k at most 4, the oldest frame in
+use is i - 8 and the camera writes i + 1, so 16 slots leave 6 frames of margin
+for video out.
+
+7.2 Port Protocol
+-----------------
+
+Every transfer is a burst of 16 words at a 16-word-aligned address, so a burst
+never crosses a frame row or an SDRAM row. A port presents a request with a
+19-bit burst address (word address bits 22 to 4) and a direction. A write
+request is accepted only when its 16 data words are already in the port's
+write FIFO. Read data returns in request order on each port. A port issues a
+read request only when its read FIFO has room for 16 more words beyond those
+already requested, so read data is never refused. The word address maps to
+the SDRAM as column = bits 8 to 0, bank = bits 10 to 9 and row = bits 22 to
+11, so consecutive 2 KB blocks fall in different banks.
+
+The arbiter serves camera writes first, then video reads, then the segmenter
+ports in round robin. It opens the bank of the next burst while the current
+burst transfers.
+
+8 Units and Internal Interfaces
+===============================
+
+8.1 Hierarchy
+-------------
+
+The top level ``mtd_top`` holds the shell ``mtd_shell`` and one core
+``mtd_channel`` for each channel. The shell is built with two camera
+captures and two frame writers in both variants, so its parameters do not
+change. No shell module takes a parameter that differs between the variants.
+The slot layout, the frame size and the register reset values that depend on
+the variant enter the shell as input ports that the top level ties to
+constants, and the shell is kept as its own hierarchy level, so its netlist is
+the same in both images. In variant A the second camera is pinned and
+captured, but its stream drives no core. The units are listed below.
+
+=======================  =========  ===========  ====================================================
+Module                   Part of    Clock        Function
+=======================  =========  ===========  ====================================================
+mtd_clocks               shell      all          PLL, per-domain reset synchronizers
+mtd_cam_capture          shell, 2   cam, pix     I/O registers, geometry check, camera FIFO, stream
+mtd_frame_writer         shell, 2   pix          stream to SDRAM write bursts, frame tag
+mtd_health               shell      sys          camera loss, line and frame timeouts, statistics
+mtd_sdram_ctrl           shell      sys          SDRAM commands, refresh, bank look-ahead
+mtd_sdram_arbiter        shell      sys          priority and round-robin port arbitration
+mtd_sdram_read_port      shell      user, sys    read request and data crossing
+mtd_sdram_write_port     shell      user, sys    write data and request crossing
+mtd_eth_tx, mtd_eth_rx   shell      sys, eth_rx  RGMII MAC, IPv4, UDP, ARP
+mtd_regbus               shell      sys, all     register file, configuration crossings
+mtd_video                shell      vid, sys     1080p30 timing, frame read, overlay
+mtd_matcher              core       pix          template store, SAD, best tracker, pairs
+mtd_pair_buffer          core       pix, fit     two pair banks and their handover
+mtd_fitter               core       fit          sampler, solver, K scoring lanes, refit
+mtd_motion               core       fit, pix     fit history, composition, motion record
+mtd_segmenter            core       pix          warp, strip cache, mask, filters, labels, list
+=======================  =========  ===========  ====================================================
+
+8.2 Records
+-----------
+
+Records that cross between units have fixed layouts, which are defined once
+in the include file ``mtd_defs.vh``. The records are listed below.
+
+====================  ======  ==================================================================
+Record                Bits    Contents
+====================  ======  ==================================================================
+Stream word           12      pixel, sof, eol, eof, good (section 2.2)
+Configuration         160     every core register of the channel and a generation count
+Bank descriptor       220     frame tag, good mark, pair count, timestamp, configuration
+Affine map            112     m11, m12, m21, m22, t1, t2 (section 5.1)
+Fit result            183     valid, N, inliers, best index, best score, motion G_i
+Motion record         618     tag, timestamp, configuration, fit result, k_e, G1, G2
+====================  ======  ==================================================================
+
+The configuration record is snapshotted by the matcher at the start of every
+frame and travels with the frame through the bank descriptor and the motion
+record. Every unit therefore uses the register values that were in force at
+the frame's start, which is the rule that the model follows.
+
+8.3 Core Ports
+--------------
+
+The core ports of one channel are listed below. All pixel-side signals are in
+the pixel clock domain.
+
+====================  =====  ====  ==============================================================
+Port                  Dir    Bits  Description
+====================  =====  ====  ==============================================================
+stream_valid          in     1     a stream word is present, at most one a clock, never held
+stream_data           in     12    stream word
+stream_tag            in     16    frame tag, stable from sof to eof
+time_us               in     32    microsecond time, gray-synchronized from the system clock
+config                in     160   configuration, changes only between frames or by handshake
+read_request_valid    out    1     SDRAM burst read request
+read_request_ready    in     1     the port accepts the request
+read_request_address  out    19    burst address, word address bits 22 to 4
+read_data_valid       in     1     one word of returned read data
+read_data             in     32    read data, in request order, never refused
+list_valid            out    1     detection payload word
+list_ready            in     1     the shell accepts the word
+list_data             out    32    payload word (interface document, detection datagram)
+list_last             out    1     last word of a payload
+====================  =====  ====  ==============================================================
+
+8.4 Pair Bank Handover
+----------------------
+
+The matcher writes the valid pairs of a frame into the free bank and, at eof,
+hands the bank to the fit clock with its descriptor through a held-data
+handshake. The fitter reads the bank with a one-clock read latency and
+releases it with a pulse when its fit is complete. The fitter must release a
+bank within one frame period, so a bank is always free at eof. A testbench
+assertion checks this, and the pair buffer counts any frame that finds no free
+bank.
+
+8.5 Motion Record
+-----------------
+
+For every bank the fitter produces a fit result. The motion unit keeps the
+last eight valid fits, computes c_i and k_e, composes G1 and G2 and returns
+a motion record to the pixel clock for every good frame. A bad frame clears
+the history and returns no record. The segmenter processes records in
+arrival order. For a record with k_e = 0 it emits the datagram payload at
+once, with no boxes.
+
+9 Camera Health and Loss
+========================
+
+9.1 Detection
+-------------
+
+Camera health is judged in the system clock from counters that cross from
+the camera domain in gray code. A channel enters the lost state on any of the
+causes listed below, and leaves it at the end of its next good frame.
+
+=====  ===============  ====================================================================
+Bit    Cause            Condition
+=====  ===============  ====================================================================
+0      clock stopped    no camera clock edge for ``clock_timeout`` microseconds
+1      line time-out    inside a frame, no line start for ``line_timeout`` system clocks
+2      frame time-out   no start of frame for ``frame_timeout`` microseconds
+3      short line       a line ended with fewer than ``cam_width`` pixels
+4      long line        a line held more than ``cam_width`` pixels
+5      short frame      VSYNC arrived before ``cam_height`` lines
+6      aborted          the capture was aborted by causes 0 to 2
+=====  ===============  ====================================================================
+
+Causes 3 to 5 are found in the camera domain, which ends the frame as bad at
+once and captures the next frame normally, so a whole frame that follows a
+short one is kept. Causes 0 to 2 are found in the system clock. For these the
+health logic sends an abort that carries the camera frame number seen when
+the loss was found. The camera domain aborts its capture only when that
+number is the frame it is capturing. A clock that stops inside a frame and
+restarts later therefore ends that frame as bad, and the capture waits for the
+next VSYNC, so two frames are never spliced.
+
+9.2 Reporting
+-------------
+
+A status datagram is sent at every change of a channel's loss state and
+every ``status_period``. The defaults detect a stop inside a frame within
+four line periods and a stop in vertical blanking within 8.4 ms of the missed
+start of frame, so the loss leaves the Ethernet port well within two frame
+periods (66.7 ms). The other channel, the Ethernet port and video out keep
+running.
+
+9.3 Resume
+----------
+
+The lost channel resumes on the next good frame without any register access.
+That frame refills the templates. The frame after it has pairs and a valid
+fit (c = 1, k_e = 0) and its datagram carries the motion with no boxes. The
+third good frame is the first that can be segmented, at k_e = 1, and k_e
+grows back to k as valid fits accumulate. Video out repeats the newest good
+frame while the channel is lost.
+
+10 Ethernet and Register Bus
+============================
+
+The port runs gigabit RGMII. Transmit data and control leave through ODDRX1F
+cells on the system clock, and eth_txc is forwarded edge-aligned through an
+ODDRX1F, so the PHY must add its transmit clock delay. Receive data and
+control enter through IDDRX1F cells on eth_rx_clk, which the PHY delays to the
+centre of the data eye. The timing budget of the port is given in the
+interface timing document.
+
+The transmitter sends, in this order of priority, register replies, status
+datagrams and detection datagrams. Detection datagrams of the two channels
+are taken in turn when both are waiting. A datagram is never interrupted.
+Each channel has a detection FIFO of four datagrams in the system clock. When
+it is full, a new datagram is dropped whole, counted and flagged.
+
+Every register is held in the system clock or mirrored there, so a register
+read never waits on another clock domain. A read of a counter whose domain is
+in reset or whose clock is stopped returns the last mirrored value. The
+configuration of a channel crosses to the pixel clock as one held block, and
+the camera geometry crosses to the camera clock as one held block that the
+capture takes at its next VSYNC.
+
+11 Video Out
+============
+
+Video out runs 1080p30 timing, 2,200 x 1,125 clocks at 74.25 MHz from the
+video oscillator. Variant A shows channel 0 full screen. Variant B shows
+channel 0 centred. At each video start of frame the reader takes the frame
+named by the newest detection datagram of the shown channel, so the boxes
+drawn over it belong to that frame. When that channel has no list, because it
+is lost or its fit is invalid, the reader takes its newest good frame. Boxes
+are drawn as one-pixel outlines.
+
+12 Budgets
+==========
+
+12.1 Latency
+------------
+
+Latency runs from the last pixel of frame *i* at the camera pins to the last
+bit of its detection datagram at the RGMII pins. The segmenter rate is set by
+the SDRAM. In variant A the camera writes and video reads take 124.4 MB/s of
+the 350 MB/s, which leaves 225.6 MB/s for the segmenter. Its frame needs
+2.07 MB for frame *i* and 2 x 2.07 MB x o for the references, where o is the
+overfetch. The budget is derived below for o = 1.25, the bound that the strip
+cache must meet.
+
+==========================================  ===========  ===========
+Step                                        A            B
+==========================================  ===========  ===========
+Matcher drain and bank handover             0.1 ms       0.1 ms
+Fit, H = 1,024, N = TX TY                   3.0 ms       4.0 ms
+Segmentation, SDRAM-limited                 32.1 ms      24.2 ms
+Filter drain, blob close, list, Ethernet    0.6 ms       0.6 ms
+Total                                       35.8 ms      28.9 ms
+Limit                                       50 ms        50 ms
+==========================================  ===========  ===========
+
+In variant B the two segmenters share 267 MB/s when both run, and each frame
+needs 0.92 MB + 2 x 0.92 MB x 1.25. The segmentation of a frame also ends
+before the next frame's motion record arrives, because 32.1 ms plus the
+next fit is less than the frame period plus that fit, so no backlog builds.
+
+12.2 Memory Traffic
+-------------------
+
+The average traffic of variant A over a frame period is listed below at the
+overfetch bound.
+
+====================================  ===========
+Stream                                MB/s
+====================================  ===========
+Camera write                          62.2
+Video read                            62.2
+Frame i read                          62.2
+Reference 1 read, overfetch 1.25      77.8
+Reference 2 read, overfetch 1.25      77.8
+Total                                 342.2
+Available at 70 percent efficiency    350.0
+====================================  ===========
+
+The second reference raises the traffic above the 280 MB/s of a single
+reference. It still fits the 350 MB/s. At an overfetch of 1.1 the total is
+323.4 MB/s. Variant B needs 55.3 MB/s of camera writes, 27.6 MB/s of video
+reads and 2 x 27.6 MB/s x 3.5 for its segmenters, which is 276 MB/s.
+
+12.3 Fitter Cycles
+------------------
+
+A pass scores K hypotheses against all N pairs. Between passes the 3K sample
+pairs of the next pass are fetched and the K hypotheses solved. With one
+solve taking about 40 clocks, a pass takes N + 43K + 20 clocks. For variant A
+(N = 1,100, K = 8) that is 1,464 clocks, and 128 passes take 187,000 clocks or
+2.7 ms. For variant B (N = 720, K = 4) a pass takes 912 clocks, and 256 passes
+take 233,000 clocks or 3.4 ms. The refit adds one pass and about 2,000 clocks.
+The measured figures replace these in the results document.
+
+12.4 Resources
+--------------
+
+The planning estimate is listed below. The synthesized figures replace it in
+the results document. The requirements estimated 42,000 and 55,000 LUTs from
+unit budgets. One SAD unit a channel serves the whole search, so the matchers
+are smaller than that estimate, and the design is neither padded nor cut to
+reach it.
+
+=============================  ==========  ==========  ==========
+Item                           A           B           Device
+=============================  ==========  ==========  ==========
+LUT4                           32,000      45,000      83,640
+EBR                            125         170         208
+MULT18X18D                     60          70          156
+=============================  ==========  ==========  ==========
+
+13 Verification
+===============
+
+The C model implements sections 2, 4, 5 and 6 bit for bit. A seeded
+generator writes synthetic aerial sequences with textured planar ground under
+known affine motion, movers from 12 pixels across with ground truth, low
+texture stretches, sensor noise and pans up to each variant's search limit.
+A scorer reports the detection rate, the false-alarm rate and the motion
+error. The match rule, the sequence set and the results are given in the
+verification document.
+
+Unit testbenches compare each core unit with the model. The top-level
+testbench drives the camera pins from generated frames, includes the
+behavioural SDRAM and an RGMII receiver that decodes the datagrams, and
+compares every pair set, parameter set and detection list with the model
+frame for frame.

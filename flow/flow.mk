@@ -1,0 +1,106 @@
+# ---------------------------------------------------------------------------
+# flow.mk   synthesis, place-and-route and packing rules
+# ---------------------------------------------------------------------------
+
+SEED  ?= 1
+BUILD ?= build/$(VARIANT)
+
+.DELETE_ON_ERROR:
+.PHONY: synth pnr pack pack-check lpf constraint-check constraint-test report-check FORCE
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# The checkout is laid down afresh in every session while build/ persists, so
+# file dates mean nothing. A stamp holds the tool version and the input hashes
+# and is rewritten only when they change, and each stage depends on its stamp.
+
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(2) 2>&1 && sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(BUILD)/synth.stamp: FORCE
+	$(if $(filter A B,$(VARIANT)),,$(error VARIANT must be A or B, not '$(VARIANT)'))
+	$(if $(strip $(RTL_FILES)),,$(error RTL_FILES is empty))
+	$(call content_stamp,$(RTL_FILES) flow/flow.mk,yosys -V)
+
+$(BUILD)/synth.json: $(BUILD)/synth.stamp
+	yosys -l $(BUILD)/synth.log -p "read_verilog -sv -DMTD_VARIANT_$(VARIANT) $(RTL_FILES); synth_ecp5 -top mtd_top -nowidelut -json $(BUILD)/synth.json"
+
+synth: $(BUILD)/synth.json
+
+# ---------------------------------------------------------------------------
+# Place and route
+# ---------------------------------------------------------------------------
+
+$(BUILD)/pnr_seed$(SEED).stamp: $(BUILD)/synth.json FORCE
+	$(call content_stamp,$(BUILD)/synth.json constraints/mtd.lpf flow/flow.mk,nextpnr-ecp5 --version)
+
+$(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_seed$(SEED).json &: $(BUILD)/pnr_seed$(SEED).stamp
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+	    --lpf constraints/mtd.lpf \
+	    --json $(BUILD)/synth.json \
+	    --write $(BUILD)/pnr_seed$(SEED).json \
+	    --textcfg $(BUILD)/mtd_seed$(SEED).config \
+	    --report $(BUILD)/report_seed$(SEED).json \
+	    --placer static --seed $(SEED) --ignore-rel-clk \
+	    --log $(BUILD)/pnr_seed$(SEED).log
+
+pnr: $(BUILD)/pnr_seed$(SEED).json
+
+# ---------------------------------------------------------------------------
+# Bitstream
+# ---------------------------------------------------------------------------
+
+$(BUILD)/pack_seed$(SEED).stamp: $(BUILD)/mtd_seed$(SEED).config FORCE
+	$(call content_stamp,$(BUILD)/mtd_seed$(SEED).config flow/flow.mk,ecppack --version)
+
+$(BUILD)/mtd_seed$(SEED).bit: $(BUILD)/pack_seed$(SEED).stamp
+	ecppack --compress $(BUILD)/mtd_seed$(SEED).config $(BUILD)/mtd_seed$(SEED).bit
+
+pack: $(BUILD)/mtd_seed$(SEED).bit
+
+# ---------------------------------------------------------------------------
+# Pack check
+# ---------------------------------------------------------------------------
+# Packing alone applies every LOCATE and rejects unconstrained or unknown
+# balls, so CI learns of a broken pinout without waiting for placement.
+
+$(BUILD)/pack_check.stamp: $(BUILD)/synth.json FORCE
+	$(call content_stamp,$(BUILD)/synth.json constraints/mtd.lpf flow/flow.mk,nextpnr-ecp5 --version)
+
+$(BUILD)/pack_check.json: $(BUILD)/pack_check.stamp
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+	    --lpf constraints/mtd.lpf \
+	    --json $(BUILD)/synth.json \
+	    --pack-only \
+	    --write $(BUILD)/pack_check.json \
+	    --log $(BUILD)/pack_check.log
+
+pack-check: $(BUILD)/pack_check.json
+	python3 tools/check_constraints.py --netlist $(BUILD)/synth.json
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+lpf:
+	python3 tools/make_lpf.py
+	python3 tools/make_pin_tables.py
+
+constraint-check:
+	python3 tools/check_constraints.py
+
+constraint-test:
+	python3 tools/test_check_constraints.py
+
+report-check: $(BUILD)/report_seed$(SEED).json
+	python3 tools/check_constraints.py --report $(BUILD)/report_seed$(SEED).json --pnr-log $(BUILD)/pnr_seed$(SEED).log

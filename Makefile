@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# Makefile   build, test and full-size runs of the detector
+# ---------------------------------------------------------------------------
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+export RTL_FILES
+
+.PHONY: test lint model-test constraint-test tb-units tb-top synth-check faults \
+        full synth-all pnr-all quality clean-build
+
+# ---------------------------------------------------------------------------
+# Test suite, run by CI
+# ---------------------------------------------------------------------------
+
+test:
+	sh tools/run_stages.sh tests/stages.txt
+
+lint:
+	verilator --lint-only -Wall -Irtl -DMTD_VARIANT_A --top-module mtd_top $(RTL_FILES) tb/lint_waivers.vlt
+	verilator --lint-only -Wall -Irtl -DMTD_VARIANT_B --top-module mtd_top $(RTL_FILES) tb/lint_waivers.vlt
+
+model-test:
+	$(MAKE) -C model test BUILD=$(CURDIR)/build/model
+
+constraint-test:
+	python3 tools/check_constraints.py
+	python3 tools/test_check_constraints.py
+
+synth-check:
+	$(MAKE) -f flow/flow.mk VARIANT=A pack-check
+	$(MAKE) -f flow/flow.mk VARIANT=B pack-check
+
+faults:
+	python3 tools/faults/run.py --table tests/faults/faults.csv
+
+# ---------------------------------------------------------------------------
+# Full-size runs, outside CI
+# ---------------------------------------------------------------------------
+
+SEEDS ?= 1 2 3 4
+
+pnr-all:
+	$(MAKE) -j8 $(foreach v,A B,$(foreach s,$(SEEDS),pnr-$(v)-$(s)))
+
+pnr-%:
+	$(MAKE) -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) pnr pack report-check
+
+quality:
+	sh tools/run_quality.sh
+
+full: pnr-all quality

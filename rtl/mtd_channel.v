@@ -1,0 +1,172 @@
+// ---------------------------------------------------------------------------
+// mtd_channel.v   detector core of one channel
+// ---------------------------------------------------------------------------
+`default_nettype none
+`include "mtd_defs.vh"
+
+module mtd_channel #(
+    parameter WIDTH         = 1920,
+    parameter HEIGHT        = 1080,
+    parameter RANGE         = 16,
+    parameter LANES         = 8,
+    parameter LABELS        = 512,
+    parameter CHANNEL       = 0,
+    parameter SLOT_SHIFT    = 19,
+    parameter CHANNEL_SHIFT = 22
+) (
+    input  wire                      pix_clk,
+    input  wire                      pix_reset,
+    input  wire                      fit_clk,
+    input  wire                      pix_fit_reset_pix,
+    input  wire                      pix_fit_reset_fit,
+
+    input  wire                      stream_valid,
+    input  wire [`STREAM_WIDTH-1:0]  stream_data,
+    input  wire [15:0]               stream_tag,
+    input  wire [31:0]               time_us,
+    input  wire [`CFG_WIDTH-1:0]     config,
+
+    output wire                      read_request_valid,
+    input  wire                      read_request_ready,
+    output wire [18:0]               read_request_address,
+    input  wire                      read_data_valid,
+    input  wire [31:0]               read_data,
+
+    output wire                      list_valid,
+    input  wire                      list_ready,
+    output wire [31:0]               list_data,
+    output wire                      list_last,
+
+    output wire [15:0]               dropped_frames
+);
+
+    wire                     pair_valid;
+    wire [31:0]              pair_data;
+    wire                     frame_end;
+    wire [`BANK_WIDTH-1:0]   frame_descriptor;
+
+    wire                     bank_valid;
+    wire [`BANK_WIDTH-1:0]   bank_descriptor;
+    wire [10:0]              pair_address;
+    wire [31:0]              pair_word;
+    wire                     bank_release;
+
+    wire                     result_valid;
+    wire [`BANK_WIDTH-1:0]   result_descriptor;
+    wire [`FIT_WIDTH-1:0]    result_fit;
+
+    wire                     motion_valid;
+    wire [`MOTION_WIDTH-1:0] motion;
+
+    // =======================================================================
+    // Matcher
+    // =======================================================================
+
+    mtd_matcher #(
+        .WIDTH  (WIDTH),
+        .HEIGHT (HEIGHT),
+        .RANGE  (RANGE)
+    ) matcher (
+        .clk              (pix_clk),
+        .reset            (pix_reset),
+        .stream_valid     (stream_valid),
+        .stream_data      (stream_data),
+        .stream_tag       (stream_tag),
+        .time_us          (time_us),
+        .config           (config),
+        .pair_valid       (pair_valid),
+        .pair_data        (pair_data),
+        .frame_end        (frame_end),
+        .frame_descriptor (frame_descriptor)
+    );
+
+    // =======================================================================
+    // Pair banks, pixel to fit clock
+    // =======================================================================
+
+    mtd_pair_buffer pairs (
+        .pix_clk          (pix_clk),
+        .pix_reset        (pix_fit_reset_pix),
+        .pair_valid       (pair_valid),
+        .pair_data        (pair_data),
+        .frame_end        (frame_end),
+        .frame_descriptor (frame_descriptor),
+        .fit_clk          (fit_clk),
+        .fit_reset        (pix_fit_reset_fit),
+        .bank_valid       (bank_valid),
+        .bank_descriptor  (bank_descriptor),
+        .read_address     (pair_address),
+        .read_data        (pair_word),
+        .bank_release     (bank_release),
+        .dropped_frames   (dropped_frames)
+    );
+
+    // =======================================================================
+    // Fitter
+    // =======================================================================
+
+    mtd_fitter #(
+        .WIDTH   (WIDTH),
+        .HEIGHT  (HEIGHT),
+        .RANGE   (RANGE),
+        .LANES   (LANES),
+        .CHANNEL (CHANNEL)
+    ) fitter (
+        .clk               (fit_clk),
+        .reset             (pix_fit_reset_fit),
+        .bank_valid        (bank_valid),
+        .bank_descriptor   (bank_descriptor),
+        .read_address      (pair_address),
+        .read_data         (pair_word),
+        .bank_release      (bank_release),
+        .result_valid      (result_valid),
+        .result_descriptor (result_descriptor),
+        .result_fit        (result_fit)
+    );
+
+    // =======================================================================
+    // Motion history, fit to pixel clock
+    // =======================================================================
+
+    mtd_motion motion_history (
+        .fit_clk           (fit_clk),
+        .fit_reset         (pix_fit_reset_fit),
+        .result_valid      (result_valid),
+        .result_descriptor (result_descriptor),
+        .result_fit        (result_fit),
+        .pix_clk           (pix_clk),
+        .pix_reset         (pix_fit_reset_pix),
+        .motion_valid      (motion_valid),
+        .motion            (motion)
+    );
+
+    // =======================================================================
+    // Segmenter
+    // =======================================================================
+
+    mtd_segmenter #(
+        .WIDTH         (WIDTH),
+        .HEIGHT        (HEIGHT),
+        .CHANNEL       (CHANNEL),
+        .LABELS        (LABELS),
+        .SLOT_SHIFT    (SLOT_SHIFT),
+        .CHANNEL_SHIFT (CHANNEL_SHIFT)
+    ) segmenter (
+        .clk                  (pix_clk),
+        .reset                (pix_reset),
+        .motion_valid         (motion_valid),
+        .motion               (motion),
+        .read_request_valid   (read_request_valid),
+        .read_request_ready   (read_request_ready),
+        .read_request_address (read_request_address),
+        .read_data_valid      (read_data_valid),
+        .read_data            (read_data),
+        .list_valid           (list_valid),
+        .list_ready           (list_ready),
+        .list_data            (list_data),
+        .list_last            (list_last)
+    );
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,142 @@
+// ---------------------------------------------------------------------------
+// mtd_clocks.v   system PLL and raw domain resets
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module mtd_clocks (
+    input  wire       clk_25m,
+    input  wire       reset_n,
+
+    input  wire [5:0] domain_reset_hold,
+    input  wire       sys_reset_request,
+
+    output wire       sys_clk,
+    output wire       sdram_fwd_clk,
+    output wire       pix_clk,
+    output wire       fit_clk,
+    output wire       locked,
+
+    output wire       raw_reset_sys,
+    output wire       raw_reset_pix,
+    output wire       raw_reset_fit,
+    output wire       raw_reset_cam0,
+    output wire       raw_reset_cam1,
+    output wire       raw_reset_eth_rx,
+    output wire       raw_reset_vid
+);
+
+    // =======================================================================
+    // PLL, VCO 625 MHz
+    // =======================================================================
+    // CLKOP 625/5 = 125 MHz feeds back. CLKOS 625/5 = 125 MHz is the SDRAM
+    // clock, shifted by 180 degrees (CPHASE 4, FPHASE 4 against the base
+    // of 2) so that the SDRAM samples commands mid-cycle and read data
+    // returns inside the capture window of the interface timing budget.
+    // CLKOS2 625/7 = 89.286 MHz, CLKOS3 625/9 = 69.444 MHz.
+
+    (* FREQUENCY_PIN_CLKI   = "25" *)
+    (* FREQUENCY_PIN_CLKOP  = "125" *)
+    (* FREQUENCY_PIN_CLKOS  = "125" *)
+    (* FREQUENCY_PIN_CLKOS2 = "89.2857" *)
+    (* FREQUENCY_PIN_CLKOS3 = "69.4444" *)
+    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+    (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA       ("DISABLED"),
+        .INTFB_WAKE       ("DISABLED"),
+        .STDBY_ENABLE     ("DISABLED"),
+        .DPHASE_SOURCE    ("DISABLED"),
+        .OUTDIVIDER_MUXA  ("DIVA"),
+        .OUTDIVIDER_MUXB  ("DIVB"),
+        .OUTDIVIDER_MUXC  ("DIVC"),
+        .OUTDIVIDER_MUXD  ("DIVD"),
+        .CLKI_DIV         (1),
+        .CLKFB_DIV        (5),
+        .FEEDBK_PATH      ("CLKOP"),
+        .CLKOP_ENABLE     ("ENABLED"),
+        .CLKOP_DIV        (5),
+        .CLKOP_CPHASE     (2),
+        .CLKOP_FPHASE     (0),
+        .CLKOS_ENABLE     ("ENABLED"),
+        .CLKOS_DIV        (5),
+        .CLKOS_CPHASE     (4),
+        .CLKOS_FPHASE     (4),
+        .CLKOS2_ENABLE    ("ENABLED"),
+        .CLKOS2_DIV       (7),
+        .CLKOS2_CPHASE    (2),
+        .CLKOS2_FPHASE    (0),
+        .CLKOS3_ENABLE    ("ENABLED"),
+        .CLKOS3_DIV       (9),
+        .CLKOS3_CPHASE    (2),
+        .CLKOS3_FPHASE    (0)
+    ) pll (
+        .RST          (1'b0),
+        .STDBY        (1'b0),
+        .CLKI         (clk_25m),
+        .CLKOP        (sys_clk),
+        .CLKOS        (sdram_fwd_clk),
+        .CLKOS2       (pix_clk),
+        .CLKOS3       (fit_clk),
+        .CLKFB        (sys_clk),
+        .CLKINTFB     (),
+        .PHASESEL0    (1'b0),
+        .PHASESEL1    (1'b0),
+        .PHASEDIR     (1'b1),
+        .PHASESTEP    (1'b1),
+        .PHASELOADREG (1'b1),
+        .PLLWAKESYNC  (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .LOCK         (locked),
+        .INTLOCK      (),
+        .REFCLK       ()
+    );
+
+    // =======================================================================
+    // Board reset
+    // =======================================================================
+
+    wire board_reset = !reset_n || !locked;
+
+    // =======================================================================
+    // System reset stretch
+    // =======================================================================
+    // A register write asks for a reset of the system domain, which clears
+    // the request itself. The request is therefore stretched to 16 cycles of
+    // the oscillator, which keeps running through the reset.
+
+    wire       request_25m;
+    reg  [4:0] stretch;
+
+    mtd_sync sync_request (
+        .clk   (clk_25m),
+        .reset (1'b0),
+        .in    (sys_reset_request),
+        .out   (request_25m)
+    );
+
+    always @(posedge clk_25m or negedge reset_n)
+        if (!reset_n)
+            stretch <= 5'd0;
+        else if (request_25m)
+            stretch <= 5'd16;
+        else if (stretch != 5'd0)
+            stretch <= stretch - 5'd1;
+
+    // =======================================================================
+    // Raw domain resets
+    // =======================================================================
+
+    assign raw_reset_sys    = board_reset || (stretch != 5'd0);
+    assign raw_reset_cam0   = board_reset || domain_reset_hold[0];
+    assign raw_reset_cam1   = board_reset || domain_reset_hold[1];
+    assign raw_reset_pix    = board_reset || domain_reset_hold[2];
+    assign raw_reset_fit    = board_reset || domain_reset_hold[3];
+    assign raw_reset_eth_rx = board_reset || domain_reset_hold[4];
+    assign raw_reset_vid    = board_reset || domain_reset_hold[5];
+
+endmodule
+
+`default_nettype wire

@@ -16,8 +16,8 @@ test:
 	sh tools/run_stages.sh tests/stages.txt
 
 lint:
-	verilator --lint-only -Wall -Irtl -DMTD_VARIANT_A --top-module mtd_top $(RTL_FILES) tb/lint_waivers.vlt
-	verilator --lint-only -Wall -Irtl -DMTD_VARIANT_B --top-module mtd_top $(RTL_FILES) tb/lint_waivers.vlt
+	verilator --lint-only -Wall --timing -Irtl -DMTD_VARIANT_A --top-module mtd_top tb/lint_waivers.vlt tb/models/ecp5_sim.v $(RTL_FILES)
+	verilator --lint-only -Wall --timing -Irtl -DMTD_VARIANT_B --top-module mtd_top tb/lint_waivers.vlt tb/models/ecp5_sim.v $(RTL_FILES)
 
 model-test:
 	$(MAKE) -C model test BUILD=$(CURDIR)/build/model

@@ -201,12 +201,13 @@ Offset   Name                   Access  Reset       Description
 0x54     fit_inlier_threshold   RW      16          T in 1/16 pixel, 8 bits
 0x58     fit_pairs_min          RW      16          11 bits
 0x5C     fit_inliers_min        RW      12          11 bits
-0x60     seg_distance           RW      2           k, clamped to 1 to 4
-0x64     seg_threshold          RW      24          8 bits
+0x60     seg_distance           RW      3           k, clamped to 1 to 4
+0x64     seg_threshold          RW      18          8 bits
 0x68     median_window          RW      3           3, 5 or 7, other values rounded up, above 7 to 7
 0x6C     median_votes           RW      5           clamped to 1 to 49
-0x70     dilate_window          RW      3           3, 5 or 7, as median_window
-0x74     seg_box_min            RW      4           11 bits
+0x70     dilate_window          RW      11          3, 5, 7, 9 or 11, other values rounded up,
+                                                    above 11 to 11
+0x74     seg_box_min            RW      10          11 bits
 0x78     config_generation      RO      0           generation of the newest write
 0x7C     config_first_tag       RO      0           tag of the first frame that used it
 =======  =====================  ======  ==========  ==================================================

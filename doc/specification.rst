@@ -59,6 +59,9 @@ The plan of the detector was reviewed twice. This specification follows it
 except where listed below, and the review table in the design review document
 records each finding.
 
+* The dilation window reaches 11 pixels, and not 7, because the quality runs
+  on the model showed that slow 12-pixel movers need it (verification
+  document, section 1).
 * The segmenter differences frame *i* against two references, at distances
   *k* and *2k*, and marks a pixel only where it differs from both. A single
   reference marks both the new and the vacated position of a mover that has
@@ -465,8 +468,12 @@ ground matches the older reference.
 The median passes a pixel when at least ``median_votes`` of the
 ``median_window`` x ``median_window`` pixels centred on it are changed. The
 dilation sets a pixel when any of the ``dilate_window`` x ``dilate_window``
-median outputs centred on it is set. Both windows are 3, 5 or 7, and
-positions outside the frame count as unchanged.
+median outputs centred on it is set. The median window is 3, 5 or 7 and the
+dilation window 3, 5, 7, 9 or 11. Positions outside the frame count as
+unchanged. The dilation reaches to 11 because a 12-pixel mover at 1 to 2
+pixels a frame leaves a leading strip and a trailing strip a few pixels
+apart, and only a wide dilation joins them into one blob, which the box
+shrink then brings back to the mover's size.
 
 6.4 Blob Labelling
 ------------------
@@ -621,7 +628,7 @@ stream_valid          in     1     a stream word is present, at most one a clock
 stream_data           in     12    stream word
 stream_tag            in     16    frame tag, stable from sof to eof
 time_us               in     32    microsecond time, gray-synchronized from the system clock
-config                in     160   configuration, changes only between frames or by handshake
+configuration         in     160   configuration, changes only between frames or by handshake
 read_request_valid    out    1     SDRAM burst read request
 read_request_ready    in     1     the port accepts the request
 read_request_address  out    19    burst address, word address bits 22 to 4

@@ -44,8 +44,8 @@ static void *allocate(size_t size)
 
 static int window_radius(uint32_t window, const char *name)
 {
-    if (window != 3 && window != 5 && window != 7) {
-        fprintf(stderr, "segmenter: %s %u is not 3, 5 or 7\n", name, window);
+    if (window < 3 || window > 11 || window % 2 == 0) {
+        fprintf(stderr, "segmenter: %s %u is not an odd window from 3 to 11\n", name, window);
         abort();
     }
     return (int)(window - 1) / 2;

@@ -96,12 +96,12 @@ static const register_entry register_table[] = {
     { FIELD(fit_inlier_threshold), 16,         FIELD_BITS,   0,    0xFF       },
     { FIELD(fit_pairs_min),        16,         FIELD_BITS,   0,    0x7FF      },
     { FIELD(fit_inliers_min),      12,         FIELD_BITS,   0,    0x7FF      },
-    { FIELD(seg_distance),         2,          FIELD_CLAMP,  1,    4          },
-    { FIELD(seg_threshold),        24,         FIELD_BITS,   0,    0xFF       },
-    { FIELD(median_window),        3,          FIELD_WINDOW, 0,    0          },
+    { FIELD(seg_distance),         3,          FIELD_CLAMP,  1,    4          },
+    { FIELD(seg_threshold),        18,         FIELD_BITS,   0,    0xFF       },
+    { FIELD(median_window),        3,          FIELD_WINDOW, 0,    7          },
     { FIELD(median_votes),         5,          FIELD_CLAMP,  1,    49         },
-    { FIELD(dilate_window),        3,          FIELD_WINDOW, 0,    0          },
-    { FIELD(seg_box_min),          4,          FIELD_BITS,   0,    0x7FF      },
+    { FIELD(dilate_window),        11,         FIELD_WINDOW, 0,    11         },
+    { FIELD(seg_box_min),          10,         FIELD_BITS,   0,    0x7FF      },
 };
 
 #define REGISTER_COUNT (sizeof register_table / sizeof register_table[0])
@@ -146,7 +146,10 @@ static uint32_t written_value(const register_entry *entry, uint32_t value)
     case FIELD_CLAMP:
         return value < entry->low ? entry->low : value > entry->high ? entry->high : value;
     case FIELD_WINDOW:
-        return value <= 3 ? 3 : value <= 5 ? 5 : 7;
+        for (uint32_t window = 3; window < entry->high; window += 2)
+            if (value <= window)
+                return window;
+        return entry->high;
     default:
         return value & entry->high;
     }

@@ -209,10 +209,20 @@ module mtd_async_fifo #(
 
     // write side
     wire [DEPTH_LOG2:0] write_next  = write_binary + 1'b1;
-    wire [DEPTH_LOG2:0] read_seen_w = to_binary(read_gray_w);
+    reg  [DEPTH_LOG2:0] read_seen_w;
+
+    // The converted pointer is registered, which keeps the gray decode out
+    // of the path into the RAM enables. The flag is then one clock late,
+    // which only makes it conservative.
+    always @(posedge write_clk or posedge write_reset)
+        if (write_reset)
+            read_seen_w <= 0;
+        else
+            read_seen_w <= to_binary(read_gray_w);
 
     assign write_level = write_binary - read_seen_w;
-    assign write_full  = write_reset || (write_level == DEPTH);
+    assign write_full  = write_reset
+                      || (write_binary == {~read_seen_w[DEPTH_LOG2], read_seen_w[DEPTH_LOG2-1:0]});
 
     always @(posedge write_clk)
         if (write_enable && !write_full)
@@ -236,12 +246,18 @@ module mtd_async_fifo #(
 
     // read side
     wire [DEPTH_LOG2:0] read_next    = read_binary + 1'b1;
-    wire [DEPTH_LOG2:0] write_seen_r = to_binary(write_gray_r);
+    reg  [DEPTH_LOG2:0] write_seen_r;
+
+    always @(posedge read_clk or posedge read_reset)
+        if (read_reset)
+            write_seen_r <= 0;
+        else
+            write_seen_r <= to_binary(write_gray_r);
 
     wire [DEPTH_LOG2:0] read_address = (read_enable && !read_empty) ? read_next : read_binary;
 
     assign read_level = write_seen_r - read_binary;
-    assign read_empty = read_reset || (read_level == 0);
+    assign read_empty = read_reset || (write_seen_r == read_binary);
     assign read_data  = read_word;
 
     // The memory is read every clock at the address that will be current

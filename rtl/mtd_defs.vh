@@ -29,9 +29,9 @@
 `define CFG_SEG_THRESHOLD    125:118
 `define CFG_MEDIAN_WINDOW    128:126
 `define CFG_MEDIAN_VOTES     134:129
-`define CFG_DILATE_WINDOW    137:135
-`define CFG_SEG_BOX_MIN      148:138
-`define CFG_GENERATION       156:149
+`define CFG_DILATE_WINDOW    138:135
+`define CFG_SEG_BOX_MIN      149:139
+`define CFG_GENERATION       157:150
 `define CFG_WIDTH            160
 
 // ===========================================================================

@@ -316,6 +316,7 @@ static int tag_wrap(void)
 
     mtd_variant_init(&v, 'B');
     mtd_registers_default(&regs);
+    regs.seg_distance = 2;
     state = mtd_channel_create(&v, 0);
     frame = check_frame_alloc(v.width, v.height);
     if (!file || !state)

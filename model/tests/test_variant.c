@@ -60,9 +60,9 @@ static int defaults(void)
     mtd_registers_default(&regs);
     if (regs.texture_min != 800 || regs.uniqueness != 13 || regs.fit_seed != 0x5EED1234u
         || regs.fit_hypotheses != 1024 || regs.fit_area_min != 40 || regs.fit_inlier_threshold != 16
-        || regs.fit_pairs_min != 16 || regs.fit_inliers_min != 12 || regs.seg_distance != 2
-        || regs.seg_threshold != 24 || regs.median_window != 3 || regs.median_votes != 5
-        || regs.dilate_window != 3 || regs.seg_box_min != 4)
+        || regs.fit_pairs_min != 16 || regs.fit_inliers_min != 12 || regs.seg_distance != 3
+        || regs.seg_threshold != 18 || regs.median_window != 3 || regs.median_votes != 5
+        || regs.dilate_window != 11 || regs.seg_box_min != 10)
         return check_fail("a default differs from the register map");
     return 0;
 }
@@ -91,6 +91,8 @@ static int write_rules(void)
         { "median_window",        "6",          7 },
         { "median_window",        "200",        7 },
         { "dilate_window",        "5",          5 },
+        { "dilate_window",        "8",          9 },
+        { "dilate_window",        "200",        11 },
         { "median_votes",         "0",          1 },
         { "median_votes",         "50",         49 },
         { "seg_box_min",          "0x800",      0 },

@@ -1,0 +1,86 @@
+.. ---------------------------------------------------------------------------
+.. camera_timing.rst   timing budget of the parallel camera inputs
+.. ---------------------------------------------------------------------------
+
+=====================
+Camera Input Timing
+=====================
+
+1 Design
+========
+
+Each camera port delivers D[9:0], HSYNC and VSYNC at 1.8 V, and the detector
+samples them on the rising edge of the port's PCLK (specification, section
+2.1). PCLK enters on the PCLKT ball of its bank (pin plan, section 2) and
+drives a primary clock network without a PLL. The sampling edge inside the
+device therefore follows the edge at the ball by the clock insertion delay.
+
+D[9:2], HSYNC and VSYNC are captured in the input register of the I/O logic
+next to each ball. D[1:0] are pinned but not used, because the pixel keeps
+bits 9 to 2. No input delay cell is placed in the data path, and the
+registers have no reset.
+
+The registers carry the ``syn_useioff`` attribute. nextpnr 0.11 places a
+register with this attribute in the I/O logic of the ball that drives it,
+while a register without it stays in the fabric. The attribute needs an I/O
+cell, so a run out of context must remove it after synthesis, and the
+registers are then timed as fabric flip-flops.
+
+2 Parameters
+============
+
+The figures of the budget are listed below. A figure marked assumed is not
+taken from a data sheet of the parts on the board and must be replaced by the
+sensor's and the device's data sheet figures for speed grade 7 before the
+budget is signed off. The device figures apply to an input register on a
+primary clock without an input delay, measured at the balls.
+
+===========  ========================================================  =====  =====  ====  ========
+Symbol       Parameter                                                 Min    Max    Unit  Source
+===========  ========================================================  =====  =====  ====  ========
+t_PCLK       PCLK period at 74.25 MHz                                  13.47  -      ns    derived
+t_HIGH       PCLK high time at a duty cycle of 45 to 55 percent        6.06   7.41   ns    assumed
+t_LOW        PCLK low time at the same duty cycle                      6.06   7.41   ns    assumed
+t_OD         sensor output delay from falling PCLK to D and syncs      0.0    5.0    ns    assumed
+t_SKEW       skew between PCLK and any data trace at the balls         -0.3   0.3    ns    assumed
+t_SU         device input register setup time                          -      0.0    ns    assumed
+t_H          device input register hold time                           -      3.0    ns    assumed
+===========  ========================================================  =====  =====  ====  ========
+
+3 Budget
+========
+
+The sensor must launch D, HSYNC and VSYNC on the falling edge of PCLK, and
+the device samples them on the following rising edge. Data is then settled
+t_LOW,min - t_OD,max - t_SKEW before the sampling edge, and it holds
+t_HIGH,min + t_OD,min - t_SKEW after it. The margins are derived below.
+
+=======  =====================  ========  ========  ======
+Check    Available at the ball  Required  Margin    Unit
+=======  =====================  ========  ========  ======
+Setup    6.06 - 5.0 - 0.3       0.0       0.76      ns
+Hold     6.06 + 0.0 - 0.3       3.0       2.76      ns
+=======  =====================  ========  ========  ======
+
+The data must therefore be stable at the balls from t_SU + t_SKEW = 0.3 ns
+before to t_H + t_SKEW = 3.3 ns after the rising edge of PCLK, a window of
+3.6 ns in the period of 13.47 ns. Setup is the smaller margin. At the assumed
+duty cycle, the budget holds for a sensor output delay of up to 5.76 ns.
+
+4 Sensor Launching on the Rising Edge
+=====================================
+
+A sensor that launches on the rising edge of PCLK meets the hold time only
+when its minimum output delay is at least t_H + t_SKEW = 3.3 ns. Such a
+sensor is not supported as the design stands. It needs an input delay cell in
+front of each input register, which moves the requirement from hold to setup,
+and the budget must then be drawn again with the device's figures for that
+mode.
+
+5 Checking
+==========
+
+nextpnr times the logic behind the input registers at the camera clock, but
+it reports neither the path from a ball to its input register nor the clock
+insertion delay. This budget is therefore not checked by the flow, and it
+rests on the figures of section 2.

@@ -1,0 +1,296 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst   verification of the detector and its quality figures
+.. ---------------------------------------------------------------------------
+
+==========================================
+nuoro-mtd Verification
+==========================================
+
+1 Synthetic Sequences and Scoring
+=================================
+
+The detection quality of the detector is measured with the bit-exact model on
+synthetic aerial sequences. A generator renders textured planar ground under
+a known affine camera motion, draws movers on it and writes the frames, the
+true motion and the true mover boxes. The model runs on the frames, and a
+scorer compares its trace with the truth. Because the RTL must equal the
+model bit for bit, the figures hold for the RTL as well.
+
+1.1 Scene and Camera
+--------------------
+
+The ground is a plane whose coordinates are the pixel coordinates of frame 0.
+Its brightness at a ground point is the mean brightness plus a detail term,
+and the detail term is the sum of three layers.
+
+* Value noise in six octaves with wavelengths of 96, 48, 24, 12, 6 and 3
+  pixels. The octaves have equal amplitude, which gives the 1/f amplitude
+  spectrum of natural images, and the sum is scaled to the RMS value set by
+  ``texture``.
+* Field edges. Each of ``fields`` straight lines adds a step of 0.3 to 0.6
+  times ``texture``, with the sign chosen at random.
+* Roads. Each of ``roads`` straight bands is 5 to 14 pixels wide and 1 to 2
+  times ``texture`` brighter, or darker in three cases of ten.
+
+Inside a low-texture rectangle the detail term is multiplied by the given
+fraction, with a ramp of 6 pixels at the edge. The ground is rendered once
+into a raster of one pixel a ground unit that covers every frame. Every
+random choice is drawn from the seed, so a sequence file gives the same
+frames on every run on one machine.
+
+The camera motion of frame *i* is given as the map G_i from a point of frame
+*i* to its position in frame *i-1*, in the centred coordinates and with the
+conventions of the motion model in the specification (section 5.1):
+
+.. code-block:: text
+
+   G_i(P) = Q_i P + t_i,  with  Q_i = R(a_i) / (1 + z_i / 100)
+
+where R(a) is the rotation by a_i degrees, z_i the zoom in percent and t_i
+the pan in pixels. The pose of frame *i* maps a centred pixel P to the ground
+point A_i P + c_i, with A_0 the identity, A_i = A_(i-1) Q_i and
+c_i = c_(i-1) + A_(i-1) t_i. The true affine parameters are therefore exact,
+M = Q_i - I and t = t_i. A frame is rendered by mapping the centre of every
+pixel to the ground and sampling the raster with Catmull-Rom bicubic
+interpolation. Bicubic sampling is used because bilinear sampling blurs a
+frame at half-pixel poses far more than at whole-pixel poses.
+
+A mover is a square of the given size on the ground that moves at a constant
+velocity over the ground. Its coverage of each pixel is found from 4 x 4
+samples, and the pixel is blended between ground and mover by that coverage.
+A uniform mover has the local ground brightness plus its contrast, where the
+local brightness is the mean of the ground over a square of three mover
+sizes centred on the mover in that frame. A mover therefore keeps its
+contrast as it crosses fields of another brightness. Where the result would
+lie outside 16 to 239, the contrast is negated, so that a mover never
+vanishes into clipped ground. A textured mover adds a value-noise pattern of
+wavelengths 4 and 2 pixels that moves with it, with an amplitude of up to
+twice ``mover_texture``. Gaussian sensor noise of deviation ``noise`` is then
+added to every pixel, independently in every frame, and the result is rounded
+and clamped to 0 to 255. A frame listed as
+bad is cut off at half height, with the lower rows set to 0, and is marked
+as not good in the frame list, as a camera that stops within a frame.
+
+1.2 Sequence Files
+------------------
+
+A sequence file holds one key and its values a line. A ``#`` starts a
+comment, and an unknown key, a wrong number of values or a value that does
+not parse stops the generator with the file name and line. The keys are
+listed below. Ground positions are pixel coordinates of frame 0.
+
+==============  ===================================  =========  ================================================
+Key             Values                               Default    Meaning
+==============  ===================================  =========  ================================================
+variant         A, B or W                            required   frame size 1920 x 1080 (A) or 1280 x 720 (B, W)
+channel         0 or 1                               0          channel of the frame list, 0 only in variant A
+frames          2 to 1000                            required   number of frames
+seed            integer                              required   seed of every random choice
+pan             x y                                  0 0        t_i of frame 1, pixels a frame
+pan_end         x y                                  pan        t_i of the last frame, ramped linearly
+rotate          degrees                              0          a_i of frame 1
+rotate_end      degrees                              rotate     a_i of the last frame, ramped linearly
+zoom            percent                              0          z_i of frame 1, positive zooms in
+zoom_end        percent                              zoom       z_i of the last frame, ramped linearly
+brightness      grey level                           110        mean ground brightness
+texture         grey levels                          22         RMS of the value-noise layer
+fields          0 to 64                              6          number of field edges
+roads           0 to 64                              3          number of roads
+noise           grey levels                          1          deviation of the sensor noise
+lowtex          x0 y0 x1 y1 fraction                 none       low-texture rectangle on the ground, repeatable
+mover           size kind contrast x y vx vy         none       mover, repeatable, see below
+mover_texture   grey levels                          20         pattern amplitude of textured movers
+bad             frame index                          none       frame marked bad, repeatable
+==============  ===================================  =========  ================================================
+
+The values of a ``mover`` line are the side in pixels, ``uniform`` or
+``textured``, the contrast in grey levels against the local ground, the
+centre on the ground at frame 0 and the velocity over the ground in pixels a
+frame. Movers are numbered from 0 in file order.
+
+1.3 Generator Output
+--------------------
+
+The generator is called as ``gen_sequence -s SEQ_FILE -o OUTDIR`` and writes
+the files listed below into OUTDIR.
+
+=================  ==============================================================
+File               Content
+=================  ==============================================================
+frame_NNNN.pgm     frame NNNN as an 8-bit binary PGM of the variant's size
+frames.lst         one ``frame <channel> <path> <good>`` line a frame, in the
+                   model's list format, with absolute paths
+truth.txt          the records listed below
+=================  ==============================================================
+
+The truth file holds one record a line, with ``#`` starting a comment. Its
+records are listed below. Boxes are inclusive pixel bounds of every pixel
+that the mover touches.
+
+==========================================================  =======================================================
+Record                                                      Meaning
+==========================================================  =======================================================
+``sequence <name> <variant> <channel> <frames> <W> <H>``    first record, names the sequence
+``object <id> <size> <kind> <contrast> <vx> <vy>``          mover as given in the sequence file
+``truth <i> <m11> <m12> <m21> <m22> <t1> <t2>``             true G_i of frame *i*, for every frame from 1, with M
+                                                            unscaled and t in pixels
+``mover <i> <id> <x0> <y0> <x1> <y1>``                      box of a mover wholly inside frame *i*
+``partial <i> <id> <x0> <y0> <x1> <y1>``                    box, clipped to the frame, of a mover partly inside
+``bad <i>``                                                 frame *i* is marked bad
+==========================================================  =======================================================
+
+1.4 Scoring
+-----------
+
+The scorer reads the truth file and the model trace of each sequence. Only
+trace records of the truth's channel are used, and their tags are the frame
+indices, because the frame list of a sequence holds that sequence alone.
+
+The chain of fits needs 2k valid fits before frame *i* is compared at the
+full reference distance k (specification, section 5.7). The first 2k + 1
+frames of a sequence are therefore not scored, nor is a bad frame or any of
+the 2k + 1 frames that follow it. Every other frame is scored, including a
+frame whose fit is invalid or that was not segmented, whose movers are then
+missed. The exclusion length 2k + 1 is taken from ``seg_distance`` of the
+register file. Without one, it is taken from the largest effective distance
+in the traces, which can only score more frames than the register value.
+
+A detection matches a mover when their boxes have an intersection over union
+of at least 0.25, or when the centre of the detection lies inside the mover's
+box. The counts are taken over the scored frames as listed below.
+
+======  ==================================================================
+Count   Definition
+======  ==================================================================
+TP      mover boxes (``mover`` records) that at least one detection matches
+FN      mover boxes that no detection matches
+FP      detections that match neither a mover box nor a ``partial`` box
+======  ==================================================================
+
+A detection that matches only a ``partial`` box is neither counted nor
+penalized, because the mover is cut by the frame edge. Several detections
+on one mover count as one TP and no FP. The detection rate is TP / (TP + FN)
+and the false-alarm rate FP / (TP + FP).
+
+The motion error of a frame with a valid fit is the largest distance between
+the fitted and the true map at the four corner pixels of the frame,
+
+.. code-block:: text
+
+   e = max over corners P of  norm( G_fit(P) - G_true(P) )
+
+with the fitted parameters scaled from 2^-16 and 1/256 pixel. Because the
+difference of two affine maps is affine, its largest value over the frame
+lies at a corner. A frame is within the motion bar when e is at most 0.5
+pixel. A scored frame with an invalid fit counts as outside the bar.
+
+The scorer stops with a non-zero exit and a message on any line that it
+cannot parse, an unknown record, a box count that differs from its list
+record, a frame of the sequence without a ``frame`` record or with a good
+flag that differs from the truth, a scored frame without a ``fit`` or
+``list`` record, a tag beyond the sequence, an empty file, and a sequence
+with no frame left to score. A rate whose denominator
+is zero is reported as not available and fails its bar.
+
+1.5 Quality Bars
+----------------
+
+The bars below hold for each variant over its whole sequence set and are
+never eased.
+
+==================================  ==========
+Figure                              Bar
+==================================  ==========
+Detection rate TP / (TP + FN)       >= 0.90
+False-alarm rate FP / (TP + FP)     <= 0.10
+Frames with motion error <= 0.5 px  >= 95 %
+==================================  ==========
+
+1.6 Sequence Set
+----------------
+
+The sequence files are in ``tests/cases/sequences``. Each variant has the
+eleven sequences listed below, with a texture of 22 grey levels, a sensor
+noise of 1.5 unless listed, and seven to fourteen movers of 12 to 32 pixels
+at 1, 2, 3, 4, 5, 12 and 20 pixels a frame with contrasts of 35 to 50. About
+one mover frame in seven is at 1 pixel a frame. The pans at the search limit
+put the best match of every tile on offset R. Movers are kept clear of the
+leading edge, because a band there of width 2k times the pan has no source in
+the older reference and is never marked.
+
+====================  ====  ===  ======  ================  ===========  ===========  ========================
+Sequence              Var.  Ch.  Frames  Pan (px a frame)  Rotation     Zoom         Special
+====================  ====  ===  ======  ================  ===========  ===========  ========================
+a01_pan_x             A     0    32      16, 0             0            0
+a02_pan_y             A     0    32      0, -16            0            0
+a03_pan_diagonal      A     0    24      -16, 16           0            0
+a04_rotate            A     0    36      3, -2             0.5          0
+a05_zoom              A     0    36      -2, 1             0            0.5
+a06_rotate_zoom_ramp  A     0    40      4, -3 to -3, 4    -0.5 to 0.3  -0.5 to 0.5  all three ramped
+a07_speeds            A     0    40      6, 4              0            0            14 movers of 12 px
+a08_low_texture       A     0    32      10, -6            0            0            40 % at 0.08
+a09_low_texture_wide  A     0    32      8, 5              0            0            55-70 % at 0.05, noise 3
+a10_noise             A     0    32      8, 8              0            0            noise 4, contrast 35-45
+a11_bad_frame         A     0    32      12, -5            0            0            frame 16 bad
+b01_pan_x             B     0    32      -12, 0            0            0
+b02_pan_y             B     1    24      0, 12             0            0
+b03_pan_diagonal      B     0    24      12, -12           0            0
+b04_rotate            B     1    36      -2, 2             -0.5         0
+b05_zoom              B     0    36      2, 1              0            -0.5
+b06_rotate_zoom_ramp  B     1    40      -3, 3 to 3, -2    0.5 to -0.3  0.5 to -0.5  all three ramped
+b07_speeds            B     0    40      -4, 1             0            0            14 movers of 12 px
+b08_low_texture       B     1    32      -8, 4             0            0            40 % at 0.08
+b09_low_texture_wide  B     0    32      -6, -3            0            0            55-70 % at 0.05, noise 3
+b10_noise             B     1    32      -6, 6             0            0            noise 4, contrast 35-45
+b11_bad_frame         B     0    32      9, 4              0            0            frame 16 bad
+====================  ====  ===  ======  ================  ===========  ===========  ========================
+
+The CI set holds ``ci_a_pan`` (variant A, 12 frames, pan 16, -4) and
+``ci_b_pan`` (variant B on channel 1, 12 frames, pan -5, 12 and a rotation of
+0.2 degree a frame), with three movers each at 2 to 20 pixels a frame. It
+checks the whole path from generator to score in seconds. Its figures are too
+few to judge the bars, and it holds no mover at 1 pixel a frame.
+
+1.7 Running
+-----------
+
+The generator is built by ``make -C tools/gen`` into ``build/gen``. The
+command ``tools/run_quality.sh`` builds the generator and the model, runs the
+scorer's self-test, generates the frames of the chosen set, runs the model on
+each sequence and prints the score table of each variant. Its options are
+listed below.
+
+==========  ===============================================================
+Option      Effect
+==========  ===============================================================
+-s SET      ``ci``, ``A``, ``B`` or ``all`` (default)
+-r REGFILE  register file passed to the model, and source of k
+-m MODEL    model binary, ``build/model/mtd_model`` by default
+-o OUTDIR   output folder, ``build/gen/quality`` by default
+-j JOBS     sequences run at once, 2 by default
+-d          list every missed mover, false alarm and motion miss
+-c          exit with status 2 when a bar is missed
+==========  ===============================================================
+
+Frames are generated again only when the sequence file or the generator is
+newer than them. Traces and score tables go to a folder named after the
+register file, or ``default`` without one. The segmenter settings chosen from
+the quality runs are kept in ``tests/cases/sequences/quality_defaults.reg``,
+and the full set with them is run as
+``tools/run_quality.sh -r tests/cases/sequences/quality_defaults.reg``.
+
+The scorer can also be run alone as
+``tools/score.py --truth T --trace R [--truth T --trace R ...] [--warmup N]``,
+where ``--check`` exits with status 2 when a bar is missed. With
+``--detail`` it lists every miss and gives, for each variant, the counts by
+mover speed, size and kind, with each false alarm within 20 pixels of a mover
+counted against that mover and every other one against the ground.
+``tools/score.py --self-test`` checks the scorer on constructed traces,
+among them a planted 0.6 pixel translation error, a scale error seen only at
+the corners, boxes at an IoU of 0.33 and 0.2, and each malformed input
+listed in section 1.4. ``tools/score.py --check-truth OUTDIR`` warps each
+frame of a generated sequence onto the next by its true motion and by the
+same motion moved 2 pixels in x or y. It fails when, at textured points away
+from movers, the median residual under the true motion is above half the
+smallest median under the moved ones. This checks the generator's motion
+convention independently of the model.

@@ -1,0 +1,581 @@
+// ---------------------------------------------------------------------------
+// mtd_cam_capture.v   camera input, geometry check and camera FIFO
+// ---------------------------------------------------------------------------
+`default_nettype none
+`include "mtd_defs.vh"
+
+module mtd_cam_capture (
+    input  wire                     cam_clk,
+    input  wire                     cam_reset,
+    input  wire [9:0]               cam_data,
+    input  wire                     cam_hsync,
+    input  wire                     cam_vsync,
+
+    input  wire                     pix_clk,
+    input  wire                     pix_reset,
+    output reg                      stream_valid,
+    output reg  [`STREAM_WIDTH-1:0] stream_data,
+
+    input  wire                     sys_clk,
+    input  wire                     sys_reset,
+    input  wire [10:0]              geometry_width,
+    input  wire [10:0]              geometry_height,
+    input  wire                     geometry_valid,
+    input  wire                     abort_valid,
+    input  wire [15:0]              abort_frame,
+    output wire [15:0]              status_frame,
+    output wire [15:0]              status_lines,
+    output wire [15:0]              status_heartbeat,
+    output wire                     status_in_frame,
+    output wire [15:0]              status_good,
+    output wire [15:0]              status_bad,
+    output wire [2:0]               status_fault_event_toggle
+);
+
+    // The pixel side reads every clock at 1.2 times the camera rate, so the
+    // writer sees at most about ten words, the pointer crossing delays of
+    // both sides. 16 words fit one distributed RAM.
+    localparam FIFO_DEPTH_LOG2 = 4;
+
+    localparam [`STREAM_WIDTH-1:0] CLOSE_WORD = `STREAM_WIDTH'h400;
+
+    // =======================================================================
+    // Crossing resets
+    // =======================================================================
+    wire cam_pix_reset_cam;
+    /* verilator lint_off SYNCASYNCNET */ // the pixel side also samples it to close an open frame
+    wire cam_pix_reset_pix;
+    /* verilator lint_on SYNCASYNCNET */
+    wire cam_sys_reset_cam;
+    wire cam_sys_reset_sys;
+
+    mtd_reset_sync reset_cam_pix_cam (
+        .clk         (cam_clk),
+        .async_reset (cam_reset | pix_reset),
+        .reset       (cam_pix_reset_cam)
+    );
+
+    mtd_reset_sync reset_cam_pix_pix (
+        .clk         (pix_clk),
+        .async_reset (cam_reset | pix_reset),
+        .reset       (cam_pix_reset_pix)
+    );
+
+    mtd_reset_sync reset_cam_sys_cam (
+        .clk         (cam_clk),
+        .async_reset (cam_reset | sys_reset),
+        .reset       (cam_sys_reset_cam)
+    );
+
+    mtd_reset_sync reset_cam_sys_sys (
+        .clk         (sys_clk),
+        .async_reset (cam_reset | sys_reset),
+        .reset       (cam_sys_reset_sys)
+    );
+
+    // =======================================================================
+    // Input registers
+    // =======================================================================
+    // syn_useioff makes nextpnr place these in the I/O logic next to each
+    // ball. A plain register is left in the fabric.
+    (* syn_useioff *) reg [7:0] pin_pixel;
+    (* syn_useioff *) reg       pin_hsync;
+    (* syn_useioff *) reg       pin_vsync;
+
+    wire unused_low_bits = &{1'b0, cam_data[1:0]};
+
+    always @(posedge cam_clk) begin
+        pin_pixel <= cam_data[9:2];
+        pin_hsync <= cam_hsync;
+        pin_vsync <= cam_vsync;
+    end
+
+    reg [7:0] sample_pixel;
+    reg       sample_hsync;
+    reg       sample_vsync;
+    reg       previous_hsync;
+    reg       previous_vsync;
+
+    always @(posedge cam_clk)
+        sample_pixel <= pin_pixel;
+
+    // A sync already high when reset ends is not taken as an edge.
+    always @(posedge cam_clk or posedge cam_pix_reset_cam)
+        if (cam_pix_reset_cam) begin
+            sample_hsync   <= 1'b1;
+            sample_vsync   <= 1'b1;
+            previous_hsync <= 1'b1;
+            previous_vsync <= 1'b1;
+        end else begin
+            sample_hsync   <= pin_hsync;
+            sample_vsync   <= pin_vsync;
+            previous_hsync <= sample_hsync;
+            previous_vsync <= sample_vsync;
+        end
+
+    // =======================================================================
+    // Geometry and abort from the system clock
+    // =======================================================================
+    wire        geometry_ready;
+    wire        geometry_arrived;
+    wire [21:0] geometry_cam;
+    reg         geometry_pending;
+
+    wire        abort_ready;
+    wire        abort_arrived;
+    wire [15:0] abort_cam_frame;
+    reg         abort_pending;
+    reg  [15:0] abort_held;
+
+    wire [15:0] frame_mirror_seen;
+
+    // A geometry is sent again after every reset of the crossing, because
+    // the camera side forgets it. The ports hold the register value.
+    // geometry request
+    always @(posedge sys_clk or posedge cam_sys_reset_sys)
+        if (cam_sys_reset_sys)
+            geometry_pending <= 1'b1;
+        else if (geometry_valid)
+            geometry_pending <= 1'b1;
+        else if (geometry_ready)
+            geometry_pending <= 1'b0;
+
+    // The mirrored frame number runs on from its value before a camera
+    // reset, while the camera counts from zero again. The difference is
+    // taken off here so the camera side compares its own count.
+    always @(posedge sys_clk or posedge cam_sys_reset_sys)
+        if (cam_sys_reset_sys) begin
+            abort_pending <= 1'b0;
+            abort_held    <= 16'd0;
+        end else if (abort_valid) begin
+            abort_pending <= 1'b1;
+            abort_held    <= abort_frame - status_frame + frame_mirror_seen;
+        end else if (abort_ready) begin
+            abort_pending <= 1'b0;
+        end
+
+    mtd_handshake #(.WIDTH(22)) geometry_cross (
+        .src_clk   (sys_clk),
+        .src_reset (cam_sys_reset_sys),
+        .src_valid (geometry_pending),
+        .src_ready (geometry_ready),
+        .src_data  ({geometry_height, geometry_width}),
+        .dst_clk   (cam_clk),
+        .dst_reset (cam_sys_reset_cam),
+        .dst_valid (geometry_arrived),
+        .dst_data  (geometry_cam)
+    );
+
+    mtd_handshake #(.WIDTH(16)) abort_cross (
+        .src_clk   (sys_clk),
+        .src_reset (cam_sys_reset_sys),
+        .src_valid (abort_pending),
+        .src_ready (abort_ready),
+        .src_data  (abort_held),
+        .dst_clk   (cam_clk),
+        .dst_reset (cam_sys_reset_cam),
+        .dst_valid (abort_arrived),
+        .dst_data  (abort_cam_frame)
+    );
+
+    // geometry for the next frame
+    reg        geometry_known;
+    reg [10:0] next_last_pixel;
+    reg [10:0] next_last_line;
+
+    always @(posedge cam_clk or posedge cam_sys_reset_cam)
+        if (cam_sys_reset_cam) begin
+            geometry_known  <= 1'b0;
+            next_last_pixel <= 11'd0;
+            next_last_line  <= 11'd0;
+        end else if (geometry_arrived) begin
+            geometry_known  <= 1'b1;
+            next_last_pixel <= geometry_cam[10:0] - 11'd1;
+            next_last_line  <= geometry_cam[21:11] - 11'd1;
+        end
+
+    // =======================================================================
+    // Line and frame check
+    // =======================================================================
+    wire [15:0]              frame_number;
+    wire [FIFO_DEPTH_LOG2:0] fifo_level;
+    reg                      fifo_busy;
+
+    reg         frame_active;
+    reg         in_frame;
+    reg         line_open;
+    reg         sof_sent;
+    reg         close_pending;
+    reg  [10:0] pixel_count;
+    reg  [10:0] line_count;
+    reg  [10:0] last_pixel;
+    reg  [10:0] last_line;
+
+    reg         abort_hit;
+
+    // sync edges
+    wire line_start = sample_hsync & ~previous_hsync;
+    wire line_end   = sample_hsync & ~pin_hsync;
+    wire frame_sync = sample_vsync & ~previous_vsync;
+
+    // geometry checks
+    wire [10:0] pixel_index = line_start ? 11'd0 : pixel_count;
+
+    wire line_pixel  = frame_active & sample_hsync & (line_start | line_open);
+    wire width_end   = pixel_index == last_pixel;
+    wire last_row    = line_count == last_line;
+    wire short_line  = line_pixel &  line_end & ~width_end;
+    wire long_line   = line_pixel & ~line_end &  width_end;
+    wire short_frame = frame_active & frame_sync;
+    wire aborted     = frame_active & abort_hit;
+    wire pixel_write = line_pixel & ~short_line & ~long_line & ~frame_sync & ~abort_hit;
+    wire overflow    = pixel_write & fifo_busy;
+    wire frame_done  = pixel_write & ~fifo_busy & line_end & last_row;
+    wire frame_bad   = short_frame | aborted | short_line | long_line | overflow;
+
+    // A frame that ends bad owes the pixel side its closing word. The word
+    // waits while the FIFO is busy, and no frame starts until it is out.
+    wire close_owed  = (frame_bad & sof_sent) | close_pending;
+    wire frame_start = frame_sync & geometry_known & ~(close_owed & fifo_busy);
+
+    wire                     fifo_write = ~fifo_busy & (pixel_write | close_owed);
+    wire [`STREAM_WIDTH-1:0] fifo_word  = close_owed ? CLOSE_WORD
+                                        : {line_end & last_row, line_end & last_row,
+                                           line_end, ~sof_sent, sample_pixel};
+
+    // The frame number is compared a clock before the abort acts. A frame
+    // that starts in that clock is not the one named, so it clears the hit.
+    always @(posedge cam_clk or posedge cam_pix_reset_cam)
+        if (cam_pix_reset_cam)
+            abort_hit <= 1'b0;
+        else
+            abort_hit <= abort_arrived & (abort_cam_frame == frame_number) & ~frame_start;
+
+    always @(posedge cam_clk or posedge cam_pix_reset_cam)
+        if (cam_pix_reset_cam) begin
+            frame_active  <= 1'b0;
+            in_frame      <= 1'b0;
+            line_open     <= 1'b0;
+            sof_sent      <= 1'b0;
+            close_pending <= 1'b0;
+            pixel_count   <= 11'd0;
+            line_count    <= 11'd0;
+            last_pixel    <= 11'd0;
+            last_line     <= 11'd0;
+        end else begin
+            close_pending <= close_owed & fifo_busy;
+
+            if (frame_start) begin
+                frame_active <= 1'b1;
+                in_frame     <= 1'b0;
+                line_open    <= 1'b0;
+                sof_sent     <= 1'b0;
+                line_count   <= 11'd0;
+                last_pixel   <= next_last_pixel;
+                last_line    <= next_last_line;
+            end else if (frame_bad | frame_done) begin
+                frame_active <= 1'b0;
+                in_frame     <= 1'b0;
+                line_open    <= 1'b0;
+            end else if (line_pixel) begin
+                in_frame    <= 1'b1;
+                line_open   <= ~line_end;
+                sof_sent    <= 1'b1;
+                pixel_count <= pixel_index + 11'd1;
+                if (line_end)
+                    line_count <= line_count + 11'd1;
+            end
+        end
+
+    // =======================================================================
+    // Status counters
+    // =======================================================================
+    wire [15:0] frame_gray;
+    wire [15:0] lines_gray;
+    wire [15:0] heartbeat_gray;
+    wire [15:0] good_gray;
+    wire [15:0] bad_gray;
+    reg  [2:0]  fault_toggle;
+
+    mtd_cam_gray_counter frame_counter (
+        .clk       (cam_clk),
+        .reset     (cam_sys_reset_cam),
+        .increment (frame_start),
+        .count     (frame_number),
+        .gray      (frame_gray)
+    );
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    mtd_cam_gray_counter lines_counter (
+        .clk       (cam_clk),
+        .reset     (cam_sys_reset_cam),
+        .increment (line_start),
+        .count     (),
+        .gray      (lines_gray)
+    );
+
+    mtd_cam_gray_counter heartbeat_counter (
+        .clk       (cam_clk),
+        .reset     (cam_sys_reset_cam),
+        .increment (1'b1),
+        .count     (),
+        .gray      (heartbeat_gray)
+    );
+
+    mtd_cam_gray_counter good_counter (
+        .clk       (cam_clk),
+        .reset     (cam_sys_reset_cam),
+        .increment (frame_done),
+        .count     (),
+        .gray      (good_gray)
+    );
+
+    mtd_cam_gray_counter bad_counter (
+        .clk       (cam_clk),
+        .reset     (cam_sys_reset_cam),
+        .increment (frame_bad),
+        .count     (),
+        .gray      (bad_gray)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // fault causes 3 to 5
+    always @(posedge cam_clk or posedge cam_sys_reset_cam)
+        if (cam_sys_reset_cam)
+            fault_toggle <= 3'b000;
+        else
+            fault_toggle <= fault_toggle ^ {short_frame, long_line, short_line};
+
+    // =======================================================================
+    // Status mirrors in the system clock
+    // =======================================================================
+    /* verilator lint_off PINCONNECTEMPTY */
+    mtd_cam_mirror #(.WIDTH(16)) frame_mirror (
+        .clk            (sys_clk),
+        .reset          (sys_reset),
+        .crossing_reset (cam_sys_reset_sys),
+        .gray           (frame_gray),
+        .value          (status_frame),
+        .seen           (frame_mirror_seen)
+    );
+
+    mtd_cam_mirror #(.WIDTH(16), .HOLD(0)) lines_mirror (
+        .clk            (sys_clk),
+        .reset          (sys_reset),
+        .crossing_reset (cam_sys_reset_sys),
+        .gray           (lines_gray),
+        .value          (status_lines),
+        .seen           ()
+    );
+
+    mtd_cam_mirror #(.WIDTH(16), .HOLD(0)) heartbeat_mirror (
+        .clk            (sys_clk),
+        .reset          (sys_reset),
+        .crossing_reset (cam_sys_reset_sys),
+        .gray           (heartbeat_gray),
+        .value          (status_heartbeat),
+        .seen           ()
+    );
+
+    mtd_cam_mirror #(.WIDTH(16)) good_mirror (
+        .clk            (sys_clk),
+        .reset          (sys_reset),
+        .crossing_reset (cam_sys_reset_sys),
+        .gray           (good_gray),
+        .value          (status_good),
+        .seen           ()
+    );
+
+    mtd_cam_mirror #(.WIDTH(16)) bad_mirror (
+        .clk            (sys_clk),
+        .reset          (sys_reset),
+        .crossing_reset (cam_sys_reset_sys),
+        .gray           (bad_gray),
+        .value          (status_bad),
+        .seen           ()
+    );
+
+    genvar i;
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : fault_mirror
+            mtd_cam_mirror #(.WIDTH(1)) toggle_mirror (
+                .clk            (sys_clk),
+                .reset          (sys_reset),
+                .crossing_reset (cam_sys_reset_sys),
+                .gray           (fault_toggle[i]),
+                .value          (status_fault_event_toggle[i]),
+                .seen           ()
+            );
+        end
+    endgenerate
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // in-frame level
+    mtd_sync in_frame_sync (
+        .clk   (sys_clk),
+        .reset (cam_sys_reset_sys),
+        .in    (in_frame),
+        .out   (status_in_frame)
+    );
+
+    // =======================================================================
+    // Camera FIFO
+    // =======================================================================
+    // A word is written only while the level seen a clock earlier leaves
+    // room for it and one more, so the FIFO itself never refuses a word and
+    // its full flag stays out of the capture logic.
+    always @(posedge cam_clk or posedge cam_pix_reset_cam)
+        if (cam_pix_reset_cam)
+            fifo_busy <= 1'b1;
+        else
+            fifo_busy <= fifo_level >= (1 << FIFO_DEPTH_LOG2) - 2;
+
+    wire                     fifo_empty;
+    wire [`STREAM_WIDTH-1:0] fifo_read_word;
+    wire                     fifo_reset_seen;
+    reg                      frame_open;
+
+    // A camera-side reset empties the FIFO, so the pixel side closes the
+    // frame it has open. The FIFO is not read in that clock.
+    wire closing = fifo_reset_seen & frame_open;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    mtd_async_fifo #(
+        .WIDTH      (`STREAM_WIDTH),
+        .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
+    ) camera_fifo (
+        .write_clk    (cam_clk),
+        .write_reset  (cam_pix_reset_cam),
+        .write_enable (fifo_write),
+        .write_data   (fifo_word),
+        .write_full   (),
+        .write_level  (fifo_level),
+        .read_clk     (pix_clk),
+        .read_reset   (cam_pix_reset_pix),
+        .read_enable  (~closing),
+        .read_data    (fifo_read_word),
+        .read_empty   (fifo_empty),
+        .read_level   ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // camera-side reset seen
+    mtd_sync fifo_reset_sync (
+        .clk   (pix_clk),
+        .reset (pix_reset),
+        .in    (cam_pix_reset_pix),
+        .out   (fifo_reset_seen)
+    );
+
+    // =======================================================================
+    // Pixel-side stream
+    // =======================================================================
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset) begin
+            stream_valid <= 1'b0;
+            stream_data  <= {`STREAM_WIDTH{1'b0}};
+            frame_open   <= 1'b0;
+        end else if (closing) begin
+            stream_valid <= 1'b1;
+            stream_data  <= CLOSE_WORD;
+            frame_open   <= 1'b0;
+        end else begin
+            stream_valid <= ~fifo_empty;
+            if (~fifo_empty) begin
+                stream_data <= fifo_read_word;
+                if (fifo_read_word[`STREAM_SOF])
+                    frame_open <= 1'b1;
+                if (fifo_read_word[`STREAM_EOF])
+                    frame_open <= 1'b0;
+            end
+        end
+
+endmodule
+
+// ===========================================================================
+// Gray-coded event counter
+// ===========================================================================
+
+/* verilator lint_off DECLFILENAME */ // small helpers of the capture
+module mtd_cam_gray_counter (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        increment,
+    output reg  [15:0] count,
+    output reg  [15:0] gray
+);
+    wire [15:0] next = count + 16'd1;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            count <= 16'd0;
+            gray  <= 16'd0;
+        end else if (increment) begin
+            count <= next;
+            gray  <= next ^ (next >> 1);
+        end
+endmodule
+
+// ===========================================================================
+// Counter mirror in the destination clock
+// ===========================================================================
+// The destination clock is faster than the camera clock, so every change of
+// the synchronized gray code is exactly one step. seen counts the steps
+// since the crossing left reset. With HOLD, value is reset only by its own
+// domain, so it runs on across a crossing reset and value - seen stays fixed
+// between crossing resets.
+
+module mtd_cam_mirror #(
+    parameter WIDTH = 16,
+    parameter HOLD  = 1
+) (
+    input  wire             clk,
+    input  wire             reset,
+    input  wire             crossing_reset,
+    input  wire [WIDTH-1:0] gray,
+    output reg  [WIDTH-1:0] value,
+    output reg  [WIDTH-1:0] seen
+);
+    localparam [WIDTH-1:0] ONE = 1;
+
+    wire [WIDTH-1:0] gray_seen;
+    reg  [WIDTH-1:0] gray_last;
+    reg              step;
+    wire [WIDTH-1:0] increment = step ? ONE : {WIDTH{1'b0}};
+
+    mtd_sync #(.WIDTH(WIDTH)) sync_gray (
+        .clk   (clk),
+        .reset (crossing_reset),
+        .in    (gray),
+        .out   (gray_seen)
+    );
+
+    always @(posedge clk or posedge crossing_reset)
+        if (crossing_reset) begin
+            gray_last <= {WIDTH{1'b0}};
+            step      <= 1'b0;
+            seen      <= {WIDTH{1'b0}};
+        end else begin
+            gray_last <= gray_seen;
+            step      <= gray_seen != gray_last;
+            seen      <= seen + increment;
+        end
+
+    generate
+        if (HOLD) begin : held
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    value <= {WIDTH{1'b0}};
+                else
+                    value <= value + increment;
+        end else begin : plain
+            wire unused_reset = reset;
+
+            always @(*)
+                value = seen;
+        end
+    endgenerate
+endmodule
+/* verilator lint_on DECLFILENAME */
+
+`default_nettype wire

@@ -1,0 +1,118 @@
+// ---------------------------------------------------------------------------
+// mtd_sdram_read_port.v   SDRAM read port crossing from sys_clk
+// ---------------------------------------------------------------------------
+`default_nettype none
+`include "mtd_defs.vh"
+
+module mtd_sdram_read_port #(
+    parameter DATA_DEPTH_LOG2    = 9,
+    parameter REQUEST_DEPTH_LOG2 = 4
+) (
+    // user side
+    input  wire        user_clk,
+    input  wire        user_reset,
+    input  wire        request_valid,
+    output wire        request_ready,
+    input  wire [18:0] request_address,
+    output reg         data_valid,
+    output reg  [31:0] data,
+
+    // sys side
+    input  wire        sys_clk,
+    input  wire        sys_reset,
+    output reg         sys_request_valid,
+    output wire [18:0] sys_request_address,
+    input  wire        sys_request_pop,
+    input  wire        sys_data_push,
+    input  wire [31:0] sys_data,
+    output wire        sys_port_reset
+);
+
+    localparam LEVEL_BITS = DATA_DEPTH_LOG2 + 1;
+    localparam [LEVEL_BITS-1:0] BURST_WORDS = 16;
+    localparam [LEVEL_BITS-1:0] CREDIT_TOP  = (1 << DATA_DEPTH_LOG2) - 16;
+
+    // ========================================================================
+    // User side
+    // ========================================================================
+    // Outstanding words are requested and not yet delivered, so the read
+    // FIFO can never hold more than that and read data is never refused.
+    wire                  request_full;
+    wire                  data_empty;
+    wire [31:0]           data_head;
+    reg  [LEVEL_BITS-1:0] outstanding;
+
+    wire request_take = request_valid && request_ready;
+    wire deliver      = !data_empty;
+
+    assign request_ready = !request_full && !user_reset && (outstanding <= CREDIT_TOP);
+
+    always @(posedge user_clk or posedge user_reset)
+        if (user_reset) begin
+            outstanding <= {LEVEL_BITS{1'b0}};
+            data_valid  <= 1'b0;
+            data        <= 32'd0;
+        end else begin
+            outstanding <= outstanding + (request_take ? BURST_WORDS : {LEVEL_BITS{1'b0}})
+                                       - {{(LEVEL_BITS-1){1'b0}}, deliver};
+            data_valid  <= deliver;
+            data        <= data_head;
+        end
+
+    // ========================================================================
+    // Crossings
+    // ========================================================================
+    wire request_empty;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    mtd_async_fifo #(
+        .WIDTH      (19),
+        .DEPTH_LOG2 (REQUEST_DEPTH_LOG2)
+    ) request_fifo (
+        .write_clk    (user_clk),
+        .write_reset  (user_reset),
+        .write_enable (request_take),
+        .write_data   (request_address),
+        .write_full   (request_full),
+        .write_level  (),
+        .read_clk     (sys_clk),
+        .read_reset   (sys_reset),
+        .read_enable  (sys_request_pop),
+        .read_data    (sys_request_address),
+        .read_empty   (request_empty),
+        .read_level   ()
+    );
+
+    mtd_async_fifo #(
+        .WIDTH      (32),
+        .DEPTH_LOG2 (DATA_DEPTH_LOG2)
+    ) data_fifo (
+        .write_clk    (sys_clk),
+        .write_reset  (sys_reset),
+        .write_enable (sys_data_push),
+        .write_data   (sys_data),
+        .write_full   (),
+        .write_level  (),
+        .read_clk     (user_clk),
+        .read_reset   (user_reset),
+        .read_enable  (deliver),
+        .read_data    (data_head),
+        .read_empty   (data_empty),
+        .read_level   ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // ========================================================================
+    // Sys side
+    // ========================================================================
+    always @(posedge sys_clk or posedge sys_reset)
+        if (sys_reset)
+            sys_request_valid <= 1'b0;
+        else
+            sys_request_valid <= !request_empty && !sys_request_pop;
+
+    assign sys_port_reset = sys_reset;
+
+endmodule
+
+`default_nettype wire

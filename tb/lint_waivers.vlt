@@ -1,0 +1,10 @@
+`verilator_config
+// Primitive collections keep several small modules in one file
+lint_off -rule DECLFILENAME -file "*mtd_cdc.v"
+lint_off -rule DECLFILENAME -file "*mtd_video.v"
+lint_off -rule DECLFILENAME -file "*mtd_video_select.v"
+lint_off -rule DECLFILENAME -file "*mtd_cam_capture.v"
+// Unused PLL outputs are left open on purpose
+lint_off -rule PINCONNECTEMPTY -file "*mtd_clocks.v"
+// The cell models are behavioural and stand outside the design rules
+lint_off -file "*ecp5_sim.v"

@@ -211,3 +211,59 @@ Offset   Name                   Access  Reset       Description
 0x78     config_generation      RO      0           generation of the newest write
 0x7C     config_first_tag       RO      0           tag of the first frame that used it
 =======  =====================  ======  ==========  ==================================================
+
+4 Concurrent Requests
+=====================
+
+Where two requests can meet on one register, datagram slot or resource, the
+outcome is fixed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - The host clears an event bit in the same clock as hardware sets it
+     - The bit stays set, so no event is lost.
+   * - The host writes a core register while a frame is in progress
+     - The value is used from the next start of frame of that channel.
+       The frame in progress and its list use the old value.
+   * - A second core register write to a channel arrives while the block
+       of the first is crossing
+     - A block always carries every core register as it stands when the
+       block is sent, with the generation of the newest write. The second
+       write goes out in the next block, and a frame takes the newest block
+       that has arrived by its start.
+   * - A register request reads a register that another operation of the
+       same request writes
+     - Operations are performed in request order, so the read returns the
+       value after every earlier write of that request.
+   * - A detection datagram and a status datagram are ready together
+     - The status datagram is sent first.
+   * - A register reply and any other datagram are ready together
+     - The register reply is sent first.
+   * - Detection datagrams of both channels are ready together
+     - They are sent in turn, starting with the channel that was not
+       served last, so neither channel can hold off the other.
+   * - A detection datagram finds its channel's datagram FIFO full
+     - The new datagram is dropped whole and counted in the status datagram.
+       Datagrams already queued are sent.
+   * - The host reads a counter of a domain that is in reset or whose
+       clock has stopped
+     - The read returns the last value mirrored into the system clock with
+       status 0. It never waits on the stopped domain.
+   * - The host writes ``domain_reset`` while a register write to that
+       domain's configuration is crossing
+     - The crossing is reset on both sides. The block is sent again once
+       the domain leaves reset, so the domain always starts with the
+       current configuration.
+   * - Camera geometry is written within a few camera clocks of a VSYNC
+     - The new geometry is taken whole at that VSYNC or at the next one, and
+       is never taken half old and half new.
+   * - The camera writer and a reader address the same frame slot
+     - The writer only writes the slot of the frame now arriving. The
+       segmenter reads slots of earlier frames and video out reads the
+       slot of a listed or newest good frame, so a slot is never read while
+       it is written, unless the channel has gone 15 frames without a good
+       frame, which is listed as a known issue.

@@ -24,7 +24,7 @@ module mtd_channel #(
     input  wire [`STREAM_WIDTH-1:0]  stream_data,
     input  wire [15:0]               stream_tag,
     input  wire [31:0]               time_us,
-    input  wire [`CFG_WIDTH-1:0]     config,
+    input  wire [`CFG_WIDTH-1:0]     configuration,
 
     output wire                      read_request_valid,
     input  wire                      read_request_ready,
@@ -73,7 +73,7 @@ module mtd_channel #(
         .stream_data      (stream_data),
         .stream_tag       (stream_tag),
         .time_us          (time_us),
-        .config           (config),
+        .configuration    (configuration),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),
@@ -84,7 +84,11 @@ module mtd_channel #(
     // Pair banks, pixel to fit clock
     // =======================================================================
 
-    mtd_pair_buffer pairs (
+    mtd_pair_buffer #(
+        .WIDTH  (WIDTH),
+        .HEIGHT (HEIGHT),
+        .RANGE  (RANGE)
+    ) pairs (
         .pix_clk          (pix_clk),
         .pix_reset        (pix_fit_reset_pix),
         .pair_valid       (pair_valid),

@@ -190,7 +190,9 @@ module mtd_regbus (
 
     integer c;
 
-    always @(posedge clk or posedge reset)
+    // The reset is synchronous here, because some reset values are input
+    // ports, and an asynchronous load of a variable value has no ECP5 cell.
+    always @(posedge clk)
         if (reset) begin
             control_register       <= 3'b111;
             domain_reset_register  <= 6'd0;

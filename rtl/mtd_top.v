@@ -74,7 +74,30 @@ module mtd_top (
     // Variant
     // =======================================================================
 
-`ifdef MTD_VARIANT_B
+    // S and T are the small simulation geometries of the top-level
+    // testbench. Their line time-outs are four lines of its camera timing,
+    // 360 and 296 clocks a line at 74.25 MHz.
+`ifdef MTD_VARIANT_S
+    localparam CHANNELS      = 1;
+    localparam WIDTH         = 320;
+    localparam HEIGHT        = 180;
+    localparam RANGE         = 16;
+    localparam LANES         = 8;
+    localparam LABELS        = 512;
+    localparam SLOT_SHIFT    = 19;
+    localparam VARIANT_ID    = 8'h53;
+    localparam LINE_TIMEOUT  = 2424;
+`elsif MTD_VARIANT_T
+    localparam CHANNELS      = 2;
+    localparam WIDTH         = 256;
+    localparam HEIGHT        = 144;
+    localparam RANGE         = 12;
+    localparam LANES         = 4;
+    localparam LABELS        = 384;
+    localparam SLOT_SHIFT    = 18;
+    localparam VARIANT_ID    = 8'h54;
+    localparam LINE_TIMEOUT  = 1993;
+`elsif MTD_VARIANT_B
     localparam CHANNELS      = 2;
     localparam WIDTH         = 1280;
     localparam HEIGHT        = 720;
@@ -111,7 +134,7 @@ module mtd_top (
     wire [1:0]                stream_valid;
     wire [2*`STREAM_WIDTH-1:0] stream_data;
     wire [31:0]               stream_tag;
-    wire [2*`CFG_WIDTH-1:0]   config;
+    wire [2*`CFG_WIDTH-1:0]   configuration;
 
     wire [1:0]                read_request_valid;
     wire [1:0]                read_request_ready;
@@ -208,7 +231,7 @@ module mtd_top (
         .stream_valid         (stream_valid),
         .stream_data          (stream_data),
         .stream_tag           (stream_tag),
-        .config               (config),
+        .configuration        (configuration),
 
         .read_request_valid   (read_request_valid),
         .read_request_ready   (read_request_ready),
@@ -250,7 +273,7 @@ module mtd_top (
                     .stream_data          (stream_data[c*`STREAM_WIDTH +: `STREAM_WIDTH]),
                     .stream_tag           (stream_tag[c*16 +: 16]),
                     .time_us              (time_us),
-                    .config               (config[c*`CFG_WIDTH +: `CFG_WIDTH]),
+                    .configuration        (configuration[c*`CFG_WIDTH +: `CFG_WIDTH]),
                     .read_request_valid   (read_request_valid[c]),
                     .read_request_ready   (read_request_ready[c]),
                     .read_request_address (read_request_address[c*19 +: 19]),
@@ -269,6 +292,11 @@ module mtd_top (
                 assign list_data[c*32 +: 32]               = 32'd0;
                 assign list_last[c]                        = 1'b0;
                 assign dropped_frames[c*16 +: 16]          = 16'd0;
+
+                wire unused = &{1'b0, stream_valid[c], stream_data[c*`STREAM_WIDTH +: `STREAM_WIDTH],
+                                stream_tag[c*16 +: 16], configuration[c*`CFG_WIDTH +: `CFG_WIDTH],
+                                read_request_ready[c], read_data_valid[c], read_data[c*32 +: 32],
+                                list_ready[c]};
             end
         end
     endgenerate

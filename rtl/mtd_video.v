@@ -81,7 +81,10 @@ module mtd_video (
     reg  [4:0]   count;
     reg  [703:0] boxes;
     reg          showing;
+    integer      n;
 
+    // Box corners are moved to screen coordinates when the frame is taken,
+    // so the per-pixel compare has no adders in it.
     always @(posedge clk or posedge reset)
         if (reset) begin
             count   <= 5'd0;
@@ -89,8 +92,13 @@ module mtd_video (
             showing <= 1'b0;
         end else if (frame_end) begin
             count   <= show_count;
-            boxes   <= show_boxes;
             showing <= show_valid && enable;
+            for (n = 0; n < 16; n = n + 1) begin
+                boxes[n*44      +: 11] <= show_boxes[n*44      +: 11] + left;
+                boxes[n*44 + 11 +: 11] <= show_boxes[n*44 + 11 +: 11] + top;
+                boxes[n*44 + 22 +: 11] <= show_boxes[n*44 + 22 +: 11] + left;
+                boxes[n*44 + 33 +: 11] <= show_boxes[n*44 + 33 +: 11] + top;
+            end
         end
 
     // =======================================================================
@@ -187,24 +195,28 @@ module mtd_video (
     // =======================================================================
     // Overlay, first 16 boxes of the list
     // =======================================================================
+    // The outline test looks one pixel ahead and is registered, so it lines
+    // up with the pixel it belongs to.
 
-    reg     outline;
-    integer b;
+    wire [11:0] h_next = line_end ? 12'd0 : h + 12'd1;
+    wire [10:0] v_next = !line_end ? v : (v == V_TOTAL - 1) ? 11'd0 : v + 11'd1;
+    reg  [15:0] hit;
+    reg         outline;
+    integer     b;
 
-    always @(*) begin : overlay
-        reg [10:0] x0, y0, x1, y1;
-        outline = 1'b0;
-        for (b = 0; b < 16; b = b + 1) begin
-            x0 = boxes[b*44      +: 11] + left;
-            y0 = boxes[b*44 + 11 +: 11] + top;
-            x1 = boxes[b*44 + 22 +: 11] + left;
-            y1 = boxes[b*44 + 33 +: 11] + top;
-            if (b < count &&
-                (((h[10:0] == x0 || h[10:0] == x1) && v >= y0 && v <= y1) ||
-                 ((v == y0 || v == y1) && h[10:0] >= x0 && h[10:0] <= x1)))
-                outline = 1'b1;
-        end
-    end
+    always @(*)
+        for (b = 0; b < 16; b = b + 1)
+            hit[b] = (b < count) &&
+                     (((h_next[10:0] == boxes[b*44 +: 11] || h_next[10:0] == boxes[b*44 + 22 +: 11]) &&
+                       v_next >= boxes[b*44 + 11 +: 11] && v_next <= boxes[b*44 + 33 +: 11]) ||
+                      ((v_next == boxes[b*44 + 11 +: 11] || v_next == boxes[b*44 + 33 +: 11]) &&
+                       h_next[10:0] >= boxes[b*44 +: 11] && h_next[10:0] <= boxes[b*44 + 22 +: 11]));
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            outline <= 1'b0;
+        else
+            outline <= |hit && !h_next[11];
 
     // =======================================================================
     // Output registers

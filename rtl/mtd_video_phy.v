@@ -24,16 +24,32 @@ module mtd_video_phy (
     // =======================================================================
     // Output registers in the I/O logic
     // =======================================================================
+    // Several colour bits carry the same value, so plain registers would be
+    // merged by synthesis and could then not be packed into the I/O logic
+    // of their pins. One output cell is therefore instantiated per pin. The
+    // cells have no reset, so they share the I/O logic of each pin pair with
+    // the pixel clock cell.
 
-    (* syn_useioff *) reg [26:0] pins;
-
-    always @(posedge clk or posedge reset)
-        if (reset)
-            pins <= 27'd0;
-        else
-            pins <= {de, vsync, hsync, blue, green, red};
+    wire [26:0] data = {de, vsync, hsync, blue, green, red};
+    wire [26:0] pins;
 
     assign {vid_de, vid_vsync, vid_hsync, vid_blue, vid_green, vid_red} = pins;
+
+    genvar i;
+    generate
+        for (i = 0; i < 27; i = i + 1) begin : output_register
+`ifdef SYNTHESIS
+            OFS1P3DX cell (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(data[i]), .Q(pins[i]));
+`else
+            reg held;
+            always @(posedge clk)
+                held <= data[i];
+            assign pins[i] = held;
+`endif
+        end
+    endgenerate
+
+    wire unused_reset = reset;
 
     // =======================================================================
     // Pixel clock

@@ -94,15 +94,26 @@ module mtd_video_select (
     wire [15:0]  choice_tag   = use_list ? held_tag : newest_good_tag;
     wire [4:0]   choice_count = use_list ? held_count : 5'd0;
     wire [725:0] choice       = {choice_valid, choice_tag, choice_count, held_boxes};
-    reg  [725:0] sent;
     wire         ready;
-    wire         send = (choice != sent);
+    reg  [17:0]  last_state;
+    reg          send;
+
+    // A new choice is sent whenever a list arrives or the lost flag or the
+    // newest good frame changes. A change during a transfer is sent next.
+    wire [17:0] state  = {channel_lost, newest_good_valid, newest_good_tag};
+    wire        change = (payload_take && payload_last) || (state != last_state);
 
     always @(posedge clk or posedge reset)
-        if (reset)
-            sent <= 726'd0;
-        else if (send && ready)
-            sent <= choice;
+        if (reset) begin
+            last_state <= 18'd0;
+            send       <= 1'b1;
+        end else begin
+            last_state <= state;
+            if (change)
+                send <= 1'b1;
+            else if (send && ready)
+                send <= 1'b0;
+        end
 
     wire unused_bits = &{1'b0, payload_data[31:27], payload_data[15:11]};
 

@@ -8,3 +8,6 @@ lint_off -rule DECLFILENAME -file "*mtd_cam_capture.v"
 lint_off -rule PINCONNECTEMPTY -file "*mtd_clocks.v"
 // The cell models are behavioural and stand outside the design rules
 lint_off -file "*ecp5_sim.v"
+// Crossing resets also set flags synchronously in the register file
+lint_off -rule SYNCASYNCNET -file "*mtd_regbus.v"
+lint_off -rule DECLFILENAME -file "*mtd_shell.v"

@@ -1,0 +1,774 @@
+// ---------------------------------------------------------------------------
+// mtd_eth_rx.v   RGMII receive, ARP and register request handling
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module mtd_eth_rx (
+    input  wire        eth_rx_clk,
+    input  wire        eth_rx_reset,
+    input  wire        eth_rx_ctl,
+    input  wire [3:0]  eth_rxd,
+
+    input  wire        sys_clk,
+    input  wire        sys_reset,
+    input  wire [47:0] local_mac,
+    input  wire [31:0] local_ip,
+    input  wire [15:0] register_port,
+
+    // register bus master
+    output reg         bus_valid,
+    input  wire        bus_ready,
+    output reg         bus_write,
+    output reg  [15:0] bus_address,
+    output reg  [31:0] bus_write_data,
+    input  wire        bus_done,
+    input  wire [31:0] bus_read_data,
+    input  wire [1:0]  bus_status,
+
+    // register reply
+    output wire        reply_valid,
+    input  wire        reply_ready,
+    output wire [31:0] reply_data,
+    output wire        reply_last,
+    output reg  [47:0] reply_mac,
+    output reg  [31:0] reply_ip,
+    output reg  [15:0] reply_port,
+
+    // ARP reply
+    output reg         arp_valid,
+    input  wire        arp_ready,
+    output reg  [47:0] arp_mac,
+    output reg  [31:0] arp_ip,
+
+    // counters
+    output reg  [15:0] bad_request_count,
+    output reg  [15:0] frame_error_count,
+    output reg  [15:0] overrun_count
+);
+
+    localparam [31:0] CRC_RESIDUE    = 32'hDEBB20E3;
+    localparam [11:0] MINIMUM_FRAME  = 12'd64;
+    localparam [31:0] REQUEST_HEADER = 32'h4E4D1001;
+    localparam [31:0] REPLY_HEADER   = 32'h4E4D1101;
+    localparam [5:0]  BUFFER_WORDS   = 6'd34;
+
+    // ========================================================================
+    // Crossing resets
+    // ========================================================================
+    // The FIFO and the parser behind it are reset from either domain. The
+    // executor and the counters keep the plain system reset, so a reset of
+    // eth_rx alone only drops the frame in flight.
+    wire crossing_reset = eth_rx_reset | sys_reset;
+    wire rx_reset;
+    wire parse_reset;
+
+    mtd_reset_sync rx_reset_sync (
+        .clk         (eth_rx_clk),
+        .async_reset (crossing_reset),
+        .reset       (rx_reset)
+    );
+
+    mtd_reset_sync parse_reset_sync (
+        .clk         (sys_clk),
+        .async_reset (crossing_reset),
+        .reset       (parse_reset)
+    );
+
+    // ========================================================================
+    // RGMII input
+    // ========================================================================
+    wire [4:0] rise;
+    wire [4:0] fall;
+    reg  [7:0] rx_byte;
+    reg        rx_dv;
+    reg        rx_er;
+
+    mtd_eth_ddr_in ddr_in (
+        .clk        (eth_rx_clk),
+        .eth_rx_ctl (eth_rx_ctl),
+        .eth_rxd    (eth_rxd),
+        .rise       (rise),
+        .fall       (fall)
+    );
+
+    // byte, RX_DV and RX_ER
+    always @(posedge eth_rx_clk or posedge rx_reset)
+        if (rx_reset) begin
+            rx_byte <= 8'd0;
+            rx_dv   <= 1'b0;
+            rx_er   <= 1'b0;
+        end else begin
+            rx_byte <= {fall[3:0], rise[3:0]};
+            rx_dv   <= rise[4];
+            rx_er   <= rise[4] ^ fall[4];
+        end
+
+    // ========================================================================
+    // Frame delimiting and CRC check (eth_rx_clk)
+    // ========================================================================
+    // Each byte enters the FIFO one clock late, so the last byte carries the
+    // end mark and the verdict on the whole frame. A byte that finds the
+    // FIFO full spoils the frame. If the end entry itself is lost, the
+    // parser drops the frame at the next start mark.
+    localparam [1:0] RX_IDLE     = 2'd0;
+    localparam [1:0] RX_PREAMBLE = 2'd1;
+    localparam [1:0] RX_FRAME    = 2'd2;
+    localparam [1:0] RX_DISCARD  = 2'd3;
+
+    reg  [1:0]  rx_state;
+    reg  [31:0] rx_crc;
+    reg  [11:0] rx_length;
+    reg  [7:0]  pending_byte;
+    reg         pending;
+    reg         pending_first;
+    reg         frame_spoilt;
+    wire [31:0] rx_crc_next;
+    wire        fifo_full;
+
+    mtd_eth_crc rx_crc_step (
+        .crc  (rx_crc),
+        .data (rx_byte),
+        .next (rx_crc_next)
+    );
+
+    // FIFO entry: first, last, good, byte
+    wire        frame_byte  = (rx_state == RX_FRAME) && rx_dv;
+    wire        frame_end   = (rx_state == RX_FRAME) && !rx_dv;
+    wire        entry_write = pending && (frame_byte || frame_end);
+    wire        lost_entry  = entry_write && fifo_full;
+    wire        frame_good  = (rx_crc == CRC_RESIDUE) && (rx_length >= MINIMUM_FRAME)
+                           && !frame_spoilt;
+    wire [10:0] entry       = {pending_first, frame_end, frame_end && frame_good, pending_byte};
+
+    always @(posedge eth_rx_clk or posedge rx_reset)
+        if (rx_reset) begin
+            rx_state      <= RX_DISCARD;
+            rx_crc        <= 32'hFFFFFFFF;
+            rx_length     <= 12'd0;
+            pending_byte  <= 8'd0;
+            pending       <= 1'b0;
+            pending_first <= 1'b0;
+            frame_spoilt  <= 1'b0;
+        end else
+            case (rx_state)
+                RX_IDLE, RX_PREAMBLE: begin
+                    rx_crc       <= 32'hFFFFFFFF;
+                    rx_length    <= 12'd0;
+                    pending      <= 1'b0;
+                    frame_spoilt <= 1'b0;
+                    if (!rx_dv)
+                        rx_state <= RX_IDLE;
+                    else if (rx_byte == 8'hD5)
+                        rx_state <= RX_FRAME;
+                    else if (rx_byte == 8'h55)
+                        rx_state <= RX_PREAMBLE;
+                    else
+                        rx_state <= RX_DISCARD;
+                end
+
+                RX_FRAME: begin
+                    if (lost_entry || (rx_dv && rx_er))
+                        frame_spoilt <= 1'b1;
+                    if (entry_write)
+                        pending_first <= 1'b0;
+                    if (rx_dv) begin
+                        rx_crc       <= rx_crc_next;
+                        pending_byte <= rx_byte;
+                        if (!pending)
+                            pending_first <= 1'b1;
+                        pending      <= 1'b1;
+                        if (rx_length != 12'hFFF)
+                            rx_length <= rx_length + 12'd1;
+                    end else begin
+                        pending  <= 1'b0;
+                        rx_state <= RX_IDLE;
+                    end
+                end
+
+                default:
+                    if (!rx_dv)
+                        rx_state <= RX_IDLE;
+            endcase
+
+    // ========================================================================
+    // Crossing
+    // ========================================================================
+    // The parser takes a byte every clock but one a frame, and every frame
+    // brings at least 20 idle byte times, so 16 entries cover the pointer
+    // latency and any drift between the two 125 MHz clocks.
+    wire        fifo_empty;
+    wire [10:0] fifo_entry;
+    wire        pop;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    mtd_async_fifo #(
+        .WIDTH      (11),
+        .DEPTH_LOG2 (4)
+    ) fifo (
+        .write_clk    (eth_rx_clk),
+        .write_reset  (rx_reset),
+        .write_enable (entry_write),
+        .write_data   (entry),
+        .write_full   (fifo_full),
+        .write_level  (),
+        .read_clk     (sys_clk),
+        .read_reset   (parse_reset),
+        .read_enable  (pop),
+        .read_data    (fifo_entry),
+        .read_empty   (fifo_empty),
+        .read_level   ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // ========================================================================
+    // Frame parser (sys_clk)
+    // ========================================================================
+    // Each field is checked in the clock after its last byte has entered
+    // the window, when byte_number names that byte and index is one past
+    // it. Popping pauses for one clock after an end entry, so the verdict
+    // and the executor state settle before the next frame starts.
+
+    // popped entry
+    reg         entry_valid;
+    reg  [10:0] entry_held;
+
+    always @(posedge sys_clk or posedge parse_reset)
+        if (parse_reset) begin
+            entry_valid <= 1'b0;
+            entry_held  <= 11'd0;
+        end else begin
+            entry_valid <= pop;
+            entry_held  <= fifo_entry;
+        end
+
+    wire        entry_first = entry_held[10];
+    wire        entry_last  = entry_held[9];
+    wire        entry_good  = entry_held[8];
+    wire [7:0]  entry_byte  = entry_held[7:0];
+
+    reg         in_frame;
+    reg         pause;
+    reg  [10:0] index;
+    reg  [10:0] byte_number;
+    reg  [47:0] window;
+    reg         shifted;
+    reg         sum_word;
+    reg         ended;
+    reg         ended_good;
+    reg         may_request;
+    reg         may_arp;
+
+    wire        executor_idle;
+    reg         start_pending;
+
+    // byte window
+    assign pop = !fifo_empty && !pause;
+
+    wire accepted = entry_valid && (entry_first || in_frame);
+
+    always @(posedge sys_clk or posedge parse_reset)
+        if (parse_reset) begin
+            in_frame    <= 1'b0;
+            pause       <= 1'b0;
+            index       <= 11'd0;
+            byte_number <= 11'd0;
+            window      <= 48'd0;
+            shifted     <= 1'b0;
+            sum_word    <= 1'b0;
+            ended       <= 1'b0;
+            ended_good  <= 1'b0;
+            may_request <= 1'b0;
+            may_arp     <= 1'b0;
+        end else begin
+            shifted    <= accepted;
+            ended      <= accepted && entry_last;
+
+            // IPv4 header words end at the odd bytes 15 to 33
+            sum_word   <= accepted && !entry_first && index[0]
+                       && (index >= 11'd15) && (index <= 11'd33);
+
+            ended_good <= entry_good;
+            pause      <= pop && fifo_entry[9];
+
+            if (accepted) begin
+                window   <= {window[39:0], entry_byte};
+                in_frame <= !entry_last;
+                if (entry_first) begin
+                    index       <= 11'd1;
+                    byte_number <= 11'd0;
+                    may_request <= executor_idle && !start_pending;
+                    may_arp     <= !arp_valid;
+                end else if (index != 11'h7FF) begin
+                    index       <= index + 11'd1;
+                    byte_number <= index;
+                end
+            end
+        end
+
+    // field checks
+    reg         destination_ok;
+    reg         type_ip;
+    reg         type_arp;
+    reg         ip_version_ok;
+    reg  [15:0] ip_length;
+    reg         ip_whole;
+    reg         ip_udp;
+    reg         ip_target_ok;
+    reg  [19:0] ip_sum;
+    reg  [16:0] ip_sum_folded;
+    reg         ip_sum_ok;
+    reg         port_ok;
+    reg  [15:0] udp_length;
+    reg         arp_format_ok;
+    reg         arp_request;
+    reg         arp_target_ok;
+    reg         magic_ok;
+    reg  [15:0] sequence_number;
+    reg  [4:0]  operations;
+    reg         operations_ok;
+    reg         operation_bad;
+
+    wire        check = shifted;
+
+    // Payload word w ends at byte 45 + 4 w, where index[10:2] is 11 + w.
+    // Operation words are the even words from 2 up to 2 operations.
+    reg  [8:0]  op_bound;
+
+    always @(posedge sys_clk)
+        op_bound <= {3'd0, operations, 1'b0} + 9'd13;
+
+    wire [8:0]  word_number  = index[10:2];
+    wire        payload_end  = check && (index >= 11'd46) && (index[1:0] == 2'b10);
+
+    // payload words
+    // The word decode is registered, and the word is checked and stored one
+    // clock later, which is still ahead of the FCS.
+    reg         word_magic;
+    reg         word_count;
+    reg         word_operation;
+    reg         word_store;
+    reg  [5:0]  word_address;
+    reg  [31:0] word_value;
+
+    always @(posedge sys_clk or posedge parse_reset)
+        if (parse_reset) begin
+            word_magic     <= 1'b0;
+            word_count     <= 1'b0;
+            word_operation <= 1'b0;
+            word_store     <= 1'b0;
+            word_address   <= 6'd0;
+            word_value     <= 32'd0;
+        end else begin
+            word_magic     <= payload_end && (word_number == 9'd11);
+            word_count     <= payload_end && (word_number == 9'd12);
+            word_operation <= payload_end && word_number[0] && (word_number >= 9'd13)
+                           && (word_number < op_bound);
+            word_store     <= payload_end && may_request
+                           && (word_number < 9'd11 + {3'd0, BUFFER_WORDS});
+            word_address   <= word_number[5:0] - 6'd11;
+            word_value     <= window[31:0];
+        end
+
+    // header and request checks
+    always @(posedge sys_clk or posedge parse_reset)
+        if (parse_reset) begin
+            destination_ok  <= 1'b0;
+            type_ip         <= 1'b0;
+            type_arp        <= 1'b0;
+            ip_version_ok   <= 1'b0;
+            ip_length       <= 16'd0;
+            ip_whole        <= 1'b0;
+            ip_udp          <= 1'b0;
+            ip_target_ok    <= 1'b0;
+            ip_sum          <= 20'd0;
+            ip_sum_folded   <= 17'd0;
+            ip_sum_ok       <= 1'b0;
+            port_ok         <= 1'b0;
+            udp_length      <= 16'd0;
+            arp_format_ok   <= 1'b0;
+            arp_request     <= 1'b0;
+            arp_target_ok   <= 1'b0;
+            magic_ok        <= 1'b0;
+            operations      <= 5'd0;
+            operations_ok   <= 1'b0;
+            operation_bad   <= 1'b0;
+        end else if (accepted && entry_first) begin
+            destination_ok <= 1'b0;
+            type_ip        <= 1'b0;
+            type_arp       <= 1'b0;
+            ip_version_ok  <= 1'b0;
+            ip_whole       <= 1'b0;
+            ip_udp         <= 1'b0;
+            ip_target_ok   <= 1'b0;
+            ip_sum         <= 20'd0;
+            ip_sum_ok      <= 1'b0;
+            port_ok        <= 1'b0;
+            arp_format_ok  <= 1'b0;
+            arp_request    <= 1'b0;
+            arp_target_ok  <= 1'b0;
+            magic_ok       <= 1'b0;
+            operations_ok  <= 1'b0;
+            operation_bad  <= 1'b0;
+        end else begin
+            if (check)
+                case (byte_number)
+                    // Ethernet
+                    11'd5:  destination_ok <= (window == local_mac) || (window == 48'hFFFFFFFFFFFF);
+                    11'd13: begin
+                        type_ip  <= (window[15:0] == 16'h0800);
+                        type_arp <= (window[15:0] == 16'h0806);
+                    end
+
+                    // IPv4 header, or the ARP fields at the same offsets
+                    11'd14: ip_version_ok <= (window[7:0] == 8'h45);
+                    11'd17: begin
+                        ip_length     <= window[15:0];
+                        arp_format_ok <= (window[31:0] == 32'h00010800);
+                    end
+                    11'd19: arp_format_ok <= arp_format_ok && (window[15:0] == 16'h0604);
+                    11'd21: begin
+                        ip_whole    <= (window[13:0] == 14'd0);
+                        arp_request <= (window[15:0] == 16'h0001);
+                    end
+                    11'd23: ip_udp <= (window[7:0] == 8'h11);
+                    11'd33: ip_target_ok <= (window[31:0] == local_ip);
+                    11'd35: ip_sum_folded <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
+                    11'd36: ip_sum_ok <= ((ip_sum_folded[15:0] + {15'd0, ip_sum_folded[16]}) == 16'hFFFF);
+                    11'd37: port_ok <= (window[15:0] == register_port);
+                    11'd39: udp_length <= window[15:0];
+                    11'd41: arp_target_ok <= (window[31:0] == local_ip);
+                    default: ;
+                endcase
+
+            // header checksum
+            if (sum_word)
+                ip_sum <= ip_sum + {4'd0, window[15:0]};
+
+            // request payload
+            if (word_magic)
+                magic_ok <= (word_value == REQUEST_HEADER);
+            if (word_count) begin
+                operations    <= word_value[4:0];
+                operations_ok <= (word_value[7:0] >= 8'd1) && (word_value[7:0] <= 8'd16);
+            end
+            if (word_operation && (word_value[31:24] > 8'd1))
+                operation_bad <= 1'b1;
+        end
+
+    // addresses of a possible reply, written only while they are free
+    always @(posedge sys_clk or posedge sys_reset)
+        if (sys_reset) begin
+            reply_mac       <= 48'd0;
+            reply_ip        <= 32'd0;
+            reply_port      <= 16'd0;
+            arp_mac         <= 48'd0;
+            arp_ip          <= 32'd0;
+            sequence_number <= 16'd0;
+        end else begin
+            if (may_request) begin
+                if (check && byte_number == 11'd11) reply_mac  <= window;
+                if (check && byte_number == 11'd29) reply_ip   <= window[31:0];
+                if (check && byte_number == 11'd35) reply_port <= window[15:0];
+                if (word_count)                     sequence_number <= word_value[31:16];
+            end
+            if (check && may_arp) begin
+                if (byte_number == 11'd27) arp_mac <= window;
+                if (byte_number == 11'd31) arp_ip  <= window[31:0];
+            end
+        end
+
+    // ========================================================================
+    // Verdict
+    // ========================================================================
+    // The length sums settle long before the frame ends and are registered.
+    // The frame length is compared one clock early against one byte less,
+    // because index then holds the count before the last byte.
+    reg         lengths_match;
+    reg  [16:0] needed_before_last;
+    reg         long_enough;
+    reg         request_fits;
+
+    // lengths
+    always @(posedge sys_clk) begin
+        lengths_match      <= ({1'b0, udp_length} + 17'd20 == {1'b0, ip_length});
+        needed_before_last <= {1'b0, ip_length} + 17'd17;
+        long_enough        <= ({6'd0, index} >= needed_before_last);
+        request_fits       <= ({1'b0, udp_length} >= {8'd0, operations, 3'b000} + 17'd16);
+    end
+
+    // frame kinds
+    wire arp_frame = type_arp && destination_ok && arp_format_ok && arp_request
+                  && arp_target_ok;
+
+    wire udp_frame = type_ip && destination_ok && ip_version_ok && ip_whole && ip_udp
+                  && ip_target_ok && ip_sum_ok && port_ok && lengths_match && long_enough;
+
+    wire request_ok = magic_ok && operations_ok && !operation_bad && request_fits;
+
+    // The start is registered. A frame that begins meanwhile sees it
+    // through start_pending and is not taken as a request.
+    wire start_request = ended && ended_good && udp_frame && may_request && request_ok;
+
+    // ARP request and counters
+    always @(posedge sys_clk or posedge sys_reset)
+        if (sys_reset) begin
+            start_pending     <= 1'b0;
+            arp_valid         <= 1'b0;
+            bad_request_count <= 16'd0;
+            frame_error_count <= 16'd0;
+            overrun_count     <= 16'd0;
+        end else begin
+            start_pending <= start_request;
+
+            if (arp_valid && arp_ready)
+                arp_valid <= 1'b0;
+
+            if (ended && !ended_good)
+                frame_error_count <= frame_error_count + 16'd1;
+
+            if (ended && ended_good && arp_frame && may_arp)
+                arp_valid <= 1'b1;
+
+            if (ended && ended_good && udp_frame) begin
+                if (!may_request)
+                    overrun_count <= overrun_count + 16'd1;
+                else if (!request_ok)
+                    bad_request_count <= bad_request_count + 16'd1;
+            end
+        end
+
+    // ========================================================================
+    // Request executor
+    // ========================================================================
+    // The request words are kept in a buffer that the reply overwrites in
+    // place. The parser writes it only while the executor is idle, and the
+    // executor starts after the FCS, so the two writers never meet. The
+    // buffer is distributed RAM, because its registered output feeds the
+    // transmitter's block RAM without a further stage.
+    localparam [3:0] EXEC_IDLE       = 4'd0;
+    localparam [3:0] EXEC_READ_OP    = 4'd1;
+    localparam [3:0] EXEC_READ_DATA  = 4'd2;
+    localparam [3:0] EXEC_LATCH_DATA = 4'd3;
+    localparam [3:0] EXEC_REQUEST    = 4'd4;
+    localparam [3:0] EXEC_WAIT       = 4'd5;
+    localparam [3:0] EXEC_WRITE_OP   = 4'd6;
+    localparam [3:0] EXEC_WRITE_DATA = 4'd7;
+    localparam [3:0] EXEC_WRITE_HEAD = 4'd8;
+    localparam [3:0] EXEC_WRITE_SEQ  = 4'd9;
+    localparam [3:0] EXEC_REPLY      = 4'd10;
+
+    reg  [3:0]  exec_state;
+    reg  [4:0]  exec_count;
+    reg  [3:0]  operation;
+    reg  [7:0]  operation_code;
+    reg  [7:0]  result_status;
+    reg  [31:0] result_data;
+    reg  [5:0]  op_address;
+    reg  [5:0]  data_address;
+    reg  [5:0]  reply_index;
+    reg  [5:0]  reply_final;
+
+    (* ram_style = "distributed" *)
+    reg  [31:0] buffer [0:63];
+    reg  [31:0] buffer_read;
+    reg  [5:0]  read_address;
+    reg         write_enable;
+    reg  [5:0]  write_address;
+    reg  [31:0] write_data;
+
+    assign executor_idle = (exec_state == EXEC_IDLE);
+
+    // buffer ports
+    always @(*) begin
+        write_enable  = word_store;
+        write_address = word_address;
+        write_data    = word_value;
+        case (exec_state)
+            EXEC_WRITE_OP: begin
+                write_enable  = 1'b1;
+                write_address = op_address;
+                write_data    = {operation_code, result_status, bus_address};
+            end
+            EXEC_WRITE_DATA: begin
+                write_enable  = 1'b1;
+                write_address = data_address;
+                write_data    = result_data;
+            end
+            EXEC_WRITE_HEAD: begin
+                write_enable  = 1'b1;
+                write_address = 6'd0;
+                write_data    = REPLY_HEADER;
+            end
+            EXEC_WRITE_SEQ: begin
+                write_enable  = 1'b1;
+                write_address = 6'd1;
+                write_data    = {sequence_number, 11'd0, exec_count};
+            end
+            default: ;
+        endcase
+    end
+
+    always @(posedge sys_clk)
+        if (write_enable)
+            buffer[write_address] <= write_data;
+
+    always @(posedge sys_clk)
+        buffer_read <= buffer[read_address];
+
+    // reply queue
+    // Reply words are fetched ahead into a queue of three with one fetch in
+    // flight, so the buffer address never waits on reply_ready.
+    reg  [31:0] queue0;
+    reg  [31:0] queue1;
+    reg  [31:0] queue2;
+    reg  [1:0]  queue_count;
+    reg         fetched;
+    reg         fetch_open;
+
+    wire       replying   = (exec_state == EXEC_REPLY);
+    wire       fetch      = fetch_open && ({1'b0, queue_count} + {2'd0, fetched} <= 3'd2);
+    wire       reply_take = reply_valid && reply_ready;
+    wire [1:0] remaining  = queue_count - {1'b0, reply_take};
+
+    assign reply_valid = replying && (queue_count != 2'd0);
+    assign reply_data  = queue0;
+    assign reply_last  = reply_valid && (reply_index == reply_final);
+
+    always @(posedge sys_clk or posedge sys_reset)
+        if (sys_reset) begin
+            queue0      <= 32'd0;
+            queue1      <= 32'd0;
+            queue2      <= 32'd0;
+            queue_count <= 2'd0;
+            fetched     <= 1'b0;
+        end else begin
+            fetched <= fetch;
+            if (reply_take) begin
+                queue0 <= queue1;
+                queue1 <= queue2;
+            end
+            if (fetched)
+                case (remaining)
+                    2'd0:    queue0 <= buffer_read;
+                    2'd1:    queue1 <= buffer_read;
+                    default: queue2 <= buffer_read;
+                endcase
+            queue_count <= replying ? remaining + {1'b0, fetched} : 2'd0;
+        end
+
+    // sequencer
+    // Buffer addresses are kept in registers and set one clock ahead of
+    // their use. A read that ends with an error status returns zero.
+    always @(posedge sys_clk or posedge sys_reset)
+        if (sys_reset) begin
+            exec_state     <= EXEC_IDLE;
+            exec_count     <= 5'd0;
+            operation      <= 4'd0;
+            operation_code <= 8'd0;
+            result_status  <= 8'd0;
+            result_data    <= 32'd0;
+            op_address     <= 6'd2;
+            data_address   <= 6'd3;
+            reply_index    <= 6'd0;
+            reply_final    <= 6'd0;
+            read_address   <= 6'd0;
+            fetch_open     <= 1'b0;
+            bus_valid      <= 1'b0;
+            bus_write      <= 1'b0;
+            bus_address    <= 16'd0;
+            bus_write_data <= 32'd0;
+        end else
+            case (exec_state)
+                EXEC_IDLE:
+                    if (start_pending) begin
+                        exec_count   <= operations;
+                        operation    <= 4'd0;
+                        op_address   <= 6'd2;
+                        data_address <= 6'd3;
+                        read_address <= 6'd2;
+                        reply_final  <= {operations, 1'b0} + 6'd1;
+                        exec_state   <= EXEC_READ_OP;
+                    end
+
+                EXEC_READ_OP: begin
+                    read_address <= data_address;
+                    exec_state   <= EXEC_READ_DATA;
+                end
+
+                EXEC_READ_DATA: begin
+                    operation_code <= buffer_read[31:24];
+                    bus_write      <= buffer_read[24];
+                    bus_address    <= buffer_read[15:0];
+                    exec_state     <= EXEC_LATCH_DATA;
+                end
+
+                EXEC_LATCH_DATA: begin
+                    bus_write_data <= buffer_read;
+                    bus_valid      <= 1'b1;
+                    exec_state     <= EXEC_REQUEST;
+                end
+
+                EXEC_REQUEST:
+                    if (bus_ready) begin
+                        bus_valid <= 1'b0;
+                        if (bus_done) begin
+                            result_status <= {6'd0, bus_status};
+                            result_data   <= bus_write ? bus_write_data
+                                           : (bus_status == 2'd0) ? bus_read_data : 32'd0;
+                            exec_state    <= EXEC_WRITE_OP;
+                        end else
+                            exec_state <= EXEC_WAIT;
+                    end
+
+                EXEC_WAIT:
+                    if (bus_done) begin
+                        result_status <= {6'd0, bus_status};
+                        result_data   <= bus_write ? bus_write_data
+                                       : (bus_status == 2'd0) ? bus_read_data : 32'd0;
+                        exec_state    <= EXEC_WRITE_OP;
+                    end
+
+                EXEC_WRITE_OP:
+                    exec_state <= EXEC_WRITE_DATA;
+
+                EXEC_WRITE_DATA: begin
+                    operation    <= operation + 4'd1;
+                    op_address   <= op_address + 6'd2;
+                    data_address <= data_address + 6'd2;
+                    read_address <= op_address + 6'd2;
+                    if ({1'b0, operation} + 5'd1 == exec_count)
+                        exec_state <= EXEC_WRITE_HEAD;
+                    else
+                        exec_state <= EXEC_READ_OP;
+                end
+
+                EXEC_WRITE_HEAD:
+                    exec_state <= EXEC_WRITE_SEQ;
+
+                EXEC_WRITE_SEQ: begin
+                    read_address <= 6'd0;
+                    fetch_open   <= 1'b1;
+                    reply_index  <= 6'd0;
+                    exec_state   <= EXEC_REPLY;
+                end
+
+                EXEC_REPLY: begin
+                    if (fetch) begin
+                        read_address <= read_address + 6'd1;
+                        if (read_address == reply_final)
+                            fetch_open <= 1'b0;
+                    end
+                    if (reply_take) begin
+                        reply_index <= reply_index + 6'd1;
+                        if (reply_last)
+                            exec_state <= EXEC_IDLE;
+                    end
+                end
+
+                default:
+                    exec_state <= EXEC_IDLE;
+            endcase
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,430 @@
+// ---------------------------------------------------------------------------
+// mtd_eth_tx.v   datagram arbiter, UDP/IP framing and RGMII transmit
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module mtd_eth_tx (
+    input  wire        clk,
+    input  wire        reset,
+
+    // addresses
+    input  wire [47:0] local_mac,
+    input  wire [31:0] local_ip,
+    input  wire [47:0] host_mac,
+    input  wire [31:0] host_ip,
+    input  wire [15:0] host_port,
+    input  wire [15:0] register_port,
+
+    // register replies
+    input  wire        reply_valid,
+    output wire        reply_ready,
+    input  wire [31:0] reply_data,
+    input  wire        reply_last,
+    input  wire [47:0] reply_mac,
+    input  wire [31:0] reply_ip,
+    input  wire [15:0] reply_port,
+
+    // ARP replies
+    input  wire        arp_valid,
+    output wire        arp_ready,
+    input  wire [47:0] arp_mac,
+    input  wire [31:0] arp_ip,
+
+    // status datagrams
+    input  wire        status_valid,
+    output wire        status_ready,
+    input  wire [31:0] status_data,
+    input  wire        status_last,
+
+    // detection datagrams
+    input  wire [1:0]  list_valid,
+    output wire [1:0]  list_ready,
+    input  wire [63:0] list_data,
+    input  wire [1:0]  list_last,
+
+    // RGMII
+    output wire        eth_txc,
+    output wire        eth_tx_ctl,
+    output wire [3:0]  eth_txd
+);
+
+    localparam [7:0] MAX_WORDS    = 8'd140;
+    localparam [5:0] HEADER_LAST  = 6'd41;
+    localparam [5:0] MINIMUM_LAST = 6'd59;
+    localparam [5:0] GAP_LAST     = 6'd10;
+
+    localparam [2:0] SOURCE_ARP    = 3'd0;
+    localparam [2:0] SOURCE_REPLY  = 3'd1;
+    localparam [2:0] SOURCE_STATUS = 3'd2;
+    localparam [2:0] SOURCE_LIST0  = 3'd3;
+    localparam [2:0] SOURCE_LIST1  = 3'd4;
+
+    localparam [3:0] IDLE     = 4'd0;
+    localparam [3:0] LOAD     = 4'd1;
+    localparam [3:0] LENGTH   = 4'd2;
+    localparam [3:0] CHECKSUM = 4'd3;
+    localparam [3:0] PREAMBLE = 4'd4;
+    localparam [3:0] HEADER   = 4'd5;
+    localparam [3:0] PAYLOAD  = 4'd6;
+    localparam [3:0] PAD      = 4'd7;
+    localparam [3:0] FCS      = 4'd8;
+    localparam [3:0] GAP      = 4'd9;
+
+    localparam [1:0] KIND_IDLE     = 2'd0;
+    localparam [1:0] KIND_PREAMBLE = 2'd1;
+    localparam [1:0] KIND_DATA     = 2'd2;
+    localparam [1:0] KIND_FCS      = 2'd3;
+
+    reg  [3:0]   state;
+    reg  [2:0]   source;
+    reg          list_turn;
+    reg  [335:0] header;
+    reg  [15:0]  identification;
+    reg  [7:0]   word_count;
+    reg  [5:0]   count;
+    reg  [1:0]   lane;
+    reg  [7:0]   word_index;
+    reg  [7:0]   read_index;
+    reg  [31:0]  payload_word;
+
+    // ========================================================================
+    // Source selection
+    // ========================================================================
+    // A source keeps valid high from the first word of a payload to the
+    // last. Valid dropping earlier aborts the payload, which clears a
+    // source that was reset halfway.
+    wire pick_list0 = list_valid[0] && (!list_turn || !list_valid[1]);
+    wire pick_list1 = list_valid[1] && ( list_turn || !list_valid[0]);
+    wire pick_any   = reply_valid || status_valid || pick_list0 || pick_list1;
+
+    wire loading = (state == LOAD);
+
+    // ready
+    assign arp_ready     = (state == IDLE) && arp_valid && !reset;
+    assign reply_ready   = loading && (source == SOURCE_REPLY);
+    assign status_ready  = loading && (source == SOURCE_STATUS);
+    assign list_ready[0] = loading && (source == SOURCE_LIST0);
+    assign list_ready[1] = loading && (source == SOURCE_LIST1);
+
+    reg        source_valid;
+    reg [31:0] source_data;
+    reg        source_last;
+
+    // source in load
+    always @(*)
+        case (source)
+            SOURCE_REPLY: begin
+                source_valid = reply_valid;
+                source_data  = reply_data;
+                source_last  = reply_last;
+            end
+            SOURCE_STATUS: begin
+                source_valid = status_valid;
+                source_data  = status_data;
+                source_last  = status_last;
+            end
+            SOURCE_LIST0: begin
+                source_valid = list_valid[0];
+                source_data  = list_data[31:0];
+                source_last  = list_last[0];
+            end
+            SOURCE_LIST1: begin
+                source_valid = list_valid[1];
+                source_data  = list_data[63:32];
+                source_last  = list_last[1];
+            end
+            default: begin
+                source_valid = 1'b0;
+                source_data  = 32'd0;
+                source_last  = 1'b0;
+            end
+        endcase
+
+    // ========================================================================
+    // Header templates
+    // ========================================================================
+    // Byte 0 of the frame sits in bits 335:328. Lengths, identification and
+    // checksum are filled in once the payload length is known.
+
+    // destination
+    wire [47:0] target_mac  = reply_valid ? reply_mac  : host_mac;
+    wire [31:0] target_ip   = reply_valid ? reply_ip   : host_ip;
+    wire [15:0] target_port = reply_valid ? reply_port : host_port;
+
+    wire [335:0] udp_header = {
+        target_mac, local_mac, 16'h0800,
+        8'h45, 8'h00, 16'h0000, 16'h0000, 16'h4000, 8'h40, 8'h11, 16'h0000,
+        local_ip, target_ip,
+        register_port, target_port, 16'h0000, 16'h0000
+    };
+
+    wire [335:0] arp_header = {
+        arp_mac, local_mac, 16'h0806,
+        16'h0001, 16'h0800, 8'h06, 8'h04, 16'h0002,
+        local_mac, local_ip, arp_mac, arp_ip
+    };
+
+    // lengths
+    wire [9:0]  payload_bytes = {word_count, 2'b00};
+    wire [15:0] ip_length     = {6'd0, payload_bytes} + 16'd28;
+    wire [15:0] udp_length    = {6'd0, payload_bytes} + 16'd8;
+
+    // ========================================================================
+    // IPv4 header checksum
+    // ========================================================================
+    // The constant words 0x4500, 0x4000 and 0x4011 add up to 0xC511.
+    reg [16:0] sum_length;
+    reg [16:0] sum_source;
+    reg [16:0] sum_target;
+    reg [17:0] sum_left;
+    reg [17:0] sum_right;
+    reg [18:0] sum_total;
+    reg [16:0] sum_folded;
+
+    always @(posedge clk) begin
+        sum_length <= {1'b0, header[207:192]} + {1'b0, header[191:176]};
+        sum_source <= {1'b0, header[127:112]} + {1'b0, header[111:96]};
+        sum_target <= {1'b0, header[95:80]}   + {1'b0, header[79:64]};
+        sum_left   <= {1'b0, sum_length} + {1'b0, sum_source};
+        sum_right  <= {1'b0, sum_target} + 18'h0C511;
+        sum_total  <= {1'b0, sum_left} + {1'b0, sum_right};
+        sum_folded <= {1'b0, sum_total[15:0]} + {14'd0, sum_total[18:16]};
+    end
+
+    wire [15:0] checksum = ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
+
+    // ========================================================================
+    // Payload buffer
+    // ========================================================================
+    // Words beyond the 140th are taken and dropped, so an overlong payload
+    // is cut instead of stalling its source. A read and a write of the same
+    // word meet only at word 0 while a payload loads, and that word is read
+    // again before it is sent.
+    (* no_rw_check *)
+    reg  [31:0] buffer [0:255];
+    reg  [31:0] buffer_word;
+    reg  [31:0] buffer_held;
+
+    wire take = loading && source_valid;
+
+    // write
+    always @(posedge clk)
+        if (take && word_count != MAX_WORDS)
+            buffer[word_count] <= source_data;
+
+    // The block RAM output goes straight into a register, because its
+    // clock-to-output time leaves no room for logic at 166 MHz.
+    always @(posedge clk) begin
+        buffer_word <= buffer[read_index];
+        buffer_held <= buffer_word;
+    end
+
+    // ========================================================================
+    // Frame sequencer
+    // ========================================================================
+    reg  [7:0] a_byte;
+    reg  [1:0] a_kind;
+    reg  [1:0] a_fcs_index;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            state          <= IDLE;
+            source         <= SOURCE_ARP;
+            list_turn      <= 1'b0;
+            header         <= 336'd0;
+            identification <= 16'd0;
+            word_count     <= 8'd0;
+            count          <= 6'd0;
+            lane           <= 2'd0;
+            word_index     <= 8'd0;
+            read_index     <= 8'd0;
+            payload_word   <= 32'd0;
+            a_byte         <= 8'd0;
+            a_kind         <= KIND_IDLE;
+            a_fcs_index    <= 2'd0;
+        end else begin
+            a_kind <= KIND_IDLE;
+            a_byte <= 8'd0;
+
+            case (state)
+                IDLE: begin
+                    word_count <= 8'd0;
+                    count      <= 6'd0;
+                    read_index <= 8'd0;
+                    if (arp_valid) begin
+                        source <= SOURCE_ARP;
+                        header <= arp_header;
+                        state  <= PREAMBLE;
+                    end else if (pick_any) begin
+                        header <= udp_header;
+                        state  <= LOAD;
+                        if (reply_valid)
+                            source <= SOURCE_REPLY;
+                        else if (status_valid)
+                            source <= SOURCE_STATUS;
+                        else if (pick_list0) begin
+                            source    <= SOURCE_LIST0;
+                            list_turn <= 1'b1;
+                        end else begin
+                            source    <= SOURCE_LIST1;
+                            list_turn <= 1'b0;
+                        end
+                    end
+                end
+
+                LOAD: begin
+                    if (!source_valid)
+                        state <= IDLE;
+                    else begin
+                        if (word_count != MAX_WORDS)
+                            word_count <= word_count + 8'd1;
+                        if (source_last)
+                            state <= LENGTH;
+                    end
+                end
+
+                LENGTH: begin
+                    header[207:192] <= ip_length;
+                    header[191:176] <= identification;
+                    header[31:16]   <= udp_length;
+                    identification  <= identification + 16'd1;
+                    state           <= CHECKSUM;
+                end
+
+                // checksum pipeline settles in five clocks
+                CHECKSUM: begin
+                    count <= count + 6'd1;
+                    if (count == 6'd4) begin
+                        header[143:128] <= checksum;
+                        count           <= 6'd0;
+                        state           <= PREAMBLE;
+                    end
+                end
+
+                PREAMBLE: begin
+                    a_kind <= KIND_PREAMBLE;
+                    a_byte <= (count == 6'd7) ? 8'hD5 : 8'h55;
+                    count  <= count + 6'd1;
+                    if (count == 6'd7) begin
+                        count <= 6'd0;
+                        state <= HEADER;
+                    end
+                end
+
+                HEADER: begin
+                    a_kind <= KIND_DATA;
+                    a_byte <= header[335:328];
+                    header <= {header[327:0], 8'h00};
+                    count  <= count + 6'd1;
+                    if (count == HEADER_LAST) begin
+                        payload_word <= buffer_held;
+                        read_index   <= 8'd1;
+                        lane         <= 2'd0;
+                        word_index   <= 8'd0;
+                        state        <= (source == SOURCE_ARP) ? PAD : PAYLOAD;
+                    end
+                end
+
+                PAYLOAD: begin
+                    a_kind       <= KIND_DATA;
+                    a_byte       <= payload_word[31:24];
+                    payload_word <= {payload_word[23:0], 8'h00};
+                    lane         <= lane + 2'd1;
+                    if (count != 6'd63)
+                        count <= count + 6'd1;
+                    if (lane == 2'd3) begin
+                        payload_word <= buffer_held;
+                        read_index   <= read_index + 8'd1;
+                        word_index   <= word_index + 8'd1;
+                        // pad to 60 bytes
+                        if (word_index == word_count - 8'd1) begin
+                            if (count < MINIMUM_LAST)
+                                state <= PAD;
+                            else begin
+                                count <= 6'd0;
+                                state <= FCS;
+                            end
+                        end
+                    end
+                end
+
+                PAD: begin
+                    a_kind <= KIND_DATA;
+                    count  <= count + 6'd1;
+                    if (count == MINIMUM_LAST) begin
+                        count <= 6'd0;
+                        state <= FCS;
+                    end
+                end
+
+                FCS: begin
+                    a_kind      <= KIND_FCS;
+                    a_fcs_index <= count[1:0];
+                    count       <= count + 6'd1;
+                    if (count == 6'd3) begin
+                        count <= 6'd0;
+                        state <= GAP;
+                    end
+                end
+
+                // the clock spent in IDLE completes the 12-byte gap
+                GAP: begin
+                    count <= count + 6'd1;
+                    if (count == GAP_LAST)
+                        state <= IDLE;
+                end
+
+                default:
+                    state <= IDLE;
+            endcase
+        end
+
+    // ========================================================================
+    // CRC and output stage
+    // ========================================================================
+    // Stage A names each byte and stage B drives the pins. The CRC is
+    // updated from stage A, so it holds every data byte when the first FCS
+    // slot moves into stage B.
+    reg  [31:0] crc;
+    wire [31:0] crc_next;
+    reg  [7:0]  b_byte;
+    reg         b_enable;
+
+    mtd_eth_crc crc_step (
+        .crc  (crc),
+        .data (a_byte),
+        .next (crc_next)
+    );
+
+    // FCS, least significant byte first
+    wire [31:0] fcs      = ~crc;
+    wire [7:0]  fcs_byte = fcs[{a_fcs_index, 3'b000} +: 8];
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            crc      <= 32'hFFFFFFFF;
+            b_byte   <= 8'd0;
+            b_enable <= 1'b0;
+        end else begin
+            if (a_kind == KIND_PREAMBLE)
+                crc <= 32'hFFFFFFFF;
+            else if (a_kind == KIND_DATA)
+                crc <= crc_next;
+
+            b_byte   <= (a_kind == KIND_FCS) ? fcs_byte : a_byte;
+            b_enable <= (a_kind != KIND_IDLE);
+        end
+
+    // pins
+    mtd_eth_ddr_out ddr_out (
+        .clk        (clk),
+        .tx_enable  (b_enable),
+        .tx_byte    (b_byte),
+        .eth_txc    (eth_txc),
+        .eth_tx_ctl (eth_tx_ctl),
+        .eth_txd    (eth_txd)
+    );
+
+endmodule
+
+`default_nettype wire

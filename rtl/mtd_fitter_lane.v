@@ -1,0 +1,173 @@
+// ---------------------------------------------------------------------------
+// mtd_fitter_lane.v   one hypothesis scored against the pair stream
+// ---------------------------------------------------------------------------
+`default_nettype none
+`include "mtd_defs.vh"
+
+module mtd_fitter_lane (
+    input  wire                    clk,
+    input  wire                    reset,
+    input  wire                    load,
+    input  wire [`AFFINE_WIDTH-1:0] load_map,
+    input  wire                    clear,
+    input  wire [15:0]             limit,
+    input  wire                    point_valid,
+    input  wire [55:0]             point,
+    output reg                     residual_valid,
+    output reg                     residual_inlier,
+    output reg  [26:0]             score,
+    output reg  [10:0]             inliers
+);
+    // =======================================================================
+    // Hypothesis
+    // =======================================================================
+    reg signed [17:0] m11, m12, m21, m22;
+    reg        [19:0] t1, t2;
+
+    always @(posedge clk)
+        if (load) begin
+            m11 <= load_map[`AFFINE_M11];
+            m12 <= load_map[`AFFINE_M12];
+            m21 <= load_map[`AFFINE_M21];
+            m22 <= load_map[`AFFINE_M22];
+            t1  <= load_map[`AFFINE_T1];
+            t2  <= load_map[`AFFINE_T2];
+        end
+
+    // =======================================================================
+    // Datapath
+    // =======================================================================
+    // Each lane takes its own copy of the broadcast point, so the multiplier
+    // inputs are driven from registers placed next to this lane.
+    reg [55:0] local_point;
+
+    always @(posedge clk)
+        local_point <= point;
+
+    wire signed [16:0] x  = local_point[55:39];
+    wire signed [16:0] y  = local_point[38:22];
+    wire        [10:0] sx = local_point[21:11];
+    wire        [10:0] sy = local_point[10:0];
+
+    // products
+    reg signed [34:0] product_xx, product_xy, product_yx, product_yy;
+    reg        [10:0] sx_1, sy_1;
+
+    always @(posedge clk) begin
+        product_xx <= m11 * x;
+        product_xy <= m12 * y;
+        product_yx <= m21 * x;
+        product_yy <= m22 * y;
+        sx_1       <= sx;
+        sy_1       <= sy;
+    end
+
+    // sums
+    wire [35:0] full_sum_x = {product_xx[34], product_xx} + {product_xy[34], product_xy};
+    wire [35:0] full_sum_y = {product_yx[34], product_yx} + {product_yy[34], product_yy};
+
+    reg [23:0] sum_x, sum_y;
+    reg [10:0] sx_2, sy_2;
+
+    always @(posedge clk) begin
+        sum_x <= full_sum_x[35:12];
+        sum_y <= full_sum_y[35:12];
+        sx_2  <= sx_1;
+        sy_2  <= sy_1;
+    end
+
+    // The translation enters at bit 12, so the sum bits below 12 are
+    // dropped before it is added and only the carry-free top is kept.
+    wire [24:0] shifted_x = {sum_x[23], sum_x} + {{5{t1[19]}}, t1};
+    wire [24:0] shifted_y = {sum_y[23], sum_y} + {{5{t2[19]}}, t2};
+
+    wire unused_fraction = ^{full_sum_x[11:0], full_sum_y[11:0], shifted_x[3:0], shifted_y[3:0]};
+
+    reg [20:0] model_x, model_y;
+    reg [10:0] sx_3, sy_3;
+
+    always @(posedge clk) begin
+        model_x <= shifted_x[24:4];
+        model_y <= shifted_y[24:4];
+        sx_3    <= sx_2;
+        sy_3    <= sy_2;
+    end
+
+    // errors
+    reg [21:0] error_x, error_y;
+
+    always @(posedge clk) begin
+        error_x <= {model_x[20], model_x} - {{11{sx_3[10]}}, sx_3};
+        error_y <= {model_y[20], model_y} - {{11{sy_3[10]}}, sy_3};
+    end
+
+    // magnitudes clamped to 255
+    wire [21:0] magnitude_x = error_x[21] ? -error_x : error_x;
+    wire [21:0] magnitude_y = error_y[21] ? -error_y : error_y;
+
+    reg [7:0] clamp_x, clamp_y;
+
+    always @(posedge clk) begin
+        clamp_x <= (magnitude_x[21:8] != 14'd0) ? 8'd255 : magnitude_x[7:0];
+        clamp_y <= (magnitude_y[21:8] != 14'd0) ? 8'd255 : magnitude_y[7:0];
+    end
+
+    // squares
+    reg [15:0] square_x, square_y;
+
+    always @(posedge clk) begin
+        square_x <= clamp_x * clamp_x;
+        square_y <= clamp_y * clamp_y;
+    end
+
+    // residual
+    reg [16:0] residual;
+
+    always @(posedge clk)
+        residual <= {1'b0, square_x} + {1'b0, square_y};
+
+    // cost
+    wire        inlier = (residual < {1'b0, limit});
+    reg  [16:0] cost;
+    reg         cost_inlier;
+
+    always @(posedge clk)
+        begin
+            cost        <= inlier ? residual : {1'b0, limit};
+            cost_inlier <= inlier;
+        end
+
+    // =======================================================================
+    // Valid pipeline and accumulation
+    // =======================================================================
+    reg [8:0] valid;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            valid <= 9'd0;
+        else
+            valid <= {valid[7:0], point_valid};
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            residual_valid  <= 1'b0;
+            residual_inlier <= 1'b0;
+        end else begin
+            residual_valid  <= valid[7];
+            residual_inlier <= valid[7] && inlier;
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            score   <= 27'd0;
+            inliers <= 11'd0;
+        end else if (clear) begin
+            score   <= 27'd0;
+            inliers <= 11'd0;
+        end else if (valid[8]) begin
+            score   <= score + {10'd0, cost};
+            inliers <= inliers + {10'd0, cost_inlier};
+        end
+endmodule
+
+`default_nettype wire

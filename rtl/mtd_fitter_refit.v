@@ -1,0 +1,435 @@
+// ---------------------------------------------------------------------------
+// mtd_fitter_refit.v   least-squares refit over the best inliers
+// ---------------------------------------------------------------------------
+`default_nettype none
+`include "mtd_defs.vh"
+
+module mtd_fitter_refit (
+    input  wire                     clk,
+    input  wire                     reset,
+    input  wire                     clear,
+    input  wire                     point_valid,
+    input  wire [55:0]              point,
+    input  wire                     residual_valid,
+    input  wire                     residual_inlier,
+    input  wire                     start,
+    output wire                     busy,
+    output reg                      done,
+    output reg                      success,
+    output reg  [`AFFINE_WIDTH-1:0] map
+);
+    // =======================================================================
+    // Register file
+    // =======================================================================
+    // Entries 5 to 11 hold the sums of products and are overwritten by the
+    // n-scaled moments C once those are formed.
+    localparam [3:0] R_N   = 4'd0,  R_SX  = 4'd1,  R_SY  = 4'd2,  R_SU  = 4'd3,
+                     R_SV  = 4'd4,  R_XX  = 4'd5,  R_XY  = 4'd6,  R_YY  = 4'd7,
+                     R_XU  = 4'd8,  R_YU  = 4'd9,  R_XV  = 4'd10, R_YV  = 4'd11,
+                     R_M11 = 4'd12, R_M12 = 4'd13, R_M21 = 4'd14, R_M22 = 4'd15;
+
+    reg  [47:0] file [0:15];
+    reg         file_write;
+    reg  [3:0]  file_address;
+    reg  [47:0] file_data;
+    wire [3:0]  read_address_a;
+    wire [3:0]  read_address_b;
+    wire [47:0] read_a = file[read_address_a];
+    wire [47:0] read_b = file[read_address_b];
+
+    always @(posedge clk)
+        if (file_write)
+            file[file_address] <= file_data;
+
+    // =======================================================================
+    // Clear and moment accumulation
+    // =======================================================================
+    reg signed [12:0] xs_held, ys_held;
+    reg signed [10:0] u_held, v_held;
+    reg signed [12:0] xs, ys;
+    reg signed [10:0] u, v;
+    reg               clearing;
+    reg               moment_active;
+    reg [3:0]         moment_step;
+
+    always @(posedge clk)
+        if (point_valid) begin
+            xs_held <= point[55:43];
+            ys_held <= point[38:26];
+            u_held  <= point[21:11];
+            v_held  <= point[10:0];
+        end
+
+    always @(posedge clk)
+        if (residual_valid && residual_inlier) begin
+            xs <= xs_held;
+            ys <= ys_held;
+            u  <= u_held;
+            v  <= v_held;
+        end
+
+    wire unused_fraction = ^{point[42:39], point[25:22]};
+
+    // one entry a clock, zeros first and then one pass of twelve sums a pair
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            clearing      <= 1'b0;
+            moment_active <= 1'b0;
+            moment_step   <= 4'd0;
+        end else if (clear) begin
+            clearing      <= 1'b1;
+            moment_active <= 1'b0;
+            moment_step   <= 4'd0;
+        end else if (clearing) begin
+            moment_step <= moment_step + 4'd1;
+            if (moment_step == 4'd15)
+                clearing <= 1'b0;
+        end else if (residual_valid && residual_inlier) begin
+            moment_active <= 1'b1;
+            moment_step   <= 4'd0;
+        end else if (moment_active) begin
+            moment_step <= moment_step + 4'd1;
+            if (moment_step == 4'd11)
+                moment_active <= 1'b0;
+        end
+
+    // one multiplier, products issued three steps ahead of their sum
+    reg signed [17:0] moment_a, moment_b;
+    reg signed [35:0] moment_product;
+
+    wire signed [17:0] xs_wide = {{5{xs[12]}}, xs};
+    wire signed [17:0] ys_wide = {{5{ys[12]}}, ys};
+    wire signed [17:0] u_wide  = {{7{u[10]}}, u};
+    wire signed [17:0] v_wide  = {{7{v[10]}}, v};
+
+    always @(posedge clk) begin
+        case (moment_step)
+            4'd3:    {moment_a, moment_b} <= {xs_wide, xs_wide};
+            4'd4:    {moment_a, moment_b} <= {xs_wide, ys_wide};
+            4'd5:    {moment_a, moment_b} <= {ys_wide, ys_wide};
+            4'd6:    {moment_a, moment_b} <= {xs_wide, u_wide};
+            4'd7:    {moment_a, moment_b} <= {ys_wide, u_wide};
+            4'd8:    {moment_a, moment_b} <= {xs_wide, v_wide};
+            default: {moment_a, moment_b} <= {ys_wide, v_wide};
+        endcase
+        moment_product <= moment_a * moment_b;
+    end
+
+    reg [47:0] moment_addend;
+
+    always @(*)
+        case (moment_step)
+            4'd0:    moment_addend = 48'd1;
+            4'd1:    moment_addend = {{35{xs[12]}}, xs};
+            4'd2:    moment_addend = {{35{ys[12]}}, ys};
+            4'd3:    moment_addend = {{37{u[10]}}, u};
+            4'd4:    moment_addend = {{37{v[10]}}, v};
+            default: moment_addend = {{12{moment_product[35]}}, moment_product};
+        endcase
+
+    // =======================================================================
+    // Wide arithmetic: microcode
+    // =======================================================================
+    localparam [3:0] OP_MSET = 4'd0,   // acc = a b
+                     OP_MSUB = 4'd1,   // acc = acc - a b
+                     OP_MADD = 4'd2,   // acc = acc + a b
+                     OP_STC  = 4'd3,   // dst = acc
+                     OP_SDET = 4'd4,   // det = acc, fail unless det > 0
+                     OP_DIVM = 4'd5,   // dst = trunc(acc 2^12 / det)
+                     OP_TPRE = 4'd6,   // acc = 16 a - (acc >> 8)
+                     OP_DIVT = 4'd7,   // t[dst] = trunc(acc / n)
+                     OP_END  = 4'd8;
+
+    function [15:0] microcode(input [5:0] address);
+        case (address)
+            // C = n S_ab - S_a S_b
+            6'd0:    microcode = {OP_MSET, R_N,   R_XX,  4'd0};
+            6'd1:    microcode = {OP_MSUB, R_SX,  R_SX,  4'd0};
+            6'd2:    microcode = {OP_STC,  4'd0,  4'd0,  R_XX};
+            6'd3:    microcode = {OP_MSET, R_N,   R_XY,  4'd0};
+            6'd4:    microcode = {OP_MSUB, R_SX,  R_SY,  4'd0};
+            6'd5:    microcode = {OP_STC,  4'd0,  4'd0,  R_XY};
+            6'd6:    microcode = {OP_MSET, R_N,   R_YY,  4'd0};
+            6'd7:    microcode = {OP_MSUB, R_SY,  R_SY,  4'd0};
+            6'd8:    microcode = {OP_STC,  4'd0,  4'd0,  R_YY};
+            6'd9:    microcode = {OP_MSET, R_N,   R_XU,  4'd0};
+            6'd10:   microcode = {OP_MSUB, R_SX,  R_SU,  4'd0};
+            6'd11:   microcode = {OP_STC,  4'd0,  4'd0,  R_XU};
+            6'd12:   microcode = {OP_MSET, R_N,   R_YU,  4'd0};
+            6'd13:   microcode = {OP_MSUB, R_SY,  R_SU,  4'd0};
+            6'd14:   microcode = {OP_STC,  4'd0,  4'd0,  R_YU};
+            6'd15:   microcode = {OP_MSET, R_N,   R_XV,  4'd0};
+            6'd16:   microcode = {OP_MSUB, R_SX,  R_SV,  4'd0};
+            6'd17:   microcode = {OP_STC,  4'd0,  4'd0,  R_XV};
+            6'd18:   microcode = {OP_MSET, R_N,   R_YV,  4'd0};
+            6'd19:   microcode = {OP_MSUB, R_SY,  R_SV,  4'd0};
+            6'd20:   microcode = {OP_STC,  4'd0,  4'd0,  R_YV};
+
+            // Det = Cxx Cyy - Cxy^2
+            6'd21:   microcode = {OP_MSET, R_XX,  R_YY,  4'd0};
+            6'd22:   microcode = {OP_MSUB, R_XY,  R_XY,  4'd0};
+            6'd23:   microcode = {OP_SDET, 4'd0,  4'd0,  4'd0};
+
+            // matrix
+            6'd24:   microcode = {OP_MSET, R_XU,  R_YY,  4'd0};
+            6'd25:   microcode = {OP_MSUB, R_YU,  R_XY,  4'd0};
+            6'd26:   microcode = {OP_DIVM, 4'd0,  4'd0,  R_M11};
+            6'd27:   microcode = {OP_MSET, R_YU,  R_XX,  4'd0};
+            6'd28:   microcode = {OP_MSUB, R_XU,  R_XY,  4'd0};
+            6'd29:   microcode = {OP_DIVM, 4'd0,  4'd0,  R_M12};
+            6'd30:   microcode = {OP_MSET, R_XV,  R_YY,  4'd0};
+            6'd31:   microcode = {OP_MSUB, R_YV,  R_XY,  4'd0};
+            6'd32:   microcode = {OP_DIVM, 4'd0,  4'd0,  R_M21};
+            6'd33:   microcode = {OP_MSET, R_YV,  R_XX,  4'd0};
+            6'd34:   microcode = {OP_MSUB, R_XV,  R_XY,  4'd0};
+            6'd35:   microcode = {OP_DIVM, 4'd0,  4'd0,  R_M22};
+
+            // translation
+            6'd36:   microcode = {OP_MSET, R_M11, R_SX,  4'd0};
+            6'd37:   microcode = {OP_MADD, R_M12, R_SY,  4'd0};
+            6'd38:   microcode = {OP_TPRE, R_SU,  4'd0,  4'd0};
+            6'd39:   microcode = {OP_DIVT, 4'd0,  4'd0,  4'd0};
+            6'd40:   microcode = {OP_MSET, R_M21, R_SX,  4'd0};
+            6'd41:   microcode = {OP_MADD, R_M22, R_SY,  4'd0};
+            6'd42:   microcode = {OP_TPRE, R_SV,  4'd0,  4'd0};
+            6'd43:   microcode = {OP_DIVT, 4'd0,  4'd0,  4'd1};
+            default: microcode = {OP_END,  4'd0,  4'd0,  4'd0};
+        endcase
+    endfunction
+
+    localparam [2:0] IDLE     = 3'd0,
+                     FETCH    = 3'd1,
+                     MULTIPLY = 3'd2,
+                     COMBINE  = 3'd3,
+                     DIVISION = 3'd4,
+                     QUOTIENT = 3'd5,
+                     FINISH   = 3'd6;
+
+    reg  [2:0]  state;
+    reg  [5:0]  program_counter;
+    reg  [15:0] instruction;
+    wire [3:0]  opcode      = instruction[15:12];
+    wire [3:0]  source_a    = instruction[11:8];
+    wire [3:0]  source_b    = instruction[7:4];
+    wire [3:0]  destination = instruction[3:0];
+
+    assign busy = (state != IDLE) || clearing || moment_active;
+
+    // =======================================================================
+    // Wide arithmetic: datapath
+    // =======================================================================
+    reg  [95:0]  accumulator;
+    reg  [95:0]  determinant;
+    reg  [47:0]  multiplicand;
+    reg  [48:0]  product_high;
+    reg  [47:0]  product_low;
+    reg  [6:0]   count;
+    reg  [107:0] dividend;
+    reg  [95:0]  divisor;
+    reg  [95:0]  remainder;
+    reg  [20:0]  quotient;
+    reg          quotient_overflow;
+    reg          quotient_negative;
+    reg  [19:0]  t1, t2;
+    reg  [17:0]  m11, m12, m21, m22;
+
+    assign read_address_a = moment_active ? moment_step : source_a;
+    assign read_address_b = (opcode == OP_DIVT) ? R_N : source_b;
+
+    // shift-add multiplier; the sign bit of the multiplier weighs -2^47
+    wire [48:0] addend  = !product_low[0] ? 49'd0
+                        : (count == 7'd47) ? -{multiplicand[47], multiplicand}
+                        : {multiplicand[47], multiplicand};
+    wire [48:0] partial_sum = product_high + addend;
+    wire [95:0] product     = {product_high[47:0], product_low};
+
+    // restoring divider, one quotient bit a clock
+    wire [96:0] partial_remainder = {remainder, dividend[107]};
+    wire [96:0] trial             = partial_remainder - {1'b0, divisor};
+    wire [95:0] magnitude         = accumulator[95] ? -accumulator : accumulator;
+
+    wire [95:0] scaled_source = {{44{read_a[47]}}, read_a, 4'd0};
+    wire [95:0] shifted_acc   = {{8{accumulator[95]}}, accumulator[95:8]};
+
+    wire [21:0] quotient_limit = (opcode == OP_DIVM) ? (22'd131071 + {21'd0, quotient_negative})
+                                                     : (22'd524287 + {21'd0, quotient_negative});
+    wire        quotient_fits  = !quotient_overflow && ({1'b0, quotient} <= quotient_limit);
+    wire [20:0] signed_quotient = quotient_negative ? -quotient : quotient;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            state           <= IDLE;
+            program_counter <= 6'd0;
+            instruction     <= 16'd0;
+            done            <= 1'b0;
+            success         <= 1'b0;
+            map             <= {`AFFINE_WIDTH{1'b0}};
+        end else begin
+            done <= 1'b0;
+            case (state)
+                IDLE:
+                    if (start) begin
+                        program_counter <= 6'd0;
+                        instruction     <= microcode(6'd0);
+                        state           <= FETCH;
+                    end
+
+                FETCH: begin
+                    program_counter <= program_counter + 6'd1;
+                    instruction     <= microcode(program_counter + 6'd1);
+                    case (opcode)
+                        OP_MSET, OP_MSUB, OP_MADD: begin
+                            program_counter <= program_counter;
+                            instruction     <= instruction;
+                            state           <= MULTIPLY;
+                        end
+                        OP_SDET:
+                            if (accumulator[95] || accumulator == 96'd0) begin
+                                success <= 1'b0;
+                                state   <= FINISH;
+                            end
+                        OP_DIVM, OP_DIVT: begin
+                            program_counter <= program_counter;
+                            instruction     <= instruction;
+                            state           <= DIVISION;
+                        end
+                        OP_END: begin
+                            success <= 1'b1;
+                            map     <= {t2, t1, m22, m21, m12, m11};
+                            state   <= FINISH;
+                        end
+                        default: ;
+                    endcase
+                end
+
+                MULTIPLY:
+                    if (count == 7'd47)
+                        state <= COMBINE;
+
+                COMBINE: begin
+                    program_counter <= program_counter + 6'd1;
+                    instruction     <= microcode(program_counter + 6'd1);
+                    state           <= FETCH;
+                end
+
+                DIVISION:
+                    if (count == 7'd107)
+                        state <= QUOTIENT;
+
+                QUOTIENT:
+                    if (!quotient_fits) begin
+                        success <= 1'b0;
+                        state   <= FINISH;
+                    end else begin
+                        program_counter <= program_counter + 6'd1;
+                        instruction     <= microcode(program_counter + 6'd1);
+                        state           <= FETCH;
+                    end
+
+                FINISH: begin
+                    done  <= 1'b1;
+                    state <= IDLE;
+                end
+
+                default:
+                    state <= IDLE;
+            endcase
+        end
+
+    // arithmetic registers
+    always @(posedge clk) begin
+        case (state)
+            FETCH: begin
+                count <= 7'd0;
+                case (opcode)
+                    OP_MSET, OP_MSUB, OP_MADD: begin
+                        multiplicand <= read_a;
+                        product_high <= 49'd0;
+                        product_low  <= read_b;
+                    end
+                    OP_SDET:
+                        determinant <= accumulator;
+                    OP_DIVM: begin
+                        dividend          <= {magnitude, 12'd0};
+                        divisor           <= determinant;
+                        remainder         <= 96'd0;
+                        quotient          <= 21'd0;
+                        quotient_overflow <= 1'b0;
+                        quotient_negative <= accumulator[95];
+                    end
+                    OP_DIVT: begin
+                        dividend          <= {12'd0, magnitude};
+                        divisor           <= {48'd0, read_b};
+                        remainder         <= 96'd0;
+                        quotient          <= 21'd0;
+                        quotient_overflow <= 1'b0;
+                        quotient_negative <= accumulator[95];
+                    end
+                    OP_TPRE:
+                        accumulator <= scaled_source - shifted_acc;
+                    default: ;
+                endcase
+            end
+
+            MULTIPLY: begin
+                count        <= count + 7'd1;
+                product_high <= {partial_sum[48], partial_sum[48:1]};
+                product_low  <= {partial_sum[0], product_low[47:1]};
+            end
+
+            COMBINE:
+                case (opcode)
+                    OP_MSET: accumulator <= product;
+                    OP_MSUB: accumulator <= accumulator - product;
+                    default: accumulator <= accumulator + product;
+                endcase
+
+            DIVISION: begin
+                count             <= count + 7'd1;
+                dividend          <= {dividend[106:0], 1'b0};
+                remainder         <= trial[96] ? partial_remainder[95:0] : trial[95:0];
+                quotient          <= {quotient[19:0], !trial[96]};
+                quotient_overflow <= quotient_overflow | quotient[20];
+            end
+
+            QUOTIENT:
+                case ({opcode == OP_DIVT, destination[1:0]})
+                    3'b000:  m11 <= signed_quotient[17:0];
+                    3'b001:  m12 <= signed_quotient[17:0];
+                    3'b010:  m21 <= signed_quotient[17:0];
+                    3'b011:  m22 <= signed_quotient[17:0];
+                    3'b100:  t1  <= signed_quotient[19:0];
+                    default: t2  <= signed_quotient[19:0];
+                endcase
+
+            default: ;
+        endcase
+    end
+
+    // =======================================================================
+    // Register file writes
+    // =======================================================================
+    wire [47:0] matrix_entry = {{27{signed_quotient[20]}}, signed_quotient};
+
+    always @(*) begin
+        file_write   = 1'b0;
+        file_address = destination;
+        file_data    = accumulator[47:0];
+        if (clearing) begin
+            file_write   = 1'b1;
+            file_address = moment_step;
+            file_data    = 48'd0;
+        end else if (moment_active) begin
+            file_write   = 1'b1;
+            file_address = moment_step;
+            file_data    = read_a + moment_addend;
+        end else if (state == FETCH && opcode == OP_STC)
+            file_write   = 1'b1;
+        else if (state == QUOTIENT && opcode == OP_DIVM && quotient_fits) begin
+            file_write   = 1'b1;
+            file_data    = matrix_entry;
+        end
+    end
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,319 @@
+// ---------------------------------------------------------------------------
+// mtd_list_port.v   detection payload FIFO from pix_clk to sys_clk
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module mtd_list_port (
+    input  wire        pix_clk,
+    input  wire        pix_reset,
+    input  wire        list_valid,
+    output wire        list_ready,
+    input  wire [31:0] list_data,
+    input  wire        list_last,
+
+    input  wire        sys_clk,
+    input  wire        sys_reset,
+    output wire        payload_valid,
+    input  wire        payload_ready,
+    output wire [31:0] payload_data,
+    output wire        payload_last,
+    output reg  [15:0] sent_count,
+    output reg  [15:0] dropped_count
+);
+
+    localparam [7:0]  MAX_WORDS  = 8'd140;
+    localparam [3:0]  PAYLOADS   = 4'd4;
+    localparam        DEPTH_LOG2 = 10;
+    localparam [31:0] HEADER     = 32'h4E4D0101;
+
+    localparam [1:0] RESYNC  = 2'd0;
+    localparam [1:0] IDLE    = 2'd1;
+    localparam [1:0] STORE   = 2'd2;
+    localparam [1:0] DISCARD = 2'd3;
+
+    function [3:0] to_gray(input [3:0] binary);
+        to_gray = binary ^ {1'b0, binary[3:1]};
+    endfunction
+
+    function [3:0] to_binary(input [3:0] gray);
+        to_binary = {gray[3], gray[3] ^ gray[2], gray[3] ^ gray[2] ^ gray[1],
+                     gray[3] ^ gray[2] ^ gray[1] ^ gray[0]};
+    endfunction
+
+    // ========================================================================
+    // Crossing resets
+    // ========================================================================
+    // Both sides of the FIFO and its counters are reset from either domain,
+    // while the sys counters keep their own reset and survive a pix reset.
+    wire crossing_reset = pix_reset | sys_reset;
+    wire pix_side_reset;
+    /* verilator lint_off SYNCASYNCNET */ // also sampled to count the payloads a reset drops
+    wire sys_side_reset;
+    /* verilator lint_on SYNCASYNCNET */
+
+    mtd_reset_sync pix_side_reset_sync (
+        .clk         (pix_clk),
+        .async_reset (crossing_reset),
+        .reset       (pix_side_reset)
+    );
+
+    mtd_reset_sync sys_side_reset_sync (
+        .clk         (sys_clk),
+        .async_reset (crossing_reset),
+        .reset       (sys_side_reset)
+    );
+
+    // ========================================================================
+    // Pix side
+    // ========================================================================
+    // A payload is dropped whole when four accepted payloads have not yet
+    // been read out. After a reset the first word is taken as a payload
+    // start only if it carries the detection header, because the core may
+    // be halfway through a payload. A payload longer than 140 words is cut
+    // and its 140th word is stored as the last.
+    reg  [1:0]  pix_state;
+    reg  [7:0]  pix_words;
+    reg  [3:0]  accepted;
+    reg  [3:0]  complete;
+    reg  [3:0]  complete_gray;
+    reg  [3:0]  dropped;
+    reg  [3:0]  dropped_gray;
+    reg  [2:0]  complete_delay;
+    wire [3:0]  read_gray_pix;
+    wire        fifo_full;
+
+    wire [3:0]  held       = accepted - to_binary(read_gray_pix);
+    wire        room       = (held != PAYLOADS);
+    wire        discarding = (pix_state == DISCARD) || (pix_state == RESYNC);
+    wire        take       = list_valid && list_ready;
+    wire        starting   = (pix_state == IDLE)
+                          || ((pix_state == RESYNC) && (list_data == HEADER));
+    wire        store      = take && ((pix_state == STORE) || (starting && room));
+    wire        cut        = (pix_state == STORE) && (pix_words == MAX_WORDS - 8'd1);
+    wire        store_last = list_last || cut;
+
+    assign list_ready = !pix_side_reset && (discarding || !fifo_full);
+
+    always @(posedge pix_clk or posedge pix_side_reset)
+        if (pix_side_reset) begin
+            pix_state      <= RESYNC;
+            pix_words      <= 8'd0;
+            accepted       <= 4'd0;
+            complete       <= 4'd0;
+            complete_gray  <= 4'd0;
+            dropped        <= 4'd0;
+            dropped_gray   <= 4'd0;
+            complete_delay <= 3'd0;
+        end else begin
+            // whole payload count
+            // The count moves three clocks after the last word, so the sys
+            // side sees the FIFO pointer before the count.
+            complete_delay <= {complete_delay[1:0], store && store_last};
+            if (complete_delay[2]) begin
+                complete      <= complete + 4'd1;
+                complete_gray <= to_gray(complete + 4'd1);
+            end
+
+            // payload state
+            if (take)
+                case (pix_state)
+                    RESYNC, IDLE: begin
+                        if (starting && room) begin
+                            accepted  <= accepted + 4'd1;
+                            pix_words <= 8'd1;
+                            pix_state <= list_last ? IDLE : STORE;
+                        end else begin
+                            dropped      <= dropped + 4'd1;
+                            dropped_gray <= to_gray(dropped + 4'd1);
+                            pix_state    <= list_last ? IDLE : DISCARD;
+                        end
+                    end
+
+                    STORE: begin
+                        pix_words <= pix_words + 8'd1;
+                        if (list_last)
+                            pix_state <= IDLE;
+                        else if (cut)
+                            pix_state <= DISCARD;
+                    end
+
+                    default:
+                        if (list_last)
+                            pix_state <= IDLE;
+                endcase
+        end
+
+    // ========================================================================
+    // Crossing
+    // ========================================================================
+    wire        fifo_empty;
+    wire [32:0] fifo_data;
+    wire        fifo_pop;
+    reg  [3:0]  read_count;
+    reg  [3:0]  read_gray;
+    wire [3:0]  complete_gray_sys;
+    wire [3:0]  dropped_gray_sys;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    mtd_async_fifo #(
+        .WIDTH      (33),
+        .DEPTH_LOG2 (DEPTH_LOG2)
+    ) fifo (
+        .write_clk    (pix_clk),
+        .write_reset  (pix_side_reset),
+        .write_enable (store),
+        .write_data   ({store_last, list_data}),
+        .write_full   (fifo_full),
+        .write_level  (),
+        .read_clk     (sys_clk),
+        .read_reset   (sys_side_reset),
+        .read_enable  (fifo_pop),
+        .read_data    (fifo_data),
+        .read_empty   (fifo_empty),
+        .read_level   ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    mtd_sync #(.WIDTH(4)) sync_read_count (
+        .clk   (pix_clk),
+        .reset (pix_side_reset),
+        .in    (read_gray),
+        .out   (read_gray_pix)
+    );
+
+    mtd_sync #(.WIDTH(4)) sync_complete_count (
+        .clk   (sys_clk),
+        .reset (sys_side_reset),
+        .in    (complete_gray),
+        .out   (complete_gray_sys)
+    );
+
+    mtd_sync #(.WIDTH(4)) sync_dropped_count (
+        .clk   (sys_clk),
+        .reset (sys_side_reset),
+        .in    (dropped_gray),
+        .out   (dropped_gray_sys)
+    );
+
+    // ========================================================================
+    // Sys side
+    // ========================================================================
+    // The FIFO output is registered as it leaves the block RAM and then
+    // queued. A word is popped only while a whole payload is in the FIFO and
+    // the queue has room for it and for the word in flight, which keeps
+    // valid high from the first word of a payload to its last.
+    reg  [32:0] popped_word;
+    reg         popped;
+    reg  [32:0] queue0;
+    reg  [32:0] queue1;
+    reg  [32:0] queue2;
+    reg  [1:0]  queue_count;
+    reg  [3:0]  sent_payloads;
+    reg  [3:0]  complete_sys;
+    reg         whole_before;
+    reg         whole_after;
+
+    // The last mark of a popped word is seen from its register one clock
+    // after the pop, which is still in time to hold the next pop. Whether a
+    // whole payload remains is registered for both values of that mark.
+    wire       last_popped     = popped && popped_word[32];
+    wire [3:0] read_count_next = read_count + {3'd0, last_popped};
+    wire [3:0] complete_next   = to_binary(complete_gray_sys);
+    wire       whole           = last_popped ? whole_after : whole_before;
+
+    assign fifo_pop      = !fifo_empty && whole
+                        && ({1'b0, queue_count} + {2'd0, popped} <= 3'd2);
+    assign payload_valid = (queue_count != 2'd0);
+    assign payload_data  = queue0[31:0];
+    assign payload_last  = queue0[32];
+
+    wire       handed      = payload_valid && payload_ready;
+    wire       handed_last = handed && payload_last;
+    wire [1:0] remaining   = queue_count - {1'b0, handed};
+
+    // block RAM output register
+    always @(posedge sys_clk)
+        popped_word <= fifo_data;
+
+    // whole payload available
+    always @(posedge sys_clk or posedge sys_side_reset)
+        if (sys_side_reset) begin
+            complete_sys <= 4'd0;
+            whole_before <= 1'b0;
+            whole_after  <= 1'b0;
+        end else begin
+            complete_sys <= complete_next;
+            whole_before <= (complete_next != read_count_next);
+            whole_after  <= (complete_next != read_count_next + 4'd1);
+        end
+
+    // output queue
+    always @(posedge sys_clk or posedge sys_side_reset)
+        if (sys_side_reset) begin
+            popped        <= 1'b0;
+            queue0        <= 33'd0;
+            queue1        <= 33'd0;
+            queue2        <= 33'd0;
+            queue_count   <= 2'd0;
+            read_count    <= 4'd0;
+            read_gray     <= 4'd0;
+            sent_payloads <= 4'd0;
+        end else begin
+            popped <= fifo_pop;
+
+            read_count <= read_count_next;
+            read_gray  <= to_gray(read_count_next);
+
+            if (handed) begin
+                queue0 <= queue1;
+                queue1 <= queue2;
+            end
+            if (popped)
+                case (remaining)
+                    2'd0:    queue0 <= popped_word;
+                    2'd1:    queue1 <= popped_word;
+                    default: queue2 <= popped_word;
+                endcase
+            queue_count <= remaining + {1'b0, popped};
+
+            if (handed_last)
+                sent_payloads <= sent_payloads + 4'd1;
+        end
+
+    // counters
+    // Whole payloads not yet handed on when the crossing resets are counted
+    // as dropped, from the value of the clock before the reset.
+    reg  [3:0] dropped_seen;
+    reg  [3:0] held_before;
+    reg        side_reset_before;
+    wire [3:0] dropped_now = to_binary(dropped_gray_sys);
+    wire       reset_edge  = sys_side_reset && !side_reset_before;
+
+    always @(posedge sys_clk or posedge sys_side_reset)
+        if (sys_side_reset)
+            dropped_seen <= 4'd0;
+        else
+            dropped_seen <= dropped_now;
+
+    always @(posedge sys_clk or posedge sys_reset)
+        if (sys_reset) begin
+            sent_count        <= 16'd0;
+            dropped_count     <= 16'd0;
+            held_before       <= 4'd0;
+            side_reset_before <= 1'b1;
+        end else begin
+            side_reset_before <= sys_side_reset;
+            held_before       <= sys_side_reset ? 4'd0 : complete_sys - sent_payloads;
+
+            if (handed_last)
+                sent_count <= sent_count + 16'd1;
+
+            if (reset_edge)
+                dropped_count <= dropped_count + {12'd0, held_before};
+            else if (!sys_side_reset)
+                dropped_count <= dropped_count + {12'd0, dropped_now - dropped_seen};
+        end
+
+endmodule
+
+`default_nettype wire

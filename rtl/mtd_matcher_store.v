@@ -1,0 +1,234 @@
+// ---------------------------------------------------------------------------
+// mtd_matcher_store.v   template ring, read-ahead and template texture
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module mtd_matcher_store #(
+    parameter WORDS         = 20592,
+    parameter ADDRESS_BITS  = 15
+) (
+    input  wire                    clk,
+    input  wire                    reset,
+
+    input  wire                    write_enable,
+    input  wire [ADDRESS_BITS-1:0] write_address,
+    input  wire [35:0]             write_data,
+
+    input  wire                    load_start,
+    input  wire [ADDRESS_BITS-1:0] load_base,
+
+    input  wire                    swap,
+    output reg  [647:0]            template,
+    output reg  [15:0]             texture
+);
+    // A template is 18 words. Word j holds bits 35:0 of column j and word
+    // 9 + j bits 71:36, where a column is nine pixels with the top row in
+    // bits 7:0.
+    localparam STEPS           = 18;
+    localparam TEXTURE_TERMS   = 17;
+    localparam TEXTURE_LATENCY = 1 + $clog2(TEXTURE_TERMS);
+
+    // =======================================================================
+    // Template memory
+    // =======================================================================
+    // The memory is split into banks of 1024 words, two EBRs each, and
+    // every bank output is registered before the banks are combined. The
+    // EBR output without its own register takes about 5 ns, which leaves no
+    // room for a select in the same clock. Unselected bank registers are
+    // cleared, so the banks combine by OR. Reads address the previous
+    // frame's tile rows and writes the current frame's, so they never meet
+    // and the collision bypass is left out.
+
+    localparam BANK_BITS = 10;
+    localparam BANKS     = (WORDS + (1 << BANK_BITS) - 1) >> BANK_BITS;
+    localparam SELECT    = ADDRESS_BITS - BANK_BITS;
+
+    wire [ADDRESS_BITS-1:0] read_address;
+    wire [36*BANKS-1:0]     bank_words;
+    reg  [SELECT-1:0]       read_select;
+    reg  [35:0]             combined;
+    reg  [35:0]             read_word;
+
+    genvar b;
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : bank
+            (* no_rw_check *)
+            reg [35:0] memory [0:(1 << BANK_BITS)-1];
+            reg [35:0] read_data;
+            reg [35:0] held;
+
+            always @(posedge clk)
+                if (write_enable && write_address[ADDRESS_BITS-1:BANK_BITS] == b)
+                    memory[write_address[BANK_BITS-1:0]] <= write_data;
+
+            always @(posedge clk) begin
+                read_data <= memory[read_address[BANK_BITS-1:0]];
+                held      <= (read_select == b) ? read_data : 36'd0;
+            end
+
+            assign bank_words[36*b +: 36] = held;
+        end
+    endgenerate
+
+    integer bank_index;
+
+    always @(*) begin
+        combined = 36'd0;
+        for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1)
+            combined = combined | bank_words[36*bank_index +: 36];
+    end
+
+    always @(posedge clk) begin
+        read_select <= read_address[ADDRESS_BITS-1:BANK_BITS];
+        read_word   <= combined;
+    end
+
+    // =======================================================================
+    // Read sequencer
+    // =======================================================================
+    // Reads alternate between the low and the high half of each column, so
+    // a column is whole every second word and its texture terms can start.
+
+    reg                     loading;
+    reg  [4:0]              step;
+    reg  [ADDRESS_BITS-1:0] low_address;
+    reg  [ADDRESS_BITS-1:0] high_address;
+
+    assign read_address = step[0] ? high_address : low_address;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            loading      <= 1'b0;
+            step         <= 5'd0;
+            low_address  <= {ADDRESS_BITS{1'b0}};
+            high_address <= {ADDRESS_BITS{1'b0}};
+        end else if (load_start) begin
+            loading      <= 1'b1;
+            step         <= 5'd0;
+            low_address  <= load_base;
+            high_address <= load_base + {{(ADDRESS_BITS - 4){1'b0}}, 4'd9};
+        end else if (loading) begin
+            step <= step + 1'b1;
+            if (step[0]) begin
+                low_address  <= low_address + 1'b1;
+                high_address <= high_address + 1'b1;
+            end
+            if (step == STEPS - 1)
+                loading <= 1'b0;
+        end
+
+    // =======================================================================
+    // Read data
+    // =======================================================================
+    // A word arrives three clocks after its address, through the memory,
+    // the bank register and the combining register.
+
+    localparam READ_LATENCY = 3;
+
+    reg  [READ_LATENCY:1]     read_valid;
+    reg  [5*READ_LATENCY-1:0] read_step;
+    wire                      word_valid = read_valid[READ_LATENCY];
+    wire [4:0]                word_step  = read_step[5*READ_LATENCY-1 -: 5];
+    wire [35:0]               word       = read_word;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            read_valid <= {READ_LATENCY{1'b0}};
+        else if (load_start)
+            read_valid <= {READ_LATENCY{1'b0}};
+        else
+            read_valid <= {read_valid[READ_LATENCY-1:1], loading};
+
+    always @(posedge clk)
+        read_step <= {read_step[5*READ_LATENCY-6:0], step};
+
+    // =======================================================================
+    // Next template
+    // =======================================================================
+
+    reg [647:0] upcoming;
+
+    genvar j;
+    generate
+        for (j = 0; j < 9; j = j + 1) begin : column
+            always @(posedge clk)
+                if (word_valid && word_step == 2*j)
+                    upcoming[72*j +: 36] <= word;
+
+            always @(posedge clk)
+                if (word_valid && word_step == 2*j + 1)
+                    upcoming[72*j + 36 +: 36] <= word;
+        end
+    endgenerate
+
+    // =======================================================================
+    // Texture of the next template
+    // =======================================================================
+    // Column j is complete when its high half arrives. Its eight vertical
+    // differences and the nine horizontal ones to column j - 1 are summed
+    // per column. Column 0 is compared with itself for the horizontal
+    // terms, which adds nothing.
+
+    reg [35:0] low_half;
+    reg [71:0] column_now;
+    reg [71:0] column_before;
+    reg        column_valid;
+
+    always @(posedge clk) begin
+        if (word_valid && !word_step[0])
+            low_half <= word;
+        if (word_valid && word_step[0]) begin
+            column_now    <= {word, low_half};
+            column_before <= (word_step == 5'd1) ? {word, low_half} : column_now;
+        end
+    end
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            column_valid <= 1'b0;
+        else
+            column_valid <= word_valid && word_step[0] && !load_start;
+
+    wire [8*TEXTURE_TERMS-1:0] texture_first  = {column_now,    column_now[63:0]};
+    wire [8*TEXTURE_TERMS-1:0] texture_second = {column_before, column_now[71:8]};
+    wire [12:0]                column_texture;
+
+    mtd_matcher_sad #(
+        .TERMS (TEXTURE_TERMS)
+    ) texture_sum (
+        .clk    (clk),
+        .first  (texture_first),
+        .second (texture_second),
+        .sum    (column_texture)
+    );
+
+    reg [TEXTURE_LATENCY-1:0] sum_valid;
+    reg [15:0]                upcoming_texture;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            sum_valid <= {TEXTURE_LATENCY{1'b0}};
+        else if (load_start)
+            sum_valid <= {TEXTURE_LATENCY{1'b0}};
+        else
+            sum_valid <= {sum_valid[TEXTURE_LATENCY-2:0], column_valid};
+
+    always @(posedge clk)
+        if (load_start)
+            upcoming_texture <= 16'd0;
+        else if (sum_valid[TEXTURE_LATENCY-1])
+            upcoming_texture <= upcoming_texture + {3'd0, column_texture};
+
+    // =======================================================================
+    // Current template
+    // =======================================================================
+
+    always @(posedge clk)
+        if (swap) begin
+            template <= upcoming;
+            texture  <= upcoming_texture;
+        end
+
+endmodule
+
+`default_nettype wire

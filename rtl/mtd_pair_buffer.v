@@ -1,0 +1,251 @@
+// ---------------------------------------------------------------------------
+// mtd_pair_buffer.v   two point-pair banks between matcher and fitter
+// ---------------------------------------------------------------------------
+`default_nettype none
+`include "mtd_defs.vh"
+
+module mtd_pair_buffer #(
+    parameter WIDTH  = 1920,
+    parameter HEIGHT = 1080,
+    parameter RANGE  = 16
+) (
+    input  wire                   pix_clk,
+    input  wire                   pix_reset,
+    input  wire                   pair_valid,
+    input  wire [31:0]            pair_data,
+    input  wire                   frame_end,
+    input  wire [`BANK_WIDTH-1:0] frame_descriptor,
+
+    input  wire                   fit_clk,
+    input  wire                   fit_reset,
+    output wire                   bank_valid,
+    output wire [`BANK_WIDTH-1:0] bank_descriptor,
+    input  wire [10:0]            read_address,
+    output reg  [31:0]            read_data,
+    input  wire                   bank_release,
+
+    output reg  [15:0]            dropped_frames
+);
+    localparam PITCH         = 2 * RANGE + 11;
+    localparam TILES_X       = WIDTH / PITCH;
+    localparam TILES_Y       = HEIGHT / PITCH;
+    localparam CAPACITY      = TILES_X * TILES_Y;
+    localparam DEPTH         = 2 * CAPACITY;
+    localparam ADDRESS_BITS  = $clog2(DEPTH);
+    localparam HANDOVER_BITS = `BANK_WIDTH + 1;
+    localparam RELEASE_GAP   = 4'd15;
+
+    localparam [ADDRESS_BITS-1:0] BANK1_BASE = CAPACITY[ADDRESS_BITS-1:0];
+    localparam [10:0]             FULL       = CAPACITY[10:0];
+
+    // =======================================================================
+    // Pair memory, written in pix_clk and read in fit_clk
+    // =======================================================================
+    reg [31:0]             memory [0:DEPTH-1];
+    reg                    write_enable;
+    reg [ADDRESS_BITS-1:0] write_address;
+    reg [31:0]             write_data;
+    wire [ADDRESS_BITS-1:0] read_base;
+
+    always @(posedge pix_clk)
+        if (write_enable)
+            memory[write_address] <= write_data;
+
+    always @(posedge fit_clk)
+        read_data <= memory[read_base + {{(ADDRESS_BITS-11){1'b0}}, read_address}];
+
+    // =======================================================================
+    // Pixel side
+    // =======================================================================
+    reg  [1:0]              bank_held;
+    reg                     fill_bank;
+    reg                     release_bank;
+    reg  [10:0]             fill_count;
+    reg  [ADDRESS_BITS-1:0] fill_pointer;
+    reg                     fill_lost;
+    reg                     fill_overflow;
+    reg                     discard;
+    reg                     mark_bad;
+    reg                     handover_valid;
+    reg  [HANDOVER_BITS-1:0] handover_data;
+    wire                    handover_ready;
+    wire                    release_pix;
+
+    wire fill_free   = !bank_held[fill_bank];
+    wire accept_pair = pair_valid && !discard && fill_free && (fill_count != FULL);
+    wire [10:0] final_count = fill_count + {10'd0, accept_pair};
+
+    // The bank goes over only when the handshake is idle; otherwise the
+    // frame is counted as dropped like one that found no free bank.
+    wire hand_over = frame_end && !discard && fill_free && !fill_lost
+                     && handover_ready && !handover_valid;
+
+    // pair writes
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset)
+            write_enable <= 1'b0;
+        else
+            write_enable <= accept_pair;
+
+    always @(posedge pix_clk) begin
+        write_address <= fill_pointer;
+        write_data    <= pair_data;
+    end
+
+    // fill state
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset) begin
+            fill_bank     <= 1'b0;
+            fill_count    <= 11'd0;
+            fill_pointer  <= {ADDRESS_BITS{1'b0}};
+            fill_lost     <= 1'b0;
+            fill_overflow <= 1'b0;
+            discard       <= 1'b1;
+            mark_bad      <= 1'b0;
+        end else if (frame_end) begin
+            fill_count    <= 11'd0;
+            fill_lost     <= 1'b0;
+            fill_overflow <= 1'b0;
+            discard       <= 1'b0;
+            if (hand_over) begin
+                fill_bank    <= !fill_bank;
+                fill_pointer <= fill_bank ? {ADDRESS_BITS{1'b0}} : BANK1_BASE;
+                mark_bad     <= 1'b0;
+            end else begin
+                fill_pointer <= fill_bank ? BANK1_BASE : {ADDRESS_BITS{1'b0}};
+                if (!discard)
+                    mark_bad <= 1'b1;
+            end
+        end else if (pair_valid && !discard) begin
+            if (!fill_free)
+                fill_lost <= 1'b1;
+            else if (fill_count == FULL)
+                fill_overflow <= 1'b1;
+            else begin
+                fill_count   <= fill_count + 11'd1;
+                fill_pointer <= fill_pointer + 1'b1;
+            end
+        end
+
+    // A frame that lost pairs, or follows a dropped one, goes over with its
+    // good mark cleared so the fit chain restarts instead of composing
+    // across a missing frame.
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset) begin
+            handover_valid <= 1'b0;
+            handover_data  <= {HANDOVER_BITS{1'b0}};
+        end else begin
+            handover_valid <= hand_over;
+            if (hand_over) begin
+                handover_data                  <= {fill_bank, frame_descriptor};
+                handover_data[`BANK_COUNT]     <= final_count;
+                handover_data[`BANK_GOOD]      <= frame_descriptor[`BANK_GOOD]
+                                                  && !fill_overflow && !mark_bad
+                                                  && !(pair_valid && fill_count == FULL);
+            end
+        end
+
+    // bank ownership
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset) begin
+            bank_held    <= 2'b00;
+            release_bank <= 1'b0;
+        end else begin
+            if (release_pix) begin
+                bank_held[release_bank] <= 1'b0;
+                release_bank            <= !release_bank;
+            end
+            if (hand_over)
+                bank_held[fill_bank] <= 1'b1;
+        end
+
+    // dropped frames
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset)
+            dropped_frames <= 16'd0;
+        else if (frame_end && !hand_over && dropped_frames != 16'hFFFF)
+            dropped_frames <= dropped_frames + 16'd1;
+
+    // =======================================================================
+    // Crossings
+    // =======================================================================
+    wire                     arrival_valid;
+    wire [HANDOVER_BITS-1:0] arrival_data;
+    reg                      release_pulse;
+
+    mtd_handshake #(.WIDTH(HANDOVER_BITS)) handover (
+        .src_clk   (pix_clk),
+        .src_reset (pix_reset),
+        .src_valid (handover_valid),
+        .src_ready (handover_ready),
+        .src_data  (handover_data),
+        .dst_clk   (fit_clk),
+        .dst_reset (fit_reset),
+        .dst_valid (arrival_valid),
+        .dst_data  (arrival_data)
+    );
+
+    mtd_pulse_cross release_cross (
+        .src_clk   (fit_clk),
+        .src_reset (fit_reset),
+        .src_pulse (release_pulse),
+        .dst_clk   (pix_clk),
+        .dst_reset (pix_reset),
+        .dst_pulse (release_pix)
+    );
+
+    // =======================================================================
+    // Fit side
+    // =======================================================================
+    reg  [HANDOVER_BITS-1:0] queue [0:1];
+    reg                      queue_head;
+    reg                      queue_tail;
+    reg  [1:0]               queue_count;
+    reg  [1:0]               release_pending;
+    reg  [3:0]               release_gap;
+
+    wire [HANDOVER_BITS-1:0] head = queue[queue_head];
+    wire                     pop  = bank_release && (queue_count != 2'd0);
+
+    assign bank_valid      = (queue_count != 2'd0);
+    assign bank_descriptor = head[`BANK_WIDTH-1:0];
+    assign read_base       = head[`BANK_WIDTH] ? BANK1_BASE : {ADDRESS_BITS{1'b0}};
+
+    always @(posedge fit_clk)
+        if (arrival_valid)
+            queue[queue_tail] <= arrival_data;
+
+    always @(posedge fit_clk or posedge fit_reset)
+        if (fit_reset) begin
+            queue_head  <= 1'b0;
+            queue_tail  <= 1'b0;
+            queue_count <= 2'd0;
+        end else begin
+            if (arrival_valid)
+                queue_tail <= !queue_tail;
+            if (pop)
+                queue_head <= !queue_head;
+            queue_count <= queue_count + {1'b0, arrival_valid} - {1'b0, pop};
+        end
+
+    // Releases are spaced by RELEASE_GAP fit clocks so that two in quick
+    // succession never merge in the toggle crossing.
+    always @(posedge fit_clk or posedge fit_reset)
+        if (fit_reset) begin
+            release_pending <= 2'd0;
+            release_gap     <= 4'd0;
+            release_pulse   <= 1'b0;
+        end else begin
+            release_pulse <= 1'b0;
+            if (release_gap != 4'd0)
+                release_gap <= release_gap - 4'd1;
+            if (release_pending != 2'd0 && release_gap == 4'd0) begin
+                release_pulse   <= 1'b1;
+                release_gap     <= RELEASE_GAP;
+                release_pending <= release_pending - 2'd1 + {1'b0, pop};
+            end else
+                release_pending <= release_pending + {1'b0, pop};
+        end
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,429 @@
+// ---------------------------------------------------------------------------
+// mtd_seg_back_filter.v   square-window median or dilation of a mask
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module mtd_seg_back_filter #(
+    parameter WIDTH      = 1920,
+    parameter HEIGHT     = 1080,
+    parameter MAX_RADIUS = 3,
+    parameter DILATE     = 0
+) (
+    input  wire       clk,
+    input  wire       reset,
+
+    input  wire [2:0] radius,
+    input  wire [5:0] votes,
+
+    input  wire       in_valid,
+    output wire       in_ready,
+    input  wire       in_bit,
+
+    output reg        out_valid,
+    input  wire       out_ready,
+    output reg        out_bit,
+    output reg        out_eol
+);
+    localparam LARGEST      = WIDTH > HEIGHT ? WIDTH : HEIGHT;
+    localparam COORD_BITS   = $clog2(LARGEST + 2 * MAX_RADIUS + 1);
+    localparam ADDRESS_BITS = $clog2(WIDTH);
+    localparam SPAN         = 2 * MAX_RADIUS;
+    localparam TAPS         = SPAN + 1;
+    localparam COUNT_BITS   = $clog2(TAPS + 1);
+    localparam SUM_BITS     = 6;
+
+    // The median keeps the last SPAN rows of each column. The dilation only
+    // asks whether a column had a set pixel in the window, so it keeps the
+    // rows since the last one, saturating at 15, in 4 bits.
+    localparam STATE_BITS   = DILATE != 0 ? 4 : SPAN;
+
+    localparam integer          LAST_COLUMN_VALUE  = WIDTH - 1;
+    localparam [COORD_BITS-1:0] LAST_COLUMN        = LAST_COLUMN_VALUE[COORD_BITS-1:0];
+    localparam integer          LAST_ROW_VALUE     = HEIGHT - 1;
+    localparam [COORD_BITS-1:0] LAST_ROW           = LAST_ROW_VALUE[COORD_BITS-1:0];
+    localparam integer          FRAME_ROWS_VALUE   = HEIGHT;
+    localparam [COORD_BITS-1:0] FRAME_ROWS         = FRAME_ROWS_VALUE[COORD_BITS-1:0];
+    localparam [4:0]            SPAN_LIMIT         = SPAN;
+
+    // The input runs radius rows and radius pixels ahead of the output. After
+    // the last input pixel the filter feeds itself zeros until the output
+    // reaches the last pixel, so rows and columns outside the frame count as
+    // unchanged.
+
+    // =======================================================================
+    // Input position and flush
+    // =======================================================================
+
+    reg  [COORD_BITS-1:0] in_x;
+    reg  [COORD_BITS-1:0] in_y;
+    reg                   flushing;
+    reg  [COORD_BITS-1:0] out_x;
+    reg  [COORD_BITS-1:0] out_y;
+
+    // Input skid: in_ready comes from a register, so the ready chain ends
+    // here instead of running through every filter upstream.
+    reg  [1:0]            held_count;
+    reg  [1:0]            held_bits;
+    reg                   in_room;
+    wire                  held_valid   = held_count != 2'd0;
+
+    wire [COORD_BITS-1:0] reach        = {{(COORD_BITS - 3){1'b0}}, radius};
+    wire                  advance      = !out_valid || out_ready;
+    wire                  step         = advance && (flushing || held_valid);
+    wire                  held_take    = step && !flushing;
+    wire                  held_put     = in_valid && in_room;
+    wire [1:0]            held_next    = held_count - {1'b0, held_take} + {1'b0, held_put};
+
+    assign in_ready = in_room;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            held_count <= 2'd0;
+            in_room    <= 1'b1;
+        end else begin
+            held_count <= held_next;
+            in_room    <= held_next != 2'd2;
+        end
+
+    always @(posedge clk)
+        case ({held_put, held_take})
+            2'b10:   held_bits[held_count[0]] <= in_bit;
+            2'b11:   held_bits <= held_count == 2'd1 ? {1'b0, in_bit} : {in_bit, held_bits[1]};
+            2'b01:   held_bits[0] <= held_bits[1];
+            default: ;
+        endcase
+    wire                  row_last     = in_x == LAST_COLUMN;
+    wire                  frame_last   = in_y == FRAME_ROWS + reach && in_x == reach - 1'b1;
+    reg                   produce;
+    wire                  out_row_last = out_x == LAST_COLUMN;
+
+
+    // Output starts at input (radius, radius) and runs to the frame's end.
+    always @(posedge clk or posedge reset)
+        if (reset)
+            produce <= 1'b0;
+        else if (step) begin
+            if (frame_last)
+                produce <= 1'b0;
+            else if (in_y == reach && in_x == reach - 1'b1)
+                produce <= 1'b1;
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            in_x     <= {COORD_BITS{1'b0}};
+            in_y     <= {COORD_BITS{1'b0}};
+            flushing <= 1'b0;
+            out_x    <= {COORD_BITS{1'b0}};
+            out_y    <= {COORD_BITS{1'b0}};
+        end else if (step) begin
+            if (frame_last) begin
+                in_x     <= {COORD_BITS{1'b0}};
+                in_y     <= {COORD_BITS{1'b0}};
+                flushing <= 1'b0;
+            end else if (row_last) begin
+                in_x <= {COORD_BITS{1'b0}};
+                in_y <= in_y + 1'b1;
+                if (in_y == LAST_ROW)
+                    flushing <= 1'b1;
+            end else begin
+                in_x <= in_x + 1'b1;
+            end
+
+            if (produce) begin
+                out_x <= out_row_last ? {COORD_BITS{1'b0}} : out_x + 1'b1;
+                if (out_row_last)
+                    out_y <= out_y == LAST_ROW ? {COORD_BITS{1'b0}} : out_y + 1'b1;
+            end
+        end
+
+    // =======================================================================
+    // Window masks
+    // =======================================================================
+    // Bit k of the row mask keeps row in_y - k, bit j of the column mask
+    // keeps the column pushed j steps ago, whose offset from the output
+    // centre is radius - j.
+
+    // Distances to the top, left and right edges are kept saturated at the
+    // largest span, so each mask bit is one small compare.
+    reg  [4:0]            top_room;
+    reg  [4:0]            left_room;
+    reg  [4:0]            right_room;
+    reg  [COORD_BITS-1:0] right_gap;
+
+    localparam [4:0] RIGHT_START = LAST_COLUMN > SPAN ? SPAN_LIMIT : LAST_COLUMN[4:0];
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            top_room   <= 5'd0;
+            left_room  <= 5'd0;
+            right_room <= RIGHT_START;
+            right_gap  <= LAST_COLUMN;
+        end else if (step) begin
+            if (frame_last)
+                top_room <= 5'd0;
+            else if (row_last && top_room != SPAN_LIMIT)
+                top_room <= top_room + 1'b1;
+
+            if (produce) begin
+                if (out_row_last) begin
+                    left_room  <= 5'd0;
+                    right_room <= RIGHT_START;
+                    right_gap  <= LAST_COLUMN;
+                end else begin
+                    if (left_room != SPAN_LIMIT)
+                        left_room <= left_room + 1'b1;
+                    right_room <= right_gap > SPAN ? SPAN_LIMIT : right_gap[4:0] - 1'b1;
+                    right_gap  <= right_gap - 1'b1;
+                end
+            end
+        end
+
+    wire [4:0]            span       = {1'b0, radius, 1'b0};
+    wire [4:0]            left_reach = left_room + {2'b00, radius};
+    wire [4:0]            row_reach  = top_room < span ? top_room : span;
+
+    reg  [TAPS-1:0] row_mask;
+    reg  [TAPS-1:0] column_mask;
+    integer         k;
+
+    always @* begin
+        for (k = 0; k < TAPS; k = k + 1) begin
+            row_mask[k]    = k <= row_reach;
+            column_mask[k] = k <= span && k <= left_reach && right_room + k[4:0] >= {2'b00, radius};
+        end
+    end
+
+    // =======================================================================
+    // Stage 1: column state read
+    // =======================================================================
+
+    reg                    valid_1;
+    reg                    bit_1;
+    reg [ADDRESS_BITS-1:0] column_1;
+    reg [TAPS-1:0]         row_mask_1;
+    reg [4:0]              row_reach_1;
+    reg                    top_1;
+    reg [TAPS-1:0]         column_mask_1;
+    reg                    produce_1;
+    reg                    eol_1;
+    wire [STATE_BITS-1:0]  history;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            valid_1 <= 1'b0;
+        else if (advance)
+            valid_1 <= step;
+
+    always @(posedge clk)
+        if (step) begin
+            bit_1         <= !flushing && held_bits[0];
+            column_1      <= in_x[ADDRESS_BITS-1:0];
+            row_mask_1    <= row_mask;
+            row_reach_1   <= row_reach;
+            top_1         <= in_y == {COORD_BITS{1'b0}};
+            column_mask_1 <= column_mask;
+            produce_1     <= produce;
+            eol_1         <= out_row_last;
+        end
+
+    // =======================================================================
+    // Stage 2: column state registered
+    // =======================================================================
+    // The RAM output goes straight into registers because the block RAM
+    // has no output register here and its clock-to-output is long.
+
+    reg                    valid_2;
+    reg [STATE_BITS-1:0]   history_2;
+    reg                    bit_2;
+    reg                    top_2;
+    reg [4:0]              row_reach_2;
+    reg [ADDRESS_BITS-1:0] column_2;
+    reg                    produce_2;
+    reg [TAPS-1:0]         column_mask_2;
+    reg                    eol_2;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            valid_2 <= 1'b0;
+        else if (advance)
+            valid_2 <= valid_1;
+
+    always @(posedge clk)
+        if (advance && valid_1) begin
+            history_2     <= history;
+            bit_2         <= bit_1;
+            top_2         <= top_1;
+            row_reach_2   <= row_reach_1;
+            column_2      <= column_1;
+            produce_2     <= produce_1;
+            column_mask_2 <= column_mask_1;
+            eol_2         <= eol_1;
+        end
+
+    // =======================================================================
+    // Stage 3: column result
+    // =======================================================================
+
+    function [COUNT_BITS-1:0] ones(input [TAPS-1:0] bits);
+        integer i;
+        begin
+            ones = {COUNT_BITS{1'b0}};
+            for (i = 0; i < TAPS; i = i + 1)
+                ones = ones + {{(COUNT_BITS - 1){1'b0}}, bits[i]};
+        end
+    endfunction
+
+    reg                    valid_3;
+    reg [TAPS-1:0]         column_mask_3;
+    reg                    eol_3;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            valid_3 <= 1'b0;
+        else if (advance)
+            valid_3 <= valid_2 && produce_2;
+
+    always @(posedge clk)
+        if (advance && valid_2) begin
+            column_mask_3 <= column_mask_2;
+            eol_3         <= eol_2;
+        end
+
+    // Window reduction, registered in stage 4
+    wire                   window_any;
+    wire [SUM_BITS-1:0]    window_sum;
+    wire                   state_write;
+    wire [STATE_BITS-1:0]  state_write_data;
+    wire [ADDRESS_BITS-1:0] state_write_address;
+
+    generate
+        if (DILATE != 0) begin : any_set
+            // Rows since the last set pixel, including this one; a set pixel
+            // lies in the window when it is at most span rows back and not
+            // above the frame. The state is not read on the top row, which
+            // also keeps an uninitialized RAM out of the result.
+            wire [3:0] since = bit_2 ? 4'd0 :
+                               top_2 || &history_2 ? 4'd15 : history_2 + 4'd1;
+            reg  [TAPS-1:0] taps;
+
+            always @(posedge clk)
+                if (advance && valid_2)
+                    taps <= {taps[TAPS-2:0], {1'b0, since} <= row_reach_2};
+
+            assign state_write         = advance && valid_2;
+            assign state_write_address = column_2;
+            assign state_write_data    = since;
+            assign window_any          = |(taps & column_mask_3);
+            assign window_sum          = {SUM_BITS{1'b0}};
+
+            /* verilator lint_off UNUSEDSIGNAL */ // only the median counts rows
+            wire unused = ^{row_mask_1, votes};
+            /* verilator lint_on UNUSEDSIGNAL */
+        end else begin : vote
+            // The vote sum is written out for the median's largest window,
+            // seven columns of up to seven rows.
+            reg  [TAPS-1:0]       column_bits_2;
+            reg  [COUNT_BITS-1:0] counts [0:TAPS-1];
+            wire [2:0]            kept   [0:6];
+            integer               shift;
+            genvar                t;
+
+            always @(posedge clk)
+                if (advance && valid_1)
+                    column_bits_2 <= {history, bit_1} & row_mask_1;
+
+            always @(posedge clk)
+                if (advance && valid_2) begin
+                    counts[0] <= ones(column_bits_2);
+                    for (shift = 1; shift < TAPS; shift = shift + 1)
+                        counts[shift] <= counts[shift - 1];
+                end
+
+            for (t = 0; t < 7; t = t + 1) begin : keep
+                if (t < TAPS) begin : tap
+                    assign kept[t] = column_mask_3[t] ? counts[t] : 3'd0;
+                end else begin : pad
+                    assign kept[t] = 3'd0;
+                end
+            end
+
+            wire [4:0] low_sum  = {2'b00, kept[0]} + {2'b00, kept[1]} + {2'b00, kept[2]};
+            wire [4:0] high_sum = {2'b00, kept[3]} + {2'b00, kept[4]} + {2'b00, kept[5]};
+            wire [5:0] total    = {1'b0, low_sum} + {1'b0, high_sum} + {3'b000, kept[6]};
+
+            // The newest row enters at bit 0, straight from the RAM output.
+            assign state_write         = advance && valid_1;
+            assign state_write_address = column_1;
+            assign state_write_data    = {history[STATE_BITS-2:0], bit_1};
+            assign window_sum          = total;
+
+`ifndef SYNTHESIS
+            initial
+                if (MAX_RADIUS > 3)
+                    $display("ERROR %m: the vote sum covers a radius of 3 at most");
+`endif
+            assign window_any          = 1'b0;
+
+            /* verilator lint_off UNUSEDSIGNAL */ // only the dilation counts distance
+            wire unused = ^{history_2, bit_2, top_2, row_reach_2, column_2};
+            /* verilator lint_on UNUSEDSIGNAL */
+        end
+    endgenerate
+
+    mtd_seg_back_ram #(
+        .WIDTH        (STATE_BITS),
+        .DEPTH        (WIDTH),
+        .ADDRESS_BITS (ADDRESS_BITS)
+    ) column_state (
+        .clk           (clk),
+        .write_enable  (state_write),
+        .write_address (state_write_address),
+        .write_data    (state_write_data),
+        .read_enable   (step),
+        .read_address  (in_x[ADDRESS_BITS-1:0]),
+        .read_data     (history)
+    );
+
+    // =======================================================================
+    // Stage 4: window
+    // =======================================================================
+
+    reg                valid_4;
+    reg                any_4;
+    reg [SUM_BITS-1:0] sum_4;
+    reg                eol_4;
+
+    wire               vote_pass  = sum_4 >= votes;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            valid_4 <= 1'b0;
+        else if (advance)
+            valid_4 <= valid_3;
+
+    always @(posedge clk)
+        if (advance && valid_3) begin
+            any_4 <= window_any;
+            sum_4 <= window_sum;
+            eol_4 <= eol_3;
+        end
+
+    // =======================================================================
+    // Stage 5: vote
+    // =======================================================================
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            out_valid <= 1'b0;
+        else if (advance)
+            out_valid <= valid_4;
+
+    always @(posedge clk)
+        if (advance && valid_4) begin
+            out_bit <= DILATE != 0 ? any_4 : vote_pass;
+            out_eol <= eol_4;
+        end
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,268 @@
+// ---------------------------------------------------------------------------
+// mtd_seg_back_list.v   box shrink, size filter and detection payload
+// ---------------------------------------------------------------------------
+`default_nettype none
+`include "mtd_defs.vh"
+
+module mtd_seg_back_list #(
+    parameter CHANNEL    = 0,
+    parameter COORD_BITS = 11
+) (
+    input  wire                      clk,
+    input  wire                      reset,
+
+    input  wire                      clear,
+    input  wire [2:0]                radius,
+    input  wire [10:0]               box_min,
+
+    input  wire                      box_valid,
+    input  wire [4*COORD_BITS-1:0]   box,
+    output wire                      boxes_pending,
+
+    input  wire                      send,
+    input  wire [15:0]               tag,
+    input  wire [31:0]               frame_time,
+    input  wire                      fit_valid,
+    input  wire                      segmented,
+    input  wire                      table_overflow,
+    input  wire                      out_of_envelope,
+    input  wire [2:0]                distance,
+    input  wire [10:0]               pairs,
+    input  wire [10:0]               inliers,
+    input  wire [`AFFINE_WIDTH-1:0]  motion,
+    input  wire [7:0]                generation,
+    output wire                      sending,
+
+    output wire                      list_valid,
+    input  wire                      list_ready,
+    output reg  [31:0]               list_data,
+    output wire                      list_last
+);
+    localparam LIST_MAX   = 64;
+    localparam SIZE_BITS  = COORD_BITS + 1;
+
+    localparam [2:0] IDLE   = 3'd0,
+                     HEADER = 3'd1,
+                     FETCH  = 3'd2,
+                     FIRST  = 3'd3,
+                     SECOND = 3'd4;
+
+    // =======================================================================
+    // Shrink
+    // =======================================================================
+    // An axis that the shrink would empty collapses to the floor of the
+    // mean of its unshrunk ends.
+
+    wire [COORD_BITS-1:0] in_x0 = box[4*COORD_BITS-1:3*COORD_BITS];
+    wire [COORD_BITS-1:0] in_y0 = box[3*COORD_BITS-1:2*COORD_BITS];
+    wire [COORD_BITS-1:0] in_x1 = box[2*COORD_BITS-1:COORD_BITS];
+    wire [COORD_BITS-1:0] in_y1 = box[COORD_BITS-1:0];
+
+    // The radius is fixed through a frame; a local copy keeps its long
+    // route out of the arithmetic.
+    reg  [COORD_BITS-1:0] reach;
+
+    always @(posedge clk)
+        reach <= {{(COORD_BITS - 3){1'b0}}, radius};
+
+    // Stage A: both shrunk ends, the mean and the shrunk span per axis
+    reg                   ends_valid;
+    reg  [COORD_BITS-1:0] x0_inner, x1_inner, y0_inner, y1_inner;
+    reg  [COORD_BITS-1:0] x_mean, y_mean;
+    reg  [SIZE_BITS:0]    x_span, y_span;
+
+    /* verilator lint_off UNUSEDSIGNAL */ // the mean drops the half pixel
+    wire [SIZE_BITS-1:0]  x_sum = {1'b0, in_x0} + {1'b0, in_x1};
+    wire [SIZE_BITS-1:0]  y_sum = {1'b0, in_y0} + {1'b0, in_y1};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            ends_valid <= 1'b0;
+        else
+            ends_valid <= box_valid && !clear;
+
+    always @(posedge clk)
+        if (box_valid) begin
+            x0_inner <= in_x0 + reach;
+            x1_inner <= in_x1 - reach;
+            y0_inner <= in_y0 + reach;
+            y1_inner <= in_y1 - reach;
+            x_mean   <= x_sum[SIZE_BITS-1:1];
+            y_mean   <= y_sum[SIZE_BITS-1:1];
+            x_span   <= {2'b00, in_x1} + 1'b1 - {2'b00, in_x0} - {1'b0, reach, 1'b0};
+            y_span   <= {2'b00, in_y1} + 1'b1 - {2'b00, in_y0} - {1'b0, reach, 1'b0};
+        end
+
+    // Stage B: the span is at most zero where the shrink empties the axis
+    wire                  x_empty = x_span[SIZE_BITS] || x_span == {(SIZE_BITS + 1){1'b0}};
+    wire                  y_empty = y_span[SIZE_BITS] || y_span == {(SIZE_BITS + 1){1'b0}};
+
+    reg                   shrunk_valid;
+    reg  [COORD_BITS-1:0] shrunk_x0, shrunk_y0, shrunk_x1, shrunk_y1;
+    reg  [SIZE_BITS-1:0]  box_width, box_height;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            shrunk_valid <= 1'b0;
+        else
+            shrunk_valid <= ends_valid && !clear;
+
+    always @(posedge clk)
+        if (ends_valid) begin
+            shrunk_x0  <= x_empty ? x_mean : x0_inner;
+            shrunk_x1  <= x_empty ? x_mean : x1_inner;
+            shrunk_y0  <= y_empty ? y_mean : y0_inner;
+            shrunk_y1  <= y_empty ? y_mean : y1_inner;
+            box_width  <= x_empty ? {{(SIZE_BITS - 1){1'b0}}, 1'b1} : x_span[SIZE_BITS-1:0];
+            box_height <= y_empty ? {{(SIZE_BITS - 1){1'b0}}, 1'b1} : y_span[SIZE_BITS-1:0];
+        end
+
+    // =======================================================================
+    // Size filter and list store
+    // =======================================================================
+
+    // The register is 11 bits whatever the frame size, so compare in the
+    // wider of the two widths.
+    localparam CHECK_BITS = (SIZE_BITS > 11 ? SIZE_BITS : 11) + 1;
+
+    wire [CHECK_BITS-1:0] size_floor   = {{(CHECK_BITS - 11){1'b0}}, box_min};
+    wire [CHECK_BITS-1:0] width_check  = {{(CHECK_BITS - SIZE_BITS){1'b0}}, box_width};
+    wire [CHECK_BITS-1:0] height_check = {{(CHECK_BITS - SIZE_BITS){1'b0}}, box_height};
+    wire                  box_kept     = shrunk_valid && width_check >= size_floor &&
+                                         height_check >= size_floor;
+
+    reg  [2:0]  state;
+    reg  [6:0]  count;
+    reg  [15:0] total;
+    reg  [5:0]  read_index;
+    wire [4*COORD_BITS-1:0] stored;
+    wire        truncated = total > LIST_MAX;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            count <= 7'd0;
+            total <= 16'd0;
+        end else if (clear) begin
+            count <= 7'd0;
+            total <= 16'd0;
+        end else if (box_kept) begin
+            if (count != LIST_MAX)
+                count <= count + 1'b1;
+            // saturate, the datagram field holds 16 bits
+            if (total != 16'hFFFF)
+                total <= total + 1'b1;
+        end
+
+    mtd_seg_back_ram #(
+        .WIDTH        (4 * COORD_BITS),
+        .DEPTH        (LIST_MAX),
+        .ADDRESS_BITS (6)
+    ) list_store (
+        .clk           (clk),
+        .write_enable  (box_kept && count != LIST_MAX),
+        .write_address (count[5:0]),
+        .write_data    ({shrunk_x0, shrunk_y0, shrunk_x1, shrunk_y1}),
+        .read_enable   (state == FETCH),
+        .read_address  (read_index),
+        .read_data     (stored)
+    );
+
+    assign boxes_pending = box_valid || ends_valid || shrunk_valid;
+
+    // =======================================================================
+    // Payload
+    // =======================================================================
+
+    reg  [3:0]  word;
+
+    wire [7:0]  flags = {3'b000, out_of_envelope, table_overflow, truncated, segmented,
+                         fit_valid};
+
+    function [31:0] widen_18(input [17:0] value);
+        widen_18 = {{14{value[17]}}, value};
+    endfunction
+
+    function [31:0] widen_20(input [19:0] value);
+        widen_20 = {{12{value[19]}}, value};
+    endfunction
+
+    function [15:0] coordinate(input [COORD_BITS-1:0] value);
+        coordinate = {{(16 - COORD_BITS){1'b0}}, value};
+    endfunction
+
+    always @* begin
+        case (state)
+            FIRST:
+                list_data = {coordinate(stored[4*COORD_BITS-1:3*COORD_BITS]),
+                             coordinate(stored[3*COORD_BITS-1:2*COORD_BITS])};
+            SECOND:
+                list_data = {coordinate(stored[2*COORD_BITS-1:COORD_BITS]),
+                             coordinate(stored[COORD_BITS-1:0])};
+            default:
+                case (word)
+                    4'd0:    list_data = 32'h4E4D_0101;
+                    4'd1:    list_data = {CHANNEL[7:0], flags, tag};
+                    4'd2:    list_data = frame_time;
+                    4'd3:    list_data = {5'd0, distance, 1'b0, count, total};
+                    4'd4:    list_data = {5'd0, pairs, 5'd0, inliers};
+                    4'd5:    list_data = widen_18(motion[`AFFINE_M11]);
+                    4'd6:    list_data = widen_18(motion[`AFFINE_M12]);
+                    4'd7:    list_data = widen_18(motion[`AFFINE_M21]);
+                    4'd8:    list_data = widen_18(motion[`AFFINE_M22]);
+                    4'd9:    list_data = widen_20(motion[`AFFINE_T1]);
+                    4'd10:   list_data = widen_20(motion[`AFFINE_T2]);
+                    default: list_data = {generation, 24'd0};
+                endcase
+        endcase
+    end
+
+    wire last_box = {1'b0, read_index} == count - 1'b1;
+
+    assign list_valid = state == HEADER || state == FIRST || state == SECOND;
+    assign list_last  = (state == HEADER && word == 4'd11 && count == 7'd0) ||
+                        (state == SECOND && last_box);
+    assign sending    = state != IDLE;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            state      <= IDLE;
+            word       <= 4'd0;
+            read_index <= 6'd0;
+        end else begin
+            case (state)
+                IDLE:
+                    if (send) begin
+                        state      <= HEADER;
+                        word       <= 4'd0;
+                        read_index <= 6'd0;
+                    end
+                HEADER:
+                    if (list_ready) begin
+                        word <= word + 1'b1;
+                        if (word == 4'd11)
+                            state <= count == 7'd0 ? IDLE : FETCH;
+                    end
+                FETCH:
+                    state <= FIRST;
+                FIRST:
+                    if (list_ready)
+                        state <= SECOND;
+                SECOND:
+                    if (list_ready) begin
+                        read_index <= read_index + 1'b1;
+                        state      <= last_box ? IDLE : FETCH;
+                    end
+                default:
+                    state <= IDLE;
+            endcase
+        end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (send && (state != IDLE || boxes_pending))
+            $display("ERROR %m: payload requested while busy at %0t", $time);
+`endif
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,990 @@
+// ---------------------------------------------------------------------------
+// mtd_shell.v   I/O, clocks, memory, Ethernet, video and health
+// ---------------------------------------------------------------------------
+`default_nettype none
+`include "mtd_defs.vh"
+
+module mtd_shell (
+    // board
+    input  wire        clk_25m,
+    input  wire        reset_n,
+    output wire [1:0]  led,
+
+    // camera 0
+    input  wire [9:0]  cam0_data,
+    input  wire        cam0_pclk,
+    input  wire        cam0_hsync,
+    input  wire        cam0_vsync,
+    output wire        cam0_scl,
+    inout  wire        cam0_sda,
+    output wire        cam0_reset_n,
+    output wire        cam0_pwdn,
+    output wire        cam0_fsin,
+
+    // camera 1
+    input  wire [9:0]  cam1_data,
+    input  wire        cam1_pclk,
+    input  wire        cam1_hsync,
+    input  wire        cam1_vsync,
+    output wire        cam1_scl,
+    inout  wire        cam1_sda,
+    output wire        cam1_reset_n,
+    output wire        cam1_pwdn,
+    output wire        cam1_fsin,
+
+    // SDRAM
+    output wire        sdram_clk,
+    output wire        sdram_cke,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire [1:0]  sdram_ba,
+    output wire [11:0] sdram_addr,
+    output wire [3:0]  sdram_dqm,
+    inout  wire [31:0] sdram_dq,
+
+    // RGMII
+    output wire        eth_txc,
+    output wire        eth_tx_ctl,
+    output wire [3:0]  eth_txd,
+    input  wire        eth_rxc,
+    input  wire        eth_rx_ctl,
+    input  wire [3:0]  eth_rxd,
+    output wire        eth_mdc,
+    inout  wire        eth_mdio,
+    output wire        eth_reset_n,
+    input  wire        eth_int_n,
+
+    // video out
+    input  wire        clk_vid,
+    output wire [7:0]  vid_red,
+    output wire [7:0]  vid_green,
+    output wire [7:0]  vid_blue,
+    output wire        vid_pclk,
+    output wire        vid_hsync,
+    output wire        vid_vsync,
+    output wire        vid_de,
+    output wire        vid_scl,
+    inout  wire        vid_sda,
+    input  wire        vid_int_n,
+
+    // variant, tied to constants at the top level
+    input  wire        layout_b,
+    input  wire [10:0] frame_width,
+    input  wire [10:0] frame_height,
+    input  wire [7:0]  variant_id,
+    input  wire [7:0]  channel_count,
+    input  wire [31:0] default_line_timeout,
+
+    // channel cores
+    output wire        pix_clk,
+    output wire        fit_clk,
+    output wire        pix_reset,
+    output wire        pix_fit_reset_pix,
+    output wire        pix_fit_reset_fit,
+    output wire [31:0] time_us,
+
+    output wire [1:0]                  stream_valid,
+    output wire [2*`STREAM_WIDTH-1:0]  stream_data,
+    output wire [31:0]                 stream_tag,
+    output wire [2*`CFG_WIDTH-1:0]     configuration,
+
+    input  wire [1:0]  read_request_valid,
+    output wire [1:0]  read_request_ready,
+    input  wire [37:0] read_request_address,
+    output wire [1:0]  read_data_valid,
+    output wire [63:0] read_data,
+
+    input  wire [1:0]  list_valid,
+    output wire [1:0]  list_ready,
+    input  wire [63:0] list_data,
+    input  wire [1:0]  list_last,
+    input  wire [31:0] dropped_frames
+);
+
+    genvar c;
+
+    // =======================================================================
+    // Clocks and raw resets
+    // =======================================================================
+
+    wire       sys_clk;
+    wire       sdram_fwd_clk;
+    wire       locked;
+    wire       raw_sys, raw_pix, raw_fit, raw_eth, raw_vid;
+    wire [1:0] raw_cam;
+    wire [5:0] domain_reset_hold;
+    wire       sys_reset_request;
+    wire [1:0] cam_clk = {cam1_pclk, cam0_pclk};
+    wire       eth_rx_clk = eth_rxc;
+    wire       vid_clk = clk_vid;
+
+    mtd_clocks clocks (
+        .clk_25m           (clk_25m),
+        .reset_n           (reset_n),
+        .domain_reset_hold (domain_reset_hold),
+        .sys_reset_request (sys_reset_request),
+        .sys_clk           (sys_clk),
+        .sdram_fwd_clk     (sdram_fwd_clk),
+        .pix_clk           (pix_clk),
+        .fit_clk           (fit_clk),
+        .locked            (locked),
+        .raw_reset_sys     (raw_sys),
+        .raw_reset_pix     (raw_pix),
+        .raw_reset_fit     (raw_fit),
+        .raw_reset_cam0    (raw_cam[0]),
+        .raw_reset_cam1    (raw_cam[1]),
+        .raw_reset_eth_rx  (raw_eth),
+        .raw_reset_vid     (raw_vid)
+    );
+
+    // =======================================================================
+    // Synchronized resets
+    // =======================================================================
+    // The pixel side restarts with the system domain, because a system reset
+    // clears the SDRAM that holds every stored frame. Each side of a crossing
+    // is reset from the OR of the raw resets of both of its domains.
+
+    wire raw_core = raw_pix || raw_sys;
+    wire raw_vid_all = raw_vid || raw_sys;
+    wire raw_eth_all = raw_eth || raw_sys;
+
+    wire reset_sys;
+    wire reset_core_sys;
+    wire reset_vid;
+    wire reset_vid_sys;
+    wire reset_eth;
+    wire reset_eth_sys;
+
+    mtd_reset_sync sync_sys       (.clk(sys_clk), .async_reset(raw_sys),                  .reset(reset_sys));
+    mtd_reset_sync sync_core_pix  (.clk(pix_clk), .async_reset(raw_core),                 .reset(pix_reset));
+    mtd_reset_sync sync_core_sys  (.clk(sys_clk), .async_reset(raw_core),                 .reset(reset_core_sys));
+    mtd_reset_sync sync_pixfit_p  (.clk(pix_clk), .async_reset(raw_core || raw_fit),      .reset(pix_fit_reset_pix));
+    mtd_reset_sync sync_pixfit_f  (.clk(fit_clk), .async_reset(raw_core || raw_fit),      .reset(pix_fit_reset_fit));
+    mtd_reset_sync sync_vid       (.clk(vid_clk), .async_reset(raw_vid_all),              .reset(reset_vid));
+    mtd_reset_sync sync_vid_sys   (.clk(sys_clk), .async_reset(raw_vid_all),              .reset(reset_vid_sys));
+    mtd_reset_sync sync_eth       (.clk(eth_rx_clk), .async_reset(raw_eth_all),           .reset(reset_eth));
+    mtd_reset_sync sync_eth_sys   (.clk(sys_clk), .async_reset(raw_eth_all),              .reset(reset_eth_sys));
+
+    // =======================================================================
+    // Time
+    // =======================================================================
+
+    reg  [6:0]  tick_count;
+    reg         tick_us;
+    reg  [31:0] time_sys;
+    reg  [31:0] time_gray;
+    wire [31:0] time_gray_pix;
+    reg  [31:0] time_pix;
+    integer     i;
+
+    always @(posedge sys_clk or posedge reset_sys)
+        if (reset_sys) begin
+            tick_count <= 7'd0;
+            tick_us    <= 1'b0;
+            time_sys   <= 32'd0;
+            time_gray  <= 32'd0;
+        end else begin
+            tick_us    <= (tick_count == 7'd124);
+            tick_count <= (tick_count == 7'd124) ? 7'd0 : tick_count + 7'd1;
+            if (tick_us) begin
+                time_sys  <= time_sys + 32'd1;
+                time_gray <= (time_sys + 32'd1) ^ ((time_sys + 32'd1) >> 1);
+            end
+        end
+
+    // The time crosses in gray code and changes once every 125 system
+    // clocks, far slower than the synchronizer settles.
+    mtd_sync #(.WIDTH(32)) sync_time (
+        .clk   (pix_clk),
+        .reset (pix_reset),
+        .in    (time_gray),
+        .out   (time_gray_pix)
+    );
+
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset)
+            time_pix <= 32'd0;
+        else
+            for (i = 31; i >= 0; i = i - 1)
+                time_pix[i] <= ^(time_gray_pix >> i);
+
+    assign time_us = time_pix;
+
+    // =======================================================================
+    // Registers
+    // =======================================================================
+
+    wire                  bus_valid;
+    wire                  bus_ready;
+    wire                  bus_write;
+    wire [15:0]           bus_address;
+    wire [31:0]           bus_write_data;
+    wire                  bus_done;
+    wire [31:0]           bus_read_data;
+    wire [1:0]            bus_status;
+
+    wire [10:0]           cam_width  [0:1];
+    wire [10:0]           cam_height [0:1];
+    wire [1:0]            geometry_valid;
+    wire [2:0]            cam_control [0:1];
+    wire [31:0]           line_timeout  [0:1];
+    wire [31:0]           frame_timeout [0:1];
+    wire [31:0]           clock_timeout [0:1];
+    wire [7:0]            cam_status [0:1];
+    wire [15:0]           frames_good [0:1];
+    wire [15:0]           frames_bad  [0:1];
+    wire [15:0]           loss_events [0:1];
+    wire [15:0]           first_tag_sys [0:1];
+    wire [7:0]            taken_generation_sys [0:1];
+    wire [2:0]            control;
+    wire [31:0]           status_period;
+    wire [47:0]           local_mac;
+    wire [47:0]           host_mac;
+    wire [31:0]           local_ip;
+    wire [31:0]           host_ip;
+    wire [15:0]           host_port;
+    wire [15:0]           register_port;
+    wire [2:0]            event_set;
+
+    mtd_regbus registers (
+        .clk                     (sys_clk),
+        .reset                   (reset_sys),
+        .variant_id              (variant_id),
+        .channel_count           (channel_count),
+        .default_width           (frame_width),
+        .default_height          (frame_height),
+        .default_line_timeout    (default_line_timeout),
+        .bus_valid               (bus_valid),
+        .bus_ready               (bus_ready),
+        .bus_write               (bus_write),
+        .bus_address             (bus_address),
+        .bus_write_data          (bus_write_data),
+        .bus_done                (bus_done),
+        .bus_read_data           (bus_read_data),
+        .bus_status              (bus_status),
+        .crossing_reset          (reset_core_sys),
+        .pix_clk                 (pix_clk),
+        .pix_reset               (pix_reset),
+        .config0                 (configuration[0 +: `CFG_WIDTH]),
+        .config1                 (configuration[`CFG_WIDTH +: `CFG_WIDTH]),
+        .config_first_tag0       (first_tag_sys[0]),
+        .config_first_tag1       (first_tag_sys[1]),
+        .cam_width0              (cam_width[0]),
+        .cam_height0             (cam_height[0]),
+        .cam_width1              (cam_width[1]),
+        .cam_height1             (cam_height[1]),
+        .geometry_valid0         (geometry_valid[0]),
+        .geometry_valid1         (geometry_valid[1]),
+        .cam_control0            (cam_control[0]),
+        .cam_control1            (cam_control[1]),
+        .line_timeout0           (line_timeout[0]),
+        .frame_timeout0          (frame_timeout[0]),
+        .clock_timeout0          (clock_timeout[0]),
+        .line_timeout1           (line_timeout[1]),
+        .frame_timeout1          (frame_timeout[1]),
+        .clock_timeout1          (clock_timeout[1]),
+        .cam_status0             (cam_status[0]),
+        .cam_status1             (cam_status[1]),
+        .frames_good0            (frames_good[0]),
+        .frames_bad0             (frames_bad[0]),
+        .loss_events0            (loss_events[0]),
+        .frames_good1            (frames_good[1]),
+        .frames_bad1             (frames_bad[1]),
+        .loss_events1            (loss_events[1]),
+        .control                 (control),
+        .domain_reset_hold       (domain_reset_hold),
+        .sys_reset_request       (sys_reset_request),
+        .status_period           (status_period),
+        .local_mac               (local_mac),
+        .host_mac                (host_mac),
+        .local_ip                (local_ip),
+        .host_ip                 (host_ip),
+        .host_port               (host_port),
+        .register_port           (register_port),
+        .time_us                 (time_sys),
+        .event_set               (event_set)
+    );
+
+    // =======================================================================
+    // Camera paths
+    // =======================================================================
+
+    wire [9:0]  cam_data  [0:1];
+    wire [1:0]  cam_hsync = {cam1_hsync, cam0_hsync};
+    wire [1:0]  cam_vsync = {cam1_vsync, cam0_vsync};
+    wire [1:0]  capture_valid;
+    wire [`STREAM_WIDTH-1:0] capture_data [0:1];
+    wire [1:0]  lost;
+    wire [6:0]  causes [0:1];
+    wire [1:0]  loss_change;
+    wire [1:0]  abort_valid;
+    wire [15:0] abort_frame [0:1];
+    wire [1:0]  newest_good_valid;
+    wire [15:0] newest_good_tag [0:1];
+
+    wire [1:0]  write_word_valid;
+    wire [1:0]  write_word_ready;
+    wire [31:0] write_word_data [0:1];
+    wire [1:0]  write_burst_valid;
+    wire [1:0]  write_burst_ready;
+    wire [18:0] write_burst_address [0:1];
+
+    assign cam_data[0] = cam0_data;
+    assign cam_data[1] = cam1_data;
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : camera
+            wire        raw_all = raw_cam[c] || raw_core;
+            wire        reset_cam;
+            wire        reset_cam_pix;
+            wire        reset_cam_sys;
+            wire [15:0] status_frame;
+            wire [15:0] status_lines;
+            wire [15:0] status_heartbeat;
+            wire        status_in_frame;
+            wire [2:0]  status_fault_event_toggle;
+
+            mtd_reset_sync sync_cam     (.clk(cam_clk[c]), .async_reset(raw_all), .reset(reset_cam));
+            mtd_reset_sync sync_cam_pix (.clk(pix_clk),    .async_reset(raw_all), .reset(reset_cam_pix));
+            mtd_reset_sync sync_cam_sys (.clk(sys_clk),    .async_reset(raw_all), .reset(reset_cam_sys));
+
+            mtd_cam_capture capture (
+                .cam_clk                   (cam_clk[c]),
+                .cam_reset                 (reset_cam),
+                .cam_data                  (cam_data[c]),
+                .cam_hsync                 (cam_hsync[c]),
+                .cam_vsync                 (cam_vsync[c]),
+                .pix_clk                   (pix_clk),
+                .pix_reset                 (reset_cam_pix),
+                .stream_valid              (capture_valid[c]),
+                .stream_data               (capture_data[c]),
+                .sys_clk                   (sys_clk),
+                .sys_reset                 (reset_cam_sys),
+                .geometry_width            (cam_width[c]),
+                .geometry_height           (cam_height[c]),
+                .geometry_valid            (geometry_valid[c]),
+                .abort_valid               (abort_valid[c]),
+                .abort_frame               (abort_frame[c]),
+                .status_frame              (status_frame),
+                .status_lines              (status_lines),
+                .status_heartbeat          (status_heartbeat),
+                .status_in_frame           (status_in_frame),
+                .status_good               (frames_good[c]),
+                .status_bad                (frames_bad[c]),
+                .status_fault_event_toggle (status_fault_event_toggle)
+            );
+
+            mtd_health #(.CLOCKS_PER_US(125)) health (
+                .clk                       (sys_clk),
+                .reset                     (reset_sys),
+                .status_frame              (status_frame),
+                .status_lines              (status_lines),
+                .status_heartbeat          (status_heartbeat),
+                .status_in_frame           (status_in_frame),
+                .status_good               (frames_good[c]),
+                .status_bad                (frames_bad[c]),
+                .status_fault_event_toggle (status_fault_event_toggle),
+                .line_timeout              (line_timeout[c]),
+                .frame_timeout             (frame_timeout[c]),
+                .clock_timeout             (clock_timeout[c]),
+                .time_tick_us              (tick_us),
+                .lost                      (lost[c]),
+                .causes                    (causes[c]),
+                .loss_change               (loss_change[c]),
+                .abort_valid               (abort_valid[c]),
+                .abort_frame               (abort_frame[c]),
+                .loss_events               (loss_events[c])
+            );
+
+            assign cam_status[c] = {lost[c], causes[c]};
+
+            mtd_frame_writer #(.CHANNEL(c)) writer (
+                .clk               (pix_clk),
+                .reset             (pix_reset),
+                .layout_b          (layout_b),
+                .frame_width       (frame_width),
+                .stream_valid      (capture_valid[c]),
+                .stream_data       (capture_data[c]),
+                .invalidate        (pix_reset),
+                .out_valid         (stream_valid[c]),
+                .out_data          (stream_data[c*`STREAM_WIDTH +: `STREAM_WIDTH]),
+                .out_tag           (stream_tag[c*16 +: 16]),
+                .word_valid        (write_word_valid[c]),
+                .word_ready        (write_word_ready[c]),
+                .word_data         (write_word_data[c]),
+                .burst_valid       (write_burst_valid[c]),
+                .burst_ready       (write_burst_ready[c]),
+                .burst_address     (write_burst_address[c]),
+                .newest_good_tag   (newest_good_tag[c]),
+                .newest_good_valid (newest_good_valid[c])
+            );
+        end
+    endgenerate
+
+    assign cam0_scl     = 1'bz;
+    assign cam0_sda     = 1'bz;
+    assign cam1_scl     = 1'bz;
+    assign cam1_sda     = 1'bz;
+    assign cam0_reset_n = cam_control[0][0];
+    assign cam0_pwdn    = cam_control[0][1];
+    assign cam0_fsin    = 1'b0;
+    assign cam1_reset_n = cam_control[1][0];
+    assign cam1_pwdn    = cam_control[1][1];
+    assign cam1_fsin    = 1'b0;
+
+    // =======================================================================
+    // Configuration first use
+    // =======================================================================
+    // The tag of the first frame that used each configuration generation is
+    // taken at the start of frame, as the matcher takes its snapshot.
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : first_use
+            reg  [7:0]  last_generation;
+            reg  [23:0] record;
+            reg         record_valid;
+            wire        record_ready;
+            wire        arrived;
+            wire [23:0] arrived_data;
+            reg  [23:0] held;
+            wire [7:0]  generation;
+
+            mtd_shell_generation pick (.configuration(configuration[c*`CFG_WIDTH +: `CFG_WIDTH]), .generation(generation));
+            wire        sof = stream_valid[c] && stream_data[c*`STREAM_WIDTH + `STREAM_SOF];
+
+            always @(posedge pix_clk or posedge pix_reset)
+                if (pix_reset) begin
+                    last_generation <= 8'd0;
+                    record          <= 24'd0;
+                    record_valid    <= 1'b0;
+                end else begin
+                    if (sof && generation != last_generation) begin
+                        last_generation <= generation;
+                        record          <= {generation, stream_tag[c*16 +: 16]};
+                        record_valid    <= 1'b1;
+                    end else if (record_ready) begin
+                        record_valid <= 1'b0;
+                    end
+                end
+
+            mtd_handshake #(.WIDTH(24)) crossing (
+                .src_clk   (pix_clk),
+                .src_reset (pix_reset),
+                .src_valid (record_valid),
+                .src_ready (record_ready),
+                .src_data  (record),
+                .dst_clk   (sys_clk),
+                .dst_reset (reset_core_sys),
+                .dst_valid (arrived),
+                .dst_data  (arrived_data)
+            );
+
+            always @(posedge sys_clk or posedge reset_core_sys)
+                if (reset_core_sys)
+                    held <= 24'd0;
+                else if (arrived)
+                    held <= arrived_data;
+
+            assign first_tag_sys[c]        = held[15:0];
+            assign taken_generation_sys[c] = held[23:16];
+        end
+    endgenerate
+
+    // =======================================================================
+    // SDRAM ports
+    // =======================================================================
+    // Write ports 0 and 1 are the frame writers. Read port 0 is video out,
+    // read ports 1 and 2 are the segmenters of channels 0 and 1.
+
+    localparam TAG_WIDTH = 3;
+
+    wire [1:0]  sys_write_burst_valid;
+    wire [37:0] sys_write_burst_address;
+    wire [1:0]  sys_write_burst_pop;
+    wire [1:0]  sys_write_word_valid;
+    wire [63:0] sys_write_word_data;
+    wire [1:0]  sys_write_word_pop;
+    wire [1:0]  sys_write_port_reset;
+
+    wire [2:0]  sys_read_request_valid;
+    wire [56:0] sys_read_request_address;
+    wire [2:0]  sys_read_request_pop;
+    wire [2:0]  sys_read_data_push;
+    wire [31:0] sys_read_data;
+    wire [2:0]  sys_read_port_reset;
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : write_port
+            mtd_sdram_write_port port (
+                .user_clk          (pix_clk),
+                .user_reset        (pix_reset),
+                .word_valid        (write_word_valid[c]),
+                .word_ready        (write_word_ready[c]),
+                .word_data         (write_word_data[c]),
+                .burst_valid       (write_burst_valid[c]),
+                .burst_ready       (write_burst_ready[c]),
+                .burst_address     (write_burst_address[c]),
+                .sys_clk           (sys_clk),
+                .sys_reset         (reset_core_sys),
+                .sys_burst_valid   (sys_write_burst_valid[c]),
+                .sys_burst_address (sys_write_burst_address[c*19 +: 19]),
+                .sys_burst_pop     (sys_write_burst_pop[c]),
+                .sys_word_valid    (sys_write_word_valid[c]),
+                .sys_word_data     (sys_write_word_data[c*32 +: 32]),
+                .sys_word_pop      (sys_write_word_pop[c]),
+                .sys_port_reset    (sys_write_port_reset[c])
+            );
+        end
+
+        for (c = 0; c < 2; c = c + 1) begin : segment_port
+            mtd_sdram_read_port port (
+                .user_clk            (pix_clk),
+                .user_reset          (pix_reset),
+                .request_valid       (read_request_valid[c]),
+                .request_ready       (read_request_ready[c]),
+                .request_address     (read_request_address[c*19 +: 19]),
+                .data_valid          (read_data_valid[c]),
+                .data                (read_data[c*32 +: 32]),
+                .sys_clk             (sys_clk),
+                .sys_reset           (reset_core_sys),
+                .sys_request_valid   (sys_read_request_valid[c + 1]),
+                .sys_request_address (sys_read_request_address[(c + 1)*19 +: 19]),
+                .sys_request_pop     (sys_read_request_pop[c + 1]),
+                .sys_data_push       (sys_read_data_push[c + 1]),
+                .sys_data            (sys_read_data),
+                .sys_port_reset      (sys_read_port_reset[c + 1])
+            );
+        end
+    endgenerate
+
+    wire        video_request_valid;
+    wire        video_request_ready;
+    wire [18:0] video_request_address;
+    wire        video_data_valid;
+    wire [31:0] video_data;
+
+    mtd_sdram_read_port video_port (
+        .user_clk            (vid_clk),
+        .user_reset          (reset_vid),
+        .request_valid       (video_request_valid),
+        .request_ready       (video_request_ready),
+        .request_address     (video_request_address),
+        .data_valid          (video_data_valid),
+        .data                (video_data),
+        .sys_clk             (sys_clk),
+        .sys_reset           (reset_vid_sys),
+        .sys_request_valid   (sys_read_request_valid[0]),
+        .sys_request_address (sys_read_request_address[0 +: 19]),
+        .sys_request_pop     (sys_read_request_pop[0]),
+        .sys_data_push       (sys_read_data_push[0]),
+        .sys_data            (sys_read_data),
+        .sys_port_reset      (sys_read_port_reset[0])
+    );
+
+    // =======================================================================
+    // SDRAM arbiter, controller and I/O
+    // =======================================================================
+
+    wire                 cmd_valid;
+    wire                 cmd_ready;
+    wire                 cmd_write;
+    wire [18:0]          cmd_address;
+    wire [TAG_WIDTH-1:0] cmd_tag;
+    wire [1:0]           write_pull_select;
+    wire                 write_pull_last;
+    wire [31:0]          write_data;
+    wire                 write_mask;
+    wire                 ctrl_read_valid;
+    wire                 ctrl_read_last;
+    wire [TAG_WIDTH-1:0] ctrl_read_tag;
+    wire [31:0]          ctrl_read_data;
+    wire                 sdram_ready;
+
+    wire        phy_cke, phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n, phy_dq_oe;
+    wire [1:0]  phy_ba;
+    wire [11:0] phy_addr;
+    wire [3:0]  phy_dqm;
+    wire [31:0] phy_dq_out;
+    wire [31:0] phy_dq_in;
+
+    mtd_sdram_arbiter #(
+        .NUM_WRITE (2),
+        .NUM_READ  (3),
+        .TAG_WIDTH (TAG_WIDTH)
+    ) arbiter (
+        .clk                  (sys_clk),
+        .reset                (reset_sys),
+        .write_burst_valid    (sys_write_burst_valid),
+        .write_burst_address  (sys_write_burst_address),
+        .write_burst_pop      (sys_write_burst_pop),
+        .write_word_valid     (sys_write_word_valid),
+        .write_word_data      (sys_write_word_data),
+        .write_word_pop       (sys_write_word_pop),
+        .write_port_reset     (sys_write_port_reset),
+        .read_request_valid   (sys_read_request_valid),
+        .read_request_address (sys_read_request_address),
+        .read_request_pop     (sys_read_request_pop),
+        .read_data_push       (sys_read_data_push),
+        .read_data            (sys_read_data),
+        .read_port_reset      (sys_read_port_reset),
+        .cmd_valid            (cmd_valid),
+        .cmd_ready            (cmd_ready),
+        .cmd_write            (cmd_write),
+        .cmd_address          (cmd_address),
+        .cmd_tag              (cmd_tag),
+        .write_pull_last      (write_pull_last),
+        .write_pull_select    (write_pull_select),
+        .write_data           (write_data),
+        .write_mask           (write_mask),
+        .read_valid           (ctrl_read_valid),
+        .read_last            (ctrl_read_last),
+        .read_tag             (ctrl_read_tag),
+        .ctrl_read_data       (ctrl_read_data)
+    );
+
+    mtd_sdram_ctrl #(
+        .NUM_WRITE (2),
+        .TAG_WIDTH (TAG_WIDTH)
+    ) controller (
+        .clk               (sys_clk),
+        .reset             (reset_sys),
+        .ready             (sdram_ready),
+        .cmd_valid         (cmd_valid),
+        .cmd_ready         (cmd_ready),
+        .cmd_write         (cmd_write),
+        .cmd_address       (cmd_address),
+        .cmd_tag           (cmd_tag),
+        .write_pull_select (write_pull_select),
+        .write_pull_last   (write_pull_last),
+        .write_data        (write_data),
+        .write_mask        (write_mask),
+        .read_valid        (ctrl_read_valid),
+        .read_last         (ctrl_read_last),
+        .read_tag          (ctrl_read_tag),
+        .read_data         (ctrl_read_data),
+        .phy_cke           (phy_cke),
+        .phy_cs_n          (phy_cs_n),
+        .phy_ras_n         (phy_ras_n),
+        .phy_cas_n         (phy_cas_n),
+        .phy_we_n          (phy_we_n),
+        .phy_ba            (phy_ba),
+        .phy_addr          (phy_addr),
+        .phy_dqm           (phy_dqm),
+        .phy_dq_out        (phy_dq_out),
+        .phy_dq_oe         (phy_dq_oe),
+        .phy_dq_in         (phy_dq_in)
+    );
+
+    mtd_sdram_phy phy (
+        .clk           (sys_clk),
+        .reset         (reset_sys),
+        .sdram_fwd_clk (sdram_fwd_clk),
+        .cke           (phy_cke),
+        .cs_n          (phy_cs_n),
+        .ras_n         (phy_ras_n),
+        .cas_n         (phy_cas_n),
+        .we_n          (phy_we_n),
+        .ba            (phy_ba),
+        .addr          (phy_addr),
+        .dqm           (phy_dqm),
+        .dq_out        (phy_dq_out),
+        .dq_oe         (phy_dq_oe),
+        .dq_in         (phy_dq_in),
+        .sdram_clk     (sdram_clk),
+        .sdram_cke     (sdram_cke),
+        .sdram_cs_n    (sdram_cs_n),
+        .sdram_ras_n   (sdram_ras_n),
+        .sdram_cas_n   (sdram_cas_n),
+        .sdram_we_n    (sdram_we_n),
+        .sdram_ba      (sdram_ba),
+        .sdram_addr    (sdram_addr),
+        .sdram_dqm     (sdram_dqm),
+        .sdram_dq      (sdram_dq)
+    );
+
+    // =======================================================================
+    // Detection lists
+    // =======================================================================
+
+    wire [1:0]  payload_valid;
+    wire [1:0]  payload_ready;
+    wire [63:0] payload_data;
+    wire [1:0]  payload_last;
+    wire [15:0] sent_count    [0:1];
+    wire [15:0] dropped_count [0:1];
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : list
+            mtd_list_port port (
+                .pix_clk       (pix_clk),
+                .pix_reset     (pix_reset),
+                .list_valid    (list_valid[c]),
+                .list_ready    (list_ready[c]),
+                .list_data     (list_data[c*32 +: 32]),
+                .list_last     (list_last[c]),
+                .sys_clk       (sys_clk),
+                .sys_reset     (reset_core_sys),
+                .payload_valid (payload_valid[c]),
+                .payload_ready (payload_ready[c]),
+                .payload_data  (payload_data[c*32 +: 32]),
+                .payload_last  (payload_last[c]),
+                .sent_count    (sent_count[c]),
+                .dropped_count (dropped_count[c])
+            );
+        end
+    endgenerate
+
+    // =======================================================================
+    // Status datagrams
+    // =======================================================================
+
+    wire        status_valid;
+    wire        status_ready;
+    wire [31:0] status_data;
+    wire        status_last;
+
+    mtd_status_builder status (
+        .clk           (sys_clk),
+        .reset         (reset_sys),
+        .enable        (control[1]),
+        .status_period (status_period),
+        .time_us       (time_sys),
+        .lost          (lost),
+        .causes        ({causes[1], causes[0]}),
+        .generation    ({taken_generation_sys[1], taken_generation_sys[0]}),
+        .first_tag     ({first_tag_sys[1], first_tag_sys[0]}),
+        .frames_good   ({frames_good[1], frames_good[0]}),
+        .frames_bad    ({frames_bad[1], frames_bad[0]}),
+        .sent_count    ({sent_count[1], sent_count[0]}),
+        .dropped_count ({dropped_count[1], dropped_count[0]}),
+        .status_valid  (status_valid),
+        .status_ready  (status_ready),
+        .status_data   (status_data),
+        .status_last   (status_last)
+    );
+
+    // =======================================================================
+    // Ethernet
+    // =======================================================================
+
+    wire        reply_valid;
+    wire        reply_ready;
+    wire [31:0] reply_data;
+    wire        reply_last;
+    wire [47:0] reply_mac;
+    wire [31:0] reply_ip;
+    wire [15:0] reply_port;
+    wire        arp_valid;
+    wire        arp_ready;
+    wire [47:0] arp_mac;
+    wire [31:0] arp_ip;
+    wire [15:0] bad_request_count;
+    wire [15:0] frame_error_count;
+    wire [15:0] overrun_count;
+    wire [1:0]  list_enable = {2{control[0]}};
+
+    mtd_eth_rx receive (
+        .eth_rx_clk        (eth_rx_clk),
+        .eth_rx_reset      (reset_eth),
+        .eth_rx_ctl        (eth_rx_ctl),
+        .eth_rxd           (eth_rxd),
+        .sys_clk           (sys_clk),
+        .sys_reset         (reset_eth_sys),
+        .local_mac         (local_mac),
+        .local_ip          (local_ip),
+        .register_port     (register_port),
+        .bus_valid         (bus_valid),
+        .bus_ready         (bus_ready),
+        .bus_write         (bus_write),
+        .bus_address       (bus_address),
+        .bus_write_data    (bus_write_data),
+        .bus_done          (bus_done),
+        .bus_read_data     (bus_read_data),
+        .bus_status        (bus_status),
+        .reply_valid       (reply_valid),
+        .reply_ready       (reply_ready),
+        .reply_data        (reply_data),
+        .reply_last        (reply_last),
+        .reply_mac         (reply_mac),
+        .reply_ip          (reply_ip),
+        .reply_port        (reply_port),
+        .arp_valid         (arp_valid),
+        .arp_ready         (arp_ready),
+        .arp_mac           (arp_mac),
+        .arp_ip            (arp_ip),
+        .bad_request_count (bad_request_count),
+        .frame_error_count (frame_error_count),
+        .overrun_count     (overrun_count)
+    );
+
+    mtd_eth_tx transmit (
+        .clk           (sys_clk),
+        .reset         (reset_sys),
+        .local_mac     (local_mac),
+        .local_ip      (local_ip),
+        .host_mac      (host_mac),
+        .host_ip       (host_ip),
+        .host_port     (host_port),
+        .register_port (register_port),
+        .reply_valid   (reply_valid),
+        .reply_ready   (reply_ready),
+        .reply_data    (reply_data),
+        .reply_last    (reply_last),
+        .reply_mac     (reply_mac),
+        .reply_ip      (reply_ip),
+        .reply_port    (reply_port),
+        .arp_valid     (arp_valid),
+        .arp_ready     (arp_ready),
+        .arp_mac       (arp_mac),
+        .arp_ip        (arp_ip),
+        .status_valid  (status_valid),
+        .status_ready  (status_ready),
+        .status_data   (status_data),
+        .status_last   (status_last),
+        .list_valid    (payload_valid & list_enable),
+        .list_ready    (payload_ready),
+        .list_data     (payload_data),
+        .list_last     (payload_last),
+        .eth_txc       (eth_txc),
+        .eth_tx_ctl    (eth_tx_ctl),
+        .eth_txd       (eth_txd)
+    );
+
+    // A detection datagram refused while transmission is off is still taken
+    // from its FIFO and dropped, so the FIFO never fills.
+    assign event_set = {1'b0, 1'b0, 1'b0};
+
+    assign eth_mdc     = 1'b0;
+    assign eth_mdio    = 1'bz;
+    assign eth_reset_n = !reset_sys;
+
+    // =======================================================================
+    // Video out
+    // =======================================================================
+
+    wire         show_valid;
+    wire [15:0]  show_tag;
+    wire [4:0]   show_count;
+    wire [703:0] show_boxes;
+    wire [7:0]   video_red;
+    wire [7:0]   video_green;
+    wire [7:0]   video_blue;
+    wire         video_hsync;
+    wire         video_vsync;
+    wire         video_de;
+    wire [15:0]  underflow_count;
+    wire         channel_lost_sys = lost[0];
+    wire         newest_good_valid_sys;
+    wire [15:0]  newest_good_tag_sys;
+
+    mtd_video_good_crossing good_crossing (
+        .pix_clk   (pix_clk),
+        .pix_reset (pix_reset),
+        .valid     (newest_good_valid[0]),
+        .tag       (newest_good_tag[0]),
+        .sys_clk   (sys_clk),
+        .sys_reset (reset_core_sys),
+        .sys_valid (newest_good_valid_sys),
+        .sys_tag   (newest_good_tag_sys)
+    );
+
+    mtd_video_select select (
+        .clk               (sys_clk),
+        .reset             (reset_vid_sys),
+        .payload_take      (payload_valid[0] && payload_ready[0]),
+        .payload_data      (payload_data[31:0]),
+        .payload_last      (payload_last[0]),
+        .channel_lost      (channel_lost_sys),
+        .newest_good_valid (newest_good_valid_sys),
+        .newest_good_tag   (newest_good_tag_sys),
+        .vid_clk           (vid_clk),
+        .vid_reset         (reset_vid),
+        .show_valid        (show_valid),
+        .show_tag          (show_tag),
+        .show_count        (show_count),
+        .show_boxes        (show_boxes)
+    );
+
+    mtd_video video (
+        .clk                  (vid_clk),
+        .reset                (reset_vid),
+        .layout_b             (layout_b),
+        .frame_width          (frame_width),
+        .frame_height         (frame_height),
+        .enable               (control[2]),
+        .show_valid           (show_valid),
+        .show_tag             (show_tag),
+        .show_count           (show_count),
+        .show_boxes           (show_boxes),
+        .read_request_valid   (video_request_valid),
+        .read_request_ready   (video_request_ready),
+        .read_request_address (video_request_address),
+        .read_data_valid      (video_data_valid),
+        .read_data            (video_data),
+        .vid_red              (video_red),
+        .vid_green            (video_green),
+        .vid_blue             (video_blue),
+        .vid_hsync            (video_hsync),
+        .vid_vsync            (video_vsync),
+        .vid_de               (video_de),
+        .underflow_count      (underflow_count)
+    );
+
+    mtd_video_phy video_phy (
+        .clk       (vid_clk),
+        .reset     (reset_vid),
+        .red       (video_red),
+        .green     (video_green),
+        .blue      (video_blue),
+        .hsync     (video_hsync),
+        .vsync     (video_vsync),
+        .de        (video_de),
+        .vid_red   (vid_red),
+        .vid_green (vid_green),
+        .vid_blue  (vid_blue),
+        .vid_hsync (vid_hsync),
+        .vid_vsync (vid_vsync),
+        .vid_de    (vid_de),
+        .vid_pclk  (vid_pclk)
+    );
+
+    assign vid_scl = 1'bz;
+    assign vid_sda = 1'bz;
+
+    // =======================================================================
+    // Board status
+    // =======================================================================
+
+    reg [25:0] blink;
+
+    always @(posedge sys_clk or posedge reset_sys)
+        if (reset_sys)
+            blink <= 26'd0;
+        else
+            blink <= blink + 26'd1;
+
+    assign led[0] = locked && blink[25];
+    assign led[1] = |lost;
+
+    wire unused = &{1'b0, eth_int_n, vid_int_n, sdram_ready, bad_request_count, frame_error_count,
+                    overrun_count, underflow_count, dropped_frames, loss_change, newest_good_valid[1],
+                    newest_good_tag[1], raw_eth};
+
+endmodule
+
+// ===========================================================================
+// Generation field of a configuration record
+// ===========================================================================
+
+module mtd_shell_generation (
+    input  wire [`CFG_WIDTH-1:0] configuration,
+    output wire [7:0]            generation
+);
+    assign generation = configuration[`CFG_GENERATION];
+
+    wire unused = &{1'b0, configuration};
+endmodule
+
+`default_nettype wire

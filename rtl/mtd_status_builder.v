@@ -1,0 +1,155 @@
+// ---------------------------------------------------------------------------
+// mtd_status_builder.v   status datagram payload
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module mtd_status_builder (
+    input  wire        clk,
+    input  wire        reset,
+
+    // settings
+    input  wire        enable,
+    input  wire [31:0] status_period,
+    input  wire [31:0] time_us,
+
+    // channel state, channel c in the fields at c times the field width
+    input  wire [1:0]  lost,
+    input  wire [13:0] causes,
+    input  wire [15:0] generation,
+    input  wire [31:0] first_tag,
+    input  wire [31:0] frames_good,
+    input  wire [31:0] frames_bad,
+    input  wire [31:0] sent_count,
+    input  wire [31:0] dropped_count,
+
+    // payload to the transmitter
+    output wire        status_valid,
+    input  wire        status_ready,
+    output reg  [31:0] status_data,
+    output wire        status_last
+);
+
+    localparam [31:0] HEADER     = 32'h4E4D0201;
+    localparam [7:0]  CHANNELS   = 8'd2;
+    localparam [3:0]  LAST_WORD  = 4'd8;
+
+    localparam [7:0]  PERIODIC    = 8'd0;
+    localparam [7:0]  LOSS_CHANGE = 8'd1;
+
+    // ========================================================================
+    // Triggers
+    // ========================================================================
+    // The first periodic datagram leaves at the first microsecond after
+    // reset, and a period of zero sends none. A shorter period takes effect
+    // at the next microsecond, a longer one when the current period ends.
+    // While the datagrams are off, the reported loss state follows the
+    // channels silently, so switching them on does not send a stale change.
+    reg  [31:0] last_time;
+    reg         tick;
+    reg  [31:0] remaining;
+    reg  [31:0] reload;
+    reg         expired;
+    reg         periodic_pending;
+    reg  [1:0]  reported_lost;
+    reg         sending;
+    reg  [3:0]  word;
+    reg  [15:0] sequence_number;
+    reg  [7:0]  reason;
+    reg  [31:0] snapshot_time;
+    reg  [1:0]  snapshot_lost;
+
+    wire       change       = (lost != reported_lost);
+    wire       start_change = enable && !sending && change;
+    wire       start_period = enable && !sending && !change && periodic_pending;
+    wire       advance      = sending && status_ready;
+    wire       starting     = start_change || start_period;
+    wire [3:0] next_word    = word + 4'd1;
+
+    assign status_valid = sending;
+    assign status_last  = sending && (word == LAST_WORD);
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            last_time        <= 32'd0;
+            tick             <= 1'b0;
+            remaining        <= 32'd0;
+            reload           <= 32'd0;
+            expired          <= 1'b0;
+            periodic_pending <= 1'b0;
+            reported_lost    <= 2'b00;
+            sending          <= 1'b0;
+            word             <= 4'd0;
+            sequence_number  <= 16'd0;
+            reason           <= PERIODIC;
+            snapshot_time    <= 32'd0;
+            snapshot_lost    <= 2'b00;
+        end else begin
+            // period timer
+            // Ticks are 125 clocks apart, so the reload decision is taken
+            // from registers that settled since the last tick.
+            last_time <= time_us;
+            tick      <= (time_us != last_time);
+            reload    <= (status_period == 32'd0) ? 32'd0 : status_period - 32'd1;
+            expired   <= (remaining == 32'd0) || (remaining > reload);
+
+            if (tick) begin
+                if (expired) begin
+                    remaining <= reload;
+                    if (status_period != 32'd0)
+                        periodic_pending <= 1'b1;
+                end else
+                    remaining <= remaining - 32'd1;
+            end
+
+            if (!enable) begin
+                reported_lost    <= lost;
+                periodic_pending <= 1'b0;
+            end
+
+            // start
+            if (starting) begin
+                sending       <= 1'b1;
+                word          <= 4'd0;
+                reason        <= start_change ? LOSS_CHANGE : PERIODIC;
+                snapshot_time <= time_us;
+                snapshot_lost <= lost;
+                reported_lost <= lost;
+                if (start_period)
+                    periodic_pending <= 1'b0;
+            end
+
+            // advance
+            if (advance) begin
+                word <= word + 4'd1;
+                if (word == LAST_WORD) begin
+                    sending         <= 1'b0;
+                    sequence_number <= sequence_number + 16'd1;
+                end
+            end
+        end
+
+    // ========================================================================
+    // Payload words
+    // ========================================================================
+    // The word to be shown next is registered, so the output leaves a flop.
+    always @(posedge clk or posedge reset)
+        if (reset)
+            status_data <= 32'd0;
+        else if (starting)
+            status_data <= HEADER;
+        else if (advance)
+            case (next_word)
+                4'd1:    status_data <= {sequence_number, CHANNELS, reason};
+                4'd2:    status_data <= snapshot_time;
+                4'd3:    status_data <= {snapshot_lost[0], causes[6:0], generation[7:0], first_tag[15:0]};
+                4'd4:    status_data <= {frames_good[15:0], frames_bad[15:0]};
+                4'd5:    status_data <= {sent_count[15:0], dropped_count[15:0]};
+                4'd6:    status_data <= {snapshot_lost[1], causes[13:7], generation[15:8], first_tag[31:16]};
+                4'd7:    status_data <= {frames_good[31:16], frames_bad[31:16]};
+                4'd8:    status_data <= {sent_count[31:16], dropped_count[31:16]};
+                default: status_data <= 32'd0;
+            endcase
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,68 @@
+# ---------------------------------------------------------------------------
+# tb.mk   unit testbench targets
+# ---------------------------------------------------------------------------
+# Run from the repository root: make -f tb/tb.mk tb-<unit> [FULL=1]
+
+.PHONY: tb-matcher tb-matcher-fault tb-pair-buffer tb-pair-buffer-fault \
+        tb-fitter tb-fitter-fault tb-motion tb-motion-fault tb-core-pipeline tb-core-pipeline-fault
+
+tb-matcher:
+	$(MAKE) -k -f tb/matcher/matcher.mk run
+
+tb-matcher-fault:
+	$(MAKE) -f tb/matcher/matcher.mk fault
+
+tb-pair-buffer:
+	$(MAKE) -k -f tb/pair_buffer/pair_buffer.mk run
+
+tb-pair-buffer-fault:
+	$(MAKE) -f tb/pair_buffer/pair_buffer.mk fault
+
+tb-fitter:
+	$(MAKE) -k -f tb/fitter/fitter.mk run
+
+tb-fitter-fault:
+	$(MAKE) -f tb/fitter/fitter.mk fault
+
+tb-motion:
+	$(MAKE) -k -f tb/motion/motion.mk run
+
+tb-motion-fault:
+	$(MAKE) -f tb/motion/motion.mk fault
+
+tb-core-pipeline:
+	$(MAKE) -k -f tb/core_pipeline/core_pipeline.mk run
+
+tb-core-pipeline-fault:
+	$(MAKE) -f tb/core_pipeline/core_pipeline.mk fault
+
+.PHONY: tb-seg-front tb-seg-front-fault tb-seg-back tb-seg-back-fault tb-segmenter tb-segmenter-fault
+
+tb-seg-front:
+	$(MAKE) -f tb/seg_front/seg_front.mk run
+
+tb-seg-front-fault:
+	$(MAKE) -f tb/seg_front/seg_front.mk fault
+
+tb-seg-back:
+	$(MAKE) -f tb/seg_back/seg_back.mk run
+
+tb-seg-back-fault:
+	$(MAKE) -f tb/seg_back/seg_back.mk fault
+
+tb-segmenter:
+	$(MAKE) -f tb/segmenter/segmenter.mk run
+
+tb-segmenter-fault:
+	$(MAKE) -f tb/segmenter/segmenter.mk fault
+
+.PHONY: tb-top tb-top-full tb-top-fault
+
+tb-top:
+	$(MAKE) -f tb/top/top.mk top-ci
+
+tb-top-full:
+	$(MAKE) -f tb/top/top.mk top-full
+
+tb-top-fault:
+	$(MAKE) -f tb/top/top.mk top-fault

@@ -1,0 +1,131 @@
+# ---------------------------------------------------------------------------
+# top.mk   top-level testbench builds and scenario runs
+# ---------------------------------------------------------------------------
+# Run from the repository root through tb/tb.mk:
+#   make -f tb/tb.mk tb-top          small variants S and T, for CI
+#   make -f tb/tb.mk tb-top-full     variants A and B at full size
+#   make -f tb/tb.mk tb-top-fault    one planted RTL fault, which must fail
+# TOP_SCENARIOS_S=... or TOP_SCENARIOS_T=... runs a subset.
+
+TOP_ROOT    := $(abspath .)
+TOP_BUILD   ?= $(TOP_ROOT)/build/tbtop
+TOP_RTL_DIR ?= rtl
+TOP_RTL     := $(abspath $(TOP_RTL_DIR))
+TOP_CASES   := $(TOP_ROOT)/tests/cases/top
+TOP_SOURCES := $(TOP_ROOT)/tb/top
+TOP_JOBS    ?= 2
+
+# ===========================================================================
+# Scenarios
+# ===========================================================================
+
+TOP_SCENARIOS_S ?= basic_drift pan_limit camera_stop_line300 short_frame_then_whole sync_stop_phases \
+                   register_write_random geometry_change reset_cam0 reset_pix reset_eth_rx reset_vid reset_sys
+TOP_SCENARIOS_T ?= basic_drift pan_limit seed_zero register_write_random reset_cam1 reset_fit
+TOP_SCENARIOS_A ?= full_pan
+TOP_SCENARIOS_B ?= full_pan
+
+# ===========================================================================
+# Model, generator and model library, built in this folder
+# ===========================================================================
+
+TOP_MODEL     := $(TOP_BUILD)/model/mtd_model
+TOP_GENERATOR := $(TOP_BUILD)/gen/gen_sequence
+TOP_LIB_DIR   := $(TOP_BUILD)/model/lib
+TOP_LIB_SRC   := variant.c pgm.c
+TOP_LIB_OBJ   := $(patsubst %.c,$(TOP_LIB_DIR)/%.o,$(TOP_LIB_SRC))
+
+$(TOP_MODEL): $(wildcard model/*.c model/*.h)
+	$(MAKE) --no-print-directory -C model BUILD=$(TOP_BUILD)/model $(TOP_MODEL)
+
+$(TOP_GENERATOR): tools/gen/gen_sequence.c
+	$(MAKE) --no-print-directory -C tools/gen BUILD=$(TOP_BUILD)/gen
+
+# Generated frames, one folder a sequence file, shared by the scenarios.
+TOP_SEQUENCES := $(patsubst $(TOP_CASES)/%.seq,$(TOP_BUILD)/sequences/%/frames.lst,$(wildcard $(TOP_CASES)/*.seq))
+
+$(TOP_BUILD)/sequences/%/frames.lst: $(TOP_CASES)/%.seq $(TOP_GENERATOR)
+	@mkdir -p $(dir $@)
+	@$(TOP_GENERATOR) -s $< -o $(dir $@) > $(dir $@)generator.log 2>&1 || { cat $(dir $@)generator.log; exit 1; }
+
+$(TOP_LIB_DIR)/%.o: model/%.c $(wildcard model/*.h)
+	@mkdir -p $(dir $@)
+	gcc -std=c11 -O2 -Wall -Wextra -Werror -Imodel -c -o $@ $<
+
+# ===========================================================================
+# Verilator builds, one a variant
+# ===========================================================================
+# --timing is needed by the PLL and SDRAM models. Width warnings of the
+# small geometries do not stop the build and are kept in verilator.log.
+
+TOP_RTL_FILES = $(sort $(wildcard $(TOP_RTL)/*.v))
+TOP_TB_FILES  = $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top.cpp $(TOP_SOURCES)/tb_top_camera.h \
+                $(TOP_SOURCES)/tb_top_net.h $(TOP_SOURCES)/tb_top_scenario.h \
+                $(TOP_ROOT)/tb/core_common/core_tb.h
+
+top_channels_S :=
+top_channels_T := -DTB_TWO_CHANNELS
+top_channels_A :=
+top_channels_B := -DTB_TWO_CHANNELS
+
+define top_scenario
+.PHONY: top-scenario-$(1)-$(2)
+top-scenario-$(1)-$(2): top-build-$(1)
+	@mkdir -p $(TOP_BUILD)/$(1)/work $(TOP_BUILD)/$(1)/results
+	@sh $(TOP_SOURCES)/run_scenario.sh $(TOP_BUILD)/$(1)/Vtb_top $(TOP_CASES)/$(2).scn \
+	    $(TOP_BUILD)/$(1)/$(2).log $(TOP_BUILD)/$(1)/results/$(2).txt -- \
+	    --defs $(TOP_RTL)/mtd_defs.vh --model $(TOP_MODEL) --sequences $(TOP_BUILD)/sequences \
+	    --cases $(TOP_CASES) --work $(TOP_BUILD)/$(1)/work/$(2) --full $(if $(filter A B,$(1)),1,0)
+endef
+
+define top_variant
+$(TOP_BUILD)/$(1)/Vtb_top: $$(TOP_RTL_FILES) $$(TOP_TB_FILES) $(TOP_ROOT)/tb/models/ecp5_sim.v \
+                           $(TOP_ROOT)/tb/models/sdram_model.v $$(TOP_LIB_OBJ)
+	@mkdir -p $(TOP_BUILD)/$(1)
+	@verilator --cc --exe --build -O2 -Wall -Wno-fatal --timing -j $(TOP_JOBS) \
+	    -I$(TOP_RTL) -DMTD_VARIANT_$(1) -DSIM_CLKOS_LAG_PS=6400 $(top_channels_$(1)) \
+	    --top-module tb_top --Mdir $(TOP_BUILD)/$(1)/obj -o ../Vtb_top \
+	    -CFLAGS "-O2 -std=c++17 -DTB_VARIANT_NAME=$(1) -I$(TOP_ROOT)/model -I$(TOP_ROOT)/tb/core_common \
+	             -I$(TOP_SOURCES)" \
+	    -LDFLAGS "-lm -lpthread" \
+	    $(TOP_ROOT)/tb/lint_waivers.vlt $(TOP_ROOT)/tb/models/ecp5_sim.v $(TOP_ROOT)/tb/models/sdram_model.v \
+	    $$(TOP_RTL_FILES) $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top.cpp $$(TOP_LIB_OBJ) \
+	    > $(TOP_BUILD)/$(1)/verilator.log 2>&1 \
+	    || { grep -A3 '%Error' $(TOP_BUILD)/$(1)/verilator.log | head -40; exit 1; }
+
+top-build-$(1): $(TOP_BUILD)/$(1)/Vtb_top $(TOP_MODEL) $$(TOP_SEQUENCES)
+
+# Every scenario is its own target, so make -j runs them side by side. A
+# scenario target always succeeds and leaves a result line; top-run fails
+# if any line is not a pass.
+top-run-$(1): $(foreach s,$(TOP_SCENARIOS_$(1)),top-scenario-$(1)-$(s))
+	@cat $(foreach s,$(TOP_SCENARIOS_$(1)),$(TOP_BUILD)/$(1)/results/$(s).txt) > $(TOP_BUILD)/$(1)/summary.txt
+	@echo "=== tb-top variant $(1)"; cat $(TOP_BUILD)/$(1)/summary.txt
+	@! grep -v '^PASS' $(TOP_BUILD)/$(1)/summary.txt > /dev/null
+
+$(foreach s,$(TOP_SCENARIOS_$(1)),$(eval $(call top_scenario,$(1),$(s))))
+endef
+
+$(foreach v,S T A B,$(eval $(call top_variant,$(v))))
+
+.PHONY: top-ci top-full top-fault $(foreach v,S T A B,top-build-$(v) top-run-$(v))
+
+# S and T runs may go side by side under make -j.
+top-ci: top-run-S top-run-T
+
+top-full: top-run-A top-run-B
+
+# ===========================================================================
+# Planted fault, which the testbench must catch
+# ===========================================================================
+# The segmenter's change test takes a difference equal to the threshold as
+# changed. The unchanged copy runs first, so only failures beyond its own
+# count as caught.
+
+top-fault:
+	python3 tb/core_common/plant_fault.py --rtl $(TOP_RTL) --copy $(TOP_BUILD)/fault/rtl \
+	    --file mtd_seg_front.v \
+	    --find "{1'b0, pixel_value} > {1'b0, warped}" \
+	    --replace "{1'b0, pixel_value} >= {1'b0, warped}" \
+	    -- $(MAKE) --no-print-directory -f tb/top/top.mk TOP_RTL_DIR=$(TOP_BUILD)/fault/rtl \
+	       TOP_BUILD=$(TOP_BUILD)/fault TOP_SCENARIOS_S=basic_drift top-run-S

@@ -1,0 +1,120 @@
+// ---------------------------------------------------------------------------
+// case_design.v   two-clock design holding each crossing structure
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module crossing_case (
+    input  wire clk_a,
+    input  wire clk_b,
+    input  wire reset_n,
+    output reg  led
+);
+
+    // =======================================================================
+    // Resets
+    // =======================================================================
+
+    wire reset_a;
+    wire reset_b;
+
+    mtd_reset_sync reset_a_sync (.clk(clk_a), .async_reset(!reset_n),            .reset(reset_a));
+    mtd_reset_sync reset_b_sync (.clk(clk_b), .async_reset(!reset_n || reset_a), .reset(reset_b));
+
+    // =======================================================================
+    // Stimulus in clk_a
+    // =======================================================================
+
+    reg  [7:0] count_a;
+    reg  [3:0] events_a;
+    reg  [3:0] events_gray;
+    reg        level_a;
+    wire [3:0] events_next = events_a + 4'd1;
+
+    always @(posedge clk_a or posedge reset_a)
+        if (reset_a) begin
+            count_a     <= 8'd0;
+            events_a    <= 4'd0;
+            events_gray <= 4'd0;
+            level_a     <= 1'b0;
+        end else begin
+            count_a <= count_a + 8'd1;
+            level_a <= count_a[7];
+            if (count_a[4:0] == 5'd0) begin
+                events_a    <= events_next;
+                events_gray <= events_next ^ (events_next >> 1);
+            end
+        end
+
+    // =======================================================================
+    // Crossings
+    // =======================================================================
+
+    reg  [7:0] count_b;
+    wire [7:0] fifo_data;
+    wire       fifo_empty;
+    wire [4:0] fifo_level;
+    wire       handshake_ready;
+    wire       handshake_valid;
+    wire [7:0] handshake_data;
+    wire [3:0] events_gray_b;
+    wire       level_b;
+    wire       pulse_b;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    mtd_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) fifo (
+        .write_clk    (clk_a),
+        .write_reset  (reset_a),
+        .write_enable (count_a[0]),
+        .write_data   (count_a),
+        .write_full   (),
+        .write_level  (),
+        .read_clk     (clk_b),
+        .read_reset   (reset_b),
+        .read_enable  (count_b[1]),
+        .read_data    (fifo_data),
+        .read_empty   (fifo_empty),
+        .read_level   (fifo_level)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    mtd_handshake #(.WIDTH(8)) handshake (
+        .src_clk   (clk_a),
+        .src_reset (reset_a),
+        .src_valid (count_a[2]),
+        .src_ready (handshake_ready),
+        .src_data  (count_a),
+        .dst_clk   (clk_b),
+        .dst_reset (reset_b),
+        .dst_valid (handshake_valid),
+        .dst_data  (handshake_data)
+    );
+
+    mtd_sync #(.WIDTH(4)) events_sync (.clk(clk_b), .reset(reset_b), .in(events_gray), .out(events_gray_b));
+    mtd_sync              level_sync  (.clk(clk_b), .reset(reset_b), .in(level_a),     .out(level_b));
+
+    mtd_pulse_cross pulse (
+        .src_clk   (clk_a),
+        .src_reset (reset_a),
+        .src_pulse (count_a[5:0] == 6'd63 && handshake_ready),
+        .dst_clk   (clk_b),
+        .dst_reset (reset_b),
+        .dst_pulse (pulse_b)
+    );
+
+    // =======================================================================
+    // Observation in clk_b
+    // =======================================================================
+
+    always @(posedge clk_b or posedge reset_b)
+        if (reset_b) begin
+            count_b <= 8'd0;
+            led     <= 1'b0;
+        end else begin
+            count_b <= count_b + 8'd1;
+            led     <= ^{fifo_data, fifo_empty, fifo_level, handshake_valid, handshake_data,
+                         events_gray_b, level_b, pulse_b, count_b};
+        end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# make_cases.py   crossing-check cases from the routed case design
+# ---------------------------------------------------------------------------
+
+import json
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
+BASE = os.path.join(HERE, "base")
+
+GENERATED = "written by tests/cases/crossings/make_cases.py from a nextpnr-ecp5 run, do not edit"
+KEPT_PARAMETERS = ("SRMODE", "MODE")
+
+
+def run(command, folder):
+    print(" ".join(command))
+    result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
+        sys.exit(f"{command[0]} failed with status {result.returncode}")
+
+
+def write_json(path, data):
+    with open(path, "w", encoding="utf-8") as handle:
+        json.dump(data, handle, indent=0, sort_keys=True)
+        handle.write("\n")
+
+
+def write_case(name, comment, lines, files=None):
+    folder = os.path.join(HERE, name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "case.txt"), "w", encoding="utf-8") as handle:
+        handle.write(f"# {GENERATED}\n")
+        for text in comment:
+            handle.write(f"# {text}\n")
+        for line in lines:
+            handle.write(line + "\n")
+    for file_name, text in (files or {}).items():
+        with open(os.path.join(folder, file_name), "w", encoding="utf-8") as handle:
+            handle.write(text)
+
+
+# ---------------------------------------------------------------------------
+# Synthesis and place and route
+# ---------------------------------------------------------------------------
+
+work = tempfile.mkdtemp(prefix="crossing_cases_")
+shutil.copy(os.path.join(HERE, "case_design.v"), work)
+shutil.copy(os.path.join(HERE, "case_design.lpf"), work)
+shutil.copy(os.path.join(ROOT, "rtl", "mtd_cdc.v"), work)
+
+run(["yosys", "-q", "-p", "read_verilog -sv case_design.v mtd_cdc.v; "
+     "synth_ecp5 -top crossing_case -nowidelut -json synth.json"], work)
+run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7",
+     "--lpf", "case_design.lpf", "--json", "synth.json",
+     "--write", "pnr.json", "--report", "report.json", "--detailed-timing-report",
+     "--placer", "static", "--seed", "1", "--ignore-rel-clk", "--log", "pnr.log"], work)
+
+with open(os.path.join(work, "pnr.json"), encoding="utf-8") as handle:
+    routed = json.load(handle)
+with open(os.path.join(work, "report.json"), encoding="utf-8") as handle:
+    report = json.load(handle)
+with open(os.path.join(work, "pnr.log"), encoding="utf-8") as handle:
+    version = next((line.strip() for line in handle if "nextpnr-" in line), "nextpnr")
+shutil.rmtree(work)
+
+# ---------------------------------------------------------------------------
+# Trimmed base case
+# ---------------------------------------------------------------------------
+# Routing strings and source attributes are dropped, which leaves what the
+# check reads: cell types, pins, connections, the parameters below, net names
+# and the detailed net timings.
+
+module_name, module = next(iter(routed["modules"].items()))
+cells = {}
+for name, cell in module["cells"].items():
+    cells[name] = {
+        "type":            cell["type"],
+        "port_directions": cell.get("port_directions", {}),
+        "connections":     cell.get("connections", {}),
+        "parameters":      {key: value for key, value in cell.get("parameters", {}).items()
+                            if key in KEPT_PARAMETERS},
+    }
+netnames = {name: {"bits": entry["bits"]} for name, entry in module["netnames"].items()}
+netlist = {"creator": f"{GENERATED} ({version})",
+           "modules": {module_name: {"cells": cells, "netnames": netnames}}}
+
+timings = []
+for net in report["detailed_net_timings"]:
+    timings.append({
+        "net":       net["net"],
+        "driver":    net["driver"],
+        "port":      net["port"],
+        "event":     net["event"],
+        "endpoints": [{"cell": endpoint["cell"], "port": endpoint["port"], "event": endpoint["event"],
+                       "delay": [round(value, 3) for value in endpoint["delay"]]}
+                      for endpoint in net["endpoints"]],
+    })
+trimmed = {"generator": f"{GENERATED} ({version})", "fmax": report.get("fmax", {}),
+           "detailed_net_timings": timings}
+
+write_json(os.path.join(BASE, "netlist.json"), netlist)
+write_json(os.path.join(BASE, "report.json"), trimmed)
+write_case("base", ["The routed case design against its own crossing list passes."], ["result pass"])
+
+# ---------------------------------------------------------------------------
+# Names in the routed case design
+# ---------------------------------------------------------------------------
+
+names = {}
+for name, entry in netnames.items():
+    for bit in entry["bits"]:
+        names.setdefault(bit, name)
+
+
+def register_of(net_name):
+    """Register whose output is the named net."""
+    for cell_name, cell in cells.items():
+        if cell["type"] == "TRELLIS_FF" and names.get(cell["connections"].get("Q", [None])[0]) == net_name:
+            return cell_name
+    sys.exit(f"no register drives {net_name}")
+
+
+def data_pin(cell_name):
+    connections = cells[cell_name]["connections"]
+    return "M" if connections.get("M") else "DI"
+
+
+def users_of(net_name):
+    bits = netnames[net_name]["bits"]
+    return [(cell_name, port) for cell_name, cell in cells.items()
+            for port, connected in cell["connections"].items()
+            if connected == bits and cell["port_directions"].get(port) != "output"]
+
+
+with open(os.path.join(BASE, "crossings.rst"), encoding="utf-8") as handle:
+    listing = handle.read()
+
+# ---------------------------------------------------------------------------
+# Bad cases
+# ---------------------------------------------------------------------------
+
+level = register_of("level_sync.stage1")
+write_case("delay_above_bound",
+           ["The level synchronizer's first stage is reached 14.2 ns after the clk_a edge,",
+            "above one clk_b period of 13.47 ns."],
+           ["result fail", f"delay {level} {data_pin(level)} 14.1 14.2",
+            "match a 14.200 ns is not below 13.468 ns"])
+
+pointer = [register_of(f"fifo.sync_write_pointer.stage1[{bit}]") for bit in range(5)]
+write_case("gray_skew",
+           ["Bit 3 of the FIFO write pointer arrives 11.4 ns after the clk_a edge and the",
+            "other bits 0.9 ns after it. Every bit is below one clk_b period, so a bound",
+            "by the destination period alone passes, but the skew of 10.5 ns exceeds one",
+            "clk_a period and the read side can take a count that was never written."],
+           ["result fail"]
+           + [f"delay {cell_name} {data_pin(cell_name)} {0.9 if bit != 3 else 11.4} {0.9 if bit != 3 else 11.4}"
+              for bit, cell_name in enumerate(pointer)]
+           + ["match s 10.500 ns is not below 10.000 ns"])
+
+held = sorted({cell_name for bit in range(8)
+               for cell_name, port in users_of(f"handshake.held[{bit}]")
+               if cells[cell_name]["type"] == "TRELLIS_FF"})
+write_case("held_data_late",
+           ["Every held-data bit of the handshake reaches clk_b 30 ns after its launch,",
+            "after the request toggle can have been sampled twice."],
+           ["result fail"] + [f"delay {cell_name} {data_pin(cell_name)} 29.9 30.0" for cell_name in held]
+           + ["match data (8 bits) d 30.000 ns is not below"])
+
+level_row = listing.index("   * - T6")
+level_end = listing.index("   * - T7")
+write_case("unlisted_synchronizer",
+           ["The crossing list lacks the row of the level synchronizer."],
+           ["result fail", "match unlisted synchronizer level_sync"],
+           {"crossings.rst": listing[:level_row] + listing[level_end:]})
+
+spare_row = ("   * - T8\n     - clk_a\n     - clk_b\n     - two-stage synchronizer\n"
+             "     - ``spare_sync``\n     - spare level\n     - a < 13.47\n")
+write_case("listed_crossing_missing",
+           ["The crossing list names a synchronizer that the routed design does not hold."],
+           ["result fail", "match listed level synchronizer spare_sync not found"],
+           {"crossings.rst": listing.rstrip("\n") + "\n" + spare_row})
+
+write_case("empty_report",
+           ["The timing report is an empty file."],
+           ["result fail", "match report is empty"],
+           {"report.json": ""})
+
+write_case("report_without_timings",
+           ["The timing report was written without --detailed-timing-report."],
+           ["result fail", "match no detailed_net_timings section"],
+           {"report.json": json.dumps({"fmax": trimmed["fmax"], "utilization": {}}) + "\n"})
+
+second = next(cell_name for cell_name, port in users_of("level_sync.stage1") if port in ("M", "DI"))
+write_case("unsynchronized_path",
+           ["The second stage of the level synchronizer is rewired to take level_a",
+            "straight from clk_a, which is a crossing without a synchronizer."],
+           ["result fail", f"connect {second} {data_pin(second)} level_a",
+            "match unlisted crossing into clk_b"])
+
+comb_outputs = {bits[0] for cell in cells.values() if cell["type"] == "TRELLIS_COMB"
+                for port, bits in cell["connections"].items() if port == "F" and bits}
+logic_net = next(name for name, entry in sorted(netnames.items())
+                 if entry["bits"][0] in comb_outputs and name.startswith("events_next"))
+write_case("logic_before_synchronizer",
+           ["The level synchronizer's first stage is fed from a LUT output in clk_a",
+            "instead of straight from a register."],
+           ["result fail", f"connect {level} {data_pin(level)} {logic_net}",
+            "match not straight from a register"])
+
+write_case("unparsed_table_line",
+           ["A stray line inside the crossing table cannot be parsed."],
+           ["result fail", "match unparsed line in list-table"],
+           {"crossings.rst": listing.replace("   * - T7\n", "   * - T7\n  stray text\n")})
+
+write_case("bound_text_stale",
+           ["The bound written in the list does not follow from the clock table."],
+           ["result fail", "match should read 'a < 13.47'"],
+           {"crossings.rst": listing.replace("     - level\n     - a < 13.47", "     - level\n     - a < 14.00")})
+
+print(f"cases written under {HERE}")

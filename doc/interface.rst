@@ -24,8 +24,8 @@ those pins, the datagram formats and the register map.
 Every datagram is an Ethernet II frame carrying IPv4 and UDP. The IPv4 header
 has no options, a time to live of 64, the don't-fragment bit set and an
 identification that increments with every datagram sent. The UDP checksum is
-sent as zero. Detection and status datagrams go from ``local_port`` to the
-host MAC address, IP address and port set in the registers. A register reply
+sent as zero. Detection and status datagrams go from the register port to
+the host MAC address, IP address and port set in the registers. A register reply
 goes to the MAC address, IP address and port that sent the request. All
 multi-byte fields are big-endian. The payload is a sequence of 32-bit words.
 
@@ -49,7 +49,8 @@ Word    Bits      Field
 2       31:0      time of the frame's end in microseconds
 3       31:24     effective reference distance k_e
 3       23:16     number of boxes in this datagram, 0 to 64
-3       15:0      number of boxes found after the size filter
+3       15:0      number of boxes found after the size filter,
+                  saturating at 65,535
 4       31:16     pair count N
 4       15:0      inliers of the best hypothesis
 5 to 8  31:0      m11, m12, m21, m22 of G_i, sign-extended, LSB 2^-16
@@ -152,9 +153,11 @@ Address  Name                Access  Reset         Description
                                                    version (15:0)
 0x0008   control             RW      0x00000007    bit 0 detection datagrams on, bit 1 status
                                                    datagrams on, bit 2 video out on
-0x000C   domain_reset        RW      0x00000000    bits 0 cam0, 1 cam1, 2 pix, 3 fit, 4 eth_rx,
-                                                   5 vid hold that domain in reset. Writing one
-                                                   to bit 8 resets the system domain once.
+0x000C   domain_reset        RW      0x00000000    writing one to bit 0 cam0, 1 cam1, 2 pix,
+                                                   3 fit, 4 eth_rx or 5 vid resets that domain
+                                                   for 1,024 system clocks, and the bit reads
+                                                   one while the reset lasts. Writing one to
+                                                   bit 8 resets the system domain once.
 0x0010   status_period       RW      33,333        status datagram period in microseconds
 0x0014   local_mac_high      RW      0x0000020A    local MAC address, bits 47:32
 0x0018   local_mac_low       RW      0x4E4D0001    local MAC address, bits 31:0

@@ -33,7 +33,7 @@ $(BUILD)/synth.stamp: FORCE
 	$(call content_stamp,$(RTL_FILES) flow/flow.mk,yosys -V)
 
 $(BUILD)/synth.json: $(BUILD)/synth.stamp
-	yosys -l $(BUILD)/synth.log -p "read_verilog -sv -DMTD_VARIANT_$(VARIANT) $(RTL_FILES); synth_ecp5 -top mtd_top -nowidelut -json $(BUILD)/synth.json"
+	yosys -l $(BUILD)/synth.log -p "read_verilog -sv -Irtl -DMTD_VARIANT_$(VARIANT) $(RTL_FILES); synth_ecp5 -top mtd_top -nowidelut -json $(BUILD)/synth.json"
 
 synth: $(BUILD)/synth.json
 
@@ -51,7 +51,7 @@ $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_se
 	    --write $(BUILD)/pnr_seed$(SEED).json \
 	    --textcfg $(BUILD)/mtd_seed$(SEED).config \
 	    --report $(BUILD)/report_seed$(SEED).json \
-	    --placer static --seed $(SEED) --ignore-rel-clk \
+	    --placer static --router router2 --seed $(SEED) --ignore-rel-clk \
 	    --log $(BUILD)/pnr_seed$(SEED).log
 
 pnr: $(BUILD)/pnr_seed$(SEED).json

@@ -218,7 +218,8 @@ static void list_add(void *context, const mtd_box *emitted)
 
     if (list->count < MTD_LIST_MAX)
         list->boxes[list->count++] = box;
-    list->total++;
+    if (list->total < 65535)
+        list->total++;
 }
 
 void mtd_segment_mask(const mtd_variant *variant, const mtd_registers *regs,

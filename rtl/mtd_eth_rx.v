@@ -282,13 +282,12 @@ module mtd_eth_rx (
         end else begin
             shifted    <= accepted;
             ended      <= accepted && entry_last;
+            ended_good <= entry_good;
+            pause      <= pop && fifo_entry[9];
 
             // IPv4 header words end at the odd bytes 15 to 33
             sum_word   <= accepted && !entry_first && index[0]
                        && (index >= 11'd15) && (index <= 11'd33);
-
-            ended_good <= entry_good;
-            pause      <= pop && fifo_entry[9];
 
             if (accepted) begin
                 window   <= {window[39:0], entry_byte};

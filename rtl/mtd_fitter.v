@@ -51,8 +51,9 @@ module mtd_fitter #(
     localparam [16:0]          LANE_STEP   = LANES_WORD[16:0];
 
     // Refit pairs are issued REFIT_SPACING clocks apart so that the lane
-    // result and the seven moment products of one pair finish before the
-    // next pair arrives.
+    // result and the twelve moment sums of one pair finish before the next
+    // pair arrives. HOLD_CYCLES spaces results so that the motion unit has
+    // finished its longest composition before the next result comes.
     localparam [4:0] REFIT_SPACING = 5'd16;
     localparam [4:0] DRAIN_CYCLES  = 5'd20;
     localparam [8:0] HOLD_CYCLES   = 9'd256;
@@ -71,16 +72,16 @@ module mtd_fitter #(
                      SCORE        = 5'd7,
                      DRAIN        = 5'd8,
                      COMPARE      = 5'd9,
-                     REFIT_LOAD   = 5'd10,
-                     REFIT_CLEAR  = 5'd11,
-                     REFIT_ISSUE  = 5'd12,
-                     REFIT_DRAIN  = 5'd13,
-                     REFIT_SOLVE  = 5'd14,
-                     REFIT_WAIT   = 5'd15,
-                     RESULT       = 5'd16,
-                     HOLD         = 5'd17,
-                     COMPARE_LAST = 5'd18,
-                     DECIDE       = 5'd19;
+                     COMPARE_LAST = 5'd10,
+                     DECIDE       = 5'd11,
+                     REFIT_LOAD   = 5'd12,
+                     REFIT_CLEAR  = 5'd13,
+                     REFIT_ISSUE  = 5'd14,
+                     REFIT_DRAIN  = 5'd15,
+                     REFIT_SOLVE  = 5'd16,
+                     REFIT_WAIT   = 5'd17,
+                     RESULT       = 5'd18,
+                     HOLD         = 5'd19;
 
     function [12:0] times_pitch(input [5:0] tile);
         integer i;

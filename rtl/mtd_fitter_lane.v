@@ -37,10 +37,12 @@ module mtd_fitter_lane (
     // =======================================================================
     // Datapath
     // =======================================================================
-    // Each lane takes its own copy of the broadcast point, so the multiplier
-    // inputs are driven from registers placed next to this lane.
     reg [55:0] local_point;
 
+    // Each lane registers its own copy of the broadcast point next to its
+    // multipliers. Keep stops synthesis from merging the copies of all lanes
+    // into one register that then drives every lane across the die.
+    (* keep *)
     always @(posedge clk)
         local_point <= point;
 

@@ -203,7 +203,8 @@ module mtd_fitter_refit (
                      COMBINE  = 3'd3,
                      DIVISION = 3'd4,
                      QUOTIENT = 3'd5,
-                     FINISH   = 3'd6;
+                     STORE    = 3'd6,
+                     FINISH   = 3'd7;
 
     reg  [2:0]  state;
     reg  [5:0]  program_counter;
@@ -255,6 +256,16 @@ module mtd_fitter_refit (
                                                      : (22'd524287 + {21'd0, quotient_negative});
     wire        quotient_fits  = !quotient_overflow && ({1'b0, quotient} <= quotient_limit);
     wire [20:0] signed_quotient = quotient_negative ? -quotient : quotient;
+
+    // range check and sign are registered before the result is stored
+    reg         result_fits;
+    reg  [20:0] result_value;
+
+    always @(posedge clk)
+        if (state == QUOTIENT) begin
+            result_fits  <= quotient_fits;
+            result_value <= signed_quotient;
+        end
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -317,7 +328,10 @@ module mtd_fitter_refit (
                         state <= QUOTIENT;
 
                 QUOTIENT:
-                    if (!quotient_fits) begin
+                    state <= STORE;
+
+                STORE:
+                    if (!result_fits) begin
                         success <= 1'b0;
                         state   <= FINISH;
                     end else begin
@@ -392,14 +406,14 @@ module mtd_fitter_refit (
                 quotient_overflow <= quotient_overflow | quotient[20];
             end
 
-            QUOTIENT:
+            STORE:
                 case ({opcode == OP_DIVT, destination[1:0]})
-                    3'b000:  m11 <= signed_quotient[17:0];
-                    3'b001:  m12 <= signed_quotient[17:0];
-                    3'b010:  m21 <= signed_quotient[17:0];
-                    3'b011:  m22 <= signed_quotient[17:0];
-                    3'b100:  t1  <= signed_quotient[19:0];
-                    default: t2  <= signed_quotient[19:0];
+                    3'b000:  m11 <= result_value[17:0];
+                    3'b001:  m12 <= result_value[17:0];
+                    3'b010:  m21 <= result_value[17:0];
+                    3'b011:  m22 <= result_value[17:0];
+                    3'b100:  t1  <= result_value[19:0];
+                    default: t2  <= result_value[19:0];
                 endcase
 
             default: ;
@@ -409,7 +423,7 @@ module mtd_fitter_refit (
     // =======================================================================
     // Register file writes
     // =======================================================================
-    wire [47:0] matrix_entry = {{27{signed_quotient[20]}}, signed_quotient};
+    wire [47:0] matrix_entry = {{27{result_value[20]}}, result_value};
 
     always @(*) begin
         file_write   = 1'b0;
@@ -425,7 +439,7 @@ module mtd_fitter_refit (
             file_data    = read_a + moment_addend;
         end else if (state == FETCH && opcode == OP_STC)
             file_write   = 1'b1;
-        else if (state == QUOTIENT && opcode == OP_DIVM && quotient_fits) begin
+        else if (state == STORE && opcode == OP_DIVM && result_fits) begin
             file_write   = 1'b1;
             file_data    = matrix_entry;
         end

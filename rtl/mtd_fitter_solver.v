@@ -7,19 +7,19 @@
 module mtd_fitter_solver #(
     parameter LANES = 8
 ) (
-    input  wire                      clk,
-    input  wire                      reset,
-    input  wire                      sample_write,
-    input  wire [$clog2(3*LANES)-1:0] sample_slot,
-    input  wire [10:0]               sample_index,
-    input  wire [55:0]               sample_point,
-    input  wire                      start,
-    input  wire [15:0]               area_min,
-    output wire                      busy,
-    output reg                       hypothesis_valid,
-    output reg  [((LANES > 1) ? $clog2(LANES) : 1)-1:0] hypothesis_lane,
-    output reg                       hypothesis_rejected,
-    output reg  [`AFFINE_WIDTH-1:0]  hypothesis_map
+    input  wire                                          clk,
+    input  wire                                          reset,
+    input  wire                                          sample_write,
+    input  wire [$clog2(3*LANES)-1:0]                    sample_slot,
+    input  wire [10:0]                                   sample_index,
+    input  wire [55:0]                                   sample_point,
+    input  wire                                          start,
+    input  wire [15:0]                                   area_min,
+    output wire                                          busy,
+    output reg                                           hypothesis_valid,
+    output reg  [((LANES > 1) ? $clog2(LANES) : 1)-1:0]  hypothesis_lane,
+    output reg                                           hypothesis_rejected,
+    output reg  [`AFFINE_WIDTH-1:0]                      hypothesis_map
 );
     localparam SLOTS     = 3 * LANES;
     localparam SLOT_BITS = $clog2(SLOTS);

@@ -77,7 +77,6 @@ module mtd_regbus (
     // =======================================================================
 
     reg  [2:0]  control_register;
-    reg  [5:0]  domain_reset_register;
     reg  [31:0] status_period_register;
     reg  [15:0] local_mac_high;
     reg  [31:0] local_mac_low;
@@ -90,7 +89,33 @@ module mtd_regbus (
     reg  [2:0]  events;
 
     assign control           = control_register;
-    assign domain_reset_hold = domain_reset_register;
+    // =======================================================================
+    // Domain reset pulses
+    // =======================================================================
+    // A domain reset written through the registers lasts 1,024 system
+    // clocks and ends by itself, so a reset of the receive domain can never
+    // cut off the register access that would have to end it.
+
+    reg [9:0] reset_timer [0:5];
+    integer   d;
+
+    always @(posedge clk)
+        if (reset)
+            for (d = 0; d < 6; d = d + 1)
+                reset_timer[d] <= 10'd0;
+        else
+            for (d = 0; d < 6; d = d + 1)
+                if (bus_valid && bus_write && bus_address == 16'h000C && bus_write_data[d])
+                    reset_timer[d] <= 10'd1023;
+                else if (reset_timer[d] != 10'd0)
+                    reset_timer[d] <= reset_timer[d] - 10'd1;
+
+    genvar r;
+    generate
+        for (r = 0; r < 6; r = r + 1) begin : hold
+            assign domain_reset_hold[r] = (reset_timer[r] != 10'd0);
+        end
+    endgenerate
     assign status_period     = status_period_register;
     assign local_mac         = {local_mac_high, local_mac_low};
     assign host_mac          = {host_mac_high, host_mac_low};
@@ -182,7 +207,7 @@ module mtd_regbus (
     wire        in_channel    = (bus_address[15:10] == 6'd0) && (bus_address[9:8] != 2'b00) && (bus_address[9:8] != 2'b11);
     wire        index         = (bus_address[9:8] == 2'b10);
 
-    assign bus_ready = 1'b1;
+    assign bus_ready = !reset;
 
     // =======================================================================
     // Register file
@@ -195,7 +220,6 @@ module mtd_regbus (
     always @(posedge clk)
         if (reset) begin
             control_register       <= 3'b111;
-            domain_reset_register  <= 6'd0;
             status_period_register <= 32'd33333;
             local_mac_high         <= 16'h020A;
             local_mac_low          <= 32'h4E4D0001;
@@ -268,11 +292,9 @@ module mtd_regbus (
                             if (bus_write) control_register <= bus_write_data[2:0];
                         end
                         8'h0C: begin
-                            bus_read_data <= {26'd0, domain_reset_register};
-                            if (bus_write) begin
-                                domain_reset_register <= bus_write_data[5:0];
-                                sys_reset_request     <= bus_write_data[8];
-                            end
+                            bus_read_data <= {26'd0, domain_reset_hold};
+                            if (bus_write)
+                                sys_reset_request <= bus_write_data[8];
                         end
                         8'h10: begin
                             bus_read_data <= status_period_register;

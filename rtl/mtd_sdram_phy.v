@@ -60,7 +60,8 @@ module mtd_sdram_phy #(
     // ========================================================================
     // Every register below is instantiated so that it is packed into the
     // IOLOGIC of its pin. Inferred tristate registers are merged by
-    // synthesis and then cannot be packed.
+    // synthesis and then cannot be packed. The resets are synchronous, so a
+    // reset never moves a pin inside the SDRAM's setup window.
 
     // forwarded clock
     ODDRX1F clock_out (
@@ -75,9 +76,9 @@ module mtd_sdram_phy #(
     generate
         for (i = 0; i < CONTROL_BITS; i = i + 1) begin : control
             if (CONTROL_RESET[i]) begin : set
-                OFS1P3BX register (.SCLK(clk), .SP(1'b1), .PD(reset), .D(control_in[i]), .Q(control_pin[i]));
+                OFS1P3JX register (.SCLK(clk), .SP(1'b1), .PD(reset), .D(control_in[i]), .Q(control_pin[i]));
             end else begin : clear
-                OFS1P3DX register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(control_in[i]), .Q(control_pin[i]));
+                OFS1P3IX register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(control_in[i]), .Q(control_pin[i]));
             end
         end
     endgenerate
@@ -90,8 +91,8 @@ module mtd_sdram_phy #(
             wire pad_in;
             wire capture_in;
 
-            OFS1P3DX output_register   (.SCLK(clk), .SP(1'b1), .CD(reset), .D(dq_out[i]), .Q(pad_out));
-            OFS1P3BX tristate_register (.SCLK(clk), .SP(1'b1), .PD(reset), .D(!dq_oe),    .Q(pad_tristate));
+            OFS1P3IX output_register   (.SCLK(clk), .SP(1'b1), .CD(reset), .D(dq_out[i]), .Q(pad_out));
+            OFS1P3JX tristate_register (.SCLK(clk), .SP(1'b1), .PD(reset), .D(!dq_oe),    .Q(pad_tristate));
 
             BB pad (.I(pad_out), .T(pad_tristate), .O(pad_in), .B(sdram_dq[i]));
 
@@ -107,7 +108,7 @@ module mtd_sdram_phy #(
                 assign capture_in = pad_in;
             end
 
-            IFS1P3DX input_register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(capture_in), .Q(dq_in[i]));
+            IFS1P3IX input_register (.SCLK(clk), .SP(1'b1), .CD(reset), .D(capture_in), .Q(dq_in[i]));
         end
     endgenerate
 
@@ -124,7 +125,7 @@ module mtd_sdram_phy #(
     assign control_pin = control_register;
     assign dq_in       = input_register;
 
-    always @(posedge clk or posedge reset)
+    always @(posedge clk)
         if (reset) begin
             control_register  <= CONTROL_RESET;
             output_register   <= 32'd0;

@@ -92,11 +92,12 @@ module mtd_seg_back_filter #(
             2'b01:   held_bits[0] <= held_bits[1];
             default: ;
         endcase
+
+    // Position counters
     wire                  row_last     = in_x == LAST_COLUMN;
     wire                  frame_last   = in_y == FRAME_ROWS + reach && in_x == reach - 1'b1;
-    reg                   produce;
     wire                  out_row_last = out_x == LAST_COLUMN;
-
+    reg                   produce;
 
     // Output starts at input (radius, radius) and runs to the frame's end.
     always @(posedge clk or posedge reset)

@@ -646,8 +646,8 @@ module mtd_seg_back_label #(
                     if (reader_exhausted && pipe_empty)
                         state <= SCAN_ISSUE;
 
-                // Each group's closed labels are loaded as the last of the
-                // previous group's leave, and the next group is read at once.
+                // A group's closed labels load in the clock that emits the
+                // previous group's last one, and the next group is read then.
                 SCAN_ISSUE: begin
                     state       <= SCAN_BITS;
                     scan_next   <= {GROUP_BITS{1'b0}};
@@ -790,7 +790,6 @@ module mtd_seg_back_label #(
         marks_write_data     = 32'h0000_0000;
         marks_read           = 1'b0;
         marks_read_address   = scan_next;
-
 
         if (state == ROW_START) begin
             reader_restart = 1'b1;

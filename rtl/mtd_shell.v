@@ -155,7 +155,6 @@ module mtd_shell (
     wire reset_vid;
     wire reset_vid_sys;
     wire reset_eth;
-    wire reset_eth_sys;
 
     mtd_reset_sync sync_sys       (.clk(sys_clk), .async_reset(raw_sys),                  .reset(reset_sys));
     mtd_reset_sync sync_core_pix  (.clk(pix_clk), .async_reset(raw_core),                 .reset(pix_reset));
@@ -165,7 +164,6 @@ module mtd_shell (
     mtd_reset_sync sync_vid       (.clk(vid_clk), .async_reset(raw_vid_all),              .reset(reset_vid));
     mtd_reset_sync sync_vid_sys   (.clk(sys_clk), .async_reset(raw_vid_all),              .reset(reset_vid_sys));
     mtd_reset_sync sync_eth       (.clk(eth_rx_clk), .async_reset(raw_eth_all),           .reset(reset_eth));
-    mtd_reset_sync sync_eth_sys   (.clk(sys_clk), .async_reset(raw_eth_all),              .reset(reset_eth_sys));
 
     // =======================================================================
     // Time
@@ -346,9 +344,12 @@ module mtd_shell (
             wire        status_in_frame;
             wire [2:0]  status_fault_event_toggle;
 
+            // The capture combines the resets of its three domains for its own
+            // crossings, and its pixel side must stay out of a camera reset to
+            // close the frame that the reset cut off.
             mtd_reset_sync sync_cam     (.clk(cam_clk[c]), .async_reset(raw_all), .reset(reset_cam));
-            mtd_reset_sync sync_cam_pix (.clk(pix_clk),    .async_reset(raw_all), .reset(reset_cam_pix));
-            mtd_reset_sync sync_cam_sys (.clk(sys_clk),    .async_reset(raw_all), .reset(reset_cam_sys));
+            assign reset_cam_pix = pix_reset;
+            assign reset_cam_sys = reset_sys;
 
             mtd_cam_capture capture (
                 .cam_clk                   (cam_clk[c]),
@@ -407,7 +408,7 @@ module mtd_shell (
                 .frame_width       (frame_width),
                 .stream_valid      (capture_valid[c]),
                 .stream_data       (capture_data[c]),
-                .invalidate        (pix_reset),
+                .invalidate        (1'b0),
                 .out_valid         (stream_valid[c]),
                 .out_data          (stream_data[c*`STREAM_WIDTH +: `STREAM_WIDTH]),
                 .out_tag           (stream_tag[c*16 +: 16]),
@@ -725,7 +726,7 @@ module mtd_shell (
                 .list_data     (list_data[c*32 +: 32]),
                 .list_last     (list_last[c]),
                 .sys_clk       (sys_clk),
-                .sys_reset     (reset_core_sys),
+                .sys_reset     (reset_sys),
                 .payload_valid (payload_valid[c]),
                 .payload_ready (payload_ready[c]),
                 .payload_data  (payload_data[c*32 +: 32]),
@@ -783,7 +784,8 @@ module mtd_shell (
     wire [15:0] bad_request_count;
     wire [15:0] frame_error_count;
     wire [15:0] overrun_count;
-    wire [1:0]  list_enable = {2{control[0]}};
+    wire [1:0]  list_pass;
+    wire [1:0]  list_ready_tx;
 
     mtd_eth_rx receive (
         .eth_rx_clk        (eth_rx_clk),
@@ -791,7 +793,7 @@ module mtd_shell (
         .eth_rx_ctl        (eth_rx_ctl),
         .eth_rxd           (eth_rxd),
         .sys_clk           (sys_clk),
-        .sys_reset         (reset_eth_sys),
+        .sys_reset         (reset_sys),
         .local_mac         (local_mac),
         .local_ip          (local_ip),
         .register_port     (register_port),
@@ -843,8 +845,8 @@ module mtd_shell (
         .status_ready  (status_ready),
         .status_data   (status_data),
         .status_last   (status_last),
-        .list_valid    (payload_valid & list_enable),
-        .list_ready    (payload_ready),
+        .list_valid    (payload_valid & list_pass),
+        .list_ready    (list_ready_tx),
         .list_data     (payload_data),
         .list_last     (payload_last),
         .eth_txc       (eth_txc),
@@ -852,9 +854,61 @@ module mtd_shell (
         .eth_txd       (eth_txd)
     );
 
-    // A detection datagram refused while transmission is off is still taken
-    // from its FIFO and dropped, so the FIFO never fills.
-    assign event_set = {1'b0, 1'b0, 1'b0};
+    // =======================================================================
+    // Detection datagram gate
+    // =======================================================================
+    // The control bit is looked at only at the first word of a payload. A
+    // payload that starts while detection datagrams are off is taken from
+    // its FIFO and dropped whole, so the FIFO never fills and no datagram is
+    // cut in two.
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : gate
+            reg in_payload;
+            reg discard;
+            wire first = payload_valid[c] && !in_payload;
+            wire drop  = first ? !control[0] : discard;
+
+            always @(posedge sys_clk or posedge reset_sys)
+                if (reset_sys) begin
+                    in_payload <= 1'b0;
+                    discard    <= 1'b0;
+                end else if (payload_valid[c] && payload_ready[c]) begin
+                    in_payload <= !payload_last[c];
+                    if (first)
+                        discard <= !control[0];
+                end
+
+            assign list_pass[c]     = !drop;
+            assign payload_ready[c] = drop ? payload_valid[c] : list_ready_tx[c];
+        end
+    endgenerate
+
+    // =======================================================================
+    // Events
+    // =======================================================================
+
+    reg [15:0] dropped_seen [0:1];
+    reg [15:0] bad_request_seen;
+    reg [1:0]  dropped_event;
+    reg        bad_request_event;
+
+    always @(posedge sys_clk or posedge reset_sys)
+        if (reset_sys) begin
+            dropped_seen[0]   <= 16'd0;
+            dropped_seen[1]   <= 16'd0;
+            bad_request_seen  <= 16'd0;
+            dropped_event     <= 2'b00;
+            bad_request_event <= 1'b0;
+        end else begin
+            dropped_seen[0]   <= dropped_count[0];
+            dropped_seen[1]   <= dropped_count[1];
+            bad_request_seen  <= bad_request_count;
+            dropped_event     <= {dropped_count[1] != dropped_seen[1], dropped_count[0] != dropped_seen[0]};
+            bad_request_event <= bad_request_count != bad_request_seen;
+        end
+
+    assign event_set = {1'b0, bad_request_event, |dropped_event};
 
     assign eth_mdc     = 1'b0;
     assign eth_mdio    = 1'bz;

@@ -34,23 +34,16 @@ module mtd_video_select (
     reg  [6:0]   list_count;
     reg  [703:0] list_boxes;
     reg  [21:0]  corner;
+    reg  [15:0]  box_select;
+    reg          publish;
     reg          list_valid;
     reg  [15:0]  held_tag;
     reg  [4:0]   held_count;
     reg  [703:0] held_boxes;
-    reg  [703:0] next_boxes;
+    integer      b;
 
-    wire [7:0] box_word = word_index - 8'd12;
-    wire [3:0] box      = box_word[4:1];
-    wire       box_end  = word_index >= 8'd12 && box_word < 8'd32 && box_word[0];
-
-    // box layout: y1, x1, y0, x0, 11 bits each
-    always @(*) begin
-        next_boxes = list_boxes;
-        if (box_end)
-            next_boxes[box*44 +: 44] = {payload_data[10:0], payload_data[26:16], corner};
-    end
-
+    // Boxes are written through a one-hot pointer, and a list is published
+    // one clock after its last word, when its last box is in place.
     always @(posedge clk or posedge reset)
         if (reset) begin
             word_index     <= 8'd0;
@@ -59,28 +52,43 @@ module mtd_video_select (
             list_count     <= 7'd0;
             list_boxes     <= 704'd0;
             corner         <= 22'd0;
+            box_select     <= 16'd1;
+            publish        <= 1'b0;
             list_valid     <= 1'b0;
             held_tag       <= 16'd0;
             held_count     <= 5'd0;
             held_boxes     <= 704'd0;
-        end else if (payload_take) begin
-            word_index <= payload_last ? 8'd0 : word_index + 8'd1;
-            list_boxes <= next_boxes;
-            if (word_index == 8'd1) begin
-                list_segmented <= payload_data[17];
-                list_tag       <= payload_data[15:0];
-            end
-            if (word_index == 8'd3)
-                list_count <= payload_data[22:16];
-            if (word_index >= 8'd12 && !box_word[0])
-                corner <= {payload_data[10:0], payload_data[26:16]};
-            if (payload_last) begin
+        end else begin
+            publish <= payload_take && payload_last;
+            if (publish) begin
                 list_valid <= list_segmented;
                 held_tag   <= list_tag;
                 held_count <= list_count > 7'd16 ? 5'd16 : list_count[4:0];
-                held_boxes <= next_boxes;
+                held_boxes <= list_boxes;
+            end
+
+            if (payload_take) begin
+                word_index <= payload_last ? 8'd0 : word_index + 8'd1;
+                if (word_index == 8'd1) begin
+                    list_segmented <= payload_data[17];
+                    list_tag       <= payload_data[15:0];
+                end
+                if (word_index == 8'd3)
+                    list_count <= payload_data[22:16];
+                if (word_index < 8'd12)
+                    box_select <= 16'd1;
+                else if (!word_index[0])
+                    corner <= {payload_data[10:0], payload_data[26:16]};
+                else begin
+                    for (b = 0; b < 16; b = b + 1)
+                        if (box_select[b])
+                            list_boxes[b*44 +: 44] <= {payload_data[10:0], payload_data[26:16], corner};
+                    box_select <= {box_select[14:0], 1'b0};
+                end
             end
         end
+
+    wire unused_bits = &{1'b0, payload_data[31:27], payload_data[15:11]};
 
     // =======================================================================
     // Choice
@@ -101,7 +109,7 @@ module mtd_video_select (
     // A new choice is sent whenever a list arrives or the lost flag or the
     // newest good frame changes. A change during a transfer is sent next.
     wire [17:0] state  = {channel_lost, newest_good_valid, newest_good_tag};
-    wire        change = (payload_take && payload_last) || (state != last_state);
+    wire        change = publish || (state != last_state);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -115,7 +123,6 @@ module mtd_video_select (
                 send <= 1'b0;
         end
 
-    wire unused_bits = &{1'b0, payload_data[31:27], payload_data[15:11]};
 
     // =======================================================================
     // Crossing to the video clock

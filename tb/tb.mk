@@ -59,10 +59,36 @@ tb-segmenter-fault:
 .PHONY: tb-top tb-top-full tb-top-fault
 
 tb-top:
-	$(MAKE) -f tb/top/top.mk top-ci
+	$(MAKE) -f tb/top/top.mk $(if $(filter 1,$(FULL)),top-full,top-ci)
 
 tb-top-full:
 	$(MAKE) -f tb/top/top.mk top-full
 
 tb-top-fault:
 	$(MAKE) -f tb/top/top.mk top-fault
+
+.PHONY: tb-sdram tb-sdram-fault tb-camera tb-camera-fault tb-regbus tb-regbus-fault tb-ethernet tb-ethernet-fault
+
+tb-sdram:
+	$(MAKE) -k -f tb/sdram/sdram.mk run
+
+tb-sdram-fault:
+	$(MAKE) -f tb/sdram/sdram.mk fault
+
+tb-camera:
+	$(MAKE) -k -f tb/camera/camera.mk run
+
+tb-camera-fault:
+	$(MAKE) -f tb/camera/camera.mk fault
+
+tb-regbus:
+	$(MAKE) -k -f tb/regbus/regbus.mk run
+
+tb-regbus-fault:
+	$(MAKE) -f tb/regbus/regbus.mk fault
+
+tb-ethernet:
+	$(MAKE) -k -f tb/ethernet/ethernet.mk run
+
+tb-ethernet-fault:
+	$(MAKE) -f tb/ethernet/ethernet.mk fault

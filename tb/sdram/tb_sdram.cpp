@@ -16,8 +16,7 @@ constexpr int      BURST_WORDS = 16;
 constexpr uint32_t SDRAM_WORDS = 1u << 23;
 constexpr int      DATA_DEPTH  = 512;
 
-// Refresh every 960 cycles, late by at most 40 (SDRAM interface timing,
-// section 6)
+// refresh every 960 cycles, late by at most 40
 constexpr uint64_t REFRESH_GAP_MAX = 1000;
 
 uint32_t initial_word(uint32_t address) { return address * 0x9E3779B1u ^ 0x5A5A5A5Au; }
@@ -169,7 +168,6 @@ private:
 
     WritePort write_[2];
     ReadPort  read_[3];
-    bool      read_pix_[3] = {false, true, true};
 
     std::vector<uint32_t> shadow_;
     PinBurst              pin_;
@@ -1003,8 +1001,8 @@ void Bench::phase_mix()
                   video_mb, segment_mb);
     results_.note("camera write port blocked in %llu pix cycles", (unsigned long long)blocked);
 
-    // specification 12.2: 62.2 MB/s each for camera and video, 342.2 MB/s
-    // in all, against 350 MB/s at 70 percent efficiency
+    // variant A: 62.2 MB/s each for camera and video, 342.2 MB/s in all,
+    // against 350 MB/s at 70 percent efficiency
     results_.check(camera_mb >= 62.2 * 0.99, "camera write reached %.1f MB/s of the 62.2 offered", camera_mb);
     results_.check(video_mb >= 62.2 * 0.99, "video read reached %.1f MB/s of the 62.2 offered", video_mb);
     results_.check(total_mb >= 342.2, "traffic mix moved %.1f MB/s, below the 342.2 MB/s of variant A", total_mb);

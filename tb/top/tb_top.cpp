@@ -489,7 +489,7 @@ private:
     void rx_update();
     void video_sample();
     void watch_resets();
-    void camera_edge(int channel, bool rising);
+    void camera_edge(int channel);
 
     // Ethernet host
     void send_request(Request request);
@@ -617,9 +617,9 @@ private:
 
     // video sink
     bool     vid_de_ = false, vid_hs_ = false, vid_vs_ = false;
-    uint64_t vid_clock_ = 0, vid_line_start_ = 0, vid_frame_start_ = 0, vid_hs_start_ = 0, vid_vs_start_ = 0;
+    uint64_t vid_clock_ = 0, vid_hs_start_ = 0, vid_vs_start_ = 0;
     uint64_t vid_de_start_ = 0, vid_de_end_ = 0;
-    int      vid_active_lines_ = 0, vid_lines_ = 0;
+    int      vid_active_lines_ = 0;
     bool     vid_synced_ = false, vid_line_synced_ = false;
     int      vid_frames_ = 0, vid_lines_total_ = 0, vid_errors_ = 0;
 
@@ -639,7 +639,7 @@ private:
     uint32_t pair_drops_ = 0;
     uint32_t toggles_before_ = 0;
     bool     last_reset_[6] = {false, false, false, false, false, false};
-    uint64_t reset_rise_[6] = {0, 0, 0, 0, 0, 0}, reset_fall_[6] = {0, 0, 0, 0, 0, 0};
+    uint64_t reset_rise_[6] = {0, 0, 0, 0, 0, 0};
     struct Window { uint64_t start = 0, end = 0; int domain = 0; };
     std::vector<Window> reset_windows_;
     struct ResetCase {
@@ -658,6 +658,8 @@ private:
         int         alignments = 0;
         uint64_t    settle = 0;
         uint32_t    toggle_at_end = 0;
+        int         attempts = 0;
+        uint64_t    sent_at = 0;
         std::vector<Operation> lost_writes;
     };
     std::vector<ResetCase> reset_cases_;
@@ -666,7 +668,7 @@ private:
     struct FaultCheck {
         cam::FaultSpec spec;
         int            channel = 0;
-        uint64_t       start = 0, back = 0;
+        uint64_t       start = 0;
     };
     std::vector<FaultCheck> fault_checks_;
     std::set<int> written_registers_[2];
@@ -906,10 +908,7 @@ void Bench::step()
         if (camera_restart_[ch] == t) {
             camera_restart_[ch] = UINT64_MAX;
             camera_[ch]->skip_clocks(camera_skip_[ch]);
-            for (FaultCheck &f : fault_checks_)
-                if (f.channel == ch && f.back == 0 && f.spec.kind == cam::Fault::clock_stop)
-                    f.back = t;
-            camera_edge(ch, false);
+            camera_edge(ch);
             camera_clock_[ch].restart(t + (uint64_t)(camera_clock_[ch].period_ps() / 2));
         } else if (camera_clock_[ch].next() == t) {
             bool level = camera_clock_[ch].toggle();
@@ -918,7 +917,7 @@ void Bench::step()
             else
                 dut_->cam1_pclk = level;
             if (!level)
-                camera_edge(ch, false);
+                camera_edge(ch);
         }
     }
     if (rx_event_ == t) {
@@ -988,9 +987,8 @@ bool Bench::run_until(const std::function<bool()> &done, uint64_t limit, const c
 // Cameras
 // ===========================================================================
 
-void Bench::camera_edge(int channel, bool rising)
+void Bench::camera_edge(int channel)
 {
-    (void)rising;
     cam::Camera &camera = *camera_[channel];
     uint64_t     stop   = 0;
     uint64_t     sample = now_ + (uint64_t)(camera_clock_[channel].period_ps() / 2);
@@ -1067,7 +1065,6 @@ void Bench::watch_resets()
                 status_period_us_  = 33333;
             }
         } else {
-            reset_fall_[d] = now_;
             if (now_ > 10 * US) {
                 Window window;
                 window.start  = reset_rise_[d];
@@ -1655,7 +1652,6 @@ void Bench::video_sample()
         }
         vid_hs_start_    = vid_clock_;
         vid_line_synced_ = true;
-        vid_lines_++;
     }
     if (!hs && vid_hs_ && vid_line_synced_ && vid_clock_ - vid_hs_start_ != 44)
         error("hsync of %ld clocks", (long)(vid_clock_ - vid_hs_start_));
@@ -1947,10 +1943,28 @@ void Bench::poll_resets()
             break;
         }
         case 1:
-            if (now_ > rc.created + 3 * frame_period_ps() && rc.asserted == 0 && host_idle()) {
-                results_.fail("reset %s: the domain_reset write of %.3f us never asserted the reset",
-                              rc.domain.c_str(), rc.created / 1e6);
-                rc.state = 6;
+            // A write that did not reset the domain is a failure. The
+            // request is sent again, up to eight times, so the rest of the
+            // scenario still meets the reset.
+            if (rc.asserted == 0 && host_idle()) {
+                if (rc.sent_at == 0)
+                    rc.sent_at = now_;
+                if (now_ < rc.sent_at + 20 * US)
+                    break;
+                results_.fail("reset %s: the domain_reset write of attempt %d at %.3f us did not assert the reset",
+                              rc.domain.c_str(), rc.attempts + 1, rc.sent_at / 1e6);
+                rc.attempts++;
+                rc.sent_at = 0;
+                if (rc.attempts >= 8) {
+                    rc.state = 6;
+                    break;
+                }
+                Request again;
+                again.purpose = "reset " + rc.domain + " again";
+                again.operations.push_back(reset_access(rc));
+                again.operations.push_back(write_op("domain_reset", rc.bit == 8 ? 0x100u : (1u << rc.bit)));
+                again.may_be_lost = rc.domain == "sys";
+                send_request(again);
             }
             break;
         case 2:
@@ -2026,6 +2040,20 @@ void Bench::reset_edges(uint8_t raw, uint8_t raw_last)
                 for (const Operation &op : configuration_)
                     access.operations.push_back(op);
                 requests_.push_front(access);
+
+                // The core registers of the scenario are written again after
+                // the access, as new generations of the new register epoch.
+                std::vector<Operation> core;
+                for (const Operation &op : start_registers_)
+                    if (op.core)
+                        core.push_back(op);
+                for (size_t i = 0; i < core.size(); i += 16) {
+                    Request again;
+                    again.purpose = "core registers after the system reset";
+                    again.operations.assign(core.begin() + (long)i,
+                                            core.begin() + (long)std::min(core.size(), i + 16));
+                    requests_.insert(requests_.begin() + 1, again);
+                }
             }
         }
         if (fell && rc.state >= 2 && rc.state <= 3) {
@@ -2144,7 +2172,7 @@ void Bench::run_model_segment(int channel, int epoch, unsigned setup_tag, const 
     std::string dut_path   = options_.work + "/" + scenario_.name + suffix + ".dut";
     std::ofstream list(list_path);
     std::ofstream dut_trace(dut_path);
-    dut_trace << "# design records, written by tb_top\n";
+    dut_trace << "# design records in the model's trace format, written by tb_top\n";
 
     int      register_epoch = register_epoch_of(epoch);
     unsigned model_generation = 0;
@@ -2270,7 +2298,9 @@ void Bench::run_model_segment(int channel, int epoch, unsigned setup_tag, const 
         } else if (f->fits != 1) {
             results_.fail("channel %d tag %u: %d fit results", channel, tag, f->fits);
         } else {
-            dut_trace << "fit " << channel << " " << tag << " " << fit_text(f->fit) << "\n";
+            dut_trace << "fit " << channel << " " << tag << " " << f->fit.valid << " " << f->fit.pairs << " "
+                      << f->fit.inliers << " " << f->fit.best << " " << f->fit.score << " "
+                      << affine_text(f->fit.motion) << "\n";
             const FitRecord &e = r.fit, &a = f->fit;
             bool same = r.has_fit && e.valid == a.valid && e.pairs == a.pairs && e.inliers == a.inliers
                      && e.best == a.best && e.score == a.score && affine_equal(e.motion, a.motion);
@@ -2411,9 +2441,10 @@ void Bench::compare_with_model()
             std::sort(tags.begin(), tags.end());
 
             // A fit-domain reset alone restarts the chain but not the tags.
-            // The frames whose banks were handed over after it form a new
-            // stretch, which starts from the frame before them, because the
-            // matcher kept that frame's templates.
+            // The frames that start after it form a new stretch, which
+            // starts from the frame before them, because the matcher kept
+            // that frame's templates. A frame in flight across the reset
+            // stays with the stretch before and may miss its records.
             uint64_t epoch_end = epoch + 1 < (int)epoch_start_.size() ? epoch_start_[epoch + 1] : UINT64_MAX;
             std::vector<uint64_t> splits;
             for (const Window &w : reset_windows_) {
@@ -2432,12 +2463,12 @@ void Bench::compare_with_model()
             size_t                next_split = 0;
             for (unsigned tag : tags) {
                 const DutFrame &f = frames_dut_[FrameKey(ch, epoch, tag)];
-                if (next_split < splits.size() && f.handed && f.handed_time > splits[next_split]) {
+                if (next_split < splits.size() && f.sof_time > splits[next_split]) {
                     if (!stretch.empty())
                         run_model_segment(ch, epoch, setup, stretch);
                     setup = tag > 0 && std::binary_search(tags.begin(), tags.end(), tag - 1) ? tag - 1 : ~0u;
                     stretch.clear();
-                    while (next_split < splits.size() && f.handed_time > splits[next_split])
+                    while (next_split < splits.size() && f.sof_time > splits[next_split])
                         next_split++;
                 }
                 stretch.push_back(tag);
@@ -2548,6 +2579,32 @@ void Bench::finish_checks()
                        (long long)gap, status_period_us_);
     }
 
+    // The status datagrams name the first frame of each configuration
+    // generation, which must agree with the generation the frames took.
+    int generation_reports = 0;
+    for (const Status &st : statuses_)
+        for (int ch = 0; ch < channels_; ch++) {
+            const ChannelStatus &cs = st.channel[ch];
+            if (idle_[ch] || (cs.generation == 0 && cs.first_tag == 0))
+                continue;
+            int epoch = 0;
+            for (size_t e = 0; e < epoch_start_.size(); e++)
+                if (st.start >= epoch_start_[e])
+                    epoch = (int)e;
+            const DutFrame *f = find_frame(ch, epoch, (unsigned)cs.first_tag);
+            if (!f || f->generation < 0)
+                continue;
+            const DutFrame *before = cs.first_tag > 0 ? find_frame(ch, epoch, (unsigned)cs.first_tag - 1) : nullptr;
+            generation_reports++;
+            results_.check(f->generation == cs.generation
+                               && (!before || before->generation < 0 || before->generation != cs.generation),
+                           "status %d: channel %d generation %d first used at tag %d, but that frame took %d and "
+                           "the one before %d",
+                           st.sequence, ch, cs.generation, cs.first_tag, f->generation,
+                           before ? before->generation : -1);
+        }
+    results_.note("%d generation reports of the status datagrams checked against the frames", generation_reports);
+
     // fault checks
     for (const FaultCheck &fc : fault_checks_) {
         const Status *flagged = nullptr;
@@ -2641,10 +2698,10 @@ void Bench::finish_checks()
         }
         parities[rc.domain].insert(rc.observed_parity);
         double access = rc.first_access ? (double)(rc.first_access - rc.synced_end) / 1e3 : -1;
-        results_.note("reset %s: parity %d (wanted %d), asserted %.3f us, released %.3f us, domain out of reset "
-                      "%.3f us, first access into it %.1f ns later",
-                      rc.domain.c_str(), rc.observed_parity, rc.parity, rc.asserted / 1e6, rc.released / 1e6,
-                      rc.synced_end / 1e6, access);
+        results_.note("reset %s: parity %d (wanted %d), asserted %.3f us after %d failed writes, released %.3f us, "
+                      "domain out of reset %.3f us, first access into it %.1f ns later",
+                      rc.domain.c_str(), rc.observed_parity, rc.parity, rc.asserted / 1e6, rc.attempts,
+                      rc.released / 1e6, rc.synced_end / 1e6, access);
         results_.check(rc.first_access != 0 || rc.domain == "fit",
                        "reset %s: no access reached the domain after the reset", rc.domain.c_str());
         if (rc.domain == "vid")

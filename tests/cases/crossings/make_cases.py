@@ -42,6 +42,9 @@ def write_case(name, comment, lines, files=None):
         for line in lines:
             handle.write(line + "\n")
     for file_name, text in (files or {}).items():
+        if file_name.endswith(".rst"):
+            banner_end = text.index("\n\n")
+            text = text[:banner_end] + f"\n.. {GENERATED}" + text[banner_end:]
         with open(os.path.join(folder, file_name), "w", encoding="utf-8") as handle:
             handle.write(text)
 
@@ -153,6 +156,14 @@ write_case("delay_above_bound",
            ["result fail", f"delay {level} {data_pin(level)} 14.1 14.2",
             "match a 14.200 ns is not below 13.468 ns"])
 
+reset_b = [register_of("reset_b_sync.stages[0]")]
+reset_b += [cell_name for cell_name, port in users_of("reset_b_sync.stages[0]") if port in ("M", "DI")]
+write_case("reset_release_late",
+           ["The reset of the clk_b side is released 14.0 ns after the clk_a edge that",
+            "releases the clk_a side, above one clk_b period of 13.47 ns."],
+           ["result fail"] + [f"delay {cell_name} LSR 13.9 14.0" for cell_name in reset_b]
+           + ["match reset a 14.000 ns is not below 13.468 ns"])
+
 pointer = [register_of(f"fifo.sync_write_pointer.stage1[{bit}]") for bit in range(5)]
 write_case("gray_skew",
            ["Bit 3 of the FIFO write pointer arrives 11.4 ns after the clk_a edge and the",
@@ -195,7 +206,7 @@ write_case("empty_report",
 write_case("report_without_timings",
            ["The timing report was written without --detailed-timing-report."],
            ["result fail", "match no detailed_net_timings section"],
-           {"report.json": json.dumps({"fmax": trimmed["fmax"], "utilization": {}}) + "\n"})
+           {"report.json": json.dumps({"generator": GENERATED, "fmax": trimmed["fmax"], "utilization": {}}) + "\n"})
 
 second = next(cell_name for cell_name, port in users_of("level_sync.stage1") if port in ("M", "DI"))
 write_case("unsynchronized_path",

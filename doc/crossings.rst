@@ -1,0 +1,722 @@
+.. ---------------------------------------------------------------------------
+.. crossings.rst   clock-domain crossings and their routed-delay bounds
+.. ---------------------------------------------------------------------------
+
+==========================================
+nuoro-mtd Clock-Domain Crossings
+==========================================
+
+1 Design
+========
+
+Every signal that passes from one clock of the detector to another passes
+through one of the crossing primitives ``mtd_reset_sync``, ``mtd_sync``,
+``mtd_pulse_cross``, ``mtd_handshake`` and ``mtd_async_fifo``. The counter
+mirrors of the camera capture (``mtd_cam_mirror``) are gray-coded counters
+read through ``mtd_sync`` and follow the same rules. No other path between
+two clocks is allowed, except through the memories of section 3.
+
+nextpnr ignores ``set_false_path``, and the flow runs with
+``--ignore-rel-clk``, so the router neither times nor bounds a path between
+two clocks. Every crossing is therefore bounded only by the crossing check
+of section 4, which reads the routed design.
+
+1.1 Structures
+--------------
+
+The structures are listed below with the registers that form their first
+synchronizer stage. The first stage must be fed straight from a register of
+the source clock, with no logic between them.
+
+=========================  ==================  ==============================================  ==========================================
+Structure                  Primitive           First stage                                     Carries
+=========================  ==================  ==============================================  ==========================================
+reset synchronizer         mtd_reset_sync      ``stages[0]`` and ``stages[1]``, at their       the release of a domain reset
+                                               asynchronous reset
+two-stage synchronizer     mtd_sync            ``stage1``                                      a level held for at least two destination
+                                                                                               clocks
+gray-code synchronizer     mtd_sync            ``stage1``, every bit                           a gray-coded counter that steps by one
+toggle synchronizer        mtd_pulse_cross     ``sync_toggle.stage1``                          events spaced by more than three source
+                                                                                               and three destination clocks
+gray-pointer FIFO          mtd_async_fifo      ``sync_write_pointer.stage1`` and               words in order, through RAM
+                                               ``sync_read_pointer.stage1``
+held-data handshake        mtd_handshake       ``sync_request.stage1`` and                     a block held from request to acknowledge
+                                               ``sync_acknowledge.stage1``
+=========================  ==================  ==============================================  ==========================================
+
+The held data of a handshake is not synchronized. It is loaded in the clock
+edge that toggles the request and stays stable until the acknowledge
+returns, and the destination register takes it two destination clocks after
+the toggle has been sampled.
+
+1.2 Delay Rules
+---------------
+
+The check measures the quantities below from the routed design. Every
+arrival is counted from the launching clock edge at the source register and
+includes its clock-to-out delay and the routing, as nextpnr reports it.
+
+========  ==================================================================
+Symbol    Quantity
+========  ==================================================================
+a         latest arrival at a first-stage register input
+s         latest minus earliest arrival over the bits of one gray-coded bus
+d         latest arrival of held data at the destination data register
+r         earliest arrival of the request toggle at its first stage
+T_src     period of the source clock
+T_dst     period of the destination clock
+========  ==================================================================
+
+The bounds of each structure are listed below. A FIFO carries two gray-coded
+pointers, the write pointer from the write clock to the read clock and the
+read pointer back, and each is bounded as a gray-code synchronizer.
+
+=========================  =========================================================================
+Structure                  Bounds
+=========================  =========================================================================
+reset synchronizer         a < T_dst at the asynchronous reset of both stages, over every path
+                           from a register
+two-stage synchronizer     a < T_dst
+toggle synchronizer        a < T_dst
+gray-code synchronizer     a < T_dst and s < T_src
+gray-pointer FIFO          write pointer a < T_read and s < T_write, read pointer a < T_write and
+                           s < T_read
+held-data handshake        request a < T_dst, acknowledge a < T_src, d < 2 T_dst + r
+=========================  =========================================================================
+
+The arrival bound limits the latency of each crossing to three destination
+clocks, which its users count on. The board reset has no source register and
+is not bound.
+
+The skew bound is needed because a gray-coded value changes one bit per
+source clock. When its bits arrive more than one source period apart, the
+first stage can take bits of two different steps, which together give a count
+that was never sent, and the read side of a FIFO can then read a word before
+it has been written. A bound by the destination period alone does not catch
+this when the destination clock is the slower one (design review, finding
+R16).
+
+The data bound follows from the handshake timing. The data and the request
+toggle are launched by the same source clock edge. The first stage can take
+the toggle as soon as it arrives, r after that edge, and the destination
+register takes the data two destination clocks later, so the data must have
+settled by then.
+
+1.3 Clock Periods
+-----------------
+
+The periods below follow from the clock table of the specification
+(section 3.1). The check takes them from the flow's clock table, which the
+constraint check holds to the specification.
+
+==============  ============  ===========
+Clock           Frequency     Period (ns)
+==============  ============  ===========
+clk_25m         25 MHz        40.00
+cam0_clk        74.25 MHz     13.47
+cam1_clk        74.25 MHz     13.47
+eth_rx_clk      125 MHz       8.00
+vid_clk         74.25 MHz     13.47
+sys_clk         125 MHz       8.00
+pix_clk         89.286 MHz    11.20
+fit_clk         69.444 MHz    14.40
+==============  ============  ===========
+
+2 Crossing List
+===============
+
+Each row gives the source and destination clock, the structure, the instance
+path in the routed netlist, what the crossing carries and its bounds in ns.
+A FIFO row names the write clock as the source. A handshake row names the
+clock of the requesting side as the source, and its acknowledge runs back.
+
+In a path, ``<c>`` stands for 0 and 1 in the shell, which holds both
+cameras, both list ports and both memory ports in either variant. Under
+``channel[<c>]`` it stands for each channel of the variant, which is 0 in
+variant A and 0 and 1 in variant B. A row with ``<c>`` in a camera path uses
+cam0_clk for c = 0 and cam1_clk for c = 1. ``<i>`` stands for 0 to 2.
+
+2.1 Resets
+----------
+
+Every domain reset is released through a reset synchronizer. The board reset,
+which is the reset_n pin and the PLL lock, reaches every synchronizer of the
+shell asynchronously and is listed where it reaches one directly. The
+``domain_reset`` register bits (sys_clk) and the stretched system reset
+request (clk_25m) reach them through the raw domain resets. The crossing
+resets of the camera capture, the Ethernet receiver and the list ports are
+each built from the two synchronized resets of their sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 9 14 30 17 10
+
+   * - No.
+     - From
+     - To
+     - Structure
+     - Instance
+     - Carries
+     - Bound (ns)
+   * - X1
+     - clk_25m, board reset
+     - sys_clk
+     - reset synchronizer
+     - ``shell.sync_sys``
+     - system reset
+     - a < 8.00
+   * - X2
+     - sys_clk, clk_25m, board reset
+     - pix_clk
+     - reset synchronizer
+     - ``shell.sync_core_pix``
+     - pixel reset
+     - a < 11.20
+   * - X3
+     - clk_25m, board reset
+     - sys_clk
+     - reset synchronizer
+     - ``shell.sync_core_sys``
+     - system side of the pixel crossings
+     - a < 8.00
+   * - X4
+     - sys_clk, clk_25m, board reset
+     - pix_clk
+     - reset synchronizer
+     - ``shell.sync_pixfit_p``
+     - pixel side of the fit crossings
+     - a < 11.20
+   * - X5
+     - sys_clk, clk_25m, board reset
+     - fit_clk
+     - reset synchronizer
+     - ``shell.sync_pixfit_f``
+     - fit reset
+     - a < 14.40
+   * - X6
+     - sys_clk, clk_25m, board reset
+     - vid_clk
+     - reset synchronizer
+     - ``shell.sync_vid``
+     - video reset
+     - a < 13.47
+   * - X7
+     - clk_25m, board reset
+     - sys_clk
+     - reset synchronizer
+     - ``shell.sync_vid_sys``
+     - system side of the video crossings
+     - a < 8.00
+   * - X8
+     - sys_clk, clk_25m, board reset
+     - eth_rx_clk
+     - reset synchronizer
+     - ``shell.sync_eth``
+     - receive reset
+     - a < 8.00
+   * - X9
+     - clk_25m, board reset
+     - sys_clk
+     - reset synchronizer
+     - ``shell.sync_eth_sys``
+     - system side of the receive crossing
+     - a < 8.00
+   * - X10
+     - sys_clk, clk_25m, board reset
+     - cam<c>_clk
+     - reset synchronizer
+     - ``shell.camera[<c>].sync_cam``
+     - camera reset
+     - a < 13.47
+   * - X11
+     - sys_clk, clk_25m, board reset
+     - pix_clk
+     - reset synchronizer
+     - ``shell.camera[<c>].sync_cam_pix``
+     - pixel side of the camera
+     - a < 11.20
+   * - X12
+     - clk_25m, board reset
+     - sys_clk
+     - reset synchronizer
+     - ``shell.camera[<c>].sync_cam_sys``
+     - system side of the camera
+     - a < 8.00
+   * - X13
+     - pix_clk
+     - cam<c>_clk
+     - reset synchronizer
+     - ``shell.camera[<c>].capture.reset_cam_pix_cam``
+     - camera side of the camera FIFO
+     - a < 13.47
+   * - X14
+     - cam<c>_clk
+     - pix_clk
+     - reset synchronizer
+     - ``shell.camera[<c>].capture.reset_cam_pix_pix``
+     - pixel side of the camera FIFO
+     - a < 11.20
+   * - X15
+     - sys_clk
+     - cam<c>_clk
+     - reset synchronizer
+     - ``shell.camera[<c>].capture.reset_cam_sys_cam``
+     - camera side of the status and control crossings
+     - a < 13.47
+   * - X16
+     - cam<c>_clk
+     - sys_clk
+     - reset synchronizer
+     - ``shell.camera[<c>].capture.reset_cam_sys_sys``
+     - system side of the status and control crossings
+     - a < 8.00
+   * - X17
+     - sys_clk
+     - eth_rx_clk
+     - reset synchronizer
+     - ``shell.receive.rx_reset_sync``
+     - receive side of the receive FIFO
+     - a < 8.00
+   * - X18
+     - eth_rx_clk
+     - sys_clk
+     - reset synchronizer
+     - ``shell.receive.parse_reset_sync``
+     - system side of the receive FIFO
+     - a < 8.00
+   * - X19
+     - sys_clk
+     - pix_clk
+     - reset synchronizer
+     - ``shell.list[<c>].port.pix_side_reset_sync``
+     - pixel side of the list port
+     - a < 11.20
+   * - X20
+     - pix_clk
+     - sys_clk
+     - reset synchronizer
+     - ``shell.list[<c>].port.sys_side_reset_sync``
+     - system side of the list port
+     - a < 8.00
+
+2.2 Camera Capture
+------------------
+
+Each camera capture crosses to the pixel clock through its camera FIFO and
+to the system clock through gray-coded counter mirrors. Geometry and aborts
+come from the system clock as held blocks, which the capture takes at its
+next VSYNC and at once respectively.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 10 14 34 17 10
+
+   * - No.
+     - From
+     - To
+     - Structure
+     - Instance
+     - Carries
+     - Bound (ns)
+   * - X21
+     - cam<c>_clk
+     - pix_clk
+     - gray-pointer FIFO
+     - ``shell.camera[<c>].capture.camera_fifo``
+     - stream words, 12 bits, 16 deep
+     - write a < 11.20, s < 13.47; read a < 13.47, s < 11.20
+   * - X22
+     - pix_clk
+     - pix_clk
+     - two-stage synchronizer
+     - ``shell.camera[<c>].capture.fifo_reset_sync``
+     - pixel side of the FIFO reset, which asserts with the camera reset
+     - a < 11.20
+   * - X23
+     - sys_clk
+     - cam<c>_clk
+     - held-data handshake
+     - ``shell.camera[<c>].capture.geometry_cross``
+     - camera width and height, 22 bits
+     - request a < 13.47; acknowledge a < 8.00; data d < 26.94 + r
+   * - X24
+     - sys_clk
+     - cam<c>_clk
+     - held-data handshake
+     - ``shell.camera[<c>].capture.abort_cross``
+     - abort with camera frame number, 16 bits
+     - request a < 13.47; acknowledge a < 8.00; data d < 26.94 + r
+   * - X25
+     - cam<c>_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.camera[<c>].capture.frame_mirror.sync_gray``
+     - frame count, 16 bits
+     - a < 8.00, s < 13.47
+   * - X26
+     - cam<c>_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.camera[<c>].capture.lines_mirror.sync_gray``
+     - line count, 16 bits
+     - a < 8.00, s < 13.47
+   * - X27
+     - cam<c>_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.camera[<c>].capture.heartbeat_mirror.sync_gray``
+     - camera clock count, 16 bits
+     - a < 8.00, s < 13.47
+   * - X28
+     - cam<c>_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.camera[<c>].capture.good_mirror.sync_gray``
+     - good frame count, 16 bits
+     - a < 8.00, s < 13.47
+   * - X29
+     - cam<c>_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.camera[<c>].capture.bad_mirror.sync_gray``
+     - bad frame count, 16 bits
+     - a < 8.00, s < 13.47
+   * - X30
+     - cam<c>_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.camera[<c>].capture.fault_mirror[<i>].toggle_mirror.sync_gray``
+     - short line, long line and short frame toggles, 1 bit each
+     - a < 8.00, s < 13.47
+   * - X31
+     - cam<c>_clk
+     - sys_clk
+     - two-stage synchronizer
+     - ``shell.camera[<c>].capture.in_frame_sync``
+     - in-frame level
+     - a < 8.00
+
+2.3 Time, Registers and Reset Request
+-------------------------------------
+
+The crossings of the register file and of the time base are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 10 14 34 17 10
+
+   * - No.
+     - From
+     - To
+     - Structure
+     - Instance
+     - Carries
+     - Bound (ns)
+   * - X32
+     - sys_clk
+     - pix_clk
+     - gray-code synchronizer
+     - ``shell.sync_time``
+     - microsecond time, 32 bits
+     - a < 11.20, s < 8.00
+   * - X33
+     - sys_clk
+     - clk_25m
+     - two-stage synchronizer
+     - ``shell.clocks.sync_request``
+     - system reset request, a pulse of one sys_clk period
+     - a < 40.00
+   * - X34
+     - sys_clk
+     - pix_clk
+     - held-data handshake
+     - ``shell.registers.crossing[<c>].handshake``
+     - channel configuration, 160 bits
+     - request a < 11.20; acknowledge a < 8.00; data d < 22.40 + r
+   * - X35
+     - pix_clk
+     - sys_clk
+     - held-data handshake
+     - ``shell.first_use[<c>].crossing``
+     - configuration generation and tag of its first frame, 24 bits
+     - request a < 8.00; acknowledge a < 11.20; data d < 16.00 + r
+
+2.4 Memory Ports
+----------------
+
+Each SDRAM port crosses between its user clock and sys_clk through a request
+FIFO of 16 words and a data FIFO of 512 words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 10 14 34 17 10
+
+   * - No.
+     - From
+     - To
+     - Structure
+     - Instance
+     - Carries
+     - Bound (ns)
+   * - X36
+     - pix_clk
+     - sys_clk
+     - gray-pointer FIFO
+     - ``shell.write_port[<c>].port.data_fifo``
+     - camera write data, 32 bits
+     - write a < 8.00, s < 11.20; read a < 11.20, s < 8.00
+   * - X37
+     - pix_clk
+     - sys_clk
+     - gray-pointer FIFO
+     - ``shell.write_port[<c>].port.request_fifo``
+     - write burst addresses, 19 bits
+     - write a < 8.00, s < 11.20; read a < 11.20, s < 8.00
+   * - X38
+     - pix_clk
+     - sys_clk
+     - gray-pointer FIFO
+     - ``shell.segment_port[<c>].port.request_fifo``
+     - segmenter read burst addresses, 19 bits
+     - write a < 8.00, s < 11.20; read a < 11.20, s < 8.00
+   * - X39
+     - sys_clk
+     - pix_clk
+     - gray-pointer FIFO
+     - ``shell.segment_port[<c>].port.data_fifo``
+     - segmenter read data, 32 bits
+     - write a < 11.20, s < 8.00; read a < 8.00, s < 11.20
+   * - X40
+     - vid_clk
+     - sys_clk
+     - gray-pointer FIFO
+     - ``shell.video_port.request_fifo``
+     - video read burst addresses, 19 bits
+     - write a < 8.00, s < 13.47; read a < 13.47, s < 8.00
+   * - X41
+     - sys_clk
+     - vid_clk
+     - gray-pointer FIFO
+     - ``shell.video_port.data_fifo``
+     - video read data, 32 bits
+     - write a < 13.47, s < 8.00; read a < 8.00, s < 13.47
+
+2.5 Detection Lists, Ethernet and Video
+---------------------------------------
+
+The list ports, the receive path and the video selection cross as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 10 14 34 17 10
+
+   * - No.
+     - From
+     - To
+     - Structure
+     - Instance
+     - Carries
+     - Bound (ns)
+   * - X42
+     - pix_clk
+     - sys_clk
+     - gray-pointer FIFO
+     - ``shell.list[<c>].port.fifo``
+     - detection payload words with last mark, 33 bits, 1,024 deep
+     - write a < 8.00, s < 11.20; read a < 11.20, s < 8.00
+   * - X43
+     - sys_clk
+     - pix_clk
+     - gray-code synchronizer
+     - ``shell.list[<c>].port.sync_read_count``
+     - payloads read, 4 bits
+     - a < 11.20, s < 8.00
+   * - X44
+     - pix_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.list[<c>].port.sync_complete_count``
+     - payloads complete, 4 bits
+     - a < 8.00, s < 11.20
+   * - X45
+     - pix_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.list[<c>].port.sync_dropped_count``
+     - payloads dropped, 4 bits
+     - a < 8.00, s < 11.20
+   * - X46
+     - eth_rx_clk
+     - sys_clk
+     - gray-pointer FIFO
+     - ``shell.receive.fifo``
+     - received bytes with first, last and good marks, 11 bits, 16 deep
+     - write a < 8.00, s < 8.00; read a < 8.00, s < 8.00
+   * - X47
+     - pix_clk
+     - sys_clk
+     - held-data handshake
+     - ``shell.good_crossing.crossing``
+     - newest good frame of channel 0 and its tag, 17 bits
+     - request a < 8.00; acknowledge a < 11.20; data d < 16.00 + r
+   * - X48
+     - sys_clk
+     - vid_clk
+     - held-data handshake
+     - ``shell.select.crossing``
+     - shown frame, tag, box count and 16 boxes, 726 bits
+     - request a < 13.47; acknowledge a < 8.00; data d < 26.94 + r
+
+2.6 Channel Core
+----------------
+
+Each channel core crosses between pix_clk and fit_clk in both directions.
+The pair memory itself is a dual-clock block RAM, written in pix_clk and read
+in fit_clk. Its banks are handed over and released through the crossings
+below, so a bank is never written and read at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 10 14 34 17 10
+
+   * - No.
+     - From
+     - To
+     - Structure
+     - Instance
+     - Carries
+     - Bound (ns)
+   * - X49
+     - pix_clk
+     - fit_clk
+     - held-data handshake
+     - ``channel[<c>].core.core.pairs.handover``
+     - filled pair bank and its descriptor, 221 bits
+     - request a < 14.40; acknowledge a < 11.20; data d < 28.80 + r
+   * - X50
+     - fit_clk
+     - pix_clk
+     - toggle synchronizer
+     - ``channel[<c>].core.core.pairs.release_cross``
+     - bank release, spaced by 15 fit clocks
+     - a < 11.20
+   * - X51
+     - fit_clk
+     - pix_clk
+     - held-data handshake
+     - ``channel[<c>].core.core.motion_history.record_cross``
+     - motion record, 618 bits
+     - request a < 11.20; acknowledge a < 14.40; data d < 22.40 + r
+
+3 Paths Through Memory
+======================
+
+The words of a FIFO and the pairs of the pair buffer cross through memory and
+not through a synchronizer. They are ordered by the pointers and the
+handshakes above and are covered as listed below.
+
+=====================================  ===============  =================================================
+Memory                                 RAM              Coverage
+=====================================  ===============  =================================================
+FIFOs of 512 and 1,024 words           block RAM        Both ports are registered in their own clock, so
+                                                        no routed path runs between the clocks.
+FIFOs of 16 words                      distributed RAM  The path from the write clock through the RAM to
+                                                        the read register is not timed by nextpnr and is
+                                                        reported as not checked.
+Pair banks                             block RAM        Both ports are registered in their own clock. A
+                                                        bank is read only after its handover.
+=====================================  ===============  =================================================
+
+A word written into a distributed-RAM FIFO is read no earlier than two read
+clocks after the write pointer has reached the first stage, and the RAM
+output settles within a few nanoseconds of the write, so the path has a wide
+margin. It is still not measured.
+
+4 Crossing Check
+================
+
+4.1 Inputs
+----------
+
+The check reads the crossing tables of section 2, the clock table of the flow,
+the channel count of each variant from the specification (section 1.1) and
+three outputs of one build. They are listed below with what each gives.
+
+=========================================  ==================================================================
+Output                                     Used for
+=========================================  ==================================================================
+nextpnr ``--report`` with                  Minimum and maximum arrival at every register input from each
+``--detailed-timing-report``               launching clock, with the clock-to-out delay of the source and
+                                           the routing, and the launching clock of each net.
+nextpnr ``--write`` (routed netlist)       Cell types, connections, clocks and net names. It holds the
+                                           routing as a list of wires but no delays.
+Synthesized netlist                        Every name of each net. Synthesis merges registers of the same
+                                           function, for example a held register with the register that
+                                           feeds it or two reset synchronizers with the same input, and the
+                                           routed netlist keeps one name for the merged net.
+=========================================  ==================================================================
+
+Per-net routed delays therefore come only from the detailed timing report.
+The report names the launching clock of the first arrival at each register
+input. Where several clocks reach one input through logic, it gives one
+arrival for each but does not name the others.
+
+4.2 Rules
+---------
+
+The check fails on each of the following.
+
+* A table row that cannot be parsed, an unknown structure or clock, or a
+  bound whose text does not follow from the clock periods.
+* A missing or empty report, a report without detailed net timings, a netlist
+  that cannot be read, or a cell type that the check does not know.
+* A first-stage register in the netlist that belongs to no row, and a row
+  whose first stage is not in the netlist.
+* A first stage clocked by another clock than its row says, fed through
+  logic, fed from another clock than its row says, or without timing in the
+  report.
+* A reset synchronizer reached from a clock that its row does not list, or
+  a listed clock that does not reach it.
+* Any register input reached from another clock that is not a first stage,
+  the held data of a listed handshake or the memory read of a listed FIFO.
+  Asynchronous resets count as register inputs here.
+* Any bound of section 1.2 that is not met, or a handshake without held data.
+* A reset arrival above the bound that may come from the board reset or from
+  a register, because the report does not tell them apart. When a reset
+  input is reached from the board reset and one clock only, the named
+  arrival identifies both, and the arrival of the board reset is left out.
+
+4.3 Limits
+----------
+
+The following are not checked.
+
+* The distributed-RAM paths of section 3.
+* Clock skew. The arrivals are counted from the clock pin of the source
+  register and include no delay of the clock network, so the skew between the
+  bits of a gray-coded bus is the routing and clock-to-out skew alone.
+* A reset that is asserted from another clock and is then read as data by a
+  register that it does not reset. Such a path is seen as a path within one
+  clock.
+* A pulse that is shorter than two periods of the clock that samples it
+  through a two-stage synchronizer. The structure of the source logic is not
+  examined.
+
+4.4 Running
+-----------
+
+The check runs on the outputs of a place-and-route run made with
+``--detailed-timing-report`` added to the flow's options. For variant A with
+seed 1 it is run as below, and the second command runs the cases.
+
+::
+
+    python3 tools/check_crossings.py --variant A \
+        --report build/A/report_seed1.json --netlist build/A/pnr_seed1.json \
+        --synth build/A/synth.json
+    python3 tools/check_crossings.py --self-test
+
+The cases are generated from a small two-clock design by the script beside
+them. Each bad case must fail with the failure that its case file names, and
+the base case must pass.

@@ -1,0 +1,1148 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check_crossings.py   clock-crossing list against the routed design
+# ---------------------------------------------------------------------------
+
+import argparse
+import io
+import json
+import os
+import re
+import sys
+from contextlib import redirect_stdout
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases", "crossings")
+
+COLUMNS = ["No.", "From", "To", "Structure", "Instance", "Carries", "Bound (ns)"]
+
+STRUCTURES = [
+    "reset synchronizer",
+    "two-stage synchronizer",
+    "gray-code synchronizer",
+    "toggle synchronizer",
+    "gray-pointer FIFO",
+    "held-data handshake",
+]
+
+FIRST_STAGE = re.compile(r"^(?P<path>.+)\.stage1(\[\d+\])?$")
+RESET_STAGE = re.compile(r"^(?P<path>.+)\.stages\[0\]$")
+HELD_BIT    = re.compile(r"^(?P<path>.+)\.held(\[\d+\])?$")
+
+BOARD_RESET = "board reset"
+
+CONSTANT_NETS = {"$PACKER_GND_NET", "$PACKER_VCC_NET", "$PACKER_GND", "$PACKER_VCC"}
+
+
+class CheckError(Exception):
+    """Input that cannot be read, parsed or matched."""
+
+
+# ---------------------------------------------------------------------------
+# Clock table
+# ---------------------------------------------------------------------------
+
+def read_clocks(path):
+    """Clock name to (period in ns, net name) from the flow's clock table."""
+    try:
+        with open(path, encoding="utf-8") as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"{path}: {error.strerror}")
+
+    header = None
+    clocks = {}
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        cells = [cell.strip() for cell in text.split(",")]
+        if header is None:
+            header = cells
+            missing = [name for name in ("clock", "frequency_mhz", "net") if name not in header]
+            if missing:
+                raise CheckError(f"{path}:{number}: header lacks {', '.join(missing)}")
+            continue
+        if len(cells) != len(header):
+            raise CheckError(f"{path}:{number}: {len(cells)} cells, expected {len(header)}")
+        row = dict(zip(header, cells))
+        if row["net"] == "-":
+            continue
+        try:
+            frequency = float(row["frequency_mhz"])
+        except ValueError:
+            raise CheckError(f"{path}:{number}: frequency '{row['frequency_mhz']}' is not a number")
+        if frequency <= 0.0:
+            raise CheckError(f"{path}:{number}: frequency {frequency} is not positive")
+        clocks[row["clock"]] = (1000.0 / frequency, row["net"])
+
+    if not clocks:
+        raise CheckError(f"{path}: no clock rows")
+    return clocks
+
+
+def plain_net(name):
+    """Net name without nextpnr's global-buffer decoration or clock edge."""
+    name = re.sub(r"^(posedge|negedge) ", "", name)
+    if name.startswith("$glbnet$"):
+        name = name[len("$glbnet$"):]
+    if name.endswith("$TRELLIS_IO_IN"):
+        name = name[:-len("$TRELLIS_IO_IN")]
+    return name
+
+
+class ClockMap:
+    def __init__(self, clocks):
+        self.clocks = clocks
+        self.cache = {}
+
+    def period(self, clock):
+        return self.clocks[clock][0]
+
+    def name(self, net):
+        """Clock name of a clock net or report event, None when unknown."""
+        net = plain_net(net)
+        if net not in self.cache:
+            found = [clock for clock, (_, clock_net) in self.clocks.items()
+                     if net == clock_net or re.search(rf"[./]{re.escape(clock_net)}$", net)]
+            self.cache[net] = found[0] if len(found) == 1 else None
+        return self.cache[net]
+
+
+# ---------------------------------------------------------------------------
+# Crossing list
+# ---------------------------------------------------------------------------
+
+def parse_list_tables(path):
+    """Every list-table of a reStructuredText file as (line, rows of cells)."""
+    try:
+        with open(path, encoding="utf-8") as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise CheckError(f"{path}: {error.strerror}")
+
+    tables = []
+    index = 0
+    while index < len(lines):
+        if not lines[index].startswith(".. list-table::"):
+            index += 1
+            continue
+        start = index + 1
+        index += 1
+
+        # options
+        while index < len(lines) and re.match(r"^   :[\w-]+:", lines[index]):
+            index += 1
+
+        # rows
+        rows = []
+        cell = None
+        while index < len(lines):
+            line = lines[index]
+            if not line.strip():
+                index += 1
+                continue
+            if not line.startswith(" "):
+                break
+            row_start = re.match(r"^   \* - (.*)$", line)
+            cell_start = re.match(r"^     - (.*)$", line)
+            continuation = re.match(r"^       (\S.*)$", line)
+            if row_start:
+                rows.append([[row_start.group(1).strip()]])
+                cell = rows[-1][-1]
+            elif cell_start and rows:
+                rows[-1].append([cell_start.group(1).strip()])
+                cell = rows[-1][-1]
+            elif continuation and cell is not None:
+                cell.append(continuation.group(1).strip())
+            else:
+                raise CheckError(f"{path}:{index + 1}: unparsed line in list-table: '{line.strip()}'")
+            index += 1
+        tables.append((start, [[" ".join(part for part in parts if part) for parts in row] for row in rows]))
+    return tables
+
+
+def read_crossings(path):
+    """Rows of every crossing table, checked for form."""
+    rows = []
+    for start, table in parse_list_tables(path):
+        if not table or "Instance" not in table[0]:
+            continue
+        if table[0] != COLUMNS:
+            raise CheckError(f"{path}:{start}: crossing table header is {table[0]}, expected {COLUMNS}")
+        for cells in table[1:]:
+            if len(cells) != len(COLUMNS):
+                raise CheckError(f"{path}:{start}: row '{cells[0]}' has {len(cells)} cells, expected {len(COLUMNS)}")
+            row = dict(zip(COLUMNS, (cell.replace("``", "") for cell in cells)))
+            if row["Structure"] not in STRUCTURES:
+                raise CheckError(f"{path}: row {row['No.']}: unknown structure '{row['Structure']}'")
+            if not re.match(r"^[\w.\[\]<>]+$", row["Instance"]):
+                raise CheckError(f"{path}: row {row['No.']}: instance '{row['Instance']}' is not a path")
+            row["sources"] = [name.strip() for name in row["From"].split(",")]
+            if row["Structure"] != "reset synchronizer" and len(row["sources"]) != 1:
+                raise CheckError(f"{path}: row {row['No.']}: only a reset synchronizer takes several source clocks")
+            rows.append(row)
+
+    if not rows:
+        raise CheckError(f"{path}: no table with the columns {', '.join(COLUMNS)}")
+    numbers = [row["No."] for row in rows]
+    repeated = sorted({number for number in numbers if numbers.count(number) > 1})
+    if repeated:
+        raise CheckError(f"{path}: repeated row numbers {', '.join(repeated)}")
+    return rows
+
+
+def channel_counts(path):
+    """Channels of each variant from the variant table of the specification."""
+    try:
+        with open(path, encoding="utf-8") as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"{path}: {error.strerror}")
+
+    header = None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["Parameter"]:
+            header = re.split(r"\s{2,}", line.strip())
+        elif header and words[:1] == ["Channels"]:
+            values = re.split(r"\s{2,}", line.strip())
+            if len(values) != len(header):
+                break
+            counts = {}
+            for column, value in zip(header[1:], values[1:]):
+                if column in ("A", "B"):
+                    counts[column] = int(value)
+            if set(counts) == {"A", "B"}:
+                return counts
+            break
+    raise CheckError(f"{path}: no Channels row with columns A and B in the variant table")
+
+
+def expand(rows, variant, spec_path):
+    """One crossing for every copy of every row."""
+    counts = None
+    crossings = []
+    for row in rows:
+        instance = row["Instance"]
+        copies = [{}]
+        if "<c>" in instance:
+            if instance.startswith("channel[<c>]"):
+                if counts is None:
+                    counts = channel_counts(spec_path)
+                copies = [{"c": str(c)} for c in range(counts[variant])]
+            else:
+                copies = [{"c": "0"}, {"c": "1"}]
+        if "<i>" in instance:
+            copies = [dict(copy, i=str(i)) for copy in copies for i in range(3)]
+
+        for copy in copies:
+            def fill(text):
+                for key, value in copy.items():
+                    text = text.replace(f"<{key}>", value)
+                return text
+            crossing = {
+                "row":       row["No."],
+                "structure": row["Structure"],
+                "path":      fill(instance),
+                "sources":   [fill(name) for name in row["sources"]],
+                "dest":      fill(row["To"]),
+                "bound":     " ".join(row["Bound (ns)"].split()),
+            }
+            if re.search(r"<\w+>", crossing["path"] + crossing["dest"] + "".join(crossing["sources"])):
+                raise CheckError(f"row {row['No.']}: placeholder left in '{crossing['path']}'")
+            crossings.append(crossing)
+    return crossings
+
+
+def render_bound(structure, source_period, dest_period):
+    if structure in ("reset synchronizer", "two-stage synchronizer", "toggle synchronizer"):
+        return f"a < {dest_period:.2f}"
+    if structure == "gray-code synchronizer":
+        return f"a < {dest_period:.2f}, s < {source_period:.2f}"
+    if structure == "gray-pointer FIFO":
+        return (f"write a < {dest_period:.2f}, s < {source_period:.2f}; "
+                f"read a < {source_period:.2f}, s < {dest_period:.2f}")
+    return f"request a < {dest_period:.2f}; acknowledge a < {source_period:.2f}; data d < {2 * dest_period:.2f} + r"
+
+
+def check_list(crossings, clock_map):
+    errors = []
+    for crossing in crossings:
+        clocks = [name for name in crossing["sources"] if name != BOARD_RESET]
+        if BOARD_RESET in crossing["sources"] and crossing["structure"] != "reset synchronizer":
+            errors.append(f"row {crossing['row']}: only a reset synchronizer takes the {BOARD_RESET}")
+            continue
+        unknown = [name for name in clocks + [crossing["dest"]] if name not in clock_map.clocks]
+        if unknown:
+            errors.append(f"row {crossing['row']}: unknown clock {', '.join(unknown)}")
+            continue
+        source = clock_map.period(clocks[0]) if clocks else clock_map.period(crossing["dest"])
+        expected = render_bound(crossing["structure"], source, clock_map.period(crossing["dest"]))
+        if crossing["bound"] != expected:
+            errors.append(f"row {crossing['row']}: bound '{crossing['bound']}' should read '{expected}'")
+    return errors
+
+
+# ---------------------------------------------------------------------------
+# Routed netlist
+# ---------------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, path, clock_map, report=None, aliases=None, connects=()):
+        try:
+            with open(path, encoding="utf-8") as handle:
+                data = json.load(handle)
+        except OSError as error:
+            raise CheckError(f"{path}: {error.strerror}")
+        except json.JSONDecodeError as error:
+            raise CheckError(f"{path}: not JSON ({error})")
+
+        modules = data.get("modules") if isinstance(data, dict) else None
+        if not modules or len(modules) != 1:
+            raise CheckError(f"{path}: expected one flattened module from nextpnr --write")
+        module = next(iter(modules.values()))
+        for section in ("cells", "netnames"):
+            if section not in module:
+                raise CheckError(f"{path}: no {section} section")
+
+        # case edits
+        for cell_name, port, net_name in connects:
+            if cell_name not in module["cells"] or net_name not in module["netnames"]:
+                raise CheckError(f"{path}: cannot connect {cell_name}.{port} to {net_name}")
+            module["cells"][cell_name]["connections"][port] = list(module["netnames"][net_name]["bits"])
+
+        self.path = path
+        self.clock_map = clock_map
+        self.report = report
+        self.aliases = aliases or {}
+        self.cells = module["cells"]
+        self.names = {}
+        for name, entry in module["netnames"].items():
+            for bit in entry.get("bits", []):
+                if isinstance(bit, int):
+                    self.names.setdefault(bit, name)
+
+        self.driver = {}
+        self.users = {}
+        for cell_name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell.get("connections", {}).items():
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if directions.get(port) == "output":
+                        self.driver[bit] = (cell_name, port)
+                    else:
+                        self.users.setdefault(bit, []).append((cell_name, port))
+
+        self.tags = {}
+        self.domains = {}
+
+    # connections
+    def net(self, cell_name, port):
+        bits = self.cells[cell_name].get("connections", {}).get(port, [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def net_name(self, bit):
+        return self.names.get(bit, f"net {bit}")
+
+    def all_names(self, bit):
+        """Name of a net and every name that synthesis gave the same net."""
+        name = self.net_name(bit)
+        return self.aliases.get(name, (name,))
+
+    def is_constant(self, bit):
+        if bit is None or bit not in self.driver:
+            return True
+        cell_name, _ = self.driver[bit]
+        return self.net_name(bit) in CONSTANT_NETS or self.cells[cell_name]["type"] in ("GND", "VCC")
+
+    def clock_of(self, cell_name, port):
+        bit = self.net(cell_name, port)
+        if bit is None:
+            raise CheckError(f"{self.path}: {cell_name} has no {port} connection")
+        clock = self.clock_map.name(self.net_name(bit))
+        if clock is None:
+            raise CheckError(f"{self.path}: {cell_name} is clocked by {self.net_name(bit)}, which is not in the clock table")
+        return clock
+
+    def domain(self, cell_name):
+        """Clock of a register, or None for a cell that holds no state."""
+        if cell_name not in self.domains:
+            cell = self.cells[cell_name]
+            kind = cell["type"]
+            if kind == "TRELLIS_FF":
+                self.domains[cell_name] = self.clock_of(cell_name, "CLK")
+            elif kind in ("IOLOGIC", "SIOLOGIC"):
+                self.domains[cell_name] = self.clock_of(cell_name, "CLK") if self.net(cell_name, "CLK") else None
+            else:
+                self.domains[cell_name] = None
+        return self.domains[cell_name]
+
+    def block_ram_clock(self, cell_name, port):
+        """Clock of a block RAM pin, from the report where the pin is timed there."""
+        cell = self.cells[cell_name]
+        output = cell["port_directions"].get(port) == "output"
+        event = None
+        if self.report is not None:
+            if output:
+                event = self.report.net_launch.get(self.net_name(self.net(cell_name, port)))
+            else:
+                event = self.report.capture.get((cell_name, port))
+        if event is not None:
+            clock = self.clock_map.name(event)
+            if clock is None:
+                raise CheckError(f"{self.path}: {cell_name}.{port} is timed on {event}, which is not in the clock table")
+            return clock
+
+        # In the 36-bit mode port A writes through both data buses and port B reads both.
+        width = str(cell.get("parameters", {}).get("DATA_WIDTH_A", "0")).strip()
+        wide = (int(width, 2) if set(width) <= {"0", "1"} and len(width) > 8 else int(width or 0)) == 36
+        if output:
+            side = "CLKB" if wide or port.startswith("DOB") else "CLKA"
+        else:
+            side = "CLKA" if re.search(r"A\d*$", port) or (wide and port.startswith("DI")) else "CLKB"
+        return self.clock_of(cell_name, side)
+
+    def data_pins(self, cell_name):
+        """Connected, non-constant data inputs of a register."""
+        cell = self.cells[cell_name]
+        pins = [pin for pin in ("DI", "M", "CE") if not self.is_constant(self.net(cell_name, pin))]
+        if cell.get("parameters", {}).get("SRMODE", "ASYNC").strip() != "ASYNC" \
+                and not self.is_constant(self.net(cell_name, "LSR")):
+            pins.append("LSR")
+        return pins
+
+    def async_reset(self, cell_name):
+        cell = self.cells[cell_name]
+        if cell.get("parameters", {}).get("SRMODE", "ASYNC").strip() != "ASYNC":
+            return None
+        bit = self.net(cell_name, "LSR")
+        return None if self.is_constant(bit) else bit
+
+    # sources
+    def cell_tags(self, cell_name, port):
+        """Sources of one output pin: clocked ('clk', clock), memory ('mem', clock, cell) or
+        external ('async', what). None means the pin is combinational from its inputs."""
+        cell = self.cells[cell_name]
+        kind = cell["type"]
+        if kind == "TRELLIS_FF":
+            return {("clk", self.domain(cell_name))}
+        if kind == "DP16KD":
+            return {("clk", self.block_ram_clock(cell_name, port))}
+        if kind in ("TRELLIS_COMB", "TRELLIS_RAMW", "MULT18X18D", "ALU54B"):
+            return None
+        if kind in ("IOLOGIC", "SIOLOGIC"):
+            clock = self.domain(cell_name)
+            if clock is None or port == "INDD":
+                return {("async", f"pin at {cell_name}")}
+            return {("clk", clock)}
+        if kind == "TRELLIS_IO":
+            return {("async", f"pin {cell_name}")}
+        if kind in ("DCCA", "EHXPLLL", "DCSC", "CLKDIVF", "ECLKSYNCB", "OSCG"):
+            return {("async", f"{kind} {cell_name}.{port}")}
+        raise CheckError(f"{self.path}: cell {cell_name} of type {kind} is not supported by the check")
+
+    def comb_inputs(self, cell_name, port):
+        """Input pins that reach a combinational output pin."""
+        cell = self.cells[cell_name]
+        directions = cell.get("port_directions", {})
+        mode = cell.get("parameters", {}).get("MODE", "").strip()
+        skip = {"WCK", "CLK", "CLK0", "CLK1", "CLK2", "CLK3"}
+        if cell["type"] == "TRELLIS_COMB" and mode == "DPRAM":
+            skip |= {"WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE"}
+        return [pin for pin, direction in directions.items()
+                if direction != "output" and pin not in skip and cell["connections"].get(pin)]
+
+    def net_tags(self, bit):
+        """Set of sources that reach a net through combinational cells."""
+        if bit in self.tags:
+            return self.tags[bit]
+        path = set()
+        stack = [(bit, None)]
+        while stack:
+            current, inputs = stack[-1]
+            if inputs is None:
+                if current in self.tags:
+                    stack.pop()
+                    continue
+                if self.is_constant(current):
+                    self.tags[current] = frozenset()
+                    stack.pop()
+                    continue
+                cell_name, port = self.driver[current]
+                own = self.cell_tags(cell_name, port)
+                if own is not None:
+                    self.tags[current] = frozenset(own)
+                    stack.pop()
+                    continue
+                inputs = [net for net in (self.net(cell_name, pin) for pin in self.comb_inputs(cell_name, port))
+                          if net is not None]
+                stack[-1] = (current, inputs)
+                path.add(current)
+
+            pending = next((net for net in inputs if net not in self.tags), None)
+            if pending is not None:
+                if pending in path:
+                    raise CheckError(f"{self.path}: combinational loop through {self.net_name(pending)}")
+                stack.append((pending, None))
+                continue
+
+            result = set()
+            for net in inputs:
+                result |= self.tags[net]
+            cell_name, _ = self.driver[current]
+            cell = self.cells[cell_name]
+            if cell["type"] == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE", "").strip() == "DPRAM":
+                result.add(("mem", self.clock_of(cell_name, "WCK"), cell_name))
+            self.tags[current] = frozenset(result)
+            path.discard(current)
+            stack.pop()
+        return self.tags[bit]
+
+    def foreign_sources(self, bit, clock):
+        """Registers and memories of another clock that reach a net, by name."""
+        found = set()
+        seen = set()
+        stack = [bit]
+        while stack:
+            current = stack.pop()
+            if current in seen or self.is_constant(current):
+                continue
+            seen.add(current)
+            if not any(tag[0] in ("clk", "mem") and tag[1] != clock for tag in self.net_tags(current)):
+                continue
+            cell_name, port = self.driver[current]
+            own = self.cell_tags(cell_name, port)
+            if own is not None:
+                for tag in own:
+                    if tag[0] == "clk" and tag[1] != clock:
+                        found.add(("register", self.net_name(current), cell_name, tag[1]))
+                continue
+            cell = self.cells[cell_name]
+            if cell["type"] == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE", "").strip() == "DPRAM":
+                write_clock = self.clock_of(cell_name, "WCK")
+                if write_clock != clock:
+                    found.add(("memory", self.net_name(current), cell_name, write_clock))
+            for pin in self.comb_inputs(cell_name, port):
+                stack.append(self.net(cell_name, pin))
+        return found
+
+
+def read_aliases(path):
+    """Every name of each net of the synthesized netlist, under its routed name.
+
+    Synthesis merges registers with the same function, for example the held
+    register of a handshake with the register that feeds it, and nextpnr keeps
+    one name for the merged net. The other names come from here.
+    """
+    try:
+        with open(path, encoding="utf-8") as handle:
+            data = json.load(handle)
+    except OSError as error:
+        raise CheckError(f"{path}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{path}: not JSON ({error})")
+
+    modules = data.get("modules", {}) if isinstance(data, dict) else {}
+    tops = [name for name, module in modules.items() if "top" in module.get("attributes", {})]
+    if len(tops) != 1:
+        raise CheckError(f"{path}: expected one top module in the synthesized netlist")
+
+    groups = {}
+    pending = [(tops[0], "")]
+    while pending:
+        module_name, prefix = pending.pop()
+        module = modules[module_name]
+        for name, entry in module.get("netnames", {}).items():
+            bits = entry.get("bits", [])
+            for index, bit in enumerate(bits):
+                if isinstance(bit, int):
+                    full = prefix + (name if len(bits) == 1 else f"{name}[{index}]")
+                    groups.setdefault((prefix, bit), []).append(full)
+        for cell_name, cell in module.get("cells", {}).items():
+            child = modules.get(cell["type"])
+            if child is not None and "blackbox" not in child.get("attributes", {}) \
+                    and child.get("netnames"):
+                pending.append((cell["type"], f"{prefix}{cell_name}."))
+
+    aliases = {}
+    for names in groups.values():
+        if len(names) > 1:
+            for name in names:
+                aliases[name] = tuple(names)
+    return aliases
+
+
+# ---------------------------------------------------------------------------
+# Timing report
+# ---------------------------------------------------------------------------
+
+class Report:
+    def __init__(self, path, clock_map, delays=()):
+        try:
+            with open(path, encoding="utf-8") as handle:
+                text = handle.read()
+        except OSError as error:
+            raise CheckError(f"{path}: {error.strerror}")
+        if not text.strip():
+            raise CheckError(f"{path}: report is empty")
+        try:
+            data = json.loads(text)
+        except json.JSONDecodeError as error:
+            raise CheckError(f"{path}: not JSON ({error})")
+        if not isinstance(data, dict) or "detailed_net_timings" not in data:
+            raise CheckError(f"{path}: no detailed_net_timings section (run nextpnr with --detailed-timing-report)")
+        timings = data["detailed_net_timings"]
+        if not isinstance(timings, list) or not timings:
+            raise CheckError(f"{path}: detailed_net_timings section is empty")
+
+        # case edits
+        for cell_name, port, low, high in delays:
+            hits = [endpoint for net in timings for endpoint in net.get("endpoints", [])
+                    if endpoint.get("cell") == cell_name and endpoint.get("port") == port]
+            if not hits:
+                raise CheckError(f"{path}: no endpoint {cell_name}.{port} to set a delay on")
+            for endpoint in hits:
+                endpoint["delay"] = [low, high]
+
+        self.path = path
+        self.entries = {}
+        self.launch = {}
+        self.capture = {}
+        self.net_launch = {}
+        for number, net in enumerate(timings):
+            try:
+                event = net["event"]
+                endpoints = net["endpoints"]
+                self.net_launch[net["net"]] = event
+                for endpoint in endpoints:
+                    key = (endpoint["cell"], endpoint["port"])
+                    low, high = endpoint["delay"]
+                    self.entries.setdefault(key, []).append((float(low), float(high)))
+                    self.launch[key] = event
+                    self.capture[key] = endpoint["event"]
+            except (KeyError, TypeError, ValueError):
+                raise CheckError(f"{path}: detailed_net_timings entry {number} ({net.get('net', '?') if isinstance(net, dict) else net}) "
+                                 "lacks event, endpoints, cell, port or a [min, max] delay")
+        self.clock_map = clock_map
+
+    def arrival(self, cell, port):
+        """(min, max) arrival at a register pin over every launch, or None."""
+        entries = self.entries.get((cell, port))
+        if not entries:
+            return None
+        return (min(low for low, _ in entries), max(high for _, high in entries))
+
+    def launch_clock(self, cell, port):
+        event = self.launch.get((cell, port))
+        if event is None:
+            return None
+        return self.clock_map.name(event) or plain_net(event)
+
+
+# ---------------------------------------------------------------------------
+# Crossing checks
+# ---------------------------------------------------------------------------
+
+class Checker:
+    def __init__(self, crossings, netlist, report, clock_map):
+        self.crossings = crossings
+        self.netlist = netlist
+        self.report = report
+        self.clock_map = clock_map
+        self.failures = []
+        self.unchecked = []
+        self.figures = []
+
+    def fail(self, text):
+        self.failures.append(text)
+        print(f"FAIL  {text}")
+
+    # synchronizer roles
+    def roles(self):
+        """Synchronizer path to (crossing, role, source clock, destination clock)."""
+        roles = {}
+        for crossing in self.crossings:
+            path = crossing["path"]
+            source, dest = crossing["sources"][0], crossing["dest"]
+            structure = crossing["structure"]
+            if structure == "reset synchronizer":
+                entries = [(path, "reset", None, dest)]
+            elif structure in ("two-stage synchronizer", "gray-code synchronizer"):
+                entries = [(path, "level", source, dest)]
+            elif structure == "toggle synchronizer":
+                entries = [(path + ".sync_toggle", "level", source, dest)]
+            elif structure == "gray-pointer FIFO":
+                entries = [(path + ".sync_write_pointer", "write pointer", source, dest),
+                           (path + ".sync_read_pointer", "read pointer", dest, source)]
+            else:
+                entries = [(path + ".sync_request", "request", source, dest),
+                           (path + ".sync_acknowledge", "acknowledge", dest, source)]
+            for sync_path, role, role_source, role_dest in entries:
+                if sync_path in roles:
+                    self.fail(f"row {crossing['row']}: {sync_path} is listed twice")
+                roles[sync_path] = (crossing, role, role_source, role_dest)
+        return roles
+
+    def first_stages(self):
+        """Synchronizer path to its first-stage registers, found by net name."""
+        found = {}
+        for cell_name, cell in self.netlist.cells.items():
+            if cell["type"] != "TRELLIS_FF":
+                continue
+            bit = self.netlist.net(cell_name, "Q")
+            if bit is None:
+                continue
+            for name in self.netlist.all_names(bit):
+                match = FIRST_STAGE.match(name) or RESET_STAGE.match(name)
+                if match:
+                    kind = "reset" if RESET_STAGE.match(name) else "level"
+                    found.setdefault(match.group("path"), []).append((cell_name, name, kind))
+        return found
+
+    def second_reset_stage(self, first):
+        bit = self.netlist.net(first, "Q")
+        for cell_name, port in self.netlist.users.get(bit, []):
+            if port in ("DI", "M") and self.netlist.cells[cell_name]["type"] == "TRELLIS_FF":
+                return cell_name
+        return None
+
+    # bound checks
+    def measure(self, label, value, bound, crossing):
+        passed = value < bound
+        self.figures.append((crossing["structure"], label.split()[-1], value, bound, crossing["path"]))
+        if not passed:
+            self.fail(f"row {crossing['row']}: {crossing['path']}: {label} {value:.3f} ns is not below {bound:.3f} ns")
+        return f"{label} {value:.3f} < {bound:.3f}" if passed else f"{label} {value:.3f} NOT < {bound:.3f}"
+
+    def reset_stages(self, crossing, sync_path, first, dest, claimed):
+        """Bound the clocked arrivals at the asynchronous reset of both stages.
+
+        The board reset has no source register and is not bound. The report gives
+        one arrival per launching clock at each pin but names only the launch of
+        the first, so an arrival that may belong to the board reset or to a
+        register cannot be told apart and fails when it is above the bound.
+        """
+        second = self.second_reset_stage(first)
+        if second is None:
+            self.fail(f"row {crossing['row']}: {sync_path} has no second stage")
+            return None
+        period = self.clock_map.period(dest)
+        listed = set(crossing["sources"])
+        clocked, unknown, board = [], [], []
+        for cell_name in (first, second):
+            claimed.add((cell_name, "LSR"))
+            if self.netlist.domain(cell_name) != dest:
+                self.fail(f"row {crossing['row']}: {sync_path} is clocked by {self.netlist.domain(cell_name)}, not {dest}")
+            bit = self.netlist.async_reset(cell_name)
+            if bit is None:
+                self.fail(f"row {crossing['row']}: {sync_path} has no asynchronous reset")
+                continue
+            tags = self.netlist.net_tags(bit)
+            launches = {tag[1] for tag in tags if tag[0] == "clk"}
+            if any(tag[0] == "async" for tag in tags):
+                launches.add(BOARD_RESET)
+            seen = launches - {dest}
+            for clock in sorted(seen - listed):
+                self.fail(f"row {crossing['row']}: {sync_path} is reset from {clock}, which the row does not list")
+            for clock in sorted(listed - seen):
+                self.fail(f"row {crossing['row']}: {sync_path} lists {clock}, which does not reach its reset")
+
+            entries = self.report.entries.get((cell_name, "LSR"))
+            if not entries:
+                self.fail(f"row {crossing['row']}: no routed timing for {cell_name}.LSR ({sync_path})")
+                continue
+            named = self.report.launch_clock(cell_name, "LSR")
+            named = BOARD_RESET if named == "<async>" else named
+            rest = launches - {named}
+            if len(entries) != len(launches) or named not in launches:
+                unknown += [(high, launches) for _, high in entries]
+                continue
+            (board if named == BOARD_RESET else clocked).append(entries[0][1])
+            if rest == {BOARD_RESET}:
+                board += [high for _, high in entries[1:]]
+            elif BOARD_RESET in rest:
+                unknown += [(high, rest) for _, high in entries[1:]]
+            else:
+                clocked += [high for _, high in entries[1:]]
+
+        texts = []
+        if clocked:
+            texts.append(self.measure("reset a", max(clocked), period, crossing))
+        if unknown:
+            worst, launches = max(unknown, key=lambda item: item[0])
+            self.figures.append((crossing["structure"], "a+board", worst, period, crossing["path"]))
+            if worst >= period:
+                self.fail(f"row {crossing['row']}: {sync_path}: reset arrival {worst:.3f} ns is not below {period:.3f} ns "
+                          f"and may come from {', '.join(sorted(launches))}, which the report does not tell apart")
+            texts.append(f"reset a {worst:.3f} {'<' if worst < period else 'NOT <'} {period:.3f} with the board reset")
+        if board:
+            texts.append(f"board reset {max(board):.3f} not bound")
+        return ", ".join(texts)
+
+    def first_stage_arrivals(self, crossing, sync_path, stages, source, dest):
+        """Per bit (min, max) arrival at the first stage, or None after a failure."""
+        arrivals = []
+        for cell_name, name, _ in stages:
+            clock = self.netlist.domain(cell_name)
+            if clock != dest:
+                self.fail(f"row {crossing['row']}: {name} is clocked by {clock}, not {dest}")
+                return None
+            pins = [pin for pin in ("DI", "M") if not self.netlist.is_constant(self.netlist.net(cell_name, pin))]
+            if len(pins) != 1:
+                self.fail(f"row {crossing['row']}: {name} has {len(pins)} data inputs")
+                return None
+            bit = self.netlist.net(cell_name, pins[0])
+            driver, driver_port = self.netlist.driver[bit]
+            if self.netlist.cells[driver]["type"] != "TRELLIS_FF":
+                self.fail(f"row {crossing['row']}: {name} is fed through logic ({driver}), not straight from a register")
+                return None
+            driver_clock = self.netlist.domain(driver)
+            if driver_clock != source:
+                self.fail(f"row {crossing['row']}: {name} is fed from {driver_clock}, not {source}")
+                return None
+            arrival = self.report.arrival(cell_name, pins[0])
+            if arrival is None:
+                self.fail(f"row {crossing['row']}: no routed timing for {cell_name}.{pins[0]} ({name})")
+                return None
+            launch = self.report.launch_clock(cell_name, pins[0])
+            if launch != source:
+                self.fail(f"row {crossing['row']}: report launches {name} from {launch}, not {source}")
+                return None
+            arrivals.append(arrival)
+        return arrivals
+
+    def run(self, cross_endpoints):
+        roles = self.roles()
+        found = self.first_stages()
+        results = {id(crossing): [] for crossing in self.crossings}
+        request_minimum = {}
+        pointer_minimum = {}
+        claimed = set()
+
+        # unlisted and missing synchronizers
+        for sync_path in sorted(found):
+            if sync_path not in roles:
+                names = ", ".join(sorted(name for _, name, _ in found[sync_path])[:4])
+                self.fail(f"unlisted synchronizer {sync_path} ({names})")
+        for sync_path, (crossing, role, _, _) in sorted(roles.items()):
+            if sync_path not in found:
+                self.fail(f"row {crossing['row']}: listed {role} synchronizer {sync_path} not found in the routed netlist")
+
+        # synchronizer stages
+        for sync_path, (crossing, role, source, dest) in sorted(roles.items()):
+            stages = found.get(sync_path)
+            if not stages:
+                continue
+            kinds = {kind for _, _, kind in stages}
+            if (role == "reset") != (kinds == {"reset"}):
+                self.fail(f"row {crossing['row']}: {sync_path} is not a {crossing['structure']}")
+                continue
+
+            if role == "reset":
+                text = self.reset_stages(crossing, sync_path, stages[0][0], dest, claimed)
+                if text:
+                    results[id(crossing)].append(text)
+                continue
+
+            for cell_name, _, _ in stages:
+                for pin in ("DI", "M"):
+                    claimed.add((cell_name, pin))
+            arrivals = self.first_stage_arrivals(crossing, sync_path, stages, source, dest)
+            if arrivals is None:
+                continue
+            worst = max(high for _, high in arrivals)
+            earliest = min(low for low, _ in arrivals)
+            label = role if role != "level" else ""
+            text = self.measure(f"{label} a".strip(), worst, self.clock_map.period(dest), crossing)
+            gray = crossing["structure"] in ("gray-code synchronizer", "gray-pointer FIFO")
+            if gray:
+                skew = worst - earliest
+                text += ", " + self.measure("s", skew, self.clock_map.period(source), crossing)
+            results[id(crossing)].append(text)
+            if role == "request":
+                request_minimum[id(crossing)] = earliest
+            if role == "write pointer":
+                pointer_minimum[id(crossing)] = earliest
+
+        # held data and FIFO memory
+        by_path = {crossing["path"]: crossing for crossing in self.crossings}
+        held_seen = {}
+        for endpoint in cross_endpoints:
+            cell_name, pin, clock, sources = endpoint
+            if (cell_name, pin) in claimed:
+                continue
+            owner = self.data_owner(sources, clock, by_path)
+            if owner is None:
+                names = ", ".join(sorted(source[1] for source in sources)[:3])
+                more = f" and {len(sources) - 3} more" if len(sources) > 3 else ""
+                clocks = ", ".join(sorted({source[3] for source in sources}))
+                self.fail(f"unlisted crossing into {clock} at {cell_name}.{pin} from {clocks} ({names}{more})")
+                continue
+            crossing, kind = owner
+            held_seen.setdefault((id(crossing), kind), []).append((cell_name, pin))
+
+        for crossing in self.crossings:
+            if crossing["structure"] == "held-data handshake":
+                endpoints = held_seen.get((id(crossing), "held"), [])
+                if not endpoints:
+                    self.fail(f"row {crossing['row']}: no held data of {crossing['path']} found in {crossing['dest']}")
+                    continue
+                minimum = request_minimum.get(id(crossing))
+                if minimum is None:
+                    continue
+                arrivals = [self.report.arrival(cell, pin) for cell, pin in endpoints]
+                missing = [f"{cell}.{pin}" for (cell, pin), arrival in zip(endpoints, arrivals) if arrival is None]
+                if missing:
+                    self.fail(f"row {crossing['row']}: no routed timing for held data at {', '.join(missing[:3])}")
+                    continue
+                worst = max(high for _, high in arrivals)
+                bound = 2 * self.clock_map.period(crossing["dest"]) + minimum
+                results[id(crossing)].append(self.measure(f"data ({len(endpoints)} bits) d", worst, bound, crossing))
+            if crossing["structure"] == "gray-pointer FIFO":
+                endpoints = held_seen.get((id(crossing), "memory"), [])
+                registers = held_seen.get((id(crossing), "memory register"), [])
+                if endpoints:
+                    note = (f"{crossing['path']}: distributed-RAM read data ({len(endpoints)} bits) is not timed "
+                            "from the write clock by nextpnr")
+                    self.unchecked.append(note)
+                    results[id(crossing)].append("memory not timed")
+                if registers:
+                    minimum = pointer_minimum.get(id(crossing))
+                    arrivals = [self.report.arrival(cell, pin) for cell, pin in registers]
+                    if minimum is None or any(arrival is None for arrival in arrivals):
+                        self.fail(f"row {crossing['row']}: no routed timing for the register memory of {crossing['path']}")
+                        continue
+                    worst = max(high for _, high in arrivals)
+                    bound = 2 * self.clock_map.period(crossing["dest"]) + minimum
+                    results[id(crossing)].append(self.measure("memory d", worst, bound, crossing))
+        return results
+
+    def data_owner(self, sources, clock, by_path):
+        """Listed crossing whose held data or FIFO memory every source belongs to."""
+        owners = set()
+        for kind, name, cell_name, _ in sources:
+            if kind == "register":
+                held = [by_path[match.group("path")] for match in
+                        (HELD_BIT.match(alias) for alias in self.netlist.aliases.get(name, (name,)))
+                        if match and match.group("path") in by_path]
+                held = {id(crossing) for crossing in held
+                        if crossing["structure"] == "held-data handshake" and crossing["dest"] == clock}
+                if len(held) == 1:
+                    owners.add((held.pop(), "held"))
+                    continue
+                owner = self.memory_owner(name, cell_name, clock, by_path)
+                if owner:
+                    owners.add((owner, "memory register"))
+                    continue
+                return None
+            owner = self.memory_owner(name, cell_name, clock, by_path)
+            if owner is None:
+                return None
+            owners.add((owner, "memory"))
+        if len(owners) != 1:
+            return None
+        key, kind = owners.pop()
+        crossing = next(crossing for crossing in self.crossings if id(crossing) == key)
+        return crossing, kind
+
+    def memory_owner(self, name, cell_name, clock, by_path):
+        for text in (cell_name, name):
+            match = re.match(r"^(?P<path>.+)\.memory\b", text)
+            if match and match.group("path") in by_path:
+                crossing = by_path[match.group("path")]
+                if crossing["structure"] == "gray-pointer FIFO" and crossing["dest"] == clock:
+                    return id(crossing)
+        return None
+
+
+def cross_domain_endpoints(netlist):
+    """Register inputs reached from another clock, with the registers and memories behind them."""
+    endpoints = []
+    for cell_name, cell in netlist.cells.items():
+        if cell["type"] not in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC", "DP16KD", "TRELLIS_COMB"):
+            continue
+        if cell["type"] == "TRELLIS_COMB":
+            if cell.get("parameters", {}).get("MODE", "").strip() != "DPRAM":
+                continue
+            clock = netlist.clock_of(cell_name, "WCK")
+            pins = [(pin, clock) for pin in ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")]
+        elif cell["type"] == "DP16KD":
+            pins = [(pin, netlist.block_ram_clock(cell_name, pin))
+                    for pin, direction in cell.get("port_directions", {}).items()
+                    if direction != "output" and pin not in ("CLKA", "CLKB")
+                    and not netlist.is_constant(netlist.net(cell_name, pin))]
+        elif cell["type"] == "TRELLIS_FF":
+            clock = netlist.domain(cell_name)
+            pins = [(pin, clock) for pin in netlist.data_pins(cell_name)]
+            if netlist.async_reset(cell_name) is not None:
+                pins.append(("LSR", clock))
+        else:
+            clock = netlist.domain(cell_name)
+            if clock is None:
+                continue
+            pins = [(pin, clock) for pin, direction in cell.get("port_directions", {}).items()
+                    if direction != "output" and pin != "CLK" and cell["connections"].get(pin)]
+
+        for pin, clock in pins:
+            bit = netlist.net(cell_name, pin)
+            if netlist.is_constant(bit):
+                continue
+            tags = netlist.net_tags(bit)
+            if not any(tag[0] in ("clk", "mem") and tag[1] != clock for tag in tags):
+                continue
+            endpoints.append((cell_name, pin, clock, netlist.foreign_sources(bit, clock)))
+    return endpoints
+
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+
+def summary(checker):
+    print()
+    print("Worst figure of each kind against its bound (ns)")
+    print(f"  {'structure':<24} {'figure':<8} {'value':>8} {'bound':>8} {'margin':>8}  crossing")
+    worst = {}
+    for structure, figure, value, bound, path in checker.figures:
+        key = (structure, figure)
+        if key not in worst or bound - value < worst[key][1] - worst[key][0]:
+            worst[key] = (value, bound, path)
+    for (structure, figure), (value, bound, path) in sorted(worst.items()):
+        print(f"  {structure:<24} {figure:<8} {value:8.3f} {bound:8.3f} {bound - value:8.3f}  {path}")
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def check(args, delays=(), connects=()):
+    """Run the check and return the number of failures."""
+    synth = getattr(args, "synth", None)
+    try:
+        clock_map = ClockMap(read_clocks(args.clocks))
+        rows = read_crossings(args.list)
+        crossings = expand(rows, args.variant, args.spec)
+        errors = check_list(crossings, clock_map)
+        for error in errors:
+            print(f"FAIL  {error}")
+        if errors:
+            return len(errors)
+        report = Report(args.report, clock_map, delays)
+        aliases = read_aliases(synth) if synth else {}
+        netlist = Netlist(args.netlist, clock_map, report, aliases, connects)
+        checker = Checker(crossings, netlist, report, clock_map)
+        endpoints = cross_domain_endpoints(netlist)
+        results = checker.run(endpoints)
+    except CheckError as error:
+        print(f"FAIL  {error}")
+        return 1
+
+    print()
+    print(f"{len(rows)} rows, {len(crossings)} crossings in variant {args.variant}, "
+          f"{len(endpoints)} register inputs reached from another clock")
+    for crossing in crossings:
+        texts = results.get(id(crossing), [])
+        print(f"  {crossing['row']:<5} {crossing['path']:<62} {'; '.join(texts) if texts else '-'}")
+    summary(checker)
+    for note in checker.unchecked:
+        print(f"NOT CHECKED  {note}")
+    if not checker.figures:
+        print("FAIL  no crossing figure was measured")
+        return 1
+    return len(checker.failures)
+
+
+def read_case(folder):
+    expect = {"variant": "A", "result": None, "match": [], "delay": [], "connect": []}
+    with open(os.path.join(folder, "case.txt"), encoding="utf-8") as handle:
+        for number, line in enumerate(handle.read().splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            key, _, value = line.partition(" ")
+            words = value.split()
+            if key == "match":
+                expect["match"].append(value.strip())
+            elif key in ("variant", "result") and len(words) == 1:
+                expect[key] = words[0]
+            elif key == "delay" and len(words) == 4:
+                expect["delay"].append((words[0], words[1], float(words[2]), float(words[3])))
+            elif key == "connect" and len(words) == 3:
+                expect["connect"].append(tuple(words))
+            else:
+                raise CheckError(f"case.txt:{number}: cannot read '{line}'")
+    if expect["result"] not in ("pass", "fail"):
+        raise CheckError("case.txt: no 'result pass' or 'result fail' line")
+    return expect
+
+
+def self_test():
+    """Every case must end as its case file says, with the failure it names."""
+    base = os.path.join(CASES, "base")
+    cases = sorted(entry for entry in os.listdir(CASES)
+                   if os.path.isfile(os.path.join(CASES, entry, "case.txt")))
+    if "base" not in cases or len(cases) < 2:
+        print(f"FAIL  {CASES} needs the base case and at least one bad case")
+        return 1
+
+    failed = 0
+    for case in cases:
+        folder = os.path.join(CASES, case)
+        try:
+            expect = read_case(folder)
+        except (OSError, ValueError, CheckError) as error:
+            print(f"FAIL  {case}: {error}")
+            failed += 1
+            continue
+
+        def pick(name):
+            own = os.path.join(folder, name)
+            return own if os.path.exists(own) else os.path.join(base, name)
+
+        args = argparse.Namespace(variant=expect["variant"], list=pick("crossings.rst"),
+                                  clocks=pick("clocks.csv"), spec=pick("specification.rst"),
+                                  report=pick("report.json"), netlist=pick("netlist.json"))
+        output = io.StringIO()
+        with redirect_stdout(output):
+            count = check(args, expect["delay"], expect["connect"])
+        text = output.getvalue()
+        result = "pass" if count == 0 else "fail"
+        missing = [pattern for pattern in expect["match"] if pattern not in text]
+        if result != expect["result"] or missing:
+            failed += 1
+            print(f"FAIL  {case}: ended {result}, expected {expect['result']}"
+                  + (f", missing '{missing[0]}'" if missing else ""))
+            print("      " + text.strip().replace("\n", "\n      "))
+        else:
+            first = next((line for line in text.splitlines() if line.startswith("FAIL")), "no failure")
+            print(f"ok    {case:<26} {result}  {first[:110]}")
+    print(f"{len(cases) - failed} of {len(cases)} cases as expected")
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the clock-crossing list against a routed design.")
+    parser.add_argument("--variant", choices=("A", "B"), default="A")
+    parser.add_argument("--list", default=os.path.join(ROOT, "doc", "crossings.rst"))
+    parser.add_argument("--clocks", default=os.path.join(ROOT, "constraints", "clocks.csv"))
+    parser.add_argument("--spec", default=os.path.join(ROOT, "doc", "specification.rst"))
+    parser.add_argument("--report", help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("--netlist", help="nextpnr --write JSON of the same run")
+    parser.add_argument("--synth", help="synthesized netlist of the same run, for the names of merged registers")
+    parser.add_argument("--self-test", action="store_true", help="run the cases in tests/cases/crossings")
+    args = parser.parse_args()
+
+    if args.self_test:
+        return 1 if self_test() else 0
+    if not args.report or not args.netlist or not args.synth:
+        print("FAIL  --report, --netlist and --synth are all required")
+        return 1
+    failures = check(args)
+    print("PASS" if failures == 0 else f"FAIL  {failures} failures")
+    return 0 if failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -304,8 +304,8 @@ each built from the two synchronized resets of their sides.
 
 Each camera capture crosses to the pixel clock through its camera FIFO and
 to the system clock through gray-coded counter mirrors. Geometry and aborts
-come from the system clock as held blocks, which the capture takes at its
-next VSYNC and at once respectively.
+come from the system clock as held blocks. The capture takes a new geometry
+at its next VSYNC and an abort at once.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +629,9 @@ Pair banks                             block RAM        Both ports are registere
 =====================================  ===============  =================================================
 
 A word written into a distributed-RAM FIFO is read no earlier than two read
-clocks after the write pointer has reached the first stage, and the RAM
-output settles within a few nanoseconds of the write, so the path has a wide
-margin. It is still not measured.
+clocks after the write pointer has reached its first stage, so the RAM path
+has two read clocks plus the pointer arrival to settle. Its own delay is not
+measured.
 
 4 Crossing Check
 ================

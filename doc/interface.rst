@@ -153,11 +153,13 @@ Address  Name                Access  Reset         Description
                                                    version (15:0)
 0x0008   control             RW      0x00000007    bit 0 detection datagrams on, bit 1 status
                                                    datagrams on, bit 2 video out on
-0x000C   domain_reset        RW      0x00000000    writing one to bit 0 cam0, 1 cam1, 2 pix,
-                                                   3 fit, 4 eth_rx or 5 vid resets that domain
-                                                   for 1,024 system clocks, and the bit reads
-                                                   one while the reset lasts. Writing one to
-                                                   bit 8 resets the system domain once.
+0x000C   domain_reset        RW      0x00000000    bits 0 cam0, 1 cam1, 2 pix, 3 fit,
+                                                   4 eth_rx and 5 vid hold that domain in
+                                                   reset until the next write of the register
+                                                   or for 1,024 system clocks, whichever ends
+                                                   first. A bit reads one while its reset
+                                                   lasts. Writing one to bit 8 resets the
+                                                   system domain once.
 0x0010   status_period       RW      33,333        status datagram period in microseconds
 0x0014   local_mac_high      RW      0x0000020A    local MAC address, bits 47:32
 0x0018   local_mac_low       RW      0x4E4D0001    local MAC address, bits 31:0

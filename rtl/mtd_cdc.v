@@ -15,7 +15,9 @@ module mtd_reset_sync (
     input  wire async_reset,
     output wire reset
 );
-    (* keep *) reg [1:0] stages;
+    // The stages power up set, so every domain starts in reset even when
+    // its raw reset is already high at configuration and has no edge.
+    (* keep *) reg [1:0] stages = 2'b11;
 
     always @(posedge clk or posedge async_reset)
         if (async_reset)

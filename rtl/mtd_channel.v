@@ -91,6 +91,7 @@ module mtd_channel #(
     ) pairs (
         .pix_clk          (pix_clk),
         .pix_reset        (pix_fit_reset_pix),
+        .frame_start      (stream_valid && stream_data[`STREAM_SOF]),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),

@@ -21,8 +21,7 @@ module mtd_motion (
                      FIRST   = 3'd2,
                      OUTER   = 3'd3,
                      COMPOSE = 3'd4,
-                     FINISH  = 3'd5,
-                     SEND    = 3'd6;
+                     SEND    = 3'd5;
 
     localparam signed [23:0] MATRIX_MIN      = -24'sd131072;
     localparam signed [23:0] MATRIX_MAX      =  24'sd131071;
@@ -30,9 +29,42 @@ module mtd_motion (
     localparam signed [23:0] TRANSLATION_MAX =  24'sd524287;
 
     // =======================================================================
+    // Result skid
+    // =======================================================================
+    // A result that arrives while the previous one is still composed waits
+    // here. A third result before the waiting one is taken overwrites it.
+    reg                      queued;
+    reg [15:0]               queued_tag;
+    reg [31:0]               queued_time;
+    reg [`CFG_WIDTH-1:0]     queued_config;
+    reg                      queued_good;
+    reg [`FIT_WIDTH-1:0]     queued_fit;
+    reg [2:0]                state;
+
+    wire take_queued = (state == IDLE) && queued;
+    wire take_input  = (state == IDLE) && !queued && result_valid;
+    wire enqueue     = result_valid && !take_input;
+
+    always @(posedge fit_clk or posedge fit_reset)
+        if (fit_reset)
+            queued <= 1'b0;
+        else if (enqueue)
+            queued <= 1'b1;
+        else if (take_queued)
+            queued <= 1'b0;
+
+    always @(posedge fit_clk)
+        if (enqueue) begin
+            queued_tag    <= result_descriptor[`BANK_TAG];
+            queued_time   <= result_descriptor[`BANK_TIME];
+            queued_config <= result_descriptor[`BANK_CONFIG];
+            queued_good   <= result_descriptor[`BANK_GOOD];
+            queued_fit    <= result_fit;
+        end
+
+    // =======================================================================
     // Frame in progress
     // =======================================================================
-    reg [2:0]                state;
     reg [15:0]               tag;
     reg [31:0]               timestamp;
     reg [`CFG_WIDTH-1:0]     frame_config;
@@ -49,7 +81,8 @@ module mtd_motion (
     // History of the last eight valid fits
     // =======================================================================
     reg  [`AFFINE_WIDTH-1:0] history [0:7];
-    wire [2:0]               history_address = newest - step;
+    wire [2:0]               history_step    = (state == COMPOSE) ? step + 3'd1 : step;
+    wire [2:0]               history_address = newest - history_step;
     wire [`AFFINE_WIDTH-1:0] history_read    = history[history_address];
 
     always @(posedge fit_clk)
@@ -59,38 +92,44 @@ module mtd_motion (
     // =======================================================================
     // Sequencer
     // =======================================================================
-    reg                      compose_start;
-    wire                     compose_done;
+    reg                      issue_matrix;
+    wire                     step_done;
     reg [`AFFINE_WIDTH-1:0]  composed;
     reg [`AFFINE_WIDTH-1:0]  near_map;
     reg [`AFFINE_WIDTH-1:0]  outer_map;
-    wire [`AFFINE_WIDTH-1:0] compose_result;
     wire                     send_ready;
 
     wire [3:0] half_chain   = {1'b0, chain[3:1]};
     wire [2:0] new_distance = ({1'b0, requested} < half_chain) ? requested : half_chain[2:0];
+    wire       last_step    = ({1'b0, step} == {distance, 1'b0} - 4'd1);
+    wire       near_step    = (step == distance - 3'd1);
 
     always @(posedge fit_clk or posedge fit_reset)
         if (fit_reset) begin
-            state         <= IDLE;
-            tag           <= 16'd0;
-            timestamp     <= 32'd0;
-            frame_config  <= {`CFG_WIDTH{1'b0}};
-            fit           <= {`FIT_WIDTH{1'b0}};
-            frame_good    <= 1'b0;
-            chain         <= 4'd0;
-            distance      <= 3'd0;
-            step          <= 3'd0;
-            newest        <= 3'd7;
-            compose_start <= 1'b0;
-            composed      <= {`AFFINE_WIDTH{1'b0}};
-            near_map      <= {`AFFINE_WIDTH{1'b0}};
-            outer_map     <= {`AFFINE_WIDTH{1'b0}};
+            state        <= IDLE;
+            tag          <= 16'd0;
+            timestamp    <= 32'd0;
+            frame_config <= {`CFG_WIDTH{1'b0}};
+            fit          <= {`FIT_WIDTH{1'b0}};
+            frame_good   <= 1'b0;
+            chain        <= 4'd0;
+            distance     <= 3'd0;
+            step         <= 3'd0;
+            newest       <= 3'd7;
+            issue_matrix <= 1'b0;
+            outer_map    <= {`AFFINE_WIDTH{1'b0}};
         end else begin
-            compose_start <= 1'b0;
+            issue_matrix <= 1'b0;
             case (state)
                 IDLE:
-                    if (result_valid) begin
+                    if (queued) begin
+                        tag          <= queued_tag;
+                        timestamp    <= queued_time;
+                        frame_config <= queued_config;
+                        frame_good   <= queued_good;
+                        fit          <= queued_fit;
+                        state        <= UPDATE;
+                    end else if (result_valid) begin
                         tag          <= result_descriptor[`BANK_TAG];
                         timestamp    <= result_descriptor[`BANK_TIME];
                         frame_config <= result_descriptor[`BANK_CONFIG];
@@ -117,33 +156,27 @@ module mtd_motion (
                 end
 
                 FIRST: begin
-                    distance  <= new_distance;
-                    step      <= 3'd1;
-                    composed  <= (new_distance == 3'd0) ? {`AFFINE_WIDTH{1'b0}} : history_read;
-                    near_map  <= (new_distance == 3'd0) ? {`AFFINE_WIDTH{1'b0}} : history_read;
-                    state     <= (new_distance == 3'd0) ? SEND : OUTER;
+                    distance <= new_distance;
+                    step     <= 3'd1;
+                    state    <= (new_distance == 3'd0) ? SEND : OUTER;
                 end
 
                 OUTER: begin
-                    outer_map     <= history_read;
-                    compose_start <= 1'b1;
-                    state         <= COMPOSE;
+                    outer_map    <= history_read;
+                    issue_matrix <= 1'b1;
+                    state        <= COMPOSE;
                 end
 
+                // the next outer map is read as the last entries settle
                 COMPOSE:
-                    if (compose_done) begin
-                        composed <= compose_result;
-                        if (step == distance - 3'd1)
-                            near_map <= compose_result;
-                        state <= FINISH;
-                    end
-
-                FINISH:
-                    if ({1'b0, step} == {distance, 1'b0} - 4'd1)
-                        state <= SEND;
-                    else begin
-                        step  <= step + 3'd1;
-                        state <= OUTER;
+                    if (step_done) begin
+                        if (last_step)
+                            state <= SEND;
+                        else begin
+                            step         <= step + 3'd1;
+                            outer_map    <= history_read;
+                            issue_matrix <= 1'b1;
+                        end
                     end
 
                 SEND:
@@ -158,6 +191,9 @@ module mtd_motion (
     // =======================================================================
     // Composition, outer map applied after the composed one
     // =======================================================================
+    // The matrix and the translation entries depend only on their own inner
+    // values, so the two run one clock apart through the same eight
+    // multipliers, and a step takes six clocks.
     wire signed [17:0] a11 = outer_map[`AFFINE_M11];
     wire signed [17:0] a12 = outer_map[`AFFINE_M12];
     wire signed [17:0] a21 = outer_map[`AFFINE_M21];
@@ -178,132 +214,148 @@ module mtd_motion (
     wire signed [17:0] ct2_high = {{7{ct2[19]}}, ct2[19:9]};
     wire signed [17:0] ct2_low  = {9'd0, ct2[8:0]};
 
-    reg                active;
-    reg [3:0]          issue;
-    reg signed [17:0]  operand_a, operand_b;
-    reg                operand_valid, operand_first, operand_last, operand_shift;
-    reg [2:0]          operand_output;
-    reg signed [35:0]  product;
-    reg                product_valid, product_first, product_last, product_shift;
-    reg [2:0]          product_output;
-    reg signed [45:0]  sum;
-    reg                sum_valid;
-    reg [2:0]          sum_output;
-    reg signed [23:0]  total;
-    reg                total_valid;
-    reg [2:0]          total_output;
-    reg [`AFFINE_WIDTH-1:0] result;
-    reg                result_done;
+    reg issue_translation;
+    reg products_matrix, products_translation;
+    reg pairs_matrix, pairs_translation;
+    reg matrix_total_valid, translation_sum_valid, translation_total_valid;
 
-    assign compose_done   = result_done;
-    assign compose_result = result;
-
-    // products: m11 m12 m21 m22 take two each, t1 t2 four each
-    always @(posedge fit_clk) begin
-        case (issue)
-            4'd0:    {operand_a, operand_b} <= {a11, c11};
-            4'd1:    {operand_a, operand_b} <= {a12, c21};
-            4'd2:    {operand_a, operand_b} <= {a11, c12};
-            4'd3:    {operand_a, operand_b} <= {a12, c22};
-            4'd4:    {operand_a, operand_b} <= {a21, c11};
-            4'd5:    {operand_a, operand_b} <= {a22, c21};
-            4'd6:    {operand_a, operand_b} <= {a21, c12};
-            4'd7:    {operand_a, operand_b} <= {a22, c22};
-            4'd8:    {operand_a, operand_b} <= {a11, ct1_high};
-            4'd9:    {operand_a, operand_b} <= {a11, ct1_low};
-            4'd10:   {operand_a, operand_b} <= {a12, ct2_high};
-            4'd11:   {operand_a, operand_b} <= {a12, ct2_low};
-            4'd12:   {operand_a, operand_b} <= {a21, ct1_high};
-            4'd13:   {operand_a, operand_b} <= {a21, ct1_low};
-            4'd14:   {operand_a, operand_b} <= {a22, ct2_high};
-            default: {operand_a, operand_b} <= {a22, ct2_low};
-        endcase
-        operand_first  <= (issue < 4'd8) ? !issue[0] : (issue[1:0] == 2'd0);
-        operand_last   <= (issue < 4'd8) ?  issue[0] : (issue[1:0] == 2'd3);
-        operand_shift  <= (issue >= 4'd8) && !issue[0];
-        operand_output <= (issue < 4'd8) ? {1'b0, issue[2:1]} : {2'b10, issue[2]};
-
-        product        <= operand_a * operand_b;
-        product_first  <= operand_first;
-        product_last   <= operand_last;
-        product_shift  <= operand_shift;
-        product_output <= operand_output;
-    end
-
-    wire signed [45:0] product_wide = product_shift ? {{1{product[35]}}, product, 9'd0}
-                                                    : {{10{product[35]}}, product};
-
-    always @(posedge fit_clk)
-        if (product_valid)
-            sum <= (product_first ? 46'sd0 : sum) + product_wide;
-
-    always @(posedge fit_clk)
-        if (product_valid) begin
-            sum_output <= product_output;
-        end
-
-    // base = inner + outer for each entry
-    reg signed [23:0] base;
-
-    always @(*)
-        case (sum_output)
-            3'd0:    base = {{6{c11[17]}}, c11} + {{6{a11[17]}}, a11};
-            3'd1:    base = {{6{c12[17]}}, c12} + {{6{a12[17]}}, a12};
-            3'd2:    base = {{6{c21[17]}}, c21} + {{6{a21[17]}}, a21};
-            3'd3:    base = {{6{c22[17]}}, c22} + {{6{a22[17]}}, a22};
-            3'd4:    base = {{4{ct1[19]}}, ct1} + {{4{at1[19]}}, at1};
-            default: base = {{4{ct2[19]}}, ct2} + {{4{at2[19]}}, at2};
-        endcase
-
-    always @(posedge fit_clk)
-        if (sum_valid) begin
-            total        <= base + sum[39:16];
-            total_output <= sum_output;
-        end
-
-    wire is_translation = total_output[2];
-    wire signed [23:0] low_limit  = is_translation ? TRANSLATION_MIN : MATRIX_MIN;
-    wire signed [23:0] high_limit = is_translation ? TRANSLATION_MAX : MATRIX_MAX;
-    wire signed [23:0] saturated  = (total < low_limit) ? low_limit
-                                  : (total > high_limit) ? high_limit : total;
+    assign step_done = translation_total_valid;
 
     always @(posedge fit_clk or posedge fit_reset)
         if (fit_reset) begin
-            active        <= 1'b0;
-            issue         <= 4'd0;
-            operand_valid <= 1'b0;
-            product_valid <= 1'b0;
-            sum_valid     <= 1'b0;
-            total_valid   <= 1'b0;
-            result_done   <= 1'b0;
-            result        <= {`AFFINE_WIDTH{1'b0}};
+            issue_translation       <= 1'b0;
+            products_matrix         <= 1'b0;
+            products_translation    <= 1'b0;
+            pairs_matrix            <= 1'b0;
+            pairs_translation       <= 1'b0;
+            matrix_total_valid      <= 1'b0;
+            translation_sum_valid   <= 1'b0;
+            translation_total_valid <= 1'b0;
         end else begin
-            if (compose_start) begin
-                active <= 1'b1;
-                issue  <= 4'd0;
-            end else if (active) begin
-                issue <= issue + 4'd1;
-                if (issue == 4'd15)
-                    active <= 1'b0;
-            end
-            operand_valid <= active;
-            product_valid <= operand_valid;
-            sum_valid     <= product_valid && product_last;
-            total_valid   <= sum_valid;
-            result_done   <= total_valid && (total_output == 3'd5);
-
-            if (total_valid)
-                case (total_output)
-                    3'd0:    result[`AFFINE_M11] <= saturated[17:0];
-                    3'd1:    result[`AFFINE_M12] <= saturated[17:0];
-                    3'd2:    result[`AFFINE_M21] <= saturated[17:0];
-                    3'd3:    result[`AFFINE_M22] <= saturated[17:0];
-                    3'd4:    result[`AFFINE_T1]  <= saturated[19:0];
-                    default: result[`AFFINE_T2]  <= saturated[19:0];
-                endcase
+            issue_translation       <= issue_matrix;
+            products_matrix         <= issue_matrix;
+            products_translation    <= issue_translation;
+            pairs_matrix            <= products_matrix;
+            pairs_translation       <= products_translation;
+            matrix_total_valid      <= pairs_matrix;
+            translation_sum_valid   <= pairs_translation;
+            translation_total_valid <= translation_sum_valid;
         end
 
-    wire unused_bits = ^{sum[45:40], sum[15:0], saturated[23:20], result_descriptor[`BANK_COUNT]};
+    // operands: matrix a_r1 c_1c and a_r2 c_2c, translation a_r1 t1 and a_r2 t2
+    wire signed [17:0] left  [0:7];
+    wire signed [17:0] right [0:7];
+
+    assign left[0] = a11;  assign right[0] = issue_translation ? ct1_high : c11;
+    assign left[1] = a12;  assign right[1] = issue_translation ? ct2_high : c21;
+    assign left[2] = a11;  assign right[2] = issue_translation ? ct1_low  : c12;
+    assign left[3] = a12;  assign right[3] = issue_translation ? ct2_low  : c22;
+    assign left[4] = a21;  assign right[4] = issue_translation ? ct1_high : c11;
+    assign left[5] = a22;  assign right[5] = issue_translation ? ct2_high : c21;
+    assign left[6] = a21;  assign right[6] = issue_translation ? ct1_low  : c12;
+    assign left[7] = a22;  assign right[7] = issue_translation ? ct2_low  : c22;
+
+    reg signed [35:0] product  [0:7];
+    reg signed [39:0] pair_sum [0:3];
+
+    genvar i;
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : multiplier
+            always @(posedge fit_clk)
+                product[i] <= left[i] * right[i];
+        end
+
+        for (i = 0; i < 4; i = i + 1) begin : pair
+            always @(posedge fit_clk)
+                pair_sum[i] <= {{4{product[2*i][35]}}, product[2*i]}
+                             + {{4{product[2*i+1][35]}}, product[2*i+1]};
+        end
+    endgenerate
+
+    // matrix entries: base = inner + outer, then the shifted product sum
+    wire signed [23:0] matrix_base [0:3];
+
+    assign matrix_base[0] = {{6{c11[17]}}, c11} + {{6{a11[17]}}, a11};
+    assign matrix_base[1] = {{6{c12[17]}}, c12} + {{6{a12[17]}}, a12};
+    assign matrix_base[2] = {{6{c21[17]}}, c21} + {{6{a21[17]}}, a21};
+    assign matrix_base[3] = {{6{c22[17]}}, c22} + {{6{a22[17]}}, a22};
+
+    reg signed [23:0] matrix_total [0:3];
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : matrix_entry
+            always @(posedge fit_clk)
+                matrix_total[i] <= matrix_base[i] + pair_sum[i][39:16];
+        end
+    endgenerate
+
+    // translation entries: high and low halves joined, then as above
+    reg signed [39:0] translation_sum   [0:1];
+    reg signed [23:0] translation_total [0:1];
+
+    wire signed [23:0] translation_base [0:1];
+
+    assign translation_base[0] = {{4{ct1[19]}}, ct1} + {{4{at1[19]}}, at1};
+    assign translation_base[1] = {{4{ct2[19]}}, ct2} + {{4{at2[19]}}, at2};
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : translation_entry
+            always @(posedge fit_clk) begin
+                translation_sum[i]   <= {pair_sum[2*i][30:0], 9'd0} + pair_sum[2*i+1];
+                translation_total[i] <= translation_base[i] + translation_sum[i][39:16];
+            end
+        end
+    endgenerate
+
+    // saturation
+    function [23:0] clamp;
+        input signed [23:0] value;
+        input signed [23:0] low;
+        input signed [23:0] high;
+        clamp = (value < low) ? low : (value > high) ? high : value;
+    endfunction
+
+    wire [23:0] m11_next = clamp(matrix_total[0], MATRIX_MIN, MATRIX_MAX);
+    wire [23:0] m12_next = clamp(matrix_total[1], MATRIX_MIN, MATRIX_MAX);
+    wire [23:0] m21_next = clamp(matrix_total[2], MATRIX_MIN, MATRIX_MAX);
+    wire [23:0] m22_next = clamp(matrix_total[3], MATRIX_MIN, MATRIX_MAX);
+    wire [23:0] t1_next  = clamp(translation_total[0], TRANSLATION_MIN, TRANSLATION_MAX);
+    wire [23:0] t2_next  = clamp(translation_total[1], TRANSLATION_MIN, TRANSLATION_MAX);
+
+    // C_1 = G_i, then each step replaces the entries as they settle
+    always @(posedge fit_clk or posedge fit_reset)
+        if (fit_reset) begin
+            composed <= {`AFFINE_WIDTH{1'b0}};
+            near_map <= {`AFFINE_WIDTH{1'b0}};
+        end else if (state == FIRST) begin
+            composed <= (new_distance == 3'd0) ? {`AFFINE_WIDTH{1'b0}} : history_read;
+            near_map <= (new_distance == 3'd0) ? {`AFFINE_WIDTH{1'b0}} : history_read;
+        end else begin
+            if (matrix_total_valid) begin
+                composed[`AFFINE_M11] <= m11_next[17:0];
+                composed[`AFFINE_M12] <= m12_next[17:0];
+                composed[`AFFINE_M21] <= m21_next[17:0];
+                composed[`AFFINE_M22] <= m22_next[17:0];
+                if (near_step) begin
+                    near_map[`AFFINE_M11] <= m11_next[17:0];
+                    near_map[`AFFINE_M12] <= m12_next[17:0];
+                    near_map[`AFFINE_M21] <= m21_next[17:0];
+                    near_map[`AFFINE_M22] <= m22_next[17:0];
+                end
+            end
+            if (translation_total_valid) begin
+                composed[`AFFINE_T1] <= t1_next[19:0];
+                composed[`AFFINE_T2] <= t2_next[19:0];
+                if (near_step) begin
+                    near_map[`AFFINE_T1] <= t1_next[19:0];
+                    near_map[`AFFINE_T2] <= t2_next[19:0];
+                end
+            end
+        end
+
+    wire unused_bits = ^{translation_sum[0][15:0], translation_sum[1][15:0], m11_next[23:18], m12_next[23:18],
+                         m21_next[23:18], m22_next[23:18], t1_next[23:20], t2_next[23:20],
+                         result_descriptor[`BANK_COUNT]};
 
     // =======================================================================
     // Record to the pixel clock

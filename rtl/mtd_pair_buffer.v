@@ -11,6 +11,7 @@ module mtd_pair_buffer #(
 ) (
     input  wire                   pix_clk,
     input  wire                   pix_reset,
+    input  wire                   frame_start,
     input  wire                   pair_valid,
     input  wire [31:0]            pair_data,
     input  wire                   frame_end,
@@ -51,8 +52,21 @@ module mtd_pair_buffer #(
         if (write_enable)
             memory[write_address] <= write_data;
 
+    // The offset is below CAPACITY, so at small geometries its top bits are
+    // always zero and are dropped.
+    wire [ADDRESS_BITS-1:0] read_offset;
+
+    generate
+        if (ADDRESS_BITS > 11) begin : wide_offset
+            assign read_offset = {{(ADDRESS_BITS-11){1'b0}}, read_address};
+        end else begin : narrow_offset
+            wire unused_address = ^read_address;
+            assign read_offset = read_address[ADDRESS_BITS-1:0];
+        end
+    endgenerate
+
     always @(posedge fit_clk)
-        read_data <= memory[read_base + {{(ADDRESS_BITS-11){1'b0}}, read_address}];
+        read_data <= memory[read_base + read_offset];
 
     // =======================================================================
     // Pixel side
@@ -64,20 +78,26 @@ module mtd_pair_buffer #(
     reg  [ADDRESS_BITS-1:0] fill_pointer;
     reg                     fill_lost;
     reg                     fill_overflow;
-    reg                     discard;
+    reg  [1:0]              open_frames;
     reg                     mark_bad;
     reg                     handover_valid;
     reg  [HANDOVER_BITS-1:0] handover_data;
     wire                    handover_ready;
     wire                    release_pix;
 
+    // Pairs and a frame_end count only for a frame whose start was seen
+    // since the reset, so the rest of a frame in flight at the reset is
+    // discarded. The next frame can start before the previous one ends,
+    // so the frames open are counted, and a frame_end closes the oldest.
+    wire frame_open  = frame_start || (open_frames != 2'd0);
+    wire closing     = frame_end && frame_open;
     wire fill_free   = !bank_held[fill_bank];
-    wire accept_pair = pair_valid && !discard && fill_free && (fill_count != FULL);
+    wire accept_pair = pair_valid && frame_open && fill_free && (fill_count != FULL);
     wire [10:0] final_count = fill_count + {10'd0, accept_pair};
 
     // The bank goes over only when the handshake is idle; otherwise the
     // frame is counted as dropped like one that found no free bank.
-    wire hand_over = frame_end && !discard && fill_free && !fill_lost
+    wire hand_over = closing && fill_free && !fill_lost
                      && handover_ready && !handover_valid;
 
     // pair writes
@@ -100,23 +120,21 @@ module mtd_pair_buffer #(
             fill_pointer  <= {ADDRESS_BITS{1'b0}};
             fill_lost     <= 1'b0;
             fill_overflow <= 1'b0;
-            discard       <= 1'b1;
             mark_bad      <= 1'b0;
         end else if (frame_end) begin
             fill_count    <= 11'd0;
             fill_lost     <= 1'b0;
             fill_overflow <= 1'b0;
-            discard       <= 1'b0;
             if (hand_over) begin
                 fill_bank    <= !fill_bank;
                 fill_pointer <= fill_bank ? {ADDRESS_BITS{1'b0}} : BANK1_BASE;
                 mark_bad     <= 1'b0;
             end else begin
                 fill_pointer <= fill_bank ? BANK1_BASE : {ADDRESS_BITS{1'b0}};
-                if (!discard)
+                if (closing)
                     mark_bad <= 1'b1;
             end
-        end else if (pair_valid && !discard) begin
+        end else if (pair_valid && frame_open) begin
             if (!fill_free)
                 fill_lost <= 1'b1;
             else if (fill_count == FULL)
@@ -126,6 +144,15 @@ module mtd_pair_buffer #(
                 fill_pointer <= fill_pointer + 1'b1;
             end
         end
+
+    // frames open
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset)
+            open_frames <= 2'd0;
+        else if (frame_start && !closing && open_frames != 2'd3)
+            open_frames <= open_frames + 2'd1;
+        else if (closing && !frame_start)
+            open_frames <= open_frames - 2'd1;
 
     // A frame that lost pairs, or follows a dropped one, goes over with its
     // good mark cleared so the fit chain restarts instead of composing

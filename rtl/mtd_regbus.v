@@ -92,9 +92,10 @@ module mtd_regbus (
     // =======================================================================
     // Domain reset pulses
     // =======================================================================
-    // A domain reset written through the registers lasts 1,024 system
-    // clocks and ends by itself, so a reset of the receive domain can never
-    // cut off the register access that would have to end it.
+    // A domain reset written through the registers lasts until the next
+    // write of the register or 1,024 system clocks, whichever comes first,
+    // so a reset of the receive domain can never cut off the register
+    // access that would have to end it.
 
     reg [9:0] reset_timer [0:5];
     integer   d;
@@ -105,8 +106,8 @@ module mtd_regbus (
                 reset_timer[d] <= 10'd0;
         else
             for (d = 0; d < 6; d = d + 1)
-                if (bus_valid && bus_write && bus_address == 16'h000C && bus_write_data[d])
-                    reset_timer[d] <= 10'd1023;
+                if (bus_valid && bus_write && bus_address == 16'h000C)
+                    reset_timer[d] <= bus_write_data[d] ? 10'd1023 : 10'd0;
                 else if (reset_timer[d] != 10'd0)
                     reset_timer[d] <= reset_timer[d] - 10'd1;
 

@@ -121,6 +121,13 @@ module mtd_sdram_phy #(
     reg [31:0]             tristate_register;
     reg [31:0]             input_register;
 
+    // The I/O registers start at their reset values when the device is
+    // configured, as the global set and reset of the cells does.
+    initial begin
+        control_register  = CONTROL_RESET;
+        tristate_register = 32'hffff_ffff;
+    end
+
     assign sdram_clk   = sdram_fwd_clk;
     assign control_pin = control_register;
     assign dq_in       = input_register;

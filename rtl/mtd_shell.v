@@ -888,27 +888,14 @@ module mtd_shell (
     // Events
     // =======================================================================
 
-    reg [15:0] dropped_seen [0:1];
-    reg [15:0] bad_request_seen;
-    reg [1:0]  dropped_event;
-    reg        bad_request_event;
-
-    always @(posedge sys_clk or posedge reset_sys)
-        if (reset_sys) begin
-            dropped_seen[0]   <= 16'd0;
-            dropped_seen[1]   <= 16'd0;
-            bad_request_seen  <= 16'd0;
-            dropped_event     <= 2'b00;
-            bad_request_event <= 1'b0;
-        end else begin
-            dropped_seen[0]   <= dropped_count[0];
-            dropped_seen[1]   <= dropped_count[1];
-            bad_request_seen  <= bad_request_count;
-            dropped_event     <= {dropped_count[1] != dropped_seen[1], dropped_count[0] != dropped_seen[0]};
-            bad_request_event <= bad_request_count != bad_request_seen;
-        end
-
-    assign event_set = {1'b0, bad_request_event, |dropped_event};
+    mtd_events events (
+        .clk               (sys_clk),
+        .reset             (reset_sys),
+        .dropped_count0    (dropped_count[0]),
+        .dropped_count1    (dropped_count[1]),
+        .bad_request_count (bad_request_count),
+        .event_set         (event_set)
+    );
 
     assign eth_mdc     = 1'b0;
     assign eth_mdio    = 1'bz;

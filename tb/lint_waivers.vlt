@@ -11,3 +11,5 @@ lint_off -file "*ecp5_sim.v"
 // Crossing resets also set flags synchronously in the register file
 lint_off -rule SYNCASYNCNET -file "*mtd_regbus.v"
 lint_off -rule DECLFILENAME -file "*mtd_shell.v"
+// Reset synchronizers power up asserted, as the cells do after configuration
+lint_off -rule PROCASSINIT -file "*mtd_cdc.v"

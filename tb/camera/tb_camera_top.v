@@ -78,8 +78,9 @@ module tb_camera_top #(
     mtd_reset_sync sync_sys     (.clk(sys_clk), .async_reset(raw_sys),  .reset(reset_sys));
     mtd_reset_sync sync_pix     (.clk(pix_clk), .async_reset(raw_core), .reset(reset_pix));
     mtd_reset_sync sync_cam     (.clk(cam_clk), .async_reset(raw_all),  .reset(reset_cam));
-    mtd_reset_sync sync_cam_pix (.clk(pix_clk), .async_reset(raw_all),  .reset(reset_cam_pix));
-    mtd_reset_sync sync_cam_sys (.clk(sys_clk), .async_reset(raw_all),  .reset(reset_cam_sys));
+    // as the shell wires them: the capture combines its own domain resets
+    assign reset_cam_pix = reset_pix;
+    assign reset_cam_sys = reset_sys;
 
     // =======================================================================
     // Microsecond tick

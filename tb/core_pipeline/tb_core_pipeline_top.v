@@ -94,6 +94,7 @@ module tb_core_pipeline_top #(
     mtd_pair_buffer pairs (
         .pix_clk          (pix_clk),
         .pix_reset        (pix_fit_reset_pix),
+        .frame_start      (stream_valid && stream_data[`STREAM_SOF]),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),

@@ -159,7 +159,7 @@ module tb_ethernet_top (
         .host_port            (host_port),
         .register_port        (register_port),
         .time_us              (time_sys),
-        .event_set            (3'b000)
+        .event_set            (event_set)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -304,6 +304,18 @@ module tb_ethernet_top (
         .eth_txc       (eth_txc),
         .eth_tx_ctl    (eth_tx_ctl),
         .eth_txd       (eth_txd)
+    );
+
+    // events, as the shell wires them
+    wire [2:0] event_set;
+
+    mtd_events events (
+        .clk               (sys_clk),
+        .reset             (reset_sys),
+        .dropped_count0    (dropped_counts[15:0]),
+        .dropped_count1    (dropped_counts[31:16]),
+        .bad_request_count (bad_request_count),
+        .event_set         (event_set)
     );
 
 endmodule

@@ -46,6 +46,21 @@ module tb_pair_buffer_top #(
         .reset       (fit_side_reset)
     );
 
+    // The pair port carries no frame start, so the matcher's sof is modelled
+    // as the first pair or frame_end of a frame. Like the matcher, this is
+    // cleared by a reset of the pixel domain alone, and a frame open at a
+    // reset of the fit domain goes on.
+    reg  in_frame;
+    wire frame_start = (pair_valid || frame_end) && !in_frame;
+
+    always @(posedge pix_clk or posedge raw_reset_pix)
+        if (raw_reset_pix)
+            in_frame <= 1'b0;
+        else if (frame_end)
+            in_frame <= 1'b0;
+        else if (pair_valid)
+            in_frame <= 1'b1;
+
     mtd_pair_buffer #(
         .WIDTH  (WIDTH),
         .HEIGHT (HEIGHT),
@@ -53,6 +68,7 @@ module tb_pair_buffer_top #(
     ) buffer (
         .pix_clk          (pix_clk),
         .pix_reset        (pix_side_reset),
+        .frame_start      (frame_start),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),

@@ -144,7 +144,6 @@ struct TopOptions {
     std::string defs;
     std::string model;
     std::string sequences;
-    std::string cases;
     std::string work;
     bool        full = false;
 };
@@ -171,8 +170,6 @@ bool parse_options(int argc, char **argv, TopOptions &options)
             options.model = value;
         else if (key == "--sequences")
             options.sequences = value;
-        else if (key == "--cases")
-            options.cases = value;
         else if (key == "--work")
             options.work = value;
         else if (key == "--full")
@@ -183,11 +180,10 @@ bool parse_options(int argc, char **argv, TopOptions &options)
     if (!options.work.empty())
         std::system(("mkdir -p '" + options.work + "'").c_str());
     absolute(options.work);
-    absolute(options.cases);
     absolute(options.model);
     absolute(options.sequences);
     return !options.scenario.empty() && !options.defs.empty() && !options.model.empty()
-        && !options.sequences.empty() && !options.cases.empty() && !options.work.empty();
+        && !options.sequences.empty() && !options.work.empty();
 }
 
 // ===========================================================================
@@ -552,6 +548,7 @@ private:
     std::vector<cam::FaultSpec> faults_[2];
     bool          check_pan_[2] = {false, false};
     bool          expect_backpressure_ = false;
+    bool          random_init_ = false;
     std::vector<std::pair<int, int>> random_writes_;   // channel, first frame
     int           random_per_frame_ = 1;
 
@@ -569,6 +566,7 @@ private:
     int      verilator_errors_ = 0;
     int      error_reports_ = 0;
     int      startup_errors_ = 0, startup_lines_ = 0;
+    bool     power_up_done_ = false;
 
     // Ethernet receive side of the design, driven here
     std::deque<std::vector<uint8_t>> rx_frames_;
@@ -775,6 +773,8 @@ bool Bench::directive(const scn::Line &line)
         start_registers_.push_back(write_op(w[1], (uint32_t)value));
     } else if (kind == "check_pan" && w.size() == 2 && number(1, a) && channel_ok(a)) {
         check_pan_[a] = true;
+    } else if (kind == "random_init" && w.size() == 1) {
+        random_init_ = true;
     } else if (kind == "expect_backpressure" && w.size() == 1) {
         expect_backpressure_ = true;
     } else if (kind == "random_writes" && w.size() == 4 && number(1, a) && channel_ok(a) && number(2, b)
@@ -928,7 +928,7 @@ void Bench::step()
     dut_->eval();
     evals_++;
 
-    if (context_->errorCount() + output_watch.errors_now() != verilator_errors_) {
+    if (power_up_done_ && context_->errorCount() + output_watch.errors_now() != verilator_errors_) {
         verilator_errors_ = context_->errorCount() + output_watch.errors_now();
         if (error_reports_++ < 10)
             results_.fail("simulation reported an error at %.3f us (see the line above)", t / 1e6);
@@ -2544,6 +2544,33 @@ void Bench::finish_checks()
         results_.note("latency from last pixel to last datagram bit: mean %.3f ms, worst %.3f ms over %d frames",
                       sum / count, worst, count);
 
+    // The datagram time is the frame's end on the design's microsecond
+    // count, which the status datagram before it ties to simulated time.
+    // That status datagram may wait for one detection datagram, about 5 us,
+    // before it leaves, so 8 us are allowed.
+    int times_checked = 0;
+    for (auto &entry : frames_dut_) {
+        const DutFrame &f = entry.second;
+        if (f.datagrams != 1 || !f.ended)
+            continue;
+        const Status *clock = nullptr;
+        for (const Status &st : statuses_)
+            if (st.start < f.eof_time)
+                clock = &st;
+        bool reset_between = clock && std::any_of(reset_windows_.begin(), reset_windows_.end(), [&](const Window &w) {
+            return w.domain == 0 && w.start >= clock->start && w.start <= f.detection.start;
+        });
+        if (!clock || reset_between)
+            continue;
+        double offset   = clock->start / 1e6 - clock->time;
+        double expected = f.eof_time / 1e6 - offset;
+        times_checked++;
+        results_.check(std::fabs((double)f.detection.time - expected) <= 8.0,
+                       "channel %d tag %u: datagram time %u us, frame ended at %.1f us of the design's count",
+                       f.channel, f.tag, f.detection.time, expected);
+    }
+    results_.note("%d datagram times checked against the frame ends", times_checked);
+
     // back-pressure on the segmenter reads
     for (int ch = 0; ch < channels_; ch++) {
         if (idle_[ch])
@@ -2875,7 +2902,10 @@ int Bench::run()
     context_ = std::make_unique<VerilatedContext>();
     context_->fatalOnError(false);
     context_->errorLimit(1000000);
-    context_->randReset(2);
+    // Registers start at zero, as ECP5 flip-flops leave configuration. The
+    // random_init directive starts them at random values instead, which
+    // shows a dependence on the power-up state that the device never has.
+    context_->randReset(random_init_ ? 2 : 0);
     context_->randSeed((int)seed_);
     dut_ = std::make_unique<Vtb_top>(context_.get());
 
@@ -2938,8 +2968,9 @@ int Bench::run()
     startup_lines_    = output_watch.settle();
     startup_errors_   = startup_lines_ + context_->errorCount();
     verilator_errors_ = startup_errors_;
+    power_up_done_    = true;
     if (startup_errors_)
-        results_.note("%d RTL check lines during the power-up reset, not counted", startup_errors_);
+        results_.note("%d error lines during the power-up reset, not counted", startup_errors_);
 
     Request identify;
     identify.purpose = "identification";
@@ -3050,7 +3081,7 @@ int main(int argc, char **argv)
     int        code;
     if (!parse_options(argc, argv, options)) {
         std::printf("usage: tb_top --scenario FILE --defs mtd_defs.vh --model MTD_MODEL --sequences DIR "
-                    "--cases DIR --work DIR [--full 1]\n");
+                    "--work DIR [--full 1]\n");
         results.fail("bad command line");
         code = results.finish();
     } else {

@@ -171,9 +171,7 @@ module tb_top (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    sdram_model #(
-        .T_IS (1.5)
-    ) sdram (
+    sdram_model sdram (
         .clk   (sdram_clk),
         .cke   (sdram_cke),
         .cs_n  (sdram_cs_n),

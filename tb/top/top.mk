@@ -75,7 +75,7 @@ top-scenario-$(1)-$(2): top-build-$(1)
 	@sh $(TOP_SOURCES)/run_scenario.sh $(TOP_BUILD)/$(1)/Vtb_top $(TOP_CASES)/$(2).scn \
 	    $(TOP_BUILD)/$(1)/$(2).log $(TOP_BUILD)/$(1)/results/$(2).txt -- \
 	    --defs $(TOP_RTL)/mtd_defs.vh --model $(TOP_MODEL) --sequences $(TOP_BUILD)/sequences \
-	    --cases $(TOP_CASES) --work $(TOP_BUILD)/$(1)/work/$(2) --full $(if $(filter A B,$(1)),1,0)
+	    --work $(TOP_BUILD)/$(1)/work/$(2) --full $(if $(filter A B,$(1)),1,0)
 endef
 
 define top_variant

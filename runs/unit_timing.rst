@@ -1,0 +1,77 @@
+.. ---------------------------------------------------------------------------
+.. unit_timing.rst   out-of-context timing of each unit
+.. ---------------------------------------------------------------------------
+
+==========================================
+Out-of-Context Unit Timing
+==========================================
+
+1 Method
+========
+
+Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
+routed with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
+--out-of-context --placer static`` against a clock a third above its own, so
+that the full device can take back the margin. The targets are 119 MHz for the
+pixel clock (89.286 MHz), 92.6 MHz for the fit clock (69.444 MHz), 166 MHz
+for the system clock (125 MHz) and 99 MHz for a camera clock (74.25 MHz).
+Units with several clocks were given a target for each clock by a pre-pack
+script. The runs were made on the RTL of the units as their designs were
+completed, before commit 5ecad4e, and each was run on two or three seeds.
+
+2 Results
+=========
+
+The achieved frequency of each unit is listed below. LUT4 sites are nextpnr's
+logic cell count, which includes carry and distributed-RAM cells.
+
+==========================  =======  ==============  =========================  =======  =====  =====
+Unit                        Clock    Target (MHz)    Achieved (MHz), by seed    LUT4     EBR    MULT
+==========================  =======  ==============  =========================  =======  =====  =====
+Matcher, A                  pix      119             142.1, 140.4               6,149    52     0
+Matcher, B                  pix      119             147.2, 148.7               6,056    37     0
+Matcher, B widened          pix      119             124.1                      5,992    33     0
+Segmenter front end, A      pix      119             137.9, 136.3, 128.6        6,944    19     6
+Segmenter front end, B      pix      119             136.2, 137.2, 137.2        6,810    19     6
+Segmenter back end, A       pix      119             128.4, 130.4               3,700    8      0
+Segmenter back end, B       pix      119             120.4, 130.3               3,684    8      0
+SDRAM controller            sys      166             212.0, 208.1               258      0      0
+SDRAM arbiter               sys      166             248.7, 275.9               202      0      0
+Camera capture              cam      99              140.9, 137.9               632      0      0
+Camera capture              pix      119             147.5, 145.2
+Camera capture              sys      166             252.2, 250.1
+Frame writer                pix      119             157.5, 178.4               299      1      0
+Camera health               sys      166             212.0, 217.5               455      0      0
+Ethernet transmit           sys      166             166.7, 167.3               954      1      0
+Ethernet receive            sys      166             170.7, 174.3               881      0      0
+Ethernet receive            eth_rx   166             203.5, 200.4
+Detection list port         sys      166             162.6, 151.7               337      2      0
+Status builder              sys      166             189.7, 193.4               348      0      0
+==========================  =======  ==============  =========================  =======  =====  =====
+
+3 Causes and Fixes
+==================
+
+The SDRAM read and write ports first reached only 102 to 115 MHz on the
+system clock. In every failing path the synchronized gray pointer of the
+dual-clock FIFO went through the gray-to-binary conversion, a subtraction and
+the full or empty compare, then into the block RAM enable. The converted
+pointers are now registered and the flags compare by equality, which adds one
+clock of flag latency and only makes the flags conservative. The port runs
+then gave 156 to 179 MHz.
+
+The matcher, the segmenter back end and the detection list port are limited
+by the block RAM clock-to-output time of about 5 ns, because Yosys maps the
+DP16KD without its output register. Each RAM output now lands directly in a
+fabric register. The detection list port still misses its target by 2 to
+9 percent, and the Ethernet transmitter meets it with no margin.
+
+4 What Failed or Went Unchecked
+===============================
+
+The detection list port misses 166 MHz on the system clock on both seeds.
+The fitter and the motion unit were still changing at the time of this record
+and are not listed. Hold time was not reported by nextpnr for any of these
+runs. None of the unit runs times the path from a pin to its input register,
+and the DDR cells were replaced by fabric registers in the Ethernet runs
+because nextpnr does not pack them out of context.

@@ -423,7 +423,8 @@ static void expected_list(const mtd_box *emitted, int count, int overflow,
             continue;
         if (list->total < MTD_LIST_MAX)
             list->boxes[list->total] = box;
-        list->total++;
+        if (list->total < 65535)
+            list->total++;
     }
     list->count = list->total < MTD_LIST_MAX ? list->total : MTD_LIST_MAX;
     list->flags = (list->total > MTD_LIST_MAX ? MTD_FLAG_TRUNCATED : 0) |
@@ -1263,7 +1264,8 @@ static void test_lattice(void)
         snprintf(what, sizeof what, "lattice %c", names[n]);
         check_mask_list(&variant, &regs, mask, what, &list);
 
-        check(list.total == blocks, "%s: total %d, expected %d", what, list.total, blocks);
+        check(list.total == (blocks > 65535 ? 65535 : blocks), "%s: total %d, expected %d", what,
+              list.total, blocks > 65535 ? 65535 : blocks);
         check(list.count == MTD_LIST_MAX, "%s: count %d", what, list.count);
         check(list.flags & MTD_FLAG_TRUNCATED, "%s: truncated flag clear", what);
         check(!(list.flags & MTD_FLAG_TABLE_OVERFLOW), "%s: table overflow set", what);
@@ -1289,8 +1291,14 @@ static void test_lattice(void)
         snprintf(what, sizeof what, "dots %c", names[n]);
         check_mask_list(&variant, &regs, mask, what, &list);
         check(list.flags & MTD_FLAG_TABLE_OVERFLOW, "%s: table overflow clear", what);
-        check(list.total == variant.label_entries * ((height + 1) / 2), "%s: total %d, expected %d",
-              what, list.total, variant.label_entries * ((height + 1) / 2));
+        {
+            int expected = variant.label_entries * ((height + 1) / 2);
+
+            /* the total saturates at 65,535 (interface section 2.2) */
+            if (expected > 65535)
+                expected = 65535;
+            check(list.total == expected, "%s: total %d, expected %d", what, list.total, expected);
+        }
         free(mask);
     }
 }

@@ -3,6 +3,7 @@
 # make_cases.py   crossing-check cases from the routed case design
 # ---------------------------------------------------------------------------
 
+import hashlib
 import json
 import os
 import shutil
@@ -15,6 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 BASE = os.path.join(HERE, "base")
 
 GENERATED = "written by tests/cases/crossings/make_cases.py from a nextpnr-ecp5 run, do not edit"
+INPUTS = ["rtl/mtd_cdc.v", "tests/cases/crossings/case_design.v", "tests/cases/crossings/case_design.lpf"]
 KEPT_PARAMETERS = ("SRMODE", "MODE")
 
 
@@ -69,8 +71,8 @@ with open(os.path.join(work, "pnr.json"), encoding="utf-8") as handle:
     routed = json.load(handle)
 with open(os.path.join(work, "report.json"), encoding="utf-8") as handle:
     report = json.load(handle)
-with open(os.path.join(work, "pnr.log"), encoding="utf-8") as handle:
-    version = next((line.strip() for line in handle if "nextpnr-" in line), "nextpnr")
+version = subprocess.run(["nextpnr-ecp5", "--version"], capture_output=True, text=True).stderr.strip()
+version = version.split("(Version ")[-1].rstrip(")") or "nextpnr-ecp5"
 shutil.rmtree(work)
 
 # ---------------------------------------------------------------------------
@@ -105,7 +107,11 @@ for net in report["detailed_net_timings"]:
                        "delay": [round(value, 3) for value in endpoint["delay"]]}
                       for endpoint in net["endpoints"]],
     })
-trimmed = {"generator": f"{GENERATED} ({version})", "fmax": report.get("fmax", {}),
+inputs = {}
+for name in INPUTS:
+    with open(os.path.join(ROOT, name), "rb") as handle:
+        inputs[name] = hashlib.sha256(handle.read()).hexdigest()
+trimmed = {"generator": f"{GENERATED} ({version})", "inputs": inputs, "fmax": report.get("fmax", {}),
            "detailed_net_timings": timings}
 
 write_json(os.path.join(BASE, "netlist.json"), netlist)
@@ -195,7 +201,7 @@ spare_row = ("   * - T8\n     - clk_a\n     - clk_b\n     - two-stage synchroniz
              "     - ``spare_sync``\n     - spare level\n     - a < 13.47\n")
 write_case("listed_crossing_missing",
            ["The crossing list names a synchronizer that the routed design does not hold."],
-           ["result fail", "match listed level synchronizer spare_sync not found"],
+           ["result fail", "match listed two-stage synchronizer spare_sync not found"],
            {"crossings.rst": listing.rstrip("\n") + "\n" + spare_row})
 
 write_case("empty_report",
@@ -229,6 +235,12 @@ write_case("unparsed_table_line",
            ["A stray line inside the crossing table cannot be parsed."],
            ["result fail", "match unparsed line in list-table"],
            {"crossings.rst": listing.replace("   * - T7\n", "   * - T7\n  stray text\n")})
+
+write_case("reset_source_unlisted",
+           ["The row of the clk_b reset synchronizer leaves out clk_a, whose reset reaches it."],
+           ["result fail", "match reset_b_sync is reset from clk_a, which the row does not list"],
+           {"crossings.rst": listing.replace("   * - T2\n     - clk_a, board reset\n",
+                                             "   * - T2\n     - board reset\n")})
 
 write_case("bound_text_stale",
            ["The bound written in the list does not follow from the clock table."],

@@ -215,83 +215,62 @@ each built from the two synchronized resets of their sides.
      - receive reset
      - a < 8.00
    * - X9
-     - clk_25m, board reset
-     - sys_clk
-     - reset synchronizer
-     - ``shell.sync_eth_sys``
-     - system side of the receive crossing
-     - a < 8.00
-   * - X10
      - sys_clk, clk_25m, board reset
      - cam<c>_clk
      - reset synchronizer
      - ``shell.camera[<c>].sync_cam``
      - camera reset
      - a < 13.47
-   * - X11
-     - sys_clk, clk_25m, board reset
-     - pix_clk
-     - reset synchronizer
-     - ``shell.camera[<c>].sync_cam_pix``
-     - pixel side of the camera
-     - a < 11.20
-   * - X12
-     - clk_25m, board reset
-     - sys_clk
-     - reset synchronizer
-     - ``shell.camera[<c>].sync_cam_sys``
-     - system side of the camera
-     - a < 8.00
-   * - X13
+   * - X10
      - pix_clk
      - cam<c>_clk
      - reset synchronizer
      - ``shell.camera[<c>].capture.reset_cam_pix_cam``
      - camera side of the camera FIFO
      - a < 13.47
-   * - X14
+   * - X11
      - cam<c>_clk
      - pix_clk
      - reset synchronizer
      - ``shell.camera[<c>].capture.reset_cam_pix_pix``
      - pixel side of the camera FIFO
      - a < 11.20
-   * - X15
+   * - X12
      - sys_clk
      - cam<c>_clk
      - reset synchronizer
      - ``shell.camera[<c>].capture.reset_cam_sys_cam``
      - camera side of the status and control crossings
      - a < 13.47
-   * - X16
+   * - X13
      - cam<c>_clk
      - sys_clk
      - reset synchronizer
      - ``shell.camera[<c>].capture.reset_cam_sys_sys``
      - system side of the status and control crossings
      - a < 8.00
-   * - X17
+   * - X14
      - sys_clk
      - eth_rx_clk
      - reset synchronizer
      - ``shell.receive.rx_reset_sync``
      - receive side of the receive FIFO
      - a < 8.00
-   * - X18
+   * - X15
      - eth_rx_clk
      - sys_clk
      - reset synchronizer
      - ``shell.receive.parse_reset_sync``
      - system side of the receive FIFO
      - a < 8.00
-   * - X19
+   * - X16
      - sys_clk
      - pix_clk
      - reset synchronizer
      - ``shell.list[<c>].port.pix_side_reset_sync``
      - pixel side of the list port
      - a < 11.20
-   * - X20
+   * - X17
      - pix_clk
      - sys_clk
      - reset synchronizer
@@ -318,77 +297,77 @@ at its next VSYNC and an abort at once.
      - Instance
      - Carries
      - Bound (ns)
-   * - X21
+   * - X18
      - cam<c>_clk
      - pix_clk
      - gray-pointer FIFO
      - ``shell.camera[<c>].capture.camera_fifo``
      - stream words, 12 bits, 16 deep
      - write a < 11.20, s < 13.47; read a < 13.47, s < 11.20
-   * - X22
+   * - X19
      - pix_clk
      - pix_clk
      - two-stage synchronizer
      - ``shell.camera[<c>].capture.fifo_reset_sync``
      - pixel side of the FIFO reset, which asserts with the camera reset
      - a < 11.20
-   * - X23
+   * - X20
      - sys_clk
      - cam<c>_clk
      - held-data handshake
      - ``shell.camera[<c>].capture.geometry_cross``
      - camera width and height, 22 bits
      - request a < 13.47; acknowledge a < 8.00; data d < 26.94 + r
-   * - X24
+   * - X21
      - sys_clk
      - cam<c>_clk
      - held-data handshake
      - ``shell.camera[<c>].capture.abort_cross``
      - abort with camera frame number, 16 bits
      - request a < 13.47; acknowledge a < 8.00; data d < 26.94 + r
-   * - X25
+   * - X22
      - cam<c>_clk
      - sys_clk
      - gray-code synchronizer
      - ``shell.camera[<c>].capture.frame_mirror.sync_gray``
      - frame count, 16 bits
      - a < 8.00, s < 13.47
-   * - X26
+   * - X23
      - cam<c>_clk
      - sys_clk
      - gray-code synchronizer
      - ``shell.camera[<c>].capture.lines_mirror.sync_gray``
      - line count, 16 bits
      - a < 8.00, s < 13.47
-   * - X27
+   * - X24
      - cam<c>_clk
      - sys_clk
      - gray-code synchronizer
      - ``shell.camera[<c>].capture.heartbeat_mirror.sync_gray``
      - camera clock count, 16 bits
      - a < 8.00, s < 13.47
-   * - X28
+   * - X25
      - cam<c>_clk
      - sys_clk
      - gray-code synchronizer
      - ``shell.camera[<c>].capture.good_mirror.sync_gray``
      - good frame count, 16 bits
      - a < 8.00, s < 13.47
-   * - X29
+   * - X26
      - cam<c>_clk
      - sys_clk
      - gray-code synchronizer
      - ``shell.camera[<c>].capture.bad_mirror.sync_gray``
      - bad frame count, 16 bits
      - a < 8.00, s < 13.47
-   * - X30
+   * - X27
      - cam<c>_clk
      - sys_clk
      - gray-code synchronizer
      - ``shell.camera[<c>].capture.fault_mirror[<i>].toggle_mirror.sync_gray``
      - short line, long line and short frame toggles, 1 bit each
      - a < 8.00, s < 13.47
-   * - X31
+   * - X28
      - cam<c>_clk
      - sys_clk
      - two-stage synchronizer
@@ -412,28 +391,28 @@ The crossings of the register file and of the time base are listed below.
      - Instance
      - Carries
      - Bound (ns)
-   * - X32
+   * - X29
      - sys_clk
      - pix_clk
      - gray-code synchronizer
      - ``shell.sync_time``
      - microsecond time, 32 bits
      - a < 11.20, s < 8.00
-   * - X33
+   * - X30
      - sys_clk
      - clk_25m
      - two-stage synchronizer
      - ``shell.clocks.sync_request``
      - system reset request, a pulse of one sys_clk period
      - a < 40.00
-   * - X34
+   * - X31
      - sys_clk
      - pix_clk
      - held-data handshake
      - ``shell.registers.crossing[<c>].handshake``
      - channel configuration, 160 bits
      - request a < 11.20; acknowledge a < 8.00; data d < 22.40 + r
-   * - X35
+   * - X32
      - pix_clk
      - sys_clk
      - held-data handshake
@@ -458,42 +437,42 @@ FIFO of 16 words and a data FIFO of 512 words.
      - Instance
      - Carries
      - Bound (ns)
-   * - X36
+   * - X33
      - pix_clk
      - sys_clk
      - gray-pointer FIFO
      - ``shell.write_port[<c>].port.data_fifo``
      - camera write data, 32 bits
      - write a < 8.00, s < 11.20; read a < 11.20, s < 8.00
-   * - X37
+   * - X34
      - pix_clk
      - sys_clk
      - gray-pointer FIFO
      - ``shell.write_port[<c>].port.request_fifo``
      - write burst addresses, 19 bits
      - write a < 8.00, s < 11.20; read a < 11.20, s < 8.00
-   * - X38
+   * - X35
      - pix_clk
      - sys_clk
      - gray-pointer FIFO
      - ``shell.segment_port[<c>].port.request_fifo``
      - segmenter read burst addresses, 19 bits
      - write a < 8.00, s < 11.20; read a < 11.20, s < 8.00
-   * - X39
+   * - X36
      - sys_clk
      - pix_clk
      - gray-pointer FIFO
      - ``shell.segment_port[<c>].port.data_fifo``
      - segmenter read data, 32 bits
      - write a < 11.20, s < 8.00; read a < 8.00, s < 11.20
-   * - X40
+   * - X37
      - vid_clk
      - sys_clk
      - gray-pointer FIFO
      - ``shell.video_port.request_fifo``
      - video read burst addresses, 19 bits
      - write a < 8.00, s < 13.47; read a < 13.47, s < 8.00
-   * - X41
+   * - X38
      - sys_clk
      - vid_clk
      - gray-pointer FIFO
@@ -518,49 +497,49 @@ below.
      - Instance
      - Carries
      - Bound (ns)
-   * - X42
+   * - X39
      - pix_clk
      - sys_clk
      - gray-pointer FIFO
      - ``shell.list[<c>].port.fifo``
      - detection payload words with last mark, 33 bits, 1,024 deep
      - write a < 8.00, s < 11.20; read a < 11.20, s < 8.00
-   * - X43
+   * - X40
      - sys_clk
      - pix_clk
      - gray-code synchronizer
      - ``shell.list[<c>].port.sync_read_count``
      - payloads read, 4 bits
      - a < 11.20, s < 8.00
-   * - X44
+   * - X41
      - pix_clk
      - sys_clk
      - gray-code synchronizer
      - ``shell.list[<c>].port.sync_complete_count``
      - payloads complete, 4 bits
      - a < 8.00, s < 11.20
-   * - X45
+   * - X42
      - pix_clk
      - sys_clk
      - gray-code synchronizer
      - ``shell.list[<c>].port.sync_dropped_count``
      - payloads dropped, 4 bits
      - a < 8.00, s < 11.20
-   * - X46
+   * - X43
      - eth_rx_clk
      - sys_clk
      - gray-pointer FIFO
      - ``shell.receive.fifo``
      - received bytes with first, last and good marks, 11 bits, 16 deep
      - write a < 8.00, s < 8.00; read a < 8.00, s < 8.00
-   * - X47
+   * - X44
      - pix_clk
      - sys_clk
      - held-data handshake
      - ``shell.good_crossing.crossing``
      - newest good frame of channel 0 and its tag, 17 bits
      - request a < 8.00; acknowledge a < 11.20; data d < 16.00 + r
-   * - X48
+   * - X45
      - sys_clk
      - vid_clk
      - held-data handshake
@@ -587,21 +566,21 @@ below, so a bank is never written and read at once.
      - Instance
      - Carries
      - Bound (ns)
-   * - X49
+   * - X46
      - pix_clk
      - fit_clk
      - held-data handshake
      - ``channel[<c>].core.core.pairs.handover``
      - filled pair bank and its descriptor, 221 bits
      - request a < 14.40; acknowledge a < 11.20; data d < 28.80 + r
-   * - X50
+   * - X47
      - fit_clk
      - pix_clk
      - toggle synchronizer
      - ``channel[<c>].core.core.pairs.release_cross``
      - bank release, spaced by 15 fit clocks
      - a < 11.20
-   * - X51
+   * - X48
      - fit_clk
      - pix_clk
      - held-data handshake

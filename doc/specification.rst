@@ -743,8 +743,8 @@ video oscillator. Variant A shows channel 0 full screen. Variant B shows
 channel 0 centred. At each video start of frame the reader takes the frame
 named by the newest detection datagram of the shown channel, so the boxes
 drawn over it belong to that frame. When that channel has no list, because it
-is lost or its fit is invalid, the reader takes its newest good frame. Boxes
-are drawn as one-pixel outlines.
+is lost or its fit is invalid, the reader takes its newest good frame. The
+first eight boxes of the list are drawn as one-pixel outlines.
 
 12 Budgets
 ==========

@@ -81,7 +81,8 @@ module mtd_fitter #(
                      REFIT_SOLVE  = 5'd16,
                      REFIT_WAIT   = 5'd17,
                      RESULT       = 5'd18,
-                     HOLD         = 5'd19;
+                     HOLD         = 5'd19,
+                     ABANDON      = 5'd20;
 
     function [12:0] times_pitch(input [5:0] tile);
         integer i;
@@ -173,7 +174,13 @@ module mtd_fitter #(
             if (wait_count != 5'd31)
                 wait_count <= wait_count + 5'd1;
 
-            case (state)
+            // A bank that disappears before its result, which only a reset of
+            // the pair buffer can cause, is dropped without a result once the
+            // solver, the refit and the read pipeline have gone quiet.
+            if (!bank_valid && state != IDLE && state != HOLD && state != ABANDON) begin
+                wait_count <= 5'd0;
+                state      <= ABANDON;
+            end else case (state)
                 IDLE:
                     if (bank_valid)
                         state <= START;
@@ -309,6 +316,10 @@ module mtd_fitter #(
                     if (hold_count == HOLD_CYCLES - 9'd1)
                         state <= IDLE;
                 end
+
+                ABANDON:
+                    if (wait_count == 5'd31 && !solver_busy && !refit_busy && !refit_start)
+                        state <= IDLE;
 
                 default:
                     state <= IDLE;

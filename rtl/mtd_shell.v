@@ -908,7 +908,7 @@ module mtd_shell (
     wire         show_valid;
     wire [15:0]  show_tag;
     wire [4:0]   show_count;
-    wire [703:0] show_boxes;
+    wire [351:0] show_boxes;
     wire [7:0]   video_red;
     wire [7:0]   video_green;
     wire [7:0]   video_blue;

@@ -16,7 +16,7 @@ module mtd_video (
     input  wire         show_valid,
     input  wire [15:0]  show_tag,
     input  wire [4:0]   show_count,
-    input  wire [703:0] show_boxes,
+    input  wire [351:0] show_boxes,
 
     output wire         read_request_valid,
     input  wire         read_request_ready,
@@ -79,7 +79,7 @@ module mtd_video (
     // =======================================================================
 
     reg  [4:0]   count;
-    reg  [703:0] boxes;
+    reg  [351:0] boxes;
     reg          showing;
     integer      n;
 
@@ -88,12 +88,12 @@ module mtd_video (
     always @(posedge clk or posedge reset)
         if (reset) begin
             count   <= 5'd0;
-            boxes   <= 704'd0;
+            boxes   <= 352'd0;
             showing <= 1'b0;
         end else if (frame_end) begin
             count   <= show_count;
             showing <= show_valid && enable;
-            for (n = 0; n < 16; n = n + 1) begin
+            for (n = 0; n < 8; n = n + 1) begin
                 boxes[n*44      +: 11] <= show_boxes[n*44      +: 11] + left;
                 boxes[n*44 + 11 +: 11] <= show_boxes[n*44 + 11 +: 11] + top;
                 boxes[n*44 + 22 +: 11] <= show_boxes[n*44 + 22 +: 11] + left;
@@ -193,19 +193,19 @@ module mtd_video (
         endcase
 
     // =======================================================================
-    // Overlay, first 16 boxes of the list
+    // Overlay, first 8 boxes of the list
     // =======================================================================
     // The outline test looks one pixel ahead and is registered, so it lines
     // up with the pixel it belongs to.
 
     wire [11:0] h_next = line_end ? 12'd0 : h + 12'd1;
     wire [10:0] v_next = !line_end ? v : (v == V_TOTAL - 1) ? 11'd0 : v + 11'd1;
-    reg  [15:0] hit;
+    reg  [7:0]  hit;
     reg         outline;
     integer     b;
 
     always @(*)
-        for (b = 0; b < 16; b = b + 1)
+        for (b = 0; b < 8; b = b + 1)
             hit[b] = (b < count) &&
                      (((h_next[10:0] == boxes[b*44 +: 11] || h_next[10:0] == boxes[b*44 + 22 +: 11]) &&
                        v_next >= boxes[b*44 + 11 +: 11] && v_next <= boxes[b*44 + 33 +: 11]) ||

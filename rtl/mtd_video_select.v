@@ -21,7 +21,7 @@ module mtd_video_select (
     output wire         show_valid,
     output wire [15:0]  show_tag,
     output wire [4:0]   show_count,
-    output wire [703:0] show_boxes
+    output wire [351:0] show_boxes
 );
 
     // =======================================================================
@@ -32,14 +32,14 @@ module mtd_video_select (
     reg  [15:0]  list_tag;
     reg          list_segmented;
     reg  [6:0]   list_count;
-    reg  [703:0] list_boxes;
+    reg  [351:0] list_boxes;
     reg  [21:0]  corner;
-    reg  [15:0]  box_select;
+    reg  [7:0]   box_select;
     reg          publish;
     reg          list_valid;
     reg  [15:0]  held_tag;
     reg  [4:0]   held_count;
-    reg  [703:0] held_boxes;
+    reg  [351:0] held_boxes;
     integer      b;
 
     // Boxes are written through a one-hot pointer, and a list is published
@@ -50,20 +50,20 @@ module mtd_video_select (
             list_tag       <= 16'd0;
             list_segmented <= 1'b0;
             list_count     <= 7'd0;
-            list_boxes     <= 704'd0;
+            list_boxes     <= 352'd0;
             corner         <= 22'd0;
-            box_select     <= 16'd1;
+            box_select     <= 8'd1;
             publish        <= 1'b0;
             list_valid     <= 1'b0;
             held_tag       <= 16'd0;
             held_count     <= 5'd0;
-            held_boxes     <= 704'd0;
+            held_boxes     <= 352'd0;
         end else begin
             publish <= payload_take && payload_last;
             if (publish) begin
                 list_valid <= list_segmented;
                 held_tag   <= list_tag;
-                held_count <= list_count > 7'd16 ? 5'd16 : list_count[4:0];
+                held_count <= list_count > 7'd8 ? 5'd8 : list_count[4:0];
                 held_boxes <= list_boxes;
             end
 
@@ -76,14 +76,14 @@ module mtd_video_select (
                 if (word_index == 8'd3)
                     list_count <= payload_data[22:16];
                 if (word_index < 8'd12)
-                    box_select <= 16'd1;
+                    box_select <= 8'd1;
                 else if (!word_index[0])
                     corner <= {payload_data[10:0], payload_data[26:16]};
                 else begin
-                    for (b = 0; b < 16; b = b + 1)
+                    for (b = 0; b < 8; b = b + 1)
                         if (box_select[b])
                             list_boxes[b*44 +: 44] <= {payload_data[10:0], payload_data[26:16], corner};
-                    box_select <= {box_select[14:0], 1'b0};
+                    box_select <= {box_select[6:0], 1'b0};
                 end
             end
         end
@@ -101,7 +101,7 @@ module mtd_video_select (
     wire         choice_valid = use_list || newest_good_valid;
     wire [15:0]  choice_tag   = use_list ? held_tag : newest_good_tag;
     wire [4:0]   choice_count = use_list ? held_count : 5'd0;
-    wire [725:0] choice       = {choice_valid, choice_tag, choice_count, held_boxes};
+    wire [373:0] choice       = {choice_valid, choice_tag, choice_count, held_boxes};
     wire         ready;
     reg  [17:0]  last_state;
     reg          send;
@@ -129,10 +129,10 @@ module mtd_video_select (
     // =======================================================================
 
     wire         arrived;
-    wire [725:0] arrived_data;
-    reg  [725:0] shown;
+    wire [373:0] arrived_data;
+    reg  [373:0] shown;
 
-    mtd_handshake #(.WIDTH(726)) crossing (
+    mtd_handshake #(.WIDTH(374)) crossing (
         .src_clk   (clk),
         .src_reset (reset),
         .src_valid (send),
@@ -146,14 +146,14 @@ module mtd_video_select (
 
     always @(posedge vid_clk or posedge vid_reset)
         if (vid_reset)
-            shown <= 726'd0;
+            shown <= 374'd0;
         else if (arrived)
             shown <= arrived_data;
 
-    assign show_valid = shown[725];
-    assign show_tag   = shown[724:709];
-    assign show_count = shown[708:704];
-    assign show_boxes = shown[703:0];
+    assign show_valid = shown[373];
+    assign show_tag   = shown[372:357];
+    assign show_count = shown[356:352];
+    assign show_boxes = shown[351:0];
 
 endmodule
 

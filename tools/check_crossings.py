@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import hashlib
 import io
 import json
 import os
@@ -43,7 +44,6 @@ class CheckError(Exception):
 # ---------------------------------------------------------------------------
 
 def read_clocks(path):
-    """Clock name to (period in ns, net name) from the flow's clock table."""
     try:
         with open(path, encoding="utf-8") as handle:
             lines = handle.read().splitlines()
@@ -100,7 +100,6 @@ class ClockMap:
         return self.clocks[clock][0]
 
     def name(self, net):
-        """Clock name of a clock net or report event, None when unknown."""
         net = plain_net(net)
         if net not in self.cache:
             found = [clock for clock, (_, clock_net) in self.clocks.items()
@@ -114,7 +113,6 @@ class ClockMap:
 # ---------------------------------------------------------------------------
 
 def parse_list_tables(path):
-    """Every list-table of a reStructuredText file as (line, rows of cells)."""
     try:
         with open(path, encoding="utf-8") as handle:
             lines = handle.read().split("\n")
@@ -163,7 +161,6 @@ def parse_list_tables(path):
 
 
 def read_crossings(path):
-    """Rows of every crossing table, checked for form."""
     rows = []
     for start, table in parse_list_tables(path):
         if not table or "Instance" not in table[0]:
@@ -193,7 +190,6 @@ def read_crossings(path):
 
 
 def channel_counts(path):
-    """Channels of each variant from the variant table of the specification."""
     try:
         with open(path, encoding="utf-8") as handle:
             lines = handle.read().splitlines()
@@ -220,7 +216,6 @@ def channel_counts(path):
 
 
 def expand(rows, variant, spec_path):
-    """One crossing for every copy of every row."""
     counts = None
     crossings = []
     for row in rows:
@@ -348,7 +343,6 @@ class Netlist:
         return self.names.get(bit, f"net {bit}")
 
     def all_names(self, bit):
-        """Name of a net and every name that synthesis gave the same net."""
         name = self.net_name(bit)
         return self.aliases.get(name, (name,))
 
@@ -368,7 +362,6 @@ class Netlist:
         return clock
 
     def domain(self, cell_name):
-        """Clock of a register, or None for a cell that holds no state."""
         if cell_name not in self.domains:
             cell = self.cells[cell_name]
             kind = cell["type"]
@@ -406,7 +399,6 @@ class Netlist:
         return self.clock_of(cell_name, side)
 
     def data_pins(self, cell_name):
-        """Connected, non-constant data inputs of a register."""
         cell = self.cells[cell_name]
         pins = [pin for pin in ("DI", "M", "CE") if not self.is_constant(self.net(cell_name, pin))]
         if cell.get("parameters", {}).get("SRMODE", "ASYNC").strip() != "ASYNC" \
@@ -445,7 +437,6 @@ class Netlist:
         raise CheckError(f"{self.path}: cell {cell_name} of type {kind} is not supported by the check")
 
     def comb_inputs(self, cell_name, port):
-        """Input pins that reach a combinational output pin."""
         cell = self.cells[cell_name]
         directions = cell.get("port_directions", {})
         mode = cell.get("parameters", {}).get("MODE", "").strip()
@@ -456,7 +447,6 @@ class Netlist:
                 if direction != "output" and pin not in skip and cell["connections"].get(pin)]
 
     def net_tags(self, bit):
-        """Set of sources that reach a net through combinational cells."""
         if bit in self.tags:
             return self.tags[bit]
         path = set()
@@ -502,7 +492,6 @@ class Netlist:
         return self.tags[bit]
 
     def foreign_sources(self, bit, clock):
-        """Registers and memories of another clock that reach a net, by name."""
         found = set()
         seen = set()
         stack = [bit]
@@ -629,7 +618,6 @@ class Report:
         self.clock_map = clock_map
 
     def arrival(self, cell, port):
-        """(min, max) arrival at a register pin over every launch, or None."""
         entries = self.entries.get((cell, port))
         if not entries:
             return None
@@ -662,7 +650,6 @@ class Checker:
 
     # synchronizer roles
     def roles(self):
-        """Synchronizer path to (crossing, role, source clock, destination clock)."""
         roles = {}
         for crossing in self.crossings:
             path = crossing["path"]
@@ -687,7 +674,6 @@ class Checker:
         return roles
 
     def first_stages(self):
-        """Synchronizer path to its first-stage registers, found by net name."""
         found = {}
         for cell_name, cell in self.netlist.cells.items():
             if cell["type"] != "TRELLIS_FF":
@@ -732,6 +718,7 @@ class Checker:
         period = self.clock_map.period(dest)
         listed = set(crossing["sources"])
         clocked, unknown, board = [], [], []
+        seen = set()
         for cell_name in (first, second):
             claimed.add((cell_name, "LSR"))
             if self.netlist.domain(cell_name) != dest:
@@ -744,11 +731,7 @@ class Checker:
             launches = {tag[1] for tag in tags if tag[0] == "clk"}
             if any(tag[0] == "async" for tag in tags):
                 launches.add(BOARD_RESET)
-            seen = launches - {dest}
-            for clock in sorted(seen - listed):
-                self.fail(f"row {crossing['row']}: {sync_path} is reset from {clock}, which the row does not list")
-            for clock in sorted(listed - seen):
-                self.fail(f"row {crossing['row']}: {sync_path} lists {clock}, which does not reach its reset")
+            seen |= launches - {dest}
 
             entries = self.report.entries.get((cell_name, "LSR"))
             if not entries:
@@ -768,6 +751,11 @@ class Checker:
             else:
                 clocked += [high for _, high in entries[1:]]
 
+        for clock in sorted(seen - listed):
+            self.fail(f"row {crossing['row']}: {sync_path} is reset from {clock}, which the row does not list")
+        for clock in sorted(listed - seen):
+            self.fail(f"row {crossing['row']}: {sync_path} lists {clock}, which does not reach its reset")
+
         texts = []
         if clocked:
             texts.append(self.measure("reset a", max(clocked), period, crossing))
@@ -783,7 +771,6 @@ class Checker:
         return ", ".join(texts)
 
     def first_stage_arrivals(self, crossing, sync_path, stages, source, dest):
-        """Per bit (min, max) arrival at the first stage, or None after a failure."""
         arrivals = []
         for cell_name, name, _ in stages:
             clock = self.netlist.domain(cell_name)
@@ -795,7 +782,7 @@ class Checker:
                 self.fail(f"row {crossing['row']}: {name} has {len(pins)} data inputs")
                 return None
             bit = self.netlist.net(cell_name, pins[0])
-            driver, driver_port = self.netlist.driver[bit]
+            driver, _ = self.netlist.driver[bit]
             if self.netlist.cells[driver]["type"] != "TRELLIS_FF":
                 self.fail(f"row {crossing['row']}: {name} is fed through logic ({driver}), not straight from a register")
                 return None
@@ -829,7 +816,8 @@ class Checker:
                 self.fail(f"unlisted synchronizer {sync_path} ({names})")
         for sync_path, (crossing, role, _, _) in sorted(roles.items()):
             if sync_path not in found:
-                self.fail(f"row {crossing['row']}: listed {role} synchronizer {sync_path} not found in the routed netlist")
+                kind = crossing["structure"] if role in ("level", "reset") else f"{role} synchronizer"
+                self.fail(f"row {crossing['row']}: listed {kind} {sync_path} not found in the routed netlist")
 
         # synchronizer stages
         for sync_path, (crossing, role, source, dest) in sorted(roles.items()):
@@ -1019,7 +1007,6 @@ def summary(checker):
 # ---------------------------------------------------------------------------
 
 def check(args, delays=(), connects=()):
-    """Run the check and return the number of failures."""
     synth = getattr(args, "synth", None)
     try:
         clock_map = ClockMap(read_clocks(args.clocks))
@@ -1088,6 +1075,19 @@ def self_test():
         return 1
 
     failed = 0
+    try:
+        with open(os.path.join(base, "report.json"), encoding="utf-8") as handle:
+            inputs = json.load(handle).get("inputs", {})
+        for name, digest in sorted(inputs.items()):
+            with open(os.path.join(ROOT, name), "rb") as handle:
+                if hashlib.sha256(handle.read()).hexdigest() != digest:
+                    raise CheckError(f"{name} changed since the cases were made, run tests/cases/crossings/make_cases.py")
+        if not inputs:
+            raise CheckError("the base report does not record the inputs it was made from")
+    except (OSError, ValueError, CheckError) as error:
+        print(f"FAIL  base: {error}")
+        failed += 1
+
     for case in cases:
         folder = os.path.join(CASES, case)
         try:

@@ -13,8 +13,7 @@ The plan of the detector was reviewed before design work by reading it against
 the requirements and working concrete cases through it. A second review of
 the plan added the cases R15 to R18. Each fault that was shown is listed below
 with its severity, the fix that the specification carries and the test or
-run that covers it. A test marked *planned* does not exist yet, and its status
-is given in the README.
+run that covers it. Whether each test passes is given in the README.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +31,9 @@ is given in the README.
      - critical
      - Tile pitch 2R + 11, search to R + 1, accept offsets up to R
        (specification 4.1).
-     - Model tests ``matcher_pan_limit_x``, ``_y`` and ``_diagonal``.
-       Top-level test ``pan_limit`` (planned).
+     - Model test ``matcher_pan_at_range`` (x, y and diagonal) and
+       ``matcher_pan_beyond_range``. Matcher unit testbench pans of exactly
+       R. Top-level scenario ``pan_limit``.
    * - R2
      - The camera clock stops after line 300 and returns 25 ms later inside
        the next frame. The counters resume at line 301 and a spliced frame
@@ -41,7 +41,8 @@ is given in the README.
      - critical
      - Abort carrying the camera frame number, taken only by that frame.
        Good mark only for exact geometry (specification 9.1).
-     - Top-level test ``camera_stop_line300`` (planned).
+     - Camera unit testbench clock-stop recipe. Top-level scenario
+       ``camera_stop_line300``.
    * - R3
      - A uniform 12-pixel mover at 1 to 3 pixels a frame leaves strips that a
        large median erases, and faster movers leave two boxes.
@@ -49,57 +50,61 @@ is given in the README.
      - Reference distance k from 1 to 4 with composed motion, median and
        dilation windows of 3, 5 or 7 with a vote count, boxes shrunk by the
        dilation radius (specification 5.7, 6.3).
-     - Model test ``segmenter_mover_speeds``. Quality runs in the
-       verification document.
+     - Model test ``mover_speeds``. Quality runs in the run record on the
+       wide dilation defaults.
    * - R4
      - A reset of one domain during an outstanding register write leaves the
        toggle handshake out of step, so a write is lost or replayed.
      - major
      - Both sides of every crossing reset from the OR of both raw resets
        (specification 3.2).
-     - Top-level tests ``reset_<domain>`` at each toggle parity (planned).
+     - Pair buffer unit testbench resets of each side at each parity.
+       Top-level scenarios ``reset_<domain>``.
    * - R5
      - The sensor stops its syncs with the clock running, and the loss is
        reported 75 ms later, after two frame periods.
      - major
      - Line time-out of four line periods and a status datagram on every
        change of loss state (specification 9.2).
-     - Top-level test ``sync_stop_phases`` (planned).
+     - Top-level scenario ``sync_stop_phases``.
    * - R6
      - A lattice of 5 x 5 changed blocks every 8 pixels gives 32,400
        components, and a labeller without recycling runs out of labels.
      - major
      - Label recycling, table of L labels, defined list order and overflow
        rule shared by model and RTL (specification 6.4, 6.5).
-     - Model test ``segmenter_lattice_overflow``. Segmenter unit test
-       against the model (planned).
+     - Model tests ``lattice`` and ``comb``. Segmenter back-end unit
+       testbench with the 5 x 5 lattice, combs and a 32-label table.
    * - R7
      - A register write during segmentation takes effect at a row set by
        arbitration, so the list differs from the model's.
      - major
      - Configuration snapshot at each start of frame, carried with the frame
        (specification 8.2).
-     - Top-level test ``register_write_random`` (planned).
+     - Matcher unit testbench snapshot checks. Top-level scenario
+       ``register_write_random``.
    * - R8
      - Nothing in CI notices a pin moved to another legal ball, a divided
        FREQUENCY or a changed speed grade.
      - major
      - Constraint check against the pin table, the I/O database, the clock
        table and the flow command table.
-     - ``tools/test_check_constraints.sh`` with its bad cases.
+     - ``tools/test_check_constraints.py`` with its 55 bad cases, and the
+       planted faults F1 and F2.
    * - R9
      - The LUT table copied the requirements' unit estimates, while one SAD
        unit a channel gives far smaller matchers.
      - major
      - Figures derived from the architecture and replaced by synthesis
        (specification 12.4).
-     - Synthesis report per variant in the results document.
+     - Synthesis and place-and-route records in ``runs/``.
    * - R10
      - Video locked the newest frame, so a box was drawn up to 32 pixels away
        from its mover during a pan.
      - minor
      - Video takes the frame named by the newest list (specification 11).
-     - Top-level video check (planned).
+     - Not covered. Video out is partial, and no test checks box
+       placement against the displayed frame.
    * - R11
      - The parabola needs the score one candidate row above a new best, which
        was not stored.
@@ -112,21 +117,23 @@ is given in the README.
      - minor
      - 64-pixel, 16-word bursts through a strip cache (specification 6.1,
        7.2).
-     - Full-length variant A run reporting efficiency and overfetch
-       (planned).
+     - Segmenter front-end unit testbench overfetch figures and SDRAM unit
+       testbench efficiency. No full-length run yet.
    * - R13
      - The xorshift sampler sticks at zero when seed, channel and frame mix to
        zero.
      - minor
      - A zero state is replaced by 0x9E3779B9 (specification 5.2).
-     - Model test ``sampler_seed_zero``. Top-level test ``seed_zero``
-       (planned).
+     - Model tests ``sampler_seed_zero_is_never_zero`` and
+       ``sampler_seed_mixes_to_zero``. Fitter unit testbench seed 0 on
+       channels 0 and 1. Top-level scenario ``seed_zero``.
    * - R14
      - Camera geometry sampled at start of frame without a handshake can be
        taken half old and half new.
      - minor
      - Geometry crosses as one held block taken at VSYNC (specification 10).
-     - Top-level test ``geometry_change`` (planned).
+     - Camera unit testbench geometry recipe. Top-level scenario
+       ``geometry_change``.
    * - R15
      - A 12-pixel mover at 5 pixels a frame with k = 4 marks both its new
        place and the place it left, 8 pixels apart, so a false box leaves
@@ -135,7 +142,7 @@ is given in the README.
      - A second reference at distance 2k, and a pixel is changed only when
        it differs from both (specification 6.2). Traffic, slots and latency
        recomputed (specification 7.1, 12).
-     - Model test ``segmenter_vacated_place``.
+     - Model test ``mover_second_reference``.
    * - R16
      - A gray pointer bounded only by the destination period can arrive with
        bit skew above one source period and be sampled as a count that was
@@ -144,18 +151,20 @@ is given in the README.
      - The crossing check bounds the skew between the bits of every gray
        pointer to less than one source period, and the arrival to one
        destination period (specification 1.2).
-     - Crossing check on the routed design (planned).
+     - ``tools/check_crossings.py`` on the routed design.
    * - R17
      - One invalid fit enters the composed motion of later frames that are
        reported valid, and their warps are off across the frame.
      - major
      - The distance is limited by the consecutive valid fits ending at the
        frame (specification 5.7).
-     - Model test ``channel_invalid_fit_breaks_chain``.
+     - Model tests ``channel_invalid_fit_in_middle`` and
+       ``channel_bad_frame_breaks_chain``. Motion unit testbench.
    * - R18
      - A short frame is followed two lines later by a whole frame. The loss
        flag returns after the new frame has started and discards it.
      - major
      - Short frames are ended in the camera domain, and an abort applies
        only to the frame whose number it carries (specification 9.1).
-     - Top-level test ``short_frame_then_whole`` (planned).
+     - Camera unit testbench short-frame recipe. Top-level scenario
+       ``short_frame_then_whole``.

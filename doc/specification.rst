@@ -124,7 +124,9 @@ good        11      with eof, the frame is whole
 ==========  ======  ==================================================
 
 A frame that ends bad is closed by one word with eof set and good clear,
-which carries no pixel. Every unit processes a frame as it arrives and acts on
+which carries no pixel. A frame that ends bad before its first pixel is sent
+as one word with sof and eof set and good clear, so that every loss reaches
+the core and restarts its chain. Every unit processes a frame as it arrives and acts on
 the status at eof. Each channel counts the frames that start on the pixel side
 in a 16-bit frame tag, which is incremented at every sof, so a bad frame also
 uses a tag.

@@ -38,6 +38,7 @@ module mtd_cam_capture (
     localparam FIFO_DEPTH_LOG2 = 4;
 
     localparam [`STREAM_WIDTH-1:0] CLOSE_WORD = `STREAM_WIDTH'h400;
+    localparam [`STREAM_WIDTH-1:0] EMPTY_WORD = `STREAM_WIDTH'h500;
 
     // =======================================================================
     // Crossing resets
@@ -206,6 +207,7 @@ module mtd_cam_capture (
     reg         line_open;
     reg         sof_sent;
     reg         close_pending;
+    reg         pending_empty;
     reg  [10:0] pixel_count;
     reg  [10:0] line_count;
     reg  [10:0] last_pixel;
@@ -233,13 +235,17 @@ module mtd_cam_capture (
     wire frame_done  = pixel_write & ~fifo_busy & line_end & last_row;
     wire frame_bad   = short_frame | aborted | short_line | long_line | overflow;
 
-    // A frame that ends bad owes the pixel side its closing word. The word
-    // waits while the FIFO is busy, and no frame starts until it is out.
-    wire close_owed  = (frame_bad & sof_sent) | close_pending;
+    // A frame that ends bad owes the pixel side its closing word. A frame
+    // that ends bad before its first pixel is sent as one empty word with
+    // sof and eof, so that every loss reaches the core and restarts its
+    // chain. The word waits while the FIFO is busy, and no frame starts
+    // until it is out.
+    wire close_owed  = frame_bad | close_pending;
+    wire close_empty = close_pending ? pending_empty : ~sof_sent;
     wire frame_start = frame_sync & geometry_known & ~(close_owed & fifo_busy);
 
     wire                     fifo_write = ~fifo_busy & (pixel_write | close_owed);
-    wire [`STREAM_WIDTH-1:0] fifo_word  = close_owed ? CLOSE_WORD
+    wire [`STREAM_WIDTH-1:0] fifo_word  = close_owed ? (close_empty ? EMPTY_WORD : CLOSE_WORD)
                                         : {line_end & last_row, line_end & last_row,
                                            line_end, ~sof_sent, sample_pixel};
 
@@ -258,12 +264,15 @@ module mtd_cam_capture (
             line_open     <= 1'b0;
             sof_sent      <= 1'b0;
             close_pending <= 1'b0;
+            pending_empty <= 1'b0;
             pixel_count   <= 11'd0;
             line_count    <= 11'd0;
             last_pixel    <= 11'd0;
             last_line     <= 11'd0;
         end else begin
             close_pending <= close_owed & fifo_busy;
+            if (close_owed & fifo_busy & ~close_pending)
+                pending_empty <= ~sof_sent;
 
             if (frame_start) begin
                 frame_active <= 1'b1;

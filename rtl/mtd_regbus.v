@@ -263,7 +263,6 @@ module mtd_regbus (
             end
         end else begin
             bus_done          <= 1'b0;
-            sys_reset_request <= 1'b0;
             geometry_valid0   <= 1'b0;
             geometry_valid1   <= 1'b0;
 
@@ -294,8 +293,11 @@ module mtd_regbus (
                         end
                         8'h0C: begin
                             bus_read_data <= {26'd0, domain_reset_hold};
-                            if (bus_write)
-                                sys_reset_request <= bus_write_data[8];
+                            // The request stays set until the reset it asks
+                            // for clears it, because the clock that stretches
+                            // it runs at a fifth of this one.
+                            if (bus_write && bus_write_data[8])
+                                sys_reset_request <= 1'b1;
                         end
                         8'h10: begin
                             bus_read_data <= status_period_register;

@@ -449,6 +449,7 @@ struct Request {
     std::vector<Operation> operations;
     std::string            purpose;
     bool                   may_be_lost = false;
+    uint64_t               earliest = 0;
     std::function<void(const std::vector<uint32_t> &reply)> done;
 };
 
@@ -493,7 +494,7 @@ private:
     void frame_received(const std::vector<uint8_t> &wire, uint64_t start, uint64_t end);
     void detection_received(const std::vector<uint32_t> &payload, uint64_t start, uint64_t end);
     void status_received(const std::vector<uint32_t> &payload, uint64_t start, uint64_t end);
-    void reply_received(const std::vector<uint32_t> &payload, uint64_t end);
+    void reply_received(const std::vector<uint32_t> &payload);
     bool host_idle() const { return !outstanding_ && requests_.empty() && rx_frames_.empty() && !rx_active_; }
     Operation write_op(const std::string &name, uint32_t value);
     Operation read_op(const std::string &name);
@@ -608,6 +609,7 @@ private:
 
     // datagrams
     std::vector<Status> statuses_;
+    std::map<int, bool> side_requests_;
     int      status_sequence_ = -1;
     int      detections_ = 0;
     uint32_t status_period_us_ = 33333;
@@ -636,8 +638,8 @@ private:
     uint8_t  last_raw_ = 0;
     uint32_t pair_drops_ = 0;
     uint32_t toggles_before_ = 0;
-    bool     last_reset_[6] = {false, false, false, false, false, false};
-    uint64_t reset_rise_[6] = {0, 0, 0, 0, 0, 0};
+    bool     last_reset_[7] = {false, false, false, false, false, false, false};
+    uint64_t reset_rise_[7] = {0, 0, 0, 0, 0, 0, 0};
     struct Window { uint64_t start = 0, end = 0; int domain = 0; };
     std::vector<Window> reset_windows_;
     struct ResetCase {
@@ -1012,7 +1014,7 @@ void Bench::camera_edge(int channel)
 // ===========================================================================
 // Reset watch
 // ===========================================================================
-// Domains: 0 sys, 1 pix, 2 fit, 3 vid, 4 eth_rx, 5 camera 0 or 1.
+// Domains: 0 sys, 1 pix, 2 fit, 3 vid, 4 eth_rx, 5 camera 0, 6 camera 1.
 
 void Bench::watch_resets()
 {
@@ -1039,9 +1041,10 @@ void Bench::watch_resets()
         last_raw_ = raw;
     }
     toggles_before_ = toggles_now();
-    bool level[6] = {(bool)dut_->reset_sys, (bool)dut_->reset_pix, (bool)dut_->reset_fit,
-                     (bool)dut_->reset_vid, (bool)dut_->reset_eth, (bool)(dut_->reset_cam != 0)};
-    for (int d = 0; d < 6; d++) {
+    bool level[7] = {(bool)dut_->reset_sys, (bool)dut_->reset_pix,        (bool)dut_->reset_fit,
+                     (bool)dut_->reset_vid, (bool)dut_->reset_eth,        (bool)(dut_->reset_cam & 1),
+                     (bool)(dut_->reset_cam & 2)};
+    for (int d = 0; d < 7; d++) {
         if (level[d] == last_reset_[d])
             continue;
         last_reset_[d] = level[d];
@@ -1360,7 +1363,7 @@ void Bench::frame_received(const std::vector<uint8_t> &wire, uint64_t start, uin
         if (datagram.to.mac != HOST_MAC || datagram.to.ip != HOST_IP || datagram.to.port != REQUEST_PORT)
             results_.fail("register reply sent to %012llx %08x port %u", (unsigned long long)datagram.to.mac,
                           datagram.to.ip, datagram.to.port);
-        reply_received(datagram.payload, end);
+        reply_received(datagram.payload);
         return;
     }
     if (!host_macs_.count(datagram.to.mac) || datagram.to.ip != expected_host_ip_ || datagram.to.port != HOST_PORT)
@@ -1475,9 +1478,27 @@ void Bench::status_received(const std::vector<uint32_t> &p, uint64_t start, uint
     statuses_.push_back(s);
 }
 
-void Bench::reply_received(const std::vector<uint32_t> &p, uint64_t end)
+void Bench::reply_received(const std::vector<uint32_t> &p)
 {
-    (void)end;
+    if (p.size() < 2) {
+        results_.fail("register reply of %zu words", p.size());
+        return;
+    }
+
+    // Requests sent around an eth_rx reset outside the request queue: the
+    // one in flight across the reset must get no reply, the one in the
+    // first clock after it may be answered or refused as busy.
+    auto side = side_requests_.find((int)(p[1] >> 16));
+    if (side != side_requests_.end()) {
+        bool good = p.size() == 4 && ((p[2] >> 16) & 0xFF) == 0;
+        if (side->second)
+            results_.check(good, "reply to the request after the eth_rx reset has status %u", (p[2] >> 16) & 0xFF);
+        else
+            results_.fail("the request in flight across the eth_rx reset was answered");
+        results_.note("reply to side request 0x%04x at %.3f us", side->first, now_ / 1e6);
+        side_requests_.erase(side);
+        return;
+    }
     if (!outstanding_) {
         results_.fail("register reply with no request outstanding");
         return;
@@ -1561,7 +1582,8 @@ void Bench::pump_requests()
         }
         return;
     }
-    if (requests_.empty() || rx_active_ || !rx_frames_.empty() || rx_hold_for_reset_)
+    if (requests_.empty() || rx_active_ || !rx_frames_.empty() || rx_hold_for_reset_
+        || now_ < requests_.front().earliest)
         return;
     current_ = std::move(requests_.front());
     requests_.pop_front();
@@ -1815,7 +1837,7 @@ void Bench::start_reset(const scn::Line &line)
         {"cam0", {0, 0}}, {"cam1", {1, 1}}, {"pix", {2, 2}}, {"fit", {3, 3}},
         {"eth_rx", {4, 4}}, {"vid", {5, 5}}, {"sys", {8, 6}}};
     static const std::map<std::string, int> watch = {{"sys", 0}, {"pix", 1}, {"fit", 2}, {"vid", 3},
-                                                     {"eth_rx", 4}, {"cam0", 5}, {"cam1", 5}};
+                                                     {"eth_rx", 4}, {"cam0", 5}, {"cam1", 6}};
     if (w.size() != 7 || !bits.count(w[1])) {
         results_.fail("%s:%d: reset <domain> <channel> <frame> <row> <parity> <hold us>", scenario_.path.c_str(),
                       line.number);
@@ -1934,8 +1956,9 @@ void Bench::poll_resets()
             send_request(request);
             if (rc.domain == "eth_rx") {
                 // a request right behind, still arriving when the reset hits
-                std::vector<uint32_t> payload = {MAGIC << 16 | 0x10u << 8 | 0x01u, 0xEEEE0001u, 1u << 24 | 0x0034u,
+                std::vector<uint32_t> payload = {MAGIC << 16 | 0x10u << 8 | 0x01u, 0xEE010001u, 1u << 24 | 0x0034u,
                                                  0x0BAD0BADu};
+                side_requests_[0xEE01] = false;
                 net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
                 rx_frames_.push_back(net::udp_frame(from, to, ip_identification_++, payload));
             }
@@ -1964,6 +1987,12 @@ void Bench::poll_resets()
                 again.operations.push_back(reset_access(rc));
                 again.operations.push_back(write_op("domain_reset", rc.bit == 8 ? 0x100u : (1u << rc.bit)));
                 again.may_be_lost = rc.domain == "sys";
+                // Each retry starts its frame one receive clock later in the
+                // board clock period than the last, so the write meets every
+                // phase of the board clock.
+                const uint64_t board = (uint64_t)board_clock_.period_ps();
+                again.earliest = (now_ / board + 1) * board
+                               + (uint64_t)(rc.attempts % 5) * (uint64_t)eth_clock_.period_ps();
                 send_request(again);
             }
             break;
@@ -2017,8 +2046,9 @@ void Bench::reset_edges(uint8_t raw, uint8_t raw_last)
             if (rc.domain == "eth_rx") {
                 // This request waits for the end of the reset and starts in
                 // the first receive clock after it.
-                std::vector<uint32_t> payload = {MAGIC << 16 | 0x10u << 8 | 0x01u, 0xEEEE0001u,
+                std::vector<uint32_t> payload = {MAGIC << 16 | 0x10u << 8 | 0x01u, 0xEE020001u,
                                                  0u << 24 | 0x0034u, 0u};
+                side_requests_[0xEE02] = true;
                 net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
                 rx_frames_.push_back(net::udp_frame(from, to, ip_identification_++, payload));
             }
@@ -2088,7 +2118,7 @@ bool Bench::expected_registers(int channel, int register_epoch, unsigned generat
 {
     mtd_registers_default(&regs);
     for (const WriteEntry &e : writes_[channel]) {
-        if (e.register_epoch != register_epoch || (e.generation & 0xFF) == 0xFFFFFFFF)
+        if (e.register_epoch != register_epoch)
             continue;
         if (e.generation > generation)
             break;
@@ -2506,7 +2536,8 @@ void Bench::finish_checks()
             whole++;
             bool excused = false;
             for (const Window &w : reset_windows_)
-                if (s.vsync_time <= w.end + 50 * US && s.end_time + 2 * frame_ps >= w.start)
+                if ((w.domain == 0 || w.domain == 1 || w.domain == 5 + ch) && s.vsync_time <= w.end + 50 * US
+                    && s.end_time + 2 * frame_ps >= w.start)
                     excused = true;
             for (const GeometryStep &g : geometry_steps_)
                 if (g.channel == ch && (g.width != variant_.width || g.height != variant_.height))

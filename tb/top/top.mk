@@ -110,10 +110,13 @@ $(foreach v,S T A B,$(eval $(call top_variant,$(v))))
 
 .PHONY: top-ci top-full top-fault $(foreach v,S T A B,top-build-$(v) top-run-$(v))
 
-# S and T runs may go side by side under make -j.
-top-ci: top-run-S top-run-T
-
-top-full: top-run-A top-run-B
+# Both variants run and print their summaries even when the first fails;
+# under make -j the scenarios of each variant run side by side.
+top-ci top-full:
+	@status=0; \
+	 for v in $(if $(filter top-ci,$@),S T,A B); do \
+	     $(MAKE) --no-print-directory -f tb/top/top.mk top-run-$$v || status=1; \
+	 done; exit $$status
 
 # ===========================================================================
 # Planted fault, which the testbench must catch

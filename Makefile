@@ -33,6 +33,9 @@ synth-check:
 faults:
 	python3 tools/faults/run.py --table tests/faults/faults.csv
 
+crossing-test:
+	python3 tools/check_crossings.py --self-test
+
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI
 # ---------------------------------------------------------------------------
@@ -43,7 +46,8 @@ pnr-all:
 	$(MAKE) -j8 $(foreach v,A B,$(foreach s,$(SEEDS),pnr-$(v)-$(s)))
 
 pnr-%:
-	$(MAKE) -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) pnr pack report-check
+	-$(MAKE) -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) pnr
+	$(MAKE) -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) report-check crossing-check pack
 
 quality:
 	sh tools/run_quality.sh

@@ -139,13 +139,13 @@ cam0_clk for c = 0 and cam1_clk for c = 1. ``<i>`` stands for 0 to 2.
 2.1 Resets
 ----------
 
-Every domain reset is released through a reset synchronizer. The board reset,
-which is the reset_n pin and the PLL lock, reaches every synchronizer of the
-shell asynchronously and is listed where it reaches one directly. The
-``domain_reset`` register bits (sys_clk) and the stretched system reset
-request (clk_25m) reach them through the raw domain resets. The crossing
-resets of the camera capture, the Ethernet receiver and the list ports are
-each built from the two synchronized resets of their sides.
+Every domain reset is released through a reset synchronizer (X1 to X9). The
+board reset, which is the reset_n pin and the PLL lock, reaches each of them
+through logic and with no register. The ``domain_reset`` register bits
+(sys_clk) and the stretched system reset request (clk_25m) reach them through
+the same raw domain resets. The crossing resets of the camera capture, the
+Ethernet receiver and the list ports (X10 to X17) are each built from the two
+synchronized resets of their sides.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +403,15 @@ The crossings of the register file and of the time base are listed below.
      - clk_25m
      - two-stage synchronizer
      - ``shell.clocks.sync_request``
-     - system reset request, a pulse of one sys_clk period
+     - system reset request, held until the system reset clears it
      - a < 40.00
+   * - X49
+     - sys_clk
+     - vid_clk
+     - two-stage synchronizer
+     - ``shell.sync_video_enable``
+     - video out enable, control bit 2
+     - a < 13.47
    * - X31
      - sys_clk
      - pix_clk
@@ -544,7 +551,7 @@ below.
      - vid_clk
      - held-data handshake
      - ``shell.select.crossing``
-     - shown frame, tag, box count and 16 boxes, 726 bits
+     - shown frame, tag, box count and 8 boxes, 374 bits
      - request a < 13.47; acknowledge a < 8.00; data d < 26.94 + r
 
 2.6 Channel Core
@@ -650,7 +657,7 @@ The check fails on each of the following.
   bound whose text does not follow from the clock periods.
 * A missing or empty report, a report without detailed net timings, a netlist
   that cannot be read, or a cell type that the check does not know.
-* A first-stage register in the netlist that belongs to no row, and a row
+* A first-stage register in the netlist that belongs to no row, or a row
   whose first stage is not in the netlist.
 * A first stage clocked by another clock than its row says, fed through
   logic, fed from another clock than its row says, or without timing in the
@@ -697,5 +704,7 @@ seed 1 it is run as below, and the second command runs the cases.
     python3 tools/check_crossings.py --self-test
 
 The cases are generated from a small two-clock design by the script beside
-them. Each bad case must fail with the failure that its case file names, and
-the base case must pass.
+them, which runs yosys and nextpnr. Each bad case must fail with the failure
+that its case file names, and the base case must pass. The base case records
+the design files that it was made from, and the self-test fails when one of
+them has changed since.

@@ -6,6 +6,10 @@ SEED  ?= 1
 BUILD ?= build/$(VARIANT)
 
 .DELETE_ON_ERROR:
+
+# A run that misses timing exits with an error, and its routed design and
+# report are still needed by the report and crossing checks.
+.PRECIOUS: $(BUILD)/pnr_seed$(SEED).json $(BUILD)/report_seed$(SEED).json
 .PHONY: synth pnr pack pack-check lpf constraint-check constraint-test report-check FORCE
 
 FORCE:
@@ -50,7 +54,7 @@ $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_se
 	    --json $(BUILD)/synth.json \
 	    --write $(BUILD)/pnr_seed$(SEED).json \
 	    --textcfg $(BUILD)/mtd_seed$(SEED).config \
-	    --report $(BUILD)/report_seed$(SEED).json \
+	    --report $(BUILD)/report_seed$(SEED).json --detailed-timing-report \
 	    --placer static --router router2 --seed $(SEED) --ignore-rel-clk \
 	    --log $(BUILD)/pnr_seed$(SEED).log
 
@@ -103,4 +107,7 @@ constraint-test:
 	python3 tools/test_check_constraints.py
 
 report-check: $(BUILD)/report_seed$(SEED).json
-	python3 tools/check_constraints.py --report $(BUILD)/report_seed$(SEED).json --pnr-log $(BUILD)/pnr_seed$(SEED).log
+	python3 tools/check_constraints.py --report $(BUILD)/report_seed$(SEED).json --pnr-log $(BUILD)/pnr_seed$(SEED).log --require-fmax
+
+crossing-check: $(BUILD)/report_seed$(SEED).json
+	python3 tools/check_crossings.py --variant $(VARIANT) --report $(BUILD)/report_seed$(SEED).json --netlist $(BUILD)/pnr_seed$(SEED).json --synth $(BUILD)/synth.json

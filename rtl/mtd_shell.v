@@ -948,13 +948,22 @@ module mtd_shell (
         .show_boxes        (show_boxes)
     );
 
+    wire video_enable;
+
+    mtd_sync sync_video_enable (
+        .clk   (vid_clk),
+        .reset (reset_vid),
+        .in    (control[2]),
+        .out   (video_enable)
+    );
+
     mtd_video video (
         .clk                  (vid_clk),
         .reset                (reset_vid),
         .layout_b             (layout_b),
         .frame_width          (frame_width),
         .frame_height         (frame_height),
-        .enable               (control[2]),
+        .enable               (video_enable),
         .show_valid           (show_valid),
         .show_tag             (show_tag),
         .show_count           (show_count),

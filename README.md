@@ -20,13 +20,13 @@ arithmetic and is the reference for every testbench.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | design, formats, arithmetic, budgets |
-| `doc/interface.rst` | datagrams, registers, concurrent requests |
+| `doc/specification.rst` | design, formats, arithmetic, budgets, departures from the plan |
+| `doc/interface.rst` | datagrams, registers, outcome of concurrent requests |
 | `doc/pin_plan.rst` | pins, banks, I/O standards, clock pins |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/verification.rst` | sequence generator, scorer and quality bars |
-| `doc/sdram_timing.rst`, `doc/camera_timing.rst`, `doc/ethernet_timing.rst` | interface timing budgets |
 | `doc/crossings.rst` | clock crossings and their delay bounds |
+| `doc/sdram_timing.rst`, `doc/camera_timing.rst`, `doc/ethernet_timing.rst` | interface timing budgets, assumed figures marked |
 | `runs/` | records of the runs that decided something |
 
 ## Build and test
@@ -35,21 +35,96 @@ The test command is
 
     make test
 
-which runs the stages listed in `tests/stages.txt` and ends with one line
-`N passed, N failed`. CI calls it through `.ci/run`, which installs the
-Debian packages it needs and checks that the EDA tools of the machine image
-(Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog) are on the path.
-`build/` holds every output and may be a link to a cache folder.
+It runs the stages of `tests/stages.txt` (lint of both variants, the model's
+unit tests, the constraint check and its bad inputs, the model quality bars on
+the CI sequences, every unit testbench, the top-level testbench, synthesis and
+packing of both variants, and the planted faults) and ends with one line
+`N passed, N failed`. CI calls it through `.ci/run`, which installs the Debian
+packages it needs and checks that the EDA tools of the machine image (Yosys,
+nextpnr-ecp5, ecppack, Verilator, Icarus Verilog) are on the path. `build/`
+holds every output.
 
-The full-size runs are outside CI:
+Runs outside CI:
 
-    make full            # place and route of both variants on four seeds, quality runs
-    tools/run_quality.sh # model quality figures on the synthetic sequence set
+| Command | What it does |
+|---|---|
+| `make full` | place and route of both variants on seeds 1 to 4, packing, report check, quality runs |
+| `tools/run_quality.sh` | model detection, false-alarm and motion figures on the full sequence set |
+| `make -f tb/tb.mk tb-<unit> FULL=1` | a unit testbench at the full frame sizes |
+| `make -f tb/tb.mk tb-top-full` | the top-level testbench at full size |
+| `python3 tools/faults/run.py --table tests/faults/faults.csv` | the planted-fault campaign alone |
 
 ## Status
 
-STATUS_PLACEHOLDER
+The figures below come from the runs named in each row. Commit numbers refer
+to this repository's history.
+
+| Item | State | Figure and source |
+|---|---|---|
+| Specification, interface, pin plan, review table | written | `doc/` |
+| Pin plan and LPF, one pinout for both variants | met | 144 of 259 pins; `tools/check_constraints.py` passes and fails on each of 55 bad inputs |
+| Bit-exact C model | written | 61 unit cases pass, 1 listed miss (`make model-test`) |
+| Detection rate >= 0.9 on the model | met | A 0.982, B 0.985 (`runs/quality_defaults.rst`, model of 74ae77c) |
+| False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
+| Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.109 and 0.160 px (same run) |
+| RTL of both variants at full size | built | lint clean; every unit matches the model in its unit testbench |
+| Top-level testbench against the model | passing | 18 CI scenarios on the small geometries; one 4-frame full-size A run passed, worst latency 24.2 ms |
+| Latency <= 50 ms | met in simulation | worst 24.2 ms over 4 lists of a full-size A run; budget 35.8 ms (A) and 28.9 ms (B) in the specification |
+| Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` |
+| Unit timing out of context, a third above each clock | met except one unit | `runs/unit_timing.rst`; the detection list port misses 166 MHz |
+| Place and route of variant A, seed 1 | routed, timing not met | pix 68.1, sys 71.5, vid 70.0, cam1 69.4 MHz against 89.3, 125, 74.25, 74.25 (`runs/pnr_first.rst`, commit 6ae8ce2) |
+| Place and route of variant B, seed 1 | not finished | packed at 64,643 logic cells, 148 EBR, 86 multipliers |
+| Seeds 2 to 4, hold, bitstream, crossing bounds on the routed design | not run | |
+| Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`) |
+| Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
+
+The requirements estimated 42,000 and 55,000 LUTs. The measured figures are
+40,947 logic cells for A and 64,643 for B. The design is neither padded nor
+cut to reach the estimate.
 
 ## Known issues
 
-KNOWN_ISSUES_PLACEHOLDER
+- Timing is not closed. Variant A misses the pixel, system and video clocks
+  and one camera clock on the committed seed. Every worst path is routing
+  between the shell and a core or across the shell; the fixes are listed in
+  `runs/pnr_first.rst` and have not been made or run.
+- Variant B was not routed, and no seed other than 1 was run. Hold, I/O
+  timing and the routed-delay bounds of the clock crossings were not checked
+  on a routed design.
+- The detection list port misses its out-of-context target of 166 MHz on the
+  system clock by 2 to 9 percent, because Yosys maps the block RAM without its
+  output register.
+- The model test `matcher_subpixel_shift` fails and is listed as a known miss.
+  The SAD parabola of 9 x 9 blocks on smooth texture gives sub-pixel errors up
+  to 13/16 pixel against the test's bound of 2/16. The motion bar is still met
+  because the fit averages many pairs.
+- The diagonal pans of the quality set miss a 24-pixel uniform mover at 1
+  pixel a frame (17 frames in each variant), and the zoom sequence of A has
+  22 false alarms that were not examined.
+- The CI sequence set has no mover at 1 pixel a frame, so the CI quality stage
+  does not see the slow-mover misses of the full set.
+- The generator regenerates frames when the sequence file or the generator is
+  newer than them, by date, not by content.
+- Video out is partial. It draws only the first eight boxes of a list, and no
+  test checks box placement against the displayed frame (review row R10).
+  Sensor I2C, the MDIO master and ARP requests from the detector are not
+  built; ARP replies are.
+- The label table cannot overflow at the variants' table sizes, so overflow is
+  tested only on reduced tables.
+- A frame that starts less than 49 pixel clocks after a frame in flight at a
+  reset ended could be handed to the fitter as a new frame. Camera blanking
+  makes this unlikely, but the specification does not rule it out.
+- After 15 bad frames in a row, the slot of the newest good frame is
+  overwritten while video out may still show it.
+- An out-of-range fast camera clock ends frames bad but sets no loss cause.
+- Bursts discarded at a port reset are not counted, although the
+  specification asks for a count. A partly written burst can remain in SDRAM
+  after a pixel-domain reset.
+- The top-level testbench takes about 14 minutes on two cores, so the CI run
+  is above its twenty-minute aim. It is two-state, so unknown values after
+  reset are not seen; the four-state Icarus run of the whole design was not
+  made.
+- Coverage of the RTL lines, the smoke test on the synthesized netlist and
+  the full-length runs at the stated rates were not run.
+- Every interface timing budget rests on assumed figures, and no board
+  exists.

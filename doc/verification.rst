@@ -294,3 +294,57 @@ same motion moved 2 pixels in x or y. It fails when, at textured points away
 from movers, the median residual under the true motion is above half the
 smallest median under the moved ones. This checks the generator's motion
 convention independently of the model.
+
+2 Testbenches
+=============
+
+2.1 Unit Testbenches
+--------------------
+
+Each unit testbench is a Verilator C++ testbench, written from the
+specification apart from the unit's RTL, that compares the unit with the
+bit-exact model or with a computation of its own. Each prints one closing
+line ``N passed, N failed``, and each has a planted fault that it must catch
+(``make -f tb/tb.mk tb-<unit>-fault``). CI runs them on the small geometries
+S (one channel, 320 x 180, R = 16) and T (two channels, 256 x 144, R = 12),
+and ``FULL=1`` runs them at the sizes of variants A and B. The testbenches are
+listed below.
+
+=================  =============================================================
+Target             Checks
+=================  =============================================================
+tb-matcher         pairs and descriptors against the model, pans of exactly R,
+                   sub-pixel shifts, flat and bad frames, stream gaps
+tb-pair-buffer     bank handover and release between drifting clocks, resets
+                   of each side at each toggle parity
+tb-fitter          fit results against the model, seed 0, too few pairs,
+                   collinear pairs, fit cycles
+tb-motion          chain length, distance and composed maps against the chain
+                   rule, invalid fits and bad frames
+tb-core-pipeline   matcher, pair buffer, fitter and motion unit together
+                   against the model's trace records
+tb-seg-front       change mask against the model for pans, rotation and zoom
+                   at the envelope edge, port stalls and overfetch
+tb-seg-back        filters at every window and vote count, labelling of
+                   merging, recycling and overflowing patterns, payload words
+tb-segmenter       front and back end together on generated frames
+tb-sdram           SDRAM ports, arbiter, controller and behavioural SDRAM
+                   with a scoreboard, credit rule, refresh and resets
+tb-camera          capture, frame writer and health with faulty cameras,
+                   clock stops, geometry changes and resets
+tb-regbus          every register, clamping, events, configuration crossing
+tb-ethernet        datagram framing and checksums, priorities, drops,
+                   register requests and replies, ARP
+=================  =============================================================
+
+2.2 Top-Level Testbench
+-----------------------
+
+The top-level testbench drives the camera pins of ``mtd_top`` from generated
+frames, holds the behavioural SDRAM on the SDRAM pins, decodes every
+datagram at the RGMII pins and configures the design through register
+datagrams. It writes the model's trace records from the design and compares
+them with the model run on the same frames, record for record. Its scenarios
+are named in the review table, and ``make -f tb/tb.mk tb-top-full`` runs the
+full-size scenario, which also measures the latency from a frame's last pixel
+at the camera pins to the last bit of its datagram.

@@ -35,33 +35,33 @@ multi-byte fields are big-endian. The payload is a sequence of 32-bit words.
 One detection datagram is sent for every good frame of a channel, whether or
 not the frame was segmented. Its payload is listed below.
 
-======  ========  ==================================================================
-Word    Bits      Field
-======  ========  ==================================================================
-0       31:16     magic, 0x4E4D
-0       15:8      type, 0x01
-0       7:0       version, 0x01
-1       31:24     channel
-1       23:16     flags: bit 0 fit valid, bit 1 segmented, bit 2 truncated,
-                  bit 3 label table overflow, bit 4 motion outside the
-                  warp envelope
-1       15:0      frame tag
-2       31:0      time of the frame's end in microseconds
-3       31:24     effective reference distance k_e
-3       23:16     number of boxes in this datagram, 0 to 64
-3       15:0      number of boxes found after the size filter,
-                  saturating at 65,535
-4       31:16     pair count N
-4       15:0      inliers of the best hypothesis
-5 to 8  31:0      m11, m12, m21, m22 of G_i, sign-extended, LSB 2^-16
-9, 10   31:0      t1, t2 of G_i, sign-extended, LSB 1/256 pixel
-11      31:24     configuration generation in force for the frame
-11      23:0      reserved, zero
-12 + 2j 31:16     box j, x0
-12 + 2j 15:0      box j, y0
-13 + 2j 31:16     box j, x1
-13 + 2j 15:0      box j, y1
-======  ========  ==================================================================
+========  ========  ==================================================================
+Word      Bits      Field
+========  ========  ==================================================================
+0         31:16     magic, 0x4E4D
+0         15:8      type, 0x01
+0         7:0       version, 0x01
+1         31:24     channel
+1         23:16     flags: bit 0 fit valid, bit 1 segmented, bit 2 truncated,
+                    bit 3 label table overflow, bit 4 motion outside the
+                    warp envelope
+1         15:0      frame tag
+2         31:0      time of the frame's end in microseconds
+3         31:24     effective reference distance k_e
+3         23:16     number of boxes in this datagram, 0 to 64
+3         15:0      number of boxes found after the size filter,
+                    saturating at 65,535
+4         31:16     pair count N
+4         15:0      inliers of the best hypothesis
+5 to 8    31:0      m11, m12, m21, m22 of G_i, sign-extended, LSB 2^-16
+9, 10     31:0      t1, t2 of G_i, sign-extended, LSB 1/256 pixel
+11        31:24     configuration generation in force for the frame
+11        23:0      reserved, zero
+12 + 2j   31:16     box j, x0
+12 + 2j   15:0      box j, y0
+13 + 2j   31:16     box j, x1
+13 + 2j   15:0      box j, y1
+========  ========  ==================================================================
 
 G_i maps a pixel of this frame to the previous frame in coordinates centred
 on the frame (specification section 5.1). When the fit is invalid, words 5 to
@@ -202,7 +202,7 @@ Offset   Name                   Access  Reset       Description
 0x44     uniqueness             RW      13          clamped to 0 to 16
 0x48     fit_seed               RW      0x5EED1234  sampler seed
 0x4C     fit_hypotheses         RW      1,024       clamped to 1,024 to 65,535
-0x50     fit_area_min           RW      40          minimum |D| in units of 2^16
+0x50     fit_area_min           RW      40          minimum abs(D) in units of 2^16
 0x54     fit_inlier_threshold   RW      16          T in 1/16 pixel, 8 bits
 0x58     fit_pairs_min          RW      16          11 bits
 0x5C     fit_inliers_min        RW      12          11 bits

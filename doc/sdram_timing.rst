@@ -77,7 +77,7 @@ A command launched at edge 0 reaches the SDRAM pins at t_CO,d + t_B,d and
 stays until T later. The clock edge that registers it reaches the SDRAM at
 φ + t_CO,c + t_B,c. The clock and the command leave through the same kind of
 register, so only their difference Δ = (t_CO,d - t_CO,c) + (t_B,d - t_B,c)
-counts, and |Δ| <= s + b = 0.7 ns. Write data follows the same path.
+counts, and abs(Δ) <= s + b = 0.7 ns. Write data follows the same path.
 
 * Setup at the SDRAM is φ - (s + b) - t_IS = φ - 2.2 ns.
 * Hold at the SDRAM is T - φ - (s + b) - t_IH = 6.5 ns - φ.

@@ -68,14 +68,15 @@ to this repository's history.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.109 and 0.160 px (same run) |
 | RTL of both variants at full size | built | lint clean; every unit matches the model in its unit testbench |
-| Top-level testbench against the model | passing | 18 CI scenarios on the small geometries; one 4-frame full-size A run passed, worst latency 24.2 ms |
-| Latency <= 50 ms | met in simulation | worst 24.2 ms over 4 lists of a full-size A run; budget 35.8 ms (A) and 28.9 ms (B) in the specification |
+| Top-level testbench against the model | see the test run below | 18 CI scenarios on the small geometries; a 4-frame full-size A run on the RTL before c87a0db passed |
+| Latency <= 50 ms | met in simulation for A | worst 24.2 ms over 4 lists of that full-size A run; B not simulated at full size; budget 35.8 ms (A) and 28.9 ms (B) in the specification |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` |
 | Unit timing out of context, a third above each clock | met except one unit | `runs/unit_timing.rst`; the detection list port misses 166 MHz |
 | Place and route of variant A, seed 1 | routed, timing not met | pix 68.1, sys 71.5, vid 70.0, cam1 69.4 MHz against 89.3, 125, 74.25, 74.25 (`runs/pnr_first.rst`, commit 6ae8ce2) |
 | Place and route of variant B, seed 1 | not finished | packed at 64,643 logic cells, 148 EBR, 86 multipliers |
-| Seeds 2 to 4, hold, bitstream, crossing bounds on the routed design | not run | |
-| Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`) |
+| Clock-crossing bounds on a routed design | fails | run of aeef09c: one unsynchronized enable (fixed in 0c7cd7a) and two reset arrivals the check cannot decide; every pointer, handshake and synchronizer bound met (`doc/crossings.rst`) |
+| Seeds 2 to 4, hold, bitstream | not run | |
+| Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, fault run of 4bbbfbc) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The measured figures are
@@ -88,9 +89,12 @@ cut to reach the estimate.
   and one camera clock on the committed seed. Every worst path is routing
   between the shell and a core or across the shell; the fixes are listed in
   `runs/pnr_first.rst` and have not been made or run.
-- Variant B was not routed, and no seed other than 1 was run. Hold, I/O
-  timing and the routed-delay bounds of the clock crossings were not checked
-  on a routed design.
+- Variant B was not routed, and no seed other than 1 was run. Hold and I/O
+  timing were not checked. The crossing check on a routed variant A could not
+  decide two reset arrivals, because the report does not say whether the
+  board reset or the reset stretcher launched them, and it does not catch a
+  reset from another clock that is read as data (list in
+  `doc/crossings.rst`).
 - The detection list port misses its out-of-context target of 166 MHz on the
   system clock by 2 to 9 percent, because Yosys maps the block RAM without its
   output register.

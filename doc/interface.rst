@@ -159,7 +159,8 @@ Address  Name                Access  Reset         Description
                                                    or for 1,024 system clocks, whichever ends
                                                    first. A bit reads one while its reset
                                                    lasts. Writing one to bit 8 resets the
-                                                   system domain once.
+                                                   system domain once. The request is held
+                                                   until that reset takes place.
 0x0010   status_period       RW      33,333        status datagram period in microseconds
 0x0014   local_mac_high      RW      0x0000020A    local MAC address, bits 47:32
 0x0018   local_mac_low       RW      0x4E4D0001    local MAC address, bits 31:0

@@ -662,8 +662,13 @@ void Bench::test_domain_reset()
     dut_->bus_valid = 0;
     dut_->eval();
     results_.check(dut_->sys_reset_request, "writing bit 8 of domain_reset gives no system reset request");
-    sys_edges(1);
-    results_.check(!dut_->sys_reset_request, "system reset request held for more than a clock");
+    // The request is held until the system reset that it asks for clears
+    // it, so the 25 MHz stretcher cannot miss it (interface section 3.2).
+    for (int edge = 0; edge < 8; edge++) {
+        sys_edges(1);
+        results_.check(dut_->sys_reset_request, "system reset request dropped %d clocks before any reset",
+                       edge + 1);
+    }
     results_.check(access(false, 0x0C, 0).data == 0, "domain_reset bit 8 reads back as set");
     value_[0x0C] = 0;
 }

@@ -47,6 +47,12 @@ Ethernet receive            sys      166             170.7, 174.3               
 Ethernet receive            eth_rx   166             203.5, 200.4
 Detection list port         sys      166             162.6, 151.7               337      2      0
 Status builder              sys      166             189.7, 193.4               348      0      0
+Fitter, A                   fit      92.6            106.97, 95.41              9,489    0      53
+Fitter, B                   fit      92.6            105.92, 108.45             7,511    0      29
+Pair buffer, A              fit      92.6            233, 201                   598      5      0
+Pair buffer, A              pix      119             189, 219
+Motion unit                 fit      92.6            117.2, 116.5               1,742    0      8
+Motion unit                 pix      119             268, 243
 ==========================  =======  ==============  =========================  =======  =====  =====
 
 3 Causes and Fixes
@@ -70,8 +76,12 @@ fabric register. The detection list port still misses its target by 2 to
 ===============================
 
 The detection list port misses 166 MHz on the system clock on both seeds.
-The fitter and the motion unit were still changing at the time of this record
-and are not listed. Hold time was not reported by nextpnr for any of these
+The fitter of variant A meets its target on seed 2 with only 3 percent to
+spare, on the path from a lane register through a multiplier to the product
+register, because Yosys does not pack these registers into the multiplier.
+The static placer did not finish the pair buffer, whose dual-clock block RAM
+held its overlap for 25 minutes, so the pair buffer was placed with the heap
+placer. Hold time was not reported by nextpnr for any of these
 runs. None of the unit runs times the path from a pin to its input register,
 and the DDR cells were replaced by fabric registers in the Ethernet runs
 because nextpnr does not pack them out of context.

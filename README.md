@@ -137,5 +137,11 @@ to last until the reset, and the register testbench passes.
   made.
 - Coverage of the RTL lines, the smoke test on the synthesized netlist and
   the full-length runs at the stated rates were not run.
+- `fit_hypotheses` accepts up to 65,535, but the fit leaves the 10 ms
+  budget above about 4,600 hypotheses in A and 3,500 in B at full pair
+  counts, and a budget of 65,536 makes the best index collide with its
+  "none" code. No cap is applied yet.
+- The static placer did not finish the pair buffer alone, whose dual-clock
+  block RAM kept its overlap; it was timed with the heap placer.
 - Every interface timing budget rests on assumed figures, and no board
   exists.

@@ -137,6 +137,9 @@ to last until the reset, and the register testbench passes.
   made.
 - Coverage of the RTL lines, the smoke test on the synthesized netlist and
   the full-length runs at the stated rates were not run.
+- Several unit test harnesses repeat the shell's wiring of their units
+  instead of sharing it, so a wiring change in the shell must be copied to
+  them by hand.
 - `fit_hypotheses` accepts up to 65,535, but the fit leaves the 10 ms
   budget above about 4,600 hypotheses in A and 3,500 in B at full pair
   counts, and a budget of 65,536 makes the best index collide with its

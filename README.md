@@ -68,7 +68,7 @@ to this repository's history.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.109 and 0.160 px (same run) |
 | RTL of both variants at full size | built | lint clean; every unit matches the model in its unit testbench |
-| Top-level testbench against the model | passing | 18 of 18 CI scenarios on the small geometries in the `make test` run of 0c7cd7a; a 4-frame full-size A run on the RTL before c87a0db passed |
+| Top-level testbench against the model | passing | 18 of 18 CI scenarios on the small geometries in the `make test` run of 38670b3; a 4-frame full-size A run on the RTL before c87a0db passed |
 | Latency <= 50 ms | met in simulation for A | worst 24.2 ms over 4 lists of that full-size A run; B not simulated at full size; budget 35.8 ms (A) and 28.9 ms (B) in the specification |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` |
 | Unit timing out of context, a third above each clock | met except one unit | `runs/unit_timing.rst`; the detection list port misses 166 MHz |
@@ -83,12 +83,13 @@ The requirements estimated 42,000 and 55,000 LUTs. The measured figures are
 40,947 logic cells for A and 64,643 for B. The design is neither padded nor
 cut to reach the estimate.
 
-The `make test` run of commit 0c7cd7a passed 19 of its 20 stages in 15.5
-minutes on this machine with warm build folders. The one failure was the
-register testbench's check that the system reset request lasts one clock,
-which the top-level `reset_sys` scenario had shown to be the fault that let
-the 25 MHz stretcher miss the request. That check now requires the request
-to last until the reset, and the register testbench passes.
+The `make test` run of commit 38670b3 passed all 20 stages in 14.0 minutes on
+this machine with warm build folders, where synthesis was already current.
+In a fresh clone synthesis of both variants runs in the background for about
+15 minutes. An earlier run, of 0c7cd7a, failed only the register
+testbench's check that the system reset request lasts one clock, which the
+top-level `reset_sys` scenario had shown to be the fault that let the 25 MHz
+stretcher miss the request; that check now asks for the held request.
 
 ## Known issues
 

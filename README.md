@@ -76,7 +76,7 @@ to this repository's history.
 | Place and route of variant B, seed 1 | not finished | packed at 64,643 logic cells, 148 EBR, 86 multipliers |
 | Clock-crossing bounds on a routed design | fails | run of aeef09c: one unsynchronized enable (fixed in 0c7cd7a) and two reset arrivals the check cannot decide; every pointer, handshake and synchronizer bound met (`doc/crossings.rst`) |
 | Seeds 2 to 4, hold, bitstream | not run | |
-| Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, fault run of 4bbbfbc) |
+| Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the 38670b3 run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The measured figures are

@@ -132,10 +132,11 @@ stretcher miss the request; that check now asks for the held request.
 - Bursts discarded at a port reset are not counted, although the
   specification asks for a count. A partly written burst can remain in SDRAM
   after a pixel-domain reset.
-- The top-level testbench takes about 14 minutes on two cores, so the CI run
-  is above its twenty-minute aim. It is two-state, so unknown values after
-  reset are not seen; the four-state Icarus run of the whole design was not
-  made.
+- The top-level testbench takes 4 to 6 minutes with its scenarios side by
+  side, and synthesis of both variants about 15 minutes in the background,
+  so a CI run from a fresh clone is near its twenty-minute aim. The
+  top-level testbench is two-state, so unknown values after reset are not
+  seen; the four-state Icarus run of the whole design was not made.
 - Coverage of the RTL lines, the smoke test on the synthesized netlist and
   the full-length runs at the stated rates were not run.
 - Several unit test harnesses repeat the shell's wiring of their units

@@ -85,8 +85,8 @@ held-data handshake        request a < T_dst, acknowledge a < T_src, d < 2 T_dst
 =========================  =========================================================================
 
 The arrival bound limits the latency of each crossing to three destination
-clocks, which its users count on. The board reset has no source register and
-is not bound.
+clocks, which its users count on. The board reset has no source register, so
+its own synchronizer (X50) has no clocked arrival to bound.
 
 The skew bound is needed because a gray-coded value changes one bit per
 source clock. When its bits arrive more than one source period apart, the
@@ -140,12 +140,14 @@ cam0_clk for c = 0 and cam1_clk for c = 1. ``<i>`` stands for 0 to 2.
 ----------
 
 Every domain reset is released through a reset synchronizer (X1 to X9). The
-board reset, which is the reset_n pin and the PLL lock, reaches each of them
-through logic and with no register. The ``domain_reset`` register bits
-(sys_clk) and the stretched system reset request (clk_25m) reach them through
-the same raw domain resets. The crossing resets of the camera capture, the
-Ethernet receiver and the list ports (X10 to X17) are each built from the two
-synchronized resets of their sides.
+board reset, which is the reset_n pin and the PLL lock, is first released
+through the oscillator domain (X50), so each raw domain reset starts at a
+clk_25m register and every arrival at a domain synchronizer is clocked. The
+``domain_reset`` register bits (sys_clk) and the stretched system reset
+request (clk_25m) reach the synchronizers through the same raw domain resets.
+The crossing resets of the camera capture, the Ethernet receiver and the list
+ports (X10 to X17) are each built from the two synchronized resets of their
+sides.
 
 .. list-table::
    :header-rows: 1
@@ -159,68 +161,75 @@ synchronized resets of their sides.
      - Carries
      - Bound (ns)
    * - X1
-     - clk_25m, board reset
+     - clk_25m
      - sys_clk
      - reset synchronizer
      - ``shell.sync_sys``
      - system reset
      - a < 8.00
    * - X2
-     - sys_clk, clk_25m, board reset
+     - sys_clk, clk_25m
      - pix_clk
      - reset synchronizer
      - ``shell.sync_core_pix``
      - pixel reset
      - a < 11.20
    * - X3
-     - clk_25m, board reset
+     - clk_25m
      - sys_clk
      - reset synchronizer
      - ``shell.sync_core_sys``
      - system side of the pixel crossings
      - a < 8.00
    * - X4
-     - sys_clk, clk_25m, board reset
+     - sys_clk, clk_25m
      - pix_clk
      - reset synchronizer
      - ``shell.sync_pixfit_p``
      - pixel side of the fit crossings
      - a < 11.20
    * - X5
-     - sys_clk, clk_25m, board reset
+     - sys_clk, clk_25m
      - fit_clk
      - reset synchronizer
      - ``shell.sync_pixfit_f``
      - fit reset
      - a < 14.40
    * - X6
-     - sys_clk, clk_25m, board reset
+     - sys_clk, clk_25m
      - vid_clk
      - reset synchronizer
      - ``shell.sync_vid``
      - video reset
      - a < 13.47
    * - X7
-     - clk_25m, board reset
+     - clk_25m
      - sys_clk
      - reset synchronizer
      - ``shell.sync_vid_sys``
      - system side of the video crossings
      - a < 8.00
    * - X8
-     - sys_clk, clk_25m, board reset
+     - sys_clk, clk_25m
      - eth_rx_clk
      - reset synchronizer
      - ``shell.sync_eth``
      - receive reset
      - a < 8.00
    * - X9
-     - sys_clk, clk_25m, board reset
+     - sys_clk, clk_25m
      - cam<c>_clk
      - reset synchronizer
      - ``shell.camera[<c>].sync_cam``
      - camera reset
      - a < 13.47
+   * - X50
+     - board reset
+     - clk_25m
+     - reset synchronizer
+     - ``shell.clocks.sync_board``
+     - board reset
+     - a < 40.00
    * - X10
      - pix_clk
      - cam<c>_clk

@@ -162,7 +162,9 @@ pixel a clock and the camera FIFOs only absorb phase and drift.
 
 Each clock domain has its own reset, asserted asynchronously and released
 synchronously by a two-stage synchronizer. The reset_n pin and the PLL lock
-reset every domain. The register ``domain_reset`` resets one domain alone.
+reset every domain. They are released first in the 25 MHz oscillator domain,
+so every raw domain reset starts at a register. The register ``domain_reset``
+resets one domain alone.
 
 A reset of one domain leaves the others running. A port whose logic is in
 reset refuses transfers, and the far side of every crossing sees a
@@ -641,6 +643,12 @@ list_ready            in     1     the shell accepts the word
 list_data             out    32    payload word (interface document, detection datagram)
 list_last             out    1     last word of a payload
 ====================  =====  ====  ==============================================================
+
+Every core port passes two register stages inside the channel, because the
+shell and the cores are placed apart on the device. The stream, the time,
+the configuration and the read data are delayed by two pixel clocks together,
+so their relations are kept. The read requests and the list words pass two
+register slices, which keep one transfer a clock with a registered ready.
 
 8.4 Pair Bank Handover
 ----------------------

@@ -59,6 +59,106 @@ module mtd_channel #(
     wire [`MOTION_WIDTH-1:0] motion;
 
     // =======================================================================
+    // Boundary registers
+    // =======================================================================
+    // The shell and the core are placed apart, so every signal between them
+    // passes two register stages, which split the distance into short hops.
+
+    localparam INPUT_WIDTH = `CFG_WIDTH + 32 + 16 + `STREAM_WIDTH;
+
+    wire                     core_stream_valid;
+    wire [`STREAM_WIDTH-1:0] core_stream_data;
+    wire [15:0]              core_stream_tag;
+    wire [31:0]              core_time_us;
+    wire [`CFG_WIDTH-1:0]    core_configuration;
+
+    mtd_delay #(
+        .WIDTH  (INPUT_WIDTH),
+        .STAGES (2)
+    ) input_delay (
+        .clk       (pix_clk),
+        .reset     (pix_reset),
+        .in_valid  (stream_valid),
+        .in_data   ({configuration, time_us, stream_tag, stream_data}),
+        .out_valid (core_stream_valid),
+        .out_data  ({core_configuration, core_time_us, core_stream_tag, core_stream_data})
+    );
+
+    wire        core_read_data_valid;
+    wire [31:0] core_read_data;
+
+    mtd_delay #(
+        .WIDTH  (32),
+        .STAGES (2)
+    ) read_data_delay (
+        .clk       (pix_clk),
+        .reset     (pix_reset),
+        .in_valid  (read_data_valid),
+        .in_data   (read_data),
+        .out_valid (core_read_data_valid),
+        .out_data  (core_read_data)
+    );
+
+    wire        core_request_valid;
+    wire        core_request_ready;
+    wire [18:0] core_request_address;
+    wire        middle_request_valid;
+    wire        middle_request_ready;
+    wire [18:0] middle_request_address;
+
+    mtd_slice #(.WIDTH(19)) request_core (
+        .clk       (pix_clk),
+        .reset     (pix_reset),
+        .in_valid  (core_request_valid),
+        .in_ready  (core_request_ready),
+        .in_data   (core_request_address),
+        .out_valid (middle_request_valid),
+        .out_ready (middle_request_ready),
+        .out_data  (middle_request_address)
+    );
+
+    mtd_slice #(.WIDTH(19)) request_shell (
+        .clk       (pix_clk),
+        .reset     (pix_reset),
+        .in_valid  (middle_request_valid),
+        .in_ready  (middle_request_ready),
+        .in_data   (middle_request_address),
+        .out_valid (read_request_valid),
+        .out_ready (read_request_ready),
+        .out_data  (read_request_address)
+    );
+
+    wire        core_list_valid;
+    wire        core_list_ready;
+    wire [31:0] core_list_data;
+    wire        core_list_last;
+    wire        middle_list_valid;
+    wire        middle_list_ready;
+    wire [32:0] middle_list;
+
+    mtd_slice #(.WIDTH(33)) list_core (
+        .clk       (pix_clk),
+        .reset     (pix_reset),
+        .in_valid  (core_list_valid),
+        .in_ready  (core_list_ready),
+        .in_data   ({core_list_last, core_list_data}),
+        .out_valid (middle_list_valid),
+        .out_ready (middle_list_ready),
+        .out_data  (middle_list)
+    );
+
+    mtd_slice #(.WIDTH(33)) list_shell (
+        .clk       (pix_clk),
+        .reset     (pix_reset),
+        .in_valid  (middle_list_valid),
+        .in_ready  (middle_list_ready),
+        .in_data   (middle_list),
+        .out_valid (list_valid),
+        .out_ready (list_ready),
+        .out_data  ({list_last, list_data})
+    );
+
+    // =======================================================================
     // Matcher
     // =======================================================================
 
@@ -69,11 +169,11 @@ module mtd_channel #(
     ) matcher (
         .clk              (pix_clk),
         .reset            (pix_reset),
-        .stream_valid     (stream_valid),
-        .stream_data      (stream_data),
-        .stream_tag       (stream_tag),
-        .time_us          (time_us),
-        .configuration    (configuration),
+        .stream_valid     (core_stream_valid),
+        .stream_data      (core_stream_data),
+        .stream_tag       (core_stream_tag),
+        .time_us          (core_time_us),
+        .configuration    (core_configuration),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),
@@ -91,7 +191,7 @@ module mtd_channel #(
     ) pairs (
         .pix_clk          (pix_clk),
         .pix_reset        (pix_fit_reset_pix),
-        .frame_start      (stream_valid && stream_data[`STREAM_SOF]),
+        .frame_start      (core_stream_valid && core_stream_data[`STREAM_SOF]),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),
@@ -161,15 +261,15 @@ module mtd_channel #(
         .reset                (pix_reset),
         .motion_valid         (motion_valid),
         .motion               (motion),
-        .read_request_valid   (read_request_valid),
-        .read_request_ready   (read_request_ready),
-        .read_request_address (read_request_address),
-        .read_data_valid      (read_data_valid),
-        .read_data            (read_data),
-        .list_valid           (list_valid),
-        .list_ready           (list_ready),
-        .list_data            (list_data),
-        .list_last            (list_last)
+        .read_request_valid   (core_request_valid),
+        .read_request_ready   (core_request_ready),
+        .read_request_address (core_request_address),
+        .read_data_valid      (core_read_data_valid),
+        .read_data            (core_read_data),
+        .list_valid           (core_list_valid),
+        .list_ready           (core_list_ready),
+        .list_data            (core_list_data),
+        .list_last            (core_list_last)
     );
 
 endmodule

@@ -97,8 +97,18 @@ module mtd_clocks (
     // =======================================================================
     // Board reset
     // =======================================================================
+    // The board reset is released through the oscillator domain, so that
+    // every raw domain reset starts at a register and its arrival at each
+    // domain synchronizer can be measured against a clock.
 
     wire board_reset = !reset_n || !locked;
+    wire board_reset_25m;
+
+    mtd_reset_sync sync_board (
+        .clk         (clk_25m),
+        .async_reset (board_reset),
+        .reset       (board_reset_25m)
+    );
 
     // =======================================================================
     // System reset stretch
@@ -109,6 +119,7 @@ module mtd_clocks (
 
     wire       request_25m;
     reg  [4:0] stretch;
+    reg        stretching;
 
     mtd_sync sync_request (
         .clk   (clk_25m),
@@ -117,25 +128,29 @@ module mtd_clocks (
         .out   (request_25m)
     );
 
-    always @(posedge clk_25m or negedge reset_n)
-        if (!reset_n)
-            stretch <= 5'd0;
-        else if (request_25m)
-            stretch <= 5'd16;
-        else if (stretch != 5'd0)
-            stretch <= stretch - 5'd1;
+    always @(posedge clk_25m)
+        if (board_reset_25m) begin
+            stretch    <= 5'd0;
+            stretching <= 1'b0;
+        end else if (request_25m) begin
+            stretch    <= 5'd16;
+            stretching <= 1'b1;
+        end else if (stretch != 5'd0) begin
+            stretch    <= stretch - 5'd1;
+            stretching <= stretch != 5'd1;
+        end
 
     // =======================================================================
     // Raw domain resets
     // =======================================================================
 
-    assign raw_reset_sys    = board_reset || (stretch != 5'd0);
-    assign raw_reset_cam0   = board_reset || domain_reset_hold[0];
-    assign raw_reset_cam1   = board_reset || domain_reset_hold[1];
-    assign raw_reset_pix    = board_reset || domain_reset_hold[2];
-    assign raw_reset_fit    = board_reset || domain_reset_hold[3];
-    assign raw_reset_eth_rx = board_reset || domain_reset_hold[4];
-    assign raw_reset_vid    = board_reset || domain_reset_hold[5];
+    assign raw_reset_sys    = board_reset_25m || stretching;
+    assign raw_reset_cam0   = board_reset_25m || domain_reset_hold[0];
+    assign raw_reset_cam1   = board_reset_25m || domain_reset_hold[1];
+    assign raw_reset_pix    = board_reset_25m || domain_reset_hold[2];
+    assign raw_reset_fit    = board_reset_25m || domain_reset_hold[3];
+    assign raw_reset_eth_rx = board_reset_25m || domain_reset_hold[4];
+    assign raw_reset_vid    = board_reset_25m || domain_reset_hold[5];
 
 endmodule
 

@@ -36,6 +36,9 @@ faults:
 crossing-test:
 	python3 tools/check_crossings.py --self-test
 
+hold-test:
+	python3 tools/check_hold.py --self-test
+
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI
 # ---------------------------------------------------------------------------

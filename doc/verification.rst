@@ -348,3 +348,85 @@ them with the model run on the same frames, record for record. Its scenarios
 are named in the review table, and ``make -f tb/tb.mk tb-top-full`` runs the
 full-size scenario, which also measures the latency from a frame's last pixel
 at the camera pins to the last bit of its datagram.
+
+3 Hold Check
+============
+
+nextpnr reports no hold figures, so the hold time of every same-clock path
+is checked after routing by the hold check (``make -f flow/flow.mk
+VARIANT=A SEED=1 hold-check``). It reads the timing report written with
+``--detailed-timing-report``, the routed netlist written by ``--write`` and
+the speed grade 7 cell timing of the Trellis database.
+
+3.1 Method
+----------
+
+For every register input the report gives the earliest and the latest
+arrival, counted from the launching clock edge and including the
+clock-to-output delay of the source. The check takes every input whose
+capturing clock is the launching clock, on the same edge. The hold slack of
+such an input is its earliest arrival minus the hold time of its cell kind
+and pin, taken as the largest of the three corner values in the database. A
+slack at or below zero fails the check.
+
+Inputs reached from another clock are bounded by the crossing check and are
+not checked here. Where logic of several clocks meets in front of one input,
+the report gives one arrival for each launching clock without naming it, so
+that input is checked at the earliest of its arrivals as if it were a
+same-clock path.
+
+3.2 Pin Mapping
+---------------
+
+The database sections used for each cell kind are listed below. A
+distributed RAM write port is a TRELLIS_COMB cell in DPRAM mode.
+
+=================  ================================  =====================================  ============
+Cell kind          Inputs                            Database section and pin               Clock pin
+=================  ================================  =====================================  ============
+TRELLIS_FF         DI, M, CE, LSR                    SLOGICB, DI0 and M0 or DI1 and M1      CLK
+                                                     by the flip-flop slot
+TRELLIS_COMB       WD, WAD0 to WAD3, WRE             SDPRAME, WD0 or WD1 by the LUT slot    WCK
+DP16KD             address, data and enable pins     DP16KD by REGMODE_A and REGMODE_B,     CLKA or CLKB
+                                                     and by the write modes where listed
+MULT18X18D         A, B, CE, RST, SIGNEDA, SIGNEDB   MULT18X18D by the registers in use     CLK0
+IOLOGIC, SIOLOGIC  TXDATA, TSDATA, CE, LSR           IOLOGIC by the registers in use        CLK
+=================  ================================  =====================================  ============
+
+A clocked input of any other cell kind, an input that the table does not
+map, and a section or entry that the database lacks stop the check with an
+error.
+
+3.3 Results
+-----------
+
+The check prints for each clock the number of inputs checked, the worst
+slack and its input, and then the five worst inputs of the design. Its exit
+codes are given below.
+
+====  ==============================================================
+Code  Meaning
+====  ==============================================================
+0     every same-clock input has a positive hold slack
+1     at least one hold slack is at or below zero
+2     an input file, section or entry cannot be read, an input cannot
+      be mapped, or no input was checked
+====  ==============================================================
+
+3.4 Limits
+----------
+
+The skew of the global clock network is not modelled, because neither the
+nextpnr report nor the database gives it. The launching and capturing edges
+are taken as simultaneous, so every slack must cover the skew between two
+leaves of one clock.
+
+nextpnr gives each routing arc a single delay for both ends of its arrival.
+The earliest arrival therefore holds the fast-corner cell delays but no fast
+routing, and the slack is optimistic by the difference.
+
+The database gives no hold time for the transmit data of a DDR output
+register (ODDRX1F). The RGMII transmit registers use this mode, so the check
+stops with code 2 on both variants until a figure for them is settled.
+Asynchronous reset inputs are checked against the synchronous LSR hold time
+of zero, and their removal time is not modelled.

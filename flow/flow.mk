@@ -111,3 +111,8 @@ report-check: $(BUILD)/report_seed$(SEED).json
 
 crossing-check: $(BUILD)/report_seed$(SEED).json
 	python3 tools/check_crossings.py --variant $(VARIANT) --report $(BUILD)/report_seed$(SEED).json --netlist $(BUILD)/pnr_seed$(SEED).json --synth $(BUILD)/synth.json
+
+TRELLIS_TIMING ?= /usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json
+
+hold-check: $(BUILD)/report_seed$(SEED).json
+	python3 tools/check_hold.py --report $(BUILD)/report_seed$(SEED).json --netlist $(BUILD)/pnr_seed$(SEED).json --timing $(TRELLIS_TIMING)

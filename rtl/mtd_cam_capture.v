@@ -198,7 +198,6 @@ module mtd_cam_capture (
     // =======================================================================
     // Line and frame check
     // =======================================================================
-    wire [15:0]              frame_number;
     wire [FIFO_DEPTH_LOG2:0] fifo_level;
     reg                      fifo_busy;
 
@@ -248,6 +247,16 @@ module mtd_cam_capture (
     wire [`STREAM_WIDTH-1:0] fifo_word  = close_owed ? (close_empty ? EMPTY_WORD : CLOSE_WORD)
                                         : {line_end & last_row, line_end & last_row,
                                            line_end, ~sof_sent, sample_pixel};
+
+    // The frame number is kept here as well as in its gray counter, whose
+    // count runs a clock late, so the compare sees the current frame.
+    reg [15:0] frame_number;
+
+    always @(posedge cam_clk or posedge cam_sys_reset_cam)
+        if (cam_sys_reset_cam)
+            frame_number <= 16'd0;
+        else if (frame_start)
+            frame_number <= frame_number + 16'd1;
 
     // The frame number is compared a clock before the abort acts. A frame
     // that starts in that clock is not the one named, so it clears the hit.
@@ -306,15 +315,15 @@ module mtd_cam_capture (
     wire [15:0] bad_gray;
     reg  [2:0]  fault_toggle;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     mtd_cam_gray_counter frame_counter (
         .clk       (cam_clk),
         .reset     (cam_sys_reset_cam),
         .increment (frame_start),
-        .count     (frame_number),
+        .count     (),
         .gray      (frame_gray)
     );
 
-    /* verilator lint_off PINCONNECTEMPTY */
     mtd_cam_gray_counter lines_counter (
         .clk       (cam_clk),
         .reset     (cam_sys_reset_cam),
@@ -348,12 +357,22 @@ module mtd_cam_capture (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // fault causes 3 to 5
+    // fault causes 3 to 5, and the in-frame level
+    // These registers feed synchronizers in the system clock, so each one
+    // takes its input from a local register and not from the check logic.
+    reg [2:0] fault_step;
+    reg       in_frame_level;
+
     always @(posedge cam_clk or posedge cam_sys_reset_cam)
-        if (cam_sys_reset_cam)
-            fault_toggle <= 3'b000;
-        else
-            fault_toggle <= fault_toggle ^ {short_frame, long_line, short_line};
+        if (cam_sys_reset_cam) begin
+            fault_step     <= 3'b000;
+            fault_toggle   <= 3'b000;
+            in_frame_level <= 1'b0;
+        end else begin
+            fault_step     <= {short_frame, long_line, short_line};
+            fault_toggle   <= fault_toggle ^ fault_step;
+            in_frame_level <= in_frame;
+        end
 
     // =======================================================================
     // Status mirrors in the system clock
@@ -423,21 +442,35 @@ module mtd_cam_capture (
     mtd_sync in_frame_sync (
         .clk   (sys_clk),
         .reset (cam_sys_reset_sys),
-        .in    (in_frame),
+        .in    (in_frame_level),
         .out   (status_in_frame)
     );
 
     // =======================================================================
     // Camera FIFO
     // =======================================================================
-    // A word is written only while the level seen a clock earlier leaves
-    // room for it and one more, so the FIFO itself never refuses a word and
-    // its full flag stays out of the capture logic.
+    // The write is registered, so the FIFO pointer and RAM take it from
+    // flip-flops. A word is written only while the level seen a clock
+    // earlier leaves room for it and the two words still on their way, so
+    // the FIFO itself never refuses a word and its full flag stays out of
+    // the capture logic.
+    reg                      fifo_write_staged;
+    reg [`STREAM_WIDTH-1:0]  fifo_word_staged;
+
+    always @(posedge cam_clk or posedge cam_pix_reset_cam)
+        if (cam_pix_reset_cam)
+            fifo_write_staged <= 1'b0;
+        else
+            fifo_write_staged <= fifo_write;
+
+    always @(posedge cam_clk)
+        fifo_word_staged <= fifo_word;
+
     always @(posedge cam_clk or posedge cam_pix_reset_cam)
         if (cam_pix_reset_cam)
             fifo_busy <= 1'b1;
         else
-            fifo_busy <= fifo_level >= (1 << FIFO_DEPTH_LOG2) - 2;
+            fifo_busy <= fifo_level >= (1 << FIFO_DEPTH_LOG2) - 3;
 
     wire                     fifo_empty;
     wire [`STREAM_WIDTH-1:0] fifo_read_word;
@@ -455,8 +488,8 @@ module mtd_cam_capture (
     ) camera_fifo (
         .write_clk    (cam_clk),
         .write_reset  (cam_pix_reset_cam),
-        .write_enable (fifo_write),
-        .write_data   (fifo_word),
+        .write_enable (fifo_write_staged),
+        .write_data   (fifo_word_staged),
         .write_full   (),
         .write_level  (fifo_level),
         .read_clk     (pix_clk),
@@ -506,6 +539,10 @@ endmodule
 // ===========================================================================
 
 /* verilator lint_off DECLFILENAME */ // small helpers of the capture
+// The increment is registered first, because the counter sits beside the
+// system-clock synchronizers of its gray code, far from the capture logic.
+// The count and the gray code therefore step a clock after the event.
+
 module mtd_cam_gray_counter (
     input  wire        clk,
     input  wire        reset,
@@ -513,15 +550,20 @@ module mtd_cam_gray_counter (
     output reg  [15:0] count,
     output reg  [15:0] gray
 );
+    reg         step;
     wire [15:0] next = count + 16'd1;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
+            step  <= 1'b0;
             count <= 16'd0;
             gray  <= 16'd0;
-        end else if (increment) begin
-            count <= next;
-            gray  <= next ^ (next >> 1);
+        end else begin
+            step <= increment;
+            if (step) begin
+                count <= next;
+                gray  <= next ^ (next >> 1);
+            end
         end
 endmodule
 

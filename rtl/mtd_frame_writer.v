@@ -216,42 +216,43 @@ module mtd_frame_writer #(
             $display("ERROR %m: stream word in the clock of a closing word at %0t", $time);
 `endif
 
+    // The stream word has no reset, because out_valid guards it, so the
+    // pixel reset reaches only the reset pins of this stage.
     always @(posedge clk or posedge reset)
         if (reset) begin
             out_valid         <= 1'b0;
-            out_data          <= {`STREAM_WIDTH{1'b0}};
             out_tag           <= 16'hFFFF;
             close_pending     <= 1'b0;
             newest_good_tag   <= 16'd0;
             newest_good_valid <= 1'b0;
         end else begin
-            out_valid <= stream_valid || close_pending;
-            out_tag   <= tag_now;
-            close_pending <= 1'b0;
-
-            // A frame forced bad on its last pixel passes that pixel on as a
-            // plain word and is closed one clock later by a word that carries
-            // no pixel. The camera side always leaves blanking after a frame,
-            // so that clock is free.
-            if (close_pending) begin
-                out_data              <= {`STREAM_WIDTH{1'b0}};
-                out_data[`STREAM_EOF] <= 1'b1;
-            end else if (stream_valid) begin
-                out_data <= stream_data;
-                if (eof && (lost_now || !open_now)) begin
-                    out_data[`STREAM_GOOD] <= 1'b0;
-                    if (stream_data[`STREAM_EOL] || stream_data[`STREAM_SOF]) begin
-                        out_data[`STREAM_EOF] <= 1'b0;
-                        close_pending         <= 1'b1;
-                    end
-                end
-            end
+            out_valid     <= stream_valid || close_pending;
+            out_tag       <= tag_now;
+            close_pending <= !close_pending && eof && (lost_now || !open_now) &&
+                             (stream_data[`STREAM_EOL] || stream_data[`STREAM_SOF]);
 
             if (invalidate) begin
                 newest_good_valid <= 1'b0;
             end else if (eof && stream_data[`STREAM_GOOD] && open_now && !lost_now) begin
                 newest_good_tag   <= tag_now;
                 newest_good_valid <= 1'b1;
+            end
+        end
+
+    // A frame forced bad on its last pixel passes that pixel on as a plain
+    // word and is closed one clock later by a word that carries no pixel.
+    // The camera side always leaves blanking after a frame, so that clock is
+    // free.
+    always @(posedge clk)
+        if (close_pending) begin
+            out_data              <= {`STREAM_WIDTH{1'b0}};
+            out_data[`STREAM_EOF] <= 1'b1;
+        end else if (stream_valid) begin
+            out_data <= stream_data;
+            if (eof && (lost_now || !open_now)) begin
+                out_data[`STREAM_GOOD] <= 1'b0;
+                if (stream_data[`STREAM_EOL] || stream_data[`STREAM_SOF])
+                    out_data[`STREAM_EOF] <= 1'b0;
             end
         end
 

@@ -89,6 +89,71 @@ module mtd_regbus (
     reg  [2:0]  events;
 
     assign control           = control_register;
+
+    // =======================================================================
+    // Request and read inputs
+    // =======================================================================
+    // The request, the hardware events and every value read from another
+    // unit are registered before the decode, so the decode and the read
+    // multiplexer start from local registers. An access therefore takes
+    // effect one clock after it is taken and is done two clocks later, and
+    // a new access can still be taken every clock.
+
+    reg         request_valid;
+    reg         request_write;
+    reg  [15:0] request_address;
+    reg  [31:0] request_data;
+    reg  [2:0]  event_set_registered;
+
+    reg  [7:0]  cam_status_read  [0:1];
+    reg  [15:0] frames_good_read [0:1];
+    reg  [15:0] frames_bad_read  [0:1];
+    reg  [15:0] loss_events_read [0:1];
+    reg  [15:0] first_tag_read   [0:1];
+    reg  [31:0] time_read;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            request_valid        <= 1'b0;
+            event_set_registered <= 3'd0;
+        end else begin
+            request_valid        <= bus_valid;
+            event_set_registered <= event_set;
+        end
+
+    always @(posedge clk) begin
+        request_write       <= bus_write;
+        request_address     <= bus_address;
+        request_data        <= bus_write_data;
+
+        cam_status_read[0]  <= cam_status0;
+        cam_status_read[1]  <= cam_status1;
+        frames_good_read[0] <= frames_good0;
+        frames_good_read[1] <= frames_good1;
+        frames_bad_read[0]  <= frames_bad0;
+        frames_bad_read[1]  <= frames_bad1;
+        loss_events_read[0] <= loss_events0;
+        loss_events_read[1] <= loss_events1;
+        first_tag_read[0]   <= config_first_tag0;
+        first_tag_read[1]   <= config_first_tag1;
+        time_read           <= time_us;
+    end
+
+    assign bus_ready = !reset;
+
+    // =======================================================================
+    // Decode
+    // =======================================================================
+
+    wire [7:0]  offset        = request_address[7:0];
+    wire        global_space  = (request_address[15:8] == 8'd0);
+    wire        in_channel    = (request_address[15:10] == 6'd0) && (request_address[9:8] != 2'b00) && (request_address[9:8] != 2'b11);
+    wire        index         = (request_address[9:8] == 2'b10);
+    wire        write_now     = request_valid && request_write;
+
+    wire [1:0]  config_ready;
+    wire [1:0]  config_sent;
+
     // =======================================================================
     // Domain reset pulses
     // =======================================================================
@@ -97,26 +162,29 @@ module mtd_regbus (
     // so a reset of the receive domain can never cut off the register
     // access that would have to end it.
 
+    // The hold bits are registers, not a decode of the timers, because they
+    // drive asynchronous resets and a decode can glitch while a timer counts.
+
     reg [9:0] reset_timer [0:5];
+    reg [5:0] hold;
     integer   d;
 
     always @(posedge clk)
-        if (reset)
+        if (reset) begin
             for (d = 0; d < 6; d = d + 1)
                 reset_timer[d] <= 10'd0;
-        else
+            hold <= 6'd0;
+        end else
             for (d = 0; d < 6; d = d + 1)
-                if (bus_valid && bus_write && bus_address == 16'h000C)
-                    reset_timer[d] <= bus_write_data[d] ? 10'd1023 : 10'd0;
-                else if (reset_timer[d] != 10'd0)
+                if (write_now && request_address == 16'h000C) begin
+                    reset_timer[d] <= request_data[d] ? 10'd1023 : 10'd0;
+                    hold[d]        <= request_data[d];
+                end else if (reset_timer[d] != 10'd0) begin
                     reset_timer[d] <= reset_timer[d] - 10'd1;
+                    hold[d]        <= reset_timer[d] != 10'd1;
+                end
 
-    genvar r;
-    generate
-        for (r = 0; r < 6; r = r + 1) begin : hold
-            assign domain_reset_hold[r] = (reset_timer[r] != 10'd0);
-        end
-    endgenerate
+    assign domain_reset_hold = hold;
     assign status_period     = status_period_register;
     assign local_mac         = {local_mac_high, local_mac_low};
     assign host_mac          = {host_mac_high, host_mac_low};
@@ -200,17 +268,6 @@ module mtd_regbus (
     endfunction
 
     // =======================================================================
-    // Decode
-    // =======================================================================
-
-    wire [7:0]  offset        = bus_address[7:0];
-    wire        global_space  = (bus_address[15:8] == 8'd0);
-    wire        in_channel    = (bus_address[15:10] == 6'd0) && (bus_address[9:8] != 2'b00) && (bus_address[9:8] != 2'b11);
-    wire        index         = (bus_address[9:8] == 2'b10);
-
-    assign bus_ready = !reset;
-
-    // =======================================================================
     // Register file
     // =======================================================================
 
@@ -235,9 +292,6 @@ module mtd_regbus (
             geometry_valid0        <= 1'b0;
             geometry_valid1        <= 1'b0;
             config_pending         <= 2'b11;
-            bus_done               <= 1'b0;
-            bus_read_data          <= 32'd0;
-            bus_status             <= 2'd0;
             for (c = 0; c < 2; c = c + 1) begin
                 width[c]                <= default_width;
                 height[c]               <= default_height;
@@ -262,12 +316,11 @@ module mtd_regbus (
                 generation[c]           <= 8'd0;
             end
         end else begin
-            bus_done          <= 1'b0;
             geometry_valid0   <= 1'b0;
             geometry_valid1   <= 1'b0;
 
             // hardware events win over a clear in the same clock
-            events <= events | event_set;
+            events <= events | event_set_registered;
 
             if (config_sent[0])
                 config_pending[0] <= 1'b0;
@@ -278,172 +331,193 @@ module mtd_regbus (
             if (crossing_reset)
                 config_pending <= 2'b11;
 
-            if (bus_valid) begin
-                bus_done      <= 1'b1;
-                bus_status    <= 2'd0;
-                bus_read_data <= 32'd0;
+            if (write_now && global_space)
+                case (offset)
+                    8'h08: control_register       <= request_data[2:0];
+                    // The request stays set until the reset it asks for
+                    // clears it, because the clock that stretches it runs
+                    // at a fifth of this one.
+                    8'h0C: if (request_data[8]) sys_reset_request <= 1'b1;
+                    8'h10: status_period_register <= request_data;
+                    8'h14: local_mac_high         <= request_data[15:0];
+                    8'h18: local_mac_low          <= request_data;
+                    8'h1C: local_ip_register      <= request_data;
+                    8'h20: host_mac_high          <= request_data[15:0];
+                    8'h24: host_mac_low           <= request_data;
+                    8'h28: host_ip_register       <= request_data;
+                    8'h2C: ports_register         <= request_data;
+                    8'h34: scratch                <= request_data;
+                    8'h38: events                 <= (events & ~request_data[2:0]) | event_set_registered;
+                    default: ;
+                endcase
 
-                if (global_space) begin
-                    case (offset)
-                        8'h00: bus_read_data <= 32'h4E4D5444;
-                        8'h04: bus_read_data <= {variant_id, channel_count, 16'h0001};
-                        8'h08: begin
-                            bus_read_data <= {29'd0, control_register};
-                            if (bus_write) control_register <= bus_write_data[2:0];
-                        end
-                        8'h0C: begin
-                            bus_read_data <= {26'd0, domain_reset_hold};
-                            // The request stays set until the reset it asks
-                            // for clears it, because the clock that stretches
-                            // it runs at a fifth of this one.
-                            if (bus_write && bus_write_data[8])
-                                sys_reset_request <= 1'b1;
-                        end
-                        8'h10: begin
-                            bus_read_data <= status_period_register;
-                            if (bus_write) status_period_register <= bus_write_data;
-                        end
-                        8'h14: begin
-                            bus_read_data <= {16'd0, local_mac_high};
-                            if (bus_write) local_mac_high <= bus_write_data[15:0];
-                        end
-                        8'h18: begin
-                            bus_read_data <= local_mac_low;
-                            if (bus_write) local_mac_low <= bus_write_data;
-                        end
-                        8'h1C: begin
-                            bus_read_data <= local_ip_register;
-                            if (bus_write) local_ip_register <= bus_write_data;
-                        end
-                        8'h20: begin
-                            bus_read_data <= {16'd0, host_mac_high};
-                            if (bus_write) host_mac_high <= bus_write_data[15:0];
-                        end
-                        8'h24: begin
-                            bus_read_data <= host_mac_low;
-                            if (bus_write) host_mac_low <= bus_write_data;
-                        end
-                        8'h28: begin
-                            bus_read_data <= host_ip_register;
-                            if (bus_write) host_ip_register <= bus_write_data;
-                        end
-                        8'h2C: begin
-                            bus_read_data <= ports_register;
-                            if (bus_write) ports_register <= bus_write_data;
-                        end
-                        8'h30: bus_read_data <= time_us;
-                        8'h34: begin
-                            bus_read_data <= scratch;
-                            if (bus_write) scratch <= bus_write_data;
-                        end
-                        8'h38: begin
-                            bus_read_data <= {29'd0, events};
-                            if (bus_write) events <= (events & ~bus_write_data[2:0]) | event_set;
-                        end
-                        default: bus_status <= 2'd2;
-                    endcase
-                end else if (in_channel) begin
-                    case (offset)
-                        8'h00: begin
-                            bus_read_data <= {21'd0, width[index]};
-                            if (bus_write) width[index] <= clamp_size(bus_write_data);
-                        end
-                        8'h04: begin
-                            bus_read_data <= {21'd0, height[index]};
-                            if (bus_write) height[index] <= clamp_size(bus_write_data);
-                        end
-                        8'h08: begin
-                            bus_read_data <= {29'd0, cam_control[index]};
-                            if (bus_write) cam_control[index] <= bus_write_data[2:0];
-                        end
-                        8'h0C: bus_read_data <= {24'd0, index ? cam_status1 : cam_status0};
-                        8'h10: begin
-                            bus_read_data <= line_limit[index];
-                            if (bus_write) line_limit[index] <= bus_write_data;
-                        end
-                        8'h14: begin
-                            bus_read_data <= frame_limit[index];
-                            if (bus_write) frame_limit[index] <= bus_write_data;
-                        end
-                        8'h18: begin
-                            bus_read_data <= clock_limit[index];
-                            if (bus_write) clock_limit[index] <= bus_write_data;
-                        end
-                        8'h1C: bus_read_data <= {16'd0, index ? frames_good1 : frames_good0};
-                        8'h20: bus_read_data <= {16'd0, index ? frames_bad1 : frames_bad0};
-                        8'h24: bus_read_data <= {16'd0, index ? loss_events1 : loss_events0};
-                        8'h40: begin
-                            bus_read_data <= {16'd0, texture_min[index]};
-                            if (bus_write) texture_min[index] <= bus_write_data[15:0];
-                        end
-                        8'h44: begin
-                            bus_read_data <= {27'd0, uniqueness[index]};
-                            if (bus_write) uniqueness[index] <= clamp16(bus_write_data);
-                        end
-                        8'h48: begin
-                            bus_read_data <= fit_seed[index];
-                            if (bus_write) fit_seed[index] <= bus_write_data;
-                        end
-                        8'h4C: begin
-                            bus_read_data <= {16'd0, fit_hypotheses[index]};
-                            if (bus_write) fit_hypotheses[index] <= hypotheses(bus_write_data);
-                        end
-                        8'h50: begin
-                            bus_read_data <= {16'd0, fit_area_min[index]};
-                            if (bus_write) fit_area_min[index] <= bus_write_data[15:0];
-                        end
-                        8'h54: begin
-                            bus_read_data <= {24'd0, fit_inlier_threshold[index]};
-                            if (bus_write) fit_inlier_threshold[index] <= bus_write_data[7:0];
-                        end
-                        8'h58: begin
-                            bus_read_data <= {21'd0, fit_pairs_min[index]};
-                            if (bus_write) fit_pairs_min[index] <= bus_write_data[10:0];
-                        end
-                        8'h5C: begin
-                            bus_read_data <= {21'd0, fit_inliers_min[index]};
-                            if (bus_write) fit_inliers_min[index] <= bus_write_data[10:0];
-                        end
-                        8'h60: begin
-                            bus_read_data <= {29'd0, seg_distance[index]};
-                            if (bus_write) seg_distance[index] <= distance(bus_write_data);
-                        end
-                        8'h64: begin
-                            bus_read_data <= {24'd0, seg_threshold[index]};
-                            if (bus_write) seg_threshold[index] <= bus_write_data[7:0];
-                        end
-                        8'h68: begin
-                            bus_read_data <= {29'd0, median_window[index]};
-                            if (bus_write) median_window[index] <= window(bus_write_data);
-                        end
-                        8'h6C: begin
-                            bus_read_data <= {26'd0, median_votes[index]};
-                            if (bus_write) median_votes[index] <= votes(bus_write_data);
-                        end
-                        8'h70: begin
-                            bus_read_data <= {28'd0, dilate_window[index]};
-                            if (bus_write) dilate_window[index] <= wide_window(bus_write_data);
-                        end
-                        8'h74: begin
-                            bus_read_data <= {21'd0, seg_box_min[index]};
-                            if (bus_write) seg_box_min[index] <= bus_write_data[10:0];
-                        end
-                        8'h78: bus_read_data <= {24'd0, generation[index]};
-                        8'h7C: bus_read_data <= {16'd0, index ? config_first_tag1 : config_first_tag0};
-                        default: bus_status <= 2'd2;
-                    endcase
+            if (write_now && in_channel) begin
+                case (offset)
+                    8'h00: width[index]                <= clamp_size(request_data);
+                    8'h04: height[index]               <= clamp_size(request_data);
+                    8'h08: cam_control[index]          <= request_data[2:0];
+                    8'h10: line_limit[index]           <= request_data;
+                    8'h14: frame_limit[index]          <= request_data;
+                    8'h18: clock_limit[index]          <= request_data;
+                    8'h40: texture_min[index]          <= request_data[15:0];
+                    8'h44: uniqueness[index]           <= clamp16(request_data);
+                    8'h48: fit_seed[index]             <= request_data;
+                    8'h4C: fit_hypotheses[index]       <= hypotheses(request_data);
+                    8'h50: fit_area_min[index]         <= request_data[15:0];
+                    8'h54: fit_inlier_threshold[index] <= request_data[7:0];
+                    8'h58: fit_pairs_min[index]        <= request_data[10:0];
+                    8'h5C: fit_inliers_min[index]      <= request_data[10:0];
+                    8'h60: seg_distance[index]         <= distance(request_data);
+                    8'h64: seg_threshold[index]        <= request_data[7:0];
+                    8'h68: median_window[index]        <= window(request_data);
+                    8'h6C: median_votes[index]         <= votes(request_data);
+                    8'h70: dilate_window[index]        <= wide_window(request_data);
+                    8'h74: seg_box_min[index]          <= request_data[10:0];
+                    default: ;
+                endcase
 
-                    if (bus_write && offset >= 8'h40 && offset <= 8'h74) begin
-                        generation[index]     <= generation[index] + 8'd1;
-                        config_pending[index] <= 1'b1;
-                    end
-                    if (bus_write && (offset == 8'h00 || offset == 8'h04)) begin
-                        if (index) geometry_valid1 <= 1'b1;
-                        else       geometry_valid0 <= 1'b1;
-                    end
-                end else begin
-                    bus_status <= 2'd2;
+                if (offset >= 8'h40 && offset <= 8'h74) begin
+                    generation[index]     <= generation[index] + 8'd1;
+                    config_pending[index] <= 1'b1;
                 end
+                if (offset == 8'h00 || offset == 8'h04) begin
+                    if (index) geometry_valid1 <= 1'b1;
+                    else       geometry_valid0 <= 1'b1;
+                end
+            end
+        end
+
+    // =======================================================================
+    // Read path
+    // =======================================================================
+    // The read value is chosen in two registered steps. The first picks a
+    // word within the global space and within each half of the channel
+    // space, in the clock in which a write of the same access takes effect,
+    // so a read returns the value from before that write. The second step
+    // picks among the three words. No step has more than a 32-way choice.
+
+    reg  [31:0] global_value;
+    reg  [31:0] low_value;
+    reg  [31:0] high_value;
+    reg         global_known;
+    reg         low_known;
+    reg         high_known;
+
+    always @(*) begin
+        global_known = 1'b1;
+        case (offset)
+            8'h00:   global_value = 32'h4E4D5444;
+            8'h04:   global_value = {variant_id, channel_count, 16'h0001};
+            8'h08:   global_value = {29'd0, control_register};
+            8'h0C:   global_value = {26'd0, domain_reset_hold};
+            8'h10:   global_value = status_period_register;
+            8'h14:   global_value = {16'd0, local_mac_high};
+            8'h18:   global_value = local_mac_low;
+            8'h1C:   global_value = local_ip_register;
+            8'h20:   global_value = {16'd0, host_mac_high};
+            8'h24:   global_value = host_mac_low;
+            8'h28:   global_value = host_ip_register;
+            8'h2C:   global_value = ports_register;
+            8'h30:   global_value = time_read;
+            8'h34:   global_value = scratch;
+            8'h38:   global_value = {29'd0, events};
+            default: begin
+                global_value = 32'd0;
+                global_known = 1'b0;
+            end
+        endcase
+
+        low_known = 1'b1;
+        case (offset)
+            8'h00:   low_value = {21'd0, width[index]};
+            8'h04:   low_value = {21'd0, height[index]};
+            8'h08:   low_value = {29'd0, cam_control[index]};
+            8'h0C:   low_value = {24'd0, cam_status_read[index]};
+            8'h10:   low_value = line_limit[index];
+            8'h14:   low_value = frame_limit[index];
+            8'h18:   low_value = clock_limit[index];
+            8'h1C:   low_value = {16'd0, frames_good_read[index]};
+            8'h20:   low_value = {16'd0, frames_bad_read[index]};
+            8'h24:   low_value = {16'd0, loss_events_read[index]};
+            default: begin
+                low_value = 32'd0;
+                low_known = 1'b0;
+            end
+        endcase
+
+        high_known = 1'b1;
+        case (offset)
+            8'h40:   high_value = {16'd0, texture_min[index]};
+            8'h44:   high_value = {27'd0, uniqueness[index]};
+            8'h48:   high_value = fit_seed[index];
+            8'h4C:   high_value = {16'd0, fit_hypotheses[index]};
+            8'h50:   high_value = {16'd0, fit_area_min[index]};
+            8'h54:   high_value = {24'd0, fit_inlier_threshold[index]};
+            8'h58:   high_value = {21'd0, fit_pairs_min[index]};
+            8'h5C:   high_value = {21'd0, fit_inliers_min[index]};
+            8'h60:   high_value = {29'd0, seg_distance[index]};
+            8'h64:   high_value = {24'd0, seg_threshold[index]};
+            8'h68:   high_value = {29'd0, median_window[index]};
+            8'h6C:   high_value = {26'd0, median_votes[index]};
+            8'h70:   high_value = {28'd0, dilate_window[index]};
+            8'h74:   high_value = {21'd0, seg_box_min[index]};
+            8'h78:   high_value = {24'd0, generation[index]};
+            8'h7C:   high_value = {16'd0, first_tag_read[index]};
+            default: begin
+                high_value = 32'd0;
+                high_known = 1'b0;
+            end
+        endcase
+    end
+
+    localparam [1:0] READ_GLOBAL = 2'd0;
+    localparam [1:0] READ_LOW    = 2'd1;
+    localparam [1:0] READ_HIGH   = 2'd2;
+    localparam [1:0] READ_NONE   = 2'd3;
+
+    reg         read_pending;
+    reg  [1:0]  read_select;
+    reg  [31:0] global_word;
+    reg  [31:0] low_word;
+    reg  [31:0] high_word;
+
+    always @(posedge clk)
+        if (reset) begin
+            read_pending <= 1'b0;
+            read_select  <= READ_NONE;
+        end else begin
+            read_pending <= request_valid;
+            if (global_space && global_known)
+                read_select <= READ_GLOBAL;
+            else if (in_channel && low_known)
+                read_select <= READ_LOW;
+            else if (in_channel && high_known)
+                read_select <= READ_HIGH;
+            else
+                read_select <= READ_NONE;
+        end
+
+    always @(posedge clk) begin
+        global_word <= global_value;
+        low_word    <= low_value;
+        high_word   <= high_value;
+    end
+
+    always @(posedge clk)
+        if (reset) begin
+            bus_done      <= 1'b0;
+            bus_read_data <= 32'd0;
+            bus_status    <= 2'd0;
+        end else begin
+            bus_done <= read_pending;
+            if (read_pending) begin
+                bus_status <= (read_select == READ_NONE) ? 2'd2 : 2'd0;
+                case (read_select)
+                    READ_GLOBAL: bus_read_data <= global_word;
+                    READ_LOW:    bus_read_data <= low_word;
+                    READ_HIGH:   bus_read_data <= high_word;
+                    default:     bus_read_data <= 32'd0;
+                endcase
             end
         end
 
@@ -451,19 +525,18 @@ module mtd_regbus (
     // Configuration blocks to the pixel clock
     // =======================================================================
     // A block is sent whole whenever its channel has a pending write and the
-    // previous block has been taken. A write in the same clock holds the
-    // send back by one clock, so the block always carries the new value.
+    // previous block has been taken. A write in the clock of a send leaves
+    // the write pending, so the block sent then carries the registers as
+    // they stood before it, and the next block carries the new value. The
+    // send is not held back in that clock, because the decode of the write
+    // would then gate the load of all 160 held bits.
 
-    wire [1:0]            config_ready;
-    wire [1:0]            config_sent = config_pending & config_ready & ~config_write_now;
-    wire [1:0]            config_write_now;
     wire [`CFG_WIDTH-1:0] config_block [0:1];
     wire [1:0]            config_arrived;
     wire [`CFG_WIDTH-1:0] config_data  [0:1];
     reg  [`CFG_WIDTH-1:0] config_held  [0:1];
 
-    assign config_write_now[0] = bus_valid && bus_write && in_channel && !index && offset >= 8'h40 && offset <= 8'h74;
-    assign config_write_now[1] = bus_valid && bus_write && in_channel &&  index && offset >= 8'h40 && offset <= 8'h74;
+    assign config_sent = config_pending & config_ready;
 
     genvar g;
     generate
@@ -490,7 +563,7 @@ module mtd_regbus (
             mtd_handshake #(.WIDTH(`CFG_WIDTH)) handshake (
                 .src_clk   (clk),
                 .src_reset (crossing_reset),
-                .src_valid (config_pending[g] && !config_write_now[g]),
+                .src_valid (config_pending[g]),
                 .src_ready (config_ready[g]),
                 .src_data  (config_block[g]),
                 .dst_clk   (pix_clk),

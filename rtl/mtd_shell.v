@@ -156,11 +156,24 @@ module mtd_shell (
     wire reset_vid_sys;
     wire reset_eth;
 
+    wire reset_core_pix;
+    wire reset_pixfit_pix;
+    wire reset_pixfit_fit;
+
     mtd_reset_sync sync_sys       (.clk(sys_clk), .async_reset(raw_sys),                  .reset(reset_sys));
-    mtd_reset_sync sync_core_pix  (.clk(pix_clk), .async_reset(raw_core),                 .reset(pix_reset));
+    mtd_reset_sync sync_core_pix  (.clk(pix_clk), .async_reset(raw_core),                 .reset(reset_core_pix));
     mtd_reset_sync sync_core_sys  (.clk(sys_clk), .async_reset(raw_core),                 .reset(reset_core_sys));
-    mtd_reset_sync sync_pixfit_p  (.clk(pix_clk), .async_reset(raw_core || raw_fit),      .reset(pix_fit_reset_pix));
-    mtd_reset_sync sync_pixfit_f  (.clk(fit_clk), .async_reset(raw_core || raw_fit),      .reset(pix_fit_reset_fit));
+    mtd_reset_sync sync_pixfit_p  (.clk(pix_clk), .async_reset(raw_core || raw_fit),      .reset(reset_pixfit_pix));
+    mtd_reset_sync sync_pixfit_f  (.clk(fit_clk), .async_reset(raw_core || raw_fit),      .reset(reset_pixfit_fit));
+
+    // Global reset buffers
+    // The pixel and fit resets reach about 4,800, 4,600 and 1,800 register
+    // set-reset inputs in variant B. They run on spare global networks, so
+    // that they take no fabric routing from the cores.
+
+    DCCA buffer_core_pix (.CLKI(reset_core_pix),   .CE(1'b1), .CLKO(pix_reset));
+    DCCA buffer_pixfit_p (.CLKI(reset_pixfit_pix), .CE(1'b1), .CLKO(pix_fit_reset_pix));
+    DCCA buffer_pixfit_f (.CLKI(reset_pixfit_fit), .CE(1'b1), .CLKO(pix_fit_reset_fit));
     mtd_reset_sync sync_vid       (.clk(vid_clk), .async_reset(raw_vid_all),              .reset(reset_vid));
     mtd_reset_sync sync_vid_sys   (.clk(sys_clk), .async_reset(raw_vid_all),              .reset(reset_vid_sys));
     mtd_reset_sync sync_eth       (.clk(eth_rx_clk), .async_reset(raw_eth_all),           .reset(reset_eth));
@@ -787,6 +800,42 @@ module mtd_shell (
     wire [1:0]  list_pass;
     wire [1:0]  list_ready_tx;
 
+    // Register bus stages
+    // One register stage each way lets the register file sit apart from
+    // the receiver. The receiver waits for done, so the latency is free.
+
+    wire        receive_bus_valid;
+    wire        receive_bus_write;
+    wire [15:0] receive_bus_address;
+    wire [31:0] receive_bus_write_data;
+    wire        receive_bus_done;
+    wire [31:0] receive_bus_read_data;
+    wire [1:0]  receive_bus_status;
+
+    mtd_delay #(
+        .WIDTH  (49),
+        .STAGES (1)
+    ) bus_request_stage (
+        .clk       (sys_clk),
+        .reset     (reset_sys),
+        .in_valid  (receive_bus_valid),
+        .in_data   ({receive_bus_write, receive_bus_address, receive_bus_write_data}),
+        .out_valid (bus_valid),
+        .out_data  ({bus_write, bus_address, bus_write_data})
+    );
+
+    mtd_delay #(
+        .WIDTH  (34),
+        .STAGES (1)
+    ) bus_reply_stage (
+        .clk       (sys_clk),
+        .reset     (reset_sys),
+        .in_valid  (bus_done),
+        .in_data   ({bus_status, bus_read_data}),
+        .out_valid (receive_bus_done),
+        .out_data  ({receive_bus_status, receive_bus_read_data})
+    );
+
     mtd_eth_rx receive (
         .eth_rx_clk        (eth_rx_clk),
         .eth_rx_reset      (reset_eth),
@@ -797,14 +846,14 @@ module mtd_shell (
         .local_mac         (local_mac),
         .local_ip          (local_ip),
         .register_port     (register_port),
-        .bus_valid         (bus_valid),
+        .bus_valid         (receive_bus_valid),
         .bus_ready         (bus_ready),
-        .bus_write         (bus_write),
-        .bus_address       (bus_address),
-        .bus_write_data    (bus_write_data),
-        .bus_done          (bus_done),
-        .bus_read_data     (bus_read_data),
-        .bus_status        (bus_status),
+        .bus_write         (receive_bus_write),
+        .bus_address       (receive_bus_address),
+        .bus_write_data    (receive_bus_write_data),
+        .bus_done          (receive_bus_done),
+        .bus_read_data     (receive_bus_read_data),
+        .bus_status        (receive_bus_status),
         .reply_valid       (reply_valid),
         .reply_ready       (reply_ready),
         .reply_data        (reply_data),

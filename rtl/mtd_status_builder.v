@@ -37,6 +37,40 @@ module mtd_status_builder (
     localparam [7:0]  LOSS_CHANGE = 8'd1;
 
     // ========================================================================
+    // Channel state
+    // ========================================================================
+    // The enable and every channel input are registered on arrival, so the
+    // start decision and the payload multiplexer start from local registers.
+    reg         enabled;
+    reg  [1:0]  lost_seen;
+    reg  [13:0] causes_seen;
+    reg  [15:0] generation_seen;
+    reg  [31:0] first_tag_seen;
+    reg  [31:0] frames_good_seen;
+    reg  [31:0] frames_bad_seen;
+    reg  [31:0] sent_seen;
+    reg  [31:0] dropped_seen;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            enabled   <= 1'b0;
+            lost_seen <= 2'b00;
+        end else begin
+            enabled   <= enable;
+            lost_seen <= lost;
+        end
+
+    always @(posedge clk) begin
+        causes_seen      <= causes;
+        generation_seen  <= generation;
+        first_tag_seen   <= first_tag;
+        frames_good_seen <= frames_good;
+        frames_bad_seen  <= frames_bad;
+        sent_seen        <= sent_count;
+        dropped_seen     <= dropped_count;
+    end
+
+    // ========================================================================
     // Triggers
     // ========================================================================
     // The first periodic datagram leaves at the first microsecond after
@@ -58,9 +92,9 @@ module mtd_status_builder (
     reg  [31:0] snapshot_time;
     reg  [1:0]  snapshot_lost;
 
-    wire       change       = (lost != reported_lost);
-    wire       start_change = enable && !sending && change;
-    wire       start_period = enable && !sending && !change && periodic_pending;
+    wire       change       = (lost_seen != reported_lost);
+    wire       start_change = enabled && !sending && change;
+    wire       start_period = enabled && !sending && !change && periodic_pending;
     wire       advance      = sending && status_ready;
     wire       starting     = start_change || start_period;
     wire [3:0] next_word    = word + 4'd1;
@@ -101,8 +135,8 @@ module mtd_status_builder (
                     remaining <= remaining - 32'd1;
             end
 
-            if (!enable) begin
-                reported_lost    <= lost;
+            if (!enabled) begin
+                reported_lost    <= lost_seen;
                 periodic_pending <= 1'b0;
             end
 
@@ -112,8 +146,8 @@ module mtd_status_builder (
                 word          <= 4'd0;
                 reason        <= start_change ? LOSS_CHANGE : PERIODIC;
                 snapshot_time <= time_us;
-                snapshot_lost <= lost;
-                reported_lost <= lost;
+                snapshot_lost <= lost_seen;
+                reported_lost <= lost_seen;
                 if (start_period)
                     periodic_pending <= 1'b0;
             end
@@ -141,12 +175,12 @@ module mtd_status_builder (
             case (next_word)
                 4'd1:    status_data <= {sequence_number, CHANNELS, reason};
                 4'd2:    status_data <= snapshot_time;
-                4'd3:    status_data <= {snapshot_lost[0], causes[6:0], generation[7:0], first_tag[15:0]};
-                4'd4:    status_data <= {frames_good[15:0], frames_bad[15:0]};
-                4'd5:    status_data <= {sent_count[15:0], dropped_count[15:0]};
-                4'd6:    status_data <= {snapshot_lost[1], causes[13:7], generation[15:8], first_tag[31:16]};
-                4'd7:    status_data <= {frames_good[31:16], frames_bad[31:16]};
-                4'd8:    status_data <= {sent_count[31:16], dropped_count[31:16]};
+                4'd3:    status_data <= {snapshot_lost[0], causes_seen[6:0], generation_seen[7:0], first_tag_seen[15:0]};
+                4'd4:    status_data <= {frames_good_seen[15:0], frames_bad_seen[15:0]};
+                4'd5:    status_data <= {sent_seen[15:0], dropped_seen[15:0]};
+                4'd6:    status_data <= {snapshot_lost[1], causes_seen[13:7], generation_seen[15:8], first_tag_seen[31:16]};
+                4'd7:    status_data <= {frames_good_seen[31:16], frames_bad_seen[31:16]};
+                4'd8:    status_data <= {sent_seen[31:16], dropped_seen[31:16]};
                 default: status_data <= 32'd0;
             endcase
 

@@ -46,33 +46,79 @@ module mtd_video (
     localparam V_BACK   = 1080 + 4 + 5;
     localparam V_TOTAL  = 1125;
 
-    reg [11:0] h;
-    reg [10:0] v;
+    // The counters run two pixels ahead of the output. Every flag of a
+    // position is registered a clock before that position reaches the
+    // output registers, and the outline compare takes one more clock, so no
+    // compare starts from logic and the picture is unchanged.
+    reg [11:0] lead_h;
+    reg [10:0] lead_v;
+    reg [11:0] next_h;
+    reg [10:0] next_v;
 
-    wire line_end  = (h == H_TOTAL - 1);
-
-    // The next frame is taken at the end of the last active line, so the
-    // reader has the whole vertical blanking to fill the line FIFO.
-    wire frame_end = line_end && (v == V_ACTIVE - 1);
+    wire lead_line_end = (lead_h == H_TOTAL - 1);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            h <= 12'd0;
-            v <= 11'd0;
+            lead_h <= 12'd2;
+            lead_v <= 11'd0;
+            next_h <= 12'd1;
+            next_v <= 11'd0;
         end else begin
-            h <= line_end ? 12'd0 : h + 12'd1;
-            if (line_end)
-                v <= (v == V_TOTAL - 1) ? 11'd0 : v + 11'd1;
+            lead_h <= lead_line_end ? 12'd0 : lead_h + 12'd1;
+            if (lead_line_end)
+                lead_v <= (lead_v == V_TOTAL - 1) ? 11'd0 : lead_v + 11'd1;
+            next_h <= lead_h;
+            next_v <= lead_v;
         end
 
     // =======================================================================
     // Frame window, centred
     // =======================================================================
 
-    wire [10:0] left   = (11'd1920 - frame_width) >> 1;
-    wire [10:0] top    = (11'd1080 - frame_height) >> 1;
-    wire [11:0] right  = {1'b0, left} + {1'b0, frame_width};
-    wire [10:0] bottom = top + frame_height;
+    wire [10:0] left_now = (11'd1920 - frame_width) >> 1;
+    wire [10:0] top_now  = (11'd1080 - frame_height) >> 1;
+    reg  [10:0] left;
+    reg  [10:0] top;
+    reg  [11:0] right;
+    reg  [10:0] bottom;
+
+    always @(posedge clk) begin
+        left   <= left_now;
+        top    <= top_now;
+        right  <= {1'b0, left_now} + {1'b0, frame_width};
+        bottom <= top_now + frame_height;
+    end
+
+    // =======================================================================
+    // Position flags
+    // =======================================================================
+    // Each flag describes the position that is at the output stage.
+
+    reg       frame_end;
+    reg       active;
+    reg       hsync_zone;
+    reg       vsync_zone;
+    reg       in_window;
+    reg [1:0] byte_lane;
+
+    // The next frame is taken at the end of the last active line, so the
+    // reader has the whole vertical blanking to fill the line FIFO.
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            frame_end  <= 1'b0;
+            active     <= 1'b1;
+            hsync_zone <= 1'b0;
+            vsync_zone <= 1'b0;
+            in_window  <= 1'b0;
+            byte_lane  <= 2'd0;
+        end else begin
+            frame_end  <= (next_h == H_TOTAL - 1) && (next_v == V_ACTIVE - 1);
+            active     <= (next_h < H_ACTIVE) && (next_v < V_ACTIVE);
+            hsync_zone <= (next_h >= H_SYNC) && (next_h < H_BACK);
+            vsync_zone <= (next_v >= V_SYNC) && (next_v < V_BACK);
+            in_window  <= (next_v >= top) && (next_v < bottom) && (next_h >= {1'b0, left}) && (next_h < right);
+            byte_lane  <= next_h[1:0] - left[1:0];
+        end
 
     // =======================================================================
     // Frame and boxes taken once a video frame
@@ -161,8 +207,7 @@ module mtd_video (
     // Pixel stream
     // =======================================================================
 
-    wire        pixel_window = showing && (v >= top) && (v < bottom) && (h >= {1'b0, left}) && (h < right);
-    wire [1:0]  byte_lane    = h[1:0] - left[1:0];
+    wire        pixel_window = showing && in_window;
     wire        fifo_empty;
     wire [31:0] fifo_word;
     reg  [31:0] word;
@@ -195,28 +240,39 @@ module mtd_video (
     // =======================================================================
     // Overlay, first 8 boxes of the list
     // =======================================================================
-    // The outline test looks one pixel ahead and is registered, so it lines
-    // up with the pixel it belongs to.
+    // The edge and span compares of each box are taken at the lead position
+    // and registered, and the outline is formed from them a clock later, so
+    // it lines up with the position at the output stage.
 
-    wire [11:0] h_next = line_end ? 12'd0 : h + 12'd1;
-    wire [10:0] v_next = !line_end ? v : (v == V_TOTAL - 1) ? 11'd0 : v + 11'd1;
-    reg  [7:0]  hit;
+    reg  [7:0]  box_on;
+    reg  [7:0]  x_edge;
+    reg  [7:0]  x_span;
+    reg  [7:0]  y_edge;
+    reg  [7:0]  y_span;
     reg         outline;
     integer     b;
 
-    always @(*)
-        for (b = 0; b < 8; b = b + 1)
-            hit[b] = (b < count) &&
-                     (((h_next[10:0] == boxes[b*44 +: 11] || h_next[10:0] == boxes[b*44 + 22 +: 11]) &&
-                       v_next >= boxes[b*44 + 11 +: 11] && v_next <= boxes[b*44 + 33 +: 11]) ||
-                      ((v_next == boxes[b*44 + 11 +: 11] || v_next == boxes[b*44 + 33 +: 11]) &&
-                       h_next[10:0] >= boxes[b*44 +: 11] && h_next[10:0] <= boxes[b*44 + 22 +: 11]));
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            box_on <= 8'd0;
+            x_edge <= 8'd0;
+            x_span <= 8'd0;
+            y_edge <= 8'd0;
+            y_span <= 8'd0;
+        end else
+            for (b = 0; b < 8; b = b + 1) begin
+                box_on[b] <= (b < count);
+                x_edge[b] <= !lead_h[11] && (lead_h[10:0] == boxes[b*44 +: 11] || lead_h[10:0] == boxes[b*44 + 22 +: 11]);
+                x_span[b] <= !lead_h[11] && lead_h[10:0] >= boxes[b*44 +: 11] && lead_h[10:0] <= boxes[b*44 + 22 +: 11];
+                y_edge[b] <= lead_v == boxes[b*44 + 11 +: 11] || lead_v == boxes[b*44 + 33 +: 11];
+                y_span[b] <= lead_v >= boxes[b*44 + 11 +: 11] && lead_v <= boxes[b*44 + 33 +: 11];
+            end
 
     always @(posedge clk or posedge reset)
         if (reset)
             outline <= 1'b0;
         else
-            outline <= |hit && !h_next[11];
+            outline <= |(box_on & ((x_edge & y_span) | (y_edge & x_span)));
 
     // =======================================================================
     // Output registers
@@ -241,10 +297,10 @@ module mtd_video (
                     underflow_count <= underflow_count + 16'd1;
             end
 
-            vid_de    <= (h < H_ACTIVE) && (v < V_ACTIVE);
-            vid_hsync <= (h >= H_SYNC) && (h < H_BACK);
-            vid_vsync <= (v >= V_SYNC) && (v < V_BACK);
-            if (outline && showing && h < H_ACTIVE && v < V_ACTIVE) begin
+            vid_de    <= active;
+            vid_hsync <= hsync_zone;
+            vid_vsync <= vsync_zone;
+            if (outline && showing && active) begin
                 vid_red   <= 8'hFF;
                 vid_green <= 8'h00;
                 vid_blue  <= 8'h00;

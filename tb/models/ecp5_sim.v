@@ -90,3 +90,15 @@ module EHXPLLL #(
     wire unused = &{1'b0, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG, STDBY,
                     PLLWAKESYNC, RST, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3};
 endmodule
+
+// ===========================================================================
+// Global buffer
+// ===========================================================================
+
+module DCCA (
+    input  wire CLKI,
+    input  wire CE,
+    output wire CLKO
+);
+    assign CLKO = CLKI && CE;
+endmodule

@@ -16,6 +16,10 @@ using tbs::Results;
 // Register map
 // ===========================================================================
 
+// Access timing of the interface document, section 3.1
+static const int WRITE_CLOCKS = 2;
+static const int DONE_CLOCKS  = 3;
+
 enum class Rule { constant, mask, clamp, odd, input, generation };
 
 struct Register {
@@ -267,8 +271,8 @@ void Bench::sys_edges(int count)
     }
 }
 
-// Inputs are set just after a rising edge and taken at the next one, whose
-// outputs the reply reads.
+// Inputs are set just after a rising edge and taken at the next one. The
+// reply is read DONE_CLOCKS edges after that.
 Bench::Reply Bench::access(bool write, uint32_t address, uint32_t data, uint32_t events)
 {
     Reply reply;
@@ -283,6 +287,7 @@ Bench::Reply Bench::access(bool write, uint32_t address, uint32_t data, uint32_t
     dut_->bus_valid = 0;
     dut_->event_set = 0;
     dut_->eval();
+    sys_edges(DONE_CLOCKS - 1);
     reply.done   = dut_->bus_done;
     reply.data   = dut_->bus_read_data;
     reply.status = dut_->bus_status;
@@ -579,12 +584,19 @@ void Bench::test_config_stream()
             dut_->bus_write_data = data;
             dut_->eval();
             sys_edges(1);
-            results_.check(dut_->bus_done, "back-to-back write %d not done", k);
+            results_.check(k < DONE_CLOCKS - 1 ? !dut_->bus_done : dut_->bus_done != 0,
+                           "back-to-back write %d: done %s", k, dut_->bus_done ? "early" : "missing");
             write_model(r, c, data);
         }
         dut_->bus_valid = 0;
         dut_->eval();
-        sys_edges(1 + random_() % 30);
+        for (int k = 0; k < DONE_CLOCKS - 1; k++) {
+            sys_edges(1);
+            results_.check(dut_->bus_done, "back-to-back burst: trailing done %d missing", k);
+        }
+        sys_edges(1);
+        results_.check(!dut_->bus_done, "back-to-back burst: done after the last access");
+        sys_edges(random_() % 30);
     }
     sys_edges(200);
 
@@ -635,6 +647,7 @@ void Bench::test_ports()
         sys_edges(1);
         dut_->bus_valid = 0;
         dut_->eval();
+        sys_edges(WRITE_CLOCKS - 1);
         bool pulse = c == 0 ? dut_->geometry_valid0 : dut_->geometry_valid1;
         results_.check(pulse, "channel %d: width write gives no geometry_valid", c);
         sys_edges(1);
@@ -661,6 +674,7 @@ void Bench::test_domain_reset()
     sys_edges(1);
     dut_->bus_valid = 0;
     dut_->eval();
+    sys_edges(WRITE_CLOCKS - 1);
     results_.check(dut_->sys_reset_request, "writing bit 8 of domain_reset gives no system reset request");
     // The request is held until the system reset that it asks for clears
     // it, so the 25 MHz stretcher cannot miss it (interface section 3.2).

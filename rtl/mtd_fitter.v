@@ -577,25 +577,52 @@ module mtd_fitter #(
     wire compare_taken = compare_valid && !compare_rejected
                          && (!best_valid || compare_score < best_score);
 
+    // Only the score and the valid flag follow the compare at once. The
+    // index, inliers and map of a taken lane are written one clock later,
+    // which keeps their wide enable off the compare path. The last write
+    // lands in DECIDE or LOAD, before any of them is read.
+    reg                     taken;
+    reg [15:0]              taken_index;
+    reg [10:0]              taken_inliers;
+    reg [`AFFINE_WIDTH-1:0] taken_map;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            taken <= 1'b0;
+        else
+            taken <= compare_taken;
+
+    always @(posedge clk) begin
+        taken_index   <= compare_index;
+        taken_inliers <= compare_inliers;
+        taken_map     <= compare_map;
+    end
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            best_valid   <= 1'b0;
+            best_valid <= 1'b0;
+            best_score <= 27'd0;
+        end else if (state == START) begin
+            best_valid <= 1'b0;
+            best_score <= 27'd0;
+        end else if (compare_taken) begin
+            best_valid <= 1'b1;
+            best_score <= compare_score;
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
             best_index   <= 16'd0;
-            best_score   <= 27'd0;
             best_inliers <= 11'd0;
             best_map     <= {`AFFINE_WIDTH{1'b0}};
         end else if (state == START) begin
-            best_valid   <= 1'b0;
             best_index   <= 16'd0;
-            best_score   <= 27'd0;
             best_inliers <= 11'd0;
             best_map     <= {`AFFINE_WIDTH{1'b0}};
-        end else if (compare_taken) begin
-            best_valid   <= 1'b1;
-            best_index   <= compare_index;
-            best_score   <= compare_score;
-            best_inliers <= compare_inliers;
-            best_map     <= compare_map;
+        end else if (taken) begin
+            best_index   <= taken_index;
+            best_inliers <= taken_inliers;
+            best_map     <= taken_map;
         end
 
     // =======================================================================

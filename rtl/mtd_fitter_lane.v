@@ -39,9 +39,9 @@ module mtd_fitter_lane (
     // =======================================================================
     reg [55:0] local_point;
 
-    // Each lane registers its own copy of the broadcast point next to its
-    // multipliers. Keep stops synthesis from merging the copies of all lanes
-    // into one register that then drives every lane across the die.
+    // Each lane registers its own copy of the broadcast point. Keep stops
+    // synthesis from merging the copies of all lanes into one register that
+    // then drives every lane across the die.
     (* keep *)
     always @(posedge clk)
         local_point <= point;
@@ -51,17 +51,41 @@ module mtd_fitter_lane (
     wire        [10:0] sx = local_point[21:11];
     wire        [10:0] sy = local_point[10:0];
 
+    // Each multiplier gets its own operand registers, which the placer can
+    // put next to it. Keep stops synthesis from merging the two copies of x
+    // and of y, which would tie two multipliers to one register again.
+    reg signed [17:0] m11_operand, m12_operand, m21_operand, m22_operand;
+    reg signed [16:0] x_row1, y_row1, x_row2, y_row2;
+    reg        [10:0] sx_0, sy_0;
+
+    (* keep *)
+    always @(posedge clk) begin
+        m11_operand <= m11;
+        m12_operand <= m12;
+        m21_operand <= m21;
+        m22_operand <= m22;
+        x_row1      <= x;
+        y_row1      <= y;
+        x_row2      <= x;
+        y_row2      <= y;
+    end
+
+    always @(posedge clk) begin
+        sx_0 <= sx;
+        sy_0 <= sy;
+    end
+
     // products
     reg signed [34:0] product_xx, product_xy, product_yx, product_yy;
     reg        [10:0] sx_1, sy_1;
 
     always @(posedge clk) begin
-        product_xx <= m11 * x;
-        product_xy <= m12 * y;
-        product_yx <= m21 * x;
-        product_yy <= m22 * y;
-        sx_1       <= sx;
-        sy_1       <= sy;
+        product_xx <= m11_operand * x_row1;
+        product_xy <= m12_operand * y_row1;
+        product_yx <= m21_operand * x_row2;
+        product_yy <= m22_operand * y_row2;
+        sx_1       <= sx_0;
+        sy_1       <= sy_0;
     end
 
     // sums
@@ -142,21 +166,21 @@ module mtd_fitter_lane (
     // =======================================================================
     // Valid pipeline and accumulation
     // =======================================================================
-    reg [8:0] valid;
+    reg [9:0] valid;
 
     always @(posedge clk or posedge reset)
         if (reset)
-            valid <= 9'd0;
+            valid <= 10'd0;
         else
-            valid <= {valid[7:0], point_valid};
+            valid <= {valid[8:0], point_valid};
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             residual_valid  <= 1'b0;
             residual_inlier <= 1'b0;
         end else begin
-            residual_valid  <= valid[7];
-            residual_inlier <= valid[7] && inlier;
+            residual_valid  <= valid[8];
+            residual_inlier <= valid[8] && inlier;
         end
 
     always @(posedge clk or posedge reset)
@@ -166,7 +190,7 @@ module mtd_fitter_lane (
         end else if (clear) begin
             score   <= 27'd0;
             inliers <= 11'd0;
-        end else if (valid[8]) begin
+        end else if (valid[9]) begin
             score   <= score + {10'd0, cost};
             inliers <= inliers + {10'd0, cost_inlier};
         end

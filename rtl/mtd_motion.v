@@ -193,7 +193,7 @@ module mtd_motion (
     // =======================================================================
     // The matrix and the translation entries depend only on their own inner
     // values, so the two run one clock apart through the same eight
-    // multipliers, and a step takes six clocks.
+    // multipliers, and a step takes seven clocks.
     wire signed [17:0] a11 = outer_map[`AFFINE_M11];
     wire signed [17:0] a12 = outer_map[`AFFINE_M12];
     wire signed [17:0] a21 = outer_map[`AFFINE_M21];
@@ -215,6 +215,7 @@ module mtd_motion (
     wire signed [17:0] ct2_low  = {9'd0, ct2[8:0]};
 
     reg issue_translation;
+    reg operands_matrix, operands_translation;
     reg products_matrix, products_translation;
     reg pairs_matrix, pairs_translation;
     reg matrix_total_valid, translation_sum_valid, translation_total_valid;
@@ -224,6 +225,8 @@ module mtd_motion (
     always @(posedge fit_clk or posedge fit_reset)
         if (fit_reset) begin
             issue_translation       <= 1'b0;
+            operands_matrix         <= 1'b0;
+            operands_translation    <= 1'b0;
             products_matrix         <= 1'b0;
             products_translation    <= 1'b0;
             pairs_matrix            <= 1'b0;
@@ -233,8 +236,10 @@ module mtd_motion (
             translation_total_valid <= 1'b0;
         end else begin
             issue_translation       <= issue_matrix;
-            products_matrix         <= issue_matrix;
-            products_translation    <= issue_translation;
+            operands_matrix         <= issue_matrix;
+            operands_translation    <= issue_translation;
+            products_matrix         <= operands_matrix;
+            products_translation    <= operands_translation;
             pairs_matrix            <= products_matrix;
             pairs_translation       <= products_translation;
             matrix_total_valid      <= pairs_matrix;
@@ -255,14 +260,22 @@ module mtd_motion (
     assign left[6] = a21;  assign right[6] = issue_translation ? ct1_low  : c12;
     assign left[7] = a22;  assign right[7] = issue_translation ? ct2_low  : c22;
 
-    reg signed [35:0] product  [0:7];
-    reg signed [39:0] pair_sum [0:3];
+    // Register the selected operands so that each multiplier starts from
+    // flip-flops. The composed and outer maps hold until the step writes its
+    // entries, so the bases below still belong to the products.
+    reg signed [17:0] left_operand  [0:7];
+    reg signed [17:0] right_operand [0:7];
+    reg signed [35:0] product       [0:7];
+    reg signed [39:0] pair_sum      [0:3];
 
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : multiplier
-            always @(posedge fit_clk)
-                product[i] <= left[i] * right[i];
+            always @(posedge fit_clk) begin
+                left_operand[i]  <= left[i];
+                right_operand[i] <= right[i];
+                product[i]       <= left_operand[i] * right_operand[i];
+            end
         end
 
         for (i = 0; i < 4; i = i + 1) begin : pair

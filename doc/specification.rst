@@ -822,6 +822,13 @@ The fitter unit testbench measured 169,845 clocks (2.45 ms) for variant A and
 210,969 clocks (3.04 ms) for variant B from bank to result, both within the
 estimate.
 
+Each further hypothesis costs about 146.5 clocks in variant A and 193 clocks
+in variant B, measured from the same testbench. ``fit_hypotheses`` is
+therefore clamped to 4,096. At 4,096 the fit takes about 8.9 ms in A and
+11.6 ms in B, so the latency totals of section 12.1 grow to 41.7 ms and
+36.5 ms, within the 50 ms limit. The clamp also keeps the rounded budget
+below 65,536, which the 16-bit best index could not tell from its empty code.
+
 12.4 Resources
 --------------
 

@@ -13,7 +13,7 @@ typedef __int128 wide;
 #define TRANSLATION_MIN  (-(1 << 19))
 #define TRANSLATION_MAX  ((1 << 19) - 1)
 #define BUDGET_MIN       1024
-#define BUDGET_MAX       65535
+#define BUDGET_MAX       4096
 #define ENVELOPE_MAX     4096
 #define RESIDUAL_CLAMP   255
 

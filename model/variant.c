@@ -91,7 +91,7 @@ static const register_entry register_table[] = {
     { FIELD(texture_min),          800,        FIELD_BITS,   0,    0xFFFF     },
     { FIELD(uniqueness),           13,         FIELD_CLAMP,  0,    16         },
     { FIELD(fit_seed),             0x5EED1234, FIELD_BITS,   0,    0xFFFFFFFF },
-    { FIELD(fit_hypotheses),       1024,       FIELD_CLAMP,  1024, 65535      },
+    { FIELD(fit_hypotheses),       1024,       FIELD_CLAMP,  1024, 4096       },
     { FIELD(fit_area_min),         40,         FIELD_BITS,   0,    0xFFFF     },
     { FIELD(fit_inlier_threshold), 16,         FIELD_BITS,   0,    0xFF       },
     { FIELD(fit_pairs_min),        16,         FIELD_BITS,   0,    0x7FF      },

@@ -260,7 +260,7 @@ module mtd_regbus (
     endfunction
 
     function [15:0] hypotheses(input [31:0] value);
-        hypotheses = value < 32'd1024 ? 16'd1024 : value > 32'd65535 ? 16'hFFFF : value[15:0];
+        hypotheses = value < 32'd1024 ? 16'd1024 : value > 32'd4096 ? 16'd4096 : value[15:0];
     endfunction
 
     function [2:0] distance(input [31:0] value);

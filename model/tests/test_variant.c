@@ -78,7 +78,7 @@ static int write_rules(void)
         { "uniqueness",           "0",          0 },
         { "fit_seed",             "0xFFFFFFFF", 0xFFFFFFFFu },
         { "fit_hypotheses",       "5",          1024 },
-        { "fit_hypotheses",       "70000",      65535 },
+        { "fit_hypotheses",       "70000",      4096 },
         { "fit_hypotheses",       "2048",       2048 },
         { "fit_inlier_threshold", "300",        44 },
         { "fit_pairs_min",        "2049",       1 },

@@ -101,7 +101,7 @@ module mtd_regbus (
 
     reg         request_valid;
     reg         request_write;
-    reg  [15:0] request_address;
+    reg  [7:0]  request_address;
     reg  [31:0] request_data;
     reg  [2:0]  event_set_registered;
 
@@ -112,19 +112,52 @@ module mtd_regbus (
     reg  [15:0] first_tag_read   [0:1];
     reg  [31:0] time_read;
 
+    // The write decode and the clamps of the write rules are also taken in
+    // this stage, so a register write is one enable and one value.
+    // Words 12 and 15 of the global space take no write
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [29:0] write_hit;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg         global_space;
+    reg         in_channel;
+    reg         index;
+    reg  [10:0] write_size;
+    reg  [4:0]  write_unique;
+    reg  [15:0] write_hypotheses;
+    reg  [2:0]  write_distance;
+    reg  [2:0]  write_window;
+    reg  [5:0]  write_votes;
+    reg  [3:0]  write_wide;
+    integer     w;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
             request_valid        <= 1'b0;
             event_set_registered <= 3'd0;
+            write_hit            <= 30'd0;
         end else begin
             request_valid        <= bus_valid;
             event_set_registered <= event_set;
+            for (w = 0; w < 30; w = w + 1)
+                write_hit[w] <= bus_valid && bus_write && bus_address[1:0] == 2'b00 && bus_address[7:2] == w[5:0];
         end
 
     always @(posedge clk) begin
         request_write       <= bus_write;
-        request_address     <= bus_address;
+        request_address     <= bus_address[7:0];
         request_data        <= bus_write_data;
+
+        global_space        <= bus_address[15:8] == 8'd0;
+        in_channel          <= bus_address[15:10] == 6'd0 && bus_address[9:8] != 2'b00 && bus_address[9:8] != 2'b11;
+        index               <= bus_address[9:8] == 2'b10;
+
+        write_size          <= clamp_size(bus_write_data);
+        write_unique        <= clamp16(bus_write_data);
+        write_hypotheses    <= hypotheses(bus_write_data);
+        write_distance      <= distance(bus_write_data);
+        write_window        <= window(bus_write_data);
+        write_votes         <= votes(bus_write_data);
+        write_wide          <= wide_window(bus_write_data);
 
         cam_status_read[0]  <= cam_status0;
         cam_status_read[1]  <= cam_status1;
@@ -146,9 +179,6 @@ module mtd_regbus (
     // =======================================================================
 
     wire [7:0]  offset        = request_address[7:0];
-    wire        global_space  = (request_address[15:8] == 8'd0);
-    wire        in_channel    = (request_address[15:10] == 6'd0) && (request_address[9:8] != 2'b00) && (request_address[9:8] != 2'b11);
-    wire        index         = (request_address[9:8] == 2'b10);
     wire        write_now     = request_valid && request_write;
 
     wire [1:0]  config_ready;
@@ -176,7 +206,7 @@ module mtd_regbus (
             hold <= 6'd0;
         end else
             for (d = 0; d < 6; d = d + 1)
-                if (write_now && request_address == 16'h000C) begin
+                if (write_hit[3] && global_space) begin
                     reset_timer[d] <= request_data[d] ? 10'd1023 : 10'd0;
                     hold[d]        <= request_data[d];
                 end else if (reset_timer[d] != 10'd0) begin
@@ -331,56 +361,51 @@ module mtd_regbus (
             if (crossing_reset)
                 config_pending <= 2'b11;
 
-            if (write_now && global_space)
-                case (offset)
-                    8'h08: control_register       <= request_data[2:0];
-                    // The request stays set until the reset it asks for
-                    // clears it, because the clock that stretches it runs
-                    // at a fifth of this one.
-                    8'h0C: if (request_data[8]) sys_reset_request <= 1'b1;
-                    8'h10: status_period_register <= request_data;
-                    8'h14: local_mac_high         <= request_data[15:0];
-                    8'h18: local_mac_low          <= request_data;
-                    8'h1C: local_ip_register      <= request_data;
-                    8'h20: host_mac_high          <= request_data[15:0];
-                    8'h24: host_mac_low           <= request_data;
-                    8'h28: host_ip_register       <= request_data;
-                    8'h2C: ports_register         <= request_data;
-                    8'h34: scratch                <= request_data;
-                    8'h38: events                 <= (events & ~request_data[2:0]) | event_set_registered;
-                    default: ;
-                endcase
+            if (global_space) begin
+                if (write_hit[2])  control_register       <= request_data[2:0];
+                // The request stays set until the reset it asks for clears
+                // it, because the clock that stretches it runs at a fifth of
+                // this one.
+                if (write_hit[3] && request_data[8]) sys_reset_request <= 1'b1;
+                if (write_hit[4])  status_period_register <= request_data;
+                if (write_hit[5])  local_mac_high         <= request_data[15:0];
+                if (write_hit[6])  local_mac_low          <= request_data;
+                if (write_hit[7])  local_ip_register      <= request_data;
+                if (write_hit[8])  host_mac_high          <= request_data[15:0];
+                if (write_hit[9])  host_mac_low           <= request_data;
+                if (write_hit[10]) host_ip_register       <= request_data;
+                if (write_hit[11]) ports_register         <= request_data;
+                if (write_hit[13]) scratch                <= request_data;
+                if (write_hit[14]) events                 <= (events & ~request_data[2:0]) | event_set_registered;
+            end
 
             if (write_now && in_channel) begin
-                case (offset)
-                    8'h00: width[index]                <= clamp_size(request_data);
-                    8'h04: height[index]               <= clamp_size(request_data);
-                    8'h08: cam_control[index]          <= request_data[2:0];
-                    8'h10: line_limit[index]           <= request_data;
-                    8'h14: frame_limit[index]          <= request_data;
-                    8'h18: clock_limit[index]          <= request_data;
-                    8'h40: texture_min[index]          <= request_data[15:0];
-                    8'h44: uniqueness[index]           <= clamp16(request_data);
-                    8'h48: fit_seed[index]             <= request_data;
-                    8'h4C: fit_hypotheses[index]       <= hypotheses(request_data);
-                    8'h50: fit_area_min[index]         <= request_data[15:0];
-                    8'h54: fit_inlier_threshold[index] <= request_data[7:0];
-                    8'h58: fit_pairs_min[index]        <= request_data[10:0];
-                    8'h5C: fit_inliers_min[index]      <= request_data[10:0];
-                    8'h60: seg_distance[index]         <= distance(request_data);
-                    8'h64: seg_threshold[index]        <= request_data[7:0];
-                    8'h68: median_window[index]        <= window(request_data);
-                    8'h6C: median_votes[index]         <= votes(request_data);
-                    8'h70: dilate_window[index]        <= wide_window(request_data);
-                    8'h74: seg_box_min[index]          <= request_data[10:0];
-                    default: ;
-                endcase
+                if (write_hit[0])  width[index]                <= write_size;
+                if (write_hit[1])  height[index]               <= write_size;
+                if (write_hit[2])  cam_control[index]          <= request_data[2:0];
+                if (write_hit[4])  line_limit[index]           <= request_data;
+                if (write_hit[5])  frame_limit[index]          <= request_data;
+                if (write_hit[6])  clock_limit[index]          <= request_data;
+                if (write_hit[16]) texture_min[index]          <= request_data[15:0];
+                if (write_hit[17]) uniqueness[index]           <= write_unique;
+                if (write_hit[18]) fit_seed[index]             <= request_data;
+                if (write_hit[19]) fit_hypotheses[index]       <= write_hypotheses;
+                if (write_hit[20]) fit_area_min[index]         <= request_data[15:0];
+                if (write_hit[21]) fit_inlier_threshold[index] <= request_data[7:0];
+                if (write_hit[22]) fit_pairs_min[index]        <= request_data[10:0];
+                if (write_hit[23]) fit_inliers_min[index]      <= request_data[10:0];
+                if (write_hit[24]) seg_distance[index]         <= write_distance;
+                if (write_hit[25]) seg_threshold[index]        <= request_data[7:0];
+                if (write_hit[26]) median_window[index]        <= write_window;
+                if (write_hit[27]) median_votes[index]         <= write_votes;
+                if (write_hit[28]) dilate_window[index]        <= write_wide;
+                if (write_hit[29]) seg_box_min[index]          <= request_data[10:0];
 
-                if (offset >= 8'h40 && offset <= 8'h74) begin
+                if (|write_hit[29:16]) begin
                     generation[index]     <= generation[index] + 8'd1;
                     config_pending[index] <= 1'b1;
                 end
-                if (offset == 8'h00 || offset == 8'h04) begin
+                if (write_hit[0] || write_hit[1]) begin
                     if (index) geometry_valid1 <= 1'b1;
                     else       geometry_valid0 <= 1'b1;
                 end

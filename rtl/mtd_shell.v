@@ -414,13 +414,32 @@ module mtd_shell (
 
             assign cam_status[c] = {lost[c], causes[c]};
 
+            // Capture to writer stage
+            // The capture sits by the camera pins and the writer by the
+            // memory ports, so the stream crosses the device through one
+            // register stage. The spacing of the words is kept.
+            wire                     writer_valid;
+            wire [`STREAM_WIDTH-1:0] writer_data;
+
+            mtd_delay #(
+                .WIDTH  (`STREAM_WIDTH),
+                .STAGES (1)
+            ) capture_stage (
+                .clk       (pix_clk),
+                .reset     (pix_reset),
+                .in_valid  (capture_valid[c]),
+                .in_data   (capture_data[c]),
+                .out_valid (writer_valid),
+                .out_data  (writer_data)
+            );
+
             mtd_frame_writer #(.CHANNEL(c)) writer (
                 .clk               (pix_clk),
                 .reset             (pix_reset),
                 .layout_b          (layout_b),
                 .frame_width       (frame_width),
-                .stream_valid      (capture_valid[c]),
-                .stream_data       (capture_data[c]),
+                .stream_valid      (writer_valid),
+                .stream_data       (writer_data),
                 .invalidate        (1'b0),
                 .out_valid         (stream_valid[c]),
                 .out_data          (stream_data[c*`STREAM_WIDTH +: `STREAM_WIDTH]),

@@ -72,8 +72,37 @@ DP16KD without its output register. Each RAM output now lands directly in a
 fabric register. The detection list port still misses its target by 2 to
 9 percent, and the Ethernet transmitter meets it with no margin.
 
-4 What Failed or Went Unchecked
-===============================
+4 Second Pass
+=============
+
+The first full-size place and route showed the fit-clock multipliers and the
+shell units among the worst paths, so these units were changed and timed
+again with the same method, on seeds 1 and 2 where two figures are given.
+The fitter and motion figures are for the RTL of commit df55dda, and the
+shell units for commit c625f75. The "before" runs used copies of the RTL as
+it stood before each change, which had moved on since the table above.
+
+=========================  =======  ============  ===================  ===================  =======
+Unit                       Clock    Target (MHz)  Before (MHz)         After (MHz)          LUT4
+=========================  =======  ============  ===================  ===================  =======
+Fitter, A                  fit      92.6          94.64, 98.95         102.67, 106.72       9,515
+Fitter, B                  fit      92.6          109.94, 105.21       108.19, 107.42       7,499
+Motion unit                fit      92.6          117.16, 116.48       132.49, 123.90       1,721
+Register file              sys      166           167.5                149.9                1,528
+Status builder             sys      166           184.7                184.3                466
+Video out                  vid      99            80.5                 100.3                1,797
+Camera capture             cam      99            137.4                163.6                639
+Frame writer               pix      119           161.6                160.1                306
+=========================  =======  ============  ===================  ===================  =======
+
+The register file now misses its target. Out of context its bus inputs are
+ports with no delay, so the first figure hid the path from the receiver that
+failed on the full device. With the request registered, the worst path runs
+from the request address through the write decode to a register enable,
+with five LUT levels and 5.2 ns of routing.
+
+5 What Failed or Went Unchecked
+================================
 
 The detection list port misses 166 MHz on the system clock on both seeds.
 The fitter of variant A meets its target on seed 2 with only 3 percent to

@@ -423,7 +423,10 @@ class Netlist:
             return {("clk", self.domain(cell_name))}
         if kind == "DP16KD":
             return {("clk", self.block_ram_clock(cell_name, port))}
-        if kind in ("TRELLIS_COMB", "TRELLIS_RAMW", "MULT18X18D", "ALU54B"):
+        # A global buffer passes its input on. A reset that runs on a global
+        # network is then traced back to the register that drives the buffer,
+        # and a clock buffer leads back to its pin or PLL.
+        if kind in ("TRELLIS_COMB", "TRELLIS_RAMW", "MULT18X18D", "ALU54B", "DCCA"):
             return None
         if kind in ("IOLOGIC", "SIOLOGIC"):
             clock = self.domain(cell_name)
@@ -432,7 +435,7 @@ class Netlist:
             return {("clk", clock)}
         if kind == "TRELLIS_IO":
             return {("async", f"pin {cell_name}")}
-        if kind in ("DCCA", "EHXPLLL", "DCSC", "CLKDIVF", "ECLKSYNCB", "OSCG"):
+        if kind in ("EHXPLLL", "DCSC", "CLKDIVF", "ECLKSYNCB", "OSCG"):
             return {("async", f"{kind} {cell_name}.{port}")}
         raise CheckError(f"{self.path}: cell {cell_name} of type {kind} is not supported by the check")
 

@@ -48,9 +48,11 @@ SEEDS ?= 1 2 3 4
 pnr-all:
 	$(MAKE) -j8 $(foreach v,A B,$(foreach s,$(SEEDS),pnr-$(v)-$(s)))
 
+# A run that misses timing still writes its routed design, so every check
+# and the packing run on it and the target fails at the end.
 pnr-%:
 	-$(MAKE) -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) pnr
-	$(MAKE) -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) report-check crossing-check pack
+	$(MAKE) -k -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) report-check crossing-check hold-check pack
 
 quality:
 	sh tools/run_quality.sh

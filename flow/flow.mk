@@ -8,8 +8,8 @@ BUILD ?= build/$(VARIANT)
 .DELETE_ON_ERROR:
 
 # A run that misses timing exits with an error, and its routed design and
-# report are still needed by the report and crossing checks.
-.PRECIOUS: $(BUILD)/pnr_seed$(SEED).json $(BUILD)/report_seed$(SEED).json
+# report are still needed by the checks and the packing.
+.PRECIOUS: $(BUILD)/pnr_seed$(SEED).json $(BUILD)/report_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config
 .PHONY: synth pnr pack pack-check lpf constraint-check constraint-test report-check FORCE
 
 FORCE:

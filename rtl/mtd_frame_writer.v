@@ -65,6 +65,7 @@ module mtd_frame_writer #(
 
     reg  [1:0]  queued;
     wire        request_done;
+    reg  [15:0] frame_tag;
 
     wire        open_now  = sof | frame_open;
     wire        active    = sof ? store_enable : storing;
@@ -90,7 +91,7 @@ module mtd_frame_writer #(
 
     wire lost_now   = sof ? (~store_enable | drop | invalidate)
                           : (frame_lost | drop | invalidate);
-    wire [15:0] tag_now = sof ? out_tag + 16'd1 : out_tag;
+    wire [15:0] tag_now = sof ? frame_tag + 16'd1 : frame_tag;
 
     // slot and burst address
     wire [3:0]  slot = tag_now[3:0];
@@ -208,11 +209,37 @@ module mtd_frame_writer #(
     // =======================================================================
     // Stream out and frame tag
     // =======================================================================
-    reg close_pending;
+    // The word and the frame decision are registered here first, so that the
+    // outputs, which the placer puts by their far users, start at registers
+    // beside the packing logic. The stream leaves one clock later.
+    reg                      decided_valid;
+    reg  [`STREAM_WIDTH-1:0] decided_data;
+    reg                      decided_eof;
+    reg                      decided_bad;
+    reg                      decided_good;
+    reg  [15:0]              decided_tag;
+    reg                      close_pending;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            decided_valid <= 1'b0;
+            frame_tag     <= 16'hFFFF;
+        end else begin
+            decided_valid <= stream_valid;
+            frame_tag     <= tag_now;
+        end
+
+    always @(posedge clk) begin
+        decided_data <= stream_data;
+        decided_eof  <= eof;
+        decided_bad  <= lost_now || !open_now;
+        decided_good <= stream_data[`STREAM_GOOD] && open_now && !lost_now;
+        decided_tag  <= tag_now;
+    end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (!reset && close_pending && stream_valid)
+        if (!reset && close_pending && decided_valid)
             $display("ERROR %m: stream word in the clock of a closing word at %0t", $time);
 `endif
 
@@ -226,15 +253,15 @@ module mtd_frame_writer #(
             newest_good_tag   <= 16'd0;
             newest_good_valid <= 1'b0;
         end else begin
-            out_valid     <= stream_valid || close_pending;
-            out_tag       <= tag_now;
-            close_pending <= !close_pending && eof && (lost_now || !open_now) &&
-                             (stream_data[`STREAM_EOL] || stream_data[`STREAM_SOF]);
+            out_valid     <= decided_valid || close_pending;
+            out_tag       <= decided_tag;
+            close_pending <= !close_pending && decided_eof && decided_bad &&
+                             (decided_data[`STREAM_EOL] || decided_data[`STREAM_SOF]);
 
             if (invalidate) begin
                 newest_good_valid <= 1'b0;
-            end else if (eof && stream_data[`STREAM_GOOD] && open_now && !lost_now) begin
-                newest_good_tag   <= tag_now;
+            end else if (decided_eof && decided_good) begin
+                newest_good_tag   <= decided_tag;
                 newest_good_valid <= 1'b1;
             end
         end
@@ -247,11 +274,11 @@ module mtd_frame_writer #(
         if (close_pending) begin
             out_data              <= {`STREAM_WIDTH{1'b0}};
             out_data[`STREAM_EOF] <= 1'b1;
-        end else if (stream_valid) begin
-            out_data <= stream_data;
-            if (eof && (lost_now || !open_now)) begin
+        end else if (decided_valid) begin
+            out_data <= decided_data;
+            if (decided_eof && decided_bad) begin
                 out_data[`STREAM_GOOD] <= 1'b0;
-                if (stream_data[`STREAM_EOL] || stream_data[`STREAM_SOF])
+                if (decided_data[`STREAM_EOL] || decided_data[`STREAM_SOF])
                     out_data[`STREAM_EOF] <= 1'b0;
             end
         end

@@ -832,12 +832,12 @@ below 65,536, which the 16-bit best index could not tell from its empty code.
 12.4 Resources
 --------------
 
-The planning estimate is listed below. The figures of the first place and
-route are in its run record. The logic cells and multipliers exceed this
-estimate in both variants, and the block RAMs stay below it. The requirements estimated 42,000 and 55,000 LUTs from
-unit budgets. One SAD unit a channel serves the whole search, so the matchers
-are smaller than that estimate, and the design is neither padded nor cut to
-reach it.
+The planning estimate is listed below. The figures of each place and route
+are in its run record. The logic cells and multipliers exceed this estimate
+in both variants, and the block RAMs stay below it. The requirements
+estimated 42,000 and 55,000 LUTs from unit budgets. One SAD unit a channel
+serves the whole search, so the matchers are smaller than that estimate, and
+the design is neither padded nor cut to reach it.
 
 =============================  ==========  ==========  ==========
 Item                           A           B           Device

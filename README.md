@@ -48,7 +48,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | place and route of both variants on seeds 1 to 4, packing, report check, quality runs |
+| `make full` | place and route of both variants on seeds 1 to 4, then the report, crossing and hold checks and packing of each run, and the quality runs |
 | `tools/run_quality.sh` | model detection, false-alarm and motion figures on the full sequence set |
 | `make -f tb/tb.mk tb-<unit> FULL=1` | a unit testbench at the full frame sizes |
 | `make -f tb/tb.mk tb-top-full` | the top-level testbench at full size |
@@ -68,41 +68,63 @@ to this repository's history.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.109 and 0.160 px (same run) |
 | RTL of both variants at full size | built | lint clean; every unit matches the model in its unit testbench |
-| Top-level testbench against the model | passing | 18 of 18 CI scenarios on the small geometries in the `make test` run of 38670b3; a 4-frame full-size A run on the RTL before c87a0db passed |
+| Top-level testbench against the model | passing | 18 of 18 CI scenarios on the small geometries in the `make test` run of a295cd3; a 4-frame full-size A run on the RTL before c87a0db passed |
 | Latency <= 50 ms | met in simulation for A | worst 24.2 ms over 4 lists of that full-size A run; B not simulated at full size; budget 35.8 ms (A) and 28.9 ms (B) in the specification |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` |
-| Unit timing out of context, a third above each clock | met except one unit | `runs/unit_timing.rst`; the detection list port misses 166 MHz |
-| Place and route of variant A, seed 1 | routed, timing not met | pix 68.1, sys 71.5, vid 70.0, cam1 69.4 MHz against 89.3, 125, 74.25, 74.25 (`runs/pnr_first.rst`, commit 6ae8ce2) |
-| Place and route of variant B, seed 1 | not finished | packed at 64,643 logic cells, 148 EBR, 86 multipliers |
-| Clock-crossing bounds on a routed design | fails | run of aeef09c: one unsynchronized enable (fixed in 0c7cd7a) and two reset arrivals the check cannot decide; every pointer, handshake and synchronizer bound met (`doc/crossings.rst`) |
-| Seeds 2 to 4, hold, bitstream | not run | |
+| Unit timing out of context, a third above each clock | met except two units | `runs/unit_timing.rst`; the detection list port and the register file miss 166 MHz |
+| Place and route of variant A, seeds 1 to 4 | seeds 1, 2 and 4 routed, timing not met | best seed 4: pix 60.2 and sys 93.2 MHz against 89.3 and 125 fail; fit 96.7, vid 80.0, cam0 91.3, cam1 103.6 MHz pass; the fit clock fails on seed 1; seed 3 did not route (`runs/pnr_second.rst`, commit a295cd3) |
+| Place and route of variant B | not routed | router2 does not converge on any of seven runs; lowest overuse 8,920 wires; placed at 64,959 logic cells, 58,369 registers, 148 EBR, 86 multipliers (`runs/pnr_second.rst`) |
+| Clock-crossing bounds on a routed design | met for A | every row and reset arrival of variant A, a295cd3 seed 4, within its bound (`runs/pnr_second.rst`); B not routed |
+| Hold on a routed design | incomplete for A | 90,058 same-clock inputs, worst slack +0.437 ns; ten ODDRX1F inputs have no database figure, so the check ends with code 2; clock skew not modelled |
+| Bitstream | packed for A, not kept | seed 4 of a295cd3, which fails timing; B has none |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the 38670b3 run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The measured figures are
-40,947 logic cells for A and 64,643 for B. The design is neither padded nor
-cut to reach the estimate.
+41,143 logic cells for A and 64,959 for B at a295cd3. The design is neither
+padded nor cut to reach the estimate.
 
-The `make test` run of commit 38670b3 passed all 20 stages in 14.0 minutes on
-this machine with warm build folders, where synthesis was already current.
-In a fresh clone synthesis of both variants runs in the background for about
-15 minutes. An earlier run, of 0c7cd7a, failed only the register
-testbench's check that the system reset request lasts one clock, which the
-top-level `reset_sys` scenario had shown to be the fault that let the 25 MHz
-stretcher miss the request; that check now asks for the held request.
+The `make test` run of commit a295cd3 passed all 21 stages in 15.7 minutes
+on this machine, with ten place-and-route runs going at the same time. The
+RTL had changed, so synthesis of both variants ran again, in the background
+for the whole 15.7 minutes (the longest stage); the testbench builds were
+warm. The run of 6c318eb was not made; that commit's register testbench
+fails, because its register map still clamps `fit_hypotheses` at 65,535,
+which a295cd3 corrects.
 
 ## Known issues
 
-- Timing is not closed. Variant A misses the pixel, system and video clocks
-  and one camera clock on the committed seed. Every worst path is routing
-  between the shell and a core or across the shell; the fixes are listed in
-  `runs/pnr_first.rst` and have not been made or run.
-- Variant B was not routed, and no seed other than 1 was run. Hold and I/O
-  timing were not checked. The crossing check on a routed variant A could not
-  decide two reset arrivals, because the report does not say whether the
-  board reset or the reset stretcher launched them, and it does not catch a
-  reset from another clock that is read as data (list in
-  `doc/crossings.rst`).
+- Timing is not closed. Variant A misses the pixel clock (best 63.3 of 89.3
+  MHz) and the system clock (best 93.2 of 125 MHz) on every routed seed, and
+  the fit clock on seed 1. Seed 3 did not route: router2 came down to 59
+  overused wires and then rose again. Routing is 70 to 85 percent of every worst
+  path. The pixel path runs from the camera capture at the device's left edge
+  into the frame writer, which the placer puts by the SDRAM ports on the
+  right and spreads over about 26 columns; one register stage between them
+  was placed beside the capture and did not help. A writer kept together
+  beside a chain of stages, or a placement constraint, is the next step.
+- Variant B does not route. router2 lowers the overuse for 9 to 16
+  iterations and then raises it on every run, with the length-2 and length-6
+  wires 60 to 70 percent in use over the whole device. Three changes were
+  tried: the heap placer instead of the static one, the three large resets
+  on global networks (lowest overuse 8,920 wires) and router1, which was
+  still running when this was written. The register stages and operand
+  copies added for variant A's timing add about 2,600 registers to B and
+  about doubled the lowest overuse. B has 77 percent of the logic cells in
+  use against a planning estimate of 45,000, mainly because each fitter and
+  each segmenter front end is larger than planned (`runs/pnr_second.rst`).
+- A fitter shared by the two channels of variant B would save about 7,500
+  logic cells and 29 multipliers, because a fit takes about 3 ms of the 33
+  ms frame. A first version failed five of the six two-channel top-level
+  scenarios: one bank was fitted over and over without being released, and
+  the testbench's short frames leave less time than two fits. It was not
+  kept.
+- The hold check ends incomplete, because the timing database gives no hold
+  time for the ODDRX1F transmit registers, and it does not model clock
+  skew. The I/O timing of the pins was not checked against the interface
+  timing budgets.
+- The register file misses its out-of-context target of 166 MHz (149.9 MHz
+  before its write decode was moved a stage earlier; not timed alone since).
 - The detection list port misses its out-of-context target of 166 MHz on the
   system clock by 2 to 9 percent, because Yosys maps the block RAM without its
   output register.
@@ -142,10 +164,6 @@ stretcher miss the request; that check now asks for the held request.
 - Several unit test harnesses repeat the shell's wiring of their units
   instead of sharing it, so a wiring change in the shell must be copied to
   them by hand.
-- `fit_hypotheses` accepts up to 65,535, but the fit leaves the 10 ms
-  budget above about 4,600 hypotheses in A and 3,500 in B at full pair
-  counts, and a budget of 65,536 makes the best index collide with its
-  "none" code. No cap is applied yet.
 - The static placer did not finish the pair buffer alone, whose dual-clock
   block RAM kept its overlap; it was timed with the heap placer.
 - Every interface timing budget rests on assumed figures, and no board

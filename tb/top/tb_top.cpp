@@ -846,7 +846,7 @@ bool Bench::configure()
         } else if (name_ == 'S') {
             t.hblank = 40; t.vsync_lines = 2; t.vback = 4; t.vfront = 14;
         } else {
-            t.hblank = 40; t.vsync_lines = 2; t.vback = 4; t.vfront = 60;
+            t.hblank = 40; t.vsync_lines = 2; t.vback = 4; t.vfront = 400;
         }
     }
     if (channels_ == 1)

@@ -24,7 +24,7 @@ arithmetic and is the reference for every testbench.
 | `doc/interface.rst` | datagrams, registers, outcome of concurrent requests |
 | `doc/pin_plan.rst` | pins, banks, I/O standards, clock pins |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
-| `doc/verification.rst` | sequence generator, scorer and quality bars |
+| `doc/verification.rst` | sequence generator, scorer, quality bars, testbenches, hold check |
 | `doc/crossings.rst` | clock crossings and their delay bounds |
 | `doc/sdram_timing.rst`, `doc/camera_timing.rst`, `doc/ethernet_timing.rst` | interface timing budgets, assumed figures marked |
 | `runs/` | records of the runs that decided something |
@@ -36,12 +36,13 @@ The test command is
     make test
 
 It runs the stages of `tests/stages.txt` (lint of both variants, the model's
-unit tests, the constraint check and its bad inputs, the model quality bars on
-the CI sequences, every unit testbench, the top-level testbench, synthesis and
-packing of both variants, and the planted faults) and ends with one line
+unit tests, the constraint, crossing and hold checks on their bad inputs, the
+model quality bars on the CI sequences, every unit testbench, the top-level
+testbench, synthesis and packing of both variants, and the planted faults) and ends with one line
 `N passed, N failed`. CI calls it through `.ci/run`, which installs the Debian
 packages it needs and checks that the EDA tools of the machine image (Yosys,
-nextpnr-ecp5, ecppack, Verilator, Icarus Verilog) are on the path. `build/`
+nextpnr-ecp5, ecppack, Verilator, Icarus Verilog) and the Trellis timing
+database are present. `build/`
 holds every output.
 
 Runs outside CI:
@@ -68,7 +69,7 @@ to this repository's history.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.109 and 0.160 px (same run) |
 | RTL of both variants at full size | built | lint clean; every unit matches the model in its unit testbench |
-| Top-level testbench against the model | passing | 18 of 18 CI scenarios on the small geometries in the `make test` run of a295cd3; a 4-frame full-size A run on the RTL before c87a0db passed |
+| Top-level testbench against the model | passing | 18 of 18 CI scenarios on the small geometries in the `make test` run of d7af82b; a 4-frame full-size A run on the RTL before c87a0db passed |
 | Latency <= 50 ms | met in simulation for A | worst 24.2 ms over 4 lists of that full-size A run; B not simulated at full size; budget 35.8 ms (A) and 28.9 ms (B) in the specification |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` |
 | Unit timing out of context, a third above each clock | met except two units | `runs/unit_timing.rst`; the detection list port and the register file miss 166 MHz |
@@ -84,13 +85,12 @@ The requirements estimated 42,000 and 55,000 LUTs. The measured figures are
 41,143 logic cells for A and 64,959 for B at a295cd3. The design is neither
 padded nor cut to reach the estimate.
 
-The `make test` run of commit a295cd3 passed all 21 stages in 15.7 minutes
-on this machine, with ten place-and-route runs going at the same time. The
-RTL had changed, so synthesis of both variants ran again, in the background
-for the whole 15.7 minutes (the longest stage); the testbench builds were
-warm. The run of 6c318eb was not made; that commit's register testbench
-fails, because its register map still clamps `fit_hypotheses` at 65,535,
-which a295cd3 corrects.
+The `make test` run of commit d7af82b passed all 21 stages in 14.3 minutes
+on this machine, with eight place-and-route runs going at the same time and
+warm testbench builds. Synthesis of both variants, the longest stage, ran
+again in the background because the RTL had changed. Commit 6c318eb fails
+its register testbench, because its register map still clamps
+`fit_hypotheses` at 65,535; a295cd3 corrects it.
 
 ## Known issues
 
@@ -113,12 +113,6 @@ which a295cd3 corrects.
   about doubled the lowest overuse. B has 77 percent of the logic cells in
   use against a planning estimate of 45,000, mainly because each fitter and
   each segmenter front end is larger than planned (`runs/pnr_second.rst`).
-- A fitter shared by the two channels of variant B would save about 7,500
-  logic cells and 29 multipliers, because a fit takes about 3 ms of the 33
-  ms frame. A first version failed five of the six two-channel top-level
-  scenarios: one bank was fitted over and over without being released, and
-  the testbench's short frames leave less time than two fits. It was not
-  kept.
 - The hold check ends incomplete, because the timing database gives no hold
   time for the ODDRX1F transmit registers, and it does not model clock
   skew. The I/O timing of the pins was not checked against the interface

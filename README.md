@@ -70,20 +70,21 @@ to this repository's history.
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.109 and 0.160 px (same run) |
 | RTL of both variants at full size | built | lint clean; every unit matches the model in its unit testbench |
 | Top-level testbench against the model | passing | 18 of 18 CI scenarios on the small geometries in the `make test` run of d7af82b; a 4-frame full-size A run on the RTL before c87a0db passed |
-| Latency <= 50 ms | met in simulation for A | worst 24.2 ms over 4 lists of that full-size A run; B not simulated at full size; budget 35.8 ms (A) and 28.9 ms (B) in the specification |
+| Latency <= 50 ms | met in simulation for A | worst 24.2 ms over 4 lists of that full-size A run; B not simulated at full size; budget 35.8 ms (A) and 32.9 ms (B) in the specification |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` |
 | Unit timing out of context, a third above each clock | met except two units | `runs/unit_timing.rst`; the detection list port and the register file miss 166 MHz |
-| Place and route of variant A, seeds 1 to 4 | seeds 1, 2 and 4 routed, timing not met | best seed 4: pix 60.2 and sys 93.2 MHz against 89.3 and 125 fail; fit 96.7, vid 80.0, cam0 91.3, cam1 103.6 MHz pass; the fit clock fails on seed 1; seed 3 did not route (`runs/pnr_second.rst`, commit a295cd3) |
-| Place and route of variant B | not routed | router2 does not converge on any of seven runs; lowest overuse 8,920 wires; placed at 64,959 logic cells, 58,369 registers, 148 EBR, 86 multipliers (`runs/pnr_second.rst`) |
-| Clock-crossing bounds on a routed design | met for A | every row and reset arrival of variant A, a295cd3 seed 4, within its bound (`runs/pnr_second.rst`); B not routed |
-| Hold on a routed design | incomplete for A | 90,058 same-clock inputs, worst slack +0.437 ns; ten ODDRX1F inputs have no database figure, so the check ends with code 2; clock skew not modelled |
-| Bitstream | packed for A, not kept | seed 4 of a295cd3, which fails timing; B has none |
+| Place and route of variant A, seeds 1 to 4 | routed, timing not met | d7af82b seed 4: pix 88.86 and sys 92.11 MHz against 89.29 and 125 fail; fit 81.39, vid 87.70, cam0 110.02, cam1 98.26, eth_rx 184.54 MHz pass; fit, video and camera clocks pass on all four seeds (`runs/pnr_second.rst`) |
+| Place and route of variant B, seed 1 | routed, timing not met | d7af82b: pix 73.65, fit 67.48, sys 82.57 MHz fail; vid 85.24, cam0 99.16, cam1 87.28, eth_rx 185.94 MHz pass; 57,825 logic cells, 51,496 registers, 148 EBR, 57 multipliers (`runs/pnr_second.rst`) |
+| Clock-crossing bounds on a routed design | met | every row and reset arrival within its bound on A seed 4 and B seed 1 of d7af82b |
+| Hold on a routed design | incomplete | no same-clock input at or below zero (worst +0.237 ns in A, +0.372 ns in B); ten ODDRX1F inputs have no database figure, so the check ends with code 2; clock skew not modelled |
+| Bitstream | packed, not kept | A seed 4 and B seed 1 of d7af82b, both failing timing |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the 38670b3 run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The measured figures are
-41,143 logic cells for A and 64,959 for B at a295cd3. The design is neither
-padded nor cut to reach the estimate.
+41,403 logic cells for A and 57,825 for B at d7af82b, where one fitter serves
+both channels of B. The design is neither padded nor cut to reach the
+estimate.
 
 The `make test` run of commit d7af82b passed all 21 stages in 14.3 minutes
 on this machine, with eight place-and-route runs going at the same time and
@@ -94,25 +95,21 @@ its register testbench, because its register map still clamps
 
 ## Known issues
 
-- Timing is not closed. Variant A misses the pixel clock (best 63.3 of 89.3
-  MHz) and the system clock (best 93.2 of 125 MHz) on every routed seed, and
-  the fit clock on seed 1. Seed 3 did not route: router2 came down to 59
-  overused wires and then rose again. Routing is 70 to 85 percent of every worst
-  path. The pixel path runs from the camera capture at the device's left edge
-  into the frame writer, which the placer puts by the SDRAM ports on the
-  right and spreads over about 26 columns; one register stage between them
-  was placed beside the capture and did not help. A writer kept together
-  beside a chain of stages, or a placement constraint, is the next step.
-- Variant B does not route. router2 lowers the overuse for 9 to 16
-  iterations and then raises it on every run, with the length-2 and length-6
-  wires 60 to 70 percent in use over the whole device. Three changes were
-  tried: the heap placer instead of the static one, the three large resets
-  on global networks (lowest overuse 8,920 wires) and router1, which was
-  still running when this was written. The register stages and operand
-  copies added for variant A's timing add about 2,600 registers to B and
-  about doubled the lowest overuse. B has 77 percent of the logic cells in
-  use against a planning estimate of 45,000, mainly because each fitter and
-  each segmenter front end is larger than planned (`runs/pnr_second.rst`).
+- Timing is not closed. Variant A misses the pixel clock on every seed (best
+  88.86 of 89.29 MHz) and the system clock (best 92.11 of 125 MHz). Variant
+  B, routed on seed 1, misses the pixel (73.65), fit (67.48 of 69.44) and
+  system (82.57) clocks. Routing is 75 to 90 percent of every worst path.
+  The next fixes are named in `runs/pnr_second.rst`: a register on the bank
+  signals into the shared fitter, the crossing reset that the SDRAM
+  controller uses as data, and the frame writer's input logic. Seeds 2 to 4
+  of B were not all run; see the record for their state.
+- Variant B routed only after one fitter was made to serve both channels.
+  Router2 did not converge on eight runs with a fitter per channel, even
+  with the three large resets moved onto global networks, and a router1 run
+  was stopped unfinished. The shared fitter lengthens the latency budget of
+  B by one fit, to 32.9 ms at 1,024 hypotheses and 48.1 ms at the clamp of
+  4,096, which departs from the planned unit list and is recorded in the
+  specification.
 - The hold check ends incomplete, because the timing database gives no hold
   time for the ODDRX1F transmit registers, and it does not model clock
   skew. The I/O timing of the pins was not checked against the interface

@@ -180,8 +180,8 @@ d7af82b, shared fitter   static      router2     0 (74)                       ro
 A router1 run of df55dda, started as a further attempt, had 136,000 arcs
 left after 333,000 iterations and 82 minutes of routing, and was stopped
 when B routed.
-Seed 2 of d7af82b came down to 13 overused wires at iteration 105 and then
-stayed between 13 and 29 up to iteration 194. A heap placer run of d7af82b
+Seed 2 of d7af82b came down to 7 overused wires at iteration 102 and then
+stayed between 7 and 29 up to iteration 194. A heap placer run of d7af82b
 had 5,142 at iteration 9. Both were still running when this record was
 written, and their outcome is not recorded here.
 

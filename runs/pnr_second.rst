@@ -180,10 +180,9 @@ d7af82b, shared fitter   static      router2     0 (74)                       ro
 A router1 run of df55dda, started as a further attempt, had 136,000 arcs
 left after 333,000 iterations and 82 minutes of routing, and was stopped
 when B routed.
-Seed 2 of d7af82b came down to 7 overused wires at iteration 102 and then
-stayed between 7 and 29 up to iteration 194. A heap placer run of d7af82b
-had 5,142 at iteration 9. Both were still running when this record was
-written, and their outcome is not recorded here.
+Seed 2 of d7af82b came down to 7 overused wires at iteration 102, had 108
+at iteration 270 and was stopped. A heap placer run of d7af82b had 3,802 at
+iteration 21 when it was stopped, so only seed 1 of B is routed.
 
 3.2 Results
 -----------

@@ -181,31 +181,6 @@ module mtd_channel #(
     // =======================================================================
     // Pair banks, pixel to fit clock
     // =======================================================================
-    // Every pixel-side input of the pair buffer passes one register, so the
-    // wide bank load starts at a register and not at the matcher's frame
-    // close logic. The inputs keep their relative timing.
-
-    reg                    banked_frame_start;
-    reg                    banked_pair_valid;
-    reg  [31:0]            banked_pair_data;
-    reg                    banked_frame_end;
-    reg  [`BANK_WIDTH-1:0] banked_descriptor;
-
-    always @(posedge pix_clk or posedge pix_fit_reset_pix)
-        if (pix_fit_reset_pix) begin
-            banked_frame_start <= 1'b0;
-            banked_pair_valid  <= 1'b0;
-            banked_frame_end   <= 1'b0;
-        end else begin
-            banked_frame_start <= core_stream_valid && core_stream_data[`STREAM_SOF];
-            banked_pair_valid  <= pair_valid;
-            banked_frame_end   <= frame_end;
-        end
-
-    always @(posedge pix_clk) begin
-        banked_pair_data  <= pair_data;
-        banked_descriptor <= frame_descriptor;
-    end
 
     mtd_pair_buffer #(
         .WIDTH  (WIDTH),
@@ -214,11 +189,11 @@ module mtd_channel #(
     ) pairs (
         .pix_clk          (pix_clk),
         .pix_reset        (pix_fit_reset_pix),
-        .frame_start      (banked_frame_start),
-        .pair_valid       (banked_pair_valid),
-        .pair_data        (banked_pair_data),
-        .frame_end        (banked_frame_end),
-        .frame_descriptor (banked_descriptor),
+        .frame_start      (core_stream_valid && core_stream_data[`STREAM_SOF]),
+        .pair_valid       (pair_valid),
+        .pair_data        (pair_data),
+        .frame_end        (frame_end),
+        .frame_descriptor (frame_descriptor),
         .fit_clk          (fit_clk),
         .fit_reset        (pix_fit_reset_fit),
         .bank_valid       (bank_valid),

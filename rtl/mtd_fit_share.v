@@ -86,23 +86,6 @@ module mtd_fit_share #(
                                                     : bank_descriptor[0 +: `BANK_WIDTH];
     wire [`BANK_WIDTH-1:0] fit_descriptor;
 
-    // Bank registers
-    // The chosen bank reaches the fitter through a register, because the
-    // fitter sits between the two channels' pair buffers. The fitter then
-    // sees a bank leave one clock late, and it abandons or holds as before.
-
-    reg                    fit_bank_valid;
-    reg [`BANK_WIDTH-1:0]  fit_bank_descriptor;
-
-    always @(posedge clk or posedge reset)
-        if (reset)
-            fit_bank_valid <= 1'b0;
-        else
-            fit_bank_valid <= busy && bank_valid[owner] && !fit_release;
-
-    always @(posedge clk)
-        fit_bank_descriptor <= reseed(owner_descriptor, owner);
-
     // =======================================================================
     // Fitter
     // =======================================================================
@@ -116,8 +99,8 @@ module mtd_fit_share #(
     ) fitter (
         .clk               (clk),
         .reset             (reset),
-        .bank_valid        (fit_bank_valid),
-        .bank_descriptor   (fit_bank_descriptor),
+        .bank_valid        (busy && bank_valid[owner]),
+        .bank_descriptor   (reseed(owner_descriptor, owner)),
         .read_address      (read_address),
         .read_data         (owner ? read_data[63:32] : read_data[31:0]),
         .bank_release      (fit_release),

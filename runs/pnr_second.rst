@@ -103,6 +103,23 @@ clock misses on every seed, by 26 percent at best. The heap placer could
 not legalize a295cd3 on seeds 1 and 2, because it found no place for a
 register of a fitter lane within its 10,000 attempts.
 
+The register stages into the pair buffer and the shared fitter (e0b5df0)
+were then run on the same four seeds. They did not improve the results,
+which are listed below in MHz. The spread between seeds of one commit is as
+large as any change, so d7af82b, seed 4, remains the best run of variant A.
+The same commit did not route variant B on seeds 1 and 2 (section 3.1), so
+the stages were taken out again and the RTL is that of d7af82b.
+
+===========  =======  =======  =======  =======  =======
+Clock        Target   e0b5df0  e0b5df0  e0b5df0  e0b5df0
+                      s1       s2       s3       s4
+===========  =======  =======  =======  =======  =======
+pix_clk      89.29    80.66    69.76    79.75    67.02
+fit_clk      69.44    69.46    74.34    73.99    69.00
+sys_clk      125.0    81.67    77.08    99.11    85.04
+vid_clk      74.25    86.10    79.02    76.04    80.35
+===========  =======  =======  =======  =======  =======
+
 2.3 Worst Paths
 ---------------
 
@@ -182,7 +199,10 @@ left after 333,000 iterations and 82 minutes of routing, and was stopped
 when B routed.
 Seed 2 of d7af82b came down to 7 overused wires at iteration 102, had 108
 at iteration 270 and was stopped. A heap placer run of d7af82b had 3,802 at
-iteration 21 when it was stopped, so only seed 1 of B is routed.
+iteration 21 when it was stopped, so only seed 1 of B is routed. With the
+register stages of e0b5df0, which add about 500 registers, seeds 1 and 2
+came down to 2,329 and 1,546 overused wires and then rose again, so B
+routes only narrowly and depends on the seed.
 
 3.2 Results
 -----------

@@ -200,7 +200,7 @@ when B routed.
 Seed 2 of d7af82b came down to 7 overused wires at iteration 102, had 108
 at iteration 270 and was stopped. A heap placer run of d7af82b had 3,802 at
 iteration 21 when it was stopped, so only seed 1 of B is routed. With the
-register stages of e0b5df0, which add about 500 registers, seeds 1 and 2
+register stages of e0b5df0, which add 644 registers, seeds 1 and 2
 came down to 2,329 and 1,546 overused wires and then rose again, so B
 routes only narrowly and depends on the seed.
 

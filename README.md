@@ -58,7 +58,8 @@ Runs outside CI:
 ## Status
 
 The figures below come from the runs named in each row. Commit numbers refer
-to this repository's history.
+to this repository's history. The RTL of the newest commit is that of
+d7af82b, on which the place-and-route figures were made.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -78,7 +79,7 @@ to this repository's history.
 | Clock-crossing bounds on a routed design | met | every row and reset arrival within its bound on A seed 4 and B seed 1 of d7af82b |
 | Hold on a routed design | incomplete | no same-clock input at or below zero (worst +0.237 ns in A, +0.372 ns in B); ten ODDRX1F inputs have no database figure, so the check ends with code 2; clock skew not modelled |
 | Bitstream | packed, not kept | A seed 4 and B seed 1 of d7af82b, both failing timing |
-| Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the 38670b3 run) |
+| Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the d7af82b run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The measured figures are
@@ -98,11 +99,15 @@ its register testbench, because its register map still clamps
 - Timing is not closed. Variant A misses the pixel clock on every seed (best
   88.86 of 89.29 MHz) and the system clock (best 92.11 of 125 MHz). Variant
   B, routed on seed 1, misses the pixel (73.65), fit (67.48 of 69.44) and
-  system (82.57) clocks. Routing is 75 to 90 percent of every worst path.
-  The next fixes are named in `runs/pnr_second.rst`: a register on the bank
-  signals into the shared fitter, the crossing reset that the SDRAM
-  controller uses as data, and the frame writer's input logic. Seeds 2 to 4
-  of B were not all run; see the record for their state.
+  system (82.57) clocks. Routing is 75 to 90 percent of every worst path,
+  and the spread between seeds of one commit is as large as any change
+  made late in this work; register stages into the pair buffer and the
+  shared fitter were tried and taken out again. The next fixes named in
+  `runs/pnr_second.rst` are the crossing reset that the SDRAM write FIFO
+  uses in its address logic and the frame writer's input logic.
+- Variant B routes only narrowly. Seed 1 of d7af82b routed; seed 2 and a
+  heap placer run stopped at 7 and 3,802 overused wires, and 644 more
+  registers made seeds 1 and 2 fail as well.
 - Variant B routed only after one fitter was made to serve both channels.
   Router2 did not converge on eight runs with a fitter per channel, even
   with the three large resets moved onto global networks, and a router1 run

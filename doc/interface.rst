@@ -29,6 +29,16 @@ the host MAC address, IP address and port set in the registers. A register reply
 goes to the MAC address, IP address and port that sent the request. All
 multi-byte fields are big-endian. The payload is a sequence of 32-bit words.
 
+The host MAC address is configured, and the detector sends no ARP requests.
+The port is a point-to-point link to the flight computer, and the reset value
+of ``host_mac_high`` and ``host_mac_low`` is the broadcast address, so
+detection and status datagrams reach the host before any register is
+written. The host learns the detector's MAC address from any received
+datagram or from an ARP request, which the detector answers for
+``local_ip``. A host that wants unicast traffic writes its own MAC address.
+Configuring the address keeps the transmitter free of a state in which
+datagrams wait for an ARP reply.
+
 2.2 Detection Datagram
 ----------------------
 
@@ -181,6 +191,22 @@ Address  Name                Access  Reset         Description
 0x0034   scratch             RW      0             no function
 0x0038   events              W1C     0             bit 0 detection datagram dropped, bit 1 bad
                                                    register request, bit 2 register time-out
+0x003C   video_channel       RW      0             bit 0 channel shown by video out in variant B,
+                                                   taken at the next video start of frame;
+                                                   variant A shows channel 0 and ignores it
+0x0040   mdio_command        RW      0             MDIO frame, see section 3.4
+0x0044   mdio_status         RO      0             bit 31 busy, bits 15:0 data of the last read
+0x0048   vid_i2c_command     RW      0             I2C transaction on the video transmitter's
+                                                   bus, as ``i2c_command``
+0x004C   vid_i2c_data        RW      0             as ``i2c_data``
+0x0050   vid_i2c_status      RO      0             as ``i2c_status``
+0x0054   requests_dropped    RO      0             register requests dropped for a bad magic,
+                                                   type, version or count, wraps at 2^16
+0x0058   rx_frame_errors     RO      0             received frames dropped for a bad FCS or a
+                                                   receive error, wraps at 2^16
+0x005C   rx_overruns         RO      0             received frames dropped whole because the
+                                                   receive FIFO was full or either side of it
+                                                   was in reset, wraps at 2^16
 =======  ==================  ======  ============  =================================================
 
 3.3 Channel Registers
@@ -207,6 +233,15 @@ Offset   Name                   Access  Reset       Description
 0x1C     frames_good            RO      0           good frames, wraps
 0x20     frames_bad             RO      0           bad frames, wraps
 0x24     loss_events            RO      0           entries into the lost state, wraps
+0x28     i2c_command            RW      0           I2C transaction on the camera's sensor bus,
+                                                    see section 3.4
+0x2C     i2c_data               RW      0           bits 7:0 byte to write, or the byte read
+0x30     i2c_status             RO      0           bit 0 busy, bit 1 no acknowledge, bit 2
+                                                    aborted by a reset
+0x34     bursts_discarded       RO      0           SDRAM write bursts of the camera writer
+                                                    discarded whole at a reset, wraps at 2^16
+0x38     lines_ignored          RO      0           lines after the last line of a good frame
+                                                    and before the next VSYNC, wraps at 2^16
 0x40     texture_min            RW      800         template texture minimum, 16 bits
 0x44     uniqueness             RW      13          clamped to 0 to 16
 0x48     fit_seed               RW      0x5EED1234  sampler seed
@@ -225,6 +260,59 @@ Offset   Name                   Access  Reset       Description
 0x78     config_generation      RO      0           generation of the newest write
 0x7C     config_first_tag       RO      0           tag of the first frame that used it
 =======  =====================  ======  ==========  ==================================================
+
+3.4 Sensor and PHY Control
+--------------------------
+
+Each camera port and the video transmitter have an I2C master in the system
+clock. A write of ``i2c_command`` starts one transaction on that port's bus.
+The fields of ``i2c_command`` are listed below.
+
+========  ===================================================================
+Bits      Meaning
+========  ===================================================================
+31        operation, 0 write, 1 read
+30        register address of two bytes, high byte first
+22:16     7-bit target address
+15:0      register address, bits 7:0 alone when bit 30 is clear
+========  ===================================================================
+
+A write sends a start, the target address with the write bit, the register
+address and the byte of ``i2c_data``, then a stop. A read sends a start, the
+target address with the write bit and the register address, then a repeated
+start, the target address with the read bit, reads one byte, answers it with
+no acknowledge and sends a stop. The byte read is placed in ``i2c_data``.
+When the target does not acknowledge a byte, the master sends a stop at
+once, ends the transaction and sets bit 1 of ``i2c_status``. Busy is set
+from the write of ``i2c_command`` until the stop has been sent. A write of
+``i2c_command`` or ``i2c_data`` while busy is ignored. Bits 1 and 2 of
+``i2c_status`` are cleared when a transaction starts.
+
+The bus runs at 390.6 kHz, 320 system clocks a bit, which is within the
+400 kHz of fast mode. SCL and SDA are open drain, driven low or released.
+The master does not support clock stretching, because the SCL balls are
+outputs. A reset of the system domain, or of the camera domain that owns
+the port, releases both lines within one system clock and ends the
+transaction. A transaction ended by a camera domain reset sets bit 2 of
+``i2c_status``.
+
+The MDIO master sends clause 22 frames to the PHY. A write of
+``mdio_command`` starts one frame, and its fields are listed below.
+
+========  ===================================================================
+Bits      Meaning
+========  ===================================================================
+28        operation, 0 write, 1 read
+25:21     PHY address
+20:16     register address
+15:0      data of a write
+========  ===================================================================
+
+Each frame starts with a preamble of 32 ones. MDC runs at 1.953 MHz, 64
+system clocks a period. MDIO changes after the falling edge of MDC and the
+master samples read data at the rising edge. A write of ``mdio_command``
+while busy is ignored. A reset of the system domain releases MDIO and holds
+MDC low.
 
 4 Concurrent Requests
 =====================

@@ -56,6 +56,25 @@ module mtd_regbus (
     input  wire [15:0]            frames_good1,
     input  wire [15:0]            frames_bad1,
     input  wire [15:0]            loss_events1,
+    input  wire [15:0]            bursts_discarded0,
+    input  wire [15:0]            bursts_discarded1,
+    input  wire [15:0]            lines_ignored0,
+    input  wire [15:0]            lines_ignored1,
+
+    // I2C masters, cameras 0 and 1 and the video transmitter
+    output reg  [2:0]             i2c_start,
+    output wire [95:0]            i2c_command,
+    output wire [23:0]            i2c_write_byte,
+    input  wire [2:0]             i2c_done,
+    input  wire [2:0]             i2c_no_acknowledge,
+    input  wire [23:0]            i2c_read_byte,
+    input  wire [2:0]             i2c_port_reset,
+
+    // MDIO master
+    output reg                    mdio_start,
+    output wire [31:0]            mdio_command,
+    input  wire                   mdio_done,
+    input  wire [15:0]            mdio_read_data,
 
     // global
     output wire [2:0]             control,
@@ -69,7 +88,11 @@ module mtd_regbus (
     output wire [15:0]            host_port,
     output wire [15:0]            register_port,
     input  wire [31:0]            time_us,
-    input  wire [2:0]             event_set
+    input  wire [2:0]             event_set,
+    output wire                   video_channel,
+    input  wire [15:0]            requests_dropped,
+    input  wire [15:0]            rx_frame_errors,
+    input  wire [15:0]            rx_overruns
 );
 
     // =======================================================================
@@ -87,8 +110,10 @@ module mtd_regbus (
     reg  [31:0] ports_register;
     reg  [31:0] scratch;
     reg  [2:0]  events;
+    reg         video_channel_register;
 
     assign control           = control_register;
+    assign video_channel     = video_channel_register;
 
     // =======================================================================
     // Request and read inputs
@@ -101,7 +126,6 @@ module mtd_regbus (
 
     reg         request_valid;
     reg         request_write;
-    reg  [7:0]  request_address;
     reg  [31:0] request_data;
     reg  [2:0]  event_set_registered;
 
@@ -110,7 +134,13 @@ module mtd_regbus (
     reg  [15:0] frames_bad_read  [0:1];
     reg  [15:0] loss_events_read [0:1];
     reg  [15:0] first_tag_read   [0:1];
+    reg  [15:0] discarded_read   [0:1];
+    reg  [15:0] ignored_read     [0:1];
     reg  [31:0] time_read;
+    reg  [15:0] requests_dropped_read;
+    reg  [15:0] rx_frame_errors_read;
+    reg  [15:0] rx_overruns_read;
+    reg  [2:0]  i2c_port_reset_read;
 
     // The write decode and the clamps of the write rules are also taken in
     // this stage, so a register write is one enable and one value.
@@ -128,7 +158,16 @@ module mtd_regbus (
     reg  [2:0]  write_window;
     reg  [5:0]  write_votes;
     reg  [3:0]  write_wide;
+    reg         core_hit;
     integer     w;
+
+    // Reads are decoded into one hit a word in this stage, so the read
+    // multiplexer is an AND-OR of register values. Channel words 15 and
+    // global words above 23 do not exist.
+    reg  [23:0] global_hit;
+    reg  [63:0] channel_hit;
+    reg         read_known;
+    integer     h;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -143,8 +182,21 @@ module mtd_regbus (
         end
 
     always @(posedge clk) begin
+        for (h = 0; h < 24; h = h + 1)
+            global_hit[h] <= bus_address[15:8] == 8'd0 && bus_address[1:0] == 2'b00 && bus_address[7:2] == h[5:0];
+        for (h = 0; h < 64; h = h + 1)
+            channel_hit[h] <= bus_address[15:8] == (h < 32 ? 8'd1 : 8'd2) && bus_address[1:0] == 2'b00
+                           && bus_address[7:2] == {1'b0, h[4:0]} && h[4:0] != 5'd15;
+        read_known <= bus_address[1:0] == 2'b00
+                   && ((bus_address[15:8] == 8'd0 && bus_address[7:2] < 6'd24)
+                    || ((bus_address[15:8] == 8'd1 || bus_address[15:8] == 8'd2)
+                        && bus_address[7] == 1'b0 && bus_address[6:2] != 5'd15));
+        core_hit   <= bus_valid && bus_write && bus_address[1:0] == 2'b00 && bus_address[7:6] == 2'b01
+                   && bus_address[5:2] < 4'd14;
+    end
+
+    always @(posedge clk) begin
         request_write       <= bus_write;
-        request_address     <= bus_address[7:0];
         request_data        <= bus_write_data;
 
         global_space        <= bus_address[15:8] == 8'd0;
@@ -169,8 +221,24 @@ module mtd_regbus (
         loss_events_read[1] <= loss_events1;
         first_tag_read[0]   <= config_first_tag0;
         first_tag_read[1]   <= config_first_tag1;
+        discarded_read[0]   <= bursts_discarded0;
+        discarded_read[1]   <= bursts_discarded1;
+        ignored_read[0]     <= lines_ignored0;
+        ignored_read[1]     <= lines_ignored1;
         time_read           <= time_us;
+
+        requests_dropped_read <= requests_dropped;
+        rx_frame_errors_read  <= rx_frame_errors;
+        rx_overruns_read      <= rx_overruns;
     end
+
+    // The port resets are registered, so a command is refused from the clock
+    // after a reset reaches its master until the clock after it leaves.
+    always @(posedge clk or posedge reset)
+        if (reset)
+            i2c_port_reset_read <= 3'd0;
+        else
+            i2c_port_reset_read <= i2c_port_reset;
 
     assign bus_ready = !reset;
 
@@ -178,7 +246,6 @@ module mtd_regbus (
     // Decode
     // =======================================================================
 
-    wire [7:0]  offset        = request_address[7:0];
     wire        write_now     = request_valid && request_write;
 
     wire [1:0]  config_ready;
@@ -251,6 +318,27 @@ module mtd_regbus (
     reg  [7:0]  generation           [0:1];
     reg  [1:0]  config_pending;
 
+    reg  [31:0] i2c_command_register [0:2];
+    reg  [7:0]  i2c_data_register    [0:2];
+    reg  [2:0]  i2c_busy;
+    reg  [2:0]  i2c_failed;
+    reg  [2:0]  i2c_aborted;
+    reg  [31:0] mdio_command_register;
+    reg         mdio_busy;
+    reg  [15:0] mdio_data;
+
+    // ports 0 and 1 are the channel registers, port 2 the global ones
+    wire [2:0]  i2c_command_write = {write_hit[18] && global_space,
+                                     write_hit[10] && write_now && in_channel && index,
+                                     write_hit[10] && write_now && in_channel && !index};
+    wire [2:0]  i2c_data_write    = {write_hit[19] && global_space,
+                                     write_hit[11] && write_now && in_channel && index,
+                                     write_hit[11] && write_now && in_channel && !index};
+
+    assign i2c_command    = {i2c_command_register[2], i2c_command_register[1], i2c_command_register[0]};
+    assign i2c_write_byte = {i2c_data_register[2], i2c_data_register[1], i2c_data_register[0]};
+    assign mdio_command   = mdio_command_register;
+
     assign cam_width0     = width[0];
     assign cam_height0    = height[0];
     assign cam_width1     = width[1];
@@ -302,6 +390,7 @@ module mtd_regbus (
     // =======================================================================
 
     integer c;
+    integer p;
 
     // The reset is synchronous here, because some reset values are input
     // ports, and an asynchronous load of a variable value has no ECP5 cell.
@@ -322,6 +411,19 @@ module mtd_regbus (
             geometry_valid0        <= 1'b0;
             geometry_valid1        <= 1'b0;
             config_pending         <= 2'b11;
+            video_channel_register <= 1'b0;
+            i2c_start              <= 3'd0;
+            i2c_busy               <= 3'd0;
+            i2c_failed             <= 3'd0;
+            i2c_aborted            <= 3'd0;
+            mdio_command_register  <= 32'd0;
+            mdio_start             <= 1'b0;
+            mdio_busy              <= 1'b0;
+            mdio_data              <= 16'd0;
+            for (p = 0; p < 3; p = p + 1) begin
+                i2c_command_register[p] <= 32'd0;
+                i2c_data_register[p]    <= 8'd0;
+            end
             for (c = 0; c < 2; c = c + 1) begin
                 width[c]                <= default_width;
                 height[c]               <= default_height;
@@ -377,6 +479,50 @@ module mtd_regbus (
                 if (write_hit[11]) ports_register         <= request_data;
                 if (write_hit[13]) scratch                <= request_data;
                 if (write_hit[14]) events                 <= (events & ~request_data[2:0]) | event_set_registered;
+                if (write_hit[15]) video_channel_register <= request_data[0];
+            end
+
+            // I2C transactions
+            // A command is taken only while its port is idle. A command to
+            // a camera port whose domain is in reset starts nothing and
+            // reports the abort at once.
+            i2c_start <= 3'd0;
+            for (p = 0; p < 3; p = p + 1) begin
+                if (i2c_done[p]) begin
+                    i2c_busy[p]   <= 1'b0;
+                    i2c_failed[p] <= i2c_no_acknowledge[p];
+                    if (i2c_command_register[p][31] && !i2c_no_acknowledge[p])
+                        i2c_data_register[p] <= i2c_read_byte[p*8 +: 8];
+                end
+
+                if (i2c_port_reset_read[p] && i2c_busy[p]) begin
+                    i2c_busy[p]    <= 1'b0;
+                    i2c_aborted[p] <= 1'b1;
+                end
+
+                if (i2c_command_write[p] && !i2c_busy[p]) begin
+                    i2c_command_register[p] <= request_data & 32'hC07FFFFF;
+                    i2c_failed[p]           <= 1'b0;
+                    i2c_aborted[p]          <= i2c_port_reset_read[p];
+                    i2c_busy[p]             <= !i2c_port_reset_read[p];
+                    i2c_start[p]            <= !i2c_port_reset_read[p];
+                end
+
+                if (i2c_data_write[p] && !i2c_busy[p])
+                    i2c_data_register[p] <= request_data[7:0];
+            end
+
+            // MDIO frames
+            mdio_start <= 1'b0;
+            if (mdio_done) begin
+                mdio_busy <= 1'b0;
+                if (mdio_command_register[28])
+                    mdio_data <= mdio_read_data;
+            end
+            if (write_hit[16] && global_space && !mdio_busy) begin
+                mdio_command_register <= request_data & 32'h13FFFFFF;
+                mdio_busy             <= 1'b1;
+                mdio_start            <= 1'b1;
             end
 
             if (write_now && in_channel) begin
@@ -401,7 +547,7 @@ module mtd_regbus (
                 if (write_hit[28]) dilate_window[index]        <= write_wide;
                 if (write_hit[29]) seg_box_min[index]          <= request_data[10:0];
 
-                if (|write_hit[29:16]) begin
+                if (core_hit) begin
                     generation[index]     <= generation[index] + 8'd1;
                     config_pending[index] <= 1'b1;
                 end
@@ -415,93 +561,110 @@ module mtd_regbus (
     // =======================================================================
     // Read path
     // =======================================================================
-    // The read value is chosen in two registered steps. The first picks a
-    // word within the global space and within each half of the channel
-    // space, in the clock in which a write of the same access takes effect,
-    // so a read returns the value from before that write. The second step
-    // picks among the three words. No step has more than a 32-way choice.
+    // The word hits of the first stage select the read value as an AND-OR,
+    // in the clock in which a write of the same access takes effect, so a
+    // read returns the value from before that write. The global words and
+    // the two halves of the channel space are registered apart and joined
+    // by an OR in the last stage.
+
+    genvar g;
+
+    wire [767:0] global_words = {
+        {16'd0, rx_overruns_read},                                  // 0x5C
+        {16'd0, rx_frame_errors_read},                              // 0x58
+        {16'd0, requests_dropped_read},                             // 0x54
+        {29'd0, i2c_aborted[2], i2c_failed[2], i2c_busy[2]},        // 0x50
+        {24'd0, i2c_data_register[2]},                              // 0x4C
+        i2c_command_register[2],                                    // 0x48
+        {mdio_busy, 15'd0, mdio_data},                              // 0x44
+        mdio_command_register,                                      // 0x40
+        {31'd0, video_channel_register},                            // 0x3C
+        {29'd0, events},                                            // 0x38
+        scratch,                                                    // 0x34
+        time_read,                                                  // 0x30
+        ports_register,                                             // 0x2C
+        host_ip_register,                                           // 0x28
+        host_mac_low,                                               // 0x24
+        {16'd0, host_mac_high},                                     // 0x20
+        local_ip_register,                                          // 0x1C
+        local_mac_low,                                              // 0x18
+        {16'd0, local_mac_high},                                    // 0x14
+        status_period_register,                                     // 0x10
+        {26'd0, domain_reset_hold},                                 // 0x0C
+        {29'd0, control_register},                                  // 0x08
+        {variant_id, channel_count, 16'h0001},                      // 0x04
+        32'h4E4D5444                                                // 0x00
+    };
 
     reg  [31:0] global_value;
-    reg  [31:0] low_value;
-    reg  [31:0] high_value;
-    reg         global_known;
-    reg         low_known;
-    reg         high_known;
+    integer     k;
 
     always @(*) begin
-        global_known = 1'b1;
-        case (offset)
-            8'h00:   global_value = 32'h4E4D5444;
-            8'h04:   global_value = {variant_id, channel_count, 16'h0001};
-            8'h08:   global_value = {29'd0, control_register};
-            8'h0C:   global_value = {26'd0, domain_reset_hold};
-            8'h10:   global_value = status_period_register;
-            8'h14:   global_value = {16'd0, local_mac_high};
-            8'h18:   global_value = local_mac_low;
-            8'h1C:   global_value = local_ip_register;
-            8'h20:   global_value = {16'd0, host_mac_high};
-            8'h24:   global_value = host_mac_low;
-            8'h28:   global_value = host_ip_register;
-            8'h2C:   global_value = ports_register;
-            8'h30:   global_value = time_read;
-            8'h34:   global_value = scratch;
-            8'h38:   global_value = {29'd0, events};
-            default: begin
-                global_value = 32'd0;
-                global_known = 1'b0;
-            end
-        endcase
-
-        low_known = 1'b1;
-        case (offset)
-            8'h00:   low_value = {21'd0, width[index]};
-            8'h04:   low_value = {21'd0, height[index]};
-            8'h08:   low_value = {29'd0, cam_control[index]};
-            8'h0C:   low_value = {24'd0, cam_status_read[index]};
-            8'h10:   low_value = line_limit[index];
-            8'h14:   low_value = frame_limit[index];
-            8'h18:   low_value = clock_limit[index];
-            8'h1C:   low_value = {16'd0, frames_good_read[index]};
-            8'h20:   low_value = {16'd0, frames_bad_read[index]};
-            8'h24:   low_value = {16'd0, loss_events_read[index]};
-            default: begin
-                low_value = 32'd0;
-                low_known = 1'b0;
-            end
-        endcase
-
-        high_known = 1'b1;
-        case (offset)
-            8'h40:   high_value = {16'd0, texture_min[index]};
-            8'h44:   high_value = {27'd0, uniqueness[index]};
-            8'h48:   high_value = fit_seed[index];
-            8'h4C:   high_value = {16'd0, fit_hypotheses[index]};
-            8'h50:   high_value = {16'd0, fit_area_min[index]};
-            8'h54:   high_value = {24'd0, fit_inlier_threshold[index]};
-            8'h58:   high_value = {21'd0, fit_pairs_min[index]};
-            8'h5C:   high_value = {21'd0, fit_inliers_min[index]};
-            8'h60:   high_value = {29'd0, seg_distance[index]};
-            8'h64:   high_value = {24'd0, seg_threshold[index]};
-            8'h68:   high_value = {29'd0, median_window[index]};
-            8'h6C:   high_value = {26'd0, median_votes[index]};
-            8'h70:   high_value = {28'd0, dilate_window[index]};
-            8'h74:   high_value = {21'd0, seg_box_min[index]};
-            8'h78:   high_value = {24'd0, generation[index]};
-            8'h7C:   high_value = {16'd0, first_tag_read[index]};
-            default: begin
-                high_value = 32'd0;
-                high_known = 1'b0;
-            end
-        endcase
+        global_value = 32'd0;
+        for (k = 0; k < 24; k = k + 1)
+            global_value = global_value | (global_words[k*32 +: 32] & {32{global_hit[k]}});
     end
 
-    localparam [1:0] READ_GLOBAL = 2'd0;
-    localparam [1:0] READ_LOW    = 2'd1;
-    localparam [1:0] READ_HIGH   = 2'd2;
-    localparam [1:0] READ_NONE   = 2'd3;
+    wire [31:0] low_part  [0:1];
+    wire [31:0] high_part [0:1];
+
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : read_channel
+            wire [1023:0] words = {
+                {16'd0, first_tag_read[g]},                                 // 0x7C
+                {24'd0, generation[g]},                                     // 0x78
+                {21'd0, seg_box_min[g]},                                    // 0x74
+                {28'd0, dilate_window[g]},                                  // 0x70
+                {26'd0, median_votes[g]},                                   // 0x6C
+                {29'd0, median_window[g]},                                  // 0x68
+                {24'd0, seg_threshold[g]},                                  // 0x64
+                {29'd0, seg_distance[g]},                                   // 0x60
+                {21'd0, fit_inliers_min[g]},                                // 0x5C
+                {21'd0, fit_pairs_min[g]},                                  // 0x58
+                {24'd0, fit_inlier_threshold[g]},                           // 0x54
+                {16'd0, fit_area_min[g]},                                   // 0x50
+                {16'd0, fit_hypotheses[g]},                                 // 0x4C
+                fit_seed[g],                                                // 0x48
+                {27'd0, uniqueness[g]},                                     // 0x44
+                {16'd0, texture_min[g]},                                    // 0x40
+                32'd0,                                                      // 0x3C
+                {16'd0, ignored_read[g]},                                   // 0x38
+                {16'd0, discarded_read[g]},                                 // 0x34
+                {29'd0, i2c_aborted[g], i2c_failed[g], i2c_busy[g]},        // 0x30
+                {24'd0, i2c_data_register[g]},                              // 0x2C
+                i2c_command_register[g],                                    // 0x28
+                {16'd0, loss_events_read[g]},                               // 0x24
+                {16'd0, frames_bad_read[g]},                                // 0x20
+                {16'd0, frames_good_read[g]},                               // 0x1C
+                clock_limit[g],                                             // 0x18
+                frame_limit[g],                                             // 0x14
+                line_limit[g],                                              // 0x10
+                {24'd0, cam_status_read[g]},                                // 0x0C
+                {29'd0, cam_control[g]},                                    // 0x08
+                {21'd0, height[g]},                                         // 0x04
+                {21'd0, width[g]}                                           // 0x00
+            };
+
+            reg [31:0] low;
+            reg [31:0] high;
+            integer    j;
+
+            always @(*) begin
+                low  = 32'd0;
+                high = 32'd0;
+                for (j = 0; j < 16; j = j + 1) begin
+                    low  = low  | (words[j*32 +: 32]        & {32{channel_hit[g*32 + j]}});
+                    high = high | (words[(j + 16)*32 +: 32] & {32{channel_hit[g*32 + j + 16]}});
+                end
+            end
+
+            assign low_part[g]  = low;
+            assign high_part[g] = high;
+        end
+    endgenerate
 
     reg         read_pending;
-    reg  [1:0]  read_select;
+    reg         read_found;
     reg  [31:0] global_word;
     reg  [31:0] low_word;
     reg  [31:0] high_word;
@@ -509,23 +672,16 @@ module mtd_regbus (
     always @(posedge clk)
         if (reset) begin
             read_pending <= 1'b0;
-            read_select  <= READ_NONE;
+            read_found   <= 1'b0;
         end else begin
             read_pending <= request_valid;
-            if (global_space && global_known)
-                read_select <= READ_GLOBAL;
-            else if (in_channel && low_known)
-                read_select <= READ_LOW;
-            else if (in_channel && high_known)
-                read_select <= READ_HIGH;
-            else
-                read_select <= READ_NONE;
+            read_found   <= read_known;
         end
 
     always @(posedge clk) begin
         global_word <= global_value;
-        low_word    <= low_value;
-        high_word   <= high_value;
+        low_word    <= low_part[0] | low_part[1];
+        high_word   <= high_part[0] | high_part[1];
     end
 
     always @(posedge clk)
@@ -536,13 +692,8 @@ module mtd_regbus (
         end else begin
             bus_done <= read_pending;
             if (read_pending) begin
-                bus_status <= (read_select == READ_NONE) ? 2'd2 : 2'd0;
-                case (read_select)
-                    READ_GLOBAL: bus_read_data <= global_word;
-                    READ_LOW:    bus_read_data <= low_word;
-                    READ_HIGH:   bus_read_data <= high_word;
-                    default:     bus_read_data <= 32'd0;
-                endcase
+                bus_status    <= read_found ? 2'd0 : 2'd2;
+                bus_read_data <= global_word | low_word | high_word;
             end
         end
 
@@ -563,7 +714,6 @@ module mtd_regbus (
 
     assign config_sent = config_pending & config_ready;
 
-    genvar g;
     generate
         for (g = 0; g < 2; g = g + 1) begin : crossing
             assign config_block[g] = {

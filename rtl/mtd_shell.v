@@ -259,6 +259,24 @@ module mtd_shell (
     wire [15:0]           register_port;
     wire [2:0]            event_set;
 
+    wire [2:0]            i2c_start;
+    wire [95:0]           i2c_command;
+    wire [23:0]           i2c_write_byte;
+    wire [2:0]            i2c_done;
+    wire [2:0]            i2c_no_acknowledge;
+    wire [23:0]           i2c_read_byte;
+    wire [1:0]            reset_i2c;
+    wire                  mdio_start;
+    wire [31:0]           mdio_command;
+    wire                  mdio_done;
+    wire [15:0]           mdio_read_data;
+    wire                  video_channel_select;
+    wire [31:0]           discarded_count_sys;
+    wire [31:0]           ignored_count_sys;
+    wire [15:0]           bad_request_count;
+    wire [15:0]           frame_error_count;
+    wire [15:0]           overrun_count;
+
     mtd_regbus registers (
         .clk                     (sys_clk),
         .reset                   (reset_sys),
@@ -304,6 +322,21 @@ module mtd_shell (
         .frames_good1            (frames_good[1]),
         .frames_bad1             (frames_bad[1]),
         .loss_events1            (loss_events[1]),
+        .bursts_discarded0       (discarded_count_sys[15:0]),
+        .bursts_discarded1       (discarded_count_sys[31:16]),
+        .lines_ignored0          (ignored_count_sys[15:0]),
+        .lines_ignored1          (ignored_count_sys[31:16]),
+        .i2c_start               (i2c_start),
+        .i2c_command             (i2c_command),
+        .i2c_write_byte          (i2c_write_byte),
+        .i2c_done                (i2c_done),
+        .i2c_no_acknowledge      (i2c_no_acknowledge),
+        .i2c_read_byte           (i2c_read_byte),
+        .i2c_port_reset          ({1'b0, reset_i2c}),
+        .mdio_start              (mdio_start),
+        .mdio_command            (mdio_command),
+        .mdio_done               (mdio_done),
+        .mdio_read_data          (mdio_read_data),
         .control                 (control),
         .domain_reset_hold       (domain_reset_hold),
         .sys_reset_request       (sys_reset_request),
@@ -315,7 +348,11 @@ module mtd_shell (
         .host_port               (host_port),
         .register_port           (register_port),
         .time_us                 (time_sys),
-        .event_set               (event_set)
+        .event_set               (event_set),
+        .video_channel           (video_channel_select),
+        .requests_dropped        (bad_request_count),
+        .rx_frame_errors         (frame_error_count),
+        .rx_overruns             (overrun_count)
     );
 
     // =======================================================================
@@ -456,10 +493,60 @@ module mtd_shell (
         end
     endgenerate
 
-    assign cam0_scl     = 1'bz;
-    assign cam0_sda     = 1'bz;
-    assign cam1_scl     = 1'bz;
-    assign cam1_sda     = 1'bz;
+    // =======================================================================
+    // Sensor and video transmitter I2C
+    // =======================================================================
+    // A camera port's master is reset by the system reset or by the reset
+    // of its camera domain, synchronized into the system clock. The lines
+    // are open drain, driven low or released.
+
+    wire [2:0] scl_low;
+    wire [2:0] sda_low;
+    wire [2:0] sda_in = {vid_sda, cam1_sda, cam0_sda};
+
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : i2c
+            wire reset_port;
+
+            if (c < 2) begin : camera_port
+                mtd_reset_sync sync_i2c (.clk(sys_clk), .async_reset(raw_cam[c] || raw_sys), .reset(reset_port));
+                assign reset_i2c[c] = reset_port;
+            end else begin : video_port
+                assign reset_port = reset_sys;
+            end
+
+            /* verilator lint_off PINCONNECTEMPTY */
+            mtd_i2c_master master (
+                .clk              (sys_clk),
+                .reset            (reset_port),
+                .start            (i2c_start[c]),
+                .read             (i2c_command[c*32 + 31]),
+                .wide_address     (i2c_command[c*32 + 30]),
+                .target           (i2c_command[c*32 + 16 +: 7]),
+                .register_address (i2c_command[c*32 +: 16]),
+                .write_byte       (i2c_write_byte[c*8 +: 8]),
+                .busy             (),
+                .done             (i2c_done[c]),
+                .no_acknowledge   (i2c_no_acknowledge[c]),
+                .read_byte        (i2c_read_byte[c*8 +: 8]),
+                .scl_low          (scl_low[c]),
+                .sda_low          (sda_low[c]),
+                .sda_in           (sda_in[c])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end
+    endgenerate
+
+    assign cam0_scl     = scl_low[0] ? 1'b0 : 1'bz;
+    assign cam0_sda     = sda_low[0] ? 1'b0 : 1'bz;
+    assign cam1_scl     = scl_low[1] ? 1'b0 : 1'bz;
+    assign cam1_sda     = sda_low[1] ? 1'b0 : 1'bz;
+    assign vid_scl      = scl_low[2] ? 1'b0 : 1'bz;
+    assign vid_sda      = sda_low[2] ? 1'b0 : 1'bz;
+
+    // bits of the command registers that only read back
+    wire unused_command = &{1'b0, i2c_command[93:87], i2c_command[61:55], i2c_command[29:23],
+                            mdio_command[31:29], mdio_command[27:26]};
     assign cam0_reset_n = cam_control[0][0];
     assign cam0_pwdn    = cam_control[0][1];
     assign cam0_fsin    = 1'b0;
@@ -813,9 +900,6 @@ module mtd_shell (
     wire        arp_ready;
     wire [47:0] arp_mac;
     wire [31:0] arp_ip;
-    wire [15:0] bad_request_count;
-    wire [15:0] frame_error_count;
-    wire [15:0] overrun_count;
     wire [1:0]  list_pass;
     wire [1:0]  list_ready_tx;
 
@@ -965,8 +1049,33 @@ module mtd_shell (
         .event_set         (event_set)
     );
 
-    assign eth_mdc     = 1'b0;
-    assign eth_mdio    = 1'bz;
+    // =======================================================================
+    // PHY management
+    // =======================================================================
+
+    wire mdio_out;
+    wire mdio_enable;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    mtd_mdio_master management (
+        .clk              (sys_clk),
+        .reset            (reset_sys),
+        .start            (mdio_start),
+        .read             (mdio_command[28]),
+        .phy_address      (mdio_command[25:21]),
+        .register_address (mdio_command[20:16]),
+        .write_data       (mdio_command[15:0]),
+        .busy             (),
+        .done             (mdio_done),
+        .read_data        (mdio_read_data),
+        .mdc              (eth_mdc),
+        .mdio_out         (mdio_out),
+        .mdio_enable      (mdio_enable),
+        .mdio_in          (eth_mdio)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign eth_mdio    = mdio_enable ? mdio_out : 1'bz;
     assign eth_reset_n = !reset_sys;
 
     // =======================================================================
@@ -1068,8 +1177,6 @@ module mtd_shell (
         .vid_pclk  (vid_pclk)
     );
 
-    assign vid_scl = 1'bz;
-    assign vid_sda = 1'bz;
 
     // =======================================================================
     // Board status
@@ -1086,9 +1193,26 @@ module mtd_shell (
     assign led[0] = locked && blink[25];
     assign led[1] = |lost;
 
-    wire unused = &{1'b0, eth_int_n, vid_int_n, sdram_ready, bad_request_count, frame_error_count,
-                    overrun_count, underflow_count, dropped_frames, loss_change, newest_good_valid[1],
-                    newest_good_tag[1], raw_eth};
+    wire unused = &{1'b0, eth_int_n, vid_int_n, sdram_ready, underflow_count, dropped_frames, loss_change,
+                    newest_good_valid[1], newest_good_tag[1], raw_eth};
+
+    // =======================================================================
+    // Register file counters
+    // =======================================================================
+    // Bursts discarded by the SDRAM write ports and lines ignored by the
+    // captures, channel c in bits 16c + 15 to 16c, in the system clock.
+
+    // tied off until the ports and captures count
+    wire [31:0] write_bursts_discarded;
+    wire [31:0] capture_lines_ignored;
+
+    assign write_bursts_discarded = 32'd0;
+    assign capture_lines_ignored  = 32'd0;
+
+    wire unused_video_channel = &{1'b0, video_channel_select};
+
+    assign discarded_count_sys = write_bursts_discarded;
+    assign ignored_count_sys   = capture_lines_ignored;
 
 endmodule
 

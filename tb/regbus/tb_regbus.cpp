@@ -20,7 +20,7 @@ using tbs::Results;
 static const int WRITE_CLOCKS = 2;
 static const int DONE_CLOCKS  = 3;
 
-enum class Rule { constant, mask, clamp, odd, input, generation };
+enum class Rule { constant, mask, clamp, odd, input, generation, command, status };
 
 struct Register {
     int         line = 0;
@@ -48,7 +48,8 @@ struct Options {
 uint32_t apply(const Register &r, uint32_t value)
 {
     switch (r.rule) {
-    case Rule::mask: return value & r.a;
+    case Rule::mask:
+    case Rule::command: return value & r.a;
     case Rule::clamp: return value < r.a ? r.a : value > r.b ? r.b : value;
     case Rule::odd: {
         // the next legal odd window at or above the value, at most b
@@ -105,6 +106,12 @@ private:
     void test_ports();
     void test_domain_reset();
     void test_resets();
+    void test_control();
+
+    // I2C and MDIO masters, ports 0 to 2 and 3
+    void master_edge();
+    void finish(int port, bool no_acknowledge, uint32_t data);
+    uint32_t i2c_base(int port) const { return port < 2 ? 0x128u + 0x100u * port : 0x48u; }
 
     VerilatedContext *context_;
     Vtb_regbus_top   *dut_;
@@ -131,6 +138,13 @@ private:
     uint64_t                           zero_blocks_  = 0;
 
     uint64_t sim_errors_ = 0;
+
+    // Until a test takes them over, the master models answer every start
+    // two clocks later with no acknowledge, so no read byte is stored.
+    bool     masters_auto_ = true;
+    int      master_countdown_[4] = {0, 0, 0, 0};
+    uint64_t master_starts_[4]    = {0, 0, 0, 0};
+    bool     done_pending_        = false;
 };
 
 // ===========================================================================
@@ -194,8 +208,10 @@ bool Bench::load()
             r.rule = Rule::constant;
         } else if (w[5] == "generation") {
             r.rule = Rule::generation;
-        } else if (w[5] == "mask" || w[5] == "input") {
-            r.rule = w[5] == "mask" ? Rule::mask : Rule::input;
+        } else if (w[5] == "status") {
+            r.rule = Rule::status;
+        } else if (w[5] == "mask" || w[5] == "input" || w[5] == "command") {
+            r.rule = w[5] == "mask" ? Rule::mask : w[5] == "command" ? Rule::command : Rule::input;
             if (w.size() < 7 || !tbs::parse_number(w[6], value))
                 return bad("needs a value");
             r.a  = r.rule == Rule::input ? (value >= 32 ? 0xFFFFFFFFu : (1u << value) - 1u) : (uint32_t)value;
@@ -247,6 +263,7 @@ void Bench::step()
     now_       = t;
     context_->time(t);
     bool pix_rise = pix_.next() == t && !pix_.level();
+    bool sys_rise = sys_.next() == t && !sys_.level();
     if (sys_.next() == t)
         dut_->sys_clk = sys_.toggle();
     if (pix_.next() == t)
@@ -254,6 +271,8 @@ void Bench::step()
     dut_->eval();
     if (pix_rise)
         pix_check();
+    if (sys_rise)
+        master_edge();
     if (context_->errorCount() != sim_errors_) {
         sim_errors_ = context_->errorCount();
         results_.fail("simulation reported an error at %.3f us", t / 1e6);
@@ -295,6 +314,55 @@ Bench::Reply Bench::access(bool write, uint32_t address, uint32_t data, uint32_t
     sys_edges(1);
     results_.check(!dut_->bus_done, "done held for two clocks after one access to %04x", address);
     return reply;
+}
+
+// ===========================================================================
+// Master models
+// ===========================================================================
+
+// Runs just after each rising system edge. A done pulse lasts one clock.
+void Bench::master_edge()
+{
+    if (done_pending_) {
+        dut_->i2c_done     = 0;
+        dut_->mdio_done    = 0;
+        done_pending_      = false;
+    }
+    for (int port = 0; port < 4; port++) {
+        bool start = port < 3 ? (dut_->i2c_start >> port) & 1u : dut_->mdio_start != 0;
+        if (start)
+            master_starts_[port]++;
+        if (!masters_auto_)
+            continue;
+        if (master_countdown_[port] > 0 && --master_countdown_[port] == 0) {
+            if (port < 3) {
+                dut_->i2c_done |= 1u << port;
+                dut_->i2c_no_acknowledge |= 1u << port;
+            } else {
+                dut_->mdio_done      = 1;
+                dut_->mdio_read_data = (uint32_t)random_() & 0xFFFF;
+            }
+            done_pending_ = true;
+        }
+        if (start)
+            master_countdown_[port] = 2;
+    }
+}
+
+// One done pulse from a master, for the next rising edge.
+void Bench::finish(int port, bool no_acknowledge, uint32_t data)
+{
+    if (port < 3) {
+        dut_->i2c_done           = 1u << port;
+        dut_->i2c_no_acknowledge = no_acknowledge ? 1u << port : 0u;
+        dut_->i2c_read_byte      = (data & 0xFFu) << (8 * port);
+    } else {
+        dut_->mdio_done      = 1;
+        dut_->mdio_read_data = data & 0xFFFFu;
+    }
+    done_pending_ = true;
+    dut_->eval();
+    sys_edges(1);
 }
 
 // ===========================================================================
@@ -460,7 +528,7 @@ void Bench::test_read_back()
                 if (r.access == "RW" || r.access == "W1C")
                     write_model(r, c, p);
                 Reply read = access(false, a, 0);
-                if (r.rule == Rule::input)
+                if (r.rule == Rule::input || r.rule == Rule::status)
                     continue;
                 uint32_t expect = value_[a];
                 results_.check(read.data == expect,
@@ -479,6 +547,16 @@ void Bench::test_inputs()
             v = random_() & 0xFFFF;
         uint32_t tags[2] = {(uint32_t)random_() & 0xFFFF, (uint32_t)random_() & 0xFFFF};
         uint32_t time    = (uint32_t)random_();
+        uint32_t more[7];
+        for (uint32_t &v : more)
+            v = random_() & 0xFFFF;
+        dut_->requests_dropped  = more[0];
+        dut_->rx_frame_errors   = more[1];
+        dut_->rx_overruns       = more[2];
+        dut_->bursts_discarded0 = more[3];
+        dut_->bursts_discarded1 = more[4];
+        dut_->lines_ignored0    = more[5];
+        dut_->lines_ignored1    = more[6];
         dut_->cam_status0       = status0;
         dut_->cam_status1       = status1;
         dut_->frames_good0      = counts[0];
@@ -499,6 +577,10 @@ void Bench::test_inputs()
             {0x11C, counts[0], "frames_good 0"}, {0x120, counts[1], "frames_bad 0"}, {0x124, counts[2], "loss_events 0"},
             {0x21C, counts[3], "frames_good 1"}, {0x220, counts[4], "frames_bad 1"}, {0x224, counts[5], "loss_events 1"},
             {0x17C, tags[0], "config_first_tag 0"}, {0x27C, tags[1], "config_first_tag 1"},
+            {0x054, more[0], "requests_dropped"}, {0x058, more[1], "rx_frame_errors"},
+            {0x05C, more[2], "rx_overruns"},      {0x134, more[3], "bursts_discarded 0"},
+            {0x234, more[4], "bursts_discarded 1"}, {0x138, more[5], "lines_ignored 0"},
+            {0x238, more[6], "lines_ignored 1"},
         };
         for (const Probe &p : probes) {
             Reply reply = access(false, p.address, 0);
@@ -636,6 +718,17 @@ void Bench::test_ports()
     results_.check(dut_->line_timeout1 == v(0x210) && dut_->frame_timeout1 == v(0x214) &&
                        dut_->clock_timeout1 == v(0x218),
                    "channel 1 timeout ports");
+    results_.check(dut_->video_channel == v(0x3C), "video_channel port %u, register %u", dut_->video_channel,
+                   v(0x3C));
+    results_.check(dut_->mdio_command == v(0x40), "mdio_command port %08x, register %08x", dut_->mdio_command,
+                   v(0x40));
+    for (int port = 0; port < 3; port++) {
+        uint32_t command = dut_->i2c_command[port];
+        uint32_t data    = (uint32_t)(dut_->i2c_write_byte >> (8 * port)) & 0xFFu;
+        results_.check(command == v(i2c_base(port)) && data == v(i2c_base(port) + 4),
+                       "I2C port %d: command port %08x data %02x, registers %08x %02x", port, command, data,
+                       v(i2c_base(port)), v(i2c_base(port) + 4));
+    }
 
     // a geometry write is announced to the capture
     for (int c = 0; c < 2; c++) {
@@ -768,6 +861,136 @@ void Bench::test_resets()
     }
 }
 
+// I2C and MDIO commands against master models that the test drives. A
+// command starts one transaction only when its port is idle, busy lasts until
+// done, and a camera port reset aborts or refuses a transaction.
+void Bench::test_control()
+{
+    masters_auto_ = false;
+    sys_edges(10);
+
+    for (int port = 0; port < 3; port++) {
+        uint32_t command = i2c_base(port), data = command + 4, status = command + 8;
+        uint64_t starts  = master_starts_[port];
+        uint32_t read_op = 0x80000000u | 0x3Cu << 16 | 0x300Au;
+
+        // a read, with status taken in the clock after the command
+        access(true, data, 0x5A);
+        dut_->bus_valid      = 1;
+        dut_->bus_write      = 1;
+        dut_->bus_address    = command;
+        dut_->bus_write_data = read_op | 0x3F800000u;
+        dut_->eval();
+        sys_edges(1);
+        dut_->bus_write   = 0;
+        dut_->bus_address = status;
+        dut_->eval();
+        sys_edges(1);
+        dut_->bus_valid = 0;
+        dut_->eval();
+        sys_edges(DONE_CLOCKS - 1);
+        results_.check(dut_->bus_done && dut_->bus_read_data == 1,
+                       "I2C port %d: status read in the clock after a command reads %x, expected busy", port,
+                       dut_->bus_read_data);
+        sys_edges(2);
+        results_.check(master_starts_[port] == starts + 1, "I2C port %d: %llu starts for one command", port,
+                       (unsigned long long)(master_starts_[port] - starts));
+        results_.check(dut_->i2c_command[port] == (read_op & 0xC07FFFFFu) &&
+                           ((dut_->i2c_write_byte >> (8 * port)) & 0xFFu) == 0x5A,
+                       "I2C port %d: master sees command %08x", port, dut_->i2c_command[port]);
+
+        // writes while busy are ignored
+        access(true, command, 0x00120034u);
+        access(true, data, 0x11);
+        results_.check(access(false, command, 0).data == (read_op & 0xC07FFFFFu) &&
+                           access(false, data, 0).data == 0x5A,
+                       "I2C port %d: a write while busy was taken", port);
+        results_.check(master_starts_[port] == starts + 1, "I2C port %d: a command while busy started", port);
+        results_.check(access(false, status, 0).data == 1, "I2C port %d: not busy before done", port);
+
+        // read done, byte stored
+        finish(port, false, 0xA5);
+        sys_edges(1);
+        results_.check(access(false, status, 0).data == 0 && access(false, data, 0).data == 0xA5,
+                       "I2C port %d: after a read, status %x data %02x, expected 0 and a5", port,
+                       access(false, status, 0).data, access(false, data, 0).data);
+
+        // a write without acknowledge keeps the data and sets bit 1
+        access(true, command, 0x40120034u);
+        finish(port, true, 0x77);
+        sys_edges(1);
+        results_.check(access(false, status, 0).data == 2 && access(false, data, 0).data == 0xA5,
+                       "I2C port %d: no acknowledge gives status %x data %02x, expected 2 and a5", port,
+                       access(false, status, 0).data, access(false, data, 0).data);
+
+        // the next start clears bit 1
+        access(true, command, 0x00120034u);
+        results_.check(access(false, status, 0).data == 1, "I2C port %d: a start leaves status %x", port,
+                       access(false, status, 0).data);
+        finish(port, false, 0);
+        sys_edges(1);
+        value_[command] = 0x00120034u;
+        value_[data]    = 0xA5;
+
+        if (port == 2) {
+            results_.check(access(false, status, 0).data == 0, "video I2C: status %x after done",
+                           access(false, status, 0).data);
+            continue;
+        }
+
+        // camera domain reset during a transaction aborts it
+        access(true, command, 0x00120034u);
+        starts = master_starts_[port];
+        dut_->i2c_port_reset = 1u << port;
+        dut_->eval();
+        sys_edges(3);
+        results_.check(access(false, status, 0).data == 4, "I2C port %d: reset during a transaction gives status %x",
+                       port, access(false, status, 0).data);
+
+        // a command while the port is in reset starts nothing
+        access(true, command, 0x00130035u);
+        results_.check(master_starts_[port] == starts && access(false, status, 0).data == 4,
+                       "I2C port %d: command in reset started (%llu) or status %x", port,
+                       (unsigned long long)(master_starts_[port] - starts), access(false, status, 0).data);
+
+        // a command in the first clock after the reset ends
+        dut_->i2c_port_reset = 0;
+        dut_->eval();
+        sys_edges(1);
+        access(true, command, 0x00140036u);
+        results_.check(master_starts_[port] == starts + 1 && access(false, status, 0).data == 1,
+                       "I2C port %d: command right after reset: %llu starts, status %x", port,
+                       (unsigned long long)(master_starts_[port] - starts), access(false, status, 0).data);
+        finish(port, false, 0);
+        sys_edges(1);
+        value_[command] = 0x00140036u;
+    }
+
+    // MDIO
+    uint64_t starts    = master_starts_[3];
+    uint32_t last_read = access(false, 0x44, 0).data;
+    access(true, 0x40, 0xFFFFFFFFu);
+    results_.check(master_starts_[3] == starts + 1 && access(false, 0x44, 0).data == (0x80000000u | last_read),
+                   "MDIO: read command gives %llu starts, status %08x", (unsigned long long)(master_starts_[3] - starts),
+                   access(false, 0x44, 0).data);
+    results_.check(dut_->mdio_command == 0x13FFFFFFu, "MDIO: master sees command %08x", dut_->mdio_command);
+    access(true, 0x40, 0x00000000u);
+    results_.check(master_starts_[3] == starts + 1 && access(false, 0x40, 0).data == 0x13FFFFFFu,
+                   "MDIO: a command while busy was taken");
+    finish(3, false, 0x1234);
+    sys_edges(1);
+    results_.check(access(false, 0x44, 0).data == 0x1234u, "MDIO: status %08x after a read of 1234",
+                   access(false, 0x44, 0).data);
+    access(true, 0x40, 0x0042ABCDu);
+    finish(3, false, 0x5555);
+    sys_edges(1);
+    results_.check(master_starts_[3] == starts + 2 && access(false, 0x44, 0).data == 0x1234u,
+                   "MDIO: a write frame changed the read data to %08x", access(false, 0x44, 0).data);
+    value_[0x40] = 0x0042ABCDu;
+
+    masters_auto_ = true;
+}
+
 int Bench::run()
 {
     if (!load_fields() || !load())
@@ -805,6 +1028,8 @@ int Bench::run()
     test_config_stream();
     test_ports();
     test_domain_reset();
+    test_control();
+    test_ports();
     test_resets();
     return results_.finish();
 }

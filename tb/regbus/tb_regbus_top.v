@@ -56,6 +56,23 @@ module tb_regbus_top (
     input  wire [15:0]             frames_good1,
     input  wire [15:0]             frames_bad1,
     input  wire [15:0]             loss_events1,
+    input  wire [15:0]             bursts_discarded0,
+    input  wire [15:0]             bursts_discarded1,
+    input  wire [15:0]             lines_ignored0,
+    input  wire [15:0]             lines_ignored1,
+
+    // I2C and MDIO masters, sys_clk
+    output wire [2:0]              i2c_start,
+    output wire [95:0]             i2c_command,
+    output wire [23:0]             i2c_write_byte,
+    input  wire [2:0]              i2c_done,
+    input  wire [2:0]              i2c_no_acknowledge,
+    input  wire [23:0]             i2c_read_byte,
+    input  wire [2:0]              i2c_port_reset,
+    output wire                    mdio_start,
+    output wire [31:0]             mdio_command,
+    input  wire                    mdio_done,
+    input  wire [15:0]             mdio_read_data,
 
     // global, sys_clk
     output wire [2:0]              control,
@@ -70,6 +87,10 @@ module tb_regbus_top (
     output wire [15:0]             register_port,
     input  wire [31:0]             time_us,
     input  wire [2:0]              event_set,
+    output wire                    video_channel,
+    input  wire [15:0]             requests_dropped,
+    input  wire [15:0]             rx_frame_errors,
+    input  wire [15:0]             rx_overruns,
 
     output wire                    reset_sys,
     output wire                    reset_pix
@@ -135,6 +156,21 @@ module tb_regbus_top (
         .frames_good1         (frames_good1),
         .frames_bad1          (frames_bad1),
         .loss_events1         (loss_events1),
+        .bursts_discarded0    (bursts_discarded0),
+        .bursts_discarded1    (bursts_discarded1),
+        .lines_ignored0       (lines_ignored0),
+        .lines_ignored1       (lines_ignored1),
+        .i2c_start            (i2c_start),
+        .i2c_command          (i2c_command),
+        .i2c_write_byte       (i2c_write_byte),
+        .i2c_done             (i2c_done),
+        .i2c_no_acknowledge   (i2c_no_acknowledge),
+        .i2c_read_byte        (i2c_read_byte),
+        .i2c_port_reset       (i2c_port_reset),
+        .mdio_start           (mdio_start),
+        .mdio_command         (mdio_command),
+        .mdio_done            (mdio_done),
+        .mdio_read_data       (mdio_read_data),
         .control              (control),
         .domain_reset_hold    (domain_reset_hold),
         .sys_reset_request    (sys_reset_request),
@@ -146,7 +182,11 @@ module tb_regbus_top (
         .host_port            (host_port),
         .register_port        (register_port),
         .time_us              (time_us),
-        .event_set            (event_set)
+        .event_set            (event_set),
+        .video_channel        (video_channel),
+        .requests_dropped     (requests_dropped),
+        .rx_frame_errors      (rx_frame_errors),
+        .rx_overruns          (rx_overruns)
     );
 
 endmodule

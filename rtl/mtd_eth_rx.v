@@ -122,6 +122,7 @@ module mtd_eth_rx (
     reg         pending;
     reg         pending_first;
     reg         frame_spoilt;
+    reg         frame_lost;
     wire [31:0] rx_crc_next;
     wire        fifo_full;
 
@@ -131,14 +132,17 @@ module mtd_eth_rx (
         .next (rx_crc_next)
     );
 
-    // FIFO entry: first, last, good, byte
+    // FIFO entry: first, last, good, lost, byte
+    // The end entry of a frame that lost an entry to a full FIFO carries
+    // the lost mark, so the frame counts as an overrun and not an error.
     wire        frame_byte  = (rx_state == RX_FRAME) && rx_dv;
     wire        frame_end   = (rx_state == RX_FRAME) && !rx_dv;
     wire        entry_write = pending && (frame_byte || frame_end);
     wire        lost_entry  = entry_write && fifo_full;
     wire        frame_good  = (rx_crc == CRC_RESIDUE) && (rx_length >= MINIMUM_FRAME)
                            && !frame_spoilt;
-    wire [10:0] entry       = {pending_first, frame_end, frame_end && frame_good, pending_byte};
+    wire [11:0] entry       = {pending_first, frame_end, frame_end && frame_good, frame_end && frame_lost,
+                               pending_byte};
 
     always @(posedge eth_rx_clk or posedge rx_reset)
         if (rx_reset) begin
@@ -149,6 +153,7 @@ module mtd_eth_rx (
             pending       <= 1'b0;
             pending_first <= 1'b0;
             frame_spoilt  <= 1'b0;
+            frame_lost    <= 1'b0;
         end else
             case (rx_state)
                 RX_IDLE, RX_PREAMBLE: begin
@@ -156,6 +161,7 @@ module mtd_eth_rx (
                     rx_length    <= 12'd0;
                     pending      <= 1'b0;
                     frame_spoilt <= 1'b0;
+                    frame_lost   <= 1'b0;
                     if (!rx_dv)
                         rx_state <= RX_IDLE;
                     else if (rx_byte == 8'hD5)
@@ -169,6 +175,8 @@ module mtd_eth_rx (
                 RX_FRAME: begin
                     if (lost_entry || (rx_dv && rx_er))
                         frame_spoilt <= 1'b1;
+                    if (lost_entry)
+                        frame_lost <= 1'b1;
                     if (entry_write)
                         pending_first <= 1'b0;
                     if (rx_dv) begin
@@ -190,6 +198,41 @@ module mtd_eth_rx (
                         rx_state <= RX_IDLE;
             endcase
 
+    // Frames cut by a reset
+    // Every frame on the pins that overlaps a reset of the receive FIFO is
+    // dropped and counted once, when the reset begins or when RX_DV rises
+    // during it. These registers are reset by the system reset alone, so
+    // they still hold the state from before the reset began.
+    reg  frame_open;
+    reg  dv_before;
+    wire drop_reset;
+    wire frame_cut = rx_reset && (frame_open || (rise[4] && !dv_before));
+    wire frame_cut_sys;
+
+    mtd_reset_sync drop_reset_sync (
+        .clk         (eth_rx_clk),
+        .async_reset (sys_reset),
+        .reset       (drop_reset)
+    );
+
+    always @(posedge eth_rx_clk or posedge drop_reset)
+        if (drop_reset) begin
+            frame_open <= 1'b0;
+            dv_before  <= 1'b0;
+        end else begin
+            frame_open <= !rx_reset && (rise[4] || rx_state == RX_FRAME);
+            dv_before  <= rise[4];
+        end
+
+    mtd_pulse_cross drop_cross (
+        .src_clk   (eth_rx_clk),
+        .src_reset (drop_reset),
+        .src_pulse (frame_cut),
+        .dst_clk   (sys_clk),
+        .dst_reset (sys_reset),
+        .dst_pulse (frame_cut_sys)
+    );
+
     // ========================================================================
     // Crossing
     // ========================================================================
@@ -197,12 +240,12 @@ module mtd_eth_rx (
     // brings at least 20 idle byte times, so 16 entries cover the pointer
     // latency and any drift between the two 125 MHz clocks.
     wire        fifo_empty;
-    wire [10:0] fifo_entry;
+    wire [11:0] fifo_entry;
     wire        pop;
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_async_fifo #(
-        .WIDTH      (11),
+        .WIDTH      (12),
         .DEPTH_LOG2 (4)
     ) fifo (
         .write_clk    (eth_rx_clk),
@@ -230,20 +273,21 @@ module mtd_eth_rx (
 
     // popped entry
     reg         entry_valid;
-    reg  [10:0] entry_held;
+    reg  [11:0] entry_held;
 
     always @(posedge sys_clk or posedge parse_reset)
         if (parse_reset) begin
             entry_valid <= 1'b0;
-            entry_held  <= 11'd0;
+            entry_held  <= 12'd0;
         end else begin
             entry_valid <= pop;
             entry_held  <= fifo_entry;
         end
 
-    wire        entry_first = entry_held[10];
-    wire        entry_last  = entry_held[9];
-    wire        entry_good  = entry_held[8];
+    wire        entry_first = entry_held[11];
+    wire        entry_last  = entry_held[10];
+    wire        entry_good  = entry_held[9];
+    wire        entry_lost  = entry_held[8];
     wire [7:0]  entry_byte  = entry_held[7:0];
 
     reg         in_frame;
@@ -255,6 +299,9 @@ module mtd_eth_rx (
     reg         sum_word;
     reg         ended;
     reg         ended_good;
+    reg         closed_bad;
+    reg         closed_lost;
+    reg         end_missing;
     reg         may_request;
     reg         may_arp;
 
@@ -277,13 +324,22 @@ module mtd_eth_rx (
             sum_word    <= 1'b0;
             ended       <= 1'b0;
             ended_good  <= 1'b0;
+            closed_bad  <= 1'b0;
+            closed_lost <= 1'b0;
+            end_missing <= 1'b0;
             may_request <= 1'b0;
             may_arp     <= 1'b0;
         end else begin
             shifted    <= accepted;
             ended      <= accepted && entry_last;
             ended_good <= entry_good;
-            pause      <= pop && fifo_entry[9];
+            pause      <= pop && fifo_entry[10];
+
+            // drops by cause, also of a frame whose first or last entry the
+            // full FIFO lost
+            closed_bad  <= entry_valid && entry_last && !entry_good && !entry_lost;
+            closed_lost <= entry_valid && entry_last && entry_lost;
+            end_missing <= entry_valid && entry_first && in_frame;
 
             // IPv4 header words end at the odd bytes 15 to 33
             sum_word   <= accepted && !entry_first && index[0]
@@ -522,18 +578,17 @@ module mtd_eth_rx (
             if (arp_valid && arp_ready)
                 arp_valid <= 1'b0;
 
-            if (ended && !ended_good)
+            if (closed_bad)
                 frame_error_count <= frame_error_count + 16'd1;
+
+            overrun_count <= overrun_count + {15'd0, closed_lost} + {15'd0, end_missing}
+                           + {15'd0, frame_cut_sys} + {15'd0, ended && ended_good && udp_frame && !may_request};
 
             if (ended && ended_good && arp_frame && may_arp)
                 arp_valid <= 1'b1;
 
-            if (ended && ended_good && udp_frame) begin
-                if (!may_request)
-                    overrun_count <= overrun_count + 16'd1;
-                else if (!request_ok)
-                    bad_request_count <= bad_request_count + 16'd1;
-            end
+            if (ended && ended_good && udp_frame && may_request && !request_ok)
+                bad_request_count <= bad_request_count + 16'd1;
         end
 
     // ========================================================================

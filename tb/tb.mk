@@ -84,6 +84,14 @@ tb-camera-fault:
 tb-regbus:
 	$(MAKE) -k -f tb/regbus/regbus.mk run
 
+.PHONY: tb-control tb-control-fault
+
+tb-control:
+	$(MAKE) -f tb/control/control.mk run
+
+tb-control-fault:
+	$(MAKE) -f tb/control/control.mk fault
+
 tb-regbus-fault:
 	$(MAKE) -f tb/regbus/regbus.mk fault
 

@@ -74,6 +74,15 @@ module mtd_eth_rx (
         .reset       (parse_reset)
     );
 
+    // The drop count keeps the system reset alone
+    wire drop_reset;
+
+    mtd_reset_sync drop_reset_sync (
+        .clk         (eth_rx_clk),
+        .async_reset (sys_reset),
+        .reset       (drop_reset)
+    );
+
     // ========================================================================
     // RGMII input
     // ========================================================================
@@ -92,16 +101,22 @@ module mtd_eth_rx (
     );
 
     // byte, RX_DV and RX_ER
+    // RX_DV follows the pins through a reset, so a frame that overlaps the
+    // reset is still seen after it and discarded whole.
     always @(posedge eth_rx_clk or posedge rx_reset)
         if (rx_reset) begin
             rx_byte <= 8'd0;
-            rx_dv   <= 1'b0;
             rx_er   <= 1'b0;
         end else begin
             rx_byte <= {fall[3:0], rise[3:0]};
-            rx_dv   <= rise[4];
             rx_er   <= rise[4] ^ fall[4];
         end
+
+    always @(posedge eth_rx_clk or posedge drop_reset)
+        if (drop_reset)
+            rx_dv <= 1'b0;
+        else
+            rx_dv <= rise[4];
 
     // ========================================================================
     // Frame delimiting and CRC check (eth_rx_clk)
@@ -199,29 +214,26 @@ module mtd_eth_rx (
             endcase
 
     // Frames cut by a reset
-    // Every frame on the pins that overlaps a reset of the receive FIFO is
-    // dropped and counted once, when the reset begins or when RX_DV rises
-    // during it. These registers are reset by the system reset alone, so
-    // they still hold the state from before the reset began.
-    reg  frame_open;
+    // A frame whose RX_DV is seen in any clock of a reset of the receive
+    // FIFO, or in the two clocks before it while its end is not yet
+    // written, is dropped and counted once. These registers are reset by
+    // the system reset alone, so they follow RX_DV through the reset.
     reg  dv_before;
-    wire drop_reset;
-    wire frame_cut = rx_reset && (frame_open || (rise[4] && !dv_before));
+    reg  dropping;
+    wire dv_seen   = dv_before || rx_dv || rise[4];
+    wire frame_cut = rx_reset && dv_seen && !dropping;
     wire frame_cut_sys;
-
-    mtd_reset_sync drop_reset_sync (
-        .clk         (eth_rx_clk),
-        .async_reset (sys_reset),
-        .reset       (drop_reset)
-    );
 
     always @(posedge eth_rx_clk or posedge drop_reset)
         if (drop_reset) begin
-            frame_open <= 1'b0;
-            dv_before  <= 1'b0;
+            dv_before <= 1'b0;
+            dropping  <= 1'b0;
         end else begin
-            frame_open <= !rx_reset && (rise[4] || rx_state == RX_FRAME);
-            dv_before  <= rise[4];
+            dv_before <= rx_dv;
+            if (frame_cut)
+                dropping <= 1'b1;
+            else if (!dv_seen)
+                dropping <= 1'b0;
         end
 
     mtd_pulse_cross drop_cross (

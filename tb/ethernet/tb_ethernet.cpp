@@ -125,6 +125,7 @@ private:
     // ---- tests
     void test_registers();
     void test_bad_requests();
+    void test_receive_counters();
     void test_arp();
     void test_detections();
     void test_drop();
@@ -712,7 +713,7 @@ void Bench::test_registers()
     // random requests of 1 to 16 operations, reads seeing earlier writes
     static const uint32_t writable[] = {0x34, 0x34, 0x34, 0x24, 0x28, 0x20};
     static const uint32_t readable[] = {0x00, 0x04, 0x08, 0x10, 0x1C, 0x20, 0x24, 0x28, 0x2C, 0x30, 0x34,
-                                        0x3C, 0x40, 0x0A0, 0x0FC, 0x400, 0x1234, 0x0110, 0x0278};
+                                        0x60, 0x64, 0x0A0, 0x0FC, 0x400, 0x1234, 0x0110, 0x0278};
     for (int r = 0; r < 24; r++) {
         int n = r < 16 ? r + 1 : 1 + (int)(random_() % 16);
         std::vector<Operation> list;
@@ -798,6 +799,82 @@ void Bench::test_bad_requests()
     if (reply.size() == 4)
         results_.check((reply[3] & 2u) != 0, "events reads %x after %d bad requests, bit 1 is clear", reply[3],
                        counted);
+}
+
+// Frames cut by a reset of the receive domain count as overruns, once each,
+// whether the reset starts inside the frame or the frame starts inside the
+// reset. The three receive counters read back through the registers.
+void Bench::test_receive_counters()
+{
+    std::vector<uint32_t> words = request_words(0x7801, {{false, 0x00, 0}});
+    Bytes                 payload;
+    for (uint32_t w : words)
+        put32(payload, w);
+    Bytes frame = udp_frame(LOCAL_MAC, LOCAL_IP, REGISTER_PORT, payload, false);
+
+    struct Case {
+        const char *what;
+        uint64_t    reset_after_ps;
+        uint64_t    reset_ps;
+    } cases[] = {
+        {"a reset inside the frame", 400000, 2000000},
+        {"a frame inside the reset", 0, 3000000},
+        {"a reset across the start of the frame", 0, 60000},
+    };
+    for (const Case &k : cases) {
+        uint16_t overruns = dut_->overrun_count, errors = dut_->frame_error_count;
+        size_t   log_before = log_.size();
+        if (k.reset_after_ps == 0) {
+            dut_->raw_eth = 1;
+            dut_->eval();
+            run_for(100000);
+        }
+        send_frame(frame);
+        run_for(k.reset_after_ps);
+        dut_->raw_eth = 1;
+        dut_->eval();
+        run_for(k.reset_ps);
+        dut_->raw_eth = 0;
+        dut_->eval();
+        run_for(30000000ull);
+        bool answered = false;
+        for (size_t n = log_before; n < log_.size(); n++)
+            answered |= !log_[n].arp && log_[n].type == 0x11;
+        results_.check(!answered, "request cut by %s was answered", k.what);
+        results_.check((uint16_t)(dut_->overrun_count - overruns) == 1 && dut_->frame_error_count == errors,
+                       "%s: %u overruns and %u frame errors counted, expected 1 and 0", k.what,
+                       (uint16_t)(dut_->overrun_count - overruns), (uint16_t)(dut_->frame_error_count - errors));
+    }
+
+    // A request that starts as a receive reset ends is either answered or
+    // counted, never both and never neither.
+    uint16_t overruns = dut_->overrun_count;
+    size_t   log_before = log_.size();
+    dut_->raw_eth = 1;
+    dut_->eval();
+    run_for(100000);
+    dut_->raw_eth = 0;
+    dut_->eval();
+    send_frame(frame);
+    run_for(30000000ull);
+    bool answered = false;
+    for (size_t n = log_before; n < log_.size(); n++)
+        answered |= !log_[n].arp && log_[n].type == 0x11;
+    uint16_t counted = (uint16_t)(dut_->overrun_count - overruns);
+    results_.check(answered ? counted == 0 : counted == 1, "request at the end of a receive reset: %s, %u overruns",
+                   answered ? "answered" : "not answered", counted);
+    results_.note("request at the end of a receive reset %s", answered ? "answered" : "dropped and counted");
+
+    // the counters through the registers
+    registers_[0x54] = dut_->bad_request_count;
+    registers_[0x58] = dut_->frame_error_count;
+    registers_[0x5C] = dut_->overrun_count;
+    std::vector<uint32_t> reply;
+    results_.check(request({{false, 0x54, 0}, {false, 0x58, 0}, {false, 0x5C, 0}}, &reply, 0x7802),
+                   "no reply to a request of the receive counters");
+    registers_.erase(0x54);
+    registers_.erase(0x58);
+    registers_.erase(0x5C);
 }
 
 void Bench::test_arp()
@@ -1008,6 +1085,7 @@ int Bench::run()
 
     test_registers();
     test_bad_requests();
+    test_receive_counters();
     test_arp();
     test_detections();
     test_status();

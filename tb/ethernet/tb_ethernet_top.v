@@ -54,13 +54,11 @@ module tb_ethernet_top (
     wire raw_eth_all = raw_eth || raw_sys;
     wire reset_core_sys;
     wire reset_eth;
-    wire reset_eth_sys;
 
     mtd_reset_sync sync_sys      (.clk(sys_clk),    .async_reset(raw_sys),     .reset(reset_sys));
     mtd_reset_sync sync_core_pix (.clk(pix_clk),    .async_reset(raw_core),    .reset(reset_pix));
     mtd_reset_sync sync_core_sys (.clk(sys_clk),    .async_reset(raw_core),    .reset(reset_core_sys));
     mtd_reset_sync sync_eth      (.clk(eth_rx_clk), .async_reset(raw_eth_all), .reset(reset_eth));
-    mtd_reset_sync sync_eth_sys  (.clk(sys_clk),    .async_reset(raw_eth_all), .reset(reset_eth_sys));
 
     // =======================================================================
     // Time, as the shell counts it
@@ -148,6 +146,21 @@ module tb_ethernet_top (
         .frames_good1         (frames_good[31:16]),
         .frames_bad1          (frames_bad[31:16]),
         .loss_events1         (16'd0),
+        .bursts_discarded0    (16'd0),
+        .bursts_discarded1    (16'd0),
+        .lines_ignored0       (16'd0),
+        .lines_ignored1       (16'd0),
+        .i2c_start            (),
+        .i2c_command          (),
+        .i2c_write_byte       (),
+        .i2c_done             (3'd0),
+        .i2c_no_acknowledge   (3'd0),
+        .i2c_read_byte        (24'd0),
+        .i2c_port_reset       (3'd0),
+        .mdio_start           (),
+        .mdio_command         (),
+        .mdio_done            (1'b0),
+        .mdio_read_data       (16'd0),
         .control              (control),
         .domain_reset_hold    (),
         .sys_reset_request    (),
@@ -159,7 +172,11 @@ module tb_ethernet_top (
         .host_port            (host_port),
         .register_port        (register_port),
         .time_us              (time_sys),
-        .event_set            (event_set)
+        .event_set            (event_set),
+        .video_channel        (),
+        .requests_dropped     (bad_request_count),
+        .rx_frame_errors      (frame_error_count),
+        .rx_overruns          (overrun_count)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -245,7 +262,7 @@ module tb_ethernet_top (
         .eth_rx_ctl        (eth_rx_ctl),
         .eth_rxd           (eth_rxd),
         .sys_clk           (sys_clk),
-        .sys_reset         (reset_eth_sys),
+        .sys_reset         (reset_sys),
         .local_mac         (local_mac),
         .local_ip          (local_ip),
         .register_port     (register_port),

@@ -24,6 +24,7 @@ STRUCTURES = [
     "toggle synchronizer",
     "gray-pointer FIFO",
     "held-data handshake",
+    "input synchronizer",
 ]
 
 FIRST_STAGE = re.compile(r"^(?P<path>.+)\.stage1(\[\d+\])?$")
@@ -31,6 +32,7 @@ RESET_STAGE = re.compile(r"^(?P<path>.+)\.stages\[0\]$")
 HELD_BIT    = re.compile(r"^(?P<path>.+)\.held(\[\d+\])?$")
 
 BOARD_RESET = "board reset"
+PIN         = "pin"
 
 CONSTANT_NETS = {"$PACKER_GND_NET", "$PACKER_VCC_NET", "$PACKER_GND", "$PACKER_VCC"}
 
@@ -251,6 +253,8 @@ def expand(rows, variant, spec_path):
 
 
 def render_bound(structure, source_period, dest_period):
+    if structure == "input synchronizer":
+        return "none"
     if structure in ("reset synchronizer", "two-stage synchronizer", "toggle synchronizer"):
         return f"a < {dest_period:.2f}"
     if structure == "gray-code synchronizer":
@@ -264,6 +268,18 @@ def render_bound(structure, source_period, dest_period):
 def check_list(crossings, clock_map):
     errors = []
     for crossing in crossings:
+        # An input pin has no launching clock, so its synchronizer has no bound.
+        if crossing["structure"] == "input synchronizer":
+            if crossing["sources"] != [PIN]:
+                errors.append(f"row {crossing['row']}: an input synchronizer is fed from '{PIN}'")
+            elif crossing["dest"] not in clock_map.clocks:
+                errors.append(f"row {crossing['row']}: unknown clock {crossing['dest']}")
+            elif crossing["bound"] != "none":
+                errors.append(f"row {crossing['row']}: bound '{crossing['bound']}' should read 'none'")
+            continue
+        if PIN in crossing["sources"]:
+            errors.append(f"row {crossing['row']}: only an input synchronizer is fed from '{PIN}'")
+            continue
         clocks = [name for name in crossing["sources"] if name != BOARD_RESET]
         if BOARD_RESET in crossing["sources"] and crossing["structure"] != "reset synchronizer":
             errors.append(f"row {crossing['row']}: only a reset synchronizer takes the {BOARD_RESET}")
@@ -664,6 +680,8 @@ class Checker:
                 entries = [(path, "level", source, dest)]
             elif structure == "toggle synchronizer":
                 entries = [(path + ".sync_toggle", "level", source, dest)]
+            elif structure == "input synchronizer":
+                entries = [(path, "pin", PIN, dest)]
             elif structure == "gray-pointer FIFO":
                 entries = [(path + ".sync_write_pointer", "write pointer", source, dest),
                            (path + ".sync_read_pointer", "read pointer", dest, source)]
@@ -773,6 +791,30 @@ class Checker:
             texts.append(f"board reset {max(board):.3f} not bound")
         return ", ".join(texts)
 
+    def pin_stages(self, crossing, stages, dest):
+        """First stage of an input synchronizer, fed straight from an input buffer."""
+        drivers = []
+        for cell_name, name, _ in stages:
+            clock = self.netlist.domain(cell_name)
+            if clock != dest:
+                self.fail(f"row {crossing['row']}: {name} is clocked by {clock}, not {dest}")
+                return None
+            pins = [pin for pin in ("DI", "M") if not self.netlist.is_constant(self.netlist.net(cell_name, pin))]
+            if len(pins) != 1:
+                self.fail(f"row {crossing['row']}: {name} has {len(pins)} data inputs")
+                return None
+            driver, _ = self.netlist.driver[self.netlist.net(cell_name, pins[0])]
+            kind = self.netlist.cells[driver]["type"]
+            if kind == "TRELLIS_FF":
+                self.fail(f"row {crossing['row']}: {name} is fed from a register of {self.netlist.domain(driver)}, "
+                          "not from a pin")
+                return None
+            if kind != "TRELLIS_IO":
+                self.fail(f"row {crossing['row']}: {name} is fed through logic ({driver}), not straight from a pin")
+                return None
+            drivers.append(driver)
+        return f"from pin {', '.join(sorted(set(drivers)))}, not bound"
+
     def first_stage_arrivals(self, crossing, sync_path, stages, source, dest):
         arrivals = []
         for cell_name, name, _ in stages:
@@ -841,6 +883,11 @@ class Checker:
             for cell_name, _, _ in stages:
                 for pin in ("DI", "M"):
                     claimed.add((cell_name, pin))
+            if role == "pin":
+                text = self.pin_stages(crossing, stages, dest)
+                if text:
+                    results[id(crossing)].append(text)
+                continue
             arrivals = self.first_stage_arrivals(crossing, sync_path, stages, source, dest)
             if arrivals is None:
                 continue

@@ -13,5 +13,7 @@ LOCATE COMP "clk_b"    SITE "E13";
 IOBUF  PORT "clk_b"    IO_TYPE=LVCMOS33 PULLMODE=NONE;
 LOCATE COMP "reset_n"  SITE "AA22";
 IOBUF  PORT "reset_n"  IO_TYPE=LVCMOS33 PULLMODE=UP;
+LOCATE COMP "sense"    SITE "D13";
+IOBUF  PORT "sense"    IO_TYPE=LVCMOS33 PULLMODE=UP;
 LOCATE COMP "led"      SITE "AA23";
 IOBUF  PORT "led"      IO_TYPE=LVCMOS33 DRIVE=4 SLEWRATE=SLOW PULLMODE=NONE;

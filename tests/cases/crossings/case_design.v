@@ -7,6 +7,7 @@ module crossing_case (
     input  wire clk_a,
     input  wire clk_b,
     input  wire reset_n,
+    input  wire sense,
     output reg  led
 );
 
@@ -59,6 +60,7 @@ module crossing_case (
     wire [3:0] events_gray_b;
     wire       level_b;
     wire       pulse_b;
+    wire       sense_b;
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) fifo (
@@ -91,6 +93,7 @@ module crossing_case (
 
     mtd_sync #(.WIDTH(4)) events_sync (.clk(clk_b), .reset(reset_b), .in(events_gray), .out(events_gray_b));
     mtd_sync              level_sync  (.clk(clk_b), .reset(reset_b), .in(level_a),     .out(level_b));
+    mtd_sync              sense_sync  (.clk(clk_b), .reset(reset_b), .in(sense),       .out(sense_b));
 
     mtd_pulse_cross pulse (
         .src_clk   (clk_a),
@@ -112,7 +115,7 @@ module crossing_case (
         end else begin
             count_b <= count_b + 8'd1;
             led     <= ^{fifo_data, fifo_empty, fifo_level, handshake_valid, handshake_data,
-                         events_gray_b, level_b, pulse_b, count_b};
+                         events_gray_b, level_b, pulse_b, sense_b, count_b};
         end
 
 endmodule

@@ -197,7 +197,7 @@ write_case("unlisted_synchronizer",
            ["result fail", "match unlisted synchronizer level_sync"],
            {"crossings.rst": listing[:level_row] + listing[level_end:]})
 
-spare_row = ("   * - T8\n     - clk_a\n     - clk_b\n     - two-stage synchronizer\n"
+spare_row = ("   * - T9\n     - clk_a\n     - clk_b\n     - two-stage synchronizer\n"
              "     - ``spare_sync``\n     - spare level\n     - a < 13.47\n")
 write_case("listed_crossing_missing",
            ["The crossing list names a synchronizer that the routed design does not hold."],
@@ -230,6 +230,22 @@ write_case("logic_before_synchronizer",
             "instead of straight from a register."],
            ["result fail", f"connect {level} {data_pin(level)} {logic_net}",
             "match not straight from a register"])
+
+sense = register_of("sense_sync.stage1")
+write_case("input_synchronizer_through_logic",
+           ["The input synchronizer's first stage is fed from a LUT output in clk_a",
+            "instead of straight from its pin."],
+           ["result fail", f"connect {sense} {data_pin(sense)} {logic_net}",
+            "match not straight from a pin"])
+
+write_case("input_synchronizer_from_register",
+           ["The row of the level synchronizer names a pin as its source, while a",
+            "register of clk_a feeds it."],
+           ["result fail", "match level_sync.stage1 is fed from a register of clk_a, not from a pin"],
+           {"crossings.rst": listing.replace("   * - T6\n     - clk_a\n     - clk_b\n     - two-stage synchronizer\n"
+                                             "     - ``level_sync``\n     - level\n     - a < 13.47",
+                                             "   * - T6\n     - pin\n     - clk_b\n     - input synchronizer\n"
+                                             "     - ``level_sync``\n     - level\n     - none")})
 
 write_case("unparsed_table_line",
            ["A stray line inside the crossing table cannot be parsed."],

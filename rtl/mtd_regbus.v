@@ -60,6 +60,8 @@ module mtd_regbus (
     input  wire [15:0]            bursts_discarded1,
     input  wire [15:0]            lines_ignored0,
     input  wire [15:0]            lines_ignored1,
+    input  wire [15:0]            frames_unfitted0,
+    input  wire [15:0]            frames_unfitted1,
 
     // I2C masters, cameras 0 and 1 and the video transmitter
     output reg  [2:0]             i2c_start,
@@ -136,6 +138,7 @@ module mtd_regbus (
     reg  [15:0] first_tag_read   [0:1];
     reg  [15:0] discarded_read   [0:1];
     reg  [15:0] ignored_read     [0:1];
+    reg  [15:0] unfitted_read    [0:1];
     reg  [31:0] time_read;
     reg  [15:0] requests_dropped_read;
     reg  [15:0] rx_frame_errors_read;
@@ -162,8 +165,8 @@ module mtd_regbus (
     integer     w;
 
     // Reads are decoded into one hit a word in this stage, so the read
-    // multiplexer is an AND-OR of register values. Channel words 15 and
-    // global words above 23 do not exist.
+    // multiplexer is an AND-OR of register values. Global words above 23 do
+    // not exist.
     reg  [23:0] global_hit;
     reg  [63:0] channel_hit;
     reg         read_known;
@@ -186,11 +189,11 @@ module mtd_regbus (
             global_hit[h] <= bus_address[15:8] == 8'd0 && bus_address[1:0] == 2'b00 && bus_address[7:2] == h[5:0];
         for (h = 0; h < 64; h = h + 1)
             channel_hit[h] <= bus_address[15:8] == (h < 32 ? 8'd1 : 8'd2) && bus_address[1:0] == 2'b00
-                           && bus_address[7:2] == {1'b0, h[4:0]} && h[4:0] != 5'd15;
+                           && bus_address[7:2] == {1'b0, h[4:0]};
         read_known <= bus_address[1:0] == 2'b00
                    && ((bus_address[15:8] == 8'd0 && bus_address[7:2] < 6'd24)
                     || ((bus_address[15:8] == 8'd1 || bus_address[15:8] == 8'd2)
-                        && bus_address[7] == 1'b0 && bus_address[6:2] != 5'd15));
+                        && bus_address[7] == 1'b0));
         core_hit   <= bus_valid && bus_write && bus_address[1:0] == 2'b00 && bus_address[7:6] == 2'b01
                    && bus_address[5:2] < 4'd14;
     end
@@ -225,6 +228,8 @@ module mtd_regbus (
         discarded_read[1]   <= bursts_discarded1;
         ignored_read[0]     <= lines_ignored0;
         ignored_read[1]     <= lines_ignored1;
+        unfitted_read[0]    <= frames_unfitted0;
+        unfitted_read[1]    <= frames_unfitted1;
         time_read           <= time_us;
 
         requests_dropped_read <= requests_dropped;
@@ -627,7 +632,7 @@ module mtd_regbus (
                 fit_seed[g],                                                // 0x48
                 {27'd0, uniqueness[g]},                                     // 0x44
                 {16'd0, texture_min[g]},                                    // 0x40
-                32'd0,                                                      // 0x3C
+                {16'd0, unfitted_read[g]},                                  // 0x3C
                 {16'd0, ignored_read[g]},                                   // 0x38
                 {16'd0, discarded_read[g]},                                 // 0x34
                 {29'd0, i2c_aborted[g], i2c_failed[g], i2c_busy[g]},        // 0x30

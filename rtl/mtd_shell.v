@@ -273,6 +273,7 @@ module mtd_shell (
     wire                  video_channel_select;
     wire [31:0]           discarded_count_sys;
     wire [31:0]           ignored_count_sys;
+    wire [15:0]           unfitted_sys [0:1];
     wire [15:0]           bad_request_count;
     wire [15:0]           frame_error_count;
     wire [15:0]           overrun_count;
@@ -326,6 +327,8 @@ module mtd_shell (
         .bursts_discarded1       (discarded_count_sys[31:16]),
         .lines_ignored0          (ignored_count_sys[15:0]),
         .lines_ignored1          (ignored_count_sys[31:16]),
+        .frames_unfitted0        (unfitted_sys[0]),
+        .frames_unfitted1        (unfitted_sys[1]),
         .i2c_start               (i2c_start),
         .i2c_command             (i2c_command),
         .i2c_write_byte          (i2c_write_byte),
@@ -490,6 +493,52 @@ module mtd_shell (
                 .newest_good_tag   (newest_good_tag[c]),
                 .newest_good_valid (newest_good_valid[c])
             );
+        end
+    endgenerate
+
+    // =======================================================================
+    // Frames without a free pair bank
+    // =======================================================================
+    // The pair buffers count these frames in the pixel clock, and the counts
+    // cross in gray code. A fit reset clears a count while the system side
+    // runs on, so that step is not a gray step. The system side takes a
+    // value only when two samples in a row agree, so a step caught half
+    // changed by the first stage is never read.
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : unfitted
+            wire [15:0] count_pix = dropped_frames[c*16 +: 16];
+            reg  [15:0] gray;
+            wire [15:0] gray_sys;
+            reg  [15:0] gray_last;
+            reg  [15:0] count_sys;
+            integer     b;
+
+            always @(posedge pix_clk or posedge pix_reset)
+                if (pix_reset)
+                    gray <= 16'd0;
+                else
+                    gray <= count_pix ^ (count_pix >> 1);
+
+            mtd_sync #(.WIDTH(16)) sync_gray (
+                .clk   (sys_clk),
+                .reset (reset_core_sys),
+                .in    (gray),
+                .out   (gray_sys)
+            );
+
+            always @(posedge sys_clk or posedge reset_core_sys)
+                if (reset_core_sys) begin
+                    gray_last <= 16'd0;
+                    count_sys <= 16'd0;
+                end else begin
+                    gray_last <= gray_sys;
+                    if (gray_sys == gray_last)
+                        for (b = 15; b >= 0; b = b - 1)
+                            count_sys[b] <= ^(gray_sys >> b);
+                end
+
+            assign unfitted_sys[c] = count_sys;
         end
     endgenerate
 
@@ -1193,7 +1242,7 @@ module mtd_shell (
     assign led[0] = locked && blink[25];
     assign led[1] = |lost;
 
-    wire unused = &{1'b0, eth_int_n, vid_int_n, sdram_ready, underflow_count, dropped_frames, loss_change,
+    wire unused = &{1'b0, eth_int_n, vid_int_n, sdram_ready, underflow_count, loss_change,
                     newest_good_valid[1], newest_good_tag[1], raw_eth};
 
     // =======================================================================

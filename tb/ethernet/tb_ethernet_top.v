@@ -150,6 +150,8 @@ module tb_ethernet_top (
         .bursts_discarded1    (16'd0),
         .lines_ignored0       (16'd0),
         .lines_ignored1       (16'd0),
+        .frames_unfitted0     (16'd0),
+        .frames_unfitted1     (16'd0),
         .i2c_start            (),
         .i2c_command          (),
         .i2c_write_byte       (),

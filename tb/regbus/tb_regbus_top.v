@@ -60,6 +60,8 @@ module tb_regbus_top (
     input  wire [15:0]             bursts_discarded1,
     input  wire [15:0]             lines_ignored0,
     input  wire [15:0]             lines_ignored1,
+    input  wire [15:0]             frames_unfitted0,
+    input  wire [15:0]             frames_unfitted1,
 
     // I2C and MDIO masters, sys_clk
     output wire [2:0]              i2c_start,
@@ -160,6 +162,8 @@ module tb_regbus_top (
         .bursts_discarded1    (bursts_discarded1),
         .lines_ignored0       (lines_ignored0),
         .lines_ignored1       (lines_ignored1),
+        .frames_unfitted0     (frames_unfitted0),
+        .frames_unfitted1     (frames_unfitted1),
         .i2c_start            (i2c_start),
         .i2c_command          (i2c_command),
         .i2c_write_byte       (i2c_write_byte),

@@ -14,7 +14,9 @@ through one of the crossing primitives ``mtd_reset_sync``, ``mtd_sync``,
 ``mtd_pulse_cross``, ``mtd_handshake`` and ``mtd_async_fifo``. The counter
 mirrors of the camera capture (``mtd_cam_mirror``) are gray-coded counters
 read through ``mtd_sync`` and follow the same rules. No other path between
-two clocks is allowed, except through the memories of section 3.
+two clocks is allowed, except through the memories of section 3. The inputs
+that the design samples from a pin in a clock of its own, the I2C data lines
+and MDIO, pass through ``mtd_sync`` as well.
 
 nextpnr ignores ``set_false_path``, and the flow runs with
 ``--ignore-rel-clk``, so the router neither times nor bounds a path between
@@ -42,6 +44,7 @@ gray-pointer FIFO          mtd_async_fifo      ``sync_write_pointer.stage1`` and
                                                ``sync_read_pointer.stage1``
 held-data handshake        mtd_handshake       ``sync_request.stage1`` and                     a block held from request to acknowledge
                                                ``sync_acknowledge.stage1``
+input synchronizer         mtd_sync            ``stage1``, fed straight from an input buffer   a pin level with no launching clock
 =========================  ==================  ==============================================  ==========================================
 
 The held data of a handshake is not synchronized. It is loaded in the clock
@@ -82,11 +85,15 @@ gray-code synchronizer     a < T_dst and s < T_src
 gray-pointer FIFO          write pointer a < T_read and s < T_write, read pointer a < T_write and
                            s < T_read
 held-data handshake        request a < T_dst, acknowledge a < T_src, d < 2 T_dst + r
+input synchronizer         none, written as "none"
 =========================  =========================================================================
 
 The arrival bound limits the latency of each crossing to three destination
 clocks, which its users count on. The board reset has no source register, so
-its own synchronizer (X50) has no clocked arrival to bound.
+its own synchronizer (X50) has no clocked arrival to bound. An input pin has
+no launching clock either, so an input synchronizer has no bound. Its users
+sample it long after the pin has settled, as the specification gives for
+each (section 10.1).
 
 The skew bound is needed because a gray-coded value changes one bit per
 source clock. When its bits arrive more than one source period apart, the
@@ -147,7 +154,10 @@ clk_25m register and every arrival at a domain synchronizer is clocked. The
 request (clk_25m) reach the synchronizers through the same raw domain resets.
 The crossing resets of the camera capture, the Ethernet receiver and the list
 ports (X10 to X17) are each built from the two synchronized resets of their
-sides.
+sides. The I2C master of each camera port is reset from that camera's raw
+reset and the raw system reset in the system clock (X51). The drop count of
+the receiver keeps the system reset alone on the receive side (X52), so it
+follows RX_DV through a reset of the receive domain.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +295,20 @@ sides.
      - reset synchronizer
      - ``shell.list[<c>].port.sys_side_reset_sync``
      - system side of the list port
+     - a < 8.00
+   * - X51
+     - clk_25m
+     - sys_clk
+     - reset synchronizer
+     - ``shell.i2c[<c>].camera_port.sync_i2c``
+     - reset of the camera port's I2C master
+     - a < 8.00
+   * - X52
+     - sys_clk
+     - eth_rx_clk
+     - reset synchronizer
+     - ``shell.receive.drop_reset_sync``
+     - receive side of the drop count
      - a < 8.00
 
 2.2 Camera Capture
@@ -546,7 +570,7 @@ below.
      - sys_clk
      - gray-pointer FIFO
      - ``shell.receive.fifo``
-     - received bytes with first, last and good marks, 11 bits, 16 deep
+     - received bytes with first, last, good and lost marks, 12 bits, 16 deep
      - write a < 8.00, s < 8.00; read a < 8.00, s < 8.00
    * - X44
      - pix_clk
@@ -562,6 +586,20 @@ below.
      - ``shell.select.crossing``
      - shown frame, tag, box count and 8 boxes, 374 bits
      - request a < 13.47; acknowledge a < 8.00; data d < 26.94 + r
+   * - X53
+     - eth_rx_clk
+     - sys_clk
+     - toggle synchronizer
+     - ``shell.receive.drop_cross``
+     - received frame cut by a reset, spaced by the interframe gap
+     - a < 8.00
+   * - X54
+     - pix_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.unfitted[<c>].sync_gray``
+     - frames without a free pair bank, 16 bits
+     - a < 8.00, s < 11.20
 
 2.6 Channel Core
 ----------------
@@ -603,6 +641,40 @@ below, so a bank is never written and read at once.
      - ``channel[<c>].core.core.motion_history.record_cross``
      - motion record, 618 bits
      - request a < 11.20; acknowledge a < 14.40; data d < 22.40 + r
+
+2.7 Sensor and PHY Control
+--------------------------
+
+The I2C and MDIO masters run in sys_clk, so their commands and results do
+not cross. Their data inputs come from pins and pass through the input
+synchronizers below. Port ``<i>`` is camera 0, camera 1 and the video
+transmitter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 10 14 34 17 10
+
+   * - No.
+     - From
+     - To
+     - Structure
+     - Instance
+     - Carries
+     - Bound (ns)
+   * - X55
+     - pin
+     - sys_clk
+     - input synchronizer
+     - ``shell.i2c[<i>].master.sda_sync``
+     - SDA of an I2C bus
+     - none
+   * - X56
+     - pin
+     - sys_clk
+     - input synchronizer
+     - ``shell.management.mdio_sync``
+     - MDIO
+     - none
 
 3 Paths Through Memory
 ======================
@@ -677,6 +749,9 @@ The check fails on each of the following.
   the held data of a listed handshake or the memory read of a listed FIFO.
   Asynchronous resets count as register inputs here.
 * Any bound of section 1.2 that is not met, or a handshake without held data.
+* An input synchronizer whose first stage is fed through logic or from a
+  register instead of straight from an input buffer, or a row with ``pin``
+  as the source of another structure.
 * A reset arrival above the bound that may come from the board reset or from
   a register, because the report does not tell them apart. When a reset
   input is reached from the board reset and one clock only, the named

@@ -201,12 +201,17 @@ Address  Name                Access  Reset         Description
 0x004C   vid_i2c_data        RW      0             as ``i2c_data``
 0x0050   vid_i2c_status      RO      0             as ``i2c_status``
 0x0054   requests_dropped    RO      0             register requests dropped for a bad magic,
-                                                   type, version or count, wraps at 2^16
-0x0058   rx_frame_errors     RO      0             received frames dropped for a bad FCS or a
-                                                   receive error, wraps at 2^16
+                                                   type, version, count or operation, or a
+                                                   UDP length too short for the count, wraps
+                                                   at 2^16
+0x0058   rx_frame_errors     RO      0             received frames dropped for a bad FCS, a
+                                                   receive error or fewer than 64 bytes,
+                                                   wraps at 2^16
 0x005C   rx_overruns         RO      0             received frames dropped whole because the
                                                    receive FIFO was full or either side of it
-                                                   was in reset, wraps at 2^16
+                                                   was in reset, and register requests that
+                                                   arrived while the previous request was
+                                                   still performed, wraps at 2^16
 =======  ==================  ======  ============  =================================================
 
 3.3 Channel Registers
@@ -242,6 +247,8 @@ Offset   Name                   Access  Reset       Description
                                                     discarded whole at a reset, wraps at 2^16
 0x38     lines_ignored          RO      0           lines after the last line of a good frame
                                                     and before the next VSYNC, wraps at 2^16
+0x3C     frames_unfitted        RO      0           frames whose pairs found no free pair bank
+                                                    and were not fitted, saturates at 65,535
 0x40     texture_min            RW      800         template texture minimum, 16 bits
 0x44     uniqueness             RW      13          clamped to 0 to 16
 0x48     fit_seed               RW      0x5EED1234  sampler seed
@@ -283,18 +290,45 @@ target address with the write bit and the register address, then a repeated
 start, the target address with the read bit, reads one byte, answers it with
 no acknowledge and sends a stop. The byte read is placed in ``i2c_data``.
 When the target does not acknowledge a byte, the master sends a stop at
-once, ends the transaction and sets bit 1 of ``i2c_status``. Busy is set
-from the write of ``i2c_command`` until the stop has been sent. A write of
+once, ends the transaction and sets bit 1 of ``i2c_status``, and
+``i2c_data`` keeps its value. Busy is set from the write of
+``i2c_command`` until the stop has been sent, and a read of ``i2c_status``
+taken in the clock after that write already shows it. A write of
 ``i2c_command`` or ``i2c_data`` while busy is ignored. Bits 1 and 2 of
 ``i2c_status`` are cleared when a transaction starts.
 
 The bus runs at 390.6 kHz, 320 system clocks a bit, which is within the
-400 kHz of fast mode. SCL and SDA are open drain, driven low or released.
+400 kHz of fast mode. The timing of each bit in system clocks is listed
+below, counted from the start of the bit. SCL is low for 1.41 us and high
+for 1.15 us of each bit, against the fast-mode minimums of 1.3 us and
+0.6 us, and a stop follows 0.96 us after SCL is released, which leaves
+0.36 us of the stop setup time for the rise of SCL.
+
+==============  =====================================================
+Bit             Events
+==============  =====================================================
+data            SCL low at 0, SDA set at 40, SCL released at 176, SDA
+                sampled at 248
+start           SCL stays released, SDA falls at 160
+stop            SCL low at 0, SDA low at 40, SCL released at 176, SDA
+                released at 296
+==============  =====================================================
+
+A repeated start is one data bit with SDA released followed by a start. A
+transaction therefore takes 29 bits for a write with a register address of
+one byte, 38 with two bytes, and 40 or 49 bits for the reads, which is
+74.2 us to 125.4 us. The bus is free for at least 185 clocks (1.48 us)
+between a stop and the next start.
+
+SCL and SDA are open drain, driven low or released.
 The master does not support clock stretching, because the SCL balls are
 outputs. A reset of the system domain, or of the camera domain that owns
 the port, releases both lines within one system clock and ends the
 transaction. A transaction ended by a camera domain reset sets bit 2 of
-``i2c_status``.
+``i2c_status``. A write of ``i2c_command`` to a camera port while that
+camera domain is in reset starts no transaction and sets bit 2 at once,
+because no port accepts a transfer while the logic behind it is in reset.
+The video transmitter's master is reset by the system reset alone.
 
 The MDIO master sends clause 22 frames to the PHY. A write of
 ``mdio_command`` starts one frame, and its fields are listed below.
@@ -309,10 +343,17 @@ Bits      Meaning
 ========  ===================================================================
 
 Each frame starts with a preamble of 32 ones. MDC runs at 1.953 MHz, 64
-system clocks a period. MDIO changes after the falling edge of MDC and the
-master samples read data at the rising edge. A write of ``mdio_command``
-while busy is ignored. A reset of the system domain releases MDIO and holds
-MDC low.
+system clocks a period, low for the first 32. MDIO changes one system clock
+after the falling edge of MDC and the master samples read data at the
+rising edge. A PHY that drives MDIO within 300 ns of a rising edge
+therefore has 196 ns of setup at the pin, after the two clocks of the
+input synchronizer. In a read the master releases MDIO from the first
+turnaround bit to the end of the frame, and between frames MDIO is
+released. A frame takes 64 MDC periods, 32.8 us. Busy is set from the write
+of ``mdio_command`` until the last bit has been sent. Bits 15:0 of
+``mdio_status`` take the data at the end of a read frame and keep it
+through a write frame. A write of ``mdio_command`` while busy is ignored. A
+reset of the system domain releases MDIO and holds MDC low.
 
 4 Concurrent Requests
 =====================

@@ -754,6 +754,93 @@ configuration of a channel crosses to the pixel clock as one held block, and
 the camera geometry crosses to the camera clock as one held block that the
 capture takes at its next VSYNC.
 
+10.1 Sensor and PHY Control
+---------------------------
+
+Three I2C masters (``mtd_i2c_master``) serve camera 0, camera 1 and the
+video transmitter, and one MDIO master (``mtd_mdio_master``) serves the
+PHY. All four run in the system clock in the shell, and the master of camera
+1 is built and pinned in variant A as well. The register file holds the
+command, data and status registers of section 3.4 of the interface
+document. A command written to an idle port is stored and starts the master
+with a one-clock pulse, and the master returns a one-clock done with its
+result. Busy is kept in the register file from the command write to done,
+so a command or data write while busy is refused there and a status read in
+the next clock already shows busy.
+
+An I2C transaction is a sequence of bit cells of 320 clocks, each a start,
+a data bit or a stop. A byte is nine data cells, eight bits and the
+acknowledge, and the master samples SDA in every one of them, so the same
+cell carries a written bit, a read bit or an acknowledge. A byte without
+acknowledge is followed by a stop at once, and a repeated start is one data
+cell with SDA released followed by a start. The lines are driven low or
+released in the shell, with OPENDRAIN set on their balls, and SCL is never
+read back. The MDIO master shifts a 64-bit frame, preamble included, with
+one bit every 64 clocks, and drives MDIO except during the turnaround and
+data of a read.
+
+The master of a camera port is reset by the OR of that camera's raw domain
+reset and the raw system reset, synchronized into the system clock, and the
+video transmitter's master and the MDIO master by the system reset. The
+reset clears the drive registers asynchronously, so the lines are released
+in the clock in which it asserts. The register file sees a camera port
+reset one clock later through a register. It then ends a busy transaction
+with bit 2 of the status, and it refuses commands until the clock after the
+reset ends. A pixel or fit reset leaves the masters running.
+
+The masters add the crossings listed below. They carry no data between
+clocks, because commands and results stay in the system clock.
+
+=========================  =====================================================
+Crossing                   Structure and bound
+=========================  =====================================================
+Camera reset into sys_clk  reset synchronizer, one per camera port
+SDA inputs, MDIO input     input synchronizer of two stages, fed straight from
+                           the pin. A pin has no launching clock, so no delay
+                           bound applies. SDA is sampled 72 clocks after SCL is
+                           released, and MDIO read data 196 ns after the
+                           latest time at which the PHY may change it, both
+                           well beyond the two clocks of the stages.
+=========================  =====================================================
+
+10.2 Receive Counters
+---------------------
+
+The receiver counts the frames that it drops in three counters of the
+system clock, which the registers ``requests_dropped``, ``rx_frame_errors``
+and ``rx_overruns`` show. The end entry of every frame in the receive FIFO
+carries a good mark and a lost mark. A frame is counted once, by the first
+cause that applies, as listed below.
+
+=======================================================  =====================
+Cause                                                    Counter
+=======================================================  =====================
+An entry of the frame found the receive FIFO full        ``rx_overruns``
+The FIFO lost the end entry, so the next frame's first   ``rx_overruns``
+entry finds the parser inside a frame
+A reset of either side of the receive FIFO cut the       ``rx_overruns``
+frame, or the frame began during such a reset
+A register request arrived while the previous request    ``rx_overruns``
+was still performed
+Bad FCS, RX_ER during the frame, or fewer than 64 bytes  ``rx_frame_errors``
+A register request with a bad magic, type, version,      ``requests_dropped``
+count or operation, or a UDP length too short for its
+count
+=======================================================  =====================
+
+Frames cut by a reset are counted on the receive side by registers that
+only the system reset clears, so they follow RX_DV through a reset of the
+receive domain. A frame whose RX_DV is seen in any clock of the reset, or
+in the two clocks before it while its end entry is not yet written, is
+counted once. RX_DV also follows the pins through the reset, so such a
+frame is still seen after the reset and discarded whole, and a frame that
+starts while the synchronized reset is still held is dropped even when the
+raw reset has already ended. Each count crosses to the system clock through
+a toggle synchronizer and adds one to ``rx_overruns``. A frame whose end
+entry was written but not yet parsed when the reset began, which is at
+most 16 entries or about 20 system clocks before it, is dropped without
+being counted. A reset of the system domain clears all three counters.
+
 11 Video Out
 ============
 

@@ -30,13 +30,15 @@ module mtd_i2c_master (
     // =======================================================================
     // A bit takes 320 clocks. SCL is low for 176 clocks and high for 144, so
     // both phases keep the fast-mode minimums of 1.3 us and 0.6 us at 125 MHz.
+    // SDA rises for a stop 120 clocks after SCL is released, so the stop
+    // setup time holds even with the 300 ns rise time that fast mode allows.
 
     localparam [8:0] CELL_END  = 9'd319;
     localparam [8:0] DATA_AT   = 9'd40;
     localparam [8:0] HIGH_AT   = 9'd176;
     localparam [8:0] SAMPLE_AT = 9'd248;
     localparam [8:0] START_AT  = 9'd160;
-    localparam [8:0] STOP_AT   = 9'd256;
+    localparam [8:0] STOP_AT   = 9'd296;
 
     localparam [2:0] STATE_IDLE    = 3'd0;
     localparam [2:0] STATE_START   = 3'd1;

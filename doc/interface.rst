@@ -382,6 +382,14 @@ outcome is fixed as listed below.
        same request writes
      - Operations are performed in request order, so the read returns the
        value after every earlier write of that request.
+   * - An I2C or MDIO command arrives in the clock in which the port's
+       previous transaction ends
+     - The port is still busy in that clock and the command is ignored.
+       A command is taken once busy reads clear.
+   * - A camera domain reset meets an I2C command to that camera's port
+     - The transaction is not started, or is ended at once, and bit 2 of
+       ``i2c_status`` is set. The first command after the reset ends
+       starts normally.
    * - A detection datagram and a status datagram are ready together
      - The status datagram is sent first.
    * - A register reply and any other datagram are ready together

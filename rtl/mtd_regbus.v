@@ -147,7 +147,7 @@ module mtd_regbus (
 
     // The write decode and the clamps of the write rules are also taken in
     // this stage, so a register write is one enable and one value.
-    // Words 12 and 15 of the global space take no write
+    // Words 12 and 17 take no write in either space
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [29:0] write_hit;
     /* verilator lint_on UNUSEDSIGNAL */

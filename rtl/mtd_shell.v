@@ -596,6 +596,7 @@ module mtd_shell (
     // bits of the command registers that only read back
     wire unused_command = &{1'b0, i2c_command[93:87], i2c_command[61:55], i2c_command[29:23],
                             mdio_command[31:29], mdio_command[27:26]};
+
     assign cam0_reset_n = cam_control[0][0];
     assign cam0_pwdn    = cam_control[0][1];
     assign cam0_fsin    = 1'b0;
@@ -1225,7 +1226,6 @@ module mtd_shell (
         .vid_de    (vid_de),
         .vid_pclk  (vid_pclk)
     );
-
 
     // =======================================================================
     // Board status

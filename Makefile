@@ -5,7 +5,7 @@
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 export RTL_FILES
 
-.PHONY: test lint model-test constraint-test tb-units tb-top synth-check faults \
+.PHONY: test lint model-test constraint-test tb-units tb-top synth-check faults region-test \
         full synth-all pnr-all quality clean-build
 
 # ---------------------------------------------------------------------------
@@ -39,6 +39,9 @@ crossing-test:
 hold-test:
 	python3 tools/check_hold.py --self-test
 
+region-test:
+	python3 tools/check_regions.py --self-test
+
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI
 # ---------------------------------------------------------------------------
@@ -52,7 +55,7 @@ pnr-all:
 # and the packing run on it and the target fails at the end.
 pnr-%:
 	-$(MAKE) -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) pnr
-	$(MAKE) -k -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) report-check crossing-check hold-check pack
+	$(MAKE) -k -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) report-check region-check crossing-check hold-check pack
 
 quality:
 	sh tools/run_quality.sh

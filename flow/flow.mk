@@ -10,7 +10,7 @@ BUILD ?= build/$(VARIANT)
 # A run that misses timing exits with an error, and its routed design and
 # report are still needed by the checks and the packing.
 .PRECIOUS: $(BUILD)/pnr_seed$(SEED).json $(BUILD)/report_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config
-.PHONY: synth pnr pack pack-check lpf constraint-check constraint-test report-check FORCE
+.PHONY: synth pnr pack pack-check lpf constraint-check constraint-test report-check region-check FORCE
 
 FORCE:
 
@@ -46,12 +46,14 @@ synth: $(BUILD)/synth.json
 # ---------------------------------------------------------------------------
 
 $(BUILD)/pnr_seed$(SEED).stamp: $(BUILD)/synth.json FORCE
-	$(call content_stamp,$(BUILD)/synth.json constraints/mtd.lpf flow/flow.mk,nextpnr-ecp5 --version)
+	$(call content_stamp,$(BUILD)/synth.json constraints/mtd.lpf flow/flow.mk flow/floorplan.py,nextpnr-ecp5 --version)
 
+# The static placer's legaliser takes a bel only inside a cell's region.
 $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_seed$(SEED).json &: $(BUILD)/pnr_seed$(SEED).stamp
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+	MTD_VARIANT=$(VARIANT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 	    --lpf constraints/mtd.lpf \
 	    --json $(BUILD)/synth.json \
+	    --pre-place flow/floorplan.py \
 	    --write $(BUILD)/pnr_seed$(SEED).json \
 	    --textcfg $(BUILD)/mtd_seed$(SEED).config \
 	    --report $(BUILD)/report_seed$(SEED).json --detailed-timing-report \
@@ -111,6 +113,9 @@ report-check: $(BUILD)/report_seed$(SEED).json
 
 crossing-check: $(BUILD)/report_seed$(SEED).json
 	python3 tools/check_crossings.py --variant $(VARIANT) --report $(BUILD)/report_seed$(SEED).json --netlist $(BUILD)/pnr_seed$(SEED).json --synth $(BUILD)/synth.json
+
+region-check: $(BUILD)/pnr_seed$(SEED).json
+	python3 tools/check_regions.py --variant $(VARIANT) --netlist $(BUILD)/pnr_seed$(SEED).json
 
 TRELLIS_TIMING ?= /usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json
 

@@ -1,0 +1,87 @@
+# ---------------------------------------------------------------------------
+# floorplan.py   placement regions of the shell and the channel cores
+# ---------------------------------------------------------------------------
+# nextpnr-ecp5 runs this file with --pre-place, with MTD_VARIANT set to A or
+# B. tools/check_regions.py imports the same table to check a placed design.
+
+import os
+import sys
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+# Rectangles in tile columns (x, 0 to 126) and rows (y, 0 to 95), both ends
+# inclusive. Regions may overlap. A cell takes the region of the first
+# prefix that starts its name. A shell region reaches the edge of its banks.
+
+REGIONS = [
+    # name            variants  x0   y0   x1   y1   cell name prefixes
+    ("camera0",       "AB",      0,  14,  16,  50,  ["shell.camera[0].capture.", "shell.camera[0].sync_cam."]),
+    ("camera1",       "AB",      0,  42,  16,  80,  ["shell.camera[1].capture.", "shell.camera[1].sync_cam."]),
+    ("sdram",         "AB",    100,   6, 126,  90,  ["shell.write_port[", "shell.segment_port[",
+                                                     "shell.video_port.", "shell.arbiter.",
+                                                     "shell.controller.", "shell.phy."]),
+    ("host",          "AB",     30,   0, 100,  26,  ["shell.registers.", "shell.receive.", "shell.transmit.",
+                                                     "shell.status.", "shell.events.", "shell.list[",
+                                                     "shell.bus_request_stage.", "shell.bus_reply_stage.",
+                                                     "shell.camera[0].health.", "shell.camera[1].health."]),
+    ("video",         "AB",     64,   0, 120,  26,  ["shell.video.", "shell.video_phy.", "shell.select.",
+                                                     "shell.good_crossing."]),
+    ("core",          "A",       1,   9, 125,  94,  ["channel[0].core."]),
+    ("channel0",      "B",       1,   9, 125,  52,  ["channel[0].core."]),
+    ("channel1",      "B",       1,  53, 125,  94,  ["channel[1].core."]),
+]
+
+
+def regions_of(variant):
+    return [region for region in REGIONS if variant in region[1]]
+
+
+def region_of(name, regions):
+    for region in regions:
+        for prefix in region[6]:
+            if name.startswith(prefix):
+                return region
+    return None
+
+
+# ---------------------------------------------------------------------------
+# Pre-place step
+# ---------------------------------------------------------------------------
+# Only logic, RAM and multiplier cells take a region. I/O registers, PLL and
+# global buffers are bound to their sites by the packer or the placer, and a
+# region without their site would leave the legaliser searching forever.
+# Every region must receive cells, so a renamed instance stops the run
+# instead of leaving its unit unplaced by the plan.
+
+PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+
+def apply(context, variant):
+    regions = regions_of(variant)
+    for name, _, x0, y0, x1, y1, _ in regions:
+        context.createRectangularRegion(name, x0, y0, x1, y1)
+
+    counts = {region[0]: 0 for region in regions}
+    for name, cell in context.cells:
+        if str(cell.type) not in PLACEABLE:
+            continue
+        region = region_of(name, regions)
+        if region is None:
+            continue
+        context.constrainCellToRegion(name, region[0])
+        counts[region[0]] += 1
+
+    for name, count in counts.items():
+        print("floorplan: region %-10s %6d cells" % (name, count))
+    empty = [name for name, count in counts.items() if count == 0]
+    if empty:
+        print("floorplan: no cells matched region(s) %s" % ", ".join(empty))
+        sys.exit(1)
+
+
+if "ctx" in globals():
+    variant = os.environ.get("MTD_VARIANT", "")
+    if variant not in ("A", "B"):
+        print("floorplan: MTD_VARIANT must be A or B, not '%s'" % variant)
+        sys.exit(1)
+    apply(ctx, variant)  # noqa: F821

@@ -40,13 +40,40 @@ module mtd_frame_writer #(
     wire store_enable = (layout_b | (CHANNEL_BIT == 1'b0)) & (frame_width[5:0] == 6'd0);
 
     // =======================================================================
+    // Input stage
+    // =======================================================================
+    // The stream arrives from the far side of the device, so every decision
+    // below starts from these registers. The flags are decoded on the way in.
+    reg                     in_valid;
+    reg                     in_sof;
+    reg                     in_eof;
+    reg                     in_present;
+    reg [`STREAM_WIDTH-1:0] in_data;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            in_valid   <= 1'b0;
+            in_sof     <= 1'b0;
+            in_eof     <= 1'b0;
+            in_present <= 1'b0;
+        end else begin
+            in_valid   <= stream_valid;
+            in_sof     <= stream_valid & stream_data[`STREAM_SOF];
+            in_eof     <= stream_valid & stream_data[`STREAM_EOF];
+            in_present <= stream_valid & (stream_data[`STREAM_GOOD] | ~stream_data[`STREAM_EOF]);
+        end
+
+    always @(posedge clk)
+        in_data <= stream_data;
+
+    // =======================================================================
     // Stream fields
     // =======================================================================
-    wire       sof           = stream_valid & stream_data[`STREAM_SOF];
-    wire       eol           = stream_data[`STREAM_EOL];
-    wire       eof           = stream_valid & stream_data[`STREAM_EOF];
-    wire       pixel_present = stream_valid & (stream_data[`STREAM_GOOD] | ~stream_data[`STREAM_EOF]);
-    wire [7:0] pixel         = stream_data[`STREAM_PIXEL];
+    wire       sof           = in_sof;
+    wire       eol           = in_data[`STREAM_EOL];
+    wire       eof           = in_eof;
+    wire       pixel_present = in_present;
+    wire [7:0] pixel         = in_data[`STREAM_PIXEL];
 
     wire [15:0] bursts_per_row = {11'd0, frame_width[10:6]};
 
@@ -225,15 +252,15 @@ module mtd_frame_writer #(
             decided_valid <= 1'b0;
             frame_tag     <= 16'hFFFF;
         end else begin
-            decided_valid <= stream_valid;
+            decided_valid <= in_valid;
             frame_tag     <= tag_now;
         end
 
     always @(posedge clk) begin
-        decided_data <= stream_data;
+        decided_data <= in_data;
         decided_eof  <= eof;
         decided_bad  <= lost_now || !open_now;
-        decided_good <= stream_data[`STREAM_GOOD] && open_now && !lost_now;
+        decided_good <= in_data[`STREAM_GOOD] && open_now && !lost_now;
         decided_tag  <= tag_now;
     end
 

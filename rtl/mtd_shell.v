@@ -414,23 +414,49 @@ module mtd_shell (
 
             assign cam_status[c] = {lost[c], causes[c]};
 
-            // Capture to writer stage
-            // The capture sits by the camera pins and the writer by the
-            // memory ports, so the stream crosses the device through one
-            // register stage. The spacing of the words is kept.
-            wire                     writer_valid;
-            wire [`STREAM_WIDTH-1:0] writer_data;
+            // Capture to writer stages
+            // The capture sits by the camera pins on the left edge and the
+            // writer by the memory ports on the right, so the stream crosses
+            // the device through four register stages, one for each quarter
+            // of the distance. Each stage is its own instance so that the
+            // floorplan can place it. The spacing of the words is kept.
+            wire                     stage_valid [0:3];
+            wire [`STREAM_WIDTH-1:0] stage_data  [0:3];
 
-            mtd_delay #(
-                .WIDTH  (`STREAM_WIDTH),
-                .STAGES (1)
-            ) capture_stage (
+            mtd_delay #(.WIDTH(`STREAM_WIDTH), .STAGES(1)) capture_stage_0 (
                 .clk       (pix_clk),
                 .reset     (pix_reset),
                 .in_valid  (capture_valid[c]),
                 .in_data   (capture_data[c]),
-                .out_valid (writer_valid),
-                .out_data  (writer_data)
+                .out_valid (stage_valid[0]),
+                .out_data  (stage_data[0])
+            );
+
+            mtd_delay #(.WIDTH(`STREAM_WIDTH), .STAGES(1)) capture_stage_1 (
+                .clk       (pix_clk),
+                .reset     (pix_reset),
+                .in_valid  (stage_valid[0]),
+                .in_data   (stage_data[0]),
+                .out_valid (stage_valid[1]),
+                .out_data  (stage_data[1])
+            );
+
+            mtd_delay #(.WIDTH(`STREAM_WIDTH), .STAGES(1)) capture_stage_2 (
+                .clk       (pix_clk),
+                .reset     (pix_reset),
+                .in_valid  (stage_valid[1]),
+                .in_data   (stage_data[1]),
+                .out_valid (stage_valid[2]),
+                .out_data  (stage_data[2])
+            );
+
+            mtd_delay #(.WIDTH(`STREAM_WIDTH), .STAGES(1)) capture_stage_3 (
+                .clk       (pix_clk),
+                .reset     (pix_reset),
+                .in_valid  (stage_valid[2]),
+                .in_data   (stage_data[2]),
+                .out_valid (stage_valid[3]),
+                .out_data  (stage_data[3])
             );
 
             mtd_frame_writer #(.CHANNEL(c)) writer (
@@ -438,8 +464,8 @@ module mtd_shell (
                 .reset             (pix_reset),
                 .layout_b          (layout_b),
                 .frame_width       (frame_width),
-                .stream_valid      (writer_valid),
-                .stream_data       (writer_data),
+                .stream_valid      (stage_valid[3]),
+                .stream_data       (stage_data[3]),
                 .invalidate        (1'b0),
                 .out_valid         (stream_valid[c]),
                 .out_data          (stream_data[c*`STREAM_WIDTH +: `STREAM_WIDTH]),

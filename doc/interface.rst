@@ -367,5 +367,6 @@ outcome is fixed as listed below.
      - The writer only writes the slot of the frame now arriving. The
        segmenter reads slots of earlier frames and video out reads the
        slot of a listed or newest good frame, so a slot is never read while
-       it is written, unless the channel has gone 15 frames without a good
-       frame, which is listed as a known issue.
+       it is written. After 15 bad frames in a row the writer skips the tag
+       that would name the slot of the newest good frame (specification,
+       section 7.1).

@@ -135,8 +135,18 @@ which carries no pixel. A frame that ends bad before its first pixel is sent
 as one word with sof and eof set and good clear, so that every loss reaches
 the core and restarts its chain. Every unit processes a frame as it arrives and acts on
 the status at eof. Each channel counts the frames that start on the pixel side
-in a 16-bit frame tag, which is incremented at every sof, so a bad frame also
-uses a tag.
+in a 16-bit frame tag, which the frame writer steps at every sof, so a bad
+frame also uses a tag. The step is one, except where tag + 1 would name the
+slot of the newest good frame (section 7.1). The step is then two, and the
+skipped tag is used by no frame.
+
+The camera capture sits by its pins at the left edge and the frame writer by
+the SDRAM ports at the right edge, so the stream crosses the device through
+four register stages, ``capture_stage_0`` to ``capture_stage_3`` of the shell,
+one for each quarter of the distance. The frame writer registers the words
+and their sof, eof and pixel flags once more before any decision. The spacing
+of the words is kept, and a word leaves the frame writer seven pixel clocks
+after it leaves the capture.
 
 3 Clocks and Resets
 ===================
@@ -549,6 +559,17 @@ The segmenter of frame *i* reads slots i, i - k_e and i - 2 k_e, and video out
 reads the slot named by the newest list. With k at most 4, the oldest frame in
 use is i - 8 and the camera writes i + 1, so 16 slots leave 6 frames of margin
 for video out.
+
+Video out shows the newest good frame while the channel is lost, and a run
+of bad frames can last longer than 16 tags. The frame writer therefore never
+writes the slot of the newest good frame. When the tag of a new frame would be
+g + 16 n, where g is the tag of the newest good frame since the last
+pixel-domain reset, the frame takes tag g + 16 n + 1 and its slot. This
+happens only after 15 bad frames in a row, so no reference chain spans the
+skipped tag, and the frame that follows the run is stored and can resume the
+channel. The newest good frame is the last frame that left the writer with
+eof and good set. It is known from the clock after its eof, before any later
+sof can reach the writer.
 
 7.2 Port Protocol
 -----------------

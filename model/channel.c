@@ -14,6 +14,8 @@ struct mtd_channel {
     mtd_variant   variant;
     unsigned      channel;
     unsigned      next_tag;
+    int           guard_valid;                /* a good frame is stored */
+    unsigned      guard_tag;                  /* tag of the newest good frame */
     mtd_templates templates;
     mtd_pair     *pairs;
     mtd_affine    history[HISTORY_DEPTH];   /* [0] is the newest valid fit */
@@ -65,6 +67,8 @@ void mtd_channel_free(mtd_channel *state)
 void mtd_channel_reset(mtd_channel *state)
 {
     state->next_tag           = 0;
+    state->guard_valid        = 0;
+    state->guard_tag          = 0;
     state->templates.present  = 0;
     state->chain              = 0;
     for (int i = 0; i < SLOT_COUNT; i++)
@@ -103,13 +107,20 @@ unsigned mtd_channel_frame(mtd_channel *state, const mtd_registers *regs,
 {
     const mtd_variant *variant = &state->variant;
     const unsigned     channel = state->channel;
-    const unsigned     tag     = state->next_tag;
+    unsigned           tag     = state->next_tag;
     mtd_fit  fit;
     mtd_list list;
     int      count = 0;
     int      distance;
 
+    /* the slot of the newest good frame may be on video out */
+    if (state->guard_valid && tag % SLOT_COUNT == state->guard_tag % SLOT_COUNT)
+        tag = (tag + 1) & TAG_MASK;
     state->next_tag = (tag + 1) & TAG_MASK;
+    if (good) {
+        state->guard_valid = 1;
+        state->guard_tag   = tag;
+    }
     if (trace)
         fprintf(trace, "frame %u %u %d\n", channel, tag, good ? 1 : 0);
 

@@ -118,7 +118,18 @@ module mtd_frame_writer #(
 
     wire lost_now   = sof ? (~store_enable | drop | invalidate)
                           : (frame_lost | drop | invalidate);
-    wire [15:0] tag_now = sof ? frame_tag + 16'd1 : frame_tag;
+
+    // Slot guard
+    // The slot of the newest good frame may be on video out, so a new frame
+    // never takes it. After 15 bad frames in a row the tag steps by two and
+    // the frame goes to the slot after the guarded one. The frames in between
+    // were bad, so no reference chain spans the skipped tag.
+    reg         guard_valid;
+    reg  [3:0]  guard_slot;
+    wire        guard_hit = guard_valid & (frame_tag[3:0] + 4'd1 == guard_slot);
+    wire [15:0] tag_next  = frame_tag + {14'd0, guard_hit, ~guard_hit};
+    wire [15:0] tag_now   = sof ? tag_next : frame_tag;
+    wire        good_end  = eof & in_data[`STREAM_GOOD] & open_now & ~lost_now;
 
     // slot and burst address
     wire [3:0]  slot = tag_now[3:0];
@@ -251,9 +262,17 @@ module mtd_frame_writer #(
         if (reset) begin
             decided_valid <= 1'b0;
             frame_tag     <= 16'hFFFF;
+            guard_valid   <= 1'b0;
+            guard_slot    <= 4'd0;
         end else begin
             decided_valid <= in_valid;
             frame_tag     <= tag_now;
+            if (invalidate) begin
+                guard_valid <= 1'b0;
+            end else if (good_end) begin
+                guard_valid <= 1'b1;
+                guard_slot  <= tag_now[3:0];
+            end
         end
 
     always @(posedge clk) begin

@@ -178,6 +178,8 @@ private:
     int         last_capture_ = -1, last_writer_ = -1;
     bool        tag_known_ = false;
     uint16_t    last_tag_  = 0;
+    bool        guard_known_ = false;
+    uint16_t    guard_tag_   = 0;
 
     struct Burst {
         uint32_t address;
@@ -607,6 +609,10 @@ void Bench::close_stream(StreamFrame &s, bool good, bool writer)
     const char *where = writer ? "writer stream" : "capture stream";
     int         k     = identify(s);
     s.open            = false;
+    if (writer && good) {
+        guard_known_ = true;
+        guard_tag_   = s.tag;
+    }
     if (k < 0) {
         results_.fail("%s: a %s frame of %zu pixels matches no camera frame at %.3f us", where, good ? "good" : "bad",
                       s.pixels.size(), now_ / 1e6);
@@ -675,9 +681,14 @@ void Bench::stream_word(StreamFrame &s, bool valid, uint32_t word, bool writer)
         s.open   = true;
         if (writer) {
             s.tag = dut_->stream_tag;
+            // The tag steps by two where the next one would name the slot
+            // of the newest good frame.
+            uint16_t expected = (uint16_t)(last_tag_ + 1);
+            if (guard_known_ && (expected & 15u) == (guard_tag_ & 15u))
+                expected++;
             if (tag_known_)
-                results_.check(s.tag == (uint16_t)(last_tag_ + 1), "writer stream: frame tag %u follows %u", s.tag,
-                               last_tag_);
+                results_.check(s.tag == expected, "writer stream: frame tag %u follows %u, expected %u", s.tag,
+                               last_tag_, expected);
             tag_known_ = true;
             last_tag_  = s.tag;
         }

@@ -212,6 +212,8 @@ private:
     bool                  streaming_ = false;
     uint16_t              tag_       = 0;
     uint16_t              stream_tag_ = 0;
+    bool                  guard_valid_ = false;
+    uint16_t              guard_tag_   = 0;
     uint32_t              time_      = 0x7FFFF000u;
     int                   time_phase_ = 0;
 
@@ -386,6 +388,15 @@ void Bench::frame(const Image &image, bool good, int cut_line, int cut_column)
         std::abort();
     mtd_frame view = image.view();
     unsigned  tag  = mtd_channel_frame(model_, &regs_, &view, good ? 1 : 0, trace);
+
+    // As the frame writer, the tag steps by two where the next one would
+    // name the slot of the newest good frame.
+    if (guard_valid_ && (tag_ & 15u) == (guard_tag_ & 15u))
+        tag_++;
+    if (good) {
+        guard_valid_ = true;
+        guard_tag_   = tag_;
+    }
     std::fclose(trace);
     Trace record;
     bool  parsed = parse_trace(std::string(text, length), CHANNEL, tag, record, results_);

@@ -2220,13 +2220,21 @@ void Bench::run_model_segment(int channel, int epoch, unsigned setup_tag, const 
     for (unsigned t = start; t <= tags.back(); t++)
         all.push_back(t);
 
+    // A tag that would name the slot of the newest good frame is skipped
+    // by the design and by the model alike, so it is not given.
+    bool     guard_valid = false;
+    unsigned guard_tag   = 0;
     for (unsigned tag : all) {
         DutFrame *f = find_frame(channel, epoch, tag);
+        if (!f && guard_valid && (tag & 15u) == (guard_tag & 15u))
+            continue;
         if (!f || !f->ended) {
             list << "frame " << channel << " none 0\n";
             continue;
         }
         if (f->good && f->camera >= 0) {
+            guard_valid = true;
+            guard_tag   = tag;
             // registers up to the generation the frame took
             int generation = f->generation >= 0 ? f->generation
                            : f->datagrams ? f->detection.generation : -1;

@@ -199,7 +199,9 @@ cam0/cam1   The capture waits for the next VSYNC. The frame in progress ends
 pix         Matchers, segmenters and slot state are cleared. Every stored
             frame is invalid, so each channel restarts as after a camera loss.
 fit         The pair banks are released and the motion history is cleared, so
-            each channel's chain restarts.
+            each channel's chain restarts. A frame that the matcher had begun
+            before the reset is discarded whole and counted, even when the
+            next frame starts before it ends (section 8.4).
 sys         The SDRAM is initialized again, every stored frame is invalid,
             pending register writes are lost and the registers return to
             their reset values.
@@ -690,6 +692,18 @@ releases it with a pulse when its fit is complete. The fitter must release a
 bank within one frame period, so a bank is always free at eof. A testbench
 assertion checks this, and the pair buffer counts any frame that finds no free
 bank.
+
+The matcher's frame_end follows the eof word of its frame by 50 pixel clocks.
+A reset of the fit domain resets the pixel side of the pair buffer but not
+the matcher, so a frame that the matcher had begun before the reset still
+ends after it, and the next frame can start within those 50 clocks. The pair
+buffer takes pairs and a frame_end only for frames whose sof it has seen since
+its reset. It keeps the tag of the first such frame, and until it has taken
+one frame_end, a frame_end whose tag is older than that tag belongs to a frame
+in flight at the reset. Such a frame_end hands over no bank, discards the
+pairs collected since the last frame_end and is counted in
+``dropped_frames``. The tags are compared in their low four bits, which is
+exact because at most two frames can be in flight.
 
 8.5 Motion Record
 -----------------

@@ -190,6 +190,7 @@ module mtd_channel #(
         .pix_clk          (pix_clk),
         .pix_reset        (pix_fit_reset_pix),
         .frame_start      (core_stream_valid && core_stream_data[`STREAM_SOF]),
+        .frame_tag        (core_stream_tag[3:0]),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),

@@ -12,6 +12,7 @@ module mtd_pair_buffer #(
     input  wire                   pix_clk,
     input  wire                   pix_reset,
     input  wire                   frame_start,
+    input  wire [3:0]             frame_tag,
     input  wire                   pair_valid,
     input  wire [31:0]            pair_data,
     input  wire                   frame_end,
@@ -89,8 +90,36 @@ module mtd_pair_buffer #(
     // since the reset, so the rest of a frame in flight at the reset is
     // discarded. The next frame can start before the previous one ends,
     // so the frames open are counted, and a frame_end closes the oldest.
-    wire frame_open  = frame_start || (open_frames != 2'd0);
-    wire closing     = frame_end && frame_open;
+    // A frame in flight at the reset ends up to 50 clocks after its eof,
+    // which can be after the next frame's start, so until a frame_end is
+    // taken, one whose tag is older than the first tag seen since the reset
+    // closes nothing. Those frames are at most a few tags older, so the low
+    // four bits of the tags decide.
+    reg        first_seen;
+    reg        first_closed;
+    reg  [3:0] first_tag;
+    wire [3:0] end_tag    = frame_descriptor[3:0];
+    wire [3:0] start_tag  = first_seen ? first_tag : frame_tag;
+    wire [3:0] tag_age    = end_tag - start_tag;
+    wire       end_older  = tag_age[3];
+    wire       unused_age = &{1'b0, tag_age[2:0]};
+    wire       stale_end  = !(first_seen || frame_start) || (!first_closed && end_older);
+    wire       frame_open = frame_start || (open_frames != 2'd0);
+    wire       closing    = frame_end && frame_open && !stale_end;
+
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset) begin
+            first_seen   <= 1'b0;
+            first_closed <= 1'b0;
+            first_tag    <= 4'd0;
+        end else begin
+            if (frame_start && !first_seen) begin
+                first_seen <= 1'b1;
+                first_tag  <= frame_tag[3:0];
+            end
+            if (closing)
+                first_closed <= 1'b1;
+        end
     wire fill_free   = !bank_held[fill_bank];
     wire accept_pair = pair_valid && frame_open && fill_free && (fill_count != FULL);
     wire [10:0] final_count = fill_count + {10'd0, accept_pair};

@@ -95,6 +95,7 @@ module tb_core_pipeline_top #(
         .pix_clk          (pix_clk),
         .pix_reset        (pix_fit_reset_pix),
         .frame_start      (stream_valid && stream_data[`STREAM_SOF]),
+        .frame_tag        (stream_tag[3:0]),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),

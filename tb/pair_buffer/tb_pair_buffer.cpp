@@ -235,6 +235,7 @@ void Bench::producer()
         plan_.pop_front();
         sent_ = 0;
         Frame &frame = frames_[(size_t)current_];
+        dut_->pair_tag     = frame.tag & 15u;
         frame.start_epoch  = epoch_;
         frame.must_deliver = mode_ == Mode::fast;
     }

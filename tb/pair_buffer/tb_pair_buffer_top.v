@@ -17,6 +17,7 @@ module tb_pair_buffer_top #(
     output wire                   fit_side_reset,
 
     input  wire                   pair_valid,
+    input  wire [3:0]             pair_tag,
     input  wire [31:0]            pair_data,
     input  wire                   frame_end,
     input  wire [`BANK_WIDTH-1:0] frame_descriptor,
@@ -69,6 +70,7 @@ module tb_pair_buffer_top #(
         .pix_clk          (pix_clk),
         .pix_reset        (pix_side_reset),
         .frame_start      (frame_start),
+        .frame_tag        (pair_tag),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),

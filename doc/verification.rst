@@ -319,7 +319,8 @@ Target             Checks
 tb-matcher         pairs and descriptors against the model, pans of exactly R,
                    sub-pixel shifts, flat and bad frames, stream gaps
 tb-pair-buffer     bank handover and release between drifting clocks, resets
-                   of each side at each toggle parity
+                   of each side at each toggle parity, a frame that starts
+                   while a frame in flight at a fit reset drains
 tb-fitter          fit results against the model, seed 0, too few pairs,
                    collinear pairs, fit cycles
 tb-motion          chain length, distance and composed maps against the chain

@@ -151,6 +151,7 @@ private:
     void run_frames(int count, Mode mode, int pairs_low, int pairs_high);
     void drain_and_check(const char *where);
     void reset(bool pix_domain, const std::string &moment, int parity, bool first_pair);
+    void overlap(int lead);
 
     Results                 &results_;
     const Layout            &layout_;
@@ -181,6 +182,9 @@ private:
     uint64_t                 first_cycle_    = 0;
     bool                     frame_gate_open_ = false;
     int                      gate_wait_      = 0;
+    bool                     hold_end_       = false;
+    bool                     end_waiting_    = false;
+    bool                     early_pending_  = false;
 
     // consumer
     enum class Stage { idle, wait, read, hold, release, post };
@@ -207,6 +211,8 @@ void Bench::producer()
     bool released = pix_in_reset_ && !in_reset;
     pix_in_reset_ = in_reset;
     drive_junk();
+    dut_->early_start = early_pending_ ? 1 : 0;
+    early_pending_    = false;
 
     if (matcher_held_)
         return;
@@ -266,6 +272,11 @@ void Bench::producer()
         }
     }
 
+    if (hold_end_) {
+        end_waiting_ = true;
+        return;
+    }
+    end_waiting_     = false;
     dut_->frame_end = 1;
     frame_gate_open_ = false;
     for (size_t i = 0; i < dut_->frame_descriptor.size(); i++)
@@ -571,6 +582,48 @@ void Bench::reset(bool pix_domain, const std::string &moment, int parity, bool f
 }
 
 // ===========================================================================
+// Next frame started while a frame in flight at a fit reset drains
+// ===========================================================================
+// A fit reset leaves the matcher running, and its frame_end follows the eof
+// by 50 pixel clocks, so the next frame can start first. The frame in flight
+// must be discarded and counted, and the next frame handed over with its own
+// pairs and tag.
+
+void Bench::overlap(int lead)
+{
+    std::printf("overlap: fit reset mid-frame, next frame starts %d pix clocks before the frame_end\n", lead);
+    run_frames(1, Mode::fast, 1, capacity_);
+
+    plan(1, std::max(4, capacity_ / 2), capacity_);
+    Frame &old_frame = frames_.back();
+    step_until([&] { return current_ == old_frame.sequence && sent_ >= old_frame.words.size() / 2; });
+    old_frame.must_deliver = false;
+    old_frame.note         = ", in flight at the fit reset";
+
+    epoch_++;
+    hold_end_           = true;
+    dut_->raw_reset_fit = 1;
+    dut_->eval();
+    presented_since_reset_ = 0;
+    dropped_count_         = 0;
+    step_fit(random_int(1, 12));
+    dut_->raw_reset_fit = 0;
+    dut_->eval();
+    step_until([&] { return !dut_->pix_side_reset && !dut_->fit_side_reset && end_waiting_; });
+
+    plan(1, 1, capacity_);
+    Frame &next_frame = frames_.back();
+    next_frame.note   = ", started before the frame_end of the frame in flight";
+    dut_->pair_tag    = next_frame.tag & 15u;
+    early_pending_    = true;
+    step_pix(1 + lead);
+    hold_end_ = false;
+    step_until([&] { return old_frame.ended; });
+    step_until([&] { return next_frame.ended; });
+    run_frames(2, Mode::fast, 0, capacity_);
+}
+
+// ===========================================================================
 // Recipe
 // ===========================================================================
 // Directives, one a line:
@@ -586,6 +639,9 @@ void Bench::reset(bool pix_domain, const std::string &moment, int parity, bool f
 //                                    after an even or odd number of handovers;
 //                                    the first clock after the crossing reset
 //                                    carries a pair or a frame_end
+//   overlap LEAD                     fit reset inside a frame; the next frame
+//                                    starts LEAD pix clocks before the
+//                                    frame_end of the frame in flight
 
 bool Bench::run(const std::vector<RecipeLine> &lines, const std::string &path)
 {
@@ -611,6 +667,8 @@ bool Bench::run(const std::vector<RecipeLine> &lines, const std::string &path)
         } else if (w[0] == "reset" && w.size() == 5 && (w[1] == "pix" || w[1] == "fit")
                    && (w[3] == "even" || w[3] == "odd") && (w[4] == "pair" || w[4] == "frame_end")) {
             reset(w[1] == "pix", w[2], w[3] == "odd", w[4] == "pair");
+        } else if (w[0] == "overlap" && w.size() == 2 && parse_integer(w[1], count) && count >= 0 && count < 50) {
+            overlap((int)count);
         } else if (w[0] == "spacing" && w.size() == 3 && parse_integer(w[1], count) && parse_integer(w[2], gap)) {
             spacing_max_   = (int)count;
             frame_gap_max_ = (int)gap;

@@ -18,6 +18,7 @@ module tb_pair_buffer_top #(
 
     input  wire                   pair_valid,
     input  wire [3:0]             pair_tag,
+    input  wire                   early_start,
     input  wire [31:0]            pair_data,
     input  wire                   frame_end,
     input  wire [`BANK_WIDTH-1:0] frame_descriptor,
@@ -50,9 +51,12 @@ module tb_pair_buffer_top #(
     // The pair port carries no frame start, so the matcher's sof is modelled
     // as the first pair or frame_end of a frame. Like the matcher, this is
     // cleared by a reset of the pixel domain alone, and a frame open at a
-    // reset of the fit domain goes on.
+    // reset of the fit domain goes on. early_start gives the next frame's
+    // start while the previous frame still drains, as the matcher can.
     reg  in_frame;
-    wire frame_start = (pair_valid || frame_end) && !in_frame;
+    reg  started_early;
+    wire first_word  = (pair_valid || frame_end) && !in_frame;
+    wire frame_start = early_start || (first_word && !started_early);
 
     always @(posedge pix_clk or posedge raw_reset_pix)
         if (raw_reset_pix)
@@ -61,6 +65,14 @@ module tb_pair_buffer_top #(
             in_frame <= 1'b0;
         else if (pair_valid)
             in_frame <= 1'b1;
+
+    always @(posedge pix_clk or posedge raw_reset_pix)
+        if (raw_reset_pix)
+            started_early <= 1'b0;
+        else if (early_start)
+            started_early <= 1'b1;
+        else if (first_word)
+            started_early <= 1'b0;
 
     mtd_pair_buffer #(
         .WIDTH  (WIDTH),

@@ -383,6 +383,20 @@ at its next VSYNC and an abort at once.
      - ``shell.camera[<c>].capture.in_frame_sync``
      - in-frame level
      - a < 8.00
+   * - X51
+     - cam<c>_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.camera[<c>].capture.overrun_mirror.sync_gray``
+     - camera FIFO overflow toggle, 1 bit
+     - a < 8.00, s < 13.47
+   * - X52
+     - cam<c>_clk
+     - sys_clk
+     - gray-code synchronizer
+     - ``shell.camera[<c>].capture.lines_ignored_mirror.sync_gray``
+     - ignored line count, 16 bits
+     - a < 8.00, s < 13.47
 
 2.3 Time, Registers and Reset Request
 -------------------------------------

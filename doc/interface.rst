@@ -94,14 +94,19 @@ Word    Bits      Field
 1       7:0       reason: 0 periodic, 1 loss state change
 2       31:0      time in microseconds
 3 + 3c  31        channel c lost
-3 + 3c  30:24     channel c loss causes, as ``cam_status`` bits 6 to 0
+3 + 3c  30:24     channel c loss causes 6 to 0, as ``cam_status`` bits 6 to 0
 3 + 3c  23:16     configuration generation last taken by the channel
 3 + 3c  15:0      frame tag of the first frame that used that generation
 4 + 3c  31:16     good frames of channel c, modulo 2^16
 4 + 3c  15:0      bad frames of channel c, modulo 2^16
 5 + 3c  31:16     detection datagrams of channel c, modulo 2^16
 5 + 3c  15:0      detection datagrams of channel c dropped, modulo 2^16
+9       31:2      reserved, zero
+9       c         channel c loss cause 7, as ``cam_status`` bit 8
 ======  ========  ==================================================================
+
+The payload is 40 bytes. Cause 7 has its own word because the causes field of
+word 3 + 3c is full.
 
 2.4 Register Datagrams
 ----------------------
@@ -222,10 +227,11 @@ Offset   Name                   Access  Reset       Description
 0x04     cam_height             RW      H           lines a frame, 64 to 2,047
 0x08     cam_control            RW      0x1         bit 0 sensor reset_n, bit 1 power-down,
                                                     bit 2 frame sync output
-0x0C     cam_status             RO      0           bit 7 lost, bits 6:0 causes since the last
-                                                    good frame: 0 clock stopped, 1 line time-out,
-                                                    2 frame time-out, 3 short line, 4 long line,
-                                                    5 short frame, 6 aborted
+0x0C     cam_status             RO      0           bit 7 lost, bits 8 and 6:0 causes since the
+                                                    last good frame: bit 0 clock stopped, 1 line
+                                                    time-out, 2 frame time-out, 3 short line,
+                                                    4 long line, 5 short frame, 6 aborted,
+                                                    8 clock too fast (cause 7)
 0x10     line_timeout           RW      see text    system clocks without a line start inside a
                                                     frame before a loss
 0x14     frame_timeout          RW      41,667      microseconds without a start of frame

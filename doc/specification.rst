@@ -112,7 +112,10 @@ following cases, and the capture then waits for the next VSYNC.
   frame's (section 9).
 
 A line that starts after the last line of a good frame and before the next
-VSYNC is ignored and counted.
+VSYNC is ignored and counted in ``lines_ignored``. A line that starts in the
+clock of the VSYNC edge belongs to the new frame and is not counted. Lines
+after a bad frame are not counted. The count is kept in the camera domain and
+mirrored into the system clock in gray code, like the frame counts.
 
 2.2 Pixel-Domain Stream
 -----------------------
@@ -735,11 +738,17 @@ Bit    Cause            Condition
 4      long line        a line held more than ``cam_width`` pixels
 5      short frame      VSYNC arrived before ``cam_height`` lines
 6      aborted          the capture was aborted by causes 0 to 2
+7      clock too fast   the camera FIFO overflowed, so the camera delivered pixels faster
+                        than the pixel clock takes them
 =====  ===============  ====================================================================
 
-Causes 3 to 5 are found in the camera domain, which ends the frame as bad at
-once and captures the next frame normally, so a whole frame that follows a
-short one is kept. Causes 0 to 2 are found in the system clock. For these the
+Causes 3 to 5 and 7 are found in the camera domain, which ends the frame as
+bad at once and captures the next frame normally, so a whole frame that
+follows a short one is kept. The pixel side reads the camera FIFO at every
+pixel clock, so the FIFO overflows only when the camera clock runs above the
+pixel clock for long enough to fill it, which is the case for a clock out of
+range on the fast side. Every frame that ends bad in the camera domain
+therefore carries a cause. Causes 0 to 2 are found in the system clock. For these the
 health logic sends an abort that carries the camera frame number seen when
 the loss was found. The camera domain aborts its capture only when that
 number is the frame it is capturing. A clock that stops inside a frame and

@@ -335,7 +335,9 @@ tb-segmenter       front and back end together on generated frames
 tb-sdram           SDRAM ports, arbiter, controller and behavioural SDRAM
                    with a scoreboard, credit rule, refresh and resets
 tb-camera          capture, frame writer and health with faulty cameras,
-                   clock stops, geometry changes and resets
+                   clock stops, a fast clock, geometry changes and resets,
+                   ignored lines, long runs of bad frames and the writer's
+                   tag step
 tb-regbus          every register, clamping, events, configuration crossing
 tb-ethernet        datagram framing and checksums, priorities, drops,
                    register requests and replies, ARP

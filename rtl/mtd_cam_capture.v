@@ -29,7 +29,9 @@ module mtd_cam_capture (
     output wire                     status_in_frame,
     output wire [15:0]              status_good,
     output wire [15:0]              status_bad,
-    output wire [2:0]               status_fault_event_toggle
+    output wire [15:0]              status_lines_ignored,
+    output wire [2:0]               status_fault_event_toggle,
+    output wire                     status_overrun_toggle
 );
 
     // The pixel side reads every clock at 1.2 times the camera rate, so the
@@ -213,6 +215,7 @@ module mtd_cam_capture (
     reg  [10:0] last_line;
 
     reg         abort_hit;
+    reg         after_good;
 
     // sync edges
     wire line_start = sample_hsync & ~previous_hsync;
@@ -233,6 +236,9 @@ module mtd_cam_capture (
     wire overflow    = pixel_write & fifo_busy;
     wire frame_done  = pixel_write & ~fifo_busy & line_end & last_row;
     wire frame_bad   = short_frame | aborted | short_line | long_line | overflow;
+
+    // lines between a good frame and the next VSYNC
+    wire line_ignored = line_start & after_good & ~frame_sync;
 
     // A frame that ends bad owes the pixel side its closing word. A frame
     // that ends bad before its first pixel is sent as one empty word with
@@ -274,6 +280,7 @@ module mtd_cam_capture (
             sof_sent      <= 1'b0;
             close_pending <= 1'b0;
             pending_empty <= 1'b0;
+            after_good    <= 1'b0;
             pixel_count   <= 11'd0;
             line_count    <= 11'd0;
             last_pixel    <= 11'd0;
@@ -282,6 +289,11 @@ module mtd_cam_capture (
             close_pending <= close_owed & fifo_busy;
             if (close_owed & fifo_busy & ~close_pending)
                 pending_empty <= ~sof_sent;
+
+            if (frame_sync)
+                after_good <= 1'b0;
+            else if (frame_done)
+                after_good <= 1'b1;
 
             if (frame_start) begin
                 frame_active <= 1'b1;
@@ -313,7 +325,9 @@ module mtd_cam_capture (
     wire [15:0] heartbeat_gray;
     wire [15:0] good_gray;
     wire [15:0] bad_gray;
+    wire [15:0] lines_ignored_gray;
     reg  [2:0]  fault_toggle;
+    reg         overrun_toggle;
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_cam_gray_counter frame_counter (
@@ -355,22 +369,36 @@ module mtd_cam_capture (
         .count     (),
         .gray      (bad_gray)
     );
+
+    mtd_cam_gray_counter lines_ignored_counter (
+        .clk       (cam_clk),
+        .reset     (cam_sys_reset_cam),
+        .increment (line_ignored),
+        .count     (),
+        .gray      (lines_ignored_gray)
+    );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // fault causes 3 to 5, and the in-frame level
+    // fault causes 3 to 5 and 7, and the in-frame level
     // These registers feed synchronizers in the system clock, so each one
     // takes its input from a local register and not from the check logic.
+    // An overflow toggles at most once a frame, because it ends the frame.
     reg [2:0] fault_step;
+    reg       overrun_step;
     reg       in_frame_level;
 
     always @(posedge cam_clk or posedge cam_sys_reset_cam)
         if (cam_sys_reset_cam) begin
             fault_step     <= 3'b000;
             fault_toggle   <= 3'b000;
+            overrun_step   <= 1'b0;
+            overrun_toggle <= 1'b0;
             in_frame_level <= 1'b0;
         end else begin
             fault_step     <= {short_frame, long_line, short_line};
             fault_toggle   <= fault_toggle ^ fault_step;
+            overrun_step   <= overflow;
+            overrun_toggle <= overrun_toggle ^ overrun_step;
             in_frame_level <= in_frame;
         end
 
@@ -420,6 +448,24 @@ module mtd_cam_capture (
         .crossing_reset (cam_sys_reset_sys),
         .gray           (bad_gray),
         .value          (status_bad),
+        .seen           ()
+    );
+
+    mtd_cam_mirror #(.WIDTH(16)) lines_ignored_mirror (
+        .clk            (sys_clk),
+        .reset          (sys_reset),
+        .crossing_reset (cam_sys_reset_sys),
+        .gray           (lines_ignored_gray),
+        .value          (status_lines_ignored),
+        .seen           ()
+    );
+
+    mtd_cam_mirror #(.WIDTH(1)) overrun_mirror (
+        .clk            (sys_clk),
+        .reset          (sys_reset),
+        .crossing_reset (cam_sys_reset_sys),
+        .gray           (overrun_toggle),
+        .value          (status_overrun_toggle),
         .seen           ()
     );
 

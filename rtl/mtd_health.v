@@ -19,6 +19,7 @@ module mtd_health #(
     input  wire [15:0] status_good,
     input  wire [15:0] status_bad,
     input  wire [2:0]  status_fault_event_toggle,
+    input  wire        status_overrun_toggle,
 
     input  wire [31:0] line_timeout,
     input  wire [31:0] frame_timeout,
@@ -26,7 +27,7 @@ module mtd_health #(
     input  wire        time_tick_us,
 
     output reg         lost,
-    output reg  [6:0]  causes,
+    output reg  [7:0]  causes,
     output reg         loss_change,
     output reg         abort_valid,
     output reg  [15:0] abort_frame,
@@ -45,12 +46,14 @@ module mtd_health #(
     reg  [15:0] last_good;
     reg  [15:0] last_bad;
     reg  [2:0]  last_toggle;
+    reg         last_overrun;
     reg         frame_seen;
     reg         lines_seen;
     reg         heartbeat_seen;
     reg         good_seen;
     reg         bad_seen;
     reg  [2:0]  fault_seen;
+    reg         overrun_seen;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -61,12 +64,14 @@ module mtd_health #(
             last_good      <= 16'd0;
             last_bad       <= 16'd0;
             last_toggle    <= 3'b000;
+            last_overrun   <= 1'b0;
             frame_seen     <= 1'b0;
             lines_seen     <= 1'b0;
             heartbeat_seen <= 1'b0;
             good_seen      <= 1'b0;
             bad_seen       <= 1'b0;
             fault_seen     <= 3'b000;
+            overrun_seen   <= 1'b0;
         end else begin
             primed         <= 1'b1;
             last_frame     <= status_frame;
@@ -75,12 +80,14 @@ module mtd_health #(
             last_good      <= status_good;
             last_bad       <= status_bad;
             last_toggle    <= status_fault_event_toggle;
+            last_overrun   <= status_overrun_toggle;
             frame_seen     <= primed & (status_frame     != last_frame);
             lines_seen     <= primed & (status_lines     != last_lines);
             heartbeat_seen <= primed & (status_heartbeat != last_heartbeat);
             good_seen      <= primed & (status_good      != last_good);
             bad_seen       <= primed & (status_bad       != last_bad);
             fault_seen     <= {3{primed}} & (status_fault_event_toggle ^ last_toggle);
+            overrun_seen   <= primed & (status_overrun_toggle ^ last_overrun);
         end
 
     // =======================================================================
@@ -178,13 +185,13 @@ module mtd_health #(
     // Loss state
     // =======================================================================
     // causes, lost flag and loss count
-    wire [6:0] cause_event = {abort_landed, fault_seen, frame_event, line_event, clock_event};
+    wire [7:0] cause_event = {overrun_seen, abort_landed, fault_seen, frame_event, line_event, clock_event};
     wire       lost_next   = (|cause_event) | (lost & ~good_seen);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             lost        <= 1'b0;
-            causes      <= 7'd0;
+            causes      <= 8'd0;
             loss_change <= 1'b0;
             loss_events <= 16'd0;
         end else begin

@@ -328,12 +328,21 @@ module mtd_shell (
     wire [1:0]  capture_valid;
     wire [`STREAM_WIDTH-1:0] capture_data [0:1];
     wire [1:0]  lost;
-    wire [6:0]  causes [0:1];
+    wire [7:0]  causes [0:1];
     wire [1:0]  loss_change;
     wire [1:0]  abort_valid;
     wire [15:0] abort_frame [0:1];
     wire [1:0]  newest_good_valid;
     wire [15:0] newest_good_tag [0:1];
+
+    // Ignored lines and cause 7, in the system clock, for the register file
+    // and the status datagram. Channel c takes bits 16c + 15 to 16c of the
+    // line count and bit c of the cause. Neither has a reader yet, so the
+    // unused-signal warning is waived.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] capture_lines_ignored;
+    wire [1:0]  capture_cause_overrun;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [1:0]  write_word_valid;
     wire [1:0]  write_word_ready;
@@ -356,6 +365,7 @@ module mtd_shell (
             wire [15:0] status_heartbeat;
             wire        status_in_frame;
             wire [2:0]  status_fault_event_toggle;
+            wire        status_overrun_toggle;
 
             // The capture combines the resets of its three domains for its own
             // crossings, and its pixel side must stay out of a camera reset to
@@ -387,7 +397,9 @@ module mtd_shell (
                 .status_in_frame           (status_in_frame),
                 .status_good               (frames_good[c]),
                 .status_bad                (frames_bad[c]),
-                .status_fault_event_toggle (status_fault_event_toggle)
+                .status_lines_ignored      (capture_lines_ignored[c*16 +: 16]),
+                .status_fault_event_toggle (status_fault_event_toggle),
+                .status_overrun_toggle     (status_overrun_toggle)
             );
 
             mtd_health #(.CLOCKS_PER_US(125)) health (
@@ -400,6 +412,7 @@ module mtd_shell (
                 .status_good               (frames_good[c]),
                 .status_bad                (frames_bad[c]),
                 .status_fault_event_toggle (status_fault_event_toggle),
+                .status_overrun_toggle     (status_overrun_toggle),
                 .line_timeout              (line_timeout[c]),
                 .frame_timeout             (frame_timeout[c]),
                 .clock_timeout             (clock_timeout[c]),
@@ -412,7 +425,8 @@ module mtd_shell (
                 .loss_events               (loss_events[c])
             );
 
-            assign cam_status[c] = {lost[c], causes[c]};
+            assign cam_status[c]            = {lost[c], causes[c][6:0]};
+            assign capture_cause_overrun[c] = causes[c][7];
 
             // Capture to writer stages
             // The capture sits by the camera pins on the left edge and the
@@ -811,7 +825,7 @@ module mtd_shell (
         .status_period (status_period),
         .time_us       (time_sys),
         .lost          (lost),
-        .causes        ({causes[1], causes[0]}),
+        .causes        ({causes[1][6:0], causes[0][6:0]}),
         .generation    ({taken_generation_sys[1], taken_generation_sys[0]}),
         .first_tag     ({first_tag_sys[1], first_tag_sys[0]}),
         .frames_good   ({frames_good[1], frames_good[0]}),

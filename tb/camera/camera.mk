@@ -9,7 +9,7 @@ CAMERA_BUILD   ?= $(TBS_BUILD)/camera
 CAMERA_RTL      = $(TBS_RTL)/mtd_cdc.v $(TBS_RTL)/mtd_cam_capture.v $(TBS_RTL)/mtd_health.v \
                   $(TBS_RTL)/mtd_frame_writer.v $(TBS_RTL)/mtd_defs.vh
 CAMERA_TB       = $(TBS_ROOT)/tb/camera/tb_camera_top.v $(TBS_ROOT)/tb/camera/tb_camera.cpp
-CAMERA_RECIPES ?= good_drift line_faults short_frame sync_stop clock_stop frame_timeout geometry_change reset_cam bad_run
+CAMERA_RECIPES ?= good_drift line_faults short_frame sync_stop clock_stop frame_timeout geometry_change reset_cam bad_run fast_clock lines_ignored
 
 # Variant S stores channel 0 in layout A, variant T channel 1 in layout B.
 CAMERA_CHANNEL_S := 0

@@ -29,7 +29,7 @@ constexpr double FRAME_TIMEOUT_US = 41667.0;
 // Line numbers in a recipe refer to a 1080-line frame and scale with the
 // frame height, so one recipe serves the small and the full geometry.
 
-enum class Kind { good, short_line, long_line, short_frame, sync_stop, clock_stop, quiet, reset_cam };
+enum class Kind { good, short_line, long_line, short_frame, sync_stop, clock_stop, quiet, reset_cam, fast_clock };
 enum class Expect { any, good, bad, absent, bad_or_absent, good_or_bad };
 
 struct Recipe {
@@ -37,7 +37,9 @@ struct Recipe {
     Kind     kind   = Kind::good;
     int      line   = 0;
     int      gap    = 0;
+    int      extra  = 0;        // lines after the last line, before the next VSYNC
     double   ms     = 0.0;
+    double   period = 0.0;      // camera clock period of a fast_clock frame
     Expect   expect = Expect::any;
     int      status = -1;       // -1 none, 0 clear, 1 lost
     unsigned causes = 0;
@@ -73,6 +75,7 @@ struct CameraFrame {
     int                   recipe  = -1;   // index into the recipe list, -1 for a frame passed during a stop
     int                   width   = 0;
     int                   height  = 0;
+    int                   extra   = 0;
     bool                  restart = false;
     std::vector<LineSpec> lines;
     int                   capture_outcome = 0;   // 0 absent, 1 good, 2 bad
@@ -272,6 +275,12 @@ bool Bench::load()
             r.line = (int)a;
             r.ms   = (double)b;
             i      = 5;
+        } else if (kind == "fast_clock") {
+            r.kind = Kind::fast_clock;
+            if (!number(2, a) || a == 0)
+                return bad("fast_clock needs a camera clock period in ps");
+            r.period = (double)a;
+            i        = 3;
         } else if (kind == "quiet") {
             r.kind = Kind::quiet;
             if (w.size() < 4 || w[2] != "ms" || !number(3, b))
@@ -289,6 +298,9 @@ bool Bench::load()
                          : e == "any" ? Expect::any : (Expect)-1;
                 if ((int)r.expect < 0)
                     return bad("unknown expectation");
+                i += 2;
+            } else if (w[i] == "extra" && number(i + 1, a)) {
+                r.extra = (int)a;
                 i += 2;
             } else if (w[i] == "status" && i + 1 < w.size() && w[i + 1] == "clear") {
                 r.status = 0;
@@ -368,6 +380,9 @@ void Bench::build_frame(int recipe_index, bool is_virtual)
             pixels = f.width + 1;
         f.lines.push_back({false, pixels, y});
     }
+    f.extra = use.extra;
+    for (int k = 0; k < use.extra; k++)
+        f.lines.push_back({false, f.width, active + k});
     int tail = 4;
     if (use.kind == Kind::short_frame)
         tail = use.gap;
@@ -508,6 +523,10 @@ void Bench::camera_fall()
         return;
     }
     CameraFrame    &f    = frames_[frame_];
+    if (line_ == 0 && clock_ == 0) {
+        bool fast = f.recipe >= 0 && recipes_[f.recipe].kind == Kind::fast_clock;
+        cam_.set_period(fast ? recipes_[f.recipe].period : CAM_PERIOD_PS);
+    }
     const LineSpec &spec = f.lines[line_];
     bool            hsync = clock_ < spec.pixels;
     dut_->cam_vsync = spec.vsync;
@@ -858,6 +877,11 @@ void Bench::report()
                            f.height);
     }
     check_bursts();
+    int ignored = 0;
+    for (const CameraFrame &f : frames_)
+        ignored += f.capture_outcome == 1 ? f.extra : 0;
+    results_.check(dut_->lines_ignored == (uint16_t)ignored, "lines_ignored %u, expected %d", dut_->lines_ignored,
+                   ignored);
     uint16_t entries = (uint16_t)(dut_->loss_events - loss_events_start_);
     results_.check(entries == expected_entries_, "loss_events counted %u entries into the lost state, expected %d",
                    entries, expected_entries_);

@@ -52,13 +52,14 @@ module tb_camera_top #(
 
     // health, sys_clk
     output wire                     lost,
-    output wire [6:0]               causes,
+    output wire [7:0]               causes,
     output wire                     loss_change,
     output wire                     abort_valid,
     output wire [15:0]              abort_frame,
     output wire [15:0]              loss_events,
     output wire [15:0]              frames_good,
     output wire [15:0]              frames_bad,
+    output wire [15:0]              lines_ignored,
 
     // domain resets
     output wire                     reset_sys,
@@ -107,6 +108,7 @@ module tb_camera_top #(
     wire [15:0] status_heartbeat;
     wire        status_in_frame;
     wire [2:0]  status_fault_event_toggle;
+    wire        status_overrun_toggle;
 
     mtd_cam_capture capture (
         .cam_clk                   (cam_clk),
@@ -131,7 +133,9 @@ module tb_camera_top #(
         .status_in_frame           (status_in_frame),
         .status_good               (frames_good),
         .status_bad                (frames_bad),
-        .status_fault_event_toggle (status_fault_event_toggle)
+        .status_lines_ignored      (lines_ignored),
+        .status_fault_event_toggle (status_fault_event_toggle),
+        .status_overrun_toggle     (status_overrun_toggle)
     );
 
     mtd_health #(.CLOCKS_PER_US(125)) health (
@@ -144,6 +148,7 @@ module tb_camera_top #(
         .status_good               (frames_good),
         .status_bad                (frames_bad),
         .status_fault_event_toggle (status_fault_event_toggle),
+        .status_overrun_toggle     (status_overrun_toggle),
         .line_timeout              (line_timeout),
         .frame_timeout             (frame_timeout),
         .clock_timeout             (clock_timeout),

@@ -131,6 +131,9 @@ public:
         return level_;
     }
 
+    // A new period takes effect from the next edge.
+    void set_period(double period_ps) { period_ = period_ps; }
+
     // A stopped clock holds its level low until it is started again.
     void stop() { stopped_ = true; }
     void start(uint64_t at_ps)

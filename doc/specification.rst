@@ -568,8 +568,8 @@ for video out.
 Video out shows the newest good frame while the channel is lost, and a run
 of bad frames can last longer than 16 tags. The frame writer therefore never
 writes the slot of the newest good frame. When the tag of a new frame would be
-g + 16 n, where g is the tag of the newest good frame since the last
-pixel-domain reset, the frame takes tag g + 16 n + 1 and its slot. This
+g + 16 n with n >= 1, where g is the tag of the newest good frame since the
+last pixel-domain reset, the frame takes tag g + 16 n + 1 and its slot. This
 happens only after 15 bad frames in a row, so no reference chain spans the
 skipped tag, and the frame that follows the run is stored and can resume the
 channel. The newest good frame is the last frame that left the writer with
@@ -748,12 +748,14 @@ follows a short one is kept. The pixel side reads the camera FIFO at every
 pixel clock, so the FIFO overflows only when the camera clock runs above the
 pixel clock for long enough to fill it, which is the case for a clock out of
 range on the fast side. Every frame that ends bad in the camera domain
-therefore carries a cause. Causes 0 to 2 are found in the system clock. For these the
-health logic sends an abort that carries the camera frame number seen when
-the loss was found. The camera domain aborts its capture only when that
-number is the frame it is capturing. A clock that stops inside a frame and
-restarts later therefore ends that frame as bad, and the capture waits for the
-next VSYNC, so two frames are never spliced.
+therefore carries a cause.
+
+Causes 0 to 2 are found in the system clock. For these the health logic
+sends an abort that carries the camera frame number seen when the loss was
+found. The camera domain aborts its capture only when that number is the
+frame it is capturing. A clock that stops inside a frame and restarts later
+therefore ends that frame as bad, and the capture waits for the next VSYNC,
+so two frames are never spliced.
 
 9.2 Reporting
 -------------

@@ -364,6 +364,72 @@ static int tag_wrap(void)
 }
 
 /* ----------------------------------------------------------------------------
+ * A run of bad frames never takes the slot of the newest good frame
+ * ------------------------------------------------------------------------- */
+static int guarded_slot(void)
+{
+    mtd_variant   v;
+    mtd_registers regs;
+    mtd_channel  *state;
+    mtd_frame     frame;
+    trace_record  trace;
+    FILE         *file = tmpfile();
+    int           failed = 0;
+    static const unsigned tags[6]     = { 18, 19, 20, 21, 22, 23 };
+    static const int      distance[6] = { 0, 0, 1, 1, 2, 2 };
+
+    mtd_variant_init(&v, 'B');
+    mtd_registers_default(&regs);
+    regs.seg_distance = 2;
+    state = mtd_channel_create(&v, 0);
+    frame = check_frame_alloc(v.width, v.height);
+    if (!file || !state)
+        return check_fail("no trace file or channel");
+
+    check_fill_noise(&frame, 9, 0, 0);
+    for (unsigned j = 0; j < 2; j++)
+        if (mtd_channel_frame(state, &regs, &frame, 1, NULL) != j)
+            failed |= check_fail("good frame %u used another tag", j);
+
+    /* tag 17 would name slot 1, which holds good tag 1 */
+    for (unsigned j = 2; j < 17; j++)
+        if (mtd_channel_frame(state, &regs, &frame, 0, NULL) != j)
+            failed |= check_fail("bad frame %u used another tag", j);
+
+    for (int j = 0; j < 6; j++) {
+        int x, y;
+
+        pan_position(j, &x, &y);
+        check_fill_noise(&frame, 77, x, y);
+        if (mtd_channel_frame(state, &regs, &frame, 1, file) != tags[j])
+            failed |= check_fail("frame %d after the run: tag is not %u", j, tags[j]);
+    }
+    parse_trace(file, &trace);
+    fclose(file);
+
+    if (trace.count != 6 || trace.unparsed)
+        failed |= check_fail("%d frame records, %d unparsed", trace.count, trace.unparsed);
+    for (int j = 0; j < trace.count; j++) {
+        const frame_record *record = &trace.frame[j];
+
+        if (record->tag != tags[j] || record->list[1] != distance[j] || record->fit[0] != (j > 0))
+            failed |= check_fail("frame %d: tag %u k_e %ld valid %ld, want %u %d %d", j, record->tag,
+                                 record->list[1], record->fit[0], tags[j], distance[j], j > 0);
+    }
+
+    /* tags 24 to 38, then 39 would name slot 7 of good tag 23 */
+    for (unsigned j = 24; j < 39; j++)
+        if (mtd_channel_frame(state, &regs, &frame, 0, NULL) != j)
+            failed |= check_fail("bad frame %u used another tag", j);
+    if (mtd_channel_frame(state, &regs, &frame, 1, NULL) != 40)
+        failed |= check_fail("good frame after the second run is not tag 40");
+
+    check_frame_free(&frame);
+    mtd_channel_free(state);
+    return failed;
+}
+
+/* ----------------------------------------------------------------------------
  * Zoom of 1.8 percent a frame: four composed fits leave the warp envelope
  * ------------------------------------------------------------------------- */
 static int envelope(void)
@@ -492,6 +558,7 @@ int main(void)
         { "channel_bad_frame_breaks_chain", bad_frame_breaks_chain },
         { "channel_two_bad_frames",         two_bad_frames },
         { "channel_tag_wrap",               tag_wrap },
+        { "channel_guarded_slot",           guarded_slot },
         { "channel_envelope",               envelope },
         { "channel_reset",                  reset },
     };

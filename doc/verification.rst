@@ -319,7 +319,8 @@ Target             Checks
 tb-matcher         pairs and descriptors against the model, pans of exactly R,
                    sub-pixel shifts, flat and bad frames, stream gaps
 tb-pair-buffer     bank handover and release between drifting clocks, resets
-                   of each side at each toggle parity
+                   of each side at each toggle parity, a frame that starts
+                   while a frame in flight at a fit reset drains
 tb-fitter          fit results against the model, seed 0, too few pairs,
                    collinear pairs, fit cycles
 tb-motion          chain length, distance and composed maps against the chain
@@ -334,7 +335,9 @@ tb-segmenter       front and back end together on generated frames
 tb-sdram           SDRAM ports, arbiter, controller and behavioural SDRAM
                    with a scoreboard, credit rule, refresh and resets
 tb-camera          capture, frame writer and health with faulty cameras,
-                   clock stops, geometry changes and resets
+                   clock stops, a fast clock, geometry changes and resets,
+                   ignored lines, long runs of bad frames and the writer's
+                   tag step
 tb-regbus          every register, clamping, events, configuration crossing
 tb-ethernet        datagram framing and checksums, priorities, drops,
                    register requests and replies, ARP

@@ -407,14 +407,14 @@ at its next VSYNC and an abort at once.
      - ``shell.camera[<c>].capture.in_frame_sync``
      - in-frame level
      - a < 8.00
-   * - X51
+   * - X57
      - cam<c>_clk
      - sys_clk
      - gray-code synchronizer
      - ``shell.camera[<c>].capture.overrun_mirror.sync_gray``
      - camera FIFO overflow toggle, 1 bit
      - a < 8.00, s < 13.47
-   * - X52
+   * - X58
      - cam<c>_clk
      - sys_clk
      - gray-code synchronizer

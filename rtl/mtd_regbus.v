@@ -48,8 +48,8 @@ module mtd_regbus (
     output wire [31:0]            line_timeout1,
     output wire [31:0]            frame_timeout1,
     output wire [31:0]            clock_timeout1,
-    input  wire [7:0]             cam_status0,
-    input  wire [7:0]             cam_status1,
+    input  wire [8:0]             cam_status0,
+    input  wire [8:0]             cam_status1,
     input  wire [15:0]            frames_good0,
     input  wire [15:0]            frames_bad0,
     input  wire [15:0]            loss_events0,
@@ -131,7 +131,7 @@ module mtd_regbus (
     reg  [31:0] request_data;
     reg  [2:0]  event_set_registered;
 
-    reg  [7:0]  cam_status_read  [0:1];
+    reg  [8:0]  cam_status_read  [0:1];
     reg  [15:0] frames_good_read [0:1];
     reg  [15:0] frames_bad_read  [0:1];
     reg  [15:0] loss_events_read [0:1];
@@ -644,7 +644,7 @@ module mtd_regbus (
                 clock_limit[g],                                             // 0x18
                 frame_limit[g],                                             // 0x14
                 line_limit[g],                                              // 0x10
-                {24'd0, cam_status_read[g]},                                // 0x0C
+                {23'd0, cam_status_read[g]},                                // 0x0C
                 {29'd0, cam_control[g]},                                    // 0x08
                 {21'd0, height[g]},                                         // 0x04
                 {21'd0, width[g]}                                           // 0x00

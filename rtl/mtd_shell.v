@@ -243,7 +243,7 @@ module mtd_shell (
     wire [31:0]           line_timeout  [0:1];
     wire [31:0]           frame_timeout [0:1];
     wire [31:0]           clock_timeout [0:1];
-    wire [7:0]            cam_status [0:1];
+    wire [8:0]            cam_status [0:1];
     wire [15:0]           frames_good [0:1];
     wire [15:0]           frames_bad  [0:1];
     wire [15:0]           loss_events [0:1];
@@ -465,7 +465,7 @@ module mtd_shell (
                 .loss_events               (loss_events[c])
             );
 
-            assign cam_status[c]            = {lost[c], causes[c][6:0]};
+            assign cam_status[c]            = {causes[c][7], lost[c], causes[c][6:0]};
             assign capture_cause_overrun[c] = causes[c][7];
 
             // Capture to writer stages
@@ -963,6 +963,7 @@ module mtd_shell (
         .time_us       (time_sys),
         .lost          (lost),
         .causes        ({causes[1][6:0], causes[0][6:0]}),
+        .overrun       (capture_cause_overrun),
         .generation    ({taken_generation_sys[1], taken_generation_sys[0]}),
         .first_tag     ({first_tag_sys[1], first_tag_sys[0]}),
         .frames_good   ({frames_good[1], frames_good[0]}),
@@ -1291,12 +1292,10 @@ module mtd_shell (
     // Bursts discarded by the SDRAM write ports and lines ignored by the
     // captures, channel c in bits 16c + 15 to 16c, in the system clock.
 
-    // tied off until the ports and captures count
+    // tied off until the write ports count
     wire [31:0] write_bursts_discarded;
-    wire [31:0] capture_lines_ignored;
 
     assign write_bursts_discarded = 32'd0;
-    assign capture_lines_ignored  = 32'd0;
 
     wire unused_video_channel = &{1'b0, video_channel_select};
 

@@ -15,6 +15,7 @@ module mtd_status_builder (
     // channel state, channel c in the fields at c times the field width
     input  wire [1:0]  lost,
     input  wire [13:0] causes,
+    input  wire [1:0]  overrun,
     input  wire [15:0] generation,
     input  wire [31:0] first_tag,
     input  wire [31:0] frames_good,
@@ -31,7 +32,7 @@ module mtd_status_builder (
 
     localparam [31:0] HEADER     = 32'h4E4D0201;
     localparam [7:0]  CHANNELS   = 8'd2;
-    localparam [3:0]  LAST_WORD  = 4'd8;
+    localparam [3:0]  LAST_WORD  = 4'd9;
 
     localparam [7:0]  PERIODIC    = 8'd0;
     localparam [7:0]  LOSS_CHANGE = 8'd1;
@@ -44,6 +45,7 @@ module mtd_status_builder (
     reg         enabled;
     reg  [1:0]  lost_seen;
     reg  [13:0] causes_seen;
+    reg  [1:0]  overrun_seen;
     reg  [15:0] generation_seen;
     reg  [31:0] first_tag_seen;
     reg  [31:0] frames_good_seen;
@@ -62,6 +64,7 @@ module mtd_status_builder (
 
     always @(posedge clk) begin
         causes_seen      <= causes;
+        overrun_seen     <= overrun;
         generation_seen  <= generation;
         first_tag_seen   <= first_tag;
         frames_good_seen <= frames_good;
@@ -181,6 +184,7 @@ module mtd_status_builder (
                 4'd6:    status_data <= {snapshot_lost[1], causes_seen[13:7], generation_seen[15:8], first_tag_seen[31:16]};
                 4'd7:    status_data <= {frames_good_seen[31:16], frames_bad_seen[31:16]};
                 4'd8:    status_data <= {sent_seen[31:16], dropped_seen[31:16]};
+                4'd9:    status_data <= {30'd0, overrun_seen};
                 default: status_data <= 32'd0;
             endcase
 

@@ -541,7 +541,7 @@ void Bench::test_read_back()
 void Bench::test_inputs()
 {
     for (int k = 0; k < 20; k++) {
-        uint32_t status0 = random_() & 0xFF, status1 = random_() & 0xFF;
+        uint32_t status0 = random_() & 0x1FF, status1 = random_() & 0x1FF;
         uint32_t counts[6];
         for (uint32_t &v : counts)
             v = random_() & 0xFFFF;

@@ -1437,8 +1437,8 @@ void Bench::detection_received(const std::vector<uint32_t> &p, uint64_t start, u
 
 void Bench::status_received(const std::vector<uint32_t> &p, uint64_t start, uint64_t end)
 {
-    if (p.size() != 9) {
-        results_.fail("status datagram of %zu words, expected 9", p.size());
+    if (p.size() != 10) {
+        results_.fail("status datagram of %zu words, expected 10", p.size());
         return;
     }
     Status s;
@@ -1451,7 +1451,7 @@ void Bench::status_received(const std::vector<uint32_t> &p, uint64_t start, uint
     for (int c = 0; c < 2; c++) {
         ChannelStatus &cs = s.channel[c];
         cs.lost       = (p[3 + 3 * c] >> 31) & 1u;
-        cs.causes     = (int)(p[3 + 3 * c] >> 24) & 0x7F;
+        cs.causes     = ((int)(p[3 + 3 * c] >> 24) & 0x7F) | (int)(((p[9] >> c) & 1u) << 7);
         cs.generation = (int)(p[3 + 3 * c] >> 16) & 0xFF;
         cs.first_tag  = (int)(p[3 + 3 * c] & 0xFFFF);
         cs.good       = (int)(p[4 + 3 * c] >> 16);
@@ -1459,6 +1459,7 @@ void Bench::status_received(const std::vector<uint32_t> &p, uint64_t start, uint
         cs.sent       = (int)(p[5 + 3 * c] >> 16);
         cs.dropped    = (int)(p[5 + 3 * c] & 0xFFFF);
     }
+    results_.check((p[9] >> 2) == 0, "status datagram word 9 has reserved bits 0x%08x", p[9]);
     results_.check(s.channels == 2, "status datagram reports %d channels", s.channels);
     results_.check(s.reason == 0 || s.reason == 1, "status datagram reason %d", s.reason);
     bool after_reset = !statuses_.empty() && reset_windows_.size() > 0

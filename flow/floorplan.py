@@ -46,6 +46,42 @@ def region_of(name, regions):
 
 
 # ---------------------------------------------------------------------------
+# Carry chains
+# ---------------------------------------------------------------------------
+# The packer splits carry chains and names some of their cells after itself
+# ($nextpnr_CCU2C_...), and a chain placed as one macro cannot take two
+# regions. The cells joined by FCO to FCI are grouped, and every cell of a
+# group takes the region that most of its named cells have.
+
+def assign_regions(cells, carries, regions):
+    parent = {name: name for name in cells}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for source, sink in carries:
+        parent[root(source)] = root(sink)
+
+    votes = {}
+    for name in cells:
+        region = region_of(name, regions)
+        if region is not None:
+            group = votes.setdefault(root(name), {})
+            group[region[0]] = group.get(region[0], 0) + 1
+
+    by_name = {region[0]: region for region in regions}
+    assigned = {}
+    for name in cells:
+        group = votes.get(root(name))
+        if group:
+            assigned[name] = by_name[max(sorted(group), key=group.get)]
+    return assigned
+
+
+# ---------------------------------------------------------------------------
 # Pre-place step
 # ---------------------------------------------------------------------------
 # Only logic, RAM and multiplier cells take a region. I/O registers, PLL and
@@ -61,13 +97,19 @@ def apply(context, variant):
     for name, _, x0, y0, x1, y1, _ in regions:
         context.createRectangularRegion(name, x0, y0, x1, y1)
 
-    counts = {region[0]: 0 for region in regions}
+    cells = []
+    carries = []
     for name, cell in context.cells:
-        if str(cell.type) not in PLACEABLE:
-            continue
-        region = region_of(name, regions)
-        if region is None:
-            continue
+        if str(cell.type) in PLACEABLE:
+            cells.append(name)
+        for port_name, port in cell.ports:
+            if str(port_name) == "FCO" and port.net is not None:
+                for user in port.net.users:
+                    if str(user.port) == "FCI":
+                        carries.append((name, str(user.cell.name)))
+
+    counts = {region[0]: 0 for region in regions}
+    for name, region in assign_regions(cells, carries, regions).items():
         context.constrainCellToRegion(name, region[0])
         counts[region[0]] += 1
 

@@ -46,13 +46,22 @@ def check(netlist_path, variant, out=sys.stdout):
         print("check_regions: no cells in %s" % netlist_path, file=out)
         return 1
 
+    cells = [name for name, cell in top["cells"].items() if cell.get("type") in floorplan.PLACEABLE]
+    drivers = {}
+    for name, cell in top["cells"].items():
+        for bit in cell.get("connections", {}).get("FCO", []):
+            drivers[bit] = name
+    carries = []
+    for name, cell in top["cells"].items():
+        for bit in cell.get("connections", {}).get("FCI", []):
+            if bit in drivers:
+                carries.append((drivers[bit], name))
+    assigned = floorplan.assign_regions(cells, carries, regions)
+
     inside = {region[0]: 0 for region in regions}
     outside = {region[0]: [] for region in regions}
-    for name, cell in top["cells"].items():
-        region = floorplan.region_of(name, regions)
-        if region is None or cell.get("type") not in floorplan.PLACEABLE:
-            continue
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    for name, region in assigned.items():
+        bel = top["cells"][name].get("attributes", {}).get("NEXTPNR_BEL")
         if bel is None:
             print("check_regions: cell %s has no NEXTPNR_BEL, not a placed design" % name, file=out)
             return 1
@@ -88,15 +97,25 @@ def check(netlist_path, variant, out=sys.stdout):
 # The cases are built from the region table, one cell a region at a corner,
 # so they follow the table when a region moves.
 
-def case_netlist(variant, move=None, unplace=None, drop=None):
+def case_netlist(variant, move=None, unplace=None, drop=None, carry=None):
     floorplan = load_floorplan()
+    regions = floorplan.regions_of(variant)
     cells = {}
-    for name, _, x0, y0, x1, y1, prefixes in floorplan.regions_of(variant):
+    for name, _, x0, y0, x1, y1, prefixes in regions:
         if name == drop:
             continue
         x, y = (x1 + 1, y1) if name == move else (x0, y0)
         attributes = {} if name == unplace else {"NEXTPNR_BEL": "X%d/Y%d/SLICEA" % (x, y)}
-        cells[prefixes[0] + "cell_q"] = {"type": "TRELLIS_COMB", "attributes": attributes}
+        cells[prefixes[0] + "cell_q"] = {"type": "TRELLIS_COMB", "attributes": attributes, "connections": {}}
+
+    # packer-named carry cell chained into the first region's cell
+    if carry is not None:
+        name, _, x0, y0, x1, y1, prefixes = regions[0]
+        x, y = (x0, y0) if carry == "inside" else (x1 + 1, y1)
+        cells["$nextpnr_CCU2C_1$CCU2_COMB0"] = {"type": "TRELLIS_COMB",
+                                                "attributes": {"NEXTPNR_BEL": "X%d/Y%d/SLICEA" % (x, y)},
+                                                "connections": {"FCO": [900]}}
+        cells[prefixes[0] + "cell_q"]["connections"]["FCI"] = [900]
     return {"modules": {"mtd_top": {"attributes": {"top": "1"}, "cells": cells}}}
 
 
@@ -108,6 +127,8 @@ def self_test():
         ("one cell without a bel",   "A", {"unplace": "camera1"}, 1),
         ("one region without cells", "B", {"drop": "channel1"},   1),
         ("every cell inside",        "B", {},                     0),
+        ("carry cell in its chain",  "A", {"carry": "inside"},    0),
+        ("carry cell off its chain", "A", {"carry": "outside"},   1),
     ]
     failures = 0
     for title, variant, change, expected in cases:

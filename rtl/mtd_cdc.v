@@ -119,11 +119,20 @@ module mtd_handshake #(
     reg              request;
     reg  [WIDTH-1:0] held;
     reg              acknowledge;
+    reg              source_open;
     wire             request_dst;
     wire             acknowledge_src;
 
     // source side
-    assign src_ready = (request == acknowledge_src) && !src_reset;
+    // The ready flag is taken from a register that the reset clears, so the
+    // reset net itself drives no logic.
+    assign src_ready = (request == acknowledge_src) && source_open;
+
+    always @(posedge src_clk or posedge src_reset)
+        if (src_reset)
+            source_open <= 1'b0;
+        else
+            source_open <= 1'b1;
 
     always @(posedge src_clk or posedge src_reset)
         if (src_reset) begin
@@ -170,10 +179,19 @@ endmodule
 // Both sides must be reset from the OR of the two raw domain resets through
 // their own mtd_reset_sync. The routed skew between the bits of each gray
 // pointer must stay below one source clock period.
+//
+// The resets clear registers only. The full and empty flags are registers
+// that the reset sets, so no reset net reaches the pointer arithmetic or the
+// RAM address, and a side accepts no transfer in the first clock after its
+// reset. Each flag is computed a clock ahead for both outcomes of the
+// transfer in progress, from the pointer of the far side as registered in
+// the clock before, so it trails that pointer by one more clock, which only
+// makes it conservative.
 
 module mtd_async_fifo #(
-    parameter WIDTH      = 32,
-    parameter DEPTH_LOG2 = 9
+    parameter WIDTH           = 32,
+    parameter DEPTH_LOG2      = 9,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input  wire                  write_clk,
     input  wire                  write_reset,
@@ -189,14 +207,12 @@ module mtd_async_fifo #(
     output wire                  read_empty,
     output wire [DEPTH_LOG2:0]   read_level
 );
-    localparam DEPTH = 1 << DEPTH_LOG2;
-
-    reg  [WIDTH-1:0]      memory [0:DEPTH-1];
     reg  [DEPTH_LOG2:0]   write_binary;
     reg  [DEPTH_LOG2:0]   write_gray;
     reg  [DEPTH_LOG2:0]   read_binary;
     reg  [DEPTH_LOG2:0]   read_gray;
-    reg  [WIDTH-1:0]      read_word;
+    reg                   full;
+    reg                   empty;
     wire [DEPTH_LOG2:0]   read_gray_w;
     wire [DEPTH_LOG2:0]   write_gray_r;
 
@@ -216,25 +232,28 @@ module mtd_async_fifo #(
     // The converted pointer is registered, which keeps the gray decode out
     // of the path into the RAM enables. The flag is then one clock late,
     // which only makes it conservative.
+    wire [DEPTH_LOG2:0] read_wrapped = {~read_seen_w[DEPTH_LOG2], read_seen_w[DEPTH_LOG2-1:0]};
+    wire                write_take   = write_enable && !full;
+    wire                full_if_take = (write_next == read_wrapped);
+    wire                full_if_hold = (write_binary == read_wrapped);
+
     always @(posedge write_clk or posedge write_reset)
-        if (write_reset)
+        if (write_reset) begin
             read_seen_w <= 0;
-        else
+            full        <= 1'b1;
+        end else begin
             read_seen_w <= to_binary(read_gray_w);
+            full        <= write_take ? full_if_take : full_if_hold;
+        end
 
     assign write_level = write_binary - read_seen_w;
-    assign write_full  = write_reset
-                      || (write_binary == {~read_seen_w[DEPTH_LOG2], read_seen_w[DEPTH_LOG2-1:0]});
-
-    always @(posedge write_clk)
-        if (write_enable && !write_full)
-            memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+    assign write_full  = full;
 
     always @(posedge write_clk or posedge write_reset)
         if (write_reset) begin
             write_binary <= 0;
             write_gray   <= 0;
-        end else if (write_enable && !write_full) begin
+        end else if (write_take) begin
             write_binary <= write_next;
             write_gray   <= write_next ^ (write_next >> 1);
         end
@@ -250,23 +269,22 @@ module mtd_async_fifo #(
     wire [DEPTH_LOG2:0] read_next    = read_binary + 1'b1;
     reg  [DEPTH_LOG2:0] write_seen_r;
 
-    always @(posedge read_clk or posedge read_reset)
-        if (read_reset)
-            write_seen_r <= 0;
-        else
-            write_seen_r <= to_binary(write_gray_r);
+    wire                read_take     = read_enable && !empty;
+    wire [DEPTH_LOG2:0] read_address  = read_take ? read_next : read_binary;
+    wire                empty_if_take = (write_seen_r == read_next);
+    wire                empty_if_hold = (write_seen_r == read_binary);
 
-    wire [DEPTH_LOG2:0] read_address = (read_enable && !read_empty) ? read_next : read_binary;
+    always @(posedge read_clk or posedge read_reset)
+        if (read_reset) begin
+            write_seen_r <= 0;
+            empty        <= 1'b1;
+        end else begin
+            write_seen_r <= to_binary(write_gray_r);
+            empty        <= read_take ? empty_if_take : empty_if_hold;
+        end
 
     assign read_level = write_seen_r - read_binary;
-    assign read_empty = read_reset || (write_seen_r == read_binary);
-    assign read_data  = read_word;
-
-    // The memory is read every clock at the address that will be current
-    // next, so the registered output always shows the head word and the
-    // FIFO maps to block RAM while it behaves as first-word-fall-through.
-    always @(posedge read_clk)
-        read_word <= memory[read_address[DEPTH_LOG2-1:0]];
+    assign read_empty = empty;
 
     wire unused_address = read_address[DEPTH_LOG2];
 
@@ -274,7 +292,7 @@ module mtd_async_fifo #(
         if (read_reset) begin
             read_binary <= 0;
             read_gray   <= 0;
-        end else if (read_enable && !read_empty) begin
+        end else if (read_take) begin
             read_binary <= read_next;
             read_gray   <= read_next ^ (read_next >> 1);
         end
@@ -285,6 +303,141 @@ module mtd_async_fifo #(
         .in    (write_gray),
         .out   (write_gray_r)
     );
+
+    // memory
+    // The memory is read every clock at the address that will be current
+    // next, so the registered output always shows the head word and the
+    // FIFO maps to block RAM while it behaves as first-word-fall-through.
+    // With OUTPUT_REGISTER the word passes one more register and read_data
+    // shows the head word of the clock before.
+    reg  [WIDTH-1:0] memory [0:(1 << DEPTH_LOG2)-1];
+    reg  [WIDTH-1:0] read_word;
+
+    always @(posedge write_clk)
+        if (write_take)
+            memory[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+
+    always @(posedge read_clk)
+        read_word <= memory[read_address[DEPTH_LOG2-1:0]];
+
+    generate
+        if (OUTPUT_REGISTER == 0) begin : direct
+            assign read_data = read_word;
+`ifdef SYNTHESIS
+        end else if (DEPTH_LOG2 == 10) begin : block
+            mtd_fifo_block_ram #(.WIDTH(WIDTH)) ram (
+                .write_clk     (write_clk),
+                .write_enable  (write_take),
+                .write_address (write_binary[9:0]),
+                .write_data    (write_data),
+                .read_clk      (read_clk),
+                .read_address  (read_address[9:0]),
+                .read_data     (read_data)
+            );
+`endif
+        end else begin : output_stage
+            reg [WIDTH-1:0] read_held;
+
+            always @(posedge read_clk)
+                read_held <= read_word;
+
+            assign read_data = read_held;
+        end
+    endgenerate
 endmodule
+
+// ===========================================================================
+// FIFO block RAM with output register
+// ===========================================================================
+// Yosys maps a registered read to a DP16KD without its output register. A
+// FIFO of 1,024 words with OUTPUT_REGISTER therefore takes DP16KD cells in
+// the 18-bit mode with REGMODE_B set to OUTREG, which takes the block RAM
+// clock-to-output time off the path that follows. The DP16KD model is not
+// part of the simulations, which use the inferred memory of the FIFO.
+
+`ifdef SYNTHESIS
+module mtd_fifo_block_ram #(
+    parameter WIDTH = 33
+) (
+    input  wire             write_clk,
+    input  wire             write_enable,
+    input  wire [9:0]       write_address,
+    input  wire [WIDTH-1:0] write_data,
+
+    input  wire             read_clk,
+    input  wire [9:0]       read_address,
+    output wire [WIDTH-1:0] read_data
+);
+    localparam TILES = (WIDTH + 17) / 18;
+
+    // In the 18-bit mode the word address is bits 13 to 4, and bits 1 and 0
+    // of port A are the byte write enables.
+    wire [TILES*18-1:0] data_in   = {{(TILES*18-WIDTH){1'b0}}, write_data};
+    wire [TILES*18-1:0] data_out;
+    wire [13:0]         address_a = {write_address, 4'b0011};
+    wire [13:0]         address_b = {read_address, 4'b0000};
+
+    genvar t;
+    generate
+        for (t = 0; t < TILES; t = t + 1) begin : tile
+            wire [17:0] din  = data_in[t*18 +: 18];
+            wire [17:0] dout;
+
+            assign data_out[t*18 +: 18] = dout;
+
+            DP16KD #(
+                .DATA_WIDTH_A        (18),
+                .DATA_WIDTH_B        (18),
+                .REGMODE_A           ("NOREG"),
+                .REGMODE_B           ("OUTREG"),
+                .RESETMODE           ("SYNC"),
+                .ASYNC_RESET_RELEASE ("SYNC"),
+                .CSDECODE_A          ("0b000"),
+                .CSDECODE_B          ("0b000"),
+                .WRITEMODE_A         ("NORMAL"),
+                .WRITEMODE_B         ("NORMAL"),
+                .GSR                 ("DISABLED")
+            ) ram (
+                .CLKA  (write_clk),  .CEA   (1'b1),          .OCEA  (1'b1),
+                .WEA   (write_enable), .RSTA (1'b0),
+                .CSA0  (1'b0),       .CSA1  (1'b0),          .CSA2  (1'b0),
+                .ADA0  (address_a[0]),  .ADA1  (address_a[1]),  .ADA2  (address_a[2]),
+                .ADA3  (address_a[3]),  .ADA4  (address_a[4]),  .ADA5  (address_a[5]),
+                .ADA6  (address_a[6]),  .ADA7  (address_a[7]),  .ADA8  (address_a[8]),
+                .ADA9  (address_a[9]),  .ADA10 (address_a[10]), .ADA11 (address_a[11]),
+                .ADA12 (address_a[12]), .ADA13 (address_a[13]),
+                .DIA0  (din[0]),  .DIA1  (din[1]),  .DIA2  (din[2]),  .DIA3  (din[3]),
+                .DIA4  (din[4]),  .DIA5  (din[5]),  .DIA6  (din[6]),  .DIA7  (din[7]),
+                .DIA8  (din[8]),  .DIA9  (din[9]),  .DIA10 (din[10]), .DIA11 (din[11]),
+                .DIA12 (din[12]), .DIA13 (din[13]), .DIA14 (din[14]), .DIA15 (din[15]),
+                .DIA16 (din[16]), .DIA17 (din[17]),
+                .DOA0  (), .DOA1  (), .DOA2  (), .DOA3  (), .DOA4  (), .DOA5  (),
+                .DOA6  (), .DOA7  (), .DOA8  (), .DOA9  (), .DOA10 (), .DOA11 (),
+                .DOA12 (), .DOA13 (), .DOA14 (), .DOA15 (), .DOA16 (), .DOA17 (),
+
+                .CLKB  (read_clk),   .CEB   (1'b1),          .OCEB  (1'b1),
+                .WEB   (1'b0),       .RSTB  (1'b0),
+                .CSB0  (1'b0),       .CSB1  (1'b0),          .CSB2  (1'b0),
+                .ADB0  (address_b[0]),  .ADB1  (address_b[1]),  .ADB2  (address_b[2]),
+                .ADB3  (address_b[3]),  .ADB4  (address_b[4]),  .ADB5  (address_b[5]),
+                .ADB6  (address_b[6]),  .ADB7  (address_b[7]),  .ADB8  (address_b[8]),
+                .ADB9  (address_b[9]),  .ADB10 (address_b[10]), .ADB11 (address_b[11]),
+                .ADB12 (address_b[12]), .ADB13 (address_b[13]),
+                .DIB0  (1'b0), .DIB1  (1'b0), .DIB2  (1'b0), .DIB3  (1'b0), .DIB4  (1'b0),
+                .DIB5  (1'b0), .DIB6  (1'b0), .DIB7  (1'b0), .DIB8  (1'b0), .DIB9  (1'b0),
+                .DIB10 (1'b0), .DIB11 (1'b0), .DIB12 (1'b0), .DIB13 (1'b0), .DIB14 (1'b0),
+                .DIB15 (1'b0), .DIB16 (1'b0), .DIB17 (1'b0),
+                .DOB0  (dout[0]),  .DOB1  (dout[1]),  .DOB2  (dout[2]),  .DOB3  (dout[3]),
+                .DOB4  (dout[4]),  .DOB5  (dout[5]),  .DOB6  (dout[6]),  .DOB7  (dout[7]),
+                .DOB8  (dout[8]),  .DOB9  (dout[9]),  .DOB10 (dout[10]), .DOB11 (dout[11]),
+                .DOB12 (dout[12]), .DOB13 (dout[13]), .DOB14 (dout[14]), .DOB15 (dout[15]),
+                .DOB16 (dout[16]), .DOB17 (dout[17])
+            );
+        end
+    endgenerate
+
+    assign read_data = data_out[WIDTH-1:0];
+endmodule
+`endif
 
 `default_nettype wire

@@ -147,7 +147,9 @@ clk_25m register and every arrival at a domain synchronizer is clocked. The
 request (clk_25m) reach the synchronizers through the same raw domain resets.
 The crossing resets of the camera capture, the Ethernet receiver and the list
 ports (X10 to X17) are each built from the two synchronized resets of their
-sides.
+sides. Each SDRAM write port holds its pixel side from a reset until its
+system side has drained the granted bursts and cleared the FIFOs (X51), and
+clears the pixel side of its FIFOs from the system side (X52).
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +288,20 @@ sides.
      - ``shell.list[<c>].port.sys_side_reset_sync``
      - system side of the list port
      - a < 8.00
+   * - X51
+     - sys_clk
+     - pix_clk
+     - reset synchronizer
+     - ``shell.write_port[<c>].port.user_side_reset_sync``
+     - pixel side of the write port, held until its FIFOs are cleared
+     - a < 11.20
+   * - X52
+     - sys_clk
+     - pix_clk
+     - reset synchronizer
+     - ``shell.write_port[<c>].port.user_clear_sync``
+     - pixel side of the write port FIFOs, cleared with the system side
+     - a < 11.20
 
 2.2 Camera Capture
 ------------------
@@ -440,7 +456,9 @@ The crossings of the register file and of the time base are listed below.
 ----------------
 
 Each SDRAM port crosses between its user clock and sys_clk through a request
-FIFO of 16 words and a data FIFO of 512 words.
+FIFO of 16 words and a data FIFO of 512 words. Both FIFOs of a write port are
+reset from the register ``clear_sys`` of its system side, directly there and
+through X52 on the pixel side.
 
 .. list-table::
    :header-rows: 1

@@ -179,7 +179,11 @@ synchronized not-ready flag. Each side of a crossing is held in reset by its
 own reset or by the synchronized reset of its peer, and neither side leaves
 reset until both are ready. A frame, burst, datagram or register access in
 flight across a crossing when either side resets is discarded whole and
-counted. What a reset of each domain does is listed below.
+counted. A write burst that the SDRAM arbiter has already granted is the one
+exception, because it is written whole (section 7.2). A side of a crossing
+takes no transfer in the first clock after its reset ends, since its full
+and empty flags are released by a register one clock later. What a reset of
+each domain does is listed below.
 
 ==========  ===================================================================
 Domain      Effect of a reset of this domain alone
@@ -566,6 +570,24 @@ the SDRAM as column = bits 8 to 0, bank = bits 10 to 9 and row = bits 22 to
 The arbiter serves camera writes first, then video reads, then the segmenter
 ports in round robin. It opens the bank of the next burst while the current
 burst transfers.
+
+A reset of the pixel domain resets both sides of each write port. A write
+burst that the arbiter granted before the reset is written to the SDRAM whole,
+with its own 16 words, after the reset has begun. Every other burst of which
+the port took at least one word, whether or not its request was taken, is
+discarded, and none of its words reaches the SDRAM. The bursts that reach the
+SDRAM are therefore whole and in the order of their requests. Once the granted
+words have been pulled, the port clears both of its FIFOs and adds the number
+of discarded bursts to its count, a 16-bit counter per channel that wraps at
+2^16 and is read as ``bursts_discarded``. A testbench can check the rule as
+follows: after each pixel reset, the count rises by the number of bursts with
+a word taken before the reset, less those of them that reached the SDRAM. The
+port takes no word and no request from the start of the reset until the clear
+is over.
+
+A reset of the system domain initializes the SDRAM again, so a burst in
+flight can be cut and no burst granted before the reset reaches the SDRAM.
+The reset clears the count, and the bursts that it drops are not counted.
 
 8 Units and Internal Interfaces
 ===============================

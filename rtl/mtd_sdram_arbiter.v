@@ -19,7 +19,6 @@ module mtd_sdram_arbiter #(
     input  wire [NUM_WRITE-1:0]    write_word_valid,
     input  wire [NUM_WRITE*32-1:0] write_word_data,
     output reg  [NUM_WRITE-1:0]    write_word_pop,
-    input  wire [NUM_WRITE-1:0]    write_port_reset,
 
     // read ports, sys side
     input  wire [NUM_READ-1:0]     read_request_valid,
@@ -165,39 +164,16 @@ module mtd_sdram_arbiter #(
         end
 
     // ========================================================================
-    // Bursts in flight
+    // Read bursts in flight
     // ========================================================================
-    // A burst granted before its port was reset is still executed by the
-    // controller. Its words are masked on a write and dropped on a read, so
-    // a port never sees data that belongs to the time before its reset.
-    wire [NUM_WRITE-1:0] write_stale;
-    wire [NUM_READ-1:0]  read_stale;
+    // A read burst granted before its port was reset is still executed by
+    // the controller, and its words are dropped, so a port never sees data
+    // that belongs to the time before its reset. A granted write burst is
+    // always written whole, because its port keeps the words until they are
+    // pulled.
+    wire [NUM_READ-1:0] read_stale;
 
     generate
-        for (g = 0; g < NUM_WRITE; g = g + 1) begin : write_flight
-            reg  [2:0] in_flight;
-            reg  [2:0] stale;
-            reg        stale_any;
-            wire       done = write_pull_select[g] && write_pull_last;
-            wire [2:0] next = in_flight + {2'b00, write_burst_pop[g]} - {2'b00, done};
-            wire [2:0] stale_next = write_port_reset[g]        ? next
-                                  : (done && stale != 3'd0)    ? stale - 1'b1
-                                  :                              stale;
-
-            always @(posedge clk or posedge reset)
-                if (reset) begin
-                    in_flight <= 3'd0;
-                    stale     <= 3'd0;
-                    stale_any <= 1'b0;
-                end else begin
-                    in_flight <= next;
-                    stale     <= stale_next;
-                    stale_any <= (stale_next != 3'd0);
-                end
-
-            assign write_stale[g] = stale_any;
-        end
-
         for (g = 0; g < NUM_READ; g = g + 1) begin : read_flight
             reg  [2:0] in_flight;
             reg  [2:0] stale;
@@ -223,10 +199,10 @@ module mtd_sdram_arbiter #(
     // ========================================================================
     // Write data
     // ========================================================================
-    // The 16 words of a burst that is not stale are in the FIFO from its
-    // grant on, so the pop does not wait for the FIFO flag. The head words
-    // leave the block RAMs straight into registers and are selected one
-    // cycle after the pull, so no logic follows the RAM outputs.
+    // The 16 words of a granted burst are in the FIFO from its grant on, so
+    // the pop does not wait for the FIFO flag. The head words leave the
+    // block RAMs straight into registers and are selected one cycle after
+    // the pull, so no logic follows the RAM outputs.
     reg  [NUM_WRITE*32-1:0] write_word_held;
     reg  [NUM_WRITE-1:0]    write_select_held;
     reg                     write_mask_held;
@@ -234,8 +210,7 @@ module mtd_sdram_arbiter #(
     wire [NUM_WRITE-1:0]    write_select = write_pull_select;
 
     always @(*)
-        for (i = 0; i < NUM_WRITE; i = i + 1)
-            write_word_pop[i] = write_select[i] && !write_port_reset[i] && !write_stale[i];
+        write_word_pop = write_select;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -245,7 +220,7 @@ module mtd_sdram_arbiter #(
         end else begin
             write_word_held   <= write_word_data;
             write_select_held <= write_select;
-            write_mask_held   <= !(|(write_select & write_word_valid & ~write_port_reset & ~write_stale));
+            write_mask_held   <= !(|(write_select & write_word_valid));
         end
 
     always @(*) begin
@@ -267,6 +242,8 @@ module mtd_sdram_arbiter #(
             read_data      <= ctrl_read_data;
             read_data_push <= {NUM_READ{read_valid}} & read_hit & ~read_stale & ~read_port_reset;
         end
+
+    wire unused = &{1'b0, write_pull_last};
 
 endmodule
 

@@ -25,7 +25,7 @@ module mtd_sdram_read_port #(
     input  wire        sys_request_pop,
     input  wire        sys_data_push,
     input  wire [31:0] sys_data,
-    output wire        sys_port_reset
+    output reg         sys_port_reset
 );
 
     localparam LEVEL_BITS = DATA_DEPTH_LOG2 + 1;
@@ -37,6 +37,7 @@ module mtd_sdram_read_port #(
     // ========================================================================
     // Outstanding words are requested and not yet delivered, so the read
     // FIFO can never hold more than that and read data is never refused.
+    // The request FIFO refuses requests while the port is in reset.
     wire                  request_full;
     wire                  data_empty;
     wire [31:0]           data_head;
@@ -45,7 +46,7 @@ module mtd_sdram_read_port #(
     wire request_take = request_valid && request_ready;
     wire deliver      = !data_empty;
 
-    assign request_ready = !request_full && !user_reset && (outstanding <= CREDIT_TOP);
+    assign request_ready = !request_full && (outstanding <= CREDIT_TOP);
 
     always @(posedge user_clk or posedge user_reset)
         if (user_reset) begin
@@ -105,13 +106,17 @@ module mtd_sdram_read_port #(
     // ========================================================================
     // Sys side
     // ========================================================================
+    // The arbiter sees the port reset from a register, which keeps the
+    // reset net out of its read data logic. The flag asserts with the reset
+    // and holds one clock beyond it.
     always @(posedge sys_clk or posedge sys_reset)
-        if (sys_reset)
+        if (sys_reset) begin
             sys_request_valid <= 1'b0;
-        else
+            sys_port_reset    <= 1'b1;
+        end else begin
             sys_request_valid <= !request_empty && !sys_request_pop;
-
-    assign sys_port_reset = sys_reset;
+            sys_port_reset    <= 1'b0;
+        end
 
 endmodule
 

@@ -21,17 +21,98 @@ module mtd_sdram_write_port #(
     // sys side
     input  wire        sys_clk,
     input  wire        sys_reset,
+    input  wire        sys_memory_reset,
     output reg         sys_burst_valid,
     output wire [18:0] sys_burst_address,
     input  wire        sys_burst_pop,
     output wire        sys_word_valid,
     output wire [31:0] sys_word_data,
     input  wire        sys_word_pop,
-    output wire        sys_port_reset
+    output reg  [15:0] sys_bursts_discarded
 );
 
     localparam LEVEL_BITS = DATA_DEPTH_LOG2 + 1;
     localparam [LEVEL_BITS-1:0] BURST_WORDS = 16;
+
+    // ========================================================================
+    // Crossing reset
+    // ========================================================================
+    // A reset of either side first drains the bursts that the arbiter has
+    // already granted, so every granted burst reaches the SDRAM whole. The
+    // sys side then clears both FIFOs together and counts the bursts that
+    // were still in them. The user side refuses transfers from the start of
+    // the reset until the clear is over, so nothing it takes is lost to the
+    // clear. A reset of the SDRAM (sys_memory_reset) drops the granted
+    // bursts too, and its clear is not counted.
+    localparam [3:0] SETTLE_LAST = 4'd3;
+    localparam [3:0] CLEAR_FIRST = 4'd4;
+    localparam [3:0] CLEAR_LAST  = 4'd7;
+    localparam [3:0] OPEN        = 4'd9;
+
+    reg  [LEVEL_BITS-1:0] words_owed;
+    reg  [3:0]            phase;
+    reg                   clear_sys;
+    reg                   hold_sys;
+    reg                   open_sys;
+    reg                   memory_was_reset;
+    wire [LEVEL_BITS-1:0] data_level;
+
+    wire       drained    = (words_owed == {LEVEL_BITS{1'b0}}) && !sys_burst_pop;
+    wire [3:0] phase_next = (phase == OPEN)                   ? OPEN
+                          : (phase <= SETTLE_LAST && !drained) ? 4'd0
+                          :                                      phase + 4'd1;
+    wire       clear_next = (phase_next >= CLEAR_FIRST) && (phase_next <= CLEAR_LAST);
+    wire       clear_new  = (phase == SETTLE_LAST) && drained;
+
+    // started bursts in the FIFO, rounding up
+    // The count is registered every clock and taken at the start of the
+    // clear, when the FIFOs have been still for four clocks.
+    wire [LEVEL_BITS-1:0] level_round  = data_level + (BURST_WORDS - 1'b1);
+    wire                  unused_round = &{1'b0, level_round[3:0]};
+    reg  [LEVEL_BITS-5:0] bursts_left;
+
+    always @(posedge sys_clk)
+        bursts_left <= level_round[LEVEL_BITS-1:4];
+
+    always @(posedge sys_clk or posedge sys_reset)
+        if (sys_reset) begin
+            phase    <= 4'd0;
+            hold_sys <= 1'b1;
+            open_sys <= 1'b0;
+        end else begin
+            phase    <= phase_next;
+            hold_sys <= (phase_next != OPEN);
+            open_sys <= (phase_next == OPEN);
+        end
+
+    always @(posedge sys_clk or posedge sys_memory_reset)
+        if (sys_memory_reset) begin
+            clear_sys            <= 1'b1;
+            memory_was_reset     <= 1'b1;
+            sys_bursts_discarded <= 16'd0;
+        end else begin
+            clear_sys <= clear_next;
+            if (clear_new && !memory_was_reset)
+                sys_bursts_discarded <= sys_bursts_discarded
+                                      + {{(16-LEVEL_BITS+4){1'b0}}, bursts_left};
+            if (clear_new || phase == OPEN)
+                memory_was_reset <= 1'b0;
+        end
+
+    wire user_side_reset;
+    wire user_clear;
+
+    mtd_reset_sync user_side_reset_sync (
+        .clk         (user_clk),
+        .async_reset (user_reset || hold_sys),
+        .reset       (user_side_reset)
+    );
+
+    mtd_reset_sync user_clear_sync (
+        .clk         (user_clk),
+        .async_reset (clear_sys),
+        .reset       (user_clear)
+    );
 
     // ========================================================================
     // User side
@@ -41,26 +122,29 @@ module mtd_sdram_write_port #(
     wire                  data_full;
     wire                  request_full;
     reg  [LEVEL_BITS-1:0] words_pending;
+    reg                   user_open;
 
     wire word_take  = word_valid && word_ready;
     wire burst_take = burst_valid && burst_ready;
 
-    assign word_ready  = !data_full;
-    assign burst_ready = !request_full && !user_reset && (words_pending >= BURST_WORDS);
+    assign word_ready  = user_open && !data_full;
+    assign burst_ready = user_open && !request_full && (words_pending >= BURST_WORDS);
 
-    always @(posedge user_clk or posedge user_reset)
-        if (user_reset)
+    always @(posedge user_clk or posedge user_side_reset)
+        if (user_side_reset) begin
+            user_open     <= 1'b0;
             words_pending <= {LEVEL_BITS{1'b0}};
-        else
+        end else begin
+            user_open     <= 1'b1;
             words_pending <= words_pending + {{(LEVEL_BITS-1){1'b0}}, word_take}
                                            - (burst_take ? BURST_WORDS : {LEVEL_BITS{1'b0}});
+        end
 
     // ========================================================================
     // Crossings
     // ========================================================================
-    wire                  data_empty;
-    wire [LEVEL_BITS-1:0] data_level;
-    wire                  request_empty;
+    wire data_empty;
+    wire request_empty;
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_async_fifo #(
@@ -68,13 +152,13 @@ module mtd_sdram_write_port #(
         .DEPTH_LOG2 (DATA_DEPTH_LOG2)
     ) data_fifo (
         .write_clk    (user_clk),
-        .write_reset  (user_reset),
+        .write_reset  (user_clear),
         .write_enable (word_take),
         .write_data   (word_data),
         .write_full   (data_full),
         .write_level  (),
         .read_clk     (sys_clk),
-        .read_reset   (sys_reset),
+        .read_reset   (clear_sys),
         .read_enable  (sys_word_pop),
         .read_data    (sys_word_data),
         .read_empty   (data_empty),
@@ -86,13 +170,13 @@ module mtd_sdram_write_port #(
         .DEPTH_LOG2 (REQUEST_DEPTH_LOG2)
     ) request_fifo (
         .write_clk    (user_clk),
-        .write_reset  (user_reset),
+        .write_reset  (user_clear),
         .write_enable (burst_take),
         .write_data   (burst_address),
         .write_full   (request_full),
         .write_level  (),
         .read_clk     (sys_clk),
-        .read_reset   (sys_reset),
+        .read_reset   (clear_sys),
         .read_enable  (sys_burst_pop),
         .read_data    (sys_burst_address),
         .read_empty   (request_empty),
@@ -108,21 +192,34 @@ module mtd_sdram_write_port #(
     // only words of a granted burst, which are in the FIFO from the grant
     // on. The valid flag is registered and drops for the cycle after a pop,
     // so the arbiter never sees a popped request twice.
-    reg  [LEVEL_BITS-1:0] words_owed;
+    //
+    // The words beyond those owed are registered, which keeps the level
+    // arithmetic out of the valid flag. A pop changes them only after two
+    // clocks, so the flag stays low for the two clocks after a pop.
+    reg  [LEVEL_BITS-1:0] words_spare;
+    reg                   popped;
+
+    always @(posedge sys_clk or posedge sys_memory_reset)
+        if (sys_memory_reset)
+            words_owed <= {LEVEL_BITS{1'b0}};
+        else
+            words_owed <= words_owed + (sys_burst_pop ? BURST_WORDS : {LEVEL_BITS{1'b0}})
+                                     - {{(LEVEL_BITS-1){1'b0}}, sys_word_pop};
+
+    always @(posedge sys_clk)
+        words_spare <= data_level - words_owed;
 
     always @(posedge sys_clk or posedge sys_reset)
         if (sys_reset) begin
-            words_owed      <= {LEVEL_BITS{1'b0}};
+            popped          <= 1'b0;
             sys_burst_valid <= 1'b0;
         end else begin
-            words_owed <= words_owed + (sys_burst_pop ? BURST_WORDS : {LEVEL_BITS{1'b0}})
-                                     - {{(LEVEL_BITS-1){1'b0}}, sys_word_pop};
-            sys_burst_valid <= !request_empty && !sys_burst_pop
-                            && ({1'b0, data_level} >= {1'b0, words_owed} + {1'b0, BURST_WORDS});
+            popped          <= sys_burst_pop;
+            sys_burst_valid <= open_sys && !request_empty && !sys_burst_pop && !popped
+                            && (words_spare >= BURST_WORDS);
         end
 
     assign sys_word_valid = !data_empty;
-    assign sys_port_reset = sys_reset;
 
 endmodule
 

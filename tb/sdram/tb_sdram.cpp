@@ -57,6 +57,9 @@ struct WritePort {
     uint64_t               bursts_written = 0;
     uint64_t               blocked_cycles = 0;
     double                 tokens = 0.0;
+    uint64_t               discard_expected = 0;
+    uint64_t               discarded_total  = 0;
+    uint64_t               orphans_written  = 0;
 };
 
 struct ReadRequest {
@@ -93,6 +96,7 @@ struct PinBurst {
     int            beat   = 0;
     int            port   = -1;
     bool           orphan = false;
+    bool           cut_allowed = false;
     int            half   = 0;
     uint32_t       expected[8];
     RequestPointer request;
@@ -144,6 +148,7 @@ private:
     void       read_transfer(int port, bool request_ready, bool reset_before);
     void       deliver(int port, uint32_t word);
     void       port_reset(int port_kind_mask);
+    void       check_discards(const char *when);
     bool       avoid(uint32_t address) const;
 
     // ---- phases
@@ -204,6 +209,7 @@ private:
     };
     Probe write_probe_, read_probe_, video_probe_;
     uint64_t ready_in_reset_ = 0;
+    bool     discard_seen_   = false;
 
     uint64_t sim_errors_seen_ = 0;
     uint32_t model_errors_    = 0;
@@ -263,12 +269,15 @@ void Bench::step()
         dut_->raw_pix = raw_pix_;
         dut_->raw_vid = raw_vid_;
     }
+    bool sys_was_reset = dut_->reset_sys;
     bool pix_was_reset = dut_->reset_pix;
     bool vid_was_reset = dut_->reset_vid;
     dut_->eval();
 
     // a reset asserts asynchronously, so the ports forget their queues now
     int kinds = 0;
+    if (dut_->reset_sys && !sys_was_reset)
+        kinds |= 1;
     if (dut_->reset_pix && !pix_was_reset)
         kinds |= 2;
     if (dut_->reset_vid && !vid_was_reset)
@@ -330,17 +339,30 @@ void Bench::drive()
 // What a port had accepted before its reset may still reach the pins if the
 // arbiter had granted it, so it becomes an orphan. New traffic keeps away
 // from orphan addresses until the port shows new traffic at the pins.
+//
+// Write bursts follow the rule of the port protocol: a burst granted before a
+// pixel reset reaches the pins whole and in order, and every other burst of
+// which the port took a word is discarded and counted. A system reset
+// initializes the SDRAM again, may cut the burst at the pins, lets no
+// earlier burst reach the pins and clears the count.
 
 void Bench::port_reset(int kinds)
 {
-    // a write burst cut at the pins by the reset may end masked
-    if ((kinds & 2) && pin_.active && pin_.write)
-        pin_.orphan = true;
+    if ((kinds & 1) && pin_.active && pin_.write)
+        pin_.cut_allowed = true;
     if (kinds & 2) {
         for (int c = 0; c < 2; c++) {
             WritePort &w = write_[c];
+            uint64_t   started = 0;
+            for (WriteBurst &b : w.building)
+                started += b.pushed > 0;
+            w.discard_expected += w.accepted.size() + started;
             for (WriteBurst &b : w.accepted)
                 w.orphans.push_back(b);
+            if (kinds & 1) {
+                w.orphans.clear();
+                w.discard_expected = 0;
+            }
             w.accepted.clear();
             w.building.clear();
             w.word_valid  = false;
@@ -364,6 +386,19 @@ void Bench::port_reset(int kinds)
         r.pin_index    = 0;
         r.credit_words = 0;
         r.valid        = false;
+    }
+}
+
+void Bench::check_discards(const char *when)
+{
+    for (int c = 0; c < 2; c++) {
+        WritePort &w        = write_[c];
+        uint32_t   counted  = (uint32_t)(dut_->bursts_discarded >> (16 * c)) & 0xFFFFu;
+        uint32_t   expected = (uint32_t)(w.discard_expected & 0xFFFFu);
+        if (counted != expected)
+            results_.fail("%s: write port %d counted %u discarded bursts, expected %u", when, c, counted, expected);
+        else
+            results_.pass();
     }
 }
 
@@ -736,12 +771,12 @@ void Bench::sdram_edge()
         if (pin_.beat == 8) {
             if (pin_.write && pin_.masked && pin_.unmasked) {
                 partial_bursts_++;
-                if (!pin_.orphan)
-                    results_.fail("write burst at %06x partly masked (%d of 8 beats) without a reset",
+                if (!pin_.cut_allowed)
+                    results_.fail("write burst at %06x partly masked (%d of 8 beats) without a system reset",
                                   pin_.start, pin_.masked);
             }
-            if (pin_.write && pin_.masked == 8 && !pin_.orphan)
-                results_.fail("write burst at %06x fully masked without a reset", pin_.start);
+            if (pin_.write && pin_.masked == 8 && !pin_.cut_allowed)
+                results_.fail("write burst at %06x fully masked without a system reset", pin_.start);
             if (pin_.request)
                 pin_.request->halves_known |= 1 << pin_.half;
             pin_.active = false;
@@ -802,6 +837,11 @@ void Bench::sdram_edge()
                     if (half == 1) {
                         w.orphans.pop_front();
                         orphan_bursts_++;
+                        w.orphans_written++;
+                        if (w.discard_expected > 0)
+                            w.discard_expected--;
+                        else
+                            results_.fail("write port %d: orphan burst %05x written after its count", c, burst);
                     }
                 } else if (!w.accepted.empty() && w.accepted.front().address == burst) {
                     owners++;
@@ -950,6 +990,12 @@ void Bench::phase_resets()
         run_until(now_ + 40000000ull);
 
         // the resets under test
+        check_discards(c.name);
+        results_.note("%s: discarded bursts counted %u + %u", c.name,
+                      (unsigned)(dut_->bursts_discarded & 0xFFFFu), (unsigned)(dut_->bursts_discarded >> 16));
+        if (!(c.kind & 1))
+            for (int p = 0; p < 2; p++)
+                discard_seen_ |= write_[p].discard_expected != 0;
         if (dut_->sdram_errors != errors_before)
             results_.note("%s: the SDRAM model flagged %u violations", c.name, dut_->sdram_errors - errors_before);
         if (c.kind & 1)
@@ -1065,6 +1111,8 @@ void Bench::final_checks()
     results_.check(refresh_gap_max_ <= REFRESH_GAP_MAX, "longest refresh interval %llu cycles",
                    (unsigned long long)refresh_gap_max_);
     results_.check(ready_in_reset_ == 0, "%llu transfers accepted in reset", (unsigned long long)ready_in_reset_);
+    check_discards("end of run");
+    results_.check(discard_seen_, "no pixel reset discarded a write burst, so the count was not exercised");
     results_.note("refreshes %llu, longest interval %llu cycles (limit %llu)", (unsigned long long)refreshes_,
                   (unsigned long long)refresh_gap_max_, (unsigned long long)REFRESH_GAP_MAX);
     results_.note("read words checked %llu, write bursts written %llu + %llu, orphan bursts at the pins %llu, "

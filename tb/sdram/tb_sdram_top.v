@@ -49,7 +49,8 @@ module tb_sdram_top (
     output wire         controller_ready,
     output wire [2:0]   read_overflow,
     output wire [1:0]   write_overflow,
-    output wire [31:0]  sdram_errors
+    output wire [31:0]  sdram_errors,
+    output wire [31:0]  bursts_discarded
 );
 
     // =======================================================================
@@ -75,7 +76,6 @@ module tb_sdram_top (
     wire [1:0]  sys_write_word_valid;
     wire [63:0] sys_write_word_data;
     wire [1:0]  sys_write_word_pop;
-    wire [1:0]  sys_write_port_reset;
 
     wire [2:0]  sys_read_request_valid;
     wire [56:0] sys_read_request_address;
@@ -88,23 +88,24 @@ module tb_sdram_top (
     generate
         for (c = 0; c < 2; c = c + 1) begin : write_port
             mtd_sdram_write_port port (
-                .user_clk          (pix_clk),
-                .user_reset        (reset_pix),
-                .word_valid        (write_word_valid[c]),
-                .word_ready        (write_word_ready[c]),
-                .word_data         (write_word_data[c*32 +: 32]),
-                .burst_valid       (write_burst_valid[c]),
-                .burst_ready       (write_burst_ready[c]),
-                .burst_address     (write_burst_address[c*19 +: 19]),
-                .sys_clk           (sys_clk),
-                .sys_reset         (reset_core_sys),
-                .sys_burst_valid   (sys_write_burst_valid[c]),
-                .sys_burst_address (sys_write_burst_address[c*19 +: 19]),
-                .sys_burst_pop     (sys_write_burst_pop[c]),
-                .sys_word_valid    (sys_write_word_valid[c]),
-                .sys_word_data     (sys_write_word_data[c*32 +: 32]),
-                .sys_word_pop      (sys_write_word_pop[c]),
-                .sys_port_reset    (sys_write_port_reset[c])
+                .user_clk             (pix_clk),
+                .user_reset           (reset_pix),
+                .word_valid           (write_word_valid[c]),
+                .word_ready           (write_word_ready[c]),
+                .word_data            (write_word_data[c*32 +: 32]),
+                .burst_valid          (write_burst_valid[c]),
+                .burst_ready          (write_burst_ready[c]),
+                .burst_address        (write_burst_address[c*19 +: 19]),
+                .sys_clk              (sys_clk),
+                .sys_reset            (reset_core_sys),
+                .sys_memory_reset     (reset_sys),
+                .sys_burst_valid      (sys_write_burst_valid[c]),
+                .sys_burst_address    (sys_write_burst_address[c*19 +: 19]),
+                .sys_burst_pop        (sys_write_burst_pop[c]),
+                .sys_word_valid       (sys_write_word_valid[c]),
+                .sys_word_data        (sys_write_word_data[c*32 +: 32]),
+                .sys_word_pop         (sys_write_word_pop[c]),
+                .sys_bursts_discarded (bursts_discarded[c*16 +: 16])
             );
 
             // A push in the clock that a port reset asserts meets a FIFO that
@@ -193,7 +194,6 @@ module tb_sdram_top (
         .write_word_valid     (sys_write_word_valid),
         .write_word_data      (sys_write_word_data),
         .write_word_pop       (sys_write_word_pop),
-        .write_port_reset     (sys_write_port_reset),
         .read_request_valid   (sys_read_request_valid),
         .read_request_address (sys_read_request_address),
         .read_request_pop     (sys_read_request_pop),

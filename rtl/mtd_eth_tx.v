@@ -93,14 +93,39 @@ module mtd_eth_tx (
     // A source keeps valid high from the first word of a payload to the
     // last. Valid dropping earlier aborts the payload, which clears a
     // source that was reset halfway.
+    //
+    // The next datagram is chosen every clock into a register, and IDLE
+    // starts the one chosen a clock earlier. Sources that become ready in
+    // that clock wait for the next choice. A chosen source that has since
+    // dropped valid is aborted in LOAD as before, and a chosen ARP reply
+    // starts only while arp_valid is still high.
     wire pick_list0 = list_valid[0] && (!list_turn || !list_valid[1]);
     wire pick_list1 = list_valid[1] && ( list_turn || !list_valid[0]);
-    wire pick_any   = reply_valid || status_valid || pick_list0 || pick_list1;
+    wire pick_any   = arp_valid || reply_valid || status_valid || pick_list0 || pick_list1;
 
-    wire loading = (state == LOAD);
+    reg       next_valid;
+    reg [2:0] next_source;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            next_valid  <= 1'b0;
+            next_source <= SOURCE_ARP;
+        end else begin
+            next_valid  <= pick_any;
+            next_source <= arp_valid    ? SOURCE_ARP
+                         : reply_valid  ? SOURCE_REPLY
+                         : status_valid ? SOURCE_STATUS
+                         : pick_list0   ? SOURCE_LIST0
+                         :                SOURCE_LIST1;
+        end
+
+    wire idle       = (state == IDLE);
+    wire next_arp   = next_valid && (next_source == SOURCE_ARP);
+    wire next_reply = (next_source == SOURCE_REPLY);
+    wire loading    = (state == LOAD);
 
     // ready
-    assign arp_ready     = (state == IDLE) && arp_valid && !reset;
+    assign arp_ready     = idle && next_arp && arp_valid;
     assign reply_ready   = loading && (source == SOURCE_REPLY);
     assign status_ready  = loading && (source == SOURCE_STATUS);
     assign list_ready[0] = loading && (source == SOURCE_LIST0);
@@ -147,9 +172,9 @@ module mtd_eth_tx (
     // checksum are filled in once the payload length is known.
 
     // destination
-    wire [47:0] target_mac  = reply_valid ? reply_mac  : host_mac;
-    wire [31:0] target_ip   = reply_valid ? reply_ip   : host_ip;
-    wire [15:0] target_port = reply_valid ? reply_port : host_port;
+    wire [47:0] target_mac  = next_reply ? reply_mac  : host_mac;
+    wire [31:0] target_ip   = next_reply ? reply_ip   : host_ip;
+    wire [15:0] target_port = next_reply ? reply_port : host_port;
 
     wire [335:0] udp_header = {
         target_mac, local_mac, 16'h0800,
@@ -251,24 +276,20 @@ module mtd_eth_tx (
                     word_count <= 8'd0;
                     count      <= 6'd0;
                     read_index <= 8'd0;
-                    if (arp_valid) begin
-                        source <= SOURCE_ARP;
-                        header <= arp_header;
-                        state  <= PREAMBLE;
-                    end else if (pick_any) begin
-                        header <= udp_header;
-                        state  <= LOAD;
-                        if (reply_valid)
-                            source <= SOURCE_REPLY;
-                        else if (status_valid)
-                            source <= SOURCE_STATUS;
-                        else if (pick_list0) begin
-                            source    <= SOURCE_LIST0;
-                            list_turn <= 1'b1;
-                        end else begin
-                            source    <= SOURCE_LIST1;
-                            list_turn <= 1'b0;
+                    if (next_arp) begin
+                        if (arp_valid) begin
+                            source <= SOURCE_ARP;
+                            header <= arp_header;
+                            state  <= PREAMBLE;
                         end
+                    end else if (next_valid) begin
+                        header <= udp_header;
+                        source <= next_source;
+                        state  <= LOAD;
+                        if (next_source == SOURCE_LIST0)
+                            list_turn <= 1'b1;
+                        else if (next_source == SOURCE_LIST1)
+                            list_turn <= 1'b0;
                     end
                 end
 

@@ -91,11 +91,13 @@ module mtd_list_port (
     wire        store      = take && ((pix_state == STORE) || (starting && room));
     wire        cut        = (pix_state == STORE) && (pix_words == MAX_WORDS - 8'd1);
     wire        store_last = list_last || cut;
+    reg         pix_open;
 
-    assign list_ready = !pix_side_reset && (discarding || !fifo_full);
+    assign list_ready = pix_open && (discarding || !fifo_full);
 
     always @(posedge pix_clk or posedge pix_side_reset)
         if (pix_side_reset) begin
+            pix_open       <= 1'b0;
             pix_state      <= RESYNC;
             pix_words      <= 8'd0;
             accepted       <= 4'd0;
@@ -105,6 +107,8 @@ module mtd_list_port (
             dropped_gray   <= 4'd0;
             complete_delay <= 3'd0;
         end else begin
+            pix_open <= 1'b1;
+
             // whole payload count
             // The count moves three clocks after the last word, so the sys
             // side sees the FIFO pointer before the count.
@@ -156,8 +160,9 @@ module mtd_list_port (
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_async_fifo #(
-        .WIDTH      (33),
-        .DEPTH_LOG2 (DEPTH_LOG2)
+        .WIDTH           (33),
+        .DEPTH_LOG2      (DEPTH_LOG2),
+        .OUTPUT_REGISTER (1)
     ) fifo (
         .write_clk    (pix_clk),
         .write_reset  (pix_side_reset),
@@ -198,11 +203,11 @@ module mtd_list_port (
     // ========================================================================
     // Sys side
     // ========================================================================
-    // The FIFO output is registered as it leaves the block RAM and then
-    // queued. A word is popped only while a whole payload is in the FIFO and
+    // The FIFO output passes the output register of the block RAM and is
+    // then queued. A word is popped only while a whole payload is in the FIFO and
     // the queue has room for it and for the word in flight, which keeps
     // valid high from the first word of a payload to its last.
-    reg  [32:0] popped_word;
+    wire [32:0] popped_word = fifo_data;
     reg         popped;
     reg  [32:0] queue0;
     reg  [32:0] queue1;
@@ -230,10 +235,6 @@ module mtd_list_port (
     wire       handed      = payload_valid && payload_ready;
     wire       handed_last = handed && payload_last;
     wire [1:0] remaining   = queue_count - {1'b0, handed};
-
-    // block RAM output register
-    always @(posedge sys_clk)
-        popped_word <= fifo_data;
 
     // whole payload available
     always @(posedge sys_clk or posedge sys_side_reset)

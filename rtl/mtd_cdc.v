@@ -184,9 +184,10 @@ endmodule
 // that the reset sets, so no reset net reaches the pointer arithmetic or the
 // RAM address, and a side accepts no transfer in the first clock after its
 // reset. Each flag is computed a clock ahead for both outcomes of the
-// transfer in progress, from the pointer of the far side as registered in
-// the clock before, so it trails that pointer by one more clock, which only
-// makes it conservative.
+// transfer in progress. The compare is made on gray codes, the synchronized
+// far pointer against the own pointer and its successor held in gray, so the
+// flags equal those of a compare of the converted pointers and no gray
+// decode lies in their path.
 
 module mtd_async_fifo #(
     parameter WIDTH           = 32,
@@ -207,10 +208,15 @@ module mtd_async_fifo #(
     output wire                  read_empty,
     output wire [DEPTH_LOG2:0]   read_level
 );
+    localparam [DEPTH_LOG2:0] WRAP_GRAY = {2'b11, {(DEPTH_LOG2-1){1'b0}}};
+    localparam [DEPTH_LOG2:0] ONE_GRAY  = 1;
+
     reg  [DEPTH_LOG2:0]   write_binary;
     reg  [DEPTH_LOG2:0]   write_gray;
+    reg  [DEPTH_LOG2:0]   write_gray_after;
     reg  [DEPTH_LOG2:0]   read_binary;
     reg  [DEPTH_LOG2:0]   read_gray;
+    reg  [DEPTH_LOG2:0]   read_gray_after;
     reg                   full;
     reg                   empty;
     wire [DEPTH_LOG2:0]   read_gray_w;
@@ -225,17 +231,20 @@ module mtd_async_fifo #(
         end
     endfunction
 
+    function [DEPTH_LOG2:0] to_gray(input [DEPTH_LOG2:0] binary);
+        to_gray = binary ^ (binary >> 1);
+    endfunction
+
     // write side
-    wire [DEPTH_LOG2:0] write_next  = write_binary + 1'b1;
+    // Full is the write pointer one lap ahead of the read pointer, which in
+    // gray code differs in the two top bits.
+    wire [DEPTH_LOG2:0] write_next   = write_binary + 1'b1;
     reg  [DEPTH_LOG2:0] read_seen_w;
 
-    // The converted pointer is registered, which keeps the gray decode out
-    // of the path into the RAM enables. The flag is then one clock late,
-    // which only makes it conservative.
-    wire [DEPTH_LOG2:0] read_wrapped = {~read_seen_w[DEPTH_LOG2], read_seen_w[DEPTH_LOG2-1:0]};
+    wire [DEPTH_LOG2:0] read_wrapped = read_gray_w ^ WRAP_GRAY;
     wire                write_take   = write_enable && !full;
-    wire                full_if_take = (write_next == read_wrapped);
-    wire                full_if_hold = (write_binary == read_wrapped);
+    wire                full_if_take = (write_gray_after == read_wrapped);
+    wire                full_if_hold = (write_gray == read_wrapped);
 
     always @(posedge write_clk or posedge write_reset)
         if (write_reset) begin
@@ -251,11 +260,13 @@ module mtd_async_fifo #(
 
     always @(posedge write_clk or posedge write_reset)
         if (write_reset) begin
-            write_binary <= 0;
-            write_gray   <= 0;
+            write_binary     <= 0;
+            write_gray       <= 0;
+            write_gray_after <= ONE_GRAY;
         end else if (write_take) begin
-            write_binary <= write_next;
-            write_gray   <= write_next ^ (write_next >> 1);
+            write_binary     <= write_next;
+            write_gray       <= to_gray(write_next);
+            write_gray_after <= to_gray(write_next + 1'b1);
         end
 
     mtd_sync #(.WIDTH(DEPTH_LOG2 + 1)) sync_read_pointer (
@@ -271,8 +282,8 @@ module mtd_async_fifo #(
 
     wire                read_take     = read_enable && !empty;
     wire [DEPTH_LOG2:0] read_address  = read_take ? read_next : read_binary;
-    wire                empty_if_take = (write_seen_r == read_next);
-    wire                empty_if_hold = (write_seen_r == read_binary);
+    wire                empty_if_take = (write_gray_r == read_gray_after);
+    wire                empty_if_hold = (write_gray_r == read_gray);
 
     always @(posedge read_clk or posedge read_reset)
         if (read_reset) begin
@@ -290,11 +301,13 @@ module mtd_async_fifo #(
 
     always @(posedge read_clk or posedge read_reset)
         if (read_reset) begin
-            read_binary <= 0;
-            read_gray   <= 0;
+            read_binary     <= 0;
+            read_gray       <= 0;
+            read_gray_after <= ONE_GRAY;
         end else if (read_take) begin
-            read_binary <= read_next;
-            read_gray   <= read_next ^ (read_next >> 1);
+            read_binary     <= read_next;
+            read_gray       <= to_gray(read_next);
+            read_gray_after <= to_gray(read_next + 1'b1);
         end
 
     mtd_sync #(.WIDTH(DEPTH_LOG2 + 1)) sync_write_pointer (
@@ -325,7 +338,7 @@ module mtd_async_fifo #(
             assign read_data = read_word;
 `ifdef SYNTHESIS
         end else if (DEPTH_LOG2 == 10) begin : block
-            mtd_fifo_block_ram #(.WIDTH(WIDTH)) ram (
+            mtd_block_ram_outreg #(.WIDTH(WIDTH)) ram (
                 .write_clk     (write_clk),
                 .write_enable  (write_take),
                 .write_address (write_binary[9:0]),
@@ -347,16 +360,17 @@ module mtd_async_fifo #(
 endmodule
 
 // ===========================================================================
-// FIFO block RAM with output register
+// Block RAM with output register
 // ===========================================================================
 // Yosys maps a registered read to a DP16KD without its output register. A
-// FIFO of 1,024 words with OUTPUT_REGISTER therefore takes DP16KD cells in
-// the 18-bit mode with REGMODE_B set to OUTREG, which takes the block RAM
-// clock-to-output time off the path that follows. The DP16KD model is not
-// part of the simulations, which use the inferred memory of the FIFO.
+// memory that needs the output register, such as a FIFO of 1,024 words with
+// OUTPUT_REGISTER, therefore takes DP16KD cells in the 18-bit mode with
+// REGMODE_B set to OUTREG, which takes the block RAM clock-to-output time
+// off the path that follows. The simulations use the inferred memories of
+// the users instead, because the DP16KD has no model here.
 
 `ifdef SYNTHESIS
-module mtd_fifo_block_ram #(
+module mtd_block_ram_outreg #(
     parameter WIDTH = 33
 ) (
     input  wire             write_clk,

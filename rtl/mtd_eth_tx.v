@@ -81,6 +81,7 @@ module mtd_eth_tx (
     reg  [335:0] header;
     reg  [15:0]  identification;
     reg  [7:0]   word_count;
+    reg  [7:0]   word_last;
     reg  [5:0]   count;
     reg  [1:0]   lane;
     reg  [7:0]   word_index;
@@ -225,24 +226,40 @@ module mtd_eth_tx (
     // is cut instead of stalling its source. A read and a write of the same
     // word meet only at word 0 while a payload loads, and that word is read
     // again before it is sent.
+    wire [31:0] buffer_held;
+
+    wire take  = loading && source_valid;
+    wire store = take && word_count != MAX_WORDS;
+
+    // The block RAM output goes through its output register, because its
+    // clock-to-output time leaves no room for routing at 166 MHz.
+`ifdef SYNTHESIS
+    mtd_block_ram_outreg #(.WIDTH(32)) buffer (
+        .write_clk     (clk),
+        .write_enable  (store),
+        .write_address ({2'b00, word_count}),
+        .write_data    (source_data),
+        .read_clk      (clk),
+        .read_address  ({2'b00, read_index}),
+        .read_data     (buffer_held)
+    );
+`else
     (* no_rw_check *)
     reg  [31:0] buffer [0:255];
     reg  [31:0] buffer_word;
-    reg  [31:0] buffer_held;
+    reg  [31:0] buffer_output;
 
-    wire take = loading && source_valid;
-
-    // write
     always @(posedge clk)
-        if (take && word_count != MAX_WORDS)
+        if (store)
             buffer[word_count] <= source_data;
 
-    // The block RAM output goes straight into a register, because its
-    // clock-to-output time leaves no room for logic at 166 MHz.
     always @(posedge clk) begin
-        buffer_word <= buffer[read_index];
-        buffer_held <= buffer_word;
+        buffer_word   <= buffer[read_index];
+        buffer_output <= buffer_word;
     end
+
+    assign buffer_held = buffer_output;
+`endif
 
     // ========================================================================
     // Frame sequencer
@@ -259,6 +276,7 @@ module mtd_eth_tx (
             header         <= 336'd0;
             identification <= 16'd0;
             word_count     <= 8'd0;
+            word_last      <= 8'd0;
             count          <= 6'd0;
             lane           <= 2'd0;
             word_index     <= 8'd0;
@@ -308,6 +326,7 @@ module mtd_eth_tx (
                     header[207:192] <= ip_length;
                     header[191:176] <= identification;
                     header[31:16]   <= udp_length;
+                    word_last       <= word_count - 8'd1;
                     identification  <= identification + 16'd1;
                     state           <= CHECKSUM;
                 end
@@ -358,7 +377,7 @@ module mtd_eth_tx (
                         read_index   <= read_index + 8'd1;
                         word_index   <= word_index + 8'd1;
                         // pad to 60 bytes
-                        if (word_index == word_count - 8'd1) begin
+                        if (word_index == word_last) begin
                             if (count < MINIMUM_LAST)
                                 state <= PAD;
                             else begin

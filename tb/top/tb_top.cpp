@@ -938,14 +938,16 @@ void Bench::step()
             results_.fail("simulation error");
     }
 
-    watch_resets();
     bool pix = dut_->pix_clk, fit = dut_->fit_clk, txc = dut_->eth_txc;
     // The probe registers start with random values, so their first
-    // clocks after power-up are not taken.
+    // clocks after power-up are not taken. A reset that asserts at the
+    // instant of a clock edge comes after the probes of that edge, which
+    // hold values from before it, so the probes are taken first.
     if (pix && !last_pix_ && now_ > 4 * US)
         pix_edge();
     if (fit && !last_fit_ && now_ > 4 * US)
         fit_edge();
+    watch_resets();
     if (txc != last_txc_)
         tx_sample(txc);
     last_pix_ = pix;

@@ -572,18 +572,17 @@ ports in round robin. It opens the bank of the next burst while the current
 burst transfers.
 
 A reset of the pixel domain resets both sides of each write port. A write
-burst that the arbiter granted before the reset is written to the SDRAM whole,
-with its own 16 words, after the reset has begun. Every other burst of which
+burst that the arbiter granted before the reset is still written to the SDRAM
+whole, with its own 16 words. Every other burst of which
 the port took at least one word, whether or not its request was taken, is
 discarded, and none of its words reaches the SDRAM. The bursts that reach the
 SDRAM are therefore whole and in the order of their requests. Once the granted
 words have been pulled, the port clears both of its FIFOs and adds the number
 of discarded bursts to its count, a 16-bit counter per channel that wraps at
-2^16 and is read as ``bursts_discarded``. A testbench can check the rule as
-follows: after each pixel reset, the count rises by the number of bursts with
-a word taken before the reset, less those of them that reached the SDRAM. The
-port takes no word and no request from the start of the reset until the clear
-is over.
+2^16 and is read as ``bursts_discarded``. After each pixel reset the count
+therefore rises by the number of bursts with a word taken before the reset,
+less those of them that reached the SDRAM. The port takes no word and no
+request from the start of the reset until the clear is over.
 
 A reset of the system domain initializes the SDRAM again, so a burst in
 flight can be cut and no burst granted before the reset reaches the SDRAM.

@@ -43,7 +43,8 @@ module mtd_sdram_write_port #(
     // were still in them. The user side refuses transfers from the start of
     // the reset until the clear is over, so nothing it takes is lost to the
     // clear. A reset of the SDRAM (sys_memory_reset) drops the granted
-    // bursts too, and its clear is not counted.
+    // bursts too, and its clear is not counted. As at every crossing, both
+    // sides must be reset from the OR of the raw resets of both domains.
     localparam [3:0] SETTLE_LAST = 4'd3;
     localparam [3:0] CLEAR_FIRST = 4'd4;
     localparam [3:0] CLEAR_LAST  = 4'd7;

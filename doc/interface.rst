@@ -170,7 +170,8 @@ Address  Name                Access  Reset         Description
 0x0004   version             RO      see text      variant (31:24, 0x41 or 0x42), channels (23:16),
                                                    version (15:0)
 0x0008   control             RW      0x00000007    bit 0 detection datagrams on, bit 1 status
-                                                   datagrams on, bit 2 video out on
+                                                   datagrams on, bit 2 video out on, taken at
+                                                   the next video start of frame
 0x000C   domain_reset        RW      0x00000000    bits 0 cam0, 1 cam1, 2 pix, 3 fit,
                                                    4 eth_rx and 5 vid hold that domain in
                                                    reset until the next write of the register
@@ -192,8 +193,9 @@ Address  Name                Access  Reset         Description
 0x0038   events              W1C     0             bit 0 detection datagram dropped, bit 1 bad
                                                    register request, bit 2 register time-out
 0x003C   video_channel       RW      0             bit 0 channel shown by video out in variant B,
-                                                   taken at the next video start of frame;
-                                                   variant A shows channel 0 and ignores it
+                                                   taken at the next video start of frame
+                                                   (specification section 11.3). Variant A
+                                                   shows channel 0 and ignores it.
 0x0040   mdio_command        RW      0             MDIO frame, see section 3.4
 0x0044   mdio_status         RO      0             bit 31 busy, bits 15:0 data of the last read
 0x0048   vid_i2c_command     RW      0             I2C transaction on the video transmitter's
@@ -363,6 +365,16 @@ outcome is fixed as listed below.
    * - Camera geometry is written within a few camera clocks of a VSYNC
      - The new geometry is taken whole at that VSYNC or at the next one, and
        is never taken half old and half new.
+   * - ``video_channel`` is written while a detection payload is handed
+       to the transmitter
+     - The payload in progress is taken by video out or not as decided at
+       its first word. Lists of the newly named channel are taken from the
+       first one that starts after the write, once no list of the other
+       channel is being taken (specification section 11.4).
+   * - A detection list reaches video out at a video start of frame
+     - The frame and all boxes of that list, or of the list held before it,
+       are shown together. A frame is never shown with the boxes of another
+       frame.
    * - The camera writer and a reader address the same frame slot
      - The writer only writes the slot of the frame now arriving. The
        segmenter reads slots of earlier frames and video out reads the

@@ -757,13 +757,178 @@ capture takes at its next VSYNC.
 11 Video Out
 ============
 
-Video out runs 1080p30 timing, 2,200 x 1,125 clocks at 74.25 MHz from the
-video oscillator. Variant A shows channel 0 full screen. Variant B shows
-channel 0 centred. At each video start of frame the reader takes the frame
-named by the newest detection datagram of the shown channel, so the boxes
-drawn over it belong to that frame. When that channel has no list, because it
-is lost or its fit is invalid, the reader takes its newest good frame. The
-first eight boxes of the list are drawn as one-pixel outlines.
+Video out sends one channel of the detector to a parallel RGB888 video
+transmitter in 1080p30 timing, with the boxes of that channel's detection
+list drawn over the frame that the list belongs to. Variant A shows channel
+0. Variant B shows the channel that the register ``video_channel`` names.
+The picture is read from the frame slots in SDRAM (section 7.1), and the
+boxes come from the detection payloads as they are handed to the Ethernet
+transmitter, so video out needs no register access to run.
+
+11.1 Timing
+-----------
+
+The timing is that of CEA-861 1080p30 on the 74.25 MHz video oscillator,
+2,200 clocks a line and 1,125 lines a frame, with both syncs active high.
+A column counter h runs from 0 to 2,199 and a line counter v from 0 to 1,124,
+and the outputs at each clock are set from (h, v) as listed below.
+
+==========  ====================================  ==============================
+Output      High when                             Length
+==========  ====================================  ==============================
+vid_de      h < 1,920 and v < 1,080               1,920 clocks, 1,080 lines
+vid_hsync   2,008 <= h < 2,052                    44 clocks, every line
+vid_vsync   1,084 <= v < 1,089                    5 whole lines, from h = 0
+==========  ====================================  ==============================
+
+The front porch is 88 clocks and the back porch 148 clocks a line, and 4 and
+36 lines a frame. Every output leaves an I/O register on the rising edge of
+vid_clk, and vid_pclk is vid_clk inverted, so the transmitter samples each
+pixel in its middle on the rising edge of vid_pclk. While vid_de is low,
+vid_red, vid_green and vid_blue are zero.
+
+The *video start of frame* is the clock at h = 2,199 of line 1,079, which at
+the pins comes 280 clocks after vid_de falls at the end of the last active
+line. The choice of section 11.3 is made there and holds for the 1,080 active
+lines that follow.
+
+A reset of the video domain restarts the counters at h = 0 of line 0, so the
+first active line follows within one line period. The active lines before
+the first video start of frame after the reset are black, because no choice
+has been made for them.
+
+11.2 Picture
+------------
+
+A channel's frame of W x H pixels is centred in the 1,920 x 1,080 active
+area. Its left column and top line are
+
+  left = (1,920 - W) / 2 and top = (1,080 - H) / 2,
+
+and frame pixel (x, y) is shown at h = left + x and v = top + y. The
+placement of each variant follows from its frame size as listed below.
+
+=========  ===============  ======  =====  ==========================
+Variant    Frame W x H      left    top    Picture columns x lines
+=========  ===============  ======  =====  ==========================
+A          1,920 x 1,080    0       0      0 to 1,919 x 0 to 1,079
+B          1,280 x 720      320     180    320 to 1,599 x 180 to 899
+=========  ===============  ======  =====  ==========================
+
+The value of each active pixel is listed below, where p is the 8-bit pixel
+of the frame as stored (camera bits 9 to 2, section 2.1). The outline rule
+is given in section 11.5.
+
+=====================================================  ===========  ===========  ===========
+Active pixel                                           vid_red      vid_green    vid_blue
+=====================================================  ===========  ===========  ===========
+Inside the picture, not on an outline                  p            p            p
+Inside the picture, on an outline                      255          0            0
+Outside the picture                                    0            0            0
+Every pixel of a video frame that shows no picture     0            0            0
+=====================================================  ===========  ===========  ===========
+
+11.3 Frame and Boxes Shown
+--------------------------
+
+At each video start of frame, video out chooses the picture and the boxes of
+the next video frame in one step, so a frame and a box table never change
+apart. The shown channel c is 0 in variant A. In variant B it is bit 0 of
+``video_channel`` as it stands at that video start of frame. The choice is
+made as follows.
+
+1. When control bit 2 (video out on) is clear, the frame shows no picture
+   and no boxes.
+2. When video out holds a list of channel c (section 11.4) and the list's
+   segmented flag (flags bit 1) is set, the picture is the frame of channel c
+   whose tag the list carries, and every box of the list is drawn, up to 64.
+3. Otherwise, when channel c has a good frame, the picture is its newest good
+   frame and no box is drawn. This covers a lost channel, a newest list
+   whose fit was invalid or that was not segmented for another reason
+   (k_e = 0 or motion outside the warp envelope), and the frames before the
+   first list after a change of the shown channel.
+4. Otherwise no frame of channel c exists, after start-up or after a reset of
+   the pixel or system domain, and the frame shows no picture.
+
+The frame is read from slot (tag mod 16) of channel c. A list belongs to the
+frame whose tag it carries, so its boxes are always drawn over that frame and
+never over a later one. The detection latency of section 12.1 makes the shown
+frame one to two frames older than the newest frame from the camera, and
+camera drift against the video oscillator makes a frame occasionally shown
+twice or skipped.
+
+11.4 Lists Held by Video Out
+----------------------------
+
+Video out holds at most one list, the newest that it has taken. It takes the
+lists of one channel at a time. A list is taken when its first payload word
+is handed on while ``video_channel`` names its channel (channel 0 in variant
+A) and no list of the other channel is being taken. A payload is handed on
+one word a system clock, either when the Ethernet transmitter loads it just
+before sending its datagram, or when it is discarded because detection
+datagrams are off (control bit 0). The taken list replaces the held one when
+its last word has been handed on.
+
+The held list is forgotten in the cases listed below, and a list whose last
+word is handed on while the first or second case applies to its channel is
+not held.
+
+* Its channel is lost (section 9.1).
+* Its channel has no good frame, after a reset of the pixel or system domain.
+* The video domain is reset.
+
+11.5 Box Outline
+----------------
+
+A box (x0, y0, x1, y1) of a list has inclusive corners in frame pixels with
+x0 <= x1 and y0 <= y1, and it lies inside the frame (section 6.5). Its
+outline is one pixel wide and consists of the frame pixels (x, y) for which
+either y = y0 or y = y1 with x0 <= x <= x1, or x = x0 or x = x1 with
+y0 <= y <= y1. A box of one row or one column is therefore drawn as a line,
+and a box of one pixel as that pixel. Outlines of several boxes may overlap
+and are drawn as their union. Every outline pixel is shown at
+h = left + x and v = top + y with the outline colour of section 11.2.
+
+11.6 When Inputs Take Effect
+----------------------------
+
+The inputs of the choice cross from other clock domains, so each reaches a
+video start of frame with a short uncertainty. The bounds below are seen at
+the pins, and an input that changes inside its window may be taken at that
+video start of frame or at the next one. Outside the window the outcome is
+fixed. The register row applies to ``video_channel`` and to bit 2 of
+``control``.
+
+==========================  ==========================================  ==========================================
+Input                       Taken at a video start of frame at t_S      Not taken at t_S when
+                            when
+==========================  ==========================================  ==========================================
+Detection list              the first bit of its datagram leaves the    the first bit of its datagram leaves
+                            RGMII pins before t_S - 2 us                after t_S + 2 us
+Good frame                  its last pixel enters the camera pins       its last pixel enters after t_S
+                            before t_S - 2 us
+Loss state of a channel     the change took place before t_S - 2 us     the change took place after t_S
+Write of a register         the reply to the write starts leaving the   the request of the write has not fully
+                            RGMII pins before t_S - 2 us                arrived at the RGMII pins at t_S
+==========================  ==========================================  ==========================================
+
+A list is handed on 0.1 us or less before the first bit of its datagram
+leaves, and video out holds it less than 1.5 us later. A list handed on
+while detection datagrams are off has no datagram and follows the same
+bounds from its hand-on. A status datagram with reason 1 leaves within one
+datagram time of each change of loss state (section 9.2).
+
+11.7 Frame Read
+---------------
+
+The reader requests the rows of the chosen frame in 16-word bursts from the
+video start of frame onwards, as long as its line FIFO of 1,024 words has
+room for every word requested. Its SDRAM port has the priority of section
+7.2 below the camera writers. A word that has not arrived when its four
+pixels are due is counted as an underflow, and the rest of that video frame
+is then undefined. Words still in flight at the next video start of frame are
+dropped on arrival, so the next frame is again exact. At the bandwidth of
+section 12.2 the line FIFO never runs empty.
 
 12 Budgets
 ==========

@@ -553,15 +553,23 @@ below.
      - sys_clk
      - held-data handshake
      - ``shell.good_crossing.crossing``
-     - newest good frame of channel 0 and its tag, 17 bits
+     - newest good frames of both channels and their tags, 34 bits
      - request a < 8.00; acknowledge a < 11.20; data d < 16.00 + r
    * - X45
      - sys_clk
      - vid_clk
      - held-data handshake
      - ``shell.select.crossing``
-     - shown frame, tag, box count and 8 boxes, 374 bits
+     - shown channel, loss flags and newest good frames of both channels,
+       37 bits
      - request a < 13.47; acknowledge a < 8.00; data d < 26.94 + r
+   * - X51
+     - sys_clk
+     - vid_clk
+     - gray-pointer FIFO
+     - ``shell.select.list_fifo``
+     - detection list records for video out, 25 bits, 128 deep
+     - write a < 13.47, s < 8.00; read a < 8.00, s < 13.47
 
 2.6 Channel Core
 ----------------
@@ -614,7 +622,7 @@ handshakes above and are covered as listed below.
 =====================================  ===============  =================================================
 Memory                                 RAM              Coverage
 =====================================  ===============  =================================================
-FIFOs of 512 and 1,024 words           block RAM        Both ports are registered in their own clock, so
+FIFOs of 128 to 1,024 words            block RAM        Both ports are registered in their own clock, so
                                                         no routed path runs between the clocks.
 FIFOs of 16 words                      distributed RAM  The path from the write clock through the RAM to
                                                         the read register is not timed by nextpnr and is

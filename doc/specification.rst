@@ -869,6 +869,14 @@ before sending its datagram, or when it is discarded because detection
 datagrams are off (control bit 0). The taken list replaces the held one when
 its last word has been handed on.
 
+A list crosses to the video clock as one header record and one record for
+each box corner, through a buffer of 128 records. A list of 64 boxes is 129
+records handed on in as many system clocks, of which the video clock takes
+77 meanwhile, so two lists handed on back to back always pass. A later list
+that finds the buffer nearly full is not taken. This can happen only while
+detection datagrams are off, because the transmitter sends each datagram
+before it loads the next.
+
 The held list is forgotten in the cases listed below, and a list whose last
 word is handed on while the first or second case applies to its channel is
 not held.

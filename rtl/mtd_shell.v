@@ -973,10 +973,14 @@ module mtd_shell (
     // Video out
     // =======================================================================
 
+    wire         video_channel_select;
     wire         show_valid;
+    wire         show_channel;
     wire [15:0]  show_tag;
-    wire [4:0]   show_count;
-    wire [351:0] show_boxes;
+    wire [6:0]   show_count;
+    wire         show_take;
+    wire [6:0]   box_address;
+    wire [21:0]  box_corner;
     wire [7:0]   video_red;
     wire [7:0]   video_green;
     wire [7:0]   video_blue;
@@ -984,15 +988,16 @@ module mtd_shell (
     wire         video_vsync;
     wire         video_de;
     wire [15:0]  underflow_count;
-    wire         channel_lost_sys = lost[0];
-    wire         newest_good_valid_sys;
-    wire [15:0]  newest_good_tag_sys;
+    wire [1:0]   newest_good_valid_sys;
+    wire [31:0]  newest_good_tag_sys;
+
+    assign video_channel_select = 1'b0;
 
     mtd_video_good_crossing good_crossing (
         .pix_clk   (pix_clk),
         .pix_reset (pix_reset),
-        .valid     (newest_good_valid[0]),
-        .tag       (newest_good_tag[0]),
+        .valid     (newest_good_valid),
+        .tag       ({newest_good_tag[1], newest_good_tag[0]}),
         .sys_clk   (sys_clk),
         .sys_reset (reset_core_sys),
         .sys_valid (newest_good_valid_sys),
@@ -1002,18 +1007,24 @@ module mtd_shell (
     mtd_video_select select (
         .clk               (sys_clk),
         .reset             (reset_vid_sys),
-        .payload_take      (payload_valid[0] && payload_ready[0]),
-        .payload_data      (payload_data[31:0]),
-        .payload_last      (payload_last[0]),
-        .channel_lost      (channel_lost_sys),
+        .layout_b          (layout_b),
+        .channel_select    (video_channel_select),
+        .payload_valid     (payload_valid),
+        .payload_take      (payload_valid & payload_ready),
+        .payload_data      (payload_data),
+        .payload_last      (payload_last),
+        .channel_lost      (lost),
         .newest_good_valid (newest_good_valid_sys),
         .newest_good_tag   (newest_good_tag_sys),
         .vid_clk           (vid_clk),
         .vid_reset         (reset_vid),
+        .take              (show_take),
         .show_valid        (show_valid),
+        .show_channel      (show_channel),
         .show_tag          (show_tag),
         .show_count        (show_count),
-        .show_boxes        (show_boxes)
+        .box_address       (box_address),
+        .box_corner        (box_corner)
     );
 
     wire video_enable;
@@ -1032,10 +1043,13 @@ module mtd_shell (
         .frame_width          (frame_width),
         .frame_height         (frame_height),
         .enable               (video_enable),
+        .take                 (show_take),
         .show_valid           (show_valid),
+        .show_channel         (show_channel),
         .show_tag             (show_tag),
         .show_count           (show_count),
-        .show_boxes           (show_boxes),
+        .box_address          (box_address),
+        .box_corner           (box_corner),
         .read_request_valid   (video_request_valid),
         .read_request_ready   (video_request_ready),
         .read_request_address (video_request_address),
@@ -1087,8 +1101,7 @@ module mtd_shell (
     assign led[1] = |lost;
 
     wire unused = &{1'b0, eth_int_n, vid_int_n, sdram_ready, bad_request_count, frame_error_count,
-                    overrun_count, underflow_count, dropped_frames, loss_change, newest_good_valid[1],
-                    newest_good_tag[1], raw_eth};
+                    overrun_count, underflow_count, dropped_frames, loss_change, raw_eth};
 
 endmodule
 

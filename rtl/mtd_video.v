@@ -12,11 +12,14 @@ module mtd_video (
     input  wire [10:0]  frame_height,
     input  wire         enable,
 
-    // frame and boxes to show, held from show_valid until the next
+    // choice of frame and boxes, taken at each video start of frame
+    output wire         take,
     input  wire         show_valid,
+    input  wire         show_channel,
     input  wire [15:0]  show_tag,
-    input  wire [4:0]   show_count,
-    input  wire [351:0] show_boxes,
+    input  wire [6:0]   show_count,
+    output wire [6:0]   box_address,
+    input  wire [21:0]  box_corner,
 
     output wire         read_request_valid,
     input  wire         read_request_ready,
@@ -46,29 +49,24 @@ module mtd_video (
     localparam V_BACK   = 1080 + 4 + 5;
     localparam V_TOTAL  = 1125;
 
-    // The counters run two pixels ahead of the output. Every flag of a
-    // position is registered a clock before that position reaches the
-    // output registers, and the outline compare takes one more clock, so no
-    // compare starts from logic and the picture is unchanged.
-    reg [11:0] lead_h;
-    reg [10:0] lead_v;
-    reg [11:0] next_h;
-    reg [10:0] next_v;
+    // The position counters lead the output registers by four clocks. The
+    // flags of a position are registered once from the counters and then
+    // delayed, and the overlay needs three of the four clocks to turn the
+    // position into its outline bit.
+    reg  [11:0] lead_h;
+    reg  [10:0] lead_v;
 
     wire lead_line_end = (lead_h == H_TOTAL - 1);
+    wire lead_last     = (lead_v == V_TOTAL - 1);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            lead_h <= 12'd2;
+            lead_h <= 12'd0;
             lead_v <= 11'd0;
-            next_h <= 12'd1;
-            next_v <= 11'd0;
         end else begin
             lead_h <= lead_line_end ? 12'd0 : lead_h + 12'd1;
             if (lead_line_end)
-                lead_v <= (lead_v == V_TOTAL - 1) ? 11'd0 : lead_v + 11'd1;
-            next_h <= lead_h;
-            next_v <= lead_v;
+                lead_v <= lead_last ? 11'd0 : lead_v + 11'd1;
         end
 
     // =======================================================================
@@ -92,59 +90,96 @@ module mtd_video (
     // =======================================================================
     // Position flags
     // =======================================================================
-    // Each flag describes the position that is at the output stage.
 
-    reg       frame_end;
-    reg       active;
-    reg       hsync_zone;
-    reg       vsync_zone;
-    reg       in_window;
-    reg [1:0] byte_lane;
+    wire [10:0] lead_next_v = lead_last ? 11'd0 : lead_v + 11'd1;
 
-    // The next frame is taken at the end of the last active line, so the
-    // reader has the whole vertical blanking to fill the line FIFO.
+    reg         active_1;
+    reg         hsync_1;
+    reg         vsync_1;
+    reg         window_1;
+    reg         first_1;
+    reg  [10:0] column_1;
+    reg         parity_1;
+    reg  [1:0]  lane_1;
+    reg         frame_end_1;
+    reg         raster_start_1;
+    reg  [10:0] raster_row_1;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            frame_end  <= 1'b0;
-            active     <= 1'b1;
-            hsync_zone <= 1'b0;
-            vsync_zone <= 1'b0;
-            in_window  <= 1'b0;
-            byte_lane  <= 2'd0;
+            active_1       <= 1'b0;
+            hsync_1        <= 1'b0;
+            vsync_1        <= 1'b0;
+            window_1       <= 1'b0;
+            first_1        <= 1'b0;
+            column_1       <= 11'd0;
+            parity_1       <= 1'b0;
+            lane_1         <= 2'd0;
+            frame_end_1    <= 1'b0;
+            raster_start_1 <= 1'b0;
+            raster_row_1   <= 11'd0;
         end else begin
-            frame_end  <= (next_h == H_TOTAL - 1) && (next_v == V_ACTIVE - 1);
-            active     <= (next_h < H_ACTIVE) && (next_v < V_ACTIVE);
-            hsync_zone <= (next_h >= H_SYNC) && (next_h < H_BACK);
-            vsync_zone <= (next_v >= V_SYNC) && (next_v < V_BACK);
-            in_window  <= (next_v >= top) && (next_v < bottom) && (next_h >= {1'b0, left}) && (next_h < right);
-            byte_lane  <= next_h[1:0] - left[1:0];
+            active_1       <= (lead_h < H_ACTIVE) && (lead_v < V_ACTIVE);
+            hsync_1        <= (lead_h >= H_SYNC) && (lead_h < H_BACK);
+            vsync_1        <= (lead_v >= V_SYNC) && (lead_v < V_BACK);
+            window_1       <= (lead_v >= top) && (lead_v < bottom) && (lead_h >= {1'b0, left}) && (lead_h < right);
+            first_1        <= (lead_h == {1'b0, left});
+            column_1       <= lead_h[10:0] - left;
+            parity_1       <= lead_v[0] ^ top[0];
+            lane_1         <= lead_h[1:0] - left[1:0];
+            frame_end_1    <= lead_line_end && (lead_v == V_ACTIVE - 1);
+            raster_start_1 <= (lead_h == 12'd0) && (lead_next_v >= top) && (lead_next_v < bottom);
+            raster_row_1   <= lead_next_v - top;
         end
+
+    // flags delayed to the output stage
+    reg [2:0] active_d;
+    reg [2:0] hsync_d;
+    reg [2:0] vsync_d;
+    reg [2:0] window_d;
+    reg [2:0] frame_end_d;
+    reg [5:0] lane_d;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            active_d    <= 3'd0;
+            hsync_d     <= 3'd0;
+            vsync_d     <= 3'd0;
+            window_d    <= 3'd0;
+            frame_end_d <= 3'd0;
+            lane_d      <= 6'd0;
+        end else begin
+            active_d    <= {active_d[1:0], active_1};
+            hsync_d     <= {hsync_d[1:0], hsync_1};
+            vsync_d     <= {vsync_d[1:0], vsync_1};
+            window_d    <= {window_d[1:0], window_1};
+            frame_end_d <= {frame_end_d[1:0], frame_end_1};
+            lane_d      <= {lane_d[3:0], lane_1};
+        end
+
+    wire       active    = active_d[2];
+    wire       window    = window_d[2];
+    wire       frame_end = frame_end_d[2];
+    wire [1:0] byte_lane = lane_d[5:4];
 
     // =======================================================================
     // Frame and boxes taken once a video frame
     // =======================================================================
+    // The video start of frame is the end of the last active line, so the
+    // reader has the whole vertical blanking to fill the line FIFO.
 
-    reg  [4:0]   count;
-    reg  [351:0] boxes;
-    reg          showing;
-    integer      n;
+    reg       showing;
+    reg [6:0] count;
 
-    // Box corners are moved to screen coordinates when the frame is taken,
-    // so the per-pixel compare has no adders in it.
+    assign take = frame_end;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            count   <= 5'd0;
-            boxes   <= 352'd0;
             showing <= 1'b0;
+            count   <= 7'd0;
         end else if (frame_end) begin
-            count   <= show_count;
             showing <= show_valid && enable;
-            for (n = 0; n < 8; n = n + 1) begin
-                boxes[n*44      +: 11] <= show_boxes[n*44      +: 11] + left;
-                boxes[n*44 + 11 +: 11] <= show_boxes[n*44 + 11 +: 11] + top;
-                boxes[n*44 + 22 +: 11] <= show_boxes[n*44 + 22 +: 11] + left;
-                boxes[n*44 + 33 +: 11] <= show_boxes[n*44 + 33 +: 11] + top;
-            end
+            count   <= (show_valid && enable) ? show_count : 7'd0;
         end
 
     // =======================================================================
@@ -168,7 +203,17 @@ module mtd_video (
     wire        request_take = read_request_valid && read_request_ready;
     wire        arrival      = read_data_valid && stale_words == 12'd0;
 
-    assign read_request_valid   = reading && ({1'b0, in_flight} + {1'b0, fifo_level} <= (1 << FIFO_LOG2) - 16);
+    // The room for a burst is registered, so it lags one request. It keeps
+    // one burst more free than needed, and the FIFO can never overflow.
+    reg room;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            room <= 1'b0;
+        else
+            room <= ({1'b0, in_flight} + {2'b0, fifo_level} <= (1 << FIFO_LOG2) - 32);
+
+    assign read_request_valid   = reading && room;
     assign read_request_address = row_base + {14'd0, read_burst};
 
     always @(posedge clk or posedge reset)
@@ -183,7 +228,7 @@ module mtd_video (
             reading     <= show_valid && enable;
             read_row    <= 11'd0;
             read_burst  <= 5'd0;
-            row_base    <= layout_b ? {1'b0, show_tag[3:0], 14'd0} : {show_tag[3:0], 15'd0};
+            row_base    <= layout_b ? {show_channel, show_tag[3:0], 14'd0} : {show_tag[3:0], 15'd0};
             in_flight   <= 12'd0;
             stale_words <= stale_words + in_flight - (read_data_valid ? 12'd1 : 12'd0);
         end else begin
@@ -207,7 +252,7 @@ module mtd_video (
     // Pixel stream
     // =======================================================================
 
-    wire        pixel_window = showing && in_window;
+    wire        pixel_window = showing && window;
     wire        fifo_empty;
     wire [31:0] fifo_word;
     reg  [31:0] word;
@@ -238,41 +283,26 @@ module mtd_video (
         endcase
 
     // =======================================================================
-    // Overlay, first 8 boxes of the list
+    // Overlay
     // =======================================================================
-    // The edge and span compares of each box are taken at the lead position
-    // and registered, and the outline is formed from them a clock later, so
-    // it lines up with the position at the output stage.
 
-    reg  [7:0]  box_on;
-    reg  [7:0]  x_edge;
-    reg  [7:0]  x_span;
-    reg  [7:0]  y_edge;
-    reg  [7:0]  y_span;
-    reg         outline;
-    integer     b;
+    wire outline;
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            box_on <= 8'd0;
-            x_edge <= 8'd0;
-            x_span <= 8'd0;
-            y_edge <= 8'd0;
-            y_span <= 8'd0;
-        end else
-            for (b = 0; b < 8; b = b + 1) begin
-                box_on[b] <= (b < count);
-                x_edge[b] <= !lead_h[11] && (lead_h[10:0] == boxes[b*44 +: 11] || lead_h[10:0] == boxes[b*44 + 22 +: 11]);
-                x_span[b] <= !lead_h[11] && lead_h[10:0] >= boxes[b*44 +: 11] && lead_h[10:0] <= boxes[b*44 + 22 +: 11];
-                y_edge[b] <= lead_v == boxes[b*44 + 11 +: 11] || lead_v == boxes[b*44 + 33 +: 11];
-                y_span[b] <= lead_v >= boxes[b*44 + 11 +: 11] && lead_v <= boxes[b*44 + 33 +: 11];
-            end
-
-    always @(posedge clk or posedge reset)
-        if (reset)
-            outline <= 1'b0;
-        else
-            outline <= |(box_on & ((x_edge & y_span) | (y_edge & x_span)));
+    mtd_video_overlay overlay (
+        .clk            (clk),
+        .reset          (reset),
+        .frame_width    (frame_width),
+        .box_count      (count),
+        .box_address    (box_address),
+        .box_corner     (box_corner),
+        .raster_start   (raster_start_1),
+        .raster_row     (raster_row_1),
+        .display_valid  (window_1),
+        .display_first  (first_1),
+        .display_column (column_1),
+        .display_parity (parity_1),
+        .outline        (outline)
+    );
 
     // =======================================================================
     // Output registers
@@ -298,9 +328,9 @@ module mtd_video (
             end
 
             vid_de    <= active;
-            vid_hsync <= hsync_zone;
-            vid_vsync <= vsync_zone;
-            if (outline && showing && active) begin
+            vid_hsync <= hsync_d[2];
+            vid_vsync <= vsync_d[2];
+            if (pixel_window && outline) begin
                 vid_red   <= 8'hFF;
                 vid_green <= 8'h00;
                 vid_blue  <= 8'h00;

@@ -6,138 +6,216 @@
 module mtd_video_select (
     input  wire         clk,
     input  wire         reset,
+    input  wire         layout_b,
+    input  wire         channel_select,
 
-    // detection payloads of the shown channel, as they leave for Ethernet
-    input  wire         payload_take,
-    input  wire [31:0]  payload_data,
-    input  wire         payload_last,
+    // detection payloads of both channels, as they are handed on
+    input  wire [1:0]   payload_valid,
+    input  wire [1:0]   payload_take,
+    input  wire [63:0]  payload_data,
+    input  wire [1:0]   payload_last,
 
-    input  wire         channel_lost,
-    input  wire         newest_good_valid,
-    input  wire [15:0]  newest_good_tag,
+    input  wire [1:0]   channel_lost,
+    input  wire [1:0]   newest_good_valid,
+    input  wire [31:0]  newest_good_tag,
 
+    // choice, taken at each video start of frame
     input  wire         vid_clk,
     input  wire         vid_reset,
+    input  wire         take,
     output wire         show_valid,
+    output wire         show_channel,
     output wire [15:0]  show_tag,
-    output wire [4:0]   show_count,
-    output wire [351:0] show_boxes
+    output wire [6:0]   show_count,
+
+    // box table of the shown list, one clock read latency
+    input  wire [6:0]   box_address,
+    output reg  [21:0]  box_corner
 );
 
     // =======================================================================
-    // Payload capture
+    // Payload input stage
     // =======================================================================
 
-    reg  [7:0]   word_index;
-    reg  [15:0]  list_tag;
-    reg          list_segmented;
-    reg  [6:0]   list_count;
-    reg  [351:0] list_boxes;
-    reg  [21:0]  corner;
-    reg  [7:0]   box_select;
-    reg          publish;
-    reg          list_valid;
-    reg  [15:0]  held_tag;
-    reg  [4:0]   held_count;
-    reg  [351:0] held_boxes;
-    integer      b;
+    reg  [1:0]  in_valid;
+    reg  [1:0]  in_take;
+    reg  [63:0] in_data;
+    reg  [1:0]  in_last;
 
-    // Boxes are written through a one-hot pointer, and a list is published
-    // one clock after its last word, when its last box is in place.
     always @(posedge clk or posedge reset)
         if (reset) begin
-            word_index     <= 8'd0;
-            list_tag       <= 16'd0;
-            list_segmented <= 1'b0;
-            list_count     <= 7'd0;
-            list_boxes     <= 352'd0;
-            corner         <= 22'd0;
-            box_select     <= 8'd1;
-            publish        <= 1'b0;
-            list_valid     <= 1'b0;
-            held_tag       <= 16'd0;
-            held_count     <= 5'd0;
-            held_boxes     <= 352'd0;
+            in_valid <= 2'b00;
+            in_take  <= 2'b00;
         end else begin
-            publish <= payload_take && payload_last;
-            if (publish) begin
-                list_valid <= list_segmented;
-                held_tag   <= list_tag;
-                held_count <= list_count > 7'd8 ? 5'd8 : list_count[4:0];
-                held_boxes <= list_boxes;
-            end
-
-            if (payload_take) begin
-                word_index <= payload_last ? 8'd0 : word_index + 8'd1;
-                if (word_index == 8'd1) begin
-                    list_segmented <= payload_data[17];
-                    list_tag       <= payload_data[15:0];
-                end
-                if (word_index == 8'd3)
-                    list_count <= payload_data[22:16];
-                if (word_index < 8'd12)
-                    box_select <= 8'd1;
-                else if (!word_index[0])
-                    corner <= {payload_data[10:0], payload_data[26:16]};
-                else begin
-                    for (b = 0; b < 8; b = b + 1)
-                        if (box_select[b])
-                            list_boxes[b*44 +: 44] <= {payload_data[10:0], payload_data[26:16], corner};
-                    box_select <= {box_select[6:0], 1'b0};
-                end
-            end
+            in_valid <= payload_valid;
+            in_take  <= payload_take;
         end
 
-    wire unused_bits = &{1'b0, payload_data[31:27], payload_data[15:11]};
+    always @(posedge clk) begin
+        in_data <= payload_data;
+        in_last <= payload_last;
+    end
+
+    // A channel is between payloads once its source has dropped valid or
+    // passed a last word. Both start as mid-payload, so a reset in the
+    // middle of a payload never takes its remaining words for a new list.
+    reg [1:0] in_payload;
+    integer   c;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            in_payload <= 2'b11;
+        else
+            for (c = 0; c < 2; c = c + 1)
+                if (!in_valid[c])
+                    in_payload[c] <= 1'b0;
+                else if (in_take[c])
+                    in_payload[c] <= !in_last[c];
 
     // =======================================================================
-    // Choice
+    // List capture, one channel at a time
     // =======================================================================
-    // The frame of the newest segmented list is shown with its boxes. A lost
-    // channel, or a newest list that was not segmented, shows the newest good
-    // frame without boxes.
+    // A list becomes a header record at word 11 and one record per box
+    // corner from word 12 on. The record that carries the last word is
+    // marked, which completes the list on the video side.
 
-    wire         use_list     = list_valid && !channel_lost;
-    wire         choice_valid = use_list || newest_good_valid;
-    wire [15:0]  choice_tag   = use_list ? held_tag : newest_good_tag;
-    wire [4:0]   choice_count = use_list ? held_count : 5'd0;
-    wire [373:0] choice       = {choice_valid, choice_tag, choice_count, held_boxes};
-    wire         ready;
-    reg  [17:0]  last_state;
-    reg          send;
+    reg         capturing;
+    reg         engine_channel;
+    reg  [7:0]  word_index;
+    reg         skip;
+    reg  [15:0] list_tag;
+    reg         list_segmented;
+    reg         push;
+    reg  [24:0] record;
+    reg         nearly_full;
+    wire        fifo_full;
+    wire [7:0]  write_level;
 
-    // A new choice is sent whenever a list arrives or the lost flag or the
-    // newest good frame changes. A change during a transfer is sent next.
-    wire [17:0] state  = {channel_lost, newest_good_valid, newest_good_tag};
-    wire        change = publish || (state != last_state);
+    wire        wanted   = layout_b & channel_select;
+    wire        watched  = capturing ? engine_channel : wanted;
+    wire [31:0] word     = watched ? in_data[63:32] : in_data[31:0];
+    wire        last     = in_last[watched];
+    wire        accept   = in_take[watched] && (capturing || !in_payload[watched]);
+    wire [7:0]  index    = capturing ? word_index : 8'd0;
+    wire        header   = (index == 8'd11);
+    wire        corner   = (index >= 8'd12);
+    wire        aborted  = capturing && !in_valid[engine_channel];
+    wire        refused  = (header || corner) && (skip || nearly_full);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            last_state <= 18'd0;
+            capturing      <= 1'b0;
+            engine_channel <= 1'b0;
+            word_index     <= 8'd0;
+            skip           <= 1'b0;
+            list_tag       <= 16'd0;
+            list_segmented <= 1'b0;
+            push           <= 1'b0;
+            record         <= 25'd0;
+        end else begin
+            push <= 1'b0;
+
+            if (aborted) begin
+                capturing <= 1'b0;
+            end else if (accept) begin
+                capturing      <= !last;
+                engine_channel <= watched;
+                word_index     <= (index == 8'd255) ? index : index + 8'd1;
+
+                if (index == 8'd1) begin
+                    list_tag       <= word[15:0];
+                    list_segmented <= word[17];
+                end
+
+                push <= (header || corner) && !refused;
+                if (header)
+                    record <= {last, 1'b1, 1'b0, watched, list_segmented, 4'd0, list_tag};
+                else
+                    record <= {last, 1'b0, 1'b0, word[26:16], word[10:0]};
+            end
+
+            // A record that finds the FIFO nearly full ends the list's
+            // records, so the list is never completed on the video side.
+            // The level is registered, and the margin of four records
+            // covers its lag at one record a clock.
+            if (accept && index == 8'd0)
+                skip <= 1'b0;
+            else if (accept && refused)
+                skip <= 1'b1;
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            nearly_full <= 1'b1;
+        else
+            nearly_full <= (write_level >= 8'd124);
+
+    wire unused_word = &{1'b0, word[31:27]};
+
+    // =======================================================================
+    // Record crossing to the video clock
+    // =======================================================================
+
+    wire        record_empty;
+    wire [24:0] record_data;
+    wire [7:0]  read_level;
+
+    // A list of 64 boxes is 129 records in as many system clocks, of which
+    // the video clock takes 77 meanwhile, so 128 records hold two lists
+    // handed on back to back.
+    mtd_async_fifo #(
+        .WIDTH      (25),
+        .DEPTH_LOG2 (7)
+    ) list_fifo (
+        .write_clk    (clk),
+        .write_reset  (reset),
+        .write_enable (push),
+        .write_data   (record),
+        .write_full   (fifo_full),
+        .write_level  (write_level),
+        .read_clk     (vid_clk),
+        .read_reset   (vid_reset),
+        .read_enable  (1'b1),
+        .read_data    (record_data),
+        .read_empty   (record_empty),
+        .read_level   (read_level)
+    );
+
+    wire unused_levels = &{1'b0, fifo_full, read_level};
+
+    // =======================================================================
+    // Channel state crossing to the video clock
+    // =======================================================================
+    // The shown channel, the loss flags and the newest good frames are sent
+    // whenever one of them changes. A change during a transfer is sent next.
+
+    wire [36:0] state = {wanted, channel_lost, newest_good_valid, newest_good_tag};
+    reg  [36:0] last_state;
+    reg         send;
+    wire        ready;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            last_state <= 37'd0;
             send       <= 1'b1;
         end else begin
             last_state <= state;
-            if (change)
+            if (state != last_state)
                 send <= 1'b1;
             else if (send && ready)
                 send <= 1'b0;
         end
 
+    wire        arrived;
+    wire [36:0] arrived_data;
+    reg  [36:0] seen;
 
-    // =======================================================================
-    // Crossing to the video clock
-    // =======================================================================
-
-    wire         arrived;
-    wire [373:0] arrived_data;
-    reg  [373:0] shown;
-
-    mtd_handshake #(.WIDTH(374)) crossing (
+    mtd_handshake #(.WIDTH(37)) crossing (
         .src_clk   (clk),
         .src_reset (reset),
         .src_valid (send),
         .src_ready (ready),
-        .src_data  (choice),
+        .src_data  (state),
         .dst_clk   (vid_clk),
         .dst_reset (vid_reset),
         .dst_valid (arrived),
@@ -146,45 +224,152 @@ module mtd_video_select (
 
     always @(posedge vid_clk or posedge vid_reset)
         if (vid_reset)
-            shown <= 374'd0;
+            seen <= 37'd0;
         else if (arrived)
-            shown <= arrived_data;
+            seen <= arrived_data;
 
-    assign show_valid = shown[373];
-    assign show_tag   = shown[372:357];
-    assign show_count = shown[356:352];
-    assign show_boxes = shown[351:0];
+    wire        seen_channel = seen[36];
+    wire [1:0]  seen_lost    = seen[35:34];
+    wire [1:0]  seen_good    = seen[33:32];
+    wire [15:0] seen_tag1    = seen[31:16];
+    wire [15:0] seen_tag0    = seen[15:0];
+
+    // =======================================================================
+    // List banks
+    // =======================================================================
+    // Three banks of 64 boxes: the bank on screen, the newest complete list
+    // and the bank being filled. The filled bank is never the one on
+    // screen, so a list arriving during a video frame leaves its boxes
+    // untouched.
+
+    function [1:0] third(input [1:0] a, input [1:0] b);
+        if (a == b)
+            third = (a == 2'd2) ? 2'd0 : a + 2'd1;
+        else
+            third = 2'd3 - a - b;
+    endfunction
+
+    wire        record_valid  = !record_empty;
+    wire        record_last   = record_data[24];
+    wire        record_header = record_data[23];
+
+    reg  [1:0]  fill_bank;
+    reg  [1:0]  newest_bank;
+    reg  [1:0]  shown_bank;
+    reg         fill_open;
+    reg  [7:0]  fill_count;
+    reg         fill_channel;
+    reg         fill_segmented;
+    reg  [15:0] fill_tag;
+    reg         held;
+    reg         held_channel;
+    reg         held_segmented;
+    reg  [15:0] held_tag;
+    reg  [6:0]  held_count;
+
+    wire [7:0]  fill_next   = record_header ? 8'd0 : fill_count + {7'd0, !fill_count[7]};
+    wire        commit      = record_valid && record_last && (record_header || fill_open);
+    wire        write_box   = record_valid && !record_header && fill_open && !fill_count[7];
+    wire [1:0]  blocked     = seen_lost | ~seen_good;
+    wire        commit_channel = record_header ? record_data[21] : fill_channel;
+
+    always @(posedge vid_clk or posedge vid_reset)
+        if (vid_reset) begin
+            fill_bank      <= 2'd0;
+            newest_bank    <= 2'd1;
+            shown_bank     <= 2'd1;
+            fill_open      <= 1'b0;
+            fill_count     <= 8'd0;
+            fill_channel   <= 1'b0;
+            fill_segmented <= 1'b0;
+            fill_tag       <= 16'd0;
+            held           <= 1'b0;
+            held_channel   <= 1'b0;
+            held_segmented <= 1'b0;
+            held_tag       <= 16'd0;
+            held_count     <= 7'd0;
+        end else begin
+            if (take)
+                shown_bank <= newest_bank;
+
+            if (record_valid) begin
+                fill_count <= fill_next;
+                if (record_header) begin
+                    fill_open      <= !record_last;
+                    fill_channel   <= record_data[21];
+                    fill_segmented <= record_data[20];
+                    fill_tag       <= record_data[15:0];
+                end else if (record_last)
+                    fill_open <= 1'b0;
+            end
+
+            if (commit) begin
+                held           <= !blocked[commit_channel];
+                held_channel   <= commit_channel;
+                held_segmented <= record_header ? record_data[20] : fill_segmented;
+                held_tag       <= record_header ? record_data[15:0] : fill_tag;
+                held_count     <= fill_next[7:1];
+                newest_bank    <= fill_bank;
+                fill_bank      <= third(fill_bank, take ? newest_bank : shown_bank);
+            end else if (blocked[held_channel])
+                held <= 1'b0;
+        end
+
+    // box table, banks 0 to 2 of 128 corners
+    (* no_rw_check *)
+    reg [21:0] table_memory [0:511];
+
+    always @(posedge vid_clk)
+        if (write_box)
+            table_memory[{fill_bank, fill_count[6:0]}] <= record_data[21:0];
+
+    always @(posedge vid_clk)
+        box_corner <= table_memory[{shown_bank, box_address}];
+
+    // =======================================================================
+    // Choice
+    // =======================================================================
+
+    wire        channel_now = layout_b & seen_channel;
+    wire        use_list    = held && held_segmented && (held_channel == channel_now) && !seen_lost[channel_now];
+
+    assign show_valid   = use_list || seen_good[channel_now];
+    assign show_channel = channel_now;
+    assign show_tag     = use_list ? held_tag : (channel_now ? seen_tag1 : seen_tag0);
+    assign show_count   = use_list ? held_count : 7'd0;
+
+    wire unused_record = &{1'b0, record_data[22]};
 
 endmodule
 
 
 // ===========================================================================
-// Newest good frame, pixel to system clock
+// Newest good frames, pixel to system clock
 // ===========================================================================
 
 module mtd_video_good_crossing (
     input  wire        pix_clk,
     input  wire        pix_reset,
-    input  wire        valid,
-    input  wire [15:0] tag,
+    input  wire [1:0]  valid,
+    input  wire [31:0] tag,
     input  wire        sys_clk,
     input  wire        sys_reset,
-    output reg         sys_valid,
-    output reg  [15:0] sys_tag
+    output reg  [1:0]  sys_valid,
+    output reg  [31:0] sys_tag
 );
-    reg  [16:0] sent;
+    reg  [33:0] sent;
     wire        ready;
     wire        arrived;
-    wire [16:0] arrived_data;
+    wire [33:0] arrived_data;
     wire        send = ({valid, tag} != sent);
 
     always @(posedge pix_clk or posedge pix_reset)
         if (pix_reset)
-            sent <= 17'd0;
+            sent <= 34'd0;
         else if (send && ready)
             sent <= {valid, tag};
 
-    mtd_handshake #(.WIDTH(17)) crossing (
+    mtd_handshake #(.WIDTH(34)) crossing (
         .src_clk   (pix_clk),
         .src_reset (pix_reset),
         .src_valid (send),
@@ -198,11 +383,11 @@ module mtd_video_good_crossing (
 
     always @(posedge sys_clk or posedge sys_reset)
         if (sys_reset) begin
-            sys_valid <= 1'b0;
-            sys_tag   <= 16'd0;
+            sys_valid <= 2'b00;
+            sys_tag   <= 32'd0;
         end else if (arrived) begin
-            sys_valid <= arrived_data[16];
-            sys_tag   <= arrived_data[15:0];
+            sys_valid <= arrived_data[33:32];
+            sys_tag   <= arrived_data[31:0];
         end
 endmodule
 

@@ -92,3 +92,11 @@ tb-ethernet:
 
 tb-ethernet-fault:
 	$(MAKE) -f tb/ethernet/ethernet.mk fault
+
+.PHONY: tb-video tb-video-fault
+
+tb-video:
+	$(MAKE) -k -f tb/video/video.mk run
+
+tb-video-fault:
+	$(MAKE) -f tb/video/video.mk fault

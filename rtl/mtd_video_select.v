@@ -191,16 +191,19 @@ module mtd_video_select (
 
     wire [36:0] state = {wanted, channel_lost, newest_good_valid, newest_good_tag};
     reg  [36:0] last_state;
+    reg         changed;
     reg         send;
     wire        ready;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             last_state <= 37'd0;
+            changed    <= 1'b0;
             send       <= 1'b1;
         end else begin
             last_state <= state;
-            if (state != last_state)
+            changed    <= (state != last_state);
+            if (changed)
                 send <= 1'b1;
             else if (send && ready)
                 send <= 1'b0;

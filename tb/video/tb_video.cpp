@@ -292,11 +292,14 @@ void Bench::scenario()
     at(9, 300, [=] { change_model([&] { model_.enable = false; }); });
     at(10, 300, [=] { change_model([&] { model_.enable = true; }); });
 
-    // an empty segmented list
-    at(11, 300, [=] { list(0, 14, true, {}); });
+    // two lists while a list with boxes is on screen, then an empty
+    // segmented list
+    at(11, 100, [=] { list(0, 14, true, random_boxes(30)); });
+    at(11, 300, [=] { list(0, 14, true, random_boxes(10)); });
+    at(12, 300, [=] { good(0, 16); });
+    at(12, 500, [=] { list(0, 15, true, {}); });
 
     // lists that arrive close to a video start of frame, before and after
-    at(12, 300, [=] { good(0, 16); });
     long offsets[] = {30000, 8000, 2000, 400, 100, 20, 1};
     for (int i = 0; i < 7; i++)
         near(13 + i, offsets[i], [=] { list(0, 16 + i, true, random_boxes(64)); });

@@ -546,7 +546,7 @@ Used                32 MB                       32 MB
 ==================  ==========================  ==========================
 
 The segmenter of frame *i* reads slots i, i - k_e and i - 2 k_e, and video out
-reads the slot named by the newest list. With k at most 4, the oldest frame in
+reads the slot of the frame that section 11.3 chooses. With k at most 4, the oldest frame in
 use is i - 8 and the camera writes i + 1, so 16 slots leave 6 frames of margin
 for video out.
 
@@ -728,8 +728,8 @@ The lost channel resumes on the next good frame without any register access.
 That frame refills the templates. The frame after it has pairs and a valid
 fit (c = 1, k_e = 0) and its datagram carries the motion with no boxes. The
 third good frame is the first that can be segmented, at k_e = 1, and k_e
-grows back to k as valid fits accumulate. Video out repeats the newest good
-frame while the channel is lost.
+grows back to k as valid fits accumulate. What video out shows while the
+channel is lost is given in section 11.3.
 
 10 Ethernet and Register Bus
 ============================

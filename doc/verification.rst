@@ -338,6 +338,9 @@ tb-camera          capture, frame writer and health with faulty cameras,
 tb-regbus          every register, clamping, events, configuration crossing
 tb-ethernet        datagram framing and checksums, priorities, drops,
                    register requests and replies, ARP
+tb-video           every active pixel against the picture rule, outlines of up
+                   to 64 boxes, lists near the video start of frame, loss,
+                   channel choice, video off and resets
 =================  =============================================================
 
 2.2 Top-Level Testbench

@@ -102,9 +102,12 @@ run that covers it. Whether each test passes is given in the README.
      - Video locked the newest frame, so a box was drawn up to 32 pixels away
        from its mover during a pan.
      - minor
-     - Video takes the frame named by the newest list (specification 11).
-     - Not covered. Video out is partial, and no test checks box
-       placement against the displayed frame.
+     - Video takes the frame named by the newest list with all its boxes at
+       one video start of frame (specification 11.3).
+     - tb-video compares every pixel of each video frame with the frame and
+       boxes of the list chosen for it, also for lists that arrive at the
+       video start of frame. No top-level scenario yet checks boxes against
+       movers during a pan.
    * - R11
      - The parabola needs the score one candidate row above a new best, which
        was not stored.

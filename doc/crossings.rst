@@ -497,7 +497,7 @@ The crossings of the register file and of the time base are listed below.
 Each SDRAM port crosses between its user clock and sys_clk through a request
 FIFO of 16 words and a data FIFO of 512 words. Both FIFOs of a write port are
 reset from the register ``clear_sys`` of its system side, directly there and
-through X52 on the pixel side.
+through X60 on the pixel side.
 
 .. list-table::
    :header-rows: 1

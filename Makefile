@@ -57,4 +57,9 @@ pnr-%:
 quality:
 	sh tools/run_quality.sh
 
+.PHONY: utilization
+utilization:
+	python3 tools/unit_utilization.py --self-test
+	python3 tools/unit_utilization.py --variant A B --build build/utilization
+
 full: pnr-all quality

@@ -10,21 +10,22 @@ module mtd_seg_front_bilinear (
     input  wire [7:0] pixel_b,
     input  wire [7:0] pixel_c,
     input  wire [7:0] pixel_d,
-    input  wire [3:0] fraction_u,
-    input  wire [3:0] fraction_v,
+    input  wire [4:0] fraction_u,
+    input  wire [4:0] fraction_v,
 
     output reg  [7:0] value
 );
     // a (16 - f) + b f is computed as 16 a + f (b - a), which is the same
-    // integer, so one multiplier serves each weighted sum.
+    // integer, so one multiplier serves each weighted sum. A weight runs
+    // from 0 to 16 inclusive.
 
     // Horizontal differences
     reg signed [8:0]  difference_top;
     reg signed [8:0]  difference_bottom;
     reg        [7:0]  left_top_1;
     reg        [7:0]  left_bottom_1;
-    reg        [3:0]  fraction_u_1;
-    reg        [3:0]  fraction_v_1;
+    reg        [4:0]  fraction_u_1;
+    reg        [4:0]  fraction_v_1;
 
     always @(posedge clk) begin
         difference_top    <= $signed({1'b0, pixel_b}) - $signed({1'b0, pixel_a});
@@ -40,7 +41,7 @@ module mtd_seg_front_bilinear (
     reg signed [13:0] product_bottom;
     reg        [7:0]  left_top_2;
     reg        [7:0]  left_bottom_2;
-    reg        [3:0]  fraction_v_2;
+    reg        [4:0]  fraction_v_2;
 
     always @(posedge clk) begin
         product_top    <= difference_top    * $signed({1'b0, fraction_u_1});
@@ -53,7 +54,7 @@ module mtd_seg_front_bilinear (
     // Row values, 0 to 4080
     reg signed [13:0] top;
     reg signed [13:0] bottom;
-    reg        [3:0]  fraction_v_3;
+    reg        [4:0]  fraction_v_3;
 
     always @(posedge clk) begin
         top          <= $signed({2'b00, left_top_2, 4'b0000})    + product_top;
@@ -64,7 +65,7 @@ module mtd_seg_front_bilinear (
     // Vertical difference
     reg signed [13:0] difference_vertical;
     reg signed [13:0] top_4;
-    reg        [3:0]  fraction_v_4;
+    reg        [4:0]  fraction_v_4;
 
     always @(posedge clk) begin
         difference_vertical <= bottom - top;

@@ -23,45 +23,43 @@ module mtd_seg_front_cache (
     input  wire [10:0] read_column,
     input  wire [10:0] read_row,
 
-    output reg  [7:0]  pixel_a,
-    output reg  [7:0]  pixel_b,
-    output reg  [7:0]  pixel_c,
-    output reg  [7:0]  pixel_d
+    output reg  [7:0]  pixel_even_even,
+    output reg  [7:0]  pixel_even_odd,
+    output reg  [7:0]  pixel_odd_even,
+    output reg  [7:0]  pixel_odd_odd
 );
     // ======================================================================
     // Bank layout
     // ======================================================================
-    // Four banks by source row parity and word parity, so (u0, v0) to
-    // (u0 + 1, v0 + 1) are read in one clock. A bank address is the ring
-    // slot's upper two bits and the word index of the row halved.
-    wire [8:0] write_index   = {write_strip, write_word};
-    wire [9:0] write_address = {write_row[2:1], write_index[8:1]};
-    wire [1:0] write_bank    = {write_row[0], write_index[0]};
+    // Four banks by source row parity and column parity, each entry the two
+    // pixels of one parity in a word. The 2 x 2 source pixels are one of each
+    // parity pair, so every bank gives exactly one of them and no pixel is
+    // steered. The pixels leave by parity, and the caller swaps the
+    // interpolation weights instead. A bank address is the ring slot's upper
+    // two bits, the strip and the word.
+    wire [10:0] write_address = {write_row[2:1], write_strip, write_word};
 
-    wire [8:0] word          = read_column[10:2];
-
-    wire [1:0] even_row_slot = read_row[2:1] + {1'b0, read_row[0]};
-    wire [1:0] odd_row_slot  = read_row[2:1];
-    wire [7:0] even_word     = word[8:1] + {7'd0, word[0]};
-    wire [7:0] odd_word      = word[8:1];
+    wire [10:1] even_column   = read_column[10:1] + {9'd0, read_column[0]};
+    wire [1:0]  even_row_slot = read_row[2:1] + {1'b0, read_row[0]};
+    wire [1:0]  odd_row_slot  = read_row[2:1];
 
     // ======================================================================
     // Banks
     // ======================================================================
-    wire [31:0] bank_data [0:3];
+    wire [15:0] bank_data [0:3];
 
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : banks
             (* no_rw_check *)
-            reg  [31:0] memory [0:1023];
-            reg  [31:0] read_data;
-            wire [9:0]  read_address = {bank[1] ? odd_row_slot : even_row_slot,
-                                        bank[0] ? odd_word     : even_word};
+            reg  [15:0] memory [0:2047];
+            reg  [15:0] read_data;
+            wire [10:0] read_address = {bank[1] ? odd_row_slot : even_row_slot,
+                                        bank[0] ? read_column[10:2] : even_column[10:2]};
 
             always @(posedge clk) begin
-                if (write_valid && write_bank == bank)
-                    memory[write_address] <= write_data;
+                if (write_valid && write_row[0] == bank[1])
+                    memory[write_address] <= {write_data[8 * bank[0] + 16 +: 8], write_data[8 * bank[0] +: 8]};
                 read_data <= memory[read_address];
             end
 
@@ -70,41 +68,31 @@ module mtd_seg_front_cache (
     endgenerate
 
     // ======================================================================
-    // Byte selection
+    // Half selection
     // ======================================================================
-    reg        row_odd_1, row_odd_2;
-    reg        word_odd_1, word_odd_2;
-    reg [1:0]  byte_1, byte_2;
-    reg [31:0] even_even_2, even_odd_2, odd_even_2, odd_odd_2;
+    // The RAM output goes straight into registers, because the block RAM has
+    // no output register here and its clock-to-output is long.
+    reg        even_half_1, even_half_2;
+    reg        odd_half_1, odd_half_2;
+    reg [15:0] even_even_2, even_odd_2, odd_even_2, odd_odd_2;
 
     always @(posedge clk) begin
-        row_odd_1   <= read_row[0];
-        word_odd_1  <= word[0];
-        byte_1      <= read_column[1:0];
+        even_half_1 <= even_column[1];
+        odd_half_1  <= read_column[1];
 
-        row_odd_2   <= row_odd_1;
-        word_odd_2  <= word_odd_1;
-        byte_2      <= byte_1;
+        even_half_2 <= even_half_1;
+        odd_half_2  <= odd_half_1;
         even_even_2 <= bank_data[0];
         even_odd_2  <= bank_data[1];
         odd_even_2  <= bank_data[2];
         odd_odd_2   <= bank_data[3];
     end
 
-    wire [31:0] top_even    = row_odd_2 ? odd_even_2  : even_even_2;
-    wire [31:0] top_odd     = row_odd_2 ? odd_odd_2   : even_odd_2;
-    wire [31:0] bottom_even = row_odd_2 ? even_even_2 : odd_even_2;
-    wire [31:0] bottom_odd  = row_odd_2 ? even_odd_2  : odd_odd_2;
-
-    // pixel u0 and u0 + 1 as two words in column order
-    wire [63:0] top_pair    = word_odd_2 ? {top_even, top_odd}       : {top_odd, top_even};
-    wire [63:0] bottom_pair = word_odd_2 ? {bottom_even, bottom_odd} : {bottom_odd, bottom_even};
-
     always @(posedge clk) begin
-        pixel_a <= top_pair[8 * byte_2 +: 8];
-        pixel_b <= top_pair[8 * byte_2 + 8 +: 8];
-        pixel_c <= bottom_pair[8 * byte_2 +: 8];
-        pixel_d <= bottom_pair[8 * byte_2 + 8 +: 8];
+        pixel_even_even <= even_half_2 ? even_even_2[15:8] : even_even_2[7:0];
+        pixel_even_odd  <= odd_half_2  ? even_odd_2[15:8]  : even_odd_2[7:0];
+        pixel_odd_even  <= even_half_2 ? odd_even_2[15:8]  : odd_even_2[7:0];
+        pixel_odd_odd   <= odd_half_2  ? odd_odd_2[15:8]   : odd_odd_2[7:0];
     end
 
 `ifndef SYNTHESIS

@@ -121,38 +121,45 @@ module mtd_seg_front_warp #(
         fraction_v_2 <= v_value[7:4];
     end
 
-    wire [7:0] pixel_a, pixel_b, pixel_c, pixel_d;
+    wire [7:0] pixel_even_even, pixel_even_odd, pixel_odd_even, pixel_odd_odd;
 
     mtd_seg_front_cache cache (
-        .clk            (clk),
-        .write_valid    (write_valid),
-        .write_strip    (write_strip),
-        .write_row      (write_row),
-        .write_word     (write_word),
-        .write_data     (write_data),
-        .allocate_valid (allocate_valid),
-        .allocate_strip (allocate_strip),
-        .allocate_row   (allocate_row),
-        .read_valid     (valid_2 && inside_2),
-        .read_column    (column_2),
-        .read_row       (row_2),
-        .pixel_a        (pixel_a),
-        .pixel_b        (pixel_b),
-        .pixel_c        (pixel_c),
-        .pixel_d        (pixel_d)
+        .clk             (clk),
+        .write_valid     (write_valid),
+        .write_strip     (write_strip),
+        .write_row       (write_row),
+        .write_word      (write_word),
+        .write_data      (write_data),
+        .allocate_valid  (allocate_valid),
+        .allocate_strip  (allocate_strip),
+        .allocate_row    (allocate_row),
+        .read_valid      (valid_2 && inside_2),
+        .read_column     (column_2),
+        .read_row        (row_2),
+        .pixel_even_even (pixel_even_even),
+        .pixel_even_odd  (pixel_even_odd),
+        .pixel_odd_even  (pixel_odd_even),
+        .pixel_odd_odd   (pixel_odd_odd)
     );
 
-    // Fractions ride along for the three clocks of the cache
-    reg [3:0] fraction_u_3, fraction_u_4, fraction_u_5;
-    reg [3:0] fraction_v_3, fraction_v_4, fraction_v_5;
+    // Weights of the even column and the even row
+    // The cache gives the pixels by parity. With u0 odd the even column is
+    // the right one, and a (16 - f) + b f equals b (16 - f') + a f' for
+    // f' = 16 - f, so only the weight changes; likewise for the rows.
+    wire [4:0] weight_u_2 = column_2[0] ? 5'd16 - {1'b0, fraction_u_2} : {1'b0, fraction_u_2};
+    wire [4:0] weight_v_2 = row_2[0]    ? 5'd16 - {1'b0, fraction_v_2} : {1'b0, fraction_v_2};
+
+    // Weights ride along for the three clocks of the cache
+    reg [4:0] weight_u_3, weight_u_4, weight_u_5;
+    reg [4:0] weight_v_3, weight_v_4, weight_v_5;
 
     always @(posedge clk) begin
-        fraction_u_3 <= fraction_u_2;
-        fraction_u_4 <= fraction_u_3;
-        fraction_u_5 <= fraction_u_4;
-        fraction_v_3 <= fraction_v_2;
-        fraction_v_4 <= fraction_v_3;
-        fraction_v_5 <= fraction_v_4;
+        weight_u_3 <= weight_u_2;
+        weight_u_4 <= weight_u_3;
+        weight_u_5 <= weight_u_4;
+        weight_v_3 <= weight_v_2;
+        weight_v_4 <= weight_v_3;
+        weight_v_5 <= weight_v_4;
     end
 
     // ======================================================================
@@ -160,12 +167,12 @@ module mtd_seg_front_warp #(
     // ======================================================================
     mtd_seg_front_bilinear bilinear (
         .clk        (clk),
-        .pixel_a    (pixel_a),
-        .pixel_b    (pixel_b),
-        .pixel_c    (pixel_c),
-        .pixel_d    (pixel_d),
-        .fraction_u (fraction_u_5),
-        .fraction_v (fraction_v_5),
+        .pixel_a    (pixel_even_even),
+        .pixel_b    (pixel_even_odd),
+        .pixel_c    (pixel_odd_even),
+        .pixel_d    (pixel_odd_odd),
+        .fraction_u (weight_u_5),
+        .fraction_v (weight_v_5),
         .value      (out_value)
     );
 

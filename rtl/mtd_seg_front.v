@@ -231,71 +231,57 @@ module mtd_seg_front #(
     reg  [11:0] scout_row_limit;
     wire        row_read;
 
-    wire        scout1_ready, scout2_ready;
     wire        fetch1_valid, fetch1_ready, fetch2_valid, fetch2_ready;
-    wire [15:0] fetch1_offset, fetch2_offset;
-    wire [4:0]  fetch1_strip, fetch2_strip;
-    wire [10:0] fetch1_row, fetch2_row;
+    wire [15:0] fetch_offset;
+    wire [4:0]  fetch_strip;
+    wire [10:0] fetch_row;
     wire        allocate1_valid, allocate2_valid;
-    wire [4:0]  allocate1_strip, allocate2_strip;
-    wire [10:0] allocate1_row, allocate2_row;
+    wire [4:0]  allocate_strip;
+    wire [10:0] allocate_row;
     wire        scout1_row_done, scout2_row_done;
     wire [15:0] allocated1, allocated2;
 
-    assign scouts_ready = scout1_ready && scout2_ready;
-
-    mtd_seg_front_scout #(.WIDTH(WIDTH), .HEIGHT(HEIGHT), .PW(PW)) scout1 (
-        .clk            (clk),
-        .reset          (reset),
-        .clear          (scout_clear),
-        .ready          (scout1_ready),
-        .begin_frame    (begin_frame),
-        .row_limit      (scout_row_limit),
-        .m11            (map1_m11),
-        .m12            (map1_m12),
-        .m21            (map1_m21),
-        .m22            (map1_m22),
-        .t1             (map1_t1),
-        .t2             (map1_t2),
-        .origin_p       (origin1_p),
-        .origin_q       (origin1_q),
-        .fetch_valid    (fetch1_valid),
-        .fetch_ready    (fetch1_ready),
-        .fetch_offset   (fetch1_offset),
-        .fetch_strip    (fetch1_strip),
-        .fetch_row      (fetch1_row),
-        .allocate_valid (allocate1_valid),
-        .allocate_strip (allocate1_strip),
-        .allocate_row   (allocate1_row),
-        .row_done       (scout1_row_done),
-        .allocated      (allocated1)
-    );
-
-    mtd_seg_front_scout #(.WIDTH(WIDTH), .HEIGHT(HEIGHT), .PW(PW)) scout2 (
-        .clk            (clk),
-        .reset          (reset),
-        .clear          (scout_clear),
-        .ready          (scout2_ready),
-        .begin_frame    (begin_frame),
-        .row_limit      (scout_row_limit),
-        .m11            (map2_m11),
-        .m12            (map2_m12),
-        .m21            (map2_m21),
-        .m22            (map2_m22),
-        .t1             (map2_t1),
-        .t2             (map2_t2),
-        .origin_p       (origin2_p),
-        .origin_q       (origin2_q),
-        .fetch_valid    (fetch2_valid),
-        .fetch_ready    (fetch2_ready),
-        .fetch_offset   (fetch2_offset),
-        .fetch_strip    (fetch2_strip),
-        .fetch_row      (fetch2_row),
-        .allocate_valid (allocate2_valid),
-        .allocate_strip (allocate2_strip),
-        .allocate_row   (allocate2_row),
-        .row_done       (scout2_row_done),
-        .allocated      (allocated2)
+    // One scout serves both references, each row once under each map, and
+    // still runs ahead of the issue because the SDRAM holds the issue below
+    // one pixel a clock.
+    mtd_seg_front_scout #(.WIDTH(WIDTH), .HEIGHT(HEIGHT), .PW(PW)) scout (
+        .clk             (clk),
+        .reset           (reset),
+        .clear           (scout_clear),
+        .ready           (scouts_ready),
+        .begin_frame     (begin_frame),
+        .row_limit       (scout_row_limit),
+        .map1_m11        (map1_m11),
+        .map1_m12        (map1_m12),
+        .map1_m21        (map1_m21),
+        .map1_m22        (map1_m22),
+        .map1_t1         (map1_t1),
+        .map1_t2         (map1_t2),
+        .origin1_p       (origin1_p),
+        .origin1_q       (origin1_q),
+        .map2_m11        (map2_m11),
+        .map2_m12        (map2_m12),
+        .map2_m21        (map2_m21),
+        .map2_m22        (map2_m22),
+        .map2_t1         (map2_t1),
+        .map2_t2         (map2_t2),
+        .origin2_p       (origin2_p),
+        .origin2_q       (origin2_q),
+        .fetch1_valid    (fetch1_valid),
+        .fetch1_ready    (fetch1_ready),
+        .fetch2_valid    (fetch2_valid),
+        .fetch2_ready    (fetch2_ready),
+        .fetch_offset    (fetch_offset),
+        .fetch_strip     (fetch_strip),
+        .fetch_row       (fetch_row),
+        .allocate1_valid (allocate1_valid),
+        .allocate2_valid (allocate2_valid),
+        .allocate_strip  (allocate_strip),
+        .allocate_row    (allocate_row),
+        .row1_done       (scout1_row_done),
+        .row2_done       (scout2_row_done),
+        .allocated1      (allocated1),
+        .allocated2      (allocated2)
     );
 
     // ======================================================================
@@ -322,14 +308,14 @@ module mtd_seg_front #(
         .frame_offset         (frame_burst),
         .fetch1_valid         (fetch1_valid),
         .fetch1_ready         (fetch1_ready),
-        .fetch1_offset        (fetch1_offset),
-        .fetch1_strip         (fetch1_strip),
-        .fetch1_row           (fetch1_row),
+        .fetch1_offset        (fetch_offset),
+        .fetch1_strip         (fetch_strip),
+        .fetch1_row           (fetch_row),
         .fetch2_valid         (fetch2_valid),
         .fetch2_ready         (fetch2_ready),
-        .fetch2_offset        (fetch2_offset),
-        .fetch2_strip         (fetch2_strip),
-        .fetch2_row           (fetch2_row),
+        .fetch2_offset        (fetch_offset),
+        .fetch2_strip         (fetch_strip),
+        .fetch2_row           (fetch_row),
         .read_request_valid   (read_request_valid),
         .read_request_ready   (read_request_ready),
         .read_request_address (read_request_address),
@@ -577,8 +563,8 @@ module mtd_seg_front #(
         .write_word     (cache_word),
         .write_data     (word_data),
         .allocate_valid (allocate1_valid),
-        .allocate_strip (allocate1_strip),
-        .allocate_row   (allocate1_row),
+        .allocate_strip (allocate_strip),
+        .allocate_row   (allocate_row),
         .out_valid      (warp1_valid),
         .out_inside     (inside1),
         .out_value      (value1),
@@ -605,8 +591,8 @@ module mtd_seg_front #(
         .write_word     (cache_word),
         .write_data     (word_data),
         .allocate_valid (allocate2_valid),
-        .allocate_strip (allocate2_strip),
-        .allocate_row   (allocate2_row),
+        .allocate_strip (allocate_strip),
+        .allocate_row   (allocate_row),
         .out_valid      (warp2_valid),
         .out_inside     (inside2),
         .out_value      (value2),

@@ -17,31 +17,45 @@ module mtd_seg_front_scout #(
     input  wire                 begin_frame,
     input  wire [11:0]          row_limit,
 
-    input  wire signed [17:0]   m11,
-    input  wire signed [17:0]   m12,
-    input  wire signed [17:0]   m21,
-    input  wire signed [17:0]   m22,
-    input  wire signed [19:0]   t1,
-    input  wire signed [19:0]   t2,
-    input  wire signed [PW-1:0] origin_p,
-    input  wire signed [PW-1:0] origin_q,
+    input  wire signed [17:0]   map1_m11,
+    input  wire signed [17:0]   map1_m12,
+    input  wire signed [17:0]   map1_m21,
+    input  wire signed [17:0]   map1_m22,
+    input  wire signed [19:0]   map1_t1,
+    input  wire signed [19:0]   map1_t2,
+    input  wire signed [PW-1:0] origin1_p,
+    input  wire signed [PW-1:0] origin1_q,
 
-    // Fetches, burst offset within the slot
-    output wire                 fetch_valid,
-    input  wire                 fetch_ready,
+    input  wire signed [17:0]   map2_m11,
+    input  wire signed [17:0]   map2_m12,
+    input  wire signed [17:0]   map2_m21,
+    input  wire signed [17:0]   map2_m22,
+    input  wire signed [19:0]   map2_t1,
+    input  wire signed [19:0]   map2_t2,
+    input  wire signed [PW-1:0] origin2_p,
+    input  wire signed [PW-1:0] origin2_q,
+
+    // Fetches of both references, burst offset within the slot
+    output wire                 fetch1_valid,
+    input  wire                 fetch1_ready,
+    output wire                 fetch2_valid,
+    input  wire                 fetch2_ready,
     output wire [15:0]          fetch_offset,
     output wire [4:0]           fetch_strip,
     output wire [10:0]          fetch_row,
 
-    output wire                 allocate_valid,
+    output wire                 allocate1_valid,
+    output wire                 allocate2_valid,
     output wire [4:0]           allocate_strip,
     output wire [10:0]          allocate_row,
 
-    // Progress
-    output reg                  row_done,
-    output reg  [15:0]          allocated
+    // Progress of each reference
+    output reg                  row1_done,
+    output reg                  row2_done,
+    output reg  [15:0]          allocated1,
+    output reg  [15:0]          allocated2
 );
-    localparam LAST_PAIR      = WIDTH / 2 - 1;
+    localparam LAST_GROUP     = WIDTH / 4 - 1;
     localparam STRIPS         = WIDTH / 64;
     localparam INTERVAL_LOG2  = 4;
     localparam INTERVAL_SPARE = 7;
@@ -49,15 +63,20 @@ module mtd_seg_front_scout #(
     localparam FETCH_SPARE    = 5;
 
     // ======================================================================
-    // Row scan, two output pixels a clock
+    // Row scan, four output pixels a clock
     // ======================================================================
+    // Each row is scanned twice, first under map 1 and then under map 2, so
+    // that one scout serves both references and still runs well ahead of the
+    // one-pixel issue. The scan drains between the passes, so the pass bit
+    // names the reference of everything in the pipeline.
     reg         clearing;
-    reg  [7:0]  clear_address;
+    reg  [8:0]  clear_address;
     reg         frame_active;
     reg         scanning;
     reg         draining;
+    reg         pass;
     reg  [10:0] scan_row;
-    reg  [9:0]  pair;
+    reg  [9:0]  group;
 
     wire [INTERVAL_LOG2:0] interval_level;
     wire        interval_room;
@@ -76,62 +95,72 @@ module mtd_seg_front_scout #(
         else if (begin_frame)
             row_allowed <= 1'b1;
         else if (row_finished)
-            row_allowed <= {1'b0, scan_row} < row_limit;
+            row_allowed <= !pass || {1'b0, scan_row} < row_limit;
         else
             row_allowed <= {1'b0, scan_row} <= row_limit;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             clearing      <= 1'b0;
-            clear_address <= 8'd0;
+            clear_address <= 9'd0;
             frame_active  <= 1'b0;
             scanning      <= 1'b0;
             draining      <= 1'b0;
+            pass          <= 1'b0;
             scan_row      <= 11'd0;
-            pair          <= 10'd0;
+            group         <= 10'd0;
             issue_last    <= 1'b0;
-            row_done      <= 1'b0;
+            row1_done     <= 1'b0;
+            row2_done     <= 1'b0;
         end else begin
-            row_done <= 1'b0;
+            row1_done <= 1'b0;
+            row2_done <= 1'b0;
 
             if (clear) begin
                 clearing      <= 1'b1;
-                clear_address <= 8'd0;
+                clear_address <= 9'd0;
                 frame_active  <= 1'b0;
                 scanning      <= 1'b0;
                 draining      <= 1'b0;
             end else if (clearing) begin
-                clear_address <= clear_address + 8'd1;
-                if (clear_address == 8'd255)
+                clear_address <= clear_address + 9'd1;
+                if (clear_address == 9'd511)
                     clearing <= 1'b0;
             end else if (begin_frame) begin
                 frame_active <= 1'b1;
+                pass         <= 1'b0;
                 scan_row     <= 11'd0;
             end else if (row_start) begin
                 scanning   <= 1'b1;
-                pair       <= 10'd0;
+                group      <= 10'd0;
                 issue_last <= 1'b0;
             end else if (issue) begin
-                pair       <= pair + 10'd1;
-                issue_last <= {22'd0, pair} == LAST_PAIR - 1;
+                group      <= group + 10'd1;
+                issue_last <= {22'd0, group} == LAST_GROUP - 1;
                 if (issue_last) begin
                     scanning <= 1'b0;
                     draining <= 1'b1;
                 end
             end else if (row_finished) begin
-                draining <= 1'b0;
-                row_done <= 1'b1;
-                scan_row <= scan_row + 11'd1;
-                if ({21'd0, scan_row} == HEIGHT - 1)
-                    frame_active <= 1'b0;
+                draining  <= 1'b0;
+                pass      <= !pass;
+                row1_done <= !pass;
+                row2_done <= pass;
+                if (pass) begin
+                    scan_row <= scan_row + 11'd1;
+                    if ({21'd0, scan_row} == HEIGHT - 1)
+                        frame_active <= 1'b0;
+                end
             end
         end
 
     assign ready = !clearing;
 
+    // ======================================================================
     // Source positions of the pixel pair
+    // ======================================================================
     // The issue is registered first because it fans out to every
-    // accumulator bit of both lanes.
+    // accumulator bit.
     reg step, step_last;
 
     always @(posedge clk or posedge reset)
@@ -143,46 +172,109 @@ module mtd_seg_front_scout #(
             step_last <= issue && issue_last;
         end
 
+    // Row starts of both maps. p and q hold m11 X + m12 Y and m21 X + m22 Y
+    // in full precision, so the floor of p / 256 equals the direct
+    // product's. Each pass ends by stepping its own map's row start and
+    // loading the start of the other map's next pass.
+    function signed [PW-1:0] wide(input signed [17:0] entry);
+        wide = {{(PW - 18){entry[17]}}, entry};
+    endfunction
+
+    wire signed [17:0]   m11 = pass ? map2_m11 : map1_m11;
+    wire signed [17:0]   m12 = pass ? map2_m12 : map1_m12;
+    wire signed [17:0]   m21 = pass ? map2_m21 : map1_m21;
+    wire signed [17:0]   m22 = pass ? map2_m22 : map1_m22;
+
+    reg  signed [PW-1:0] row1_p, row1_q, row2_p, row2_q;
+    reg  signed [21:0]   row1_v, row2_v;
+    reg  signed [PW-1:0] p, q;
+    reg  signed [21:0]   u_base, v_base;
+
+    wire signed [PW-1:0] row_p      = pass ? row2_p : row1_p;
+    wire signed [PW-1:0] row_q      = pass ? row2_q : row1_q;
+    wire signed [21:0]   row_v      = pass ? row2_v : row1_v;
+    wire signed [PW-1:0] row_p_next = row_p + wide(m12);
+    wire signed [PW-1:0] row_q_next = row_q + wide(m22);
+    wire signed [21:0]   row_v_next = row_v + 22'sd256;
+
+    always @(posedge clk) begin
+        if (begin_frame) begin
+            row1_p <= origin1_p;
+            row1_q <= origin1_q;
+            row1_v <= {{2{map1_t2[19]}}, map1_t2};
+            row2_p <= origin2_p;
+            row2_q <= origin2_q;
+            row2_v <= {{2{map2_t2[19]}}, map2_t2};
+            p      <= origin1_p;
+            q      <= origin1_q;
+            u_base <= {{2{map1_t1[19]}}, map1_t1};
+            v_base <= {{2{map1_t2[19]}}, map1_t2};
+        end else if (step_last) begin
+            if (pass) begin
+                row2_p <= row_p_next;
+                row2_q <= row_q_next;
+                row2_v <= row_v_next;
+                p      <= row1_p;
+                q      <= row1_q;
+                u_base <= {{2{map1_t1[19]}}, map1_t1};
+                v_base <= row1_v;
+            end else begin
+                row1_p <= row_p_next;
+                row1_q <= row_q_next;
+                row1_v <= row_v_next;
+                p      <= row2_p;
+                q      <= row2_q;
+                u_base <= {{2{map2_t1[19]}}, map2_t1};
+                v_base <= row2_v;
+            end
+        end else if (step) begin
+            p      <= p + (wide(m11) <<< 2);
+            q      <= q + (wide(m21) <<< 2);
+            u_base <= u_base + 22'sd1024;
+        end
+    end
+
+    // First pixel of the group, and the offsets of the other three from it
+    // In full precision pixel k lies k m11 and k m21 beyond the first, so its
+    // position is the first one's plus floor((p[7:0] + k m11) / 256), and k
+    // pixels more in u.
     /* verilator lint_off UNUSEDSIGNAL */ // the fraction bits play no part in which rows are needed
-    wire signed [21:0] u_even, v_even, u_odd, v_odd;
+    reg  signed [21:0] u_first, v_first;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  signed [12:0] u_offset [1:3];
+    reg  signed [12:0] v_offset [1:3];
+
+    wire signed [19:0] m11_once   = {{2{m11[17]}}, m11};
+    wire signed [19:0] m21_once   = {{2{m21[17]}}, m21};
+    wire signed [19:0] m11_thrice = m11_once + (m11_once <<< 1);
+    wire signed [19:0] m21_thrice = m21_once + (m21_once <<< 1);
+
+    /* verilator lint_off UNUSEDSIGNAL */ // bits 7:0 are the byte below the pixel
+    wire signed [19:0] u_sum [1:3];
+    wire signed [19:0] v_sum [1:3];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    mtd_seg_front_coord #(.LANES(2), .LANE(0), .PW(PW)) coord_even (
-        .clk         (clk),
-        .begin_frame (begin_frame),
-        .advance     (step && !step_last),
-        .next_row    (step_last),
-        .m11         (m11),
-        .m12         (m12),
-        .m21         (m21),
-        .m22         (m22),
-        .t1          (t1),
-        .t2          (t2),
-        .origin_p    (origin_p),
-        .origin_q    (origin_q),
-        .u_value     (u_even),
-        .v_value     (v_even)
-    );
+    assign u_sum[1] = $signed({12'd0, p[7:0]}) + m11_once;
+    assign u_sum[2] = $signed({12'd0, p[7:0]}) + (m11_once <<< 1);
+    assign u_sum[3] = $signed({12'd0, p[7:0]}) + m11_thrice;
+    assign v_sum[1] = $signed({12'd0, q[7:0]}) + m21_once;
+    assign v_sum[2] = $signed({12'd0, q[7:0]}) + (m21_once <<< 1);
+    assign v_sum[3] = $signed({12'd0, q[7:0]}) + m21_thrice;
 
-    mtd_seg_front_coord #(.LANES(2), .LANE(1), .PW(PW)) coord_odd (
-        .clk         (clk),
-        .begin_frame (begin_frame),
-        .advance     (step && !step_last),
-        .next_row    (step_last),
-        .m11         (m11),
-        .m12         (m12),
-        .m21         (m21),
-        .m22         (m22),
-        .t1          (t1),
-        .t2          (t2),
-        .origin_p    (origin_p),
-        .origin_q    (origin_q),
-        .u_value     (u_odd),
-        .v_value     (v_odd)
-    );
+    // Source position plus 128 W, so that u0 is simply u_first >> 8
+    integer k;
+
+    always @(posedge clk) begin
+        u_first <= u_base + {{(22 - (PW - 8)){p[PW-1]}}, p[PW-1:8]};
+        v_first <= v_base + {{(22 - (PW - 8)){q[PW-1]}}, q[PW-1:8]};
+        for (k = 1; k < 4; k = k + 1) begin
+            u_offset[k] <= {u_sum[k][19], u_sum[k][19:8]} + {3'd0, k[1:0], 8'd0};
+            v_offset[k] <= {v_sum[k][19], v_sum[k][19:8]};
+        end
+    end
 
     // ======================================================================
-    // Pixel needs
+    // Pixel group
     // ======================================================================
     reg         valid_1, last_1;
 
@@ -195,65 +287,141 @@ module mtd_seg_front_scout #(
             last_1  <= step_last;
         end
 
-    wire [13:0] column_even = u_even[21:8];
-    wire [13:0] column_odd  = u_odd[21:8];
-    wire [13:0] row_even    = v_even[21:8];
-    wire [13:0] row_odd     = v_odd[21:8];
+    reg         valid_group, last_group;
+    reg  [13:0] pixel_column [0:3];
+    reg  [13:0] pixel_row    [0:3];
 
-    wire inside_even = !column_even[13] && {19'd0, column_even[12:0]} <= WIDTH - 2 &&
-                       !row_even[13]    && {19'd0, row_even[12:0]}    <= HEIGHT - 2;
-    wire inside_odd  = !column_odd[13]  && {19'd0, column_odd[12:0]}  <= WIDTH - 2 &&
-                       !row_odd[13]     && {19'd0, row_odd[12:0]}     <= HEIGHT - 2;
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            valid_group <= 1'b0;
+            last_group  <= 1'b0;
+        end else begin
+            valid_group <= valid_1;
+            last_group  <= last_1;
+        end
 
+    always @(posedge clk) begin
+        pixel_column[0] <= u_first[21:8];
+        pixel_row[0]    <= v_first[21:8];
+    end
+
+    genvar lane;
+    generate
+        for (lane = 1; lane < 4; lane = lane + 1) begin : lanes
+            /* verilator lint_off UNUSEDSIGNAL */ // bits 7:0 are the fraction
+            wire [21:0] u_pixel = u_first + {{9{u_offset[lane][12]}}, u_offset[lane]};
+            wire [21:0] v_pixel = v_first + {{9{v_offset[lane][12]}}, v_offset[lane]};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            always @(posedge clk) begin
+                pixel_column[lane] <= u_pixel[21:8];
+                pixel_row[lane]    <= v_pixel[21:8];
+            end
+        end
+    endgenerate
+
+    // ======================================================================
+    // Pixel needs
+    // ======================================================================
     reg         valid_2, last_2;
-    reg         inside_even_2, inside_odd_2;
-    reg  [4:0]  strip_even_2, strip_odd_2;
-    reg         straddle_even_2, straddle_odd_2;
-    reg  [10:0] row_even_2, row_odd_2;
-    reg  [10:0] below_even_2, below_odd_2;
+    reg  [3:0]  inside_2;
+    reg  [4:0]  strip_2    [0:3];
+    reg  [3:0]  straddle_2;
+    reg  [10:0] row_2      [0:3];
+    reg  [10:0] below_2    [0:3];
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             valid_2 <= 1'b0;
             last_2  <= 1'b0;
         end else begin
-            valid_2 <= valid_1;
-            last_2  <= last_1;
+            valid_2 <= valid_group;
+            last_2  <= last_group;
         end
 
     // u0 + 1 lies in the next strip when u0 is the last column of a strip
-    always @(posedge clk) begin
-        inside_even_2   <= inside_even;
-        inside_odd_2    <= inside_odd;
-        strip_even_2    <= column_even[10:6];
-        strip_odd_2     <= column_odd[10:6];
-        straddle_even_2 <= &column_even[5:0];
-        straddle_odd_2  <= &column_odd[5:0];
-        row_even_2      <= row_even[10:0];
-        row_odd_2       <= row_odd[10:0];
-        below_even_2    <= row_even[10:0] + 11'd1;
-        below_odd_2     <= row_odd[10:0] + 11'd1;
-    end
+    always @(posedge clk)
+        for (k = 0; k < 4; k = k + 1) begin
+            inside_2[k]   <= !pixel_column[k][13] && {19'd0, pixel_column[k][12:0]} <= WIDTH - 2 &&
+                             !pixel_row[k][13]    && {19'd0, pixel_row[k][12:0]}    <= HEIGHT - 2;
+            strip_2[k]    <= pixel_column[k][10:6];
+            straddle_2[k] <= &pixel_column[k][5:0];
+            row_2[k]      <= pixel_row[k][10:0];
+            below_2[k]    <= pixel_row[k][10:0] + 11'd1;
+        end
 
     // ======================================================================
-    // Pair contribution to the base strip and the one after it
+    // Contributions of the two pairs to a base strip and the one after it
     // ======================================================================
-    // u0 rises by at most two a pixel inside the envelope, so the pair
-    // touches at most the strip of its first inside pixel and the next.
-    wire [4:0]  base_strip   = inside_even_2 ? strip_even_2 : strip_odd_2;
-    wire        odd_in_base  = inside_odd_2 && strip_odd_2 == base_strip;
-    wire        even_in_next = inside_even_2 && straddle_even_2;
-    wire        odd_in_next  = inside_odd_2 && (strip_odd_2 != base_strip || straddle_odd_2);
+    // u0 rises by at most two a pixel inside the envelope, so a pair touches
+    // at most the strip of its first inside pixel and the next.
+    reg         valid_pairs, last_pairs;
+    reg  [1:0]  pair_base_touch, pair_next_touch;
+    reg  [4:0]  pair_base_strip [0:1];
+    reg  [10:0] pair_base_low   [0:1];
+    reg  [10:0] pair_base_high  [0:1];
+    reg  [10:0] pair_next_low   [0:1];
+    reg  [10:0] pair_next_high  [0:1];
 
-    // High ends are the lower row of the bilinear pair
-    wire        odd_above    = row_odd_2 < row_even_2;
-    wire [10:0] row_low      = odd_above ? row_odd_2    : row_even_2;
-    wire [10:0] row_high     = odd_above ? below_even_2 : below_odd_2;
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            valid_pairs <= 1'b0;
+            last_pairs  <= 1'b0;
+        end else begin
+            valid_pairs <= valid_2;
+            last_pairs  <= last_2;
+        end
 
-    wire [10:0] base_low     = !inside_even_2 ? row_odd_2   : odd_in_base ? row_low  : row_even_2;
-    wire [10:0] base_high    = !inside_even_2 ? below_odd_2 : odd_in_base ? row_high : below_even_2;
-    wire [10:0] next_low     = !even_in_next  ? row_odd_2   : odd_in_next ? row_low  : row_even_2;
-    wire [10:0] next_high    = !even_in_next  ? below_odd_2 : odd_in_next ? row_high : below_even_2;
+    genvar pair;
+    generate
+        for (pair = 0; pair < 2; pair = pair + 1) begin : pairs
+            localparam EVEN = 2 * pair;
+            localparam ODD  = 2 * pair + 1;
+
+            wire [4:0]  base_strip   = inside_2[EVEN] ? strip_2[EVEN] : strip_2[ODD];
+            wire        odd_in_base  = inside_2[ODD] && strip_2[ODD] == base_strip;
+            wire        even_in_next = inside_2[EVEN] && straddle_2[EVEN];
+            wire        odd_in_next  = inside_2[ODD] && (strip_2[ODD] != base_strip || straddle_2[ODD]);
+
+            // High ends are the lower row of the bilinear pair
+            wire        odd_above    = row_2[ODD] < row_2[EVEN];
+            wire [10:0] row_low      = odd_above ? row_2[ODD]     : row_2[EVEN];
+            wire [10:0] row_high     = odd_above ? below_2[EVEN]  : below_2[ODD];
+
+            always @(posedge clk) begin
+                pair_base_touch[pair] <= inside_2[EVEN] || inside_2[ODD];
+                pair_next_touch[pair] <= even_in_next || odd_in_next;
+                pair_base_strip[pair] <= base_strip;
+                pair_base_low[pair]   <= !inside_2[EVEN] ? row_2[ODD]   : odd_in_base ? row_low  : row_2[EVEN];
+                pair_base_high[pair]  <= !inside_2[EVEN] ? below_2[ODD] : odd_in_base ? row_high : below_2[EVEN];
+                pair_next_low[pair]   <= !even_in_next   ? row_2[ODD]   : odd_in_next ? row_low  : row_2[EVEN];
+                pair_next_high[pair]  <= !even_in_next   ? below_2[ODD] : odd_in_next ? row_high : below_2[EVEN];
+            end
+        end
+    endgenerate
+
+    // ======================================================================
+    // Group contribution
+    // ======================================================================
+    // The group spans less than five source columns, so the second pair's
+    // base is the first pair's base or the strip after it, and in the latter
+    // case the second pair touches nothing beyond it.
+    function [10:0] lower(input [10:0] first, input [10:0] second);
+        lower = second < first ? second : first;
+    endfunction
+
+    function [10:0] higher(input [10:0] first, input [10:0] second);
+        higher = second > first ? second : first;
+    endfunction
+
+    wire        both_touch  = pair_base_touch[0] && pair_base_touch[1];
+    wire        same_base   = pair_base_strip[1] == pair_base_strip[0];
+    wire        first_leads = pair_base_touch[0];
+
+    // Second pair's rows that fall in the strip after the first pair's base
+    wire        late_touch  = same_base ? pair_next_touch[1] : 1'b1;
+    wire [10:0] late_low    = same_base ? pair_next_low[1]  : pair_base_low[1];
+    wire [10:0] late_high   = same_base ? pair_next_high[1] : pair_base_high[1];
 
     reg         valid_3, last_3;
     reg         base_touch_3, next_touch_3;
@@ -265,18 +433,28 @@ module mtd_seg_front_scout #(
             valid_3 <= 1'b0;
             last_3  <= 1'b0;
         end else begin
-            valid_3 <= valid_2;
-            last_3  <= last_2;
+            valid_3 <= valid_pairs;
+            last_3  <= last_pairs;
         end
 
     always @(posedge clk) begin
-        base_touch_3 <= inside_even_2 || inside_odd_2;
-        next_touch_3 <= even_in_next || odd_in_next;
-        base_strip_3 <= base_strip;
-        base_low_3   <= base_low;
-        base_high_3  <= base_high;
-        next_low_3   <= next_low;
-        next_high_3  <= next_high;
+        base_touch_3 <= pair_base_touch[0] || pair_base_touch[1];
+        base_strip_3 <= first_leads ? pair_base_strip[0] : pair_base_strip[1];
+        if (!both_touch) begin
+            next_touch_3 <= first_leads ? pair_next_touch[0] : pair_next_touch[1];
+            base_low_3   <= first_leads ? pair_base_low[0]   : pair_base_low[1];
+            base_high_3  <= first_leads ? pair_base_high[0]  : pair_base_high[1];
+            next_low_3   <= first_leads ? pair_next_low[0]   : pair_next_low[1];
+            next_high_3  <= first_leads ? pair_next_high[0]  : pair_next_high[1];
+        end else begin
+            next_touch_3 <= pair_next_touch[0] || late_touch;
+            base_low_3   <= same_base ? lower(pair_base_low[0], pair_base_low[1])    : pair_base_low[0];
+            base_high_3  <= same_base ? higher(pair_base_high[0], pair_base_high[1]) : pair_base_high[0];
+            next_low_3   <= !pair_next_touch[0] ? late_low  : !late_touch ? pair_next_low[0]  :
+                            lower(pair_next_low[0], late_low);
+            next_high_3  <= !pair_next_touch[0] ? late_high : !late_touch ? pair_next_high[0] :
+                            higher(pair_next_high[0], late_high);
+        end
     end
 
     // ======================================================================
@@ -293,14 +471,6 @@ module mtd_seg_front_scout #(
     wire        shift        = pair_touches && current_valid && base_strip_3 != current_strip;
     wire        flush_emit   = flushing && current_valid;
     wire        emit         = shift || flush_emit;
-
-    function [10:0] lower(input [10:0] first, input [10:0] second);
-        lower = second < first ? second : first;
-    endfunction
-
-    function [10:0] higher(input [10:0] first, input [10:0] second);
-        higher = second > first ? second : first;
-    endfunction
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -410,9 +580,10 @@ module mtd_seg_front_scout #(
             probe_row   <= generating ? generate_row   : interval_low;
         end
 
-    // Tag table, a valid bit and row / 8 for every strip and ring slot
+    // Tag table, a valid bit and row / 8 for every reference, strip and
+    // ring slot
     (* no_rw_check *)
-    reg  [8:0]  tags [0:255];
+    reg  [8:0]  tags [0:511];
     reg  [8:0]  tag_read;
     reg  [8:0]  tag_registered;
     reg         lookup_valid;
@@ -422,7 +593,7 @@ module mtd_seg_front_scout #(
     reg  [4:0]  compare_strip;
     reg  [10:0] compare_row;
 
-    wire [7:0]  compare_address = {compare_strip, compare_row[2:0]};
+    wire [8:0]  compare_address = {pass, compare_strip, compare_row[2:0]};
 
     // The RAM output is registered before the compare, so a tag written in
     // either of the two previous clocks is not seen. Probes that close never
@@ -432,13 +603,13 @@ module mtd_seg_front_scout #(
     wire        miss       = compare_valid && !stored_hit;
 
     wire        tag_write         = clearing || miss;
-    wire [7:0]  tag_write_address = clearing ? clear_address : compare_address;
+    wire [8:0]  tag_write_address = clearing ? clear_address : compare_address;
     wire [8:0]  tag_write_data    = clearing ? 9'd0 : {1'b1, compare_row[10:3]};
 
     always @(posedge clk) begin
         if (tag_write)
             tags[tag_write_address] <= tag_write_data;
-        tag_read       <= tags[{probe_strip, probe_row[2:0]}];
+        tag_read       <= tags[{pass, probe_strip, probe_row[2:0]}];
         tag_registered <= tag_read;
     end
 
@@ -458,9 +629,10 @@ module mtd_seg_front_scout #(
         compare_row   <= lookup_row;
     end
 
-    assign allocate_valid = miss;
-    assign allocate_strip = compare_strip;
-    assign allocate_row   = compare_row;
+    assign allocate1_valid = miss && !pass;
+    assign allocate2_valid = miss && pass;
+    assign allocate_strip  = compare_strip;
+    assign allocate_row    = compare_row;
 
     // Burst offset row * STRIPS + strip, from shifted copies of the row
     function [15:0] times_strips(input [10:0] row);
@@ -491,22 +663,31 @@ module mtd_seg_front_scout #(
     end
 
     always @(posedge clk or posedge reset)
-        if (reset)
-            allocated <= 16'd0;
-        else if (clear)
-            allocated <= 16'd0;
-        else if (push_valid)
-            allocated <= allocated + 16'd1;
+        if (reset) begin
+            allocated1 <= 16'd0;
+            allocated2 <= 16'd0;
+        end else if (clear) begin
+            allocated1 <= 16'd0;
+            allocated2 <= 16'd0;
+        end else if (push_valid) begin
+            if (pass)
+                allocated2 <= allocated2 + 16'd1;
+            else
+                allocated1 <= allocated1 + 16'd1;
+        end
 
-    wire [31:0] fetch_data;
+    // Fetches of both references share the queue, each entry marked with
+    // its reference. The router serves the head under that reference.
+    wire        fetch_valid;
+    wire [32:0] fetch_data;
 
     /* verilator lint_off PINCONNECTEMPTY */ // the registered room flag replaces the level
-    mtd_seg_front_fifo #(.WIDTH(32), .DEPTH_LOG2(FETCH_LOG2), .SPARE(FETCH_SPARE)) fetches (
+    mtd_seg_front_fifo #(.WIDTH(33), .DEPTH_LOG2(FETCH_LOG2), .SPARE(FETCH_SPARE)) fetches (
         .clk       (clk),
         .reset     (reset),
         .push      (push_valid),
-        .push_data ({push_row_base + {11'd0, push_strip}, push_strip, push_row}),
-        .pop       (fetch_valid && fetch_ready),
+        .push_data ({pass, push_row_base + {11'd0, push_strip}, push_strip, push_row}),
+        .pop       ((fetch1_valid && fetch1_ready) || (fetch2_valid && fetch2_ready)),
         .out_valid (fetch_valid),
         .out_data  (fetch_data),
         .level     (),
@@ -514,11 +695,13 @@ module mtd_seg_front_scout #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    assign fetch1_valid = fetch_valid && !fetch_data[32];
+    assign fetch2_valid = fetch_valid && fetch_data[32];
     assign fetch_offset = fetch_data[31:16];
     assign fetch_strip  = fetch_data[15:11];
     assign fetch_row    = fetch_data[10:0];
 
-    assign drained = !step && !valid_1 && !valid_2 && !valid_3 && !flushing &&
+    assign drained = !step && !valid_1 && !valid_group && !valid_2 && !valid_pairs && !valid_3 && !flushing &&
                      interval_level == 0 && !generating && !probe_valid &&
                      !lookup_valid && !compare_valid && !push_valid;
 
@@ -527,7 +710,7 @@ module mtd_seg_front_scout #(
     // Envelope checks
     // ======================================================================
     reg       recent_write, older_write;
-    reg [7:0] recent_address, older_address;
+    reg [8:0] recent_address, older_address;
 
     always @(posedge clk) begin
         recent_write   <= miss;

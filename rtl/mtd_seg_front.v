@@ -40,7 +40,7 @@ module mtd_seg_front #(
     localparam FRAME_LOG2   = 9;
     localparam MASK_LOG2    = 5;
     localparam WARP_LATENCY = 12;
-    localparam ENVELOPE     = 4096;
+    localparam ENVELOPE     = 18'd4096;
 
     localparam IDLE    = 2'd0;
     localparam HANDOFF = 2'd1;
@@ -59,8 +59,10 @@ module mtd_seg_front #(
     // ======================================================================
     // Motion records
     // ======================================================================
+    // -4096 to 4095 share the sign in bits 17 to 12, and 4096 is the one
+    // value above.
     function in_envelope(input [17:0] entry);
-        in_envelope = $signed(entry) >= -ENVELOPE && $signed(entry) <= ENVELOPE;
+        in_envelope = &entry[17:12] || ~|entry[17:12] || entry == ENVELOPE;
     endfunction
 
     /* verilator lint_off UNUSEDSIGNAL */ // a record carries fields that other units use
@@ -225,7 +227,7 @@ module mtd_seg_front #(
         end
 
     // ======================================================================
-    // Scouts
+    // Scout
     // ======================================================================
     reg  [11:0] rows_read;
     reg  [11:0] scout_row_limit;
@@ -241,9 +243,8 @@ module mtd_seg_front #(
     wire        scout1_row_done, scout2_row_done;
     wire [15:0] allocated1, allocated2;
 
-    // One scout serves both references, each row once under each map, and
-    // still runs ahead of the issue because the SDRAM holds the issue below
-    // one pixel a clock.
+    // One scout serves both references, a row under each map in turn at four
+    // pixels a clock, so it stays ahead of an issue of one pixel a clock.
     mtd_seg_front_scout #(.WIDTH(WIDTH), .HEIGHT(HEIGHT), .PW(PW)) scout (
         .clk             (clk),
         .reset           (reset),
@@ -412,8 +413,8 @@ module mtd_seg_front #(
     // ======================================================================
     // Row gate
     // ======================================================================
-    // Row y is issued once both scouts have finished it and every fetch
-    // they allocated up to then has returned. Allocation and return counts
+    // Row y is issued once the scout has finished it under both maps and
+    // every fetch allocated up to then has returned. Allocation and return counts
     // wrap, and their difference stays far below 2^15.
     reg  [15:0] completed1, completed2;
     reg  [15:0] marker1_head, marker1_tail, marker2_head, marker2_tail;
@@ -624,20 +625,31 @@ module mtd_seg_front #(
                   {1'b0, warped} > {1'b0, pixel_value} + {1'b0, limit};
     endfunction
 
+    // Each reference's test is registered before the two are joined, because
+    // a test is an add and a compare in series.
+    reg compared;
+    reg change1, change2, compared_line_end, compared_frame_end;
     reg mask_push;
     reg mask_change, mask_line_end, mask_frame_end;
 
     always @(posedge clk or posedge reset)
-        if (reset)
+        if (reset) begin
+            compared  <= 1'b0;
             mask_push <= 1'b0;
-        else
-            mask_push <= valid_line[WARP_LATENCY-1];
+        end else begin
+            compared  <= valid_line[WARP_LATENCY-1];
+            mask_push <= compared;
+        end
 
     always @(posedge clk) begin
-        mask_change    <= inside1 && inside2 && differs(current, value1, threshold) &&
-                          differs(current, value2, threshold);
-        mask_line_end  <= delayed[9];
-        mask_frame_end <= delayed[8];
+        change1            <= inside1 && differs(current, value1, threshold);
+        change2            <= inside2 && differs(current, value2, threshold);
+        compared_line_end  <= delayed[9];
+        compared_frame_end <= delayed[8];
+
+        mask_change        <= change1 && change2;
+        mask_line_end      <= compared_line_end;
+        mask_frame_end     <= compared_frame_end;
     end
 
     wire [2:0] mask_data;

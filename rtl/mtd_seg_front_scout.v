@@ -157,7 +157,7 @@ module mtd_seg_front_scout #(
     assign ready = !clearing;
 
     // ======================================================================
-    // Source positions of the pixel pair
+    // Source positions of the pixel group
     // ======================================================================
     // The issue is registered first because it fans out to every
     // accumulator bit.
@@ -235,41 +235,54 @@ module mtd_seg_front_scout #(
     end
 
     // First pixel of the group, and the offsets of the other three from it
-    // In full precision pixel k lies k m11 and k m21 beyond the first, so its
-    // position is the first one's plus floor((p[7:0] + k m11) / 256), and k
-    // pixels more in u.
+    // In full precision pixel k lies k m11 beyond the first in p, so its u is
+    // the first one's plus 256 k + floor(k m11 / 256), plus one when the low
+    // byte of p and that of k m11 carry; v likewise without the 256 k. The
+    // whole parts are taken from the map of the pass, which holds for the
+    // whole pass.
     /* verilator lint_off UNUSEDSIGNAL */ // the fraction bits play no part in which rows are needed
     reg  signed [21:0] u_first, v_first;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  signed [12:0] u_offset [1:3];
-    reg  signed [12:0] v_offset [1:3];
+    reg  signed [12:0] u_whole [1:3];
+    reg  signed [12:0] v_whole [1:3];
+    reg         [7:0]  u_part  [1:3];
+    reg         [7:0]  v_part  [1:3];
+    reg         [3:1]  u_carry, v_carry;
 
     wire signed [19:0] m11_once   = {{2{m11[17]}}, m11};
     wire signed [19:0] m21_once   = {{2{m21[17]}}, m21};
-    wire signed [19:0] m11_thrice = m11_once + (m11_once <<< 1);
-    wire signed [19:0] m21_thrice = m21_once + (m21_once <<< 1);
+    wire signed [19:0] m11_twice  = m11_once <<< 1;
+    wire signed [19:0] m21_twice  = m21_once <<< 1;
+    wire signed [19:0] m11_thrice = m11_once + m11_twice;
+    wire signed [19:0] m21_thrice = m21_once + m21_twice;
 
-    /* verilator lint_off UNUSEDSIGNAL */ // bits 7:0 are the byte below the pixel
-    wire signed [19:0] u_sum [1:3];
-    wire signed [19:0] v_sum [1:3];
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [19:0] m11_times [1:3];
+    wire signed [19:0] m21_times [1:3];
 
-    assign u_sum[1] = $signed({12'd0, p[7:0]}) + m11_once;
-    assign u_sum[2] = $signed({12'd0, p[7:0]}) + (m11_once <<< 1);
-    assign u_sum[3] = $signed({12'd0, p[7:0]}) + m11_thrice;
-    assign v_sum[1] = $signed({12'd0, q[7:0]}) + m21_once;
-    assign v_sum[2] = $signed({12'd0, q[7:0]}) + (m21_once <<< 1);
-    assign v_sum[3] = $signed({12'd0, q[7:0]}) + m21_thrice;
+    assign m11_times[1] = m11_once;
+    assign m11_times[2] = m11_twice;
+    assign m11_times[3] = m11_thrice;
+    assign m21_times[1] = m21_once;
+    assign m21_times[2] = m21_twice;
+    assign m21_times[3] = m21_thrice;
 
-    // Source position plus 128 W, so that u0 is simply u_first >> 8
     integer k;
 
+    always @(posedge clk)
+        for (k = 1; k < 4; k = k + 1) begin
+            u_whole[k] <= {m11_times[k][19], m11_times[k][19:8]} + {3'd0, k[1:0], 8'd0};
+            v_whole[k] <= {m21_times[k][19], m21_times[k][19:8]};
+            u_part[k]  <= m11_times[k][7:0];
+            v_part[k]  <= m21_times[k][7:0];
+        end
+
+    // Source position plus 128 W, so that u0 is simply u_first >> 8
     always @(posedge clk) begin
         u_first <= u_base + {{(22 - (PW - 8)){p[PW-1]}}, p[PW-1:8]};
         v_first <= v_base + {{(22 - (PW - 8)){q[PW-1]}}, q[PW-1:8]};
         for (k = 1; k < 4; k = k + 1) begin
-            u_offset[k] <= {u_sum[k][19], u_sum[k][19:8]} + {3'd0, k[1:0], 8'd0};
-            v_offset[k] <= {v_sum[k][19], v_sum[k][19:8]};
+            u_carry[k] <= {1'b0, p[7:0]} + {1'b0, u_part[k]} > 9'd255;
+            v_carry[k] <= {1'b0, q[7:0]} + {1'b0, v_part[k]} > 9'd255;
         end
     end
 
@@ -309,8 +322,8 @@ module mtd_seg_front_scout #(
     generate
         for (lane = 1; lane < 4; lane = lane + 1) begin : lanes
             /* verilator lint_off UNUSEDSIGNAL */ // bits 7:0 are the fraction
-            wire [21:0] u_pixel = u_first + {{9{u_offset[lane][12]}}, u_offset[lane]};
-            wire [21:0] v_pixel = v_first + {{9{v_offset[lane][12]}}, v_offset[lane]};
+            wire [21:0] u_pixel = u_first + {{9{u_whole[lane][12]}}, u_whole[lane]} + {21'd0, u_carry[lane]};
+            wire [21:0] v_pixel = v_first + {{9{v_whole[lane][12]}}, v_whole[lane]} + {21'd0, v_carry[lane]};
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk) begin
@@ -418,10 +431,16 @@ module mtd_seg_front_scout #(
     wire        same_base   = pair_base_strip[1] == pair_base_strip[0];
     wire        first_leads = pair_base_touch[0];
 
-    // Second pair's rows that fall in the strip after the first pair's base
+    // Second pair's rows that fall in the strip after the first pair's base.
+    // Both candidate bounds are compared with the first pair's at once, so
+    // every compare starts from flip-flops.
     wire        late_touch  = same_base ? pair_next_touch[1] : 1'b1;
     wire [10:0] late_low    = same_base ? pair_next_low[1]  : pair_base_low[1];
     wire [10:0] late_high   = same_base ? pair_next_high[1] : pair_base_high[1];
+    wire [10:0] joint_low   = same_base ? lower(pair_next_low[0], pair_next_low[1])    :
+                                          lower(pair_next_low[0], pair_base_low[1]);
+    wire [10:0] joint_high  = same_base ? higher(pair_next_high[0], pair_next_high[1]) :
+                                          higher(pair_next_high[0], pair_base_high[1]);
 
     reg         valid_3, last_3;
     reg         base_touch_3, next_touch_3;
@@ -450,10 +469,8 @@ module mtd_seg_front_scout #(
             next_touch_3 <= pair_next_touch[0] || late_touch;
             base_low_3   <= same_base ? lower(pair_base_low[0], pair_base_low[1])    : pair_base_low[0];
             base_high_3  <= same_base ? higher(pair_base_high[0], pair_base_high[1]) : pair_base_high[0];
-            next_low_3   <= !pair_next_touch[0] ? late_low  : !late_touch ? pair_next_low[0]  :
-                            lower(pair_next_low[0], late_low);
-            next_high_3  <= !pair_next_touch[0] ? late_high : !late_touch ? pair_next_high[0] :
-                            higher(pair_next_high[0], late_high);
+            next_low_3   <= !pair_next_touch[0] ? late_low  : !late_touch ? pair_next_low[0]  : joint_low;
+            next_high_3  <= !pair_next_touch[0] ? late_high : !late_touch ? pair_next_high[0] : joint_high;
         end
     end
 
@@ -677,9 +694,15 @@ module mtd_seg_front_scout #(
         end
 
     // Fetches of both references share the queue, each entry marked with
-    // its reference. The router serves the head under that reference.
-    wire        fetch_valid;
-    wire [32:0] fetch_data;
+    // its reference. The head is held in a register, so that the router's
+    // choice starts from flip-flops and not from the queue's RAM.
+    wire        queue_valid;
+    wire [32:0] queue_data;
+    reg         head_valid;
+    reg  [32:0] head_data;
+
+    wire        head_taken = (fetch1_valid && fetch1_ready) || (fetch2_valid && fetch2_ready);
+    wire        head_load  = queue_valid && (!head_valid || head_taken);
 
     /* verilator lint_off PINCONNECTEMPTY */ // the registered room flag replaces the level
     mtd_seg_front_fifo #(.WIDTH(33), .DEPTH_LOG2(FETCH_LOG2), .SPARE(FETCH_SPARE)) fetches (
@@ -687,19 +710,31 @@ module mtd_seg_front_scout #(
         .reset     (reset),
         .push      (push_valid),
         .push_data ({pass, push_row_base + {11'd0, push_strip}, push_strip, push_row}),
-        .pop       ((fetch1_valid && fetch1_ready) || (fetch2_valid && fetch2_ready)),
-        .out_valid (fetch_valid),
-        .out_data  (fetch_data),
+        .pop       (head_load),
+        .out_valid (queue_valid),
+        .out_data  (queue_data),
         .level     (),
         .room      (fetch_room)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign fetch1_valid = fetch_valid && !fetch_data[32];
-    assign fetch2_valid = fetch_valid && fetch_data[32];
-    assign fetch_offset = fetch_data[31:16];
-    assign fetch_strip  = fetch_data[15:11];
-    assign fetch_row    = fetch_data[10:0];
+    always @(posedge clk or posedge reset)
+        if (reset)
+            head_valid <= 1'b0;
+        else if (head_load)
+            head_valid <= 1'b1;
+        else if (head_taken)
+            head_valid <= 1'b0;
+
+    always @(posedge clk)
+        if (head_load)
+            head_data <= queue_data;
+
+    assign fetch1_valid = head_valid && !head_data[32];
+    assign fetch2_valid = head_valid && head_data[32];
+    assign fetch_offset = head_data[31:16];
+    assign fetch_strip  = head_data[15:11];
+    assign fetch_row    = head_data[10:0];
 
     assign drained = !step && !valid_1 && !valid_group && !valid_2 && !valid_pairs && !valid_3 && !flushing &&
                      interval_level == 0 && !generating && !probe_valid &&

@@ -110,6 +110,17 @@ B, earlier      136.2, 137.2, 137.2        6,810              19   6
 B, 787d44e      128.06, 137.01             5,164       3,954  18   6
 ==============  ===================  ===========  ==========  ===  ====
 
+The flattened images of 787d44e were synthesized and packed with
+``make -f flow/flow.mk pack-check`` (no placement). The packed counts are
+listed below.
+
+=========  ===========  ==========  ===  ====
+Variant    Logic cells  Flip-flops  EBR  MULT
+=========  ===========  ==========  ===  ====
+A               39,618      38,306   97    67
+B               54,418      50,636  146    57
+=========  ===========  ==========  ===  ====
+
 The worst path of A seed 1 runs from the frame FIFO's read pointer through
 the issue decision back into the pointer, with 5.9 ns of its 8.1 ns in
 routing. That logic was not changed.

@@ -40,7 +40,7 @@ module mtd_seg_front #(
     localparam FRAME_LOG2   = 9;
     localparam MASK_LOG2    = 5;
     localparam WARP_LATENCY = 12;
-    localparam ENVELOPE     = 4096;
+    localparam ENVELOPE     = 18'd4096;
 
     localparam IDLE    = 2'd0;
     localparam HANDOFF = 2'd1;
@@ -59,8 +59,10 @@ module mtd_seg_front #(
     // ======================================================================
     // Motion records
     // ======================================================================
+    // -4096 to 4095 share the sign in bits 17 to 12, and 4096 is the one
+    // value above.
     function in_envelope(input [17:0] entry);
-        in_envelope = $signed(entry) >= -ENVELOPE && $signed(entry) <= ENVELOPE;
+        in_envelope = &entry[17:12] || ~|entry[17:12] || entry == ENVELOPE;
     endfunction
 
     /* verilator lint_off UNUSEDSIGNAL */ // a record carries fields that other units use
@@ -225,77 +227,62 @@ module mtd_seg_front #(
         end
 
     // ======================================================================
-    // Scouts
+    // Scout
     // ======================================================================
     reg  [11:0] rows_read;
     reg  [11:0] scout_row_limit;
     wire        row_read;
 
-    wire        scout1_ready, scout2_ready;
     wire        fetch1_valid, fetch1_ready, fetch2_valid, fetch2_ready;
-    wire [15:0] fetch1_offset, fetch2_offset;
-    wire [4:0]  fetch1_strip, fetch2_strip;
-    wire [10:0] fetch1_row, fetch2_row;
+    wire [15:0] fetch_offset;
+    wire [4:0]  fetch_strip;
+    wire [10:0] fetch_row;
     wire        allocate1_valid, allocate2_valid;
-    wire [4:0]  allocate1_strip, allocate2_strip;
-    wire [10:0] allocate1_row, allocate2_row;
+    wire [4:0]  allocate_strip;
+    wire [10:0] allocate_row;
     wire        scout1_row_done, scout2_row_done;
     wire [15:0] allocated1, allocated2;
 
-    assign scouts_ready = scout1_ready && scout2_ready;
-
-    mtd_seg_front_scout #(.WIDTH(WIDTH), .HEIGHT(HEIGHT), .PW(PW)) scout1 (
-        .clk            (clk),
-        .reset          (reset),
-        .clear          (scout_clear),
-        .ready          (scout1_ready),
-        .begin_frame    (begin_frame),
-        .row_limit      (scout_row_limit),
-        .m11            (map1_m11),
-        .m12            (map1_m12),
-        .m21            (map1_m21),
-        .m22            (map1_m22),
-        .t1             (map1_t1),
-        .t2             (map1_t2),
-        .origin_p       (origin1_p),
-        .origin_q       (origin1_q),
-        .fetch_valid    (fetch1_valid),
-        .fetch_ready    (fetch1_ready),
-        .fetch_offset   (fetch1_offset),
-        .fetch_strip    (fetch1_strip),
-        .fetch_row      (fetch1_row),
-        .allocate_valid (allocate1_valid),
-        .allocate_strip (allocate1_strip),
-        .allocate_row   (allocate1_row),
-        .row_done       (scout1_row_done),
-        .allocated      (allocated1)
-    );
-
-    mtd_seg_front_scout #(.WIDTH(WIDTH), .HEIGHT(HEIGHT), .PW(PW)) scout2 (
-        .clk            (clk),
-        .reset          (reset),
-        .clear          (scout_clear),
-        .ready          (scout2_ready),
-        .begin_frame    (begin_frame),
-        .row_limit      (scout_row_limit),
-        .m11            (map2_m11),
-        .m12            (map2_m12),
-        .m21            (map2_m21),
-        .m22            (map2_m22),
-        .t1             (map2_t1),
-        .t2             (map2_t2),
-        .origin_p       (origin2_p),
-        .origin_q       (origin2_q),
-        .fetch_valid    (fetch2_valid),
-        .fetch_ready    (fetch2_ready),
-        .fetch_offset   (fetch2_offset),
-        .fetch_strip    (fetch2_strip),
-        .fetch_row      (fetch2_row),
-        .allocate_valid (allocate2_valid),
-        .allocate_strip (allocate2_strip),
-        .allocate_row   (allocate2_row),
-        .row_done       (scout2_row_done),
-        .allocated      (allocated2)
+    // One scout serves both references, a row under each map in turn at four
+    // pixels a clock, so it stays ahead of an issue of one pixel a clock.
+    mtd_seg_front_scout #(.WIDTH(WIDTH), .HEIGHT(HEIGHT), .PW(PW)) scout (
+        .clk             (clk),
+        .reset           (reset),
+        .clear           (scout_clear),
+        .ready           (scouts_ready),
+        .begin_frame     (begin_frame),
+        .row_limit       (scout_row_limit),
+        .map1_m11        (map1_m11),
+        .map1_m12        (map1_m12),
+        .map1_m21        (map1_m21),
+        .map1_m22        (map1_m22),
+        .map1_t1         (map1_t1),
+        .map1_t2         (map1_t2),
+        .origin1_p       (origin1_p),
+        .origin1_q       (origin1_q),
+        .map2_m11        (map2_m11),
+        .map2_m12        (map2_m12),
+        .map2_m21        (map2_m21),
+        .map2_m22        (map2_m22),
+        .map2_t1         (map2_t1),
+        .map2_t2         (map2_t2),
+        .origin2_p       (origin2_p),
+        .origin2_q       (origin2_q),
+        .fetch1_valid    (fetch1_valid),
+        .fetch1_ready    (fetch1_ready),
+        .fetch2_valid    (fetch2_valid),
+        .fetch2_ready    (fetch2_ready),
+        .fetch_offset    (fetch_offset),
+        .fetch_strip     (fetch_strip),
+        .fetch_row       (fetch_row),
+        .allocate1_valid (allocate1_valid),
+        .allocate2_valid (allocate2_valid),
+        .allocate_strip  (allocate_strip),
+        .allocate_row    (allocate_row),
+        .row1_done       (scout1_row_done),
+        .row2_done       (scout2_row_done),
+        .allocated1      (allocated1),
+        .allocated2      (allocated2)
     );
 
     // ======================================================================
@@ -322,14 +309,14 @@ module mtd_seg_front #(
         .frame_offset         (frame_burst),
         .fetch1_valid         (fetch1_valid),
         .fetch1_ready         (fetch1_ready),
-        .fetch1_offset        (fetch1_offset),
-        .fetch1_strip         (fetch1_strip),
-        .fetch1_row           (fetch1_row),
+        .fetch1_offset        (fetch_offset),
+        .fetch1_strip         (fetch_strip),
+        .fetch1_row           (fetch_row),
         .fetch2_valid         (fetch2_valid),
         .fetch2_ready         (fetch2_ready),
-        .fetch2_offset        (fetch2_offset),
-        .fetch2_strip         (fetch2_strip),
-        .fetch2_row           (fetch2_row),
+        .fetch2_offset        (fetch_offset),
+        .fetch2_strip         (fetch_strip),
+        .fetch2_row           (fetch_row),
         .read_request_valid   (read_request_valid),
         .read_request_ready   (read_request_ready),
         .read_request_address (read_request_address),
@@ -426,8 +413,8 @@ module mtd_seg_front #(
     // ======================================================================
     // Row gate
     // ======================================================================
-    // Row y is issued once both scouts have finished it and every fetch
-    // they allocated up to then has returned. Allocation and return counts
+    // Row y is issued once the scout has finished it under both maps and
+    // every fetch allocated up to then has returned. Allocation and return counts
     // wrap, and their difference stays far below 2^15.
     reg  [15:0] completed1, completed2;
     reg  [15:0] marker1_head, marker1_tail, marker2_head, marker2_tail;
@@ -577,8 +564,8 @@ module mtd_seg_front #(
         .write_word     (cache_word),
         .write_data     (word_data),
         .allocate_valid (allocate1_valid),
-        .allocate_strip (allocate1_strip),
-        .allocate_row   (allocate1_row),
+        .allocate_strip (allocate_strip),
+        .allocate_row   (allocate_row),
         .out_valid      (warp1_valid),
         .out_inside     (inside1),
         .out_value      (value1),
@@ -605,8 +592,8 @@ module mtd_seg_front #(
         .write_word     (cache_word),
         .write_data     (word_data),
         .allocate_valid (allocate2_valid),
-        .allocate_strip (allocate2_strip),
-        .allocate_row   (allocate2_row),
+        .allocate_strip (allocate_strip),
+        .allocate_row   (allocate_row),
         .out_valid      (warp2_valid),
         .out_inside     (inside2),
         .out_value      (value2),
@@ -638,20 +625,31 @@ module mtd_seg_front #(
                   {1'b0, warped} > {1'b0, pixel_value} + {1'b0, limit};
     endfunction
 
+    // Each reference's test is registered before the two are joined, because
+    // a test is an add and a compare in series.
+    reg compared;
+    reg change1, change2, compared_line_end, compared_frame_end;
     reg mask_push;
     reg mask_change, mask_line_end, mask_frame_end;
 
     always @(posedge clk or posedge reset)
-        if (reset)
+        if (reset) begin
+            compared  <= 1'b0;
             mask_push <= 1'b0;
-        else
-            mask_push <= valid_line[WARP_LATENCY-1];
+        end else begin
+            compared  <= valid_line[WARP_LATENCY-1];
+            mask_push <= compared;
+        end
 
     always @(posedge clk) begin
-        mask_change    <= inside1 && inside2 && differs(current, value1, threshold) &&
-                          differs(current, value2, threshold);
-        mask_line_end  <= delayed[9];
-        mask_frame_end <= delayed[8];
+        change1            <= inside1 && differs(current, value1, threshold);
+        change2            <= inside2 && differs(current, value2, threshold);
+        compared_line_end  <= delayed[9];
+        compared_frame_end <= delayed[8];
+
+        mask_change        <= change1 && change2;
+        mask_line_end      <= compared_line_end;
+        mask_frame_end     <= compared_frame_end;
     end
 
     wire [2:0] mask_data;

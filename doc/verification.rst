@@ -247,9 +247,11 @@ b11_bad_frame         B     0    32      9, 4              0            0       
 
 The CI set holds ``ci_a_pan`` (variant A, 12 frames, pan 16, -4) and
 ``ci_b_pan`` (variant B on channel 1, 12 frames, pan -5, 12 and a rotation of
-0.2 degree a frame), with three movers each at 2 to 20 pixels a frame. It
+0.2 degree a frame), with four movers each at 1 to 20 pixels a frame. The
+slowest is a 12-pixel mover at 1 pixel a frame, uniform in A and textured in
+B, so that the CI set sees the slow movers of the requirements. The set
 checks the whole path from generator to score in seconds. Its figures are too
-few to judge the bars, and it holds no mover at 1 pixel a frame.
+few to judge the bars.
 
 1.7 Running
 -----------

@@ -274,8 +274,9 @@ Option      Effect
 -c          exit with status 2 when a bar is missed
 ==========  ===============================================================
 
-Frames are generated again only when the sequence file or the generator is
-newer than them. Traces and score tables go to a folder named after the
+Frames are generated again only when the SHA-256 of the sequence file or of
+the generator binary differs from the stamp beside the frames, never on a new
+date alone. Traces and score tables go to a folder named after the
 register file, or ``default`` without one. The segmenter settings chosen from
 the quality runs are kept in ``tests/cases/sequences/quality_defaults.reg``,
 and the full set with them is run as

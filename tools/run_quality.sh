@@ -64,25 +64,23 @@ mkdir -p "$out/frames" "$out/$label"
 # ---------------------------------------------------------------------------
 # Frames and model runs, JOBS at a time
 # ---------------------------------------------------------------------------
-# Frames are made again only when the sequence file or the generator is newer.
+# Frames are made again only when the content of the sequence file or of the
+# generator differs from the stamp beside them.
 printf '%s\n' $sequences | xargs -P "$jobs" -I SEQ sh -c '
     set -eu
-    seq=$1; out=$2; label=$3; generator=$4; model=$5; regfile=$6
+    seq=$1; out=$2; label=$3; generator=$4; model=$5; regfile=$6; root=$7
     name=$(basename "$seq" .seq)
     frames=$out/frames/$name
     variant=$(awk "\$1 == \"variant\" { print \$2 }" "$seq")
 
-    if [ ! "$frames/truth.txt" -nt "$seq" ] || [ ! "$frames/truth.txt" -nt "$generator" ]; then
-        rm -rf "$frames"
-        "$generator" -s "$seq" -o "$frames"
-    fi
+    sh "$root/tools/gen/make_frames.sh" "$seq" "$generator" "$frames"
 
     if [ -n "$regfile" ]; then
         "$model" -v "$variant" -l "$frames/frames.lst" -o "$out/$label/$name.trace" -r "$regfile"
     else
         "$model" -v "$variant" -l "$frames/frames.lst" -o "$out/$label/$name.trace"
     fi
-' sh SEQ "$out" "$label" "$generator" "$model" "$regfile"
+' sh SEQ "$out" "$label" "$generator" "$model" "$regfile" "$root"
 
 # ---------------------------------------------------------------------------
 # Scores per variant

@@ -41,12 +41,16 @@ $(TOP_MODEL): $(wildcard model/*.c model/*.h)
 $(TOP_GENERATOR): tools/gen/gen_sequence.c
 	$(MAKE) --no-print-directory -C tools/gen BUILD=$(TOP_BUILD)/gen
 
-# Generated frames, one folder a sequence file, shared by the scenarios.
+# Generated frames, one folder a sequence file, shared by the scenarios. The
+# rule runs on every call, and the frames script remakes the frames only when
+# the content stamp of the sequence file and the generator differs.
 TOP_SEQUENCES := $(patsubst $(TOP_CASES)/%.seq,$(TOP_BUILD)/sequences/%/frames.lst,$(wildcard $(TOP_CASES)/*.seq))
 
-$(TOP_BUILD)/sequences/%/frames.lst: $(TOP_CASES)/%.seq $(TOP_GENERATOR)
-	@mkdir -p $(dir $@)
-	@$(TOP_GENERATOR) -s $< -o $(dir $@) > $(dir $@)generator.log 2>&1 || { cat $(dir $@)generator.log; exit 1; }
+$(TOP_BUILD)/sequences/%/frames.lst: $(TOP_CASES)/%.seq $(TOP_GENERATOR) top-frames-check
+	@sh tools/gen/make_frames.sh $< $(TOP_GENERATOR) $(dir $@)
+
+.PHONY: top-frames-check
+top-frames-check:
 
 $(TOP_LIB_DIR)/%.o: model/%.c $(wildcard model/*.h)
 	@mkdir -p $(dir $@)

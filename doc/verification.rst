@@ -210,13 +210,15 @@ Frames with motion error <= 0.5 px  >= 95 %
 ----------------
 
 The sequence files are in ``tests/cases/sequences``. Each variant has the
-eleven sequences listed below, with a texture of 22 grey levels, a sensor
+twelve sequences listed below, with a texture of 22 grey levels, a sensor
 noise of 1.5 unless listed, and seven to fourteen movers of 12 to 32 pixels
 at 1, 2, 3, 4, 5, 12 and 20 pixels a frame with contrasts of 35 to 50. About
 one mover frame in seven is at 1 pixel a frame. The pans at the search limit
-put the best match of every tile on offset R. Movers are kept clear of the
-leading edge, because a band there of width 2k times the pan has no source in
-the older reference and is never marked.
+put the best match of every tile on offset R. The pans of a12 and b12 are
+fractions of a pixel, because a whole-pixel pan puts most pair offsets on
+whole pixels, where the parabolic refinement has no bias. Movers are kept
+clear of the leading edge, because a band there of width 2k times the pan has
+no source in the older reference and is never marked.
 
 ====================  ====  ===  ======  ================  ===========  ===========  ========================
 Sequence              Var.  Ch.  Frames  Pan (px a frame)  Rotation     Zoom         Special
@@ -232,6 +234,7 @@ a08_low_texture       A     0    32      10, -6            0            0       
 a09_low_texture_wide  A     0    32      8, 5              0            0            55-70 % at 0.05, noise 3
 a10_noise             A     0    32      8, 8              0            0            noise 4, contrast 35-45
 a11_bad_frame         A     0    32      12, -5            0            0            frame 16 bad
+a12_pan_fraction      A     0    32      15.63, -3.81      0            0
 b01_pan_x             B     0    32      -12, 0            0            0
 b02_pan_y             B     1    24      0, 12             0            0
 b03_pan_diagonal      B     0    24      12, -12           0            0
@@ -243,6 +246,7 @@ b08_low_texture       B     1    32      -8, 4             0            0       
 b09_low_texture_wide  B     0    32      -6, -3            0            0            55-70 % at 0.05, noise 3
 b10_noise             B     1    32      -6, 6             0            0            noise 4, contrast 35-45
 b11_bad_frame         B     0    32      9, 4              0            0            frame 16 bad
+b12_pan_fraction      B     1    32      -11.69, 5.44      0            0
 ====================  ====  ===  ======  ================  ===========  ===========  ========================
 
 The CI set holds ``ci_a_pan`` (variant A, 12 frames, pan 16, -4) and

@@ -179,10 +179,11 @@ one axis at a time.
   gradients share few orientations. Where the x and y gradients are
   correlated, the minimum along the line moves with the other axis's
   fraction. This error grows with that fraction and gives the worst cases.
-* Parabola bias. Near its minimum the SAD of a piecewise-linear texture is a
-  cone, not a paraboloid, and a parabola through three samples of a cone
-  pulls the vertex towards the integer. The mean error at a fraction of 0.25
-  is -1.7/16.
+* Parabola bias. Near its minimum the SAD of a textured block is closer to
+  a cone than to a paraboloid, and a parabola through three samples of a
+  cone pulls the vertex towards the whole pixel. This is the pixel-locking
+  of parabolic SAD refinement. The mean error at a fraction of 0.25 is
+  -1.7/16.
 
 The x errors of the parabola at an x fraction of 0.25 are listed below
 against the fraction of the other axis.
@@ -197,6 +198,33 @@ y fraction      Worst (1/16)   Mean        RMS
 0.5             14             -2.24       3.22
 ==============  =============  ==========  =========
 
+The ground of the quality set shows the same bias. Every pair of the eleven
+sequences per variant of 7c99c46 that lies more than 30 pixels from a mover
+was compared with the offset that the true motion gives at its template
+centre. In A, 77 percent of the 255,270 offsets are whole pixels, because
+most pans of the set are whole pixels a frame. There the parabola is within
+2/16 on 95.7 percent, with an RMS error of 1.16/16. On the fractional
+offsets it is within 2/16 on only 74.2 percent, with an RMS error of
+1.91/16, and its mean error is -0.72, -1.26, -1.22 and -0.49/16 at fractions
+of 0.125, 0.25, 0.375 and 0.5, with the opposite sign for negative
+fractions. B gives the same figures within 0.1/16. The motion figures of the
+set were therefore optimistic. Commit eed93e9 adds ``a12_pan_fraction``
+(pan 15.63, -3.81) and ``b12_pan_fraction`` (pan -11.69, 5.44), whose mean
+motion errors are 0.096 and 0.138 pixel against 0.018 and 0.024 over the
+eleven earlier sequences. The full set before and after is listed below,
+from ``tools/run_quality.sh -s all -j 3 -d`` with the model of 7c99c46.
+
+==========================  ==============  ==============  ==============  ==============
+Figure                      A, 11 seq.      A, 12 seq.      B, 11 seq.      B, 12 seq.
+==========================  ==============  ==============  ==============  ==============
+Frames scored               283             308             275             300
+TP / FN / FP                2296 / 41 / 22  2496 / 41 / 22  2215 / 33 / 4   2414 / 34 / 4
+Detection rate              0.982           0.984           0.985           0.986
+False-alarm rate            0.009           0.009           0.002           0.002
+Motion within 0.5 px        1.000           1.000           1.000           1.000
+Worst motion error (px)     0.109           0.132           0.160           0.166
+==========================  ==============  ==============  ==============  ==============
+
 4.2 Fix
 -------
 
@@ -205,34 +233,79 @@ that changed only the refinement of ``matcher.c``. The equiangular line fit
 replaces the curvature before + after - 2 best by max(before, after) - best
 and is exact on a cone. The two-dimensional quadratic fits a + bx + cy +
 dx^2 + exy + fy^2 to the 3 x 3 scores around the best and solves the 2 x 2
-system, which needs the four diagonal scores and six more products in the
-RTL. It was run in floating point as an upper estimate. The figures are
-listed below. The test errors are those of ``make model-test`` on each copy,
-and the motion errors are taken over every valid fit from frame 7 on of the
-full set (289 frames in A, 281 in B) with the model defaults.
+system, in the integer form of section 4.3. The figures are listed below.
+The test errors are those of ``make model-test`` on each copy. The motion
+errors are taken over every valid fit from frame 7 on of the twelve
+sequences per variant (314 frames in A, 306 in B) with the model defaults,
+and the offset errors over the pairs of the eleven earlier sequences as in
+section 4.1.
 
-==========================  =============  =============  =============
-Figure                      Parabola       Equiangular    Quadratic 2D
-==========================  =============  =============  =============
-Test worst error (1/16)     13, 10, 11     13, 9, 10      6, 5, 6
-A motion mean / p95 (px)    0.0177/0.0569  0.0219/0.0661  0.0155/0.0449
-A motion worst (px)         0.109          0.101          0.147
-B motion mean / p95 (px)    0.0235/0.0701  0.0296/0.0832  0.0213/0.0576
-B motion worst (px)         0.160          0.158          0.117
-A and B detection           0.982, 0.985   0.982, 0.986   0.982, 0.985
-==========================  =============  =============  =============
+==================================  =============  =============  =============
+Figure                              Parabola       Equiangular    Quadratic 2D
+==================================  =============  =============  =============
+Test worst error (1/16)             13, 10, 11     13, 9, 10      6, 5, 6
+A whole offsets within 2/16         0.957          0.874          0.952
+A fractional offsets within 2/16    0.742          0.834          0.924
+A motion mean / p95 (px)            0.0239/0.0924  0.0225/0.0658  0.0192/0.0564
+A motion worst (px)                 0.132          0.101          0.147
+B motion mean / p95 (px)            0.0328/0.1360  0.0328/0.0917  0.0231/0.0582
+B motion worst (px)                 0.166          0.158          0.117
+a12, b12 motion mean (px)           0.096, 0.138   0.029, 0.068   0.062, 0.043
+a09 motion worst (px)               0.053          0.101          0.147
+A and B detection                   0.984, 0.986   0.984, 0.987   0.984, 0.986
+==================================  =============  =============  =============
 
 None of the three reaches the bound of 2/16 on the test's texture. The
 quadratic removes about half of the cross-axis error, and the rest comes
 from a 9 x 9 template on a texture of so few cells. The equiangular fit
-removes most of the bias on the test's texture but raises the mean motion
-error of the full set by about a quarter, probably because the bicubic
-ground of the set gives SAD surfaces closer to a paraboloid. The quadratic
-lowers the mean by about a tenth and the 95th percentile by about a fifth,
-but raises the worst error of A from 0.109 to 0.147 pixel. The motion
-bar holds with every interpolant, at 0.5 pixel against a worst of 0.16. The
-parabola is therefore kept, the matcher and the RTL are unchanged, and the
-test stays a listed miss.
+removes the bias but raises the RMS error on whole-pixel offsets by half
+(1.16 to 1.71/16), because its denominator there is about half that of the
+parabola. The quadratic keeps the
+parabola's figures on whole pixels, lowers the fractional error to nearly
+the whole-pixel level and gives the lowest mean and 95th percentile in both
+variants. Its one loss is the worst frame of ``a09_low_texture_wide``
+(0.053 to 0.147 pixel), where low texture and a noise of 3 make the 2 x 2
+system nearly singular on some tiles. A fallback to the parabola on a small
+determinant was not tried.
+
+The motion bar holds with every interpolant, at 0.5 pixel against a worst of
+0.17. The quadratic changes the arithmetic of the matcher, which the RTL
+must follow bit for bit, and its change is larger than one session allows.
+The parabola is therefore kept, the model and the RTL are unchanged, and the
+test stays a listed miss. The quadratic is the proposed fix.
+
+4.3 Proposed Change
+-------------------
+
+With s(i, j) the score at offset (i, j) from the best, i and j from -1 to 1,
+the model copy computes the sums below in integers.
+
+.. code-block:: text
+
+   Gx  = sum over j of  s(1, j) - s(-1, j)
+   Gy  = sum over i of  s(i, 1) - s(i, -1)
+   Dxx = sum over j of  s(1, j) + s(-1, j) - 2 s(0, j)
+   Dyy = sum over i of  s(i, 1) + s(i, -1) - 2 s(i, 0)
+   Dxy = s(1, 1) - s(-1, 1) - s(1, -1) + s(-1, -1)
+   Den = 16 Dxx Dyy - 9 Dxy^2
+   qx  = round(-16 (8 Dyy Gx - 6 Dxy Gy) / Den)
+   qy  = round(-16 (8 Dxx Gy - 6 Dxy Gx) / Den)
+
+A quotient is rounded half away from zero and clamped to -8 to 8, and both
+are 0 when Den <= 0. The pair offset is then 16 times the whole offset plus
+qx or qy, in place of the parabola's result. Every valid pair has all nine
+scores, because its best lies at least one candidate inside the search
+window. In the RTL the best tracker must keep the four diagonal scores as it
+keeps the four edge scores today, two from the score line above the best and
+two from the row below. A score reaches 20,655, so the numerators need 42
+bits with their sign and Den 38 bits. The quotients are clamped to 8, so
+each needs only five restoring steps, as the parabola's needs four today.
+The refine unit takes a tile in about 24 clocks now, and the tiles of one
+row reach it 43 clocks apart in A and 35 in B. The six products of about 18
+by 17 bits therefore need multiplier cells, which the requirements' unit
+table does not book for the matcher, or a queue of one tile row in front
+of the unit. The unit testbench of the matcher and the direct parabola of
+the model's matcher tests must change with it.
 
 5 Slow-Mover Misses
 ===================
@@ -243,19 +316,22 @@ change and none was changed. The full set still misses 17 frames of the
 pixels wide and 21 pixels apart at k = 3, which the dilation cannot join and
 the box minimum drops. The 12-pixel movers at 1 pixel a frame are found on
 230 of 237 uniform and 70 of 79 textured frames in A, and 224 of 229 and 79
-of 79 in B. Their misses were not examined further.
+of 79 in B, over the eleven earlier sequences. Their misses were not
+examined further.
 
 6 Runs
 ======
 
 The full set was run as ``tools/run_quality.sh -s all -j 3 -d`` on 7c99c46
 and again on c24f1de, whose frames had been remade under the new stamps. Both
-runs printed the same lines, and the full set takes about 2 minutes with
-frame generation and 65 to 70 seconds without, at 3 jobs. The totals are
-these::
+runs printed the same lines, with the totals below. The set of eed93e9 gives
+the totals of section 4.1. The full set takes about 2 minutes with frame
+generation and 65 to 80 seconds without, at 3 jobs.
 
-    total A    368    283  2296    41    22  0.982  0.009  1.000       0    0.109
-    total B    360    275  2215    33     4  0.985  0.002  1.000       0    0.160
+.. code-block:: text
+
+   total A    368    283  2296    41    22  0.982  0.009  1.000       0    0.109
+   total B    360    275  2215    33     4  0.985  0.002  1.000       0    0.160
 
 ``make model-test`` passed on the committed model with 61 cases and
 ``matcher_subpixel_shift`` as its one known miss.
@@ -267,10 +343,13 @@ these::
   both d and s - d reach the box minimum leaves one, and the set holds no
   mover larger than 24 pixels at 4 to 8 pixels a frame that would show how
   often.
-* ``matcher_subpixel_shift`` still fails and stays a listed miss.
+* ``matcher_subpixel_shift`` still fails and stays a listed miss. The
+  proposed quadratic would still miss its bound, with worst errors of 6/16.
 * The equiangular and quadratic fits and the box minima of 11 and 12 were
   run only on model copies or register files. No RTL was changed or run
-  with them.
+  with them, and no fixed-point width of section 4.3 was checked in RTL.
+* The offset errors of section 4.1 were measured against the true motion at
+  the template centre and include the generator's own interpolation error.
 * A slow textured mover can bias the refit, because its pairs lie at the
   inlier threshold. This was seen once in ``ci_b_pan`` and not examined.
 * The figures come from one seed per sequence. The stage times were taken

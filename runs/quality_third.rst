@@ -263,10 +263,18 @@ removes the bias but raises the RMS error on whole-pixel offsets by half
 parabola. The quadratic keeps the
 parabola's figures on whole pixels, lowers the fractional error to nearly
 the whole-pixel level and gives the lowest mean and 95th percentile in both
-variants. Its one loss is the worst frame of ``a09_low_texture_wide``
-(0.053 to 0.147 pixel), where low texture and a noise of 3 make the 2 x 2
-system nearly singular on some tiles. A fallback to the parabola on a small
-determinant was not tried.
+variants. Its one loss is frame 21 of ``a09_low_texture_wide`` (0.053 to
+0.147 pixel). There the template of tile (10, 6) lies on a uniform mover at
+1 pixel a frame, so its pair is 1 pixel off the ground motion, which is the
+inlier threshold of 16/16. The parabola's best hypothesis leaves it out
+(314 of 315 inliers), and the quadratic's admits it, so the refit tilts by
+6/65536 and reaches 0.147 pixel at a corner. A fallback to the parabola
+where the 2 x 2 system is nearly singular, or where a quotient reaches the
+clamp, left that frame unchanged. With ``fit_inlier_threshold`` at 12, run
+as a register file, the quadratic gives a worst error of 0.099 pixel in A
+and 0.117 in B, with means of 0.0187 and 0.0225 pixel, while the parabola
+with the same threshold keeps its figures (0.132 and 0.166). The tighter
+offsets of the quadratic are what allow the tighter threshold.
 
 The motion bar holds with every interpolant, at 0.5 pixel against a worst of
 0.17. The quadratic changes the arithmetic of the matcher, which the RTL
@@ -350,7 +358,9 @@ generation and 65 to 80 seconds without, at 3 jobs.
   with them, and no fixed-point width of section 4.3 was checked in RTL.
 * The offset errors of section 4.1 were measured against the true motion at
   the template centre and include the generator's own interpolation error.
-* A slow textured mover can bias the refit, because its pairs lie at the
-  inlier threshold. This was seen once in ``ci_b_pan`` and not examined.
+* A mover at 1 pixel a frame can bias the refit, because its pairs lie at
+  the inlier threshold of 1 pixel. This was seen in ``ci_b_pan`` and in
+  frame 21 of ``a09_low_texture_wide`` under the quadratic. The reset value
+  of ``fit_inlier_threshold`` was not changed.
 * The figures come from one seed per sequence. The stage times were taken
   on a shared, loaded machine.

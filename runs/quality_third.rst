@@ -99,8 +99,8 @@ For a uniform mover of size s that moves d = vk pixels between frame i and
 frame i - k, the change test of the specification (section 6.2) marks a
 leading strip of width min(d, s) inside the mover and, when d < s, a ghost
 of width min(d, s - d) behind it, where the ground was covered in both
-references. The gap between them is max(d, s - d). At k = 3
-and v = 5, d is 15 and the ghost 9 pixels wide, 15 pixels from the strip.
+references. The gap between them is max(d, s - d). At k = 3 and v = 5, d
+is 15 and the ghost 9 pixels wide, 15 pixels from the strip.
 The dilation of 11 closes gaps up to 10, so the ghost stays a blob of its
 own, and the box minimum of 10 drops it. The zoom magnifies the mover and
 its displacement by 1.005 a frame, so both s and d grow and the ghost
@@ -128,8 +128,10 @@ Frame  a05 mover width  a05 leading   a05 ghost   a09 mover width  a09 leading  
 In general a uniform mover leaves a false alarm at k = 3 when both d and
 s - d reach the box minimum, which holds from 22 pixels at 4 pixels a frame
 and from 25 pixels at 5 pixels a frame, less about one pixel of partial
-coverage. The set holds only the two 24-pixel movers at 5 pixels a frame
-near this edge. A textured mover also changes inside the overlap, so its
+coverage. Near this edge the set holds only the 24-pixel movers at 5 pixels
+a frame of ``a05_zoom``, ``a09_low_texture_wide``, ``b05_zoom`` and
+``b09_low_texture_wide``, and the zoom-out of ``b05_zoom`` shrinks its
+mover. A textured mover also changes inside the overlap, so its
 ghost is expected to join its box. This was not checked.
 
 3.2 Fix
@@ -141,9 +143,11 @@ the mover and both references ground, so the three values are alike in both
 and no pixel test tells them apart. A reference at 3k would show the ground
 of the ghost whenever 2d >= s, but a third warped read adds 77.8 MB/s to
 the 342.2 MB/s of variant A (specification, section 12.2), which is above
-the 350 MB/s that the SDRAM gives at 70 percent efficiency. A larger box minimum was run
-over the full set as ``tools/run_quality.sh -s all -j 3 -d -r REGFILE``,
-with the defaults changed only in ``seg_box_min``. Its figures are listed
+the 350 MB/s that the SDRAM gives at 70 percent efficiency.
+
+A larger box minimum was run over the eleven sequences per variant of
+7c99c46 as ``tools/run_quality.sh -s all -j 3 -d -r REGFILE``, with the
+defaults changed only in ``seg_box_min``. Its figures are listed
 below. It trades the ghosts for misses of the 12-pixel movers, which the
 zoom-out of ``b05_zoom`` shrinks below 12 pixels, and the B detection bar is
 missed at 12. The default stays at 10.
@@ -260,10 +264,9 @@ quadratic removes about half of the cross-axis error, and the rest comes
 from a 9 x 9 template on a texture of so few cells. The equiangular fit
 removes the bias but raises the RMS error on whole-pixel offsets by half
 (1.16 to 1.71/16), because its denominator there is about half that of the
-parabola. The quadratic keeps the
-parabola's figures on whole pixels, lowers the fractional error to nearly
-the whole-pixel level and gives the lowest mean and 95th percentile in both
-variants. Its one loss is frame 21 of ``a09_low_texture_wide`` (0.053 to
+parabola. The quadratic keeps the parabola's figures on whole pixels, lowers
+the fractional error to nearly the whole-pixel level and gives the lowest
+mean and 95th percentile in both variants. Its one loss is frame 21 of ``a09_low_texture_wide`` (0.053 to
 0.147 pixel). There the template of tile (10, 6) lies on a uniform mover at
 1 pixel a frame, so its pair is 1 pixel off the ground motion, which is the
 inlier threshold of 16/16. The parabola's best hypothesis leaves it out

@@ -82,13 +82,6 @@ records each finding.
 * The delay bound of a gray-coded pointer limits the skew between its bits to
   less than one source clock period, in addition to the latency bound of one
   destination period.
-* One fitter serves both channels of variant B. A fit takes about 3 ms of
-  the 33 ms frame period, so a channel waits at most one fit of the other,
-  and the latency of section 12.1 grows by that fit. The plan gave each
-  channel its own fitter, but variant B then filled 77 percent of the logic
-  cells and did not route. The shared fitter takes the banks of the two
-  channels in turn and gives the sampler the channel's own seed, so every
-  fit is the one that a fitter of that channel would make.
 
 2 Pixel Stream
 ==============
@@ -573,9 +566,8 @@ burst transfers.
 8.1 Hierarchy
 -------------
 
-The top level ``mtd_top`` holds the shell ``mtd_shell``, one core
-``mtd_channel`` for each channel and the fitter ``mtd_fit_share``, which
-serves the channels in turn. The shell is built with two camera
+The top level ``mtd_top`` holds the shell ``mtd_shell`` and one core
+``mtd_channel`` for each channel. The shell is built with two camera
 captures and two frame writers in both variants, so its parameters do not
 change. No shell module takes a parameter that differs between the variants.
 The slot layout, the frame size and the register reset values that depend on
@@ -600,8 +592,7 @@ mtd_regbus               shell      sys, all     register file, configuration cr
 mtd_video                shell      vid, sys     1080p30 timing, frame read, overlay
 mtd_matcher              core       pix          template store, SAD, best tracker, pairs
 mtd_pair_buffer          core       pix, fit     two pair banks and their handover
-mtd_fit_share            top        fit          channel choice, seed of the channel
-mtd_fitter               top        fit          sampler, solver, K scoring lanes, refit
+mtd_fitter               core       fit          sampler, solver, K scoring lanes, refit
 mtd_motion               core       fit, pix     fit history, composition, motion record
 mtd_segmenter            core       pix          warp, strip cache, mask, filters, labels, list
 =======================  =========  ===========  ====================================================
@@ -783,11 +774,10 @@ cache must meet.
 Step                                        A            B
 ==========================================  ===========  ===========
 Matcher drain and bank handover             0.1 ms       0.1 ms
-Wait for the other channel's fit            0 ms         4.0 ms
 Fit, H = 1,024, N = TX TY                   3.0 ms       4.0 ms
 Segmentation, SDRAM-limited                 32.1 ms      24.2 ms
 Filter drain, blob close, list, Ethernet    0.6 ms       0.6 ms
-Total                                       35.8 ms      32.9 ms
+Total                                       35.8 ms      28.9 ms
 Limit                                       50 ms        50 ms
 ==========================================  ===========  ===========
 
@@ -836,8 +826,7 @@ Each further hypothesis costs about 146.5 clocks in variant A and 193 clocks
 in variant B, measured from the same testbench. ``fit_hypotheses`` is
 therefore clamped to 4,096. At 4,096 the fit takes about 8.9 ms in A and
 11.6 ms in B, so the latency totals of section 12.1 grow to 41.7 ms and
-48.1 ms, within the 50 ms limit. The fitter of B then runs 23.2 ms of each
-33.3 ms frame period for its two channels. The clamp also keeps the rounded budget
+36.5 ms, within the 50 ms limit. The clamp also keeps the rounded budget
 below 65,536, which the 16-bit best index could not tell from its empty code.
 
 12.4 Resources

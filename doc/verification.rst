@@ -307,10 +307,7 @@ bit-exact model or with a computation of its own. Each prints one closing
 line ``N passed, N failed``, and each has a planted fault that it must catch
 (``make -f tb/tb.mk tb-<unit>-fault``). CI runs them on the small geometries
 S (one channel, 320 x 180, R = 16) and T (two channels, 256 x 144, R = 12),
-and ``FULL=1`` runs them at the sizes of variants A and B. The top-level
-testbench gives T a vertical blanking of 400 lines, so that its frame period
-of about 2.2 ms holds the two fits of its shared fitter, as a frame of
-variant B holds them. The testbenches are
+and ``FULL=1`` runs them at the sizes of variants A and B. The testbenches are
 listed below.
 
 =================  =============================================================

@@ -8,6 +8,7 @@ module mtd_channel #(
     parameter WIDTH         = 1920,
     parameter HEIGHT        = 1080,
     parameter RANGE         = 16,
+    parameter LANES         = 8,
     parameter LABELS        = 512,
     parameter CHANNEL       = 0,
     parameter SLOT_SHIFT    = 19,
@@ -36,15 +37,6 @@ module mtd_channel #(
     output wire [31:0]               list_data,
     output wire                      list_last,
 
-    output wire                      bank_valid,
-    output wire [`BANK_WIDTH-1:0]    bank_descriptor,
-    input  wire [10:0]               pair_address,
-    output wire [31:0]               pair_word,
-    input  wire                      bank_release,
-    input  wire                      result_valid,
-    input  wire [`BANK_WIDTH-1:0]    result_descriptor,
-    input  wire [`FIT_WIDTH-1:0]     result_fit,
-
     output wire [15:0]               dropped_frames
 );
 
@@ -52,6 +44,16 @@ module mtd_channel #(
     wire [31:0]              pair_data;
     wire                     frame_end;
     wire [`BANK_WIDTH-1:0]   frame_descriptor;
+
+    wire                     bank_valid;
+    wire [`BANK_WIDTH-1:0]   bank_descriptor;
+    wire [10:0]              pair_address;
+    wire [31:0]              pair_word;
+    wire                     bank_release;
+
+    wire                     result_valid;
+    wire [`BANK_WIDTH-1:0]   result_descriptor;
+    wire [`FIT_WIDTH-1:0]    result_fit;
 
     wire                     motion_valid;
     wire [`MOTION_WIDTH-1:0] motion;
@@ -202,6 +204,29 @@ module mtd_channel #(
         .read_data        (pair_word),
         .bank_release     (bank_release),
         .dropped_frames   (dropped_frames)
+    );
+
+    // =======================================================================
+    // Fitter
+    // =======================================================================
+
+    mtd_fitter #(
+        .WIDTH   (WIDTH),
+        .HEIGHT  (HEIGHT),
+        .RANGE   (RANGE),
+        .LANES   (LANES),
+        .CHANNEL (CHANNEL)
+    ) fitter (
+        .clk               (fit_clk),
+        .reset             (pix_fit_reset_fit),
+        .bank_valid        (bank_valid),
+        .bank_descriptor   (bank_descriptor),
+        .read_address      (pair_address),
+        .read_data         (pair_word),
+        .bank_release      (bank_release),
+        .result_valid      (result_valid),
+        .result_descriptor (result_descriptor),
+        .result_fit        (result_fit)
     );
 
     // =======================================================================

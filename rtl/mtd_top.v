@@ -148,15 +148,6 @@ module mtd_top (
     wire [1:0]                list_last;
     wire [31:0]               dropped_frames;
 
-    wire [1:0]                bank_valid;
-    wire [2*`BANK_WIDTH-1:0]  bank_descriptor;
-    wire [10:0]               pair_address;
-    wire [63:0]               pair_word;
-    wire [1:0]                bank_release;
-    wire [1:0]                result_valid;
-    wire [`BANK_WIDTH-1:0]    result_descriptor;
-    wire [`FIT_WIDTH-1:0]     result_fit;
-
     // =======================================================================
     // Shell
     // =======================================================================
@@ -267,6 +258,7 @@ module mtd_top (
                     .WIDTH         (WIDTH),
                     .HEIGHT        (HEIGHT),
                     .RANGE         (RANGE),
+                    .LANES         (LANES),
                     .LABELS        (LABELS),
                     .CHANNEL       (c),
                     .SLOT_SHIFT    (SLOT_SHIFT),
@@ -291,14 +283,6 @@ module mtd_top (
                     .list_ready           (list_ready[c]),
                     .list_data            (list_data[c*32 +: 32]),
                     .list_last            (list_last[c]),
-                    .bank_valid           (bank_valid[c]),
-                    .bank_descriptor      (bank_descriptor[c*`BANK_WIDTH +: `BANK_WIDTH]),
-                    .pair_address         (pair_address),
-                    .pair_word            (pair_word[c*32 +: 32]),
-                    .bank_release         (bank_release[c]),
-                    .result_valid         (result_valid[c]),
-                    .result_descriptor    (result_descriptor),
-                    .result_fit           (result_fit),
                     .dropped_frames       (dropped_frames[c*16 +: 16])
                 );
             end else begin : idle
@@ -308,42 +292,14 @@ module mtd_top (
                 assign list_data[c*32 +: 32]               = 32'd0;
                 assign list_last[c]                        = 1'b0;
                 assign dropped_frames[c*16 +: 16]          = 16'd0;
-                assign bank_valid[c]                       = 1'b0;
-                assign bank_descriptor[c*`BANK_WIDTH +: `BANK_WIDTH] = {`BANK_WIDTH{1'b0}};
-                assign pair_word[c*32 +: 32]               = 32'd0;
 
                 wire unused = &{1'b0, stream_valid[c], stream_data[c*`STREAM_WIDTH +: `STREAM_WIDTH],
                                 stream_tag[c*16 +: 16], configuration[c*`CFG_WIDTH +: `CFG_WIDTH],
                                 read_request_ready[c], read_data_valid[c], read_data[c*32 +: 32],
-                                list_ready[c], bank_release[c], result_valid[c]};
+                                list_ready[c]};
             end
         end
     endgenerate
-
-    // =======================================================================
-    // Fitter
-    // =======================================================================
-    // One fitter serves every channel. A fit takes about 3 ms of the 33 ms
-    // frame, so a second channel waits at most one fit.
-
-    mtd_fit_share #(
-        .WIDTH    (WIDTH),
-        .HEIGHT   (HEIGHT),
-        .RANGE    (RANGE),
-        .LANES    (LANES),
-        .CHANNELS (CHANNELS)
-    ) fitter (
-        .clk               (fit_clk),
-        .reset             (pix_fit_reset_fit),
-        .bank_valid        (bank_valid),
-        .bank_descriptor   (bank_descriptor),
-        .read_address      (pair_address),
-        .read_data         (pair_word),
-        .bank_release      (bank_release),
-        .result_valid      (result_valid),
-        .result_descriptor (result_descriptor),
-        .result_fit        (result_fit)
-    );
 
 endmodule
 

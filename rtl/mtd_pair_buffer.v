@@ -89,7 +89,18 @@ module mtd_pair_buffer #(
     // since the reset, so the rest of a frame in flight at the reset is
     // discarded. The next frame can start before the previous one ends,
     // so the frames open are counted, and a frame_end closes the oldest.
-    wire frame_open  = frame_start || (open_frames != 2'd0);
+    // The start is registered before use, because it comes straight from
+    // the core stream and would otherwise lead into the handover decision.
+    // A frame's first pair and its frame_end come many clocks after it.
+    reg  start_seen;
+
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset)
+            start_seen <= 1'b0;
+        else
+            start_seen <= frame_start;
+
+    wire frame_open  = start_seen || (open_frames != 2'd0);
     wire closing     = frame_end && frame_open;
     wire fill_free   = !bank_held[fill_bank];
     wire accept_pair = pair_valid && frame_open && fill_free && (fill_count != FULL);
@@ -149,21 +160,24 @@ module mtd_pair_buffer #(
     always @(posedge pix_clk or posedge pix_reset)
         if (pix_reset)
             open_frames <= 2'd0;
-        else if (frame_start && !closing && open_frames != 2'd3)
+        else if (start_seen && !closing && open_frames != 2'd3)
             open_frames <= open_frames + 2'd1;
-        else if (closing && !frame_start)
+        else if (closing && !start_seen)
             open_frames <= open_frames - 2'd1;
 
     // A frame that lost pairs, or follows a dropped one, goes over with its
     // good mark cleared so the fit chain restarts instead of composing
     // across a missing frame.
+    // The data are loaded at every frame_end and only the valid follows the
+    // handover decision, so the wide enable comes from a register. The
+    // handshake takes the data together with the valid.
     always @(posedge pix_clk or posedge pix_reset)
         if (pix_reset) begin
             handover_valid <= 1'b0;
             handover_data  <= {HANDOVER_BITS{1'b0}};
         end else begin
             handover_valid <= hand_over;
-            if (hand_over) begin
+            if (frame_end) begin
                 handover_data                  <= {fill_bank, frame_descriptor};
                 handover_data[`BANK_COUNT]     <= final_count;
                 handover_data[`BANK_GOOD]      <= frame_descriptor[`BANK_GOOD]

@@ -49,9 +49,29 @@ module tb_pair_buffer_top #(
     // The pair port carries no frame start, so the matcher's sof is modelled
     // as the first pair or frame_end of a frame. Like the matcher, this is
     // cleared by a reset of the pixel domain alone, and a frame open at a
-    // reset of the fit domain goes on.
+    // reset of the fit domain goes on. The pairs and frame_end reach the
+    // buffer one clock after the start, as a frame's sof leads its pairs.
     reg  in_frame;
     wire frame_start = (pair_valid || frame_end) && !in_frame;
+
+    reg                   late_pair_valid;
+    reg                   late_frame_end;
+    reg [31:0]            late_pair_data;
+    reg [`BANK_WIDTH-1:0] late_frame_descriptor;
+
+    always @(posedge pix_clk or posedge raw_reset_pix)
+        if (raw_reset_pix) begin
+            late_pair_valid <= 1'b0;
+            late_frame_end  <= 1'b0;
+        end else begin
+            late_pair_valid <= pair_valid;
+            late_frame_end  <= frame_end;
+        end
+
+    always @(posedge pix_clk) begin
+        late_pair_data        <= pair_data;
+        late_frame_descriptor <= frame_descriptor;
+    end
 
     always @(posedge pix_clk or posedge raw_reset_pix)
         if (raw_reset_pix)
@@ -69,10 +89,10 @@ module tb_pair_buffer_top #(
         .pix_clk          (pix_clk),
         .pix_reset        (pix_side_reset),
         .frame_start      (frame_start),
-        .pair_valid       (pair_valid),
-        .pair_data        (pair_data),
-        .frame_end        (frame_end),
-        .frame_descriptor (frame_descriptor),
+        .pair_valid       (late_pair_valid),
+        .pair_data        (late_pair_data),
+        .frame_end        (late_frame_end),
+        .frame_descriptor (late_frame_descriptor),
         .fit_clk          (fit_clk),
         .fit_reset        (fit_side_reset),
         .bank_valid       (bank_valid),

@@ -21,17 +21,19 @@ module mtd_fitter_lane (
     // =======================================================================
     // Hypothesis
     // =======================================================================
-    reg signed [17:0] m11, m12, m21, m22;
+    // The matrix is loaded straight into the multiplier operand registers,
+    // which hold it through the pass.
+    reg signed [17:0] m11_operand, m12_operand, m21_operand, m22_operand;
     reg        [19:0] t1, t2;
 
     always @(posedge clk)
         if (load) begin
-            m11 <= load_map[`AFFINE_M11];
-            m12 <= load_map[`AFFINE_M12];
-            m21 <= load_map[`AFFINE_M21];
-            m22 <= load_map[`AFFINE_M22];
-            t1  <= load_map[`AFFINE_T1];
-            t2  <= load_map[`AFFINE_T2];
+            m11_operand <= load_map[`AFFINE_M11];
+            m12_operand <= load_map[`AFFINE_M12];
+            m21_operand <= load_map[`AFFINE_M21];
+            m22_operand <= load_map[`AFFINE_M22];
+            t1          <= load_map[`AFFINE_T1];
+            t2          <= load_map[`AFFINE_T2];
         end
 
     // =======================================================================
@@ -51,23 +53,18 @@ module mtd_fitter_lane (
     wire        [10:0] sx = local_point[21:11];
     wire        [10:0] sy = local_point[10:0];
 
-    // Each multiplier gets its own operand registers, which the placer can
-    // put next to it. Keep stops synthesis from merging the two copies of x
-    // and of y, which would tie two multipliers to one register again.
-    reg signed [17:0] m11_operand, m12_operand, m21_operand, m22_operand;
+    // Each multiplier gets its own point operand registers, which the placer
+    // can put next to it. Keep stops synthesis from merging the two copies
+    // of x and of y, which would tie two multipliers to one register again.
     reg signed [16:0] x_row1, y_row1, x_row2, y_row2;
     reg        [10:0] sx_0, sy_0;
 
     (* keep *)
     always @(posedge clk) begin
-        m11_operand <= m11;
-        m12_operand <= m12;
-        m21_operand <= m21;
-        m22_operand <= m22;
-        x_row1      <= x;
-        y_row1      <= y;
-        x_row2      <= x;
-        y_row2      <= y;
+        x_row1 <= x;
+        y_row1 <= y;
+        x_row2 <= x;
+        y_row2 <= y;
     end
 
     always @(posedge clk) begin

@@ -221,9 +221,8 @@ module mtd_fitter_refit (
     // =======================================================================
     reg  [95:0]  accumulator;
     reg  [95:0]  determinant;
-    reg  [47:0]  multiplicand;
-    reg  [48:0]  product_high;
-    reg  [47:0]  product_low;
+    reg  [47:0]  operand_a;
+    reg  [47:0]  operand_b;
     reg  [6:0]   count;
     reg  [107:0] dividend;
     reg  [95:0]  divisor;
@@ -237,12 +236,67 @@ module mtd_fitter_refit (
     assign read_address_a = moment_active ? moment_step : source_a;
     assign read_address_b = (opcode == OP_DIVT) ? R_N : source_b;
 
-    // shift-add multiplier; the sign bit of the multiplier weighs -2^47
-    wire [48:0] addend  = !product_low[0] ? 49'd0
-                        : (count == 7'd47) ? -{multiplicand[47], multiplicand}
-                        : {multiplicand[47], multiplicand};
-    wire [48:0] partial_sum = product_high + addend;
-    wire [95:0] product     = {product_high[47:0], product_low};
+    // 48 x 48 product from nine 16 x 16 limb products on one multiplier,
+    // summed column by column with the low 16 bits of each column shifted
+    // out. The top limbs are signed, the others unsigned.
+    function [17:0] limb(input [47:0] value, input [1:0] select);
+        case (select)
+            2'd0:    limb = {2'b00, value[15:0]};
+            2'd1:    limb = {2'b00, value[31:16]};
+            default: limb = {{2{value[47]}}, value[47:32]};
+        endcase
+    endfunction
+
+    // limb pair and column start of each issue, in column order
+    reg [1:0] select_a, select_b;
+    reg       column_first;
+
+    always @(*)
+        case (count[3:0])
+            4'd0:    {select_a, select_b, column_first} = {2'd0, 2'd0, 1'b1};
+            4'd1:    {select_a, select_b, column_first} = {2'd0, 2'd1, 1'b1};
+            4'd2:    {select_a, select_b, column_first} = {2'd1, 2'd0, 1'b0};
+            4'd3:    {select_a, select_b, column_first} = {2'd0, 2'd2, 1'b1};
+            4'd4:    {select_a, select_b, column_first} = {2'd1, 2'd1, 1'b0};
+            4'd5:    {select_a, select_b, column_first} = {2'd2, 2'd0, 1'b0};
+            4'd6:    {select_a, select_b, column_first} = {2'd1, 2'd2, 1'b1};
+            4'd7:    {select_a, select_b, column_first} = {2'd2, 2'd1, 1'b0};
+            default: {select_a, select_b, column_first} = {2'd2, 2'd2, 1'b1};
+        endcase
+
+    reg               issue_valid, issue_first;
+    reg signed [17:0] limb_a, limb_b;
+    reg               partial_valid, partial_first;
+    reg signed [35:0] partial;
+    reg signed [35:0] column_sum;
+    reg        [63:0] product_low;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            issue_valid   <= 1'b0;
+            partial_valid <= 1'b0;
+        end else begin
+            issue_valid   <= (state == MULTIPLY) && (count <= 7'd8);
+            partial_valid <= issue_valid;
+        end
+
+    always @(posedge clk) begin
+        issue_first   <= column_first;
+        limb_a        <= limb(operand_a, select_a);
+        limb_b        <= limb(operand_b, select_b);
+        partial_first <= issue_first;
+        partial       <= limb_a * limb_b;
+
+        if (state == FETCH)
+            column_sum <= 36'sd0;
+        else if (partial_valid) begin
+            column_sum <= (partial_first ? (column_sum >>> 16) : column_sum) + partial;
+            if (partial_first)
+                product_low <= {column_sum[15:0], product_low[63:16]};
+        end
+    end
+
+    wire [95:0] product = {column_sum[31:0], product_low};
 
     // restoring divider, one quotient bit a clock
     wire [96:0] partial_remainder = {remainder, dividend[107]};
@@ -314,7 +368,7 @@ module mtd_fitter_refit (
                 end
 
                 MULTIPLY:
-                    if (count == 7'd47)
+                    if (count == 7'd10)
                         state <= COMBINE;
 
                 COMBINE: begin
@@ -357,9 +411,8 @@ module mtd_fitter_refit (
                 count <= 7'd0;
                 case (opcode)
                     OP_MSET, OP_MSUB, OP_MADD: begin
-                        multiplicand <= read_a;
-                        product_high <= 49'd0;
-                        product_low  <= read_b;
+                        operand_a <= read_a;
+                        operand_b <= read_b;
                     end
                     OP_SDET:
                         determinant <= accumulator;
@@ -385,11 +438,8 @@ module mtd_fitter_refit (
                 endcase
             end
 
-            MULTIPLY: begin
-                count        <= count + 7'd1;
-                product_high <= {partial_sum[48], partial_sum[48:1]};
-                product_low  <= {partial_sum[0], product_low[47:1]};
-            end
+            MULTIPLY:
+                count <= count + 7'd1;
 
             COMBINE:
                 case (opcode)

@@ -58,6 +58,7 @@ module mtd_fitter_solver #(
     reg [4:0]           step;
     reg [LANE_BITS-1:0] lane;
     reg [1:0]           position;
+    reg [1:0]           entry;
 
     assign busy = (state != IDLE);
 
@@ -67,6 +68,7 @@ module mtd_fitter_solver #(
             step      <= 5'd0;
             lane      <= {LANE_BITS{1'b0}};
             position  <= 2'd0;
+            entry     <= 2'd0;
             read_slot <= {SLOT_BITS{1'b0}};
         end else begin
             step <= step + 5'd1;
@@ -88,9 +90,14 @@ module mtd_fitter_solver #(
                     state <= PRODUCTS;
                     step  <= 5'd0;
                 end
+                // D is ready after step 2 and n11 after step 3, the rest later
                 PRODUCTS:
-                    if (step == 5'd7)
+                    if (step == 5'd4) begin
                         state <= MAGNITUDE;
+                        entry <= 2'd0;
+                    end
+
+                // one matrix entry at a time through one divider
                 MAGNITUDE:
                     state <= CHECK;
                 CHECK: begin
@@ -101,8 +108,9 @@ module mtd_fitter_solver #(
                     if (step == 5'd16)
                         state <= SIGN;
                 SIGN: begin
-                    state <= TRANSLATION;
+                    entry <= entry + 2'd1;
                     step  <= 5'd0;
+                    state <= (entry == 2'd3) ? TRANSLATION : MAGNITUDE;
                 end
                 TRANSLATION:
                     if (step == 5'd4)
@@ -217,67 +225,64 @@ module mtd_fitter_solver #(
             endcase
 
     // =======================================================================
-    // Rejection and the four divisions
+    // Rejection and the divisions
     // =======================================================================
-    reg [36:0]  magnitude_d;
-    reg [147:0] magnitude_n;
-    reg [3:0]   negative;
-    reg         area_reject;
-    reg         range_reject;
-    reg [147:0] remainder;
-    reg [67:0]  quotient;
+    reg [36:0] magnitude_d;
+    reg [36:0] magnitude_n;
+    reg        negative;
+    reg        area_reject;
+    reg        range_reject;
+    reg [36:0] remainder;
+    reg [16:0] quotient;
 
-    wire [147:0] numerator = {n22, n21, n12, n11};
-    wire [3:0]   too_large;
-    wire [151:0] partial;
-    wire [151:0] difference;
+    reg signed [36:0] numerator;
 
-    always @(posedge clk)
-        if (state == MAGNITUDE)
-            magnitude_d <= determinant[36] ? -determinant : determinant;
+    always @(*)
+        case (entry)
+            2'd0:    numerator = n11;
+            2'd1:    numerator = n12;
+            2'd2:    numerator = n21;
+            default: numerator = n22;
+        endcase
 
     // |n| < 2 |D| after the check, so |n| >> 1 is already below |D| and the
     // division starts at the last bit of |n| with 16 zero bits to follow.
-    genvar r;
-    generate
-        for (r = 0; r < 4; r = r + 1) begin : division
-            wire [36:0] magnitude = magnitude_n[37*r +: 37];
-
-            assign too_large[r]          = ({1'b0, magnitude} >= {magnitude_d, 1'b0});
-            assign partial[38*r +: 38]    = {remainder[37*r +: 37], (step == 5'd0) ? magnitude[0] : 1'b0};
-            assign difference[38*r +: 38] = partial[38*r +: 38] - {1'b0, magnitude_d};
-        end
-    endgenerate
-
-    integer i;
+    wire        too_large  = ({1'b0, magnitude_n} >= {magnitude_d, 1'b0});
+    wire [37:0] partial    = {remainder, (step == 5'd0) ? magnitude_n[0] : 1'b0};
+    wire [37:0] difference = partial - {1'b0, magnitude_d};
 
     always @(posedge clk) begin
-        if (state == CHECK) begin
-            area_reject  <= magnitude_d < {5'd0, area_min, 16'd0};
-            range_reject <= |too_large;
+        if (state == MAGNITUDE) begin
+            magnitude_d <= determinant[36] ? -determinant : determinant;
+            magnitude_n <= numerator[36] ? -numerator : numerator;
+            negative    <= numerator[36] ^ determinant[36];
         end
 
-        for (i = 0; i < 4; i = i + 1) begin
-            if (state == MAGNITUDE) begin
-                magnitude_n[37*i +: 37] <= numerator[37*i + 36] ? -numerator[37*i +: 37] : numerator[37*i +: 37];
-                negative[i]             <= numerator[37*i + 36] ^ determinant[36];
-            end
-            if (state == CHECK)
-                remainder[37*i +: 37] <= {1'b0, magnitude_n[37*i + 1 +: 36]};
-            if (state == DIVIDE) begin
-                remainder[37*i +: 37] <= difference[38*i + 37] ? partial[38*i +: 37] : difference[38*i +: 37];
-                quotient[17*i +: 17]  <= {quotient[17*i +: 16], !difference[38*i + 37]};
-            end
+        if (state == CHECK) begin
+            remainder <= {1'b0, magnitude_n[36:1]};
+            if (entry == 2'd0) begin
+                area_reject  <= magnitude_d < {5'd0, area_min, 16'd0};
+                range_reject <= too_large;
+            end else if (too_large)
+                range_reject <= 1'b1;
+        end
+
+        if (state == DIVIDE) begin
+            remainder <= difference[37] ? partial[36:0] : difference[36:0];
+            quotient  <= {quotient[15:0], !difference[37]};
         end
     end
 
+    wire signed [17:0] signed_quotient = negative ? -{1'b0, quotient} : {1'b0, quotient};
+
     always @(posedge clk)
-        if (state == SIGN) begin
-            m11 <= negative[0] ? -{1'b0, quotient[16:0]}  : {1'b0, quotient[16:0]};
-            m12 <= negative[1] ? -{1'b0, quotient[33:17]} : {1'b0, quotient[33:17]};
-            m21 <= negative[2] ? -{1'b0, quotient[50:34]} : {1'b0, quotient[50:34]};
-            m22 <= negative[3] ? -{1'b0, quotient[67:51]} : {1'b0, quotient[67:51]};
-        end
+        if (state == SIGN)
+            case (entry)
+                2'd0:    m11 <= signed_quotient;
+                2'd1:    m12 <= signed_quotient;
+                2'd2:    m21 <= signed_quotient;
+                default: m22 <= signed_quotient;
+            endcase
 
     // =======================================================================
     // Translation and result

@@ -32,7 +32,7 @@ int mtd_variant_init(mtd_variant *variant, char name)
         variant->width         = 1280;
         variant->height        = 720;
         variant->range         = 12;
-        variant->lanes         = 4;
+        variant->lanes         = 3;
         variant->label_entries = 384;
         break;
     case 'W':
@@ -40,7 +40,7 @@ int mtd_variant_init(mtd_variant *variant, char name)
         variant->width         = 1280;
         variant->height        = 720;
         variant->range         = 13;
-        variant->lanes         = 4;
+        variant->lanes         = 3;
         variant->label_entries = 384;
         break;
     case 'S':
@@ -56,7 +56,7 @@ int mtd_variant_init(mtd_variant *variant, char name)
         variant->width         = 256;
         variant->height        = 144;
         variant->range         = 12;
-        variant->lanes         = 4;
+        variant->lanes         = 3;
         variant->label_entries = 384;
         break;
     default:

@@ -92,7 +92,7 @@ module mtd_top (
     localparam WIDTH         = 256;
     localparam HEIGHT        = 144;
     localparam RANGE         = 12;
-    localparam LANES         = 4;
+    localparam LANES         = 3;
     localparam LABELS        = 384;
     localparam SLOT_SHIFT    = 18;
     localparam VARIANT_ID    = 8'h54;
@@ -102,7 +102,7 @@ module mtd_top (
     localparam WIDTH         = 1280;
     localparam HEIGHT        = 720;
     localparam RANGE         = 12;
-    localparam LANES         = 4;
+    localparam LANES         = 3;
     localparam LABELS        = 384;
     localparam SLOT_SHIFT    = 18;
     localparam VARIANT_ID    = 8'h42;

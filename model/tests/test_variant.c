@@ -20,8 +20,8 @@ static int geometry(void)
         int  channels, width, height, range, pitch, tiles_x, tiles_y, origin_x, origin_y, lanes, labels;
     } table[] = {
         { 'A', 1, 1920, 1080, 16, 43, 44, 25, 14, 2, 8, 512 },
-        { 'B', 2, 1280, 720, 12, 35, 36, 20, 10, 10, 4, 384 },
-        { 'W', 2, 1280, 720, 13, 37, 34, 19, 11, 8, 4, 384 },
+        { 'B', 2, 1280, 720, 12, 35, 36, 20, 10, 10, 3, 384 },
+        { 'W', 2, 1280, 720, 13, 37, 34, 19, 11, 8, 3, 384 },
     };
     int failed = 0;
 

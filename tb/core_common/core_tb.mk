@@ -25,9 +25,9 @@ endif
 
 #                 width  height  range  lanes  labels
 GEOMETRY_S      := 320    180     16     8      512
-GEOMETRY_T      := 256    144     12     4      384
+GEOMETRY_T      := 256    144     12     3      384
 GEOMETRY_A      := 1920   1080    16     8      512
-GEOMETRY_B      := 1280   720     12     4      384
+GEOMETRY_B      := 1280   720     12     3      384
 
 geometry_width   = $(word 1,$(GEOMETRY_$(1)))
 geometry_height  = $(word 2,$(GEOMETRY_$(1)))

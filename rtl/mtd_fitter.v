@@ -610,16 +610,9 @@ module mtd_fitter #(
             best_score <= compare_score;
         end
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            best_index   <= 16'd0;
-            best_inliers <= 11'd0;
-            best_map     <= {`AFFINE_WIDTH{1'b0}};
-        end else if (state == START) begin
-            best_index   <= 16'd0;
-            best_inliers <= 11'd0;
-            best_map     <= {`AFFINE_WIDTH{1'b0}};
-        end else if (taken) begin
+    // Every use of these is qualified by best_valid, so they are not cleared.
+    always @(posedge clk)
+        if (taken) begin
             best_index   <= taken_index;
             best_inliers <= taken_inliers;
             best_map     <= taken_map;

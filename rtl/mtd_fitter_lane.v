@@ -124,24 +124,29 @@ module mtd_fitter_lane (
         error_y <= {model_y[20], model_y} - {{11{sy_3[10]}}, sy_3};
     end
 
-    // magnitudes clamped to 255
-    wire [21:0] magnitude_x = error_x[21] ? -error_x : error_x;
-    wire [21:0] magnitude_y = error_y[21] ? -error_y : error_y;
+    // Errors beyond 255 in magnitude are clamped to 255. The square of the
+    // signed error equals that of its magnitude, so no negation is needed.
+    wire in_range_x = (error_x[21:8] == 14'd0) || ((error_x[21:8] == 14'h3FFF) && (error_x[7:0] != 8'd0));
+    wire in_range_y = (error_y[21:8] == 14'd0) || ((error_y[21:8] == 14'h3FFF) && (error_y[7:0] != 8'd0));
 
-    reg [7:0] clamp_x, clamp_y;
+    reg signed [8:0] clamp_x, clamp_y;
 
     always @(posedge clk) begin
-        clamp_x <= (magnitude_x[21:8] != 14'd0) ? 8'd255 : magnitude_x[7:0];
-        clamp_y <= (magnitude_y[21:8] != 14'd0) ? 8'd255 : magnitude_y[7:0];
+        clamp_x <= in_range_x ? error_x[8:0] : 9'sd255;
+        clamp_y <= in_range_y ? error_y[8:0] : 9'sd255;
     end
 
     // squares
     reg [15:0] square_x, square_y;
+    wire signed [17:0] full_square_x = clamp_x * clamp_x;
+    wire signed [17:0] full_square_y = clamp_y * clamp_y;
 
     always @(posedge clk) begin
-        square_x <= clamp_x * clamp_x;
-        square_y <= clamp_y * clamp_y;
+        square_x <= full_square_x[15:0];
+        square_y <= full_square_y[15:0];
     end
+
+    wire unused_square = ^{full_square_x[17:16], full_square_y[17:16]};
 
     // residual
     reg [16:0] residual;

@@ -221,11 +221,8 @@ module mtd_fitter_refit (
     // =======================================================================
     reg  [95:0]  accumulator;
     reg  [95:0]  determinant;
-    reg  [47:0]  operand_a;
-    reg  [47:0]  operand_b;
     reg  [6:0]   count;
-    reg  [107:0] dividend;
-    reg  [95:0]  divisor;
+    reg  [95:0]  dividend;
     reg  [95:0]  remainder;
     reg  [20:0]  quotient;
     reg          quotient_overflow;
@@ -238,7 +235,8 @@ module mtd_fitter_refit (
 
     // 48 x 48 product from nine 16 x 16 limb products on one multiplier,
     // summed column by column with the low 16 bits of each column shifted
-    // out. The top limbs are signed, the others unsigned.
+    // out. The top limbs are signed, the others unsigned. The operands are
+    // read from the register file, whose addresses hold during the multiply.
     function [17:0] limb(input [47:0] value, input [1:0] select);
         case (select)
             2'd0:    limb = {2'b00, value[15:0]};
@@ -282,8 +280,8 @@ module mtd_fitter_refit (
 
     always @(posedge clk) begin
         issue_first   <= column_first;
-        limb_a        <= limb(operand_a, select_a);
-        limb_b        <= limb(operand_b, select_b);
+        limb_a        <= limb(read_a, select_a);
+        limb_b        <= limb(read_b, select_b);
         partial_first <= issue_first;
         partial       <= limb_a * limb_b;
 
@@ -299,8 +297,16 @@ module mtd_fitter_refit (
     wire [95:0] product = {column_sum[31:0], product_low};
 
     // restoring divider, one quotient bit a clock
-    wire [96:0] partial_remainder = {remainder, dividend[107]};
-    wire [96:0] trial             = partial_remainder - {1'b0, divisor};
+    // The divisor is the determinant, which DIVT replaces by n because no
+    // matrix entry follows it. Zeros shift in behind the dividend, which
+    // gives the 2^12 scale of DIVM in its twelve extra steps.
+    wire [96:0] partial_remainder = {remainder, dividend[95]};
+    wire [96:0] trial             = partial_remainder - {1'b0, determinant};
+
+    // one adder for MADD and MSUB, with the borrow as a carry into bit 0
+    wire        subtract     = (opcode == OP_MSUB);
+    wire [96:0] combined_sum = {accumulator, 1'b1} + {product ^ {96{subtract}}, subtract};
+    wire        unused_carry = combined_sum[0];
     wire [95:0] magnitude         = accumulator[95] ? -accumulator : accumulator;
 
     wire [95:0] scaled_source = {{44{read_a[47]}}, read_a, 4'd0};
@@ -378,7 +384,7 @@ module mtd_fitter_refit (
                 end
 
                 DIVISION:
-                    if (count == 7'd107)
+                    if (count == ((opcode == OP_DIVT) ? 7'd95 : 7'd107))
                         state <= QUOTIENT;
 
                 QUOTIENT:
@@ -410,23 +416,20 @@ module mtd_fitter_refit (
             FETCH: begin
                 count <= 7'd0;
                 case (opcode)
-                    OP_MSET, OP_MSUB, OP_MADD: begin
-                        operand_a <= read_a;
-                        operand_b <= read_b;
-                    end
+                    OP_MSET:
+                        accumulator <= 96'd0;
                     OP_SDET:
                         determinant <= accumulator;
                     OP_DIVM: begin
-                        dividend          <= {magnitude, 12'd0};
-                        divisor           <= determinant;
+                        dividend          <= magnitude;
                         remainder         <= 96'd0;
                         quotient          <= 21'd0;
                         quotient_overflow <= 1'b0;
                         quotient_negative <= accumulator[95];
                     end
                     OP_DIVT: begin
-                        dividend          <= {12'd0, magnitude};
-                        divisor           <= {48'd0, read_b};
+                        dividend          <= magnitude;
+                        determinant       <= {48'd0, read_b};
                         remainder         <= 96'd0;
                         quotient          <= 21'd0;
                         quotient_overflow <= 1'b0;
@@ -442,15 +445,11 @@ module mtd_fitter_refit (
                 count <= count + 7'd1;
 
             COMBINE:
-                case (opcode)
-                    OP_MSET: accumulator <= product;
-                    OP_MSUB: accumulator <= accumulator - product;
-                    default: accumulator <= accumulator + product;
-                endcase
+                accumulator <= combined_sum[96:1];
 
             DIVISION: begin
                 count             <= count + 7'd1;
-                dividend          <= {dividend[106:0], 1'b0};
+                dividend          <= {dividend[94:0], 1'b0};
                 remainder         <= trial[96] ? partial_remainder[95:0] : trial[95:0];
                 quotient          <= {quotient[19:0], !trial[96]};
                 quotient_overflow <= quotient_overflow | quotient[20];

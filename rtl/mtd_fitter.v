@@ -20,7 +20,7 @@ module mtd_fitter #(
     output reg                    bank_release,
     output reg                    result_valid,
     output reg  [`BANK_WIDTH-1:0] result_descriptor,
-    output reg  [`FIT_WIDTH-1:0]  result_fit
+    output wire [`FIT_WIDTH-1:0]  result_fit
 );
     // =======================================================================
     // Geometry
@@ -513,6 +513,18 @@ module mtd_fitter #(
     wire                refit_residual_inlier;
     wire                lanes_point_valid = point_valid && (point_kind != KIND_SAMPLE);
 
+    // The displacement of a point is delayed here once for every lane and
+    // meets each lane's model position at its error stage.
+    reg [21:0] displacement_delay [0:4];
+
+    integer d;
+
+    always @(posedge clk) begin
+        displacement_delay[0] <= converted[21:0];
+        for (d = 1; d < 5; d = d + 1)
+            displacement_delay[d] <= displacement_delay[d-1];
+    end
+
     genvar k;
     generate
         for (k = 0; k < LANES; k = k + 1) begin : lane
@@ -533,7 +545,8 @@ module mtd_fitter #(
                 .clear           (state == LOAD),
                 .limit           (limit),
                 .point_valid     (lanes_point_valid),
-                .point           (converted),
+                .point           (converted[55:22]),
+                .displacement    (displacement_delay[4]),
                 .residual_valid  (residual_valid),
                 .residual_inlier (residual_inlier),
                 .score           (lane_scores[27*k +: 27]),
@@ -642,24 +655,35 @@ module mtd_fitter #(
     // =======================================================================
     // Result
     // =======================================================================
-    wire [`AFFINE_WIDTH-1:0] final_map = !best_valid   ? {`AFFINE_WIDTH{1'b0}}
-                                       : refit_success ? refit_map
-                                       : best_map;
     wire fit_valid = frame_good && best_valid
                      && (pair_count >= frame_config[`CFG_FIT_PAIRS_MIN])
                      && (best_inliers >= frame_config[`CFG_FIT_INLIERS_MIN]);
 
+    reg [70:0]              result_summary;
+    reg [`AFFINE_WIDTH-1:0] result_motion;
+
     always @(posedge clk or posedge reset)
         if (reset)
-            result_fit <= {`FIT_WIDTH{1'b0}};
+            result_summary <= 71'd0;
         else if (state == RESULT) begin
-            result_fit[`FIT_VALID]      <= fit_valid;
-            result_fit[`FIT_PAIRS]      <= pair_count;
-            result_fit[`FIT_INLIERS]    <= best_valid ? best_inliers : 11'd0;
-            result_fit[`FIT_BEST_INDEX] <= best_valid ? best_index : 16'hFFFF;
-            result_fit[`FIT_BEST_SCORE] <= best_valid ? {5'd0, best_score} : 32'd0;
-            result_fit[`FIT_MOTION]     <= final_map;
+            result_summary[`FIT_VALID]      <= fit_valid;
+            result_summary[`FIT_PAIRS]      <= pair_count;
+            result_summary[`FIT_INLIERS]    <= best_valid ? best_inliers : 11'd0;
+            result_summary[`FIT_BEST_INDEX] <= best_valid ? best_index : 16'hFFFF;
+            result_summary[`FIT_BEST_SCORE] <= best_valid ? {5'd0, best_score} : 32'd0;
         end
+
+    // The map is cleared at the start of a frame and loaded only from a
+    // valid best hypothesis, so the clear uses the register's own reset
+    // input instead of a select in front of every bit.
+    always @(posedge clk)
+        if (state == START)
+            result_motion <= {`AFFINE_WIDTH{1'b0}};
+        else if (state == RESULT && best_valid)
+            result_motion <= refit_success ? refit_map : best_map;
+
+    // the motion sits above the summary fields
+    assign result_fit = {result_motion, result_summary};
 
     wire unused_config = ^{frame_config[`CFG_TEXTURE_MIN], frame_config[`CFG_UNIQUENESS],
                            frame_config[159:115], result_descriptor[`BANK_TIME]};

@@ -12,7 +12,8 @@ module mtd_fitter_lane (
     input  wire                    clear,
     input  wire [15:0]             limit,
     input  wire                    point_valid,
-    input  wire [55:0]             point,
+    input  wire [33:0]             point,
+    input  wire [21:0]             displacement,
     output reg                     residual_valid,
     output reg                     residual_inlier,
     output reg  [26:0]             score,
@@ -39,7 +40,7 @@ module mtd_fitter_lane (
     // =======================================================================
     // Datapath
     // =======================================================================
-    reg [55:0] local_point;
+    reg [33:0] local_point;
 
     // Each lane registers its own copy of the broadcast point. Keep stops
     // synthesis from merging the copies of all lanes into one register that
@@ -48,16 +49,13 @@ module mtd_fitter_lane (
     always @(posedge clk)
         local_point <= point;
 
-    wire signed [16:0] x  = local_point[55:39];
-    wire signed [16:0] y  = local_point[38:22];
-    wire        [10:0] sx = local_point[21:11];
-    wire        [10:0] sy = local_point[10:0];
+    wire signed [16:0] x = local_point[33:17];
+    wire signed [16:0] y = local_point[16:0];
 
     // Each multiplier gets its own point operand registers, which the placer
     // can put next to it. Keep stops synthesis from merging the two copies
     // of x and of y, which would tie two multipliers to one register again.
     reg signed [16:0] x_row1, y_row1, x_row2, y_row2;
-    reg        [10:0] sx_0, sy_0;
 
     (* keep *)
     always @(posedge clk) begin
@@ -67,22 +65,14 @@ module mtd_fitter_lane (
         y_row2 <= y;
     end
 
-    always @(posedge clk) begin
-        sx_0 <= sx;
-        sy_0 <= sy;
-    end
-
     // products
     reg signed [34:0] product_xx, product_xy, product_yx, product_yy;
-    reg        [10:0] sx_1, sy_1;
 
     always @(posedge clk) begin
         product_xx <= m11_operand * x_row1;
         product_xy <= m12_operand * y_row1;
         product_yx <= m21_operand * x_row2;
         product_yy <= m22_operand * y_row2;
-        sx_1       <= sx_0;
-        sy_1       <= sy_0;
     end
 
     // sums
@@ -90,13 +80,10 @@ module mtd_fitter_lane (
     wire [35:0] full_sum_y = {product_yx[34], product_yx} + {product_yy[34], product_yy};
 
     reg [23:0] sum_x, sum_y;
-    reg [10:0] sx_2, sy_2;
 
     always @(posedge clk) begin
         sum_x <= full_sum_x[35:12];
         sum_y <= full_sum_y[35:12];
-        sx_2  <= sx_1;
-        sy_2  <= sy_1;
     end
 
     // The translation enters at bit 12, so the sum bits below 12 are
@@ -107,21 +94,18 @@ module mtd_fitter_lane (
     wire unused_fraction = ^{full_sum_x[11:0], full_sum_y[11:0], shifted_x[3:0], shifted_y[3:0]};
 
     reg [20:0] model_x, model_y;
-    reg [10:0] sx_3, sy_3;
 
     always @(posedge clk) begin
         model_x <= shifted_x[24:4];
         model_y <= shifted_y[24:4];
-        sx_3    <= sx_2;
-        sy_3    <= sy_2;
     end
 
     // errors
     reg [21:0] error_x, error_y;
 
     always @(posedge clk) begin
-        error_x <= {model_x[20], model_x} - {{11{sx_3[10]}}, sx_3};
-        error_y <= {model_y[20], model_y} - {{11{sy_3[10]}}, sy_3};
+        error_x <= {model_x[20], model_x} - {{11{displacement[21]}}, displacement[21:11]};
+        error_y <= {model_y[20], model_y} - {{11{displacement[10]}}, displacement[10:0]};
     end
 
     // Errors beyond 255 in magnitude are clamped to 255. The square of the

@@ -37,8 +37,7 @@ module mtd_fitter_solver #(
                      DIVIDE      = 4'd6,
                      SIGN        = 4'd7,
                      TRANSLATION = 4'd8,
-                     TRANSLATED  = 4'd9,
-                     WRITE       = 4'd10;
+                     WRITE       = 4'd9;
 
     // =======================================================================
     // Sample store
@@ -90,9 +89,9 @@ module mtd_fitter_solver #(
                     state <= PRODUCTS;
                     step  <= 5'd0;
                 end
-                // D is ready after step 2 and n11 after step 3, the rest later
+                // D is ready after step 2 and n11 after step 3
                 PRODUCTS:
-                    if (step == 5'd4) begin
+                    if (step == 5'd3) begin
                         state <= MAGNITUDE;
                         entry <= 2'd0;
                     end
@@ -105,7 +104,7 @@ module mtd_fitter_solver #(
                     step  <= 5'd0;
                 end
                 DIVIDE:
-                    if (step == 5'd16)
+                    if (step == 5'd17)
                         state <= SIGN;
                 SIGN: begin
                     entry <= entry + 2'd1;
@@ -114,9 +113,7 @@ module mtd_fitter_solver #(
                 end
                 TRANSLATION:
                     if (step == 5'd4)
-                        state <= TRANSLATED;
-                TRANSLATED:
-                    state <= WRITE;
+                        state <= WRITE;
                 WRITE: begin
                     position <= 2'd0;
                     lane     <= lane + 1'b1;
@@ -145,6 +142,7 @@ module mtd_fitter_solver #(
     // differences
     reg signed [17:0] a2, b2, a3, b3;
     reg signed [11:0] p2, p3, q2, q3;
+    reg signed [17:0] y1_negated;
     reg               duplicate;
 
     always @(posedge clk)
@@ -156,13 +154,20 @@ module mtd_fitter_solver #(
             p2        <= sx2 - sx1;
             p3        <= sx3 - sx1;
             q2        <= sy2 - sy1;
-            q3        <= sy3 - sy1;
+            q3         <= sy3 - sy1;
+            y1_negated <= -{y1[16], y1};
             duplicate <= (index1 == index2) || (index1 == index3) || (index2 == index3);
         end
 
     // =======================================================================
     // Two multipliers, shared by every product of the solve
     // =======================================================================
+    // Every product pair is subtracted, so the translation sums take -y1.
+    // D and n11 are formed first, and each further numerator while the
+    // entry before it is divided.
+    localparam [2:0] CODE_DETERMINANT = 3'd0,
+                     CODE_T1          = 3'd5;
+
     reg signed [17:0] m11, m12, m21, m22;
 
     reg               issue_valid;
@@ -177,28 +182,32 @@ module mtd_fitter_solver #(
     wire signed [17:0] q2_wide = {{6{q2[11]}}, q2};
     wire signed [17:0] q3_wide = {{6{q3[11]}}, q3};
     wire signed [17:0] x1_wide = {x1[16], x1};
-    wire signed [17:0] y1_wide = {y1[16], y1};
+
+    wire [2:0] code = (state == TRANSLATION) ? (CODE_T1 + {2'd0, step[0]})
+                    : (state == DIVIDE)      ? ({1'b0, entry} + 3'd2)
+                    :                          step[2:0];
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             issue_valid   <= 1'b0;
             product_valid <= 1'b0;
         end else begin
-            issue_valid   <= (state == PRODUCTS && step <= 5'd4)
+            issue_valid   <= (state == PRODUCTS && step <= 5'd1)
+                             || (state == DIVIDE && step == 5'd0 && entry != 2'd3)
                              || (state == TRANSLATION && step <= 5'd1);
             product_valid <= issue_valid;
         end
 
     always @(posedge clk) begin
-        issue_code <= (state == TRANSLATION) ? (3'd5 + {2'd0, step[0]}) : step[2:0];
-        case ((state == TRANSLATION) ? (3'd5 + {2'd0, step[0]}) : step[2:0])
+        issue_code <= code;
+        case (code)
             3'd0:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {a2, b3, a3, b2};
             3'd1:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {p2_wide, b3, p3_wide, b2};
             3'd2:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {a2, p3_wide, a3, p2_wide};
             3'd3:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {q2_wide, b3, q3_wide, b2};
             3'd4:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {a2, q3_wide, a3, q2_wide};
-            3'd5:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {m11, x1_wide, m12, y1_wide};
-            default: {operand_a1, operand_b1, operand_a2, operand_b2} <= {m21, x1_wide, m22, y1_wide};
+            3'd5:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {m11, x1_wide, m12, y1_negated};
+            default: {operand_a1, operand_b1, operand_a2, operand_b2} <= {m21, x1_wide, m22, y1_negated};
         endcase
 
         product_code <= issue_code;
@@ -207,22 +216,19 @@ module mtd_fitter_solver #(
     end
 
     // combine
-    reg signed [36:0] determinant, n11, n12, n21, n22, sum1, sum2;
+    reg signed [36:0] determinant, numerator, sum;
 
     wire signed [36:0] product_difference = {product1[35], product1} - {product2[35], product2};
-    wire signed [36:0] product_sum        = {product1[35], product1} + {product2[35], product2};
 
     always @(posedge clk)
-        if (product_valid)
-            case (product_code)
-                3'd0:    determinant <= product_difference;
-                3'd1:    n11         <= product_difference;
-                3'd2:    n12         <= product_difference;
-                3'd3:    n21         <= product_difference;
-                3'd4:    n22         <= product_difference;
-                3'd5:    sum1        <= product_sum;
-                default: sum2        <= product_sum;
-            endcase
+        if (product_valid) begin
+            if (product_code == CODE_DETERMINANT)
+                determinant <= product_difference;
+            else if (product_code < CODE_T1)
+                numerator <= product_difference;
+            else
+                sum <= product_difference;
+        end
 
     // =======================================================================
     // Rejection and the divisions
@@ -233,22 +239,13 @@ module mtd_fitter_solver #(
     reg        area_reject;
     reg        range_reject;
     reg [36:0] remainder;
-    reg [16:0] quotient;
+    reg [17:0] quotient;
 
-    reg signed [36:0] numerator;
-
-    always @(*)
-        case (entry)
-            2'd0:    numerator = n11;
-            2'd1:    numerator = n12;
-            2'd2:    numerator = n21;
-            default: numerator = n22;
-        endcase
-
-    // |n| < 2 |D| after the check, so |n| >> 1 is already below |D| and the
-    // division starts at the last bit of |n| with 16 zero bits to follow.
-    wire        too_large  = ({1'b0, magnitude_n} >= {magnitude_d, 1'b0});
-    wire [37:0] partial    = {remainder, (step == 5'd0) ? magnitude_n[0] : 1'b0};
+    // The division starts at |n| >> 2 and takes 18 steps. The first quotient
+    // bit is set exactly when |n| >= 2 |D|, which rejects the hypothesis,
+    // and otherwise the remaining 17 steps start from |n| >> 1 < |D|.
+    wire        next_bit   = (step == 5'd0) ? magnitude_n[1] : (step == 5'd1) ? magnitude_n[0] : 1'b0;
+    wire [37:0] partial    = {remainder, next_bit};
     wire [37:0] difference = partial - {1'b0, magnitude_d};
 
     always @(posedge clk) begin
@@ -259,21 +256,23 @@ module mtd_fitter_solver #(
         end
 
         if (state == CHECK) begin
-            remainder <= {1'b0, magnitude_n[36:1]};
+            remainder <= {2'b00, magnitude_n[36:2]};
             if (entry == 2'd0) begin
                 area_reject  <= magnitude_d < {5'd0, area_min, 16'd0};
-                range_reject <= too_large;
-            end else if (too_large)
-                range_reject <= 1'b1;
+                range_reject <= 1'b0;
+            end
         end
 
         if (state == DIVIDE) begin
             remainder <= difference[37] ? partial[36:0] : difference[36:0];
-            quotient  <= {quotient[15:0], !difference[37]};
+            quotient  <= {quotient[16:0], !difference[37]};
         end
+
+        if (state == SIGN && quotient[17])
+            range_reject <= 1'b1;
     end
 
-    wire signed [17:0] signed_quotient = negative ? -{1'b0, quotient} : {1'b0, quotient};
+    wire signed [17:0] signed_quotient = negative ? -{1'b0, quotient[16:0]} : {1'b0, quotient[16:0]};
 
     always @(posedge clk)
         if (state == SIGN)
@@ -287,22 +286,27 @@ module mtd_fitter_solver #(
     // =======================================================================
     // Translation and result
     // =======================================================================
-    wire [25:0] t1_full = {{11{sx1[10]}}, sx1, 4'd0} - {sum1[36], sum1[36:12]};
-    wire [25:0] t2_full = {{11{sy1[10]}}, sy1, 4'd0} - {sum2[36], sum2[36:12]};
-    wire        t1_fits = (t1_full[25:19] == 7'd0) || (t1_full[25:19] == 7'h7F);
-    wire        t2_fits = (t2_full[25:19] == 7'd0) || (t2_full[25:19] == 7'h7F);
+    // t1 follows the sum of step 3 and t2 that of step 4
+    wire [10:0] displacement = (step == 5'd3) ? sx1 : sy1;
+    wire [25:0] t_full       = {{11{displacement[10]}}, displacement, 4'd0} - {sum[36], sum[36:12]};
+    wire        t_fits       = (t_full[25:19] == 7'd0) || (t_full[25:19] == 7'h7F);
 
     reg [19:0] t1, t2;
     reg        translation_reject;
 
     always @(posedge clk)
-        if (state == TRANSLATED) begin
-            t1                 <= t1_full[19:0];
-            t2                 <= t2_full[19:0];
-            translation_reject <= !t1_fits || !t2_fits;
+        if (state == TRANSLATION) begin
+            if (step == 5'd3) begin
+                t1                 <= t_full[19:0];
+                translation_reject <= !t_fits;
+            end
+            if (step == 5'd4) begin
+                t2                 <= t_full[19:0];
+                translation_reject <= translation_reject || !t_fits;
+            end
         end
 
-    wire unused_sums = ^{sum1[11:0], sum2[11:0]};
+    wire unused_sum = ^sum[11:0];
 
     always @(posedge clk or posedge reset)
         if (reset) begin

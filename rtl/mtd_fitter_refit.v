@@ -197,16 +197,17 @@ module mtd_fitter_refit (
         endcase
     endfunction
 
-    localparam [2:0] IDLE     = 3'd0,
-                     FETCH    = 3'd1,
-                     MULTIPLY = 3'd2,
-                     COMBINE  = 3'd3,
-                     DIVISION = 3'd4,
-                     QUOTIENT = 3'd5,
-                     STORE    = 3'd6,
-                     FINISH   = 3'd7;
+    localparam [3:0] IDLE     = 4'd0,
+                     FETCH    = 4'd1,
+                     MULTIPLY = 4'd2,
+                     COMBINE  = 4'd3,
+                     NEGATE   = 4'd4,
+                     DIVISION = 4'd5,
+                     QUOTIENT = 4'd6,
+                     STORE    = 4'd7,
+                     FINISH   = 4'd8;
 
-    reg  [2:0]  state;
+    reg  [3:0]  state;
     reg  [5:0]  program_counter;
     reg  [15:0] instruction;
     wire [3:0]  opcode      = instruction[15:12];
@@ -222,7 +223,6 @@ module mtd_fitter_refit (
     reg  [95:0]  accumulator;
     reg  [95:0]  determinant;
     reg  [6:0]   count;
-    reg  [95:0]  dividend;
     reg  [95:0]  remainder;
     reg  [20:0]  quotient;
     reg          quotient_overflow;
@@ -285,9 +285,11 @@ module mtd_fitter_refit (
         partial_first <= issue_first;
         partial       <= limb_a * limb_b;
 
-        if (state == FETCH)
-            column_sum <= 36'sd0;
-        else if (partial_valid) begin
+        // A fetch clears the product, which NEGATE then adds as zero.
+        if (state == FETCH) begin
+            column_sum  <= 36'sd0;
+            product_low <= 64'd0;
+        end else if (partial_valid) begin
             column_sum <= (partial_first ? (column_sum >>> 16) : column_sum) + partial;
             if (partial_first)
                 product_low <= {column_sum[15:0], product_low[63:16]};
@@ -296,21 +298,28 @@ module mtd_fitter_refit (
 
     wire [95:0] product = {column_sum[31:0], product_low};
 
-    // restoring divider, one quotient bit a clock
-    // The divisor is the determinant, which DIVT replaces by n because no
-    // matrix entry follows it. Zeros shift in behind the dividend, which
-    // gives the 2^12 scale of DIVM in its twelve extra steps.
-    wire [96:0] partial_remainder = {remainder, dividend[95]};
-    wire [96:0] trial             = partial_remainder - {1'b0, determinant};
-
-    // one adder for MADD and MSUB, with the borrow as a carry into bit 0
-    wire        subtract     = (opcode == OP_MSUB);
-    wire [96:0] combined_sum = {accumulator, 1'b1} + {product ^ {96{subtract}}, subtract};
-    wire        unused_carry = combined_sum[0];
-    wire [95:0] magnitude         = accumulator[95] ? -accumulator : accumulator;
+    // One adder serves every wide step. Its inputs are optionally inverted,
+    // with the carry into bit 0 completing the two's complement.
+    //   COMBINE   acc + product or acc - product
+    //   FETCH     TPRE, 16 a - (acc >> 8)
+    //   NEGATE    |acc| before a division, product being zero
+    wire tpre     = (state == FETCH) && (opcode == OP_TPRE);
+    wire invert_a = tpre || ((state == NEGATE) && quotient_negative);
+    wire invert_b = (state == COMBINE) && (opcode == OP_MSUB);
 
     wire [95:0] scaled_source = {{44{read_a[47]}}, read_a, 4'd0};
     wire [95:0] shifted_acc   = {{8{accumulator[95]}}, accumulator[95:8]};
+    wire [95:0] adder_a       = (tpre ? shifted_acc : accumulator) ^ {96{invert_a}};
+    wire [95:0] adder_b       = (tpre ? scaled_source : product) ^ {96{invert_b}};
+    wire [96:0] adder_sum     = {adder_a, 1'b1} + {adder_b, invert_a || invert_b};
+    wire        unused_carry  = adder_sum[0];
+
+    // Restoring divider, one quotient bit a clock. The dividend is |acc|,
+    // shifted out of the accumulator with zeros behind it, which gives the
+    // 2^12 scale of DIVM in its twelve extra steps. The divisor is the
+    // determinant, which DIVT replaces by n because no matrix entry follows.
+    wire [96:0] partial_remainder = {remainder, accumulator[95]};
+    wire [96:0] trial             = partial_remainder - {1'b0, determinant};
 
     wire [21:0] quotient_limit = (opcode == OP_DIVM) ? (22'd131071 + {21'd0, quotient_negative})
                                                      : (22'd524287 + {21'd0, quotient_negative});
@@ -362,7 +371,7 @@ module mtd_fitter_refit (
                         OP_DIVM, OP_DIVT: begin
                             program_counter <= program_counter;
                             instruction     <= instruction;
-                            state           <= DIVISION;
+                            state           <= NEGATE;
                         end
                         OP_END: begin
                             success <= 1'b1;
@@ -382,6 +391,9 @@ module mtd_fitter_refit (
                     instruction     <= microcode(program_counter + 6'd1);
                     state           <= FETCH;
                 end
+
+                NEGATE:
+                    state <= DIVISION;
 
                 DIVISION:
                     if (count == ((opcode == OP_DIVT) ? 7'd95 : 7'd107))
@@ -421,14 +433,12 @@ module mtd_fitter_refit (
                     OP_SDET:
                         determinant <= accumulator;
                     OP_DIVM: begin
-                        dividend          <= magnitude;
                         remainder         <= 96'd0;
                         quotient          <= 21'd0;
                         quotient_overflow <= 1'b0;
                         quotient_negative <= accumulator[95];
                     end
                     OP_DIVT: begin
-                        dividend          <= magnitude;
                         determinant       <= {48'd0, read_b};
                         remainder         <= 96'd0;
                         quotient          <= 21'd0;
@@ -436,7 +446,7 @@ module mtd_fitter_refit (
                         quotient_negative <= accumulator[95];
                     end
                     OP_TPRE:
-                        accumulator <= scaled_source - shifted_acc;
+                        accumulator <= adder_sum[96:1];
                     default: ;
                 endcase
             end
@@ -444,12 +454,12 @@ module mtd_fitter_refit (
             MULTIPLY:
                 count <= count + 7'd1;
 
-            COMBINE:
-                accumulator <= combined_sum[96:1];
+            COMBINE, NEGATE:
+                accumulator <= adder_sum[96:1];
 
             DIVISION: begin
                 count             <= count + 7'd1;
-                dividend          <= {dividend[94:0], 1'b0};
+                accumulator       <= {accumulator[94:0], 1'b0};
                 remainder         <= trial[96] ? partial_remainder[95:0] : trial[95:0];
                 quotient          <= {quotient[19:0], !trial[96]};
                 quotient_overflow <= quotient_overflow | quotient[20];

@@ -16,7 +16,7 @@ module mtd_fitter_refit (
     output wire                     busy,
     output reg                      done,
     output reg                      success,
-    output reg  [`AFFINE_WIDTH-1:0] map
+    output wire [`AFFINE_WIDTH-1:0] map
 );
     // =======================================================================
     // Register file
@@ -230,6 +230,9 @@ module mtd_fitter_refit (
     reg  [19:0]  t1, t2;
     reg  [17:0]  m11, m12, m21, m22;
 
+    // The map is taken after done and holds until the next refit stores.
+    assign map = {t2, t1, m22, m21, m12, m11};
+
     assign read_address_a = moment_active ? moment_step : source_a;
     assign read_address_b = (opcode == OP_DIVT) ? R_N : source_b;
 
@@ -343,7 +346,6 @@ module mtd_fitter_refit (
             instruction     <= 16'd0;
             done            <= 1'b0;
             success         <= 1'b0;
-            map             <= {`AFFINE_WIDTH{1'b0}};
         end else begin
             done <= 1'b0;
             case (state)
@@ -375,7 +377,6 @@ module mtd_fitter_refit (
                         end
                         OP_END: begin
                             success <= 1'b1;
-                            map     <= {t2, t1, m22, m21, m12, m11};
                             state   <= FINISH;
                         end
                         default: ;
@@ -422,62 +423,62 @@ module mtd_fitter_refit (
             endcase
         end
 
-    // arithmetic registers
-    always @(posedge clk) begin
-        case (state)
-            FETCH: begin
-                count <= 7'd0;
-                case (opcode)
-                    OP_MSET:
-                        accumulator <= 96'd0;
-                    OP_SDET:
-                        determinant <= accumulator;
-                    OP_DIVM: begin
-                        remainder         <= 96'd0;
-                        quotient          <= 21'd0;
-                        quotient_overflow <= 1'b0;
-                        quotient_negative <= accumulator[95];
-                    end
-                    OP_DIVT: begin
-                        determinant       <= {48'd0, read_b};
-                        remainder         <= 96'd0;
-                        quotient          <= 21'd0;
-                        quotient_overflow <= 1'b0;
-                        quotient_negative <= accumulator[95];
-                    end
-                    OP_TPRE:
-                        accumulator <= adder_sum[96:1];
-                    default: ;
-                endcase
-            end
+    // Arithmetic registers. Each clear comes first, so that it maps onto the
+    // register's own reset input.
+    wire fetch         = (state == FETCH);
+    wire division_load = fetch && (opcode == OP_DIVM || opcode == OP_DIVT);
 
-            MULTIPLY:
-                count <= count + 7'd1;
+    always @(posedge clk)
+        if (fetch && opcode == OP_MSET)
+            accumulator <= 96'd0;
+        else if (tpre || state == COMBINE || state == NEGATE)
+            accumulator <= adder_sum[96:1];
+        else if (state == DIVISION)
+            accumulator <= {accumulator[94:0], 1'b0};
 
-            COMBINE, NEGATE:
-                accumulator <= adder_sum[96:1];
+    always @(posedge clk)
+        if (fetch && opcode == OP_DIVT)
+            determinant[95:48] <= 48'd0;
+        else if (fetch && opcode == OP_SDET)
+            determinant[95:48] <= accumulator[95:48];
 
-            DIVISION: begin
-                count             <= count + 7'd1;
-                accumulator       <= {accumulator[94:0], 1'b0};
-                remainder         <= trial[96] ? partial_remainder[95:0] : trial[95:0];
-                quotient          <= {quotient[19:0], !trial[96]};
-                quotient_overflow <= quotient_overflow | quotient[20];
-            end
+    always @(posedge clk)
+        if (fetch && opcode == OP_DIVT)
+            determinant[47:0] <= read_b;
+        else if (fetch && opcode == OP_SDET)
+            determinant[47:0] <= accumulator[47:0];
 
-            STORE:
-                case ({opcode == OP_DIVT, destination[1:0]})
-                    3'b000:  m11 <= result_value[17:0];
-                    3'b001:  m12 <= result_value[17:0];
-                    3'b010:  m21 <= result_value[17:0];
-                    3'b011:  m22 <= result_value[17:0];
-                    3'b100:  t1  <= result_value[19:0];
-                    default: t2  <= result_value[19:0];
-                endcase
+    always @(posedge clk)
+        if (fetch) begin
+            remainder         <= 96'd0;
+            quotient          <= 21'd0;
+            quotient_overflow <= 1'b0;
+        end else if (state == DIVISION) begin
+            remainder         <= trial[96] ? partial_remainder[95:0] : trial[95:0];
+            quotient          <= {quotient[19:0], !trial[96]};
+            quotient_overflow <= quotient_overflow | quotient[20];
+        end
 
-            default: ;
-        endcase
-    end
+    always @(posedge clk)
+        if (division_load)
+            quotient_negative <= accumulator[95];
+
+    always @(posedge clk)
+        if (fetch)
+            count <= 7'd0;
+        else if (state == MULTIPLY || state == DIVISION)
+            count <= count + 7'd1;
+
+    always @(posedge clk)
+        if (state == STORE)
+            case ({opcode == OP_DIVT, destination[1:0]})
+                3'b000:  m11 <= result_value[17:0];
+                3'b001:  m12 <= result_value[17:0];
+                3'b010:  m21 <= result_value[17:0];
+                3'b011:  m22 <= result_value[17:0];
+                3'b100:  t1  <= result_value[19:0];
+                default: t2  <= result_value[19:0];
+            endcase
 
     // =======================================================================
     // Register file writes

@@ -370,7 +370,8 @@ void Bench::frame(const Image &image, bool good, int cut_line, int cut_column)
     // Vertical blanking is stretched so the frame period exceeds the fit
     // time of the specification's cycle formula, with margin for the drift.
     double passes     = (double)mtd_fit_budget(&variant_, &regs_) / variant_.lanes;
-    double fit_clocks = passes * (variant_.tiles_x * variant_.tiles_y + 43.0 * variant_.lanes + 20) + 2000;
+    double scoring    = std::max((double)(variant_.tiles_x * variant_.tiles_y), 98.0 * variant_.lanes);
+    double fit_clocks = passes * (scoring + 5.0 * variant_.lanes + 32) + 2000;
     double needed     = 1.6 * fit_clocks * (14400.0 / 11200.0);
     StreamShape shape = shape_;
     double frame_clocks = (double)image.width * image.height * (1.0 + shape.gap_probability * shape.gap_run_max / 2.0);

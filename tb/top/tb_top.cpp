@@ -844,7 +844,7 @@ bool Bench::configure()
         } else if (name_ == 'B') {
             t.hblank = 2020; t.vsync_lines = 5; t.vback = 20; t.vfront = 5;
         } else if (name_ == 'S') {
-            t.hblank = 40; t.vsync_lines = 2; t.vback = 4; t.vfront = 14;
+            t.hblank = 40; t.vsync_lines = 2; t.vback = 4; t.vfront = 220;
         } else {
             t.hblank = 40; t.vsync_lines = 2; t.vback = 4; t.vfront = 400;
         }

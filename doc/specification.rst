@@ -48,7 +48,7 @@ Channels                  1            2            2
 Frame width W             1920         1280         1280
 Frame height H            1080         720          720
 Search range R            16           12           13
-Scoring lanes K           8            4            4
+Scoring lanes K           8            3            3
 Hypotheses H              1,024        1,024        1,024
 ========================  ===========  ===========  ===============
 
@@ -382,8 +382,9 @@ A hypothesis (M, t) is scored against every pair of the frame. For a pair,
 
 where T is ``fit_inlier_threshold`` in 1/16 pixel. The score is the sum of the
 costs. The best hypothesis is the one with the lowest score, and a tie goes to
-the lower hypothesis index. The K lanes score hypotheses pass K to pass K + K
-- 1 in one pass over the pairs, and H / K passes make the budget.
+the lower hypothesis index. The budget H is rounded up to a multiple of K, and
+the K lanes score hypotheses pK to pK + K - 1 in pass p, one pass over the
+pairs.
 
 5.5 Refit
 ---------
@@ -768,16 +769,20 @@ the SDRAM. In variant A the camera writes and video reads take 124.4 MB/s of
 the 350 MB/s, which leaves 225.6 MB/s for the segmenter. Its frame needs
 2.07 MB for frame *i* and 2 x 2.07 MB x o for the references, where o is the
 overfetch. The budget is derived below for o = 1.25, the bound that the strip
-cache must meet.
+cache must meet. The fit times are those of section 12.3 at the full pair
+count, and each channel of variant B has its own fitter, so no fit waits for
+the other channel.
 
 ==========================================  ===========  ===========
 Step                                        A            B
 ==========================================  ===========  ===========
 Matcher drain and bank handover             0.1 ms       0.1 ms
-Fit, H = 1,024, N = TX TY                   3.0 ms       4.0 ms
+Fit, H = 1,024, N = TX TY                   2.5 ms       4.0 ms
 Segmentation, SDRAM-limited                 32.1 ms      24.2 ms
 Filter drain, blob close, list, Ethernet    0.6 ms       0.6 ms
-Total                                       35.8 ms      28.9 ms
+Total                                       35.3 ms      28.9 ms
+Fit at the clamp, H = 4,096                 8.9 ms       15.3 ms
+Total with the fit at the clamp             41.7 ms      40.2 ms
 Limit                                       50 ms        50 ms
 ==========================================  ===========  ===========
 
@@ -812,22 +817,44 @@ reads and 2 x 27.6 MB/s x 3.5 for its segmenters, which is 276 MB/s.
 12.3 Fitter Cycles
 ------------------
 
-A pass scores K hypotheses against all N pairs. Between passes the 3K sample
-pairs of the next pass are fetched and the K hypotheses solved. With one
-solve taking about 40 clocks, a pass takes N + 43K + 20 clocks. For variant A
-(N = 1,100, K = 8) that is 1,464 clocks, and 128 passes take 187,000 clocks or
-2.7 ms. For variant B (N = 720, K = 4) a pass takes 912 clocks, and 256 passes
-take 233,000 clocks or 3.4 ms. The refit adds one pass and about 2,000 clocks.
-The fitter unit testbench measured 169,845 clocks (2.45 ms) for variant A and
-210,969 clocks (3.04 ms) for variant B from bank to result, both within the
-estimate.
+A pass scores K hypotheses against all N pairs. Before a pass, the 3K sample
+pairs of the following pass are fetched, and the solver turns them into K
+hypotheses while the pass scores. A solve takes 98 clocks, because the four
+matrix entries are divided in turn by one divider of 18 steps, so a pass
+takes max(N, 98 K) + 5 K + 32 clocks. At the full pair count the scoring
+covers the solves (N = 1,100 against 784 clocks in variant A, N = 720
+against 294 clocks in variant B), and a pass takes 1,172 clocks in A and 767
+clocks in B. The refit adds one pass of 16 clocks a pair and its solve.
 
-Each further hypothesis costs about 146.5 clocks in variant A and 193 clocks
-in variant B, measured from the same testbench. ``fit_hypotheses`` is
-therefore clamped to 4,096. At 4,096 the fit takes about 8.9 ms in A and
-11.6 ms in B, so the latency totals of section 12.1 grow to 41.7 ms and
-36.5 ms, within the 50 ms limit. The clamp also keeps the rounded budget
-below 65,536, which the 16-bit best index could not tell from its empty code.
+The fitter unit testbench (``make -f tb/tb.mk tb-fitter FULL=1``) measured
+169,730 clocks (2.44 ms at 69.444 MHz) for variant A at H = 1,024 and 275,476
+clocks (3.97 ms) for variant B at H = 1,026 from bank to result. Each further
+hypothesis costs 146.5 clocks in A and 255.7 clocks in B. Below N = 98 K a
+pass waits for the solver, so a frame with few pairs takes up to 1.7 ms at
+H = 1,024 in either variant, which is less than the fit at the full count.
+
+``fit_hypotheses`` is clamped to 4,096. At the clamp the fit takes 8.9 ms in
+A and 15.3 ms in B, which gives the latency totals of section 12.1. The clamp
+also keeps the rounded budget below 65,536, which the 16-bit best index could
+not tell from its empty code.
+
+The lane count K of variant B is chosen from the latency limit at the clamp.
+The budget is rounded up to a multiple of K, each pass at N = 720 takes
+752 + 5 K clocks, and the refit and the start add about 13,200 clocks. The
+fit time and the latency total of section 12.1 that follow are listed below.
+
+====  ======  ===========  ==========  ==============
+K     Passes  Fit clocks   Fit time    Latency total
+====  ======  ===========  ==========  ==============
+2     2,048   1,573,800    22.7 ms     47.6 ms
+3     1,366   1,060,900    15.3 ms     40.2 ms
+4     1,024   803,700      11.6 ms     36.5 ms
+====  ======  ===========  ==========  ==============
+
+Variant B uses K = 3. With K = 2 only 2.4 ms of the 50 ms limit would remain
+for every estimate of the latency table, while K = 3 leaves 9.8 ms and needs
+one lane less than K = 4. In every case the fitter releases its bank well
+within the frame period of 33.3 ms.
 
 12.4 Resources
 --------------

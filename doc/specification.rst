@@ -826,12 +826,13 @@ covers the solves (N = 1,100 against 784 clocks in variant A, N = 720
 against 294 clocks in variant B), and a pass takes 1,172 clocks in A and 767
 clocks in B. The refit adds one pass of 16 clocks a pair and its solve.
 
-The fitter unit testbench (``make -f tb/tb.mk tb-fitter FULL=1``) measured
-169,730 clocks (2.44 ms at 69.444 MHz) for variant A at H = 1,024 and 275,476
-clocks (3.97 ms) for variant B at H = 1,026 from bank to result. Each further
-hypothesis costs 146.5 clocks in A and 255.7 clocks in B. Below N = 98 K a
-pass waits for the solver, so a frame with few pairs takes up to 1.7 ms at
-H = 1,024 in either variant, which is less than the fit at the full count.
+The fitter unit testbench (``make -f tb/tb.mk tb-fitter FULL=1`` at commit
+91db630) measured 169,736 clocks (2.44 ms at 69.444 MHz) for variant A at
+H = 1,024 and 275,464 clocks (3.97 ms) for variant B at H = 1,026 from bank
+to result. Each further hypothesis costs 146.5 clocks in A and 255.7 clocks
+in B. Below N = 98 K a pass waits for the solver, so a frame with few pairs
+takes up to 1.7 ms at H = 1,024 in either variant, which is less than the fit
+at the full count.
 
 ``fit_hypotheses`` is clamped to 4,096. At the clamp the fit takes 8.9 ms in
 A and 15.3 ms in B, which gives the latency totals of section 12.1. The clamp

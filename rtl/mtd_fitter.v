@@ -612,16 +612,19 @@ module mtd_fitter #(
     end
 
     always @(posedge clk or posedge reset)
-        if (reset) begin
+        if (reset)
             best_valid <= 1'b0;
-            best_score <= 27'd0;
-        end else if (state == START) begin
+        else if (state == START)
             best_valid <= 1'b0;
-            best_score <= 27'd0;
-        end else if (compare_taken) begin
+        else if (compare_taken)
             best_valid <= 1'b1;
+
+    // cleared at every start, which maps onto the register reset input
+    always @(posedge clk)
+        if (state == START)
+            best_score <= 27'd0;
+        else if (compare_taken)
             best_score <= compare_score;
-        end
 
     // Every use of these is qualified by best_valid, so they are not cleared.
     always @(posedge clk)

@@ -169,11 +169,10 @@ module mtd_fitter_lane (
             residual_inlier <= valid[8] && inlier;
         end
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            score   <= 27'd0;
-            inliers <= 11'd0;
-        end else if (clear) begin
+    // Every pass starts with a clear, so the sums need no reset of their
+    // own and the clear maps onto the register reset input.
+    always @(posedge clk)
+        if (clear) begin
             score   <= 27'd0;
             inliers <= 11'd0;
         end else if (valid[9]) begin

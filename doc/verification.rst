@@ -307,8 +307,11 @@ bit-exact model or with a computation of its own. Each prints one closing
 line ``N passed, N failed``, and each has a planted fault that it must catch
 (``make -f tb/tb.mk tb-<unit>-fault``). CI runs them on the small geometries
 S (one channel, 320 x 180, R = 16) and T (two channels, 256 x 144, R = 12),
-and ``FULL=1`` runs them at the sizes of variants A and B. The testbenches are
-listed below.
+and ``FULL=1`` runs them at the sizes of variants A and B. At these small pair
+counts a pass of the fitter waits for its solver (specification, section
+12.3), so the top-level testbench gives S a vertical blanking of 220 lines
+and T one of 400 lines, and a frame period of about 2 ms holds a fit. The
+testbenches are listed below.
 
 =================  =============================================================
 Target             Checks

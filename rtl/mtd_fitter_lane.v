@@ -12,7 +12,8 @@ module mtd_fitter_lane (
     input  wire                    clear,
     input  wire [15:0]             limit,
     input  wire                    point_valid,
-    input  wire [55:0]             point,
+    input  wire [33:0]             point,
+    input  wire [21:0]             displacement,
     output reg                     residual_valid,
     output reg                     residual_inlier,
     output reg  [26:0]             score,
@@ -21,23 +22,25 @@ module mtd_fitter_lane (
     // =======================================================================
     // Hypothesis
     // =======================================================================
-    reg signed [17:0] m11, m12, m21, m22;
+    // The matrix is loaded straight into the multiplier operand registers,
+    // which hold it through the pass.
+    reg signed [17:0] m11_operand, m12_operand, m21_operand, m22_operand;
     reg        [19:0] t1, t2;
 
     always @(posedge clk)
         if (load) begin
-            m11 <= load_map[`AFFINE_M11];
-            m12 <= load_map[`AFFINE_M12];
-            m21 <= load_map[`AFFINE_M21];
-            m22 <= load_map[`AFFINE_M22];
-            t1  <= load_map[`AFFINE_T1];
-            t2  <= load_map[`AFFINE_T2];
+            m11_operand <= load_map[`AFFINE_M11];
+            m12_operand <= load_map[`AFFINE_M12];
+            m21_operand <= load_map[`AFFINE_M21];
+            m22_operand <= load_map[`AFFINE_M22];
+            t1          <= load_map[`AFFINE_T1];
+            t2          <= load_map[`AFFINE_T2];
         end
 
     // =======================================================================
     // Datapath
     // =======================================================================
-    reg [55:0] local_point;
+    reg [33:0] local_point;
 
     // Each lane registers its own copy of the broadcast point. Keep stops
     // synthesis from merging the copies of all lanes into one register that
@@ -46,46 +49,30 @@ module mtd_fitter_lane (
     always @(posedge clk)
         local_point <= point;
 
-    wire signed [16:0] x  = local_point[55:39];
-    wire signed [16:0] y  = local_point[38:22];
-    wire        [10:0] sx = local_point[21:11];
-    wire        [10:0] sy = local_point[10:0];
+    wire signed [16:0] x = local_point[33:17];
+    wire signed [16:0] y = local_point[16:0];
 
-    // Each multiplier gets its own operand registers, which the placer can
-    // put next to it. Keep stops synthesis from merging the two copies of x
-    // and of y, which would tie two multipliers to one register again.
-    reg signed [17:0] m11_operand, m12_operand, m21_operand, m22_operand;
+    // Each multiplier gets its own point operand registers, which the placer
+    // can put next to it. Keep stops synthesis from merging the two copies
+    // of x and of y, which would tie two multipliers to one register again.
     reg signed [16:0] x_row1, y_row1, x_row2, y_row2;
-    reg        [10:0] sx_0, sy_0;
 
     (* keep *)
     always @(posedge clk) begin
-        m11_operand <= m11;
-        m12_operand <= m12;
-        m21_operand <= m21;
-        m22_operand <= m22;
-        x_row1      <= x;
-        y_row1      <= y;
-        x_row2      <= x;
-        y_row2      <= y;
-    end
-
-    always @(posedge clk) begin
-        sx_0 <= sx;
-        sy_0 <= sy;
+        x_row1 <= x;
+        y_row1 <= y;
+        x_row2 <= x;
+        y_row2 <= y;
     end
 
     // products
     reg signed [34:0] product_xx, product_xy, product_yx, product_yy;
-    reg        [10:0] sx_1, sy_1;
 
     always @(posedge clk) begin
         product_xx <= m11_operand * x_row1;
         product_xy <= m12_operand * y_row1;
         product_yx <= m21_operand * x_row2;
         product_yy <= m22_operand * y_row2;
-        sx_1       <= sx_0;
-        sy_1       <= sy_0;
     end
 
     // sums
@@ -93,13 +80,10 @@ module mtd_fitter_lane (
     wire [35:0] full_sum_y = {product_yx[34], product_yx} + {product_yy[34], product_yy};
 
     reg [23:0] sum_x, sum_y;
-    reg [10:0] sx_2, sy_2;
 
     always @(posedge clk) begin
         sum_x <= full_sum_x[35:12];
         sum_y <= full_sum_y[35:12];
-        sx_2  <= sx_1;
-        sy_2  <= sy_1;
     end
 
     // The translation enters at bit 12, so the sum bits below 12 are
@@ -110,41 +94,43 @@ module mtd_fitter_lane (
     wire unused_fraction = ^{full_sum_x[11:0], full_sum_y[11:0], shifted_x[3:0], shifted_y[3:0]};
 
     reg [20:0] model_x, model_y;
-    reg [10:0] sx_3, sy_3;
 
     always @(posedge clk) begin
         model_x <= shifted_x[24:4];
         model_y <= shifted_y[24:4];
-        sx_3    <= sx_2;
-        sy_3    <= sy_2;
     end
 
     // errors
     reg [21:0] error_x, error_y;
 
     always @(posedge clk) begin
-        error_x <= {model_x[20], model_x} - {{11{sx_3[10]}}, sx_3};
-        error_y <= {model_y[20], model_y} - {{11{sy_3[10]}}, sy_3};
+        error_x <= {model_x[20], model_x} - {{11{displacement[21]}}, displacement[21:11]};
+        error_y <= {model_y[20], model_y} - {{11{displacement[10]}}, displacement[10:0]};
     end
 
-    // magnitudes clamped to 255
-    wire [21:0] magnitude_x = error_x[21] ? -error_x : error_x;
-    wire [21:0] magnitude_y = error_y[21] ? -error_y : error_y;
+    // Errors beyond 255 in magnitude are clamped to 255. The square of the
+    // signed error equals that of its magnitude, so no negation is needed.
+    wire in_range_x = (error_x[21:8] == 14'd0) || ((error_x[21:8] == 14'h3FFF) && (error_x[7:0] != 8'd0));
+    wire in_range_y = (error_y[21:8] == 14'd0) || ((error_y[21:8] == 14'h3FFF) && (error_y[7:0] != 8'd0));
 
-    reg [7:0] clamp_x, clamp_y;
+    reg signed [8:0] clamp_x, clamp_y;
 
     always @(posedge clk) begin
-        clamp_x <= (magnitude_x[21:8] != 14'd0) ? 8'd255 : magnitude_x[7:0];
-        clamp_y <= (magnitude_y[21:8] != 14'd0) ? 8'd255 : magnitude_y[7:0];
+        clamp_x <= in_range_x ? error_x[8:0] : 9'sd255;
+        clamp_y <= in_range_y ? error_y[8:0] : 9'sd255;
     end
 
     // squares
     reg [15:0] square_x, square_y;
+    wire signed [17:0] full_square_x = clamp_x * clamp_x;
+    wire signed [17:0] full_square_y = clamp_y * clamp_y;
 
     always @(posedge clk) begin
-        square_x <= clamp_x * clamp_x;
-        square_y <= clamp_y * clamp_y;
+        square_x <= full_square_x[15:0];
+        square_y <= full_square_y[15:0];
     end
+
+    wire unused_square = ^{full_square_x[17:16], full_square_y[17:16]};
 
     // residual
     reg [16:0] residual;
@@ -183,11 +169,10 @@ module mtd_fitter_lane (
             residual_inlier <= valid[8] && inlier;
         end
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            score   <= 27'd0;
-            inliers <= 11'd0;
-        end else if (clear) begin
+    // Every pass starts with a clear, so the sums need no reset of their
+    // own and the clear maps onto the register reset input.
+    always @(posedge clk)
+        if (clear) begin
             score   <= 27'd0;
             inliers <= 11'd0;
         end else if (valid[9]) begin

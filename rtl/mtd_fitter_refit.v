@@ -16,7 +16,7 @@ module mtd_fitter_refit (
     output wire                     busy,
     output reg                      done,
     output reg                      success,
-    output reg  [`AFFINE_WIDTH-1:0] map
+    output wire [`AFFINE_WIDTH-1:0] map
 );
     // =======================================================================
     // Register file
@@ -197,16 +197,17 @@ module mtd_fitter_refit (
         endcase
     endfunction
 
-    localparam [2:0] IDLE     = 3'd0,
-                     FETCH    = 3'd1,
-                     MULTIPLY = 3'd2,
-                     COMBINE  = 3'd3,
-                     DIVISION = 3'd4,
-                     QUOTIENT = 3'd5,
-                     STORE    = 3'd6,
-                     FINISH   = 3'd7;
+    localparam [3:0] IDLE     = 4'd0,
+                     FETCH    = 4'd1,
+                     MULTIPLY = 4'd2,
+                     COMBINE  = 4'd3,
+                     NEGATE   = 4'd4,
+                     DIVISION = 4'd5,
+                     QUOTIENT = 4'd6,
+                     STORE    = 4'd7,
+                     FINISH   = 4'd8;
 
-    reg  [2:0]  state;
+    reg  [3:0]  state;
     reg  [5:0]  program_counter;
     reg  [15:0] instruction;
     wire [3:0]  opcode      = instruction[15:12];
@@ -221,12 +222,7 @@ module mtd_fitter_refit (
     // =======================================================================
     reg  [95:0]  accumulator;
     reg  [95:0]  determinant;
-    reg  [47:0]  multiplicand;
-    reg  [48:0]  product_high;
-    reg  [47:0]  product_low;
     reg  [6:0]   count;
-    reg  [107:0] dividend;
-    reg  [95:0]  divisor;
     reg  [95:0]  remainder;
     reg  [20:0]  quotient;
     reg          quotient_overflow;
@@ -234,23 +230,99 @@ module mtd_fitter_refit (
     reg  [19:0]  t1, t2;
     reg  [17:0]  m11, m12, m21, m22;
 
+    // The map is taken after done and holds until the next refit stores.
+    assign map = {t2, t1, m22, m21, m12, m11};
+
     assign read_address_a = moment_active ? moment_step : source_a;
     assign read_address_b = (opcode == OP_DIVT) ? R_N : source_b;
 
-    // shift-add multiplier; the sign bit of the multiplier weighs -2^47
-    wire [48:0] addend  = !product_low[0] ? 49'd0
-                        : (count == 7'd47) ? -{multiplicand[47], multiplicand}
-                        : {multiplicand[47], multiplicand};
-    wire [48:0] partial_sum = product_high + addend;
-    wire [95:0] product     = {product_high[47:0], product_low};
+    // 48 x 48 product from nine 16 x 16 limb products on one multiplier,
+    // summed column by column with the low 16 bits of each column shifted
+    // out. The top limbs are signed, the others unsigned. The operands are
+    // read from the register file, whose addresses hold during the multiply.
+    function [17:0] limb(input [47:0] value, input [1:0] select);
+        case (select)
+            2'd0:    limb = {2'b00, value[15:0]};
+            2'd1:    limb = {2'b00, value[31:16]};
+            default: limb = {{2{value[47]}}, value[47:32]};
+        endcase
+    endfunction
 
-    // restoring divider, one quotient bit a clock
-    wire [96:0] partial_remainder = {remainder, dividend[107]};
-    wire [96:0] trial             = partial_remainder - {1'b0, divisor};
-    wire [95:0] magnitude         = accumulator[95] ? -accumulator : accumulator;
+    // limb pair and column start of each issue, in column order
+    reg [1:0] select_a, select_b;
+    reg       column_first;
+
+    always @(*)
+        case (count[3:0])
+            4'd0:    {select_a, select_b, column_first} = {2'd0, 2'd0, 1'b1};
+            4'd1:    {select_a, select_b, column_first} = {2'd0, 2'd1, 1'b1};
+            4'd2:    {select_a, select_b, column_first} = {2'd1, 2'd0, 1'b0};
+            4'd3:    {select_a, select_b, column_first} = {2'd0, 2'd2, 1'b1};
+            4'd4:    {select_a, select_b, column_first} = {2'd1, 2'd1, 1'b0};
+            4'd5:    {select_a, select_b, column_first} = {2'd2, 2'd0, 1'b0};
+            4'd6:    {select_a, select_b, column_first} = {2'd1, 2'd2, 1'b1};
+            4'd7:    {select_a, select_b, column_first} = {2'd2, 2'd1, 1'b0};
+            default: {select_a, select_b, column_first} = {2'd2, 2'd2, 1'b1};
+        endcase
+
+    reg               issue_valid, issue_first;
+    reg signed [17:0] limb_a, limb_b;
+    reg               partial_valid, partial_first;
+    reg signed [35:0] partial;
+    reg signed [35:0] column_sum;
+    reg        [63:0] product_low;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            issue_valid   <= 1'b0;
+            partial_valid <= 1'b0;
+        end else begin
+            issue_valid   <= (state == MULTIPLY) && (count <= 7'd8);
+            partial_valid <= issue_valid;
+        end
+
+    always @(posedge clk) begin
+        issue_first   <= column_first;
+        limb_a        <= limb(read_a, select_a);
+        limb_b        <= limb(read_b, select_b);
+        partial_first <= issue_first;
+        partial       <= limb_a * limb_b;
+
+        // A fetch clears the product, which NEGATE then adds as zero.
+        if (state == FETCH) begin
+            column_sum  <= 36'sd0;
+            product_low <= 64'd0;
+        end else if (partial_valid) begin
+            column_sum <= (partial_first ? (column_sum >>> 16) : column_sum) + partial;
+            if (partial_first)
+                product_low <= {column_sum[15:0], product_low[63:16]};
+        end
+    end
+
+    wire [95:0] product = {column_sum[31:0], product_low};
+
+    // One adder serves every wide step. Its inputs are optionally inverted,
+    // with the carry into bit 0 completing the two's complement.
+    //   COMBINE   acc + product or acc - product
+    //   FETCH     TPRE, 16 a - (acc >> 8)
+    //   NEGATE    |acc| before a division, product being zero
+    wire tpre     = (state == FETCH) && (opcode == OP_TPRE);
+    wire invert_a = tpre || ((state == NEGATE) && quotient_negative);
+    wire invert_b = (state == COMBINE) && (opcode == OP_MSUB);
 
     wire [95:0] scaled_source = {{44{read_a[47]}}, read_a, 4'd0};
     wire [95:0] shifted_acc   = {{8{accumulator[95]}}, accumulator[95:8]};
+    wire [95:0] adder_a       = (tpre ? shifted_acc : accumulator) ^ {96{invert_a}};
+    wire [95:0] adder_b       = (tpre ? scaled_source : product) ^ {96{invert_b}};
+    wire [96:0] adder_sum     = {adder_a, 1'b1} + {adder_b, invert_a || invert_b};
+    wire        unused_carry  = adder_sum[0];
+
+    // Restoring divider, one quotient bit a clock. The dividend is |acc|,
+    // shifted out of the accumulator with zeros behind it, which gives the
+    // 2^12 scale of DIVM in its twelve extra steps. The divisor is the
+    // determinant, which DIVT replaces by n because no matrix entry follows.
+    wire [96:0] partial_remainder = {remainder, accumulator[95]};
+    wire [96:0] trial             = partial_remainder - {1'b0, determinant};
 
     wire [21:0] quotient_limit = (opcode == OP_DIVM) ? (22'd131071 + {21'd0, quotient_negative})
                                                      : (22'd524287 + {21'd0, quotient_negative});
@@ -274,7 +346,6 @@ module mtd_fitter_refit (
             instruction     <= 16'd0;
             done            <= 1'b0;
             success         <= 1'b0;
-            map             <= {`AFFINE_WIDTH{1'b0}};
         end else begin
             done <= 1'b0;
             case (state)
@@ -302,11 +373,10 @@ module mtd_fitter_refit (
                         OP_DIVM, OP_DIVT: begin
                             program_counter <= program_counter;
                             instruction     <= instruction;
-                            state           <= DIVISION;
+                            state           <= NEGATE;
                         end
                         OP_END: begin
                             success <= 1'b1;
-                            map     <= {t2, t1, m22, m21, m12, m11};
                             state   <= FINISH;
                         end
                         default: ;
@@ -314,7 +384,7 @@ module mtd_fitter_refit (
                 end
 
                 MULTIPLY:
-                    if (count == 7'd47)
+                    if (count == 7'd10)
                         state <= COMBINE;
 
                 COMBINE: begin
@@ -323,8 +393,11 @@ module mtd_fitter_refit (
                     state           <= FETCH;
                 end
 
+                NEGATE:
+                    state <= DIVISION;
+
                 DIVISION:
-                    if (count == 7'd107)
+                    if (count == ((opcode == OP_DIVT) ? 7'd95 : 7'd107))
                         state <= QUOTIENT;
 
                 QUOTIENT:
@@ -350,75 +423,62 @@ module mtd_fitter_refit (
             endcase
         end
 
-    // arithmetic registers
-    always @(posedge clk) begin
-        case (state)
-            FETCH: begin
-                count <= 7'd0;
-                case (opcode)
-                    OP_MSET, OP_MSUB, OP_MADD: begin
-                        multiplicand <= read_a;
-                        product_high <= 49'd0;
-                        product_low  <= read_b;
-                    end
-                    OP_SDET:
-                        determinant <= accumulator;
-                    OP_DIVM: begin
-                        dividend          <= {magnitude, 12'd0};
-                        divisor           <= determinant;
-                        remainder         <= 96'd0;
-                        quotient          <= 21'd0;
-                        quotient_overflow <= 1'b0;
-                        quotient_negative <= accumulator[95];
-                    end
-                    OP_DIVT: begin
-                        dividend          <= {12'd0, magnitude};
-                        divisor           <= {48'd0, read_b};
-                        remainder         <= 96'd0;
-                        quotient          <= 21'd0;
-                        quotient_overflow <= 1'b0;
-                        quotient_negative <= accumulator[95];
-                    end
-                    OP_TPRE:
-                        accumulator <= scaled_source - shifted_acc;
-                    default: ;
-                endcase
-            end
+    // Arithmetic registers. Each clear comes first, so that it maps onto the
+    // register's own reset input.
+    wire fetch         = (state == FETCH);
+    wire division_load = fetch && (opcode == OP_DIVM || opcode == OP_DIVT);
 
-            MULTIPLY: begin
-                count        <= count + 7'd1;
-                product_high <= {partial_sum[48], partial_sum[48:1]};
-                product_low  <= {partial_sum[0], product_low[47:1]};
-            end
+    always @(posedge clk)
+        if (fetch && opcode == OP_MSET)
+            accumulator <= 96'd0;
+        else if (tpre || state == COMBINE || state == NEGATE)
+            accumulator <= adder_sum[96:1];
+        else if (state == DIVISION)
+            accumulator <= {accumulator[94:0], 1'b0};
 
-            COMBINE:
-                case (opcode)
-                    OP_MSET: accumulator <= product;
-                    OP_MSUB: accumulator <= accumulator - product;
-                    default: accumulator <= accumulator + product;
-                endcase
+    always @(posedge clk)
+        if (fetch && opcode == OP_DIVT)
+            determinant[95:48] <= 48'd0;
+        else if (fetch && opcode == OP_SDET)
+            determinant[95:48] <= accumulator[95:48];
 
-            DIVISION: begin
-                count             <= count + 7'd1;
-                dividend          <= {dividend[106:0], 1'b0};
-                remainder         <= trial[96] ? partial_remainder[95:0] : trial[95:0];
-                quotient          <= {quotient[19:0], !trial[96]};
-                quotient_overflow <= quotient_overflow | quotient[20];
-            end
+    always @(posedge clk)
+        if (fetch && opcode == OP_DIVT)
+            determinant[47:0] <= read_b;
+        else if (fetch && opcode == OP_SDET)
+            determinant[47:0] <= accumulator[47:0];
 
-            STORE:
-                case ({opcode == OP_DIVT, destination[1:0]})
-                    3'b000:  m11 <= result_value[17:0];
-                    3'b001:  m12 <= result_value[17:0];
-                    3'b010:  m21 <= result_value[17:0];
-                    3'b011:  m22 <= result_value[17:0];
-                    3'b100:  t1  <= result_value[19:0];
-                    default: t2  <= result_value[19:0];
-                endcase
+    always @(posedge clk)
+        if (fetch) begin
+            remainder         <= 96'd0;
+            quotient          <= 21'd0;
+            quotient_overflow <= 1'b0;
+        end else if (state == DIVISION) begin
+            remainder         <= trial[96] ? partial_remainder[95:0] : trial[95:0];
+            quotient          <= {quotient[19:0], !trial[96]};
+            quotient_overflow <= quotient_overflow | quotient[20];
+        end
 
-            default: ;
-        endcase
-    end
+    always @(posedge clk)
+        if (division_load)
+            quotient_negative <= accumulator[95];
+
+    always @(posedge clk)
+        if (fetch)
+            count <= 7'd0;
+        else if (state == MULTIPLY || state == DIVISION)
+            count <= count + 7'd1;
+
+    always @(posedge clk)
+        if (state == STORE)
+            case ({opcode == OP_DIVT, destination[1:0]})
+                3'b000:  m11 <= result_value[17:0];
+                3'b001:  m12 <= result_value[17:0];
+                3'b010:  m21 <= result_value[17:0];
+                3'b011:  m22 <= result_value[17:0];
+                3'b100:  t1  <= result_value[19:0];
+                default: t2  <= result_value[19:0];
+            endcase
 
     // =======================================================================
     // Register file writes

@@ -37,8 +37,7 @@ module mtd_fitter_solver #(
                      DIVIDE      = 4'd6,
                      SIGN        = 4'd7,
                      TRANSLATION = 4'd8,
-                     TRANSLATED  = 4'd9,
-                     WRITE       = 4'd10;
+                     WRITE       = 4'd9;
 
     // =======================================================================
     // Sample store
@@ -58,6 +57,7 @@ module mtd_fitter_solver #(
     reg [4:0]           step;
     reg [LANE_BITS-1:0] lane;
     reg [1:0]           position;
+    reg [1:0]           entry;
 
     assign busy = (state != IDLE);
 
@@ -67,6 +67,7 @@ module mtd_fitter_solver #(
             step      <= 5'd0;
             lane      <= {LANE_BITS{1'b0}};
             position  <= 2'd0;
+            entry     <= 2'd0;
             read_slot <= {SLOT_BITS{1'b0}};
         end else begin
             step <= step + 5'd1;
@@ -88,9 +89,14 @@ module mtd_fitter_solver #(
                     state <= PRODUCTS;
                     step  <= 5'd0;
                 end
+                // D is ready after step 2 and n11 after step 3
                 PRODUCTS:
-                    if (step == 5'd7)
+                    if (step == 5'd3) begin
                         state <= MAGNITUDE;
+                        entry <= 2'd0;
+                    end
+
+                // one matrix entry at a time through one divider
                 MAGNITUDE:
                     state <= CHECK;
                 CHECK: begin
@@ -98,17 +104,16 @@ module mtd_fitter_solver #(
                     step  <= 5'd0;
                 end
                 DIVIDE:
-                    if (step == 5'd16)
+                    if (step == 5'd17)
                         state <= SIGN;
                 SIGN: begin
-                    state <= TRANSLATION;
+                    entry <= entry + 2'd1;
                     step  <= 5'd0;
+                    state <= (entry == 2'd3) ? TRANSLATION : MAGNITUDE;
                 end
                 TRANSLATION:
                     if (step == 5'd4)
-                        state <= TRANSLATED;
-                TRANSLATED:
-                    state <= WRITE;
+                        state <= WRITE;
                 WRITE: begin
                     position <= 2'd0;
                     lane     <= lane + 1'b1;
@@ -137,6 +142,7 @@ module mtd_fitter_solver #(
     // differences
     reg signed [17:0] a2, b2, a3, b3;
     reg signed [11:0] p2, p3, q2, q3;
+    reg signed [17:0] y1_negated;
     reg               duplicate;
 
     always @(posedge clk)
@@ -148,13 +154,20 @@ module mtd_fitter_solver #(
             p2        <= sx2 - sx1;
             p3        <= sx3 - sx1;
             q2        <= sy2 - sy1;
-            q3        <= sy3 - sy1;
+            q3         <= sy3 - sy1;
+            y1_negated <= -{y1[16], y1};
             duplicate <= (index1 == index2) || (index1 == index3) || (index2 == index3);
         end
 
     // =======================================================================
     // Two multipliers, shared by every product of the solve
     // =======================================================================
+    // Every product pair is subtracted, so the translation sums take -y1.
+    // D and n11 are formed first, and each further numerator while the
+    // entry before it is divided.
+    localparam [2:0] CODE_DETERMINANT = 3'd0,
+                     CODE_T1          = 3'd5;
+
     reg signed [17:0] m11, m12, m21, m22;
 
     reg               issue_valid;
@@ -169,28 +182,32 @@ module mtd_fitter_solver #(
     wire signed [17:0] q2_wide = {{6{q2[11]}}, q2};
     wire signed [17:0] q3_wide = {{6{q3[11]}}, q3};
     wire signed [17:0] x1_wide = {x1[16], x1};
-    wire signed [17:0] y1_wide = {y1[16], y1};
+
+    wire [2:0] code = (state == TRANSLATION) ? (CODE_T1 + {2'd0, step[0]})
+                    : (state == DIVIDE)      ? ({1'b0, entry} + 3'd2)
+                    :                          step[2:0];
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             issue_valid   <= 1'b0;
             product_valid <= 1'b0;
         end else begin
-            issue_valid   <= (state == PRODUCTS && step <= 5'd4)
+            issue_valid   <= (state == PRODUCTS && step <= 5'd1)
+                             || (state == DIVIDE && step == 5'd0 && entry != 2'd3)
                              || (state == TRANSLATION && step <= 5'd1);
             product_valid <= issue_valid;
         end
 
     always @(posedge clk) begin
-        issue_code <= (state == TRANSLATION) ? (3'd5 + {2'd0, step[0]}) : step[2:0];
-        case ((state == TRANSLATION) ? (3'd5 + {2'd0, step[0]}) : step[2:0])
+        issue_code <= code;
+        case (code)
             3'd0:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {a2, b3, a3, b2};
             3'd1:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {p2_wide, b3, p3_wide, b2};
             3'd2:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {a2, p3_wide, a3, p2_wide};
             3'd3:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {q2_wide, b3, q3_wide, b2};
             3'd4:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {a2, q3_wide, a3, q2_wide};
-            3'd5:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {m11, x1_wide, m12, y1_wide};
-            default: {operand_a1, operand_b1, operand_a2, operand_b2} <= {m21, x1_wide, m22, y1_wide};
+            3'd5:    {operand_a1, operand_b1, operand_a2, operand_b2} <= {m11, x1_wide, m12, y1_negated};
+            default: {operand_a1, operand_b1, operand_a2, operand_b2} <= {m21, x1_wide, m22, y1_negated};
         endcase
 
         product_code <= issue_code;
@@ -199,105 +216,97 @@ module mtd_fitter_solver #(
     end
 
     // combine
-    reg signed [36:0] determinant, n11, n12, n21, n22, sum1, sum2;
+    reg signed [36:0] determinant, numerator, sum;
 
     wire signed [36:0] product_difference = {product1[35], product1} - {product2[35], product2};
-    wire signed [36:0] product_sum        = {product1[35], product1} + {product2[35], product2};
 
     always @(posedge clk)
-        if (product_valid)
-            case (product_code)
-                3'd0:    determinant <= product_difference;
-                3'd1:    n11         <= product_difference;
-                3'd2:    n12         <= product_difference;
-                3'd3:    n21         <= product_difference;
-                3'd4:    n22         <= product_difference;
-                3'd5:    sum1        <= product_sum;
-                default: sum2        <= product_sum;
-            endcase
-
-    // =======================================================================
-    // Rejection and the four divisions
-    // =======================================================================
-    reg [36:0]  magnitude_d;
-    reg [147:0] magnitude_n;
-    reg [3:0]   negative;
-    reg         area_reject;
-    reg         range_reject;
-    reg [147:0] remainder;
-    reg [67:0]  quotient;
-
-    wire [147:0] numerator = {n22, n21, n12, n11};
-    wire [3:0]   too_large;
-    wire [151:0] partial;
-    wire [151:0] difference;
-
-    always @(posedge clk)
-        if (state == MAGNITUDE)
-            magnitude_d <= determinant[36] ? -determinant : determinant;
-
-    // |n| < 2 |D| after the check, so |n| >> 1 is already below |D| and the
-    // division starts at the last bit of |n| with 16 zero bits to follow.
-    genvar r;
-    generate
-        for (r = 0; r < 4; r = r + 1) begin : division
-            wire [36:0] magnitude = magnitude_n[37*r +: 37];
-
-            assign too_large[r]          = ({1'b0, magnitude} >= {magnitude_d, 1'b0});
-            assign partial[38*r +: 38]    = {remainder[37*r +: 37], (step == 5'd0) ? magnitude[0] : 1'b0};
-            assign difference[38*r +: 38] = partial[38*r +: 38] - {1'b0, magnitude_d};
+        if (product_valid) begin
+            if (product_code == CODE_DETERMINANT)
+                determinant <= product_difference;
+            else if (product_code < CODE_T1)
+                numerator <= product_difference;
+            else
+                sum <= product_difference;
         end
-    endgenerate
 
-    integer i;
+    // =======================================================================
+    // Rejection and the divisions
+    // =======================================================================
+    reg [36:0] magnitude_d;
+    reg [36:0] magnitude_n;
+    reg        negative;
+    reg        area_reject;
+    reg        range_reject;
+    reg [36:0] remainder;
+    reg [17:0] quotient;
+
+    // The division starts at |n| >> 2 and takes 18 steps. The first quotient
+    // bit is set exactly when |n| >= 2 |D|, which rejects the hypothesis,
+    // and otherwise the remaining 17 steps start from |n| >> 1 < |D|.
+    wire        next_bit   = (step == 5'd0) ? magnitude_n[1] : (step == 5'd1) ? magnitude_n[0] : 1'b0;
+    wire [37:0] partial    = {remainder, next_bit};
+    wire [37:0] difference = partial - {1'b0, magnitude_d};
 
     always @(posedge clk) begin
-        if (state == CHECK) begin
-            area_reject  <= magnitude_d < {5'd0, area_min, 16'd0};
-            range_reject <= |too_large;
+        if (state == MAGNITUDE) begin
+            magnitude_d <= determinant[36] ? -determinant : determinant;
+            magnitude_n <= numerator[36] ? -numerator : numerator;
+            negative    <= numerator[36] ^ determinant[36];
         end
 
-        for (i = 0; i < 4; i = i + 1) begin
-            if (state == MAGNITUDE) begin
-                magnitude_n[37*i +: 37] <= numerator[37*i + 36] ? -numerator[37*i +: 37] : numerator[37*i +: 37];
-                negative[i]             <= numerator[37*i + 36] ^ determinant[36];
-            end
-            if (state == CHECK)
-                remainder[37*i +: 37] <= {1'b0, magnitude_n[37*i + 1 +: 36]};
-            if (state == DIVIDE) begin
-                remainder[37*i +: 37] <= difference[38*i + 37] ? partial[38*i +: 37] : difference[38*i +: 37];
-                quotient[17*i +: 17]  <= {quotient[17*i +: 16], !difference[38*i + 37]};
+        if (state == CHECK) begin
+            remainder <= {2'b00, magnitude_n[36:2]};
+            if (entry == 2'd0) begin
+                area_reject  <= magnitude_d < {5'd0, area_min, 16'd0};
+                range_reject <= 1'b0;
             end
         end
+
+        if (state == DIVIDE) begin
+            remainder <= difference[37] ? partial[36:0] : difference[36:0];
+            quotient  <= {quotient[16:0], !difference[37]};
+        end
+
+        if (state == SIGN && quotient[17])
+            range_reject <= 1'b1;
     end
 
+    wire signed [17:0] signed_quotient = negative ? -{1'b0, quotient[16:0]} : {1'b0, quotient[16:0]};
+
     always @(posedge clk)
-        if (state == SIGN) begin
-            m11 <= negative[0] ? -{1'b0, quotient[16:0]}  : {1'b0, quotient[16:0]};
-            m12 <= negative[1] ? -{1'b0, quotient[33:17]} : {1'b0, quotient[33:17]};
-            m21 <= negative[2] ? -{1'b0, quotient[50:34]} : {1'b0, quotient[50:34]};
-            m22 <= negative[3] ? -{1'b0, quotient[67:51]} : {1'b0, quotient[67:51]};
-        end
+        if (state == SIGN)
+            case (entry)
+                2'd0:    m11 <= signed_quotient;
+                2'd1:    m12 <= signed_quotient;
+                2'd2:    m21 <= signed_quotient;
+                default: m22 <= signed_quotient;
+            endcase
 
     // =======================================================================
     // Translation and result
     // =======================================================================
-    wire [25:0] t1_full = {{11{sx1[10]}}, sx1, 4'd0} - {sum1[36], sum1[36:12]};
-    wire [25:0] t2_full = {{11{sy1[10]}}, sy1, 4'd0} - {sum2[36], sum2[36:12]};
-    wire        t1_fits = (t1_full[25:19] == 7'd0) || (t1_full[25:19] == 7'h7F);
-    wire        t2_fits = (t2_full[25:19] == 7'd0) || (t2_full[25:19] == 7'h7F);
+    // t1 follows the sum of step 3 and t2 that of step 4
+    wire [10:0] displacement = (step == 5'd3) ? sx1 : sy1;
+    wire [25:0] t_full       = {{11{displacement[10]}}, displacement, 4'd0} - {sum[36], sum[36:12]};
+    wire        t_fits       = (t_full[25:19] == 7'd0) || (t_full[25:19] == 7'h7F);
 
     reg [19:0] t1, t2;
     reg        translation_reject;
 
     always @(posedge clk)
-        if (state == TRANSLATED) begin
-            t1                 <= t1_full[19:0];
-            t2                 <= t2_full[19:0];
-            translation_reject <= !t1_fits || !t2_fits;
+        if (state == TRANSLATION) begin
+            if (step == 5'd3) begin
+                t1                 <= t_full[19:0];
+                translation_reject <= !t_fits;
+            end
+            if (step == 5'd4) begin
+                t2                 <= t_full[19:0];
+                translation_reject <= translation_reject || !t_fits;
+            end
         end
 
-    wire unused_sums = ^{sum1[11:0], sum2[11:0]};
+    wire unused_sum = ^sum[11:0];
 
     always @(posedge clk or posedge reset)
         if (reset) begin

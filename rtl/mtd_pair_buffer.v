@@ -90,32 +90,43 @@ module mtd_pair_buffer #(
     // since the reset, so the rest of a frame in flight at the reset is
     // discarded. The next frame can start before the previous one ends,
     // so the frames open are counted, and a frame_end closes the oldest.
+    // The start and its tag are registered before use, because they come
+    // straight from the core stream and would otherwise lead into the
+    // handover decision. A frame's first pair and its frame_end come many
+    // clocks after it.
+    //
     // A frame in flight at the reset ends up to 50 clocks after its eof,
     // which can be after the next frame's start, so until a frame_end is
     // taken, one whose tag is older than the first tag seen since the reset
     // closes nothing. Those frames are at most a few tags older, so the low
     // four bits of the tags decide.
+    reg        start_seen;
+    reg  [3:0] start_tag;
     reg        first_seen;
     reg        first_closed;
     reg  [3:0] first_tag;
     wire [3:0] end_tag    = frame_descriptor[3:0];
-    wire [3:0] start_tag  = first_seen ? first_tag : frame_tag;
-    wire [3:0] tag_age    = end_tag - start_tag;
+    wire [3:0] oldest_tag = first_seen ? first_tag : start_tag;
+    wire [3:0] tag_age    = end_tag - oldest_tag;
     wire       end_older  = tag_age[3];
     wire       unused_age = &{1'b0, tag_age[2:0]};
-    wire       stale_end  = !(first_seen || frame_start) || (!first_closed && end_older);
-    wire       frame_open = frame_start || (open_frames != 2'd0);
+    wire       stale_end  = !(first_seen || start_seen) || (!first_closed && end_older);
+    wire       frame_open = start_seen || (open_frames != 2'd0);
     wire       closing    = frame_end && frame_open && !stale_end;
 
     always @(posedge pix_clk or posedge pix_reset)
         if (pix_reset) begin
+            start_seen   <= 1'b0;
+            start_tag    <= 4'd0;
             first_seen   <= 1'b0;
             first_closed <= 1'b0;
             first_tag    <= 4'd0;
         end else begin
-            if (frame_start && !first_seen) begin
+            start_seen <= frame_start;
+            start_tag  <= frame_tag;
+            if (start_seen && !first_seen) begin
                 first_seen <= 1'b1;
-                first_tag  <= frame_tag[3:0];
+                first_tag  <= start_tag;
             end
             if (closing)
                 first_closed <= 1'b1;
@@ -178,21 +189,24 @@ module mtd_pair_buffer #(
     always @(posedge pix_clk or posedge pix_reset)
         if (pix_reset)
             open_frames <= 2'd0;
-        else if (frame_start && !closing && open_frames != 2'd3)
+        else if (start_seen && !closing && open_frames != 2'd3)
             open_frames <= open_frames + 2'd1;
-        else if (closing && !frame_start)
+        else if (closing && !start_seen)
             open_frames <= open_frames - 2'd1;
 
     // A frame that lost pairs, or follows a dropped one, goes over with its
     // good mark cleared so the fit chain restarts instead of composing
     // across a missing frame.
+    // The data are loaded at every frame_end and only the valid follows the
+    // handover decision, so the wide enable comes from a register. The
+    // handshake takes the data together with the valid.
     always @(posedge pix_clk or posedge pix_reset)
         if (pix_reset) begin
             handover_valid <= 1'b0;
             handover_data  <= {HANDOVER_BITS{1'b0}};
         end else begin
             handover_valid <= hand_over;
-            if (hand_over) begin
+            if (frame_end) begin
                 handover_data                  <= {fill_bank, frame_descriptor};
                 handover_data[`BANK_COUNT]     <= final_count;
                 handover_data[`BANK_GOOD]      <= frame_descriptor[`BANK_GOOD]

@@ -261,6 +261,8 @@ Offset   Name                   Access  Reset       Description
 0x44     uniqueness             RW      13          clamped to 0 to 16
 0x48     fit_seed               RW      0x5EED1234  sampler seed
 0x4C     fit_hypotheses         RW      1,024       clamped to 1,024 to 4,096
+                                                    and run as the next multiple of the
+                                                    scoring lanes, 8 in A and 3 in B
 0x50     fit_area_min           RW      40          minimum abs(D) in units of 2^16
 0x54     fit_inlier_threshold   RW      16          T in 1/16 pixel, 8 bits
 0x58     fit_pairs_min          RW      16          11 bits

@@ -49,8 +49,11 @@ $(BUILD)/pnr_seed$(SEED).stamp: $(BUILD)/synth.json FORCE
 	$(call content_stamp,$(BUILD)/synth.json constraints/mtd.lpf flow/flow.mk flow/floorplan.py,nextpnr-ecp5 --version)
 
 # The static placer's legaliser takes a bel only inside a cell's region.
+# The pre-place script reads the variant from the environment.
+export MTD_VARIANT = $(VARIANT)
+
 $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_seed$(SEED).json &: $(BUILD)/pnr_seed$(SEED).stamp
-	MTD_VARIANT=$(VARIANT) nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 	    --lpf constraints/mtd.lpf \
 	    --json $(BUILD)/synth.json \
 	    --pre-place flow/floorplan.py \

@@ -210,9 +210,9 @@ module mtd_regbus (
         write_unique        <= clamp16(bus_write_data);
         write_hypotheses    <= hypotheses(bus_write_data);
         write_distance      <= distance(bus_write_data);
-        write_window        <= window(bus_write_data);
+        write_window        <= window(bus_write_data[31:1]);
         write_votes         <= votes(bus_write_data);
-        write_wide          <= wide_window(bus_write_data);
+        write_wide          <= wide_window(bus_write_data[31:1]);
 
         cam_status_read[0]  <= cam_status0;
         cam_status_read[1]  <= cam_status1;
@@ -361,33 +361,37 @@ module mtd_regbus (
     // Write rules
     // =======================================================================
 
+    // The bounds are tested on the high bits, so no clamp needs a carry chain.
     function [10:0] clamp_size(input [31:0] value);
-        clamp_size = value < 32'd64 ? 11'd64 : value > 32'd2047 ? 11'd2047 : value[10:0];
+        clamp_size = (value[31:11] != 21'd0) ? 11'd2047 : (value[10:6] == 5'd0) ? 11'd64 : value[10:0];
     endfunction
 
-    function [2:0] window(input [31:0] value);
-        window = value <= 32'd3 ? 3'd3 : value <= 32'd5 ? 3'd5 : 3'd7;
+    function [2:0] window(input [31:1] value);
+        window = (value[31:2] == 30'd0) ? 3'd3 : (value[31:3] == 29'd0 && !(value[2] && value[1])) ? 3'd5 : 3'd7;
     endfunction
 
-    function [3:0] wide_window(input [31:0] value);
-        wide_window = value <= 32'd3 ? 4'd3 : value <= 32'd5 ? 4'd5 : value <= 32'd7 ? 4'd7 :
-                      value <= 32'd9 ? 4'd9 : 4'd11;
+    function [3:0] wide_window(input [31:1] value);
+        wide_window = (value[31:2] == 30'd0) ? 4'd3
+                    : (value[31:3] == 29'd0) ? {2'b01, value[2] && value[1], 1'b1}
+                    : (value[31:4] == 28'd0 && value[2:1] == 2'b00) ? 4'd9 : 4'd11;
     endfunction
 
     function [5:0] votes(input [31:0] value);
-        votes = value < 32'd1 ? 6'd1 : value > 32'd49 ? 6'd49 : value[5:0];
+        votes = (value[31:6] != 26'd0 || value[5:0] > 6'd49) ? 6'd49 : (value[5:0] == 6'd0) ? 6'd1 : value[5:0];
     endfunction
 
     function [4:0] clamp16(input [31:0] value);
-        clamp16 = value > 32'd16 ? 5'd16 : value[4:0];
+        clamp16 = (value[31:5] != 27'd0 || (value[4] && value[3:0] != 4'd0)) ? 5'd16 : value[4:0];
     endfunction
 
     function [15:0] hypotheses(input [31:0] value);
-        hypotheses = value < 32'd1024 ? 16'd1024 : value > 32'd4096 ? 16'd4096 : value[15:0];
+        hypotheses = (value[31:13] != 19'd0 || (value[12] && value[11:0] != 12'd0)) ? 16'd4096
+                   : (value[12:10] == 3'd0) ? 16'd1024 : value[15:0];
     endfunction
 
     function [2:0] distance(input [31:0] value);
-        distance = value < 32'd1 ? 3'd1 : value > 32'd4 ? 3'd4 : value[2:0];
+        distance = (value[31:3] != 29'd0 || (value[2] && value[1:0] != 2'd0)) ? 3'd4
+                 : (value[2:0] == 3'd0) ? 3'd1 : value[2:0];
     endfunction
 
     // =======================================================================
@@ -712,10 +716,10 @@ module mtd_regbus (
     // send is not held back in that clock, because the decode of the write
     // would then gate the load of all 160 held bits.
 
+    // The handshake's own destination register holds the block, since it
+    // loads only when a block arrives and clears in a pixel reset.
     wire [`CFG_WIDTH-1:0] config_block [0:1];
-    wire [1:0]            config_arrived;
     wire [`CFG_WIDTH-1:0] config_data  [0:1];
-    reg  [`CFG_WIDTH-1:0] config_held  [0:1];
 
     assign config_sent = config_pending & config_ready;
 
@@ -740,6 +744,7 @@ module mtd_regbus (
                 texture_min[g]
             };
 
+            /* verilator lint_off PINCONNECTEMPTY */
             mtd_handshake #(.WIDTH(`CFG_WIDTH)) handshake (
                 .src_clk   (clk),
                 .src_reset (crossing_reset),
@@ -748,20 +753,15 @@ module mtd_regbus (
                 .src_data  (config_block[g]),
                 .dst_clk   (pix_clk),
                 .dst_reset (pix_reset),
-                .dst_valid (config_arrived[g]),
+                .dst_valid (),
                 .dst_data  (config_data[g])
             );
-
-            always @(posedge pix_clk or posedge pix_reset)
-                if (pix_reset)
-                    config_held[g] <= {`CFG_WIDTH{1'b0}};
-                else if (config_arrived[g])
-                    config_held[g] <= config_data[g];
+            /* verilator lint_on PINCONNECTEMPTY */
         end
     endgenerate
 
-    assign config0 = config_held[0];
-    assign config1 = config_held[1];
+    assign config0 = config_data[0];
+    assign config1 = config_data[1];
 
 
 endmodule

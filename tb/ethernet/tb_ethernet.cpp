@@ -657,8 +657,10 @@ bool Bench::request(const std::vector<Operation> &ops, std::vector<uint32_t> *re
 
 void Bench::check_status(const Datagram &d)
 {
-    if (!results_.check(d.words.size() == 9, "status datagram of %zu words, expected 9", d.words.size()))
+    if (!results_.check(d.words.size() == 10, "status datagram of %zu words, expected 10", d.words.size()))
         return;
+    results_.check(d.words[9] == (dut_->overrun & 3u), "status word 9 %08x, cause 7 bits %x", d.words[9],
+                   dut_->overrun & 3u);
     results_.check(d.destination_mac == host_mac_ && d.destination_ip == host_ip_ && d.destination_port == host_port_,
                    "status datagram to %012llx %08x port %u", (unsigned long long)d.destination_mac, d.destination_ip,
                    d.destination_port);
@@ -1016,7 +1018,8 @@ void Bench::test_status()
     // every loss change sends a datagram at once
     for (int k = 0; k < 4; k++) {
         size_t before = log_.size();
-        dut_->causes = (uint32_t)random_() & 0x3FFF;
+        dut_->causes  = (uint32_t)random_() & 0x3FFF;
+        dut_->overrun = (uint32_t)random_() & 3u;
         dut_->lost ^= 1u << (k & 1);
         dut_->eval();
         bool seen = wait_for(
@@ -1080,6 +1083,7 @@ int Bench::run()
     dut_->generation  = 0x0307;
     dut_->first_tag   = 0x1111ABCDu;
     dut_->causes      = 0;
+    dut_->overrun     = 0;
     dut_->eval();
     run_for(20000000ull);
 

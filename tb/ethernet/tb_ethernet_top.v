@@ -30,6 +30,7 @@ module tb_ethernet_top (
     // channel state, sys_clk
     input  wire [1:0]   lost,
     input  wire [13:0]  causes,
+    input  wire [1:0]   overrun,
     input  wire [15:0]  generation,
     input  wire [31:0]  first_tag,
     input  wire [31:0]  frames_good,
@@ -230,6 +231,7 @@ module tb_ethernet_top (
         .time_us       (time_sys),
         .lost          (lost),
         .causes        (causes),
+        .overrun       (overrun),
         .generation    (generation),
         .first_tag     (first_tag),
         .frames_good   (frames_good),

@@ -683,11 +683,13 @@ module mtd_eth_rx (
 
     // reply queue
     // Reply words are fetched ahead into a queue of three with one fetch in
-    // flight, so the buffer address never waits on reply_ready.
-    reg  [31:0] queue0;
-    reg  [31:0] queue1;
-    reg  [31:0] queue2;
+    // flight, so the buffer address never waits on reply_ready. The queue
+    // is distributed RAM of four words with separate pointers.
+    (* ram_style = "distributed" *)
+    reg  [31:0] queue [0:3];
     reg  [1:0]  queue_count;
+    reg  [1:0]  queue_write;
+    reg  [1:0]  queue_read;
     reg         fetched;
     reg         fetch_open;
 
@@ -697,29 +699,24 @@ module mtd_eth_rx (
     wire [1:0] remaining  = queue_count - {1'b0, reply_take};
 
     assign reply_valid = replying && (queue_count != 2'd0);
-    assign reply_data  = queue0;
+    assign reply_data  = queue[queue_read];
     assign reply_last  = reply_valid && (reply_index == reply_final);
+
+    always @(posedge sys_clk)
+        if (fetched)
+            queue[queue_write] <= buffer_read;
 
     always @(posedge sys_clk or posedge sys_reset)
         if (sys_reset) begin
-            queue0      <= 32'd0;
-            queue1      <= 32'd0;
-            queue2      <= 32'd0;
             queue_count <= 2'd0;
+            queue_write <= 2'd0;
+            queue_read  <= 2'd0;
             fetched     <= 1'b0;
         end else begin
-            fetched <= fetch;
-            if (reply_take) begin
-                queue0 <= queue1;
-                queue1 <= queue2;
-            end
-            if (fetched)
-                case (remaining)
-                    2'd0:    queue0 <= buffer_read;
-                    2'd1:    queue1 <= buffer_read;
-                    default: queue2 <= buffer_read;
-                endcase
+            fetched     <= fetch;
             queue_count <= replying ? remaining + {1'b0, fetched} : 2'd0;
+            queue_write <= replying ? queue_write + {1'b0, fetched} : 2'd0;
+            queue_read  <= replying ? queue_read + {1'b0, reply_take} : 2'd0;
         end
 
     // sequencer

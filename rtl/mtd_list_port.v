@@ -209,10 +209,9 @@ module mtd_list_port (
     // valid high from the first word of a payload to its last.
     wire [32:0] popped_word = fifo_data;
     reg         popped;
-    reg  [32:0] queue0;
-    reg  [32:0] queue1;
-    reg  [32:0] queue2;
     reg  [1:0]  queue_count;
+    reg  [1:0]  queue_write;
+    reg  [1:0]  queue_read;
     reg  [3:0]  sent_payloads;
     reg  [3:0]  complete_sys;
     reg         whole_before;
@@ -229,8 +228,8 @@ module mtd_list_port (
     assign fifo_pop      = !fifo_empty && whole
                         && ({1'b0, queue_count} + {2'd0, popped} <= 3'd2);
     assign payload_valid = (queue_count != 2'd0);
-    assign payload_data  = queue0[31:0];
-    assign payload_last  = queue0[32];
+    assign payload_data  = queue_head[31:0];
+    assign payload_last  = queue_head[32];
 
     wire       handed      = payload_valid && payload_ready;
     wire       handed_last = handed && payload_last;
@@ -249,13 +248,22 @@ module mtd_list_port (
         end
 
     // output queue
+    // The queue is distributed RAM of four words with separate pointers, so
+    // a word is written once and never moved.
+    (* ram_style = "distributed" *)
+    reg  [32:0] queue [0:3];
+    wire [32:0] queue_head = queue[queue_read];
+
+    always @(posedge sys_clk)
+        if (popped)
+            queue[queue_write] <= popped_word;
+
     always @(posedge sys_clk or posedge sys_side_reset)
         if (sys_side_reset) begin
             popped        <= 1'b0;
-            queue0        <= 33'd0;
-            queue1        <= 33'd0;
-            queue2        <= 33'd0;
             queue_count   <= 2'd0;
+            queue_write   <= 2'd0;
+            queue_read    <= 2'd0;
             read_count    <= 4'd0;
             read_gray     <= 4'd0;
             sent_payloads <= 4'd0;
@@ -265,16 +273,10 @@ module mtd_list_port (
             read_count <= read_count_next;
             read_gray  <= to_gray(read_count_next);
 
-            if (handed) begin
-                queue0 <= queue1;
-                queue1 <= queue2;
-            end
+            if (handed)
+                queue_read <= queue_read + 2'd1;
             if (popped)
-                case (remaining)
-                    2'd0:    queue0 <= popped_word;
-                    2'd1:    queue1 <= popped_word;
-                    default: queue2 <= popped_word;
-                endcase
+                queue_write <= queue_write + 2'd1;
             queue_count <= remaining + {1'b0, popped};
 
             if (handed_last)

@@ -172,6 +172,22 @@ module mtd_regbus (
     reg         read_known;
     integer     h;
 
+    // word decode
+    wire [7:0] word_low;
+    wire [7:0] word_high;
+    wire       aligned        = bus_address[1:0] == 2'b00;
+    wire       write_select   = bus_valid && bus_write && aligned;
+    wire       global_select  = bus_address[15:8] == 8'd0 && aligned;
+    wire [1:0] channel_select = {bus_address[15:8] == 8'd2 && aligned, bus_address[15:8] == 8'd1 && aligned};
+
+    genvar n;
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : predecode
+            assign word_low[n]  = bus_address[4:2] == n;
+            assign word_high[n] = bus_address[7:5] == n;
+        end
+    endgenerate
+
     always @(posedge clk or posedge reset)
         if (reset) begin
             request_valid        <= 1'b0;
@@ -181,15 +197,14 @@ module mtd_regbus (
             request_valid        <= bus_valid;
             event_set_registered <= event_set;
             for (w = 0; w < 30; w = w + 1)
-                write_hit[w] <= bus_valid && bus_write && bus_address[1:0] == 2'b00 && bus_address[7:2] == w[5:0];
+                write_hit[w] <= write_select && word_high[w / 8] && word_low[w % 8];
         end
 
     always @(posedge clk) begin
         for (h = 0; h < 24; h = h + 1)
-            global_hit[h] <= bus_address[15:8] == 8'd0 && bus_address[1:0] == 2'b00 && bus_address[7:2] == h[5:0];
+            global_hit[h] <= global_select && word_high[h / 8] && word_low[h % 8];
         for (h = 0; h < 64; h = h + 1)
-            channel_hit[h] <= bus_address[15:8] == (h < 32 ? 8'd1 : 8'd2) && bus_address[1:0] == 2'b00
-                           && bus_address[7:2] == {1'b0, h[4:0]};
+            channel_hit[h] <= channel_select[h / 32] && word_high[(h / 8) % 4] && word_low[h % 8];
         read_known <= bus_address[1:0] == 2'b00
                    && ((bus_address[15:8] == 8'd0 && bus_address[7:2] < 6'd24)
                     || ((bus_address[15:8] == 8'd1 || bus_address[15:8] == 8'd2)

@@ -69,21 +69,14 @@ module mtd_i2c_master (
     // =======================================================================
     // Command
     // =======================================================================
-
-    reg        command_read;
-    reg        command_wide;
-    reg [6:0]  command_target;
-    reg [15:0] command_register;
-    reg [7:0]  command_data;
-
-    always @(posedge clk)
-        if (start && !busy) begin
-            command_read     <= read;
-            command_wide     <= wide_address;
-            command_target   <= target;
-            command_register <= register_address;
-            command_data     <= write_byte;
-        end
+    // The command inputs are used as they stand, because the register file
+    // holds them from the start pulse until done and refuses every write in
+    // between.
+    wire        command_read     = read;
+    wire        command_wide     = wide_address;
+    wire [6:0]  command_target   = target;
+    wire [15:0] command_register = register_address;
+    wire [7:0]  command_data     = write_byte;
 
     // =======================================================================
     // Sequencer

@@ -281,25 +281,23 @@ module mtd_regbus (
 
     // The hold bits are registers, not a decode of the timers, because they
     // drive asynchronous resets and a decode can glitch while a timer counts.
-
-    reg [9:0] reset_timer [0:5];
+    // Every write of the register restarts the time of all six bits, so they
+    // share one timer.
+    reg [9:0] reset_timer;
     reg [5:0] hold;
-    integer   d;
 
     always @(posedge clk)
         if (reset) begin
-            for (d = 0; d < 6; d = d + 1)
-                reset_timer[d] <= 10'd0;
-            hold <= 6'd0;
-        end else
-            for (d = 0; d < 6; d = d + 1)
-                if (write_hit[3] && global_space) begin
-                    reset_timer[d] <= request_data[d] ? 10'd1023 : 10'd0;
-                    hold[d]        <= request_data[d];
-                end else if (reset_timer[d] != 10'd0) begin
-                    reset_timer[d] <= reset_timer[d] - 10'd1;
-                    hold[d]        <= reset_timer[d] != 10'd1;
-                end
+            reset_timer <= 10'd0;
+            hold        <= 6'd0;
+        end else if (write_hit[3] && global_space) begin
+            reset_timer <= (request_data[5:0] != 6'd0) ? 10'd1023 : 10'd0;
+            hold        <= request_data[5:0];
+        end else if (reset_timer != 10'd0) begin
+            reset_timer <= reset_timer - 10'd1;
+            if (reset_timer == 10'd1)
+                hold <= 6'd0;
+        end
 
     assign domain_reset_hold = hold;
     assign status_period     = status_period_register;

@@ -81,10 +81,12 @@ module mtd_status_builder (
     // at the next microsecond, a longer one when the current period ends.
     // While the datagrams are off, the reported loss state follows the
     // channels silently, so switching them on does not send a stale change.
+    // The timer holds the microseconds left plus one, so it reloads with the
+    // period itself and needs no subtractor for the reload value.
     reg  [31:0] last_time;
     reg         tick;
     reg  [31:0] remaining;
-    reg  [31:0] reload;
+    reg  [31:0] period_seen;
     reg         expired;
     reg         periodic_pending;
     reg  [1:0]  reported_lost;
@@ -109,8 +111,8 @@ module mtd_status_builder (
         if (reset) begin
             last_time        <= 32'd0;
             tick             <= 1'b0;
-            remaining        <= 32'd0;
-            reload           <= 32'd0;
+            remaining        <= 32'd1;
+            period_seen      <= 32'd0;
             expired          <= 1'b0;
             periodic_pending <= 1'b0;
             reported_lost    <= 2'b00;
@@ -124,14 +126,14 @@ module mtd_status_builder (
             // period timer
             // Ticks are 125 clocks apart, so the reload decision is taken
             // from registers that settled since the last tick.
-            last_time <= time_us;
-            tick      <= (time_us != last_time);
-            reload    <= (status_period == 32'd0) ? 32'd0 : status_period - 32'd1;
-            expired   <= (remaining == 32'd0) || (remaining > reload);
+            last_time   <= time_us;
+            tick        <= (time_us != last_time);
+            period_seen <= status_period;
+            expired     <= (remaining == 32'd1) || (remaining > period_seen);
 
             if (tick) begin
                 if (expired) begin
-                    remaining <= reload;
+                    remaining <= (period_seen == 32'd0) ? 32'd1 : period_seen;
                     if (status_period != 32'd0)
                         periodic_pending <= 1'b1;
                 end else

@@ -610,7 +610,8 @@ module mtd_eth_rx (
     // place. The parser writes it only while the executor is idle, and the
     // executor starts after the FCS, so the two writers never meet. The
     // buffer is distributed RAM, because its registered output feeds the
-    // transmitter's block RAM without a further stage.
+    // transmitter's block RAM without a further stage. A request fills at
+    // most 34 words, so three RAM banks of 16 words hold it.
     localparam [3:0] EXEC_IDLE       = 4'd0;
     localparam [3:0] EXEC_READ_OP    = 4'd1;
     localparam [3:0] EXEC_READ_DATA  = 4'd2;
@@ -635,7 +636,7 @@ module mtd_eth_rx (
     reg  [5:0]  reply_final;
 
     (* ram_style = "distributed" *)
-    reg  [31:0] buffer [0:63];
+    reg  [31:0] buffer [0:47];
     reg  [31:0] buffer_read;
     reg  [5:0]  read_address;
     reg         write_enable;

@@ -220,8 +220,11 @@ module mtd_list_port (
     // The last mark of a popped word is seen from its register one clock
     // after the pop, which is still in time to hold the next pop. Whether a
     // whole payload remains is registered for both values of that mark.
+    // The last mark leaves the block RAM late in the clock, so it only
+    // selects between results made from registers.
     wire       last_popped     = popped && popped_word[32];
-    wire [3:0] read_count_next = read_count + {3'd0, last_popped};
+    wire [3:0] count_plus1     = read_count + 4'd1;
+    wire [3:0] count_plus2     = read_count + 4'd2;
     wire [3:0] complete_next   = to_binary(complete_gray_sys);
     wire       whole           = last_popped ? whole_after : whole_before;
 
@@ -243,8 +246,8 @@ module mtd_list_port (
             whole_after  <= 1'b0;
         end else begin
             complete_sys <= complete_next;
-            whole_before <= (complete_next != read_count_next);
-            whole_after  <= (complete_next != read_count_next + 4'd1);
+            whole_before <= last_popped ? (complete_next != count_plus1) : (complete_next != read_count);
+            whole_after  <= last_popped ? (complete_next != count_plus2) : (complete_next != count_plus1);
         end
 
     // output queue
@@ -270,8 +273,10 @@ module mtd_list_port (
         end else begin
             popped <= fifo_pop;
 
-            read_count <= read_count_next;
-            read_gray  <= to_gray(read_count_next);
+            if (last_popped) begin
+                read_count <= count_plus1;
+                read_gray  <= to_gray(count_plus1);
+            end
 
             if (handed)
                 queue_read <= queue_read + 2'd1;

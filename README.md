@@ -73,7 +73,7 @@ d7af82b, on which the place-and-route figures were made.
 | Top-level testbench against the model | passing | 18 of 18 CI scenarios on the small geometries in the `make test` run of d7af82b; a 4-frame full-size A run on the RTL before c87a0db passed |
 | Latency <= 50 ms | met in simulation for A | worst 24.2 ms over 4 lists of that full-size A run; B not simulated at full size; budget 35.8 ms (A) and 32.9 ms (B) in the specification |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` |
-| Unit timing out of context, a third above each clock | met except two units | `runs/unit_timing.rst`; the detection list port and the register file miss 166 MHz |
+| Unit timing out of context, a third above each clock | met | `runs/unit_timing.rst`; register file, receiver and list port timed again at acf2a42 (`runs/host_port_size.rst`) |
 | Place and route of variant A, seeds 1 to 4 | routed, timing not met | d7af82b seed 4: pix 88.86 and sys 92.11 MHz against 89.29 and 125 fail; fit 81.39, vid 87.70, cam0 110.02, cam1 98.26, eth_rx 184.54 MHz pass; fit, video and camera clocks pass on all four seeds (`runs/pnr_second.rst`) |
 | Place and route of variant B, seed 1 | routed, timing not met | d7af82b: pix 73.65, fit 67.48, sys 82.57 MHz fail; vid 85.24, cam0 99.16, cam1 87.28, eth_rx 185.94 MHz pass; 57,825 logic cells, 51,496 registers, 148 EBR, 57 multipliers (`runs/pnr_second.rst`) |
 | Clock-crossing bounds on a routed design | met | every row and reset arrival within its bound on A seed 4 and B seed 1 of d7af82b |
@@ -119,11 +119,11 @@ its register testbench, because its register map still clamps
   time for the ODDRX1F transmit registers, and it does not model clock
   skew. The I/O timing of the pins was not checked against the interface
   timing budgets.
-- The register file misses its out-of-context target of 166 MHz (149.9 MHz
-  before its write decode was moved a stage earlier; not timed alone since).
-- The detection list port misses its out-of-context target of 166 MHz on the
-  system clock by 2 to 9 percent, because Yosys maps the block RAM without its
-  output register.
+- The Ethernet host port and register bus takes 5,392 logic cells and 4,878
+  registers, synthesized module by module, against the 3,800 LUTs of the
+  requirements' estimate (`runs/host_port_size.rst`). The largest parts are
+  the register read multiplexer, about 1,000 LUT4, and the transmitter's
+  header register.
 - The model test `matcher_subpixel_shift` fails and is listed as a known miss.
   The SAD parabola of 9 x 9 blocks on smooth texture gives sub-pixel errors up
   to 13/16 pixel against the test's bound of 2/16. The motion bar is still met

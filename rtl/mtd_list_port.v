@@ -209,10 +209,9 @@ module mtd_list_port (
     // valid high from the first word of a payload to its last.
     wire [32:0] popped_word = fifo_data;
     reg         popped;
-    reg  [32:0] queue0;
-    reg  [32:0] queue1;
-    reg  [32:0] queue2;
     reg  [1:0]  queue_count;
+    reg  [1:0]  queue_write;
+    reg  [1:0]  queue_read;
     reg  [3:0]  sent_payloads;
     reg  [3:0]  complete_sys;
     reg         whole_before;
@@ -221,16 +220,19 @@ module mtd_list_port (
     // The last mark of a popped word is seen from its register one clock
     // after the pop, which is still in time to hold the next pop. Whether a
     // whole payload remains is registered for both values of that mark.
+    // The last mark leaves the block RAM late in the clock, so it only
+    // selects between results made from registers.
     wire       last_popped     = popped && popped_word[32];
-    wire [3:0] read_count_next = read_count + {3'd0, last_popped};
+    wire [3:0] count_plus1     = read_count + 4'd1;
+    wire [3:0] count_plus2     = read_count + 4'd2;
     wire [3:0] complete_next   = to_binary(complete_gray_sys);
     wire       whole           = last_popped ? whole_after : whole_before;
 
     assign fifo_pop      = !fifo_empty && whole
                         && ({1'b0, queue_count} + {2'd0, popped} <= 3'd2);
     assign payload_valid = (queue_count != 2'd0);
-    assign payload_data  = queue0[31:0];
-    assign payload_last  = queue0[32];
+    assign payload_data  = queue_head[31:0];
+    assign payload_last  = queue_head[32];
 
     wire       handed      = payload_valid && payload_ready;
     wire       handed_last = handed && payload_last;
@@ -244,37 +246,42 @@ module mtd_list_port (
             whole_after  <= 1'b0;
         end else begin
             complete_sys <= complete_next;
-            whole_before <= (complete_next != read_count_next);
-            whole_after  <= (complete_next != read_count_next + 4'd1);
+            whole_before <= last_popped ? (complete_next != count_plus1) : (complete_next != read_count);
+            whole_after  <= last_popped ? (complete_next != count_plus2) : (complete_next != count_plus1);
         end
 
     // output queue
+    // The queue is distributed RAM of four words with separate pointers, so
+    // a word is written once and never moved.
+    (* ram_style = "distributed" *)
+    reg  [32:0] queue [0:3];
+    wire [32:0] queue_head = queue[queue_read];
+
+    always @(posedge sys_clk)
+        if (popped)
+            queue[queue_write] <= popped_word;
+
     always @(posedge sys_clk or posedge sys_side_reset)
         if (sys_side_reset) begin
             popped        <= 1'b0;
-            queue0        <= 33'd0;
-            queue1        <= 33'd0;
-            queue2        <= 33'd0;
             queue_count   <= 2'd0;
+            queue_write   <= 2'd0;
+            queue_read    <= 2'd0;
             read_count    <= 4'd0;
             read_gray     <= 4'd0;
             sent_payloads <= 4'd0;
         end else begin
             popped <= fifo_pop;
 
-            read_count <= read_count_next;
-            read_gray  <= to_gray(read_count_next);
-
-            if (handed) begin
-                queue0 <= queue1;
-                queue1 <= queue2;
+            if (last_popped) begin
+                read_count <= count_plus1;
+                read_gray  <= to_gray(count_plus1);
             end
+
+            if (handed)
+                queue_read <= queue_read + 2'd1;
             if (popped)
-                case (remaining)
-                    2'd0:    queue0 <= popped_word;
-                    2'd1:    queue1 <= popped_word;
-                    default: queue2 <= popped_word;
-                endcase
+                queue_write <= queue_write + 2'd1;
             queue_count <= remaining + {1'b0, popped};
 
             if (handed_last)

@@ -172,6 +172,22 @@ module mtd_regbus (
     reg         read_known;
     integer     h;
 
+    // word decode
+    wire [7:0] word_low;
+    wire [7:0] word_high;
+    wire       aligned        = bus_address[1:0] == 2'b00;
+    wire       write_select   = bus_valid && bus_write && aligned;
+    wire       global_select  = bus_address[15:8] == 8'd0 && aligned;
+    wire [1:0] channel_select = {bus_address[15:8] == 8'd2 && aligned, bus_address[15:8] == 8'd1 && aligned};
+
+    genvar n;
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : predecode
+            assign word_low[n]  = bus_address[4:2] == n;
+            assign word_high[n] = bus_address[7:5] == n;
+        end
+    endgenerate
+
     always @(posedge clk or posedge reset)
         if (reset) begin
             request_valid        <= 1'b0;
@@ -181,15 +197,14 @@ module mtd_regbus (
             request_valid        <= bus_valid;
             event_set_registered <= event_set;
             for (w = 0; w < 30; w = w + 1)
-                write_hit[w] <= bus_valid && bus_write && bus_address[1:0] == 2'b00 && bus_address[7:2] == w[5:0];
+                write_hit[w] <= write_select && word_high[w / 8] && word_low[w % 8];
         end
 
     always @(posedge clk) begin
         for (h = 0; h < 24; h = h + 1)
-            global_hit[h] <= bus_address[15:8] == 8'd0 && bus_address[1:0] == 2'b00 && bus_address[7:2] == h[5:0];
+            global_hit[h] <= global_select && word_high[h / 8] && word_low[h % 8];
         for (h = 0; h < 64; h = h + 1)
-            channel_hit[h] <= bus_address[15:8] == (h < 32 ? 8'd1 : 8'd2) && bus_address[1:0] == 2'b00
-                           && bus_address[7:2] == {1'b0, h[4:0]};
+            channel_hit[h] <= channel_select[h / 32] && word_high[(h / 8) % 4] && word_low[h % 8];
         read_known <= bus_address[1:0] == 2'b00
                    && ((bus_address[15:8] == 8'd0 && bus_address[7:2] < 6'd24)
                     || ((bus_address[15:8] == 8'd1 || bus_address[15:8] == 8'd2)
@@ -210,9 +225,9 @@ module mtd_regbus (
         write_unique        <= clamp16(bus_write_data);
         write_hypotheses    <= hypotheses(bus_write_data);
         write_distance      <= distance(bus_write_data);
-        write_window        <= window(bus_write_data);
+        write_window        <= window(bus_write_data[31:1]);
         write_votes         <= votes(bus_write_data);
-        write_wide          <= wide_window(bus_write_data);
+        write_wide          <= wide_window(bus_write_data[31:1]);
 
         cam_status_read[0]  <= cam_status0;
         cam_status_read[1]  <= cam_status1;
@@ -266,25 +281,23 @@ module mtd_regbus (
 
     // The hold bits are registers, not a decode of the timers, because they
     // drive asynchronous resets and a decode can glitch while a timer counts.
-
-    reg [9:0] reset_timer [0:5];
+    // Every write of the register restarts the time of all six bits, so they
+    // share one timer.
+    reg [9:0] reset_timer;
     reg [5:0] hold;
-    integer   d;
 
     always @(posedge clk)
         if (reset) begin
-            for (d = 0; d < 6; d = d + 1)
-                reset_timer[d] <= 10'd0;
-            hold <= 6'd0;
-        end else
-            for (d = 0; d < 6; d = d + 1)
-                if (write_hit[3] && global_space) begin
-                    reset_timer[d] <= request_data[d] ? 10'd1023 : 10'd0;
-                    hold[d]        <= request_data[d];
-                end else if (reset_timer[d] != 10'd0) begin
-                    reset_timer[d] <= reset_timer[d] - 10'd1;
-                    hold[d]        <= reset_timer[d] != 10'd1;
-                end
+            reset_timer <= 10'd0;
+            hold        <= 6'd0;
+        end else if (write_hit[3] && global_space) begin
+            reset_timer <= (request_data[5:0] != 6'd0) ? 10'd1023 : 10'd0;
+            hold        <= request_data[5:0];
+        end else if (reset_timer != 10'd0) begin
+            reset_timer <= reset_timer - 10'd1;
+            if (reset_timer == 10'd1)
+                hold <= 6'd0;
+        end
 
     assign domain_reset_hold = hold;
     assign status_period     = status_period_register;
@@ -361,33 +374,37 @@ module mtd_regbus (
     // Write rules
     // =======================================================================
 
+    // The bounds are tested on the high bits, so no clamp needs a carry chain.
     function [10:0] clamp_size(input [31:0] value);
-        clamp_size = value < 32'd64 ? 11'd64 : value > 32'd2047 ? 11'd2047 : value[10:0];
+        clamp_size = (value[31:11] != 21'd0) ? 11'd2047 : (value[10:6] == 5'd0) ? 11'd64 : value[10:0];
     endfunction
 
-    function [2:0] window(input [31:0] value);
-        window = value <= 32'd3 ? 3'd3 : value <= 32'd5 ? 3'd5 : 3'd7;
+    function [2:0] window(input [31:1] value);
+        window = (value[31:2] == 30'd0) ? 3'd3 : (value[31:3] == 29'd0 && !(value[2] && value[1])) ? 3'd5 : 3'd7;
     endfunction
 
-    function [3:0] wide_window(input [31:0] value);
-        wide_window = value <= 32'd3 ? 4'd3 : value <= 32'd5 ? 4'd5 : value <= 32'd7 ? 4'd7 :
-                      value <= 32'd9 ? 4'd9 : 4'd11;
+    function [3:0] wide_window(input [31:1] value);
+        wide_window = (value[31:2] == 30'd0) ? 4'd3
+                    : (value[31:3] == 29'd0) ? {2'b01, value[2] && value[1], 1'b1}
+                    : (value[31:4] == 28'd0 && value[2:1] == 2'b00) ? 4'd9 : 4'd11;
     endfunction
 
     function [5:0] votes(input [31:0] value);
-        votes = value < 32'd1 ? 6'd1 : value > 32'd49 ? 6'd49 : value[5:0];
+        votes = (value[31:6] != 26'd0 || value[5:0] > 6'd49) ? 6'd49 : (value[5:0] == 6'd0) ? 6'd1 : value[5:0];
     endfunction
 
     function [4:0] clamp16(input [31:0] value);
-        clamp16 = value > 32'd16 ? 5'd16 : value[4:0];
+        clamp16 = (value[31:5] != 27'd0 || (value[4] && value[3:0] != 4'd0)) ? 5'd16 : value[4:0];
     endfunction
 
     function [15:0] hypotheses(input [31:0] value);
-        hypotheses = value < 32'd1024 ? 16'd1024 : value > 32'd4096 ? 16'd4096 : value[15:0];
+        hypotheses = (value[31:13] != 19'd0 || (value[12] && value[11:0] != 12'd0)) ? 16'd4096
+                   : (value[12:10] == 3'd0) ? 16'd1024 : value[15:0];
     endfunction
 
     function [2:0] distance(input [31:0] value);
-        distance = value < 32'd1 ? 3'd1 : value > 32'd4 ? 3'd4 : value[2:0];
+        distance = (value[31:3] != 29'd0 || (value[2] && value[1:0] != 2'd0)) ? 3'd4
+                 : (value[2:0] == 3'd0) ? 3'd1 : value[2:0];
     endfunction
 
     // =======================================================================
@@ -712,10 +729,10 @@ module mtd_regbus (
     // send is not held back in that clock, because the decode of the write
     // would then gate the load of all 160 held bits.
 
+    // The handshake's own destination register holds the block, since it
+    // loads only when a block arrives and clears in a pixel reset.
     wire [`CFG_WIDTH-1:0] config_block [0:1];
-    wire [1:0]            config_arrived;
     wire [`CFG_WIDTH-1:0] config_data  [0:1];
-    reg  [`CFG_WIDTH-1:0] config_held  [0:1];
 
     assign config_sent = config_pending & config_ready;
 
@@ -740,6 +757,7 @@ module mtd_regbus (
                 texture_min[g]
             };
 
+            /* verilator lint_off PINCONNECTEMPTY */
             mtd_handshake #(.WIDTH(`CFG_WIDTH)) handshake (
                 .src_clk   (clk),
                 .src_reset (crossing_reset),
@@ -748,20 +766,15 @@ module mtd_regbus (
                 .src_data  (config_block[g]),
                 .dst_clk   (pix_clk),
                 .dst_reset (pix_reset),
-                .dst_valid (config_arrived[g]),
+                .dst_valid (),
                 .dst_data  (config_data[g])
             );
-
-            always @(posedge pix_clk or posedge pix_reset)
-                if (pix_reset)
-                    config_held[g] <= {`CFG_WIDTH{1'b0}};
-                else if (config_arrived[g])
-                    config_held[g] <= config_data[g];
+            /* verilator lint_on PINCONNECTEMPTY */
         end
     endgenerate
 
-    assign config0 = config_held[0];
-    assign config1 = config_held[1];
+    assign config0 = config_data[0];
+    assign config1 = config_data[1];
 
 
 endmodule

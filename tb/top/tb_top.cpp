@@ -22,8 +22,11 @@
 
 #include "core_tb.h"
 #include "tb_top_camera.h"
+#include "tb_top_i2c.h"
+#include "tb_top_mdio.h"
 #include "tb_top_net.h"
 #include "tb_top_scenario.h"
+#include "tb_top_sdram.h"
 
 extern "C" {
 #include "pgm.h"
@@ -449,6 +452,7 @@ struct Request {
     std::vector<Operation> operations;
     std::string            purpose;
     bool                   may_be_lost = false;
+    bool                   junk_behind = false;   // a frame follows at the shortest gap
     uint64_t               earliest = 0;
     std::function<void(const std::vector<uint32_t> &reply)> done;
 };
@@ -511,6 +515,21 @@ private:
     void      reset_edges(uint8_t raw, uint8_t raw_last);
     void      reset_synced_end(int watch_index);
     double    frame_period_ps() const { return timing_[0].frame_clocks() / CAMERA_HZ * 1e12; }
+
+    // control buses, SDRAM writes and register scripts
+    struct Script;
+    int  control_directive(const scn::Line &line);
+    void control_sample();
+    void sdram_sample();
+    void run_scripts();
+    void start_scripts(int when, int channel, int frame, int row);
+    bool scripts_done() const;
+    bool script_step(Script &script, size_t index);
+    Operation script_operation(Script &script, const scn::Line &line, bool &ok);
+    std::vector<uint8_t> junk_frame(size_t bytes);
+    void control_reset(int raw_bit);
+    void control_checks();
+    void sdram_checks();
 
     // end of run
     void finish_checks();
@@ -679,6 +698,33 @@ private:
     std::vector<SeedCase> seed_cases_;
     std::map<std::pair<int, int>, bool> fired_;
     std::map<std::pair<int, int>, int>  random_rows_;
+
+    // control buses, SDRAM writes and register scripts
+    i2c::Target  i2c_[3];
+    bool         i2c_used_[3] = {false, false, false};
+    mdio::Phy    phy_;
+    bool         phy_used_ = false;
+    sdram::Watch sdram_watch_;
+    bool         last_sdram_clk_ = false;
+    bool         check_bursts_ = false;
+    struct ReleaseCheck { int port; uint64_t asserted; bool busy; uint64_t released = 0; };
+    std::vector<ReleaseCheck> release_checks_;
+    std::vector<std::unique_ptr<Script>> scripts_;
+    Script      *open_script_ = nullptr;
+    std::set<std::pair<int, int>> fast_frames_;         // channel, camera frame
+    std::set<std::pair<int, int>> settling_frames_;     // first frame back at the nominal rate
+    struct RateStep { int channel, frame; double mhz; };
+    std::vector<RateStep> rate_steps_;
+    struct QuickCheck { int channel, frame; };
+    std::vector<QuickCheck> quick_checks_;
+    struct BadRun { int channel, first, last; };
+    std::vector<BadRun> bad_runs_;
+    struct TimedReset { int bit, raw, channel, frame; long offset_ns, hold_ns; uint64_t target = 0, asserted = 0; };
+    std::vector<TimedReset> timed_resets_;
+    uint64_t raw_rise_[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    double   reset_latency_ps_ = 0;
+    void     calibrate_reset_latency();
+    void     timed_reset_trigger(int channel, int frame, int row);
 };
 
 // ===========================================================================
@@ -736,6 +782,9 @@ bool Bench::directive(const scn::Line &line)
     const std::string &kind = w[0];
     long a = 0, b = 0, c = 0;
     double d = 0;
+    int control = control_directive(line);
+    if (control != 0)
+        return control > 0;
     if (kind == "seed" && w.size() == 2 && number(1, a)) {
         seed_ = (uint32_t)a;
     } else if (kind == "frames" && w.size() == 2 && number(1, a) && a > 0) {
@@ -939,6 +988,8 @@ void Bench::step()
     }
 
     watch_resets();
+    control_sample();
+    sdram_sample();
     bool pix = dut_->pix_clk, fit = dut_->fit_clk, txc = dut_->eth_txc;
     // The probe registers start with random values, so their first
     // clocks after power-up are not taken.
@@ -966,6 +1017,7 @@ void Bench::step()
     if (now_ >= next_poll_) {
         next_poll_ = now_ + 100 * NS;
         poll_resets();
+        run_scripts();
     }
 }
 
@@ -1037,6 +1089,9 @@ void Bench::watch_resets()
     // the one seen in the evaluation before.
     uint8_t raw = dut_->raw_reset;
     if (raw != last_raw_) {
+        for (int bit = 0; bit < 7; bit++)
+            if (((raw & ~last_raw_) >> bit) & 1)
+                control_reset(bit);
         reset_edges(raw, last_raw_);
         last_raw_ = raw;
     }
@@ -1060,6 +1115,10 @@ void Bench::watch_resets()
                 }
             }
             if (d == 0 && now_ > 10 * US) {
+                if (outstanding_ && current_.may_be_lost) {
+                    outstanding_ = false;
+                    results_.note("reply to '%s' lost in the system reset", current_.purpose.c_str());
+                }
                 register_epoch_++;
                 for (int ch = 0; ch < 2; ch++)
                     generation_[ch] = 0;
@@ -1494,7 +1553,7 @@ void Bench::reply_received(const std::vector<uint32_t> &p)
         if (side->second)
             results_.check(good, "reply to the request after the eth_rx reset has status %u", (p[2] >> 16) & 0xFF);
         else
-            results_.fail("the request in flight across the eth_rx reset was answered");
+            results_.fail("request 0x%04x, which must be dropped, was answered", side->first);
         results_.note("reply to side request 0x%04x at %.3f us", side->first, now_ / 1e6);
         side_requests_.erase(side);
         return;
@@ -1608,6 +1667,8 @@ void Bench::pump_requests()
         }
     net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
     rx_frames_.push_back(net::udp_frame(from, to, ip_identification_++, payload));
+    if (current_.junk_behind)
+        rx_frames_.push_back(junk_frame(256));
     outstanding_ = true;
     sent_time_   = now_;
 }
@@ -1788,6 +1849,8 @@ void Bench::trigger(int channel, int camera_frame, int row)
             results_.fail("%s:%d: directive not understood", scenario_.path.c_str(), line.number);
         }
     }
+    start_scripts(2, channel, camera_frame, row);
+    timed_reset_trigger(channel, camera_frame, row);
     for (const auto &rw : random_writes_)
         if (rw.first == channel && camera_frame >= rw.second && row >= 0) {
             // one write a frame, at a row drawn when the frame starts
@@ -2542,7 +2605,8 @@ void Bench::finish_checks()
             for (const GeometryStep &g : geometry_steps_)
                 if (g.channel == ch && (g.width != variant_.width || g.height != variant_.height))
                     excused = true;
-            if (s.end_time + (uint64_t)frame_ps > now_)
+            if (s.end_time + (uint64_t)frame_ps > now_ || fast_frames_.count({ch, s.index})
+                || settling_frames_.count({ch, s.index}))
                 excused = true;
             if (matched.count(s.index)) {
                 kept++;
@@ -2915,6 +2979,8 @@ void Bench::finish_checks()
 
     // SDRAM model
     results_.check(dut_->sdram_errors == 0, "SDRAM model reported %u violations", dut_->sdram_errors);
+    control_checks();
+    sdram_checks();
 
     // video
     results_.check(vid_lines_total_ > 0, "video: no line seen");
@@ -3003,6 +3069,11 @@ int Bench::run()
     if (startup_errors_)
         results_.note("%d error lines during the power-up reset, not counted", startup_errors_);
 
+    start_scripts(0, 0, 0, 0);
+    if (!run_until([&] { return scripts_done() && host_idle(); }, now_ + 20 * MS, "boot scripts"))
+        return results_.finish();
+    calibrate_reset_latency();
+
     Request identify;
     identify.purpose = "identification";
     Operation id = read_op("id");
@@ -3045,6 +3116,9 @@ int Bench::run()
 
     // SDRAM initialization takes 200 us from the end of reset.
     run_until([&] { return now_ >= 260 * US; }, 300 * US, "SDRAM initialization");
+    start_scripts(1, 0, 0, 0);
+    if (!run_until([&] { return scripts_done() && host_idle(); }, now_ + 100 * MS, "start scripts"))
+        return results_.finish();
 
     for (int ch = 0; ch < 2; ch++) {
         if (idle_[ch])
@@ -3083,7 +3157,7 @@ int Bench::run()
                     all_in = false;
             }
         }
-        return (all_in || now_ >= drain_end) && host_idle();
+        return (all_in || now_ >= drain_end) && host_idle() && scripts_done();
     }, drain_end + 2 * MS, "drain");
 
     finish_checks();
@@ -3097,6 +3171,8 @@ int Bench::run()
                   name_, now_ / 1e9, wall, (unsigned long long)evals_);
     return results_.finish();
 }
+
+#include "tb_top_control.h"
 
 } // namespace
 

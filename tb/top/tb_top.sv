@@ -86,7 +86,23 @@ module tb_top (
     output wire [31:0]                   pair_drops,
 
     // SDRAM model
-    output wire [31:0]                   sdram_errors
+    output wire [31:0]                   sdram_errors,
+
+    // SDRAM pins as the model samples them
+    output wire                          sdram_clk_pin,
+    output wire [3:0]                    sdram_command,
+    output wire [1:0]                    sdram_bank,
+    output wire [11:0]                   sdram_address,
+    output wire [3:0]                    sdram_mask,
+    output wire [31:0]                   sdram_data,
+
+    // sensor, transmitter and PHY control buses, open drain with pull-ups
+    input  wire [2:0]                    i2c_sda_pull,
+    output wire [2:0]                    i2c_scl_level,
+    output wire [2:0]                    i2c_sda_level,
+    input  wire                          mdio_pull,
+    output wire                          mdc_level,
+    output wire                          mdio_level
 );
 
     // =======================================================================
@@ -104,9 +120,13 @@ module tb_top (
     wire [3:0]  sdram_dqm;
     wire [31:0] sdram_dq;
 
+    wire        cam0_scl;
     wire        cam0_sda;
+    wire        cam1_scl;
     wire        cam1_sda;
+    wire        eth_mdc;
     wire        eth_mdio;
+    wire        vid_scl;
     wire        vid_sda;
 
     /* verilator lint_off PINCONNECTEMPTY */
@@ -119,7 +139,7 @@ module tb_top (
         .cam0_pclk    (cam0_pclk),
         .cam0_hsync   (cam0_hsync),
         .cam0_vsync   (cam0_vsync),
-        .cam0_scl     (),
+        .cam0_scl     (cam0_scl),
         .cam0_sda     (cam0_sda),
         .cam0_reset_n (cam_reset_n[0]),
         .cam0_pwdn    (cam_pwdn[0]),
@@ -129,7 +149,7 @@ module tb_top (
         .cam1_pclk    (cam1_pclk),
         .cam1_hsync   (cam1_hsync),
         .cam1_vsync   (cam1_vsync),
-        .cam1_scl     (),
+        .cam1_scl     (cam1_scl),
         .cam1_sda     (cam1_sda),
         .cam1_reset_n (cam_reset_n[1]),
         .cam1_pwdn    (cam_pwdn[1]),
@@ -152,7 +172,7 @@ module tb_top (
         .eth_rxc      (eth_rxc),
         .eth_rx_ctl   (eth_rx_ctl),
         .eth_rxd      (eth_rxd),
-        .eth_mdc      (),
+        .eth_mdc      (eth_mdc),
         .eth_mdio     (eth_mdio),
         .eth_reset_n  (eth_reset_n),
         .eth_int_n    (1'b1),
@@ -165,7 +185,7 @@ module tb_top (
         .vid_hsync    (vid_hsync),
         .vid_vsync    (vid_vsync),
         .vid_de       (vid_de),
-        .vid_scl      (),
+        .vid_scl      (vid_scl),
         .vid_sda      (vid_sda),
         .vid_int_n    (1'b1)
     );
@@ -185,6 +205,36 @@ module tb_top (
     );
 
     assign sdram_errors = sdram.error_count;
+
+    assign sdram_clk_pin = sdram_clk;
+    assign sdram_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+    assign sdram_bank    = sdram_ba;
+    assign sdram_address = sdram_addr;
+    assign sdram_mask    = sdram_dqm;
+    assign sdram_data    = sdram_dq;
+
+    // =======================================================================
+    // Open-drain control buses
+    // =======================================================================
+    // The targets only pull low. A line that no side pulls reads high.
+
+    pullup (cam0_scl);
+    pullup (cam0_sda);
+    pullup (cam1_scl);
+    pullup (cam1_sda);
+    pullup (vid_scl);
+    pullup (vid_sda);
+    pullup (eth_mdio);
+
+    assign cam0_sda = i2c_sda_pull[0] ? 1'b0 : 1'bz;
+    assign cam1_sda = i2c_sda_pull[1] ? 1'b0 : 1'bz;
+    assign vid_sda  = i2c_sda_pull[2] ? 1'b0 : 1'bz;
+    assign eth_mdio = mdio_pull       ? 1'b0 : 1'bz;
+
+    assign i2c_scl_level = {vid_scl, cam1_scl, cam0_scl};
+    assign i2c_sda_level = {vid_sda, cam1_sda, cam0_sda};
+    assign mdc_level     = eth_mdc;
+    assign mdio_level    = eth_mdio;
 
     // =======================================================================
     // Clocks and resets

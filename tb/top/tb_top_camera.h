@@ -40,6 +40,7 @@ public:
     bool     level() const { return level_; }
     bool     running() const { return running_; }
     double   period_ps() const { return 2.0 * half_; }
+    void     set_frequency(double frequency) { half_ = 0.5e12 / frequency; }
 
     bool toggle()
     {
@@ -82,7 +83,7 @@ struct Timing {
     double frame_clocks() const { return (double)line_clocks() * frame_lines(); }
 };
 
-enum class Fault { none, short_line, long_line, short_frame, clock_stop, sync_stop };
+enum class Fault { none, short_line, long_line, short_frame, clock_stop, sync_stop, extra_lines, quick_start };
 
 inline const char *fault_name(Fault fault)
 {
@@ -92,13 +93,18 @@ inline const char *fault_name(Fault fault)
     case Fault::short_frame: return "short_frame";
     case Fault::clock_stop:  return "clock_stop";
     case Fault::sync_stop:   return "sync_stop";
+    case Fault::extra_lines: return "extra_lines";
+    case Fault::quick_start: return "quick_start";
     default:                 return "none";
     }
 }
 
 // A fault acts in camera frame `frame` at active row `row` (-1 is the
 // vertical blanking before the first row). amount is a pixel count for
-// line faults, a row count for a short frame. Stops last `duration` ps.
+// line faults, a row count for a short frame or extra lines, and the
+// VSYNC clocks of a quick start. Stops last `duration` ps. A quick start
+// follows the last line of the frame before it with no front porch, a VSYNC
+// of `amount` clocks and no back porch.
 struct FaultSpec {
     Fault    kind     = Fault::none;
     int      frame    = 0;
@@ -198,7 +204,7 @@ public:
 
     // position, for the scenario triggers
     int frame_index() const { return frame_index_; }
-    int row() const { return line_ - timing_.vsync_lines - timing_.vback; }
+    int row() const { return active_row(); }
 
     std::function<void(int frame, int row)> on_row;
     std::function<void(const FaultSpec &fault)> on_fault;
@@ -219,6 +225,16 @@ private:
         lines_     = fault_.kind == Fault::short_frame
                          ? timing_.vsync_lines + timing_.vback + rows_ + fault_.gap
                          : timing_.frame_lines();
+        quick_     = fault_.kind == Fault::quick_start;
+        if (fault_.kind == Fault::extra_lines) {
+            rows_  += fault_.amount;
+            lines_ += fault_.amount;
+        }
+        if (quick_)
+            lines_ -= timing_.vsync_lines + timing_.vback - 1;
+        auto next = faults_.find(index + 1);
+        if (next != faults_.end() && next->second.kind == Fault::quick_start && fault_.kind != Fault::short_frame)
+            lines_ -= timing_.vfront;
         SentFrame frame;
         frame.index = index;
         frame.image = images_.empty() ? -1 : index % (int)images_.size();
@@ -234,7 +250,9 @@ private:
         return fault_.kind == Fault::short_line || fault_.kind == Fault::long_line || fault_.kind == Fault::short_frame;
     }
 
-    int active_row() const { return line_ - timing_.vsync_lines - timing_.vback; }
+    int active_row() const { return line_ - (quick_ ? 1 : timing_.vsync_lines + timing_.vback); }
+
+    int line_length() const { return quick_ && line_ == 0 ? fault_.amount : timing_.line_clocks(); }
 
     int row_pixels(int row) const
     {
@@ -247,7 +265,7 @@ private:
     {
         SentFrame &frame = sent_.back();
         int        row   = active_row();
-        vsync = line_ < timing_.vsync_lines;
+        vsync = quick_ ? line_ == 0 : line_ < timing_.vsync_lines;
         hsync = false;
         uint16_t low = (uint16_t)(random_() & 3u);
         data  = low;
@@ -258,15 +276,16 @@ private:
         if (row >= 0 && row < rows_ && clock_ < row_pixels(row)) {
             hsync = true;
             int pixel = 0;
-            if (clock_ < timing_.width && frame.image >= 0)
+            if (clock_ < timing_.width && frame.image >= 0 && row < timing_.height)
                 pixel = (*images_[frame.image])[(size_t)row * timing_.width + clock_];
             else
                 pixel = (int)(random_() & 0xFFu);
             data = (uint16_t)(pixel << 2 | low);
             if (row == 0 && clock_ == 0)
                 frame.first_pixel = time;
-            frame.last_pixel = time;
-            if (clock_ == row_pixels(row) - 1) {
+            if (row < timing_.height)
+                frame.last_pixel = time;
+            if (clock_ == row_pixels(row) - 1 && row < timing_.height) {
                 frame.rows_sent = row + 1;
                 if (row == timing_.height - 1)
                     frame.whole = frame.started && !geometry_fault() && frame.rows_sent == timing_.height;
@@ -298,7 +317,7 @@ private:
             }
         }
 
-        if (clock_ == timing_.line_clocks()) {
+        if (clock_ == line_length()) {
             clock_ = 0;
             next_line();
         }
@@ -344,6 +363,7 @@ private:
     std::map<int, FaultSpec> faults_;
     FaultSpec                fault_;
     bool                     fault_done_ = false;
+    bool                     quick_ = false;
     int                      frame_limit_ = -1;
     int                      frame_index_ = -1;
     int                      line_  = 0;

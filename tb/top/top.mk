@@ -25,6 +25,14 @@ TOP_SCENARIOS_T ?= basic_drift pan_limit seed_zero register_write_random reset_c
 TOP_SCENARIOS_A ?= full_pan
 TOP_SCENARIOS_B ?= full_pan
 
+# Control buses, the register map and the faults of the known-issues list.
+# The long lists hold scenarios that simulate whole 1080p30 video frames
+# and take several minutes each; make -f tb/top/top.mk top-long runs them.
+TOP_SCENARIOS_S += i2c_control mdio_control registers_all fault_quick_start fault_fast_clock fault_pix_burst
+TOP_SCENARIOS_T += i2c_control registers_all fault_quick_start
+TOP_LONG_S      ?= fault_bad_run video_picture
+TOP_LONG_T      ?= video_picture
+
 # ===========================================================================
 # Model, generator and model library, built in this folder
 # ===========================================================================
@@ -59,8 +67,7 @@ $(TOP_LIB_DIR)/%.o: model/%.c $(wildcard model/*.h)
 # small geometries do not stop the build and are kept in verilator.log.
 
 TOP_RTL_FILES = $(sort $(wildcard $(TOP_RTL)/*.v))
-TOP_TB_FILES  = $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top.cpp $(TOP_SOURCES)/tb_top_camera.h \
-                $(TOP_SOURCES)/tb_top_net.h $(TOP_SOURCES)/tb_top_scenario.h \
+TOP_TB_FILES  = $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top.cpp $(wildcard $(TOP_SOURCES)/*.h) \
                 $(TOP_ROOT)/tb/core_common/core_tb.h
 
 top_channels_S :=
@@ -103,12 +110,23 @@ top-run-$(1): $(foreach s,$(TOP_SCENARIOS_$(1)),top-scenario-$(1)-$(s))
 	@echo "=== tb-top variant $(1)"; cat $(TOP_BUILD)/$(1)/summary.txt
 	@! grep -v '^PASS' $(TOP_BUILD)/$(1)/summary.txt > /dev/null
 
-$(foreach s,$(TOP_SCENARIOS_$(1)),$(eval $(call top_scenario,$(1),$(s))))
+top-long-run-$(1): $(foreach s,$(TOP_LONG_$(1)),top-scenario-$(1)-$(s))
+	@cat $(foreach s,$(TOP_LONG_$(1)),$(TOP_BUILD)/$(1)/results/$(s).txt) > $(TOP_BUILD)/$(1)/summary_long.txt
+	@echo "=== tb-top long scenarios, variant $(1)"; cat $(TOP_BUILD)/$(1)/summary_long.txt
+	@! grep -v '^PASS' $(TOP_BUILD)/$(1)/summary_long.txt > /dev/null
+
+$(foreach s,$(sort $(TOP_SCENARIOS_$(1)) $(TOP_LONG_$(1))),$(eval $(call top_scenario,$(1),$(s))))
 endef
 
 $(foreach v,S T A B,$(eval $(call top_variant,$(v))))
 
-.PHONY: top-ci top-full top-fault $(foreach v,S T A B,top-build-$(v) top-run-$(v))
+.PHONY: top-ci top-full top-long top-fault $(foreach v,S T A B,top-build-$(v) top-run-$(v) top-long-run-$(v))
+
+top-long:
+	@status=0; \
+	 for v in S T; do \
+	     $(MAKE) --no-print-directory -f tb/top/top.mk top-long-run-$$v || status=1; \
+	 done; exit $$status
 
 # Both variants run and print their summaries even when the first fails;
 # under make -j the scenarios of each variant run side by side.

@@ -352,6 +352,56 @@ are named in the review table, and ``make -f tb/tb.mk tb-top-full`` runs the
 full-size scenario, which also measures the latency from a frame's last pixel
 at the camera pins to the last bit of its datagram.
 
+2.3 Control, Register and Fault Scenarios
+-----------------------------------------
+
+The top-level testbench holds an I2C target on each of the three I2C ports
+(camera 0, camera 1 and the video transmitter), a clause 22 PHY on MDC and
+MDIO, and a decoder of the write bursts at the SDRAM pins. The I2C target
+acknowledges only its own 7-bit address, keeps a register array with one-
+or two-byte register addresses, and checks start, stop and repeated-start
+framing, the acknowledge of the read byte and the SCL timing. The PHY
+checks the preamble, the turnaround and the MDC period. A scenario drives
+them through register scripts, which send register datagrams in order,
+wait, poll a register and compare read data, status codes and counter
+steps. The scenarios are listed below.
+
+======================  ====  ====================================================================
+Scenario                Var.  Checks
+======================  ====  ====================================================================
+i2c_control             S, T  a write and a read on every port with one- and two-byte register
+                              addresses, an absent address (bit 1), writes while busy, the bus
+                              released within one system clock by a camera 0 and by a system
+                              reset in mid-transaction, bit 2 after the camera reset, SCL of
+                              2.56 us within 2 percent and the fast-mode low and high times
+mdio_control            S     PHY register writes and reads, busy, a command ignored while busy,
+                              MDC period of 0.512 us within 2 percent
+registers_all           S, T  every register of the global and channel blocks: reset values,
+                              masks, clamps, read-only registers ignoring writes, W1C events,
+                              status 2 at unused addresses, and the counters provoked by bad
+                              requests, a bad FCS, a frame cut by a receive reset, lines after
+                              the last line, a pixel reset inside a line and a short line
+fault_quick_start       S, T  a frame that starts 12 camera clocks after a frame cut by a camera,
+                              pixel or fit reset placed within 300 ns of its last pixel: the
+                              resume rule, the model's records and a free pair bank at every eof
+fault_fast_clock        S     two frames on a 100 MHz camera clock end bad, and cam_status shows
+                              the lost state with a cause
+fault_pix_burst         S     pixel resets inside lines: every SDRAM write burst is whole and
+                              holds a camera row, and bursts_discarded counts
+fault_bad_run           S     57 bad frames in a row: the slot of the newest good frame is not
+                              written, and the video pins show that frame with its boxes
+video_picture           S, T  the video pins against the camera frame named by the newest list
+                              of the channel chosen by ``video_channel``, with its boxes
+======================  ====  ====================================================================
+
+A camera or pixel reset is placed against a frame's last pixel by sending
+its request earlier by the latency from the receive queue to the raw
+reset, which is measured once with a video reset before the cameras start.
+Camera 1 is tested in T only, because the one-channel variants stop its
+clock. The scenarios fault_bad_run and video_picture simulate whole 1080p30
+video frames and take several minutes each, so they run with
+``make -f tb/top/top.mk top-long`` and not in CI.
+
 3 Hold Check
 ============
 

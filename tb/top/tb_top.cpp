@@ -27,6 +27,7 @@
 #include "tb_top_net.h"
 #include "tb_top_scenario.h"
 #include "tb_top_sdram.h"
+#include "tb_top_video.h"
 
 extern "C" {
 #include "pgm.h"
@@ -725,6 +726,13 @@ private:
     double   reset_latency_ps_ = 0;
     void     calibrate_reset_latency();
     void     timed_reset_trigger(int channel, int frame, int row);
+    video::Recorder video_recorder_;
+    std::vector<std::pair<uint64_t, int>> video_channel_writes_;   // reply time, channel
+    std::vector<uint64_t> video_starts_;                           // VSYNC times
+    struct VideoArm { int channel, frame, count; };
+    std::vector<VideoArm> video_arms_;
+    void     video_checks();
+    bool     repeated_fault(int channel, int frame) const;
 };
 
 // ===========================================================================
@@ -1245,7 +1253,10 @@ void Bench::pix_edge()
                         f.pixels.shrink_to_fit();
                     }
                 }
-            } else if (!sof) {
+            } else if (!sof && now_ > reset_rise_[0] + 20 * NS && now_ > reset_rise_[1] + 20 * NS) {
+                // The probe registers hold the word of the clock before, so
+                // a word in the clock of a reset edge belongs to the frame
+                // that the reset closed.
                 char text[96];
                 std::snprintf(text, sizeof text, ": stream word 0x%03x outside a frame at %.3f us", word, now_ / 1e6);
                 stream_errors_.push_back("channel " + std::to_string(ch) + text);
@@ -1597,6 +1608,8 @@ void Bench::reply_received(const std::vector<uint32_t> &p)
             writes_[op.channel].push_back(entry);
             written_registers_[op.channel].insert((int)(op.address & 0xFF));
         }
+        if (op.write && op.address == 0x003C && status == 0)
+            video_channel_writes_.push_back({now_, (int)(op.value & 1)});
         if (op.write && op.address == 0x0010) {
             status_period_us_ = op.value;
             period_changes_.push_back(now_);
@@ -1721,6 +1734,13 @@ void Bench::video_sample()
             results_.fail("video at %.3f us: %s", now_ / 1e6, text);
         }
     };
+    if (last_reset_[3])
+        video_recorder_.reset();
+    else
+        video_recorder_.sample(de, vs, (uint32_t)dut_->vid_red << 16 | (uint32_t)dut_->vid_green << 8 | dut_->vid_blue,
+                               now_);
+    if (vs && !vid_vs_ && !last_reset_[3])
+        video_starts_.push_back(now_);
     if (last_reset_[3]) {
         vid_synced_ = vid_line_synced_ = false;
         vid_de_ = de; vid_hs_ = hs; vid_vs_ = vs;
@@ -2981,6 +3001,7 @@ void Bench::finish_checks()
     results_.check(dut_->sdram_errors == 0, "SDRAM model reported %u violations", dut_->sdram_errors);
     control_checks();
     sdram_checks();
+    video_checks();
 
     // video
     results_.check(vid_lines_total_ > 0, "video: no line seen");
@@ -3023,6 +3044,8 @@ int Bench::run()
             camera_[ch]->add_fault(f);
         camera_[ch]->on_row = [this, ch](int f, int row) { trigger(ch, f, row); };
         camera_[ch]->on_fault = [this, ch](const cam::FaultSpec &spec) {
+            if (repeated_fault(ch, spec.frame))
+                return;
             FaultCheck check;
             check.channel = ch;
             check.spec    = spec;
@@ -3159,6 +3182,8 @@ int Bench::run()
         }
         return (all_in || now_ >= drain_end) && host_idle() && scripts_done();
     }, drain_end + 2 * MS, "drain");
+    if (video_recorder_.wanted)
+        run_until([&] { return video_recorder_.done(); }, now_ + 80 * MS, "video captures");
 
     finish_checks();
     compare_with_model();

@@ -117,6 +117,14 @@ int Bench::control_directive(const scn::Line &line)
         phy_used_ = true;
         return 1;
     }
+    // video_check <channel> <camera frame> <count>: the video frames that
+    // start after that camera frame's VSYNC
+    if (kind == "video_check" && w.size() == 4 && number(1, a) && number(2, b) && number(3, c) && a >= 0 && a < 2
+        && c > 0) {
+        video_arms_.push_back({(int)a, (int)b, (int)c});
+        video_recorder_.want((int)c);
+        return 1;
+    }
     if (kind == "check_bursts" && w.size() == 1) {
         check_bursts_ = true;
         return 1;
@@ -353,7 +361,7 @@ bool Bench::script_step(Script &script, size_t index)
     auto value_at = [&](size_t i, uint32_t &value) { return i < w.size() && parse_value(w[i], value); };
     auto where = [&]() {
         char text[160];
-        std::snprintf(text, sizeof text, "%s line %d", script.name.c_str(), line.number);
+        std::snprintf(text, sizeof text, "script %s line %d", script.name.c_str(), line.number);
         return std::string(text);
     };
     const std::string &kind = w[0];
@@ -361,7 +369,7 @@ bool Bench::script_step(Script &script, size_t index)
     // operations, gathered into one request
     if (kind == "read" || kind == "write") {
         Request request;
-        request.purpose = "script " + where();
+        request.purpose = where();
         std::vector<scn::Line> lines;
         size_t next = script.next;
         while (next < script.steps.size() && lines.size() < 16) {
@@ -464,7 +472,7 @@ bool Bench::script_step(Script &script, size_t index)
         if (script.poll_start == 0)
             script.poll_start = now_;
         Request request;
-        request.purpose = "script " + where() + " poll";
+        request.purpose = where() + " poll";
         Operation op;
         scn::RegisterName reg;
         if (!scn::lookup_register(w[1], reg))
@@ -865,6 +873,13 @@ void Bench::calibrate_reset_latency()
 
 void Bench::timed_reset_trigger(int channel, int frame, int row)
 {
+    if (row == -1)
+        for (const VideoArm &arm : video_arms_)
+            if (arm.channel == channel && arm.frame == frame) {
+                video_recorder_.arm(arm.count);
+                results_.note("video capture armed at camera frame %d", frame);
+            }
+
     // camera clock steps take effect at the frame's VSYNC
     if (row == -1)
         for (const RateStep &r : rate_steps_)
@@ -908,4 +923,139 @@ void Bench::timed_reset_trigger(int channel, int frame, int row)
             send_request(release);
         }
     }
+}
+
+// ===========================================================================
+// Video picture
+// ===========================================================================
+// The frame shown from a video start of frame is the one named by the
+// newest detection datagram of the shown channel, with every box of that
+// datagram drawn as a one-pixel outline. When that datagram carries no
+// segmentation, the newest good frame is shown instead. The picture is
+// placed unscaled in the centre of the active area, which is full screen
+// for variant A and centred for variant B. A datagram that leaves within
+// the blanking before the first active line may or may not be taken, so
+// both are tried. Outline pixels must differ from the grey camera pixel
+// under them, and every other pixel must be that grey.
+
+namespace {
+
+struct Shown {
+    const DutFrame *frame = nullptr;
+    std::string     why;
+};
+
+} // namespace
+
+void Bench::video_checks()
+{
+    const int W = variant_.width, H = variant_.height;
+    const int left = (video::ACTIVE_WIDTH - W) / 2, top = (video::ACTIVE_HEIGHT - H) / 2;
+
+    for (const video::Capture &c : video_recorder_.frames) {
+        if (!results_.check(c.complete, "video frame %d: capture incomplete (%d lines)", c.index, c.lines))
+            continue;
+        int shown = 0;
+        for (const auto &write : video_channel_writes_)
+            if (write.first < c.vsync_time)
+                shown = write.second;
+        if (channels_ == 1)
+            shown = 0;
+
+        // candidates
+        auto newest_list = [&](uint64_t before) {
+            const DutFrame *best = nullptr;
+            for (auto &entry : frames_dut_) {
+                const DutFrame &f = entry.second;
+                if (f.channel == shown && f.datagrams == 1 && f.camera >= 0 && f.detection.end < before
+                    && (!best || f.detection.end > best->detection.end))
+                    best = &f;
+            }
+            return best;
+        };
+        std::vector<Shown> candidates;
+        const DutFrame *at_vsync = newest_list(c.vsync_time), *at_active = newest_list(c.first_active);
+        if (at_vsync)
+            candidates.push_back({at_vsync, "newest list at VSYNC"});
+        if (at_active && at_active != at_vsync)
+            candidates.push_back({at_active, "newest list at the first active line"});
+        if (!at_vsync || !(at_vsync->detection.flags & 2)) {
+            const DutFrame *good = nullptr;
+            for (auto &entry : frames_dut_) {
+                const DutFrame &f = entry.second;
+                if (f.channel == shown && f.good && f.camera >= 0 && f.eof_time < c.vsync_time
+                    && (!good || f.eof_time > good->eof_time))
+                    good = &f;
+            }
+            if (good && good != at_vsync)
+                candidates.push_back({good, "newest good frame"});
+        }
+        if (!results_.check(!candidates.empty(), "video frame %d: channel %d had no frame to show", c.index, shown))
+            continue;
+
+        // comparison
+        std::string report;
+        bool        matched = false;
+        for (const Shown &candidate : candidates) {
+            const DutFrame &f = *candidate.frame;
+            const std::vector<uint8_t> &image = pictures_[shown][camera_[shown]->sent()[f.camera].image].pixels;
+            std::vector<mtd_box> boxes;
+            if (f.datagrams == 1)
+                boxes = f.detection.boxes;
+            std::vector<uint8_t> outline((size_t)W * H, 0);
+            for (const mtd_box &b : boxes) {
+                for (int x = std::max(0, b.x0); x <= std::min(W - 1, b.x1); x++)
+                    for (int y : {b.y0, b.y1})
+                        if (y >= 0 && y < H)
+                            outline[(size_t)y * W + x] = 1;
+                for (int y = std::max(0, b.y0); y <= std::min(H - 1, b.y1); y++)
+                    for (int x : {b.x0, b.x1})
+                        if (x >= 0 && x < W)
+                            outline[(size_t)y * W + x] = 1;
+            }
+            long wrong = 0, missing = 0;
+            std::string first;
+            for (int y = 0; y < H; y++)
+                for (int x = 0; x < W; x++) {
+                    uint32_t got  = c.at(left + x, top + y);
+                    uint32_t grey = (uint32_t)image[(size_t)y * W + x] * 0x010101u;
+                    bool     line = outline[(size_t)y * W + x];
+                    bool     bad  = line ? got == grey : got != grey;
+                    if (!bad)
+                        continue;
+                    (line ? missing : wrong)++;
+                    if (first.empty()) {
+                        char text[160];
+                        std::snprintf(text, sizeof text, "first at x %d y %d: 0x%06x for %s 0x%06x", x, y, got,
+                                      line ? "an outline over" : "grey", grey);
+                        first = text;
+                    }
+                }
+            char text[400];
+            std::snprintf(text, sizeof text,
+                          "%s%s (tag %u, camera frame %d, %zu boxes): %ld pixels differ, %ld outline pixels missing%s%s",
+                          report.empty() ? "" : "; ", candidate.why.c_str(), f.tag, f.camera, boxes.size(), wrong,
+                          missing, first.empty() ? "" : ", ", first.c_str());
+            report += text;
+            if (wrong == 0 && missing == 0) {
+                matched = true;
+                results_.note("video frame %d (VSYNC at %.3f us) shows channel %d tag %u with %zu boxes, the %s",
+                              c.index, c.vsync_time / 1e6, shown, f.tag, boxes.size(), candidate.why.c_str());
+                break;
+            }
+        }
+        results_.check(matched, "video frame %d (VSYNC at %.3f us), channel %d: no expected picture matches: %s",
+                       c.index, c.vsync_time / 1e6, shown, report.c_str());
+    }
+    results_.note("video starts seen at %zu VSYNCs", video_starts_.size());
+}
+
+// A fault inside a run of bad frames, after the run's first, finds the
+// channel lost already, so it gives no loss change of its own.
+bool Bench::repeated_fault(int channel, int frame) const
+{
+    for (const BadRun &run : bad_runs_)
+        if (run.channel == channel && frame > run.first && frame <= run.last)
+            return true;
+    return false;
 }

@@ -398,9 +398,10 @@ A camera or pixel reset is placed against a frame's last pixel by sending
 its request earlier by the latency from the receive queue to the raw
 reset, which is measured once with a video reset before the cameras start.
 Camera 1 is tested in T only, because the one-channel variants stop its
-clock. The scenarios fault_bad_run and video_picture simulate whole 1080p30
-video frames and take several minutes each, so they run with
-``make -f tb/top/top.mk top-long`` and not in CI.
+clock. The scenarios fault_bad_run and video_picture simulate a whole
+1080p30 video frame, and registers_all and fault_quick_start run long in T
+because of its long vertical blanking. These take more than two minutes
+each, so they run with ``make -f tb/top/top.mk top-long`` and not in CI.
 
 3 Hold Check
 ============

@@ -720,7 +720,12 @@ private:
     std::vector<QuickCheck> quick_checks_;
     struct BadRun { int channel, first, last; };
     std::vector<BadRun> bad_runs_;
-    struct TimedReset { int bit, raw, channel, frame; long offset_ns, hold_ns; uint64_t target = 0, asserted = 0; };
+    struct TimedReset {
+        int      bit, raw, channel, frame;
+        long     offset_ns, hold_ns;
+        bool     in_burst = false;
+        uint64_t target = 0, asserted = 0;
+    };
     std::vector<TimedReset> timed_resets_;
     uint64_t raw_rise_[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     double   reset_latency_ps_ = 0;

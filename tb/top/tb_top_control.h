@@ -149,7 +149,17 @@ int Bench::control_directive(const scn::Line &line)
         return 1;
     }
     // reset_at <domain> <channel> <frame> <ns from the frame's last pixel> [<hold ns>]
+    // reset_in_burst <domain> <channel> <frame> <ns from the start of the frame's last write burst>
     long hold = 0;
+    bool in_burst = kind == "reset_in_burst";
+    if (in_burst) {
+        scn::Line copy = line;
+        copy.words[0] = "reset_at";
+        int taken = control_directive(copy);
+        if (taken > 0)
+            timed_resets_.back().in_burst = true;
+        return taken;
+    }
     if (kind == "reset_at" && (w.size() == 5 || (w.size() == 6 && number(5, hold) && hold > 0)) && number(2, a)
         && number(3, b) && number(4, c) && a >= 0 && a < 2) {
         static const std::map<std::string, std::pair<int, int>> bits = {
@@ -572,6 +582,17 @@ bool Bench::script_step(Script &script, size_t index)
         results_.note("%s: %s bus released %.1f ns after the reset", where().c_str(), i2c_port_name[a], after / 1e3);
         return true;
     }
+    // mdio_idle: MDC held low and MDIO released by the master
+    if (kind == "mdio_idle" && w.size() == 1) {
+        bool mdc = dut_->mdc_level, mdio = dut_->mdio_level;
+        results_.check(!mdc && (mdio || phy_.pulling()), "%s: MDC %d and MDIO %d, expected MDC low and MDIO released",
+                       where().c_str(), mdc, mdio);
+        return true;
+    }
+    if (kind == "mdio_expect" && w.size() == 3 && w[2] == "none" && value_at(1, a)) {
+        results_.check(!phy_.registers.count((int)a), "%s: PHY register %u was written", where().c_str(), a);
+        return true;
+    }
     if ((kind == "mdio_set" || kind == "mdio_expect") && w.size() == 3 && value_at(1, a) && value_at(2, b)) {
         if (kind == "mdio_set") {
             phy_.registers[(int)a] = (uint16_t)b;
@@ -686,9 +707,17 @@ void Bench::control_checks()
         if (!results_.check(reset.asserted && reset.frame < (int)sent.size(),
                             "reset placed at the end of camera frame %d was not seen", reset.frame))
             continue;
-        results_.note("reset placed at the end of camera frame %d: asserted %.1f ns from its last pixel (aim %ld ns)",
+        results_.note("reset placed at the end of camera frame %d: asserted %.1f ns from its last pixel (aim %ld ns%s)",
                       reset.frame, ((double)reset.asserted - (double)sent[reset.frame].last_pixel) / 1e3,
-                      reset.offset_ns);
+                      reset.offset_ns, reset.in_burst ? " into its last write burst" : "");
+        if (reset.in_burst) {
+            const sdram::Burst *cut = nullptr;
+            for (const sdram::Burst &b : sdram_watch_.bursts)
+                if (b.time <= reset.asserted && b.time + 16 * 8000 > reset.asserted)
+                    cut = &b;
+            results_.note("reset in the last burst of frame %d: %s", reset.frame,
+                          cut ? "a write burst was on the pins" : "no write burst was on the pins");
+        }
     }
 
     results_.note("receive counters inside the design: %u frame errors, %u overruns, %u bad requests",
@@ -907,6 +936,24 @@ void Bench::timed_reset_trigger(int channel, int frame, int row)
         double period = camera_clock_[channel].period_ps();
         double last   = (double)now_ + ((double)(t.line_clocks() + t.width - 1) + 0.5) * period;
         reset.target  = (uint64_t)(last + reset.offset_ns * 1e3);
+
+        // The last write burst of a frame follows its last pixel by the same
+        // time in every frame, so the frame before gives that time.
+        if (reset.in_burst) {
+            const auto &sent = camera_[channel]->sent();
+            uint64_t before = frame > 0 && frame - 1 < (int)sent.size() ? sent[frame - 1].last_pixel : 0;
+            const sdram::Burst *next = nullptr;
+            for (const sdram::Burst &b : sdram_watch_.bursts)
+                if (before && b.time > before && (!next || b.time < next->time))
+                    next = &b;
+            if (!next) {
+                results_.fail("reset in the last burst of frame %d: no burst after the frame before", frame);
+                continue;
+            }
+            reset.target += next->time - before;
+            results_.note("reset in the last burst of frame %d: that burst follows the last pixel by %.1f ns", frame,
+                          (next->time - before) / 1e3);
+        }
         Request pulse;
         pulse.purpose = "reset placed at frame " + std::to_string(frame) + " end " + std::to_string(reset.offset_ns)
                       + " ns";

@@ -26,12 +26,13 @@ TOP_SCENARIOS_A ?= full_pan
 TOP_SCENARIOS_B ?= full_pan
 
 # Control buses, the register map and the faults of the known-issues list.
-# The long lists hold scenarios that simulate whole 1080p30 video frames
-# and take several minutes each; make -f tb/top/top.mk top-long runs them.
+# The long lists hold scenarios that take more than two minutes each, most
+# of them because they simulate a whole 1080p30 video frame; make -f
+# tb/top/top.mk top-long runs them.
 TOP_SCENARIOS_S += i2c_control mdio_control registers_all fault_quick_start fault_fast_clock fault_pix_burst
-TOP_SCENARIOS_T += i2c_control registers_all fault_quick_start
+TOP_SCENARIOS_T += i2c_control
 TOP_LONG_S      ?= fault_bad_run video_picture
-TOP_LONG_T      ?= video_picture
+TOP_LONG_T      ?= registers_all fault_quick_start video_picture
 
 # ===========================================================================
 # Model, generator and model library, built in this folder

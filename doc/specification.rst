@@ -112,7 +112,10 @@ following cases, and the capture then waits for the next VSYNC.
   frame's (section 9).
 
 A line that starts after the last line of a good frame and before the next
-VSYNC is ignored and counted.
+VSYNC is ignored and counted in ``lines_ignored``. A line that starts in the
+clock of the VSYNC edge belongs to the new frame and is not counted. Lines
+after a bad frame are not counted. The count is kept in the camera domain and
+mirrored into the system clock in gray code, like the frame counts.
 
 2.2 Pixel-Domain Stream
 -----------------------
@@ -135,8 +138,18 @@ which carries no pixel. A frame that ends bad before its first pixel is sent
 as one word with sof and eof set and good clear, so that every loss reaches
 the core and restarts its chain. Every unit processes a frame as it arrives and acts on
 the status at eof. Each channel counts the frames that start on the pixel side
-in a 16-bit frame tag, which is incremented at every sof, so a bad frame also
-uses a tag.
+in a 16-bit frame tag, which the frame writer steps at every sof, so a bad
+frame also uses a tag. The step is one, except where tag + 1 would name the
+slot of the newest good frame (section 7.1). The step is then two, and the
+skipped tag is used by no frame.
+
+The camera capture sits by its pins at the left edge and the frame writer by
+the SDRAM ports at the right edge, so the stream crosses the device through
+four register stages, ``capture_stage_0`` to ``capture_stage_3`` of the shell,
+one for each quarter of the distance. The frame writer registers the words
+and their sof, eof and pixel flags once more before any decision. The spacing
+of the words is kept, and a word leaves the frame writer seven pixel clocks
+after it leaves the capture.
 
 3 Clocks and Resets
 ===================
@@ -189,7 +202,9 @@ cam0/cam1   The capture waits for the next VSYNC. The frame in progress ends
 pix         Matchers, segmenters and slot state are cleared. Every stored
             frame is invalid, so each channel restarts as after a camera loss.
 fit         The pair banks are released and the motion history is cleared, so
-            each channel's chain restarts.
+            each channel's chain restarts. A frame that the matcher had begun
+            before the reset is discarded whole and counted, even when the
+            next frame starts before it ends (section 8.4).
 sys         The SDRAM is initialized again, every stored frame is invalid,
             pending register writes are lost and the registers return to
             their reset values.
@@ -550,6 +565,17 @@ reads the slot named by the newest list. With k at most 4, the oldest frame in
 use is i - 8 and the camera writes i + 1, so 16 slots leave 6 frames of margin
 for video out.
 
+Video out shows the newest good frame while the channel is lost, and a run
+of bad frames can last longer than 16 tags. The frame writer therefore never
+writes the slot of the newest good frame. When the tag of a new frame would be
+g + 16 n with n >= 1, where g is the tag of the newest good frame since the
+last pixel-domain reset, the frame takes tag g + 16 n + 1 and its slot. This
+happens only after 15 bad frames in a row, so no reference chain spans the
+skipped tag, and the frame that follows the run is stored and can resume the
+channel. The newest good frame is the last frame that left the writer with
+eof and good set. It is known from the clock after its eof, before any later
+sof can reach the writer.
+
 7.2 Port Protocol
 -----------------
 
@@ -670,6 +696,18 @@ bank within one frame period, so a bank is always free at eof. A testbench
 assertion checks this, and the pair buffer counts any frame that finds no free
 bank.
 
+The matcher's frame_end follows the eof word of its frame by 50 pixel clocks.
+A reset of the fit domain resets the pixel side of the pair buffer but not
+the matcher, so a frame that the matcher had begun before the reset still
+ends after it, and the next frame can start within those 50 clocks. The pair
+buffer takes pairs and a frame_end only for frames whose sof it has seen since
+its reset. It keeps the tag of the first such frame, and until it has taken
+one frame_end, a frame_end whose tag is older than that tag belongs to a frame
+in flight at the reset. Such a frame_end hands over no bank, discards the
+pairs collected since the last frame_end and is counted in
+``dropped_frames``. The tags are compared in their low four bits, which is
+exact because at most two frames can be in flight.
+
 8.5 Motion Record
 -----------------
 
@@ -700,16 +738,24 @@ Bit    Cause            Condition
 4      long line        a line held more than ``cam_width`` pixels
 5      short frame      VSYNC arrived before ``cam_height`` lines
 6      aborted          the capture was aborted by causes 0 to 2
+7      clock too fast   the camera FIFO overflowed, so the camera delivered pixels faster
+                        than the pixel clock takes them
 =====  ===============  ====================================================================
 
-Causes 3 to 5 are found in the camera domain, which ends the frame as bad at
-once and captures the next frame normally, so a whole frame that follows a
-short one is kept. Causes 0 to 2 are found in the system clock. For these the
-health logic sends an abort that carries the camera frame number seen when
-the loss was found. The camera domain aborts its capture only when that
-number is the frame it is capturing. A clock that stops inside a frame and
-restarts later therefore ends that frame as bad, and the capture waits for the
-next VSYNC, so two frames are never spliced.
+Causes 3 to 5 and 7 are found in the camera domain, which ends the frame as
+bad at once and captures the next frame normally, so a whole frame that
+follows a short one is kept. The pixel side reads the camera FIFO at every
+pixel clock, so the FIFO overflows only when the camera clock runs above the
+pixel clock for long enough to fill it, which is the case for a clock out of
+range on the fast side. Every frame that ends bad in the camera domain
+therefore carries a cause.
+
+Causes 0 to 2 are found in the system clock. For these the health logic
+sends an abort that carries the camera frame number seen when the loss was
+found. The camera domain aborts its capture only when that number is the
+frame it is capturing. A clock that stops inside a frame and restarts later
+therefore ends that frame as bad, and the capture waits for the next VSYNC,
+so two frames are never spliced.
 
 9.2 Reporting
 -------------
@@ -753,6 +799,93 @@ in reset or whose clock is stopped returns the last mirrored value. The
 configuration of a channel crosses to the pixel clock as one held block, and
 the camera geometry crosses to the camera clock as one held block that the
 capture takes at its next VSYNC.
+
+10.1 Sensor and PHY Control
+---------------------------
+
+Three I2C masters (``mtd_i2c_master``) serve camera 0, camera 1 and the
+video transmitter, and one MDIO master (``mtd_mdio_master``) serves the
+PHY. All four run in the system clock in the shell, and the master of camera
+1 is built and pinned in variant A as well. The register file holds the
+command, data and status registers of section 3.4 of the interface
+document. A command written to an idle port is stored and starts the master
+with a one-clock pulse, and the master returns a one-clock done with its
+result. Busy is kept in the register file from the command write to done,
+so a command or data write while busy is refused there and a status read in
+the next clock already shows busy.
+
+An I2C transaction is a sequence of bit cells of 320 clocks, each a start,
+a data bit or a stop. A byte is nine data cells, eight bits and the
+acknowledge, and the master samples SDA in every one of them, so the same
+cell carries a written bit, a read bit or an acknowledge. A byte without
+acknowledge is followed by a stop at once, and a repeated start is one data
+cell with SDA released followed by a start. The lines are driven low or
+released in the shell, with OPENDRAIN set on their balls, and SCL is never
+read back. The MDIO master shifts a 64-bit frame, preamble included, with
+one bit every 64 clocks, and drives MDIO except during the turnaround and
+data of a read.
+
+The master of a camera port is reset by the OR of that camera's raw domain
+reset and the raw system reset, synchronized into the system clock, and the
+video transmitter's master and the MDIO master by the system reset. The
+reset clears the drive registers asynchronously, so the lines are released
+in the clock in which it asserts. The register file sees a camera port
+reset one clock later through a register. It then ends a busy transaction
+with bit 2 of the status, and it refuses commands until the clock after the
+reset ends. A pixel or fit reset leaves the masters running.
+
+The masters add the crossings listed below. They carry no data between
+clocks, because commands and results stay in the system clock.
+
+=========================  =====================================================
+Crossing                   Structure and bound
+=========================  =====================================================
+Camera reset into sys_clk  reset synchronizer, one per camera port
+SDA inputs, MDIO input     input synchronizer of two stages, fed straight from
+                           the pin. A pin has no launching clock, so no delay
+                           bound applies. SDA is sampled 72 clocks after SCL is
+                           released, and MDIO read data 196 ns after the
+                           latest time at which the PHY may change it, both
+                           well beyond the two clocks of the stages.
+=========================  =====================================================
+
+10.2 Receive Counters
+---------------------
+
+The receiver counts the frames that it drops in three counters of the
+system clock, which the registers ``requests_dropped``, ``rx_frame_errors``
+and ``rx_overruns`` show. The end entry of every frame in the receive FIFO
+carries a good mark and a lost mark. A frame is counted once, by the first
+cause that applies, as listed below.
+
+=======================================================  =====================
+Cause                                                    Counter
+=======================================================  =====================
+An entry of the frame found the receive FIFO full        ``rx_overruns``
+The FIFO lost the end entry, so the next frame's first   ``rx_overruns``
+entry finds the parser inside a frame
+A reset of either side of the receive FIFO cut the       ``rx_overruns``
+frame, or the frame began during such a reset
+A register request arrived while the previous request    ``rx_overruns``
+was still performed
+Bad FCS, RX_ER during the frame, or fewer than 64 bytes  ``rx_frame_errors``
+A register request with a bad magic, type, version,      ``requests_dropped``
+count or operation, or a UDP length too short for its
+count
+=======================================================  =====================
+
+Frames cut by a reset are counted on the receive side by registers that
+only the system reset clears, so they follow RX_DV through a reset of the
+receive domain. A frame whose RX_DV is seen in any clock of the reset, or
+in the two clocks before it while its end entry is not yet written, is
+counted once. RX_DV also follows the pins through the reset, so such a
+frame is still seen after the reset and discarded whole, and a frame that
+starts while the synchronized reset is still held is dropped even when the
+raw reset has already ended. Each count crosses to the system clock through
+a toggle synchronizer and adds one to ``rx_overruns``. A frame whose end
+entry was written but not yet parsed when the reset began, which is at
+most 16 entries or about 20 system clocks before it, is dropped without
+being counted. A reset of the system domain clears all three counters.
 
 11 Video Out
 ============

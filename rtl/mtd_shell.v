@@ -243,7 +243,7 @@ module mtd_shell (
     wire [31:0]           line_timeout  [0:1];
     wire [31:0]           frame_timeout [0:1];
     wire [31:0]           clock_timeout [0:1];
-    wire [7:0]            cam_status [0:1];
+    wire [8:0]            cam_status [0:1];
     wire [15:0]           frames_good [0:1];
     wire [15:0]           frames_bad  [0:1];
     wire [15:0]           loss_events [0:1];
@@ -258,6 +258,25 @@ module mtd_shell (
     wire [15:0]           host_port;
     wire [15:0]           register_port;
     wire [2:0]            event_set;
+
+    wire [2:0]            i2c_start;
+    wire [95:0]           i2c_command;
+    wire [23:0]           i2c_write_byte;
+    wire [2:0]            i2c_done;
+    wire [2:0]            i2c_no_acknowledge;
+    wire [23:0]           i2c_read_byte;
+    wire [1:0]            reset_i2c;
+    wire                  mdio_start;
+    wire [31:0]           mdio_command;
+    wire                  mdio_done;
+    wire [15:0]           mdio_read_data;
+    wire                  video_channel_select;
+    wire [31:0]           discarded_count_sys;
+    wire [31:0]           ignored_count_sys;
+    wire [15:0]           unfitted_sys [0:1];
+    wire [15:0]           bad_request_count;
+    wire [15:0]           frame_error_count;
+    wire [15:0]           overrun_count;
 
     mtd_regbus registers (
         .clk                     (sys_clk),
@@ -304,6 +323,23 @@ module mtd_shell (
         .frames_good1            (frames_good[1]),
         .frames_bad1             (frames_bad[1]),
         .loss_events1            (loss_events[1]),
+        .bursts_discarded0       (discarded_count_sys[15:0]),
+        .bursts_discarded1       (discarded_count_sys[31:16]),
+        .lines_ignored0          (ignored_count_sys[15:0]),
+        .lines_ignored1          (ignored_count_sys[31:16]),
+        .frames_unfitted0        (unfitted_sys[0]),
+        .frames_unfitted1        (unfitted_sys[1]),
+        .i2c_start               (i2c_start),
+        .i2c_command             (i2c_command),
+        .i2c_write_byte          (i2c_write_byte),
+        .i2c_done                (i2c_done),
+        .i2c_no_acknowledge      (i2c_no_acknowledge),
+        .i2c_read_byte           (i2c_read_byte),
+        .i2c_port_reset          ({1'b0, reset_i2c}),
+        .mdio_start              (mdio_start),
+        .mdio_command            (mdio_command),
+        .mdio_done               (mdio_done),
+        .mdio_read_data          (mdio_read_data),
         .control                 (control),
         .domain_reset_hold       (domain_reset_hold),
         .sys_reset_request       (sys_reset_request),
@@ -315,7 +351,11 @@ module mtd_shell (
         .host_port               (host_port),
         .register_port           (register_port),
         .time_us                 (time_sys),
-        .event_set               (event_set)
+        .event_set               (event_set),
+        .video_channel           (video_channel_select),
+        .requests_dropped        (bad_request_count),
+        .rx_frame_errors         (frame_error_count),
+        .rx_overruns             (overrun_count)
     );
 
     // =======================================================================
@@ -328,12 +368,21 @@ module mtd_shell (
     wire [1:0]  capture_valid;
     wire [`STREAM_WIDTH-1:0] capture_data [0:1];
     wire [1:0]  lost;
-    wire [6:0]  causes [0:1];
+    wire [7:0]  causes [0:1];
     wire [1:0]  loss_change;
     wire [1:0]  abort_valid;
     wire [15:0] abort_frame [0:1];
     wire [1:0]  newest_good_valid;
     wire [15:0] newest_good_tag [0:1];
+
+    // Ignored lines and cause 7, in the system clock, for the register file
+    // and the status datagram. Channel c takes bits 16c + 15 to 16c of the
+    // line count and bit c of the cause. Neither has a reader yet, so the
+    // unused-signal warning is waived.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] capture_lines_ignored;
+    wire [1:0]  capture_cause_overrun;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [1:0]  write_word_valid;
     wire [1:0]  write_word_ready;
@@ -356,6 +405,7 @@ module mtd_shell (
             wire [15:0] status_heartbeat;
             wire        status_in_frame;
             wire [2:0]  status_fault_event_toggle;
+            wire        status_overrun_toggle;
 
             // The capture combines the resets of its three domains for its own
             // crossings, and its pixel side must stay out of a camera reset to
@@ -387,7 +437,9 @@ module mtd_shell (
                 .status_in_frame           (status_in_frame),
                 .status_good               (frames_good[c]),
                 .status_bad                (frames_bad[c]),
-                .status_fault_event_toggle (status_fault_event_toggle)
+                .status_lines_ignored      (capture_lines_ignored[c*16 +: 16]),
+                .status_fault_event_toggle (status_fault_event_toggle),
+                .status_overrun_toggle     (status_overrun_toggle)
             );
 
             mtd_health #(.CLOCKS_PER_US(125)) health (
@@ -400,6 +452,7 @@ module mtd_shell (
                 .status_good               (frames_good[c]),
                 .status_bad                (frames_bad[c]),
                 .status_fault_event_toggle (status_fault_event_toggle),
+                .status_overrun_toggle     (status_overrun_toggle),
                 .line_timeout              (line_timeout[c]),
                 .frame_timeout             (frame_timeout[c]),
                 .clock_timeout             (clock_timeout[c]),
@@ -412,25 +465,52 @@ module mtd_shell (
                 .loss_events               (loss_events[c])
             );
 
-            assign cam_status[c] = {lost[c], causes[c]};
+            assign cam_status[c]            = {causes[c][7], lost[c], causes[c][6:0]};
+            assign capture_cause_overrun[c] = causes[c][7];
 
-            // Capture to writer stage
-            // The capture sits by the camera pins and the writer by the
-            // memory ports, so the stream crosses the device through one
-            // register stage. The spacing of the words is kept.
-            wire                     writer_valid;
-            wire [`STREAM_WIDTH-1:0] writer_data;
+            // Capture to writer stages
+            // The capture sits by the camera pins on the left edge and the
+            // writer by the memory ports on the right, so the stream crosses
+            // the device through four register stages, one for each quarter
+            // of the distance. Each stage is its own instance so that the
+            // floorplan can place it. The spacing of the words is kept.
+            wire                     stage_valid [0:3];
+            wire [`STREAM_WIDTH-1:0] stage_data  [0:3];
 
-            mtd_delay #(
-                .WIDTH  (`STREAM_WIDTH),
-                .STAGES (1)
-            ) capture_stage (
+            mtd_delay #(.WIDTH(`STREAM_WIDTH), .STAGES(1)) capture_stage_0 (
                 .clk       (pix_clk),
                 .reset     (pix_reset),
                 .in_valid  (capture_valid[c]),
                 .in_data   (capture_data[c]),
-                .out_valid (writer_valid),
-                .out_data  (writer_data)
+                .out_valid (stage_valid[0]),
+                .out_data  (stage_data[0])
+            );
+
+            mtd_delay #(.WIDTH(`STREAM_WIDTH), .STAGES(1)) capture_stage_1 (
+                .clk       (pix_clk),
+                .reset     (pix_reset),
+                .in_valid  (stage_valid[0]),
+                .in_data   (stage_data[0]),
+                .out_valid (stage_valid[1]),
+                .out_data  (stage_data[1])
+            );
+
+            mtd_delay #(.WIDTH(`STREAM_WIDTH), .STAGES(1)) capture_stage_2 (
+                .clk       (pix_clk),
+                .reset     (pix_reset),
+                .in_valid  (stage_valid[1]),
+                .in_data   (stage_data[1]),
+                .out_valid (stage_valid[2]),
+                .out_data  (stage_data[2])
+            );
+
+            mtd_delay #(.WIDTH(`STREAM_WIDTH), .STAGES(1)) capture_stage_3 (
+                .clk       (pix_clk),
+                .reset     (pix_reset),
+                .in_valid  (stage_valid[2]),
+                .in_data   (stage_data[2]),
+                .out_valid (stage_valid[3]),
+                .out_data  (stage_data[3])
             );
 
             mtd_frame_writer #(.CHANNEL(c)) writer (
@@ -438,8 +518,8 @@ module mtd_shell (
                 .reset             (pix_reset),
                 .layout_b          (layout_b),
                 .frame_width       (frame_width),
-                .stream_valid      (writer_valid),
-                .stream_data       (writer_data),
+                .stream_valid      (stage_valid[3]),
+                .stream_data       (stage_data[3]),
                 .invalidate        (1'b0),
                 .out_valid         (stream_valid[c]),
                 .out_data          (stream_data[c*`STREAM_WIDTH +: `STREAM_WIDTH]),
@@ -456,10 +536,107 @@ module mtd_shell (
         end
     endgenerate
 
-    assign cam0_scl     = 1'bz;
-    assign cam0_sda     = 1'bz;
-    assign cam1_scl     = 1'bz;
-    assign cam1_sda     = 1'bz;
+    // =======================================================================
+    // Frames without a free pair bank
+    // =======================================================================
+    // The pair buffers count these frames in the pixel clock, and the counts
+    // cross in gray code. A fit reset clears a count while the system side
+    // runs on, so that step is not a gray step. The system side takes a
+    // value only when two samples in a row agree, so a step caught half
+    // changed by the first stage is never read.
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : unfitted
+            wire [15:0] count_pix = dropped_frames[c*16 +: 16];
+            reg  [15:0] gray;
+            wire [15:0] gray_sys;
+            reg  [15:0] gray_last;
+            reg  [15:0] count_sys;
+            integer     b;
+
+            always @(posedge pix_clk or posedge pix_reset)
+                if (pix_reset)
+                    gray <= 16'd0;
+                else
+                    gray <= count_pix ^ (count_pix >> 1);
+
+            mtd_sync #(.WIDTH(16)) sync_gray (
+                .clk   (sys_clk),
+                .reset (reset_core_sys),
+                .in    (gray),
+                .out   (gray_sys)
+            );
+
+            always @(posedge sys_clk or posedge reset_core_sys)
+                if (reset_core_sys) begin
+                    gray_last <= 16'd0;
+                    count_sys <= 16'd0;
+                end else begin
+                    gray_last <= gray_sys;
+                    if (gray_sys == gray_last)
+                        for (b = 15; b >= 0; b = b - 1)
+                            count_sys[b] <= ^(gray_sys >> b);
+                end
+
+            assign unfitted_sys[c] = count_sys;
+        end
+    endgenerate
+
+    // =======================================================================
+    // Sensor and video transmitter I2C
+    // =======================================================================
+    // A camera port's master is reset by the system reset or by the reset
+    // of its camera domain, synchronized into the system clock. The lines
+    // are open drain, driven low or released.
+
+    wire [2:0] scl_low;
+    wire [2:0] sda_low;
+    wire [2:0] sda_in = {vid_sda, cam1_sda, cam0_sda};
+
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : i2c
+            wire reset_port;
+
+            if (c < 2) begin : camera_port
+                mtd_reset_sync sync_i2c (.clk(sys_clk), .async_reset(raw_cam[c] || raw_sys), .reset(reset_port));
+                assign reset_i2c[c] = reset_port;
+            end else begin : video_port
+                assign reset_port = reset_sys;
+            end
+
+            /* verilator lint_off PINCONNECTEMPTY */
+            mtd_i2c_master master (
+                .clk              (sys_clk),
+                .reset            (reset_port),
+                .start            (i2c_start[c]),
+                .read             (i2c_command[c*32 + 31]),
+                .wide_address     (i2c_command[c*32 + 30]),
+                .target           (i2c_command[c*32 + 16 +: 7]),
+                .register_address (i2c_command[c*32 +: 16]),
+                .write_byte       (i2c_write_byte[c*8 +: 8]),
+                .busy             (),
+                .done             (i2c_done[c]),
+                .no_acknowledge   (i2c_no_acknowledge[c]),
+                .read_byte        (i2c_read_byte[c*8 +: 8]),
+                .scl_low          (scl_low[c]),
+                .sda_low          (sda_low[c]),
+                .sda_in           (sda_in[c])
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
+        end
+    endgenerate
+
+    assign cam0_scl     = scl_low[0] ? 1'b0 : 1'bz;
+    assign cam0_sda     = sda_low[0] ? 1'b0 : 1'bz;
+    assign cam1_scl     = scl_low[1] ? 1'b0 : 1'bz;
+    assign cam1_sda     = sda_low[1] ? 1'b0 : 1'bz;
+    assign vid_scl      = scl_low[2] ? 1'b0 : 1'bz;
+    assign vid_sda      = sda_low[2] ? 1'b0 : 1'bz;
+
+    // bits of the command registers that only read back
+    wire unused_command = &{1'b0, i2c_command[93:87], i2c_command[61:55], i2c_command[29:23],
+                            mdio_command[31:29], mdio_command[27:26]};
+
     assign cam0_reset_n = cam_control[0][0];
     assign cam0_pwdn    = cam_control[0][1];
     assign cam0_fsin    = 1'b0;
@@ -785,7 +962,8 @@ module mtd_shell (
         .status_period (status_period),
         .time_us       (time_sys),
         .lost          (lost),
-        .causes        ({causes[1], causes[0]}),
+        .causes        ({causes[1][6:0], causes[0][6:0]}),
+        .overrun       (capture_cause_overrun),
         .generation    ({taken_generation_sys[1], taken_generation_sys[0]}),
         .first_tag     ({first_tag_sys[1], first_tag_sys[0]}),
         .frames_good   ({frames_good[1], frames_good[0]}),
@@ -813,9 +991,6 @@ module mtd_shell (
     wire        arp_ready;
     wire [47:0] arp_mac;
     wire [31:0] arp_ip;
-    wire [15:0] bad_request_count;
-    wire [15:0] frame_error_count;
-    wire [15:0] overrun_count;
     wire [1:0]  list_pass;
     wire [1:0]  list_ready_tx;
 
@@ -965,8 +1140,33 @@ module mtd_shell (
         .event_set         (event_set)
     );
 
-    assign eth_mdc     = 1'b0;
-    assign eth_mdio    = 1'bz;
+    // =======================================================================
+    // PHY management
+    // =======================================================================
+
+    wire mdio_out;
+    wire mdio_enable;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    mtd_mdio_master management (
+        .clk              (sys_clk),
+        .reset            (reset_sys),
+        .start            (mdio_start),
+        .read             (mdio_command[28]),
+        .phy_address      (mdio_command[25:21]),
+        .register_address (mdio_command[20:16]),
+        .write_data       (mdio_command[15:0]),
+        .busy             (),
+        .done             (mdio_done),
+        .read_data        (mdio_read_data),
+        .mdc              (eth_mdc),
+        .mdio_out         (mdio_out),
+        .mdio_enable      (mdio_enable),
+        .mdio_in          (eth_mdio)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign eth_mdio    = mdio_enable ? mdio_out : 1'bz;
     assign eth_reset_n = !reset_sys;
 
     // =======================================================================
@@ -1068,9 +1268,6 @@ module mtd_shell (
         .vid_pclk  (vid_pclk)
     );
 
-    assign vid_scl = 1'bz;
-    assign vid_sda = 1'bz;
-
     // =======================================================================
     // Board status
     // =======================================================================
@@ -1086,9 +1283,24 @@ module mtd_shell (
     assign led[0] = locked && blink[25];
     assign led[1] = |lost;
 
-    wire unused = &{1'b0, eth_int_n, vid_int_n, sdram_ready, bad_request_count, frame_error_count,
-                    overrun_count, underflow_count, dropped_frames, loss_change, newest_good_valid[1],
-                    newest_good_tag[1], raw_eth};
+    wire unused = &{1'b0, eth_int_n, vid_int_n, sdram_ready, underflow_count, loss_change,
+                    newest_good_valid[1], newest_good_tag[1], raw_eth};
+
+    // =======================================================================
+    // Register file counters
+    // =======================================================================
+    // Bursts discarded by the SDRAM write ports and lines ignored by the
+    // captures, channel c in bits 16c + 15 to 16c, in the system clock.
+
+    // tied off until the write ports count
+    wire [31:0] write_bursts_discarded;
+
+    assign write_bursts_discarded = 32'd0;
+
+    wire unused_video_channel = &{1'b0, video_channel_select};
+
+    assign discarded_count_sys = write_bursts_discarded;
+    assign ignored_count_sys   = capture_lines_ignored;
 
 endmodule
 

@@ -17,6 +17,8 @@ module tb_pair_buffer_top #(
     output wire                   fit_side_reset,
 
     input  wire                   pair_valid,
+    input  wire [3:0]             pair_tag,
+    input  wire                   early_start,
     input  wire [31:0]            pair_data,
     input  wire                   frame_end,
     input  wire [`BANK_WIDTH-1:0] frame_descriptor,
@@ -49,9 +51,12 @@ module tb_pair_buffer_top #(
     // The pair port carries no frame start, so the matcher's sof is modelled
     // as the first pair or frame_end of a frame. Like the matcher, this is
     // cleared by a reset of the pixel domain alone, and a frame open at a
-    // reset of the fit domain goes on.
+    // reset of the fit domain goes on. early_start gives the next frame's
+    // start while the previous frame still drains, as the matcher can.
     reg  in_frame;
-    wire frame_start = (pair_valid || frame_end) && !in_frame;
+    reg  started_early;
+    wire first_word  = (pair_valid || frame_end) && !in_frame;
+    wire frame_start = early_start || (first_word && !started_early);
 
     always @(posedge pix_clk or posedge raw_reset_pix)
         if (raw_reset_pix)
@@ -61,6 +66,14 @@ module tb_pair_buffer_top #(
         else if (pair_valid)
             in_frame <= 1'b1;
 
+    always @(posedge pix_clk or posedge raw_reset_pix)
+        if (raw_reset_pix)
+            started_early <= 1'b0;
+        else if (early_start)
+            started_early <= 1'b1;
+        else if (first_word)
+            started_early <= 1'b0;
+
     mtd_pair_buffer #(
         .WIDTH  (WIDTH),
         .HEIGHT (HEIGHT),
@@ -69,6 +82,7 @@ module tb_pair_buffer_top #(
         .pix_clk          (pix_clk),
         .pix_reset        (pix_side_reset),
         .frame_start      (frame_start),
+        .frame_tag        (pair_tag),
         .pair_valid       (pair_valid),
         .pair_data        (pair_data),
         .frame_end        (frame_end),

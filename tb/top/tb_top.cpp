@@ -1512,8 +1512,8 @@ void Bench::detection_received(const std::vector<uint32_t> &p, uint64_t start, u
 
 void Bench::status_received(const std::vector<uint32_t> &p, uint64_t start, uint64_t end)
 {
-    if (p.size() != 9) {
-        results_.fail("status datagram of %zu words, expected 9", p.size());
+    if (p.size() != 10) {
+        results_.fail("status datagram of %zu words, expected 10", p.size());
         return;
     }
     Status s;
@@ -1526,7 +1526,7 @@ void Bench::status_received(const std::vector<uint32_t> &p, uint64_t start, uint
     for (int c = 0; c < 2; c++) {
         ChannelStatus &cs = s.channel[c];
         cs.lost       = (p[3 + 3 * c] >> 31) & 1u;
-        cs.causes     = (int)(p[3 + 3 * c] >> 24) & 0x7F;
+        cs.causes     = ((int)(p[3 + 3 * c] >> 24) & 0x7F) | (int)(((p[9] >> c) & 1u) << 7);
         cs.generation = (int)(p[3 + 3 * c] >> 16) & 0xFF;
         cs.first_tag  = (int)(p[3 + 3 * c] & 0xFFFF);
         cs.good       = (int)(p[4 + 3 * c] >> 16);
@@ -1534,6 +1534,7 @@ void Bench::status_received(const std::vector<uint32_t> &p, uint64_t start, uint
         cs.sent       = (int)(p[5 + 3 * c] >> 16);
         cs.dropped    = (int)(p[5 + 3 * c] & 0xFFFF);
     }
+    results_.check((p[9] >> 2) == 0, "status datagram word 9 has reserved bits 0x%08x", p[9]);
     results_.check(s.channels == 2, "status datagram reports %d channels", s.channels);
     results_.check(s.reason == 0 || s.reason == 1, "status datagram reason %d", s.reason);
     bool after_reset = !statuses_.empty() && reset_windows_.size() > 0
@@ -2308,13 +2309,21 @@ void Bench::run_model_segment(int channel, int epoch, unsigned setup_tag, const 
     for (unsigned t = start; t <= tags.back(); t++)
         all.push_back(t);
 
+    // A tag that would name the slot of the newest good frame is skipped
+    // by the design and by the model alike, so it is not given.
+    bool     guard_valid = false;
+    unsigned guard_tag   = 0;
     for (unsigned tag : all) {
         DutFrame *f = find_frame(channel, epoch, tag);
+        if (!f && guard_valid && (tag & 15u) == (guard_tag & 15u))
+            continue;
         if (!f || !f->ended) {
             list << "frame " << channel << " none 0\n";
             continue;
         }
         if (f->good && f->camera >= 0) {
+            guard_valid = true;
+            guard_tag   = tag;
             // registers up to the generation the frame took
             int generation = f->generation >= 0 ? f->generation
                            : f->datagrams ? f->detection.generation : -1;

@@ -386,9 +386,10 @@ registers_all           S, T  every register of the global and channel blocks: r
                               the last line, a pixel reset inside a line and a short line
 fault_quick_start       S, T  a frame that starts 12 camera clocks after a frame cut by a camera,
                               pixel or fit reset placed within 300 ns of its last pixel: the
-                              resume rule, the model's records and a free pair bank at every eof
+                              resume rule, the model's records, and a dropped-frame count equal
+                              to the frames that ended across a fit reset without a fit
 fault_fast_clock        S     two frames on a 100 MHz camera clock end bad, and cam_status shows
-                              the lost state with a cause
+                              the lost state with cause 7 (clock too fast)
 fault_pix_burst         S     pixel resets inside lines: every SDRAM write burst is whole and
                               holds a camera row, and bursts_discarded counts
 fault_bad_run           S     57 bad frames in a row: the slot of the newest good frame is not
@@ -400,8 +401,8 @@ video_picture           S, T  the video pins against the camera frame named by t
 A camera or pixel reset is placed against a frame's last pixel by sending
 its request earlier by the latency from the receive queue to the raw
 reset, which is measured once with a video reset before the cameras start.
-Camera 1 is tested in T only, because the one-channel variants stop its
-clock. The scenarios fault_bad_run and video_picture simulate a whole
+In S the I2C port of camera 1 is used with its camera clock stopped. The
+scenarios fault_bad_run and video_picture simulate a whole
 1080p30 video frame, and registers_all and fault_quick_start run long in T
 because of its long vertical blanking. These take more than two minutes
 each, so they run with ``make -f tb/top/top.mk top-long`` and not in CI.

@@ -2918,10 +2918,30 @@ void Bench::finish_checks()
     for (auto &entry : parities)
         results_.check(entry.second.count(0) && entry.second.count(1),
                        "reset %s: met only one toggle parity", entry.first.c_str());
-    for (int ch = 0; ch < channels_; ch++)
-        results_.check(((dut_->pair_drops >> (16 * ch)) & 0xFFFF) == 0,
-                       "channel %d: pair buffer counted %u frames without a free bank", ch,
-                       (dut_->pair_drops >> (16 * ch)) & 0xFFFF);
+    // The pair buffer counts a frame that finds no free bank and a frame
+    // that the matcher began before a fit reset and ended after it. Only
+    // the second kind may occur, and each such frame reaches no fit.
+    for (int ch = 0; ch < channels_; ch++) {
+        unsigned counted = (dut_->pair_drops >> (16 * ch)) & 0xFFFF, in_flight = 0, stray = 0;
+        for (auto &entry : frames_dut_) {
+            const DutFrame &f = entry.second;
+            if (f.channel != ch || !f.ended || f.fits || f.eof_time + 2 * frame_ps > now_)
+                continue;
+            bool across = std::any_of(reset_windows_.begin(), reset_windows_.end(), [&](const Window &w) {
+                return w.domain == 2 && f.sof_time <= w.end && f.eof_time + 2 * US >= w.start;
+            });
+            bool cut_by_pix = std::any_of(reset_windows_.begin(), reset_windows_.end(), [&](const Window &w) {
+                return (w.domain == 1 || w.domain == 0) && f.sof_time <= w.end && f.eof_time + 2 * US >= w.start;
+            });
+            if (cut_by_pix)
+                continue;
+            (across ? in_flight : stray)++;
+        }
+        results_.check(counted == in_flight && stray == 0,
+                       "channel %d: pair buffer counted %u dropped frames; %u frames ended across a fit reset and "
+                       "%u others without a fit",
+                       ch, counted, in_flight, stray);
+    }
 
     // geometry changes
     for (size_t i = 0; i < geometry_steps_.size(); i++) {

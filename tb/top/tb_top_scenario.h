@@ -64,6 +64,7 @@ static const RegisterInfo register_map[] = {
     {"i2c_status",           0x30, true,  false},
     {"bursts_discarded",     0x34, true,  false},
     {"lines_ignored",        0x38, true,  false},
+    {"frames_unfitted",      0x3C, true,  false},
     {"texture_min",          0x40, true,  true},
     {"uniqueness",           0x44, true,  true},
     {"fit_seed",             0x48, true,  true},

@@ -735,6 +735,8 @@ private:
     std::vector<std::pair<uint64_t, int>> video_channel_writes_;   // reply time, channel
     std::vector<uint64_t> video_starts_;                           // VSYNC times
     struct VideoArm { int channel, frame, count; };
+    std::vector<std::pair<uint64_t, uint64_t>> pair_reset_windows_;   // pixel side of the pair buffer
+    bool     last_pair_reset_ = false;
     std::vector<VideoArm> video_arms_;
     void     video_checks();
     bool     repeated_fault(int channel, int frame) const;
@@ -2580,8 +2582,14 @@ void Bench::compare_with_model()
                 bool with_pix = std::any_of(reset_windows_.begin(), reset_windows_.end(), [&](const Window &v) {
                     return (v.domain == 1 || v.domain == 0) && v.start <= w.end && v.end >= w.start;
                 });
+                // The pair buffer takes the frames whose sof it sees after
+                // its pixel side leaves reset, so the new chain starts there.
+                uint64_t release = w.end;
+                for (const auto &p : pair_reset_windows_)
+                    if (p.first <= w.end && p.second >= w.start)
+                        release = p.second;
                 if (!with_pix)
-                    splits.push_back(w.end);
+                    splits.push_back(release);
             }
             std::sort(splits.begin(), splits.end());
 
@@ -2920,27 +2928,42 @@ void Bench::finish_checks()
                        "reset %s: met only one toggle parity", entry.first.c_str());
     // The pair buffer counts a frame that finds no free bank and a frame
     // that the matcher began before a fit reset and ended after it. Only
-    // the second kind may occur, and each such frame reaches no fit.
+    // the second kind may occur, and such a frame reaches no fit. A frame
+    // handed over before the reset may lose its fit in the fitter, which
+    // the pair buffer does not count, and the count of the pixel side
+    // starts again at each fit reset, so it is at most the frames seen.
     for (int ch = 0; ch < channels_; ch++) {
         unsigned counted = (dut_->pair_drops >> (16 * ch)) & 0xFFFF, in_flight = 0, stray = 0;
+        std::string strays;
         for (auto &entry : frames_dut_) {
             const DutFrame &f = entry.second;
             if (f.channel != ch || !f.ended || f.fits || f.eof_time + 2 * frame_ps > now_)
                 continue;
-            bool across = std::any_of(reset_windows_.begin(), reset_windows_.end(), [&](const Window &w) {
-                return w.domain == 2 && f.sof_time <= w.end && f.eof_time + 2 * US >= w.start;
-            });
+            bool across = false, fitting = false;
+            for (const auto &w : pair_reset_windows_) {
+                uint64_t frame_end = f.eof_time + 1 * US;
+                if (f.sof_time <= w.second && frame_end >= w.first)
+                    across = true;
+                if (frame_end < w.first && frame_end + 2 * frame_ps >= w.first)
+                    fitting = true;
+            }
             bool cut_by_pix = std::any_of(reset_windows_.begin(), reset_windows_.end(), [&](const Window &w) {
                 return (w.domain == 1 || w.domain == 0) && f.sof_time <= w.end && f.eof_time + 2 * US >= w.start;
             });
-            if (cut_by_pix)
+            if (cut_by_pix || (fitting && !across))
                 continue;
-            (across ? in_flight : stray)++;
+            if (across) {
+                in_flight++;
+            } else {
+                stray++;
+                strays += " tag " + std::to_string(f.tag) + " (epoch " + std::to_string(f.epoch) + ", eof at "
+                        + std::to_string((long)(f.eof_time / 1000000)) + " us)";
+            }
         }
-        results_.check(counted == in_flight && stray == 0,
+        results_.check(counted <= in_flight && stray == 0,
                        "channel %d: pair buffer counted %u dropped frames; %u frames ended across a fit reset and "
-                       "%u others without a fit",
-                       ch, counted, in_flight, stray);
+                       "%u others without a fit:%s",
+                       ch, counted, in_flight, stray, strays.c_str());
     }
 
     // geometry changes

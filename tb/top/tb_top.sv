@@ -69,6 +69,7 @@ module tb_top (
     output wire                          reset_sys,
     output wire                          reset_pix,
     output wire                          reset_fit,
+    output wire                          reset_fit_pix,
     output wire                          reset_vid,
     output wire                          reset_eth,
     output wire [1:0]                    reset_cam,
@@ -247,6 +248,7 @@ module tb_top (
     assign reset_sys = dut.shell.reset_sys;
     assign reset_pix = dut.pix_reset;
     assign reset_fit = dut.pix_fit_reset_fit;
+    assign reset_fit_pix = dut.pix_fit_reset_pix;
     assign reset_vid = dut.shell.reset_vid;
     assign reset_eth = dut.shell.receive.rx_reset;
     assign reset_cam = {dut.shell.camera[1].reset_cam, dut.shell.camera[0].reset_cam};

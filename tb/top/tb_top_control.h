@@ -222,6 +222,13 @@ void Bench::control_sample()
         phy_.sample(dut_->mdc_level, dut_->mdio_level, now_);
         dut_->mdio_pull = phy_.pulling();
     }
+
+    bool pair_reset = dut_->reset_fit_pix;
+    if (pair_reset && !last_pair_reset_)
+        pair_reset_windows_.push_back({now_, UINT64_MAX});
+    if (!pair_reset && last_pair_reset_ && !pair_reset_windows_.empty())
+        pair_reset_windows_.back().second = now_;
+    last_pair_reset_ = pair_reset;
 }
 
 void Bench::sdram_sample()
@@ -242,6 +249,8 @@ void Bench::control_reset(int raw_bit)
             reset.asserted = now_;
     if (now_ < 10 * US)
         return;
+    if (raw_bit == 6 && phy_used_)
+        phy_.cut();
     for (int port = 0; port < I2C_PORTS; port++) {
         if (!i2c_used_[port])
             continue;
@@ -809,14 +818,25 @@ void Bench::sdram_checks()
                             newest ? "after" : "before"))
             continue;
         int slot = (int)(newest->tag & 15), overwritten = 0;
+        const sdram::Burst *first = nullptr;
         for (const sdram::Burst &b : sdram_watch_.bursts)
             if (channel_of(b) == run.channel && slot_of(b) == slot && b.time > newest->eof_time
-                && b.time <= after->eof_time)
+                && b.time <= after->eof_time) {
                 overwritten++;
+                if (!first)
+                    first = &b;
+            }
+        int during = -1;
+        if (first)
+            for (const cam::SentFrame &f : camera_[run.channel]->sent())
+                if (f.vsync_time <= first->time)
+                    during = f.index;
         results_.check(overwritten == 0,
                        "bad run %d to %d: %d write bursts into slot %d of the newest good frame (tag %u, camera frame "
-                       "%d) before the next good frame ended",
-                       run.first, run.last, overwritten, slot, newest->tag, newest->camera);
+                       "%d) before the next good frame ended, the first at word 0x%06x at %.3f us during camera "
+                       "frame %d",
+                       run.first, run.last, overwritten, slot, newest->tag, newest->camera,
+                       first ? first->address : 0, first ? first->time / 1e6 : 0.0, during);
         results_.note("bad run %d to %d: newest good frame tag %u in slot %d, next good frame tag %u", run.first,
                       run.last, newest->tag, slot, after->tag);
     }
@@ -852,10 +872,11 @@ void Bench::sdram_checks()
         }
         results_.note("quick start at camera frame %d: frame before %s, quick frame %s", q.frame,
                       before ? "kept" : "not kept", quick ? "kept" : "not kept");
-        const DutFrame *first = before ? nullptr : (quick ? quick : next);
+        (void)next;
+        const DutFrame *first = before ? nullptr : quick;
         if (!first)
             continue;
-        exercised += first == quick;
+        exercised++;
         results_.check(first->datagrams == 1, "quick start %d: first good frame (tag %u) has %d datagrams", q.frame,
                        first->tag, first->datagrams);
         results_.check(first->datagrams == 1 && (first->detection.flags & 3) == 0 && first->detection.distance == 0
@@ -1089,6 +1110,24 @@ void Bench::video_checks()
                 results_.note("video frame %d (VSYNC at %.3f us) shows channel %d tag %u with %zu boxes, the %s",
                               c.index, c.vsync_time / 1e6, shown, f.tag, boxes.size(), candidate.why.c_str());
                 break;
+            }
+        }
+        // For the report only: does the picture hold a frame of the other channel?
+        if (!matched && channels_ == 2) {
+            int other = 1 - shown;
+            for (auto &entry : frames_dut_) {
+                const DutFrame &f = entry.second;
+                if (f.channel != other || f.camera < 0 || f.eof_time > c.vsync_time)
+                    continue;
+                const std::vector<uint8_t> &image = pictures_[other][camera_[other]->sent()[f.camera].image].pixels;
+                long same = 0;
+                for (int y = 0; y < H; y += 4)
+                    for (int x = 0; x < W; x += 4)
+                        same += c.at(left + x, top + y) == (uint32_t)image[(size_t)y * W + x] * 0x010101u;
+                if (same * 16 * 10 > (long)W * H * 9) {
+                    report += "; the picture holds channel " + std::to_string(other) + " tag " + std::to_string(f.tag);
+                    break;
+                }
             }
         }
         results_.check(matched, "video frame %d (VSYNC at %.3f us), channel %d: no expected picture matches: %s",

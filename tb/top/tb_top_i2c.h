@@ -35,7 +35,10 @@ struct Transaction {
 // Target
 // ===========================================================================
 // Bits are taken at SCL rising edges and the target changes SDA only after
-// SCL falling edges, as a real target does. The target releases SDA when
+// SCL falling edges, as a real target does. A repeated start and a stop
+// each follow one SCL pulse of their own, so a start or stop after the
+// first bit of a byte is a framing error and one after no bit or one bit
+// is not. The target releases SDA when
 // SCL stays high for 20 us, so a master reset inside an acknowledge cannot
 // hold the bus for the rest of the run.
 
@@ -111,7 +114,7 @@ private:
     void start_condition(uint64_t now)
     {
         if (state_ != State::idle) {
-            if (bits_ != 0 && state_ != State::ignore)
+            if (bits_ > 1 && state_ != State::ignore)
                 error("start inside a byte");
             if (state_ == State::read_byte || state_ == State::read_ack)
                 error("start inside a read");
@@ -132,7 +135,7 @@ private:
     {
         if (state_ == State::idle)
             return;
-        if (bits_ != 0 && state_ != State::ignore && state_ != State::address)
+        if (bits_ > 1 && state_ != State::ignore && state_ != State::address)
             error("stop inside a byte");
         current_.stopped = true;
         current_.end     = now;

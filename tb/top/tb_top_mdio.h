@@ -36,6 +36,15 @@ public:
     std::vector<Frame>      done;
     bool pulling() const { return pull_; }
 
+    // The master was reset: the frame in progress is abandoned.
+    void cut()
+    {
+        state_     = State::preamble;
+        ones_      = 0;
+        pull_      = false;
+        last_rise_ = 0;
+    }
+
     double period_min_ps = 1e30, period_max_ps = 0;
     long   periods = 0;
     long   edges_outside = 0;   // MDIO changes by the master within 10 ns after a rising edge
@@ -59,7 +68,8 @@ private:
 
     void rising(bool mdio, uint64_t now)
     {
-        if (last_rise_ != 0 && now - last_rise_ < 10000000ull) {
+        bool in_frame = state_ != State::preamble || ones_ > 0;
+        if (last_rise_ != 0 && in_frame) {
             double period = (double)(now - last_rise_);
             period_min_ps = std::min(period_min_ps, period);
             period_max_ps = std::max(period_max_ps, period);

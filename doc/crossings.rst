@@ -157,7 +157,10 @@ ports (X10 to X17) are each built from the two synchronized resets of their
 sides. The I2C master of each camera port is reset from that camera's raw
 reset and the raw system reset in the system clock (X51). The drop count of
 the receiver keeps the system reset alone on the receive side (X52), so it
-follows RX_DV through a reset of the receive domain.
+follows RX_DV through a reset of the receive domain. Each SDRAM write port
+holds its pixel side from a reset until its system side has drained the
+granted bursts and cleared the FIFOs (X59), and clears the pixel side of its
+FIFOs from the system side (X60).
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +313,20 @@ follows RX_DV through a reset of the receive domain.
      - ``shell.receive.drop_reset_sync``
      - receive side of the drop count
      - a < 8.00
+   * - X59
+     - sys_clk
+     - pix_clk
+     - reset synchronizer
+     - ``shell.write_port[<c>].port.user_side_reset_sync``
+     - pixel side of the write port, held until its FIFOs are cleared
+     - a < 11.20
+   * - X60
+     - sys_clk
+     - pix_clk
+     - reset synchronizer
+     - ``shell.write_port[<c>].port.user_clear_sync``
+     - pixel side of the write port FIFOs, cleared with the system side
+     - a < 11.20
 
 2.2 Camera Capture
 ------------------
@@ -478,7 +495,9 @@ The crossings of the register file and of the time base are listed below.
 ----------------
 
 Each SDRAM port crosses between its user clock and sys_clk through a request
-FIFO of 16 words and a data FIFO of 512 words.
+FIFO of 16 words and a data FIFO of 512 words. Both FIFOs of a write port are
+reset from the register ``clear_sys`` of its system side, directly there and
+through X60 on the pixel side.
 
 .. list-table::
    :header-rows: 1
@@ -591,14 +610,15 @@ below.
      - sys_clk
      - held-data handshake
      - ``shell.good_crossing.crossing``
-     - newest good frame of channel 0 and its tag, 17 bits
+     - newest good frames of both channels and their tags, 34 bits
      - request a < 8.00; acknowledge a < 11.20; data d < 16.00 + r
    * - X45
      - sys_clk
      - vid_clk
      - held-data handshake
      - ``shell.select.crossing``
-     - shown frame, tag, box count and 8 boxes, 374 bits
+     - shown channel, loss flags and newest good frames of both channels,
+       37 bits
      - request a < 13.47; acknowledge a < 8.00; data d < 26.94 + r
    * - X53
      - eth_rx_clk
@@ -614,6 +634,13 @@ below.
      - ``shell.unfitted[<c>].sync_gray``
      - frames without a free pair bank, 16 bits
      - a < 8.00, s < 11.20
+   * - X61
+     - sys_clk
+     - vid_clk
+     - gray-pointer FIFO
+     - ``shell.select.list_fifo``
+     - detection list records for video out, 25 bits, 128 deep
+     - write a < 13.47, s < 8.00; read a < 8.00, s < 13.47
 
 2.6 Channel Core
 ----------------
@@ -700,7 +727,7 @@ handshakes above and are covered as listed below.
 =====================================  ===============  =================================================
 Memory                                 RAM              Coverage
 =====================================  ===============  =================================================
-FIFOs of 512 and 1,024 words           block RAM        Both ports are registered in their own clock, so
+FIFOs of 128 to 1,024 words            block RAM        Both ports are registered in their own clock, so
                                                         no routed path runs between the clocks.
 FIFOs of 16 words                      distributed RAM  The path from the write clock through the RAM to
                                                         the read register is not timed by nextpnr and is

@@ -81,6 +81,7 @@ module mtd_eth_tx (
     reg  [335:0] header;
     reg  [15:0]  identification;
     reg  [7:0]   word_count;
+    reg  [7:0]   word_last;
     reg  [5:0]   count;
     reg  [1:0]   lane;
     reg  [7:0]   word_index;
@@ -93,14 +94,39 @@ module mtd_eth_tx (
     // A source keeps valid high from the first word of a payload to the
     // last. Valid dropping earlier aborts the payload, which clears a
     // source that was reset halfway.
+    //
+    // The next datagram is chosen every clock into a register, and IDLE
+    // starts the one chosen a clock earlier. Sources that become ready in
+    // that clock wait for the next choice. A chosen source that has since
+    // dropped valid is aborted in LOAD as before, and a chosen ARP reply
+    // starts only while arp_valid is still high.
     wire pick_list0 = list_valid[0] && (!list_turn || !list_valid[1]);
     wire pick_list1 = list_valid[1] && ( list_turn || !list_valid[0]);
-    wire pick_any   = reply_valid || status_valid || pick_list0 || pick_list1;
+    wire pick_any   = arp_valid || reply_valid || status_valid || pick_list0 || pick_list1;
 
-    wire loading = (state == LOAD);
+    reg       next_valid;
+    reg [2:0] next_source;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            next_valid  <= 1'b0;
+            next_source <= SOURCE_ARP;
+        end else begin
+            next_valid  <= pick_any;
+            next_source <= arp_valid    ? SOURCE_ARP
+                         : reply_valid  ? SOURCE_REPLY
+                         : status_valid ? SOURCE_STATUS
+                         : pick_list0   ? SOURCE_LIST0
+                         :                SOURCE_LIST1;
+        end
+
+    wire idle       = (state == IDLE);
+    wire next_arp   = next_valid && (next_source == SOURCE_ARP);
+    wire next_reply = (next_source == SOURCE_REPLY);
+    wire loading    = (state == LOAD);
 
     // ready
-    assign arp_ready     = (state == IDLE) && arp_valid && !reset;
+    assign arp_ready     = idle && next_arp && arp_valid;
     assign reply_ready   = loading && (source == SOURCE_REPLY);
     assign status_ready  = loading && (source == SOURCE_STATUS);
     assign list_ready[0] = loading && (source == SOURCE_LIST0);
@@ -147,9 +173,9 @@ module mtd_eth_tx (
     // checksum are filled in once the payload length is known.
 
     // destination
-    wire [47:0] target_mac  = reply_valid ? reply_mac  : host_mac;
-    wire [31:0] target_ip   = reply_valid ? reply_ip   : host_ip;
-    wire [15:0] target_port = reply_valid ? reply_port : host_port;
+    wire [47:0] target_mac  = next_reply ? reply_mac  : host_mac;
+    wire [31:0] target_ip   = next_reply ? reply_ip   : host_ip;
+    wire [15:0] target_port = next_reply ? reply_port : host_port;
 
     wire [335:0] udp_header = {
         target_mac, local_mac, 16'h0800,
@@ -200,24 +226,40 @@ module mtd_eth_tx (
     // is cut instead of stalling its source. A read and a write of the same
     // word meet only at word 0 while a payload loads, and that word is read
     // again before it is sent.
+    wire [31:0] buffer_held;
+
+    wire take  = loading && source_valid;
+    wire store = take && word_count != MAX_WORDS;
+
+    // The block RAM output goes through its output register, because its
+    // clock-to-output time leaves no room for routing at 166 MHz.
+`ifdef SYNTHESIS
+    mtd_block_ram_outreg #(.WIDTH(32)) buffer (
+        .write_clk     (clk),
+        .write_enable  (store),
+        .write_address ({2'b00, word_count}),
+        .write_data    (source_data),
+        .read_clk      (clk),
+        .read_address  ({2'b00, read_index}),
+        .read_data     (buffer_held)
+    );
+`else
     (* no_rw_check *)
     reg  [31:0] buffer [0:255];
     reg  [31:0] buffer_word;
-    reg  [31:0] buffer_held;
+    reg  [31:0] buffer_output;
 
-    wire take = loading && source_valid;
-
-    // write
     always @(posedge clk)
-        if (take && word_count != MAX_WORDS)
+        if (store)
             buffer[word_count] <= source_data;
 
-    // The block RAM output goes straight into a register, because its
-    // clock-to-output time leaves no room for logic at 166 MHz.
     always @(posedge clk) begin
-        buffer_word <= buffer[read_index];
-        buffer_held <= buffer_word;
+        buffer_word   <= buffer[read_index];
+        buffer_output <= buffer_word;
     end
+
+    assign buffer_held = buffer_output;
+`endif
 
     // ========================================================================
     // Frame sequencer
@@ -234,6 +276,7 @@ module mtd_eth_tx (
             header         <= 336'd0;
             identification <= 16'd0;
             word_count     <= 8'd0;
+            word_last      <= 8'd0;
             count          <= 6'd0;
             lane           <= 2'd0;
             word_index     <= 8'd0;
@@ -251,24 +294,20 @@ module mtd_eth_tx (
                     word_count <= 8'd0;
                     count      <= 6'd0;
                     read_index <= 8'd0;
-                    if (arp_valid) begin
-                        source <= SOURCE_ARP;
-                        header <= arp_header;
-                        state  <= PREAMBLE;
-                    end else if (pick_any) begin
-                        header <= udp_header;
-                        state  <= LOAD;
-                        if (reply_valid)
-                            source <= SOURCE_REPLY;
-                        else if (status_valid)
-                            source <= SOURCE_STATUS;
-                        else if (pick_list0) begin
-                            source    <= SOURCE_LIST0;
-                            list_turn <= 1'b1;
-                        end else begin
-                            source    <= SOURCE_LIST1;
-                            list_turn <= 1'b0;
+                    if (next_arp) begin
+                        if (arp_valid) begin
+                            source <= SOURCE_ARP;
+                            header <= arp_header;
+                            state  <= PREAMBLE;
                         end
+                    end else if (next_valid) begin
+                        header <= udp_header;
+                        source <= next_source;
+                        state  <= LOAD;
+                        if (next_source == SOURCE_LIST0)
+                            list_turn <= 1'b1;
+                        else if (next_source == SOURCE_LIST1)
+                            list_turn <= 1'b0;
                     end
                 end
 
@@ -287,6 +326,7 @@ module mtd_eth_tx (
                     header[207:192] <= ip_length;
                     header[191:176] <= identification;
                     header[31:16]   <= udp_length;
+                    word_last       <= word_count - 8'd1;
                     identification  <= identification + 16'd1;
                     state           <= CHECKSUM;
                 end
@@ -337,7 +377,7 @@ module mtd_eth_tx (
                         read_index   <= read_index + 8'd1;
                         word_index   <= word_index + 8'd1;
                         // pad to 60 bytes
-                        if (word_index == word_count - 8'd1) begin
+                        if (word_index == word_last) begin
                             if (count < MINIMUM_LAST)
                                 state <= PAD;
                             else begin

@@ -1002,16 +1002,18 @@ void Bench::step()
             results_.fail("simulation error");
     }
 
-    watch_resets();
     control_sample();
     sdram_sample();
     bool pix = dut_->pix_clk, fit = dut_->fit_clk, txc = dut_->eth_txc;
     // The probe registers start with random values, so their first
-    // clocks after power-up are not taken.
+    // clocks after power-up are not taken. A reset that asserts at the
+    // instant of a clock edge comes after the probes of that edge, which
+    // hold values from before it, so the probes are taken first.
     if (pix && !last_pix_ && now_ > 4 * US)
         pix_edge();
     if (fit && !last_fit_ && now_ > 4 * US)
         fit_edge();
+    watch_resets();
     if (txc != last_txc_)
         tx_sample(txc);
     last_pix_ = pix;
@@ -1260,10 +1262,7 @@ void Bench::pix_edge()
                         f.pixels.shrink_to_fit();
                     }
                 }
-            } else if (!sof && now_ > reset_rise_[0] + 20 * NS && now_ > reset_rise_[1] + 20 * NS) {
-                // The probe registers hold the word of the clock before, so
-                // a word in the clock of a reset edge belongs to the frame
-                // that the reset closed.
+            } else if (!sof) {
                 char text[96];
                 std::snprintf(text, sizeof text, ": stream word 0x%03x outside a frame at %.3f us", word, now_ / 1e6);
                 stream_errors_.push_back("channel " + std::to_string(ch) + text);

@@ -396,10 +396,19 @@ fault_fast_clock        S     two frames on a 100 MHz camera clock end bad, and 
 fault_pix_burst         S     pixel resets inside lines: every SDRAM write burst is whole and
                               holds a camera row, and bursts_discarded counts
 fault_bad_run           S     57 bad frames in a row: the slot of the newest good frame is not
-                              written, and the video pins show that frame with its boxes
-video_picture           S, T  the video pins against the camera frame named by the newest list
-                              of the channel chosen by ``video_channel``, with its boxes
+                              written, and the video pins show that frame
+video_picture           S, T  a whole video frame at the pins against the picture that the
+                              specification's video rules give for the camera frames, lists,
+                              loss states and ``video_channel`` around its video start of
+                              frame, with lists of up to 64 boxes
 ======================  ====  ====================================================================
+
+The video check captures the first video frame that starts after a given
+camera frame. Its video start of frame lies 8,801 video clocks before the
+VSYNC that follows, and an input that changes within its window around that
+instant is taken both ways, so the capture must equal one of the pictures
+that result. Every pixel of the active area is compared, including the
+black outside the picture and the red outlines.
 
 A camera or pixel reset is placed against a frame's last pixel by sending
 its request earlier by the latency from the receive queue to the raw

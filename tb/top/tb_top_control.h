@@ -803,6 +803,8 @@ void Bench::sdram_checks()
 
     // A run of bad frames never overwrites the slot of the newest good
     // frame before it, until the first good frame after the run has ended.
+    // The frame's own last bursts reach the pins a few microseconds after
+    // its eof, well before the next frame starts.
     for (const BadRun &run : bad_runs_) {
         const DutFrame *newest = nullptr, *after = nullptr;
         for (auto &entry : frames_dut_) {
@@ -820,7 +822,7 @@ void Bench::sdram_checks()
         int slot = (int)(newest->tag & 15), overwritten = 0;
         const sdram::Burst *first = nullptr;
         for (const sdram::Burst &b : sdram_watch_.bursts)
-            if (channel_of(b) == run.channel && slot_of(b) == slot && b.time > newest->eof_time
+            if (channel_of(b) == run.channel && slot_of(b) == slot && b.time > newest->eof_time + 20 * US
                 && b.time <= after->eof_time) {
                 overwritten++;
                 if (!first)
@@ -996,22 +998,21 @@ void Bench::timed_reset_trigger(int channel, int frame, int row)
 // ===========================================================================
 // Video picture
 // ===========================================================================
-// The frame shown from a video start of frame is the one named by the
-// newest detection datagram of the shown channel, with every box of that
-// datagram drawn as a one-pixel outline. When that datagram carries no
-// segmentation, the newest good frame is shown instead. The picture is
-// placed unscaled in the centre of the active area, which is full screen
-// for variant A and centred for variant B. A datagram that leaves within
-// the blanking before the first active line may or may not be taken, so
-// both are tried. Outline pixels must differ from the grey camera pixel
-// under them, and every other pixel must be that grey.
+// The choice of each video frame is made at its video start of frame t_S,
+// 8,801 video clocks before the VSYNC that follows it. An input that
+// changes within its window around t_S may be taken or not, so the
+// expected picture is built for each way and the capture must equal one.
 
 namespace {
 
-struct Shown {
-    const DutFrame *frame = nullptr;
-    std::string     why;
+struct Choice {
+    int                  channel = 0;
+    const DutFrame      *frame   = nullptr;
+    std::vector<mtd_box> boxes;
+    std::string          why;
 };
+
+const uint32_t OUTLINE_RGB = 0xFF0000u;
 
 } // namespace
 
@@ -1019,119 +1020,139 @@ void Bench::video_checks()
 {
     const int W = variant_.width, H = variant_.height;
     const int left = (video::ACTIVE_WIDTH - W) / 2, top = (video::ACTIVE_HEIGHT - H) / 2;
+    const uint64_t window = 2 * US;
+
+    // The channel named by video_channel at time t, from the replies.
+    auto channel_at = [&](uint64_t t) {
+        int channel = 0;
+        for (const auto &write : video_channel_writes_)
+            if (write.first < t)
+                channel = write.second;
+        return channels_ == 1 ? 0 : channel;
+    };
+    // The loss state of a channel at time t, from the status datagrams.
+    auto lost_at = [&](int channel, uint64_t t) {
+        bool lost = false;
+        for (const Status &st : statuses_)
+            if (st.start < t)
+                lost = st.channel[channel].lost;
+        return lost;
+    };
+    // A reset of the system, pixel or video domain between two times.
+    auto reset_between = [&](uint64_t a, uint64_t b) {
+        return std::any_of(reset_windows_.begin(), reset_windows_.end(), [&](const Window &w) {
+            return (w.domain == 0 || w.domain == 1 || w.domain == 3) && w.start >= a && w.start <= b;
+        });
+    };
 
     for (const video::Capture &c : video_recorder_.frames) {
         if (!results_.check(c.complete, "video frame %d: capture incomplete (%d lines)", c.index, c.lines))
             continue;
-        int shown = 0;
-        for (const auto &write : video_channel_writes_)
-            if (write.first < c.vsync_time)
-                shown = write.second;
-        if (channels_ == 1)
-            shown = 0;
+        uint64_t t_s = c.vsync_time - (uint64_t)(8801 * 1e12 / VIDEO_HZ);
 
-        // candidates
-        auto newest_list = [&](uint64_t before) {
-            const DutFrame *best = nullptr;
-            for (auto &entry : frames_dut_) {
-                const DutFrame &f = entry.second;
-                if (f.channel == shown && f.datagrams == 1 && f.camera >= 0 && f.detection.end < before
-                    && (!best || f.detection.end > best->detection.end))
-                    best = &f;
-            }
-            return best;
-        };
-        std::vector<Shown> candidates;
-        const DutFrame *at_vsync = newest_list(c.vsync_time), *at_active = newest_list(c.first_active);
-        if (at_vsync)
-            candidates.push_back({at_vsync, "newest list at VSYNC"});
-        if (at_active && at_active != at_vsync)
-            candidates.push_back({at_active, "newest list at the first active line"});
-        if (!at_vsync || !(at_vsync->detection.flags & 2)) {
-            const DutFrame *good = nullptr;
-            for (auto &entry : frames_dut_) {
-                const DutFrame &f = entry.second;
-                if (f.channel == shown && f.good && f.camera >= 0 && f.eof_time < c.vsync_time
-                    && (!good || f.eof_time > good->eof_time))
-                    good = &f;
-            }
-            if (good && good != at_vsync)
-                candidates.push_back({good, "newest good frame"});
-        }
-        if (!results_.check(!candidates.empty(), "video frame %d: channel %d had no frame to show", c.index, shown))
-            continue;
+        // every way the inputs near t_S can be taken
+        std::vector<Choice> choices;
+        for (uint64_t channel_cut : {t_s - window, t_s + window})
+            for (uint64_t list_cut : {t_s - window, t_s + window})
+                for (uint64_t frame_cut : {t_s - window, t_s})
+                    for (uint64_t loss_cut : {t_s - window, t_s + 10 * US}) {
+                        Choice choice;
+                        choice.channel = channel_at(channel_cut);
 
-        // comparison
+                        // held list: the newest taken while its channel was named
+                        const DutFrame *held = nullptr;
+                        for (auto &entry : frames_dut_) {
+                            const DutFrame &f = entry.second;
+                            if (f.datagrams != 1 || f.detection.start >= list_cut
+                                || channel_at(f.detection.start) != f.channel)
+                                continue;
+                            if (!held || f.detection.start > held->detection.start)
+                                held = &f;
+                        }
+                        if (held && (lost_at(held->channel, loss_cut) || reset_between(held->detection.start, t_s)))
+                            held = nullptr;
+
+                        if (held && held->channel == choice.channel && (held->detection.flags & 2)
+                            && held->camera >= 0) {
+                            choice.frame = held;
+                            choice.boxes = held->detection.boxes;
+                            choice.why   = "list of tag " + std::to_string(held->tag);
+                        } else {
+                            for (auto &entry : frames_dut_) {
+                                const DutFrame &f = entry.second;
+                                if (f.channel != choice.channel || !f.good || f.camera < 0)
+                                    continue;
+                                uint64_t last = camera_[f.channel]->sent()[f.camera].last_pixel;
+                                if (last >= frame_cut || reset_between(last, t_s))
+                                    continue;
+                                if (!choice.frame || f.camera > choice.frame->camera)
+                                    choice.frame = &f;
+                            }
+                            choice.why = choice.frame ? "newest good frame, tag " + std::to_string(choice.frame->tag)
+                                                      : "no picture";
+                        }
+                        bool seen = false;
+                        for (const Choice &other : choices)
+                            seen = seen || (other.channel == choice.channel && other.frame == choice.frame
+                                            && other.boxes.size() == choice.boxes.size());
+                        if (!seen)
+                            choices.push_back(choice);
+                    }
+
+        // comparison over the whole active area
         std::string report;
         bool        matched = false;
-        for (const Shown &candidate : candidates) {
-            const DutFrame &f = *candidate.frame;
-            const std::vector<uint8_t> &image = pictures_[shown][camera_[shown]->sent()[f.camera].image].pixels;
-            std::vector<mtd_box> boxes;
-            if (f.datagrams == 1)
-                boxes = f.detection.boxes;
+        for (const Choice &choice : choices) {
+            std::vector<uint8_t> expected_grey;
             std::vector<uint8_t> outline((size_t)W * H, 0);
-            for (const mtd_box &b : boxes) {
-                for (int x = std::max(0, b.x0); x <= std::min(W - 1, b.x1); x++)
-                    for (int y : {b.y0, b.y1})
-                        if (y >= 0 && y < H)
-                            outline[(size_t)y * W + x] = 1;
-                for (int y = std::max(0, b.y0); y <= std::min(H - 1, b.y1); y++)
-                    for (int x : {b.x0, b.x1})
-                        if (x >= 0 && x < W)
-                            outline[(size_t)y * W + x] = 1;
+            if (choice.frame) {
+                const DutFrame &f = *choice.frame;
+                expected_grey = pictures_[f.channel][camera_[f.channel]->sent()[f.camera].image].pixels;
+                for (const mtd_box &b : choice.boxes) {
+                    for (int x = std::max(0, b.x0); x <= std::min(W - 1, b.x1); x++)
+                        for (int y : {b.y0, b.y1})
+                            if (y >= 0 && y < H)
+                                outline[(size_t)y * W + x] = 1;
+                    for (int y = std::max(0, b.y0); y <= std::min(H - 1, b.y1); y++)
+                        for (int x : {b.x0, b.x1})
+                            if (x >= 0 && x < W)
+                                outline[(size_t)y * W + x] = 1;
+                }
             }
-            long wrong = 0, missing = 0;
+            long wrong = 0, outline_wrong = 0, outside_wrong = 0;
             std::string first;
-            for (int y = 0; y < H; y++)
-                for (int x = 0; x < W; x++) {
-                    uint32_t got  = c.at(left + x, top + y);
-                    uint32_t grey = (uint32_t)image[(size_t)y * W + x] * 0x010101u;
-                    bool     line = outline[(size_t)y * W + x];
-                    bool     bad  = line ? got == grey : got != grey;
-                    if (!bad)
+            for (int v = 0; v < video::ACTIVE_HEIGHT; v++)
+                for (int h = 0; h < video::ACTIVE_WIDTH; h++) {
+                    int  x = h - left, y = v - top;
+                    bool inside = choice.frame && x >= 0 && x < W && y >= 0 && y < H;
+                    bool line   = inside && outline[(size_t)y * W + x];
+                    uint32_t expected = !inside ? 0u : line ? OUTLINE_RGB
+                                                            : (uint32_t)expected_grey[(size_t)y * W + x] * 0x010101u;
+                    uint32_t got = c.at(h, v);
+                    if (got == expected)
                         continue;
-                    (line ? missing : wrong)++;
+                    (line ? outline_wrong : inside ? wrong : outside_wrong)++;
                     if (first.empty()) {
                         char text[160];
-                        std::snprintf(text, sizeof text, "first at x %d y %d: 0x%06x for %s 0x%06x", x, y, got,
-                                      line ? "an outline over" : "grey", grey);
+                        std::snprintf(text, sizeof text, "first at h %d v %d: 0x%06x for 0x%06x", h, v, got, expected);
                         first = text;
                     }
                 }
             char text[400];
             std::snprintf(text, sizeof text,
-                          "%s%s (tag %u, camera frame %d, %zu boxes): %ld pixels differ, %ld outline pixels missing%s%s",
-                          report.empty() ? "" : "; ", candidate.why.c_str(), f.tag, f.camera, boxes.size(), wrong,
-                          missing, first.empty() ? "" : ", ", first.c_str());
+                          "%schannel %d, %s, %zu boxes: %ld picture, %ld outline and %ld outside pixels differ%s%s",
+                          report.empty() ? "" : "; ", choice.channel, choice.why.c_str(), choice.boxes.size(), wrong,
+                          outline_wrong, outside_wrong, first.empty() ? "" : ", ", first.c_str());
             report += text;
-            if (wrong == 0 && missing == 0) {
+            if (wrong == 0 && outline_wrong == 0 && outside_wrong == 0) {
                 matched = true;
-                results_.note("video frame %d (VSYNC at %.3f us) shows channel %d tag %u with %zu boxes, the %s",
-                              c.index, c.vsync_time / 1e6, shown, f.tag, boxes.size(), candidate.why.c_str());
+                results_.note("video frame %d (start of frame at %.3f us) shows channel %d, %s, with %zu boxes",
+                              c.index, t_s / 1e6, choice.channel, choice.why.c_str(), choice.boxes.size());
                 break;
             }
         }
-        // For the report only: does the picture hold a frame of the other channel?
-        if (!matched && channels_ == 2) {
-            int other = 1 - shown;
-            for (auto &entry : frames_dut_) {
-                const DutFrame &f = entry.second;
-                if (f.channel != other || f.camera < 0 || f.eof_time > c.vsync_time)
-                    continue;
-                const std::vector<uint8_t> &image = pictures_[other][camera_[other]->sent()[f.camera].image].pixels;
-                long same = 0;
-                for (int y = 0; y < H; y += 4)
-                    for (int x = 0; x < W; x += 4)
-                        same += c.at(left + x, top + y) == (uint32_t)image[(size_t)y * W + x] * 0x010101u;
-                if (same * 16 * 10 > (long)W * H * 9) {
-                    report += "; the picture holds channel " + std::to_string(other) + " tag " + std::to_string(f.tag);
-                    break;
-                }
-            }
-        }
-        results_.check(matched, "video frame %d (VSYNC at %.3f us), channel %d: no expected picture matches: %s",
-                       c.index, c.vsync_time / 1e6, shown, report.c_str());
+        results_.check(matched, "video frame %d (start of frame at %.3f us): no expected picture matches: %s",
+                       c.index, t_s / 1e6, report.c_str());
     }
     results_.note("video starts seen at %zu VSYNCs", video_starts_.size());
 }

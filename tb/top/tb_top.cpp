@@ -1002,8 +1002,6 @@ void Bench::step()
             results_.fail("simulation error");
     }
 
-    control_sample();
-    sdram_sample();
     bool pix = dut_->pix_clk, fit = dut_->fit_clk, txc = dut_->eth_txc;
     // The probe registers start with random values, so their first
     // clocks after power-up are not taken. A reset that asserts at the
@@ -1014,6 +1012,9 @@ void Bench::step()
     if (fit && !last_fit_ && now_ > 4 * US)
         fit_edge();
     watch_resets();
+    // after the reset watch, which closes a bus transaction cut by a reset
+    control_sample();
+    sdram_sample();
     if (txc != last_txc_)
         tx_sample(txc);
     last_pix_ = pix;
@@ -2328,6 +2329,12 @@ void Bench::run_model_segment(int channel, int epoch, unsigned setup_tag, const 
             // registers up to the generation the frame took
             int generation = f->generation >= 0 ? f->generation
                            : f->datagrams ? f->detection.generation : -1;
+            // A frame whose processing a reset cut before its bank handover
+            // has no records to compare, and it ends its stretch.
+            if (generation < 0 && excused(*f)) {
+                list << "frame " << channel << " none 0\n";
+                continue;
+            }
             if (generation < 0) {
                 results_.fail("channel %d tag %u: no configuration generation seen", channel, tag);
                 generation = (int)(unwrapped & 0xFF);

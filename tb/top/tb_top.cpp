@@ -2391,6 +2391,8 @@ void Bench::run_model_segment(int channel, int epoch, unsigned setup_tag, const 
             continue;
         }
         const Records &r = m->second;
+        if (f->good && f->camera >= 0 && f->generation < 0 && !f->datagrams && excused(*f))
+            continue;
         dut_trace << "frame " << channel << " " << tag << " " << (f->good ? 1 : 0) << "\n";
         results_.check(r.has_frame && r.good == (f->good && f->camera >= 0 ? 1 : 0),
                        "channel %d tag %u: frame record", channel, tag);

@@ -22,8 +22,12 @@
 
 #include "core_tb.h"
 #include "tb_top_camera.h"
+#include "tb_top_i2c.h"
+#include "tb_top_mdio.h"
 #include "tb_top_net.h"
 #include "tb_top_scenario.h"
+#include "tb_top_sdram.h"
+#include "tb_top_video.h"
 
 extern "C" {
 #include "pgm.h"
@@ -449,6 +453,7 @@ struct Request {
     std::vector<Operation> operations;
     std::string            purpose;
     bool                   may_be_lost = false;
+    bool                   junk_behind = false;   // a frame follows at the shortest gap
     uint64_t               earliest = 0;
     std::function<void(const std::vector<uint32_t> &reply)> done;
 };
@@ -511,6 +516,21 @@ private:
     void      reset_edges(uint8_t raw, uint8_t raw_last);
     void      reset_synced_end(int watch_index);
     double    frame_period_ps() const { return timing_[0].frame_clocks() / CAMERA_HZ * 1e12; }
+
+    // control buses, SDRAM writes and register scripts
+    struct Script;
+    int  control_directive(const scn::Line &line);
+    void control_sample();
+    void sdram_sample();
+    void run_scripts();
+    void start_scripts(int when, int channel, int frame, int row);
+    bool scripts_done() const;
+    bool script_step(Script &script, size_t index);
+    Operation script_operation(Script &script, const scn::Line &line, bool &ok);
+    std::vector<uint8_t> junk_frame(size_t bytes);
+    void control_reset(int raw_bit);
+    void control_checks();
+    void sdram_checks();
 
     // end of run
     void finish_checks();
@@ -679,6 +699,47 @@ private:
     std::vector<SeedCase> seed_cases_;
     std::map<std::pair<int, int>, bool> fired_;
     std::map<std::pair<int, int>, int>  random_rows_;
+
+    // control buses, SDRAM writes and register scripts
+    i2c::Target  i2c_[3];
+    bool         i2c_used_[3] = {false, false, false};
+    mdio::Phy    phy_;
+    bool         phy_used_ = false;
+    sdram::Watch sdram_watch_;
+    bool         last_sdram_clk_ = false;
+    bool         check_bursts_ = false;
+    struct ReleaseCheck { int port; uint64_t asserted; bool busy; uint64_t released = 0; };
+    std::vector<ReleaseCheck> release_checks_;
+    std::vector<std::unique_ptr<Script>> scripts_;
+    Script      *open_script_ = nullptr;
+    std::set<std::pair<int, int>> fast_frames_;         // channel, camera frame
+    std::set<std::pair<int, int>> settling_frames_;     // first frame back at the nominal rate
+    struct RateStep { int channel, frame; double mhz; };
+    std::vector<RateStep> rate_steps_;
+    struct QuickCheck { int channel, frame; };
+    std::vector<QuickCheck> quick_checks_;
+    struct BadRun { int channel, first, last; };
+    std::vector<BadRun> bad_runs_;
+    struct TimedReset {
+        int      bit, raw, channel, frame;
+        long     offset_ns, hold_ns;
+        bool     in_burst = false;
+        uint64_t target = 0, asserted = 0;
+    };
+    std::vector<TimedReset> timed_resets_;
+    uint64_t raw_rise_[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    double   reset_latency_ps_ = 0;
+    void     calibrate_reset_latency();
+    void     timed_reset_trigger(int channel, int frame, int row);
+    video::Recorder video_recorder_;
+    std::vector<std::pair<uint64_t, int>> video_channel_writes_;   // reply time, channel
+    std::vector<uint64_t> video_starts_;                           // VSYNC times
+    struct VideoArm { int channel, frame, count; };
+    std::vector<std::pair<uint64_t, uint64_t>> pair_reset_windows_;   // pixel side of the pair buffer
+    bool     last_pair_reset_ = false;
+    std::vector<VideoArm> video_arms_;
+    void     video_checks();
+    bool     repeated_fault(int channel, int frame) const;
 };
 
 // ===========================================================================
@@ -736,6 +797,9 @@ bool Bench::directive(const scn::Line &line)
     const std::string &kind = w[0];
     long a = 0, b = 0, c = 0;
     double d = 0;
+    int control = control_directive(line);
+    if (control != 0)
+        return control > 0;
     if (kind == "seed" && w.size() == 2 && number(1, a)) {
         seed_ = (uint32_t)a;
     } else if (kind == "frames" && w.size() == 2 && number(1, a) && a > 0) {
@@ -948,6 +1012,9 @@ void Bench::step()
     if (fit && !last_fit_ && now_ > 4 * US)
         fit_edge();
     watch_resets();
+    // after the reset watch, which closes a bus transaction cut by a reset
+    control_sample();
+    sdram_sample();
     if (txc != last_txc_)
         tx_sample(txc);
     last_pix_ = pix;
@@ -968,6 +1035,7 @@ void Bench::step()
     if (now_ >= next_poll_) {
         next_poll_ = now_ + 100 * NS;
         poll_resets();
+        run_scripts();
     }
 }
 
@@ -1039,6 +1107,9 @@ void Bench::watch_resets()
     // the one seen in the evaluation before.
     uint8_t raw = dut_->raw_reset;
     if (raw != last_raw_) {
+        for (int bit = 0; bit < 7; bit++)
+            if (((raw & ~last_raw_) >> bit) & 1)
+                control_reset(bit);
         reset_edges(raw, last_raw_);
         last_raw_ = raw;
     }
@@ -1062,6 +1133,10 @@ void Bench::watch_resets()
                 }
             }
             if (d == 0 && now_ > 10 * US) {
+                if (outstanding_ && current_.may_be_lost) {
+                    outstanding_ = false;
+                    results_.note("reply to '%s' lost in the system reset", current_.purpose.c_str());
+                }
                 register_epoch_++;
                 for (int ch = 0; ch < 2; ch++)
                     generation_[ch] = 0;
@@ -1497,7 +1572,7 @@ void Bench::reply_received(const std::vector<uint32_t> &p)
         if (side->second)
             results_.check(good, "reply to the request after the eth_rx reset has status %u", (p[2] >> 16) & 0xFF);
         else
-            results_.fail("the request in flight across the eth_rx reset was answered");
+            results_.fail("request 0x%04x, which must be dropped, was answered", side->first);
         results_.note("reply to side request 0x%04x at %.3f us", side->first, now_ / 1e6);
         side_requests_.erase(side);
         return;
@@ -1541,6 +1616,8 @@ void Bench::reply_received(const std::vector<uint32_t> &p)
             writes_[op.channel].push_back(entry);
             written_registers_[op.channel].insert((int)(op.address & 0xFF));
         }
+        if (op.write && op.address == 0x003C && status == 0)
+            video_channel_writes_.push_back({now_, (int)(op.value & 1)});
         if (op.write && op.address == 0x0010) {
             status_period_us_ = op.value;
             period_changes_.push_back(now_);
@@ -1611,6 +1688,8 @@ void Bench::pump_requests()
         }
     net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
     rx_frames_.push_back(net::udp_frame(from, to, ip_identification_++, payload));
+    if (current_.junk_behind)
+        rx_frames_.push_back(junk_frame(256));
     outstanding_ = true;
     sent_time_   = now_;
 }
@@ -1663,6 +1742,13 @@ void Bench::video_sample()
             results_.fail("video at %.3f us: %s", now_ / 1e6, text);
         }
     };
+    if (last_reset_[3])
+        video_recorder_.reset();
+    else
+        video_recorder_.sample(de, vs, (uint32_t)dut_->vid_red << 16 | (uint32_t)dut_->vid_green << 8 | dut_->vid_blue,
+                               now_);
+    if (vs && !vid_vs_ && !last_reset_[3])
+        video_starts_.push_back(now_);
     if (last_reset_[3]) {
         vid_synced_ = vid_line_synced_ = false;
         vid_de_ = de; vid_hs_ = hs; vid_vs_ = vs;
@@ -1791,6 +1877,8 @@ void Bench::trigger(int channel, int camera_frame, int row)
             results_.fail("%s:%d: directive not understood", scenario_.path.c_str(), line.number);
         }
     }
+    start_scripts(2, channel, camera_frame, row);
+    timed_reset_trigger(channel, camera_frame, row);
     for (const auto &rw : random_writes_)
         if (rw.first == channel && camera_frame >= rw.second && row >= 0) {
             // one write a frame, at a row drawn when the frame starts
@@ -2241,6 +2329,12 @@ void Bench::run_model_segment(int channel, int epoch, unsigned setup_tag, const 
             // registers up to the generation the frame took
             int generation = f->generation >= 0 ? f->generation
                            : f->datagrams ? f->detection.generation : -1;
+            // A frame whose processing a reset cut before its bank handover
+            // has no records to compare, and it ends its stretch.
+            if (generation < 0 && excused(*f)) {
+                list << "frame " << channel << " none 0\n";
+                continue;
+            }
             if (generation < 0) {
                 results_.fail("channel %d tag %u: no configuration generation seen", channel, tag);
                 generation = (int)(unwrapped & 0xFF);
@@ -2297,6 +2391,8 @@ void Bench::run_model_segment(int channel, int epoch, unsigned setup_tag, const 
             continue;
         }
         const Records &r = m->second;
+        if (f->good && f->camera >= 0 && f->generation < 0 && !f->datagrams && excused(*f))
+            continue;
         dut_trace << "frame " << channel << " " << tag << " " << (f->good ? 1 : 0) << "\n";
         results_.check(r.has_frame && r.good == (f->good && f->camera >= 0 ? 1 : 0),
                        "channel %d tag %u: frame record", channel, tag);
@@ -2494,8 +2590,14 @@ void Bench::compare_with_model()
                 bool with_pix = std::any_of(reset_windows_.begin(), reset_windows_.end(), [&](const Window &v) {
                     return (v.domain == 1 || v.domain == 0) && v.start <= w.end && v.end >= w.start;
                 });
+                // The pair buffer takes the frames whose sof it sees after
+                // its pixel side leaves reset, so the new chain starts there.
+                uint64_t release = w.end;
+                for (const auto &p : pair_reset_windows_)
+                    if (p.first <= w.end && p.second >= w.start)
+                        release = p.second;
                 if (!with_pix)
-                    splits.push_back(w.end);
+                    splits.push_back(release);
             }
             std::sort(splits.begin(), splits.end());
 
@@ -2553,7 +2655,8 @@ void Bench::finish_checks()
             for (const GeometryStep &g : geometry_steps_)
                 if (g.channel == ch && (g.width != variant_.width || g.height != variant_.height))
                     excused = true;
-            if (s.end_time + (uint64_t)frame_ps > now_)
+            if (s.end_time + (uint64_t)frame_ps > now_ || fast_frames_.count({ch, s.index})
+                || settling_frames_.count({ch, s.index}))
                 excused = true;
             if (matched.count(s.index)) {
                 kept++;
@@ -2831,10 +2934,45 @@ void Bench::finish_checks()
     for (auto &entry : parities)
         results_.check(entry.second.count(0) && entry.second.count(1),
                        "reset %s: met only one toggle parity", entry.first.c_str());
-    for (int ch = 0; ch < channels_; ch++)
-        results_.check(((dut_->pair_drops >> (16 * ch)) & 0xFFFF) == 0,
-                       "channel %d: pair buffer counted %u frames without a free bank", ch,
-                       (dut_->pair_drops >> (16 * ch)) & 0xFFFF);
+    // The pair buffer counts a frame that finds no free bank and a frame
+    // that the matcher began before a fit reset and ended after it. Only
+    // the second kind may occur, and such a frame reaches no fit. A frame
+    // handed over before the reset may lose its fit in the fitter, which
+    // the pair buffer does not count, and the count of the pixel side
+    // starts again at each fit reset, so it is at most the frames seen.
+    for (int ch = 0; ch < channels_; ch++) {
+        unsigned counted = (dut_->pair_drops >> (16 * ch)) & 0xFFFF, in_flight = 0, stray = 0;
+        std::string strays;
+        for (auto &entry : frames_dut_) {
+            const DutFrame &f = entry.second;
+            if (f.channel != ch || !f.ended || f.fits || f.eof_time + 2 * frame_ps > now_)
+                continue;
+            bool across = false, fitting = false;
+            for (const auto &w : pair_reset_windows_) {
+                uint64_t frame_end = f.eof_time + 1 * US;
+                if (f.sof_time <= w.second && frame_end >= w.first)
+                    across = true;
+                if (frame_end < w.first && frame_end + 2 * frame_ps >= w.first)
+                    fitting = true;
+            }
+            bool cut_by_pix = std::any_of(reset_windows_.begin(), reset_windows_.end(), [&](const Window &w) {
+                return (w.domain == 1 || w.domain == 0) && f.sof_time <= w.end && f.eof_time + 2 * US >= w.start;
+            });
+            if (cut_by_pix || (fitting && !across))
+                continue;
+            if (across) {
+                in_flight++;
+            } else {
+                stray++;
+                strays += " tag " + std::to_string(f.tag) + " (epoch " + std::to_string(f.epoch) + ", eof at "
+                        + std::to_string((long)(f.eof_time / 1000000)) + " us)";
+            }
+        }
+        results_.check(counted <= in_flight && stray == 0,
+                       "channel %d: pair buffer counted %u dropped frames; %u frames ended across a fit reset and "
+                       "%u others without a fit:%s",
+                       ch, counted, in_flight, stray, strays.c_str());
+    }
 
     // geometry changes
     for (size_t i = 0; i < geometry_steps_.size(); i++) {
@@ -2926,6 +3064,9 @@ void Bench::finish_checks()
 
     // SDRAM model
     results_.check(dut_->sdram_errors == 0, "SDRAM model reported %u violations", dut_->sdram_errors);
+    control_checks();
+    sdram_checks();
+    video_checks();
 
     // video
     results_.check(vid_lines_total_ > 0, "video: no line seen");
@@ -2968,6 +3109,8 @@ int Bench::run()
             camera_[ch]->add_fault(f);
         camera_[ch]->on_row = [this, ch](int f, int row) { trigger(ch, f, row); };
         camera_[ch]->on_fault = [this, ch](const cam::FaultSpec &spec) {
+            if (repeated_fault(ch, spec.frame))
+                return;
             FaultCheck check;
             check.channel = ch;
             check.spec    = spec;
@@ -3014,6 +3157,11 @@ int Bench::run()
     if (startup_errors_)
         results_.note("%d error lines during the power-up reset, not counted", startup_errors_);
 
+    start_scripts(0, 0, 0, 0);
+    if (!run_until([&] { return scripts_done() && host_idle(); }, now_ + 20 * MS, "boot scripts"))
+        return results_.finish();
+    calibrate_reset_latency();
+
     Request identify;
     identify.purpose = "identification";
     Operation id = read_op("id");
@@ -3056,6 +3204,9 @@ int Bench::run()
 
     // SDRAM initialization takes 200 us from the end of reset.
     run_until([&] { return now_ >= 260 * US; }, 300 * US, "SDRAM initialization");
+    start_scripts(1, 0, 0, 0);
+    if (!run_until([&] { return scripts_done() && host_idle(); }, now_ + 100 * MS, "start scripts"))
+        return results_.finish();
 
     for (int ch = 0; ch < 2; ch++) {
         if (idle_[ch])
@@ -3094,8 +3245,10 @@ int Bench::run()
                     all_in = false;
             }
         }
-        return (all_in || now_ >= drain_end) && host_idle();
+        return (all_in || now_ >= drain_end) && host_idle() && scripts_done();
     }, drain_end + 2 * MS, "drain");
+    if (video_recorder_.wanted)
+        run_until([&] { return video_recorder_.done(); }, now_ + 80 * MS, "video captures");
 
     finish_checks();
     compare_with_model();
@@ -3108,6 +3261,8 @@ int Bench::run()
                   name_, now_ / 1e9, wall, (unsigned long long)evals_);
     return results_.finish();
 }
+
+#include "tb_top_control.h"
 
 } // namespace
 

@@ -16,20 +16,20 @@ import sys
 
 REGIONS = [
     # name            variants  x0   y0   x1   y1   cell name prefixes
-    ("camera0",       "AB",      0,  14,  16,  50,  ["shell.camera[0].capture.", "shell.camera[0].sync_cam."]),
-    ("camera1",       "AB",      0,  42,  16,  80,  ["shell.camera[1].capture.", "shell.camera[1].sync_cam."]),
-    ("sdram",         "AB",    100,   6, 126,  90,  ["shell.write_port[", "shell.segment_port[",
+    ("camera0",       "AB",      0,  12,  18,  45,  ["shell.camera[0].capture.", "shell.camera[0].sync_cam."]),
+    ("camera1",       "AB",      0,  46,  18,  82,  ["shell.camera[1].capture.", "shell.camera[1].sync_cam."]),
+    ("sdram",         "AB",    104,  31, 126,  95,  ["shell.write_port[", "shell.segment_port[",
                                                      "shell.video_port.", "shell.arbiter.",
                                                      "shell.controller.", "shell.phy."]),
-    ("host",          "AB",     30,   0, 100,  26,  ["shell.registers.", "shell.receive.", "shell.transmit.",
+    ("host",          "AB",     19,   0,  66,  30,  ["shell.registers.", "shell.receive.", "shell.transmit.",
                                                      "shell.status.", "shell.events.", "shell.list[",
                                                      "shell.bus_request_stage.", "shell.bus_reply_stage.",
                                                      "shell.camera[0].health.", "shell.camera[1].health."]),
-    ("video",         "AB",     64,   0, 120,  26,  ["shell.video.", "shell.video_phy.", "shell.select.",
+    ("video",         "AB",     67,   0, 126,  30,  ["shell.video.", "shell.video_phy.", "shell.select.",
                                                      "shell.good_crossing."]),
-    ("core",          "A",       1,   9, 125,  94,  ["channel[0].core."]),
-    ("channel0",      "B",       1,   9, 125,  52,  ["channel[0].core."]),
-    ("channel1",      "B",       1,  53, 125,  94,  ["channel[1].core."]),
+    ("core",          "A",       0,   0, 126,  95,  ["channel[0].core."]),
+    ("channel0",      "B",       0,   0, 126,  52,  ["channel[0].core."]),
+    ("channel1",      "B",       0,  53, 126,  95,  ["channel[1].core."]),
 ]
 
 
@@ -46,14 +46,27 @@ def region_of(name, regions):
 
 
 # ---------------------------------------------------------------------------
-# Carry chains
+# Clusters
 # ---------------------------------------------------------------------------
-# The packer splits carry chains and names some of their cells after itself
-# ($nextpnr_CCU2C_...), and a chain placed as one macro cannot take two
-# regions. The cells joined by FCO to FCI are grouped, and every cell of a
-# group takes the region that most of its named cells have.
+# The packer places some cells as one macro: a carry chain joined by FCO to
+# FCI, a register with the LUT that feeds its DI in one slice, and a
+# distributed RAM with its write port. It names some of these cells after
+# itself ($nextpnr_CCU2C_...), and a macro whose cells take two regions can
+# never be placed, so the legaliser searches without end. The cells joined
+# by these ports are grouped, and every cell of a group takes the region
+# that most of its named cells have.
 
-def assign_regions(cells, carries, regions):
+def is_cluster_link(driver_port, user_port):
+    if driver_port == "FCO":
+        return user_port == "FCI"
+    if driver_port == "F":
+        return user_port == "DI"
+    if driver_port.startswith(("WDO", "WADO")):
+        return user_port.startswith(("WD", "WAD"))
+    return False
+
+
+def assign_regions(cells, links, regions):
     parent = {name: name for name in cells}
 
     def root(name):
@@ -62,7 +75,7 @@ def assign_regions(cells, carries, regions):
             name = parent[name]
         return name
 
-    for source, sink in carries:
+    for source, sink in links:
         parent[root(source)] = root(sink)
 
     votes = {}
@@ -98,18 +111,21 @@ def apply(context, variant):
         context.createRectangularRegion(name, x0, y0, x1, y1)
 
     cells = []
-    carries = []
+    links = []
     for name, cell in context.cells:
         if str(cell.type) in PLACEABLE:
             cells.append(name)
         for port_name, port in cell.ports:
-            if str(port_name) == "FCO" and port.net is not None:
-                for user in port.net.users:
-                    if str(user.port) == "FCI":
-                        carries.append((name, str(user.cell.name)))
+            if port.net is None or port.net.driver.cell is None:
+                continue
+            if str(port.net.driver.cell.name) != name or str(port.net.driver.port) != str(port_name):
+                continue
+            for user in port.net.users:
+                if is_cluster_link(str(port_name), str(user.port)):
+                    links.append((name, str(user.cell.name)))
 
     counts = {region[0]: 0 for region in regions}
-    for name, region in assign_regions(cells, carries, regions).items():
+    for name, region in assign_regions(cells, links, regions).items():
         context.constrainCellToRegion(name, region[0])
         counts[region[0]] += 1
 

@@ -47,16 +47,22 @@ def check(netlist_path, variant, out=sys.stdout):
         return 1
 
     cells = [name for name, cell in top["cells"].items() if cell.get("type") in floorplan.PLACEABLE]
-    drivers = {}
+    users = {}
     for name, cell in top["cells"].items():
-        for bit in cell.get("connections", {}).get("FCO", []):
-            drivers[bit] = name
-    carries = []
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port, "input") == "input":
+                for bit in bits:
+                    users.setdefault(bit, []).append((name, port))
+    links = []
     for name, cell in top["cells"].items():
-        for bit in cell.get("connections", {}).get("FCI", []):
-            if bit in drivers:
-                carries.append((drivers[bit], name))
-    assigned = floorplan.assign_regions(cells, carries, regions)
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) != "output":
+                continue
+            for bit in bits:
+                for user, user_port in users.get(bit, []):
+                    if floorplan.is_cluster_link(port, user_port):
+                        links.append((name, user))
+    assigned = floorplan.assign_regions(cells, links, regions)
 
     inside = {region[0]: 0 for region in regions}
     outside = {region[0]: [] for region in regions}
@@ -106,7 +112,8 @@ def case_netlist(variant, move=None, unplace=None, drop=None, carry=None):
             continue
         x, y = (x1 + 1, y1) if name == move else (x0, y0)
         attributes = {} if name == unplace else {"NEXTPNR_BEL": "X%d/Y%d/SLICEA" % (x, y)}
-        cells[prefixes[0] + "cell_q"] = {"type": "TRELLIS_COMB", "attributes": attributes, "connections": {}}
+        cells[prefixes[0] + "cell_q"] = {"type": "TRELLIS_COMB", "attributes": attributes,
+                                         "port_directions": {"FCI": "input"}, "connections": {}}
 
     # packer-named carry cell chained into the first region's cell
     if carry is not None:
@@ -114,6 +121,7 @@ def case_netlist(variant, move=None, unplace=None, drop=None, carry=None):
         x, y = (x0, y0) if carry == "inside" else (x1 + 1, y1)
         cells["$nextpnr_CCU2C_1$CCU2_COMB0"] = {"type": "TRELLIS_COMB",
                                                 "attributes": {"NEXTPNR_BEL": "X%d/Y%d/SLICEA" % (x, y)},
+                                                "port_directions": {"FCO": "output"},
                                                 "connections": {"FCO": [900]}}
         cells[prefixes[0] + "cell_q"]["connections"]["FCI"] = [900]
     return {"modules": {"mtd_top": {"attributes": {"top": "1"}, "cells": cells}}}

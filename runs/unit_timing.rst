@@ -101,11 +101,62 @@ failed on the full device. With the request registered, the worst path runs
 from the request address through the write decode to a register enable,
 with five LUT levels and 5.2 ns of routing.
 
-5 What Failed or Went Unchecked
+5 Third Pass
+============
+
+The units changed in this pass were timed alone again with the method of
+section 1, two seeds each. The detailed records hold the causes, the path
+lines and the commands: the camera side in the camera stream record, the
+system-clock ports in the system path record, video out in the video timing
+record, the segmenter in the segmenter area record and the Ethernet host
+port in the host port size record. The figures are collected below. The
+fitter and pair buffer figures are from commit e8593a0 of the fitter work,
+the register file, I2C and MDIO figures from commit acf2a42.
+
+=========================  =======  ============  ===================  ===================  ===========
+Unit                       Clock    Target (MHz)  Before (MHz)         After (MHz)          Logic cells
+=========================  =======  ============  ===================  ===================  ===========
+Fitter, A (K = 8)          fit      92.6          106.97, 95.41        100.65, 103.38       7,015
+Fitter, B (K = 3)          fit      92.6          105.92, 108.45       97.55, 101.88        5,014
+Pair buffer, A             fit      92.6          233, 201             191.50, 231.32       599
+Pair buffer, A             pix      119           189, 219             200.88, 199.28
+Pair buffer, B             fit      92.6          -                    221.58, 218.20       562
+Pair buffer, B             pix      119           -                    202.35, 206.61
+Register file              sys      166           148.52, 148.10       189.54, 211.28       1,438
+I2C master                 sys      166           -                    205.68, 192.94       about 90
+MDIO master                sys      166           -                    260.08, 239.06       97
+Ethernet receiver          sys      166           173.88, 163.69       180.86, 174.95       1,170
+Ethernet receiver          eth_rx   166           215.05, 198.53       202.92, 203.92
+Ethernet transmitter       sys      166           167.20, 167.25       178.83, 179.34       1,240
+Detection list port        sys      166           162.58, 151.70       171.85, 182.92       367
+Detection list port        pix      119           178.73, 187.51       194.89, 192.34
+Status builder             sys      166           190.33, 191.72       182.32, 185.22       405
+SDRAM write port           sys      166           174.40, 155.67       192.57, 199.08       429
+SDRAM read port            sys      166           170.21, 179.12       198.37, 190.19       309
+SDRAM arbiter              sys      166           264.97, 258.80       259.54, 245.58       170
+Segmenter front end, A     pix      119           137.9, 136.3         123.44, 133.69       5,191
+Segmenter front end, B     pix      119           136.2, 137.2         128.06, 137.01       5,164
+Video out                  vid      99            100.3                132.87, 133.23       1,484
+Video out                  sys      166           -                    189.79, 182.45
+Frame writer               pix      119           159.9, 161.6         146.4, 138.7         345
+Camera capture             cam      99            163.6, 145.2         133.3, 140.8         803
+Camera capture             pix      119           179.5, 158.5         154.8, 162.1
+Camera capture             sys      166           250.9, 221.6         238.4, 256.8
+Camera health              sys      166           212.0, 217.5         204.7, 207.8         485
+=========================  =======  ============  ===================  ===================  ===========
+
+Every unit now meets its target on both seeds. The register file and the
+detection list port, which missed 166 MHz in the second pass, meet it. The
+fitter of variant B runs with three scoring lanes instead of four and its
+solver divides through one serial divider, so its margin fell from about 14
+to 5 percent. The pair buffer was placed with the heap placer, because the
+static placer did not converge on it alone.
+
+6 What Failed or Went Unchecked
 ================================
 
-The detection list port misses 166 MHz on the system clock on both seeds.
-The fitter of variant A meets its target on seed 2 with only 3 percent to
+In the second pass the detection list port missed 166 MHz on the system
+clock on both seeds. The fitter of variant A meets its target on seed 2 with only 3 percent to
 spare, on the path from a lane register through a multiplier to the product
 register, because Yosys does not pack these registers into the multiplier.
 The static placer did not finish the pair buffer, whose dual-clock block RAM

@@ -56,7 +56,7 @@ tb-segmenter:
 tb-segmenter-fault:
 	$(MAKE) -f tb/segmenter/segmenter.mk fault
 
-.PHONY: tb-top tb-top-full tb-top-fault
+.PHONY: tb-top tb-top-full tb-top-fault tb-top-long
 
 tb-top:
 	$(MAKE) -f tb/top/top.mk $(if $(filter 1,$(FULL)),top-full,top-ci)
@@ -66,6 +66,9 @@ tb-top-full:
 
 tb-top-fault:
 	$(MAKE) -f tb/top/top.mk top-fault
+
+tb-top-long:
+	$(MAKE) -f tb/top/top.mk top-long
 
 .PHONY: tb-sdram tb-sdram-fault tb-camera tb-camera-fault tb-regbus tb-regbus-fault tb-ethernet tb-ethernet-fault
 

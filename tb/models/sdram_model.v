@@ -85,6 +85,14 @@ module sdram_model #(
 
     integer     error_count;
     integer     edge_count;
+
+    // traffic counters
+    integer     activate_count;
+    integer     read_count;
+    integer     write_count;
+    integer     refresh_total;
+    integer     read_beat_count;
+    integer     write_beat_count;
     realtime    now;
     realtime    last_rise;
     realtime    last_fall;
@@ -251,6 +259,12 @@ module sdram_model #(
     initial begin
         error_count        = 0;
         edge_count         = 0;
+        activate_count     = 0;
+        read_count         = 0;
+        write_count        = 0;
+        refresh_total      = 0;
+        read_beat_count    = 0;
+        write_beat_count   = 0;
         now                = 0.0;
         last_rise          = -1.0;
         last_fall          = -1.0;
@@ -428,6 +442,7 @@ module sdram_model #(
                         bank_activate_time[ba] = now;
                         bank_ras_reported[ba]  = 1'b0;
                         last_activate_time     = now;
+                        activate_count         = activate_count + 1;
                     end
                 end
 
@@ -451,6 +466,10 @@ module sdram_model #(
                         burst_start  = addr[8:0];
                         burst_index  = 0;
                         burst_total  = (cmd == CMD_WRITE && write_single) ? 1 : burst_length;
+                        if (cmd == CMD_WRITE)
+                            write_count = write_count + 1;
+                        else
+                            read_count = read_count + 1;
                     end
                 end
 
@@ -490,6 +509,7 @@ module sdram_model #(
                     row_refresh_time[refresh_row] = now;
                     refresh_row                   = (refresh_row + 1) % REFRESH_ROWS;
                     refresh_count                 = refresh_count + 1;
+                    refresh_total                 = refresh_total + 1;
                     retention_reported            = 1'b0;
                 end
 
@@ -544,8 +564,9 @@ module sdram_model #(
             location   = cell_address(burst_bank, bank_row[burst_bank], column);
 
             if (burst_write) begin
-                write_beat      = 1'b1;
-                last_write_beat = edge_count;
+                write_beat       = 1'b1;
+                last_write_beat  = edge_count;
+                write_beat_count = write_beat_count + 1;
                 bank_write_edge[burst_bank] = edge_count;
                 if (last_output_edge >= edge_count - 1)
                     violation("write data while read data is on DQ, no turnaround cycle");
@@ -560,6 +581,7 @@ module sdram_model #(
                 if (dq_early !== dq)
                     violation("setup violation on write data");
             end else begin
+                read_beat_count = read_beat_count + 1;
                 pipe_valid[(edge_count + cas_latency) % 8] = 1'b1;
                 pipe_value[(edge_count + cas_latency) % 8] = memory[location];
             end

@@ -24,6 +24,7 @@
 #include "tb_top_camera.h"
 #include "tb_top_net.h"
 #include "tb_top_scenario.h"
+#include "tb_top_stats.h"
 
 extern "C" {
 #include "pgm.h"
@@ -514,6 +515,7 @@ private:
 
     // end of run
     void finish_checks();
+    void statistics();
     void compare_with_model();
     void run_model_segment(int channel, int epoch, unsigned setup_tag, const std::vector<unsigned> &tags);
     bool excused(const DutFrame &f) const;
@@ -549,6 +551,7 @@ private:
     std::vector<cam::FaultSpec> faults_[2];
     bool          check_pan_[2] = {false, false};
     bool          expect_backpressure_ = false;
+    bool          statistics_ = false;
     bool          random_init_ = false;
     std::vector<std::pair<int, int>> random_writes_;   // channel, first frame
     int           random_per_frame_ = 1;
@@ -779,6 +782,8 @@ bool Bench::directive(const scn::Line &line)
         random_init_ = true;
     } else if (kind == "expect_backpressure" && w.size() == 1) {
         expect_backpressure_ = true;
+    } else if (kind == "statistics" && w.size() == 1) {
+        statistics_ = true;
     } else if (kind == "random_writes" && w.size() == 4 && number(1, a) && channel_ok(a) && number(2, b)
                && number(3, c) && c > 0) {
         random_writes_.push_back({(int)a, (int)b});
@@ -966,6 +971,7 @@ void Bench::step()
     if (now_ >= next_poll_) {
         next_poll_ = now_ + 100 * NS;
         poll_resets();
+        stats::progress(now_);
     }
 }
 
@@ -2574,6 +2580,8 @@ void Bench::finish_checks()
     if (count)
         results_.note("latency from last pixel to last datagram bit: mean %.3f ms, worst %.3f ms over %d frames",
                       sum / count, worst, count);
+    if (statistics_)
+        statistics();
 
     // The datagram time is the frame's end on the design's microsecond
     // count, which the status datagram before it ties to simulated time.
@@ -2921,6 +2929,64 @@ void Bench::finish_checks()
 }
 
 // ===========================================================================
+// Statistics of the full-size runs
+// ===========================================================================
+
+void Bench::statistics()
+{
+    stats::Report report(results_, channels_, frame_period_ps());
+    report.fifos();
+    report.video();
+    report.fetches();
+
+    // lists, and the first camera frame whose list has the longest chain
+    std::vector<stats::ListTiming> lists;
+    int longest = 0, first_longest = -1;
+    for (auto &entry : frames_dut_) {
+        const DutFrame &f = entry.second;
+        if (f.camera < 0 || f.datagrams != 1)
+            continue;
+        stats::ListTiming l;
+        l.channel    = f.channel;
+        l.tag        = f.tag;
+        l.camera     = f.camera;
+        l.hypotheses = f.config.empty() ? -1 : (int)get_field(f.config.data(), layout_.field("CFG_FIT_HYPOTHESES"));
+        l.distance   = f.detection.distance;
+        l.count      = f.detection.count;
+        l.last_pixel = camera_[f.channel]->sent()[f.camera].last_pixel;
+        l.eof        = f.eof_time;
+        l.handed     = f.handed_time;
+        l.fit        = f.fit_time;
+        l.sent       = f.detection.end;
+        lists.push_back(l);
+        if (f.channel == 0 && (l.distance > longest || (l.distance == longest && f.camera < first_longest))) {
+            longest       = l.distance;
+            first_longest = f.camera;
+        }
+    }
+    report.lists(lists);
+
+    // SDRAM traffic over camera 0's frame periods, and the steady state from
+    // the frame after the first list at the longest chain to the last frame
+    std::vector<uint64_t> starts;
+    for (const cam::SentFrame &s : camera_[0]->sent())
+        if (s.started)
+            starts.push_back(s.vsync_time);
+    stats::Window steady;
+    const auto &sent = camera_[0]->sent();
+    if (first_longest >= 0 && first_longest + 1 < (int)sent.size() && sent.back().started) {
+        steady.start = sent[first_longest + 1].vsync_time;
+        steady.end   = sent.back().vsync_time;
+    }
+    results_.check(steady.end > steady.start, "statistics: no steady window after camera frame %d (k_e %d)",
+                   first_longest, longest);
+    results_.note("steady window from camera frame %d, the first after the first list at k_e %d", first_longest + 1,
+                  longest);
+    report.traffic(steady, starts);
+    report.speed();
+}
+
+// ===========================================================================
 // Run
 // ===========================================================================
 
@@ -3042,6 +3108,9 @@ int Bench::run()
     }
     if (!run_until([&] { return host_idle(); }, 2 * MS, "configuration replies"))
         return results_.finish();
+
+    if (statistics_)
+        stats::configure(variant_.width, variant_.height, frame_period_ps());
 
     // SDRAM initialization takes 200 us from the end of reset.
     run_until([&] { return now_ >= 260 * US; }, 300 * US, "SDRAM initialization");

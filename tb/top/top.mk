@@ -5,6 +5,7 @@
 #   make -f tb/tb.mk tb-top          small variants S and T, for CI
 #   make -f tb/tb.mk tb-top-full     variants A and B at full size
 #   make -f tb/tb.mk tb-top-fault    one planted RTL fault, which must fail
+#   make -f tb/tb.mk tb-top-long     full-length runs of A and B with statistics
 # TOP_SCENARIOS_S=... or TOP_SCENARIOS_T=... runs a subset.
 
 TOP_ROOT    := $(abspath .)
@@ -61,6 +62,7 @@ $(TOP_LIB_DIR)/%.o: model/%.c $(wildcard model/*.h)
 TOP_RTL_FILES = $(sort $(wildcard $(TOP_RTL)/*.v))
 TOP_TB_FILES  = $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top.cpp $(TOP_SOURCES)/tb_top_camera.h \
                 $(TOP_SOURCES)/tb_top_net.h $(TOP_SOURCES)/tb_top_scenario.h \
+                $(TOP_SOURCES)/tb_top_probes.sv $(TOP_SOURCES)/tb_top_stats.h \
                 $(TOP_ROOT)/tb/core_common/core_tb.h
 
 top_channels_S :=
@@ -89,7 +91,8 @@ $(TOP_BUILD)/$(1)/Vtb_top: $$(TOP_RTL_FILES) $$(TOP_TB_FILES) $(TOP_ROOT)/tb/mod
 	             -I$(TOP_SOURCES)" \
 	    -LDFLAGS "-lm -lpthread" \
 	    $(TOP_ROOT)/tb/lint_waivers.vlt $(TOP_ROOT)/tb/models/ecp5_sim.v $(TOP_ROOT)/tb/models/sdram_model.v \
-	    $$(TOP_RTL_FILES) $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top.cpp $$(TOP_LIB_OBJ) \
+	    $$(TOP_RTL_FILES) $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top_probes.sv $(TOP_SOURCES)/tb_top.cpp \
+	    $$(TOP_LIB_OBJ) \
 	    > $(TOP_BUILD)/$(1)/verilator.log 2>&1 \
 	    || { grep -A3 '%Error' $(TOP_BUILD)/$(1)/verilator.log | head -40; exit 1; }
 
@@ -108,7 +111,7 @@ endef
 
 $(foreach v,S T A B,$(eval $(call top_variant,$(v))))
 
-.PHONY: top-ci top-full top-fault $(foreach v,S T A B,top-build-$(v) top-run-$(v))
+.PHONY: top-ci top-full top-fault top-long $(foreach v,S T A B,top-build-$(v) top-run-$(v))
 
 # Both variants run and print their summaries even when the first fails;
 # under make -j the scenarios of each variant run side by side.
@@ -132,3 +135,28 @@ top-fault:
 	    --replace "{1'b0, pixel_value} >= {1'b0, warped}" \
 	    -- $(MAKE) --no-print-directory -f tb/top/top.mk TOP_RTL_DIR=$(TOP_BUILD)/fault/rtl \
 	       TOP_BUILD=$(TOP_BUILD)/fault TOP_SCENARIOS_S=basic_drift top-run-S
+
+# ===========================================================================
+# Full-length runs with statistics, outside CI
+# ===========================================================================
+# The three runs go side by side under make -j3, about an hour of wall time
+# each. The summary fails on any miss and on any statistic that is absent.
+
+TOP_LONG_A ?= full_a12
+TOP_LONG_B ?= full_b12 full_b_camera_stop
+TOP_LONG   := $(foreach s,$(TOP_LONG_A),A:$(s)) $(foreach s,$(TOP_LONG_B),B:$(s))
+
+$(foreach s,$(filter-out $(TOP_SCENARIOS_A),$(TOP_LONG_A)),$(eval $(call top_scenario,A,$(s))))
+$(foreach s,$(filter-out $(TOP_SCENARIOS_B),$(TOP_LONG_B)),$(eval $(call top_scenario,B,$(s))))
+
+.PHONY: top-long-runs
+
+top-long-runs: $(foreach r,$(TOP_LONG),top-scenario-$(subst :,-,$(r)))
+
+top-long:
+	@$(MAKE) --no-print-directory -f tb/top/top.mk top-build-A top-build-B
+	@$(MAKE) --no-print-directory -f tb/top/top.mk -j3 top-long-runs
+	@mkdir -p $(TOP_BUILD)/long
+	@python3 $(TOP_SOURCES)/long_summary.py $(TOP_BUILD)/long/summary.txt \
+	    "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb tests || echo ' with local changes')" \
+	    $(foreach r,$(TOP_LONG),$(word 1,$(subst :, ,$(r))):$(word 2,$(subst :, ,$(r))):$(TOP_BUILD)/$(word 1,$(subst :, ,$(r)))/$(word 2,$(subst :, ,$(r))).log:$(TOP_BUILD)/$(word 1,$(subst :, ,$(r)))/results/$(word 2,$(subst :, ,$(r))).txt)

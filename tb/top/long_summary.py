@@ -22,7 +22,7 @@ import sys
 EXPECTED = {
     "full_a12": {"channels": [0], "hypotheses": [1024, 4096], "chain": [0], "faults": []},
     "full_b12": {"channels": [0, 1], "hypotheses": [1024, 4096], "chain": [0, 1], "faults": []},
-    "full_b_camera_stop": {"channels": [0, 1], "hypotheses": [1024], "chain": [0],
+    "full_b_camera_stop": {"channels": [0, 1], "hypotheses": [1024], "chain": [0, 1],
                            "faults": [(1, "clock_stop"), (1, "short_frame")]},
 }
 

@@ -42,6 +42,8 @@ The closing lines of the runs are these::
 
     PASS full_a12: 478 passed, 0 failed (exit 0, 3094 s)
     PASS full_b12: 773 passed, 0 failed (exit 0, 4397 s)
+    PASS full_b_camera_stop: 608 passed, 0 failed (exit 0, 3210 s)
+    3 runs, 0 with misses
 
 2 Latency
 =========
@@ -139,22 +141,25 @@ scouts' fetch FIFOs of the segmenter stop their writers with a room flag.
 5 Camera Loss in Variant B
 ==========================
 
-The camera-stop scenario of 14 frames (eec2c54) passed with 540 checks, and
-both losses were flagged within two frames. The lines of that run are
-these::
+Both losses of camera 1 were flagged within two frames, in the first status
+datagram after each, by the line time-out. The lines of the 16-frame run
+(a8ee979) are these::
 
     channel 1: clock_stop at 117374.303 us flagged in status 4 (reason 1, causes 0x02) after 72.661 us
     channel 1: short_frame at 285784.297 us flagged in status 11 (reason 1, causes 0x02) after 45.459 us
-    channel 0: 14 whole camera frames, 14 kept as good frames
-    channel 1: 11 whole camera frames, 11 kept as good frames
+    channel 0: 16 whole camera frames, 16 kept as good frames
+    channel 1: 13 whole camera frames, 13 kept as good frames
 
 Camera 1 resumed on the next whole frame after each loss without a register
-write, and its chain started again from k_e = 0. Camera 0 kept all its lists
-(worst latency 17.72 ms), and video out showed every frame without an
-underflow. The summary failed this run, because camera 1 had only 11 whole
-frames and its chain reached only k_e = 2 after the short frame. The
-scenario was lengthened to 16 frames, so that camera 1 has 13 whole frames
-and regains k_e = 3.
+write. Its chain started again from k_e = 0 at camera frames 5 and 9 and was
+back at k_e = 3 at frame 15. Camera 0 kept all 16 lists (worst latency
+17.72 ms), camera 1's 13 lists stayed within 16.59 ms, and video out showed
+every frame after the first good one without an underflow.
+
+The first run of this scenario (eec2c54, 14 frames) passed its 540 checks,
+but the summary failed it, because camera 1 then had only 11 whole frames
+and reached only k_e = 2 after the short frame. The scenario was lengthened
+to 16 frames for that reason.
 
 6 Simulation Rate
 =================
@@ -169,10 +174,12 @@ Scenario                Seconds a frame     Wall time
 full_a12                146.9               51.6 min
 full_b12                211.4               73.3 min
 full_b_camera_stop      225.7 (14 frames)   54.4 min
+full_b_camera_stop      196.6 (16 frames)   53.5 min, alone
 ======================  ==================  ==================
 
-The whole target took 76.2 minutes. Variant A alone, on an idle machine, ran
-at 122 s a frame without segmentation.
+The whole target took 76.2 minutes with the 14-frame camera-stop run.
+Variant A alone, on an idle machine, ran at 122 s a frame without
+segmentation.
 
 7 Notes
 =======

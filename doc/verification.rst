@@ -424,7 +424,7 @@ In S the I2C port of camera 1 is used with its camera clock stopped. The
 scenarios fault_bad_run and video_picture simulate a whole
 1080p30 video frame, and registers_all and fault_quick_start run long in T
 because of its long vertical blanking. These take more than two minutes
-each, so they run with ``make -f tb/top/top.mk top-long`` and not in CI.
+each, so they run with ``make -f tb/tb.mk tb-top-slow`` and not in CI.
 
 3 Hold Check
 ============

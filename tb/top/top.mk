@@ -5,6 +5,7 @@
 #   make -f tb/tb.mk tb-top          small variants S and T, for CI
 #   make -f tb/tb.mk tb-top-full     variants A and B at full size
 #   make -f tb/tb.mk tb-top-fault    one planted RTL fault, which must fail
+#   make -f tb/tb.mk tb-top-long     full-length runs of A and B with statistics
 # TOP_SCENARIOS_S=... or TOP_SCENARIOS_T=... runs a subset.
 
 TOP_ROOT    := $(abspath .)
@@ -26,13 +27,13 @@ TOP_SCENARIOS_A ?= full_pan
 TOP_SCENARIOS_B ?= full_pan
 
 # Control buses, the register map and the faults of the known-issues list.
-# The long lists hold scenarios that take more than two minutes each, most
+# The slow lists hold scenarios that take more than two minutes each, most
 # of them because they simulate a whole 1080p30 video frame; make -f
-# tb/top/top.mk top-long runs them.
+# tb/tb.mk tb-top-slow runs them.
 TOP_SCENARIOS_S += i2c_control mdio_control registers_all fault_quick_start fault_fast_clock fault_pix_burst
 TOP_SCENARIOS_T += i2c_control
-TOP_LONG_S      ?= fault_bad_run video_picture
-TOP_LONG_T      ?= registers_all fault_quick_start video_picture
+TOP_SLOW_S      ?= fault_bad_run video_picture
+TOP_SLOW_T      ?= registers_all fault_quick_start video_picture
 
 # ===========================================================================
 # Model, generator and model library, built in this folder
@@ -73,6 +74,7 @@ $(TOP_LIB_DIR)/%.o: model/%.c $(wildcard model/*.h)
 
 TOP_RTL_FILES = $(sort $(wildcard $(TOP_RTL)/*.v))
 TOP_TB_FILES  = $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top.cpp $(wildcard $(TOP_SOURCES)/*.h) \
+                $(TOP_SOURCES)/tb_top_probes.sv \
                 $(TOP_ROOT)/tb/core_common/core_tb.h
 
 top_channels_S :=
@@ -101,7 +103,8 @@ $(TOP_BUILD)/$(1)/Vtb_top: $$(TOP_RTL_FILES) $$(TOP_TB_FILES) $(TOP_ROOT)/tb/mod
 	             -I$(TOP_SOURCES)" \
 	    -LDFLAGS "-lm -lpthread" \
 	    $(TOP_ROOT)/tb/lint_waivers.vlt $(TOP_ROOT)/tb/models/ecp5_sim.v $(TOP_ROOT)/tb/models/sdram_model.v \
-	    $$(TOP_RTL_FILES) $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top.cpp $$(TOP_LIB_OBJ) \
+	    $$(TOP_RTL_FILES) $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top_probes.sv $(TOP_SOURCES)/tb_top.cpp \
+	    $$(TOP_LIB_OBJ) \
 	    > $(TOP_BUILD)/$(1)/verilator.log 2>&1 \
 	    || { grep -A3 '%Error' $(TOP_BUILD)/$(1)/verilator.log | head -40; exit 1; }
 
@@ -115,22 +118,22 @@ top-run-$(1): $(foreach s,$(TOP_SCENARIOS_$(1)),top-scenario-$(1)-$(s))
 	@echo "=== tb-top variant $(1)"; cat $(TOP_BUILD)/$(1)/summary.txt
 	@! grep -v '^PASS' $(TOP_BUILD)/$(1)/summary.txt > /dev/null
 
-top-long-run-$(1): $(foreach s,$(TOP_LONG_$(1)),top-scenario-$(1)-$(s))
-	@cat $(foreach s,$(TOP_LONG_$(1)),$(TOP_BUILD)/$(1)/results/$(s).txt) > $(TOP_BUILD)/$(1)/summary_long.txt
-	@echo "=== tb-top long scenarios, variant $(1)"; cat $(TOP_BUILD)/$(1)/summary_long.txt
-	@! grep -v '^PASS' $(TOP_BUILD)/$(1)/summary_long.txt > /dev/null
+top-slow-run-$(1): $(foreach s,$(TOP_SLOW_$(1)),top-scenario-$(1)-$(s))
+	@cat $(foreach s,$(TOP_SLOW_$(1)),$(TOP_BUILD)/$(1)/results/$(s).txt) > $(TOP_BUILD)/$(1)/summary_slow.txt
+	@echo "=== tb-top slow scenarios, variant $(1)"; cat $(TOP_BUILD)/$(1)/summary_slow.txt
+	@! grep -v '^PASS' $(TOP_BUILD)/$(1)/summary_slow.txt > /dev/null
 
-$(foreach s,$(sort $(TOP_SCENARIOS_$(1)) $(TOP_LONG_$(1))),$(eval $(call top_scenario,$(1),$(s))))
+$(foreach s,$(sort $(TOP_SCENARIOS_$(1)) $(TOP_SLOW_$(1))),$(eval $(call top_scenario,$(1),$(s))))
 endef
 
 $(foreach v,S T A B,$(eval $(call top_variant,$(v))))
 
-.PHONY: top-ci top-full top-long top-fault $(foreach v,S T A B,top-build-$(v) top-run-$(v) top-long-run-$(v))
+.PHONY: top-ci top-full top-long top-slow top-fault $(foreach v,S T A B,top-build-$(v) top-run-$(v) top-slow-run-$(v))
 
-top-long:
+top-slow:
 	@status=0; \
 	 for v in S T; do \
-	     $(MAKE) --no-print-directory -f tb/top/top.mk top-long-run-$$v || status=1; \
+	     $(MAKE) --no-print-directory -f tb/top/top.mk top-slow-run-$$v || status=1; \
 	 done; exit $$status
 
 # Both variants run and print their summaries even when the first fails;
@@ -155,3 +158,28 @@ top-fault:
 	    --replace "{1'b0, pixel_value} >= {1'b0, warped}" \
 	    -- $(MAKE) --no-print-directory -f tb/top/top.mk TOP_RTL_DIR=$(TOP_BUILD)/fault/rtl \
 	       TOP_BUILD=$(TOP_BUILD)/fault TOP_SCENARIOS_S=basic_drift top-run-S
+
+# ===========================================================================
+# Full-length runs with statistics, outside CI
+# ===========================================================================
+# The three runs go side by side under make -j3, about an hour of wall time
+# each. The summary fails on any miss and on any statistic that is absent.
+
+TOP_LONG_A ?= full_a12
+TOP_LONG_B ?= full_b12 full_b_camera_stop
+TOP_LONG   := $(foreach s,$(TOP_LONG_A),A:$(s)) $(foreach s,$(TOP_LONG_B),B:$(s))
+
+$(foreach s,$(filter-out $(TOP_SCENARIOS_A),$(TOP_LONG_A)),$(eval $(call top_scenario,A,$(s))))
+$(foreach s,$(filter-out $(TOP_SCENARIOS_B),$(TOP_LONG_B)),$(eval $(call top_scenario,B,$(s))))
+
+.PHONY: top-long-runs
+
+top-long-runs: $(foreach r,$(TOP_LONG),top-scenario-$(subst :,-,$(r)))
+
+top-long:
+	@$(MAKE) --no-print-directory -f tb/top/top.mk top-build-A top-build-B
+	@$(MAKE) --no-print-directory -f tb/top/top.mk -j3 top-long-runs
+	@mkdir -p $(TOP_BUILD)/long
+	@python3 $(TOP_SOURCES)/long_summary.py $(TOP_BUILD)/long/summary.txt \
+	    "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb tests || echo ' with local changes')" \
+	    $(foreach r,$(TOP_LONG),$(word 1,$(subst :, ,$(r))):$(word 2,$(subst :, ,$(r))):$(TOP_BUILD)/$(word 1,$(subst :, ,$(r)))/$(word 2,$(subst :, ,$(r))).log:$(TOP_BUILD)/$(word 1,$(subst :, ,$(r)))/results/$(word 2,$(subst :, ,$(r))).txt)

@@ -601,8 +601,10 @@ words have been pulled, the port clears both of its FIFOs and adds the number
 of discarded bursts to its count, a 16-bit counter per channel that wraps at
 2^16 and is read as ``bursts_discarded``. After each pixel reset the count
 therefore rises by the number of bursts with a word taken before the reset,
-less those of them that reached the SDRAM. The port takes no word and no
-request from the start of the reset until the clear is over.
+less those of them that reached the SDRAM. Bursts that the frame writer
+still holds in its own buffer have not reached the port and are not counted.
+The port takes no word and no request from the start of the reset until the
+clear is over.
 
 A reset of the system domain initializes the SDRAM again, so a burst in
 flight can be cut and no burst granted before the reset reaches the SDRAM.

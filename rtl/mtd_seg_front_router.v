@@ -160,8 +160,11 @@ module mtd_seg_front_router (
     end
 
 `ifndef SYNTHESIS
+    // The read data delay of the channel clears its valid bits at the first
+    // clock of a reset, while the router clears at once. A word in that
+    // clock meets the router in reset and is dropped, so it is not checked.
     always @(posedge clk)
-        if (read_data_valid && !kinds_valid)
+        if (!reset && read_data_valid && !kinds_valid)
             $display("ERROR %m: read data with no request outstanding at %0t", $time);
 `endif
 endmodule

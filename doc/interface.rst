@@ -251,8 +251,9 @@ Offset   Name                   Access  Reset       Description
 0x2C     i2c_data               RW      0           bits 7:0 byte to write, or the byte read
 0x30     i2c_status             RO      0           bit 0 busy, bit 1 no acknowledge, bit 2
                                                     aborted by a reset
-0x34     bursts_discarded       RO      0           SDRAM write bursts of the camera writer
-                                                    discarded whole at a reset, wraps at 2^16
+0x34     bursts_discarded       RO      0           SDRAM write bursts of which the write port
+                                                    had taken a word, discarded whole at a
+                                                    pixel reset, wraps at 2^16
 0x38     lines_ignored          RO      0           lines after the last line of a good frame
                                                     and before the next VSYNC, wraps at 2^16
 0x3C     frames_unfitted        RO      0           frames whose pairs found no free pair bank

@@ -16,20 +16,20 @@ import sys
 
 REGIONS = [
     # name            variants  x0   y0   x1   y1   cell name prefixes
-    ("camera0",       "AB",      0,  12,  18,  45,  ["shell.camera[0].capture.", "shell.camera[0].sync_cam."]),
-    ("camera1",       "AB",      0,  46,  18,  82,  ["shell.camera[1].capture.", "shell.camera[1].sync_cam."]),
-    ("sdram",         "AB",    104,  31, 126,  95,  ["shell.write_port[", "shell.segment_port[",
+    ("camera0",       "AB",      0,   0,  30,  50,  ["shell.camera[0].capture.", "shell.camera[0].sync_cam."]),
+    ("camera1",       "AB",      0,  40,  30,  95,  ["shell.camera[1].capture.", "shell.camera[1].sync_cam."]),
+    ("sdram",         "AB",     90,   0, 126,  95,  ["shell.write_port[", "shell.segment_port[",
                                                      "shell.video_port.", "shell.arbiter.",
                                                      "shell.controller.", "shell.phy."]),
-    ("host",          "AB",     19,   0,  66,  30,  ["shell.registers.", "shell.receive.", "shell.transmit.",
+    ("host",          "AB",      0,   0,  90,  40,  ["shell.registers.", "shell.receive.", "shell.transmit.",
                                                      "shell.status.", "shell.events.", "shell.list[",
                                                      "shell.bus_request_stage.", "shell.bus_reply_stage.",
                                                      "shell.camera[0].health.", "shell.camera[1].health."]),
-    ("video",         "AB",     67,   0, 126,  30,  ["shell.video.", "shell.video_phy.", "shell.select.",
+    ("video",         "AB",     40,   0, 126,  40,  ["shell.video.", "shell.video_phy.", "shell.select.",
                                                      "shell.good_crossing."]),
     ("core",          "A",       0,   0, 126,  95,  ["channel[0].core."]),
-    ("channel0",      "B",       0,   0, 126,  52,  ["channel[0].core."]),
-    ("channel1",      "B",       0,  53, 126,  95,  ["channel[1].core."]),
+    ("channel0",      "B",       0,   0, 126,  68,  ["channel[0].core."]),
+    ("channel1",      "B",       0,  27, 126,  95,  ["channel[1].core."]),
 ]
 
 

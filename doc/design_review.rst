@@ -66,7 +66,8 @@ run that covers it. Whether each test passes is given in the README.
      - major
      - Line time-out of four line periods and a status datagram on every
        change of loss state (specification 9.2).
-     - Top-level scenario ``sync_stop_phases``.
+     - Top-level scenario ``sync_stop_phases``. Full-length run
+       ``full_b_camera_stop``.
    * - R6
      - A lattice of 5 x 5 changed blocks every 8 pixels gives 32,400
        components, and a labeller without recycling runs out of labels.
@@ -106,8 +107,9 @@ run that covers it. Whether each test passes is given in the README.
        one video start of frame (specification 11.3).
      - tb-video compares every pixel of each video frame with the frame and
        boxes of the list chosen for it, also for lists that arrive at the
-       video start of frame. No top-level scenario yet checks boxes against
-       movers during a pan.
+       video start of frame. Top-level scenario ``video_picture`` captures
+       the video pins and compares the picture and up to 64 box outlines
+       with the frame and list received on Ethernet.
    * - R11
      - The parabola needs the score one candidate row above a new best, which
        was not stored.
@@ -121,7 +123,8 @@ run that covers it. Whether each test passes is given in the README.
      - 64-pixel, 16-word bursts through a strip cache (specification 6.1,
        7.2).
      - Segmenter front-end unit testbench overfetch figures and SDRAM unit
-       testbench efficiency. No full-length run yet.
+       testbench efficiency. Full-length runs ``full_a12`` and ``full_b12``
+       report SDRAM traffic, efficiency and overfetch.
    * - R13
      - The xorshift sampler sticks at zero when seed, channel and frame mix to
        zero.

@@ -639,6 +639,8 @@ mtd_sdram_read_port      shell      user, sys    read request and data crossing
 mtd_sdram_write_port     shell      user, sys    write data and request crossing
 mtd_eth_tx, mtd_eth_rx   shell      sys, eth_rx  RGMII MAC, IPv4, UDP, ARP
 mtd_regbus               shell      sys, all     register file, configuration crossings
+mtd_i2c_master           shell, 3   sys          sensor and video transmitter I2C
+mtd_mdio_master          shell      sys          PHY management, clause 22
 mtd_video                shell      vid, sys     1080p30 timing, frame read, overlay
 mtd_matcher              core       pix          template store, SAD, best tracker, pairs
 mtd_pair_buffer          core       pix, fit     two pair banks and their handover

@@ -351,6 +351,8 @@ tb-ethernet        datagram framing and checksums, priorities, drops,
 tb-video           every active pixel against the picture rule, outlines of up
                    to 64 boxes, lists near the video start of frame, loss,
                    channel choice, video off and resets
+tb-control         I2C and MDIO masters against target models, bus timing,
+                   missing acknowledge and resets in mid-transaction
 =================  =============================================================
 
 2.2 Top-Level Testbench
@@ -425,6 +427,29 @@ scenarios fault_bad_run and video_picture simulate a whole
 1080p30 video frame, and registers_all and fault_quick_start run long in T
 because of its long vertical blanking. These take more than two minutes
 each, so they run with ``make -f tb/tb.mk tb-top-slow`` and not in CI.
+
+2.4 Full-Length Runs
+--------------------
+
+``make -f tb/tb.mk tb-top-long`` runs the top-level testbench at full size
+and at the stated rates. Scenario ``full_a12`` takes variant A through 20
+frames of one 1920 x 1080 camera in 2,200 x 1,125 clocks, and
+``full_b12`` takes variant B through 20 frames of two 1280 x 720 cameras in
+3,300 x 750 clocks on drifting, unrelated camera clocks. Both raise
+``fit_hypotheses`` from 1,024 to the clamp of 4,096 after frame 11.
+``full_b_camera_stop`` stops camera 1 in mid-frame, later sends it a short
+frame and checks the loss flag, the other channel and the resume. Every
+pair set, fit and list is compared with the model as in the other
+scenarios.
+
+A scenario with the ``statistics`` line also measures, for every list, the
+latency from the last pixel of its frame at the camera pins to the last bit
+of its datagram at the RGMII pins, the SDRAM traffic of every stream and the
+controller's efficiency, the warp overfetch of each reference, the peak fill
+and any lost write of every FIFO, and video underflows.
+``tb/top/long_summary.py`` writes the summary and fails on a failed run, a
+missing statistic or a statistics line that it cannot parse. The runs take
+about 75 minutes on three cores and are not part of CI.
 
 3 Hold Check
 ============

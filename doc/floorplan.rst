@@ -22,28 +22,30 @@ below.
 ==========  ========  ===================  =================================================
 Region      Variants  Tiles x0 y0 x1 y1    Units
 ==========  ========  ===================  =================================================
-camera0     A, B      0 12 18 45           camera 0 capture and its reset synchronizer
-camera1     A, B      0 46 18 82           camera 1 capture and its reset synchronizer
-sdram       A, B      104 31 126 95        SDRAM controller, arbiter, PHY and every port
-host        A, B      19 0 66 30           register file, Ethernet receiver and
+camera0     A, B      0 0 30 50            camera 0 capture and its reset synchronizer
+camera1     A, B      0 40 30 95           camera 1 capture and its reset synchronizer
+sdram       A, B      90 0 126 95          SDRAM controller, arbiter, PHY and every port
+host        A, B      0 0 90 40            register file, Ethernet receiver and
                                            transmitter, status builder, events, list
                                            ports, bus stages, camera health
-video       A, B      67 0 126 30          video out, video reader and its crossings
+video       A, B      40 0 126 40          video out, video reader and its crossings
 core        A         0 0 126 95           the channel core
-channel0    B         0 0 126 52           channel 0 core: matcher, pair buffer, fitter,
+channel0    B         0 0 126 68           channel 0 core: matcher, pair buffer, fitter,
                                            motion unit, segmenter
-channel1    B         0 53 126 95          channel 1 core, the same units
+channel1    B         0 27 126 95          channel 1 core, the same units
 ==========  ========  ===================  =================================================
 
-The two channel regions of variant B lie one above the other, each beside
-its own camera and each reaching the SDRAM controller on the right edge.
-Each holds two rows of block RAM (rows 22 and 46, or 70 and 82), so each
-channel has 104 EBR, and the DSP rows 10 and 34 or 58. The core region of
-variant A is the whole device, so the core of A is placed where its
-connections pull it. Regions may overlap, and a cell that is in no region
-can be placed anywhere. The frame writers and the camera stream stages
-between capture and frame writer are in no region, so the placer spreads
-the stages along the path from the left edge to the core.
+Each shell region spans the side of the device where its pins are, from the
+edge to about a third of the die, so a shell unit is kept on its side
+without being packed into a corner. The channel regions of variant B
+overlap in rows 27 to 68. Channel 0 is kept out of the bottom quarter, where
+camera 1 enters, and channel 1 out of the top quarter, where camera 0 and
+the host port are. Each channel region holds at least three rows of block
+RAM and two rows of multipliers. The core region of variant A is the whole
+device, so the core of A is placed where its connections pull it. A cell
+that is in no region can be placed anywhere. The frame writers and the
+camera stream stages between capture and frame writer are in no region, so
+the placer spreads the stages along the path from the left edge to the core.
 
 2 Assignment
 ============
@@ -88,7 +90,28 @@ the region table.
 
 Because the analytic solve ignores the regions, a unit whose connections
 pull it far from its region is moved there by the legaliser alone, one cell
-at a time, which lengthens the legalisation. Regions that split a macro
-between two regions stopped the legaliser without end. This happened in the
-first runs of this floorplan, before macros were grouped, and is the reason
-for the grouping of section 2.
+at a time. Regions that split a macro between two regions stopped the
+legaliser without end. This happened in the first runs of this floorplan,
+before macros were grouped, and is the reason for the grouping of section 2.
+
+Tight regions were tried first and are listed below with their effect on
+seed 1 of commit 8ac5b93. Each shell region then covered only the tiles
+beside its banks, and the channels of variant B took the upper and lower
+halves of the device.
+
+=======  ====================================  ====================================
+Variant  Tight regions                         Effect
+=======  ====================================  ====================================
+A        host 19 0 66 30, video 67 0 126 30,   4,447 overused wires at router
+         sdram 104 31 126 95, cameras 0 to 18  iteration 13, against 1,249 at
+                                               iteration 11 for d7af82b without
+                                               regions. The run was stopped.
+B        the same, channels in rows 0 to 52    legalisation took 21 minutes and
+         and 53 to 95                          left 828,123 HPWL, against 701,221
+                                               for d7af82b. The run was stopped in
+                                               detailed placement after 28 minutes.
+=======  ====================================  ====================================
+
+The analytic solve mixes the two channels of variant B over the whole
+device, so halves moved about half of each channel's cells across the die.
+The regions of section 1 replaced the tight ones for every later run.

@@ -107,9 +107,13 @@ A        host 19 0 66 30, video 67 0 126 30,   4,447 overused wires at router
                                                iteration 11 for d7af82b without
                                                regions. The run was stopped.
 B        the same, channels in rows 0 to 52    legalisation took 21 minutes and
-         and 53 to 95                          left 828,123 HPWL, against 701,221
-                                               for d7af82b. The run was stopped in
-                                               detailed placement after 28 minutes.
+         and 53 to 95                          left 828,123 HPWL, against 542,401
+                                               for d7af82b with one shared fitter
+                                               and 810,198 to 832,616 for the
+                                               earlier fitter per channel without
+                                               regions, which never routed. The
+                                               run was stopped in detailed
+                                               placement after 28 minutes.
 =======  ====================================  ====================================
 
 The analytic solve mixes the two channels of variant B over the whole

@@ -20,11 +20,13 @@ FORCE:
 # The checkout is laid down afresh in every session while build/ persists, so
 # file dates mean nothing. A stamp holds the tool version and the input hashes
 # and is rewritten only when they change, and each stage depends on its stamp.
+# Runs of several seeds check one stamp at once, so each writes its own
+# temporary file.
 
 define content_stamp
 	@mkdir -p $(@D)
-	@{ $(2) 2>&1 && sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { $(2) 2>&1 && sha256sum $(1); } > $$new && \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ---------------------------------------------------------------------------

@@ -6,7 +6,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 export RTL_FILES
 
 .PHONY: test lint model-test constraint-test tb-units tb-top synth-check faults region-test \
-        full synth-all pnr-all quality clean-build
+        full synth-all synth-A synth-B pnr-all quality clean-build
 
 # ---------------------------------------------------------------------------
 # Test suite, run by CI
@@ -48,7 +48,15 @@ region-test:
 
 SEEDS ?= 1 2 3 4
 
-pnr-all:
+# Each variant is synthesized once before its seeds start, so the runs of
+# one variant never write its netlist at the same time.
+synth-all:
+	$(MAKE) -j2 synth-A synth-B
+
+synth-A synth-B: synth-%:
+	$(MAKE) -f flow/flow.mk VARIANT=$* synth
+
+pnr-all: synth-all
 	$(MAKE) -j8 $(foreach v,A B,$(foreach s,$(SEEDS),pnr-$(v)-$(s)))
 
 # A run that misses timing still writes its routed design, so every check
@@ -65,4 +73,6 @@ utilization:
 	python3 tools/unit_utilization.py --self-test
 	python3 tools/unit_utilization.py --variant A B --build build/utilization
 
-full: pnr-all quality
+full: pnr-all quality utilization
+	$(MAKE) -f tb/tb.mk tb-top-long
+	$(MAKE) -f tb/tb.mk tb-top-slow

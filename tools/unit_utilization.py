@@ -25,10 +25,12 @@ EXIT_ERROR = 2
 
 COUNTED = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
-# Cells that hold no core logic and are listed under their unit only
+# Cells that hold no core logic and are listed under their unit only. With
+# the hierarchy kept, the open-drain drivers of the I2C and MDIO pins stay
+# $_TBUF_ cells inside the shell; flattened, they become the pins' buffers.
 UNCOUNTED = {
     "TRELLIS_IO", "DCCA", "DCSC", "EHXPLLL", "ODDRX1F", "IDDRX1F", "DELAYF", "DELAYG",
-    "OSCG", "USRMCLK", "VHI", "VLO", "GSR", "SGSR", "PUR",
+    "OSCG", "USRMCLK", "VHI", "VLO", "GSR", "SGSR", "PUR", "$_TBUF_",
 }
 
 CHANNELS = {"A": 1, "B": 2}

@@ -51,19 +51,21 @@ def shell_units():
     units = []
     for c in range(2):
         units.append((f"Camera capture {c}", "camera",
-                      [f"shell/camera[{c}].{name}" for name in ("capture", "sync_cam", "capture_stage")]))
+                      [f"shell/camera[{c}].{name}" for name in ("capture", "sync_cam")] +
+                      [f"shell/camera[{c}].capture_stage_{stage}" for stage in range(4)] +
+                      [f"shell/i2c[{c}].master", f"shell/i2c[{c}].camera_port.sync_i2c"]))
     units.append(("SDRAM controller, arbiter and ports", "sdram",
                   ["shell/arbiter", "shell/controller", "shell/phy", "shell/video_port"] +
                   [f"shell/{group}[{c}].port" for group in ("write_port", "segment_port") for c in range(2)] +
                   [f"shell/camera[{c}].writer" for c in range(2)]))
     units.append(("Ethernet and register bus", "ethernet",
                   [f"shell/{name}" for name in ("receive", "transmit", "registers", "status", "events",
-                                                "bus_request_stage", "bus_reply_stage")] +
+                                                "bus_request_stage", "bus_reply_stage", "management")] +
                   [f"shell/list[{c}].port" for c in range(2)] +
                   [f"shell/first_use[{c}].{name}" for c in range(2) for name in ("pick", "crossing")]))
     units.append(("Video out", "video",
                   [f"shell/{name}" for name in ("video", "video_phy", "select", "good_crossing",
-                                                "sync_video_enable")]))
+                                                "sync_video_enable", "i2c[2].master")]))
     units.append(("Clocks, reset, health, statistics", "clocks",
                   [f"shell/{name}" for name in ("clocks", "sync_time", "sync_sys", "sync_core_pix",
                                                 "sync_core_sys", "sync_pixfit_p", "sync_pixfit_f",
@@ -83,8 +85,7 @@ def core_units(variant):
         units.append((f"Core port stages {c}", None,
                       [f"{core}/{name}" for name in ("input_delay", "read_data_delay", "request_core",
                                                       "request_shell", "list_core", "list_shell")]))
-    title = "Fitter and pair buffer" if channels == 1 else "Shared fitter and both pair buffers"
-    units.append((title, "fitter", ["fitter"] + [f"channel[{c}].core.core/pairs" for c in range(channels)]))
+        units.append((f"Fitter and pair buffer {c}", "fitter", [f"{core}/fitter", f"{core}/pairs"]))
     return units
 
 
@@ -98,7 +99,7 @@ ESTIMATES = {
           "video": (1400, 6, 0), "matcher": (16000, 52, 0), "fitter": (7000, 6, 80),
           "segmenter": (8000, 12, 12), "clocks": (1200, 2, 0)},
     "B": {"camera": (700, 2, 0), "sdram": (3200, 12, 0), "ethernet": (3800, 10, 0),
-          "video": (1400, 6, 0), "matcher": (10000, 40, 0), "fitter": (11000, 10, 88),
+          "video": (1400, 6, 0), "matcher": (10000, 40, 0), "fitter": (5500, 5, 44),
           "segmenter": (6500, 9, 8), "clocks": (1200, 2, 0)},
 }
 

@@ -99,9 +99,9 @@ The fitter with its pair buffer is now below its estimate in both variants,
 6,799 cells with 54 multipliers in A and about 5,000 cells with 24
 multipliers a channel in B, against 7,000 and 5,500. In the previous pass it
 was 9,415 in A and 7,999 for the fitter that B shared between its channels.
-Its wide products use MULT18X18D, and no multiplier of the design is mapped
-to logic, which the synthesis log shows as no ``$mul`` left after the DSP
-mapping. The solver divides through one serial divider and forms its
+Its wide products use MULT18X18D. No multiplier of the design is mapped to
+logic. The synthesis logs of both variants at 2e6f401 map every ``$mul``
+through the DSP template and name no soft multiplier. The solver divides through one serial divider and forms its
 numerators in turn, and the refit's 48 x 48 product uses one MULT18X18D in
 nine limbs.
 

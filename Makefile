@@ -60,9 +60,13 @@ pnr-all: synth-all
 	$(MAKE) -j8 $(foreach v,A B,$(foreach s,$(SEEDS),pnr-$(v)-$(s)))
 
 # A run that misses timing still writes its routed design, so every check
-# and the packing run on it and the target fails at the end.
+# and the packing run on it and the target fails at the end. A run that
+# wrote no routed design, because it did not route or was stopped, fails
+# here, so the checks never start the place and route again.
 pnr-%:
 	-$(MAKE) -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) pnr
+	@test -f build/$(word 1,$(subst -, ,$*))/report_seed$(word 2,$(subst -, ,$*)).json || \
+	 { echo "pnr-$*: no routed design"; exit 1; }
 	$(MAKE) -k -f flow/flow.mk VARIANT=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*)) report-check region-check crossing-check hold-check pack
 
 quality:

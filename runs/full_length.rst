@@ -181,16 +181,52 @@ The whole target took 76.2 minutes with the 14-frame camera-stop run.
 Variant A alone, on an idle machine, ran at 122 s a frame without
 segmentation.
 
-7 Notes
+7 Runs on the Place-and-Route RTL
+=================================
+
+The three runs were repeated with ``make -f tb/tb.mk tb-top-long`` on commit
+2e6f401, whose RTL is that of the third place-and-route runs. Between
+7c99c46 and 2e6f401 the fitter of B changed to three lanes and a serial
+solve, video out draws every box of a list, the SDRAM write port drains
+granted bursts at a reset and the I2C and MDIO masters were added. Every run
+passed, with every pair set, fit and list equal to the model's, and the
+summary closes with ``3 runs, 0 with misses``. The main figures are listed
+below.
+
+=====================================  ==========  ==========  ==========
+Figure                                 A           B           B, stop
+=====================================  ==========  ==========  ==========
+Checks passed, failed                  500, 0      792, 0      628, 0
+Worst latency, 1,024 hypotheses (ms)   25.04       17.93       17.89
+Worst latency, 4,096 hypotheses (ms)   29.66       22.95       -
+SDRAM total, steady window (MB/s)      309.5       246.5       -
+Busy efficiency, steady window         0.868       0.891       -
+Busy efficiency, saturated bins        0.855       0.883       -
+Reference overfetch, worst             0.998       0.998       0.998
+FIFO words lost                        0           0           0
+Video underflows                       0           0           0
+Loss flagged after (ms)                -           -           0.073, 0.046
+=====================================  ==========  ==========  ==========
+
+The A latency rose from 26.22 to 29.66 ms at 4,096 hypotheses, because the
+serial solve of this pass makes each fit longer. Every figure stays within
+the 50 ms limit and within the specification's budgets. Camera 1 of the
+stop run sent a list for the first whole frame after each loss (tags 4 and
+8) without a register write, segmented again two frames later and was back
+at k_e = 3 at tag 14. Camera 0 kept all 16 of its lists. The runs took 176 s a frame
+for A and 259 and 267 s a frame for B, with place-and-route runs on the same
+machine.
+
+8 Notes
 =======
 
 A 720p camera timing of 1,650 x 750 clocks at 74.25 MHz gives 60 frames a
 second. Variant B keeps the required 30 frames a second with 3,300 x 750
 clocks, the 720p30 timing of CEA-861, which is what the testbench drives.
 
-The following was not checked. The picture on the video pins is not
-compared with the frame it should show, and no box position is checked
-against it. The loss flag is checked in the status datagrams, and
+The following was not checked. In these runs the picture on the video pins
+is not compared with the frame it should show, which the top-level scenario
+``video_picture`` does on the small geometries. The loss flag is checked in the status datagrams, and
 ``cam_status`` is not read. Both hypothesis counts were run in one run per
 variant, so the 4,096-hypothesis frames start with the chain already full.
 Each scenario ran with one seed, and the overfetch bound of 1.25 is checked

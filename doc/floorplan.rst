@@ -75,9 +75,14 @@ The runs use the static placer of nextpnr-ecp5 0.11. Its analytic solve
 does not see the regions. Its strict legaliser, which gives every cell its
 final bel, accepts a bel only when the cell's region contains it, both for a
 single cell and for every cell of a macro (``legalise_placement_strict`` in
-``common/place/placer_static.cc`` of nextpnr, read for this document). The
-detailed placement that follows (``placer1_refine``) moves cells only
-between bels that their regions allow.
+``common/place/placer_static.cc`` of nextpnr, read for this document).
+Detailed placement (``placer1_refine``) follows, and its handling of the
+regions was not read.
+
+The routed runs show that the regions are not held for every cell. The
+region check of each routed run of commit 2e6f401 found 1 to 8 cells one or
+two tiles outside their regions, among tens of thousands inside. Which step
+moves them was not found. The check fails such a run.
 
 ``tools/check_regions.py`` reads each placed design, groups its cells as
 the pre-place script does and fails when a constrained cell lies outside

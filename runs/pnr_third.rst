@@ -132,8 +132,8 @@ Attempt     Change                                Outcome
             seed 1                                fitter lane register of channel 0 and
                                                   stopped
 3b          channel regions removed, shell        lowest 976 overused wires at iteration
-            regions kept, seed 1                  31, 6,454 at 54 when stopped
-3c          frame writers put in the SDRAM        lowest 204 at iteration 44, 1,870 at 90
+            regions kept, seed 1                  31, 8,212 at 56 when stopped
+3c          frame writers put in the SDRAM        lowest 204 at iteration 44, 2,523 at 96
             region, seed 1                        when stopped
 ==========  ====================================  ==========================================
 
@@ -146,13 +146,11 @@ fitter and its departure from the plan are gone. Only one seed of four
 routed, so B still routes narrowly.
 
 Variant A was also placed and routed without regions on seeds 1 and 3 of
-the same netlist, to measure the floorplan. Seed 3 routed in about 20 minutes and
-reached pix 78.99, fit 60.25 and sys 96.53 MHz. Seed 1 came within 28
-overused wires at iteration 69 and was stopped unrouted at the end of the
-pass. With the regions neither seed routed, so the regions cost A
-routability on these seeds while its best figures came from a run with
-them.
-
+the same netlist, to measure the floorplan. Both routed, in 30 and about 20
+minutes. Seed 1 reached pix 59.83, fit 51.66 and sys 91.09 MHz, and seed 3
+pix 78.99, fit 60.25 and sys 96.53 MHz. With the regions neither of these
+seeds routed, so the regions cost A routability on them, while the best
+figures of this pass, seed 4, came from a run with the regions.
 
 5 Checks
 ========

@@ -21,10 +21,11 @@ arithmetic and is the reference for every testbench.
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | design, formats, arithmetic, budgets, departures from the plan |
-| `doc/interface.rst` | datagrams, registers, outcome of concurrent requests |
+| `doc/interface.rst` | datagrams, registers, sensor and PHY control, outcome of concurrent requests |
 | `doc/pin_plan.rst` | pins, banks, I/O standards, clock pins |
+| `doc/floorplan.rst` | placement regions of the shell and the channel cores, how the placer honours them |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
-| `doc/verification.rst` | sequence generator, scorer, quality bars, testbenches, hold check |
+| `doc/verification.rst` | sequence generator, scorer, quality bars, testbenches, full-length runs, hold check |
 | `doc/crossings.rst` | clock crossings and their delay bounds |
 | `doc/sdram_timing.rst`, `doc/camera_timing.rst`, `doc/ethernet_timing.rst` | interface timing budgets, assumed figures marked |
 | `runs/` | records of the runs that decided something |
@@ -35,128 +36,164 @@ The test command is
 
     make test
 
-It runs the stages of `tests/stages.txt` (lint of both variants, the model's
-unit tests, the constraint, crossing and hold checks on their bad inputs, the
-model quality bars on the CI sequences, every unit testbench, the top-level
-testbench, synthesis and packing of both variants, and the planted faults) and ends with one line
-`N passed, N failed`. CI calls it through `.ci/run`, which installs the Debian
+It runs the stages of `tests/stages.txt` and ends with one line
+`N passed, N failed`. The stages are the lint of both variants, the model's
+unit tests, the constraint, crossing, hold and region checks on their bad
+inputs, the model quality bars on the CI sequences, every unit testbench,
+the top-level testbench, synthesis and packing of both variants, and the
+planted faults. CI calls it through `.ci/run`, which installs the Debian
 packages it needs and checks that the EDA tools of the machine image (Yosys,
 nextpnr-ecp5, ecppack, Verilator, Icarus Verilog) and the Trellis timing
-database are present. `build/`
-holds every output.
+database are present. `build/` holds every output.
+
+A CI run from a fresh clone with an empty `build/` and an empty `HOME`
+(`sh .ci/run` at 2e6f401) passed all 24 stages in 1,161 seconds (19.4
+minutes), with eight place-and-route runs and three full-length simulations
+going on the same machine.
 
 Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | place and route of both variants on seeds 1 to 4, then the report, crossing and hold checks and packing of each run, and the quality runs |
+| `make full` | everything below the CI: synthesis, place and route of both variants on seeds 1 to 4 with the floorplan, then the report, region, crossing and hold checks and packing of each run, the quality runs, the per-unit utilization, the full-length runs and the slow top-level scenarios |
+| `make pnr-all` | the place-and-route part of `make full` alone |
+| `make utilization` | per-unit cells of both variants from one synthesis that keeps the hierarchy, beside the requirements' estimates |
 | `tools/run_quality.sh` | model detection, false-alarm and motion figures on the full sequence set |
+| `make -f tb/tb.mk tb-top-long` | full-length runs of both variants at the stated rates, with latency, SDRAM, FIFO and video statistics |
+| `make -f tb/tb.mk tb-top-slow` | the top-level scenarios that take more than two minutes each |
 | `make -f tb/tb.mk tb-<unit> FULL=1` | a unit testbench at the full frame sizes |
-| `make -f tb/tb.mk tb-top-full` | the top-level testbench at full size |
 | `python3 tools/faults/run.py --table tests/faults/faults.csv` | the planted-fault campaign alone |
 
 ## Status
 
 The figures below come from the runs named in each row. Commit numbers refer
 to this repository's history. The RTL of the newest commit is that of
-d7af82b, on which the place-and-route figures were made.
+2e6f401, on which the place-and-route, utilization and full-length figures
+were made.
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification, interface, pin plan, review table | written | `doc/` |
-| Pin plan and LPF, one pinout for both variants | met | 144 of 259 pins; `tools/check_constraints.py` passes and fails on each of 55 bad inputs |
+| Specification, interface, pin plan, floorplan, review table | written | `doc/` |
+| Pin plan and LPF, one pinout for both variants | met | 144 of 259 pins; `tools/check_constraints.py` passes and fails on each of its bad inputs |
 | Bit-exact C model | written | 61 unit cases pass, 1 listed miss (`make model-test`) |
-| Detection rate >= 0.9 on the model | met | A 0.982, B 0.985 (`runs/quality_defaults.rst`, model of 74ae77c) |
+| Detection rate >= 0.9 on the model | met | A 0.984, B 0.986 on the 12-sequence set (`tools/run_quality.sh -s all` at 8ac5b93, `runs/quality_third.rst`) |
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
-| Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.109 and 0.160 px (same run) |
-| RTL of both variants at full size | built | lint clean; every unit matches the model in its unit testbench |
-| Top-level testbench against the model | passing | 18 of 18 CI scenarios on the small geometries in the `make test` run of d7af82b; a 4-frame full-size A run on the RTL before c87a0db passed |
-| Latency <= 50 ms | met in simulation for A | worst 24.2 ms over 4 lists of that full-size A run; B not simulated at full size; budget 35.8 ms (A) and 32.9 ms (B) in the specification |
-| Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` |
-| Unit timing out of context, a third above each clock | met | `runs/unit_timing.rst`; register file, receiver and list port timed again at acf2a42 (`runs/host_port_size.rst`) |
-| Place and route of variant A, seeds 1 to 4 | routed, timing not met | d7af82b seed 4: pix 88.86 and sys 92.11 MHz against 89.29 and 125 fail; fit 81.39, vid 87.70, cam0 110.02, cam1 98.26, eth_rx 184.54 MHz pass; fit, video and camera clocks pass on all four seeds (`runs/pnr_second.rst`) |
-| Place and route of variant B, seed 1 | routed, timing not met | d7af82b: pix 73.65, fit 67.48, sys 82.57 MHz fail; vid 85.24, cam0 99.16, cam1 87.28, eth_rx 185.94 MHz pass; 57,825 logic cells, 51,496 registers, 148 EBR, 57 multipliers (`runs/pnr_second.rst`) |
-| Clock-crossing bounds on a routed design | met | every row and reset arrival within its bound on A seed 4 and B seed 1 of d7af82b |
-| Hold on a routed design | incomplete | no same-clock input at or below zero (worst +0.237 ns in A, +0.372 ns in B); ten ODDRX1F inputs have no database figure, so the check ends with code 2; clock skew not modelled |
-| Bitstream | packed, not kept | A seed 4 and B seed 1 of d7af82b, both failing timing |
-| Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the d7af82b run) |
+| Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
+| RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
+| Top-level testbench against the model | passing | CI scenarios S 18 of 18 and T 7 of 7 (`make test` of 2e6f401 from a fresh clone); slow scenarios `fault_bad_run`, `video_picture` (S, T), `fault_quick_start` (T) and `registers_all` (T) pass (`make -f tb/tb.mk tb-top-slow` at 3dc2dc0, `registers_all` T again at 5650f38) |
+| Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (`make -f tb/tb.mk tb-top-long` at 2e6f401, `runs/full_length.rst` section 7) |
+| Latency <= 50 ms | met in simulation | worst 25.04 ms (A) and 17.93 ms (B) at 1,024 hypotheses, 29.66 and 22.95 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
+| Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
+| Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
+| Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `mdio_control`, `registers_all`; `tb-control` |
+| Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
+| Unit timing out of context, a third above each clock | met | every changed unit on both seeds (`runs/unit_timing.rst` section 5) |
+| Per-unit utilization beside the estimates | recorded | `runs/utilization_third.rst` (`make utilization` at 5650f38) |
+| Place and route of variant A, seeds 1 to 4 | routed on 2 of 4, timing not met | 2e6f401 seed 4: pix 95.41, fit 77.12, vid 103.57, cam0 108.32, cam1 116.29, eth_rx 175.78 MHz pass; sys 93.02 MHz against 125 fails. Seed 2 misses pix 87.32, fit 52.17 and sys 101.96 MHz. Seeds 1 and 3 did not route in 80 minutes (`runs/pnr_third.rst`) |
+| Place and route of variant B, seeds 1 to 4 | routed on 1 of 4, timing not met | 2e6f401 with a fitter per channel, seed 1: pix 51.80, fit 60.52 and sys 88.47 MHz fail; vid 101.16, cam0 116.73, cam1 101.20, eth_rx 181.88 MHz pass. Seeds 2 to 4 did not route in 80 minutes (`runs/pnr_third.rst`) |
+| Floorplan regions honoured | not met | the region check finds 1 to 8 cells 1 or 2 tiles outside their regions in every routed run (`runs/pnr_third.rst`) |
+| Clock-crossing bounds on a routed design | met on A, not met on B | every row within its bound on A seeds 2 and 4; on B seed 1 three crossing-reset arrivals take 8.70 to 9.44 ns against 8.00 ns |
+| Hold on a routed design | incomplete | no same-clock input at or below zero on the routed runs; ODDRX1F inputs have no database figure, so the check ends with code 2; clock skew not modelled |
+| Bitstream | packed, not kept | every routed run of 2e6f401, all failing timing |
+| Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
-The requirements estimated 42,000 and 55,000 LUTs. The measured figures are
-41,403 logic cells for A and 57,825 for B at d7af82b, where one fitter serves
-both channels of B. The design is neither padded nor cut to reach the
+The requirements estimated 42,000 and 55,000 LUTs. The placed designs of
+2e6f401 take 37,296 logic cells in A and 57,077 in B, with 102 and 151 EBR
+and 68 and 76 multipliers. The design is neither padded nor cut to reach the
 estimate.
-
-The `make test` run of commit d7af82b passed all 21 stages in 14.3 minutes
-on this machine, with eight place-and-route runs going at the same time and
-warm testbench builds. Synthesis of both variants, the longest stage, ran
-again in the background because the RTL had changed. Commit 6c318eb fails
-its register testbench, because its register map still clamps
-`fit_hypotheses` at 65,535; a295cd3 corrects it.
 
 ## Known issues
 
-- Timing is not closed. Variant A misses the pixel clock on every seed (best
-  88.86 of 89.29 MHz) and the system clock (best 92.11 of 125 MHz). Variant
-  B, routed on seed 1, misses the pixel (73.65), fit (67.48 of 69.44) and
-  system (82.57) clocks. Routing is 75 to 90 percent of every worst path,
-  and the spread between seeds of one commit is as large as any change
-  made late in this work; register stages into the pair buffer and the
-  shared fitter were tried and taken out again. The next fixes named in
-  `runs/pnr_second.rst` are the crossing reset that the SDRAM write FIFO
-  uses in its address logic and the frame writer's input logic.
-- Variant B routes only narrowly. Seed 1 of d7af82b routed; seed 2 and a
-  heap placer run stopped at 7 and 3,802 overused wires, and 644 more
-  registers made seeds 1 and 2 fail as well.
-- Variant B routed only after one fitter was made to serve both channels.
-  Router2 did not converge on eight runs with a fitter per channel, even
-  with the three large resets moved onto global networks, and a router1 run
-  was stopped unfinished. The shared fitter lengthens the latency budget of
-  B by one fit, to 32.9 ms at 1,024 hypotheses and 48.1 ms at the clamp of
-  4,096, which departs from the planned unit list and is recorded in the
-  specification.
+- Timing is not closed in either image. Variant A meets every clock but the
+  system clock on seed 4 (93.02 of 125 MHz) and misses the pixel, fit and
+  system clocks on seed 2; seeds 1 and 3 did not route. Variant B, now with
+  a fitter per channel, routed on seed 1 only and misses the pixel (51.80),
+  fit (60.52) and system (88.47 MHz) clocks. Routing is 80 to 96 percent of
+  every worst path. The system clock's worst paths run between the register
+  request stage and the register file and between the register file and the
+  receiver, units that the widened host region lets lie far apart. The fit
+  clock's worst paths run through the refit's single 96-bit adder, which
+  this pass made to save area. B's pixel clock runs inside the frame writer
+  of camera 1, which is in no region and is spread from the camera to the
+  SDRAM ports; a run of B seed 1 with the writers in the SDRAM region did
+  not route (2,523 overused wires when stopped). `runs/pnr_third.rst` holds
+  the attempts and causes.
+- Variant B routes only narrowly, on one seed of four. The three attempts
+  with a fitter per channel (a tight floorplan, the heap placer, channel
+  regions removed) are listed in `runs/pnr_third.rst` section 4.
+- A stopped run of B seed 2 lost its log, because the check step of its make
+  target started it again; the target now fails a seed without a routed
+  design.
+- The floorplan does not hold every cell. nextpnr's static placer ignores
+  the regions in its analytic solve and moves cells into them in its
+  legaliser, and the region check of every routed run finds a few cells (1
+  to 8) placed 1 or 2 tiles outside their regions, so the region check
+  fails. Tight regions beside the banks raised the routing overuse of A
+  fourfold and were widened (`doc/floorplan.rst` section 4). Without
+  regions, seeds 1 and 3 of A routed, while neither routed with them.
+- The heap placer could not legalize a fitter lane register of variant B, as
+  it could not for variant A in the previous pass, so every run uses the
+  static placer.
 - The hold check ends incomplete, because the timing database gives no hold
-  time for the ODDRX1F transmit registers, and it does not model clock
-  skew. The I/O timing of the pins was not checked against the interface
-  timing budgets.
-- The Ethernet host port and register bus takes 5,392 logic cells and 4,878
-  registers, synthesized module by module, against the 3,800 LUTs of the
-  requirements' estimate (`runs/host_port_size.rst`). The largest parts are
-  the register read multiplexer, about 1,000 LUT4, and the transmitter's
-  header register.
-- The model test `matcher_subpixel_shift` fails and is listed as a known miss.
-  The SAD parabola of 9 x 9 blocks on smooth texture gives sub-pixel errors up
-  to 13/16 pixel against the test's bound of 2/16. The motion bar is still met
-  because the fit averages many pairs.
+  time for the ODDRX1F transmit registers, and it does not model clock skew.
+  The I/O timing of the pins was not checked against the interface timing
+  budgets.
+- The Ethernet host port and register bus takes 5,235 logic cells against
+  the 3,800 LUTs of the requirements' estimate, and the segmenter of B 7,795
+  against 6,500 with 26 EBR against 9 (`runs/utilization_third.rst`). The
+  largest parts are the register read multiplexer and the transmitter's
+  header register, and the back end of the segmenter was not reduced.
+- The model test `matcher_subpixel_shift` fails and is listed as a known
+  miss. Each axis of the SAD parabola is refined on the score line through
+  the integer best, which is off the true minimum by the other axis's
+  fraction, and the parabola locks toward whole pixels; errors reach 13/16
+  pixel against the test's bound of 2/16. A 2D quadratic fit reached 6/16 in
+  the model and needs matcher RTL with multipliers, so it was not built
+  (`runs/quality_third.rst`). The motion bar is met because the fit averages
+  many pairs, but fractional pans give 5 to 9 times the mean motion error of
+  whole-pixel pans.
+- The zoom sequence of A has 22 false alarms. Each is the ghost that a
+  24-pixel uniform mover at 5 pixels a frame leaves between the two
+  references, which the zoom widens past `seg_box_min`. No fix exists in the
+  chain without a third reference, which the SDRAM budget does not allow, or
+  a larger box minimum, which costs B its detection bar.
 - The diagonal pans of the quality set miss a 24-pixel uniform mover at 1
-  pixel a frame (17 frames in each variant), and the zoom sequence of A has
-  22 false alarms that were not examined.
-- The CI sequence set has no mover at 1 pixel a frame, so the CI quality stage
-  does not see the slow-mover misses of the full set.
-- The generator regenerates frames when the sequence file or the generator is
-  newer than them, by date, not by content.
-- Video out is partial. It draws only the first eight boxes of a list, and no
-  test checks box placement against the displayed frame (review row R10).
-  Sensor I2C, the MDIO master and ARP requests from the detector are not
-  built; ARP replies are.
-- The label table cannot overflow at the variants' table sizes, so overflow is
-  tested only on reduced tables.
-- A frame that starts less than 49 pixel clocks after a frame in flight at a
-  reset ended could be handed to the fitter as a new frame. Camera blanking
-  makes this unlikely, but the specification does not rule it out.
-- After 15 bad frames in a row, the slot of the newest good frame is
-  overwritten while video out may still show it.
-- An out-of-range fast camera clock ends frames bad but sets no loss cause.
-- Bursts discarded at a port reset are not counted, although the
-  specification asks for a count. A partly written burst can remain in SDRAM
-  after a pixel-domain reset.
-- The top-level testbench takes 4 to 6 minutes with its scenarios side by
-  side, and synthesis of both variants about 15 minutes in the background,
-  so a CI run from a fresh clone is near its twenty-minute aim. The
-  top-level testbench is two-state, so unknown values after reset are not
-  seen; the four-state Icarus run of the whole design was not made.
-- Coverage of the RTL lines, the smoke test on the synthesized netlist and
-  the full-length runs at the stated rates were not run.
+  pixel a frame on 17 frames in each variant. The 12-pixel movers at 1 pixel
+  a frame of the CI set are found.
+- A 1-pixel-a-frame mover's pair at the 1-pixel inlier threshold can enter
+  the refit and raise the worst motion error (0.220 px in `ci_b_pan`).
+- The label table cannot overflow at the variants' table sizes, so overflow
+  is tested only on reduced tables.
+- The pixel-side fault fixes rest on stated assumptions. A frame in flight
+  at a pair-buffer reset is recognised by the low four bits of its tag, so
+  at most a few frames may be in flight. Only the newest good frame's slot
+  is guarded against the writer, so an older frame that video out holds
+  could be overwritten if lists stopped for about 14 frames. The camera
+  clock cause 7 was tested only with camera clocks below the system clock.
+- A received frame whose end had already entered the receive FIFO when a
+  reset of the receive domain begins is dropped without being counted.
+- The I2C masters do not support clock stretching or arbitration, and a
+  reset in mid-transaction releases the bus without the nine-clock recovery
+  of a target that holds SDA. Input synchronizers of SDA and MDIO have no
+  delay bound.
+- Block RAM read through its output register (DP16KD with REGMODE OUTREG) is
+  not simulated with the cell's own model; the testbenches use the inferred
+  memory.
+- Video out: with detection datagrams off, a third list of the shown channel
+  handed on back to back can be skipped when its list FIFO is nearly full,
+  and after a line FIFO underflow the rest of that video frame is undefined
+  and the underflow count has no register. Channel 1's boxes were not
+  exercised at the top level.
+- In the full-length runs the warp overfetch stays near 1.0, so the 1.25
+  bound of the SDRAM budget is not approached, and the short frame of the
+  camera-stop run is reported with the line time-out cause, which fires
+  first. Each full-length scenario ran with one seed.
+- The top-level testbench is two-state, so unknown values after reset are
+  not seen; the four-state Icarus run of the whole design, coverage of the
+  RTL lines and the smoke test on the synthesized netlist were not run. Some
+  fitter registers have no reset and are unknown until the first frame
+  starts, though every read is qualified.
 - Several unit test harnesses repeat the shell's wiring of their units
   instead of sharing it, so a wiring change in the shell must be copied to
   them by hand.

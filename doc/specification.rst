@@ -82,6 +82,12 @@ records each finding.
 * The delay bound of a gray-coded pointer limits the skew between its bits to
   less than one source clock period, in addition to the latency bound of one
   destination period.
+* The shell units take regions along the sides of their banks, the core of
+  variant A may use the whole device and the channels of variant B take
+  overlapping upper and lower regions. The shell's placement is not locked
+  from a reference run, because the static placer holds the regions only in
+  its legaliser and tight regions cost routability (floorplan document,
+  sections 3 and 4).
 
 2 Pixel Stream
 ==============

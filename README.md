@@ -55,7 +55,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | everything below the CI: synthesis, place and route of both variants on seeds 1 to 4 with the floorplan, then the report, region, crossing and hold checks and packing of each run, the quality runs, the per-unit utilization, the full-length runs and the slow top-level scenarios |
+| `make full` | every result outside CI: synthesis, place and route of both variants on seeds 1 to 4 with the floorplan, then the report, region, crossing and hold checks and packing of each run, the quality runs, the per-unit utilization, the full-length runs and the slow top-level scenarios |
 | `make pnr-all` | the place-and-route part of `make full` alone |
 | `make utilization` | per-unit cells of both variants from one synthesis that keeps the hierarchy, beside the requirements' estimates |
 | `tools/run_quality.sh` | model detection, false-alarm and motion figures on the full sequence set |

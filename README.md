@@ -49,7 +49,9 @@ database are present. `build/` holds every output.
 A CI run from a fresh clone with an empty `build/` and an empty `HOME`
 (`sh .ci/run` at 2e6f401) passed all 24 stages in 1,161 seconds (19.4
 minutes), with eight place-and-route runs and three full-length simulations
-going on the same machine.
+going on the same machine. The `make test` run of 926c29e, the newest commit that
+changed a test or a flow file, passed all 24 stages in 942 seconds with
+warm builds.
 
 Runs outside CI:
 

@@ -40,8 +40,9 @@ edge to about a third of the die, so a shell unit is kept on its side
 without being packed into a corner. The channel regions of variant B
 overlap in rows 27 to 68. Channel 0 is kept out of the bottom quarter, where
 camera 1 enters, and channel 1 out of the top quarter, where camera 0 and
-the host port are. Each channel region holds at least three rows of block
-RAM and two rows of multipliers. The core region of variant A is the whole
+the host port are. The region of channel 0 holds two rows of block RAM
+(rows 22 and 46) and three rows of multipliers, and that of channel 1
+three rows of block RAM and two of multipliers. The core region of variant A is the whole
 device, so the core of A is placed where its connections pull it. A cell
 that is in no region can be placed anywhere. The frame writers and the
 camera stream stages between capture and frame writer are in no region, so

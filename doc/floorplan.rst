@@ -36,17 +36,17 @@ channel1    B         0 27 126 95          channel 1 core, the same units
 ==========  ========  ===================  =================================================
 
 Each shell region spans the side of the device where its pins are, from the
-edge to about a third of the die, so a shell unit is kept on its side
-without being packed into a corner. The channel regions of variant B
-overlap in rows 27 to 68. Channel 0 is kept out of the bottom quarter, where
-camera 1 enters, and channel 1 out of the top quarter, where camera 0 and
-the host port are. The region of channel 0 holds two rows of block RAM
-(rows 22 and 46) and three rows of multipliers, and that of channel 1
-three rows of block RAM and two of multipliers. The core region of variant A is the whole
-device, so the core of A is placed where its connections pull it. A cell
-that is in no region can be placed anywhere. The frame writers and the
-camera stream stages between capture and frame writer are in no region, so
-the placer spreads the stages along the path from the left edge to the core.
+edge to about a third of the die, so a shell unit is kept on its side without
+being packed into a corner. The channel regions of variant B overlap in rows
+27 to 68. Channel 0 is kept out of the bottom quarter, where camera 1 enters,
+and channel 1 out of the top quarter, where camera 0 and the host port are.
+The region of channel 0 holds two rows of block RAM (rows 22 and 46) and three
+rows of multipliers, and that of channel 1 three rows of block RAM and two of
+multipliers. The core region of variant A is the whole device, so the core of
+A is placed where its connections pull it. A cell that is in no region can be
+placed anywhere. The frame writers and the camera stream stages between
+capture and frame writer are in no region, so the placer spreads the stages
+along the path from the left edge to the core.
 
 2 Assignment
 ============

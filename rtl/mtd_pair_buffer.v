@@ -230,11 +230,20 @@ module mtd_pair_buffer #(
         end
 
     // dropped frames
+    // The drop is registered before the count, because the counter sits by
+    // the register file and the handover decision by the buffer, so the
+    // count lags the frame_end by one clock.
+    reg dropped;
+
     always @(posedge pix_clk or posedge pix_reset)
-        if (pix_reset)
+        if (pix_reset) begin
+            dropped        <= 1'b0;
             dropped_frames <= 16'd0;
-        else if (frame_end && !hand_over && dropped_frames != 16'hFFFF)
-            dropped_frames <= dropped_frames + 16'd1;
+        end else begin
+            dropped <= frame_end && !hand_over;
+            if (dropped && dropped_frames != 16'hFFFF)
+                dropped_frames <= dropped_frames + 16'd1;
+        end
 
     // =======================================================================
     // Crossings

@@ -52,6 +52,7 @@ REQUIRED_CASES = {
     "budget_figure_missing",
     "clock_from_other_pin",
     "report_entry_unparsed",
+    "pll_reference_in_fabric",
 }
 
 # Source marks of the printed terms
@@ -455,7 +456,8 @@ def rtl_setting(folder, file_name, name):
 ROLES = [
     (r"cam([01])_data\[[2-9]\]|cam([01])_[hv]sync",  "camera"),
     (r"cam([01])_data\[[01]\]",                      "unused"),
-    (r"cam[01]_pclk|eth_rxc|clk_vid|clk_25m",        "clock"),
+    (r"cam[01]_pclk|eth_rxc|clk_vid",                "clock"),
+    (r"clk_25m",                                     "pll_reference"),
     (r"cam[01]_scl|vid_scl",                         "i2c_scl"),
     (r"cam[01]_sda|vid_sda",                         "i2c_sda"),
     (r"sdram_clk",                                   "sdram_clock"),
@@ -1123,6 +1125,16 @@ def other_pins(context):
             raise CheckError(f"clock ball {pin.name} does not feed a DCCA global buffer")
     if clocks:
         lines.append(f"clock balls on global buffers: {', '.join(pin.name for pin in clocks)}")
+
+    # The reference reaches the PLL straight from its ball, which keeps it
+    # off the global lines that fabric inputs need.
+    references = context.role_pins("pll_reference")
+    for pin in references:
+        if not any(context.design.cells[name]["type"] == "EHXPLLL" and port == "CLKI"
+                   for name, port in pin.input_users):
+            raise CheckError(f"reference ball {pin.name} does not feed the CLKI input of a PLL")
+    if references:
+        lines.append(f"PLL reference balls on CLKI: {', '.join(pin.name for pin in references)}")
     static = context.role_pins("static")
     if static:
         lines.append(f"static levels, not timed: {', '.join(pin.name for pin in static)}")

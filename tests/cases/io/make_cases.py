@@ -102,8 +102,12 @@ class Design:
         self.ball(name, io_type, O=pad)
         return self.global_net(f"{name}$TRELLIS_IO_IN", pad)
 
-    def pll(self, forward_cphase, forward_fphase):
-        reference = self.clock_ball("clk_25m", "LVCMOS33")
+    def pll(self, forward_cphase, forward_fphase, reference_in_fabric=False):
+        reference = self.net("clk_25m$TRELLIS_IO_IN")
+        self.ball("clk_25m", "LVCMOS33", O=reference)
+        if reference_in_fabric:
+            reference = self.net("clk_25m_fabric")
+            self.cell("reference_stage", "LUT4", {"A": self.nets["clk_25m$TRELLIS_IO_IN"]["bits"][0], "Z": reference})
         system = self.net("sys_clk")
         forward = self.net("sdram_fwd_clk")
         parameters = {"FEEDBK_PATH": "CLKOP", "CLKI_DIV": binary(1), "CLKFB_DIV": binary(5)}
@@ -317,9 +321,9 @@ STANDARD_BUS_FREE = ("i2c,        t_buf,          4700,    -,       standard,  I
                      "        bus free time between STOP and START")
 
 
-def good_design(phase=(4, 1), receive=False, camera_clock=None, delay=0):
+def good_design(phase=(4, 1), receive=False, camera_clock=None, delay=0, reference_in_fabric=False):
     design = Design()
-    design.pll(*phase)
+    design.pll(*phase, reference_in_fabric=reference_in_fabric)
     if camera_clock == "video":
         vid = design.clock_ball("clk_vid", "LVCMOS33")
         camera(design, clock=vid)
@@ -464,6 +468,10 @@ def main():
     make("report_entry_unparsed", design, GOOD_GROUPS, """
         A report entry lacks its [min, max] delay.
         """, "error", ["detailed_net_timings entry 0 lacks net, driver, event, endpoints, cell, port or a [min, max] delay"])
+
+    make("pll_reference_in_fabric", good_design(reference_in_fabric=True), GOOD_GROUPS, """
+        The 25 MHz reference passes a LUT before the PLL instead of reaching its CLKI from the ball.
+        """, "error", ["reference ball clk_25m does not feed the CLKI input of a PLL"])
 
 
 if __name__ == "__main__":

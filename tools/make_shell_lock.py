@@ -52,7 +52,14 @@ def paths_from(netlist, anchor, members):
 # Lock
 # ---------------------------------------------------------------------------
 
-def make_lock(netlist_path, variant, reference, command):
+# Only the hard cells are held by default. The flow cannot hold a LUT whose
+# name synthesis generates, and a register held without the LUTs around it
+# pulls its logic apart: the full lock of 16,095 cells took the system clock
+# of variant B from 131.75 MHz placed freely to 111 to 119 MHz.
+HARD_KINDS = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "EHXPLLL", "DP16KD", "MULT18X18D"}
+
+
+def make_lock(netlist_path, variant, reference, command, logic=False):
     with open(netlist_path) as handle:
         netlist = FLOORPLAN.netlist_from_json(json.load(handle))
     if not netlist.types:
@@ -70,6 +77,7 @@ def make_lock(netlist_path, variant, reference, command):
     held = {}
     unheld = {}
     unreached = {}
+    left = {}
     outside = {}
     number = 0
     for root in sorted(groups):
@@ -80,6 +88,10 @@ def make_lock(netlist_path, variant, reference, command):
         for name in members:
             if netlist.bels.get(name) is None:
                 raise ValueError("cell %s has no NEXTPNR_BEL, not a placed design" % name)
+        if not logic and any(netlist.types[name] not in HARD_KINDS for name in members):
+            for name in members:
+                left[netlist.types[name]] = left.get(netlist.types[name], 0) + 1
+            continue
         stable = [name for name in members if FLOORPLAN.is_stable(name)]
         if not stable:
             for name in members:
@@ -116,11 +128,11 @@ def make_lock(netlist_path, variant, reference, command):
         "# Fields: lock group, cell type, bel, cell name or anchor name, path from",
         "# the anchor. A lock group is one macro of the reference.",
         "#",
-        "# %-16s %8s %12s %12s" % ("cell type", "held", "not stable", "unreached"),
+        "# %-16s %8s %12s %12s %12s" % ("cell type", "held", "not stable", "unreached", "logic"),
     ]
-    for cell_type in sorted(set(held) | set(unheld) | set(unreached)):
-        header.append("# %-16s %8d %12d %12d" % (cell_type, held.get(cell_type, 0), unheld.get(cell_type, 0),
-                                                 unreached.get(cell_type, 0)))
+    for cell_type in sorted(set(held) | set(unheld) | set(unreached) | set(left)):
+        header.append("# %-16s %8d %12d %12d %12d" % (cell_type, held.get(cell_type, 0), unheld.get(cell_type, 0),
+                                                      unreached.get(cell_type, 0), left.get(cell_type, 0)))
     if outside:
         header.append("# Held cells outside their region of the current region table:")
         items = ["%s %d" % item for item in sorted(outside.items())]
@@ -135,12 +147,14 @@ def main():
     parser.add_argument("--reference", required=True, help="text naming the reference run")
     parser.add_argument("--out", required=True)
     parser.add_argument("--variant", default="B", choices=["A", "B"])
+    parser.add_argument("--logic", action="store_true", help="hold the shell's LUTs and registers too")
     args = parser.parse_args()
 
-    command = "python3 tools/make_shell_lock.py --netlist %s --reference '%s' --out %s" % (
-        args.netlist, args.reference, args.out)
+    command = "python3 tools/make_shell_lock.py --netlist %s --reference '%s' --out %s%s" % (
+        args.netlist, args.reference, args.out, " --logic" if args.logic else "")
     try:
-        header, lines, held, unheld, unreached, outside = make_lock(args.netlist, args.variant, args.reference, command)
+        header, lines, held, unheld, unreached, outside = make_lock(args.netlist, args.variant, args.reference, command,
+                                                                    args.logic)
     except (OSError, ValueError) as error:
         print("make_shell_lock: %s" % error)
         return 1

@@ -610,6 +610,132 @@ def repair(context, variant):
 
 
 # ---------------------------------------------------------------------------
+# Hold spacing
+# ---------------------------------------------------------------------------
+# A register in the row just above a block RAM, from one column left of it to
+# three right, reaches the block RAM's inputs over a single pip, 0.465 ns
+# after its clock, which is below the hold time of most block RAM inputs with
+# the skew bound of the hold check. The next shortest arrival seen is 0.692
+# ns. Such a register, when it drives a block RAM input of its own clock, is
+# moved out of that band with the LUTs of its slice macro before routing.
+
+HOLD_BAND_DX = range(-1, 4)
+HOLD_BAND_DY = -1
+BLOCK_RAM_CLOCKS = {"A": "CLKA", "B": "CLKB"}
+BLOCK_RAM_PORT   = re.compile(r"^[A-Z]+?([AB])\d*$")
+
+
+def port_net(cell, port):
+    for name, connection in cell.ports:
+        if str(name) == port:
+            return connection.net
+    return None
+
+
+def in_hold_band(x, y, bands):
+    return any(x - ram_x in HOLD_BAND_DX and y - ram_y == HOLD_BAND_DY for ram_x, ram_y in bands)
+
+
+def close_registers(context, cells):
+    """Registers in the hold band of a block RAM that they feed on its own clock."""
+    bands = {}
+    for name, cell in cells.items():
+        if str(cell.type) != "DP16KD" or not cell.bel:
+            continue
+        location = bel_location(str(cell.bel))
+        clocks = {side: port_net(cell, port) for side, port in BLOCK_RAM_CLOCKS.items()}
+        for port_name, port in cell.ports:
+            port_name = str(port_name)
+            net = port.net
+            if net is None or net.driver.cell is None or port_name.startswith("CLK"):
+                continue
+            driver = net.driver.cell
+            if str(driver.type) != "TRELLIS_FF" or not driver.bel:
+                continue
+            match = BLOCK_RAM_PORT.match(port_name)
+            side = clocks.get(match.group(1)) if match else None
+            clock = port_net(driver, "CLK")
+            if side is None or clock is None or str(side.name) != str(clock.name):
+                continue
+            bands.setdefault(str(driver.name), set()).add(location)
+    close = {}
+    for name, locations in bands.items():
+        x, y = bel_location(str(cells[name].bel))
+        if in_hold_band(x, y, locations):
+            close[name] = locations
+    return close
+
+
+def move_group(context, tiles, group, cells, bands, region):
+    """Moves a slice macro of one tile to the nearest tile outside the bands."""
+    sites = {}
+    for name in group:
+        match = SLICE_BEL.match(str(cells[name].bel))
+        if not match:
+            return False
+        sites[name] = match.groups()
+    if len({(x, y) for x, y, _, _, _ in sites.values()}) != 1:
+        return False
+    x, y = int(next(iter(sites.values()))[0]), int(next(iter(sites.values()))[1])
+
+    candidates = []
+    for tile_x, tile_y in tiles:
+        if (tile_x, tile_y) == (x, y) or in_hold_band(tile_x, tile_y, bands):
+            continue
+        if region is not None and not inside(region, tile_x, tile_y):
+            continue
+        candidates.append((abs(tile_x - x) + abs(tile_y - y), tile_x, tile_y))
+    candidates.sort()
+
+    old = {name: str(cells[name].bel) for name in group}
+    for _, tile_x, tile_y in candidates[:200]:
+        targets = {name: "X%d/Y%d/SLICE%s.%s%s" % (tile_x, tile_y, slice_name, kind, index)
+                   for name, (_, _, slice_name, kind, index) in sites.items()}
+        present = {bel for bel, _ in tiles[(tile_x, tile_y)]}
+        if not all(bel in present and context.checkBelAvail(bel) for bel in targets.values()):
+            continue
+        for name in group:
+            context.unbindBel(old[name])
+        for name in group:
+            context.bindBel(targets[name], cells[name], STRENGTH_WEAK)  # noqa: F821
+        if all(context.isBelLocationValid(bel, False) for bel in targets.values()):
+            return True
+        for name in group:
+            context.unbindBel(targets[name])
+        for name in group:
+            context.bindBel(old[name], cells[name], STRENGTH_WEAK)  # noqa: F821
+    return False
+
+
+def space_for_hold(context, variant):
+    regions = {region[0]: region for region in regions_of(variant)}
+    netlist = netlist_from_context(context)
+    roots, groups = groups_of(netlist)
+    tiles = bels_by_tile(context)
+    cells = cells_of(context)
+
+    moved = []
+    kept = []
+    for name, bands in sorted(close_registers(context, cells).items()):
+        group = groups[roots[name]]
+        if any("MTD_LOCK" in cells[member].attrs for member in group):
+            kept.append(name)
+            continue
+        region = regions.get(cells[name].attrs["MTD_REGION"]) if "MTD_REGION" in cells[name].attrs else None
+        if move_group(context, tiles, group, cells, bands, region):
+            moved.append(name)
+        else:
+            kept.append(name)
+
+    print("floorplan: registers moved out of a block RAM hold band: %d" % len(moved))
+    for name in moved[:20]:
+        print("floorplan:     %s" % name)
+    print("floorplan: registers left in a block RAM hold band: %d" % len(kept))
+    for name in kept:
+        print("floorplan:     %s" % name)
+
+
+# ---------------------------------------------------------------------------
 # Entry
 # ---------------------------------------------------------------------------
 
@@ -627,5 +753,6 @@ if "ctx" in globals():
         sys.exit(1)
     if placed(ctx):  # noqa: F821
         repair(ctx, variant)  # noqa: F821
+        space_for_hold(ctx, variant)  # noqa: F821
     else:
         apply(ctx, variant, os.environ.get("MTD_SHELL_LOCK", LOCK_DEFAULT))  # noqa: F821

@@ -90,6 +90,7 @@ $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_se
 	    --write $(BUILD)/pnr_seed$(SEED).json \
 	    --textcfg $(BUILD)/mtd_seed$(SEED).config \
 	    --report $(BUILD)/report_seed$(SEED).json --detailed-timing-report \
+	    --sdf $(BUILD)/pnr_seed$(SEED).sdf \
 	    --placer $(PLACER) --router router2 --seed $(SEED) --ignore-rel-clk \
 	    --log $(BUILD)/pnr_seed$(SEED).log
 

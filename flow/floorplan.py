@@ -636,8 +636,8 @@ def in_hold_band(x, y, bands):
     return any(x - ram_x in HOLD_BAND_DX and y - ram_y == HOLD_BAND_DY for ram_x, ram_y in bands)
 
 
-def close_registers(context, cells):
-    """Registers in the hold band of a block RAM that they feed on its own clock."""
+def ram_bands(context, cells):
+    """Sites of the block RAMs that each register feeds on their own clock."""
     bands = {}
     for name, cell in cells.items():
         if str(cell.type) != "DP16KD" or not cell.bel:
@@ -658,41 +658,51 @@ def close_registers(context, cells):
             if side is None or clock is None or str(side.name) != str(clock.name):
                 continue
             bands.setdefault(str(driver.name), set()).add(location)
-    close = {}
-    for name, locations in bands.items():
+    return bands
+
+
+def close_registers(context, cells, bands):
+    """Registers in the hold band of a block RAM that they feed."""
+    close = []
+    for name, locations in sorted(bands.items()):
         x, y = bel_location(str(cells[name].bel))
         if in_hold_band(x, y, locations):
-            close[name] = locations
+            close.append(name)
     return close
 
 
+# A macro moves whole by one offset, so a carry chain keeps its shape. The
+# offsets are tried nearest first, and one is taken when every target bel is
+# free, legal, inside the region and out of the bands of its registers.
+
 def move_group(context, tiles, group, cells, bands, region):
-    """Moves a slice macro of one tile to the nearest tile outside the bands."""
     sites = {}
     for name in group:
         match = SLICE_BEL.match(str(cells[name].bel))
         if not match:
             return False
-        sites[name] = match.groups()
-    if len({(x, y) for x, y, _, _, _ in sites.values()}) != 1:
-        return False
-    x, y = int(next(iter(sites.values()))[0]), int(next(iter(sites.values()))[1])
+        x, y, slice_name, kind, index = match.groups()
+        sites[name] = (int(x), int(y), slice_name, kind, index)
 
-    candidates = []
-    for tile_x, tile_y in tiles:
-        if (tile_x, tile_y) == (x, y) or in_hold_band(tile_x, tile_y, bands):
-            continue
-        if region is not None and not inside(region, tile_x, tile_y):
-            continue
-        candidates.append((abs(tile_x - x) + abs(tile_y - y), tile_x, tile_y))
-    candidates.sort()
-
+    offsets = sorted(((abs(dx) + abs(dy), dx, dy) for dx in range(-12, 13) for dy in range(-12, 13)
+                      if (dx, dy) != (0, 0)))
     old = {name: str(cells[name].bel) for name in group}
-    for _, tile_x, tile_y in candidates[:200]:
-        targets = {name: "X%d/Y%d/SLICE%s.%s%s" % (tile_x, tile_y, slice_name, kind, index)
-                   for name, (_, _, slice_name, kind, index) in sites.items()}
-        present = {bel for bel, _ in tiles[(tile_x, tile_y)]}
-        if not all(bel in present and context.checkBelAvail(bel) for bel in targets.values()):
+    for _, dx, dy in offsets:
+        targets = {}
+        fits = True
+        for name, (x, y, slice_name, kind, index) in sites.items():
+            tile = (x + dx, y + dy)
+            bel = "X%d/Y%d/SLICE%s.%s%s" % (tile[0], tile[1], slice_name, kind, index)
+            if tile not in tiles or (region is not None and not inside(region, *tile)):
+                fits = False
+                break
+            if name in bands and in_hold_band(tile[0], tile[1], bands[name]):
+                fits = False
+                break
+            targets[name] = bel
+        if not fits:
+            continue
+        if not all(bel in tiles[bel_location(bel)][1] and context.checkBelAvail(bel) for bel in targets.values()):
             continue
         for name in group:
             context.unbindBel(old[name])
@@ -711,12 +721,17 @@ def space_for_hold(context, variant):
     regions = {region[0]: region for region in regions_of(variant)}
     netlist = netlist_from_context(context)
     roots, groups = groups_of(netlist)
-    tiles = bels_by_tile(context)
+    tiles = {tile: (bels, {bel for bel, _ in bels}) for tile, bels in bels_by_tile(context).items()}
     cells = cells_of(context)
+    bands = ram_bands(context, cells)
 
     moved = []
     kept = []
-    for name, bands in sorted(close_registers(context, cells).items()):
+    done = set()
+    for name in close_registers(context, cells, bands):
+        if roots[name] in done:
+            continue
+        done.add(roots[name])
         group = groups[roots[name]]
         if any("MTD_LOCK" in cells[member].attrs for member in group):
             kept.append(name)
@@ -727,11 +742,12 @@ def space_for_hold(context, variant):
         else:
             kept.append(name)
 
-    print("floorplan: registers moved out of a block RAM hold band: %d" % len(moved))
+    left = close_registers(context, cells, bands)
+    print("floorplan: macros moved out of a block RAM hold band: %d" % len(moved))
     for name in moved[:20]:
         print("floorplan:     %s" % name)
-    print("floorplan: registers left in a block RAM hold band: %d" % len(kept))
-    for name in kept:
+    print("floorplan: registers left in a block RAM hold band: %d" % len(left))
+    for name in left:
         print("floorplan:     %s" % name)
 
 

@@ -56,6 +56,31 @@ module mtd_reset_stage (
 endmodule
 
 // ===========================================================================
+// Reset branch
+// ===========================================================================
+// The register of a reset stage under its own name, placed in one region
+// between a domain synchronizer and the stages of that region. Every stage
+// of a branched domain sits under a branch, so all of them still release in
+// the same clock, two after the synchronizer.
+
+(* keep_hierarchy *)
+module mtd_reset_branch (
+    input  wire clk,
+    input  wire domain_reset,
+    output wire reset
+);
+    (* keep *) reg branch_stage = 1'b1;
+
+    always @(posedge clk or posedge domain_reset)
+        if (domain_reset)
+            branch_stage <= 1'b1;
+        else
+            branch_stage <= 1'b0;
+
+    assign reset = branch_stage;
+endmodule
+
+// ===========================================================================
 // Level synchronizer
 // ===========================================================================
 

@@ -61,8 +61,19 @@ module mtd_channel #(
     // =======================================================================
     // Reset stages
     // =======================================================================
-    // Each unit and boundary stage takes its reset from its own stage. The
-    // segmenter makes the stages of its two halves itself.
+    // Each unit and boundary stage takes its reset from its own stage, and
+    // the stages take the core's branch of their domain reset. The stages
+    // then release two clocks after the shell's synchronizer, as every other
+    // stage of these domains does. The segmenter makes the stages of its two
+    // halves itself from the pixel branch.
+
+    wire pix_branch;
+    wire pix_fit_branch_pix;
+    wire pix_fit_branch_fit;
+
+    mtd_reset_branch reset_branch_pix        (.clk(pix_clk), .domain_reset(pix_reset),         .reset(pix_branch));
+    mtd_reset_branch reset_branch_pixfit_pix (.clk(pix_clk), .domain_reset(pix_fit_reset_pix), .reset(pix_fit_branch_pix));
+    mtd_reset_branch reset_branch_pixfit_fit (.clk(fit_clk), .domain_reset(pix_fit_reset_fit), .reset(pix_fit_branch_fit));
 
     wire input_reset;
     wire read_data_reset;
@@ -77,18 +88,18 @@ module mtd_channel #(
     wire motion_reset_fit;
     wire motion_reset_pix;
 
-    mtd_reset_stage reset_input         (.clk(pix_clk), .domain_reset(pix_reset),         .reset(input_reset));
-    mtd_reset_stage reset_read_data     (.clk(pix_clk), .domain_reset(pix_reset),         .reset(read_data_reset));
-    mtd_reset_stage reset_request_core  (.clk(pix_clk), .domain_reset(pix_reset),         .reset(request_core_reset));
-    mtd_reset_stage reset_request_shell (.clk(pix_clk), .domain_reset(pix_reset),         .reset(request_shell_reset));
-    mtd_reset_stage reset_list_core     (.clk(pix_clk), .domain_reset(pix_reset),         .reset(list_core_reset));
-    mtd_reset_stage reset_list_shell    (.clk(pix_clk), .domain_reset(pix_reset),         .reset(list_shell_reset));
-    mtd_reset_stage reset_matcher       (.clk(pix_clk), .domain_reset(pix_reset),         .reset(matcher_reset));
-    mtd_reset_stage reset_pairs_pix     (.clk(pix_clk), .domain_reset(pix_fit_reset_pix), .reset(pairs_reset_pix));
-    mtd_reset_stage reset_pairs_fit     (.clk(fit_clk), .domain_reset(pix_fit_reset_fit), .reset(pairs_reset_fit));
-    mtd_reset_stage reset_fitter        (.clk(fit_clk), .domain_reset(pix_fit_reset_fit), .reset(fitter_reset));
-    mtd_reset_stage reset_motion_fit    (.clk(fit_clk), .domain_reset(pix_fit_reset_fit), .reset(motion_reset_fit));
-    mtd_reset_stage reset_motion_pix    (.clk(pix_clk), .domain_reset(pix_fit_reset_pix), .reset(motion_reset_pix));
+    mtd_reset_stage reset_input         (.clk(pix_clk), .domain_reset(pix_branch),         .reset(input_reset));
+    mtd_reset_stage reset_read_data     (.clk(pix_clk), .domain_reset(pix_branch),         .reset(read_data_reset));
+    mtd_reset_stage reset_request_core  (.clk(pix_clk), .domain_reset(pix_branch),         .reset(request_core_reset));
+    mtd_reset_stage reset_request_shell (.clk(pix_clk), .domain_reset(pix_branch),         .reset(request_shell_reset));
+    mtd_reset_stage reset_list_core     (.clk(pix_clk), .domain_reset(pix_branch),         .reset(list_core_reset));
+    mtd_reset_stage reset_list_shell    (.clk(pix_clk), .domain_reset(pix_branch),         .reset(list_shell_reset));
+    mtd_reset_stage reset_matcher       (.clk(pix_clk), .domain_reset(pix_branch),         .reset(matcher_reset));
+    mtd_reset_stage reset_pairs_pix     (.clk(pix_clk), .domain_reset(pix_fit_branch_pix), .reset(pairs_reset_pix));
+    mtd_reset_stage reset_pairs_fit     (.clk(fit_clk), .domain_reset(pix_fit_branch_fit), .reset(pairs_reset_fit));
+    mtd_reset_stage reset_fitter        (.clk(fit_clk), .domain_reset(pix_fit_branch_fit), .reset(fitter_reset));
+    mtd_reset_stage reset_motion_fit    (.clk(fit_clk), .domain_reset(pix_fit_branch_fit), .reset(motion_reset_fit));
+    mtd_reset_stage reset_motion_pix    (.clk(pix_clk), .domain_reset(pix_fit_branch_pix), .reset(motion_reset_pix));
 
     // =======================================================================
     // Boundary registers
@@ -291,7 +302,7 @@ module mtd_channel #(
         .CHANNEL_SHIFT (CHANNEL_SHIFT)
     ) segmenter (
         .clk                  (pix_clk),
-        .reset                (pix_reset),
+        .reset                (pix_branch),
         .motion_valid         (motion_valid),
         .motion               (motion),
         .read_request_valid   (core_request_valid),

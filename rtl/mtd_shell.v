@@ -172,11 +172,52 @@ module mtd_shell (
     // Reset stages
     // A domain reset drives only the reset stages, one beside each unit in
     // each of its domains, and each unit takes its reset from its own stage.
-    // The channel cores make their stages from the three resets below.
+    // The channel cores make their branches and stages from the three resets
+    // below.
 
     assign pix_reset         = reset_core_pix;
     assign pix_fit_reset_pix = reset_pixfit_pix;
     assign pix_fit_reset_fit = reset_pixfit_fit;
+
+    // Reset branches
+    // The system and pixel resets reach their stages through one branch
+    // register in each placement region, named by its region so that the
+    // floorplan can hold it there. Every stage of these domains sits under a
+    // branch, so all of them release in the same clock. The video, receive
+    // and camera resets have one to five stages each and drive them directly.
+
+    wire       branch_host_sys;
+    wire       branch_host_core_sys;
+    wire       branch_host_pix;
+    wire       branch_sdram_sys;
+    wire       branch_sdram_core_sys;
+    wire       branch_sdram_vid_sys;
+    wire       branch_sdram_pix;
+    wire [1:0] branch_camera_sys;
+    wire [1:0] branch_camera_pix;
+    wire [1:0] branch_writer_pix;
+    wire       branch_video_sys;
+    wire       branch_video_core_sys;
+    wire       branch_video_vid_sys;
+    wire       branch_video_pix;
+
+    mtd_reset_branch reset_branch_host_sys        (.clk(sys_clk), .domain_reset(reset_sys),      .reset(branch_host_sys));
+    mtd_reset_branch reset_branch_host_core_sys   (.clk(sys_clk), .domain_reset(reset_core_sys), .reset(branch_host_core_sys));
+    mtd_reset_branch reset_branch_host_pix        (.clk(pix_clk), .domain_reset(reset_core_pix), .reset(branch_host_pix));
+    mtd_reset_branch reset_branch_sdram_sys       (.clk(sys_clk), .domain_reset(reset_sys),      .reset(branch_sdram_sys));
+    mtd_reset_branch reset_branch_sdram_core_sys  (.clk(sys_clk), .domain_reset(reset_core_sys), .reset(branch_sdram_core_sys));
+    mtd_reset_branch reset_branch_sdram_vid_sys   (.clk(sys_clk), .domain_reset(reset_vid_sys),  .reset(branch_sdram_vid_sys));
+    mtd_reset_branch reset_branch_sdram_pix       (.clk(pix_clk), .domain_reset(reset_core_pix), .reset(branch_sdram_pix));
+    mtd_reset_branch reset_branch_camera0_sys     (.clk(sys_clk), .domain_reset(reset_sys),      .reset(branch_camera_sys[0]));
+    mtd_reset_branch reset_branch_camera0_pix     (.clk(pix_clk), .domain_reset(reset_core_pix), .reset(branch_camera_pix[0]));
+    mtd_reset_branch reset_branch_camera1_sys     (.clk(sys_clk), .domain_reset(reset_sys),      .reset(branch_camera_sys[1]));
+    mtd_reset_branch reset_branch_camera1_pix     (.clk(pix_clk), .domain_reset(reset_core_pix), .reset(branch_camera_pix[1]));
+    mtd_reset_branch reset_branch_writer0_pix     (.clk(pix_clk), .domain_reset(reset_core_pix), .reset(branch_writer_pix[0]));
+    mtd_reset_branch reset_branch_writer1_pix     (.clk(pix_clk), .domain_reset(reset_core_pix), .reset(branch_writer_pix[1]));
+    mtd_reset_branch reset_branch_video_sys       (.clk(sys_clk), .domain_reset(reset_sys),      .reset(branch_video_sys));
+    mtd_reset_branch reset_branch_video_core_sys  (.clk(sys_clk), .domain_reset(reset_core_sys), .reset(branch_video_core_sys));
+    mtd_reset_branch reset_branch_video_vid_sys   (.clk(sys_clk), .domain_reset(reset_vid_sys),  .reset(branch_video_vid_sys));
+    mtd_reset_branch reset_branch_video_pix       (.clk(pix_clk), .domain_reset(reset_core_pix), .reset(branch_video_pix));
 
     // =======================================================================
     // Time
@@ -192,8 +233,8 @@ module mtd_shell (
     wire        time_reset_sys;
     wire        time_reset_pix;
 
-    mtd_reset_stage reset_time_sys (.clk(sys_clk), .domain_reset(reset_sys), .reset(time_reset_sys));
-    mtd_reset_stage reset_time_pix (.clk(pix_clk), .domain_reset(pix_reset), .reset(time_reset_pix));
+    mtd_reset_stage reset_time_sys (.clk(sys_clk), .domain_reset(branch_host_sys), .reset(time_reset_sys));
+    mtd_reset_stage reset_time_pix (.clk(pix_clk), .domain_reset(branch_host_pix), .reset(time_reset_pix));
 
     always @(posedge sys_clk or posedge time_reset_sys)
         if (time_reset_sys) begin
@@ -287,9 +328,9 @@ module mtd_shell (
     wire                  registers_reset_core;
     wire                  registers_reset_pix;
 
-    mtd_reset_stage reset_registers      (.clk(sys_clk), .domain_reset(reset_sys),      .reset(registers_reset));
-    mtd_reset_stage reset_registers_core (.clk(sys_clk), .domain_reset(reset_core_sys), .reset(registers_reset_core));
-    mtd_reset_stage reset_registers_pix  (.clk(pix_clk), .domain_reset(pix_reset),      .reset(registers_reset_pix));
+    mtd_reset_stage reset_registers      (.clk(sys_clk), .domain_reset(branch_host_sys),      .reset(registers_reset));
+    mtd_reset_stage reset_registers_core (.clk(sys_clk), .domain_reset(branch_host_core_sys), .reset(registers_reset_core));
+    mtd_reset_stage reset_registers_pix  (.clk(pix_clk), .domain_reset(branch_host_pix),      .reset(registers_reset_pix));
 
     mtd_regbus registers (
         .clk                     (sys_clk),
@@ -428,11 +469,11 @@ module mtd_shell (
             // crossings, and its pixel side must stay out of a camera reset to
             // close the frame that the reset cut off.
             mtd_reset_sync  sync_cam          (.clk(cam_clk[c]), .async_reset(raw_all),    .reset(reset_cam));
-            mtd_reset_stage reset_capture_cam (.clk(cam_clk[c]), .domain_reset(reset_cam), .reset(capture_reset_cam));
-            mtd_reset_stage reset_capture_pix (.clk(pix_clk),    .domain_reset(pix_reset), .reset(capture_reset_pix));
-            mtd_reset_stage reset_capture_sys (.clk(sys_clk),    .domain_reset(reset_sys), .reset(capture_reset_sys));
-            mtd_reset_stage reset_health      (.clk(sys_clk),    .domain_reset(reset_sys), .reset(health_reset));
-            mtd_reset_stage reset_writer      (.clk(pix_clk),    .domain_reset(pix_reset), .reset(writer_reset));
+            mtd_reset_stage reset_capture_cam (.clk(cam_clk[c]), .domain_reset(reset_cam),            .reset(capture_reset_cam));
+            mtd_reset_stage reset_capture_pix (.clk(pix_clk),    .domain_reset(branch_camera_pix[c]), .reset(capture_reset_pix));
+            mtd_reset_stage reset_capture_sys (.clk(sys_clk),    .domain_reset(branch_camera_sys[c]), .reset(capture_reset_sys));
+            mtd_reset_stage reset_health      (.clk(sys_clk),    .domain_reset(branch_host_sys),      .reset(health_reset));
+            mtd_reset_stage reset_writer      (.clk(pix_clk),    .domain_reset(branch_writer_pix[c]), .reset(writer_reset));
 
             // The capture takes the geometry and its announcement from its
             // own copies, which keep them together.
@@ -521,10 +562,10 @@ module mtd_shell (
             wire [`STREAM_WIDTH-1:0] stage_data  [0:3];
             wire [3:0]               stage_reset;
 
-            mtd_reset_stage reset_capture_stage_0 (.clk(pix_clk), .domain_reset(pix_reset), .reset(stage_reset[0]));
-            mtd_reset_stage reset_capture_stage_1 (.clk(pix_clk), .domain_reset(pix_reset), .reset(stage_reset[1]));
-            mtd_reset_stage reset_capture_stage_2 (.clk(pix_clk), .domain_reset(pix_reset), .reset(stage_reset[2]));
-            mtd_reset_stage reset_capture_stage_3 (.clk(pix_clk), .domain_reset(pix_reset), .reset(stage_reset[3]));
+            mtd_reset_stage reset_capture_stage_0 (.clk(pix_clk), .domain_reset(branch_camera_pix[c]), .reset(stage_reset[0]));
+            mtd_reset_stage reset_capture_stage_1 (.clk(pix_clk), .domain_reset(branch_camera_pix[c]), .reset(stage_reset[1]));
+            mtd_reset_stage reset_capture_stage_2 (.clk(pix_clk), .domain_reset(branch_writer_pix[c]), .reset(stage_reset[2]));
+            mtd_reset_stage reset_capture_stage_3 (.clk(pix_clk), .domain_reset(branch_writer_pix[c]), .reset(stage_reset[3]));
 
             mtd_delay #(.WIDTH(`STREAM_WIDTH), .STAGES(1)) capture_stage_0 (
                 .clk       (pix_clk),
@@ -599,8 +640,8 @@ module mtd_shell (
             wire [18:0] burst_address [0:2];
             wire [1:0]  write_stage_reset;
 
-            mtd_reset_stage reset_write_stage_0 (.clk(pix_clk), .domain_reset(pix_reset), .reset(write_stage_reset[0]));
-            mtd_reset_stage reset_write_stage_1 (.clk(pix_clk), .domain_reset(pix_reset), .reset(write_stage_reset[1]));
+            mtd_reset_stage reset_write_stage_0 (.clk(pix_clk), .domain_reset(branch_writer_pix[c]), .reset(write_stage_reset[0]));
+            mtd_reset_stage reset_write_stage_1 (.clk(pix_clk), .domain_reset(branch_sdram_pix),     .reset(write_stage_reset[1]));
 
             mtd_slice #(.WIDTH(32)) word_stage_0 (
                 .clk       (pix_clk),
@@ -675,8 +716,8 @@ module mtd_shell (
             wire        count_reset_pix;
             wire        count_reset_sys;
 
-            mtd_reset_stage reset_count_pix (.clk(pix_clk), .domain_reset(pix_reset),      .reset(count_reset_pix));
-            mtd_reset_stage reset_count_sys (.clk(sys_clk), .domain_reset(reset_core_sys), .reset(count_reset_sys));
+            mtd_reset_stage reset_count_pix (.clk(pix_clk), .domain_reset(branch_host_pix),      .reset(count_reset_pix));
+            mtd_reset_stage reset_count_sys (.clk(sys_clk), .domain_reset(branch_host_core_sys), .reset(count_reset_sys));
 
             always @(posedge pix_clk or posedge count_reset_pix)
                 if (count_reset_pix)
@@ -725,7 +766,7 @@ module mtd_shell (
                 mtd_reset_sync sync_i2c (.clk(sys_clk), .async_reset(raw_cam[c] || raw_sys), .reset(reset_port));
                 assign reset_i2c[c] = reset_port;
             end else begin : video_port
-                mtd_reset_stage reset_master (.clk(sys_clk), .domain_reset(reset_sys), .reset(reset_port));
+                mtd_reset_stage reset_master (.clk(sys_clk), .domain_reset(branch_video_sys), .reset(reset_port));
             end
 
             /* verilator lint_off PINCONNECTEMPTY */
@@ -787,8 +828,8 @@ module mtd_shell (
             wire        record_reset_pix;
             wire        record_reset_sys;
 
-            mtd_reset_stage reset_record_pix (.clk(pix_clk), .domain_reset(pix_reset),      .reset(record_reset_pix));
-            mtd_reset_stage reset_record_sys (.clk(sys_clk), .domain_reset(reset_core_sys), .reset(record_reset_sys));
+            mtd_reset_stage reset_record_pix (.clk(pix_clk), .domain_reset(branch_host_pix),      .reset(record_reset_pix));
+            mtd_reset_stage reset_record_sys (.clk(sys_clk), .domain_reset(branch_host_core_sys), .reset(record_reset_sys));
 
             mtd_shell_generation pick (.configuration(configuration[c*`CFG_WIDTH +: `CFG_WIDTH]), .generation(generation));
             wire        sof = stream_valid[c] && stream_data[c*`STREAM_WIDTH + `STREAM_SOF];
@@ -862,9 +903,9 @@ module mtd_shell (
             wire crossing_reset;
             wire memory_reset;
 
-            mtd_reset_stage reset_user     (.clk(pix_clk), .domain_reset(pix_reset),      .reset(user_reset));
-            mtd_reset_stage reset_crossing (.clk(sys_clk), .domain_reset(reset_core_sys), .reset(crossing_reset));
-            mtd_reset_stage reset_memory   (.clk(sys_clk), .domain_reset(reset_sys),      .reset(memory_reset));
+            mtd_reset_stage reset_user     (.clk(pix_clk), .domain_reset(branch_sdram_pix),      .reset(user_reset));
+            mtd_reset_stage reset_crossing (.clk(sys_clk), .domain_reset(branch_sdram_core_sys), .reset(crossing_reset));
+            mtd_reset_stage reset_memory   (.clk(sys_clk), .domain_reset(branch_sdram_sys),      .reset(memory_reset));
 
             mtd_sdram_write_port port (
                 .user_clk             (pix_clk),
@@ -892,8 +933,8 @@ module mtd_shell (
             wire user_reset;
             wire crossing_reset;
 
-            mtd_reset_stage reset_user     (.clk(pix_clk), .domain_reset(pix_reset),      .reset(user_reset));
-            mtd_reset_stage reset_crossing (.clk(sys_clk), .domain_reset(reset_core_sys), .reset(crossing_reset));
+            mtd_reset_stage reset_user     (.clk(pix_clk), .domain_reset(branch_sdram_pix),      .reset(user_reset));
+            mtd_reset_stage reset_crossing (.clk(sys_clk), .domain_reset(branch_sdram_core_sys), .reset(crossing_reset));
 
             mtd_sdram_read_port port (
                 .user_clk            (pix_clk),
@@ -923,8 +964,8 @@ module mtd_shell (
     wire        video_port_reset_vid;
     wire        video_port_reset_sys;
 
-    mtd_reset_stage reset_video_port_vid (.clk(vid_clk), .domain_reset(reset_vid),     .reset(video_port_reset_vid));
-    mtd_reset_stage reset_video_port_sys (.clk(sys_clk), .domain_reset(reset_vid_sys), .reset(video_port_reset_sys));
+    mtd_reset_stage reset_video_port_vid (.clk(vid_clk), .domain_reset(reset_vid),            .reset(video_port_reset_vid));
+    mtd_reset_stage reset_video_port_sys (.clk(sys_clk), .domain_reset(branch_sdram_vid_sys), .reset(video_port_reset_sys));
 
     mtd_sdram_read_port video_port (
         .user_clk            (vid_clk),
@@ -973,9 +1014,9 @@ module mtd_shell (
     wire        controller_reset;
     wire        phy_reset;
 
-    mtd_reset_stage reset_arbiter    (.clk(sys_clk), .domain_reset(reset_sys), .reset(arbiter_reset));
-    mtd_reset_stage reset_controller (.clk(sys_clk), .domain_reset(reset_sys), .reset(controller_reset));
-    mtd_reset_stage reset_phy        (.clk(sys_clk), .domain_reset(reset_sys), .reset(phy_reset));
+    mtd_reset_stage reset_arbiter    (.clk(sys_clk), .domain_reset(branch_sdram_sys), .reset(arbiter_reset));
+    mtd_reset_stage reset_controller (.clk(sys_clk), .domain_reset(branch_sdram_sys), .reset(controller_reset));
+    mtd_reset_stage reset_phy        (.clk(sys_clk), .domain_reset(branch_sdram_sys), .reset(phy_reset));
 
     mtd_sdram_arbiter #(
         .NUM_WRITE (2),
@@ -1087,8 +1128,8 @@ module mtd_shell (
             wire port_reset_pix;
             wire port_reset_sys;
 
-            mtd_reset_stage reset_port_pix (.clk(pix_clk), .domain_reset(pix_reset), .reset(port_reset_pix));
-            mtd_reset_stage reset_port_sys (.clk(sys_clk), .domain_reset(reset_sys), .reset(port_reset_sys));
+            mtd_reset_stage reset_port_pix (.clk(pix_clk), .domain_reset(branch_host_pix), .reset(port_reset_pix));
+            mtd_reset_stage reset_port_sys (.clk(sys_clk), .domain_reset(branch_host_sys), .reset(port_reset_sys));
 
             mtd_list_port port (
                 .pix_clk       (pix_clk),
@@ -1119,7 +1160,7 @@ module mtd_shell (
     wire        status_last;
     wire        status_reset;
 
-    mtd_reset_stage reset_status (.clk(sys_clk), .domain_reset(reset_sys), .reset(status_reset));
+    mtd_reset_stage reset_status (.clk(sys_clk), .domain_reset(branch_host_sys), .reset(status_reset));
 
     mtd_status_builder status (
         .clk           (sys_clk),
@@ -1165,11 +1206,11 @@ module mtd_shell (
     wire        receive_reset_sys;
     wire        transmit_reset;
 
-    mtd_reset_stage reset_request_stage (.clk(sys_clk),    .domain_reset(reset_sys), .reset(request_stage_reset));
-    mtd_reset_stage reset_reply_stage   (.clk(sys_clk),    .domain_reset(reset_sys), .reset(reply_stage_reset));
-    mtd_reset_stage reset_receive_eth   (.clk(eth_rx_clk), .domain_reset(reset_eth), .reset(receive_reset_eth));
-    mtd_reset_stage reset_receive_sys   (.clk(sys_clk),    .domain_reset(reset_sys), .reset(receive_reset_sys));
-    mtd_reset_stage reset_transmit      (.clk(sys_clk),    .domain_reset(reset_sys), .reset(transmit_reset));
+    mtd_reset_stage reset_request_stage (.clk(sys_clk),    .domain_reset(branch_host_sys), .reset(request_stage_reset));
+    mtd_reset_stage reset_reply_stage   (.clk(sys_clk),    .domain_reset(branch_host_sys), .reset(reply_stage_reset));
+    mtd_reset_stage reset_receive_eth   (.clk(eth_rx_clk), .domain_reset(reset_eth),       .reset(receive_reset_eth));
+    mtd_reset_stage reset_receive_sys   (.clk(sys_clk),    .domain_reset(branch_host_sys), .reset(receive_reset_sys));
+    mtd_reset_stage reset_transmit      (.clk(sys_clk),    .domain_reset(branch_host_sys), .reset(transmit_reset));
 
     // Register bus stages
     // One register stage each way lets the register file sit apart from
@@ -1320,7 +1361,7 @@ module mtd_shell (
 
     wire events_reset;
 
-    mtd_reset_stage reset_events (.clk(sys_clk), .domain_reset(reset_sys), .reset(events_reset));
+    mtd_reset_stage reset_events (.clk(sys_clk), .domain_reset(branch_host_sys), .reset(events_reset));
 
     mtd_events events (
         .clk               (sys_clk),
@@ -1339,7 +1380,7 @@ module mtd_shell (
     wire mdio_enable;
     wire management_reset;
 
-    mtd_reset_stage reset_management (.clk(sys_clk), .domain_reset(reset_sys), .reset(management_reset));
+    mtd_reset_stage reset_management (.clk(sys_clk), .domain_reset(branch_host_sys), .reset(management_reset));
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_mdio_master management (
@@ -1390,12 +1431,12 @@ module mtd_shell (
     wire         video_reset;
     wire         video_phy_reset;
 
-    mtd_reset_stage reset_good_pix   (.clk(pix_clk), .domain_reset(pix_reset),      .reset(good_reset_pix));
-    mtd_reset_stage reset_good_sys   (.clk(sys_clk), .domain_reset(reset_core_sys), .reset(good_reset_sys));
-    mtd_reset_stage reset_select_sys (.clk(sys_clk), .domain_reset(reset_vid_sys),  .reset(select_reset_sys));
-    mtd_reset_stage reset_select_vid (.clk(vid_clk), .domain_reset(reset_vid),      .reset(select_reset_vid));
-    mtd_reset_stage reset_video      (.clk(vid_clk), .domain_reset(reset_vid),      .reset(video_reset));
-    mtd_reset_stage reset_video_phy  (.clk(vid_clk), .domain_reset(reset_vid),      .reset(video_phy_reset));
+    mtd_reset_stage reset_good_pix   (.clk(pix_clk), .domain_reset(branch_video_pix),      .reset(good_reset_pix));
+    mtd_reset_stage reset_good_sys   (.clk(sys_clk), .domain_reset(branch_video_core_sys), .reset(good_reset_sys));
+    mtd_reset_stage reset_select_sys (.clk(sys_clk), .domain_reset(branch_video_vid_sys),  .reset(select_reset_sys));
+    mtd_reset_stage reset_select_vid (.clk(vid_clk), .domain_reset(reset_vid),             .reset(select_reset_vid));
+    mtd_reset_stage reset_video      (.clk(vid_clk), .domain_reset(reset_vid),             .reset(video_reset));
+    mtd_reset_stage reset_video_phy  (.clk(vid_clk), .domain_reset(reset_vid),             .reset(video_phy_reset));
 
     mtd_video_good_crossing good_crossing (
         .pix_clk   (pix_clk),
@@ -1499,8 +1540,8 @@ module mtd_shell (
     wire        underflow_reset_sys;
     integer     u;
 
-    mtd_reset_stage reset_underflow_vid (.clk(vid_clk), .domain_reset(reset_vid),     .reset(underflow_reset_vid));
-    mtd_reset_stage reset_underflow_sys (.clk(sys_clk), .domain_reset(reset_vid_sys), .reset(underflow_reset_sys));
+    mtd_reset_stage reset_underflow_vid (.clk(vid_clk), .domain_reset(reset_vid),            .reset(underflow_reset_vid));
+    mtd_reset_stage reset_underflow_sys (.clk(sys_clk), .domain_reset(branch_video_vid_sys), .reset(underflow_reset_sys));
 
     always @(posedge vid_clk or posedge underflow_reset_vid)
         if (underflow_reset_vid)

@@ -31,6 +31,7 @@ FIRST_STAGE = re.compile(r"^(?P<path>.+)\.stage1(\[\d+\])?$")
 RESET_STAGE = re.compile(r"^(?P<path>.+)\.stages\[0\]$")
 HELD_BIT    = re.compile(r"^(?P<path>.+)\.held(\[\d+\])?$")
 TREE_STAGE  = re.compile(r"^(?P<path>.+)\.tree_stage$")
+BRANCH      = re.compile(r"^(?P<path>.+)\.branch_stage$")
 
 BOARD_RESET = "board reset"
 PIN         = "pin"
@@ -738,7 +739,7 @@ class Checker:
     # bound checks
     def measure(self, label, value, bound, crossing):
         passed = value < bound
-        figure = label if label.startswith("stage") else label.split()[-1]
+        figure = label if label.startswith(("stage", "branch")) else label.split()[-1]
         self.figures.append((crossing["structure"], figure, value, bound, crossing["path"]))
         if not passed:
             self.fail(f"row {crossing['row']}: {crossing['path']}: {label} {value:.3f} ns is not below {bound:.3f} ns")
@@ -888,14 +889,40 @@ class Checker:
             arrivals.append(arrival)
         return arrivals
 
+    def named_registers(self, pattern):
+        registers = {}
+        for cell_name, cell in self.netlist.cells.items():
+            if cell["type"] != "TRELLIS_FF":
+                continue
+            bit = self.netlist.net(cell_name, "Q")
+            if bit is None:
+                continue
+            for name in self.netlist.all_names(bit):
+                match = pattern.match(name)
+                if match:
+                    registers[cell_name] = match.group("path")
+                    break
+        return registers
+
+    def tree_arrival(self, cell_name, kind, path):
+        arrival = self.report.arrival(cell_name, "LSR")
+        if arrival is None:
+            self.fail(f"no routed timing for {cell_name}.LSR ({kind} {path})")
+            return None
+        return arrival[1]
+
     def reset_tree(self, roles, found, results):
-        """Bound each reset stage and keep the loads of its synchronizer to the stages.
+        """Bound each hop of the domain reset trees and keep their loads to the tree.
 
         A reset stage must be reset straight from the second stage of a listed
-        reset synchronizer of its own clock, within one period of that clock.
-        A synchronizer that feeds a stage may feed nothing else but stages and
-        the asynchronous resets of other reset synchronizers, so no unit is
-        reset from the domain reset net itself.
+        reset synchronizer of its own clock, or from a reset branch of its own
+        clock that is itself reset straight from such a synchronizer. Each hop
+        is bounded by one period of that clock. Every stage of one
+        synchronizer must sit at the same depth, so that all of them release
+        in the same clock. A synchronizer may feed nothing else but branches,
+        stages and the asynchronous resets of other reset synchronizers, and a
+        branch nothing else but stages, so no unit is reset from a domain
+        reset or a branch net itself.
         """
         seconds = {}
         sync_cells = set()
@@ -910,20 +937,47 @@ class Checker:
                 sync_cells.add(second)
                 seconds[second] = (sync_path, crossing)
 
-        tree = {}
-        for cell_name, cell in self.netlist.cells.items():
-            if cell["type"] != "TRELLIS_FF":
-                continue
-            bit = self.netlist.net(cell_name, "Q")
-            if bit is None:
-                continue
-            for name in self.netlist.all_names(bit):
-                match = TREE_STAGE.match(name)
-                if match:
-                    tree[cell_name] = match.group("path")
-                    break
+        tree = self.named_registers(TREE_STAGE)
+        branches = self.named_registers(BRANCH)
 
+        # branches
+        good_branches = {}
         fed = {}
+        for cell_name, path in sorted(branches.items()):
+            clock = self.netlist.domain(cell_name)
+            bit = self.netlist.async_reset(cell_name)
+            if bit is None:
+                self.fail(f"reset branch {path} has no asynchronous reset")
+                continue
+            driver, _ = self.netlist.driver.get(bit, (None, None))
+            if driver in branches:
+                self.fail(f"reset branch {path} is reset from reset branch {branches[driver]}, "
+                          "so its stages are two branches deep")
+                continue
+            if driver not in seconds:
+                kind = self.netlist.cells[driver]["type"] if driver else "nothing"
+                self.fail(f"reset branch {path} is reset from {self.netlist.net_name(bit)} ({kind}), "
+                          "not straight from a listed reset synchronizer")
+                continue
+            sync_path, crossing = seconds[driver]
+            if clock != crossing["dest"]:
+                self.fail(f"reset branch {path} is clocked by {clock}, its synchronizer {sync_path} by {crossing['dest']}")
+                continue
+            arrival = self.tree_arrival(cell_name, "reset branch", path)
+            if arrival is None:
+                continue
+            good_branches[cell_name] = driver
+            fed.setdefault(driver, {"branch": [], "stage": [], "depth": {}})["branch"].append((arrival, path))
+
+        for cell_name, path in sorted(branches.items()):
+            users = self.netlist.users.get(self.netlist.net(cell_name, "Q"), [])
+            for user, port in users:
+                if port != "LSR" or user not in tree:
+                    self.fail(f"reset branch {path} reaches {user}.{port} directly, not through a reset stage")
+            if not any(user in tree for user, _ in users):
+                self.fail(f"reset branch {path} feeds no reset stage")
+
+        # stages
         for cell_name, path in sorted(tree.items()):
             clock = self.netlist.domain(cell_name)
             bit = self.netlist.async_reset(cell_name)
@@ -931,32 +985,57 @@ class Checker:
                 self.fail(f"reset stage {path} has no asynchronous reset")
                 continue
             driver, _ = self.netlist.driver.get(bit, (None, None))
-            if driver not in seconds:
+            if driver in branches:
+                if driver not in good_branches:
+                    self.fail(f"reset stage {path} is reset from reset branch {branches[driver]}, "
+                              "which is not reset straight from a listed reset synchronizer")
+                    continue
+                branch_clock = self.netlist.domain(driver)
+                if clock != branch_clock:
+                    self.fail(f"reset stage {path} is clocked by {clock}, its branch {branches[driver]} by {branch_clock}")
+                    continue
+                top, depth = good_branches[driver], 2
+            elif driver in seconds:
+                top, depth = driver, 1
+            else:
                 kind = self.netlist.cells[driver]["type"] if driver else "nothing"
                 self.fail(f"reset stage {path} is reset from {self.netlist.net_name(bit)} ({kind}), "
-                          "not straight from a listed reset synchronizer")
+                          "not straight from a listed reset synchronizer or its branch")
                 continue
-            sync_path, crossing = seconds[driver]
+            sync_path, crossing = seconds[top]
             if clock != crossing["dest"]:
                 self.fail(f"reset stage {path} is clocked by {clock}, its synchronizer {sync_path} by {crossing['dest']}")
                 continue
-            arrival = self.report.arrival(cell_name, "LSR")
+            arrival = self.tree_arrival(cell_name, "reset stage", path)
             if arrival is None:
-                self.fail(f"no routed timing for {cell_name}.LSR (reset stage {path})")
                 continue
-            fed.setdefault(driver, []).append((arrival[1], path))
+            entry = fed.setdefault(top, {"branch": [], "stage": [], "depth": {}})
+            entry["stage"].append((arrival, path))
+            entry["depth"].setdefault(depth, []).append(path)
 
-        for driver, arrivals in sorted(fed.items()):
+        # synchronizer loads, depths and bounds
+        allowed = set(tree) | set(branches) | sync_cells
+        for driver, entry in sorted(fed.items()):
             sync_path, crossing = seconds[driver]
-            allowed = set(tree) | sync_cells
+            period = self.clock_map.period(crossing["dest"])
             for cell_name, port in self.netlist.users.get(self.netlist.net(driver, "Q"), []):
                 if port != "LSR" or cell_name not in allowed:
                     self.fail(f"row {crossing['row']}: {sync_path} reaches {cell_name}.{port} directly, "
-                              "not through a reset stage")
-            worst, path = max(arrivals)
-            text = self.measure("stage a", worst, self.clock_map.period(crossing["dest"]), crossing)
-            count = f"{len(arrivals)} reset stage" + ("s" if len(arrivals) != 1 else "")
-            results[id(crossing)].append(f"{count}, {text}")
+                              "not through a reset branch or stage")
+            if len(entry["depth"]) > 1:
+                shallow = sorted(entry["depth"][1])[0]
+                self.fail(f"row {crossing['row']}: {sync_path} resets stages at depths 1 and 2 "
+                          f"({shallow} at 1), which do not release in the same clock")
+            texts = []
+            if entry["branch"]:
+                worst, _ = max(entry["branch"])
+                count = f"{len(entry['branch'])} branch" + ("es" if len(entry["branch"]) != 1 else "")
+                texts.append(f"{count}, {self.measure('branch a', worst, period, crossing)}")
+            if entry["stage"]:
+                worst, _ = max(entry["stage"])
+                count = f"{len(entry['stage'])} reset stage" + ("s" if len(entry["stage"]) != 1 else "")
+                texts.append(f"{count}, {self.measure('stage a', worst, period, crossing)}")
+            results[id(crossing)].append("; ".join(texts))
 
     def run(self, cross_endpoints):
         roles = self.roles()

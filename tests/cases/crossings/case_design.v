@@ -20,6 +20,9 @@ module crossing_case (
     wire reset_b;
     wire logic_reset_a;
     wire logic_reset_b;
+    wire observe_reset_b;
+    wire branch_b_0;
+    wire branch_b_1;
     reg  stretching;
     reg  [7:0] count_a;
 
@@ -33,10 +36,14 @@ module crossing_case (
         else
             stretching <= count_a == 8'hFF;
 
-    mtd_reset_sync  reset_a_sync  (.clk(clk_a), .async_reset(board_reset_held || stretching), .reset(reset_a));
-    mtd_reset_stage reset_a_stage (.clk(clk_a), .domain_reset(reset_a),                       .reset(logic_reset_a));
-    mtd_reset_sync  reset_b_sync  (.clk(clk_b), .async_reset(!reset_n || logic_reset_a),      .reset(reset_b));
-    mtd_reset_stage reset_b_stage (.clk(clk_b), .domain_reset(reset_b),                       .reset(logic_reset_b));
+    // The clk_a tree has one level and the clk_b tree two, with two branches.
+    mtd_reset_sync   reset_a_sync     (.clk(clk_a), .async_reset(board_reset_held || stretching), .reset(reset_a));
+    mtd_reset_stage  reset_a_stage    (.clk(clk_a), .domain_reset(reset_a),                       .reset(logic_reset_a));
+    mtd_reset_sync   reset_b_sync     (.clk(clk_b), .async_reset(!reset_n || logic_reset_a),      .reset(reset_b));
+    mtd_reset_branch reset_b_branch_0 (.clk(clk_b), .domain_reset(reset_b),                       .reset(branch_b_0));
+    mtd_reset_branch reset_b_branch_1 (.clk(clk_b), .domain_reset(reset_b),                       .reset(branch_b_1));
+    mtd_reset_stage  reset_b_stage    (.clk(clk_b), .domain_reset(branch_b_0),                    .reset(logic_reset_b));
+    mtd_reset_stage  observe_b_stage  (.clk(clk_b), .domain_reset(branch_b_1),                    .reset(observe_reset_b));
 
     // =======================================================================
     // Stimulus in clk_a
@@ -124,8 +131,8 @@ module crossing_case (
     // Observation in clk_b
     // =======================================================================
 
-    always @(posedge clk_b or posedge logic_reset_b)
-        if (logic_reset_b) begin
+    always @(posedge clk_b or posedge observe_reset_b)
+        if (observe_reset_b) begin
             count_b <= 8'd0;
             led     <= 1'b0;
         end else begin

@@ -320,7 +320,7 @@ write_case("load_beside_stage",
            ["A clk_b register is reset from the clk_b synchronizer itself instead of",
             "through the reset stage of its domain."],
            ["result fail", f"connect {count_b} LSR {domain_b}",
-            f"match reset_b_sync reaches {count_b}.LSR directly, not through a reset stage"])
+            f"match reset_b_sync reaches {count_b}.LSR directly, not through a reset branch or stage"])
 
 second_a = next(cell_name for cell_name, port in users_of("reset_a_sync.stages[0]") if port in ("M", "DI"))
 domain_a = names[cells[second_a]["connections"]["Q"][0]]
@@ -328,5 +328,52 @@ write_case("reset_stage_other_clock",
            ["The reset stage of clk_b is reset from the clk_a synchronizer."],
            ["result fail", f"connect {stage_b} LSR {domain_a}",
             "match reset stage reset_b_stage is clocked by clk_b, its synchronizer reset_a_sync by clk_a"])
+
+branch_0 = register_of("reset_b_branch_0.branch_stage")
+branch_1 = register_of("reset_b_branch_1.branch_stage")
+stage_a = register_of("reset_a_stage.tree_stage")
+observe_b = register_of("observe_b_stage.tree_stage")
+branch_net_0 = names[cells[branch_0]["connections"]["Q"][0]]
+branch_net_1 = names[cells[branch_1]["connections"]["Q"][0]]
+stage_net_a = names[cells[stage_a]["connections"]["Q"][0]]
+
+write_case("reset_branch_late",
+           ["The first reset branch of clk_b is reached 14.0 ns after the clk_b edge that",
+            "releases its synchronizer, above one clk_b period of 13.47 ns."],
+           ["result fail", f"delay {branch_0} LSR 13.9 14.0",
+            "match row T2: reset_b_sync: branch a 14.000 ns is not below 13.468 ns"])
+
+write_case("reset_stage_branch_other_clock",
+           ["The reset stage of clk_a is reset from a reset branch of clk_b."],
+           ["result fail", f"connect {stage_a} LSR {branch_net_0}",
+            "match reset stage reset_a_stage is clocked by clk_a, its branch reset_b_branch_0 by clk_b"])
+
+write_case("reset_branch_feeds_register",
+           ["A clk_b register is reset from a reset branch itself instead of through a",
+            "reset stage."],
+           ["result fail", f"connect {count_b} LSR {branch_net_1}",
+            f"match reset branch reset_b_branch_1 reaches {count_b}.LSR directly, not through a reset stage"])
+
+write_case("reset_stage_three_deep",
+           ["The second reset branch of clk_b is reset from the first, so the stage under",
+            "it is three registers from the synchronizer and releases a clock late."],
+           ["result fail", f"connect {branch_1} LSR {branch_net_0}",
+            "match reset branch reset_b_branch_1 is reset from reset branch reset_b_branch_0, "
+            "so its stages are two branches deep",
+            "match reset stage observe_b_stage is reset from reset branch reset_b_branch_1, "
+            "which is not reset straight from a listed reset synchronizer"])
+
+write_case("reset_branch_from_stage",
+           ["A reset branch of clk_b is reset from the reset stage of clk_a instead of",
+            "from the clk_b synchronizer."],
+           ["result fail", f"connect {branch_0} LSR {stage_net_a}",
+            "match reset branch reset_b_branch_0 is reset from",
+            "match not straight from a listed reset synchronizer"])
+
+write_case("reset_stage_depths_mixed",
+           ["One clk_b reset stage is reset straight from the synchronizer while the other",
+            "sits under a branch, so the two release in different clocks."],
+           ["result fail", f"connect {observe_b} LSR {domain_b}",
+            "match reset_b_sync resets stages at depths 1 and 2 (observe_b_stage at 1)"])
 
 print(f"cases written under {HERE}")

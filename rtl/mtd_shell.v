@@ -603,6 +603,15 @@ module mtd_shell (
                 .out_data  (stage_data[3])
             );
 
+            // Writer words and bursts, declared before the writer because
+            // Icarus does not resolve a net used ahead of its declaration.
+            wire        word_valid    [0:2];
+            wire        word_ready    [0:2];
+            wire [31:0] word_data     [0:2];
+            wire        burst_valid   [0:2];
+            wire        burst_ready   [0:2];
+            wire [18:0] burst_address [0:2];
+
             mtd_frame_writer #(.CHANNEL(c)) writer (
                 .clk               (pix_clk),
                 .reset             (writer_reset),
@@ -632,12 +641,6 @@ module mtd_shell (
             // port back into the writer's packing logic. The port takes a
             // burst only once its 16 words are in, so the two streams need no
             // common timing.
-            wire        word_valid    [0:2];
-            wire        word_ready    [0:2];
-            wire [31:0] word_data     [0:2];
-            wire        burst_valid   [0:2];
-            wire        burst_ready   [0:2];
-            wire [18:0] burst_address [0:2];
             wire [1:0]  write_stage_reset;
 
             mtd_reset_stage reset_write_stage_0 (.clk(pix_clk), .domain_reset(branch_writer_pix[c]), .reset(write_stage_reset[0]));

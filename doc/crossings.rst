@@ -52,15 +52,23 @@ edge that toggles the request and stays stable until the acknowledge
 returns, and the destination register takes it two destination clocks after
 the toggle has been sampled.
 
-A domain reset synchronizer drives no logic of its own. Its output reaches
-the reset stages (``mtd_reset_stage``) alone, one beside each unit in each of
-the unit's domains, and the unit takes its reset from that stage. A stage is
-one register of the same clock as its synchronizer. It asserts with the
-synchronizer asynchronously and releases one clock after it, so every unit
-of a domain leaves reset in the same clock. The stage is not a crossing,
-because it is reset from a register of its own clock. The crossing resets of
-the units (section 2.1) take the stages of their two sides, which lie beside
-them, so their reset inputs do not cross the device.
+A domain reset synchronizer drives no logic of its own. The unit takes its
+reset from a reset stage (``mtd_reset_stage``), one beside each unit in each
+of the unit's domains. A stage is one register of the same clock as its
+synchronizer. It asserts with the register that feeds its reset
+asynchronously and releases one clock after it.
+
+The synchronizers whose stages lie all over the device (X1 to X5 and X7)
+drive reset branches (``mtd_reset_branch``) alone, one register of the same
+clock in each placement region that holds stages of the domain, and the
+stages of that region take their reset from the branch. The other domain
+synchronizers (X6, X8 and X9) have one to five stages each and drive them
+directly. Every stage of one synchronizer lies at the same depth, one
+register below it or two through a branch, so every unit of a domain
+leaves reset in the same clock. The branches and the stages are not
+crossings, because each is reset from a register of its own clock. The
+crossing resets of the units (section 2.1) take the stages of their two
+sides, which lie beside them, so their reset inputs do not cross the device.
 
 1.2 Delay Rules
 ---------------
@@ -84,15 +92,17 @@ T_dst     period of the destination clock
 The bounds of each structure are listed below. A FIFO carries two gray-coded
 pointers, the write pointer from the write clock to the read clock and the
 read pointer back, and each is bounded as a gray-code synchronizer. The
-reset stages of a domain synchronizer are bounded with it, by the latest
-arrival at the reset of any of its stages against one period of its clock.
+reset tree of a domain synchronizer is bounded with it, hop by hop. The
+latest arrival at the reset of any of its branches and the latest arrival at
+the reset of any of its stages, each counted from the register that feeds
+that reset, are bounded by one period of its clock.
 
 =========================  =========================================================================
 Structure                  Bounds
 =========================  =========================================================================
 reset synchronizer         a < T_dst at the asynchronous reset of both stages, over every path
                            from a register, and a < T_dst at the reset of each of its reset
-                           stages
+                           branches and of each of its reset stages
 two-stage synchronizer     a < T_dst
 toggle synchronizer        a < T_dst
 gray-code synchronizer     a < T_dst and s < T_src
@@ -172,9 +182,9 @@ register and every arrival at a domain synchronizer is clocked. The
 ``domain_reset`` register bits and the stretched system reset request,
 which are sys_clk registers too, reach the synchronizers through the same
 raw domain resets. X1, X3 and X7 are therefore reset from their own clock,
-which their rows list. Each of X1 to X9 feeds only the reset stages of its
-domain (section 1.1),
-which are not listed as crossings. The crossing resets of the camera capture,
+which their rows list. Each of X1 to X5 and X7 feeds only the reset branches
+of its domain, and each of X6, X8 and X9 only the reset stages of its domain
+(section 1.1). Branches and stages are not listed as crossings. The crossing resets of the camera capture,
 the Ethernet receiver and the list ports (X10 to X17) are each built from the
 reset stages of their two sides. The I2C master of each camera port is reset from that camera's raw
 reset and the raw system reset in the system clock (X51). The drop count of
@@ -832,11 +842,20 @@ The check fails on each of the following.
   a register, because the report does not tell them apart. When a reset
   input is reached from the board reset and one clock only, the named
   arrival identifies both, and the arrival of the board reset is left out.
-* A reset stage (the register ``tree_stage``) that is not reset straight from
-  the second stage of a listed reset synchronizer of its own clock, or whose
-  reset arrival is not below one period of that clock.
-* A reset synchronizer that feeds a reset stage and also reaches any other
-  input than the reset of a reset stage or of another reset synchronizer.
+* A reset branch (the register ``branch_stage``) that is not reset straight
+  from the second stage of a listed reset synchronizer of its own clock,
+  which includes a branch reset from another branch, or whose reset arrival
+  is not below one period of that clock.
+* A reset stage (the register ``tree_stage``) that is reset neither straight
+  from the second stage of a listed reset synchronizer of its own clock nor
+  from such a branch of its own clock, or whose reset arrival from the
+  synchronizer or the branch is not below one period of that clock.
+* A reset synchronizer whose stages lie at different depths, some straight
+  below it and some below a branch, since they release in different clocks.
+* A reset synchronizer that feeds a branch or a stage and also reaches any
+  other input than the reset of a branch, of a stage or of another reset
+  synchronizer, and a branch that reaches any other input than the reset of
+  a stage or that feeds no stage.
 
 4.3 Limits
 ----------

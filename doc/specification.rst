@@ -208,11 +208,30 @@ therefore be left without a clock network, so the design keeps to eight and
 no reset runs on a global buffer. The place-and-route report check fails a
 run in which a global net was not routed on a global line.
 
-The synchronized reset of a domain drives only reset stages. A reset stage is
-one register beside a unit, which asserts with the synchronized reset and
-releases one clock after it. Every unit has its own stage in each of its
-domains, so the units of a domain leave reset in the same clock, the third
-after the raw reset ends, and no reset net crosses the device to the logic.
+The synchronized reset of a domain reaches its units through reset stages.
+A reset stage is one register beside a unit, which asserts with the reset
+that feeds it and releases one clock after it. Every unit has its own stage
+in each of its domains, so no reset net crosses the device to the logic.
+
+The system and pixel resets, the system sides of the pixel and video
+crossings and both sides of the fit crossings have stages all over the
+device. Their synchronizers therefore drive a reset branch in each placement
+region, one register of the same clock, and every stage of the domain takes
+its reset from the branch of its region. Each channel core makes its own
+branches. The video, Ethernet receive and camera resets have one to five
+stages each and drive their stages directly. Every stage of one domain lies
+at the same depth, so the units of a domain leave reset in the same clock.
+The clock is listed below, counted in clocks of the domain from the first
+edge after the raw reset ends.
+
+=============================================  ========  ==================
+Synchronized reset                             Depth     Units leave reset
+=============================================  ========  ==================
+sys_clk (system, pixel crossings, video        branch,   fourth clock
+crossings), pix_clk (pixel, fit crossings),    stage
+fit_clk
+vid_clk, eth_rx_clk, cam0_clk, cam1_clk        stage     third clock
+=============================================  ========  ==================
 
 A reset of one domain leaves the others running. A port whose logic is in
 reset refuses transfers, and the far side of every crossing sees a

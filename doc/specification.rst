@@ -221,17 +221,23 @@ its reset from the branch of its region. Each channel core makes its own
 branches. The video, Ethernet receive and camera resets have one to five
 stages each and drive their stages directly. Every stage of one domain lies
 at the same depth, so the units of a domain leave reset in the same clock.
-The clock is listed below, counted in clocks of the domain from the first
-edge after the raw reset ends.
+The depth, counted in registers from the synchronizer to the stages, and
+that clock, counted in clocks of the domain after the raw reset ends, are
+listed below.
 
-=============================================  ========  ==================
-Synchronized reset                             Depth     Units leave reset
-=============================================  ========  ==================
-sys_clk (system, pixel crossings, video        branch,   fourth clock
-crossings), pix_clk (pixel, fit crossings),    stage
-fit_clk
-vid_clk, eth_rx_clk, cam0_clk, cam1_clk        stage     third clock
-=============================================  ========  ==================
+============================================  ==========  ====================
+Synchronized reset                            Depth       Units leave reset
+============================================  ==========  ====================
+System (sys_clk)                              2           fourth clock
+System side of the pixel crossings (sys_clk)  2           fourth clock
+System side of the video crossings (sys_clk)  2           fourth clock
+Pixel (pix_clk)                               2           fourth clock
+Pixel side of the fit crossings (pix_clk)     2           fourth clock
+Fit (fit_clk)                                 2           fourth clock
+Video (vid_clk)                               1           third clock
+Ethernet receive (eth_rx_clk)                 1           third clock
+Camera (cam0_clk, cam1_clk)                   1           third clock
+============================================  ==========  ====================
 
 A reset of one domain leaves the others running. A port whose logic is in
 reset refuses transfers, and the far side of every crossing sees a

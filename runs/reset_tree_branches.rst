@@ -184,11 +184,12 @@ synchronizer fell from 21 stages to 5 branches, and those of the pixel
 synchronizer from 38 stages in A and 47 in B to 7 shell branches and one
 branch a core.
 
-The following were run on the commit of the fix and passed: ``make lint``
+The following were run on the RTL of the fix and passed: ``make lint``
 (both variants), ``python3 tools/check_crossings.py --self-test`` (27 of 27
 cases as expected, 6 of them new), ``make -f tb/tb.mk tb-control``,
 ``tb-regbus``, ``tb-core-pipeline``, ``tb-pair-buffer``, ``tb-segmenter``,
-``tb-top`` and ``tb-fourstate``. The four-state run did not build at
+``tb-top`` (S 19 of 19 and T 9 of 9 scenarios, two at a time) and
+``tb-fourstate`` (S and T, no unknown value on 554 and 733 signals). The four-state run did not build at
 920e3be, because Icarus reported 24 elaboration errors at the frame
 writer's word and burst nets, which the shell used ahead of their
 declaration. The declarations were moved above the writer, which changes no

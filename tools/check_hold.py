@@ -47,6 +47,8 @@ REQUIRED_CASES = {
     "net_not_routed",
     "sink_off_clock",
     "figures_without_skew",
+    "input_delay_pad",
+    "input_delay_from_fabric",
 }
 
 # Database gaps filled from the device figure table
@@ -414,6 +416,7 @@ def read_sinks(path):
                 "arrival":   round(min(low for low, _ in delays) * 1000.0),
                 "ambiguous": len(delays) > 1,
                 "net":       net.get("net", f"entry {number}"),
+                "driver":    (str(net.get("driver", "")), str(net.get("port", ""))),
             })
     return sinks
 
@@ -500,7 +503,7 @@ def check(report, netlist, timing, figures_path=timing_tables.DEVICE_FIGURES):
     results = []
     unmapped = {}
     unclocked = {}
-    skipped = {"other clock": 0, "other edge": 0, "from a pin": 0, "to a pin": 0}
+    skipped = {"other clock": 0, "other edge": 0, "from a pin": 0, "to a pin": 0, "pad inputs through the input delay": 0}
     ambiguous = 0
     networks = {}
     for sink in sinks:
@@ -508,6 +511,15 @@ def check(report, netlist, timing, figures_path=timing_tables.DEVICE_FIGURES):
             cell = design.cell(sink["cell"])
             if cell["type"] in UNCLOCKED_ENDPOINTS:
                 skipped["to a pin"] += 1
+                continue
+
+            # nextpnr gives the pad path through an I/O cell's own input delay
+            # as a net from its INDD output to its DI input, launched by the
+            # capturing clock. It is a path from a pin, which the I/O timing
+            # check decides, and is taken out only when both ends are one cell.
+            if (cell["type"] in ("IOLOGIC", "SIOLOGIC") and sink["port"] == "DI"
+                    and sink["driver"] == (sink["cell"], "INDD")):
+                skipped["pad inputs through the input delay"] += 1
                 continue
             if sink["capture"] == "<async>":
                 raise MapError(f"{cell['type']}.{sink['port']} has no capturing clock")

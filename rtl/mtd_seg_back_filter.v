@@ -41,14 +41,32 @@ module mtd_seg_back_filter #(
     localparam [COORD_BITS-1:0] LAST_COLUMN        = LAST_COLUMN_VALUE[COORD_BITS-1:0];
     localparam integer          LAST_ROW_VALUE     = HEIGHT - 1;
     localparam [COORD_BITS-1:0] LAST_ROW           = LAST_ROW_VALUE[COORD_BITS-1:0];
-    localparam integer          FRAME_ROWS_VALUE   = HEIGHT;
-    localparam [COORD_BITS-1:0] FRAME_ROWS         = FRAME_ROWS_VALUE[COORD_BITS-1:0];
     localparam [4:0]            SPAN_LIMIT         = SPAN;
 
     // The input runs radius rows and radius pixels ahead of the output. After
     // the last input pixel the filter feeds itself zeros until the output
     // reaches the last pixel, so rows and columns outside the frame count as
     // unchanged.
+
+    // =======================================================================
+    // Window settings
+    // =======================================================================
+    // The settings are loaded between frames, while the filter is idle, and
+    // these copies follow them a clock later, before the first pixel of the
+    // frame can step. The copies keep the long route from the job registers
+    // out of the position and mask logic.
+
+    reg  [2:0]            window_radius;
+    reg  [2:0]            radius_less_one;
+    reg  [4:0]            window_span;
+    reg  [5:0]            window_votes;
+
+    always @(posedge clk) begin
+        window_radius   <= radius;
+        radius_less_one <= radius - 1'b1;
+        window_span     <= {1'b0, radius, 1'b0};
+        window_votes    <= votes;
+    end
 
     // =======================================================================
     // Input position and flush
@@ -67,8 +85,10 @@ module mtd_seg_back_filter #(
     reg                   in_room;
     wire                  held_valid   = held_count != 2'd0;
 
-    wire [COORD_BITS-1:0] reach        = {{(COORD_BITS - 3){1'b0}}, radius};
-    wire                  advance      = !out_valid || out_ready;
+    // The pipeline stalls only on the output skid, a register of its own,
+    // so the ready of the next unit reaches the output registers alone.
+    reg                   spare_valid;
+    wire                  advance      = !spare_valid;
     wire                  step         = advance && (flushing || held_valid);
     wire                  held_take    = step && !flushing;
     wire                  held_put     = in_valid && in_room;
@@ -93,9 +113,16 @@ module mtd_seg_back_filter #(
             default: ;
         endcase
 
-    // Position counters
+    // Position counters. The corners that depend on the radius are found
+    // on short copies of the position, saturated at 7: the column from the
+    // row start, and the row from the frame start or from the start of the
+    // flush, where in_y is HEIGHT. The radius is at most 5, so both
+    // copies are exact wherever a corner can lie.
+    reg  [2:0]            edge_x;
+    reg  [2:0]            edge_y;
     wire                  row_last     = in_x == LAST_COLUMN;
-    wire                  frame_last   = in_y == FRAME_ROWS + reach && in_x == reach - 1'b1;
+    wire                  corner       = edge_y == window_radius && edge_x == radius_less_one;
+    wire                  frame_last   = flushing && corner;
     wire                  out_row_last = out_x == LAST_COLUMN;
     reg                   produce;
 
@@ -106,8 +133,27 @@ module mtd_seg_back_filter #(
         else if (step) begin
             if (frame_last)
                 produce <= 1'b0;
-            else if (in_y == reach && in_x == reach - 1'b1)
+            else if (corner)
                 produce <= 1'b1;
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            edge_x <= 3'd0;
+            edge_y <= 3'd0;
+        end else if (step) begin
+            if (frame_last) begin
+                edge_x <= 3'd0;
+                edge_y <= 3'd0;
+            end else if (row_last) begin
+                edge_x <= 3'd0;
+                if (in_y == LAST_ROW)
+                    edge_y <= 3'd0;
+                else if (edge_y != 3'd7)
+                    edge_y <= edge_y + 1'b1;
+            end else if (edge_x != 3'd7) begin
+                edge_x <= edge_x + 1'b1;
+            end
         end
 
     always @(posedge clk or posedge reset)
@@ -180,8 +226,8 @@ module mtd_seg_back_filter #(
             end
         end
 
-    wire [4:0]            span       = {1'b0, radius, 1'b0};
-    wire [4:0]            left_reach = left_room + {2'b00, radius};
+    wire [4:0]            span       = window_span;
+    wire [4:0]            left_reach = left_room + {2'b00, window_radius};
     wire [4:0]            row_reach  = top_room < span ? top_room : span;
 
     reg  [TAPS-1:0] row_mask;
@@ -191,7 +237,7 @@ module mtd_seg_back_filter #(
     always @* begin
         for (k = 0; k < TAPS; k = k + 1) begin
             row_mask[k]    = k <= row_reach;
-            column_mask[k] = k <= span && k <= left_reach && right_room + k[4:0] >= {2'b00, radius};
+            column_mask[k] = k <= span && k <= left_reach && right_room + k[4:0] >= {2'b00, window_radius};
         end
     end
 
@@ -395,7 +441,7 @@ module mtd_seg_back_filter #(
     reg [SUM_BITS-1:0] sum_4;
     reg                eol_4;
 
-    wire               vote_pass  = sum_4 >= votes;
+    wire               vote_pass  = sum_4 >= window_votes;
 
     always @(posedge clk or posedge reset)
         if (reset)
@@ -411,20 +457,44 @@ module mtd_seg_back_filter #(
         end
 
     // =======================================================================
-    // Stage 5: vote
+    // Stage 5: vote and output skid
     // =======================================================================
+    // The output register takes the voted pixel, or the spare one when the
+    // next unit stalled, so a pixel is taken every clock that the output
+    // moves on and the pipeline stops one clock after a stall begins.
+
+    reg  spare_bit;
+    reg  spare_eol;
+    wire output_free = !out_valid || out_ready;
+    wire result      = DILATE != 0 ? any_4 : vote_pass;
 
     always @(posedge clk or posedge reset)
-        if (reset)
-            out_valid <= 1'b0;
-        else if (advance)
-            out_valid <= valid_4;
-
-    always @(posedge clk)
-        if (advance && valid_4) begin
-            out_bit <= DILATE != 0 ? any_4 : vote_pass;
-            out_eol <= eol_4;
+        if (reset) begin
+            out_valid   <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (output_free) begin
+            out_valid   <= spare_valid || valid_4;
+            spare_valid <= 1'b0;
+        end else if (valid_4 && !spare_valid) begin
+            spare_valid <= 1'b1;
         end
+
+    always @(posedge clk) begin
+        if (output_free) begin
+            out_bit <= spare_valid ? spare_bit : result;
+            out_eol <= spare_valid ? spare_eol : eol_4;
+        end
+        if (!spare_valid) begin
+            spare_bit <= result;
+            spare_eol <= eol_4;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (step && (window_radius != radius || window_votes != votes || radius == 3'd0))
+            $display("ERROR %m: window settings changed in a frame or radius of 0 at %0t", $time);
+`endif
 endmodule
 
 `default_nettype wire

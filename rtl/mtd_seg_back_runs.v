@@ -29,6 +29,28 @@ module mtd_seg_back_runs #(
     localparam [COORD_BITS-1:0] LAST_COLUMN        = LAST_COLUMN_VALUE[COORD_BITS-1:0];
 
     // =======================================================================
+    // Input register
+    // =======================================================================
+    // Each pixel is registered here before the run logic sees it, so no
+    // path runs from the filter's output through the run decision to the
+    // queue.
+
+    reg                   take;
+    reg                   pixel_bit;
+    reg                   pixel_eol;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            take <= 1'b0;
+        else
+            take <= in_valid && in_ready;
+
+    always @(posedge clk) begin
+        pixel_bit <= in_bit;
+        pixel_eol <= in_eol;
+    end
+
+    // =======================================================================
     // Run extraction
     // =======================================================================
     // One entry per finished run; the last pixel of a row adds the row-end
@@ -38,11 +60,10 @@ module mtd_seg_back_runs #(
     reg                   in_run;
     reg  [COORD_BITS-1:0] start;
 
-    wire                  take       = in_valid && in_ready;
-    wire                  run_closes = (in_run && !in_bit) || (in_bit && in_eol);
-    wire                  push       = take && (run_closes || in_eol);
+    wire                  run_closes = (in_run && !pixel_bit) || (pixel_bit && pixel_eol);
+    wire                  push       = take && (run_closes || pixel_eol);
     wire [COORD_BITS-1:0] push_start = in_run ? start : column;
-    wire [COORD_BITS-1:0] push_end   = in_bit ? column : column - 1'b1;
+    wire [COORD_BITS-1:0] push_end   = pixel_bit ? column : column - 1'b1;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -50,15 +71,15 @@ module mtd_seg_back_runs #(
             in_run <= 1'b0;
             start  <= {COORD_BITS{1'b0}};
         end else if (take) begin
-            column <= in_eol ? {COORD_BITS{1'b0}} : column + 1'b1;
-            in_run <= in_bit && !in_eol;
-            if (in_bit && !in_run)
+            column <= pixel_eol ? {COORD_BITS{1'b0}} : column + 1'b1;
+            in_run <= pixel_bit && !pixel_eol;
+            if (pixel_bit && !in_run)
                 start <= column;
         end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (take && (in_eol != (column == LAST_COLUMN)))
+        if (take && (pixel_eol != (column == LAST_COLUMN)))
             $display("ERROR %m: end of line at column %0d at %0t", column, $time);
 `endif
 
@@ -80,7 +101,10 @@ module mtd_seg_back_runs #(
     wire [ENTRY_BITS-1:0] fetched;
     wire [ENTRY_BITS-1:0] head;
 
-    // Ready is registered with room for the push of the clock it lags.
+    // Ready is registered from the level alone, with room for a push in the
+    // clock it lags and one from the pixel in the input register, so the
+    // run decision stays off the ready path. At most two entries of the
+    // queue go unused.
     reg  room;
 
     assign in_ready = room;
@@ -89,7 +113,7 @@ module mtd_seg_back_runs #(
         if (reset)
             room <= 1'b1;
         else
-            room <= level + {{DEPTH_LOG2{1'b0}}, push} < (1 << DEPTH_LOG2) - 1;
+            room <= level < (1 << DEPTH_LOG2) - 3;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -110,7 +134,7 @@ module mtd_seg_back_runs #(
         .clk           (clk),
         .write_enable  (push),
         .write_address (write_pointer[DEPTH_LOG2-1:0]),
-        .write_data    ({in_eol, run_closes, push_start, push_end}),
+        .write_data    ({pixel_eol, run_closes, push_start, push_end}),
         .read_enable   (fetch),
         .read_address  (fetch_index[DEPTH_LOG2-1:0]),
         .read_data     (fetched)

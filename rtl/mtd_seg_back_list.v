@@ -35,7 +35,7 @@ module mtd_seg_back_list #(
 
     output wire                      list_valid,
     input  wire                      list_ready,
-    output reg  [31:0]               list_data,
+    output wire [31:0]               list_data,
     output wire                      list_last
 );
     localparam LIST_MAX   = 64;
@@ -53,17 +53,35 @@ module mtd_seg_back_list #(
     // An axis that the shrink would empty collapses to the floor of the
     // mean of its unshrunk ends.
 
-    wire [COORD_BITS-1:0] in_x0 = box[4*COORD_BITS-1:3*COORD_BITS];
-    wire [COORD_BITS-1:0] in_y0 = box[3*COORD_BITS-1:2*COORD_BITS];
-    wire [COORD_BITS-1:0] in_x1 = box[2*COORD_BITS-1:COORD_BITS];
-    wire [COORD_BITS-1:0] in_y1 = box[COORD_BITS-1:0];
+    // Each box from the labeller is registered here first, so the shrink
+    // arithmetic starts from a local register.
+    reg                   box_taken;
+    reg  [4*COORD_BITS-1:0] box_held;
 
-    // The radius is fixed through a frame; a local copy keeps its long
-    // route out of the arithmetic.
-    reg  [COORD_BITS-1:0] reach;
+    always @(posedge clk or posedge reset)
+        if (reset)
+            box_taken <= 1'b0;
+        else
+            box_taken <= box_valid && !clear;
 
     always @(posedge clk)
-        reach <= {{(COORD_BITS - 3){1'b0}}, radius};
+        if (box_valid)
+            box_held <= box;
+
+    wire [COORD_BITS-1:0] in_x0 = box_held[4*COORD_BITS-1:3*COORD_BITS];
+    wire [COORD_BITS-1:0] in_y0 = box_held[3*COORD_BITS-1:2*COORD_BITS];
+    wire [COORD_BITS-1:0] in_x1 = box_held[2*COORD_BITS-1:COORD_BITS];
+    wire [COORD_BITS-1:0] in_y1 = box_held[COORD_BITS-1:0];
+
+    // The radius and the size floor are fixed through a frame; local copies
+    // keep their long routes out of the arithmetic.
+    reg  [COORD_BITS-1:0] reach;
+    reg  [10:0]           box_floor;
+
+    always @(posedge clk) begin
+        reach     <= {{(COORD_BITS - 3){1'b0}}, radius};
+        box_floor <= box_min;
+    end
 
     // Stage A: both shrunk ends, the mean and the shrunk span per axis
     reg                   ends_valid;
@@ -80,10 +98,10 @@ module mtd_seg_back_list #(
         if (reset)
             ends_valid <= 1'b0;
         else
-            ends_valid <= box_valid && !clear;
+            ends_valid <= box_taken && !clear;
 
     always @(posedge clk)
-        if (box_valid) begin
+        if (box_taken) begin
             x0_inner <= in_x0 + reach;
             x1_inner <= in_x1 - reach;
             y0_inner <= in_y0 + reach;
@@ -126,7 +144,7 @@ module mtd_seg_back_list #(
     // wider of the two widths.
     localparam CHECK_BITS = (SIZE_BITS > 11 ? SIZE_BITS : 11) + 1;
 
-    wire [CHECK_BITS-1:0] size_floor   = {{(CHECK_BITS - 11){1'b0}}, box_min};
+    wire [CHECK_BITS-1:0] size_floor   = {{(CHECK_BITS - 11){1'b0}}, box_floor};
     wire [CHECK_BITS-1:0] width_check  = {{(CHECK_BITS - SIZE_BITS){1'b0}}, box_width};
     wire [CHECK_BITS-1:0] height_check = {{(CHECK_BITS - SIZE_BITS){1'b0}}, box_height};
     wire                  box_kept     = shrunk_valid && width_check >= size_floor &&
@@ -168,16 +186,35 @@ module mtd_seg_back_list #(
         .read_data     (stored)
     );
 
-    assign boxes_pending = box_valid || ends_valid || shrunk_valid;
+    assign boxes_pending = box_valid || box_taken || ends_valid || shrunk_valid;
 
     // =======================================================================
     // Payload
     // =======================================================================
 
     reg  [3:0]  word;
+    reg  [31:0] word_data;
+    wire        word_valid;
+    wire        word_ready;
+    wire        word_last;
 
-    wire [7:0]  flags = {3'b000, out_of_envelope, table_overflow, truncated, segmented,
-                         fit_valid};
+    // The frame's flags are taken at the send, so the header reads local
+    // registers only.
+    reg         held_envelope;
+    reg         held_overflow;
+    reg         held_segmented;
+    reg         held_fit;
+
+    always @(posedge clk)
+        if (send) begin
+            held_envelope  <= out_of_envelope;
+            held_overflow  <= table_overflow;
+            held_segmented <= segmented;
+            held_fit       <= fit_valid;
+        end
+
+    wire [7:0]  flags = {3'b000, held_envelope, held_overflow, truncated, held_segmented,
+                         held_fit};
 
     function [31:0] widen_18(input [17:0] value);
         widen_18 = {{14{value[17]}}, value};
@@ -194,35 +231,34 @@ module mtd_seg_back_list #(
     always @* begin
         case (state)
             FIRST:
-                list_data = {coordinate(stored[4*COORD_BITS-1:3*COORD_BITS]),
+                word_data = {coordinate(stored[4*COORD_BITS-1:3*COORD_BITS]),
                              coordinate(stored[3*COORD_BITS-1:2*COORD_BITS])};
             SECOND:
-                list_data = {coordinate(stored[2*COORD_BITS-1:COORD_BITS]),
+                word_data = {coordinate(stored[2*COORD_BITS-1:COORD_BITS]),
                              coordinate(stored[COORD_BITS-1:0])};
             default:
                 case (word)
-                    4'd0:    list_data = 32'h4E4D_0101;
-                    4'd1:    list_data = {CHANNEL[7:0], flags, tag};
-                    4'd2:    list_data = frame_time;
-                    4'd3:    list_data = {5'd0, distance, 1'b0, count, total};
-                    4'd4:    list_data = {5'd0, pairs, 5'd0, inliers};
-                    4'd5:    list_data = widen_18(motion[`AFFINE_M11]);
-                    4'd6:    list_data = widen_18(motion[`AFFINE_M12]);
-                    4'd7:    list_data = widen_18(motion[`AFFINE_M21]);
-                    4'd8:    list_data = widen_18(motion[`AFFINE_M22]);
-                    4'd9:    list_data = widen_20(motion[`AFFINE_T1]);
-                    4'd10:   list_data = widen_20(motion[`AFFINE_T2]);
-                    default: list_data = {generation, 24'd0};
+                    4'd0:    word_data = 32'h4E4D_0101;
+                    4'd1:    word_data = {CHANNEL[7:0], flags, tag};
+                    4'd2:    word_data = frame_time;
+                    4'd3:    word_data = {5'd0, distance, 1'b0, count, total};
+                    4'd4:    word_data = {5'd0, pairs, 5'd0, inliers};
+                    4'd5:    word_data = widen_18(motion[`AFFINE_M11]);
+                    4'd6:    word_data = widen_18(motion[`AFFINE_M12]);
+                    4'd7:    word_data = widen_18(motion[`AFFINE_M21]);
+                    4'd8:    word_data = widen_18(motion[`AFFINE_M22]);
+                    4'd9:    word_data = widen_20(motion[`AFFINE_T1]);
+                    4'd10:   word_data = widen_20(motion[`AFFINE_T2]);
+                    default: word_data = {generation, 24'd0};
                 endcase
         endcase
     end
 
     wire last_box = {1'b0, read_index} == count - 1'b1;
 
-    assign list_valid = state == HEADER || state == FIRST || state == SECOND;
-    assign list_last  = (state == HEADER && word == 4'd11 && count == 7'd0) ||
+    assign word_valid = state == HEADER || state == FIRST || state == SECOND;
+    assign word_last  = (state == HEADER && word == 4'd11 && count == 7'd0) ||
                         (state == SECOND && last_box);
-    assign sending    = state != IDLE;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -238,7 +274,7 @@ module mtd_seg_back_list #(
                         read_index <= 6'd0;
                     end
                 HEADER:
-                    if (list_ready) begin
+                    if (word_ready) begin
                         word <= word + 1'b1;
                         if (word == 4'd11)
                             state <= count == 7'd0 ? IDLE : FETCH;
@@ -246,10 +282,10 @@ module mtd_seg_back_list #(
                 FETCH:
                     state <= FIRST;
                 FIRST:
-                    if (list_ready)
+                    if (word_ready)
                         state <= SECOND;
                 SECOND:
-                    if (list_ready) begin
+                    if (word_ready) begin
                         read_index <= read_index + 1'b1;
                         state      <= last_box ? IDLE : FETCH;
                     end
@@ -257,6 +293,44 @@ module mtd_seg_back_list #(
                     state <= IDLE;
             endcase
         end
+
+    // =======================================================================
+    // Output skid
+    // =======================================================================
+    // Every output is a register, and the ready of the next unit reaches
+    // only the output and spare registers, so the word choice above stays
+    // within this unit.
+
+    reg         out_valid;
+    reg  [32:0] out_word;
+    reg         spare_valid;
+    reg  [32:0] spare_word;
+    wire        output_free = !out_valid || list_ready;
+
+    assign word_ready = !spare_valid;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            out_valid   <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (output_free) begin
+            out_valid   <= spare_valid || word_valid;
+            spare_valid <= 1'b0;
+        end else if (word_valid && !spare_valid) begin
+            spare_valid <= 1'b1;
+        end
+
+    always @(posedge clk) begin
+        if (output_free)
+            out_word <= spare_valid ? spare_word : {word_last, word_data};
+        if (!spare_valid)
+            spare_word <= {word_last, word_data};
+    end
+
+    assign list_valid = out_valid;
+    assign list_last  = out_word[32];
+    assign list_data  = out_word[31:0];
+    assign sending    = state != IDLE || out_valid || spare_valid;
 
 `ifndef SYNTHESIS
     always @(posedge clk)

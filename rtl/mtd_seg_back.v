@@ -141,12 +141,16 @@ module mtd_seg_back #(
         end
 
     reg start_label;
+    reg clear_list;
 
     always @(posedge clk or posedge reset)
-        if (reset)
+        if (reset) begin
             start_label <= 1'b0;
-        else
+            clear_list  <= 1'b0;
+        end else begin
             start_label <= accept && job_segmented;
+            clear_list  <= accept;
+        end
 
     // =======================================================================
     // Median and dilation
@@ -255,7 +259,7 @@ module mtd_seg_back #(
     ) list (
         .clk             (clk),
         .reset           (reset),
-        .clear           (accept),
+        .clear           (clear_list),
         .radius          (dilate_radius),
         .box_min         (box_min),
         .box_valid       (box_valid),

@@ -116,9 +116,18 @@ module mtd_seg_back_list #(
     wire                  x_empty = x_span[SIZE_BITS] || x_span == {(SIZE_BITS + 1){1'b0}};
     wire                  y_empty = y_span[SIZE_BITS] || y_span == {(SIZE_BITS + 1){1'b0}};
 
+    // The register is 11 bits whatever the frame size, so compare in the
+    // wider of the two widths. An emptied axis is one pixel wide.
+    localparam CHECK_BITS = (SIZE_BITS > 11 ? SIZE_BITS : 11) + 1;
+
+    wire [CHECK_BITS-1:0] size_floor   = {{(CHECK_BITS - 11){1'b0}}, box_floor};
+    wire [CHECK_BITS-1:0] width_check  = {{(CHECK_BITS - SIZE_BITS){1'b0}}, x_span[SIZE_BITS-1:0]};
+    wire [CHECK_BITS-1:0] height_check = {{(CHECK_BITS - SIZE_BITS){1'b0}}, y_span[SIZE_BITS-1:0]};
+    wire                  floor_one    = box_floor <= 11'd1;
+
     reg                   shrunk_valid;
     reg  [COORD_BITS-1:0] shrunk_x0, shrunk_y0, shrunk_x1, shrunk_y1;
-    reg  [SIZE_BITS-1:0]  box_width, box_height;
+    reg                   wide_enough, tall_enough;
 
     always @(posedge clk or posedge reset)
         if (reset)
@@ -132,30 +141,33 @@ module mtd_seg_back_list #(
             shrunk_x1  <= x_empty ? x_mean : x1_inner;
             shrunk_y0  <= y_empty ? y_mean : y0_inner;
             shrunk_y1  <= y_empty ? y_mean : y1_inner;
-            box_width  <= x_empty ? {{(SIZE_BITS - 1){1'b0}}, 1'b1} : x_span[SIZE_BITS-1:0];
-            box_height <= y_empty ? {{(SIZE_BITS - 1){1'b0}}, 1'b1} : y_span[SIZE_BITS-1:0];
+            wide_enough <= x_empty ? floor_one : width_check >= size_floor;
+            tall_enough <= y_empty ? floor_one : height_check >= size_floor;
         end
 
     // =======================================================================
     // Size filter and list store
     // =======================================================================
 
-    // The register is 11 bits whatever the frame size, so compare in the
-    // wider of the two widths.
-    localparam CHECK_BITS = (SIZE_BITS > 11 ? SIZE_BITS : 11) + 1;
-
-    wire [CHECK_BITS-1:0] size_floor   = {{(CHECK_BITS - 11){1'b0}}, box_floor};
-    wire [CHECK_BITS-1:0] width_check  = {{(CHECK_BITS - SIZE_BITS){1'b0}}, box_width};
-    wire [CHECK_BITS-1:0] height_check = {{(CHECK_BITS - SIZE_BITS){1'b0}}, box_height};
-    wire                  box_kept     = shrunk_valid && width_check >= size_floor &&
-                                         height_check >= size_floor;
+    wire        box_kept = shrunk_valid && wide_enough && tall_enough;
 
     reg  [2:0]  state;
     reg  [6:0]  count;
     reg  [15:0] total;
     reg  [5:0]  read_index;
     wire [4*COORD_BITS-1:0] stored;
-    wire        truncated = total > LIST_MAX;
+
+    // Count flags, registered every clock. Both counts are final before the
+    // send, and the header reads them no sooner than a clock after it.
+    reg         truncated;
+    reg         list_empty;
+    reg         last_box;
+
+    always @(posedge clk) begin
+        truncated  <= total > LIST_MAX;
+        list_empty <= count == 7'd0;
+        last_box   <= {1'b0, read_index} == count - 1'b1;
+    end
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -192,7 +204,7 @@ module mtd_seg_back_list #(
     // Payload
     // =======================================================================
 
-    reg  [3:0]  word;
+    reg  [11:0] word_select;
     reg  [31:0] word_data;
     wire        word_valid;
     wire        word_ready;
@@ -228,56 +240,56 @@ module mtd_seg_back_list #(
         coordinate = {{(16 - COORD_BITS){1'b0}}, value};
     endfunction
 
+    // The word is chosen by AND-OR on a one-hot header index and the box
+    // states, three LUT levels at most.
+    wire [12*32-1:0] header_words = {
+        {generation, 24'd0},
+        widen_20(motion[`AFFINE_T2]),
+        widen_20(motion[`AFFINE_T1]),
+        widen_18(motion[`AFFINE_M22]),
+        widen_18(motion[`AFFINE_M21]),
+        widen_18(motion[`AFFINE_M12]),
+        widen_18(motion[`AFFINE_M11]),
+        {5'd0, pairs, 5'd0, inliers},
+        {5'd0, distance, 1'b0, count, total},
+        frame_time,
+        {CHANNEL[7:0], flags, tag},
+        32'h4E4D_0101
+    };
+    wire [31:0] first_word  = {coordinate(stored[4*COORD_BITS-1:3*COORD_BITS]),
+                               coordinate(stored[3*COORD_BITS-1:2*COORD_BITS])};
+    wire [31:0] second_word = {coordinate(stored[2*COORD_BITS-1:COORD_BITS]),
+                               coordinate(stored[COORD_BITS-1:0])};
+    integer     w;
+
     always @* begin
-        case (state)
-            FIRST:
-                word_data = {coordinate(stored[4*COORD_BITS-1:3*COORD_BITS]),
-                             coordinate(stored[3*COORD_BITS-1:2*COORD_BITS])};
-            SECOND:
-                word_data = {coordinate(stored[2*COORD_BITS-1:COORD_BITS]),
-                             coordinate(stored[COORD_BITS-1:0])};
-            default:
-                case (word)
-                    4'd0:    word_data = 32'h4E4D_0101;
-                    4'd1:    word_data = {CHANNEL[7:0], flags, tag};
-                    4'd2:    word_data = frame_time;
-                    4'd3:    word_data = {5'd0, distance, 1'b0, count, total};
-                    4'd4:    word_data = {5'd0, pairs, 5'd0, inliers};
-                    4'd5:    word_data = widen_18(motion[`AFFINE_M11]);
-                    4'd6:    word_data = widen_18(motion[`AFFINE_M12]);
-                    4'd7:    word_data = widen_18(motion[`AFFINE_M21]);
-                    4'd8:    word_data = widen_18(motion[`AFFINE_M22]);
-                    4'd9:    word_data = widen_20(motion[`AFFINE_T1]);
-                    4'd10:   word_data = widen_20(motion[`AFFINE_T2]);
-                    default: word_data = {generation, 24'd0};
-                endcase
-        endcase
+        word_data = ({32{state == FIRST}} & first_word) | ({32{state == SECOND}} & second_word);
+        for (w = 0; w < 12; w = w + 1)
+            word_data = word_data | ({32{word_select[w]}} & header_words[32*w +: 32]);
     end
 
-    wire last_box = {1'b0, read_index} == count - 1'b1;
-
     assign word_valid = state == HEADER || state == FIRST || state == SECOND;
-    assign word_last  = (state == HEADER && word == 4'd11 && count == 7'd0) ||
+    assign word_last  = (state == HEADER && word_select[11] && list_empty) ||
                         (state == SECOND && last_box);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            state      <= IDLE;
-            word       <= 4'd0;
-            read_index <= 6'd0;
+            state       <= IDLE;
+            word_select <= 12'd0;
+            read_index  <= 6'd0;
         end else begin
             case (state)
                 IDLE:
                     if (send) begin
-                        state      <= HEADER;
-                        word       <= 4'd0;
-                        read_index <= 6'd0;
+                        state       <= HEADER;
+                        word_select <= 12'd1;
+                        read_index  <= 6'd0;
                     end
                 HEADER:
                     if (word_ready) begin
-                        word <= word + 1'b1;
-                        if (word == 4'd11)
-                            state <= count == 7'd0 ? IDLE : FETCH;
+                        word_select <= {word_select[10:0], 1'b0};
+                        if (word_select[11])
+                            state <= list_empty ? IDLE : FETCH;
                     end
                 FETCH:
                     state <= FIRST;

@@ -191,55 +191,70 @@ module mtd_seg_back_filter #(
     // keeps the column pushed j steps ago, whose offset from the output
     // centre is radius - j.
 
-    // Distances to the top, left and right edges are kept saturated at the
-    // largest span, so each mask bit is one small compare.
-    reg  [4:0]            top_room;
-    reg  [4:0]            left_room;
-    reg  [4:0]            right_room;
-    reg  [COORD_BITS-1:0] right_gap;
-
+    // The distance to the top edge is kept saturated at the largest span.
+    // The masks themselves are kept as thermometer codes that shift by one
+    // place a row or a pixel, so each mask bit is an AND of register bits.
+    // Bit j of the right code tells whether right_room + j - SPAN reaches
+    // the radius, where right_room is the distance to the right edge.
+    localparam       EXTENT      = TAPS + SPAN;
     localparam [4:0] RIGHT_START = LAST_COLUMN > SPAN ? SPAN_LIMIT : LAST_COLUMN[4:0];
+
+    // Codes at the start of a row, one clock behind the radius
+    reg  [TAPS-1:0]       span_mask;
+    reg  [TAPS-1:0]       left_start;
+    reg  [EXTENT-1:0]     right_start;
+    integer               k;
+
+    always @(posedge clk) begin
+        for (k = 0; k < TAPS; k = k + 1) begin
+            span_mask[k]  <= k[5:0] <= {2'b00, radius, 1'b0};
+            left_start[k] <= k[5:0] <= {3'b000, radius};
+        end
+        for (k = 0; k < EXTENT; k = k + 1)
+            right_start[k] <= {1'b0, RIGHT_START} + k[5:0] >= {1'b0, SPAN_LIMIT} + {3'b000, radius};
+    end
+
+    reg  [4:0]            top_room;
+    reg  [TAPS-1:0]       top_code;
+    reg  [TAPS-1:0]       left_code;
+    reg  [EXTENT-1:0]     right_code;
+    reg  [COORD_BITS-1:0] right_gap;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            top_room   <= 5'd0;
-            left_room  <= 5'd0;
-            right_room <= RIGHT_START;
-            right_gap  <= LAST_COLUMN;
+            top_room  <= 5'd0;
+            top_code  <= {{(TAPS - 1){1'b0}}, 1'b1};
+            right_gap <= LAST_COLUMN;
         end else if (step) begin
-            if (frame_last)
+            if (frame_last) begin
                 top_room <= 5'd0;
-            else if (row_last && top_room != SPAN_LIMIT)
-                top_room <= top_room + 1'b1;
-
-            if (produce) begin
-                if (out_row_last) begin
-                    left_room  <= 5'd0;
-                    right_room <= RIGHT_START;
-                    right_gap  <= LAST_COLUMN;
-                end else begin
-                    if (left_room != SPAN_LIMIT)
-                        left_room <= left_room + 1'b1;
-                    right_room <= right_gap > SPAN ? SPAN_LIMIT : right_gap[4:0] - 1'b1;
-                    right_gap  <= right_gap - 1'b1;
-                end
+                top_code <= {{(TAPS - 1){1'b0}}, 1'b1};
+            end else if (row_last) begin
+                if (top_room != SPAN_LIMIT)
+                    top_room <= top_room + 1'b1;
+                top_code <= {top_code[TAPS-2:0], 1'b1};
             end
+
+            if (produce)
+                right_gap <= out_row_last ? LAST_COLUMN : right_gap - 1'b1;
         end
 
-    wire [4:0]            span       = window_span;
-    wire [4:0]            left_reach = left_room + {2'b00, window_radius};
-    wire [4:0]            row_reach  = top_room < span ? top_room : span;
-
-    reg  [TAPS-1:0] row_mask;
-    reg  [TAPS-1:0] column_mask;
-    integer         k;
-
-    always @* begin
-        for (k = 0; k < TAPS; k = k + 1) begin
-            row_mask[k]    = k <= row_reach;
-            column_mask[k] = k <= span && k <= left_reach && right_room + k[4:0] >= {2'b00, window_radius};
+    // The left and right codes reload while no output is produced, which
+    // also takes up a new radius before the first output of a frame.
+    always @(posedge clk)
+        if (!produce || (step && out_row_last)) begin
+            left_code  <= left_start;
+            right_code <= right_start;
+        end else if (step) begin
+            left_code <= {left_code[TAPS-2:0], 1'b1};
+            if (right_gap <= SPAN)
+                right_code <= {right_code[EXTENT-2:0], 1'b0};
         end
-    end
+
+    wire [4:0]      span        = window_span;
+    wire [4:0]      row_reach   = top_room < span ? top_room : span;
+    wire [TAPS-1:0] row_mask    = top_code & span_mask;
+    wire [TAPS-1:0] column_mask = span_mask & left_code & right_code[SPAN +: TAPS];
 
     // =======================================================================
     // Stage 1: column state read

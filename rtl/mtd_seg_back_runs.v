@@ -93,6 +93,7 @@ module mtd_seg_back_runs #(
     reg  [DEPTH_LOG2:0]   write_pointer;
     reg  [DEPTH_LOG2:0]   write_pointer_seen;
     reg  [DEPTH_LOG2:0]   read_pointer;
+    reg                   popped;
     wire [DEPTH_LOG2:0]   level = write_pointer - read_pointer;
     wire                  fetch;
     /* verilator lint_off UNUSEDSIGNAL */ // the top bit only tells full from empty
@@ -103,8 +104,10 @@ module mtd_seg_back_runs #(
 
     // Ready is registered from the level alone, with room for a push in the
     // clock it lags and one from the pixel in the input register, so the
-    // run decision stays off the ready path. At most two entries of the
-    // queue go unused.
+    // run decision stays off the ready path. Pops reach the level a clock
+    // late, from a register, so the labeller's pop decision ends at that
+    // register. The ready falls three entries earlier than a ready that
+    // sees the push and pop of its own clock.
     reg  room;
 
     assign in_ready = room;
@@ -120,10 +123,12 @@ module mtd_seg_back_runs #(
             write_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
             write_pointer_seen <= {(DEPTH_LOG2 + 1){1'b0}};
             read_pointer       <= {(DEPTH_LOG2 + 1){1'b0}};
+            popped             <= 1'b0;
         end else begin
             write_pointer      <= write_pointer + {{DEPTH_LOG2{1'b0}}, push};
             write_pointer_seen <= write_pointer;
-            read_pointer       <= read_pointer + {{DEPTH_LOG2{1'b0}}, run_pop};
+            popped             <= run_pop;
+            read_pointer       <= read_pointer + {{DEPTH_LOG2{1'b0}}, popped};
         end
 
     mtd_seg_back_ram #(

@@ -205,6 +205,7 @@ module mtd_seg_back_list #(
     // =======================================================================
 
     reg  [11:0] word_select;
+    reg  [1:0]  box_half;
     reg  [31:0] word_data;
     wire        word_valid;
     wire        word_ready;
@@ -263,7 +264,7 @@ module mtd_seg_back_list #(
     integer     w;
 
     always @* begin
-        word_data = ({32{state == FIRST}} & first_word) | ({32{state == SECOND}} & second_word);
+        word_data = ({32{box_half[0]}} & first_word) | ({32{box_half[1]}} & second_word);
         for (w = 0; w < 12; w = w + 1)
             word_data = word_data | ({32{word_select[w]}} & header_words[32*w +: 32]);
     end
@@ -276,6 +277,7 @@ module mtd_seg_back_list #(
         if (reset) begin
             state       <= IDLE;
             word_select <= 12'd0;
+            box_half    <= 2'b00;
             read_index  <= 6'd0;
         end else begin
             case (state)
@@ -291,13 +293,18 @@ module mtd_seg_back_list #(
                         if (word_select[11])
                             state <= list_empty ? IDLE : FETCH;
                     end
-                FETCH:
-                    state <= FIRST;
+                FETCH: begin
+                    state    <= FIRST;
+                    box_half <= 2'b01;
+                end
                 FIRST:
-                    if (word_ready)
-                        state <= SECOND;
+                    if (word_ready) begin
+                        state    <= SECOND;
+                        box_half <= 2'b10;
+                    end
                 SECOND:
                     if (word_ready) begin
+                        box_half   <= 2'b00;
                         read_index <= read_index + 1'b1;
                         state      <= last_box ? IDLE : FETCH;
                     end
@@ -345,6 +352,10 @@ module mtd_seg_back_list #(
     assign sending    = state != IDLE || out_valid || spare_valid;
 
 `ifndef SYNTHESIS
+    always @(posedge clk)
+        if (box_half != {state == SECOND, state == FIRST})
+            $display("ERROR %m: box half does not follow the state at %0t", $time);
+
     always @(posedge clk)
         if (send && (state != IDLE || boxes_pending))
             $display("ERROR %m: payload requested while busy at %0t", $time);

@@ -241,8 +241,10 @@ module mtd_seg_back_list #(
         coordinate = {{(16 - COORD_BITS){1'b0}}, value};
     endfunction
 
-    // The word is chosen by AND-OR on a one-hot header index and the box
-    // states, three LUT levels at most.
+    // A header word is chosen in two registered steps, three words to a
+    // group and then the groups with the box halves, so each step is an
+    // AND-OR of two LUT levels. Each header word therefore takes two clocks,
+    // 24 clocks for the header, which the list port never notices.
     wire [12*32-1:0] header_words = {
         {generation, 24'd0},
         widen_20(motion[`AFFINE_T2]),
@@ -261,35 +263,49 @@ module mtd_seg_back_list #(
                                coordinate(stored[3*COORD_BITS-1:2*COORD_BITS])};
     wire [31:0] second_word = {coordinate(stored[2*COORD_BITS-1:COORD_BITS]),
                                coordinate(stored[COORD_BITS-1:0])};
-    integer     w;
+    reg  [4*32-1:0] header_groups;
+    reg             header_fresh;
+    integer         g;
+
+    always @(posedge clk)
+        for (g = 0; g < 4; g = g + 1)
+            header_groups[32*g +: 32] <=
+                ({32{word_select[3*g]}}     & header_words[32*(3*g)     +: 32]) |
+                ({32{word_select[3*g + 1]}} & header_words[32*(3*g + 1) +: 32]) |
+                ({32{word_select[3*g + 2]}} & header_words[32*(3*g + 2) +: 32]);
 
     always @* begin
-        word_data = ({32{box_half[0]}} & first_word) | ({32{box_half[1]}} & second_word);
-        for (w = 0; w < 12; w = w + 1)
-            word_data = word_data | ({32{word_select[w]}} & header_words[32*w +: 32]);
+        word_data = header_groups[31:0] | header_groups[63:32] | header_groups[95:64] |
+                    header_groups[127:96] | ({32{box_half[0]}} & first_word) |
+                    ({32{box_half[1]}} & second_word);
     end
 
-    assign word_valid = state == HEADER || state == FIRST || state == SECOND;
+    assign word_valid = (state == HEADER && header_fresh) || state == FIRST || state == SECOND;
     assign word_last  = (state == HEADER && word_select[11] && list_empty) ||
                         (state == SECOND && last_box);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            state       <= IDLE;
-            word_select <= 12'd0;
-            box_half    <= 2'b00;
+            state        <= IDLE;
+            word_select  <= 12'd0;
+            header_fresh <= 1'b0;
+            box_half     <= 2'b00;
             read_index  <= 6'd0;
         end else begin
             case (state)
                 IDLE:
                     if (send) begin
-                        state       <= HEADER;
-                        word_select <= 12'd1;
-                        read_index  <= 6'd0;
+                        state        <= HEADER;
+                        word_select  <= 12'd1;
+                        header_fresh <= 1'b0;
+                        read_index   <= 6'd0;
                     end
                 HEADER:
-                    if (word_ready) begin
-                        word_select <= {word_select[10:0], 1'b0};
+                    if (!header_fresh) begin
+                        header_fresh <= 1'b1;
+                    end else if (word_ready) begin
+                        header_fresh <= 1'b0;
+                        word_select  <= {word_select[10:0], 1'b0};
                         if (word_select[11])
                             state <= list_empty ? IDLE : FETCH;
                     end

@@ -113,18 +113,76 @@ module mtd_seg_back_filter #(
             default: ;
         endcase
 
-    // Position counters. The corners that depend on the radius are found
-    // on short copies of the position, saturated at 7: the column from the
-    // row start, and the row from the frame start or from the start of the
-    // flush, where in_y is HEIGHT. The radius is at most 5, so both
-    // copies are exact wherever a corner can lie.
+    // Position flags. Each flag is a register that tells where the current
+    // input or output position lies, so the step decisions start from
+    // flip-flops. The row and column flags follow the counters at each step.
+    // The corner at (radius - 1, radius) is found on short copies of the
+    // position, saturated at 7: the column from the row start, and the row
+    // from the frame start or from the start of the flush, where in_y is
+    // HEIGHT. The radius is at most 5, so both copies are exact wherever a
+    // corner can lie. The corner flag is taken every clock from the next
+    // copies, and a new radius reaches it while the filter is idle at the
+    // frame origin, which is never a corner.
+    localparam integer          BEFORE_LAST_COLUMN_VALUE = WIDTH - 2;
+    localparam [COORD_BITS-1:0] BEFORE_LAST_COLUMN       = BEFORE_LAST_COLUMN_VALUE[COORD_BITS-1:0];
+    localparam integer          BEFORE_LAST_ROW_VALUE    = HEIGHT - 2;
+    localparam [COORD_BITS-1:0] BEFORE_LAST_ROW          = BEFORE_LAST_ROW_VALUE[COORD_BITS-1:0];
+
     reg  [2:0]            edge_x;
     reg  [2:0]            edge_y;
-    wire                  row_last     = in_x == LAST_COLUMN;
-    wire                  corner       = edge_y == window_radius && edge_x == radius_less_one;
-    wire                  frame_last   = flushing && corner;
-    wire                  out_row_last = out_x == LAST_COLUMN;
+    reg                   row_last;
+    reg                   last_row;
+    reg                   out_row_last;
+    reg                   corner;
     reg                   produce;
+    wire                  frame_last   = flushing && corner;
+    wire                  wrap         = frame_last || row_last;
+
+    reg  [2:0]            edge_x_next;
+    reg  [2:0]            edge_y_next;
+
+    always @* begin
+        edge_x_next = edge_x;
+        edge_y_next = edge_y;
+        if (step) begin
+            if (frame_last) begin
+                edge_x_next = 3'd0;
+                edge_y_next = 3'd0;
+            end else if (row_last) begin
+                edge_x_next = 3'd0;
+                if (last_row)
+                    edge_y_next = 3'd0;
+                else if (edge_y != 3'd7)
+                    edge_y_next = edge_y + 1'b1;
+            end else if (edge_x != 3'd7) begin
+                edge_x_next = edge_x + 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            edge_x       <= 3'd0;
+            edge_y       <= 3'd0;
+            corner       <= 1'b0;
+            row_last     <= 1'b0;
+            last_row     <= 1'b0;
+            out_row_last <= 1'b0;
+        end else begin
+            edge_x <= edge_x_next;
+            edge_y <= edge_y_next;
+            corner <= edge_y_next == window_radius && edge_x_next == radius_less_one;
+
+            if (step) begin
+                row_last <= !wrap && in_x == BEFORE_LAST_COLUMN;
+                if (frame_last)
+                    last_row <= 1'b0;
+                else if (row_last)
+                    last_row <= in_y == BEFORE_LAST_ROW;
+                if (produce)
+                    out_row_last <= !out_row_last && out_x == BEFORE_LAST_COLUMN;
+            end
+        end
 
     // Output starts at input (radius, radius) and runs to the frame's end.
     always @(posedge clk or posedge reset)
@@ -135,25 +193,6 @@ module mtd_seg_back_filter #(
                 produce <= 1'b0;
             else if (corner)
                 produce <= 1'b1;
-        end
-
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            edge_x <= 3'd0;
-            edge_y <= 3'd0;
-        end else if (step) begin
-            if (frame_last) begin
-                edge_x <= 3'd0;
-                edge_y <= 3'd0;
-            end else if (row_last) begin
-                edge_x <= 3'd0;
-                if (in_y == LAST_ROW)
-                    edge_y <= 3'd0;
-                else if (edge_y != 3'd7)
-                    edge_y <= edge_y + 1'b1;
-            end else if (edge_x != 3'd7) begin
-                edge_x <= edge_x + 1'b1;
-            end
         end
 
     always @(posedge clk or posedge reset)
@@ -171,7 +210,7 @@ module mtd_seg_back_filter #(
             end else if (row_last) begin
                 in_x <= {COORD_BITS{1'b0}};
                 in_y <= in_y + 1'b1;
-                if (in_y == LAST_ROW)
+                if (last_row)
                     flushing <= 1'b1;
             end else begin
                 in_x <= in_x + 1'b1;
@@ -506,6 +545,15 @@ module mtd_seg_back_filter #(
     end
 
 `ifndef SYNTHESIS
+    always @(posedge clk)
+        if (row_last != (in_x == LAST_COLUMN) || last_row != (in_y == LAST_ROW) ||
+            out_row_last != (out_x == LAST_COLUMN))
+            $display("ERROR %m: position flags disagree with the counters at %0t", $time);
+
+    always @(posedge clk)
+        if (step && corner != (edge_y == window_radius && edge_x == radius_less_one))
+            $display("ERROR %m: corner flag disagrees with the edge counters at %0t", $time);
+
     always @(posedge clk)
         if (step && (window_radius != radius || window_votes != votes || radius == 3'd0))
             $display("ERROR %m: window settings changed in a frame or radius of 0 at %0t", $time);

@@ -58,12 +58,16 @@ module mtd_seg_back_filter #(
 
     reg  [2:0]            window_radius;
     reg  [2:0]            radius_less_one;
+    reg  [2:0]            radius_less_two;
+    reg                   radius_one;
     reg  [4:0]            window_span;
     reg  [5:0]            window_votes;
 
     always @(posedge clk) begin
         window_radius   <= radius;
         radius_less_one <= radius - 1'b1;
+        radius_less_two <= radius - 2'd2;
+        radius_one      <= radius == 3'd1;
         window_span     <= {1'b0, radius, 1'b0};
         window_votes    <= votes;
     end
@@ -120,9 +124,10 @@ module mtd_seg_back_filter #(
     // position, saturated at 7: the column from the row start, and the row
     // from the frame start or from the start of the flush, where in_y is
     // HEIGHT. The radius is at most 5, so both copies are exact wherever a
-    // corner can lie. The corner flag is taken every clock from the next
-    // copies, and a new radius reaches it while the filter is idle at the
-    // frame origin, which is never a corner.
+    // corner can lie. The corner flag is taken every clock for the position
+    // of the next clock, worked out for a step and for a hold side by side.
+    // A new radius reaches it while the filter is idle at the frame origin,
+    // which is never a corner.
     localparam integer          BEFORE_LAST_COLUMN_VALUE = WIDTH - 2;
     localparam [COORD_BITS-1:0] BEFORE_LAST_COLUMN       = BEFORE_LAST_COLUMN_VALUE[COORD_BITS-1:0];
     localparam integer          BEFORE_LAST_ROW_VALUE    = HEIGHT - 2;
@@ -140,6 +145,15 @@ module mtd_seg_back_filter #(
 
     reg  [2:0]            edge_x_next;
     reg  [2:0]            edge_y_next;
+
+    // After a step the origin of a frame is no corner, the start of a row
+    // is one when the radius is 1 and the row below the radius row begins,
+    // and any other pixel when it lies just before the corner column.
+    wire corner_held       = edge_y == window_radius && edge_x == radius_less_one;
+    wire corner_after_step = !frame_last &&
+                             (row_last ? radius_one && !last_row && edge_y == radius_less_one
+                                       : edge_y == window_radius && edge_x == radius_less_two &&
+                                         edge_x != 3'd7);
 
     always @* begin
         edge_x_next = edge_x;
@@ -171,7 +185,7 @@ module mtd_seg_back_filter #(
         end else begin
             edge_x <= edge_x_next;
             edge_y <= edge_y_next;
-            corner <= edge_y_next == window_radius && edge_x_next == radius_less_one;
+            corner <= step ? corner_after_step : corner_held;
 
             if (step) begin
                 row_last <= !wrap && in_x == BEFORE_LAST_COLUMN;

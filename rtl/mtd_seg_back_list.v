@@ -158,15 +158,19 @@ module mtd_seg_back_list #(
     wire [4*COORD_BITS-1:0] stored;
 
     // Count flags, registered every clock. Both counts are final before the
-    // send, and the header reads them no sooner than a clock after it.
+    // send, and the header reads them no sooner than three clocks after it.
+    // The last box is found two clocks after the read index moves, which
+    // the fetch and the first half of the next box always allow.
     reg         truncated;
     reg         list_empty;
     reg         last_box;
+    reg  [6:0]  last_index;
 
     always @(posedge clk) begin
         truncated  <= total > LIST_MAX;
         list_empty <= count == 7'd0;
-        last_box   <= {1'b0, read_index} == count - 1'b1;
+        last_index <= count - 1'b1;
+        last_box   <= {1'b0, read_index} == last_index;
     end
 
     always @(posedge clk or posedge reset)

@@ -41,14 +41,36 @@ module mtd_seg_back_filter #(
     localparam [COORD_BITS-1:0] LAST_COLUMN        = LAST_COLUMN_VALUE[COORD_BITS-1:0];
     localparam integer          LAST_ROW_VALUE     = HEIGHT - 1;
     localparam [COORD_BITS-1:0] LAST_ROW           = LAST_ROW_VALUE[COORD_BITS-1:0];
-    localparam integer          FRAME_ROWS_VALUE   = HEIGHT;
-    localparam [COORD_BITS-1:0] FRAME_ROWS         = FRAME_ROWS_VALUE[COORD_BITS-1:0];
     localparam [4:0]            SPAN_LIMIT         = SPAN;
 
     // The input runs radius rows and radius pixels ahead of the output. After
     // the last input pixel the filter feeds itself zeros until the output
     // reaches the last pixel, so rows and columns outside the frame count as
     // unchanged.
+
+    // =======================================================================
+    // Window settings
+    // =======================================================================
+    // The settings are loaded between frames, while the filter is idle, and
+    // these copies follow them a clock later, before the first pixel of the
+    // frame can step. The copies keep the long route from the job registers
+    // out of the position and mask logic.
+
+    reg  [2:0]            window_radius;
+    reg  [2:0]            radius_less_one;
+    reg  [2:0]            radius_less_two;
+    reg                   radius_one;
+    reg  [4:0]            window_span;
+    reg  [5:0]            window_votes;
+
+    always @(posedge clk) begin
+        window_radius   <= radius;
+        radius_less_one <= radius - 1'b1;
+        radius_less_two <= radius - 2'd2;
+        radius_one      <= radius == 3'd1;
+        window_span     <= {1'b0, radius, 1'b0};
+        window_votes    <= votes;
+    end
 
     // =======================================================================
     // Input position and flush
@@ -67,8 +89,10 @@ module mtd_seg_back_filter #(
     reg                   in_room;
     wire                  held_valid   = held_count != 2'd0;
 
-    wire [COORD_BITS-1:0] reach        = {{(COORD_BITS - 3){1'b0}}, radius};
-    wire                  advance      = !out_valid || out_ready;
+    // The pipeline stalls only on the output skid, a register of its own,
+    // so the ready of the next unit reaches the output registers alone.
+    reg                   spare_valid;
+    wire                  advance      = !spare_valid;
     wire                  step         = advance && (flushing || held_valid);
     wire                  held_take    = step && !flushing;
     wire                  held_put     = in_valid && in_room;
@@ -93,11 +117,86 @@ module mtd_seg_back_filter #(
             default: ;
         endcase
 
-    // Position counters
-    wire                  row_last     = in_x == LAST_COLUMN;
-    wire                  frame_last   = in_y == FRAME_ROWS + reach && in_x == reach - 1'b1;
-    wire                  out_row_last = out_x == LAST_COLUMN;
+    // Position flags. Each flag is a register that tells where the current
+    // input or output position lies, so the step decisions start from
+    // flip-flops. The row and column flags follow the counters at each step.
+    // The corner at (radius - 1, radius) is found on short copies of the
+    // position, saturated at 7: the column from the row start, and the row
+    // from the frame start or from the start of the flush, where in_y is
+    // HEIGHT. The radius is at most 5, so both copies are exact wherever a
+    // corner can lie. The corner flag is taken every clock for the position
+    // of the next clock, worked out for a step and for a hold side by side.
+    // A new radius reaches it while the filter is idle at the frame origin,
+    // which is never a corner.
+    localparam integer          BEFORE_LAST_COLUMN_VALUE = WIDTH - 2;
+    localparam [COORD_BITS-1:0] BEFORE_LAST_COLUMN       = BEFORE_LAST_COLUMN_VALUE[COORD_BITS-1:0];
+    localparam integer          BEFORE_LAST_ROW_VALUE    = HEIGHT - 2;
+    localparam [COORD_BITS-1:0] BEFORE_LAST_ROW          = BEFORE_LAST_ROW_VALUE[COORD_BITS-1:0];
+
+    reg  [2:0]            edge_x;
+    reg  [2:0]            edge_y;
+    reg                   row_last;
+    reg                   last_row;
+    reg                   out_row_last;
+    reg                   corner;
     reg                   produce;
+    wire                  frame_last   = flushing && corner;
+    wire                  wrap         = frame_last || row_last;
+
+    reg  [2:0]            edge_x_next;
+    reg  [2:0]            edge_y_next;
+
+    // After a step the origin of a frame is no corner, the start of a row
+    // is one when the radius is 1 and the row below the radius row begins,
+    // and any other pixel when it lies just before the corner column.
+    wire corner_held       = edge_y == window_radius && edge_x == radius_less_one;
+    wire corner_after_step = !frame_last &&
+                             (row_last ? radius_one && !last_row && edge_y == radius_less_one
+                                       : edge_y == window_radius && edge_x == radius_less_two &&
+                                         edge_x != 3'd7);
+
+    always @* begin
+        edge_x_next = edge_x;
+        edge_y_next = edge_y;
+        if (step) begin
+            if (frame_last) begin
+                edge_x_next = 3'd0;
+                edge_y_next = 3'd0;
+            end else if (row_last) begin
+                edge_x_next = 3'd0;
+                if (last_row)
+                    edge_y_next = 3'd0;
+                else if (edge_y != 3'd7)
+                    edge_y_next = edge_y + 1'b1;
+            end else if (edge_x != 3'd7) begin
+                edge_x_next = edge_x + 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            edge_x       <= 3'd0;
+            edge_y       <= 3'd0;
+            corner       <= 1'b0;
+            row_last     <= 1'b0;
+            last_row     <= 1'b0;
+            out_row_last <= 1'b0;
+        end else begin
+            edge_x <= edge_x_next;
+            edge_y <= edge_y_next;
+            corner <= step ? corner_after_step : corner_held;
+
+            if (step) begin
+                row_last <= !wrap && in_x == BEFORE_LAST_COLUMN;
+                if (frame_last)
+                    last_row <= 1'b0;
+                else if (row_last)
+                    last_row <= in_y == BEFORE_LAST_ROW;
+                if (produce)
+                    out_row_last <= !out_row_last && out_x == BEFORE_LAST_COLUMN;
+            end
+        end
 
     // Output starts at input (radius, radius) and runs to the frame's end.
     always @(posedge clk or posedge reset)
@@ -106,7 +205,7 @@ module mtd_seg_back_filter #(
         else if (step) begin
             if (frame_last)
                 produce <= 1'b0;
-            else if (in_y == reach && in_x == reach - 1'b1)
+            else if (corner)
                 produce <= 1'b1;
         end
 
@@ -125,7 +224,7 @@ module mtd_seg_back_filter #(
             end else if (row_last) begin
                 in_x <= {COORD_BITS{1'b0}};
                 in_y <= in_y + 1'b1;
-                if (in_y == LAST_ROW)
+                if (last_row)
                     flushing <= 1'b1;
             end else begin
                 in_x <= in_x + 1'b1;
@@ -145,55 +244,70 @@ module mtd_seg_back_filter #(
     // keeps the column pushed j steps ago, whose offset from the output
     // centre is radius - j.
 
-    // Distances to the top, left and right edges are kept saturated at the
-    // largest span, so each mask bit is one small compare.
-    reg  [4:0]            top_room;
-    reg  [4:0]            left_room;
-    reg  [4:0]            right_room;
-    reg  [COORD_BITS-1:0] right_gap;
-
+    // The distance to the top edge is kept saturated at the largest span.
+    // The masks themselves are kept as thermometer codes that shift by one
+    // place a row or a pixel, so each mask bit is an AND of register bits.
+    // Bit j of the right code tells whether right_room + j - SPAN reaches
+    // the radius, where right_room is the distance to the right edge.
+    localparam       EXTENT      = TAPS + SPAN;
     localparam [4:0] RIGHT_START = LAST_COLUMN > SPAN ? SPAN_LIMIT : LAST_COLUMN[4:0];
+
+    // Codes at the start of a row, one clock behind the radius
+    reg  [TAPS-1:0]       span_mask;
+    reg  [TAPS-1:0]       left_start;
+    reg  [EXTENT-1:0]     right_start;
+    integer               k;
+
+    always @(posedge clk) begin
+        for (k = 0; k < TAPS; k = k + 1) begin
+            span_mask[k]  <= k[5:0] <= {2'b00, radius, 1'b0};
+            left_start[k] <= k[5:0] <= {3'b000, radius};
+        end
+        for (k = 0; k < EXTENT; k = k + 1)
+            right_start[k] <= {1'b0, RIGHT_START} + k[5:0] >= {1'b0, SPAN_LIMIT} + {3'b000, radius};
+    end
+
+    reg  [4:0]            top_room;
+    reg  [TAPS-1:0]       top_code;
+    reg  [TAPS-1:0]       left_code;
+    reg  [EXTENT-1:0]     right_code;
+    reg  [COORD_BITS-1:0] right_gap;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            top_room   <= 5'd0;
-            left_room  <= 5'd0;
-            right_room <= RIGHT_START;
-            right_gap  <= LAST_COLUMN;
+            top_room  <= 5'd0;
+            top_code  <= {{(TAPS - 1){1'b0}}, 1'b1};
+            right_gap <= LAST_COLUMN;
         end else if (step) begin
-            if (frame_last)
+            if (frame_last) begin
                 top_room <= 5'd0;
-            else if (row_last && top_room != SPAN_LIMIT)
-                top_room <= top_room + 1'b1;
-
-            if (produce) begin
-                if (out_row_last) begin
-                    left_room  <= 5'd0;
-                    right_room <= RIGHT_START;
-                    right_gap  <= LAST_COLUMN;
-                end else begin
-                    if (left_room != SPAN_LIMIT)
-                        left_room <= left_room + 1'b1;
-                    right_room <= right_gap > SPAN ? SPAN_LIMIT : right_gap[4:0] - 1'b1;
-                    right_gap  <= right_gap - 1'b1;
-                end
+                top_code <= {{(TAPS - 1){1'b0}}, 1'b1};
+            end else if (row_last) begin
+                if (top_room != SPAN_LIMIT)
+                    top_room <= top_room + 1'b1;
+                top_code <= {top_code[TAPS-2:0], 1'b1};
             end
+
+            if (produce)
+                right_gap <= out_row_last ? LAST_COLUMN : right_gap - 1'b1;
         end
 
-    wire [4:0]            span       = {1'b0, radius, 1'b0};
-    wire [4:0]            left_reach = left_room + {2'b00, radius};
-    wire [4:0]            row_reach  = top_room < span ? top_room : span;
-
-    reg  [TAPS-1:0] row_mask;
-    reg  [TAPS-1:0] column_mask;
-    integer         k;
-
-    always @* begin
-        for (k = 0; k < TAPS; k = k + 1) begin
-            row_mask[k]    = k <= row_reach;
-            column_mask[k] = k <= span && k <= left_reach && right_room + k[4:0] >= {2'b00, radius};
+    // The left and right codes reload while no output is produced, which
+    // also takes up a new radius before the first output of a frame.
+    always @(posedge clk)
+        if (!produce || (step && out_row_last)) begin
+            left_code  <= left_start;
+            right_code <= right_start;
+        end else if (step) begin
+            left_code <= {left_code[TAPS-2:0], 1'b1};
+            if (right_gap <= SPAN)
+                right_code <= {right_code[EXTENT-2:0], 1'b0};
         end
-    end
+
+    wire [4:0]      span        = window_span;
+    wire [4:0]      row_reach   = top_room < span ? top_room : span;
+    wire [TAPS-1:0] row_mask    = top_code & span_mask;
+    wire [TAPS-1:0] column_mask = span_mask & left_code & right_code[SPAN +: TAPS];
 
     // =======================================================================
     // Stage 1: column state read
@@ -395,7 +509,7 @@ module mtd_seg_back_filter #(
     reg [SUM_BITS-1:0] sum_4;
     reg                eol_4;
 
-    wire               vote_pass  = sum_4 >= votes;
+    wire               vote_pass  = sum_4 >= window_votes;
 
     always @(posedge clk or posedge reset)
         if (reset)
@@ -411,20 +525,53 @@ module mtd_seg_back_filter #(
         end
 
     // =======================================================================
-    // Stage 5: vote
+    // Stage 5: vote and output skid
     // =======================================================================
+    // The output register takes the voted pixel, or the spare one when the
+    // next unit stalled, so a pixel is taken every clock that the output
+    // moves on and the pipeline stops one clock after a stall begins.
+
+    reg  spare_bit;
+    reg  spare_eol;
+    wire output_free = !out_valid || out_ready;
+    wire result      = DILATE != 0 ? any_4 : vote_pass;
 
     always @(posedge clk or posedge reset)
-        if (reset)
-            out_valid <= 1'b0;
-        else if (advance)
-            out_valid <= valid_4;
+        if (reset) begin
+            out_valid   <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (output_free) begin
+            out_valid   <= spare_valid || valid_4;
+            spare_valid <= 1'b0;
+        end else if (valid_4 && !spare_valid) begin
+            spare_valid <= 1'b1;
+        end
+
+    always @(posedge clk) begin
+        if (output_free) begin
+            out_bit <= spare_valid ? spare_bit : result;
+            out_eol <= spare_valid ? spare_eol : eol_4;
+        end
+        if (!spare_valid) begin
+            spare_bit <= result;
+            spare_eol <= eol_4;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (row_last != (in_x == LAST_COLUMN) || last_row != (in_y == LAST_ROW) ||
+            out_row_last != (out_x == LAST_COLUMN))
+            $display("ERROR %m: position flags disagree with the counters at %0t", $time);
 
     always @(posedge clk)
-        if (advance && valid_4) begin
-            out_bit <= DILATE != 0 ? any_4 : vote_pass;
-            out_eol <= eol_4;
-        end
+        if (step && corner != (edge_y == window_radius && edge_x == radius_less_one))
+            $display("ERROR %m: corner flag disagrees with the edge counters at %0t", $time);
+
+    always @(posedge clk)
+        if (step && (window_radius != radius || window_votes != votes || radius == 3'd0))
+            $display("ERROR %m: window settings changed in a frame or radius of 0 at %0t", $time);
+`endif
 endmodule
 
 `default_nettype wire

@@ -193,10 +193,11 @@ Each clock domain has its own reset, asserted asynchronously and released
 synchronously by a two-stage synchronizer. The reset_n pin and the PLL lock
 reset every domain. They are released first in the system clock, so every
 raw domain reset starts at a system clock register. The register
-``domain_reset`` resets one domain alone. A system reset that is requested
-through ``domain_reset`` is stretched to 80 system clocks (640 ns), because
-the reset clears the request itself, and the PLL keeps the system clock
-running through it.
+``domain_reset`` resets one domain. A system reset that is requested
+through ``domain_reset`` is stretched by 80 system clocks beyond the request,
+about 81 system clocks (648 ns) in all, because the reset clears the request
+itself, and the PLL keeps the system clock running through it. The clock and
+reset plan gives the whole reset tree.
 
 The design uses eight global networks, one for each clock of section 3.1.
 nextpnr-ecp5 routes a global net that reaches any input other than a
@@ -213,9 +214,14 @@ one register beside a unit, which asserts with the synchronized reset and
 releases one clock after it. Every unit has its own stage in each of its
 domains, so the units of a domain leave reset in the same clock, the third
 after the raw reset ends, and no reset net crosses the device to the logic.
+The crossing resets inside the camera captures, list ports, receiver and
+write ports are synchronized once more from the stages of both sides and
+release two clocks later.
 
-A reset of one domain leaves the others running. A port whose logic is in
-reset refuses transfers, and the far side of every crossing sees a
+A reset of one domain leaves every clock running. A pixel reset also resets
+the camera captures and the fit domain, because the stored frames that they
+refer to are lost, and a system reset resets every domain. A port whose
+logic is in reset refuses transfers, and the far side of every crossing sees a
 synchronized not-ready flag. Each side of a crossing is held in reset by its
 own reset or by the synchronized reset of its peer, and neither side leaves
 reset until both are ready. A frame, burst, datagram or register access in
@@ -231,15 +237,16 @@ Domain      Effect of a reset of this domain alone
 ==========  ===================================================================
 cam0/cam1   The capture waits for the next VSYNC. The frame in progress ends
             bad on the pixel side.
-pix         Matchers, segmenters and slot state are cleared. Every stored
+pix         Matchers, segmenters and slot state are cleared, and the camera
+            captures and the fit domain are reset with it. Every stored
             frame is invalid, so each channel restarts as after a camera loss.
 fit         The pair banks are released and the motion history is cleared, so
             each channel's chain restarts. A frame that the matcher had begun
             before the reset is discarded whole and counted, even when the
             next frame starts before it ends (section 8.4).
-sys         The SDRAM is initialized again, every stored frame is invalid,
-            pending register writes are lost and the registers return to
-            their reset values.
+sys         Every other domain is reset with it. The SDRAM is initialized
+            again, every stored frame is invalid, pending register writes are
+            lost and the registers return to their reset values.
 eth_rx      The received frame in progress is dropped.
 vid         Video timing restarts at the top of a frame.
 ==========  ===================================================================

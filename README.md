@@ -23,6 +23,7 @@ arithmetic and is the reference for every testbench.
 | `doc/specification.rst` | design, formats, arithmetic, budgets, departures from the plan |
 | `doc/interface.rst` | datagrams, registers, sensor and PHY control, outcome of concurrent requests |
 | `doc/pin_plan.rst` | pins, banks, I/O standards, clock pins |
+| `doc/clocks_resets.rst` | clock sources, PLL settings and phases, clock domains, global buffers, reset tree, order of release, effect of a reset of each domain |
 | `doc/floorplan.rst` | placement regions of the shell and the channel cores, how the placer honours them |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/verification.rst` | sequence generator, scorer, quality bars, testbenches, full-length runs, hold and I/O timing checks |

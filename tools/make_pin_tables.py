@@ -116,8 +116,8 @@ def render_pin_tables(pins, balls):
         sides = sorted({balls[row["ball"]][1] for row in members if row["ball"] in balls})
         bank_words = "bank " + " and ".join(banks) if len(banks) == 1 else "banks " + " and ".join(banks)
         count = len(members)
-        noun = "pin" if count == 1 else "pins"
-        sentence = (f"The {count} {noun} of this interface are placed in {bank_words} on the "
+        subject = "The pin of this interface is" if count == 1 else f"The {count} pins of this interface are"
+        sentence = (f"{subject} placed in {bank_words} on the "
                     f"{' and '.join(sides)} side, as listed below.")
         lines += [title, "-" * len(title), ""] + textwrap.wrap(sentence, 79) + [""]
 

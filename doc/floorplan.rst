@@ -10,103 +10,108 @@ nuoro-mtd Floorplan
 =========
 
 Both variants are placed with the same shell regions and the same shell
-lock, and each channel core takes a region of its own. A region is a union
-of rectangles of device tiles, columns x from 0 at the left edge to 126 at
-the right edge and rows y from 0 at the top edge to 95 at the bottom edge,
-with both ends included. Logic tiles lie in columns 2 to 124 and rows 2 to
-93, except the block RAM rows 22, 46, 70 and 82 and the multiplier rows 10,
-34 and 58. Each logic tile holds four slices, which give 8 LUT4, 8
-flip-flops and 2 distributed RAM write ports.
+lock, and each channel core takes a region of its own. The regions are
+those of ``flow/floorplan.py``. Each region is one rectangle of device
+tiles, columns x from 0 at the left edge to 126 at the right edge and rows y
+from 0 at the top edge to 95 at the bottom edge, with both ends included.
+Logic tiles lie in columns 2 to 124 and rows 2 to 93, except the block RAM
+rows 22, 46, 70 and 82 and the multiplier rows 10, 34 and 58. Each logic
+tile holds four slices, which give 8 LUT4, 8 flip-flops and 2 distributed
+RAM write ports. A region is one rectangle because the placer's refinement
+searches for a cell's next bel within three tiles of its position clamped
+into the bounding box of the region, so a cell pushed into the gap of a
+region of two rectangles would search that gap without end.
 
-The shell regions lie beside the banks of the pin plan. Camera 0 is on
-bank 7 (rows 20 to 44 of the left edge), camera 1 on bank 6 (rows 47 to
-71), the SDRAM on banks 2 and 3 of the right edge (rows 11 to 83), Ethernet
-on bank 0 (columns 49 to 65 of the top edge) and video out on bank 1
-(columns 69 to 112). The regions are listed below.
+The shell regions reach from the banks of their pins toward the centre.
+Camera 0 has its balls on bank 7 in rows 20 to 44 of the left edge and
+camera 1 on bank 6 in rows 47 to 71, the SDRAM on banks 2 and 3 in rows 11
+to 83 of the right edge, Ethernet on bank 0 in columns 49 to 65 of the top
+edge and video out on bank 1 in columns 69 to 112. The regions are listed
+below. A cell takes the region of the first entry whose instance prefix
+starts its name, in the order of the table.
 
-==========  ========  ============================  ==================================================
-Region      Variants  Tiles x0 y0 x1 y1             Units
-==========  ========  ============================  ==================================================
-camera0     A, B      2 20 12 44                    camera 0 capture, its reset synchronizer, sensor
-                                                    I2C master 0
-camera1     A, B      2 47 12 71                    camera 1, the same units
-stage0_0    A, B      27 30 29 32                   camera 0 stream stage 0
-stage0_1    A, B      47 29 49 31                   camera 0 stream stage 1
-stage0_2    A, B      68 29 70 31                   camera 0 stream stage 2
-stage0_3    A, B      88 28 90 30                   camera 0 stream stage 3
-stage1_0    A, B      27 55 29 57                   camera 1 stream stage 0
-stage1_1    A, B      48 55 50 57                   camera 1 stream stage 1
-stage1_2    A, B      68 53 70 55                   camera 1 stream stage 2
-stage1_3    A, B      89 52 91 54                   camera 1 stream stage 3
-writer0     A, B      106 22 113 33                 frame writer of camera 0
-writer1     A, B      106 46 113 57                 frame writer of camera 1
-sdram       A, B      114 23 124 70                 SDRAM controller, arbiter, PHY, write, segment and
-                                                    video read ports
-host        A, B      40 2 75 40                    Ethernet receiver and transmitter, register file,
-                                                    status builder, events, list ports, bus stages,
-                                                    camera health, MDIO master, first-use records,
-                                                    unfitted counts, list gates, time synchronizer
-video       A, B      76 2 112 11 and 76 22 112 22  video out, overlay, channel select, frame-good
-                                                    crossing, transmitter I2C master
-core        A         0 0 126 95                    the channel core
-channel0    B         0 0 126 68                    channel 0 core: matcher, pair buffer, fitter,
-                                                    motion unit, segmenter
-channel1    B         0 27 126 95                   channel 1 core, the same units
-==========  ========  ============================  ==================================================
+==========  ========  =================  =============================================================
+Region      Variants  Tiles x0 y0 x1 y1  Units (instance prefixes)
+==========  ========  =================  =============================================================
+camera0     A, B      0 0 30 50          camera 0 capture, its reset synchronizer and sensor I2C
+                                         master (``shell.camera[0].capture.``,
+                                         ``shell.camera[0].sync_cam.``, ``shell.i2c[0].``)
+camera1     A, B      0 40 30 95         the same units of camera 1
+writer0     A, B      60 15 100 45       frame writer of camera 0 (``shell.camera[0].writer.``)
+writer1     A, B      60 45 100 80       frame writer of camera 1 (``shell.camera[1].writer.``)
+sdram       A, B      90 0 126 95        write, segment and video read ports, arbiter, controller
+                                         and PHY (``shell.write_port[``, ``shell.segment_port[``,
+                                         ``shell.video_port.``, ``shell.arbiter.``,
+                                         ``shell.controller.``, ``shell.phy.``)
+host        A, B      0 0 90 40          register file, receiver, transmitter, status builder,
+                                         events, list ports, register bus stages, camera health,
+                                         MDIO master, first-use records, frames-without-bank counts,
+                                         detection datagram gates and time synchronizer
+video       A, B      40 0 126 40        video out, video output registers, channel selection,
+                                         newest-good crossing, video enable synchronizer and the
+                                         transmitter's I2C master (``shell.i2c[2].``)
+core        A         0 0 126 95         the channel core (``channel[0].core.``)
+channel0    B         0 0 126 68         channel 0 core: matcher, pair buffer, fitter, motion unit,
+                                         segmenter and port stages
+channel1    B         0 27 126 95        channel 1 core, the same units
+==========  ========  =================  =============================================================
 
-The video region takes the block RAM row 22 as a second rectangle, because
-its logic rows 2 to 11 hold no block RAM. The capture, the frame writer and
-the SDRAM ports of a camera lie on one row band, so the stream runs from the
-left edge to the right edge along the band. Its four register stages sit at
-one fifth, two fifths, three fifths and four fifths of the way from the
-centre of the camera region to the centre of the writer region. The frame
-writer sits beside the SDRAM region, next to its write port and the channel
-cores that read its stream.
+The regions overlap. Camera 0 and camera 1 share rows 40 to 50 of columns 0
+to 30. The host region covers rows 0 to 40 of the camera 0 region and
+shares columns 40 to 90 of rows 0 to 40 with the video region, and the
+video and SDRAM regions share columns 90 to 126 of rows 0 to 40. The two writer regions share row 45 and reach into the SDRAM region
+in columns 90 to 100, and writer 0 lies under the host and video regions in
+rows 15 to 40. The channel regions of variant B overlap in rows 27 to 68,
+so channel 0 is kept out of the bottom quarter, where camera 1 enters, and
+channel 1 out of the top quarter, where  camera 0 and the host port are. The
+core region of variant A is the whole device. Every core region overlaps
+the shell regions, so core cells fill what the shell leaves free.
 
-The channel regions of variant B overlap in rows 27 to 68. Channel 0 is kept
-out of the bottom quarter, where camera 1 enters, and channel 1 out of the
-top quarter, where camera 0 and the host port are. The core region of
-variant A is the whole device. The core regions overlap the shell regions,
-so core cells fill the part of a shell region that the shell leaves free.
-The PLL, the global buffers, the reset synchronizers and the glue logic of
-the shell are in no region. A cell in no region can be placed anywhere, and
-a shell cell of them with a stable name is still held by the shell lock.
+The following shell cells are in no region: the PLL, the global buffers,
+the domain synchronizers and reset stages of the shell, the four capture
+stream stages and the two word and burst slice stages of each camera, the
+time base, the geometry and time-out copies, the underflow count and the
+board status counter. A cell in no region can be placed anywhere, and a
+shell cell of them with a stable name is still held by the shell lock
+(section 4). The I/O cells and I/O registers are placed at their balls by
+the constraint file.
 
 2 Region Sizes
 ==============
 
-A region is sized for a slice occupancy of 55 percent. The larger of its
-LUT4 and flip-flop counts sets the tiles that it needs:
+The size of each region follows from its coordinates. A region of columns
+x0 to x1 and rows y0 to y1 holds the logic tiles of the columns in 2 to 124
+times the rows in 2 to 93 that are not block RAM or multiplier rows. Its
+block RAM and multiplier sites are those that nextpnr-ecp5 places in the
+same tiles. The sizes are listed below. The site counts were read from
+nextpnr-ecp5 0.11 for the LFE5U-85F with a script that counts the bels of
+each rectangle of ``flow/floorplan.py``.
 
-.. code-block:: text
+==========  =======  ====  ===================  ======  ==========  ======  ======  ======
+Region      Columns  Rows  Rows left out        Tiles   LUT4 or FF  EBR     MULT    Device
+==========  =======  ====  ===================  ======  ==========  ======  ======  ======
+camera0     29       45    10, 22, 34, 46       1,305   10,440      24      24      12.5 %
+camera1     29       50    46, 58, 70, 82       1,450   11,600      36      12      13.9 %
+writer0     41       29    22, 34               1,189   9,512       18      17      11.4 %
+writer1     41       33    46, 58, 70           1,353   10,824      36      17      12.9 %
+sdram       35       85    all seven            2,975   23,800      56      42      28.5 %
+host        89       36    10, 22, 34           3,204   25,632      38      76      30.6 %
+video       85       36    10, 22, 34           3,060   24,480      36      72      29.3 %
+core        123      85    all seven            10,455  83,640      208     156     100 %
+channel0    123      62    10, 22, 34, 46, 58   7,626   61,008      104     156     72.9 %
+channel1    123      62    34, 46, 58, 70, 82   7,626   61,008      156     104     72.9 %
+==========  =======  ====  ===================  ======  ==========  ======  ======  ======
 
-   tiles = max(LUT4, FF) / (8 x 0.55)
-
-The counts are those that the pre-place step assigns to each region in the
-packed netlist, LUT4 counting every TRELLIS_COMB cell with the carry, RAM and
-placeholder LUTs. They are listed below for variant B, from the run of
-section 7 (B seed 1 without the lock), with the occupancy of both variants.
-The figures of variant A come from its run of the same section.
-
-==========  ======  ======  ===  ============  =====  =============  =============
-Region      LUT4    FF      EBR  Tiles needed  Tiles  Occupancy B    Occupancy A
-==========  ======  ======  ===  ============  =====  =============  =============
-camera0        926   1,007    0           229    253  50 %           58 %
-camera1      1,193   1,073    0           271    253  59 %           51 %
-writer0        369     223    1            84     88  52 %           54 %
-writer1        343     195    1            78     88  49 %           40 %
-sdram        2,261   1,542    5           514    484  58 %           60 %
-host         6,210   5,271    6         1,411  1,296  60 %           60 %
-video        1,499     818    6           341    333  56 %           57 %
-==========  ======  ======  ===  ============  =====  =============  =============
-
-Occupancy is max(LUT4, FF) over the region's 8 LUT4 a tile. The two camera
-regions swap their loads between the variants, because synthesis maps the
-sensor I2C masters of the two ports differently. Each region has more block
-RAM sites than block RAMs: camera regions 4, writer regions 3, sdram 8, host
-16 and video 16. A stream stage region holds 9 tiles for 13 flip-flops, and
-the last stage of camera 1 takes 44 LUT4 and 40 flip-flops, because
-synthesis moves part of the writer's input logic into it.
+The tiles are the product of the columns and the rows, and each tile gives
+8 LUT4 and 8 flip-flops. The device column is the share of the device's
+10,455 logic tiles. The regions are not sized for an occupancy. They are the
+wide shell regions of commit 2e6f401 with the two writer regions added,
+because tight regions beside the banks did not legalise (section 8). Each
+shell region is several times larger than the units it holds, so a region
+limits where its units go but not how densely they are packed. The
+pre-place step prints, for every run, the cells that each region receives
+and its sites of each type, and it stops the run when a region has fewer
+sites of a type than cells.
 
 3 Assignment
 ============
@@ -144,9 +149,9 @@ each region's locked cells, its free cells and its bels by type.
 ``flow/shell_lock.txt`` holds the sites of the shell's cells in a routed
 reference design of variant B. It is generated by
 ``tools/make_shell_lock.py`` and names the command and the reference run in
-its header. The shell is every cell under ``shell.``, the top-level I/O cells
-and I/O registers, the PLL and the global buffers, with every cell of a
-macro that holds one of them.
+its header, with the count of held cells of each type. The shell is every
+cell under ``shell.``, the top-level I/O cells and I/O registers, the PLL
+and the global buffers, with every cell of a macro that holds one of them.
 
 A cell is held when its name is stable between the variants. Yosys names a
 mapped cell after the net at one of its ports, and a name is stable when it
@@ -161,86 +166,102 @@ steps from the first stable cell (the anchor). A path step ``P>Q`` goes from
 output P to the user's input Q and ``Q<P`` from input Q to the driver's
 output P, and ``*n`` repeats a step n times.
 
-The lock of this commit comes from seed 1 of variant B at commit 2e6f401,
-placed with the widened regions of that commit, and its sites are therefore
-outside the regions of section 1 for most cells (the lock's header lists
-the counts). A lock from a reference placed with the regions of section 1
-replaces it (section 4.4). Its classes are listed below.
-
-==============  ======  ==========  ========================================
-Cell type       Held    Not held    Reason for the cells not held
-==============  ======  ==========  ========================================
-TRELLIS_IO         144           0
-IOLOGIC             76           0
-SIOLOGIC            39           0
-EHXPLLL              1           0
-DCCA                12           0
-DP16KD              19           0
-TRELLIS_RAMW        94           0
-TRELLIS_FF       7,484       3,302  named after a net that Yosys named from
-                                    a cell path, in a macro without a
-                                    stable cell
-TRELLIS_COMB     4,609       8,546  the same, most of them LUTs that drive
-                                    no register's DI and so form no macro
-==============  ======  ==========  ========================================
+The committed lock comes from seed 1 of variant B at commit 2e6f401, as its
+header states. That reference was placed with the regions of 2e6f401,
+which lack the two writer regions of section 1, and its RTL had twelve
+global buffers, four of which the current design no longer has. Its
+entries for cells that the current RTL no longer builds do not resolve and
+are reported (section 4.2). The header also counts held cells outside their
+regions against the region table that was in force when it was generated.
+A lock made by the procedure of section 4.4 replaces it.
 
 4.2 Application
 ---------------
 
-The pre-place step reads the lock named by ``MTD_SHELL_LOCK`` (``LOCK=`` of
-the make targets, ``flow/shell_lock.txt`` by default, ``none`` for a run
-without lock). It resolves each entry to a cell of the netlist, by name or
-by following its path from the anchor, and binds a macro at locked strength
-only when every cell of the macro resolves to one lock group of the same
-size. A cell that the packer has already placed (I/O cell, I/O register,
-PLL, global buffer) must be on its lock site. Each bound cell is marked with
-the attribute ``MTD_LOCK``, which the routed design keeps. The static placer
-treats a bound cell as fixed.
+The pre-place step reads the lock named by ``MTD_SHELL_LOCK``, which
+``flow/flow.mk`` sets from ``LOCK`` (``flow/shell_lock.txt`` by default,
+``none`` for a run without lock). It resolves each entry to a cell of the
+netlist, by name or by following its path from the anchor, and binds a
+macro at locked strength only when every cell of the macro resolves to one
+lock group of the same size and the sites keep the macro's shape: a
+register in the slice and position of the LUT that drives its DI, a carry
+LUT in the next position of its chain, and the cells of a distributed RAM
+beside their write port. A cell that the packer has already placed is
+compared with its lock site and listed when it differs. An I/O cell that its LPF constraint places is only
+compared with its lock site and left to the placer's constraint step,
+because that step stops on a cell that is already bound. Each bound cell is
+marked with the attribute ``MTD_LOCK``, which the routed design keeps, and
+the placer treats it as fixed.
 
-The step then reports, and goes on without, the lock entries whose name or
-path does not resolve, the macros that match the lock only in part, the
-packer-placed cells off their lock sites and the macros whose lock sites
+The step then prints the number of entries and of held cells by type, and
+it lists, and goes on without, the lock entries whose name or path does not
+resolve, the macros that match the lock only in part or lose its shape, the
+packer-placed cells off their lock sites, and the macros whose lock sites
 are taken or give an invalid slice. These cells are left to their regions.
-In variant A at this commit, 10,788 of the lock's 12,478 cells are held.
-400 entries do not resolve, mostly cells of carry chains whose path from the
-anchor differs in A, the cells of 1,591 macros match only in part, and 36
-macros find their sites taken or invalid.
+The figures of each run are in its run record.
 
 4.3 Cells That Cannot Be Held
 -----------------------------
 
 The shell is synthesized as its own module in each image, but its netlist is
-not identical between them: in the runs of section 7 the shell of A has 8
-LUT4 more than that of B, and the automatic names of the cells that depend on
-those LUTs differ. A cell whose name is derived from such a chain of cells
-has no counterpart by name in the other image, so the lock cannot hold it,
-and a macro that contains it cannot be held either. These cells, the LUTs
-and registers of section 4.1 and the macros of section 4.2, are kept only to
-their regions, and their sites differ between the images. Their counts are
-part of the shell check's report.
+not identical between them, because synthesis maps the module in the
+context of the whole design (specification, section 8.1). A cell whose name
+is derived from a chain of cells that differs between the images has no
+counterpart by name in the other image, so the lock cannot hold it, and a
+macro that contains it cannot be held either. These cells are kept only to
+their regions, or placed freely when they are in no region, and their sites
+can differ between the images. Their counts are part of the shell check's
+report.
 
 4.4 Generation
 --------------
 
-A new lock is made from a routed design of variant B:
+A lock is made from a routed design of variant B that was placed without a
+lock, so that its sites follow the regions of section 1 alone. The
+procedure of the Makefile is listed below, for seed 1 and the commit
+``<c>`` of the RTL that the lock is for.
 
-.. code-block:: text
+1. Place and route variant B without a lock::
 
-   make shell-lock REF=build/B/pnr_seed1.json REFERENCE="variant B, seed 1 of commit <commit>"
+      make pnr-B-1 LOCK=none
 
-The reference should be placed with the regions of section 1 and without a
-lock (``LOCK=none``), so that its sites lie in the regions.
+   The run writes ``build/B/pnr_seed1.json`` and runs the report, region,
+   crossing, hold and I/O timing checks and the packing on it.
+
+2. Generate the lock from that design::
+
+      make shell-lock REF=build/B/pnr_seed1.json \
+          REFERENCE="variant B, seed 1 of commit <c> (make pnr-B-1 LOCK=none)"
+
+   The target stops unless both REF and REFERENCE are given, and it
+   rewrites ``flow/shell_lock.txt`` with the command and the reference in
+   its header.
+
+3. Place and route both variants with the lock, which is the default of
+   ``LOCK``, and compare their shells::
+
+      make pnr-A-1 pnr-B-1
+      make shell-check SEED=1
+
+   ``make pnr-all`` does the same for seeds 1 to 4, with the shell check of
+   each seed once both images of the seed are routed.
+
+The lock is committed with the RTL that it was made from. A change of the
+shell RTL or of the regions needs a new lock, because its entries then
+resolve only in part.
 
 5 Placer Behaviour
 ==================
 
-The runs use the static placer of nextpnr-ecp5 0.11. Its analytic solve
-does not see the regions. Its strict legaliser, which gives every cell its
+Variant B is placed by the static placer of nextpnr-ecp5 0.11 and variant A
+by its heap placer (``PLACER_A`` and ``PLACER_B`` of ``flow/flow.mk``). The
+static placer's analytic solve does not see the regions. Its strict legaliser, which gives every cell its
 final bel, accepts a bel only when the cell's region contains it, both for a
 single cell and for every cell of a macro (``legalise_placement_strict`` in
 ``common/place/placer_static.cc`` of nextpnr, read for this document). An
 annealing refinement follows (``placer1_refine`` in
-``common/place/placer1.cc``).
+``common/place/placer1.cc``). How the heap placer treats the regions was
+not read for this document.
 
 The refinement moves single cells. It picks the target bel of the moving
 cell inside that cell's region, and when the target bel holds another cell,
@@ -327,6 +348,10 @@ B        the same, channels in rows 0 to 52    legalisation took 21 minutes and
 
 The analytic solve mixes the two channels of variant B over the whole
 device, so halves moved about half of each channel's cells across the die.
-The regions of commit 2e6f401 were widened after these trials. The regions
-of section 1 are tight again, sized from the unit counts, and the lock
-gives the analytic solve fixed shell cells to place the rest around.
+The regions of commit 2e6f401 were widened after these trials. Tight shell
+regions beside the banks, sized for an occupancy of 55 percent, were tried
+again with the shell lock at commit ef47b1d and in the runs of the floorplan
+run record, and none of those runs routed (fourth
+place-and-route record, section 2). The flow therefore keeps the wide
+regions of 2e6f401 with the two writer regions of section 1, which the
+routed runs of commit ea20445 used.

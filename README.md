@@ -155,10 +155,10 @@ estimate.
   regenerated from a reference of the newest RTL, and no run of that RTL
   without the lock was made, so the two causes are not separated.
 - Variant B routes only narrowly, on one seed of four in this pass too.
-- The floorplan document still gives the tight shell regions and the
-  region sizes derived for them, while `flow/floorplan.py` holds the regions
-  of 2e6f401 with two frame-writer regions added, which the routed runs of
-  ea20445 used. The document was not brought back in line.
+- The committed shell lock comes from B seed 1 of 2e6f401, whose regions
+  lacked the two frame-writer regions and whose RTL had four global nets
+  that the current design no longer has, so part of its entries no longer
+  resolve (`doc/floorplan.rst` section 4.1).
 - A stopped run of B seed 2 lost its log, because the check step of its make
   target started it again; the target now fails a seed without a routed
   design.

@@ -83,9 +83,10 @@ The size of each region follows from its coordinates. A region of columns
 x0 to x1 and rows y0 to y1 holds the logic tiles of the columns in 2 to 124
 times the rows in 2 to 93 that are not block RAM or multiplier rows. Its
 block RAM and multiplier sites are those that nextpnr-ecp5 places in the
-same tiles. The sizes are listed below. The site counts were read from
-nextpnr-ecp5 0.11 for the LFE5U-85F with a script that counts the bels of
-each rectangle of ``flow/floorplan.py``.
+same tiles. The sizes are listed below. The site counts are those that
+``python3 tools/region_sites.py`` prints, which has nextpnr-ecp5 0.11 count
+the bels of each rectangle of ``flow/floorplan.py`` on the LFE5U-85F, run on
+the regions of this document.
 
 ==========  =======  ====  ===================  ======  ==========  ======  ======  ======
 Region      Columns  Rows  Rows left out        Tiles   LUT4 or FF  EBR     MULT    Device

@@ -747,8 +747,14 @@ private:
         int      bit, raw, channel, frame;
         long     offset_ns, hold_ns;
         bool     in_burst = false;
-        uint64_t target = 0, asserted = 0;
+        bool     at_frame_end = false;      // aimed at the pair buffer's first clock
+        uint64_t target = 0, asserted = 0, sent = 0;
+        double   correction_ps = 0, lead_ps = 0;
     };
+    double   first_cycle_lead_ps_ = 0;      // request sent to the pair buffer's first clock
+    double   first_cycle_correction_ps_ = 0;
+    void     first_cycle_checks();
+    const stats::PortFirst *first_clock_of_pairs(int channel, uint64_t after);
     std::vector<TimedReset> timed_resets_;
     uint64_t raw_rise_[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     double   reset_latency_ps_ = 0;
@@ -2924,6 +2930,33 @@ void Bench::finish_checks()
                            "reset vid: video did not restart at the top of a frame (first active line %.3f us "
                            "after the reset)", (double)(rc.first_access - rc.synced_end) / 1e6);
 
+        // first clock of every port whose reset ended with this one
+        // A crossing side and the ports beside it take no transfer in the
+        // first clock after their reset ends, because their full, empty and
+        // open flags are registers that the reset sets.
+        if (!NETLIST) {
+            int released = 0, offered = 0;
+            for (const stats::PortFirst &f : stats::store().firsts) {
+                if (f.time <= rc.asserted || f.time > rc.synced_end + 3 * US)
+                    continue;
+                const stats::Port &port = stats::store().ports.at((size_t)f.port);
+                std::string name = port.name;
+                size_t dut = name.find("tb_top.dut.");
+                if (dut != std::string::npos)
+                    name = name.substr(dut + 11);
+                released++;
+                offered += f.offered;
+                results_.note("reset %s: first clock of %s at %.3f us, offered %d, taken %d", rc.domain.c_str(),
+                              name.c_str(), f.time / 1e6, f.offered, f.taken);
+                if (port.kind == 0)
+                    results_.check(!f.taken, "reset %s: %s took a transfer in its first clock after the reset",
+                                   rc.domain.c_str(), name.c_str());
+            }
+            results_.check(released > 0, "reset %s: no port reported the end of its reset", rc.domain.c_str());
+            results_.note("reset %s: %d ports left reset, %d of them offered an access in their first clock",
+                          rc.domain.c_str(), released, offered);
+        }
+
         // the channel resumes on the next whole frame
         bool chain = rc.domain != "vid" && rc.domain != "eth_rx";
         for (int ch = 0; ch < channels_ && chain; ch++) {
@@ -3109,6 +3142,7 @@ void Bench::finish_checks()
     results_.check(dut_->sdram_errors == 0, "SDRAM model reported %u violations", dut_->sdram_errors);
     control_checks();
     sdram_checks();
+    first_cycle_checks();
     video_checks();
 
     // video

@@ -176,6 +176,25 @@ int Bench::control_directive(const scn::Line &line)
         timed_resets_.push_back(reset);
         return 1;
     }
+    // reset_first_cycle <channel> <first frame> <attempts>
+    // Short fit resets on every second frame from the first, each aimed so
+    // that the pair buffer's pixel side leaves reset in the clock of the
+    // matcher's frame_end of that frame.
+    if (kind == "reset_first_cycle" && w.size() == 4 && number(1, a) && number(2, b) && number(3, c) && a >= 0
+        && a < 2 && b >= 2 && c > 0) {
+        for (long k = 0; k < c; k++) {
+            TimedReset reset;
+            reset.bit          = 3;
+            reset.raw          = 3;
+            reset.channel      = (int)a;
+            reset.frame        = (int)(b + 2 * k);
+            reset.offset_ns    = 0;
+            reset.hold_ns      = 0;
+            reset.at_frame_end = true;
+            timed_resets_.push_back(reset);
+        }
+        return 1;
+    }
     if (kind == "bad_run" && w.size() == 4 && number(1, a) && number(2, b) && number(3, c) && a >= 0 && a < 2) {
         // frames first to last end with a long line at row 20
         for (long f = b; f <= c; f++) {
@@ -1054,9 +1073,64 @@ void Bench::timed_reset_trigger(int channel, int frame, int row)
             results_.note("reset in the last burst of frame %d: that burst follows the last pixel by %.1f ns", frame,
                           (next->time - before) / 1e3);
         }
+        // The matcher's frame_end follows the last pixel by the time seen in
+        // the frames before, and the request is sent that much earlier than
+        // the lead from a request to the pair buffer's first clock, measured
+        // on the attempt before or taken as the reset latency plus 200 ns.
+        if (reset.at_frame_end) {
+            const auto &sent = camera_[channel]->sent();
+            uint64_t    delay = 0;
+            for (auto &entry : frames_dut_) {
+                const DutFrame &f = entry.second;
+                if (f.channel == channel && f.handed && f.camera >= 0 && f.camera < (int)sent.size()
+                    && f.handed_time > sent[f.camera].last_pixel)
+                    delay = f.handed_time - sent[f.camera].last_pixel;
+            }
+            if (!delay) {
+                results_.fail("first-cycle reset of frame %d: no frame_end of an earlier frame to time it", frame);
+                continue;
+            }
+            // The lead is measured once, on the first attempt. Each attempt's
+            // miss, frame_end against the first clock, with the correction
+            // and lead it was sent with taken out, gives its miss without
+            // correction, and the next attempt is corrected by the mean of
+            // those. This takes out the bias of the clock phases that the
+            // two measurements do not see and leaves the jitter of the
+            // crossings.
+            double uncorrected = 0;
+            int    measured    = 0;
+            for (const TimedReset &done : timed_resets_) {
+                if (!done.at_frame_end || !done.sent || done.channel != channel)
+                    continue;
+                const stats::PortFirst *probe = first_clock_of_pairs(channel, done.sent);
+                if (!probe)
+                    continue;
+                uint64_t first = probe->time;
+                if (first_cycle_lead_ps_ == 0)
+                    first_cycle_lead_ps_ = (double)(first - done.sent);
+                for (auto &entry : frames_dut_)
+                    if (entry.second.channel == channel && entry.second.camera == done.frame && entry.second.handed) {
+                        uncorrected += (double)entry.second.handed_time - (double)first + done.correction_ps
+                                     - (done.lead_ps - first_cycle_lead_ps_);
+                        measured++;
+                    }
+            }
+            if (measured)
+                first_cycle_correction_ps_ = uncorrected / measured;
+            reset.correction_ps = first_cycle_correction_ps_;
+            double lead = first_cycle_lead_ps_ > 0 ? first_cycle_lead_ps_ : reset_latency_ps_ + 200e3;
+            reset.lead_ps = lead;
+            reset.target = (uint64_t)(last + (double)delay - lead + first_cycle_correction_ps_ + reset_latency_ps_);
+            results_.note("first-cycle reset of frame %d: frame_end expected %.1f ns after the last pixel, lead %.1f ns, "
+                          "correction %.1f ns", frame, delay / 1e3, lead / 1e3, first_cycle_correction_ps_ / 1e3);
+        }
         Request pulse;
         pulse.purpose = "reset placed at frame " + std::to_string(frame) + " end " + std::to_string(reset.offset_ns)
                       + " ns";
+        if (reset.at_frame_end) {
+            size_t index = (size_t)(&reset - timed_resets_.data());
+            pulse.done   = [this, index](const std::vector<uint32_t> &) { timed_resets_[index].sent = sent_time_; };
+        }
         pulse.operations.push_back(write_op("domain_reset", 1u << reset.bit));
         if (!reset.hold_ns)
             pulse.operations.push_back(write_op("domain_reset", 0));
@@ -1070,6 +1144,71 @@ void Bench::timed_reset_trigger(int channel, int frame, int row)
             send_request(release);
         }
     }
+}
+
+// ===========================================================================
+// Resets aimed at the pair buffer's first clock
+// ===========================================================================
+
+// The first clock of the pair buffer's pixel side after a reset that
+// follows a request sent at the given time.
+const stats::PortFirst *Bench::first_clock_of_pairs(int channel, uint64_t after)
+{
+    std::string name = "channel[" + std::to_string(channel) + "].core.core.pairs.first_pairs";
+    for (const stats::PortFirst &f : stats::store().firsts) {
+        const stats::Port &port = stats::store().ports.at((size_t)f.port);
+        if (f.time > after && f.time < after + 50 * US && port.name.find(name) != std::string::npos)
+            return &f;
+    }
+    return nullptr;
+}
+
+// The matcher's frame_end of a frame in flight at a fit reset, offered in
+// the pair buffer's first clock, hands over no bank, so that frame gets no
+// fit, and the next frame starts the new chain (specification, section 8.4).
+void Bench::first_cycle_checks()
+{
+    int attempts = 0, hits = 0;
+    for (const TimedReset &reset : timed_resets_) {
+        if (!reset.at_frame_end)
+            continue;
+        attempts++;
+        const stats::PortFirst *probe = reset.sent ? first_clock_of_pairs(reset.channel, reset.sent) : nullptr;
+        if (!results_.check(probe != nullptr, "first-cycle reset of frame %d: no first clock of the pair buffer seen",
+                            reset.frame))
+            continue;
+        uint64_t first = probe->time;
+        const DutFrame *cut = nullptr, *next = nullptr;
+        for (auto &entry : frames_dut_) {
+            const DutFrame &f = entry.second;
+            if (f.channel != reset.channel)
+                continue;
+            if (f.camera == reset.frame)
+                cut = &f;
+            if (f.camera == reset.frame + 1)
+                next = &f;
+        }
+        if (!results_.check(cut && cut->handed, "first-cycle reset of frame %d: the frame has no frame_end",
+                            reset.frame))
+            continue;
+        double miss = ((double)cut->handed_time - (double)first) / 1e3;
+        bool   hit  = cut->handed_time == first;
+        results_.note("first-cycle reset of frame %d: pair buffer out of reset %.3f us, frame_end %.1f ns from its "
+                      "first clock%s", reset.frame, first / 1e6, miss, hit ? ", in that clock" : "");
+        if (!hit)
+            continue;
+        hits++;
+        results_.check(probe->offered && !probe->taken, "first-cycle reset of frame %d: the pair buffer's first clock "
+                       "was offered %d and took %d, where the frame_end must be offered and not taken", reset.frame,
+                       probe->offered, probe->taken);
+        results_.check(cut->fits == 0, "first-cycle reset of frame %d: the frame whose frame_end came in the pair "
+                       "buffer's first clock was fitted", reset.frame);
+        results_.check(next && next->fits > 0, "first-cycle reset of frame %d: the next frame %d has no fit",
+                       reset.frame, reset.frame + 1);
+    }
+    if (attempts)
+        results_.check(hits > 0, "first-cycle resets: none of %d attempts put a frame_end in the pair buffer's "
+                       "first clock", attempts);
 }
 
 // ===========================================================================

@@ -204,6 +204,93 @@ module tb_probe_video (
 endmodule
 
 // ===========================================================================
+// First clock after a reset
+// ===========================================================================
+// Reports what a port is offered and what it takes at the first clock edge
+// after its reset ends. A port of kind 0 must take nothing in that clock,
+// and a port of kind 1 is only recorded.
+
+module tb_probe_first_cycle #(
+    parameter integer KIND = 0
+) (
+    input  wire clk,
+    input  wire reset,
+    input  wire offered,
+    input  wire taken
+);
+    import "DPI-C" function int  tb_port_register(input string name, input int kind);
+    import "DPI-C" function void tb_port_first(input int id, input longint at, input int offered, input int taken);
+
+    integer id;
+    reg     held;
+
+    initial begin
+        id   = tb_port_register($sformatf("%m"), KIND);
+        held = 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (held && !reset)
+            tb_port_first(id, $time, offered ? 1 : 0, taken ? 1 : 0);
+        held <= reset;
+    end
+endmodule
+
+// Both sides of a crossing in one probe with one block, because Verilator
+// 5.046 stops with an internal error when two probes that call the
+// testbench are bound into one FIFO.
+module tb_probe_first_sides (
+    input  wire clk_a,
+    input  wire reset_a,
+    input  wire offered_a,
+    input  wire taken_a,
+    input  wire clk_b,
+    input  wire reset_b,
+    input  wire offered_b,
+    input  wire taken_b
+);
+    import "DPI-C" function int  tb_port_register(input string name, input int kind);
+    import "DPI-C" function void tb_port_first(input int id, input longint at, input int offered, input int taken);
+
+    integer id_a;
+    integer id_b;
+    reg     held_a;
+    reg     held_b;
+    reg     level_a;
+    reg     level_b;
+
+    initial begin
+        id_a    = tb_port_register($sformatf("%m.a"), 0);
+        id_b    = tb_port_register($sformatf("%m.b"), 0);
+        held_a  = 1'b1;
+        held_b  = 1'b1;
+        level_a = 1'b0;
+        level_b = 1'b0;
+    end
+
+    always @(posedge clk_a or posedge clk_b) begin
+        if (clk_a && !level_a) begin
+            if (held_a && !reset_a)
+                tb_port_first(id_a, $time, offered_a ? 1 : 0, taken_a ? 1 : 0);
+            held_a = reset_a;
+        end
+        if (clk_b && !level_b) begin
+            if (held_b && !reset_b)
+                tb_port_first(id_b, $time, offered_b ? 1 : 0, taken_b ? 1 : 0);
+            held_b = reset_b;
+        end
+        level_a = clk_a;
+        level_b = clk_b;
+    end
+
+    always @(negedge clk_a)
+        level_a = 1'b0;
+
+    always @(negedge clk_b)
+        level_b = 1'b0;
+endmodule
+
+// ===========================================================================
 // Bindings
 // ===========================================================================
 // The synthesized netlist keeps none of these modules, so its runs bind no
@@ -300,6 +387,57 @@ bind mtd_video tb_probe_video probe (
     .showing         (showing),
     .underflow_count (underflow_count)
 );
+
+// first clock after a reset, every crossing side and the ports beside them
+// side a is the write or source side, side b the read or destination side
+bind mtd_async_fifo tb_probe_first_sides first (
+    .clk_a (write_clk), .reset_a (write_reset), .offered_a (write_enable), .taken_a (write_enable && !write_full),
+    .clk_b (read_clk),  .reset_b (read_reset),  .offered_b (read_enable),  .taken_b (read_enable && !read_empty)
+);
+
+bind mtd_handshake tb_probe_first_sides first (
+    .clk_a (src_clk), .reset_a (src_reset), .offered_a (src_valid), .taken_a (load),
+    .clk_b (dst_clk), .reset_b (dst_reset),
+    .offered_b (request_dst != acknowledge), .taken_b (request_dst != acknowledge)
+);
+
+bind mtd_pulse_cross tb_probe_first_cycle #(.KIND(0)) first_destination (
+    .clk (dst_clk), .reset (dst_reset), .offered (dst_pulse), .taken (dst_pulse)
+);
+
+bind mtd_cam_capture tb_probe_first_cycle #(.KIND(0)) first_pins (
+    .clk (cam_clk), .reset (cam_pix_reset_cam), .offered (cam_hsync || cam_vsync), .taken (frame_start || line_pixel)
+);
+
+bind mtd_eth_rx tb_probe_first_cycle #(.KIND(1)) first_pins (
+    .clk (eth_rx_clk), .reset (rx_reset), .offered (eth_rx_ctl), .taken (1'b0)
+);
+
+bind mtd_pair_buffer tb_probe_first_cycle #(.KIND(0)) first_pairs (
+    .clk (pix_clk), .reset (pix_reset), .offered (pair_valid || frame_end || frame_start), .taken (accept_pair || closing)
+);
+
+bind mtd_sdram_write_port tb_probe_first_cycle #(.KIND(0)) first_user (
+    .clk (user_clk), .reset (user_side_reset), .offered (word_valid || burst_valid), .taken (word_take || burst_take)
+);
+
+bind mtd_sdram_read_port tb_probe_first_cycle #(.KIND(0)) first_user (
+    .clk (user_clk), .reset (user_reset), .offered (request_valid), .taken (request_take)
+);
+
+bind mtd_list_port tb_probe_first_sides first (
+    .clk_a (pix_clk), .reset_a (pix_side_reset), .offered_a (list_valid),    .taken_a (take),
+    .clk_b (sys_clk), .reset_b (sys_side_reset), .offered_b (payload_ready), .taken_b (handed)
+);
+
+bind mtd_regbus tb_probe_first_cycle #(.KIND(1)) first_access (
+    .clk (clk), .reset (reset), .offered (bus_valid), .taken (bus_valid && bus_ready)
+);
+
+bind mtd_sdram_ctrl tb_probe_first_cycle #(.KIND(1)) first_command (
+    .clk (clk), .reset (reset), .offered (cmd_valid), .taken (cmd_valid && cmd_ready)
+);
+
 `endif
 
 /* verilator lint_on DECLFILENAME */

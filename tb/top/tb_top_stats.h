@@ -71,7 +71,20 @@ struct ListTiming {
     uint64_t last_pixel = 0, eof = 0, handed = 0, fit = 0, sent = 0;
 };
 
+struct Port {
+    std::string name;
+    int         kind = 0;
+};
+
+struct PortFirst {
+    int      port = 0;
+    uint64_t time = 0;
+    bool     offered = false, taken = false;
+};
+
 struct Store {
+    std::vector<Port>       ports;
+    std::vector<PortFirst>  firsts;
     std::vector<Fifo>       fifos;
     std::vector<TrafficBin> bins;
     std::vector<PinSample>  pins;
@@ -459,6 +472,25 @@ void tb_stats_fetch(int id, int kind, long long at)
     stats::Job &job = f.jobs.back();
     job.bursts[kind]++;
     job.end = (uint64_t)at;
+}
+
+int tb_port_register(const char *name, int kind)
+{
+    stats::Port p;
+    p.name = name;
+    p.kind = kind;
+    stats::store().ports.push_back(p);
+    return (int)stats::store().ports.size() - 1;
+}
+
+void tb_port_first(int id, long long at, int offered, int taken)
+{
+    stats::PortFirst f;
+    f.port    = id;
+    f.time    = (uint64_t)at;
+    f.offered = offered != 0;
+    f.taken   = taken != 0;
+    stats::store().firsts.push_back(f);
 }
 
 void tb_stats_video(long long at, int shown, int underflows)

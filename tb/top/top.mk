@@ -41,6 +41,9 @@ TOP_SLOW_T      ?= registers_all fault_quick_start video_picture
 TOP_SCENARIOS_S += receive_errors
 TOP_SCENARIOS_T += mdio_control receive_errors
 TOP_SLOW_S      += reset_pix_fitting
+
+# A frame_end in the pair buffer's first clock after a fit reset
+TOP_SLOW_S      += reset_fit_first_cycle
 TOP_SLOW_T      += video_boxes_channel1 fast_clock_channel1 reset_pix_fitting
 
 # ===========================================================================
@@ -79,6 +82,9 @@ $(TOP_LIB_DIR)/%.o: model/%.c $(wildcard model/*.h)
 # ===========================================================================
 # --timing is needed by the PLL and SDRAM models. Width warnings of the
 # small geometries do not stop the build and are kept in verilator.log.
+# -fno-gate works around an internal error of Verilator 5.046 (V3Gate,
+# "Consumer doesn't match lhs of assign") that the first-clock probes of
+# both sides of a FIFO raise in the idle segment port of S.
 
 TOP_RTL_FILES = $(sort $(wildcard $(TOP_RTL)/*.v))
 TOP_TB_FILES  = $(TOP_SOURCES)/tb_top.sv $(TOP_SOURCES)/tb_top.cpp $(wildcard $(TOP_SOURCES)/*.h) \
@@ -111,7 +117,7 @@ define top_variant
 $(TOP_BUILD)/$(1)/Vtb_top: $$(TOP_RTL_FILES) $$(TOP_TB_FILES) $(TOP_ROOT)/tb/models/ecp5_sim.v \
                            $(TOP_ROOT)/tb/models/sdram_model.v $$(TOP_LIB_OBJ)
 	@mkdir -p $(TOP_BUILD)/$(1)
-	@verilator --cc --exe --build -O2 -Wall -Wno-fatal --timing -j $(TOP_JOBS) \
+	@verilator --cc --exe --build -O2 -Wall -Wno-fatal --timing -fno-gate -j $(TOP_JOBS) \
 	    $(if $(filter 1,$(TOP_COVERAGE)),--coverage-line) \
 	    -I$(TOP_RTL) -DMTD_VARIANT_$(1) -DSIM_CLKOS_LAG_PS=6400 $(top_channels_$(1)) \
 	    --top-module tb_top --Mdir $(TOP_BUILD)/$(1)/obj -o ../Vtb_top \

@@ -130,9 +130,10 @@ Word       Bits      Field
 =========  ========  ===============================================================
 
 Operations are performed in order. A read returns the value after every
-earlier operation of the same request. An access to a register of a domain
-that does not answer within 1 microsecond ends with status 1 and read data
-zero, and the remaining operations are still performed. A request with a bad
+earlier operation of the same request. Every register is held or mirrored in
+the system clock, so every access is answered by the register file within
+seven system clocks, and status 1 (time-out) is never returned. The code is
+kept in the format, and a host must still accept it. A request with a bad
 magic, type, version or count is dropped and counted.
 
 3 Registers
@@ -193,7 +194,7 @@ Address  Name                Access  Reset         Description
 0x000C   domain_reset        RW      0x00000000    bits 0 cam0, 1 cam1, 2 pix, 3 fit,
                                                    4 eth_rx and 5 vid hold that domain in
                                                    reset until the next write of the register
-                                                   or for 1,024 system clocks, whichever ends
+                                                   or for 1,023 system clocks, whichever ends
                                                    first. A bit reads one while its reset
                                                    lasts. Writing one to bit 8 resets the
                                                    system domain once. The request is held
@@ -209,7 +210,8 @@ Address  Name                Access  Reset         Description
 0x0030   time_us             RO      0             microsecond time
 0x0034   scratch             RW      0             no function
 0x0038   events              W1C     0             bit 0 detection datagram dropped, bit 1 bad
-                                                   register request, bit 2 register time-out
+                                                   register request, bit 2 register time-out,
+                                                   which is never set (section 2.4)
 0x003C   video_channel       RW      0             bit 0 channel shown by video out in variant B,
                                                    taken at the next video start of frame
                                                    (specification section 11.3). Variant A
@@ -276,8 +278,10 @@ Offset   Name                   Access  Reset       Description
                                                     pixel reset, wraps at 2^16
 0x38     lines_ignored          RO      0           lines after the last line of a good frame
                                                     and before the next VSYNC, wraps at 2^16
-0x3C     frames_unfitted        RO      0           frames whose pairs found no free pair bank
-                                                    and were not fitted, saturates at 65,535
+0x3C     frames_unfitted        RO      0           frames whose pairs found no free pair bank,
+                                                    or that were in flight at a fit reset, and
+                                                    were not fitted, saturates at 65,535. A fit,
+                                                    pixel or system reset clears it
 0x40     texture_min            RW      800         template texture minimum, 16 bits
 0x44     uniqueness             RW      13          clamped to 0 to 16
 0x48     fit_seed               RW      0x5EED1234  sampler seed
@@ -415,7 +419,15 @@ reset of the system domain releases MDIO and holds MDC low.
 =====================
 
 Where two requests can meet on one register, datagram slot or resource, the
-outcome is fixed as listed below.
+outcome is fixed as listed in this section, or the order is stated to be
+free. Each table gives the case and its outcome. Times are counted at the
+register file unless stated otherwise.
+
+4.1 Registers
+-------------
+
+The cases in which the host and the hardware, or two accesses, meet on one
+register are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +437,28 @@ outcome is fixed as listed below.
      - Outcome
    * - The host clears an event bit in the same clock as hardware sets it
      - The bit stays set, so no event is lost.
+   * - Two operations of one request access the same register
+     - Operations are performed in request order, one at a time, so a read
+       returns the value after every earlier write of that request.
+   * - A write and a read of the same register are taken in consecutive
+       clocks
+     - The read returns the written value. The receiver never issues them
+       that close, because it waits for each access to be done.
+   * - The host writes ``i2c_data`` of a port in the clock in which the
+       port's read byte is stored
+     - The host write is ignored, because the port is still busy in that
+       clock, and ``i2c_data`` holds the byte read.
+   * - The host writes ``domain_reset`` while an earlier write of it still
+       holds a domain in reset
+     - The new value replaces the held bits at once and restarts the
+       1,023-clock hold for all of them. A write of zero ends every held
+       reset.
+   * - The hold of ``domain_reset`` runs out in the clock in which the host
+       writes the register
+     - The write wins, and its bits are held for a new 1,023 clocks.
+   * - The host writes bit 8 of ``domain_reset`` together with bits 0 to 5
+     - Both take effect. The system reset resets every domain and clears
+       the register, so the held bits end with it.
    * - The host writes a core register while a frame is in progress
      - The value is used from the next start of frame of that channel.
        The frame in progress and its list use the old value.
@@ -436,51 +470,157 @@ outcome is fixed as listed below.
        takes effect after the send is decided goes out in the next block
        as well, and a frame takes the newest block that has arrived by its
        start.
-   * - A register request reads a register that another operation of the
-       same request writes
-     - Operations are performed in request order, so the read returns the
-       value after every earlier write of that request.
+   * - The host writes ``cam_width`` or ``cam_height`` within a few camera
+       clocks of a VSYNC
+     - The new geometry is taken whole at that VSYNC or at the next one, and
+       is never taken half old and half new.
+   * - The host reads a counter while its domain changes it
+     - The value is mirrored into the system clock and registered on arrival,
+       so a read returns one count of the mirror, never a value between two
+       counts. Which of two neighbouring counts is returned is free.
+
+4.2 Register Requests and ARP
+-----------------------------
+
+The receiver performs one register request at a time. The cases of
+requests that meet are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A register request arrives while the previous request is still
+       performed or its reply still sent
+     - The receiver decides at the first byte of each frame. A request whose
+       first byte arrives while the executor is busy, or in the clock in
+       which a request is started, is dropped whole, gets no reply and is
+       counted in ``rx_overruns``, even when the executor is free before
+       that frame ends. A host must wait for each reply before it sends the
+       next request.
+   * - An ARP request for ``local_ip`` arrives while a register request is
+       performed
+     - Both are answered. The ARP reply does not wait for the executor.
+   * - An ARP request arrives while the reply to an earlier ARP request is
+       still waiting for the transmitter
+     - The new ARP request is dropped without a count and without a reply.
+   * - A frame arrives during a reset of the receive domain
+     - The frame is dropped whole and counted in ``rx_overruns``, also when
+       RX_DV continues after the reset. A request whose verdict the parser
+       had taken before the reset is performed and answered (specification,
+       section 10.2).
+   * - A frame arrives during a system reset
+     - The frame is dropped whole. Whether it is counted in ``rx_overruns``
+       after the reset is free, because the system reset clears the counters
+       and the drop registers of the receive side and releases them in a
+       clock of its own.
+   * - A register request writes bit 8 of ``domain_reset``
+     - The system reset follows within about four system clocks of the
+       write, and the reply to that request is lost with the executor. The
+       operations after the write in the same request may be lost as well.
+
+4.3 Sensor and PHY Control
+--------------------------
+
+The cases of commands that meet a busy port or a reset are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An I2C or MDIO command, or a write of ``i2c_data``, arrives while the
+       port is busy
+     - It is ignored and the register keeps its value. A command is taken
+       once busy reads clear.
    * - An I2C or MDIO command arrives in the clock in which the port's
        previous transaction ends
      - The port is still busy in that clock and the command is ignored.
-       A command is taken once busy reads clear.
+   * - An I2C command arrives while the master clears the bus after a reset
+     - The command is taken and shows busy, and its transaction starts in
+       the clock after the bus clear ends.
    * - A camera domain reset meets an I2C command to that camera's port
      - The transaction is not started, or is ended at once, and bit 2 of
        ``i2c_status`` is set. The first command after the reset ends is
        taken, and its transaction starts once the bus clear of section 3.4
        has ended.
-   * - A detection datagram and a status datagram are ready together
-     - The status datagram is sent first.
-   * - A register reply and any other datagram are ready together
-     - The register reply is sent first.
-   * - Detection datagrams of both channels are ready together
-     - They are sent in turn, starting with the channel that was not
-       served last, so neither channel can hold off the other.
-   * - A detection datagram finds its channel's datagram FIFO full
-     - The new datagram is dropped whole and counted in the status datagram.
-       Datagrams already queued are sent.
+   * - A system reset meets an I2C or MDIO transaction
+     - The lines are released within one system clock, the registers return
+       to their reset values and no result is reported.
+
+4.4 Register Accesses During a Reset of a Domain
+------------------------------------------------
+
+Every register sits in the system clock, so a reset of another domain never
+stops the register bus. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
    * - The host reads a counter of a domain that is in reset or whose
        clock has stopped
      - The read returns the last value mirrored into the system clock with
-       status 0. It never waits on the stopped domain.
+       status 0. It never waits on the stopped domain. During a camera reset
+       the good, bad, frame and ignored-line counts keep their values.
+   * - The host writes a core register during a pixel reset
+     - The write takes effect in the register file. Its block is sent once
+       the pixel side leaves reset, together with every other core register.
    * - The host writes ``domain_reset`` while a register write to that
        domain's configuration is crossing
      - The crossing is reset on both sides. The block is sent again once
        the domain leaves reset, so the domain always starts with the
        current configuration.
-   * - Camera geometry is written within a few camera clocks of a VSYNC
-     - The new geometry is taken whole at that VSYNC or at the next one, and
-       is never taken half old and half new.
-   * - ``video_channel`` is written while a detection payload is handed
-       to the transmitter
-     - The payload in progress is taken by video out or not as decided at
-       its first word. Lists of the newly named channel are taken from the
-       first one that starts after the write, once no list of the other
-       channel is being taken (specification section 11.4).
-   * - A detection list reaches video out at a video start of frame
-     - The frame and all boxes of that list, or of the list held before it,
-       are shown together. A frame is never shown with the boxes of another
-       frame.
+   * - The host writes the geometry during a camera reset
+     - The write takes effect in the register file, and the geometry is sent
+       to the camera once the capture's crossing leaves reset.
+   * - A register access meets a system reset
+     - The access in progress and its reply are lost. Accesses taken after
+       the reset ends see the reset values.
+
+4.5 SDRAM Ports
+---------------
+
+The arbiter serves the two camera write ports, video out and the segmenter
+read port of each channel. The cases of requests that meet are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Requests of several ports are waiting when the arbiter chooses
+     - A write burst goes first. Between the two camera write ports the
+       port not served last goes first. Without a write, video out goes
+       first, and between the segmenter ports the one not served last goes
+       first. A new choice is made only while the controller's command
+       register is empty, so a request that arrives while a burst is chosen
+       waits for the next choice.
+   * - The segmenters ask for bursts while writes and video reads fill the
+       SDRAM
+     - The segmenters wait, with no bound on their waiting time from the
+       arbiter. The segmenter is elastic, so the wait lengthens the latency
+       and loses no data.
+   * - A refresh falls due while bursts are waiting
+     - The refresh waits for the burst in progress and goes before the next
+       row activation.
+   * - A write request is presented before its 16 words are in the port's
+       FIFO
+     - The port refuses the request until the words are in.
+   * - Read bursts of one port are in flight together
+     - Their data returns in request order.
+   * - A pixel reset meets a granted write burst
+     - The burst is written whole with its own words. Every other burst of
+       which the port took a word is discarded and counted in
+       ``bursts_discarded`` (specification, section 7.2).
+   * - A pixel or video reset meets a granted read burst
+     - The burst is still executed, and the arbiter drops its data, so the
+       port never takes data from before its reset.
    * - The camera writer and a reader address the same frame slot
      - The writer only writes the slot of the frame now arriving. The
        segmenter reads slots of earlier frames and video out reads the
@@ -488,3 +628,104 @@ outcome is fixed as listed below.
        it is written. After 15 bad frames in a row the writer skips the tag
        that would name the slot of the newest good frame (specification,
        section 7.1).
+
+4.6 Datagrams on the Transmitter
+--------------------------------
+
+The transmitter chooses the next datagram in every clock and starts the one
+chosen a clock earlier once the previous datagram and its gap have ended. A
+datagram is never interrupted. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Datagrams of several kinds are ready together
+     - They are sent in the order ARP reply, register reply, status
+       datagram, detection datagram.
+   * - A source becomes ready while the transmitter is idle, one clock after
+       a source of lower priority
+     - The lower one, chosen in the clock before, is sent first, and the
+       higher one waits for the next choice.
+   * - Detection datagrams of both channels are ready together
+     - They are sent in turn, starting with the channel that was not
+       served last, so neither channel can hold off the other.
+   * - A detection datagram finds its channel's datagram FIFO full
+     - The new datagram is dropped whole and counted in the status datagram.
+       Datagrams already queued are sent.
+   * - Detection datagrams are switched off (control bit 0) while a payload
+       is handed to the transmitter
+     - The decision is taken at the first word of each payload, so a payload
+       is sent or dropped whole. A write decides every payload whose first
+       word is handed on two system clocks or more after the write takes
+       effect.
+   * - A pixel reset meets a payload that the transmitter is loading
+     - The load ends, no datagram is sent for the payload, and the payload
+       is counted as dropped in the status datagram.
+   * - A change of loss state and a periodic status datagram fall due
+       together
+     - The change is sent first with reason 1, and the periodic datagram
+       follows it with reason 0.
+   * - The loss state of a channel changes again before the datagram that
+       reports the first change has been decided
+     - One datagram reports the state at its decision, which is made one
+       clock before it starts. A change that is undone before that decision
+       is not reported.
+
+4.7 Lists and Video Out
+-----------------------
+
+The cases of lists that meet video out are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``video_channel`` is written while a detection payload is handed
+       to the transmitter
+     - The payload in progress is taken by video out or not as decided at
+       its first word. Lists of the newly named channel are taken from the
+       first one that starts after the write, once no list of the other
+       channel is being taken (specification, section 11.4).
+   * - Lists of both channels are handed on at the same time
+     - Video out takes only lists of the named channel, so the other one is
+       not taken.
+   * - A detection list reaches video out at a video start of frame
+     - The frame and all boxes of that list, or of the list held before it,
+       are shown together. A frame is never shown with the boxes of another
+       frame.
+   * - A video reset meets a list that is being recorded for video out
+     - The list is not recorded, and the next list is taken from its first
+       word.
+   * - A pixel or system reset meets a held list
+     - The held list is forgotten, and video out shows no picture until its
+       channel has a good frame (specification, section 11.3).
+
+4.8 Pair Banks and Motion Records
+---------------------------------
+
+The cases inside a channel core are listed below. They are seen at the
+datagrams only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A frame ends while no pair bank is free
+     - Its pairs are discarded, it gets no fit, and it is counted in
+       ``frames_unfitted``. The fit chain restarts (specification, section
+       8.4).
+   * - The matcher's frame_end of a frame begun before a fit reset arrives
+       in the first clock after the reset
+     - It hands over no bank and is counted in ``frames_unfitted``. The next
+       frame starts the chain.
+   * - A fit result arrives while another waits in the motion unit
+     - The newer result replaces the waiting one (specification, section
+       8.5). The fitter's results are at least 256 fit clocks apart, so this
+       does not happen in operation.

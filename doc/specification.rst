@@ -868,8 +868,8 @@ control enter through IDDRX1F cells on eth_rx_clk, which the PHY delays to the
 centre of the data eye. The timing budget of the port is given in the
 interface timing document.
 
-The transmitter sends, in this order of priority, register replies, status
-datagrams and detection datagrams. Detection datagrams of the two channels
+The transmitter sends, in this order of priority, ARP replies, register
+replies, status datagrams and detection datagrams. Detection datagrams of the two channels
 are taken in turn when both are waiting. A datagram is never interrupted.
 Each channel has a detection FIFO of four datagrams in the system clock. When
 it is full, a new datagram is dropped whole, counted and flagged.

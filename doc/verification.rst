@@ -447,8 +447,9 @@ In S the I2C port of camera 1 is used with its camera clock stopped. The
 scenarios fault_bad_run, video_picture and video_boxes_channel1 simulate a
 whole 1080p30 video frame, and registers_all, fault_quick_start,
 fast_clock_channel1 and reset_pix_fitting run long in T because of its long
-vertical blanking, the last one in S too. These take more than two minutes
-each, so they run with ``make -f tb/tb.mk tb-top-slow`` and not in CI.
+vertical blanking, the last one in S too. ``reset_fit_first_cycle`` (S,
+section 2.7) runs 23 frames. These take more than two minutes each, so they
+run with ``make -f tb/tb.mk tb-top-slow`` and not in CI.
 
 2.4 Full-Length Runs
 --------------------
@@ -621,6 +622,160 @@ mtd_seg_back_label       path splitting of a two-level climb   needs a mask whos
                                                                not give; the unit testbench drives such
                                                                patterns
 =======================  ====================================  ===============================================
+
+2.7 Resets of One Domain
+------------------------
+
+Each clock domain's reset has a top-level scenario that asserts it alone,
+through ``domain_reset``, in the middle of a frame, once at each parity of
+the toggle of the register crossing into the domain and with a register
+write to the domain still crossing when the reset arrives. A reset of
+bits 0 to 5 lasts 1,023 system clocks (8.184 us) and a system reset about
+81 system clocks (specification, section 3.2). The reset scenarios are in
+the CI list, and ``reset_fit_first_cycle`` is in the slow list.
+
+The first clock after a reset is, for each port, the first clock edge at
+which the logic behind the port is out of reset. The first-clock probes of
+``tb/top/tb_top_probes.sv`` are bound to every side of every gray-pointer
+FIFO, held-data handshake and toggle synchronizer, to the camera and RGMII
+input pins, to the pair buffer's pixel-side input, to the user sides of the
+SDRAM ports, to the arbiter's read data of each read port, to the list
+ports, to the register file and to the SDRAM controller. They report for
+the resets of the reset scenarios and for the placed resets of the fault
+scenarios. At that edge each probe records whether the port is offered an
+access (a valid, a read or write enable, a pending request or an active
+pin) and whether it takes one. A crossing side and the ports beside it must
+take nothing in their first clock, because their full, empty and open flags
+are registers that the reset sets (specification, section 3.2), and the run
+fails otherwise. Every reset case also fails when no probe reports the end
+of its reset.
+
+The resets, the scenario of each, the accesses that their ports were
+offered in the first clock and the outcome that the specification gives
+are listed below. Ports that no row names were offered nothing in their
+first clock, because the logic on the far side of each is held by the same
+raw resets and is itself still idle. The figures come from the runs of
+``make -f tb/tb.mk tb-top`` with ``TOP_SCENARIOS_S`` and ``TOP_SCENARIOS_T``
+set to the scenarios named, and of ``make -f tb/top/top.mk top-run-S`` for
+the slow ones, on the testbench of commit fef1f1f with the arbiter probes
+and the report of placed resets added, where every one passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 15 40 38
+
+   * - Reset
+     - Scenario
+     - Ports and their access in the first clock
+     - Outcome (specification)
+   * - cam0
+     - ``reset_cam0`` (S)
+     - 7 ports leave reset. The camera pins carry a line (HSYNC high with a
+       pixel) and are not taken. The read side of the camera FIFO has its
+       read enable and is empty. The source of the geometry handshake holds
+       the geometry that the register file sends again, and does not load it
+       in that clock. The geometry reaches the capture 80.8 ns after the
+       domain leaves reset.
+     - The capture waits for the geometry and the next VSYNC, the frame cut
+       by the reset ends bad and is not kept, and the next whole frame is kept
+       and fitted within two frames (sections 3.2 and 9.3).
+   * - cam1
+     - ``reset_cam1`` (T)
+     - The same 7 ports of camera 1 with the same accesses, and the same
+       80.8 ns to the geometry. Channel 0 runs on.
+     - As for cam0, and channel 0 is not affected.
+   * - pix
+     - ``reset_pix`` (S), ``reset_pix_fitting`` (S, slow)
+     - 53 port sides leave reset, those of the pixel domain, both cameras
+       and the fit domain. The camera pins carry a line, the camera FIFO's
+       read side has its read enable, and the sources of the geometry
+       handshake and of both configuration handshakes hold a block to send
+       again. None is taken. The configuration reaches the pixel side 56.0 ns
+       after the domain leaves reset. In ``reset_pix_fitting`` (S, slow) a
+       short pixel reset during the segmenter's reference reads ends while a
+       read burst is in flight, and the arbiter has read data of the
+       segmenter's port in that port's first clock, which it drops.
+     - Every stored frame is invalid and each channel restarts as after a
+       camera loss. Granted write bursts are written whole and the others are
+       counted in ``bursts_discarded`` (sections 3.2 and 7.2).
+   * - fit
+     - ``reset_fit`` (T), ``reset_fit_first_cycle`` (S, slow)
+     - In ``reset_fit`` 12 port sides of both channels leave reset and none
+       is offered an access. In ``reset_fit_first_cycle`` ten short fit
+       resets are each aimed so that the pair buffer's pixel side leaves
+       reset in the clock of the matcher's frame_end of the frame in flight.
+       In 6 of the 10 the frame_end came in that clock and was not taken.
+     - The frame in flight at the reset hands over no bank and gets no fit,
+       is counted in ``dropped_frames``, and the next frame, whose start the
+       pair buffer saw, starts the chain and is fitted (section 8.4).
+   * - sys
+     - ``reset_sys`` (S)
+     - 73 port sides of every domain leave reset. The request that reads
+       ``id`` starts at the RGMII pins in the first receive clock after the
+       receive reset ends. The camera pins, the camera FIFO's read side, the
+       geometry and configuration sources, the video selection's source and
+       the read side of its list FIFO are offered as in the rows above. None
+       is taken. The register file and the SDRAM controller are offered
+       nothing in their first clock.
+     - The reply to the request that asked for the reset is lost, the
+       registers return to their reset values, the first access reads
+       ``id`` correctly, the SDRAM is initialized again and each channel
+       restarts (section 3.2).
+   * - eth_rx
+     - ``reset_eth_rx`` (S)
+     - 3 port sides leave reset. A register request starts at the RGMII pins
+       in the first receive clock after the reset ends. Both sides of the
+       receive FIFO are offered nothing in their own first clock.
+     - The frame in flight is dropped and counted in ``rx_overruns``, a
+       request behind it gets no reply, and the request that starts in the
+       first receive clock is received whole and answered (sections 3.2 and
+       10.2).
+   * - vid
+     - ``reset_vid`` (S)
+     - 10 port sides leave reset. The source of the video selection holds the
+       choice to send again, and the read side of the list record FIFO has its
+       read enable and is empty. None is taken. The video read port and the
+       arbiter's read data for it are offered nothing.
+     - Video timing restarts at the top of a frame, the first active line
+       comes within one line period (94.3 ns to the first enable here), and
+       the other domains are not affected (sections 3.2 and 11.1).
+   * - cam0, pix, fit
+     - ``fault_quick_start`` (S), placed resets
+     - Short resets near a frame's last pixel, before a frame that starts
+       12 camera clocks later. Their ports are offered the accesses of the
+       rows above, the camera pins, the camera FIFO's read side and the
+       geometry and configuration sources, and take none.
+     - The resume rule of section 9.3 and the dropped-frame count of
+       section 8.4.
+
+The following ports cannot be offered an access in their first clock by
+any scenario, because the far side of each is held by the same raw resets
+and leaves reset no earlier than two clocks before it: the user and system
+sides of the SDRAM ports, the list ports, the pair buffer's fit side, the
+motion record crossing, the video read port and the sides of every
+handshake whose source is reset with it. The following accesses could
+reach a port in its first clock but are not made by any scenario, and are
+listed as misses:
+
+* read data of a burst granted before a video reset, arriving at the
+  arbiter in the first clock of the video read port. The video reset of
+  ``reset_vid`` lasts 8.184 us, far longer than a burst, and no short video
+  reset is placed inside the reads of video out;
+* SDA, MDIO and SDRAM DQ levels in the first clock after a system reset,
+  which no probe records;
+* a pair (rather than a frame_end) of a frame in flight in the pair
+  buffer's first clock, which ``reset_fit_first_cycle`` does not aim at.
+
+The aim of ``reset_fit_first_cycle`` rests on measurements inside the run:
+the delay from a frame's last pixel to the matcher's frame_end and the
+lead from a request to the pair buffer's first clock, corrected by the
+mean miss of the attempts before. The clock crossings on the way leave a
+jitter of one pixel clock, so a change of the pipeline or of the request
+path can lower the number of hits, and the scenario fails when no attempt
+hits. Both checks of this section were seen to fail once, with the
+expectation reversed in a copy of the testbench (a crossing side required
+to take a transfer, in ``reset_eth_rx``, and the frame in flight required
+to be fitted, in ``reset_fit_first_cycle``), and the reversal was not kept.
 
 3 Hold Check
 ============
@@ -842,7 +997,7 @@ checked against the synchronous LSR hold time of zero, and their removal
 time is not modelled.
 
 4 I/O Timing Check
-===========
+==================
 5 Netlist and Four-State Runs
 =============================
 

@@ -754,6 +754,7 @@ private:
     double   first_cycle_lead_ps_ = 0;      // request sent to the pair buffer's first clock
     double   first_cycle_correction_ps_ = 0;
     void     first_cycle_checks();
+    void     first_clock_report(const std::string &what, uint64_t from, uint64_t to);
     const stats::PortFirst *first_clock_of_pairs(int channel, uint64_t after);
     std::vector<TimedReset> timed_resets_;
     uint64_t raw_rise_[8] = {0, 0, 0, 0, 0, 0, 0, 0};
@@ -2673,6 +2674,34 @@ void Bench::compare_with_model()
 // Scenario checks after the run
 // ===========================================================================
 
+// Every port whose reset ended in the window, with what it was offered and
+// took in its first clock. A crossing side and the ports beside it take no
+// transfer in the first clock after their reset ends, because their full,
+// empty and open flags are registers that the reset sets.
+void Bench::first_clock_report(const std::string &what, uint64_t from, uint64_t to)
+{
+    int released = 0, offered = 0;
+    for (const stats::PortFirst &f : stats::store().firsts) {
+        if (f.time <= from || f.time > to)
+            continue;
+        const stats::Port &port = stats::store().ports.at((size_t)f.port);
+        std::string name = port.name;
+        size_t dut = name.find("tb_top.dut.");
+        if (dut != std::string::npos)
+            name = name.substr(dut + 11);
+        released++;
+        offered += f.offered;
+        results_.note("%s: first clock of %s at %.3f us, offered %d, taken %d", what.c_str(), name.c_str(),
+                      f.time / 1e6, f.offered, f.taken);
+        if (port.kind == 0)
+            results_.check(!f.taken, "%s: %s took a transfer in its first clock after the reset", what.c_str(),
+                           name.c_str());
+    }
+    results_.check(released > 0, "%s: no port reported the end of its reset", what.c_str());
+    results_.note("%s: %d ports left reset, %d of them offered an access in their first clock", what.c_str(),
+                  released, offered);
+}
+
 void Bench::finish_checks()
 {
     const double frame_ps = timing_[0].frame_clocks() / CAMERA_HZ * 1e12;
@@ -2934,28 +2963,8 @@ void Bench::finish_checks()
         // A crossing side and the ports beside it take no transfer in the
         // first clock after their reset ends, because their full, empty and
         // open flags are registers that the reset sets.
-        if (!NETLIST) {
-            int released = 0, offered = 0;
-            for (const stats::PortFirst &f : stats::store().firsts) {
-                if (f.time <= rc.asserted || f.time > rc.synced_end + 3 * US)
-                    continue;
-                const stats::Port &port = stats::store().ports.at((size_t)f.port);
-                std::string name = port.name;
-                size_t dut = name.find("tb_top.dut.");
-                if (dut != std::string::npos)
-                    name = name.substr(dut + 11);
-                released++;
-                offered += f.offered;
-                results_.note("reset %s: first clock of %s at %.3f us, offered %d, taken %d", rc.domain.c_str(),
-                              name.c_str(), f.time / 1e6, f.offered, f.taken);
-                if (port.kind == 0)
-                    results_.check(!f.taken, "reset %s: %s took a transfer in its first clock after the reset",
-                                   rc.domain.c_str(), name.c_str());
-            }
-            results_.check(released > 0, "reset %s: no port reported the end of its reset", rc.domain.c_str());
-            results_.note("reset %s: %d ports left reset, %d of them offered an access in their first clock",
-                          rc.domain.c_str(), released, offered);
-        }
+        if (!NETLIST)
+            first_clock_report("reset " + rc.domain, rc.asserted, rc.synced_end + 3 * US);
 
         // the channel resumes on the next whole frame
         bool chain = rc.domain != "vid" && rc.domain != "eth_rx";

@@ -813,6 +813,9 @@ void Bench::control_checks()
         results_.note("reset placed at the end of camera frame %d: asserted %.1f ns from its last pixel (aim %ld ns%s)",
                       reset.frame, ((double)reset.asserted - (double)sent[reset.frame].last_pixel) / 1e3,
                       reset.offset_ns, reset.in_burst ? " into its last write burst" : "");
+        if (!NETLIST)
+            first_clock_report("reset placed at frame " + std::to_string(reset.frame), reset.asserted,
+                               reset.asserted + (uint64_t)reset.hold_ns * NS + 5 * US);
         if (reset.in_burst) {
             const sdram::Burst *cut = nullptr;
             for (const sdram::Burst &b : sdram_watch_.bursts)

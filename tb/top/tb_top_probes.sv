@@ -430,6 +430,23 @@ bind mtd_list_port tb_probe_first_sides first (
     .clk_b (sys_clk), .reset_b (sys_side_reset), .offered_b (payload_ready), .taken_b (handed)
 );
 
+// read data at the arbiter in the first clock of each read port, port 0
+// being video out and ports 1 and 2 the segmenters
+bind mtd_sdram_arbiter tb_probe_first_cycle #(.KIND(0)) first_read_0 (
+    .clk (clk), .reset (read_port_reset[0]), .offered (read_valid && read_hit[0]),
+    .taken (read_valid && read_hit[0] && !read_stale[0])
+);
+
+bind mtd_sdram_arbiter tb_probe_first_cycle #(.KIND(0)) first_read_1 (
+    .clk (clk), .reset (read_port_reset[1]), .offered (read_valid && read_hit[1]),
+    .taken (read_valid && read_hit[1] && !read_stale[1])
+);
+
+bind mtd_sdram_arbiter tb_probe_first_cycle #(.KIND(0)) first_read_2 (
+    .clk (clk), .reset (read_port_reset[2]), .offered (read_valid && read_hit[2]),
+    .taken (read_valid && read_hit[2] && !read_stale[2])
+);
+
 bind mtd_regbus tb_probe_first_cycle #(.KIND(1)) first_access (
     .clk (clk), .reset (reset), .offered (bus_valid), .taken (bus_valid && bus_ready)
 );

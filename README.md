@@ -96,6 +96,7 @@ figures come from 2e6f401 and were not repeated on the later RTL.
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
 | Top-level testbench against the model | passing | CI scenarios S 18 of 18 and T 7 of 7 (`make test` of 2e6f401 from a fresh clone); slow scenarios `fault_bad_run`, `video_picture` (S, T), `fault_quick_start` (T) and `registers_all` (T) pass (`make -f tb/tb.mk tb-top-slow` at 3dc2dc0, `registers_all` T again at 5650f38) |
+| Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) put the matcher's frame_end in the pair buffer's first clock in 6 of 10 attempts; CI scenarios S 19 of 19 and T 9 of 9 and the slow `reset_pix_fitting` and `reset_fit_first_cycle` (S) pass on the testbench of this pass (`doc/verification.rst` section 2.7) |
 | Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.4 % (5,412 of 5,556 lines, 22 runs of S), B 97.5 % (5,417 of 5,556, 15 runs of T; 5,419 with the full-length runs); every uncovered block classed with its reason (`make coverage` at 204f398, `runs/coverage.rst`) |
 | Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (`make -f tb/tb.mk tb-top-long` at 2e6f401, `runs/full_length.rst` section 7) |
 | Latency <= 50 ms | met in simulation | worst 25.04 ms (A) and 17.93 ms (B) at 1,024 hypotheses, 29.66 and 22.95 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
@@ -303,3 +304,17 @@ estimate.
   block RAM kept its overlap; it was timed with the heap placer.
 - Every interface timing budget rests on assumed figures, and no board
   exists.
+- The top-level testbench is built with Verilator's `-fno-gate`, because
+  Verilator 5.046 stops with an internal error (V3Gate) when the
+  first-clock probes watch both sides of a FIFO. The option changes no
+  result that was compared, but the simulation is not the same build as
+  before.
+- Some first-clock accesses are not made by any scenario: read data of a
+  burst in flight at a video reset, the SDA, MDIO and SDRAM DQ levels after
+  a system reset, and a pair of a frame in flight after a fit reset. Most
+  crossing sides cannot be offered an access in their first clock at all,
+  because the far side is held by the same raw resets
+  (`doc/verification.rst` section 2.7).
+- `reset_fit_first_cycle` aims its resets from delays measured in the run
+  and fails when no attempt lands in the pair buffer's first clock; a
+  change of the pipeline or the request path can lower its hit count.

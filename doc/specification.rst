@@ -193,10 +193,11 @@ Each clock domain has its own reset, asserted asynchronously and released
 synchronously by a two-stage synchronizer. The reset_n pin and the PLL lock
 reset every domain. They are released first in the system clock, so every
 raw domain reset starts at a system clock register. The register
-``domain_reset`` resets one domain alone. A system reset that is requested
-through ``domain_reset`` is stretched to 80 system clocks (640 ns), because
-the reset clears the request itself, and the PLL keeps the system clock
-running through it.
+``domain_reset`` resets one domain. A system reset that is requested
+through ``domain_reset`` is stretched by 80 system clocks beyond the request,
+about 81 system clocks (648 ns) in all, because the reset clears the request
+itself, and the PLL keeps the system clock running through it. The clock and
+reset plan gives the whole reset tree.
 
 The design uses eight global networks, one for each clock of section 3.1.
 nextpnr-ecp5 routes a global net that reaches any input other than a
@@ -225,22 +226,15 @@ The depth, counted in registers from the synchronizer to the stages, and
 that clock, counted in clocks of the domain after the raw reset ends, are
 listed below.
 
-============================================  ==========  ====================
-Synchronized reset                            Depth       Units leave reset
-============================================  ==========  ====================
-System (sys_clk)                              2           fourth clock
-System side of the pixel crossings (sys_clk)  2           fourth clock
-System side of the video crossings (sys_clk)  2           fourth clock
-Pixel (pix_clk)                               2           fourth clock
-Pixel side of the fit crossings (pix_clk)     2           fourth clock
-Fit (fit_clk)                                 2           fourth clock
-Video (vid_clk)                               1           third clock
-Ethernet receive (eth_rx_clk)                 1           third clock
-Camera (cam0_clk, cam1_clk)                   1           third clock
-============================================  ==========  ====================
+============================================  ==========  =============
+The crossing resets inside the camera captures, list ports, receiver and
+write ports are synchronized once more from the stages of both sides and
+release two clocks after those stages.
 
-A reset of one domain leaves the others running. A port whose logic is in
-reset refuses transfers, and the far side of every crossing sees a
+A reset of one domain leaves every clock running. A pixel reset also resets
+the camera captures and the fit domain, because the stored frames that they
+refer to are lost, and a system reset resets every domain. A port whose
+logic is in reset refuses transfers, and the far side of every crossing sees a
 synchronized not-ready flag. Each side of a crossing is held in reset by its
 own reset or by the synchronized reset of its peer, and neither side leaves
 reset until both are ready. A frame, burst, datagram or register access in
@@ -256,15 +250,16 @@ Domain      Effect of a reset of this domain alone
 ==========  ===================================================================
 cam0/cam1   The capture waits for the next VSYNC. The frame in progress ends
             bad on the pixel side.
-pix         Matchers, segmenters and slot state are cleared. Every stored
+pix         Matchers, segmenters and slot state are cleared, and the camera
+            captures and the fit domain are reset with it. Every stored
             frame is invalid, so each channel restarts as after a camera loss.
 fit         The pair banks are released and the motion history is cleared, so
             each channel's chain restarts. A frame that the matcher had begun
             before the reset is discarded whole and counted, even when the
             next frame starts before it ends (section 8.4).
-sys         The SDRAM is initialized again, every stored frame is invalid,
-            pending register writes are lost and the registers return to
-            their reset values.
+sys         Every other domain is reset with it. The SDRAM is initialized
+            again, every stored frame is invalid, pending register writes are
+            lost and the registers return to their reset values.
 eth_rx      The received frame in progress is dropped.
 vid         Video timing restarts at the top of a frame.
 ==========  ===================================================================
@@ -886,8 +881,8 @@ control enter through IDDRX1F cells on eth_rx_clk, which the PHY delays to the
 centre of the data eye. The timing budget of the port is given in the
 interface timing document.
 
-The transmitter sends, in this order of priority, register replies, status
-datagrams and detection datagrams. Detection datagrams of the two channels
+The transmitter sends, in this order of priority, ARP replies, register
+replies, status datagrams and detection datagrams. Detection datagrams of the two channels
 are taken in turn when both are waiting. A datagram is never interrupted.
 Each channel has a detection FIFO of four datagrams in the system clock. When
 it is full, a new datagram is dropped whole, counted and flagged.

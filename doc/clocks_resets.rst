@@ -248,33 +248,45 @@ for one channel core. Variant B has two channel cores, so the pixel and fit
 counts of the core rows apply twice. The crossing numbers are those of the
 clock-domain crossing document, section 2.1.
 
-=========================  ==========  ===========  ====================================  ======
-Synchronizer               Clock       Input        Stages                                Row
-=========================  ==========  ===========  ====================================  ======
-clocks.sync_board          sys_clk     board reset  none, it forms the raw resets         X50
-sync_sys                   sys_clk     raw_sys      21 shell stages                       X1
-sync_core_pix              pix_clk     raw_core     29 shell stages, 9 per channel core   X2
-sync_core_sys              sys_clk     raw_core     10 shell stages                       X3
-sync_pixfit_p              pix_clk     raw_pixfit   2 per channel core                    X4
-sync_pixfit_f              fit_clk     raw_pixfit   3 per channel core                    X5
-sync_vid                   vid_clk     raw_vid_all  5 shell stages                        X6
-sync_vid_sys               sys_clk     raw_vid_all  3 shell stages                        X7
-sync_eth                   eth_rx_clk  raw_eth_all  1 shell stage                         X8
-camera[c].sync_cam         cam<c>_clk  raw_cam_all  1 stage                               X9
-i2c[c].camera_port         sys_clk     raw_i2c(c)   none, it resets the I2C master of     X51
+=========================  ==========  ===========  ========================================  ======
+Synchronizer               Clock       Input        Stages                                    Row
+=========================  ==========  ===========  ========================================  ======
+clocks.sync_board          sys_clk     board reset  none, it forms the raw resets             X50
+sync_sys                   sys_clk     raw_sys      21 shell stages through 5 branches        X1
+sync_core_pix              pix_clk     raw_core     29 shell stages through 7 branches,       X2
+                                                    9 per channel core through its branch
+sync_core_sys              sys_clk     raw_core     10 shell stages through 3 branches        X3
+sync_pixfit_p              pix_clk     raw_pixfit   2 per channel core through its branch     X4
+sync_pixfit_f              fit_clk     raw_pixfit   3 per channel core through its branch     X5
+sync_vid                   vid_clk     raw_vid_all  5 shell stages                            X6
+sync_vid_sys               sys_clk     raw_vid_all  3 shell stages through 2 branches         X7
+sync_eth                   eth_rx_clk  raw_eth_all  1 shell stage                             X8
+camera[c].sync_cam         cam<c>_clk  raw_cam_all  1 stage                                   X9
+i2c[c].camera_port         sys_clk     raw_i2c(c)   none, it resets the I2C master of         X51
 .sync_i2c                                           camera port c directly
-=========================  ==========  ===========  ====================================  ======
+=========================  ==========  ===========  ========================================  ======
 
 2.4 Reset Stages
 ----------------
 
 A reset stage (``mtd_reset_stage``) is one register beside the unit that it
-resets, in the unit's clock, fed by the domain synchronizer of that clock.
-It asserts asynchronously with the synchronizer and releases one clock after
-it, so every unit of a domain leaves reset in the same clock, the third
-after the raw reset ends, and no reset net of a domain crosses the device.
-Every unit has its own stage in each of its clocks. The stage module keeps
-its hierarchy, so synthesis does not merge the stages of one domain into one
+resets, in the unit's clock. It asserts asynchronously with the register
+that feeds it and releases one clock after it. Every unit has its own stage
+in each of its clocks.
+
+The system and pixel synchronizers, the system sides of the pixel and video
+crossings and both sides of the fit crossings have stages all over the
+device. Each of them therefore drives a reset branch (``mtd_reset_branch``),
+one register of the same clock, in each placement region of the shell and
+in each channel core, and every stage of the domain takes its reset from the
+branch of its region. The floorplan puts each shell branch in its region by
+its name, ``shell.reset_branch_<region>_``. Every stage of one synchronizer
+lies at the same depth, so the units of a domain leave reset in the same
+clock, the fourth after the raw reset ends where the domain has branches and
+the third where it has none. Each hop from a synchronizer to a branch and
+from a branch to a stage is a path of one clock, which the crossing check
+bounds by one period. The stage and branch modules keep their hierarchy, so
+synthesis does not merge the stages or branches of one domain into one
 register.
 
 The units whose logic spans two clocks build their crossing resets from the
@@ -317,7 +329,9 @@ Step   Release
 =====  ======================================================================================
 1      the raw resets fall in one system clock
 2      each domain synchronizer releases two clocks of its domain later
-3      the reset stages release one clock later, and the units of a domain leave reset
+3      the reset branches release one clock later, where the domain has them, and the
+       reset stages one clock after their feeding register, so the units of a domain
+       leave reset in one clock
 4      the crossing synchronizers inside the capture, list ports and receiver release two
        clocks of their side after the later of their two stages
 5      each SDRAM write port's system side settles for four clocks, clears both FIFOs for

@@ -226,7 +226,20 @@ The depth, counted in registers from the synchronizer to the stages, and
 that clock, counted in clocks of the domain after the raw reset ends, are
 listed below.
 
-============================================  ==========  =============
+============================================  ==========  ====================
+Synchronized reset                            Depth       Units leave reset
+============================================  ==========  ====================
+System (sys_clk)                              2           fourth clock
+System side of the pixel crossings (sys_clk)  2           fourth clock
+System side of the video crossings (sys_clk)  2           fourth clock
+Pixel (pix_clk)                               2           fourth clock
+Pixel side of the fit crossings (pix_clk)     2           fourth clock
+Fit (fit_clk)                                 2           fourth clock
+Video (vid_clk)                               1           third clock
+Ethernet receive (eth_rx_clk)                 1           third clock
+Camera (cam0_clk, cam1_clk)                   1           third clock
+============================================  ==========  ====================
+
 The crossing resets inside the camera captures, list ports, receiver and
 write ports are synchronized once more from the stages of both sides and
 release two clocks after those stages.

@@ -174,3 +174,87 @@ run that covers it. Whether each test passes is given in the README.
        only to the frame whose number it carries (specification 9.1).
      - Camera unit testbench short-frame recipe. Top-level scenario
        ``short_frame_then_whole``.
+
+2 Review of the Reset Branches
+==============================
+
+The change that put a reset branch between each system, pixel and fit
+synchronizer and its unit stages was reviewed from its plan and its RTL, the
+crossing check and its cases. The reviewer found no fault in the RTL. Each
+risk and note that calls for a test is listed below with the test that
+covers it or the state of that test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The branches take no region, and the regions of the channel cores
+       span the die, so a branch can still lie far from its stages.
+     - risk
+     - Each shell branch takes the region of its stages by the name prefix
+       ``shell.reset_branch_<region>_``. The core branches stay in their
+       channel regions.
+     - Branch and stage arrivals of the crossing check on the routed runs
+       of ``runs/pnr_sixth.rst``.
+   * - B2
+     - The check compares stage depths within one synchronizer only. A
+       pixel-side fit synchronizer left at depth 1 beside the pixel
+       synchronizer at depth 2 would pass, and the pair buffer would leave
+       reset a clock before the matcher.
+     - risk
+     - Open. A rule that every stage of one clock reached from one raw
+       reset has one depth, with the camera-port I2C masters named as the
+       exception.
+     - Not built. A case of two synchronizers of one clock at depths 1 and
+       2 must fail.
+   * - B3
+     - A domain synchronizer with no stage is not checked for direct unit
+       loads, so a camera or Ethernet synchronizer rewired to its unit would
+       pass.
+     - risk
+     - Open. Every domain synchronizer of rows X1 to X9 must feed a tree.
+     - Not built. A case of a domain synchronizer that resets a unit
+       register directly must fail.
+   * - B4
+     - A branch clocked apart from its synchronizer has no case of its own.
+     - note
+     - The rule exists in the check.
+     - Not built as a case. Seen to fail on the base case with the branch
+       reset moved to the other clock's synchronizer.
+   * - B5
+     - A stage hung on the wrong branch of the same clock, such as the video
+       selector's system side on the system branch, would pass the check.
+     - note
+     - The committed wiring was traced from every stage to its
+       synchronizer, and every root is unchanged from the tree without
+       branches.
+     - Top-level scenarios ``reset_vid``, ``reset_pix`` and ``reset_sys``.
+       The trace was made once and is not a committed script.
+   * - B6
+     - After a video reset the video side can now leave reset up to about
+       5 ns before the system side of the video crossings.
+     - note
+     - No order is documented or relied on. The list FIFO and the
+       handshake reset each side on its own.
+     - Not built. A video reset in mid-traffic with the video clock phase
+       swept over that window.
+   * - B7
+     - The camera-port I2C masters are reset straight from their
+       synchronizers and leave reset two system clocks before the register
+       file.
+     - note
+     - No command reaches them before the register file is out of reset.
+     - Top-level scenario ``i2c_control``. A command in the first clock
+       that the register file accepts after a system reset is not tested.
+   * - B8
+     - Every branch must power up set, so that every domain starts in
+       reset.
+     - note
+     - The branch register starts at one with an asynchronous set.
+     - Four-state run ``make -f tb/tb.mk tb-fourstate``.

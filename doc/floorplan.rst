@@ -167,14 +167,19 @@ steps from the first stable cell (the anchor). A path step ``P>Q`` goes from
 output P to the user's input Q and ``Q<P`` from input Q to the driver's
 output P, and ``*n`` repeats a step n times.
 
-The committed lock comes from seed 1 of variant B at commit 2e6f401, as its
-header states. That reference was placed with the regions of 2e6f401,
-which lack the two writer regions of section 1, and its RTL had twelve
-global buffers, four of which the current design no longer has. Its
-entries for cells that the current RTL no longer builds do not resolve and
-are reported (section 4.2). The header also counts held cells outside their
-regions against the region table that was in force when it was generated.
-A lock made by the procedure of section 4.4 replaces it.
+Only the hard cells of the shell are held by default: the I/O buffers, the
+I/O registers, the PLL, the global buffers and the block RAMs. The shell's
+registers and LUTs are kept to their regions instead. A register held
+without the LUTs around it, whose names synthesis generates and the lock
+cannot hold, pulls its logic apart. The lock with the logic included took
+the system clock of variant B from 131.75 MHz without a lock to 111 to 119
+MHz, and no run of A routed with it (``runs/pnr_sixth.rst`` section 4).
+``tools/make_shell_lock.py --logic`` still writes that lock.
+
+The committed lock holds 287 cells from seed 3 of variant B at commit
+2b86c45, placed without a lock, as its header states. Its cells are 144 I/O
+buffers, 76 IOLOGIC and 39 SIOLOGIC cells, the PLL, 8 global buffers and 19
+block RAMs.
 
 4.2 Application
 ---------------
@@ -218,7 +223,9 @@ report.
 --------------
 
 A lock is made from a routed design of variant B that was placed without a
-lock, so that its sites follow the regions of section 1 alone. The
+lock, so that its sites follow the regions of section 1 alone. The shell's
+hard cells keep their names when the core RTL changes, so a lock stays
+valid until the shell RTL or the regions change. The
 procedure of the Makefile is listed below, for seed 1 and the commit
 ``<c>`` of the RTL that the lock is for.
 

@@ -85,15 +85,14 @@ records each finding.
   destination period.
 * The shell's placement is locked from a routed reference of variant B, and
   both variants are placed with the same lock. The lock holds the I/O cells,
-  the I/O registers, the PLL, the global buffers, the block RAMs and every
-  shell cell whose name is stable between the variants, each with its whole
-  macro. Synthesis maps the shell module a little differently in each image,
-  so the shell cells whose names Yosys derives from a chain of other cells
-  have no counterpart in the other image. These cells are held only to the
-  tight regions of their units beside the banks, and their sites can differ
-  between the images. The shell check compares both images and fails when a
-  held cell differs or an unheld cell leaves its region (floorplan document,
-  sections 4 and 6).
+  the I/O registers, the PLL, the global buffers and the block RAMs.
+  Synthesis maps the shell module a little differently in each image, so
+  many shell LUTs have names that Yosys derives from a chain of other cells
+  and no counterpart in the other image. A register held without those LUTs
+  pulls its logic apart, so the shell's registers and LUTs are held only to
+  the shell regions, and their sites can differ between the images. The
+  shell check compares both images and fails when a held cell differs or an
+  unheld cell leaves its region (floorplan document, sections 4 and 6).
 
 2 Pixel Stream
 ==============

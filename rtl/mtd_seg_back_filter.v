@@ -54,7 +54,8 @@ module mtd_seg_back_filter #(
     // The settings are loaded between frames, while the filter is idle, and
     // these copies follow them a clock later, before the first pixel of the
     // frame can step. The copies keep the long route from the job registers
-    // out of the position and mask logic.
+    // out of the position and mask logic. Keep stops synthesis from
+    // merging them with the equal copies of the other units.
 
     reg  [2:0]            window_radius;
     reg  [2:0]            radius_less_one;
@@ -63,6 +64,7 @@ module mtd_seg_back_filter #(
     reg  [4:0]            window_span;
     reg  [5:0]            window_votes;
 
+    (* keep *)
     always @(posedge clk) begin
         window_radius   <= radius;
         radius_less_one <= radius - 1'b1;

@@ -74,10 +74,12 @@ module mtd_seg_back_list #(
     wire [COORD_BITS-1:0] in_y1 = box_held[COORD_BITS-1:0];
 
     // The radius and the size floor are fixed through a frame; local copies
-    // keep their long routes out of the arithmetic.
+    // keep their long routes out of the arithmetic. Keep stops synthesis
+    // from merging the radius copy with the dilation's.
     reg  [COORD_BITS-1:0] reach;
     reg  [10:0]           box_floor;
 
+    (* keep *)
     always @(posedge clk) begin
         reach     <= {{(COORD_BITS - 3){1'b0}}, radius};
         box_floor <= box_min;

@@ -187,4 +187,11 @@ crossing of sub-units that was not in the failing paths and was not changed.
 The labeller's scan and the median's vote sum keep their depth. The
 segmenter front end, the channel slices and the list ports were not timed
 alone. The back-end testbench was not run with ``FULL=1`` at the A and B
-frame sizes, and the four-state and netlist runs were not made.
+frame sizes, and the netlist run was not made.
+
+The four-state run (``make -f tb/tb.mk tb-fourstate``) fails in elaboration
+under Icarus Verilog 13.0, with 24 errors a variant, all in the frame-writer
+connections of ``mtd_shell.v``, which use arrays declared further down in
+the same generate block. That file is unchanged since f646d56, and the
+failure was not fixed here, so the four-state check of these changes is
+missing.

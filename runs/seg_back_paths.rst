@@ -20,13 +20,15 @@ paths are listed below.
 ======  ========  =======  ========  ===============================================================
 Run     Delay     Logic    Routing   Path
 ======  ========  =======  ========  ===============================================================
-B s1    11.69 ns  1.92 ns  9.77 ns   labeller register, 4.80 ns across the die, four LUTs of the
-                                     list's payload word, 2.11 ns to the list slice of the channel
+B s1    11.69 ns  1.92 ns  9.77 ns   labeller register, two LUTs, 4.80 ns across the die, four
+                                     LUTs of the list's payload word, 2.11 ns to a last LUT before
+                                     the list slice of the channel
 B s2    12.71 ns  2.85 ns  9.86 ns   dilation output bit, 5.83 ns to the run coder, run close and
                                      push, 1.88 ns to the carry chain of the run queue's ready
                                      compare, into the ready register
 B s3    12.85 ns  1.92 ns  10.93 ns  dilation radius register of the job, 5.80 ns to the dilation,
-                                     five LUTs of the frame-end compare into the top-row enable
+                                     seven LUTs of the mask and frame-end compares into the top-row
+                                     enable
 B s4    12.42 ns  0.82 ns  11.60 ns  pixel-domain reset register of the shell, 11.60 ns to the
                                      reset stage of the second detection list port
 ======  ========  =======  ========  ===============================================================

@@ -2,9 +2,9 @@
 .. pnr_sixth.rst   sixth place and route, lock effect and hold spacing
 .. ---------------------------------------------------------------------------
 
-==================================================
+===================================================
 Sixth Place and Route, Lock Effect and Hold Spacing
-==================================================
+===================================================
 
 1 Cause of the Fifth Pass
 =========================
@@ -20,7 +20,7 @@ fifth pass therefore came from the stale lock and not from the RTL.
 2 Runs
 ======
 
-Four sets of runs were made on this machine, each set sharing it with the
+Six sets of runs were made on this machine, each set sharing it with the
 others and with simulations. Each set is listed below with its commit and
 shell lock.
 
@@ -31,6 +31,9 @@ Set    Commit    Shell lock                                             Seeds
 2      d191627   16,095 cells of B seed 3 of set 1, logic included      A 1-4, B 1-4
 3      f646d56   287 hard cells of B seed 3 of set 1                    A 1-4, B 1-4
 4      920e3be   as set 3, with the pre-route hold spacing              A 1, A 2, B 2, B 4
+5      62d21fe   as set 4, with the reset branches and the segmenter    A 1-4, B 1-4
+                 back-end fixes
+6      67fcb76   as set 5, with the list's radius copy kept apart       A 1-4, B 1-4
 =====  ========  =====================================================  =====================
 
 Commit 2444aef, the base of set 2 onwards, registers the pair buffer's drop
@@ -61,7 +64,15 @@ Run        pix       fit       sys       vid       cam0      cam1      eth_rx
 3  A s4    81.55 *   65.12 *   120.15 *  101.50    121.58    114.64    186.60
 3  B s2    73.69 *   82.30     123.64 *  99.42     100.63    126.07    180.90
 3  B s4    83.40 *   81.66     111.25 *  94.50     103.46    107.99    176.15
+5  A s4    83.39 *   76.77     111.66 *  92.48     112.66    118.51    183.69
+5  B s2    83.79 *   82.03     108.66 *  93.41     111.05    127.26    173.34
+5  B s3    83.40 *   65.62 *   125.75    103.28    111.30    115.79    181.19
+6  A s2    78.23 *   75.56     110.33 *  95.28     109.29    115.00    162.52
 =========  ========  ========  ========  ========  ========  ========  ========
+
+The runs of set 4 gave the same figures as those of set 3 to the last digit
+on every clock. The hold spacing of that set moved no register of a worst
+path.
 
 The runs that did not route are listed below with their state when they
 were stopped.
@@ -79,6 +90,11 @@ Run        State
            12,000 to 16,000 by iterations 15 to 18
 3  B s1    lowest overuse 264 at iteration 47, 3,418 at 79
 3  B s3    lowest overuse 960 at iteration 26, 4,950 at 46
+5  A s1    heap placer at iteration 4 for more than 25 minutes
+5  A s2    lowest overuse 284 at iteration 27, 3,759 at 73
+5  A s3    lowest overuse 458 at iteration 29, 3,059 at 57
+5  B s1    lowest overuse 150 at iteration 58, 2,909 at 92
+5  B s4    lowest overuse 233 at iteration 36, 3,359 at 76
 =========  ===========================================================
 
 4 Shell Lock
@@ -140,7 +156,36 @@ band (one column left to three right, one row up) and inside its region.
 Applied to the placed design of A s1 of set 1, it moved 41 registers and
 left none. Set 4 is the first routed test.
 
-6 Other Checks
+6 Reset Branches
+================
+
+Set 5 is the first with a reset branch in each region between the domain
+synchronizers and the unit stages (``runs/reset_tree_branches.rst``). The
+crossing check passed on every routed run of sets 5 and 6, where it had
+failed rows X1 and X2 on three runs of set 3. The latest arrivals of the
+system and pixel rows are listed below in ns, against one period.
+
+=========  ==================  ==================  ==================  ==================
+Run        X1 branch (8.000)   X1 stage (8.000)    X2 branch (11.200)  X2 stage (11.200)
+=========  ==================  ==================  ==================  ==================
+3  A s1    none                7.555               none                11.540
+3  A s2    none                9.169               none                8.395
+5  A s4    4.596               5.414               7.921               7.416
+5  B s2    4.928               2.968               4.227               5.643
+5  B s3    5.869               4.539               6.279               3.840
+6  A s2    5.332               3.824               7.422               5.514
+=========  ==================  ==================  ==================  ==================
+
+The system clock still misses its target, now on other paths: a unit
+stage to the loads of its unit across the video region (``reset_select_sys``
+to the selector, 9.06 ns in set 6 A s2), the unfitted-frame count's gray
+synchronizer to its counter enable, a write port's request FIFO to the
+arbiter's command address, and the command logic of the video I2C master.
+The pixel clock misses by 5 to 12 percent on paths of the matcher's store,
+the segmenter's labeller tables and warp, and the good-frame crossing.
+The fit clock missed twice, in the refit and the solver of channel 0.
+
+7 Other Checks
 ==============
 
 The I/O timing check passed on A s1 and B s3 of set 1 and on every routed
@@ -152,7 +197,7 @@ timing check, with a case that fails when DI is driven from fabric. The
 region check passed on every routed run. Every routed run packed its
 bitstream.
 
-7 What Failed or Went Unchecked
+8 What Failed or Went Unchecked
 ===============================
 
 No run meets every clock. Set 1 routed A on one seed of four and B on one,

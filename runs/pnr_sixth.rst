@@ -95,6 +95,13 @@ Run        State
 5  A s3    lowest overuse 458 at iteration 29, 3,059 at 57
 5  B s1    lowest overuse 150 at iteration 58, 2,909 at 92
 5  B s4    lowest overuse 233 at iteration 36, 3,359 at 76
+6  A s1    lowest overuse 203 at iteration 37, 9,981 at 89
+6  A s3    heap placer at iteration 6 for more than 35 minutes
+6  A s4    heap placer at iteration 7 for more than 35 minutes
+6  B s1    static legaliser for more than 35 minutes
+6  B s2    lowest overuse 1,598 at iteration 21, 10,157 at 45
+6  B s3    lowest overuse 4,930 at iteration 15, 15,345 at 29
+6  B s4    lowest overuse 2,699 at iteration 19, 8,344 at 33
 =========  ===========================================================
 
 4 Shell Lock
@@ -200,9 +207,12 @@ bitstream.
 8 What Failed or Went Unchecked
 ===============================
 
-No run meets every clock. Set 1 routed A on one seed of four and B on one,
-and two runs of each variant stopped in a placer's legaliser. The cause of
-the system clock misses of set 3, the reset release across the die, is not
-fixed in this set. B misses the pixel clock on every routed run, its worst
-paths in the back end of the segmenter of channel 0, which the placer
-spreads over most of the die.
+No run with the shell lock meets every clock. Of the 44 runs of the pass,
+20 routed: 2 of 8 in set 1, 4 in set 2, 6 in set 3, 4 in set 4, 3 in set 5
+and 1 in set 6. Eight runs stopped in a placer's legaliser and the rest
+diverged in the router. No seed routed in both images at one commit of sets
+5 and 6, so the shell check of this pass ran only on seeds 2 and 4 of set
+3. B misses the pixel clock on every routed run. The heap placer's
+stalls and the router's divergence were not diagnosed further in this pass,
+and no congestion picture of these runs was taken. The placement pictures
+in ``runs/`` are of A seed 4 and B seed 3 of set 5.

@@ -78,13 +78,11 @@ Runs outside CI:
 ## Status
 
 The figures below come from the runs named in each row. Commit numbers refer
-to this repository's history. The place-and-route figures come from
-ea20445. The runs of the newest RTL at ad4e0b7 and b509086, with the shell
-lock of 2e6f401, had not routed when this was written
-(`runs/pnr_fifth.rst`). Later commits change the RTL (I2C bus clear, receive and video
-fixes, second pass of the host port and the health units, the rest of the
-fitter work), and these commits were not placed and routed. The full-length
-figures come from 2e6f401 and were not repeated on the later RTL.
+to this repository's history. The place-and-route figures come from the
+sixth pass (`runs/pnr_sixth.rst`), whose sets ran the RTL of 2b86c45 to
+67fcb76. The full-length runs, the line coverage and the netlist smoke test
+come from earlier RTL, as their rows say, and were not repeated on the RTL
+of this pass.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -95,7 +93,7 @@ figures come from 2e6f401 and were not repeated on the later RTL.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
-| Top-level testbench against the model | passing | CI scenarios S 18 of 18 and T 7 of 7 (`make test` of 2e6f401 from a fresh clone); slow scenarios `fault_bad_run`, `video_picture` (S, T), `fault_quick_start` (T) and `registers_all` (T) pass (`make -f tb/tb.mk tb-top-slow` at 3dc2dc0, `registers_all` T again at 5650f38) |
+| Top-level testbench against the model | passing | CI scenarios S 19 of 19 and T 9 of 9 (`make -j3 -f tb/tb.mk tb-top` at 2f37df9, whose RTL differs from 67fcb76 only by two keep attributes); slow scenarios `fault_bad_run`, `video_picture` (S, T), `fault_quick_start` (T) and `registers_all` (T) pass at 3dc2dc0 and 5650f38, `reset_pix_fitting` and `reset_fit_first_cycle` (S) on the testbench of this pass, and were not repeated on the RTL of this pass |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) put the matcher's frame_end in the pair buffer's first clock in 6 of 10 attempts; CI scenarios S 19 of 19 and T 9 of 9 and the slow `reset_pix_fitting` and `reset_fit_first_cycle` (S) pass on the testbench of this pass (`doc/verification.rst` section 2.7) |
 | Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.4 % (5,412 of 5,556 lines, 22 runs of S), B 97.5 % (5,417 of 5,556, 15 runs of T; 5,419 with the full-length runs); every uncovered block classed with its reason (`make coverage` at 204f398, `runs/coverage.rst`) |
 | Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (`make -f tb/tb.mk tb-top-long` at 2e6f401, `runs/full_length.rst` section 7) |
@@ -104,115 +102,82 @@ figures come from 2e6f401 and were not repeated on the later RTL.
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
 | Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `mdio_control`, `registers_all`; `tb-control` |
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
-| Unit timing out of context, a third above each clock | met | every changed unit on both seeds (`runs/unit_timing.rst` section 5) |
+| Unit timing out of context, a third above each clock | met | every changed unit on both seeds (`runs/unit_timing.rst` section 5); the segmenter's back end at 134.07 and 128.06 MHz (B) and 126.71 and 125.57 MHz (A) against 119 MHz (`runs/seg_back_paths.rst`) |
 | Per-unit utilization beside the estimates | recorded | `runs/utilization_third.rst` (`make utilization` at 5650f38) |
-| Place and route of variant A, seeds 1 to 4 | routed on 2 of 4, timing not met | ea20445, heap placer: seed 2 pix 92.13, fit 73.49, vid 114.16, cam0 123.37, cam1 105.30, eth_rx 198.02 MHz pass, sys 115.51 MHz against 125 fails; seed 3 pix 93.76, fit 69.96 pass, sys 116.44 fails. Seeds 1 and 4 stopped with rising overuse (`runs/pnr_fourth.rst`) |
-| Place and route of variant B, seeds 1 to 4 | routed on 1 of 4, timing not met | ea20445, static placer, seed 1 with the shell lock: fit 79.87, vid 91.45, cam0 102.07, cam1 113.21, eth_rx 156.49 MHz pass; pix 68.27 and sys 100.96 MHz fail. Seeds 2 to 4 stopped (`runs/pnr_fourth.rst`) |
-| Floorplan regions honoured | met on the routed runs, tight shell regions not met | region check passes on A seeds 2 and 3 and B seed 1 of ea20445 with the regions of 2e6f401; the shell regions beside the banks did not legalise (`runs/pnr_fourth.rst`, `runs/floorplan_lock.rst`) |
-| Clock-crossing bounds on a routed design | measured arrivals within bounds, check fails | every arrival within its bound on the routed runs of ea20445, worst reset stage 6.79 of 8.00 ns; 15 rows fail because the table still names the oscillator clock as the source of the raw resets (`runs/pnr_fourth.rst`) |
-| Hold on a routed design | not met | ea20445: every clock routed; 2 to 8 block RAM inputs at or below zero under the assumed skew bound of 0.462 ns, worst -0.090 ns (`runs/pnr_fourth.rst`) |
-| I/O timing of every interface on a routed design | not met, check stops on ea20445 | 2e6f401 A seeds 2 and 4, B seed 1: SDRAM read setup -0.293 ns at the phase of 4.2 ns of those runs, RGMII receive hold -1.780 ns without the input delay that the RTL now has (0.630 ns with it, assumed data sheet window, no routed run of the whole design yet); camera, SDRAM command, RGMII transmit, video out and MDIO positive; every I2C figure positive with the bit cell of the later master and the standard's 300 ns edges, bus free 1087.262 ns, on the routed paths of the earlier master (timing documents, `runs/io_hold_checks.rst`, `runs/io_hold_recheck.rst`, `runs/control_receive_video_fixes.rst`) |
-| Bitstream | packed, not kept | A seeds 2 and 3, B seed 1 of ea20445, all failing timing, with every global net routed |
+| Place and route of variant A, seeds 1 to 4 | timing not met with the shell lock | 2b86c45 without a lock, seed 1: every clock met (pix 90.56, fit 86.33, sys 132.63 MHz); with the lock of hard cells, set 3 (f646d56) routed 4 of 4 with sys 104.99 to 120.15 MHz, set 5 (62d21fe) 1 of 4 (seed 4: pix 83.39, sys 111.66 MHz), set 6 (67fcb76) 1 of 4 (seed 2: pix 78.23, sys 110.33 MHz) (`runs/pnr_sixth.rst`) |
+| Place and route of variant B, seeds 1 to 4 | timing not met | 2b86c45 without a lock, seed 3: pix 85.08 MHz, every other clock met; set 5 (62d21fe) routed 2 of 4, seed 3 meets sys (125.75 MHz) and misses pix (83.40) and fit (65.62), seed 2 misses pix (83.79) and sys (108.66) (`runs/pnr_sixth.rst`) |
+| One shell placement in both images | met for the hard cells | the shell check passes on seeds 2 and 4 of set 3: 144 I/O buffers, 115 I/O logic cells, the PLL, 8 global buffers and 19 block RAMs on one site in both images, the shell's 12,690 LUTs and 11,402 registers inside their regions in both, 724 LUTs and 1,397 registers in no region; registers and LUTs are not held (`doc/floorplan.rst` section 4, `runs/pnr_sixth.rst` section 4) |
+| Floorplan regions honoured | met | region check passes on every routed run of the sixth pass |
+| Clock-crossing bounds on a routed design | met on sets 5 and 6 | every row within its bound on A seed 4, B seeds 2 and 3 of 62d21fe and A seed 2 of 67fcb76; system reset stages at 2.968 to 5.414 ns of 8.000 where set 3 reached 9.169 (`runs/pnr_sixth.rst` section 6); the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
+| Hold on a routed design | met on 3 of 4 routed runs of sets 5 and 6 | A seed 4, B seed 3 of 62d21fe and A seed 2 of 67fcb76 pass with the skew bound of 0.462 ns; B seed 2 of 62d21fe fails one block RAM address input at 0.000 ns, fed by a counter whose carry chain the hold spacing could not move (`runs/pnr_sixth.rst` section 5) |
+| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on A seed 4 and B seeds 2 and 3 of 62d21fe, smallest 0.360 ns (SDRAM command setup at the phase of 3.4 ns), RGMII receive 0.630 ns with the centred window (assumed) (interface timing documents) |
+| Bitstream | packed, not kept | every routed run of the sixth pass |
 | Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, datagrams, latencies and stalls equal to the RTL run; the run on a netlist without block RAM output registers fails (`make -f tb/tb.mk tb-netlist` at 519ed58, `runs/netlist_smoke.rst`) |
-| Four-state run after reset | passing on S and T | 512 and 688 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` at 519ed58, `runs/netlist_smoke.rst`) |
+| Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` at 67fcb76) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The placed designs of
-2e6f401 take 37,296 logic cells in A and 57,077 in B, with 102 and 151 EBR
-and 68 and 76 multipliers. The design is neither padded nor cut to reach the
+62d21fe take 37,652 logic cells and 33,527 flip-flops in A and 57,535 and
+49,953 in B, with 102 and 151 EBR and 67 and 74 multipliers (A seed 4 and B
+seed 3 of set 5). The design is neither padded nor cut to reach the
 estimate.
 
 ## Known issues
 
-- Timing is not closed in either image. On ea20445 variant A meets every
-  clock but the system clock on seeds 2 and 3 (115.51 and 116.44 of 125 MHz),
-  whose worst path crosses the tall SDRAM region from a write port's FIFO
-  read enable to its read pointer logic. Variant B routed on seed 1 only and
-  misses the pixel (68.27) and system (100.96 MHz) clocks. Three attempts of
-  this pass are in `runs/pnr_fourth.rst`: the tight shell regions with the
-  static placer, the same regions with the heap placer, and the regions of
-  2e6f401 with the heap placer for A. The RTL of the later commits, which
-  pipelines further host port and health paths, was not placed and routed.
-- The routed designs of 2e6f401 had no routing of `pix_clk` and three reset
-  nets, because nextpnr leaves a fabric-driving global unrouted once global
-  lines 0 to 7 are taken; their pixel-clock figures were those of an ideal
-  clock. The design now has eight global nets. The report check now
-  fails a run in which a promoted global is left unrouted, tested on trimmed
-  logs of a good run and of a 2e6f401 run.
-- The shell placement is not identical in both images. The shell lock ran
-  in B but stopped A at once with a double bind of an I/O logic cell, and
-  the shell regions beside the banks did not legalise with either placer,
-  so the regions of 2e6f401, which span a third of the die, are still in use.
-- The crossing table now names the system clock as the source of the raw
-  domain resets, and the report check fails a run in which a promoted global
-  is left unrouted. Neither was run on a routed design. The I/O timing check
-  still expects the oscillator ball to feed a global buffer, so it stops on
-  the designs of ea20445 and later.
-- The shell lock of 2e6f401 stopped every run of A with an I/O cell bound
-  twice, which b509086 fixes. With that lock the newest RTL placed the pixel
-  clock near 54 of 89.29 MHz in both variants before routing, and the four
-  runs of B diverged in the router (`runs/pnr_fifth.rst`). The lock was not
-  regenerated from a reference of the newest RTL, and no run of that RTL
-  without the lock was made, so the two causes are not separated.
-- Variant B routes only narrowly, on one seed of four in this pass too.
-- The committed shell lock comes from B seed 1 of 2e6f401, whose regions
-  lacked the two frame-writer regions and whose RTL had four global nets
-  that the current design no longer has, so part of its entries no longer
-  resolve (`doc/floorplan.rst` section 4.1).
-- A stopped run of B seed 2 lost its log, because the check step of its make
-  target started it again; the target now fails a seed without a routed
-  design.
-- The floorplan does not hold every cell. nextpnr's static placer ignores
-  the regions in its analytic solve and moves cells into them in its
-  legaliser, and the region check of every routed run finds a few cells (1
-  to 8) placed 1 or 2 tiles outside their regions, so the region check
-  fails. Tight regions beside the banks raised the routing overuse of A
-  fourfold and were widened (`doc/floorplan.rst` section 4). Without
-  regions, seeds 1 and 3 of A routed, while neither routed with them.
-- The heap placer could not legalize a fitter lane register of variant B, as
-  it could not for variant A in the previous pass, so every run uses the
-  static placer.
-- nextpnr 0.11 left `pix_clk` and the reset nets `pix_reset`,
-  `pix_fit_reset_pix` and `pix_fit_reset_fit` unrouted in every routed run
-  of 2e6f401, without a message. Only global lines 0 to 7 reach fabric
-  inputs (block RAM clocks, the PLL input, resets). The design has twelve
-  DCCA nets, eight of them with fabric loads, and DCCA nets with clock pins
-  only took four of those eight lines first. The bitstreams therefore give
-  the pixel domain no clock, and the pixel clock figures of these runs are
-  those of an ideal clock. The hold and I/O timing checks now stop on an
-  unrouted net, and the earlier hold figures that accepted `pix_clk` are
-  void. The fix lies in the clock plan: at most as many DCCA nets with
-  fabric loads as lines 0 to 7 leave after the clock-only nets, for example
-  the resets back on fabric routing or the 25 MHz reference off the global
-  network (`doc/verification.rst` section 3.3).
-- Hold fails on block RAM inputs that a flip-flop reaches over one pip
-  (arrival 0.465 ns), because the full primary clock skew bound of the data
-  sheet, 0.462 ns, is charged to every path: one input of B seed 1 on
-  `clk_vid`, and 7 to 8 inputs a run on `pix_clk` once it is routed, going
-  by the unrouted runs. The routed clock network shows where two leaves
-  part, but neither the Trellis database nor the data sheet gives a delay
-  for a tap, branch or tile clock multiplexer, so no smaller bound for
-  nearby leaves can be defended. A LUT buffer on the failing inputs would
-  fix them, and a placement rule applied between placement and routing
-  would fix those with a hold below 0.090 ns; neither is built
-  (`doc/verification.rst` section 3.4). The earliest arrivals carry
-  no fast-corner routing. The ODDRX1F hold is the database's OREG figure,
-  assumed.
-- The SDRAM read setup fails by 0.293 ns at the phase of 4.2 ns of the
-  routed runs. The RTL now sets 3.4 ns, the middle of the range of 3.040 to
-  3.907 ns in which every SDRAM margin is positive, but no routed run has
-  checked it.
-- The RGMII receive hold failed by 1.78 ns on the routed runs of 2e6f401,
-  whose IDDRX1F cells have no input delay. The RTL now puts DELAYG in
-  SCLK_CENTERED mode in front of each, which nextpnr packs as 39 delay
-  steps and ecppack packs, and the I/O timing check then takes the data
-  sheet's centred DDR window of 0.52 ns on each side, for margins of
-  0.630 ns (assumed). No routed run of the whole design holds the delay
-  yet. The DELAYG simulation model is a pass-through.
-- The I2C margins of the current master (SCL low 31.3 ns, SCL high
-  27.3 ns, bus free 1087.3 ns) were computed on the routed paths of the
-  earlier master, and no design with the current master has been routed.
+- Timing is not closed in either image with the shell lock. Without a
+  lock, A seed 1 of 2b86c45 met every clock, and B seed 3 missed only the
+  pixel clock (85.08 MHz). With the lock of hard cells, the best routed
+  runs reach 83.4 to 90.9 MHz of pixel clock (target 89.29), 104.99 to
+  125.75 MHz of system clock (target 125) and 65.1 to 86.3 MHz of fit clock
+  (target 69.44). Three attempts of this pass addressed the causes found:
+  the lock reduced to hard cells, the reset branches (system reset stages
+  from 9.169 to at most 5.414 ns), and the segmenter back-end paths of B.
+  Each run now misses on other paths, spread over the shell's units and the
+  channel cores, most of them more than 80 percent routing
+  (`runs/pnr_sixth.rst` section 6).
+- Routing and placement depend on the seed. Of the 44 runs of this pass,
+  20 routed. Several runs stopped in a placer's
+  legaliser for more than 25 minutes (the static legaliser in B, the heap
+  placer in A), and the others diverged in router2 after a lowest overuse
+  of 150 to 6,027 (`runs/pnr_sixth.rst` section 3). No seed has routed in both images at one commit with
+  every clock met, so no seed is committed as the closure seed beyond the
+  default of the flow.
+- The shell lock holds the hard cells alone. The shell's 13,374 LUTs and
+  12,799 registers of B are kept only to their regions, and their sites
+  differ between the images. Holding the registers whose names are stable
+  without their LUTs, whose names synthesis generates, cost B 8 to 20 MHz
+  of system clock and left A unrouted (`runs/pnr_sixth.rst` section 4).
+- A unit reset stage can lie far from some loads of its unit, because the
+  stages take no region: `reset_select_sys` reached the video selector in
+  9.06 ns of 8.00 on A seed 2 of 67fcb76. The crossing check bounds the
+  hops of the reset tree, not the paths from a stage to its unit.
+- The pre-route hold spacing moves a macro whole, and a counter whose carry
+  chain spans two tiles finds no free pair of tiles in the dense B: 2 to
+  12 registers a run stay in the band, and B seed 2 of 62d21fe fails hold
+  at 0.000 ns on a write port FIFO's address input. The check charges the
+  data sheet's full primary skew of 0.462 ns to every path, because no
+  smaller bound for nearby leaves can be defended (`doc/verification.rst`
+  section 3.4), and fabric register paths pass with 0.009 ns under that
+  bound. The earliest arrivals carry no fast-corner routing. The ODDRX1F
+  hold is the database's OREG figure, assumed.
+- The crossing check compares the depths of reset stages within one
+  synchronizer only, and does not check that a domain synchronizer without
+  a stage resets no unit directly (review rows B2 and B3 of
+  `doc/design_review.rst`, tests not built).
+- The transmitter's 336-bit header register takes its load, shift and
+  field enables from four flag registers, and the path to its enables was
+  among the worst system paths of three runs of set 3 (8.81 to 8.99 ns).
+  It was not changed.
+- The full-length runs, the line coverage, the netlist smoke test and the
+  slow scenarios were not repeated on the RTL of this pass, which adds the
+  reset branches, the segmenter back-end pipeline and the list's two-clock
+  header words (10 to 13 clocks later per list). Release 1.0, `make full`
+  from a clean checkout, was not made.
+- The PHY reset pin `eth_reset_n` is low only for the length of a system
+  reset, about 0.65 us, which a PHY may find too short. The testbench runs
+  the SDRAM clock 6.4 ns behind the system clock while the RTL sets 3.4 ns
+  (`doc/clocks_resets.rst` section 1.2).
 - Every data sheet figure of the hold and I/O timing checks (primary clock
   skew, input register window, DDR output window, centred DDR input window)
   was quoted without a copy of the data sheet and must be checked against
@@ -277,11 +242,6 @@ estimate.
   fields that carry a control word (the tracker's search record and the
   segmenter's fit flag) are unknown from power-up until written and are
   left out of the run with their reasons.
-- The top-level testbench is two-state, so unknown values after reset are
-  not seen; the four-state Icarus run of the whole design and the smoke
-  test on the synthesized netlist were not run. Some
-  fitter registers have no reset and are unknown until the first frame
-  starts, though every read is qualified.
 - Line coverage found RTL that cannot act in this design: the frame
   writer's `invalidate` branches (the shell ties the input to zero), the
   fitter's `ABANDON` state (the pair buffer's fit side shares the fitter's

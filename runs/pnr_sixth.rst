@@ -209,7 +209,7 @@ bitstream.
 
 No run with the shell lock meets every clock. Of the 44 runs of the pass,
 20 routed: 2 of 8 in set 1, 4 in set 2, 6 in set 3, 4 in set 4, 3 in set 5
-and 1 in set 6. Eight runs stopped in a placer's legaliser and the rest
+and 1 in set 6. Seven runs stopped in a placer's legaliser and the other 17
 diverged in the router. No seed routed in both images at one commit of sets
 5 and 6, so the shell check of this pass ran only on seeds 2 and 4 of set
 3. B misses the pixel clock on every routed run. The heap placer's

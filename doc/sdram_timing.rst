@@ -207,10 +207,9 @@ READ_CAPTURE         4
 DQ_INPUT_DELAY       0
 ===================  ============================================
 
-The routed designs of 2e6f401 carry the earlier phase of 4.2 ns
-(CLKOS_FPHASE 5), which a budget on assumed FPGA figures gave. At 4.2 ns the
-read setup margin is -0.293 ns, and the check of section 9 fails there. The
-RTL now sets 3.4 ns, which no routed run has yet checked.
+The routed designs of 62d21fe carry this phase (section 9). The earlier
+routed designs of 2e6f401 carried 4.2 ns (CLKOS_FPHASE 5), where the read
+setup margin is -0.293 ns, as the table of section 4 shows.
 
 A zero-delay simulation has no t_CO and no traces, so it needs a different
 phase for the same cycle relationship. Commands then need
@@ -232,39 +231,55 @@ measurement has been made.
 9 Check on the Routed Designs
 =============================
 
-The I/O timing check (``make -f flow/flow.mk VARIANT=A SEED=2 io-check``)
-evaluates sections 3 and 4 on a routed design. It confirms that every
-command, address and DQM pin has its output register in the I/O logic, that
-every DQ pin has its input, output and tristate registers there without an
-input delay, that sdram_clk leaves an ODDRX1F with D0 high and D1 low, and
-that ``sys_clk`` and ``sdram_fwd_clk`` are the PLL outputs CLKOP and CLKOS.
-It reads the phase from the routed PLL, the CAS latency from ``MODE_WORD``
-and ``READ_CAPTURE`` from the controller.
+The I/O timing check evaluates sections 3 and 4 on a routed design. It
+confirms that every command, address and DQM pin has its output register in
+the I/O logic, that every DQ pin has its input, output and tristate registers
+there without an input delay, that sdram_clk leaves an ODDRX1F with D0 high
+and D1 low, and that ``sys_clk`` and ``sdram_fwd_clk`` are the PLL outputs
+CLKOP and CLKOS. It reads φ from the routed PLL, the CAS latency from
+``MODE_WORD`` and ``READ_CAPTURE`` from the controller.
 
-It was run on the routed designs of commit 2e6f401, variant A seeds 2 and 4
-and variant B seed 1. Every SDRAM register sits in its I/O cell, so the
-three runs give the same figures, which are listed below.
+The check was run on variant A seed 4 and variant B seeds 2 and 3 of commit
+62d21fe (``make -f flow/flow.mk VARIANT=... SEED=... io-check``), each
+placed with the committed shell lock. Every SDRAM register sits in the I/O
+cell of its pin in all three runs. The clock-to-pin and pin-to-register
+delays are therefore those of the timing database and no routed delay
+enters, so the three runs give the same figures. They are listed below,
+marked as the check marks them (P PLL of the routed design, T timing
+database, H RTL setting).
 
-===================  ============  ======================================
-Item                 Value         Source
-===================  ============  ======================================
-φ                    4.200 ns      PLL: (4 + 5/8 - 2 - 0/8) x 1.600 ns
-t_CO,d               3.012 to      database, 23 command and 32 DQ pins
-                     3.542 ns
-t_CO,c               2.764 to      database, sdram_clk
-                     3.298 ns
-Command setup        1.160 ns      margin, assumed figures
-Command hold         1.952 ns      margin, assumed figures
-Write data setup     1.160 ns      margin, assumed figures
-Write data hold      1.952 ns      margin, assumed figures
-Read setup           -0.293 ns     margin, assumed figures, fails
-Read hold            2.173 ns      margin, assumed figures
-Phase range          3.040 to      every margin positive
-                     3.907 ns
-===================  ============  ======================================
+===================  ==================  ====  ======================================
+Item                 Value               Mark  Origin
+===================  ==================  ====  ======================================
+φ                    3.400 ns            P     (4 + 1/8 - 2 - 0/8) x 1.600 ns,
+                                               CLKOS against CLKOP
+Clock period T       8.000 ns            P     CLKOP
+t_CO,d               3.012 to 3.542 ns   T     OREG and LVCMOS33 pad buffer,
+                                               23 command and 32 DQ pins
+t_CO,c               2.764 to 3.298 ns   T     ODDRX1F and pad buffer, sdram_clk
+t_PAD                0.956 to 1.055 ns   T     DQ pad buffer, ball to IREG
+t_SU, t_H            0.378 ns, 0.285 ns  T     IREG data input
+CAS latency          3                   H     ``MODE_WORD``
+``READ_CAPTURE``     4                   H     controller
+===================  ==================  ====  ======================================
 
-The check fails on the read setup in all three runs. With the phase of
-section 7 the same figures give a smallest margin of 0.360 ns (command
-setup), as the passing case of the check's self-test shows, but no routed
-run with that phase has been checked. Every margin rests on the assumed
-skew, PLL, board and SDRAM figures.
+The margins of the three runs are listed below. Each is the figure of
+section 3 or 4 at φ = 3.4 ns, and every one rests on assumed figures (A).
+
+====================  ==========  ====================================
+Margin                All runs    Assumed figures
+====================  ==========  ====================================
+Command setup         0.360 ns    t_SKEW, t_PLL, b, t_IS
+Command hold          2.752 ns    t_SKEW, t_PLL, b, t_IH
+Write data setup      0.360 ns    t_SKEW, t_PLL, b, t_IS
+Write data hold       2.752 ns    t_SKEW, t_PLL, b, t_IH
+Read setup            0.507 ns    t_SKEW, t_PLL, t_B, t_AC
+Read hold             1.373 ns    t_SKEW, t_PLL, t_B, t_OH
+====================  ==========  ====================================
+
+Every margin is positive for 3.040 ns < φ < 3.907 ns, the range of section
+4, and the command setup is the smallest margin. The runs of 2e6f401
+(variant A seeds 2 and 4, variant B seed 1) had the same registers in the
+I/O cells and φ = 4.2 ns, and the check failed them on the read setup at
+-0.293 ns. The check does not judge the fabric paths into the I/O
+registers, which nextpnr times on ``sys_clk``.

@@ -84,19 +84,30 @@ mode.
 5 Check on the Routed Designs
 =============================
 
-The I/O timing check (``make -f flow/flow.mk VARIANT=A SEED=2 io-check``)
-evaluates section 3 on a routed design. For each camera port it confirms
-that D[9:2], HSYNC and VSYNC sit in the input register of their I/O logic
-without an input delay, that their clock is the global net driven from the
-port's PCLK ball without a PLL, and that D[1:0] have no load. The window of
-section 2 applies only to this structure. The check also prints the pad
-buffer delay of the database from the ball to the register, 1.228 to
-1.352 ns for LVCMOS18, which the data sheet window already contains.
+The I/O timing check evaluates section 3 on a routed design. For each camera
+port it confirms that D[9:2], HSYNC and VSYNC sit in the input register of
+their I/O logic without an input delay, that their clock is the global net
+driven from the port's PCLK ball without a PLL, and that D[1:0] have no
+load. The window of section 2 applies only to this structure.
 
-It was run on the routed designs of commit 2e6f401, variant A seeds 2 and 4
-and variant B seed 1. Both ports had the structure above in every run,
-camera 1 of variant A included, so the margins are those of section 3 and
-the same in every run. They are listed below.
+The check was run on variant A seed 4 and variant B seeds 2 and 3 of commit
+62d21fe (``make -f flow/flow.mk VARIANT=... SEED=... io-check``), each
+placed with the committed shell lock. Both ports had the structure above in
+every run, camera 1 of variant A included. The registers sit in the I/O
+cells, so no routed delay lies between a ball and its register, and the
+three runs give the same figures. No PLL phase enters, because PCLK comes
+from its ball. The figures are listed below, marked as the check marks them
+(T timing database, C clock table).
+
+===============================================  ===================  ====
+Item                                             Value                Mark
+===============================================  ===================  ====
+PCLK period                                      13.468 ns            C
+Ball to input register, PAD to PADDI, LVCMOS18   1.228 to 1.352 ns    T
+===============================================  ===================  ====
+
+The ball-to-register delay is part of the data sheet window of section 2 and
+is not added to it. The margins of the three runs are listed below.
 
 ==========  ==========  ==========  ===================================
 Port        Setup       Hold        Assumed figures
@@ -105,7 +116,7 @@ Camera 0    0.761 ns    2.761 ns    duty cycle, t_OD, t_SKEW, t_SU, t_H
 Camera 1    0.761 ns    2.761 ns    duty cycle, t_OD, t_SKEW, t_SU, t_H
 ==========  ==========  ==========  ===================================
 
-Both margins rest on assumed figures only, because the routed design adds no
-delay between the ball and the register. The sensor control lines (SCL,
-SDA) are timed in the I2C timing document. RESET_N, PWDN and FSIN are static
-levels and are not timed.
+Both margins rest on assumed figures only (A) and equal those of section 3.
+The runs of 2e6f401 gave the same margins with the same structure. The
+sensor control lines (SCL, SDA) are timed in the I2C timing document.
+RESET_N, PWDN and FSIN are static levels and are not timed.

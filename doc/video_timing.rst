@@ -77,24 +77,40 @@ document. vid_int_n is a static level and is not timed.
 5 Check on the Routed Designs
 =============================
 
-The I/O timing check (``make -f flow/flow.mk VARIANT=A SEED=2 io-check``)
-evaluates section 3 on a routed design. It confirms that every video output
-sits in the output register of its I/O logic, that vid_pclk leaves an
-ODDRX1F with D0 low and D1 high, and that both are clocked by the global net
-driven from the clk_vid ball. It takes t_CO,d and t_CO,c from the database
-for the I/O type of the routed balls.
+The I/O timing check evaluates section 3 on a routed design. It confirms
+that every video output sits in the output register of its I/O logic, that
+vid_pclk leaves an ODDRX1F with D0 low and D1 high, and that both are
+clocked by the global net driven from the clk_vid ball. It takes t_CO,d and
+t_CO,c from the database for the I/O type of the routed balls.
 
-It was run on the routed designs of commit 2e6f401, variant A seeds 2 and 4
-and variant B seed 1. Every video register sits in its I/O cell, so the
-margins are those of section 3 in every run. They are listed below.
+The check was run on variant A seed 4 and variant B seeds 2 and 3 of commit
+62d21fe (``make -f flow/flow.mk VARIANT=... SEED=... io-check``), each
+placed with the committed shell lock. All 27 outputs and vid_pclk sit in
+their I/O cells in every run, so the clock-to-pin delays are those of the
+database, no routed delay enters, and the three runs give the same figures.
+No PLL phase enters, because ``vid_clk`` comes from its ball. The figures
+are listed below, marked as the check marks them (T timing database, C clock
+table).
 
-==========  ==========  ==========  ==========================================
-Run         Setup       Hold        Assumed figures
-==========  ==========  ==========  ==========================================
-A seed 2    3.521 ns    3.913 ns    duty cycle, t_SKEW, b, t_SU, t_H
-A seed 4    3.521 ns    3.913 ns    duty cycle, t_SKEW, b, t_SU, t_H
-B seed 1    3.521 ns    3.913 ns    duty cycle, t_SKEW, b, t_SU, t_H
-==========  ==========  ==========  ==========================================
+===================================  ===================  ====
+Item                                 Value                Mark
+===================================  ===================  ====
+vid_clk period                       13.468 ns            C
+Clock to pin, data (t_CO,d)          3.012 to 3.542 ns    T
+Clock to pin, vid_pclk (t_CO,c)      2.764 to 3.298 ns    T
+===================================  ===================  ====
+
+The margins of the three runs are listed below. They equal those of section
+3 and rest on assumed figures (A).
+
+==========  ==========  ==========================================
+Margin      All runs    Assumed figures
+==========  ==========  ==========================================
+Setup       3.521 ns    duty cycle, t_SKEW, b, t_SU
+Hold        3.913 ns    duty cycle, t_SKEW, b, t_H
+==========  ==========  ==========================================
+
+The runs of 2e6f401 gave the same margins with the same structure.
 
 6 Limits
 ========

@@ -137,7 +137,7 @@ between the data inputs of IDDRX1F and of the input register (0.025 ns
 setup, 0.070 ns hold). The hold margin is then -1.78 ns, because the clock
 network delays the sampling edge by much more than the pad delays the data.
 The routed designs of 2e6f401 were built this way, before the delay was
-added.
+added, and failed the hold by that amount.
 
 5 Clock Crossing of the Receive Path
 ====================================
@@ -201,50 +201,89 @@ use slow slew, for which the database has no separate pad buffer figure.
 7 Check on the Routed Designs
 =============================
 
-The I/O timing check (``make -f flow/flow.mk VARIANT=A SEED=2 io-check``)
-evaluates sections 3, 4 and 6 on a routed design. It confirms that the
-transmit balls and ``eth_txc`` leave ODDRX1F cells of one I/O type on the
-PLL output of ``sys_clk``, ``eth_txc`` with D0 high and D1 low, that the
-receive balls enter IDDRX1F cells clocked from the ``eth_rxc`` ball with one
-input delay setting, and that MDC and MDIO are driven and sampled by fabric
-registers of ``sys_clk``. It takes the receive window of section 4 that
-belongs to that setting, and it stops on any other. It takes the routed
-arrivals of MDC and MDIO from the report, and the latest routed arrival at
-the data inputs of the transmit ODDRX1F cells, which must meet the assumed
-setup of 0.130 ns (``oddrx1f_txdata_setup``, the database's OREG figure)
-within one period less the clock skew bound. nextpnr's own timing has no
-setup figure for those inputs.
+The I/O timing check evaluates sections 3, 4 and 6 on a routed design. It
+confirms that the transmit balls and ``eth_txc`` leave ODDRX1F cells of one
+I/O type on the PLL output of ``sys_clk``, ``eth_txc`` with D0 high and D1
+low, that the receive balls enter IDDRX1F cells clocked from the ``eth_rxc``
+ball with one input delay setting, and that MDC and MDIO are driven and
+sampled by fabric registers of ``sys_clk``. It takes the receive window of
+section 4 that belongs to that setting, and it stops on any other. It takes
+the routed arrivals of MDC and MDIO from the report, and the latest routed
+arrival at the data inputs of the transmit ODDRX1F cells, which must meet
+the assumed setup of 0.130 ns (``oddrx1f_txdata_setup``, the database's
+OREG figure) within one period less the clock skew bound. nextpnr's own
+timing has no setup figure for those inputs.
 
-It was run on the routed designs of commit 2e6f401, variant A seeds 2 and 4
-and variant B seed 1. The RGMII margins at the balls are the same in every
-run, because every RGMII register sits in its I/O cell. The margins are
-listed below, and every one rests on assumed figures.
+The check was run on variant A seed 4 and variant B seeds 2 and 3 of commit
+62d21fe (``make -f flow/flow.mk VARIANT=... SEED=... io-check``), each
+placed with the committed shell lock. Every run had the structure above.
+The five receive balls hold MODE IDDRX1_ODDRX1 and the 39 delay steps of
+SCLK_CENTERED, so the receive window at the balls is the centred one of
+section 4. The figures that are the same in the three runs are listed
+below, marked as the check marks them (P PLL of the routed design, T timing
+database, C clock table, A assumed).
 
-=====================================  ===========  ===========  ===========
-Margin                                 A seed 2     A seed 4     B seed 1
-=====================================  ===========  ===========  ===========
-Transmit, data setup at ODDRX1F        5.625 ns     5.615 ns     4.469 ns
-Transmit, data after the clock edge    0.150 ns     0.150 ns     0.150 ns
-Transmit, data before the clock edge   0.150 ns     0.150 ns     0.150 ns
-Receive setup, each edge               1.175 ns     1.175 ns     1.175 ns
-Receive hold, each edge                -1.780 ns    -1.780 ns    -1.780 ns
+===============================================================  ==================  ====
+Item                                                             Value               Mark
+===============================================================  ==================  ====
+Transmit clock period, PLL CLKOP (``sys_clk``)                   8.000 ns            P
+Transmit clock to pin, data and ``eth_txc``, ODDRX1F and pad     2.702 to 2.709 ns   T
+Receive clock period, from the ``eth_rxc`` ball without PLL      8.000 ns            C
+Receive input delay, taken as SCLK_CENTERED                      39 steps            A
+===============================================================  ==================  ====
+
+The transmit and receive registers sit in the I/O cells, so the clock-to-pin
+delay of the transmit balls and the window at the receive balls contain no
+routed delay. The transmit clock is CLKOP itself, the reference of every
+PLL phase, so no phase offset enters. The figures that come from the
+routing differ between the runs and are listed below. MDC and MDIO times
+run from the ``sys_clk`` edge at the launching register to the ball, and
+the MDIO input time from the ball to the first synchronizer stage, each
+with the pad buffer of the database.
+
+==============================================  ==================  ==================  ==================
+Routed figure (R)                               A seed 4            B seed 2            B seed 3
+==============================================  ==================  ==================  ==================
+Latest arrival at a transmit ODDRX1F input      3.892 ns            2.858 ns            2.881 ns
+Ball of that arrival                            eth_txd[2]          eth_txd[2]          eth_tx_ctl
+MDC clock to pin                                4.262 to 4.346 ns   3.987 to 4.071 ns   5.142 to 5.226 ns
+MDIO clock to pin                               4.304 to 5.663 ns   4.070 to 4.695 ns   5.044 to 6.085 ns
+MDIO pin to first synchronizer stage            3.380 to 3.463 ns   2.603 to 2.686 ns   1.801 to 1.884 ns
+==============================================  ==================  ==================  ==================
+
+The margins are listed below. A margin marked A rests on assumed figures.
+The RGMII margins at the balls are the same in every run because every
+RGMII register sits in its I/O cell. Only the transmit setup at the ODDRX1F
+inputs and the MDIO data margins move with the routing.
+
+=====================================  ===========  ===========  ===========  ====
+Margin                                 A seed 4     B seed 2     B seed 3     Mark
+=====================================  ===========  ===========  ===========  ====
+Transmit, data setup at ODDRX1F        3.516 ns     4.550 ns     4.527 ns     A
+Transmit, data after the clock edge    0.150 ns     0.150 ns     0.150 ns     A
+Transmit, data before the clock edge   0.150 ns     0.150 ns     0.150 ns     A
+Receive setup, each edge               0.630 ns     0.630 ns     0.630 ns     A
+Receive hold, each edge                0.630 ns     0.630 ns     0.630 ns     A
 MDC period                             112.000 ns   112.000 ns   112.000 ns
 MDC high                               87.916 ns    87.916 ns    87.916 ns
 MDC low                                103.916 ns   103.916 ns   103.916 ns
-MDIO setup at the PHY                  235.910 ns   235.572 ns   236.505 ns
-MDIO hold at the PHY                   253.069 ns   253.350 ns   252.907 ns
-MDIO read setup at the synchronizer    186.782 ns   187.002 ns   183.902 ns
-MDIO read hold at the synchronizer     22.058 ns    21.838 ns    24.938 ns
-=====================================  ===========  ===========  ===========
+MDIO setup at the PHY                  235.699 ns   236.392 ns   236.157 ns   A
+MDIO hold at the PHY                   253.058 ns   253.099 ns   252.918 ns   A
+MDIO read setup at the synchronizer    185.729 ns   186.781 ns   186.428 ns   A
+MDIO read hold at the synchronizer     23.111 ns    22.059 ns    22.412 ns    A
+=====================================  ===========  ===========  ===========  ====
 
-The receive hold fails in every run, because these designs hold no input
-delay (section 4). They were not routed again with the delay. The receive
-cells of the current RTL alone (``mtd_eth_ddr_in`` with a flip-flop stage
-behind it, the receive balls at their sites of the pin plan) were
-synthesized, placed and routed with nextpnr and packed with ecppack. The
-routed I/O logic of the five balls holds MODE IDDRX1_ODDRX1 and 39 delay
-steps, and the check gives a setup and a hold margin of 0.630 ns on it. The
-closure runs will give the figures of the whole design.
+The assumed figures are the skew bound and ``oddrx1f_txdata_setup`` in the
+transmit setup, TskewT, tDIA, tDIB and the trace mismatch in the transmit
+window, TsetupT, TholdT, the trace mismatch, the centred window and the
+step count of the receive margins, and the trace delay, with the skew bound
+for the read margins, in the MDIO data margins. The MDC period, high and low
+times rest on the tick counts, the limits of the standard and the routed
+spread of MDC, with no assumed figure.
+
+The routed designs of 2e6f401 (variant A seeds 2 and 4, variant B seed 1)
+had no receive input delay and failed the receive hold by 1.780 ns, as
+section 4 derives.
 
 8 Verification Status
 =====================
@@ -254,13 +293,16 @@ Icarus Verilog with the simulation models of the DDR cells, with the receive
 clock delayed by 2 ns from the transmit clock to stand for the PHY delays,
 and with the two clocks 250 ppm apart in either direction. The fabric logic
 of each unit was placed and routed by nextpnr out of context. The I/O timing
-check evaluated the budgets of sections 3, 4 and 6 on three routed designs.
+check evaluated the budgets of sections 3, 4 and 6 on three routed designs
+of 62d21fe, whose receive balls hold the input delay, and every margin is
+positive.
 
-The following were not run or remain open. No routed run of the whole design
-holds the receive input delay, and the runs of 2e6f401 fail the receive hold
-by 1.78 ns without it. The DELAYG simulation model is a pass-through, so the
-testbenches do not see the delay. The figures marked A have not been
-confirmed against the data sheets of the device or of a PHY, and no PHY part
-is chosen. The pairing of the DDR cell samples into bytes has not been
-checked against the vendor's simulation library or on hardware. No board has
-been built, and nothing has been measured at the balls.
+The following were not run or remain open. The DELAYG simulation model is a
+pass-through, so the testbenches do not see the delay. The receive window
+with the delay is the data sheet's, not a routed figure, and the step count
+that stands for SCLK_CENTERED is nextpnr's mapping. The figures marked A
+have not been confirmed against the data sheets of the device or of a PHY,
+and no PHY part is chosen. The pairing of the DDR cell samples into bytes
+has not been checked against the vendor's simulation library or on
+hardware. No board has been built, and nothing has been measured at the
+balls.

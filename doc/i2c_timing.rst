@@ -122,46 +122,69 @@ cell is longer than a bit.
 4 Check on the Routed Designs
 =============================
 
-The I/O timing check (``make -f flow/flow.mk VARIANT=A SEED=2 io-check``)
-evaluates section 3 for each of the three ports on a routed design. It
-confirms that SCL and SDA are open-drain balls driven from the fabric
-through their output enable, with a constant low on the data input, takes
-the routed arrival at each output enable and from the SDA ball to its first
-synchronizer stage from the report, adds the pad buffer delays of the
-database, and reads the tick counts from ``mtd_i2c_master``.
+The I/O timing check evaluates section 3 for each of the three ports on a
+routed design. It confirms that SCL and SDA are open-drain balls driven from
+the fabric through their output enable, with a constant low on the data
+input, and that the enables are launched and SDA is sampled on ``sys_clk``.
+It takes the routed arrival at each output enable and from the SDA ball to
+its first synchronizer stage from the report, adds the pad buffer delays of
+the database, and reads the tick counts from ``mtd_i2c_master``.
 
-The check was run with the tick counts of this RTL on the routed designs
-of commit 2e6f401, variant A seeds 2 and 4 and variant B seed 1, as
-``python3 tools/io_timing.py --variant A --report build/A/report_seed2.json
---netlist build/A/pnr_seed2.json`` and likewise for the other runs. The
-routed paths are therefore those of the earlier master, whose drive and
-sample registers sit at the same place in the logic, and the masters of
-this RTL have not been placed and routed. The smallest margin of the three
-ports in each run is listed below. The ports differ by less than 6 ns in
-every check.
+The check was run on variant A seed 4 and variant B seeds 2 and 3 of commit
+62d21fe (``make -f flow/flow.mk VARIANT=... SEED=... io-check``), each
+placed with the committed shell lock. The drive and sample registers are
+fabric flip-flops, so the routed figures differ from run to run. No PLL
+phase enters, because every time runs from the ``sys_clk`` edge at the
+launching or sampling register. The routed figures (R, with the pad buffer
+of the database) are listed below, the output times from the clock edge to
+the ball and the input time from the ball to the first synchronizer stage.
 
-==========================  ===========  ===========  ===========
-Check                       A seed 2     A seed 4     B seed 1
-==========================  ===========  ===========  ===========
-SCL period                  60.000 ns    60.000 ns    60.000 ns
-SCL low                     31.262 ns    31.262 ns    31.262 ns
-SCL high                    27.262 ns    27.262 ns    27.262 ns
-Data setup                  846.781 ns   847.367 ns   846.352 ns
-Data hold                   82.683 ns    83.157 ns    83.357 ns
-START hold                  378.781 ns   379.367 ns   378.352 ns
-Repeated START setup        1306.683 ns  1307.157 ns  1307.357 ns
-STOP setup                  154.683 ns   155.157 ns   155.357 ns
-Bus free                    1087.262 ns  1087.262 ns  1087.262 ns
-Read data setup             756.414 ns   756.325 ns   754.081 ns
-Read data hold              598.366 ns   597.562 ns   598.360 ns
-==========================  ===========  ===========  ===========
+==================  ========  ==================  ==================  ==================
+Port                Figure    A seed 4            B seed 2            B seed 3
+==================  ========  ==================  ==================  ==================
+Camera 0            SCL out   5.792 to 6.202 ns   4.911 to 5.321 ns   5.696 to 6.106 ns
+Camera 0            SDA out   7.008 to 7.418 ns   4.666 to 5.076 ns   5.284 to 5.694 ns
+Camera 0            SDA in    3.521 to 3.645 ns   2.375 to 2.499 ns   3.187 to 3.311 ns
+Camera 1            SCL out   4.884 to 5.294 ns   5.701 to 6.111 ns   5.928 to 6.338 ns
+Camera 1            SDA out   5.185 to 5.595 ns   6.037 to 6.447 ns   6.119 to 6.529 ns
+Camera 1            SDA in    2.479 to 2.603 ns   3.777 to 3.901 ns   3.176 to 3.300 ns
+Video transmitter   SCL out   5.450 to 6.188 ns   6.439 to 7.177 ns   5.950 to 6.688 ns
+Video transmitter   SDA out   5.486 to 6.224 ns   6.546 to 7.284 ns   6.575 to 7.313 ns
+Video transmitter   SDA in    3.134 to 3.233 ns   3.478 to 3.577 ns   2.152 to 2.251 ns
+==================  ========  ==================  ==================  ==================
+
+The spread of each output, 0.410 ns on the LVCMOS18 camera balls and
+0.738 ns on the LVCMOS33 transmitter balls, is the same in every run. It
+comes from the corner figures of the cells and the pad buffer, because
+nextpnr gives each routed arc one delay.
+
+The smallest margin of the three ports in each run is listed below, with the
+port that gives it. The three ports of one run differ by at most 1.508 ns
+in the data, START and STOP margins and by at most 2.934 ns in the read
+margins.
+Only the read margins rest on an assumed figure, the clock skew bound (A).
+
+==========================  ======================  ======================  ======================
+Check                       A seed 4                B seed 2                B seed 3
+==========================  ======================  ======================  ======================
+SCL period                  60.000 ns, all          60.000 ns, all          60.000 ns, all
+SCL low                     31.262 ns, video        31.262 ns, video        31.262 ns, video
+SCL high                    27.262 ns, video        27.262 ns, video        27.262 ns, video
+Data setup                  846.374 ns, camera 0    847.155 ns, video       846.637 ns, video
+Data hold                   83.298 ns, video        83.345 ns, camera 0     83.178 ns, camera 0
+START hold                  378.374 ns, camera 0    379.155 ns, video       378.637 ns, video
+Repeated START setup        1307.298 ns, video      1307.345 ns, camera 0   1307.178 ns, camera 0
+STOP setup                  155.298 ns, video       155.345 ns, camera 0    155.178 ns, camera 0
+Bus free                    1087.262 ns, video      1087.262 ns, video      1087.262 ns, video
+Read data setup (A)         757.691 ns, camera 0    756.784 ns, video       757.900 ns, camera 1
+Read data hold (A)          598.632 ns, camera 1    598.555 ns, camera 0    599.371 ns, video
+==========================  ======================  ======================  ======================
 
 Every I2C margin is positive in every run, with the fall and rise times of
-the specification. The same runs of the earlier master failed the bus free
-time by 104.738 ns, and held the SCL low time by 7.262 ns only with an
-assumed fall of 100 ns. Each run still fails the check as a whole, on the
-SDRAM read setup and the RGMII receive hold of the SDRAM and Ethernet timing
-documents. The read margins rest on the clock skew bound.
+the specification. The routed paths, the pad buffers and the skew bound
+take at most 11.216 ns from a margin of section 3, in the read data setup.
+The routed runs of 2e6f401 carried an earlier master, whose bit cell failed
+the bus free time by 104.738 ns.
 
 5 Limits
 ========

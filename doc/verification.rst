@@ -998,6 +998,213 @@ time is not modelled.
 
 4 I/O Timing Check
 ==================
+
+The I/O timing check (``make -f flow/flow.mk VARIANT=A SEED=4 io-check``)
+decides the setup and hold margins of every external interface on a routed
+design. It confirms first that each interface has the structure that its
+budget assumes, and then forms each margin of the budget from the routed
+design, the database and the figure tables. Paths from a pin and to a pin
+are decided here and not by the hold check of section 3.
+
+4.1 Inputs
+----------
+
+The check reads the files listed below.
+
+==============================================  ==========================================================
+Input                                           Use
+==============================================  ==========================================================
+nextpnr report, ``--detailed-timing-report``    routed arrival [min, max] at each register input and
+                                                pad buffer input, with its launching and capturing clock
+nextpnr routed netlist, ``--write``             I/O cells and their I/O logic, register modes, input and
+                                                output delays, clock nets and their routing, PLL settings
+Trellis cell timing, speed grade 7              cell and pad buffer delays, register setup and hold
+Pin table                                       role and I/O type of every ball
+Clock table                                     period of each clock that enters on a ball
+Device figure table                             device figures that the database lacks, all assumed
+Interface budget table                          figures of the parts, the board, the standards and the
+                                                design settings that the RTL does not expose
+SDRAM controller, I2C and MDIO master RTL       CAS latency, ``READ_CAPTURE`` and the tick counts of a
+                                                bit, each a parameter that no instance overrides
+==============================================  ==========================================================
+
+Every ball of the pin table takes a role from its name. The routed I/O type
+of each ball must match the pin table.
+
+4.2 Structure
+-------------
+
+A budget holds only for the cells and clocks that it was drawn for, so the
+check confirms the structure of each interface from the routed netlist
+before it forms a margin. The structure confirmed for each interface is
+listed below. Every clock net must be driven by a DCCA from the named ball
+or PLL output, carry routing, and reach the clock pin of each register
+that it clocks.
+
+=================  ==========================================================================
+Interface          Structure confirmed
+=================  ==========================================================================
+Camera 0 and 1     D[9:2], HSYNC and VSYNC in the input register of their I/O logic without
+                   input delay, clocked from the port's PCLK ball without PLL
+SDRAM              command, address and DQM in OREG, DQ in IREG, OREG and TSREG without
+                   input delay, all on one PLL output, sdram_clk from ODDRX1F with D0 high
+                   and D1 low on a PLL output of the same period
+RGMII transmit     data, control and ``eth_txc`` in ODDRX1F of one I/O type on one PLL
+                   output, ``eth_txc`` with D0 high and D1 low
+RGMII receive      data and control in IDDRX1F, clocked from the ``eth_rxc`` ball, with one
+                   input delay setting for all balls, either none or the 39 steps of
+                   SCLK_CENTERED
+Video out          27 outputs in OREG, vid_pclk from ODDRX1F with D0 low and D1 high, all
+                   clocked from the clk_vid ball
+I2C, three ports   SCL and SDA open drain, a constant low on the data input, driven through
+                   the output enable by fabric registers of ``sys_clk``, SDA sampled by one
+                   fabric flip-flop of ``sys_clk``
+MDIO               MDC and MDIO driven by fabric registers of ``sys_clk``, MDIO with an output
+                   enable and sampled by one fabric flip-flop of ``sys_clk``
+Other balls        D[1:0] of each camera without a load, clock balls on DCCA buffers,
+                   clk_25m straight to the CLKI input of the PLL, static levels listed and
+                   not timed
+=================  ==========================================================================
+
+No output register may use the output delay, and only the RGMII receive
+balls may carry an input delay.
+
+4.3 Margins
+-----------
+
+Each margin is a signed sum of terms, and it passes when it is above zero.
+Times are counted from the clock edge at the leaves of the primary clock
+network. The database has no delay for that network, so an input clocked
+from a ball takes the data sheet's window at the balls, and two leaves
+differ by at most the primary clock skew of the device figure table. The
+check prints every term with its sign, value, source mark and label. The
+marks are listed below.
+
+====  ==========================================  ======================================
+Mark  Source                                      Examples
+====  ==========================================  ======================================
+R     timing report of the routed design          arrival at an ODDRX1F data input,
+                                                  SCL out, MDIO in
+T     Trellis cell timing                         OREG and pad buffer, IREG setup
+P     PLL cell of the routed design               period, phase of CLKOS against CLKOP
+H     parameter of the RTL                        CAS latency, a number of clocks of a
+                                                  bit cell
+C     clock table                                 period of a clock entering on a ball
+S     standard row of the budget table            I2C fast mode, IEEE 802.3 clause 22
+D     design row of the budget table              synchronizer stages
+A     assumed row of either figure table          clock skew, board traces, parts
+====  ==========================================  ======================================
+
+A margin with at least one A term is printed as resting on assumed figures
+and marked A in the closing summary. The terms of each interface are listed
+below.
+
+=================  ==========================================================================
+Interface          Terms of the margins
+=================  ==========================================================================
+Camera             PCLK low or high time from the duty cycle (A) and the period (C), sensor
+                   output delay and board (A), input window at the balls (A)
+SDRAM              phase and period (P), clock to pin and pad buffer to the register (T),
+                   CAS latency and ``READ_CAPTURE`` (H), board, SDRAM, skew and PLL phase
+                   error (A). The check also prints the phase range in which every margin
+                   is positive.
+RGMII transmit     period (P), latest routed arrival at an ODDRX1F data input (R), ODDRX1F
+                   data setup and skew (A), and at the PHY the accepted skew, the data sheet
+                   output window and the board (A)
+RGMII receive      PHY window and board (A), less the data sheet's centred window (A), or
+                   without input delay the input register window (A) moved by the database
+                   difference between IDDRX1F and IREG (T)
+Video out          duty cycle (A) and period (C), clock to pin of data and vid_pclk (T),
+                   skew, board and transmitter (A)
+I2C and MDIO       ticks of a bit at the ``sys_clk`` period (H), routed times to and from
+                   the balls with the pad buffer (R), limits of the standard (S),
+                   synchronizer stages and command gap (D), flip-flop setup and hold (T),
+                   traces and skew (A)
+=================  ==========================================================================
+
+4.4 Failures
+------------
+
+A margin at or below zero fails the check after all margins are printed,
+with one FAIL line each. A file, section, entry, figure, pin, cell or clock
+that cannot be read or found, a structure other than that of section 4.2,
+or an input delay without a known window stops the check before any margin
+is printed. A crash stops it too. The exit codes are listed below.
+
+====  ==============================================================
+Code  Meaning
+====  ==============================================================
+0     every margin of every interface is above zero
+1     at least one margin is at or below zero
+2     the check stopped and decided nothing
+====  ==============================================================
+
+The self-test (``make io-test``, a CI stage) runs the 18 cases of
+``tests/cases/io``. Each is a small routed design in the form that nextpnr
+writes, generated by ``make_cases.py`` in that folder, and must end with the
+result and print the lines that its ``case.txt`` names. The self-test fails
+when a case is missing or ends otherwise. The cases are listed below.
+
+===========================  ======  ==========================================================
+Case                         Result  Input
+===========================  ======  ==========================================================
+good                         pass    one ball of each kind, phase 3.4 ns, committed tables
+rgmii_receive_centered       pass    receive ball behind 39 steps, margins 0.630 ns
+sdram_read_setup             fail    phase 4.2 ns, read setup -0.293 ns
+rgmii_receive_hold           fail    receive ball without input delay, hold -1.780 ns
+i2c_bus_free                 fail    bus free time of standard mode, margin -2312.597 ns
+rgmii_receive_delay_unknown  error   receive ball with 20 delay steps, no known window
+output_delay                 error   vid_de through the output delay
+camera_register_in_fabric    error   cam0_data[2] sampled by a fabric flip-flop
+clock_from_other_pin         error   camera registers clocked from clk_vid
+clock_leaf_unreached         error   camera clock routing misses one input register
+clock_not_routed             error   global net of ``sys_clk`` without routing
+pll_reference_in_fabric      error   clk_25m through a LUT to the PLL
+pin_missing                  error   pin table ball absent from the routed design
+pin_without_rule             error   pin table ball with no role
+io_type_mismatch             error   I/O type of the pin table differs from the routed ball
+arrival_missing              error   no routed arrival at the enable of cam0_scl
+budget_figure_missing        error   budget table without the SDRAM access time
+report_entry_unparsed        error   report entry without its [min, max] delay
+===========================  ======  ==========================================================
+
+``python3 tools/io_timing.py --self-test`` ended with 18 of 18 cases as
+expected on the tools of 67fcb76.
+
+4.5 Results
+-----------
+
+The check was run on variant A seed 4 and variant B seeds 2 and 3 of commit
+62d21fe (``make -f flow/flow.mk VARIANT=... SEED=... io-check``), each
+placed with the committed shell lock, and ended with code 0 on each. The
+routed figures, the PLL phase and the margins of each interface are given in
+its timing document, as listed below.
+
+=================  ==========================  =======
+Interface          Document                    Section
+=================  ==========================  =======
+Camera 0 and 1     Camera Input Timing         5
+SDRAM              SDRAM Interface Timing      9
+RGMII and MDIO     Ethernet Interface Timing   7
+Video out          Video Output Timing         5
+I2C, three ports   I2C Port Timing             4
+=================  ==========================  =======
+
+4.6 Limits
+----------
+
+Every device figure that the database lacks is assumed and has not been
+checked against a copy of the data sheet, and the parts and board of the
+budget table are not chosen. The clock skew is the data sheet's bound for
+any two leaves of the device. nextpnr gives each routed arc one delay, so
+the spread of a routed time comes from the corner figures of the cells and
+pad buffers only. The database gives one pad buffer delay for each I/O type
+whatever the drive and slew, and the slow-slew I2C and MDIO balls take it.
+The I2C and MDIO margins between two outputs charge no skew between their
+launching registers, which is at most 0.462 ns against margins above 80 ns.
+The check does not judge the fabric paths into the other I/O registers,
+which are left to nextpnr's own timing of their clock.
+
 5 Netlist and Four-State Runs
 =============================
 

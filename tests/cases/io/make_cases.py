@@ -363,7 +363,7 @@ def main():
     ])
 
     make("sdram_read_setup", good_design(phase=(4, 5)), GOOD_GROUPS, """
-        The good case with sdram_fwd_clk 4.2 ns behind the system clock, as the design sets it.
+        The good case with sdram_fwd_clk 4.2 ns behind the system clock, the phase of the RTL of 2e6f401.
         The first read word then reaches the input registers too late for their setup.
         """, "fail", [
         "phase 4.200 ns = (4 + 5/8 - 2 - 0/8) x 1.600 ns (P)",

@@ -95,6 +95,21 @@ top_channels_B := -DTB_TWO_CHANNELS
 # one leaves it missing and the report fails.
 top_coverage_file = $(TOP_BUILD)/$(1)/coverage/$(2).dat
 
+# The variants of TOP_PROFILE are compiled twice from one Verilator output.
+# The first build is instrumented and replays TOP_PROFILE_SCENARIO, and the
+# second is compiled with the branch and call profile of that replay, which
+# runs every scenario about a third faster. The replay's verdict is not
+# counted, because the scenario runs again on the second build. Coverage
+# builds take one plain build.
+TOP_PROFILE          ?= S T
+TOP_PROFILE_SCENARIO ?= receive_errors
+
+top_profiled = $(if $(filter 1,$(TOP_COVERAGE)),,$(filter $(1),$(TOP_PROFILE)))
+
+top_profile_generate := USER_CPPFLAGS="-fprofile-generate -fprofile-update=single" \
+                        USER_LDFLAGS="-fprofile-generate"
+top_profile_use      := USER_CPPFLAGS="-fprofile-use -fprofile-partial-training -Wno-missing-profile"
+
 define top_scenario
 .PHONY: top-scenario-$(1)-$(2)
 top-scenario-$(1)-$(2): top-build-$(1)
@@ -107,11 +122,17 @@ top-scenario-$(1)-$(2): top-build-$(1)
 	    $(if $(filter 1,$(TOP_COVERAGE)),--coverage $(call top_coverage_file,$(1),$(2)))
 endef
 
+# The C++ build runs as a sub-make, so under make -j it takes its jobs from
+# the same pool as the scenarios.
 define top_variant
 $(TOP_BUILD)/$(1)/Vtb_top: $$(TOP_RTL_FILES) $$(TOP_TB_FILES) $(TOP_ROOT)/tb/models/ecp5_sim.v \
-                           $(TOP_ROOT)/tb/models/sdram_model.v $$(TOP_LIB_OBJ)
+                           $(TOP_ROOT)/tb/models/sdram_model.v $$(TOP_LIB_OBJ) \
+                           | $(TOP_MODEL) $$(TOP_SEQUENCES)
 	@mkdir -p $(TOP_BUILD)/$(1)
-	@verilator --cc --exe --build -O2 -Wall -Wno-fatal --timing -j $(TOP_JOBS) \
+ifneq ($(call top_profiled,$(1)),)
+	@rm -rf $(TOP_BUILD)/$(1)/obj $(TOP_BUILD)/$(1)/profile
+endif
+	@verilator --cc --exe -O2 -Wall -Wno-fatal --timing \
 	    $(if $(filter 1,$(TOP_COVERAGE)),--coverage-line) \
 	    -I$(TOP_RTL) -DMTD_VARIANT_$(1) -DSIM_CLKOS_LAG_PS=6400 $(top_channels_$(1)) \
 	    --top-module tb_top --Mdir $(TOP_BUILD)/$(1)/obj -o ../Vtb_top \
@@ -123,6 +144,25 @@ $(TOP_BUILD)/$(1)/Vtb_top: $$(TOP_RTL_FILES) $$(TOP_TB_FILES) $(TOP_ROOT)/tb/mod
 	    $$(TOP_LIB_OBJ) \
 	    > $(TOP_BUILD)/$(1)/verilator.log 2>&1 \
 	    || { grep -A3 '%Error' $(TOP_BUILD)/$(1)/verilator.log | head -40; exit 1; }
+ifneq ($(call top_profiled,$(1)),)
+	@$$(MAKE) --no-print-directory -C $(TOP_BUILD)/$(1)/obj -f Vtb_top.mk $$(top_profile_generate) \
+	    >> $(TOP_BUILD)/$(1)/verilator.log 2>&1 || { tail -20 $(TOP_BUILD)/$(1)/verilator.log; exit 1; }
+	@mkdir -p $(TOP_BUILD)/$(1)/profile
+	@mv $(TOP_BUILD)/$(1)/Vtb_top $(TOP_BUILD)/$(1)/profile/Vtb_top
+	@sh $(TOP_SOURCES)/run_scenario.sh $(TOP_BUILD)/$(1)/profile/Vtb_top $(TOP_CASES)/$(TOP_PROFILE_SCENARIO).scn \
+	    $(TOP_BUILD)/$(1)/profile/run.log $(TOP_BUILD)/$(1)/profile/result.txt -- \
+	    --defs $(TOP_RTL)/mtd_defs.vh --model $(TOP_MODEL) --sequences $(TOP_BUILD)/sequences \
+	    --work $(TOP_BUILD)/$(1)/profile/work --full $(if $(filter A B,$(1)),1,0) \
+	    | sed 's/^/profile run, not counted: /'
+	@ls $(TOP_BUILD)/$(1)/obj/*.gcda > /dev/null 2>&1 \
+	 || { echo "tb-top $(1): the profile run wrote no profile"; exit 1; }
+	@rm -f $(TOP_BUILD)/$(1)/obj/*.o $(TOP_BUILD)/$(1)/obj/*.gch $(TOP_BUILD)/$(1)/obj/*.a
+	@$$(MAKE) --no-print-directory -C $(TOP_BUILD)/$(1)/obj -f Vtb_top.mk $$(top_profile_use) \
+	    >> $(TOP_BUILD)/$(1)/verilator.log 2>&1 || { tail -20 $(TOP_BUILD)/$(1)/verilator.log; exit 1; }
+else
+	@$$(MAKE) --no-print-directory -C $(TOP_BUILD)/$(1)/obj -f Vtb_top.mk \
+	    >> $(TOP_BUILD)/$(1)/verilator.log 2>&1 || { tail -20 $(TOP_BUILD)/$(1)/verilator.log; exit 1; }
+endif
 
 top-build-$(1): $(TOP_BUILD)/$(1)/Vtb_top $(TOP_MODEL) $$(TOP_SEQUENCES)
 

@@ -192,13 +192,18 @@ top-slow:
 	     $(MAKE) --no-print-directory -f tb/top/top.mk top-slow-run-$$v || status=1; \
 	 done; exit $$status
 
-# Both variants run and print their summaries even when the first fails;
-# under make -j the scenarios of each variant run side by side.
+# Both variants build and run in one make, so under make -j the second
+# variant's build overlaps the first one's scenarios and the scenarios of
+# both share the job slots. make -j starts the scenarios in the order of its
+# goals, so the longest ones of TOP_FIRST go first and the run ends on short
+# ones. With -k both variants print their summaries even when one fails.
+TOP_FIRST ?= S:camera_stop_line300 S:fault_quick_start T:pan_limit T:register_write_random S:geometry_change
+
+top_first = $(foreach r,$(TOP_FIRST),$(if $(filter $(call top_run_scenario,$(r)),$(TOP_SCENARIOS_$(call top_run_variant,$(r)))),top-scenario-$(subst :,-,$(r))))
+
 top-ci top-full:
-	@status=0; \
-	 for v in $(if $(filter top-ci,$@),S T,A B); do \
-	     $(MAKE) --no-print-directory -f tb/top/top.mk top-run-$$v || status=1; \
-	 done; exit $$status
+	@$(MAKE) --no-print-directory -k -f tb/top/top.mk \
+	    $(if $(filter top-ci,$@),$(call top_first) top-run-S top-run-T,top-run-A top-run-B)
 
 # ===========================================================================
 # Planted fault, which the testbench must catch

@@ -14,15 +14,18 @@ VIDEO_TB     = $(TBS_ROOT)/tb/video/tb_video_top.v $(TBS_ROOT)/tb/video/tb_video
 
 run: $(foreach v,$(TBS_VARIANTS),run-$(v))
 
-define video_variant
-$(VIDEO_BUILD)/$(1)/Vtb_video_top: $(VIDEO_RTL) $(VIDEO_TB) $(TBS_HEADERS)
-	@mkdir -p $(VIDEO_BUILD)/$(1)
-	$(TBS_VERILATE) --top-module tb_video_top --Mdir $(VIDEO_BUILD)/$(1)/obj -o ../Vtb_video_top \
-	    $(VIDEO_RTL) $(VIDEO_TB) > $(VIDEO_BUILD)/$(1)/verilator.log 2>&1 \
-	    || { grep -A3 '%Error' $(VIDEO_BUILD)/$(1)/verilator.log | head -40; exit 1; }
+# The geometry and layout are arguments of the run, so one build serves
+# every variant.
+$(VIDEO_BUILD)/Vtb_video_top: $(VIDEO_RTL) $(VIDEO_TB) $(TBS_HEADERS)
+	@mkdir -p $(VIDEO_BUILD)
+	$(TBS_VERILATE) --top-module tb_video_top --Mdir $(VIDEO_BUILD)/obj -o ../Vtb_video_top \
+	    $(VIDEO_RTL) $(VIDEO_TB) > $(VIDEO_BUILD)/verilator.log 2>&1 \
+	    || { grep -A3 '%Error' $(VIDEO_BUILD)/verilator.log | head -40; exit 1; }
 
-run-$(1): $(VIDEO_BUILD)/$(1)/Vtb_video_top
-	@$(VIDEO_BUILD)/$(1)/Vtb_video_top --width $(call tbs_width,$(1)) --height $(call tbs_height,$(1)) \
+define video_variant
+run-$(1): $(VIDEO_BUILD)/Vtb_video_top
+	@mkdir -p $(VIDEO_BUILD)/$(1)
+	@$(VIDEO_BUILD)/Vtb_video_top --width $(call tbs_width,$(1)) --height $(call tbs_height,$(1)) \
 	    --layout-b $(call tbs_layout,$(1)) > $(VIDEO_BUILD)/$(1)/run.log 2>&1; code=$$$$?; \
 	grep -E '^(FAIL|  )' $(VIDEO_BUILD)/$(1)/run.log | grep -v '^  video frame' | head -20; \
 	closing=$$$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$$$' $(VIDEO_BUILD)/$(1)/run.log | tail -1); \

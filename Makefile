@@ -27,9 +27,14 @@ constraint-test:
 	python3 tools/check_constraints.py
 	python3 tools/test_check_constraints.py
 
+# The two variants synthesize side by side, because each Yosys run takes one
+# core. With -k the second finishes even when the first fails.
 synth-check:
-	$(MAKE) -f flow/flow.mk VARIANT=A pack-check
-	$(MAKE) -f flow/flow.mk VARIANT=B pack-check
+	$(MAKE) -k -j2 synth-check-A synth-check-B
+
+.PHONY: synth-check-A synth-check-B
+synth-check-A synth-check-B: synth-check-%:
+	$(MAKE) -f flow/flow.mk VARIANT=$* pack-check
 
 faults:
 	python3 tools/faults/run.py --table tests/faults/faults.csv

@@ -52,7 +52,11 @@ database are present. `build/` holds every output.
 
 A CI run from a fresh clone with an empty `build/` and an empty `HOME`
 (`sh .ci/run` at 2e6f401) passed all 24 stages in 1,161 seconds (19.4
-minutes). The newest commits were not put through a whole CI run. A `make
+minutes), and the CI run of 2b86c45 passed all 29 in 1,428 seconds. The
+top-level testbench was then compiled with a gcc profile and moved beside the
+other background stages (`runs/ci_time.rst`). From a fresh clone on a
+development machine restricted to six cores, 580652d passed in 611 and 674
+seconds against 913 and 933 before. The CI host has not run it. A `make
 test` run of 7a6ad12, an earlier merge of this pass with more stages, failed
 two: `tb-cells`, whose make rule the merge had dropped (restored since), and
 `registers_all` of the top-level testbench, which reads the underflow

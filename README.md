@@ -38,8 +38,8 @@ The test command is
 
 It runs the stages of `tests/stages.txt` and ends with one line
 `N passed, N failed`. Each stage line gives the stage's wall time, its start
-after the suite's start and its processor time, and two lines before the
-count give the end of the foreground chain and of the last background stage,
+after the suite's start and its processor time. Two lines after the stage
+lines give the end of the foreground chain and of the last background stage,
 the total wall time and the total processor time. The stages are the lint of both variants, the model's
 unit tests, the constraint, crossing, hold, I/O timing, region, shell and
 congestion tools on

@@ -201,13 +201,12 @@ expectation.
 5 What Failed or Went Unchecked
 ===============================
 
-No place and route was run, so the new hop delays, the placement of the
-branches and the effect on the system and pixel clocks are not measured. The
-branches are held in their regions only once the floorplan's regions name
-their prefixes, which this change does not do. Until then the placer puts
-them freely, and a branch can end as far from its stages as the
-synchronizer was. The crossing check's new rules ran on the case design
-only. The structural depth count above is a one-off script that is not
+The change itself ran no place and route. Commit 4de5b18 then gave each
+shell branch the region of its stages, and the routed runs of sets 5 and 6
+of the sixth pass measured the hops on four designs, every one within one
+period (``runs/pnr_sixth.rst`` section 6). The review of the change found
+two gaps in the crossing check's rules, listed as rows B2 and B3 of the
+review table with their tests not built. The structural depth count above is a one-off script that is not
 part of the repository. The slow top-level scenarios, the full-size
 top-level runs and the netlist smoke test were not run. The unit
 testbenches of the core pipeline and the segmenter instantiate the units

@@ -57,7 +57,10 @@ minutes), and the CI run of 2b86c45 passed all 29 in 1,428 seconds. The
 top-level testbench was then compiled with a gcc profile and moved beside the
 other background stages (`runs/ci_time.rst`). From a fresh clone on a
 development machine restricted to six cores, 580652d passed in 611 and 674
-seconds against 913 and 933 before. The CI host has not run it. A `make
+seconds against 913 and 933 before, and 46e2ce2, the merge of that work with
+the RTL of this pass, passed all 29 stages in 672 seconds (`sh .ci/run` with
+an empty `HOME`, `taskset -c 0-5`, on a machine shared with one simulation).
+The CI host has not run these commits. A `make
 test` run of 7a6ad12, an earlier merge of this pass with more stages, failed
 two: `tb-cells`, whose make rule the merge had dropped (restored since), and
 `registers_all` of the top-level testbench, which reads the underflow

@@ -201,8 +201,9 @@ PLL's CLKI straight, as the design builds it. The hold check stopped on the
 DDR input cells of RGMII, whose pad path nextpnr reports as a net from the
 cell's INDD output to its own DI input. That path is now left to the I/O
 timing check, with a case that fails when DI is driven from fabric. The
-region check passed on every routed run. Every routed run packed its
-bitstream.
+region check passed on every routed run of sets 1 and 3 to 6, and each of
+them packed its bitstream. The four routed runs of set 2 were compared by
+their frequencies alone, and no check ran on them.
 
 8 What Failed or Went Unchecked
 ===============================

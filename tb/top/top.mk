@@ -42,6 +42,9 @@ TOP_SCENARIOS_S += receive_errors
 TOP_SCENARIOS_T += mdio_control receive_errors
 TOP_SLOW_S      += reset_pix_fitting
 
+# Register access rules of the interface document
+TOP_SCENARIOS_S += register_access_rules
+
 # A frame_end in the pair buffer's first clock after a fit reset
 TOP_SLOW_S      += reset_fit_first_cycle
 TOP_SLOW_T      += video_boxes_channel1 fast_clock_channel1 reset_pix_fitting

@@ -134,7 +134,9 @@ earlier operation of the same request. Every register is held or mirrored in
 the system clock, so every access is answered by the register file within
 seven system clocks, and status 1 (time-out) is never returned. The code is
 kept in the format, and a host must still accept it. A request with a bad
-magic, type, version or count is dropped and counted.
+magic, type, version, count or operation code, or with a UDP length too short
+for its count, is dropped whole and counted in ``requests_dropped``
+(section 3.2).
 
 3 Registers
 ===========

@@ -122,11 +122,13 @@ Word       Bits      Field
 0          15:8      type, 0x10 request, 0x11 reply
 0          7:0       version, 0x01
 1          31:16     sequence number
+1          15:8      zero in a request, ignored, and zero in the reply
 1          7:0       number of operations, 1 to 16
 2 + 2n     31:24     operation n: 0 read, 1 write
 2 + 2n     23:16     reply status: 0 done, 1 time-out, 2 no such register
 2 + 2n     15:0      register byte address
-3 + 2n     31:0      write data, or read data in the reply
+3 + 2n     31:0      write data, or read data in the reply; the reply to a write
+                     repeats the value sent, also when the register clamped it
 =========  ========  ===============================================================
 
 Operations are performed in order. A read returns the value after every
@@ -145,11 +147,17 @@ for its count, is dropped whole and counted in ``requests_dropped``
 ----------------
 
 Registers are 32 bits wide at byte addresses that are multiples of four. Bits
-not listed read as zero and ignore writes. A read of an unused address returns
-zero with status 2. Event bits are cleared by writing one, and when hardware
+not listed read as zero and ignore writes. A read of an unused address, or of
+an address that is not a multiple of four, returns zero with status 2, and a
+write to such an address is ignored with status 2. A write to a read-only
+register is ignored and answered with status 0. Event bits are cleared by writing one, and when hardware
 sets a bit in the same clock as the host clears it, the bit stays set. A write
 of a value outside a field's legal range is clamped into the range as stated,
-and a read returns the clamped value.
+and a read returns the clamped value. A field with a stated range is clamped
+from the whole 32-bit value written, so 0x20 written to ``uniqueness`` reads
+16. A field that has only a width keeps its low bits and drops the others.
+``fit_hypotheses`` reads back the clamped value, not the multiple of the
+scoring lanes that the fitter runs.
 
 The register file takes one access each system clock. An access passes four
 register stages, which capture the request, decode the address, clamp the
@@ -188,8 +196,8 @@ The global registers are listed below.
 Address  Name                Access  Reset         Description
 =======  ==================  ======  ============  =================================================
 0x0000   id                  RO      0x4E4D5444    identification
-0x0004   version             RO      see text      variant (31:24, 0x41 or 0x42), channels (23:16),
-                                                   version (15:0)
+0x0004   version             RO      see below     variant (31:24, 0x41 or 0x42), channels (23:16),
+                                                   version (15:0), 0x0001
 0x0008   control             RW      0x00000007    bit 0 detection datagrams on, bit 1 status
                                                    datagrams on, bit 2 video out on, taken at
                                                    the next video start of frame
@@ -201,7 +209,9 @@ Address  Name                Access  Reset         Description
                                                    lasts. Writing one to bit 8 resets the
                                                    system domain once. The request is held
                                                    until that reset takes place.
-0x0010   status_period       RW      33,333        status datagram period in microseconds
+0x0010   status_period       RW      33,333        status datagram period in microseconds, all
+                                                   32 bits; 0 stops the periodic datagrams and
+                                                   leaves those sent at once on an event
 0x0014   local_mac_high      RW      0x0000020A    local MAC address, bits 47:32
 0x0018   local_mac_low       RW      0x4E4D0001    local MAC address, bits 31:0
 0x001C   local_ip            RW      0xC0A80A02    local IPv4 address
@@ -249,7 +259,10 @@ Address  Name                Access  Reset         Description
 ---------------------
 
 The registers of channel c are at 0x0100 + 0x0100 c and are listed below. The
-defaults of W, H and the timeouts follow the variant.
+defaults of W, H and ``line_timeout`` follow the variant, and the other
+timeouts are the same in every variant. The registers of channel 1 exist
+only in variant B. In a build with one channel, offsets of channel 1 answer
+with status 0 and carry no meaning.
 
 =======  =====================  ======  ==========  ==================================================
 Offset   Name                   Access  Reset       Description
@@ -263,7 +276,7 @@ Offset   Name                   Access  Reset       Description
                                                     time-out, 2 frame time-out, 3 short line,
                                                     4 long line, 5 short frame, 6 aborted,
                                                     8 clock too fast (cause 7)
-0x10     line_timeout           RW      see text    system clocks without a line start inside a
+0x10     line_timeout           RW      see below   system clocks without a line start inside a
                                                     frame before a loss
 0x14     frame_timeout          RW      41,667      microseconds without a start of frame
 0x18     clock_timeout          RW      1,000       microseconds without a camera clock edge
@@ -301,9 +314,22 @@ Offset   Name                   Access  Reset       Description
 0x70     dilate_window          RW      11          3, 5, 7, 9 or 11, other values rounded up,
                                                     above 11 to 11
 0x74     seg_box_min            RW      10          11 bits
-0x78     config_generation      RO      0           generation of the newest write
+0x78     config_generation      RO      0           generation of the newest write, bits 7:0,
+                                                    wraps
 0x7C     config_first_tag       RO      0           tag of the first frame that used it
 =======  =====================  ======  ==========  ==================================================
+
+The reset values that follow the build are listed below. S and T are the
+reduced geometries of the top-level testbench, built from the same RTL.
+
+=======  ========  ===========  =========  ==========  ==============
+Build    Channels  ``version``  W          H           ``line_timeout``
+=======  ========  ===========  =========  ==========  ==============
+A        1         0x41010001   1,920      1,080       14,815
+B        2         0x42020001   1,280      720         11,111
+S        1         0x53010001   320        180         2,424
+T        2         0x54020001   256        144         1,993
+=======  ========  ===========  =========  ==========  ==============
 
 3.4 Sensor and PHY Control
 --------------------------

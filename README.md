@@ -69,6 +69,12 @@ register that the later merge of the video fix adds. The rerun of
 stage of that run passed, but its time on a machine loaded with eight place
 and route runs (over 40 minutes) says nothing of the CI time.
 
+The top-level testbench runs the RTL in two reduced geometries, S (one
+channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x
+144, plus or minus 12), besides the full-size A and B. One scenario on a
+list runs with `make -f tb/top/top.mk top-scenario-S-<name>
+TOP_SCENARIOS_S=<name>` (T likewise).
+
 Runs outside CI:
 
 | Command | What it does |
@@ -135,6 +141,16 @@ estimate.
 
 ## Known issues
 
+- A new user's test written from the hand-off documents alone
+  (`register_access_rules`) found 16 gaps. The reply data of a write, the
+  statuses of unusual accesses, the clamping of whole values, the build
+  defaults, the width of `status_period` and `config_generation` and the
+  channel 1 registers of a one-channel build are now stated in
+  `doc/interface.rst`. Still open: the outcome of a request that rewrites
+  `local_mac_*`, `local_ip` or `ports` (which address its reply uses and
+  when the old port stops), the widths of the clamped fields, and a
+  description of the scenario language of the top-level testbench, which
+  only its parser gives.
 - Timing is not closed in either image with the shell lock. Without a
   lock, A seed 1 of 2b86c45 met every clock, and B seed 3 missed only the
   pixel clock (85.08 MHz). With the lock of hard cells, the best routed

@@ -15,8 +15,7 @@ import sys
 # Rectangles in tile columns (x, 0 to 126) and rows (y, 0 to 95), both ends
 # inclusive. Logic tiles lie in columns 2 to 124 and rows 2 to 93, except
 # the block RAM rows 22, 46, 70 and 82 and the multiplier rows 10, 34 and
-# 58. A cell takes the region of the first prefix that starts its name, and
-# a unit's reset stage takes the region of its unit.
+# 58. A cell takes the region of the first prefix that starts its name.
 # Regions may overlap.
 #
 # Each region is one rectangle. The placer's refinement looks for a cell's
@@ -27,39 +26,25 @@ import sys
 REGIONS = [
     # name        variants   x0   y0   x1   y1   cell name prefixes
     ("camera0",   "AB",       0,   0,  30,  50,  ["shell.camera[0].capture.", "shell.camera[0].sync_cam.",
-                                                  "shell.i2c[0].", "shell.reset_branch_camera0_",
-                                                  "shell.camera[0].reset_capture_"]),
+                                                  "shell.i2c[0].", "shell.reset_branch_camera0_"]),
     ("camera1",   "AB",       0,  40,  30,  95,  ["shell.camera[1].capture.", "shell.camera[1].sync_cam.",
-                                                  "shell.i2c[1].", "shell.reset_branch_camera1_",
-                                                  "shell.camera[1].reset_capture_"]),
-    ("writer0",   "AB",      60,  15, 100,  45,  ["shell.camera[0].writer.", "shell.reset_branch_writer0_",
-                                                  "shell.camera[0].reset_writer."]),
-    ("writer1",   "AB",      60,  45, 100,  80,  ["shell.camera[1].writer.", "shell.reset_branch_writer1_",
-                                                  "shell.camera[1].reset_writer."]),
+                                                  "shell.i2c[1].", "shell.reset_branch_camera1_"]),
+    ("writer0",   "AB",      60,  15, 100,  45,  ["shell.camera[0].writer.", "shell.reset_branch_writer0_"]),
+    ("writer1",   "AB",      60,  45, 100,  80,  ["shell.camera[1].writer.", "shell.reset_branch_writer1_"]),
     ("sdram",     "AB",      90,   0, 126,  95,  ["shell.write_port[", "shell.segment_port[",
                                                   "shell.video_port.", "shell.arbiter.",
                                                   "shell.controller.", "shell.phy.",
-                                                  "shell.reset_branch_sdram_", "shell.reset_arbiter.",
-                                                  "shell.reset_controller.", "shell.reset_phy.",
-                                                  "shell.reset_video_port_"]),
+                                                  "shell.reset_branch_sdram_"]),
     ("host",      "AB",       0,   0,  90,  40,  ["shell.registers.", "shell.receive.", "shell.transmit.",
                                                   "shell.status.", "shell.events.", "shell.list[",
                                                   "shell.bus_request_stage.", "shell.bus_reply_stage.",
                                                   "shell.camera[0].health.", "shell.camera[1].health.",
                                                   "shell.management.", "shell.first_use[",
                                                   "shell.unfitted[", "shell.gate[", "shell.sync_time.",
-                                                  "shell.reset_branch_host_", "shell.reset_registers",
-                                                  "shell.reset_time_", "shell.reset_status.",
-                                                  "shell.reset_request_stage.", "shell.reset_reply_stage.",
-                                                  "shell.reset_receive_", "shell.reset_transmit.",
-                                                  "shell.reset_events.", "shell.reset_management.",
-                                                  "shell.camera[0].reset_health.", "shell.camera[1].reset_health."]),
+                                                  "shell.reset_branch_host_"]),
     ("video",     "AB",      40,   0, 126,  40,  ["shell.video.", "shell.video_phy.", "shell.select.",
                                                   "shell.good_crossing.", "shell.sync_video_enable.",
-                                                  "shell.i2c[2].", "shell.reset_branch_video_",
-                                                  "shell.reset_select_", "shell.reset_video.",
-                                                  "shell.reset_video_phy.", "shell.reset_underflow_",
-                                                  "shell.reset_good_"]),
+                                                  "shell.i2c[2].", "shell.reset_branch_video_"]),
     ("core",      "A",        0,   0, 126,  95,  ["channel[0].core."]),
     ("channel0",  "B",        0,   0, 126,  68,  ["channel[0].core."]),
     ("channel1",  "B",        0,  27, 126,  95,  ["channel[1].core."]),

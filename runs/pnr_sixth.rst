@@ -20,7 +20,7 @@ fifth pass therefore came from the stale lock and not from the RTL.
 2 Runs
 ======
 
-Six sets of runs were made on this machine, each set sharing it with the
+Seven sets of runs were made on this machine, each set sharing it with the
 others and with simulations. Each set is listed below with its commit and
 shell lock.
 
@@ -34,6 +34,8 @@ Set    Commit    Shell lock                                             Seeds
 5      62d21fe   as set 4, with the reset branches and the segmenter    A 1-4, B 1-4
                  back-end fixes
 6      67fcb76   as set 5, with the list's radius copy kept apart       A 1-4, B 1-4
+7      f67c04c   as set 6, with each unit reset stage of the shell in   A 1-4, B 1-4
+                 the region of its unit
 =====  ========  =====================================================  =====================
 
 Commit 2444aef, the base of set 2 onwards, registers the pair buffer's drop
@@ -68,6 +70,8 @@ Run        pix       fit       sys       vid       cam0      cam1      eth_rx
 5  B s2    83.79 *   82.03     108.66 *  93.41     111.05    127.26    173.34
 5  B s3    83.40 *   65.62 *   125.75    103.28    111.30    115.79    181.19
 6  A s2    78.23 *   75.56     110.33 *  95.28     109.29    115.00    162.52
+7  A s3    74.19 *   77.23     95.80 *   88.22     111.22    110.64    190.08
+7  B s1    70.78 *   81.31     109.58 *  108.45    116.04    110.88    179.86
 =========  ========  ========  ========  ========  ========  ========  ========
 
 The runs of set 4 gave the same figures as those of set 3 to the last digit
@@ -102,6 +106,12 @@ Run        State
 6  B s2    lowest overuse 1,598 at iteration 21, 10,157 at 45
 6  B s3    lowest overuse 4,930 at iteration 15, 15,345 at 29
 6  B s4    lowest overuse 2,699 at iteration 19, 8,344 at 33
+7  A s1    heap placer at iteration 4 for more than 25 minutes
+7  A s2    heap placer at iteration 3 for more than 25 minutes
+7  A s4    heap placer at iteration 5 for more than 25 minutes
+7  B s2    lowest overuse 1,133 at iteration 25, 7,388 at 49
+7  B s3    lowest overuse 3,518 at iteration 15, 11,654 at 31
+7  B s4    lowest overuse 3,180 at iteration 17, 9,071 at 30
 =========  ===========================================================
 
 4 Shell Lock
@@ -181,6 +191,8 @@ Run        X1 branch (8.000)   X1 stage (8.000)    X2 branch (11.200)  X2 stage 
 5  B s2    4.928               2.968               4.227               5.643
 5  B s3    5.869               4.539               6.279               3.840
 6  A s2    5.332               3.824               7.422               5.514
+7  A s3    4.887               3.807               7.106               5.696
+7  B s1    6.387               3.695               4.957               4.252
 =========  ==================  ==================  ==================  ==================
 
 The system clock still misses its target, now on other paths: a unit
@@ -192,6 +204,14 @@ The pixel clock misses by 5 to 12 percent on paths of the matcher's store,
 the segmenter's labeller tables and warp, and the good-frame crossing.
 The fit clock missed twice, in the refit and the solver of channel 0.
 
+Set 7 put each unit reset stage of the shell into the region of its unit.
+The video selector's stage, now in the video region, still reached the
+selector's registers in 10.44 ns (A s3), because the selector's loads
+spread over that region of 87 by 41 tiles, and neither image routed better
+than in set 6. In B s1 the pixel branch of camera 0 found no free site in
+its region and stayed outside it, so the region check failed on that run.
+Commit 1a8931d takes the stages back out of the regions.
+
 7 Other Checks
 ==============
 
@@ -201,17 +221,17 @@ PLL's CLKI straight, as the design builds it. The hold check stopped on the
 DDR input cells of RGMII, whose pad path nextpnr reports as a net from the
 cell's INDD output to its own DI input. That path is now left to the I/O
 timing check, with a case that fails when DI is driven from fabric. The
-region check passed on every routed run of sets 1 and 3 to 6, and each of
-them packed its bitstream. The four routed runs of set 2 were compared by
+region check passed on every routed run of sets 1 and 3 to 7 but B s1 of
+set 7, and each of them packed its bitstream. The four routed runs of set 2 were compared by
 their frequencies alone, and no check ran on them.
 
 8 What Failed or Went Unchecked
 ===============================
 
-No run with the shell lock meets every clock. Of the 44 runs of the pass,
-20 routed: 2 of 8 in set 1, 4 in set 2, 6 in set 3, 4 in set 4, 3 in set 5
-and 1 in set 6. Seven runs stopped in a placer's legaliser and the other 17
-diverged in the router. No seed routed in both images at one commit of sets
+No run with the shell lock meets every clock. Of the 52 runs of the pass,
+22 routed: 2 of 8 in set 1, 4 in set 2, 6 in set 3, 4 in set 4, 3 in set 5,
+1 in set 6 and 2 in set 7. Ten runs stopped in a placer's legaliser and
+the other 20 diverged in the router. No seed routed in both images at one commit of sets
 5 and 6, so the shell check of this pass ran only on seeds 2 and 4 of set
 3. B misses the pixel clock on every routed run. The heap placer's
 stalls and the router's divergence were not diagnosed further in this pass,

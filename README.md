@@ -95,8 +95,8 @@ Runs outside CI:
 
 The figures below come from the runs named in each row. Commit numbers refer
 to this repository's history. The place-and-route figures come from the
-sixth pass (`runs/pnr_sixth.rst`), whose sets ran the RTL of 2b86c45 to
-67fcb76. The full-length runs, the line coverage and the netlist smoke test
+sixth pass (`runs/pnr_sixth.rst`), whose seven sets ran the RTL of 2b86c45
+to 67fcb76; the RTL of the newest commit is that of 67fcb76. The full-length runs, the line coverage and the netlist smoke test
 come from earlier RTL, as their rows say, and were not repeated on the RTL
 of this pass.
 
@@ -123,11 +123,11 @@ of this pass.
 | Place and route of variant A, seeds 1 to 4 | timing not met with the shell lock | 2b86c45 without a lock, seed 1: every clock met (pix 90.56, fit 86.33, sys 132.63 MHz); with the lock of hard cells, set 3 (f646d56) routed 4 of 4 with sys 104.99 to 120.15 MHz, set 5 (62d21fe) 1 of 4 (seed 4: pix 83.39, sys 111.66 MHz), set 6 (67fcb76) 1 of 4 (seed 2: pix 78.23, sys 110.33 MHz) (`runs/pnr_sixth.rst`) |
 | Place and route of variant B, seeds 1 to 4 | timing not met | 2b86c45 without a lock, seed 3: pix 85.08 MHz, every other clock met; set 5 (62d21fe) routed 2 of 4, seed 3 meets sys (125.75 MHz) and misses pix (83.40) and fit (65.62), seed 2 misses pix (83.79) and sys (108.66) (`runs/pnr_sixth.rst`) |
 | One shell placement in both images | met for the hard cells | the shell check passes on seeds 2 and 4 of set 3: 144 I/O buffers, 115 I/O logic cells, the PLL, 8 global buffers and 19 block RAMs on one site in both images, the shell's 12,690 LUTs and 11,402 registers inside their regions in both, 724 LUTs and 1,397 registers in no region; registers and LUTs are not held (`doc/floorplan.rst` section 4, `runs/pnr_sixth.rst` section 4) |
-| Floorplan regions honoured | met | region check passes on every routed run of sets 1 and 3 to 6 of the sixth pass |
+| Floorplan regions honoured | met but on one run | region check passes on every routed run of sets 1 and 3 to 7 of the sixth pass but B seed 1 of set 7, where a reset branch found no free site in the camera 0 region |
 | Clock-crossing bounds on a routed design | met on sets 5 and 6 | every row within its bound on A seed 4, B seeds 2 and 3 of 62d21fe and A seed 2 of 67fcb76; system reset stages at 2.968 to 5.414 ns of 8.000 where set 3 reached 9.169 (`runs/pnr_sixth.rst` section 6); the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
 | Hold on a routed design | met on 3 of 4 routed runs of sets 5 and 6 | A seed 4, B seed 3 of 62d21fe and A seed 2 of 67fcb76 pass with the skew bound of 0.462 ns; B seed 2 of 62d21fe fails one block RAM address input at 0.000 ns, fed by a counter whose carry chain the hold spacing could not move (`runs/pnr_sixth.rst` section 5) |
 | I/O timing of every interface on a routed design | met with assumed figures | every margin positive on A seed 4 and B seeds 2 and 3 of 62d21fe, smallest 0.360 ns (SDRAM command setup at the phase of 3.4 ns), RGMII receive 0.630 ns with the centred window (assumed) (interface timing documents) |
-| Bitstream | packed, not kept | every routed run of sets 1 and 3 to 6 of the sixth pass; the four routed runs of set 2 were neither checked nor packed |
+| Bitstream | packed, not kept | every routed run of sets 1 and 3 to 7 of the sixth pass; the four routed runs of set 2 were neither checked nor packed |
 | Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, datagrams, latencies and stalls equal to the RTL run; the run on a netlist without block RAM output registers fails (`make -f tb/tb.mk tb-netlist` at 519ed58, `runs/netlist_smoke.rst`) |
 | Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` at 67fcb76) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
@@ -162,8 +162,8 @@ estimate.
   Each run now misses on other paths, spread over the shell's units and the
   channel cores, most of them more than 80 percent routing
   (`runs/pnr_sixth.rst` section 6).
-- Routing and placement depend on the seed. Of the 44 runs of this pass,
-  20 routed. Several runs stopped in a placer's
+- Routing and placement depend on the seed. Of the 52 runs of this pass,
+  22 routed. Several runs stopped in a placer's
   legaliser for more than 25 minutes (the static legaliser in B, the heap
   placer in A), and the others diverged in router2 after a lowest overuse
   of 150 to 6,027 (`runs/pnr_sixth.rst` section 3). No seed has routed in both images at one commit with
@@ -176,7 +176,9 @@ estimate.
   of system clock and left A unrouted (`runs/pnr_sixth.rst` section 4).
 - A unit reset stage can lie far from some loads of its unit, because the
   stages take no region: `reset_select_sys` reached the video selector in
-  9.06 ns of 8.00 on A seed 2 of 67fcb76. The crossing check bounds the
+  9.06 ns of 8.00 on A seed 2 of 67fcb76. Putting the stages in their
+  units' regions (set 7) left it at 10.44 ns, because the selector spreads
+  over the video region, and was taken back. The crossing check bounds the
   hops of the reset tree, not the paths from a stage to its unit.
 - The pre-route hold spacing moves a macro whole, and a counter whose carry
   chain spans two tiles finds no free pair of tiles in the dense B: 2 to

@@ -180,7 +180,7 @@ run that covers it. Whether each test passes is given in the README.
 
 The change that put a reset branch between each system, pixel and fit
 synchronizer and its unit stages was reviewed from its plan and its RTL, the
-crossing check and its cases. The reviewer found no fault in the RTL. Each
+crossing check and its cases. The review found no fault in the RTL. Each
 risk and note that calls for a test is listed below with the test that
 covers it or the state of that test.
 

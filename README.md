@@ -141,7 +141,7 @@ estimate.
 
 ## Known issues
 
-- A new user's test written from the hand-off documents alone
+- A test written from the hand-off documents alone, without the RTL
   (`register_access_rules`) found 16 gaps. The reply data of a write, the
   statuses of unusual accesses, the clamping of whole values, the build
   defaults, the width of `status_period` and `config_generation` and the

@@ -60,7 +60,9 @@ development machine restricted to six cores, 580652d passed in 611 and 674
 seconds against 913 and 933 before, and 46e2ce2, the merge of that work with
 the RTL of this pass, passed all 29 stages in 672 seconds (`sh .ci/run` with
 an empty `HOME`, `taskset -c 0-5`, on a machine shared with one simulation).
-The CI host has not run these commits. A `make
+688555e, whose RTL and tests are those of the newest commit, passed all 29
+stages in 743 seconds the same way, on an otherwise idle machine. Later
+commits change only documents. The CI host has not run these commits. A `make
 test` run of 7a6ad12, an earlier merge of this pass with more stages, failed
 two: `tb-cells`, whose make rule the merge had dropped (restored since), and
 `registers_all` of the top-level testbench, which reads the underflow
@@ -103,13 +105,14 @@ of this pass.
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface, pin plan, floorplan, review table | written | `doc/` |
+| Hand-off documents, a test written from them alone | 16 gaps found, 12 closed | scenario `register_access_rules` (S, CI) written from the interface, clock and reset documents without the RTL: 265 checks pass in S and 284 in T; a wrong expectation fails it; the open gaps are in the known issues |
 | Pin plan and LPF, one pinout for both variants | met | 144 of 259 pins; `tools/check_constraints.py` passes and fails on each of its bad inputs |
 | Bit-exact C model | written | 61 unit cases pass, 1 listed miss (`make model-test`) |
 | Detection rate >= 0.9 on the model | met | A 0.984, B 0.986 on the 12-sequence set (`tools/run_quality.sh -s all` at 8ac5b93, `runs/quality_third.rst`) |
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
-| Top-level testbench against the model | passing | CI scenarios S 19 of 19 and T 9 of 9 (`make -j3 -f tb/tb.mk tb-top` at 2f37df9, whose RTL differs from 67fcb76 only by two keep attributes); slow scenarios `fault_bad_run`, `video_picture` (S, T), `fault_quick_start` (T) and `registers_all` (T) pass at 3dc2dc0 and 5650f38, `reset_pix_fitting` and `reset_fit_first_cycle` (S) on the testbench of this pass, and were not repeated on the RTL of this pass |
+| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (the tb-top stage of the fresh-clone CI run of 688555e); slow scenarios `fault_bad_run`, `video_picture` (S, T), `fault_quick_start` (T) and `registers_all` (T) pass at 3dc2dc0 and 5650f38, `reset_pix_fitting` and `reset_fit_first_cycle` (S) on the testbench of this pass, and were not repeated on the RTL of this pass |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) put the matcher's frame_end in the pair buffer's first clock in 6 of 10 attempts; CI scenarios S 19 of 19 and T 9 of 9 and the slow `reset_pix_fitting` and `reset_fit_first_cycle` (S) pass on the testbench of this pass (`doc/verification.rst` section 2.7) |
 | Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.4 % (5,412 of 5,556 lines, 22 runs of S), B 97.5 % (5,417 of 5,556, 15 runs of T; 5,419 with the full-length runs); every uncovered block classed with its reason (`make coverage` at 204f398, `runs/coverage.rst`) |
 | Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (`make -f tb/tb.mk tb-top-long` at 2e6f401, `runs/full_length.rst` section 7) |

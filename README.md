@@ -105,7 +105,7 @@ of this pass.
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface, pin plan, floorplan, review table | written | `doc/` |
-| Hand-off documents, a test written from them alone | 16 gaps found, 12 closed | scenario `register_access_rules` (S, CI) written from the interface, clock and reset documents without the RTL: 265 checks pass in S and 284 in T; a wrong expectation fails it; the open gaps are in the known issues |
+| Hand-off documents, a test written from them alone | 16 gaps found, 13 closed and one in part | scenario `register_access_rules` (S, CI) written from the interface, clock and reset documents without the RTL: 265 checks pass in S and 284 in T; a wrong expectation fails it; the open gaps are in the known issues |
 | Pin plan and LPF, one pinout for both variants | met | 144 of 259 pins; `tools/check_constraints.py` passes and fails on each of its bad inputs |
 | Bit-exact C model | written | 61 unit cases pass, 1 listed miss (`make model-test`) |
 | Detection rate >= 0.9 on the model | met | A 0.984, B 0.986 on the 12-sequence set (`tools/run_quality.sh -s all` at 8ac5b93, `runs/quality_third.rst`) |

@@ -209,63 +209,63 @@ FIFOs from the system side (X60).
    * - X1
      - sys_clk
      - sys_clk
-     - reset synchronizer
+     - domain reset synchronizer
      - ``shell.sync_sys``
      - system reset
      - a < 8.00
    * - X2
      - sys_clk
      - pix_clk
-     - reset synchronizer
+     - domain reset synchronizer
      - ``shell.sync_core_pix``
      - pixel reset
      - a < 11.20
    * - X3
      - sys_clk
      - sys_clk
-     - reset synchronizer
+     - domain reset synchronizer
      - ``shell.sync_core_sys``
      - system side of the pixel crossings
      - a < 8.00
    * - X4
      - sys_clk
      - pix_clk
-     - reset synchronizer
+     - domain reset synchronizer
      - ``shell.sync_pixfit_p``
      - pixel side of the fit crossings
      - a < 11.20
    * - X5
      - sys_clk
      - fit_clk
-     - reset synchronizer
+     - domain reset synchronizer
      - ``shell.sync_pixfit_f``
      - fit reset
      - a < 14.40
    * - X6
      - sys_clk
      - vid_clk
-     - reset synchronizer
+     - domain reset synchronizer
      - ``shell.sync_vid``
      - video reset
      - a < 13.47
    * - X7
      - sys_clk
      - sys_clk
-     - reset synchronizer
+     - domain reset synchronizer
      - ``shell.sync_vid_sys``
      - system side of the video crossings
      - a < 8.00
    * - X8
      - sys_clk
      - eth_rx_clk
-     - reset synchronizer
+     - domain reset synchronizer
      - ``shell.sync_eth``
      - receive reset
      - a < 8.00
    * - X9
      - sys_clk
      - cam<c>_clk
-     - reset synchronizer
+     - domain reset synchronizer
      - ``shell.camera[<c>].sync_cam``
      - camera reset
      - a < 13.47
@@ -335,7 +335,7 @@ FIFOs from the system side (X60).
    * - X51
      - sys_clk
      - sys_clk
-     - reset synchronizer
+     - unit reset synchronizer
      - ``shell.i2c[<c>].camera_port.sync_i2c``
      - reset of the camera port's I2C master
      - a < 8.00

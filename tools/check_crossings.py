@@ -19,6 +19,8 @@ COLUMNS = ["No.", "From", "To", "Structure", "Instance", "Carries", "Bound (ns)"
 
 STRUCTURES = [
     "reset synchronizer",
+    "domain reset synchronizer",
+    "unit reset synchronizer",
     "two-stage synchronizer",
     "gray-code synchronizer",
     "toggle synchronizer",
@@ -32,6 +34,8 @@ RESET_STAGE = re.compile(r"^(?P<path>.+)\.stages\[0\]$")
 HELD_BIT    = re.compile(r"^(?P<path>.+)\.held(\[\d+\])?$")
 TREE_STAGE  = re.compile(r"^(?P<path>.+)\.tree_stage$")
 BRANCH      = re.compile(r"^(?P<path>.+)\.branch_stage$")
+
+RESET_STRUCTURES = ("reset synchronizer", "domain reset synchronizer", "unit reset synchronizer")
 
 BOARD_RESET = "board reset"
 PIN         = "pin"
@@ -180,7 +184,7 @@ def read_crossings(path):
             if not re.match(r"^[\w.\[\]<>]+$", row["Instance"]):
                 raise CheckError(f"{path}: row {row['No.']}: instance '{row['Instance']}' is not a path")
             row["sources"] = [name.strip() for name in row["From"].split(",")]
-            if row["Structure"] != "reset synchronizer" and len(row["sources"]) != 1:
+            if row["Structure"] not in RESET_STRUCTURES and len(row["sources"]) != 1:
                 raise CheckError(f"{path}: row {row['No.']}: only a reset synchronizer takes several source clocks")
             rows.append(row)
 
@@ -255,7 +259,7 @@ def expand(rows, variant, spec_path):
 
 
 def render_bound(structure, source_period, dest_period):
-    if structure in ("reset synchronizer", "two-stage synchronizer", "toggle synchronizer", "input synchronizer"):
+    if structure in RESET_STRUCTURES + ("two-stage synchronizer", "toggle synchronizer", "input synchronizer"):
         return f"a < {dest_period:.2f}"
     if structure == "gray-code synchronizer":
         return f"a < {dest_period:.2f}, s < {source_period:.2f}"
@@ -285,7 +289,7 @@ def check_list(crossings, clock_map):
             errors.append(f"row {crossing['row']}: only an input synchronizer is fed from '{PIN}'")
             continue
         clocks = [name for name in crossing["sources"] if name != BOARD_RESET]
-        if BOARD_RESET in crossing["sources"] and crossing["structure"] != "reset synchronizer":
+        if BOARD_RESET in crossing["sources"] and crossing["structure"] not in RESET_STRUCTURES:
             errors.append(f"row {crossing['row']}: only a reset synchronizer takes the {BOARD_RESET}")
             continue
         unknown = [name for name in clocks + [crossing["dest"]] if name not in clock_map.clocks]
@@ -541,6 +545,26 @@ class Netlist:
                 stack.append(self.net(cell_name, pin))
         return found
 
+    def source_registers(self, bit):
+        """Registers of any clock that reach the net through logic alone."""
+        found = set()
+        seen = set()
+        stack = [bit]
+        while stack:
+            current = stack.pop()
+            if current in seen or self.is_constant(current):
+                continue
+            seen.add(current)
+            cell_name, port = self.driver[current]
+            own = self.cell_tags(cell_name, port)
+            if own is not None:
+                if any(tag[0] == "clk" for tag in own):
+                    found.add(cell_name)
+                continue
+            for pin in self.comb_inputs(cell_name, port):
+                stack.append(self.net(cell_name, pin))
+        return found
+
 
 def read_aliases(path):
     """Every name of each net of the synthesized netlist, under its routed name.
@@ -694,7 +718,7 @@ class Checker:
             path = crossing["path"]
             source, dest = crossing["sources"][0], crossing["dest"]
             structure = crossing["structure"]
-            if structure == "reset synchronizer":
+            if structure in RESET_STRUCTURES:
                 entries = [(path, "reset", None, dest)]
             elif structure in ("two-stage synchronizer", "gray-code synchronizer"):
                 entries = [(path, "level", source, dest)]
@@ -912,30 +936,52 @@ class Checker:
         return arrival[1]
 
     def reset_tree(self, roles, found, results):
-        """Bound each hop of the domain reset trees and keep their loads to the tree.
+        """Bound each hop of the domain reset trees, keep their loads to the tree
+        and hold every stage of one clock and one raw reset at one depth.
 
         A reset stage must be reset straight from the second stage of a listed
-        reset synchronizer of its own clock, or from a reset branch of its own
-        clock that is itself reset straight from such a synchronizer. Each hop
-        is bounded by one period of that clock. Every stage of one
-        synchronizer must sit at the same depth, so that all of them release
-        in the same clock. A synchronizer may feed nothing else but branches,
-        stages and the asynchronous resets of other reset synchronizers, and a
-        branch nothing else but stages, so no unit is reset from a domain
-        reset or a branch net itself.
+        domain reset synchronizer of its own clock, or from a reset branch of
+        its own clock that is itself reset straight from such a synchronizer.
+        Each hop is bounded by one period of that clock. A domain reset
+        synchronizer must feed at least one branch or stage and nothing else,
+        and a branch nothing else but stages, so no unit is reset from a
+        domain reset or a branch net itself.
+
+        The raw resets are the registers that reach the reset input of a
+        domain reset synchronizer through logic. A stage is counted from them,
+        two synchronizer registers, the branch where there is one and the stage
+        itself. Every stage of one clock that is reached from one raw reset
+        must lie at the same depth, so that the units of a domain and of the
+        domains reset with it leave reset in the same clock. A unit reset
+        synchronizer releases its unit straight from a raw reset, two registers
+        from it, and is the listed exception to that rule. Any other reset
+        synchronizer that a raw reset reaches fails, because its loads would
+        release at a depth of their own.
         """
-        seconds = {}
-        sync_cells = set()
+        synchronizers = {}
         for sync_path, (crossing, role, _, _) in roles.items():
             stages = found.get(sync_path)
             if role != "reset" or not stages or {kind for _, _, kind in stages} != {"reset"}:
                 continue
             first = stages[0][0]
             second = self.second_reset_stage(first)
-            sync_cells.add(first)
             if second is not None:
-                sync_cells.add(second)
-                seconds[second] = (sync_path, crossing)
+                synchronizers[second] = (sync_path, crossing, first)
+        seconds = {second: (sync_path, crossing) for second, (sync_path, crossing, _) in synchronizers.items()
+                   if crossing["structure"] == "domain reset synchronizer"}
+
+        # raw resets
+        raw = {}
+        for second, (_, _, first) in synchronizers.items():
+            sources = set()
+            for cell_name in (first, second):
+                bit = self.netlist.async_reset(cell_name)
+                if bit is not None:
+                    sources |= self.netlist.source_registers(bit)
+            raw[second] = sources
+        raw_resets = set()
+        for second in seconds:
+            raw_resets |= raw[second]
 
         tree = self.named_registers(TREE_STAGE)
         branches = self.named_registers(BRANCH)
@@ -957,7 +1003,7 @@ class Checker:
             if driver not in seconds:
                 kind = self.netlist.cells[driver]["type"] if driver else "nothing"
                 self.fail(f"reset branch {path} is reset from {self.netlist.net_name(bit)} ({kind}), "
-                          "not straight from a listed reset synchronizer")
+                          "not straight from a listed domain reset synchronizer")
                 continue
             sync_path, crossing = seconds[driver]
             if clock != crossing["dest"]:
@@ -978,6 +1024,7 @@ class Checker:
                 self.fail(f"reset branch {path} feeds no reset stage")
 
         # stages
+        releases = []
         for cell_name, path in sorted(tree.items()):
             clock = self.netlist.domain(cell_name)
             bit = self.netlist.async_reset(cell_name)
@@ -988,7 +1035,7 @@ class Checker:
             if driver in branches:
                 if driver not in good_branches:
                     self.fail(f"reset stage {path} is reset from reset branch {branches[driver]}, "
-                              "which is not reset straight from a listed reset synchronizer")
+                              "which is not reset straight from a listed domain reset synchronizer")
                     continue
                 branch_clock = self.netlist.domain(driver)
                 if clock != branch_clock:
@@ -1000,7 +1047,7 @@ class Checker:
             else:
                 kind = self.netlist.cells[driver]["type"] if driver else "nothing"
                 self.fail(f"reset stage {path} is reset from {self.netlist.net_name(bit)} ({kind}), "
-                          "not straight from a listed reset synchronizer or its branch")
+                          "not straight from a listed domain reset synchronizer or its branch")
                 continue
             sync_path, crossing = seconds[top]
             if clock != crossing["dest"]:
@@ -1012,16 +1059,19 @@ class Checker:
             entry = fed.setdefault(top, {"branch": [], "stage": [], "depth": {}})
             entry["stage"].append((arrival, path))
             entry["depth"].setdefault(depth, []).append(path)
+            releases.append((clock, 2 + depth, path, sync_path, raw[top]))
 
-        # synchronizer loads, depths and bounds
-        allowed = set(tree) | set(branches) | sync_cells
-        for driver, entry in sorted(fed.items()):
-            sync_path, crossing = seconds[driver]
+        # synchronizer loads and bounds
+        for driver, (sync_path, crossing) in sorted(seconds.items()):
+            entry = fed.get(driver, {"branch": [], "stage": [], "depth": {}})
             period = self.clock_map.period(crossing["dest"])
             for cell_name, port in self.netlist.users.get(self.netlist.net(driver, "Q"), []):
-                if port != "LSR" or cell_name not in allowed:
+                if port != "LSR" or (cell_name not in tree and cell_name not in branches):
                     self.fail(f"row {crossing['row']}: {sync_path} reaches {cell_name}.{port} directly, "
                               "not through a reset branch or stage")
+            if not entry["branch"] and not entry["stage"]:
+                self.fail(f"row {crossing['row']}: domain reset synchronizer {sync_path} feeds no reset branch or stage")
+                continue
             if len(entry["depth"]) > 1:
                 shallow = sorted(entry["depth"][1])[0]
                 self.fail(f"row {crossing['row']}: {sync_path} resets stages at depths 1 and 2 "
@@ -1034,8 +1084,50 @@ class Checker:
             if entry["stage"]:
                 worst, _ = max(entry["stage"])
                 count = f"{len(entry['stage'])} reset stage" + ("s" if len(entry["stage"]) != 1 else "")
-                texts.append(f"{count}, {self.measure('stage a', worst, period, crossing)}")
+                depths = " and ".join(str(2 + depth) for depth in sorted(entry["depth"]))
+                texts.append(f"{count} at depth {depths}, {self.measure('stage a', worst, period, crossing)}")
             results[id(crossing)].append("; ".join(texts))
+
+        # one depth for each clock and raw reset
+        depths = {}
+        for clock, depth, path, sync_path, sources in releases:
+            for source in sources:
+                depths.setdefault((clock, source), {}).setdefault(depth, []).append((path, sync_path))
+        conflicts = {}
+        for (clock, source), by_depth in sorted(depths.items()):
+            if len(by_depth) < 2:
+                continue
+            key = (clock, tuple((depth, tuple(sorted({sync for _, sync in by_depth[depth]})))
+                                for depth in sorted(by_depth)))
+            conflicts.setdefault(key, (by_depth, []))[1].append(self.raw_name(source))
+        for (clock, _), (by_depth, names) in sorted(conflicts.items()):
+            more = f" and {len(names) - 1} more" if len(names) > 1 else ""
+            examples = ", ".join(f"{min(by_depth[depth])[0]} at {depth} below {min(by_depth[depth])[1]}"
+                                 for depth in sorted(by_depth))
+            self.fail(f"{clock}: reset stages reached from the raw reset {sorted(names)[0]}{more} release at depths "
+                      f"{' and '.join(str(depth) for depth in sorted(by_depth))} ({examples})")
+
+        # unit reset synchronizers and other synchronizers of a raw reset
+        for second, (sync_path, crossing, _) in sorted(synchronizers.items()):
+            reached = raw[second] & raw_resets
+            if crossing["structure"] == "unit reset synchronizer":
+                if not reached:
+                    self.fail(f"row {crossing['row']}: unit reset synchronizer {sync_path} is reached from no raw reset")
+                    continue
+                clock = crossing["dest"]
+                others = sorted({depth for source in reached for depth in depths.get((clock, source), {})})
+                text = "unit reset at depth 2"
+                if others and others != [2]:
+                    text += f", excepted from the depth {' and '.join(map(str, others))} of its clock's stages"
+                results[id(crossing)].append(text)
+            elif crossing["structure"] == "reset synchronizer" and reached:
+                names = sorted(self.raw_name(source) for source in reached)
+                self.fail(f"row {crossing['row']}: {sync_path} is reached from the raw reset {names[0]}"
+                          + (f" and {len(names) - 1} more" if len(names) > 1 else "")
+                          + ", so it must be listed as a domain or a unit reset synchronizer")
+
+    def raw_name(self, cell_name):
+        return self.netlist.net_name(self.netlist.net(cell_name, "Q"))
 
     def run(self, cross_endpoints):
         roles = self.roles()

@@ -23,6 +23,9 @@ module crossing_case (
     wire observe_reset_b;
     wire branch_b_0;
     wire branch_b_1;
+    wire reset_c;
+    wire logic_reset_c;
+    wire unit_reset_a;
     reg  stretching;
     reg  [7:0] count_a;
 
@@ -45,6 +48,13 @@ module crossing_case (
     mtd_reset_stage  reset_b_stage    (.clk(clk_b), .domain_reset(branch_b_0),                    .reset(logic_reset_b));
     mtd_reset_stage  observe_b_stage  (.clk(clk_b), .domain_reset(branch_b_1),                    .reset(observe_reset_b));
 
+    // The second clk_b synchronizer takes the stretch, a raw reset that the
+    // first does not take, so its stage may release a clock earlier. The unit
+    // synchronizer releases one clk_a register straight from the stretch.
+    mtd_reset_sync   reset_c_sync     (.clk(clk_b), .async_reset(!reset_n || stretching),         .reset(reset_c));
+    mtd_reset_stage  reset_c_stage    (.clk(clk_b), .domain_reset(reset_c),                       .reset(logic_reset_c));
+    mtd_reset_sync   unit_sync        (.clk(clk_a), .async_reset(stretching),                     .reset(unit_reset_a));
+
     // =======================================================================
     // Stimulus in clk_a
     // =======================================================================
@@ -52,7 +62,14 @@ module crossing_case (
     reg  [3:0] events_a;
     reg  [3:0] events_gray;
     reg        level_a;
+    reg        unit_toggle;
     wire [3:0] events_next = events_a + 4'd1;
+
+    always @(posedge clk_a or posedge unit_reset_a)
+        if (unit_reset_a)
+            unit_toggle <= 1'b0;
+        else
+            unit_toggle <= !unit_toggle;
 
     always @(posedge clk_a or posedge logic_reset_a)
         if (logic_reset_a) begin
@@ -62,7 +79,7 @@ module crossing_case (
             level_a     <= 1'b0;
         end else begin
             count_a <= count_a + 8'd1;
-            level_a <= count_a[7];
+            level_a <= count_a[7] ^ unit_toggle;
             if (count_a[4:0] == 5'd0) begin
                 events_a    <= events_next;
                 events_gray <= events_next ^ (events_next >> 1);
@@ -74,6 +91,7 @@ module crossing_case (
     // =======================================================================
 
     reg  [7:0] count_b;
+    reg  [1:0] count_c;
     wire [7:0] fifo_data;
     wire       fifo_empty;
     wire [4:0] fifo_level;
@@ -131,6 +149,12 @@ module crossing_case (
     // Observation in clk_b
     // =======================================================================
 
+    always @(posedge clk_b or posedge logic_reset_c)
+        if (logic_reset_c)
+            count_c <= 2'd0;
+        else
+            count_c <= count_c + 2'd1;
+
     always @(posedge clk_b or posedge observe_reset_b)
         if (observe_reset_b) begin
             count_b <= 8'd0;
@@ -138,7 +162,7 @@ module crossing_case (
         end else begin
             count_b <= count_b + 8'd1;
             led     <= ^{fifo_data, fifo_empty, fifo_level, handshake_valid, handshake_data,
-                         events_gray_b, level_b, pulse_b, sense_b, count_b};
+                         events_gray_b, level_b, pulse_b, sense_b, count_b, count_c};
         end
 
 endmodule

@@ -181,6 +181,12 @@ def users_of(net_name):
 with open(os.path.join(BASE, "crossings.rst"), encoding="utf-8") as handle:
     listing = handle.read()
 
+
+def edited(old, new):
+    if old not in listing:
+        sys.exit(f"the base crossing list does not hold '{old.strip()}'")
+    return listing.replace(old, new)
+
 # ---------------------------------------------------------------------------
 # Bad cases
 # ---------------------------------------------------------------------------
@@ -361,19 +367,67 @@ write_case("reset_stage_three_deep",
             "match reset branch reset_b_branch_1 is reset from reset branch reset_b_branch_0, "
             "so its stages are two branches deep",
             "match reset stage observe_b_stage is reset from reset branch reset_b_branch_1, "
-            "which is not reset straight from a listed reset synchronizer"])
+            "which is not reset straight from a listed domain reset synchronizer"])
 
 write_case("reset_branch_from_stage",
            ["A reset branch of clk_b is reset from the reset stage of clk_a instead of",
             "from the clk_b synchronizer."],
            ["result fail", f"connect {branch_0} LSR {stage_net_a}",
             "match reset branch reset_b_branch_0 is reset from",
-            "match not straight from a listed reset synchronizer"])
+            "match not straight from a listed domain reset synchronizer"])
 
 write_case("reset_stage_depths_mixed",
            ["One clk_b reset stage is reset straight from the synchronizer while the other",
             "sits under a branch, so the two release in different clocks."],
            ["result fail", f"connect {observe_b} LSR {domain_b}",
             "match reset_b_sync resets stages at depths 1 and 2 (observe_b_stage at 1)"])
+
+first_b = register_of("reset_b_sync.stages[0]")
+first_c = register_of("reset_c_sync.stages[0]")
+second_c = next(cell_name for cell_name, port in users_of("reset_c_sync.stages[0]") if port in ("M", "DI"))
+raw_net_b = names[cells[first_b]["connections"]["LSR"][0]]
+write_case("reset_depths_across_synchronizers",
+           ["The second clk_b synchronizer is reset from the raw reset of the first, so",
+            "the stage straight below it releases a clock before the stages below the",
+            "first synchronizer's branches, though each synchronizer keeps one depth."],
+           ["result fail", f"connect {first_c} LSR {raw_net_b}", f"connect {second_c} LSR {raw_net_b}",
+            "match clk_b: reset stages reached from the raw reset logic_reset_a release at depths 3 and 4 "
+            "(reset_c_stage at 3 below reset_c_sync, observe_b_stage at 4 below reset_b_sync)"])
+
+stage_c = register_of("reset_c_stage.tree_stage")
+domain_c = names[cells[second_c]["connections"]["Q"][0]]
+units_c = sorted(cell_name for cell_name, port in users_of(names[cells[stage_c]["connections"]["Q"][0]])
+                 if port == "LSR")
+write_case("domain_synchronizer_resets_unit",
+           ["The second clk_b synchronizer resets its unit's registers itself, and its",
+            "stage is hung on a branch of the first, so it feeds no reset tree."],
+           ["result fail", f"connect {stage_c} LSR {branch_net_0}"]
+           + [f"connect {cell_name} LSR {domain_c}" for cell_name in units_c]
+           + ["match row T11: domain reset synchronizer reset_c_sync feeds no reset branch or stage",
+              f"match row T11: reset_c_sync reaches {units_c[0]}.LSR directly, not through a reset branch or stage"])
+
+write_case("unit_synchronizer_unlisted",
+           ["The unit reset synchronizer is listed as a plain reset synchronizer, so the",
+            "register that it releases straight from the stretch is no listed exception."],
+           ["result fail",
+            "match row T12: unit_sync is reached from the raw reset stretching, "
+            "so it must be listed as a domain or a unit reset synchronizer"],
+           {"crossings.rst": edited("     - unit reset synchronizer\n", "     - reset synchronizer\n")})
+
+write_case("unit_synchronizer_without_raw_reset",
+           ["The board reset synchronizer is listed as a unit reset synchronizer, while",
+            "only the board reset pin reaches it."],
+           ["result fail", "match row T10: unit reset synchronizer board_sync is reached from no raw reset"],
+           {"crossings.rst": edited("   * - T10\n     - board reset\n     - clk_a\n     - reset synchronizer\n",
+                                     "   * - T10\n     - board reset\n     - clk_a\n     - unit reset synchronizer\n")})
+
+write_case("reset_stage_below_plain_synchronizer",
+           ["The clk_a synchronizer is listed as a plain reset synchronizer, so its stage",
+            "hangs below no domain reset synchronizer."],
+           ["result fail",
+            "match reset stage reset_a_stage is reset from reset_a (TRELLIS_FF), "
+            "not straight from a listed domain reset synchronizer or its branch"],
+           {"crossings.rst": edited("     - domain reset synchronizer\n     - ``reset_a_sync``\n",
+                                     "     - reset synchronizer\n     - ``reset_a_sync``\n")})
 
 print(f"cases written under {HERE}")

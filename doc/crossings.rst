@@ -33,8 +33,13 @@ the source clock, with no logic between them.
 =========================  ==================  ==============================================  ==========================================
 Structure                  Primitive           First stage                                     Carries
 =========================  ==================  ==============================================  ==========================================
-reset synchronizer         mtd_reset_sync      ``stages[0]`` and ``stages[1]``, at their       the release of a domain reset
-                                               asynchronous reset
+domain reset synchronizer  mtd_reset_sync      ``stages[0]`` and ``stages[1]``, at their       the release of a domain reset into its
+                                               asynchronous reset                              reset tree
+reset synchronizer         mtd_reset_sync      the same                                        the release of a crossing reset, made from
+                                                                                               reset stages or unit registers, or of the
+                                                                                               board reset
+unit reset synchronizer    mtd_reset_sync      the same                                        the release of a domain reset straight
+                                                                                               into one unit
 two-stage synchronizer     mtd_sync            ``stage1``                                      a level held for at least two destination
                                                                                                clocks
 gray-code synchronizer     mtd_sync            ``stage1``, every bit                           a gray-coded counter that steps by one
@@ -52,10 +57,10 @@ edge that toggles the request and stays stable until the acknowledge
 returns, and the destination register takes it two destination clocks after
 the toggle has been sampled.
 
-A domain reset synchronizer drives no logic of its own. The unit takes its
-reset from a reset stage (``mtd_reset_stage``), one beside each unit in each
-of the unit's domains. A stage is one register of the same clock as its
-synchronizer. It asserts with the register that feeds its reset
+A domain reset synchronizer (X1 to X9) drives no logic of its own. The unit
+takes its reset from a reset stage (``mtd_reset_stage``), one beside each
+unit in each of the unit's domains. A stage is one register of the same
+clock as its synchronizer. It asserts with the register that feeds its reset
 asynchronously and releases one clock after it.
 
 The synchronizers whose stages lie all over the device (X1 to X5 and X7)
@@ -63,12 +68,33 @@ drive reset branches (``mtd_reset_branch``) alone, one register of the same
 clock in each placement region that holds stages of the domain, and the
 stages of that region take their reset from the branch. The other domain
 synchronizers (X6, X8 and X9) have one to five stages each and drive them
-directly. Every stage of one synchronizer lies at the same depth, one
-register below it or two through a branch, so every unit of a domain
-leaves reset in the same clock. The branches and the stages are not
-crossings, because each is reset from a register of its own clock. The
-crossing resets of the units (section 2.1) take the stages of their two
-sides, which lie beside them, so their reset inputs do not cross the device.
+directly. The branches and the stages are not crossings, because each is
+reset from a register of its own clock. The crossing resets of the units
+(section 2.1) take the stages of their two sides, which lie beside them, so
+their reset inputs do not cross the device.
+
+The raw resets are the system clock registers from which every domain reset
+is formed, that is the released board reset, the system reset stretch and
+the ``domain_reset`` bits (clock and reset plan, section 2.2). The depth of a
+stage is the number of registers from a raw reset to the stage, which are
+the two of its synchronizer, its branch where it has one and the stage
+itself. Every stage of one clock that is reached from one raw reset lies at
+the same depth, so the units of a domain, and the units of every domain that
+the raw reset resets with it, leave reset in the same clock. The depths are
+listed below.
+
+=================================  ==============  =====
+Clock                              Synchronizers   Depth
+=================================  ==============  =====
+sys_clk, pix_clk, fit_clk          X1 to X5, X7    4
+vid_clk, eth_rx_clk, cam<c>_clk    X6, X8, X9      3
+=================================  ==============  =====
+
+The I2C masters of the two camera ports are the one exception. Each is reset
+straight from a unit reset synchronizer (X51) of its camera's raw reset and
+the raw system reset, at depth 2, so it leaves reset two system clocks before
+the system stages. No command reaches a master before the register file has
+left reset (design review, row B7).
 
 1.2 Delay Rules
 ---------------
@@ -92,7 +118,7 @@ T_dst     period of the destination clock
 The bounds of each structure are listed below. A FIFO carries two gray-coded
 pointers, the write pointer from the write clock to the read clock and the
 read pointer back, and each is bounded as a gray-code synchronizer. The
-reset tree of a domain synchronizer is bounded with it, hop by hop. The
+reset tree of a domain reset synchronizer is bounded with it, hop by hop. The
 latest arrival at the reset of any of its branches and the latest arrival at
 the reset of any of its stages, each counted from the register that feeds
 that reset, are bounded by one period of its clock.
@@ -100,9 +126,13 @@ that reset, are bounded by one period of its clock.
 =========================  =========================================================================
 Structure                  Bounds
 =========================  =========================================================================
-reset synchronizer         a < T_dst at the asynchronous reset of both stages, over every path
+domain reset synchronizer  a < T_dst at the asynchronous reset of both stages, over every path
                            from a register, and a < T_dst at the reset of each of its reset
                            branches and of each of its reset stages
+reset synchronizer         a < T_dst at the asynchronous reset of both stages, over every path
+                           from a register
+unit reset synchronizer    a < T_dst at the asynchronous reset of both stages, over every path
+                           from a register
 two-stage synchronizer     a < T_dst
 toggle synchronizer        a < T_dst
 gray-code synchronizer     a < T_dst and s < T_src
@@ -175,10 +205,10 @@ cam0_clk for c = 0 and cam1_clk for c = 1. ``<i>`` stands for 0 to 2.
 2.1 Resets
 ----------
 
-Every domain reset is released through a reset synchronizer (X1 to X9). The
-board reset, which is the reset_n pin and the PLL lock, is first released
-in the system clock (X50), so each raw domain reset starts at a sys_clk
-register and every arrival at a domain synchronizer is clocked. The
+Every domain reset is released through a domain reset synchronizer (X1 to
+X9). The board reset, which is the reset_n pin and the PLL lock, is first
+released in the system clock (X50), so each raw domain reset starts at a
+sys_clk register and every arrival at a domain synchronizer is clocked. The
 ``domain_reset`` register bits and the stretched system reset request,
 which are sys_clk registers too, reach the synchronizers through the same
 raw domain resets. X1, X3 and X7 are therefore reset from their own clock,
@@ -187,7 +217,8 @@ of its domain, and each of X6, X8 and X9 only the reset stages of its domain
 (section 1.1). Branches and stages are not listed as crossings. The crossing resets of the camera capture,
 the Ethernet receiver and the list ports (X10 to X17) are each built from the
 reset stages of their two sides. The I2C master of each camera port is reset from that camera's raw
-reset and the raw system reset in the system clock (X51). The drop count of
+reset and the raw system reset through a unit reset synchronizer in the
+system clock, with no reset stage (X51). The drop count of
 the receiver keeps the system reset alone on the receive side (X52), so it
 follows RX_DV through a reset of the receive domain, and so does the count
 of frame ends that the receive FIFO takes (X62). Each SDRAM write port
@@ -826,10 +857,10 @@ The check fails on each of the following.
 * A first stage clocked by another clock than its row says, fed through
   logic, fed from another clock than its row says, or without timing in the
   report.
-* A reset synchronizer reached from a clock that its row does not list, or
-  a listed clock that does not reach it. The synchronizer's own clock may
-  reach it without being listed, because a crossing reset takes the reset
-  stage of its own side.
+* A reset synchronizer of any kind reached from a clock that its row does
+  not list, or a listed clock that does not reach it. The synchronizer's own
+  clock may reach it without being listed, because a crossing reset takes
+  the reset stage of its own side.
 * Any register input reached from another clock that is not a first stage,
   the held data of a listed handshake or the memory read of a listed FIFO.
   Asynchronous resets count as register inputs here.
@@ -843,19 +874,30 @@ The check fails on each of the following.
   input is reached from the board reset and one clock only, the named
   arrival identifies both, and the arrival of the board reset is left out.
 * A reset branch (the register ``branch_stage``) that is not reset straight
-  from the second stage of a listed reset synchronizer of its own clock,
-  which includes a branch reset from another branch, or whose reset arrival
-  is not below one period of that clock.
+  from the second stage of a listed domain reset synchronizer of its own
+  clock, which includes a branch reset from another branch, or whose reset
+  arrival is not below one period of that clock.
 * A reset stage (the register ``tree_stage``) that is reset neither straight
-  from the second stage of a listed reset synchronizer of its own clock nor
-  from such a branch of its own clock, or whose reset arrival from the
-  synchronizer or the branch is not below one period of that clock.
-* A reset synchronizer whose stages lie at different depths, some straight
-  below it and some below a branch, since they release in different clocks.
-* A reset synchronizer that feeds a branch or a stage and also reaches any
-  other input than the reset of a branch, of a stage or of another reset
-  synchronizer, and a branch that reaches any other input than the reset of
-  a stage or that feeds no stage.
+  from the second stage of a listed domain reset synchronizer of its own
+  clock nor from such a branch of its own clock, or whose reset arrival from
+  the synchronizer or the branch is not below one period of that clock.
+* A domain reset synchronizer that feeds no branch or stage, or that reaches
+  any other input than the reset of a branch or of a stage, and a branch
+  that reaches any other input than the reset of a stage or that feeds no
+  stage. A domain reset synchronizer that resets a unit register itself
+  therefore fails whether or not it also feeds a stage.
+* A domain reset synchronizer whose stages lie at different depths, some
+  straight below it and some below a branch.
+* Two stages of one clock that are reached from one raw reset and lie at
+  different depths (section 1.1), since they release in different clocks.
+  The check takes as raw resets the registers that reach the reset input of
+  a domain reset synchronizer through logic, and counts each stage from
+  them.
+* A unit reset synchronizer that no raw reset reaches, and a reset
+  synchronizer that a raw reset reaches and that is listed as neither a
+  domain nor a unit reset synchronizer. A unit reset synchronizer releases
+  its unit at depth 2 and is the one exception to the depth rule. The check
+  prints the depth of the stages of its clock that it is excepted from.
 
 4.3 Limits
 ----------
@@ -872,6 +914,14 @@ The following are not checked.
 * A pulse that is shorter than two periods of the clock that samples it
   through a two-stage synchronizer. The structure of the source logic is not
   examined.
+* A register between a raw reset and one domain reset synchronizer. The
+  raw resets are found through logic alone, so such a register becomes the
+  raw reset of that synchronizer, and the clock that it adds is not compared
+  with the stages of the other synchronizers. The board reset pin is not a
+  raw reset either, because its release is not clocked.
+* The release of the units behind a crossing reset (section 2.1), which
+  follows the later of its two stages by two clocks and is not held to a
+  depth.
 
 4.4 Running
 -----------

@@ -208,19 +208,31 @@ covers it or the state of that test.
        synchronizer at depth 2 would pass, and the pair buffer would leave
        reset a clock before the matcher.
      - risk
-     - Open. A rule that every stage of one clock reached from one raw
-       reset has one depth, with the camera-port I2C masters named as the
-       exception.
-     - Not built. A case of two synchronizers of one clock at depths 1 and
-       2 must fail.
+     - Closed. The crossing check counts every stage from its raw resets
+       and fails two stages of one clock that one raw reset reaches at
+       different depths. The camera-port I2C masters, released by unit
+       reset synchronizers (X51) at depth 2, are the one exception
+       (crossing document, sections 1.1 and 4.2).
+     - Crossing-check cases ``reset_depths_across_synchronizers`` (two clk_b
+       synchronizers with stages 1 and 2 below them),
+       ``unit_synchronizer_unlisted`` and
+       ``unit_synchronizer_without_raw_reset``, each failing as it must. The
+       check passes on A seed 2 of set 6 and B seed 1 of set 7 of the sixth
+       place and route, every system, pixel and fit stage at depth 4 and
+       every video, receive and camera stage at 3 (run record "Reset Depth
+       and Tree Rules of the Crossing Check", section 3).
    * - B3
      - A domain synchronizer with no stage is not checked for direct unit
        loads, so a camera or Ethernet synchronizer rewired to its unit would
        pass.
      - risk
-     - Open. Every domain synchronizer of rows X1 to X9 must feed a tree.
-     - Not built. A case of a domain synchronizer that resets a unit
-       register directly must fail.
+     - Closed. Rows X1 to X9 are listed as domain reset synchronizers. The
+       check fails one that feeds no branch or stage or that reaches any
+       other load, and a branch or stage below any other synchronizer
+       (crossing document, section 4.2).
+     - Crossing-check cases ``domain_synchronizer_resets_unit`` and
+       ``reset_stage_below_plain_synchronizer``, each failing as it must.
+       The routed runs of row B2 pass.
    * - B4
      - A branch clocked apart from its synchronizer has no case of its own.
      - note

@@ -81,7 +81,8 @@ the two of its synchronizer, its branch where it has one and the stage
 itself. Every stage of one clock that is reached from one raw reset lies at
 the same depth, so the units of a domain, and the units of every domain that
 the raw reset resets with it, leave reset in the same clock. The depths are
-listed below.
+listed below. Each is two more than the depth below the synchronizer that
+the specification gives (section 3.2).
 
 =================================  ==============  =====
 Clock                              Synchronizers   Depth

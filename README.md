@@ -192,10 +192,14 @@ estimate.
   section 3.4), and fabric register paths pass with 0.009 ns under that
   bound. The earliest arrivals carry no fast-corner routing. The ODDRX1F
   hold is the database's OREG figure, assumed.
-- The crossing check compares the depths of reset stages within one
-  synchronizer only, and does not check that a domain synchronizer without
-  a stage resets no unit directly (review rows B2 and B3 of
-  `doc/design_review.rst`, tests not built).
+- The crossing check counts each reset stage from the registers that reach
+  its domain synchronizer through logic, so a register added between a raw
+  reset and one synchronizer would become that synchronizer's raw reset and
+  the clock that it adds would not be compared. The units behind a crossing
+  reset are held to no depth, and the camera-port I2C masters leave reset two
+  system clocks before the system stages as the one listed exception
+  (`doc/crossings.rst` sections 1.1 and 4.3, review rows B2, B3 and B7 of
+  `doc/design_review.rst`).
 - The transmitter's 336-bit header register takes its load, shift and
   field enables from four flag registers, and the path to its enables was
   among the worst system paths of three runs of set 3 (8.81 to 8.99 ns).

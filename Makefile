@@ -60,6 +60,7 @@ shell-test:
 congestion-test:
 	python3 tools/unit_control_sets.py --self-test
 	python3 tools/congestion_map.py --self-test
+	python3 flow/pnr_watch.py --self-test
 
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI
@@ -120,12 +121,31 @@ utilization:
 	python3 tools/unit_utilization.py --self-test
 	python3 tools/unit_utilization.py --variant A B --build build/utilization
 
-full: pnr-all quality utilization
-	$(MAKE) -f tb/tb.mk tb-top-long
-	$(MAKE) -f tb/tb.mk tb-top-slow
-	$(MAKE) -f tb/tb.mk tb-netlist
-	$(MAKE) -f tb/tb.mk tb-fourstate
-	$(MAKE) coverage
+# Four chains run side by side: place and route, the full-length runs, the
+# other simulations and the coverage. Each chain of the top-level testbench
+# builds in a folder of its own, so no two chains write one build at once.
+# Every step runs when an earlier one fails, and the target then fails.
+
+.PHONY: full full-pnr full-long full-sim full-coverage
+
+full:
+	$(MAKE) -k -j4 full-pnr full-long full-sim full-coverage
+
+full-pnr: pnr-all
+
+full-long:
+	$(MAKE) -f tb/tb.mk tb-top-long TOP_BUILD=$(CURDIR)/build/tbtop_long
+
+full-sim:
+	status=0; \
+	$(MAKE) quality || status=1; \
+	$(MAKE) utilization || status=1; \
+	$(MAKE) -f tb/tb.mk tb-top-slow TOP_BUILD=$(CURDIR)/build/tbtop_slow || status=1; \
+	$(MAKE) -f tb/tb.mk tb-netlist TOP_BUILD=$(CURDIR)/build/tbtop_slow || status=1; \
+	$(MAKE) -f tb/tb.mk tb-fourstate || status=1; \
+	exit $$status
+
+full-coverage: coverage
 
 # Line coverage of the RTL by the top-level testbench, in a build folder of
 # its own. COVERAGE_LONG=1 adds the full-length runs of A and B.

@@ -199,7 +199,8 @@ covers it or the state of that test.
      - risk
      - Each shell branch takes the region of its stages by the name prefix
        ``shell.reset_branch_<region>_``. The core branches stay in their
-       channel regions.
+       channel regions. The camera branches take no region, because in the
+       camera regions they stopped the legalisers (Floorplan, section 5.1).
      - Branch and stage arrivals of the crossing check on the routed runs
        of ``runs/pnr_sixth.rst``.
    * - B2

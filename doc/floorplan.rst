@@ -68,7 +68,8 @@ core region of variant A is the whole device. Every core region overlaps
 the shell regions, so core cells fill what the shell leaves free.
 
 The following shell cells are in no region: the PLL, the global buffers,
-the domain synchronizers and reset stages of the shell, the four capture
+the domain synchronizers and reset stages of the shell, the reset branches
+of the two cameras, the four capture
 stream stages and the two word and burst slice stages of each camera, the
 time base, the geometry and time-out copies, the underflow count and the
 board status counter. A cell in no region can be placed anywhere, and a
@@ -295,6 +296,45 @@ bel inside, keeping each move only when the slice stays valid. A cell of a
 macro is never moved by this step. It reports every cell it moved and every
 cell it could not move.
 
+5.1 Legaliser Stalls
+--------------------
+
+From the fifth set of runs of the sixth place-and-route pass, in which each
+shell reset branch took the region of its stages, 5 of 12 heap placements of
+variant A and one static placement of B stopped producing output in strict
+legalisation for 25 to 45 minutes. No such stall occurred before the
+branches had regions. Seeds 3 and 4 of variant A were placed again with
+``--debug-placer``, which logs every cell that the heap legaliser places.
+Both runs repeated their stall at the same iteration, 7 and 8, and the last
+20,000 cells placed were all from the camera 0 region.
+
+=========  ======================================================  ============
+Seed       Cell placed again and again                             Placements
+=========  ======================================================  ============
+A seed 3   ``reset_cam_sys_cam.stages`` of camera 0                490
+A seed 3   ``reset_cam_sys_sys.stages`` of camera 0                481
+A seed 3   ``reset_branch_camera0_pix.reset``                      469
+A seed 4   ``reset_branch_camera0_pix.reset``                      3,549
+A seed 4   ``reset_branch_camera0_sys.reset``                      3,530
+A seed 4   ``reset_cam_sys_cam.stages`` of camera 0                3,461
+=========  ======================================================  ============
+
+The table above counts the placements of the three most frequent cells in
+the last 20,000 of each run. Each of these cells is a single flip-flop with
+a clock and set/reset pair of its own, and a logic tile accepts a flip-flop
+only where its clock and set/reset match those of the tile's other
+flip-flops. The camera region holds registers of the camera, pixel and
+system clocks with several crossing resets, and the legaliser clamps its
+random search to the region. Each placement of one such cell displaced
+another, which went back to the queue and displaced the first.
+
+The camera branches were therefore taken out of the camera regions. With
+that change alone, placements without routing (``--no-route``) of seeds 2 to
+4 of A and seed 1 of B ran to their end, seeds 3 and 4 of A through the
+iterations where they had stopped and seed 1 of B through the static
+legaliser, where it had stopped in set 6. The other shell
+branches keep their regions, whose cells run on one or two clocks.
+
 6 Checks
 ========
 
@@ -321,7 +361,32 @@ for each seed once both images are routed, and its self-test
 ======
 
 The runs of this floorplan and their figures are in the floorplan run
-record (``runs/floorplan_lock.rst``).
+record (``runs/floorplan_lock.rst``) and the place-and-route run records.
+
+Every run of ``flow/flow.mk`` goes through ``flow/pnr_watch.py``, which
+passes nextpnr's output on, writes the router's overuse at each iteration to
+``build/<variant>/trend_seed<seed>.txt`` and stops the run by one of the two
+rules below. A stopped run writes no routed design, and its target fails.
+
+==========================  ================================================================
+Rule                        Stop when
+==========================  ================================================================
+Router divergence           the overuse is at least 1,000 wires and twice the run's lowest,
+                            10 or more iterations after the lowest
+Silence                     nextpnr writes no line for 30 minutes
+==========================  ================================================================
+
+The rules come from the 42 runs of the sixth pass whose router trend was
+logged. Of the 22 runs that routed, none rose again to 1,000 overused wires
+once its overuse had fallen below that, so the divergence rule stops none of
+them. Of the 20 that did not route, the rule stops 16, 10 to 32 iterations
+after their lowest. The other four, of the full lock of set 2, were stopped
+by hand within 8 iterations of their lowest, before the rule could act. The
+slowest legalisation step of a routed run
+took 76 s and the slowest router iteration about 4 minutes on a loaded
+machine. The self-test of the watch (``make congestion-test``) runs a
+converging trend, which must end normally, and a diverging trend, a silent
+command and a failing command, which must each fail.
 
 8 Limits
 ========

@@ -18,6 +18,10 @@ import sys
 # 58. A cell takes the region of the first prefix that starts its name.
 # Regions may overlap.
 #
+# The camera branches take no region. In the camera regions, whose cells run
+# on three clocks, a branch bound to the region kept the heap and static
+# legalisers ripping it and its neighbours up without end.
+#
 # Each region is one rectangle. The placer's refinement looks for a cell's
 # next bel within three tiles of its position clamped into the region's
 # bounding box, so a cell pushed into the gap of a region made of two
@@ -26,9 +30,9 @@ import sys
 REGIONS = [
     # name        variants   x0   y0   x1   y1   cell name prefixes
     ("camera0",   "AB",       0,   0,  30,  50,  ["shell.camera[0].capture.", "shell.camera[0].sync_cam.",
-                                                  "shell.i2c[0].", "shell.reset_branch_camera0_"]),
+                                                  "shell.i2c[0]."]),
     ("camera1",   "AB",       0,  40,  30,  95,  ["shell.camera[1].capture.", "shell.camera[1].sync_cam.",
-                                                  "shell.i2c[1].", "shell.reset_branch_camera1_"]),
+                                                  "shell.i2c[1]."]),
     ("writer0",   "AB",      60,  15, 100,  45,  ["shell.camera[0].writer.", "shell.reset_branch_writer0_"]),
     ("writer1",   "AB",      60,  45, 100,  80,  ["shell.camera[1].writer.", "shell.reset_branch_writer1_"]),
     ("sdram",     "AB",      90,   0, 126,  95,  ["shell.write_port[", "shell.segment_port[",

@@ -81,7 +81,10 @@ PLACER   ?= $(PLACER_$(VARIANT))
 export MTD_VARIANT    = $(VARIANT)
 export MTD_SHELL_LOCK = $(LOCK)
 
+# The watch stops a run whose router overuse diverges or whose placer falls
+# silent, by the rules in its header, and writes the trend of every run.
 $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_seed$(SEED).json &: $(BUILD)/pnr_seed$(SEED).stamp
+	python3 flow/pnr_watch.py --trend $(BUILD)/trend_seed$(SEED).txt -- \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 	    --lpf constraints/mtd.lpf \
 	    --json $(BUILD)/synth.json \

@@ -1,0 +1,202 @@
+# ---------------------------------------------------------------------------
+# pnr_watch.py   place-and-route run with a divergence stop
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import signal
+import subprocess
+import sys
+import tempfile
+import threading
+import time
+
+# ---------------------------------------------------------------------------
+# Stop rules
+# ---------------------------------------------------------------------------
+# Of the 42 runs of the sixth pass whose router trend was logged, no run that
+# routed ever rose again to 1,000 overused wires once its overuse had fallen
+# below that, and 16 of the 20 that failed rose to twice their lowest within
+# 32 iterations of it. A run is therefore stopped when its overuse is at least 1,000
+# wires and twice its lowest, ten or more iterations after the lowest. The
+# slowest legalisation step of a routed run took 76 s and the slowest router
+# iteration 4 minutes on a loaded machine, so 30 minutes without a line of
+# output is a stalled placer.
+
+DIVERGE_FLOOR      = 1000
+DIVERGE_RATIO      = 2.0
+DIVERGE_ITERATIONS = 10
+SILENCE_SECONDS    = 1800
+EXIT_STOPPED       = 3
+
+ROUTER_LINE = re.compile(r"iter=(\d+) wires=(\d+) overused=(\d+) overuse=(\d+)")
+STEP_LINES  = [
+    ("pack",     re.compile(r"Packing IOs")),
+    ("place",    re.compile(r"Running (main analytical placer|Static placer|simulated annealing)")),
+    ("refine",   re.compile(r"Running (simulated annealing|detailed) placer|Running placer refinement")),
+    ("route",    re.compile(r"Running router2")),
+    ("timing",   re.compile(r"Critical path report")),
+]
+
+
+class Trend:
+    def __init__(self):
+        self.start = time.monotonic()
+        self.iterations = []
+        self.lowest = None
+        self.lowest_iteration = None
+        self.steps = []
+        self.stop = None
+
+    def elapsed(self):
+        return time.monotonic() - self.start
+
+    def step_line(self, line):
+        for name, pattern in STEP_LINES:
+            if pattern.search(line) and (not self.steps or self.steps[-1][0] != name):
+                self.steps.append((name, self.elapsed()))
+
+    def router_line(self, line):
+        match = ROUTER_LINE.search(line)
+        if not match:
+            return None
+        iteration, overuse = int(match.group(1)), int(match.group(4))
+        self.iterations.append((iteration, overuse, self.elapsed()))
+        if self.lowest is None or overuse < self.lowest:
+            self.lowest = overuse
+            self.lowest_iteration = iteration
+            return None
+        if (overuse >= DIVERGE_FLOOR and overuse >= DIVERGE_RATIO * self.lowest
+                and iteration - self.lowest_iteration >= DIVERGE_ITERATIONS):
+            return ("diverged at router iteration %d with overuse %d, lowest %d at iteration %d"
+                    % (iteration, overuse, self.lowest, self.lowest_iteration))
+        return None
+
+    def write(self, path, outcome):
+        with open(path, "w") as out:
+            out.write("outcome      %s\n" % outcome)
+            out.write("elapsed      %.0f s\n" % self.elapsed())
+            if self.lowest is not None:
+                out.write("lowest       %d at iteration %d\n" % (self.lowest, self.lowest_iteration))
+            for name, at in self.steps:
+                out.write("step         %-8s %7.0f s\n" % (name, at))
+            for iteration, overuse, at in self.iterations:
+                out.write("iteration    %4d %8d %7.0f s\n" % (iteration, overuse, at))
+
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+
+def run(command, trend_path, silence):
+    trend = Trend()
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               start_new_session=True)
+    last_line = [time.monotonic(), ""]
+    lock = threading.Lock()
+
+    def stop(reason):
+        with lock:
+            if trend.stop is None:
+                trend.stop = reason
+        try:
+            os.killpg(process.pid, signal.SIGTERM)
+        except ProcessLookupError:
+            pass
+
+    def watch_silence():
+        while process.poll() is None:
+            time.sleep(min(10, silence / 4))
+            quiet = time.monotonic() - last_line[0]
+            if quiet > silence:
+                stop("no output for %.0f s after: %s" % (quiet, last_line[1].strip()[:160]))
+
+    watcher = threading.Thread(target=watch_silence, daemon=True)
+    watcher.start()
+
+    for raw in process.stdout:
+        line = raw.decode(errors="replace")
+        sys.stdout.write(line)
+        sys.stdout.flush()
+        last_line[0] = time.monotonic()
+        last_line[1] = line
+        trend.step_line(line)
+        reason = trend.router_line(line)
+        if reason:
+            stop(reason)
+    code = process.wait()
+
+    if trend.stop:
+        outcome = "stopped, " + trend.stop
+        status = EXIT_STOPPED
+    elif code == 0:
+        outcome = "completed"
+        status = 0
+    else:
+        outcome = "exit %d" % code
+        status = code if code > 0 else 1
+    trend.write(trend_path, outcome)
+    sys.stdout.write("pnr_watch: %s (%s)\n" % (outcome, trend_path))
+    return status
+
+
+# ---------------------------------------------------------------------------
+# Self-test
+# ---------------------------------------------------------------------------
+# A converging trend with an early bump must run to its end, a diverging one
+# must be stopped, and a silent command must be stopped by the silence rule.
+
+def fake_router(trend):
+    lines = ["Info: Running router2..."]
+    for iteration, overuse in enumerate(trend, 1):
+        lines.append("Info:     iter=%d wires=1000000 overused=%d overuse=%d archfail=NA"
+                     % (iteration, overuse, overuse))
+    return "printf '%s\\n'" % "\\n".join(lines)
+
+
+def self_test():
+    converging = [80000, 40000, 20000, 9000, 9500, 4000, 1200, 900] + [700 - 10 * i for i in range(30)] + [0]
+    diverging = [80000, 40000, 5000, 1500, 800, 600] + [700 + 150 * i for i in range(30)]
+    cases = [
+        ("converging", ["sh", "-c", fake_router(converging)], 60, 0),
+        ("diverging",  ["sh", "-c", fake_router(diverging) + "; sleep 30"], 60, EXIT_STOPPED),
+        ("silent",     ["sh", "-c", "echo Info: Running main analytical placer; sleep 30"], 2, EXIT_STOPPED),
+        ("failing",    ["sh", "-c", "echo ERROR: Failed to route; exit 1"], 60, 1),
+    ]
+    failures = 0
+    with tempfile.TemporaryDirectory() as folder:
+        for name, command, silence, expected in cases:
+            trend_path = os.path.join(folder, name + ".txt")
+            saved = sys.stdout
+            sys.stdout = open(os.devnull, "w")
+            try:
+                status = run(command, trend_path, silence)
+            finally:
+                sys.stdout.close()
+                sys.stdout = saved
+            outcome = open(trend_path).readline().strip()
+            verdict = "pass" if status == expected else "FAIL"
+            failures += verdict == "FAIL"
+            print("%-4s %-11s exit %d, expected %d, %s" % (verdict, name, status, expected, outcome))
+    print("pnr_watch self-test: %s" % ("passed" if failures == 0 else "%d failed" % failures))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--trend")
+    parser.add_argument("--silence", type=float, default=SILENCE_SECONDS)
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("command", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+    if args.self_test:
+        return self_test()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    if not command or not args.trend:
+        parser.error("--trend and a command after -- are required")
+    return run(command, args.trend, args.silence)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -81,7 +81,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | every result outside CI: synthesis, place and route of both variants on seeds 1 to 4 with the floorplan, then the report, region, crossing, hold and I/O timing checks and packing of each run, the quality runs, the per-unit utilization, the full-length runs, the slow top-level scenarios, the netlist runs of S and T and the four-state runs |
+| `make full` | every result outside CI, in four chains side by side: synthesis, place and route of both variants on seeds 1 to 4 with the floorplan, then the report, region, crossing, hold and I/O timing checks and packing of each run and the shell check of each seed; the full-length runs; the quality runs, the per-unit utilization, the slow top-level scenarios, the netlist runs of S and T and the four-state runs; the line coverage |
 | `make pnr-all` | the place-and-route part of `make full` alone |
 | `make utilization` | per-unit cells of both variants from one synthesis that keeps the hierarchy, beside the requirements' estimates |
 | `tools/run_quality.sh` | model detection, false-alarm and motion figures on the full sequence set |

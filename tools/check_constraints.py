@@ -610,6 +610,11 @@ def check_script(script, stage, table, where, errors):
         errors.append(f"{where}: yosys command {name} missing from the script")
 
 
+# The place-and-route watch runs the tool it is given after --, and the tool
+# line is checked as if it stood alone.
+WATCH = ["python3", "flow/pnr_watch.py"]
+
+
 def check_flow(makefile_path, table):
     errors = []
     logical = read_makefile(makefile_path)
@@ -664,6 +669,12 @@ def check_flow(makefile_path, table):
             except ValueError as error:
                 errors.append(f"flow.mk:{line}: cannot parse '{command}' ({error})")
                 continue
+            if words[:2] == WATCH:
+                if "--" not in words:
+                    errors.append(f"flow.mk:{line}: {WATCH[1]} without -- before the tool")
+                    continue
+                words = words[words.index("--") + 1:]
+                command = " ".join(words)
             if words and words[0] == tool:
                 if "-" in prefix:
                     errors.append(f"flow.mk:{line}: {stage} command ignores its errors with a leading -")

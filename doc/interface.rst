@@ -146,18 +146,39 @@ for its count, is dropped whole and counted in ``requests_dropped``
 3.1 Access Rules
 ----------------
 
-Registers are 32 bits wide at byte addresses that are multiples of four. Bits
-not listed read as zero and ignore writes. A read of an unused address, or of
-an address that is not a multiple of four, returns zero with status 2, and a
-write to such an address is ignored with status 2. A write to a read-only
-register is ignored and answered with status 0. Event bits are cleared by writing one, and when hardware
-sets a bit in the same clock as the host clears it, the bit stays set. A write
-of a value outside a field's legal range is clamped into the range as stated,
-and a read returns the clamped value. A field with a stated range is clamped
-from the whole 32-bit value written, so 0x20 written to ``uniqueness`` reads
-16. A field that has only a width keeps its low bits and drops the others.
-``fit_hypotheses`` reads back the clamped value, not the multiple of the
-scoring lanes that the fitter runs.
+Registers are 32 bits wide at byte addresses that are multiples of four. The
+Bits column of the register tables gives the bits that each register holds.
+Other bits read as zero and ignore writes, so a register without a stated
+range keeps the listed bits of the value written and drops the others. A read
+of an unused address, or of an address that is not a multiple of four,
+returns zero with status 2, and a write to such an address is ignored with
+status 2. A write to a read-only register is ignored and answered with status
+0. Event bits are cleared by writing one, and when hardware sets a bit in the
+same clock as the host clears it, the bit stays set.
+
+A register with a stated range is clamped into that range from the whole
+32-bit value written, before the value is stored in its bits, and a read
+returns the clamped value. For example, 0x20 written to ``uniqueness`` reads
+16, and 0x00010005 written to ``seg_distance`` reads 4, although its low three
+bits are 5. ``fit_hypotheses`` reads back the clamped value, not the multiple
+of the scoring lanes that the fitter runs. The clamped registers are listed
+below with the number of bits in which each is stored and its range.
+
+======================  =====  ===========  =============================================
+Register                Width  Range        Value stored for a value v written
+======================  =====  ===========  =============================================
+``cam_width``           11     64 to 2,047  64 for v below 64, 2,047 for v above 2,047
+``cam_height``          11     64 to 2,047  64 for v below 64, 2,047 for v above 2,047
+``uniqueness``          5      0 to 16      16 for v above 16
+``fit_hypotheses``      16     1,024 to     1,024 for v below 1,024, 4,096 for v above
+                               4,096        4,096
+``seg_distance``        3      1 to 4       1 for v = 0, 4 for v above 4
+``median_window``       3      3, 5, 7      3 for v up to 3, 5 for v of 4 or 5, 7 for
+                                            every larger v
+``median_votes``        6      1 to 49      1 for v = 0, 49 for v above 49
+``dilate_window``       4      3, 5, 7, 9,  3 for v up to 3, 5 for 4 or 5, 7 for 6 or 7,
+                               11           9 for 8 or 9, 11 for every larger v
+======================  =====  ===========  =============================================
 
 The register file takes one access each system clock. An access passes four
 register stages, which capture the request, decode the address, clamp the
@@ -192,68 +213,73 @@ frame that used each generation.
 
 The global registers are listed below.
 
-=======  ==================  ======  ============  =================================================
-Address  Name                Access  Reset         Description
-=======  ==================  ======  ============  =================================================
-0x0000   id                  RO      0x4E4D5444    identification
-0x0004   version             RO      see below     variant (31:24, 0x41 or 0x42), channels (23:16),
-                                                   version (15:0), 0x0001
-0x0008   control             RW      0x00000007    bit 0 detection datagrams on, bit 1 status
-                                                   datagrams on, bit 2 video out on, taken at
-                                                   the next video start of frame
-0x000C   domain_reset        RW      0x00000000    bits 0 cam0, 1 cam1, 2 pix, 3 fit,
-                                                   4 eth_rx and 5 vid hold that domain in
-                                                   reset until the next write of the register
-                                                   or for 1,023 system clocks, whichever ends
-                                                   first. A bit reads one while its reset
-                                                   lasts. Writing one to bit 8 resets the
-                                                   system domain once. The request is held
-                                                   until that reset takes place.
-0x0010   status_period       RW      33,333        status datagram period in microseconds, all
-                                                   32 bits; 0 stops the periodic datagrams and
-                                                   leaves those sent at once on an event
-0x0014   local_mac_high      RW      0x0000020A    local MAC address, bits 47:32
-0x0018   local_mac_low       RW      0x4E4D0001    local MAC address, bits 31:0
-0x001C   local_ip            RW      0xC0A80A02    local IPv4 address
-0x0020   host_mac_high       RW      0x0000FFFF    host MAC address, bits 47:32
-0x0024   host_mac_low        RW      0xFFFFFFFF    host MAC address, bits 31:0
-0x0028   host_ip             RW      0xC0A80A01    host IPv4 address
-0x002C   ports               RW      0x13881389    host port (31:16), register port (15:0)
-0x0030   time_us             RO      0             microsecond time
-0x0034   scratch             RW      0             no function
-0x0038   events              W1C     0             bit 0 detection datagram dropped, bit 1 bad
-                                                   register request, bit 2 register time-out,
-                                                   which is never set (section 2.4)
-0x003C   video_channel       RW      0             bit 0 channel shown by video out in variant B,
-                                                   taken at the next video start of frame
-                                                   (specification section 11.3). Variant A
-                                                   shows channel 0 and ignores it.
-0x0040   mdio_command        RW      0             MDIO frame, see section 3.4
-0x0044   mdio_status         RO      0             bit 31 busy, bits 15:0 data of the last read
-0x0048   vid_i2c_command     RW      0             I2C transaction on the video transmitter's
-                                                   bus, as ``i2c_command``
-0x004C   vid_i2c_data        RW      0             as ``i2c_data``
-0x0050   vid_i2c_status      RO      0             as ``i2c_status``
-0x0054   requests_dropped    RO      0             register requests dropped for a bad magic,
-                                                   type, version, count or operation, or a
-                                                   UDP length too short for the count, wraps
-                                                   at 2^16
-0x0058   rx_frame_errors     RO      0             received frames dropped for a bad FCS, a
-                                                   receive error or fewer than 64 bytes,
-                                                   wraps at 2^16
-0x005C   rx_overruns         RO      0             received frames dropped whole because the
-                                                   receive FIFO was full, or because a reset
-                                                   of either side of it cut the frame or
-                                                   cleared it before its verdict, and register
-                                                   requests that arrived while the previous
-                                                   request was still performed, wraps at 2^16
-0x0060   video_underflows    RO      0             video frames of video out in which a word of
-                                                   the picture arrived too late, so that the
-                                                   rest of the frame was shown black
-                                                   (specification section 11.7), wraps at 2^16.
-                                                   A reset of the video or system domain clears
-                                                   it.
-=======  ==================  ======  ============  =================================================
+=======  ==================  ======  =========  ============  ============================================
+Address  Name                Access  Bits       Reset         Description
+=======  ==================  ======  =========  ============  ============================================
+0x0000   id                  RO      31:0       0x4E4D5444    identification
+0x0004   version             RO      31:0       see below     variant (31:24, 0x41 or 0x42), channels
+                                                              (23:16), version (15:0), 0x0001
+0x0008   control             RW      2:0        0x00000007    bit 0 detection datagrams on, bit 1 status
+                                                              datagrams on, bit 2 video out on, taken
+                                                              at the next video start of frame
+0x000C   domain_reset        RW      8, 5:0     0x00000000    bits 0 cam0, 1 cam1, 2 pix, 3 fit,
+                                                              4 eth_rx and 5 vid hold that domain in
+                                                              reset until the next write of the
+                                                              register or for 1,023 system clocks,
+                                                              whichever ends first. A bit reads one
+                                                              while its reset lasts. Writing one to
+                                                              bit 8 resets the system domain once. The
+                                                              request is held until that reset takes
+                                                              place, and bit 8 reads zero.
+0x0010   status_period       RW      31:0       33,333        status datagram period in microseconds.
+                                                              A value of 0 stops the periodic
+                                                              datagrams and leaves those sent at once
+                                                              on an event.
+0x0014   local_mac_high      RW      15:0       0x0000020A    local MAC address, bits 47:32
+0x0018   local_mac_low       RW      31:0       0x4E4D0001    local MAC address, bits 31:0
+0x001C   local_ip            RW      31:0       0xC0A80A02    local IPv4 address
+0x0020   host_mac_high       RW      15:0       0x0000FFFF    host MAC address, bits 47:32
+0x0024   host_mac_low        RW      31:0       0xFFFFFFFF    host MAC address, bits 31:0
+0x0028   host_ip             RW      31:0       0xC0A80A01    host IPv4 address
+0x002C   ports               RW      31:0       0x13881389    host port (31:16), register port (15:0)
+0x0030   time_us             RO      31:0       0             microsecond time
+0x0034   scratch             RW      31:0       0             no function
+0x0038   events              W1C     2:0        0             bit 0 detection datagram dropped, bit 1
+                                                              bad register request, bit 2 register
+                                                              time-out, which is never set (section
+                                                              2.4)
+0x003C   video_channel       RW      0          0             channel shown by video out in variant B,
+                                                              taken at the next video start of frame
+                                                              (specification section 11.3). Variant A
+                                                              shows channel 0 and ignores it.
+0x0040   mdio_command        RW      28, 25:0   0             MDIO frame, see section 3.4
+0x0044   mdio_status         RO      31, 15:0   0             bit 31 busy, bits 15:0 data of the last
+                                                              read
+0x0048   vid_i2c_command     RW      31:30,     0             I2C transaction on the video
+                                     22:0                     transmitter's bus, as ``i2c_command``
+0x004C   vid_i2c_data        RW      7:0        0             as ``i2c_data``
+0x0050   vid_i2c_status      RO      2:0        0             as ``i2c_status``
+0x0054   requests_dropped    RO      15:0       0             register requests dropped for a bad
+                                                              magic, type, version, count or
+                                                              operation, or a UDP length too short
+                                                              for the count, wraps at 2^16
+0x0058   rx_frame_errors     RO      15:0       0             received frames dropped for a bad FCS,
+                                                              a receive error or fewer than 64 bytes,
+                                                              wraps at 2^16
+0x005C   rx_overruns         RO      15:0       0             received frames dropped whole because
+                                                              the receive FIFO was full, or because a
+                                                              reset of either side of it cut the
+                                                              frame or cleared it before its verdict,
+                                                              and register requests that arrived
+                                                              while the previous request was still
+                                                              performed, wraps at 2^16
+0x0060   video_underflows    RO      15:0       0             video frames of video out in which a
+                                                              word of the picture arrived too late, so
+                                                              that the rest of the frame was shown
+                                                              black (specification section 11.7),
+                                                              wraps at 2^16. A reset of the video or
+                                                              system domain clears it.
+=======  ==================  ======  =========  ============  ============================================
 
 3.3 Channel Registers
 ---------------------
@@ -264,60 +290,63 @@ timeouts are the same in every variant. The registers of channel 1 exist
 only in variant B. In a build with one channel, offsets of channel 1 answer
 with status 0 and carry no meaning.
 
-=======  =====================  ======  ==========  ==================================================
-Offset   Name                   Access  Reset       Description
-=======  =====================  ======  ==========  ==================================================
-0x00     cam_width              RW      W           pixels a line, 64 to 2,047
-0x04     cam_height             RW      H           lines a frame, 64 to 2,047
-0x08     cam_control            RW      0x1         bit 0 sensor reset_n, bit 1 power-down,
-                                                    bit 2 frame sync output
-0x0C     cam_status             RO      0           bit 7 lost, bits 8 and 6:0 causes since the
-                                                    last good frame: bit 0 clock stopped, 1 line
-                                                    time-out, 2 frame time-out, 3 short line,
-                                                    4 long line, 5 short frame, 6 aborted,
-                                                    8 clock too fast (cause 7)
-0x10     line_timeout           RW      see below   system clocks without a line start inside a
-                                                    frame before a loss
-0x14     frame_timeout          RW      41,667      microseconds without a start of frame
-0x18     clock_timeout          RW      1,000       microseconds without a camera clock edge
-0x1C     frames_good            RO      0           good frames, wraps
-0x20     frames_bad             RO      0           bad frames, wraps
-0x24     loss_events            RO      0           entries into the lost state, wraps
-0x28     i2c_command            RW      0           I2C transaction on the camera's sensor bus,
-                                                    see section 3.4
-0x2C     i2c_data               RW      0           bits 7:0 byte to write, or the byte read
-0x30     i2c_status             RO      0           bit 0 busy, bit 1 no acknowledge, bit 2
-                                                    aborted by a reset
-0x34     bursts_discarded       RO      0           SDRAM write bursts of which the write port
-                                                    had taken a word, discarded whole at a
-                                                    pixel reset, wraps at 2^16
-0x38     lines_ignored          RO      0           lines after the last line of a good frame
-                                                    and before the next VSYNC, wraps at 2^16
-0x3C     frames_unfitted        RO      0           frames whose pairs found no free pair bank,
-                                                    or that were in flight at a fit reset, and
-                                                    were not fitted, saturates at 65,535. A fit,
-                                                    pixel or system reset clears it
-0x40     texture_min            RW      800         template texture minimum, 16 bits
-0x44     uniqueness             RW      13          clamped to 0 to 16
-0x48     fit_seed               RW      0x5EED1234  sampler seed
-0x4C     fit_hypotheses         RW      1,024       clamped to 1,024 to 4,096
-                                                    and run as the next multiple of the
-                                                    scoring lanes, 8 in A and 3 in B
-0x50     fit_area_min           RW      40          minimum abs(D) in units of 2^16
-0x54     fit_inlier_threshold   RW      16          T in 1/16 pixel, 8 bits
-0x58     fit_pairs_min          RW      16          11 bits
-0x5C     fit_inliers_min        RW      12          11 bits
-0x60     seg_distance           RW      3           k, clamped to 1 to 4
-0x64     seg_threshold          RW      18          8 bits
-0x68     median_window          RW      3           3, 5 or 7, other values rounded up, above 7 to 7
-0x6C     median_votes           RW      5           clamped to 1 to 49
-0x70     dilate_window          RW      11          3, 5, 7, 9 or 11, other values rounded up,
-                                                    above 11 to 11
-0x74     seg_box_min            RW      10          11 bits
-0x78     config_generation      RO      0           generation of the newest write, bits 7:0,
-                                                    wraps
-0x7C     config_first_tag       RO      0           tag of the first frame that used it
-=======  =====================  ======  ==========  ==================================================
+=======  =====================  ======  =========  ==========  ============================================
+Offset   Name                   Access  Bits       Reset       Description
+=======  =====================  ======  =========  ==========  ============================================
+0x00     cam_width              RW      10:0       W           pixels a line, clamped to 64 to 2,047
+0x04     cam_height             RW      10:0       H           lines a frame, clamped to 64 to 2,047
+0x08     cam_control            RW      2:0        0x1         bit 0 sensor reset_n, bit 1 power-down,
+                                                               bit 2 frame sync output
+0x0C     cam_status             RO      8:0        0           bit 7 lost, bits 8 and 6:0 causes since
+                                                               the last good frame: bit 0 clock
+                                                               stopped, 1 line time-out, 2 frame
+                                                               time-out, 3 short line, 4 long line,
+                                                               5 short frame, 6 aborted, 8 clock too
+                                                               fast (cause 7)
+0x10     line_timeout           RW      31:0       see below   system clocks without a line start inside
+                                                               a frame before a loss
+0x14     frame_timeout          RW      31:0       41,667      microseconds without a start of frame
+0x18     clock_timeout          RW      31:0       1,000       microseconds without a camera clock edge
+0x1C     frames_good            RO      15:0       0           good frames, wraps
+0x20     frames_bad             RO      15:0       0           bad frames, wraps
+0x24     loss_events            RO      15:0       0           entries into the lost state, wraps
+0x28     i2c_command            RW      31:30,     0           I2C transaction on the camera's sensor
+                                        22:0                   bus, see section 3.4
+0x2C     i2c_data               RW      7:0        0           byte to write, or the byte read
+0x30     i2c_status             RO      2:0        0           bit 0 busy, bit 1 no acknowledge, bit 2
+                                                               aborted by a reset
+0x34     bursts_discarded       RO      15:0       0           SDRAM write bursts of which the write
+                                                               port had taken a word, discarded whole
+                                                               at a pixel reset, wraps at 2^16
+0x38     lines_ignored          RO      15:0       0           lines after the last line of a good frame
+                                                               and before the next VSYNC, wraps at 2^16
+0x3C     frames_unfitted        RO      15:0       0           frames whose pairs found no free pair
+                                                               bank, or that were in flight at a fit
+                                                               reset, and were not fitted, saturates at
+                                                               65,535. A fit, pixel or system reset
+                                                               clears it
+0x40     texture_min            RW      15:0       800         template texture minimum
+0x44     uniqueness             RW      4:0        13          U of the uniqueness test, clamped to 0
+                                                               to 16
+0x48     fit_seed               RW      31:0       0x5EED1234  sampler seed
+0x4C     fit_hypotheses         RW      15:0       1,024       clamped to 1,024 to 4,096 and run as the
+                                                               next multiple of the scoring lanes, 8 in
+                                                               A and 3 in B
+0x50     fit_area_min           RW      15:0       40          minimum abs(D) in units of 2^16
+0x54     fit_inlier_threshold   RW      7:0        16          T in 1/16 pixel
+0x58     fit_pairs_min          RW      10:0       16          fewest pairs for a valid fit
+0x5C     fit_inliers_min        RW      10:0       12          fewest inliers for a valid fit
+0x60     seg_distance           RW      2:0        3           k, clamped to 1 to 4
+0x64     seg_threshold          RW      7:0        18          threshold of the change test
+0x68     median_window          RW      2:0        3           3, 5 or 7, other values rounded up,
+                                                               above 7 to 7
+0x6C     median_votes           RW      5:0        5           clamped to 1 to 49
+0x70     dilate_window          RW      3:0        11          3, 5, 7, 9 or 11, other values rounded
+                                                               up, above 11 to 11
+0x74     seg_box_min            RW      10:0       10          smallest box width and height
+0x78     config_generation      RO      7:0        0           generation of the newest write, wraps
+0x7C     config_first_tag       RO      15:0       0           tag of the first frame that used it
+=======  =====================  ======  =========  ==========  ============================================
 
 The reset values that follow the build are listed below. S and T are the
 reduced geometries of the top-level testbench, built from the same RTL.

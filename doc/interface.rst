@@ -577,6 +577,62 @@ requests that meet are listed below.
        write, and the reply to that request is lost with the executor. The
        operations after the write in the same request may be lost as well.
 
+A write of ``local_mac_high``, ``local_mac_low``, ``local_ip`` or ``ports``
+takes effect as in section 3.1, and the receiver and the transmitter use the
+new value from one system clock later. The request that makes the write was
+taken on the old values, and its own reply already uses the new ones. The
+reply leaves with the MAC address, IPv4 address and register port that the
+whole request leaves in the registers as its source, and it goes to the MAC
+address, IP address and port from which the request came (section 2.1). A
+host that rewrites ``local_ip`` or the register port must therefore take
+that reply from the new address and port. A UDP socket that accepts
+datagrams only from the address to which it sent does not receive it, and
+such a host reads the new values back from the new address instead.
+
+The receiver takes a frame whose destination MAC address is the local MAC
+address or the broadcast address. It takes a register request whose
+destination IP address is ``local_ip`` and whose destination port is the
+register port, and it answers an ARP request whose target IP address is
+``local_ip``. Every frame whose first byte reaches the pins after the first
+byte of the reply is judged on the new values. From then on a register
+request to an old MAC address, IP address or register port is dropped
+whole, gets no reply, is counted in no register and sets no event bit. An
+ARP request for the old ``local_ip`` is not answered, and one for the new
+value is answered with the new MAC address.
+
+Every datagram whose first byte leaves the pins after the reply carries the
+new MAC address, IP address and register port as its source. The host port
+in bits 31:16 of ``ports`` is the destination port of detection and status
+datagrams and follows the same rule. A MAC address whose halves are written
+in two requests is in force half written between them, so the second
+request must go to that address or to the broadcast address. A system reset
+returns every address and port to its reset value. The cases in which a
+rewrite of these registers meets other traffic are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A frame arrives after the request that rewrites the local address,
+       and before the first byte of that request's reply
+     - Each destination field of the frame is compared with the old or the
+       new value, whichever the receiver holds when the field passes, so
+       whether the frame is taken is free. A register request that is taken
+       follows the first case of the table above, and one that is not taken
+       is dropped without a count. Whether an ARP request is answered is free
+       as well.
+   * - A detection, status or ARP reply datagram leaves after the request
+       that rewrites the local address, and before that request's reply
+     - The transmitter takes the source fields of a datagram when it starts
+       the datagram, before the payload is loaded. Each of
+       ``local_mac_high``, ``local_mac_low``, ``local_ip`` and ``ports``
+       gives the old or the new value, whichever the transmitter holds at
+       that time. A request that writes both halves of the MAC address can
+       therefore give such a datagram a source MAC address that is neither
+       the old nor the new one.
+
 4.3 Sensor and PHY Control
 --------------------------
 

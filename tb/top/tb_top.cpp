@@ -468,7 +468,12 @@ struct Request {
     std::vector<Operation> operations;
     std::string            purpose;
     bool                   may_be_lost = false;
+    bool                   must_drop = false;     // must get no reply
     bool                   junk_behind = false;   // a frame follows at the shortest gap
+    bool                   has_destination = false;
+    net::Endpoint          destination;           // instead of the detector's address
+    bool                   has_source = false;
+    net::Endpoint          source;                // of the reply, and the detector's from then on
     uint64_t               earliest = 0;
     std::function<void(const std::vector<uint32_t> &reply)> done;
 };
@@ -518,6 +523,7 @@ private:
     void status_received(const std::vector<uint32_t> &payload, uint64_t start, uint64_t end);
     void reply_received(const std::vector<uint32_t> &payload);
     bool host_idle() const { return !outstanding_ && requests_.empty() && rx_frames_.empty() && !rx_active_; }
+    bool source_expected(const net::Endpoint &from, bool reply) const;
     Operation write_op(const std::string &name, uint32_t value);
     Operation read_op(const std::string &name);
 
@@ -638,6 +644,9 @@ private:
     uint32_t expected_host_ip_  = HOST_IP;
 
     // register host
+    // The detector's address as the bench knows it. A request that rewrites
+    // it names the new address, which the bench takes with the reply.
+    net::Endpoint detector_{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
     std::deque<Request> requests_;
     bool     outstanding_ = false;
     Request  current_;
@@ -1464,15 +1473,17 @@ void Bench::frame_received(const std::vector<uint8_t> &wire, uint64_t start, uin
         results_.fail("IPv4 identification %u after %d", datagram.identification, identification_);
     identification_ = datagram.identification;
 
-    if (datagram.from.mac != LOCAL_MAC || datagram.from.ip != LOCAL_IP || datagram.from.port != REGISTER_PORT)
-        results_.fail("datagram at %.3f us from %012llx %08x port %u", start / 1e6,
-                      (unsigned long long)datagram.from.mac, datagram.from.ip, datagram.from.port);
     if (datagram.payload.empty() || (datagram.payload[0] >> 16) != MAGIC || (datagram.payload[0] & 0xFF) != 1) {
         results_.fail("datagram at %.3f us: header word 0x%08x", start / 1e6,
                       datagram.payload.empty() ? 0u : datagram.payload[0]);
         return;
     }
-    int type = (int)(datagram.payload[0] >> 8) & 0xFF;
+    int  type  = (int)(datagram.payload[0] >> 8) & 0xFF;
+    bool reply = type == 0x11 && outstanding_ && datagram.payload.size() >= 2
+              && (datagram.payload[1] >> 16) == sequence_;
+    if (!source_expected(datagram.from, reply))
+        results_.fail("datagram type %d at %.3f us from %012llx %08x port %u", type, start / 1e6,
+                      (unsigned long long)datagram.from.mac, datagram.from.ip, datagram.from.port);
     if (type == 0x11) {
         if (datagram.to.mac != HOST_MAC || datagram.to.ip != HOST_IP || datagram.to.port != REQUEST_PORT)
             results_.fail("register reply sent to %012llx %08x port %u", (unsigned long long)datagram.to.mac,
@@ -1489,6 +1500,26 @@ void Bench::frame_received(const std::vector<uint8_t> &wire, uint64_t start, uin
         status_received(datagram.payload, start, end);
     else
         results_.fail("datagram at %.3f us of unknown type 0x%02x", start / 1e6, type);
+}
+
+// The reply to a request that rewrites the detector's address leaves from
+// the address that the request names. Other datagrams that leave while such
+// a request is performed may carry the old or the new value of each
+// address register.
+bool Bench::source_expected(const net::Endpoint &from, bool reply) const
+{
+    auto same = [](const net::Endpoint &a, const net::Endpoint &b) {
+        return a.mac == b.mac && a.ip == b.ip && a.port == b.port;
+    };
+    if (!outstanding_ || !current_.has_source)
+        return same(from, detector_);
+    if (reply)
+        return same(from, current_.source);
+    const net::Endpoint &old = detector_, &now = current_.source;
+    auto either = [](uint64_t value, uint64_t a, uint64_t b) { return value == a || value == b; };
+    return either(from.mac >> 32, old.mac >> 32, now.mac >> 32)
+        && either(from.mac & 0xFFFFFFFFull, old.mac & 0xFFFFFFFFull, now.mac & 0xFFFFFFFFull)
+        && either(from.ip, old.ip, now.ip) && either(from.port, old.port, now.port);
 }
 
 void Bench::detection_received(const std::vector<uint32_t> &p, uint64_t start, uint64_t end)
@@ -1618,6 +1649,14 @@ void Bench::reply_received(const std::vector<uint32_t> &p)
         results_.fail("register reply with no request outstanding");
         return;
     }
+    if (current_.must_drop) {
+        results_.fail("register request '%s' (sequence %u) was answered, and must be dropped",
+                      current_.purpose.c_str(), sequence_);
+        outstanding_ = false;
+        if (current_.done)
+            current_.done({});
+        return;
+    }
     int sequence = (int)(p[1] >> 16), count = (int)(p[1] & 0xFF);
     if (sequence != sequence_ || count != (int)current_.operations.size()
         || p.size() != 2 + 2 * current_.operations.size()) {
@@ -1667,6 +1706,8 @@ void Bench::reply_received(const std::vector<uint32_t> &p)
         }
     }
     host_macs_ = {expected_host_mac_};
+    if (current_.has_source)
+        detector_ = current_.source;
     if (current_.done)
         current_.done(p);
 }
@@ -1688,6 +1729,16 @@ void Bench::send_request(Request request)
 void Bench::pump_requests()
 {
     if (outstanding_) {
+        // A reply comes within a few microseconds, so a request that must be
+        // dropped is taken as dropped when none has come after 100 us.
+        if (current_.must_drop && now_ > sent_time_ + 100 * US) {
+            results_.pass();
+            results_.note("request '%s' dropped, as expected", current_.purpose.c_str());
+            outstanding_ = false;
+            if (current_.done)
+                current_.done({});
+            return;
+        }
         if (now_ > sent_time_ + 400 * US) {
             if (current_.may_be_lost) {
                 results_.note("request '%s' lost, as allowed", current_.purpose.c_str());
@@ -1723,7 +1774,8 @@ void Bench::pump_requests()
                 mac = (mac & 0xFFFF00000000ull) | op.value;
             host_macs_.insert(mac);
         }
-    net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
+    net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT};
+    net::Endpoint to = current_.has_destination ? current_.destination : detector_;
     rx_frames_.push_back(net::udp_frame(from, to, ip_identification_++, payload));
     if (current_.junk_behind)
         rx_frames_.push_back(junk_frame(256));
@@ -2095,7 +2147,7 @@ void Bench::poll_resets()
                 std::vector<uint32_t> payload = {MAGIC << 16 | 0x10u << 8 | 0x01u, 0xEE010001u, 1u << 24 | 0x0034u,
                                                  0x0BAD0BADu};
                 side_requests_[0xEE01] = false;
-                net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
+                net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to = detector_;
                 rx_frames_.push_back(net::udp_frame(from, to, ip_identification_++, payload));
             }
             rc.state = 1;
@@ -2185,7 +2237,7 @@ void Bench::reset_edges(uint8_t raw, uint8_t raw_last)
                 std::vector<uint32_t> payload = {MAGIC << 16 | 0x10u << 8 | 0x01u, 0xEE020001u,
                                                  0u << 24 | 0x0034u, 0u};
                 side_requests_[0xEE02] = true;
-                net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
+                net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to = detector_;
                 rx_frames_.push_back(net::udp_frame(from, to, ip_identification_++, payload));
             }
             if (rc.domain == "sys") {

@@ -10,7 +10,9 @@
 // <when> is boot (before the bench's own configuration), start (after it,
 // before the cameras start), "<channel> <frame> <row>" (after that camera
 // row) or "after <name>" (when that script is done). Consecutive read and write steps go out as one request of up to 16
-// operations; "send" ends a request early.
+// operations; "send" ends a request early. "send_to" names the destination
+// of the requests that follow, and "reply_from" the source of the next
+// request's reply, which the bench then takes as the detector's address.
 
 struct Bench::Script {
     std::string            name;
@@ -23,6 +25,10 @@ struct Bench::Script {
     uint64_t               wait_until = 0;
     uint64_t               poll_start = 0;
     std::map<uint16_t, uint32_t> last_read;
+    bool                   has_destination = false;
+    net::Endpoint          destination;
+    bool                   has_source = false;
+    net::Endpoint          source;
 };
 
 namespace {
@@ -44,6 +50,20 @@ bool parse_value(const std::string &text, uint32_t &value)
     if (!scn::parse_number(text, v) || v > 0xFFFFFFFFull)
         return false;
     value = (uint32_t)v;
+    return true;
+}
+
+// <MAC> <IP> <port>, from words at..at + 2
+bool parse_endpoint(const std::vector<std::string> &words, size_t at, net::Endpoint &endpoint)
+{
+    uint64_t mac, ip, port;
+    if (words.size() != at + 3 || !scn::parse_number(words[at], mac) || !scn::parse_number(words[at + 1], ip)
+        || !scn::parse_number(words[at + 2], port) || mac > 0xFFFFFFFFFFFFull || ip > 0xFFFFFFFFull
+        || port > 0xFFFFull)
+        return false;
+    endpoint.mac  = mac;
+    endpoint.ip   = (uint32_t)ip;
+    endpoint.port = (uint16_t)port;
     return true;
 }
 
@@ -334,8 +354,8 @@ void Bench::run_scripts()
 }
 
 // An operation line: read <register> [expect V] [mask M] [nonzero] [delta D]
-// [increase] [status S], or write <register> <value> [status S] [lost] [junk]. A
-// register is a name or a byte address.
+// [increase] [status S] [dropped], or write <register> <value> [status S]
+// [lost] [junk] [dropped]. A register is a name or a byte address.
 Operation Bench::script_operation(Script &script, const scn::Line &line, bool &ok)
 {
     const auto &w = line.words;
@@ -378,6 +398,7 @@ Operation Bench::script_operation(Script &script, const scn::Line &line, bool &o
             at++;
         } else if (!write && (key == "nonzero" || key == "increase")) {
         } else if (write && (key == "lost" || key == "junk")) {
+        } else if (key == "dropped") {
         } else {
             return fail("operation option not understood");
         }
@@ -425,12 +446,20 @@ bool Bench::script_step(Script &script, size_t index)
                     request.may_be_lost = true;
                 if (word == "junk")
                     request.junk_behind = true;
+                if (word == "dropped")
+                    request.must_drop = true;
             }
             request.operations.push_back(op);
             lines.push_back(l);
             next++;
         }
-        script.next    = next;
+        script.next             = next;
+        request.has_destination = script.has_destination;
+        request.destination     = script.destination;
+        request.has_source      = script.has_source;
+        request.source          = script.source;
+        script.has_source       = false;
+
         bool lost      = request.may_be_lost;
         Script *target = scripts_[index].get();
         request.done   = [this, target, lines](const std::vector<uint32_t> &p) {
@@ -493,6 +522,25 @@ bool Bench::script_step(Script &script, size_t index)
     uint32_t a = 0, b = 0, c = 0;
     if (kind == "send" && w.size() == 1)
         return true;
+
+    // send_to <MAC> <IP> <port> | detector
+    if (kind == "send_to" && w.size() == 2 && w[1] == "detector") {
+        script.has_destination = false;
+        return true;
+    }
+    if (kind == "send_to") {
+        if (!parse_endpoint(w, 1, script.destination))
+            return fail("send_to <MAC> <IP> <port> | detector");
+        script.has_destination = true;
+        return true;
+    }
+    // reply_from <MAC> <IP> <port>
+    if (kind == "reply_from") {
+        if (!parse_endpoint(w, 1, script.source))
+            return fail("reply_from <MAC> <IP> <port>");
+        script.has_source = true;
+        return true;
+    }
     if (kind == "wait_us" && w.size() == 2 && value_at(1, a)) {
         script.wait_until = now_ + (uint64_t)a * US;
         return true;
@@ -647,7 +695,7 @@ bool Bench::script_step(Script &script, size_t index)
     // received frames that the design must drop and count
     if (kind == "bad_fcs" && w.size() == 1) {
         std::vector<uint32_t> payload = {MAGIC << 16 | 0x10u << 8 | 0x01u, 0xEE030001u, 0u << 24 | 0x0034u, 0u};
-        net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
+        net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to = detector_;
         std::vector<uint8_t> frame = net::udp_frame(from, to, ip_identification_++, payload);
         frame.back() ^= 0x5A;
         side_requests_[0xEE03] = false;
@@ -671,7 +719,7 @@ bool Bench::script_step(Script &script, size_t index)
         else
             return fail("bad_request magic|type|version|count|operation");
         std::vector<uint32_t> payload = {head, 0xEE040000u | count, operation, 0u};
-        net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
+        net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to = detector_;
         side_requests_[0xEE04] = false;
         rx_frames_.push_back(net::udp_frame(from, to, ip_identification_++, payload));
         script.wait_until = now_ + 5 * US;
@@ -681,7 +729,7 @@ bool Bench::script_step(Script &script, size_t index)
     // received frames on the receiver's error paths and ARP
     if (kind == "bad_preamble" && w.size() == 1) {
         std::vector<uint32_t> payload = {MAGIC << 16 | 0x10u << 8 | 0x01u, 0xEE050001u, 0u << 24 | 0x0034u, 0u};
-        net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
+        net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to = detector_;
         std::vector<uint8_t> frame = net::udp_frame(from, to, ip_identification_++, payload);
         frame[3] = 0x5D;
         side_requests_[0xEE05] = false;
@@ -691,7 +739,7 @@ bool Bench::script_step(Script &script, size_t index)
     }
     if (kind == "rx_error" && w.size() == 1) {
         std::vector<uint32_t> payload = {MAGIC << 16 | 0x10u << 8 | 0x01u, 0xEE060001u, 0u << 24 | 0x0034u, 0u};
-        net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to{LOCAL_MAC, LOCAL_IP, REGISTER_PORT};
+        net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, to = detector_;
         rx_error_frame_ = net::udp_frame(from, to, ip_identification_++, payload);
         side_requests_[0xEE06] = false;
         rx_frames_.push_back(rx_error_frame_);
@@ -700,7 +748,7 @@ bool Bench::script_step(Script &script, size_t index)
     }
     // arp_request [<target IP>]: answered for local_ip, ignored otherwise
     if (kind == "arp_request" && (w.size() == 1 || (w.size() == 2 && value_at(1, a)))) {
-        uint32_t target = w.size() == 2 ? a : LOCAL_IP;
+        uint32_t target = w.size() == 2 ? a : detector_.ip;
         std::vector<uint8_t> frame;
         net::put48(frame, 0xFFFFFFFFFFFFull);
         net::put48(frame, HOST_MAC);
@@ -721,7 +769,7 @@ bool Bench::script_step(Script &script, size_t index)
         wire.push_back(0xD5);
         wire.insert(wire.end(), frame.begin(), frame.end());
         rx_frames_.push_back(wire);
-        if (target == LOCAL_IP)
+        if (target == detector_.ip)
             arp_expected_++;
         arp_used_ = true;
         script.wait_until = now_ + 10 * US;
@@ -742,9 +790,10 @@ void Bench::arp_received(const std::vector<uint8_t> &wire, uint64_t start)
         for (int i = 0; i < 4; i++)
             fcs |= (uint32_t)frame[60 + i] << (8 * i);
     bool ok = framed && fcs == net::crc32(frame.data(), 60) && net::get48(frame, 0) == HOST_MAC
-           && net::get48(frame, 6) == LOCAL_MAC && net::get32(frame, 14) == 0x00010800u
-           && net::get16(frame, 18) == 0x0604 && net::get16(frame, 20) == 2 && net::get48(frame, 22) == LOCAL_MAC
-           && net::get32(frame, 28) == LOCAL_IP && net::get48(frame, 32) == HOST_MAC
+           && net::get48(frame, 6) == detector_.mac && net::get32(frame, 14) == 0x00010800u
+           && net::get16(frame, 18) == 0x0604 && net::get16(frame, 20) == 2
+           && net::get48(frame, 22) == detector_.mac && net::get32(frame, 28) == detector_.ip
+           && net::get48(frame, 32) == HOST_MAC
            && net::get32(frame, 38) == HOST_IP;
     results_.check(ok, "ARP reply at %.3f us: %zu bytes, fields or FCS wrong", start / 1e6, wire.size());
     results_.check(arp_expected_ > 0, "ARP reply at %.3f us without a request for local_ip", start / 1e6);
@@ -757,7 +806,7 @@ void Bench::arp_received(const std::vector<uint8_t> &wire, uint64_t start)
 std::vector<uint8_t> Bench::junk_frame(size_t bytes)
 {
     std::vector<uint32_t> payload(bytes / 4, 0xA5A5A5A5u);
-    net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, other{LOCAL_MAC, LOCAL_IP, 7};
+    net::Endpoint from{HOST_MAC, HOST_IP, REQUEST_PORT}, other{detector_.mac, detector_.ip, 7};
     return net::udp_frame(from, other, ip_identification_++, payload);
 }
 

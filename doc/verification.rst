@@ -42,7 +42,7 @@ The camera motion of frame *i* is given as the map G_i from a point of frame
 *i* to its position in frame *i-1*, in the centred coordinates and with the
 conventions of the motion model in the specification (section 5.1):
 
-.. code-block:: text
+::
 
    G_i(P) = Q_i P + t_i,  with  Q_i = R(a_i) / (1 + z_i / 100)
 
@@ -175,7 +175,7 @@ and the false-alarm rate FP / (TP + FP).
 The motion error of a frame with a valid fit is the largest distance between
 the fitted and the true map at the four corner pixels of the frame,
 
-.. code-block:: text
+::
 
    e = max over corners P of  norm( G_fit(P) - G_true(P) )
 
@@ -374,7 +374,8 @@ datagrams. It writes the model's trace records from the design and compares
 them with the model run on the same frames, record for record. Its scenarios
 are named in the review table, and ``make -f tb/tb.mk tb-top-full`` runs the
 full-size scenario, which also measures the latency from a frame's last pixel
-at the camera pins to the last bit of its datagram.
+at the camera pins to the last bit of its datagram. The scenario files are
+described in section 6.
 
 2.3 Control, Register and Fault Scenarios
 -----------------------------------------
@@ -427,6 +428,13 @@ receive_errors          S, T  a request with a wrong preamble byte is ignored wi
 video_boxes_channel1    T     the video check of video_picture with channel 1 shown, on a frame
                               whose list holds boxes, so the outlines of channel 1 are drawn
 fast_clock_channel1     T     fault_fast_clock on camera 1, with channel 0 not lost meanwhile
+register_access_rules   S     reset values, stored bits and clamps of the interface document,
+                              status 2 at unused addresses, bad requests, and a rewrite of
+                              ``local_mac_low``, ``local_ip`` and ``ports``: the reply leaves
+                              from the new values, a request to each old value is dropped
+                              without a count or an event, the new address and the broadcast
+                              MAC address are answered, and only the new IP address gets an
+                              ARP reply
 reset_pix_fitting       S, T  pixel resets 100 and 700 us after a frame's last pixel, inside
                               the fit and the segmenter's reference reads: read bursts in
                               flight at the reset never reach the segmenter, and the frames
@@ -1382,3 +1390,340 @@ value of such a register after reset can pass unseen. The written-flag
 shadow leaves out the registers inside the solver and the refit, and it
 follows the write enables of the RTL, so a write that the RTL loses
 altogether is not seen by it.
+
+6 Scenario Files of the Top-Level Testbench
+===========================================
+
+A scenario of the top-level testbench (section 2.2) is a text file with the
+extension ``.scn`` in ``tests/cases/top``. The testbench reads it, builds the
+camera frames, register writes, faults and scripts that it names, runs the
+design and then makes the checks of section 6.6 together with those that the
+file asks for. ``make -f tb/top/top.mk top-scenario-<build>-<name>`` runs one
+file on build S, T, A or B, and the lists in ``tb/top/top.mk`` name the files
+of CI and of the slow runs.
+
+6.1 Format
+----------
+
+Each line holds one directive, a keyword followed by its arguments, separated
+by blanks. Text after ``#`` is a comment, and blank lines are ignored. A line
+that begins with build letters and a colon, such as ``T:`` or ``S,T:``,
+applies only to the builds named, and the other builds skip it. Numbers are
+decimal, or hexadecimal with the prefix ``0x``. A channel is 0 or 1, and most
+directives refuse a channel that the build does not have. Camera frames are
+counted from 0 for each camera, rows are the active rows of a frame from 0,
+and row -1 stands for the frame's VSYNC. A register is named as in the
+register tables of the interface document, with the channel in front for a
+channel register (``0.seg_threshold``). The operations of a script also take
+a byte address.
+
+Most directives are checked when the file is read, and a line that is not
+understood fails the run with its file name and line before the simulation
+starts. The steps of a script and the actions ``write``, ``geometry``,
+``seed_zero`` and ``reset`` are checked when they are reached, and a wrong
+one fails there.
+
+The units of the arguments are listed below.
+
+==========================================  ======================================
+Argument                                    Unit
+==========================================  ======================================
+``timeout_ms``                              milliseconds of simulated time
+``drain``                                   camera frame periods
+``camera`` ``ppm`` and ``wander``           parts per million
+``camera`` ``hblank``                       camera clocks
+``camera`` ``vback`` and ``vfront``         lines
+``camera_rate``                             MHz
+``clock_stop``, ``sync_stop`` durations     microseconds
+``reset`` hold                              microseconds
+``reset_at`` and ``reset_in_burst``         nanoseconds
+``wait_us`` and ``poll`` time-out           microseconds
+==========================================  ======================================
+
+6.2 Run Settings
+----------------
+
+The directives that set up the run are listed below. Every one of them may
+be left out, except ``sequence`` for each channel that is not idle.
+
+============================  ===============================================================
+Directive and arguments       Meaning
+============================  ===============================================================
+``seed`` n                    seed of the testbench's random choices, of the camera models
+                              and of ``random_init``, 1 by default
+``frames`` n                  frames that each camera sends, 8 by default
+``drain`` n                   time after the last camera frame in which every good frame
+                              must have its list, 2 by default
+``timeout_ms`` t              simulated time from the start of the run by which the cameras
+                              must have sent every frame, in place of the time derived from
+                              the frame count
+``sequence`` c file...        sequence files (section 1.2) whose frames camera c sends in
+                              turn, taken from the centre of each generated frame and
+                              repeated when the camera sends more frames than they hold
+``idle`` c                    camera c sends nothing and its clock stands still. Channel 1
+                              of S and A is always idle.
+``camera`` c name value...    clock offset (``ppm``, 90 for camera 0 and -70 for camera 1),
+                              amplitude of its sinusoidal wander (``wander``, 25 and 40),
+                              horizontal blanking (``hblank``) and vertical porches
+                              (``vback``, ``vfront``) of camera c
+``register`` name value       written before the cameras start
+``random_init``               the registers of the design start from random values instead
+                              of zero
+``statistics``                latency, SDRAM, overfetch, FIFO and video figures of section 2.4
+============================  ===============================================================
+
+6.3 Camera Faults and Actions at Camera Positions
+-------------------------------------------------
+
+A fault changes what a camera sends in one frame. Each line, frame and stop
+fault, except the later frames of a bad run, must be flagged in a status
+datagram within two frame periods of the fault and cleared in a later one.
+After a stop, no frame may have a list before the first whole frame, and the
+first two whole frames may not be segmented. The faults are listed below.
+
+==================================  ==========================================================
+Directive and arguments             Camera c in frame f
+==================================  ==========================================================
+``short_line`` c f row pixels       sends that row with the given number of pixels
+``long_line`` c f row pixels        as ``short_line``
+``short_frame`` c f rows [gap]      ends the frame after the given rows, and sends the next
+                                    VSYNC after gap lines, 2 by default
+``extra_lines`` c f rows            sends the given rows more after the last row
+``clock_stop`` c f row us           stops its clock after the last pixel of the row for the
+                                    given time
+``sync_stop`` c f row us            stops its syncs and pixels after the row for the given
+                                    time, with the clock running
+``quick_start`` c f clocks          starts the frame right after the last line of frame f - 1,
+                                    with no front porch, a VSYNC of the given clocks and no back
+                                    porch, and checks that the first good frame after a frame
+                                    cut by a reset is sent without pairs, fit or segmentation
+``camera_rate`` c f MHz             runs its clock at the given frequency from the frame's VSYNC
+                                    on, and checks that no whole frame sent more than 1 percent
+                                    off 74.25 MHz is kept
+``bad_run`` c f last                sends a long line at row 20 in frames f to last, and checks
+                                    that no write burst reaches the SDRAM slot of the newest good
+                                    frame before the run until the next good frame has ended,
+                                    with ``check_bursts``
+==================================  ==========================================================
+
+An action is taken when camera c has sent the given row of frame f, or at
+its VSYNC for row -1. The actions are listed below.
+
+=========================================  ===================================================
+Directive and arguments                    Action
+=========================================  ===================================================
+``write`` c f row name value...            one request with the writes given as name and
+                                           value pairs
+``geometry`` c f row width height          writes ``cam_width`` and ``cam_height`` of channel
+                                           c, and checks which frames are kept under each
+                                           geometry and that no width is taken torn or early
+``seed_zero`` c f row tag                  writes ``fit_seed`` of channel c so that the
+                                           sampler state of the frame with that tag mixes to
+                                           zero, and checks that the frame has a valid fit
+``random_writes`` c f per_frame            from frame f on, writes per_frame core registers
+                                           of channel c a frame at random rows, with random
+                                           values, until each of the 14 is written once
+``reset`` domain c f row parity hold       brings the crossing toggle of the domain to the
+                                           given parity, writes ``domain_reset`` with a write
+                                           into the domain still crossing, writes zero to it
+                                           after hold unless the register's own limit ends
+                                           the reset first, and accesses the domain in its
+                                           first clock after the reset (section 2.7). The
+                                           domain is one of cam0, cam1, pix, fit, eth_rx, vid
+                                           and sys. An eth_rx reset is ended in the same
+                                           request, and a system reset is a pulse.
+``reset_at`` domain c f ns [hold]          a reset of cam0, cam1, pix or fit whose raw reset
+                                           asserts the given time after the last pixel of the
+                                           frame at the pins, before it when negative, held
+                                           for hold nanoseconds
+``reset_in_burst`` domain c f ns           as ``reset_at``, counted from the start of the
+                                           frame's last SDRAM write burst
+``reset_first_cycle`` c f attempts         short fit resets on every second frame from f,
+                                           each aimed at the pair buffer's first clock (section
+                                           2.7)
+=========================================  ===================================================
+
+6.4 Bus Targets and Checks of a Scenario
+----------------------------------------
+
+The directives listed below attach a bus target to the design or add a check
+to the end of the run.
+
+===================================  ==============================================================
+Directive and arguments              Meaning
+===================================  ==============================================================
+``i2c_target`` port address wide     I2C target on port 0 (camera 0), 1 (camera 1) or 2 (video
+                                     transmitter) at the 7-bit address, with register addresses of
+                                     two bytes when wide is 1
+``mdio_phy`` address                 clause 22 PHY at that PHY address
+``check_pan`` c                      every frame pair inside one pan of channel c has a valid fit
+                                     within 0.5 pixel of the generator's truth over the frame
+``expect_backpressure``              the SDRAM held back a segmenter read at least once
+``expect_seed`` c tag seed           the frame of channel c with that tag took the seed and has a
+                                     valid fit
+``check_bursts``                     every SDRAM write burst is whole and holds 64 pixels of a
+                                     camera row
+``video_check`` c f count            the given number of video frames that start after the VSYNC
+                                     of camera frame f equal a picture that the video rules give
+                                     (section 2.3)
+===================================  ==============================================================
+
+6.5 Register Scripts
+--------------------
+
+A script is a block of steps from ``script name when`` to ``end``. It starts
+at boot (after the power-up reset, before the testbench's own register
+writes), at start (after the SDRAM has been initialized and before the
+cameras start), ``after`` another script when that one is done, or at a
+camera position given as c f row. The run waits for the boot and start
+scripts before it goes on. Steps run in order, and a step that sends a
+request waits for its reply.
+
+Consecutive ``read`` and ``write`` lines go out as one register request of up
+to 16 operations, and ``send`` or any other step ends the request. The reply
+must carry the request's sequence number and operation count, each
+operation's code and address, the expected status (0 unless ``status`` is
+given) and, for a write, the value sent. The options of an operation line
+are listed below.
+
+=================  ===========================================================================
+Option             Meaning
+=================  ===========================================================================
+``expect`` v       the data read equals v, under ``mask`` when it is given
+``mask`` m         the bits compared by ``expect``, ``nonzero`` and ``delta``
+``nonzero``        a bit of the mask is set in the data read
+``delta`` d        the data read minus the last read of that address in the script equals d
+``increase``       the data read differs from the last read of that address in the script
+``status`` s       the reply status of the operation is s
+``lost``           on a write, the request may get no reply, as at a reset of the system
+                   domain, and the script goes on after 2 us
+``junk``           on a write, a frame to another UDP port follows the request at the
+                   shortest gap
+``dropped``        the request must get no reply within 100 us, and the script goes on then
+=================  ===========================================================================
+
+Requests go to the detector's MAC address, IP address and register port as
+the testbench knows them, which are the reset values until a ``reply_from``
+step changes them. Every datagram that the design sends must come from that
+address. The other steps are listed below.
+
+============================================  ==============================================================
+Step                                          Action
+============================================  ==============================================================
+``send``                                      ends the request that is being gathered
+``send_to`` mac ip port                       the script's later requests go to that MAC address, IP address
+                                              and UDP port. ``send_to detector`` returns to the detector's
+                                              address.
+``reply_from`` mac ip port                    the reply to the script's next request must leave from that
+                                              source, which the testbench then takes as the detector's
+                                              address. Until that reply, each source field of other
+                                              datagrams may hold its old or its new value.
+``wait_us`` t                                 waits the given time
+``note`` text                                 prints the text in the log
+``poll`` register mask value t                reads the register until its bits under the mask equal the
+                                              value, and fails after the time-out
+``bad_fcs``                                   sends one request with a wrong FCS, which must get no reply
+``bad_preamble``                              sends one request with a wrong preamble byte, which must get
+                                              no reply
+``rx_error``                                  sends one request with RX_ER in byte 30, which must get no
+                                              reply
+``bad_request`` field                         sends one request with a wrong magic, type, version, count or
+                                              operation code, which must get no reply
+``arp_request`` [ip]                          sends an ARP request for the IP address, the detector's by
+                                              default. A reply is expected only for the detector's address,
+                                              and its fields and FCS are checked.
+``i2c_set`` port register byte                sets a register of the I2C target
+``i2c_expect`` port register byte             the I2C target's register holds the byte, or was never
+                                              written for ``none``
+``i2c_last`` port kind address register data  the last transaction on the port was a whole write or read,
+                                              or an address without acknowledge for kind ``nack``
+``i2c_released`` port                         the last reset of the port's owner met a transaction and
+                                              released SCL and SDA within one system clock
+``mdio_set`` register value                   sets a register of the PHY
+``mdio_expect`` register value                the PHY register holds the value, or was never written for
+                                              ``none``
+``mdio_last`` kind phy register data          the last MDIO frame was that read or write
+``mdio_idle``                                 MDC is low and MDIO is released
+============================================  ==============================================================
+
+6.6 Checks of Every Run and the Verdict
+---------------------------------------
+
+The checks that every run makes, whatever its file asks for, are summarized
+below.
+
+* Every frame at the RGMII pins has a good preamble, FCS, IPv4 header,
+  lengths and padding, an IPv4 identification one above the last except
+  across a system reset, an inter-frame gap of at least 12 bytes and no
+  TX_ER. It comes from the detector's address, and it goes to the host's
+  request address for a reply or to the host address written for a
+  detection or status datagram.
+* Every request is answered within 400 us, unless it is ``lost`` or
+  ``dropped``.
+* The pair set, fit, motion maps and list of every frame equal the records
+  of the bit-exact model, run on the same frames with the configuration that
+  the frame took. Each frame has at most one detection datagram, and a bad
+  frame has none.
+* Every whole camera frame is kept as a good frame, unless a fault, a reset,
+  a geometry change or an out-of-range camera clock excuses it.
+* Every list leaves within 50 ms of its frame's last pixel at the camera
+  pins, and its time field is within 8 us of the frame's end on the design's
+  microsecond count.
+* Periodic status datagrams are never closer than ``status_period`` less
+  2 us, and the configuration generation and first frame tag that they
+  report agree with the frames.
+* The behavioural SDRAM reports no violation, the I2C and MDIO buses with a
+  target keep their framing and clock periods, the video output has lines
+  of the right timing, and no RTL check prints an error after the power-up
+  reset.
+* Every script has started and ended, every ARP request for the detector's
+  address has been answered, and each phase of the run ends within its time
+  limit, which a watchdog reports otherwise.
+
+Each check that holds adds one to the pass count, and each one that fails
+prints a line that begins with ``FAIL:``. The run ends with the line ``N
+passed, N failed`` and exits with 0 only when no check failed. A run that
+made no check fails. ``tb/top/run_scenario.sh`` writes ``PASS`` for a run
+that exited with 0 and printed the closing line, and ``FAIL`` for every
+other end, a crash or a missing closing line included. ``top-run-<build>``
+fails when any of its scenarios does not pass.
+
+6.7 Example
+-----------
+
+The lines below are taken from ``register_access_rules.scn``, with ``...``
+in place of the lines left out. The boot script ``rules`` rewrites the
+detector's MAC address, IP address and register port in one request and
+expects the reply from the new values (interface document, section 4.2). It
+then checks that a request to the old IP address is dropped, that one to the
+new address is answered, and that the dropped request was counted nowhere.
+
+::
+
+   seed            41
+   frames          3
+
+   sequence        0 top_ground
+   T,B: sequence   1 top_ground_b
+
+   script rules boot
+   ...
+   read  requests_dropped
+   read  rx_overruns
+   read  rx_frame_errors
+   send
+   reply_from 0x020A4E4D0007 0xC0A80A07 0x138A
+   write local_mac_low 0x4E4D0007
+   write local_ip 0xC0A80A07
+   write ports 0x1388138A
+   ...
+   send_to 0x020A4E4D0007 0xC0A80A02 0x138A
+   read  scratch                   dropped
+   ...
+   send_to 0x020A4E4D0007 0xC0A80A07 0x138A
+   read  scratch                   expect 0x01234567
+   read  requests_dropped          delta 0
+   read  rx_overruns               delta 0
+   read  rx_frame_errors           delta 0
+   ...
+   end

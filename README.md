@@ -105,7 +105,7 @@ of this pass.
 | Item | State | Figure and source |
 |---|---|---|
 | Specification, interface, pin plan, floorplan, review table | written | `doc/` |
-| Hand-off documents, a test written from them alone | 16 gaps found, 13 closed and one in part | scenario `register_access_rules` (S, CI) written from the interface, clock and reset documents without the RTL: 265 checks pass in S and 284 in T; a wrong expectation fails it; the open gaps are in the known issues |
+| Hand-off documents, a test written from them alone | 16 gaps found, all 16 closed in the documents | scenario `register_access_rules` (S, CI) written from the interface, clock and reset documents without the RTL found the gaps; its checks of the address rewrite were added from `doc/interface.rst` section 4.2 after reading the RTL: 311 checks pass in S and 330 in T (`make -f tb/top/top.mk top-scenario-S-register_access_rules TOP_SCENARIOS_S=register_access_rules` and the T equivalent at 06e2ec2); a reply expected from the old address, an answer expected from the old address and a drop expected at the broadcast address each fail it; the closing text was not tested again without the RTL |
 | Pin plan and LPF, one pinout for both variants | met | 144 of 259 pins; `tools/check_constraints.py` passes and fails on each of its bad inputs |
 | Bit-exact C model | written | 61 unit cases pass, 1 listed miss (`make model-test`) |
 | Detection rate >= 0.9 on the model | met | A 0.984, B 0.986 on the 12-sequence set (`tools/run_quality.sh -s all` at 8ac5b93, `runs/quality_third.rst`) |
@@ -145,15 +145,24 @@ estimate.
 ## Known issues
 
 - A test written from the hand-off documents alone, without the RTL
-  (`register_access_rules`) found 16 gaps. The reply data of a write, the
-  statuses of unusual accesses, the clamping of whole values, the build
-  defaults, the width of `status_period` and `config_generation` and the
-  channel 1 registers of a one-channel build are now stated in
-  `doc/interface.rst`. Still open: the outcome of a request that rewrites
-  `local_mac_*`, `local_ip` or `ports` (which address its reply uses and
-  when the old port stops), the widths of the clamped fields, and a
-  description of the scenario language of the top-level testbench, which
-  only its parser gives.
+  (`register_access_rules`), found 16 gaps, and every one is now stated in
+  the documents. The reply data of a write, the statuses of unusual
+  accesses, the clamping of whole values, the build defaults, the width of
+  `status_period` and `config_generation`, the channel 1 registers of a
+  one-channel build, the stored bits of every register with the range of
+  each clamped one, and the outcome of a request that rewrites
+  `local_mac_*`, `local_ip` or `ports` are in `doc/interface.rst`
+  (sections 3.1 to 3.3 and 4.2). The scenario language of the top-level
+  testbench is in `doc/verification.rst` section 6. The last three were
+  read from the RTL, and no test was written again from the documents
+  alone. `register_access_rules` checks the rewrite rule at the pins. The
+  reply to a request that rewrites `local_ip` or the register port leaves
+  from the new address and port, so a host whose UDP socket accepts replies
+  only from the address it sent to never receives it. A datagram sent
+  between such a request and its reply can carry a source MAC address that
+  is neither the old nor the new one. The RTL was left as it is.
+  `register_access_rules` runs in CI for S only, and T passes it when run
+  by name.
 - Timing is not closed in either image with the shell lock. Without a
   lock, A seed 1 of 2b86c45 met every clock, and B seed 3 missed only the
   pixel clock (85.08 MHz). With the lock of hard cells, the best routed

@@ -280,8 +280,8 @@ device. Each of them therefore drives a reset branch (``mtd_reset_branch``),
 one register of the same clock, in each placement region of the shell and
 in each channel core, and every stage of the domain takes its reset from the
 branch of its region. The floorplan puts each shell branch in its region by
-its name, ``shell.reset_branch_<region>_``, except the branches of the two
-cameras, which take no region (Floorplan, section 5.1). Every stage of one synchronizer
+its name, ``shell.reset_branch_<region>_``. The cameras have no region, so their
+branches have none either (Floorplan, section 5.1). Every stage of one synchronizer
 lies at the same depth, so the units of a domain leave reset in the same
 clock, the fourth after the raw reset ends where the domain has branches and
 the third where it has none. Each hop from a synchronizer to a branch and

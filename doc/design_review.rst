@@ -199,8 +199,9 @@ covers it or the state of that test.
      - risk
      - Each shell branch takes the region of its stages by the name prefix
        ``shell.reset_branch_<region>_``. The core branches stay in their
-       channel regions. The camera branches take no region, because in the
-       camera regions they stopped the legalisers (Floorplan, section 5.1).
+       channel regions. The cameras take no region, because in the camera
+       regions their reset and crossing registers stopped the legalisers
+       (Floorplan, section 5.1).
      - Branch and stage arrivals of the crossing check on the routed runs
        of ``runs/pnr_sixth.rst``.
    * - B2

@@ -22,21 +22,17 @@ searches for a cell's next bel within three tiles of its position clamped
 into the bounding box of the region, so a cell pushed into the gap of a
 region of two rectangles would search that gap without end.
 
-The shell regions reach from the banks of their pins toward the centre.
-Camera 0 has its balls on bank 7 in rows 20 to 44 of the left edge and
-camera 1 on bank 6 in rows 47 to 71, the SDRAM on banks 2 and 3 in rows 11
-to 83 of the right edge, Ethernet on bank 0 in columns 49 to 65 of the top
-edge and video out on bank 1 in columns 69 to 112. The regions are listed
-below. A cell takes the region of the first entry whose instance prefix
-starts its name, in the order of the table.
+The shell regions reach from the banks of their pins toward the centre. The
+cameras take no region (section 5.1). Camera 0 has its balls on bank 7 in
+rows 20 to 44 of the left edge and camera 1 on bank 6 in rows 47 to 71, the
+SDRAM on banks 2 and 3 in rows 11 to 83 of the right edge, Ethernet on bank
+0 in columns 49 to 65 of the top edge and video out on bank 1 in columns 69
+to 112. The regions are listed below. A cell takes the region of the first
+entry whose instance prefix starts its name, in the order of the table.
 
 ==========  ========  =================  =============================================================
 Region      Variants  Tiles x0 y0 x1 y1  Units (instance prefixes)
 ==========  ========  =================  =============================================================
-camera0     A, B      0 0 30 50          camera 0 capture, its reset synchronizer and sensor I2C
-                                         master (``shell.camera[0].capture.``,
-                                         ``shell.camera[0].sync_cam.``, ``shell.i2c[0].``)
-camera1     A, B      0 40 30 95         the same units of camera 1
 writer0     A, B      60 15 100 45       frame writer of camera 0 (``shell.camera[0].writer.``)
 writer1     A, B      60 45 100 80       frame writer of camera 1 (``shell.camera[1].writer.``)
 sdram       A, B      90 0 126 95        write, segment and video read ports, arbiter, controller
@@ -56,24 +52,23 @@ channel0    B         0 0 126 68         channel 0 core: matcher, pair buffer, f
 channel1    B         0 27 126 95        channel 1 core, the same units
 ==========  ========  =================  =============================================================
 
-The regions overlap. Camera 0 and camera 1 share rows 40 to 50 of columns 0
-to 30. The host region covers rows 0 to 40 of the camera 0 region and
-shares columns 40 to 90 of rows 0 to 40 with the video region, and the
+The regions overlap. The host region shares columns 40 to 90 of rows 0 to
+40 with the video region, and the
 video and SDRAM regions share columns 90 to 126 of rows 0 to 40. The two writer regions share row 45 and reach into the SDRAM region
 in columns 90 to 100, and writer 0 lies under the host and video regions in
 rows 15 to 40. The channel regions of variant B overlap in rows 27 to 68,
-so channel 0 is kept out of the bottom quarter, where camera 1 enters, and
-channel 1 out of the top quarter, where  camera 0 and the host port are. The
+so channel 0 is kept out of the bottom quarter, beside the balls of camera
+1, and channel 1 out of the top quarter, where the host port is. The
 core region of variant A is the whole device. Every core region overlaps
 the shell regions, so core cells fill what the shell leaves free.
 
-The following shell cells are in no region: the PLL, the global buffers,
-the domain synchronizers and reset stages of the shell, the reset branches
-of the two cameras, the four capture
-stream stages and the two word and burst slice stages of each camera, the
-time base, the geometry and time-out copies, the underflow count and the
-board status counter. A cell in no region can be placed anywhere, and a
-shell cell of them with a stable name is still held by the shell lock
+The following shell cells are in no region: the PLL, the global buffers, the
+domain synchronizers and reset stages of the shell, the capture, reset
+synchronizer, reset branches and sensor I2C master of each camera, the four
+capture stream stages and the two word and burst slice stages of each
+camera, the time base, the geometry and time-out copies, the underflow count
+and the board status counter. A cell in no region can be placed anywhere,
+and a shell cell of them with a stable name is still held by the shell lock
 (section 4). The I/O cells and I/O registers are placed at their balls by
 the constraint file.
 
@@ -92,8 +87,6 @@ the regions of this document.
 ==========  =======  ====  ===================  ======  ==========  ======  ======  ======
 Region      Columns  Rows  Rows left out        Tiles   LUT4 or FF  EBR     MULT    Device
 ==========  =======  ====  ===================  ======  ==========  ======  ======  ======
-camera0     29       45    10, 22, 34, 46       1,305   10,440      24      24      12.5 %
-camera1     29       50    46, 58, 70, 82       1,450   11,600      36      12      13.9 %
 writer0     41       29    22, 34               1,189   9,512       18      17      11.4 %
 writer1     41       33    46, 58, 70           1,353   10,824      36      17      12.9 %
 sdram       35       85    all seven            2,975   23,800      56      42      28.5 %
@@ -328,12 +321,25 @@ system clocks with several crossing resets, and the legaliser clamps its
 random search to the region. Each placement of one such cell displaced
 another, which went back to the queue and displaced the first.
 
-The camera branches were therefore taken out of the camera regions. With
-that change alone, placements without routing (``--no-route``) of seeds 2 to
-4 of A and seed 1 of B ran to their end, seeds 3 and 4 of A through the
+The camera branches were first taken out of the camera regions. With that
+change alone, placements without routing (``--no-route``) of seeds 2 to 4 of
+A and seed 1 of B ran to their end, seeds 3 and 4 of A through the
 iterations where they had stopped and seed 1 of B through the static
-legaliser, where it had stopped in set 6. The other shell
-branches keep their regions, whose cells run on one or two clocks.
+legaliser, where it had stopped in set 6. Seed 1 of A, which had placed
+before, then stopped at iteration 5 on the capture's own crossing
+registers. Of its last 20,000 cells placed, 12,852 were of the geometry
+handshake of camera 0, and the load registers of its geometry and abort
+handshakes and the camera-side stage of its system crossing reset were each
+placed about 3,500 times. These are system-clock and camera-clock registers
+whose loads lie in the host and writer regions, so the solver's positions
+clamped them to the region's edge.
+
+The camera regions were therefore removed. The capture's input registers
+are in the I/O logic at the balls, so its camera-clock logic stays beside
+the bank without a region. With the committed floorplan, placements without
+routing of seeds 1 to 4 of both variants ran through legalisation to their
+end. The other shell regions hold units of one or two clocks, and no stall
+was traced to them.
 
 6 Checks
 ========

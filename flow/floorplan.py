@@ -18,9 +18,11 @@ import sys
 # 58. A cell takes the region of the first prefix that starts its name.
 # Regions may overlap.
 #
-# The camera branches take no region. In the camera regions, whose cells run
-# on three clocks, a branch bound to the region kept the heap and static
-# legalisers ripping it and its neighbours up without end.
+# The cameras take no region. Their capture runs on three clocks with a
+# crossing reset on each, its single registers of those resets were clamped
+# to the edge of a camera region, and the heap and static legalisers then
+# ripped them and their neighbours up without end. The input registers sit in
+# the I/O logic at the balls, which keeps the capture beside its bank.
 #
 # Each region is one rectangle. The placer's refinement looks for a cell's
 # next bel within three tiles of its position clamped into the region's
@@ -29,10 +31,6 @@ import sys
 
 REGIONS = [
     # name        variants   x0   y0   x1   y1   cell name prefixes
-    ("camera0",   "AB",       0,   0,  30,  50,  ["shell.camera[0].capture.", "shell.camera[0].sync_cam.",
-                                                  "shell.i2c[0]."]),
-    ("camera1",   "AB",       0,  40,  30,  95,  ["shell.camera[1].capture.", "shell.camera[1].sync_cam.",
-                                                  "shell.i2c[1]."]),
     ("writer0",   "AB",      60,  15, 100,  45,  ["shell.camera[0].writer.", "shell.reset_branch_writer0_"]),
     ("writer1",   "AB",      60,  45, 100,  80,  ["shell.camera[1].writer.", "shell.reset_branch_writer1_"]),
     ("sdram",     "AB",      90,   0, 126,  95,  ["shell.write_port[", "shell.segment_port[",

@@ -127,7 +127,7 @@ def self_test():
     cases = [
         ("every cell inside",           "A", {},                                  0),
         ("one cell outside",            "A", {"move": "sdram"},                   1),
-        ("one cell without a bel",      "A", {"unplace": "camera1"},              1),
+        ("one cell without a bel",      "A", {"unplace": "writer1"},              1),
         ("one region without cells",    "B", {"drop": "channel1"},                1),
         ("every cell inside",           "B", {},                                  0),
         ("carry cell in its chain",     "A", {"carry": "inside"},                 0),

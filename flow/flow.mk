@@ -85,7 +85,7 @@ export MTD_SHELL_LOCK = $(LOCK)
 # silent, by the rules in its header, and writes the trend of every run.
 $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_seed$(SEED).json &: $(BUILD)/pnr_seed$(SEED).stamp
 	python3 flow/pnr_watch.py --trend $(BUILD)/trend_seed$(SEED).txt -- \
-	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 	    --lpf constraints/mtd.lpf \
 	    --json $(BUILD)/synth.json \
 	    --pre-place flow/floorplan.py \

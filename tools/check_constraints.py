@@ -673,8 +673,9 @@ def check_flow(makefile_path, table):
                 if "--" not in words:
                     errors.append(f"flow.mk:{line}: {WATCH[1]} without -- before the tool")
                     continue
-                words = words[words.index("--") + 1:]
-                command = " ".join(words)
+                inner, command = re.match(r"^([@+-]*)(.*)$", " ".join(words[words.index("--") + 1:])).groups()
+                prefix += inner
+                words = shlex.split(command)
             if words and words[0] == tool:
                 if "-" in prefix:
                     errors.append(f"flow.mk:{line}: {stage} command ignores its errors with a leading -")

@@ -395,7 +395,9 @@ slowest legalisation step of a routed run
 took 76 s and the slowest router iteration about 4 minutes on a loaded
 machine. The self-test of the watch (``make congestion-test``) runs a
 converging trend, which must end normally, and a diverging trend, a silent
-command and a failing command, which must each fail.
+command and a failing command, which must each fail. A stop of the watch
+itself, as when make is interrupted, stops nextpnr too, and the self-test
+checks that the command's process has ended after the watch was stopped.
 
 8 Limits
 ========

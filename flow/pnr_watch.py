@@ -112,6 +112,18 @@ def run(command, trend_path, silence):
             if quiet > silence:
                 stop("no output for %.0f s after: %s" % (quiet, last_line[1].strip()[:160]))
 
+    # A stop of the watch itself, as when make is interrupted, must take
+    # nextpnr with it, which runs in a session of its own.
+    def forward(signum, frame):
+        try:
+            os.killpg(process.pid, signal.SIGTERM)
+        except ProcessLookupError:
+            pass
+        sys.exit(128 + signum)
+
+    for signum in (signal.SIGTERM, signal.SIGINT, signal.SIGHUP):
+        signal.signal(signum, forward)
+
     watcher = threading.Thread(target=watch_silence, daemon=True)
     watcher.start()
 
@@ -179,8 +191,38 @@ def self_test():
             verdict = "pass" if status == expected else "FAIL"
             failures += verdict == "FAIL"
             print("%-4s %-11s exit %d, expected %d, %s" % (verdict, name, status, expected, outcome))
+    failures += self_test_forward()
     print("pnr_watch self-test: %s" % ("passed" if failures == 0 else "%d failed" % failures))
     return 1 if failures else 0
+
+
+def self_test_forward():
+    with tempfile.TemporaryDirectory() as folder:
+        marker = os.path.join(folder, "child.pid")
+        watch = subprocess.Popen([sys.executable, os.path.abspath(__file__), "--trend",
+                                  os.path.join(folder, "trend.txt"), "--", "sh", "-c",
+                                  "echo $$ > %s; exec sleep 60" % marker],
+                                 stdout=subprocess.DEVNULL)
+        deadline = time.monotonic() + 10
+        while not os.path.exists(marker) and time.monotonic() < deadline:
+            time.sleep(0.1)
+        time.sleep(0.2)
+        child = int(open(marker).read())
+        watch.send_signal(signal.SIGTERM)
+        watch.wait(timeout=10)
+        time.sleep(0.2)
+
+        # A killed child whose parent has gone stays a zombie until it is
+        # reaped, so only a running state counts as alive.
+        try:
+            alive = open("/proc/%d/stat" % child).read().rsplit(")", 1)[1].split()[0] != "Z"
+        except FileNotFoundError:
+            alive = False
+        if alive:
+            os.kill(child, signal.SIGKILL)
+    verdict = "FAIL" if alive else "pass"
+    print("%-4s %-11s nextpnr stand-in %s after the watch was stopped" % (verdict, "forwarded", "alive" if alive else "ended"))
+    return 1 if alive else 0
 
 
 def main():

@@ -319,9 +319,11 @@ endmodule
 // ===========================================================================
 // Multiplier
 // ===========================================================================
-// Synthesis maps products onto the multiplier without its registers, so
-// only the combinational mode is modelled. SIGNEDA and SIGNEDB take the
-// operand as two's complement.
+// The input, pipeline and output registers are modelled with their clock,
+// enable and reset selections, the reset synchronous or asynchronous by
+// RESETMODE. A register whose clock is NONE is passed through. SIGNEDA and
+// SIGNEDB take the operand as two's complement. The bypass mode and GSR are
+// not modelled.
 
 module MULT18X18D #(
     parameter REG_INPUTA_CLK   = "NONE",
@@ -375,21 +377,92 @@ module MULT18X18D #(
     output wire SIGNEDP
 );
     initial
-        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE"
-            || REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED")
-            $fatal(1, "MULT18X18D %m: registered or bypass mode is not modelled");
+        if (MULT_BYPASS != "DISABLED")
+            $fatal(1, "MULT18X18D %m: bypass mode is not modelled");
 
-    wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-    wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-    wire [17:0] c = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
+    // Selections
+    function integer select_index(input [8*4-1:0] name);
+        case (name)
+            "CLK0", "CE0", "RST0": select_index = 0;
+            "CLK1", "CE1", "RST1": select_index = 1;
+            "CLK2", "CE2", "RST2": select_index = 2;
+            "CLK3", "CE3", "RST3": select_index = 3;
+            default:               select_index = -1;
+        endcase
+    endfunction
 
-    wire signed [18:0] a_wide = {SIGNEDA && a[17], a};
-    wire signed [18:0] b_wide = {SIGNEDB && b[17], b};
+    wire [3:0] clocks  = {CLK3, CLK2, CLK1, CLK0};
+    wire [3:0] enables = {CE3, CE2, CE1, CE0};
+    wire [3:0] resets  = {RST3, RST2, RST1, RST0};
+
+    localparam A_CLK = select_index(REG_INPUTA_CLK);
+    localparam B_CLK = select_index(REG_INPUTB_CLK);
+    localparam P_CLK = select_index(REG_PIPELINE_CLK);
+    localparam O_CLK = select_index(REG_OUTPUT_CLK);
+    localparam ASYNC = (RESETMODE == "ASYNC");
+
+    wire a_clock = (A_CLK < 0) ? 1'b0 : clocks[A_CLK];
+    wire b_clock = (B_CLK < 0) ? 1'b0 : clocks[B_CLK];
+    wire p_clock = (P_CLK < 0) ? 1'b0 : clocks[P_CLK];
+    wire o_clock = (O_CLK < 0) ? 1'b0 : clocks[O_CLK];
+    wire a_enable = enables[select_index(REG_INPUTA_CE)];
+    wire b_enable = enables[select_index(REG_INPUTB_CE)];
+    wire p_enable = enables[select_index(REG_PIPELINE_CE)];
+    wire o_enable = enables[select_index(REG_OUTPUT_CE)];
+    wire a_reset  = resets[select_index(REG_INPUTA_RST)];
+    wire b_reset  = resets[select_index(REG_INPUTB_RST)];
+    wire p_reset  = resets[select_index(REG_PIPELINE_RST)];
+    wire o_reset  = resets[select_index(REG_OUTPUT_RST)];
+
+    // Operands
+    wire [17:0] a_pin = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+    wire [17:0] b_pin = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+    wire [17:0] c     = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
+
+    reg  [17:0] a_held = 18'd0, b_held = 18'd0;
+    reg         a_sign = 1'b0,  b_sign = 1'b0;
+
+    always @(posedge a_clock or posedge (ASYNC && a_reset))
+        if (a_reset)
+            {a_sign, a_held} <= 19'd0;
+        else if (a_enable)
+            {a_sign, a_held} <= {SIGNEDA, a_pin};
+
+    always @(posedge b_clock or posedge (ASYNC && b_reset))
+        if (b_reset)
+            {b_sign, b_held} <= 19'd0;
+        else if (b_enable)
+            {b_sign, b_held} <= {SIGNEDB, b_pin};
+
+    wire [17:0] a = (A_CLK < 0) ? a_pin   : a_held;
+    wire [17:0] b = (B_CLK < 0) ? b_pin   : b_held;
+    wire        a_signed = (A_CLK < 0) ? SIGNEDA : a_sign;
+    wire        b_signed = (B_CLK < 0) ? SIGNEDB : b_sign;
+
+    // Product and its registers
+    wire signed [18:0] a_wide = {a_signed && a[17], a};
+    wire signed [18:0] b_wide = {b_signed && b[17], b};
     wire signed [37:0] product = a_wide * b_wide;
+
+    reg  [35:0] pipeline_held = 36'd0, output_held = 36'd0;
+
+    always @(posedge p_clock or posedge (ASYNC && p_reset))
+        if (p_reset)
+            pipeline_held <= 36'd0;
+        else if (p_enable)
+            pipeline_held <= product[35:0];
+
+    wire [35:0] pipelined = (P_CLK < 0) ? product[35:0] : pipeline_held;
+
+    always @(posedge o_clock or posedge (ASYNC && o_reset))
+        if (o_reset)
+            output_held <= 36'd0;
+        else if (o_enable)
+            output_held <= pipelined;
 
     assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24,
             P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12,
-            P11, P10, P9,  P8,  P7,  P6,  P5,  P4,  P3,  P2,  P1,  P0} = product[35:0];
+            P11, P10, P9,  P8,  P7,  P6,  P5,  P4,  P3,  P2,  P1,  P0} = (O_CLK < 0) ? pipelined : output_held;
 
     assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9,
             ROA8,  ROA7,  ROA6,  ROA5,  ROA4,  ROA3,  ROA2,  ROA1,  ROA0} = a;
@@ -401,10 +474,9 @@ module MULT18X18D #(
             SROA8,  SROA7,  SROA6,  SROA5,  SROA4,  SROA3,  SROA2,  SROA1,  SROA0} = a;
     assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9,
             SROB8,  SROB7,  SROB6,  SROB5,  SROB4,  SROB3,  SROB2,  SROB1,  SROB0} = b;
-    assign SIGNEDP = SIGNEDA || SIGNEDB;
+    assign SIGNEDP = a_signed || b_signed;
 
-    wire unused = &{1'b0, SOURCEA, SOURCEB, CLK3, CLK2, CLK1, CLK0, CE3, CE2, CE1, CE0,
-                    RST3, RST2, RST1, RST0, product[37:36],
+    wire unused = &{1'b0, SOURCEA, SOURCEB, product[37:36],
                     SRIA17, SRIA16, SRIA15, SRIA14, SRIA13, SRIA12, SRIA11, SRIA10, SRIA9,
                     SRIA8,  SRIA7,  SRIA6,  SRIA5,  SRIA4,  SRIA3,  SRIA2,  SRIA1,  SRIA0,
                     SRIB17, SRIB16, SRIB15, SRIB14, SRIB13, SRIB12, SRIB11, SRIB10, SRIB9,

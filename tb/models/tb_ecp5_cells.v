@@ -137,6 +137,35 @@ module tb_ecp5_cells;
         .P0  (product[0])
     );
 
+    // registered as the fitter uses it: operands and product on CLK0
+    reg         hold_enable = 1'b1, clear = 1'b0;
+    wire [35:0] registered;
+
+    MULT18X18D #(
+        .REG_INPUTA_CLK ("CLK0"), .REG_INPUTB_CLK ("CLK0"), .REG_OUTPUT_CLK ("CLK0"),
+        .REG_OUTPUT_CE  ("CE1"),  .REG_OUTPUT_RST ("RST1"), .RESETMODE ("SYNC")
+    ) registered_multiplier (
+        .A17 (factor_a[17]), .A16 (factor_a[16]), .A15 (factor_a[15]), .A14 (factor_a[14]), .A13 (factor_a[13]),
+        .A12 (factor_a[12]), .A11 (factor_a[11]), .A10 (factor_a[10]), .A9  (factor_a[9]),  .A8  (factor_a[8]),
+        .A7  (factor_a[7]),  .A6  (factor_a[6]),  .A5  (factor_a[5]),  .A4  (factor_a[4]),  .A3  (factor_a[3]),
+        .A2  (factor_a[2]),  .A1  (factor_a[1]),  .A0  (factor_a[0]),
+        .B17 (factor_b[17]), .B16 (factor_b[16]), .B15 (factor_b[15]), .B14 (factor_b[14]), .B13 (factor_b[13]),
+        .B12 (factor_b[12]), .B11 (factor_b[11]), .B10 (factor_b[10]), .B9  (factor_b[9]),  .B8  (factor_b[8]),
+        .B7  (factor_b[7]),  .B6  (factor_b[6]),  .B5  (factor_b[5]),  .B4  (factor_b[4]),  .B3  (factor_b[3]),
+        .B2  (factor_b[2]),  .B1  (factor_b[1]),  .B0  (factor_b[0]),
+        .SIGNEDA (signed_a), .SIGNEDB (signed_b),
+        .CLK0 (clk), .CE0 (1'b1), .CE1 (hold_enable), .RST0 (1'b0), .RST1 (clear),
+        .P35 (registered[35]), .P34 (registered[34]), .P33 (registered[33]), .P32 (registered[32]),
+        .P31 (registered[31]), .P30 (registered[30]), .P29 (registered[29]), .P28 (registered[28]),
+        .P27 (registered[27]), .P26 (registered[26]), .P25 (registered[25]), .P24 (registered[24]),
+        .P23 (registered[23]), .P22 (registered[22]), .P21 (registered[21]), .P20 (registered[20]),
+        .P19 (registered[19]), .P18 (registered[18]), .P17 (registered[17]), .P16 (registered[16]),
+        .P15 (registered[15]), .P14 (registered[14]), .P13 (registered[13]), .P12 (registered[12]),
+        .P11 (registered[11]), .P10 (registered[10]), .P9  (registered[9]),  .P8  (registered[8]),
+        .P7  (registered[7]),  .P6  (registered[6]),  .P5  (registered[5]),  .P4  (registered[4]),
+        .P3  (registered[3]),  .P2  (registered[2]),  .P1  (registered[1]),  .P0  (registered[0])
+    );
+
     reg  first = 1'b0, second = 1'b0, pin_in = 1'b0;
     wire pin_out, rise, fall;
 
@@ -240,6 +269,31 @@ module tb_ecp5_cells;
         #1 check(product == 36'hFFFFFFFFE, "signed product of -1 and 2");
         factor_a = 18'h20000; factor_b = 18'h20000; signed_a = 1'b1; signed_b = 1'b1;
         #1 check(product == 36'h400000000, "signed product of two most negative values");
+
+        // registered product two clocks after its operands, held by its
+        // enable and cleared by its synchronous reset
+        at_fall;
+        factor_a = 18'd300; factor_b = 18'h3FFFD; signed_a = 1'b1; signed_b = 1'b1;
+        @(posedge clk);
+        #1 check(registered == 36'h400000000, "registered product not yet out after one clock");
+        at_fall;
+        factor_a = 18'd7; factor_b = 18'd9;
+        @(posedge clk);
+        #1 check(registered == 36'hFFFFFFC7C, "registered product of 300 and -3 after two clocks");
+        at_fall;
+        hold_enable = 1'b0;
+        @(posedge clk);
+        #1 check(registered == 36'hFFFFFFC7C, "output register held by its enable");
+        at_fall;
+        hold_enable = 1'b1;
+        @(posedge clk);
+        #1 check(registered == 36'd63, "registered product of 7 and 9");
+        at_fall;
+        clear = 1'b1;
+        @(posedge clk);
+        #1 check(registered == 36'd0, "output register cleared by its reset");
+        at_fall;
+        clear = 1'b0;
 
         // DDR output: D0 in the high phase, D1 in the low phase
         at_fall;

@@ -56,20 +56,15 @@ A CI run from a fresh clone with an empty `build/` and an empty `HOME`
 minutes), and the CI run of 2b86c45 passed all 29 in 1,428 seconds. The
 top-level testbench was then compiled with a gcc profile and moved beside the
 other background stages (`runs/ci_time.rst`). From a fresh clone on a
-development machine restricted to six cores, 580652d passed in 611 and 674
-seconds against 913 and 933 before, and 46e2ce2, the merge of that work with
-the RTL of this pass, passed all 29 stages in 672 seconds (`sh .ci/run` with
-an empty `HOME`, `taskset -c 0-5`, on a machine shared with one simulation).
-688555e, whose RTL and tests are those of the newest commit, passed all 29
-stages in 743 seconds the same way, on an otherwise idle machine. Later
-commits change only documents. The CI host has not run these commits. A `make
-test` run of 7a6ad12, an earlier merge of this pass with more stages, failed
-two: `tb-cells`, whose make rule the merge had dropped (restored since), and
-`registers_all` of the top-level testbench, which reads the underflow
-register that the later merge of the video fix adds. The rerun of
-`registers_all` (S) on the newest RTL passed 617 checks, and every other
-stage of that run passed, but its time on a machine loaded with eight place
-and route runs (over 40 minutes) says nothing of the CI time.
+development machine restricted to six cores (`sh .ci/run` with an empty
+`HOME`, `taskset -c 0-5`), 688555e passed all 29 stages in 743 seconds on
+an otherwise idle machine. 4adfd25, with the place-and-route watch and the
+floorplan of release 1.0, passed 28 of 29 in 680 seconds: the planted-fault
+stage failed because fault F2 no longer found the nextpnr line that the
+watch had moved, which 0a8c19b corrects. aea452e, release 1.0, passed all
+29 stages in 930 seconds the same way, on a machine shared with the
+release run's simulations (section Release 1.0). The CI host has not run
+these commits.
 
 The top-level testbench runs the RTL in two reduced geometries, S (one
 channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x
@@ -93,14 +88,45 @@ Runs outside CI:
 | `make -f tb/tb.mk tb-<unit> FULL=1` | a unit testbench at the full frame sizes |
 | `python3 tools/faults/run.py --table tests/faults/faults.csv` | the planted-fault campaign alone |
 
+## Release 1.0
+
+Release 1.0 is commit aea452e. It was cloned into an empty folder, with an
+empty `build/`, and built with `make full`, which runs every result outside
+CI. The release run record is `runs/release_1_0.rst`. A first run of
+commit 0a8c19b, with the same RTL, testbench, netlists and flow, ended in
+141 minutes and failed only its netlist runs, whose multiplier model
+refused the registered mode. aea452e adds that mode to the cell model, and
+its run repeated every place-and-route figure of the first. The
+full-length, coverage and four-state figures below are those of the first
+run, and the others are from the run of aea452e
+(`runs/release_1_0.rst` section 6).
+
+The results of release 1.0 are summarised below.
+
+| Result | State |
+|---|---|
+| Quality bars of the model (detection, false alarms, motion) | met in both variants |
+| Full-length runs, latency within 50 ms, SDRAM and FIFO statistics | passed |
+| Slow top-level scenarios | S 4 of 4, T 6 of 6 passed |
+| Line coverage >= 90 % | met, A 97.3 %, B 97.4 % |
+| Four-state run after the resets | passed on S and T |
+| Netlist smoke test | passed on S |
+| Place and route of A, seeds 1 to 4 | 2 routed, no clock set met (best: pix 89.19 of 89.29, sys 121.52 of 125 MHz) |
+| Place and route of B, seeds 1 to 4 | none routed |
+| Region, crossing and I/O checks | passed on both routed runs |
+| Hold | passed on A seed 1, failed by 0.025 ns on A seed 2 |
+| Shell check | failed on every seed, no routed B |
+| Bitstreams | packed for both routed runs |
+
+Timing closure and the routing of B are open, as the known issues say.
+
 ## Status
 
 The figures below come from the runs named in each row. Commit numbers refer
-to this repository's history. The place-and-route figures come from the
-sixth pass (`runs/pnr_sixth.rst`), whose seven sets ran the RTL of 2b86c45
-to 67fcb76; the RTL of the newest commit is that of 67fcb76. The full-length runs, the line coverage and the netlist smoke test
-come from earlier RTL, as their rows say, and were not repeated on the RTL
-of this pass.
+to this repository's history. Release 1.0 is commit aea452e, and most
+figures come from its run of `make full` (section Release 1.0,
+`runs/release_1_0.rst`). The RTL of the newest commit is that of the
+release.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -112,35 +138,35 @@ of this pass.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
-| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (the tb-top stage of the fresh-clone CI run of 688555e); slow scenarios `fault_bad_run`, `video_picture` (S, T), `fault_quick_start` (T) and `registers_all` (T) pass at 3dc2dc0 and 5650f38, `reset_pix_fitting` and `reset_fit_first_cycle` (S) on the testbench of this pass, and were not repeated on the RTL of this pass |
-| Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) put the matcher's frame_end in the pair buffer's first clock in 6 of 10 attempts; CI scenarios S 19 of 19 and T 9 of 9 and the slow `reset_pix_fitting` and `reset_fit_first_cycle` (S) pass on the testbench of this pass (`doc/verification.rst` section 2.7) |
-| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.4 % (5,412 of 5,556 lines, 22 runs of S), B 97.5 % (5,417 of 5,556, 15 runs of T; 5,419 with the full-length runs); every uncovered block classed with its reason (`make coverage` at 204f398, `runs/coverage.rst`) |
-| Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (`make -f tb/tb.mk tb-top-long` at 2e6f401, `runs/full_length.rst` section 7) |
-| Latency <= 50 ms | met in simulation | worst 25.04 ms (A) and 17.93 ms (B) at 1,024 hypotheses, 29.66 and 22.95 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
+| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI run of aea452e); slow scenarios S 4 of 4 and T 6 of 6 in the release run |
+| Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
+| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.3 % (5,803 of 5,964 lines, 24 runs of S), B 97.4 % (5,809 of 5,964, 15 runs of T) in the release run of 0a8c19b, the RTL and testbench of the release; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 |
+| Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run of 0a8c19b, the RTL and testbench of the release; `runs/full_length.rst` describes the statistics) |
+| Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
 | Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `mdio_control`, `registers_all`; `tb-control` |
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
 | Unit timing out of context, a third above each clock | met | every changed unit on both seeds (`runs/unit_timing.rst` section 5); the segmenter's back end at 134.07 and 128.06 MHz (B) and 126.71 and 125.57 MHz (A) against 119 MHz (`runs/seg_back_paths.rst`) |
-| Per-unit utilization beside the estimates | recorded | `runs/utilization_third.rst` (`make utilization` at 5650f38) |
-| Place and route of variant A, seeds 1 to 4 | timing not met with the shell lock | 2b86c45 without a lock, seed 1: every clock met (pix 90.56, fit 86.33, sys 132.63 MHz); with the lock of hard cells, set 3 (f646d56) routed 4 of 4 with sys 104.99 to 120.15 MHz, set 5 (62d21fe) 1 of 4 (seed 4: pix 83.39, sys 111.66 MHz), set 6 (67fcb76) 1 of 4 (seed 2: pix 78.23, sys 110.33 MHz) (`runs/pnr_sixth.rst`) |
-| Place and route of variant B, seeds 1 to 4 | timing not met | 2b86c45 without a lock, seed 3: pix 85.08 MHz, every other clock met; set 5 (62d21fe) routed 2 of 4, seed 3 meets sys (125.75 MHz) and misses pix (83.40) and fit (65.62), seed 2 misses pix (83.79) and sys (108.66) (`runs/pnr_sixth.rst`) |
-| One shell placement in both images | met for the hard cells | the shell check passes on seeds 2 and 4 of set 3: 144 I/O buffers, 115 I/O logic cells, the PLL, 8 global buffers and 19 block RAMs on one site in both images, the shell's 12,690 LUTs and 11,402 registers inside their regions in both, 724 LUTs and 1,397 registers in no region; registers and LUTs are not held (`doc/floorplan.rst` section 4, `runs/pnr_sixth.rst` section 4) |
-| Floorplan regions honoured | met but on one run | region check passes on every routed run of sets 1 and 3 to 7 of the sixth pass but B seed 1 of set 7, where a reset branch found no free site in the camera 0 region |
-| Clock-crossing bounds on a routed design | met on sets 5 and 6 | every row within its bound on A seed 4, B seeds 2 and 3 of 62d21fe and A seed 2 of 67fcb76; system reset stages at 2.968 to 5.414 ns of 8.000 where set 3 reached 9.169 (`runs/pnr_sixth.rst` section 6); the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
-| Hold on a routed design | met on 3 of 4 routed runs of sets 5 and 6 | A seed 4, B seed 3 of 62d21fe and A seed 2 of 67fcb76 pass with the skew bound of 0.462 ns; B seed 2 of 62d21fe fails one block RAM address input at 0.000 ns, fed by a counter whose carry chain the hold spacing could not move (`runs/pnr_sixth.rst` section 5) |
-| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on A seed 4 and B seeds 2 and 3 of 62d21fe, smallest 0.360 ns (SDRAM command setup at the phase of 3.4 ns), RGMII receive 0.630 ns with the centred window (assumed) (interface timing documents) |
-| Bitstream | packed, not kept | every routed run of sets 1 and 3 to 7 of the sixth pass; the four routed runs of set 2 were neither checked nor packed |
-| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, datagrams, latencies and stalls equal to the RTL run; the run on a netlist without block RAM output registers fails (`make -f tb/tb.mk tb-netlist` at 519ed58, `runs/netlist_smoke.rst`) |
-| Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` at 67fcb76) |
+| Per-unit utilization beside the estimates | recorded | `make utilization` in the release run: the Ethernet host port and register bus 5,279 logic cells against 3,800 estimated, the segmenter 7,834 (A) and 7,735 (B) against 8,000 and 6,500; earlier table in `runs/utilization_third.rst` |
+| Place and route of variant A, seeds 1 to 4 | timing not met | release run: seeds 1 and 2 routed, seed 2 at pix 89.19 of 89.29 MHz and sys 121.52 of 125 MHz with every other clock met, seed 1 at pix 80.59 and sys 97.68 MHz; seeds 3 and 4 stopped by the divergence rule (`runs/release_1_0.rst` section 2) |
+| Place and route of variant B, seeds 1 to 4 | not routed | release run: every seed stopped by the divergence rule, lowest overuse 167 to 1,666 wires; the congestion lies where channel 0 overlaps the host and video regions (`runs/release_1_0.rst` section 4.2); the best routed B of earlier passes is seed 3 of 62d21fe (sys 125.75, pix 83.40, fit 65.62 MHz, `runs/pnr_sixth.rst`) |
+| One shell placement in both images | not checked on the release | no routed B design in the release run, so the shell check failed on every seed; it last passed on seeds 2 and 4 of set 3 of the sixth pass, with the 287 hard cells on one site in both images (`runs/pnr_sixth.rst` section 4) |
+| Floorplan regions honoured | met on the routed runs | region check passes on A seeds 1 and 2 of the release; every placement of the release passed legalisation once the camera regions were removed (`doc/floorplan.rst` section 5.1) |
+| Clock-crossing bounds on a routed design | met | every row within its bound on A seeds 1 and 2 of the release, with the reset depth and tree rules of review rows B2 and B3; smallest margin 1.839 ns (`runs/release_1_0.rst` section 3); the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
+| Hold on a routed design | met on 1 of 2 routed runs | A seed 1 of the release passes with 0.009 ns; A seed 2 fails at -0.025 ns on a block RAM data input of the transmit buffer driven from the band above it (`runs/release_1_0.rst` section 3) |
+| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on A seeds 1 and 2 of the release, smallest 0.150 ns (RGMII transmit, assumed); the interface timing documents give the routed figures of 62d21fe |
+| Bitstream | packed, not kept | both routed runs of the release |
+| Netlist smoke test | passing on S | `basic_drift` on the S netlist of aea452e, 125 checks, 0 failed, in 1,751 s (`make -f tb/tb.mk tb-netlist`); the release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
+| Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (release run of 0a8c19b) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
-The requirements estimated 42,000 and 55,000 LUTs. The placed designs of
-62d21fe take 37,652 logic cells and 33,527 flip-flops in A and 57,535 and
-49,953 in B, with 102 and 151 EBR and 67 and 74 multipliers (A seed 4 and B
-seed 3 of set 5). The design is neither padded nor cut to reach the
-estimate.
+The requirements estimated 42,000 and 55,000 LUTs. The packed designs of
+the release take 37,611 logic cells and 33,536 flip-flops in A and 57,532
+and 49,971 in B, with 102 and 151 EBR and 67 and 74 multipliers (the
+nextpnr logs of A seed 2 and B seed 1). The design is neither padded nor cut
+to reach the estimate.
 
 ## Known issues
 
@@ -163,24 +189,35 @@ estimate.
   is neither the old nor the new one. The RTL was left as it is.
   `register_access_rules` runs in CI for S only, and T passes it when run
   by name.
-- Timing is not closed in either image with the shell lock. Without a
-  lock, A seed 1 of 2b86c45 met every clock, and B seed 3 missed only the
-  pixel clock (85.08 MHz). With the lock of hard cells, the best routed
-  runs reach 83.4 to 90.9 MHz of pixel clock (target 89.29), 104.99 to
-  125.75 MHz of system clock (target 125) and 65.1 to 86.3 MHz of fit clock
-  (target 69.44). Three attempts of this pass addressed the causes found:
-  the lock reduced to hard cells, the reset branches (system reset stages
-  from 9.169 to at most 5.414 ns), and the segmenter back-end paths of B.
-  Each run now misses on other paths, spread over the shell's units and the
-  channel cores, most of them more than 80 percent routing
-  (`runs/pnr_sixth.rst` section 6).
-- Routing and placement depend on the seed. Of the 52 runs of this pass,
-  22 routed. Several runs stopped in a placer's
-  legaliser for more than 25 minutes (the static legaliser in B, the heap
-  placer in A), and the others diverged in router2 after a lowest overuse
-  of 150 to 6,027 (`runs/pnr_sixth.rst` section 3). No seed has routed in both images at one commit with
-  every clock met, so no seed is committed as the closure seed beyond the
+- Timing is not closed in either image with the shell lock. In the
+  release run, A seed 2 misses only the pixel clock (89.19 of 89.29 MHz)
+  and the system clock (121.52 of 125 MHz), and A seed 1 reaches 80.59 and
+  97.68 MHz. No run of B routed. Without a lock, A seed 1 of 2b86c45 met
+  every clock. The attempts of the sixth pass (the lock reduced to hard
+  cells, the reset branches, the segmenter back-end paths of B, the unit
+  stages in their regions) and of the release (the camera regions removed,
+  three router and placer options on the release netlists) left misses on
+  diverse paths, each more than 80 percent routing: a unit reset stage far
+  from its loads, the good-frame crossing, the list port, the register
+  file's threshold compares (`runs/release_1_0.rst` section 4,
+  `runs/pnr_sixth.rst` section 6).
+- Variant B does not route on seeds 1 to 4 of the release. Each run fell to
+  a lowest overuse of 167 to 1,666 wires and then rose until the divergence
+  rule stopped it. On seed 2 the overuse lies in columns 40 to 63 and rows
+  16 to 31, where channel 0's segmenter back end and fitter solver sit
+  among the host and video units, because channel 0 needs block RAM row 22
+  inside the shell's rows. The alternate router weights level out above
+  zero, and timing-driven ripup diverges as well (`runs/release_1_0.rst`
+  sections 4.2 and 5). No seed is committed as the closure seed beyond the
   default of the flow.
+- The heap placer leaves rows 72 to 95 of variant A almost empty (78 of
+  72,126 placed cells on A seed 2 of the release), so A is packed into three
+  quarters of the device. `--placer-heap-beta 0.6` left the placement
+  unchanged.
+- Routing depends on the seed, and the watch stops a run on the evidence of
+  the sixth pass's trends (`doc/floorplan.rst` section 7). A run that the
+  rule stops might still have routed after a late recovery, which none of
+  the 22 routed runs of that pass showed.
 - The shell lock holds the hard cells alone. The shell's 13,374 LUTs and
   12,799 registers of B are kept only to their regions, and their sites
   differ between the images. Holding the registers whose names are stable
@@ -213,11 +250,6 @@ estimate.
   field enables from four flag registers, and the path to its enables was
   among the worst system paths of three runs of set 3 (8.81 to 8.99 ns).
   It was not changed.
-- The full-length runs, the line coverage, the netlist smoke test and the
-  slow scenarios were not repeated on the RTL of this pass, which adds the
-  reset branches, the segmenter back-end pipeline and the list's two-clock
-  header words (10 to 13 clocks later per list). Release 1.0, `make full`
-  from a clean checkout, was not made.
 - The PHY reset pin `eth_reset_n` is low only for the length of a system
   reset, about 0.65 us, which a PHY may find too short. The testbench runs
   the SDRAM clock 6.4 ns behind the system clock while the RTL sets 3.4 ns
@@ -264,8 +296,13 @@ estimate.
   acknowledge as given and reads zero.
 - Yosys ships no simulation model of the block RAM, multiplier, DDR and
   delay cells, so the netlist runs use the project's own models
-  (`tb/models/ecp5_cells.v`). The block RAM with its output register is
-  simulated only in the netlists of S and T, through that model.
+  (`tb/models/ecp5_cells.v`). The block RAM with its output register and
+  the multiplier with its input and output registers are simulated only in
+  the netlists of S and T, through that model, which the cell checks
+  (`tb-cells`) compare with hand-worked values and not with the device. The
+  multiplier model did not model its registers until aea452e, so no netlist
+  run between the fitter's registered multipliers (75a7dbd) and the release
+  could start.
 - Video out: a line FIFO underflow was provoked only in the video
   testbench, not at the top level. A list would still be skipped if the
   video clock ran below 62.5 MHz, which is not counted.

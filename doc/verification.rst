@@ -1256,8 +1256,10 @@ widths of 1 to 36 bits, the output register (REGMODE OUTREG), the three
 write modes and both reset modes, and stops the elaboration on any setting
 that it does not model. Its own checks run as ``make -f tb/tb.mk
 tb-cells`` and catch a planted fault that ignores the output register
-(``tb-cells-fault``). The multiplier is modelled without its registers,
-which synthesis does not use. The input delay is left out, as in the RTL
+(``tb-cells-fault``). The multiplier model covers the input, pipeline and
+output registers with their clock, enable and reset selections, which the
+fitter's multipliers use, and stops the elaboration on the bypass mode. Its
+checks fail when the output register is bypassed. The input delay is left out, as in the RTL
 runs, where the SDRAM clock lag of the PLL model stands for the board and
 cell delays.
 

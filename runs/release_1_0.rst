@@ -15,8 +15,10 @@ and route of both variants on seeds 1 to 4 with every check and pack, the
 quality runs, the per-unit utilization, the full-length runs, the slow
 top-level scenarios, the netlist runs of S and T, the four-state runs and
 the line coverage, in four chains side by side. The run started at 01:23
-and its figures are listed below. The machine was shared with the routing
-trials of section 5 and with a first release run of commit 0a8c19b.
+and ended at 03:24 after 121 minutes, with every target passed but the
+place and route, for the misses listed below. The machine was shared with
+the routing trials of section 5 and with a first release run of commit
+0a8c19b.
 
 The first release run, of commit 0a8c19b, stopped every netlist run at
 time zero. The fitter's multipliers use the input and output registers of
@@ -194,33 +196,41 @@ left unrouted, so the flow keeps the default router settings.
 6 Simulations
 =============
 
-The simulation results of the release are listed below with the run that
-made each. The first run is that of 0a8c19b, whose RTL and testbench are
-those of aea452e. Only the cell models of the netlist runs differ.
+The simulation results of the release run are listed below. Every one of
+them passed, and the first run of 0a8c19b gave the same figures for every
+result that it made.
 
-=========================================  ============  =====================================================
-Result                                     Run           Figure
-=========================================  ============  =====================================================
-Quality bars of the model, A               aea452e       detection 0.984, false alarms 0.009, motion 1.000
-Quality bars of the model, B               aea452e       detection 0.986, false alarms 0.002, motion 1.000
-Slow scenarios                             aea452e       S 4 of 4 and T 6 of 6 passed
-Full-length ``full_a12``                   0a8c19b       500 checks passed, worst latency 25.06 ms at 1,024
-                                                         hypotheses and 29.73 ms at 4,096
-Full-length ``full_b12``                   0a8c19b       792 checks passed, worst latency 17.81 and 23.31 ms
-Full-length ``full_b_camera_stop``         0a8c19b       628 checks passed
-Line coverage                              0a8c19b       A 5,803 of 5,964 lines (97.3 %), B 5,809 of 5,964
-                                                         (97.4 %)
-Four-state run                             0a8c19b       S 560 and T 745 signals, none unknown
-Netlist smoke test, S                      aea452e       ``basic_drift`` 125 checks passed in 1,751 s
-Netlist smoke test, both                   0a8c19b       stopped at time zero, multiplier model
-Per-unit utilization                       0a8c19b       Ethernet and register bus 5,279 logic cells,
-                                                         segmenter 7,834 (A) and 7,735 (B)
-=========================================  ============  =====================================================
+=========================================  =====================================================
+Result                                     Figure
+=========================================  =====================================================
+Quality bars of the model, A               detection 0.984, false alarms 0.009, motion 1.000
+Quality bars of the model, B               detection 0.986, false alarms 0.002, motion 1.000
+Slow scenarios                             S 4 of 4 and T 6 of 6 passed
+Full-length ``full_a12``                   500 checks passed, worst latency 25.06 ms at 1,024
+                                           hypotheses and 29.73 ms at 4,096
+Full-length ``full_b12``                   792 checks passed, worst latency 17.81 and 23.31 ms
+Full-length ``full_b_camera_stop``         628 checks passed
+Line coverage                              A 5,803 of 5,964 lines (97.3 %), B 5,809 of 5,964
+                                           (97.4 %)
+Four-state run                             S 560 and T 745 signals, none unknown
+Netlist smoke test                         ``basic_drift`` S 125 and T 185 checks passed, in 789
+                                           and 1,254 s
+Per-unit utilization                       Ethernet and register bus 5,279 logic cells,
+                                           segmenter 7,834 (A) and 7,735 (B)
+=========================================  =====================================================
 
-The netlist run of S was made with ``make -f tb/tb.mk tb-netlist`` on
-aea452e in a build folder of its own, beside the release run. The full-length
-runs took 296.5 s a frame for A and 393.9 and 406.1 s a frame for B, on the
-shared machine.
+The summary of the full-length runs begins as below.
+
+::
+
+    Full-length top-level runs of commit aea452e
+    PASS full_a12 variant A: 500 passed, 0 failed, 233.6 s a frame
+    PASS full_b12 variant B: 792 passed, 0 failed, 315.7 s a frame
+    PASS full_b_camera_stop variant B: 628 passed, 0 failed, 319.7 s a frame
+    3 runs, 0 with misses
+
+The first run stopped both netlist runs at time zero. Every other target
+of both runs gave the same result.
 
 7 What Failed or Went Unchecked
 ===============================

@@ -92,14 +92,13 @@ Runs outside CI:
 
 Release 1.0 is commit aea452e. It was cloned into an empty folder, with an
 empty `build/`, and built with `make full`, which runs every result outside
-CI. The release run record is `runs/release_1_0.rst`. A first run of
-commit 0a8c19b, with the same RTL, testbench, netlists and flow, ended in
-141 minutes and failed only its netlist runs, whose multiplier model
-refused the registered mode. aea452e adds that mode to the cell model, and
-its run repeated every place-and-route figure of the first. The
-full-length, coverage and four-state figures below are those of the first
-run, and the others are from the run of aea452e
-(`runs/release_1_0.rst` section 6).
+CI. The release run record is `runs/release_1_0.rst`. The run took 121
+minutes and produced every result that the table below lists. Its only
+failing target is the place and route of the eight runs, for the misses of
+the table. A first run of commit 0a8c19b, with the same RTL, testbench,
+netlists and flow, stopped its netlist runs at time zero because the
+multiplier model refused the registered mode. aea452e adds that mode to the
+cell model, and its run repeated every figure that both runs made.
 
 The results of release 1.0 are summarised below.
 
@@ -110,7 +109,7 @@ The results of release 1.0 are summarised below.
 | Slow top-level scenarios | S 4 of 4, T 6 of 6 passed |
 | Line coverage >= 90 % | met, A 97.3 %, B 97.4 % |
 | Four-state run after the resets | passed on S and T |
-| Netlist smoke test | passed on S |
+| Netlist smoke test | passed on S and T |
 | Place and route of A, seeds 1 to 4 | 2 routed, no clock set met (best: pix 89.19 of 89.29, sys 121.52 of 125 MHz) |
 | Place and route of B, seeds 1 to 4 | none routed |
 | Region, crossing and I/O checks | passed on both routed runs |
@@ -140,8 +139,8 @@ release.
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
 | Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI run of aea452e); slow scenarios S 4 of 4 and T 6 of 6 in the release run |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
-| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.3 % (5,803 of 5,964 lines, 24 runs of S), B 97.4 % (5,809 of 5,964, 15 runs of T) in the release run of 0a8c19b, the RTL and testbench of the release; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 |
-| Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run of 0a8c19b, the RTL and testbench of the release; `runs/full_length.rst` describes the statistics) |
+| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.3 % (5,803 of 5,964 lines, 24 runs of S), B 97.4 % (5,809 of 5,964, 15 runs of T) in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 |
+| Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
 | Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
@@ -157,8 +156,8 @@ release.
 | Hold on a routed design | met on 1 of 2 routed runs | A seed 1 of the release passes with 0.009 ns; A seed 2 fails at -0.025 ns on a block RAM data input of the transmit buffer driven from the band above it (`runs/release_1_0.rst` section 3) |
 | I/O timing of every interface on a routed design | met with assumed figures | every margin positive on A seeds 1 and 2 of the release, smallest 0.150 ns (RGMII transmit, assumed); the interface timing documents give the routed figures of 62d21fe |
 | Bitstream | packed, not kept | both routed runs of the release |
-| Netlist smoke test | passing on S | `basic_drift` on the S netlist of aea452e, 125 checks, 0 failed, in 1,751 s (`make -f tb/tb.mk tb-netlist`); the release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
-| Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (release run of 0a8c19b) |
+| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 789 and 1,254 s (release run, `make -f tb/tb.mk tb-netlist`); the first release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
+| Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (release run) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 

@@ -22,13 +22,20 @@ searches for a cell's next bel within three tiles of its position clamped
 into the bounding box of the region, so a cell pushed into the gap of a
 region of two rectangles would search that gap without end.
 
-The shell regions reach from the banks of their pins toward the centre. The
-cameras take no region (section 5.1). Camera 0 has its balls on bank 7 in
-rows 20 to 44 of the left edge and camera 1 on bank 6 in rows 47 to 71, the
-SDRAM on banks 2 and 3 in rows 11 to 83 of the right edge, Ethernet on bank
-0 in columns 49 to 65 of the top edge and video out on bank 1 in columns 69
-to 112. The regions are listed below. A cell takes the region of the first
-entry whose instance prefix starts its name, in the order of the table.
+The device is divided in rows. The host port and video out take the rows
+above block RAM row 22, beside the Ethernet and video banks of the top
+edge. The channel cores take the rows below it, and the two channels of
+variant B take the left and the right part of those rows. The SDRAM
+controller and its ports take the columns beside the SDRAM banks of the
+right edge over the whole height, and the frame writers take the middle
+columns between the cameras and the SDRAM. The cameras take no region
+(section 5.1). Camera 0 has its balls on bank 7 in rows 20 to 44 of the left
+edge and camera 1 on bank 6 in rows 47 to 71, the SDRAM on banks 2 and 3 in
+rows 11 to 83 of the right edge, Ethernet on bank 0 in columns 49 to 65 of
+the top edge and video out on bank 1 in columns 69 to 112.
+
+The regions are listed below. A cell takes the region of the first entry
+whose instance prefix starts its name, in the order of the table.
 
 ==========  ========  =================  =============================================================
 Region      Variants  Tiles x0 y0 x1 y1  Units (instance prefixes)
@@ -39,28 +46,37 @@ sdram       A, B      90 0 126 95        write, segment and video read ports, ar
                                          and PHY (``shell.write_port[``, ``shell.segment_port[``,
                                          ``shell.video_port.``, ``shell.arbiter.``,
                                          ``shell.controller.``, ``shell.phy.``)
-host        A, B      0 0 90 40          register file, receiver, transmitter, status builder,
+host        A, B      0 0 90 20          register file, receiver, transmitter, status builder,
                                          events, list ports, register bus stages, camera health,
                                          MDIO master, first-use records, frames-without-bank counts,
                                          detection datagram gates and time synchronizer
-video       A, B      40 0 126 40        video out, video output registers, channel selection,
+video       A, B      40 0 126 20        video out, video output registers, channel selection,
                                          newest-good crossing, video enable synchronizer and the
                                          transmitter's I2C master (``shell.i2c[2].``)
-core        A         0 0 126 95         the channel core (``channel[0].core.``)
-channel0    B         0 0 126 68         channel 0 core: matcher, pair buffer, fitter, motion unit,
+core        A         0 23 126 95        the channel core (``channel[0].core.``)
+channel0    B         0 23 70 95         channel 0 core: matcher, pair buffer, fitter, motion unit,
                                          segmenter and port stages
-channel1    B         0 27 126 95        channel 1 core, the same units
+channel1    B         56 23 126 95       channel 1 core, the same units
 ==========  ========  =================  =============================================================
 
+The host and video regions end at row 20, two rows above block RAM row 22.
+Row 21 lies in the hold band of the block RAMs of row 22 (section 5.2), and
+the block RAMs of the list ports, the transmit buffer and video out are
+held in row 22 by the lock. A register of these units that fed its block RAM
+from row 21 could not be moved out of the band in the dense rows of the
+host. The block RAMs of the host and video units take a second rectangle,
+their columns of row 22, so that a run without the lock also finds sites
+for them.
+
 The regions overlap. The host region shares columns 40 to 90 of rows 0 to
-40 with the video region, and the
-video and SDRAM regions share columns 90 to 126 of rows 0 to 40. The two writer regions share row 45 and reach into the SDRAM region
-in columns 90 to 100, and writer 0 lies under the host and video regions in
-rows 15 to 40. The channel regions of variant B overlap in rows 27 to 68,
-so channel 0 is kept out of the bottom quarter, beside the balls of camera
-1, and channel 1 out of the top quarter, where the host port is. The
-core region of variant A is the whole device. Every core region overlaps
-the shell regions, so core cells fill what the shell leaves free.
+20 with the video region, and the video and SDRAM regions share columns 90
+to 126 of rows 0 to 20. The two writer regions share row 45 and reach into
+the SDRAM region in columns 90 to 100, and writer 0 lies under the host and
+video regions in rows 15 to 20. The channel regions of variant B share
+columns 56 to 70, and channel 1 shares columns 90 to 126 with the SDRAM
+region. The core regions overlap the writer and SDRAM regions, so core
+cells fill what the shell leaves free there, but no core cell is placed in
+the rows of the host and video units.
 
 The following shell cells are in no region: the PLL, the global buffers, the
 domain synchronizers and reset stages of the shell, the capture, reset
@@ -72,6 +88,24 @@ and a shell cell of them with a stable name is still held by the shell lock
 (section 4). The I/O cells and I/O registers are placed at their balls by
 the constraint file.
 
+1.1 Reason for the Division in Rows
+-----------------------------------
+
+Until release 1.0 the shell regions reached from the top edge to row 40 and
+the channel regions covered the whole width, channel 0 in rows 0 to 68 and
+channel 1 in rows 27 to 95. Channel 0 then needed block RAM row 22 and
+multiplier rows 10 and 34, inside the shell's rows, and the router's
+overuse of variant B gathered where channel 0's segmenter back end and
+fitter solver lay among the host and video units (place-and-route record
+of release 1.0, section 4.2). No seed of B routed in the release run.
+
+The channels now take the block RAM rows 46, 70 and 82 and the multiplier
+rows 34 and 58, which hold 156 block RAMs and 104 multipliers against the
+132 and 74 of the two channels of B. Each channel of B takes about half of
+each of these rows. The shell's rows hold no core cell, and the channels of B
+meet in columns 56 to 70 only. The runs of this floorplan are in the
+seventh place-and-route record.
+
 2 Region Sizes
 ==============
 
@@ -79,9 +113,10 @@ The size of each region follows from its coordinates. A region of columns
 x0 to x1 and rows y0 to y1 holds the logic tiles of the columns in 2 to 124
 times the rows in 2 to 93 that are not block RAM or multiplier rows. Its
 block RAM and multiplier sites are those that nextpnr-ecp5 places in the
-same tiles. The sizes are listed below. The site counts are those that
+same tiles, with the block RAM row of the host and video regions added. The
+sizes are listed below. The site counts are those that
 ``python3 tools/region_sites.py`` prints, which has nextpnr-ecp5 0.11 count
-the bels of each rectangle of ``flow/floorplan.py`` on the LFE5U-85F, run on
+the bels of each region of ``flow/floorplan.py`` on the LFE5U-85F, run on
 the regions of this document.
 
 ==========  =======  ====  ===================  ======  ==========  ======  ======  ======
@@ -90,20 +125,19 @@ Region      Columns  Rows  Rows left out        Tiles   LUT4 or FF  EBR     MULT
 writer0     41       29    22, 34               1,189   9,512       18      17      11.4 %
 writer1     41       33    46, 58, 70           1,353   10,824      36      17      12.9 %
 sdram       35       85    all seven            2,975   23,800      56      42      28.5 %
-host        89       36    10, 22, 34           3,204   25,632      38      76      30.6 %
-video       85       36    10, 22, 34           3,060   24,480      36      72      29.3 %
-core        123      85    all seven            10,455  83,640      208     156     100 %
-channel0    123      62    10, 22, 34, 46, 58   7,626   61,008      104     156     72.9 %
-channel1    123      62    34, 46, 58, 70, 82   7,626   61,008      156     104     72.9 %
+host        89       18    10                   1,602   12,816      38      38      15.3 %
+video       85       18    10                   1,530   12,240      36      36      14.6 %
+core        123      66    34, 46, 58, 70, 82   8,118   64,944      156     104     77.6 %
+channel0    69       66    34, 46, 58, 70, 82   4,554   36,432      87      60      43.6 %
+channel1    69       66    34, 46, 58, 70, 82   4,554   36,432      84      56      43.6 %
 ==========  =======  ====  ===================  ======  ==========  ======  ======  ======
 
 The tiles are the product of the columns and the rows, and each tile gives
 8 LUT4 and 8 flip-flops. The device column is the share of the device's
-10,455 logic tiles. The regions are not sized for an occupancy. They are the
-wide shell regions of commit 2e6f401 with the two writer regions added,
-because tight regions beside the banks did not legalise (section 8). Each
-shell region is several times larger than the units it holds, so a region
-limits where its units go but not how densely they are packed. The
+10,455 logic tiles. The host and video regions together hold the 8,452
+LUT4 and 7,655 flip-flops of their units in variant A at about half of
+their 2,214 tiles, and each channel of B fills about 60 percent of its
+region with its 22,070 LUT4 before the shell cells that share it. The
 pre-place step prints, for every run, the cells that each region receives
 and its sites of each type, and it stops the run when a region has fewer
 sites of a type than cells.
@@ -343,6 +377,28 @@ the bank without a region. With the committed floorplan, placements without
 routing of seeds 1 to 4 of both variants ran through legalisation to their
 end. The other shell regions hold units of one or two clocks, and no stall
 was traced to them.
+
+5.2 Hold Spacing
+----------------
+
+A register in the row just above a block RAM, from one column left of it to
+three columns right, reaches the block RAM's inputs over a single pip. The
+arrival of 0.465 ns then fails the hold check with the skew bound of
+``doc/verification.rst`` section 3.4 on most block RAM inputs, and the next
+shortest arrival, 0.692 ns, passes. The pre-route step of
+``flow/floorplan.py`` therefore moves every register that drives a block RAM
+input of its own clock from that band, together with the cells of its macro.
+It moves the macro whole by the nearest offset of up to 12 tiles at which
+every target bel is free, legal, inside the region and out of the band. It
+lists the macros that it moved and the registers that it left in a band.
+
+A carry chain of a counter spans two tiles and finds no such offset in the
+dense rows of the host. In the runs of the first row division, whose host
+region ended in row 22, the write address counters of both list port FIFOs
+and the transmit buffer's read index were left in row 21, and A seed 2 failed
+hold by 0.000 ns on a list port block RAM address input. The host and video
+regions now end at row 20, and no register of their units can be placed in
+the band of row 22.
 
 6 Checks
 ========

@@ -37,20 +37,35 @@ REGIONS = [
                                                   "shell.video_port.", "shell.arbiter.",
                                                   "shell.controller.", "shell.phy.",
                                                   "shell.reset_branch_sdram_"]),
-    ("host",      "AB",       0,   0,  90,  40,  ["shell.registers.", "shell.receive.", "shell.transmit.",
+    ("transmit",  "AB",      36,   0,  62,  20,  ["shell.transmit."]),
+    ("host",      "AB",       0,   0,  90,  20,  ["shell.registers.", "shell.receive.", "shell.transmit.",
                                                   "shell.status.", "shell.events.", "shell.list[",
                                                   "shell.bus_request_stage.", "shell.bus_reply_stage.",
                                                   "shell.camera[0].health.", "shell.camera[1].health.",
                                                   "shell.management.", "shell.first_use[",
                                                   "shell.unfitted[", "shell.gate[", "shell.sync_time.",
                                                   "shell.reset_branch_host_"]),
-    ("video",     "AB",      40,   0, 126,  40,  ["shell.video.", "shell.video_phy.", "shell.select.",
+    ("video",     "AB",      40,   0, 126,  20,  ["shell.video.", "shell.video_phy.", "shell.select.",
                                                   "shell.good_crossing.", "shell.sync_video_enable.",
                                                   "shell.i2c[2].", "shell.reset_branch_video_"]),
-    ("core",      "A",        0,   0, 126,  95,  ["channel[0].core."]),
-    ("channel0",  "B",        0,   0, 126,  68,  ["channel[0].core."]),
-    ("channel1",  "B",        0,  27, 126,  95,  ["channel[1].core."]),
+    ("core",      "A",        0,  23, 126,  95,  ["channel[0].core."]),
+    ("channel0",  "B",        0,  23,  70,  95,  ["channel[0].core."]),
+    ("channel1",  "B",       56,  23, 126,  95,  ["channel[1].core."]),
 ]
+
+
+# The host and video regions end two rows above block RAM row 22, which
+# holds their block RAMs, so that none of their registers lies in the hold
+# band of row 21 (section Hold spacing). Their block RAMs take a second
+# region of their columns of row 22, so a run without the lock still finds
+# sites for them. A region of logic cells with those sites added took the
+# annealer ten minutes an iteration.
+
+BLOCK_RAM_ROWS = {
+    "transmit": 22,
+    "host":     22,
+    "video":    22,
+}
 
 
 def regions_of(variant):
@@ -66,7 +81,9 @@ def region_of(name, regions):
 
 
 def inside(region, x, y):
-    return region[2] <= x <= region[4] and region[3] <= y <= region[5]
+    if not region[2] <= x <= region[4]:
+        return False
+    return region[3] <= y <= region[5] or y == BLOCK_RAM_ROWS.get(region[0])
 
 
 def bel_location(bel):
@@ -477,6 +494,8 @@ def apply(context, variant, lock_path):
     tiles = bels_by_tile(context)
     for name, _, x0, y0, x1, y1, _ in regions:
         context.createRectangularRegion(name, x0, y0, x1, y1)
+        if name in BLOCK_RAM_ROWS:
+            context.createRectangularRegion(name + "_ram", x0, BLOCK_RAM_ROWS[name], x1, BLOCK_RAM_ROWS[name])
 
     capacity = {region[0]: {} for region in regions}
     for (x, y), bels in tiles.items():
@@ -492,9 +511,12 @@ def apply(context, variant, lock_path):
         if name in bound:
             locked[region[0]] += 1
             continue
-        context.constrainCellToRegion(name, region[0])
-        cells[name].setAttr("MTD_REGION", region[0])
         cell_type = netlist.types[name]
+        if cell_type == "DP16KD" and region[0] in BLOCK_RAM_ROWS:
+            context.constrainCellToRegion(name, region[0] + "_ram")
+        else:
+            context.constrainCellToRegion(name, region[0])
+        cells[name].setAttr("MTD_REGION", region[0])
         demand[region[0]][cell_type] = demand[region[0]].get(cell_type, 0) + 1
 
     status = 0

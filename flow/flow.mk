@@ -66,12 +66,11 @@ LOCK ?= flow/shell_lock.txt
 $(BUILD)/pnr_seed$(SEED).stamp: $(BUILD)/synth.json FORCE
 	$(call content_stamp,$(BUILD)/synth.json constraints/mtd.lpf flow/flow.mk flow/floorplan.py $(filter-out none,$(LOCK)),nextpnr-ecp5 --version)
 
-# Variant A is placed by the heap placer, which spreads the fitter over two
-# multiplier rows where the static placer crowds it onto one and does not
-# route. Variant B keeps the static placer, because the heap legaliser's
-# attempt limit overflows at B's cell count and its legalisation without the
-# limit takes over ten minutes an iteration.
-PLACER_A ?= heap
+# Both variants are placed by the static placer. With the channels below
+# the shell's rows, the heap placer took two to three minutes an iteration
+# to legalise A, and the static placer placed and routed A in ten minutes.
+# The heap legaliser's attempt limit overflows at B's cell count.
+PLACER_A ?= static
 PLACER_B ?= static
 PLACER   ?= $(PLACER_$(VARIANT))
 

@@ -22,13 +22,14 @@ def count(context):
     source = open(FLOORPLAN).read().split('if "ctx" in globals():')[0]
     exec(compile(source, FLOORPLAN, "exec"), namespace)
     regions = namespace["REGIONS"]
+    inside = namespace["inside"]
     sites = {region[0]: {} for region in regions}
     tiles = {region[0]: set() for region in regions}
     for bel in context.getBels():
         location = context.getBelLocation(bel)
         bel_type = str(context.getBelType(bel))
         for region in regions:
-            if region[2] <= location.x <= region[4] and region[3] <= location.y <= region[5]:
+            if inside(region, location.x, location.y):
                 sites[region[0]][bel_type] = sites[region[0]].get(bel_type, 0) + 1
                 if bel_type == "TRELLIS_COMB":
                     tiles[region[0]].add((location.x, location.y))

@@ -54,8 +54,11 @@ input synchronizer         mtd_sync            ``stage1``, fed straight from an 
 
 The held data of a handshake is not synchronized. It is loaded in the clock
 edge that toggles the request and stays stable until the acknowledge
-returns, and the destination register takes it two destination clocks after
-the toggle has been sampled.
+returns. The destination side registers the new request in a load flag
+before it takes the data, so the enable of the wide data register is a
+register beside it. The destination register takes the data three
+destination clocks after the toggle has been sampled, and the acknowledge
+changes in the same clock.
 
 A domain reset synchronizer (X1 to X9) drives no logic of its own. The unit
 takes its reset from a reset stage (``mtd_reset_stage``), one beside each
@@ -165,8 +168,8 @@ R16).
 The data bound follows from the handshake timing. The data and the request
 toggle are launched by the same source clock edge. The first stage can take
 the toggle as soon as it arrives, r after that edge, and the destination
-register takes the data two destination clocks later, so the data must have
-settled by then.
+register takes the data three destination clocks later. The bound allows
+two, which the load flag leaves as a margin of one destination period.
 
 1.3 Clock Periods
 -----------------

@@ -233,19 +233,61 @@ module mtd_handshake #(
         .out   (request_dst)
     );
 
+    // The new request is registered before the load, so the load enable of
+    // the wide data register is a flip-flop that the placer keeps beside it
+    // and not a decode of the synchronizer and the acknowledge, which lie
+    // toward the source. The held data is still stable at the load, because
+    // the acknowledge changes with it.
+    reg dst_load;
+
     always @(posedge dst_clk or posedge dst_reset)
         if (dst_reset) begin
             acknowledge <= 1'b0;
+            dst_load    <= 1'b0;
             dst_valid   <= 1'b0;
             dst_data    <= {WIDTH{1'b0}};
         end else begin
-            dst_valid <= 1'b0;
-            if (request_dst != acknowledge) begin
+            dst_load  <= (request_dst != acknowledge) && !dst_load;
+            dst_valid <= dst_load;
+            if (dst_load) begin
                 dst_data    <= held;
-                dst_valid   <= 1'b1;
                 acknowledge <= request_dst;
             end
         end
+endmodule
+
+// ===========================================================================
+// Gray decode
+// ===========================================================================
+// Each binary bit is the parity of the gray bits from its own up, taken in a
+// parity module of its own. Synthesis shares the nested parities of one
+// block into a chain of one LUT a bit, which set the worst system paths of
+// three routed runs, and it cannot share them across the kept modules.
+
+(* keep_hierarchy *)
+module mtd_parity #(
+    parameter WIDTH = 2
+) (
+    input  wire [WIDTH-1:0] in,
+    output wire             out
+);
+    assign out = ^in;
+endmodule
+
+module mtd_gray_decode #(
+    parameter WIDTH = 4
+) (
+    input  wire [WIDTH-1:0] gray,
+    output wire [WIDTH-1:0] binary
+);
+    assign binary[WIDTH-1] = gray[WIDTH-1];
+
+    genvar i;
+    generate
+        for (i = 0; i < WIDTH - 1; i = i + 1) begin : bit_parity
+            mtd_parity #(.WIDTH(WIDTH - i)) parity (.in(gray[WIDTH-1:i]), .out(binary[i]));
+        end
+    endgenerate
 endmodule
 
 // ===========================================================================
@@ -297,23 +339,18 @@ module mtd_async_fifo #(
     wire [DEPTH_LOG2:0]   read_gray_w;
     wire [DEPTH_LOG2:0]   write_gray_r;
 
-    function [DEPTH_LOG2:0] to_binary(input [DEPTH_LOG2:0] gray);
-        integer i;
-        begin
-            to_binary[DEPTH_LOG2] = gray[DEPTH_LOG2];
-            for (i = DEPTH_LOG2 - 1; i >= 0; i = i - 1)
-                to_binary[i] = to_binary[i + 1] ^ gray[i];
-        end
-    endfunction
+    // pointer decode
+    wire [DEPTH_LOG2:0] read_decoded_w;
+    wire [DEPTH_LOG2:0] write_decoded_r;
 
-    function [DEPTH_LOG2:0] to_gray(input [DEPTH_LOG2:0] binary);
-        to_gray = binary ^ (binary >> 1);
-    endfunction
+    mtd_gray_decode #(.WIDTH(DEPTH_LOG2 + 1)) decode_read_w  (.gray(read_gray_w),  .binary(read_decoded_w));
+    mtd_gray_decode #(.WIDTH(DEPTH_LOG2 + 1)) decode_write_r (.gray(write_gray_r), .binary(write_decoded_r));
 
     // write side
     // Full is the write pointer one lap ahead of the read pointer, which in
     // gray code differs in the two top bits.
     wire [DEPTH_LOG2:0] write_next   = write_binary + 1'b1;
+    wire [DEPTH_LOG2:0] write_after  = write_next + 1'b1;
     reg  [DEPTH_LOG2:0] read_seen_w;
 
     wire [DEPTH_LOG2:0] read_wrapped = read_gray_w ^ WRAP_GRAY;
@@ -326,7 +363,7 @@ module mtd_async_fifo #(
             read_seen_w <= 0;
             full        <= 1'b1;
         end else begin
-            read_seen_w <= to_binary(read_gray_w);
+            read_seen_w <= read_decoded_w;
             full        <= write_take ? full_if_take : full_if_hold;
         end
 
@@ -340,8 +377,8 @@ module mtd_async_fifo #(
             write_gray_after <= ONE_GRAY;
         end else if (write_take) begin
             write_binary     <= write_next;
-            write_gray       <= to_gray(write_next);
-            write_gray_after <= to_gray(write_next + 1'b1);
+            write_gray       <= write_next ^ (write_next >> 1);
+            write_gray_after <= write_after ^ (write_after >> 1);
         end
 
     mtd_sync #(.WIDTH(DEPTH_LOG2 + 1)) sync_read_pointer (
@@ -353,6 +390,7 @@ module mtd_async_fifo #(
 
     // read side
     wire [DEPTH_LOG2:0] read_next    = read_binary + 1'b1;
+    wire [DEPTH_LOG2:0] read_after   = read_next + 1'b1;
     reg  [DEPTH_LOG2:0] write_seen_r;
 
     wire                read_take     = read_enable && !empty;
@@ -365,7 +403,7 @@ module mtd_async_fifo #(
             write_seen_r <= 0;
             empty        <= 1'b1;
         end else begin
-            write_seen_r <= to_binary(write_gray_r);
+            write_seen_r <= write_decoded_r;
             empty        <= read_take ? empty_if_take : empty_if_hold;
         end
 
@@ -381,8 +419,8 @@ module mtd_async_fifo #(
             read_gray_after <= ONE_GRAY;
         end else if (read_take) begin
             read_binary     <= read_next;
-            read_gray       <= to_gray(read_next);
-            read_gray_after <= to_gray(read_next + 1'b1);
+            read_gray       <= read_next ^ (read_next >> 1);
+            read_gray_after <= read_after ^ (read_after >> 1);
         end
 
     mtd_sync #(.WIDTH(DEPTH_LOG2 + 1)) sync_write_pointer (

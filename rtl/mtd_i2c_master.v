@@ -100,8 +100,43 @@ module mtd_i2c_master (
     reg        transaction;
     reg        waiting;
 
-    wire cell_end     = tick == CELL_END;
-    wire stop_end     = tick == STOP_END;
+    // Tick compares
+    // Each compare of the tick is a register loaded from the tick's next
+    // value, so it equals the compare of the tick itself at every clock and
+    // the sequencer decodes registers and not the counter.
+    reg  at_zero;
+    reg  at_start;
+    reg  at_data;
+    reg  at_high;
+    reg  at_sample;
+    reg  at_stop;
+    reg  cell_end;
+    reg  stop_end;
+
+    wire       tick_clear = state == STATE_IDLE || (state == STATE_STOP ? stop_end : cell_end);
+    wire [8:0] tick_next  = tick_clear ? 9'd0 : tick + 9'd1;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            at_zero   <= 1'b1;
+            at_start  <= 1'b0;
+            at_data   <= 1'b0;
+            at_high   <= 1'b0;
+            at_sample <= 1'b0;
+            at_stop   <= 1'b0;
+            cell_end  <= 1'b0;
+            stop_end  <= 1'b0;
+        end else begin
+            at_zero   <= tick_next == 9'd0;
+            at_start  <= tick_next == START_AT;
+            at_data   <= tick_next == DATA_AT;
+            at_high   <= tick_next == HIGH_AT;
+            at_sample <= tick_next == SAMPLE_AT;
+            at_stop   <= tick_next == STOP_AT;
+            cell_end  <= tick_next == CELL_END;
+            stop_end  <= tick_next == STOP_END;
+        end
+
     wire byte_end     = cell_end && bit_count == 4'd8;
     wire acknowledged = !received[0];
     wire sda_high     = received[0];
@@ -151,10 +186,7 @@ module mtd_i2c_master (
         end else begin
             done <= 1'b0;
 
-            if (state == STATE_IDLE || (state == STATE_STOP ? stop_end : cell_end))
-                tick <= 9'd0;
-            else
-                tick <= tick + 9'd1;
+            tick <= tick_next;
 
             if (start && state != STATE_IDLE)
                 waiting <= 1'b1;
@@ -172,7 +204,7 @@ module mtd_i2c_master (
                 // Start or repeated start. SCL stays high for the whole
                 // cell and SDA falls in its middle.
                 STATE_START: begin
-                    if (tick == START_AT)
+                    if (at_start)
                         sda_low <= 1'b1;
                     if (cell_end)
                         state <= STATE_BYTE;
@@ -182,16 +214,16 @@ module mtd_i2c_master (
                 // well after SCL falls and is sampled in the high phase.
                 // The release cell before a repeated start leaves SDA high.
                 STATE_BYTE, STATE_RELEASE: begin
-                    if (tick == 9'd0)
+                    if (at_zero)
                         scl_low <= 1'b1;
-                    if (tick == DATA_AT)
+                    if (at_data)
                         sda_low <= state == STATE_BYTE && !shift[8];
-                    if (tick == HIGH_AT)
+                    if (at_high)
                         scl_low <= 1'b0;
-                    if (tick == SAMPLE_AT)
+                    if (at_sample)
                         received <= {received[7:0], sda};
 
-                    if (state == STATE_BYTE && tick == 9'd0 && bit_count == 4'd0)
+                    if (state == STATE_BYTE && at_zero && bit_count == 4'd0)
                         shift <= {step_byte, 1'b1};
                     else if (cell_end)
                         shift <= {shift[7:0], 1'b1};
@@ -222,13 +254,13 @@ module mtd_i2c_master (
                 // Stop, then the bus free time. The next start cell can
                 // follow at once, so the free time is kept inside this cell.
                 STATE_STOP: begin
-                    if (tick == 9'd0)
+                    if (at_zero)
                         scl_low <= 1'b1;
-                    if (tick == DATA_AT)
+                    if (at_data)
                         sda_low <= 1'b1;
-                    if (tick == HIGH_AT)
+                    if (at_high)
                         scl_low <= 1'b0;
-                    if (tick == STOP_AT)
+                    if (at_stop)
                         sda_low <= 1'b0;
                     if (stop_end) begin
                         done        <= transaction;
@@ -247,7 +279,7 @@ module mtd_i2c_master (
 
                 // bus clear after a reset, both lines released first
                 STATE_SETTLE: begin
-                    if (tick == SAMPLE_AT)
+                    if (at_sample)
                         received <= {received[7:0], sda};
                     if (cell_end) begin
                         bit_count <= 4'd0;
@@ -256,11 +288,11 @@ module mtd_i2c_master (
                 end
 
                 STATE_CLEAR: begin
-                    if (tick == 9'd0)
+                    if (at_zero)
                         scl_low <= 1'b1;
-                    if (tick == HIGH_AT)
+                    if (at_high)
                         scl_low <= 1'b0;
-                    if (tick == SAMPLE_AT)
+                    if (at_sample)
                         received <= {received[7:0], sda};
                     if (cell_end) begin
                         bit_count <= bit_count + 4'd1;

@@ -715,7 +715,7 @@ module mtd_shell (
             wire [15:0] gray_sys;
             reg  [15:0] gray_last;
             reg  [15:0] count_sys;
-            integer     b;
+            wire [15:0] count_decoded;
             wire        count_reset_pix;
             wire        count_reset_sys;
 
@@ -742,9 +742,10 @@ module mtd_shell (
                 end else begin
                     gray_last <= gray_sys;
                     if (gray_sys == gray_last)
-                        for (b = 15; b >= 0; b = b - 1)
-                            count_sys[b] <= ^(gray_sys >> b);
+                        count_sys <= count_decoded;
                 end
+
+            mtd_gray_decode #(.WIDTH(16)) decode (.gray(gray_sys), .binary(count_decoded));
 
             assign unfitted_sys[c] = count_sys;
         end

@@ -384,24 +384,33 @@ module mtd_video_good_crossing (
     output reg  [1:0]  sys_valid,
     output reg  [31:0] sys_tag
 );
+    reg  [33:0] staged;
     reg  [33:0] sent;
     wire        ready;
     wire        arrived;
     wire [33:0] arrived_data;
-    wire        send = ({valid, tag} != sent);
+    wire        send = (staged != sent);
+
+    // The two frame writers lie in regions of their own, so their tags are
+    // registered here before the compare and the load.
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset)
+            staged <= 34'd0;
+        else
+            staged <= {valid, tag};
 
     always @(posedge pix_clk or posedge pix_reset)
         if (pix_reset)
             sent <= 34'd0;
         else if (send && ready)
-            sent <= {valid, tag};
+            sent <= staged;
 
-    mtd_handshake #(.WIDTH(34)) crossing (
+    mtd_handshake #(.WIDTH(34), .LOAD_STAGE(1)) crossing (
         .src_clk   (pix_clk),
         .src_reset (pix_reset),
         .src_valid (send),
         .src_ready (ready),
-        .src_data  ({valid, tag}),
+        .src_data  (staged),
         .dst_clk   (sys_clk),
         .dst_reset (sys_reset),
         .dst_valid (arrived),

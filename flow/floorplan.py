@@ -31,18 +31,19 @@ import sys
 
 REGIONS = [
     # name        variants   x0   y0   x1   y1   cell name prefixes
-    ("writer0",   "AB",      60,  15, 100,  45,  ["shell.camera[0].writer.", "shell.reset_branch_writer0_"]),
+    ("writer0",   "AB",      60,  23, 100,  45,  ["shell.camera[0].writer.", "shell.reset_branch_writer0_"]),
     ("writer1",   "AB",      60,  45, 100,  80,  ["shell.camera[1].writer.", "shell.reset_branch_writer1_"]),
     ("sdram",     "AB",      90,   0, 126,  95,  ["shell.write_port[", "shell.segment_port[",
                                                   "shell.video_port.", "shell.arbiter.",
                                                   "shell.controller.", "shell.phy.",
                                                   "shell.reset_branch_sdram_"]),
     ("transmit",  "AB",      36,   0,  62,  20,  ["shell.transmit."]),
+    ("receive",   "AB",      44,   0,  80,  20,  ["shell.receive."]),
     ("host",      "AB",       0,   0,  90,  20,  ["shell.registers.", "shell.receive.", "shell.transmit.",
                                                   "shell.status.", "shell.events.", "shell.list[",
                                                   "shell.bus_request_stage.", "shell.bus_reply_stage.",
                                                   "shell.camera[0].health.", "shell.camera[1].health.",
-                                                  "shell.management.", "shell.first_use[",
+                                                  "shell.management.",
                                                   "shell.unfitted[", "shell.gate[", "shell.sync_time.",
                                                   "shell.reset_branch_host_"]),
     ("video",     "AB",      40,   0, 126,  20,  ["shell.video.", "shell.video_phy.", "shell.select.",
@@ -54,15 +55,17 @@ REGIONS = [
 ]
 
 
-# The host and video regions end two rows above block RAM row 22, which
-# holds their block RAMs, so that none of their registers lies in the hold
-# band of row 21 (section Hold spacing). Their block RAMs take a second
-# region of their columns of row 22, so a run without the lock still finds
-# sites for them. A region of logic cells with those sites added took the
-# annealer ten minutes an iteration.
+# The shell regions of the top rows end two rows above block RAM row 22,
+# which holds their block RAMs, and writer 0 starts below it, so that none
+# of their registers lies in the hold band of row 21 (section Hold spacing).
+# Their block RAMs take a second region of their columns of row 22, so a run
+# without the lock still finds sites for them. A region of logic cells with
+# those sites added took the annealer ten minutes an iteration.
 
 BLOCK_RAM_ROWS = {
+    "writer0":  22,
     "transmit": 22,
+    "receive":  22,
     "host":     22,
     "video":    22,
 }
@@ -701,7 +704,7 @@ def close_registers(context, cells, bands):
 # offsets are tried nearest first, and one is taken when every target bel is
 # free, legal, inside the region and out of the bands of its registers.
 
-def move_group(context, tiles, group, cells, bands, region):
+def move_group(context, tiles, group, cells, bands, region, displace=None):
     sites = {}
     for name in group:
         match = SLICE_BEL.match(str(cells[name].bel))
@@ -713,6 +716,7 @@ def move_group(context, tiles, group, cells, bands, region):
     offsets = sorted(((abs(dx) + abs(dy), dx, dy) for dx in range(-12, 13) for dy in range(-12, 13)
                       if (dx, dy) != (0, 0)))
     old = {name: str(cells[name].bel) for name in group}
+    attempts = 0
     for _, dx, dy in offsets:
         targets = {}
         fits = True
@@ -728,8 +732,15 @@ def move_group(context, tiles, group, cells, bands, region):
             targets[name] = bel
         if not fits:
             continue
-        if not all(bel in tiles[bel_location(bel)][1] and context.checkBelAvail(bel) for bel in targets.values()):
+        if not all(bel in tiles[bel_location(bel)][1] for bel in targets.values()):
             continue
+        taken = [bel for bel in targets.values() if not context.checkBelAvail(bel)]
+        if taken:
+            if displace is None or attempts == 40:
+                continue
+            attempts += 1
+            if not displace(taken) or not all(context.checkBelAvail(bel) for bel in targets.values()):
+                continue
         for name in group:
             context.unbindBel(old[name])
         for name in group:
@@ -743,6 +754,30 @@ def move_group(context, tiles, group, cells, bands, region):
     return False
 
 
+# In dense rows no offset may be free for a macro that spans two tiles. The
+# macro may then take bels held by single cells, which are moved first to
+# the nearest free bel of their own region. A cell of a macro or of the lock
+# is never moved aside.
+
+def displacer(context, tiles, cells, roots, groups, regions):
+    plain = {name: tile_bels for name, (tile_bels, _) in tiles.items()}
+
+    def displace(bels):
+        occupants = [context.getBoundBelCell(bel) for bel in bels]
+        for occupant in occupants:
+            name = str(occupant.name)
+            if "MTD_LOCK" in occupant.attrs or len(groups[roots[name]]) > 1:
+                return False
+        for occupant in occupants:
+            x, y = bel_location(str(occupant.bel))
+            region = regions.get(occupant.attrs["MTD_REGION"]) if "MTD_REGION" in occupant.attrs else None
+            if not move_to_nearest(context, plain, occupant, x, y, region, STRENGTH_WEAK):  # noqa: F821
+                return False
+        return True
+
+    return displace
+
+
 def space_for_hold(context, variant):
     regions = {region[0]: region for region in regions_of(variant)}
     netlist = netlist_from_context(context)
@@ -752,6 +787,7 @@ def space_for_hold(context, variant):
     bands = ram_bands(context, cells)
 
     moved = []
+    displaced = []
     kept = []
     done = set()
     for name in close_registers(context, cells, bands):
@@ -765,12 +801,17 @@ def space_for_hold(context, variant):
         region = regions.get(cells[name].attrs["MTD_REGION"]) if "MTD_REGION" in cells[name].attrs else None
         if move_group(context, tiles, group, cells, bands, region):
             moved.append(name)
+        elif move_group(context, tiles, group, cells, bands, region, displacer(context, tiles, cells, roots, groups, regions)):
+            displaced.append(name)
         else:
             kept.append(name)
 
     left = close_registers(context, cells, bands)
     print("floorplan: macros moved out of a block RAM hold band: %d" % len(moved))
     for name in moved[:20]:
+        print("floorplan:     %s" % name)
+    print("floorplan: macros moved out of a block RAM hold band onto cells moved aside: %d" % len(displaced))
+    for name in displaced[:20]:
         print("floorplan:     %s" % name)
     print("floorplan: registers left in a block RAM hold band: %d" % len(left))
     for name in left:

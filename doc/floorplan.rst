@@ -40,7 +40,7 @@ whose instance prefix starts its name, in the order of the table.
 ==========  ========  =================  =============================================================
 Region      Variants  Tiles x0 y0 x1 y1  Units (instance prefixes)
 ==========  ========  =================  =============================================================
-writer0     A, B      60 15 100 45       frame writer of camera 0 (``shell.camera[0].writer.``)
+writer0     A, B      60 23 100 45       frame writer of camera 0 (``shell.camera[0].writer.``)
 writer1     A, B      60 45 100 80       frame writer of camera 1 (``shell.camera[1].writer.``)
 sdram       A, B      90 0 126 95        write, segment and video read ports, arbiter, controller
                                          and PHY (``shell.write_port[``, ``shell.segment_port[``,
@@ -48,8 +48,8 @@ sdram       A, B      90 0 126 95        write, segment and video read ports, ar
                                          ``shell.controller.``, ``shell.phy.``)
 host        A, B      0 0 90 20          register file, receiver, transmitter, status builder,
                                          events, list ports, register bus stages, camera health,
-                                         MDIO master, first-use records, frames-without-bank counts,
-                                         detection datagram gates and time synchronizer
+                                         MDIO master, frames-without-bank counts, detection
+                                         datagram gates and time synchronizer
 video       A, B      40 0 126 20        video out, video output registers, channel selection,
                                          newest-good crossing, video enable synchronizer and the
                                          transmitter's I2C master (``shell.i2c[2].``)
@@ -59,27 +59,28 @@ channel0    B         0 23 70 95         channel 0 core: matcher, pair buffer, f
 channel1    B         56 23 126 95       channel 1 core, the same units
 ==========  ========  =================  =============================================================
 
-The host and video regions end at row 20, two rows above block RAM row 22.
-Row 21 lies in the hold band of the block RAMs of row 22 (section 5.2), and
-the block RAMs of the list ports, the transmit buffer and video out are
-held in row 22 by the lock. A register of these units that fed its block RAM
-from row 21 could not be moved out of the band in the dense rows of the
-host. The block RAMs of the host and video units take a second rectangle,
-their columns of row 22, so that a run without the lock also finds sites
-for them.
+The regions of the top rows end at row 20, two rows above block RAM row 22,
+and writer 0 starts at row 23, below it. Row 21 lies in the hold band of the
+block RAMs of row 22 (section 5.2), and the block RAMs of the list ports,
+the transmit buffer, video out and writer 0 are held in row 22 by the lock.
+A register of these units that fed its block RAM from row 21 could not
+always be moved out of the band in the dense rows of the host. The block
+RAMs of these units take a second rectangle, their columns of row 22, so
+that a run without the lock also finds sites for them.
 
 The regions overlap. The host region shares columns 40 to 90 of rows 0 to
 20 with the video region, and the video and SDRAM regions share columns 90
 to 126 of rows 0 to 20. The two writer regions share row 45 and reach into
-the SDRAM region in columns 90 to 100, and writer 0 lies under the host and
-video regions in rows 15 to 20. The channel regions of variant B share
+the SDRAM region in columns 90 to 100. The channel regions of variant B share
 columns 56 to 70, and channel 1 shares columns 90 to 126 with the SDRAM
 region. The core regions overlap the writer and SDRAM regions, so core
 cells fill what the shell leaves free there, but no core cell is placed in
 the rows of the host and video units.
 
 The following shell cells are in no region: the PLL, the global buffers, the
-domain synchronizers and reset stages of the shell, the capture, reset
+domain synchronizers and reset stages of the shell, the first-use records of
+the configuration, whose pixel side follows the camera stream and whose
+system side the register file reads, the capture, reset
 synchronizer, reset branches and sensor I2C master of each camera, the four
 capture stream stages and the two word and burst slice stages of each
 camera, the time base, the geometry and time-out copies, the underflow count
@@ -122,7 +123,7 @@ the regions of this document.
 ==========  =======  ====  ===================  ======  ==========  ======  ======  ======
 Region      Columns  Rows  Rows left out        Tiles   LUT4 or FF  EBR     MULT    Device
 ==========  =======  ====  ===================  ======  ==========  ======  ======  ======
-writer0     41       29    22, 34               1,189   9,512       18      17      11.4 %
+writer0     41       22    34                   902     7,216       18      17      8.6 %
 writer1     41       33    46, 58, 70           1,353   10,824      36      17      12.9 %
 sdram       35       85    all seven            2,975   23,800      56      42      28.5 %
 host        89       18    10                   1,602   12,816      38      38      15.3 %
@@ -378,6 +379,14 @@ routing of seeds 1 to 4 of both variants ran through legalisation to their
 end. The other shell regions hold units of one or two clocks, and no stall
 was traced to them.
 
+A region of the transmitter alone, columns 36 to 62 of rows 0 to 20 inside
+the host region, was tried with the row division, to keep the enable of its
+336-bit header register short. With it, seeds 1 to 4 of both variants
+stayed in the static placer's strict legalisation for 10 to 15 minutes
+without output and were stopped. The same netlists without that region
+legalised A in about a minute. The static legaliser logs no cell, so the
+cells it placed again were not identified, and the region was dropped.
+
 5.2 Hold Spacing
 ----------------
 
@@ -392,13 +401,16 @@ It moves the macro whole by the nearest offset of up to 12 tiles at which
 every target bel is free, legal, inside the region and out of the band. It
 lists the macros that it moved and the registers that it left in a band.
 
-A carry chain of a counter spans two tiles and finds no such offset in the
-dense rows of the host. In the runs of the first row division, whose host
-region ended in row 22, the write address counters of both list port FIFOs
-and the transmit buffer's read index were left in row 21, and A seed 2 failed
-hold by 0.000 ns on a list port block RAM address input. The host and video
-regions now end at row 20, and no register of their units can be placed in
-the band of row 22.
+A carry chain of a counter spans two tiles and often finds no such offset
+in dense rows. The step then tries the nearest 40 offsets whose bels are
+free or held by single cells, which it first moves to the nearest free bel
+of their own region. A cell of a macro or of the lock is never moved aside.
+In the runs of the first row division, whose host region ended in row 22,
+the write address counters of both list port FIFOs and the transmit
+buffer's read index were left in row 21, and A seed 2 failed hold by 0.000
+ns on a list port block RAM address input. The regions of the top rows now
+end at row 20 and writer 0 starts at row 23, so no register of their units
+can be placed in the band of row 22.
 
 6 Checks
 ========

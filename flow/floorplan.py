@@ -37,8 +37,6 @@ REGIONS = [
                                                   "shell.video_port.", "shell.arbiter.",
                                                   "shell.controller.", "shell.phy.",
                                                   "shell.reset_branch_sdram_"]),
-    ("transmit",  "AB",      36,   0,  62,  20,  ["shell.transmit."]),
-    ("receive",   "AB",      44,   0,  80,  20,  ["shell.receive."]),
     ("host",      "AB",       0,   0,  90,  20,  ["shell.registers.", "shell.receive.", "shell.transmit.",
                                                   "shell.status.", "shell.events.", "shell.list[",
                                                   "shell.bus_request_stage.", "shell.bus_reply_stage.",
@@ -64,8 +62,6 @@ REGIONS = [
 
 BLOCK_RAM_ROWS = {
     "writer0":  22,
-    "transmit": 22,
-    "receive":  22,
     "host":     22,
     "video":    22,
 }

@@ -379,13 +379,16 @@ routing of seeds 1 to 4 of both variants ran through legalisation to their
 end. The other shell regions hold units of one or two clocks, and no stall
 was traced to them.
 
-A region of the transmitter alone, columns 36 to 62 of rows 0 to 20 inside
-the host region, was tried with the row division, to keep the enable of its
-336-bit header register short. With it, seeds 1 to 4 of both variants
-stayed in the static placer's strict legalisation for 10 to 15 minutes
-without output and were stopped. The same netlists without that region
-legalised A in about a minute. The static legaliser logs no cell, so the
-cells it placed again were not identified, and the region was dropped.
+Regions of the transmitter (columns 36 to 62) and of the receiver (columns
+44 to 80) in rows 0 to 20, inside the host region, were tried with the row
+division, to keep the enable of the transmitter's 336-bit header register
+and the receiver's reset short. With both, seeds 1 to 4 of both variants
+stayed in the static placer's strict legalisation for about 8 minutes
+without output and were stopped. With the transmitter's region alone, seeds
+1 and 2 of both variants were still in legalisation when the same netlists
+without either region had legalised A in under a minute, and they were
+stopped as well. The static legaliser logs no cell, so the cells it placed
+again were not identified, and both regions were dropped.
 
 5.2 Hold Spacing
 ----------------

@@ -375,7 +375,10 @@ module mtd_seg_back_label #(
     reg  [LABEL_BITS-1:0] stage2_parent;
     reg  [BOX_BITS-1:0]   stage2_box;
 
-    wire                  climb       = stage2_valid && stage2_parent != stage2_label;
+    // The climb flag is a register loaded from the values that stage 2 takes
+    // in the same clock, so it equals the compare of stage 2 at every clock
+    // and the table address is selected from a register.
+    reg                   climb;
     wire                  at_root     = stage2_valid && !climb;
     wire                  pipe_empty  = !stage1_valid && !stage2_valid;
     wire                  issue_valid = climb || emit_valid;
@@ -393,9 +396,11 @@ module mtd_seg_back_label #(
         if (reset) begin
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
+            climb        <= 1'b0;
         end else begin
             stage1_valid <= issue_valid;
             stage2_valid <= stage1_valid;
+            climb        <= stage1_valid && parent_read_data != stage1_label;
         end
 
     always @(posedge clk) begin

@@ -80,7 +80,10 @@ the rows of the host and video units.
 The following shell cells are in no region: the PLL, the global buffers, the
 domain synchronizers and reset stages of the shell, the first-use records of
 the configuration, whose pixel side follows the camera stream and whose
-system side the register file reads, the capture, reset
+system side the register file reads, the register file's configuration
+crossings to the channels (``shell.registers.crossing[``), which stretched
+across the whole host region between the register file and the channel,
+the capture, reset
 synchronizer, reset branches and sensor I2C master of each camera, the four
 capture stream stages and the two word and burst slice stages of each
 camera, the time base, the geometry and time-out copies, the underflow count
@@ -293,9 +296,12 @@ no entry unresolved and no held cell off its site before placement.
 5 Placer Behaviour
 ==================
 
-Variant B is placed by the static placer of nextpnr-ecp5 0.11 and variant A
-by its heap placer (``PLACER_A`` and ``PLACER_B`` of ``flow/flow.mk``). The
-static placer's analytic solve does not see the regions. Its strict legaliser, which gives every cell its
+Both variants are placed by the static placer of nextpnr-ecp5 0.11
+(``PLACER_A`` and ``PLACER_B`` of ``flow/flow.mk``). With the row division,
+the heap placer took 150 to 200 s an iteration to legalise A, and its
+earlier placements of A left rows 72 to 95 almost empty (seventh
+place-and-route record, section 2). The static placer's analytic solve does
+not see the regions. Its strict legaliser, which gives every cell its
 final bel, accepts a bel only when the cell's region contains it, both for a
 single cell and for every cell of a macro (``legalise_placement_strict`` in
 ``common/place/placer_static.cc`` of nextpnr, read for this document). An
@@ -441,7 +447,8 @@ for each seed once both images are routed, and its self-test
 ======
 
 The runs of this floorplan and their figures are in the floorplan run
-record (``runs/floorplan_lock.rst``) and the place-and-route run records.
+record (``runs/floorplan_lock.rst``) and the place-and-route run records,
+the row division in the seventh (``runs/pnr_seventh.rst``).
 
 Every run of ``flow/flow.mk`` goes through ``flow/pnr_watch.py``, which
 passes nextpnr's output on, writes the router's overuse at each iteration to

@@ -71,7 +71,17 @@ def regions_of(variant):
     return [region for region in REGIONS if variant in region[1]]
 
 
+# Cells under these prefixes take no region although a region prefix starts
+# their name. The register file's configuration crossings load the wide
+# configuration of each channel and stretched across the whole host region
+# between the register file and the channel.
+
+NO_REGION = ["shell.registers.crossing["]
+
+
 def region_of(name, regions):
+    if any(name.startswith(prefix) for prefix in NO_REGION):
+        return None
     for region in regions:
         for prefix in region[6]:
             if name.startswith(prefix):

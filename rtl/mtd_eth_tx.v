@@ -324,29 +324,60 @@ module mtd_eth_tx (
     // Frame sequencer
     // ========================================================================
     // The header register takes its load, shift and field writes from flags
-    // that are set one clock ahead, so its 336 enables start from registers.
+    // that are set one clock ahead. Each quarter of the register takes them
+    // from a copy of its own in a kept module, loaded from the flags' next
+    // values, because one set of flags spread its enables and set/reset
+    // nets over 30 columns and set the worst system path of three routed
+    // runs.
     reg  [7:0] a_byte;
     reg  [1:0] a_kind;
     reg  [1:0] a_fcs_index;
     reg        start_arp;
-    reg        header_load;
-    reg        header_shift;
-    reg        header_lengths;
-    reg        header_checksum;
     reg        last_word;
     reg        short_frame;
+    wire       header_shift;
+    reg        header_end;
+
+    wire       load_next     = (state == IDLE) && next_valid && (!next_arp || arp_valid);
+    wire       lengths_next  = (state == LOAD) && sampled && sampled_valid && sampled_last;
+    wire       checksum_next = (state == CHECKSUM) && (count == 6'd3);
+    wire       shift_next    = (state == PREAMBLE && count == 6'd7) ? 1'b1 :
+                               (state == HEADER && header_end)     ? 1'b0 : header_shift;
+
+    wire [335:0] header_fields = {128'd0, ip_length, identification, 32'd0, checksum, 96'd0, udp_length, 16'd0};
+    wire [335:0] header_loaded = start_arp ? arp_header : udp_header;
+    wire [335:0] header_next   = {header[327:0], 8'h00};
+    wire [3:0]   quarter_load;
+    wire [3:0]   quarter_shift;
+    wire [3:0]   quarter_lengths;
+    wire [3:0]   quarter_checksum;
+
+    assign header_shift = quarter_shift[0];
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : quarter
+            mtd_copy #(.WIDTH(4)) flags (
+                .clk   (clk),
+                .reset (reset),
+                .d     ({load_next, shift_next, lengths_next, checksum_next}),
+                .q     ({quarter_load[q], quarter_shift[q], quarter_lengths[q], quarter_checksum[q]})
+            );
+        end
+    endgenerate
+
+    integer b;
 
     always @(posedge clk)
-        if (header_load)
-            header <= start_arp ? arp_header : udp_header;
-        else if (header_shift)
-            header <= {header[327:0], 8'h00};
-        else if (header_lengths) begin
-            header[207:192] <= ip_length;
-            header[191:176] <= identification;
-            header[31:16]   <= udp_length;
-        end else if (header_checksum)
-            header[143:128] <= checksum;
+        for (b = 0; b < 336; b = b + 1)
+            if (quarter_load[b / 84])
+                header[b] <= header_loaded[b];
+            else if (quarter_shift[b / 84])
+                header[b] <= header_next[b];
+            else if (((b >= 176 && b < 208) || (b >= 16 && b < 32)) && quarter_lengths[b / 84])
+                header[b] <= header_fields[b];
+            else if (b >= 128 && b < 144 && quarter_checksum[b / 84])
+                header[b] <= header_fields[b];
 
     // The last word and the minimum length are compared a clock ahead of the
     // fourth byte of each word, while word_index holds and count rises by one.
@@ -359,7 +390,6 @@ module mtd_eth_tx (
     // flagged a clock ahead, so the word loads and the index steps are
     // enabled from registers.
     reg word_end;
-    reg header_end;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -378,10 +408,6 @@ module mtd_eth_tx (
             start_arp       <= 1'b0;
             arp_take        <= 1'b0;
             ready           <= 4'd0;
-            header_load     <= 1'b0;
-            header_shift    <= 1'b0;
-            header_lengths  <= 1'b0;
-            header_checksum <= 1'b0;
             identification  <= 16'd0;
             word_count      <= 8'd0;
             word_last       <= 8'd0;
@@ -398,9 +424,6 @@ module mtd_eth_tx (
             a_byte          <= 8'd0;
             arp_take        <= 1'b0;
             ready           <= 4'd0;
-            header_load     <= 1'b0;
-            header_lengths  <= 1'b0;
-            header_checksum <= 1'b0;
 
             case (state)
                 IDLE: begin
@@ -411,7 +434,6 @@ module mtd_eth_tx (
                         source      <= next_source;
                         start_arp   <= next_arp;
                         arp_take    <= next_arp;
-                        header_load <= 1'b1;
                         state       <= START;
                         if (next_source == SOURCE_LIST0)
                             list_turn <= 1'b1;
@@ -436,7 +458,6 @@ module mtd_eth_tx (
                             if (word_count != MAX_WORDS)
                                 word_count <= word_count + 8'd1;
                             if (sampled_last) begin
-                                header_lengths <= 1'b1;
                                 state          <= LENGTH;
                             end else
                                 ready <= source_ready;
@@ -452,8 +473,6 @@ module mtd_eth_tx (
                 // checksum pipeline settles in five clocks
                 CHECKSUM: begin
                     count <= count + 6'd1;
-                    if (count == 6'd3)
-                        header_checksum <= 1'b1;
                     if (count == 6'd4) begin
                         count <= 6'd0;
                         state <= PREAMBLE;
@@ -466,7 +485,6 @@ module mtd_eth_tx (
                     count  <= count + 6'd1;
                     if (count == 6'd7) begin
                         count        <= 6'd0;
-                        header_shift <= 1'b1;
                         state        <= HEADER;
                     end
                 end
@@ -476,7 +494,6 @@ module mtd_eth_tx (
                     a_byte <= header[335:328];
                     count  <= count + 6'd1;
                     if (header_end) begin
-                        header_shift <= 1'b0;
                         payload_word <= buffer_held;
                         read_index   <= 8'd1;
                         lane         <= 2'd0;

@@ -9,7 +9,7 @@ include tb/shell_common/shell_tb.mk
 
 ETHERNET_BUILD ?= $(TBS_BUILD)/ethernet
 ETHERNET_RTL    = $(TBS_RTL)/mtd_cdc.v $(TBS_RTL)/mtd_regbus.v $(TBS_RTL)/mtd_eth_crc.v $(TBS_RTL)/mtd_eth_ddr_in.v \
-                  $(TBS_RTL)/mtd_eth_ddr_out.v $(TBS_RTL)/mtd_eth_rx.v $(TBS_RTL)/mtd_eth_tx.v \
+                  $(TBS_RTL)/mtd_eth_ddr_out.v $(TBS_RTL)/mtd_eth_rx.v $(TBS_RTL)/mtd_eth_tx.v $(TBS_RTL)/mtd_copy.v \
                   $(TBS_RTL)/mtd_list_port.v $(TBS_RTL)/mtd_status_builder.v $(TBS_RTL)/mtd_events.v $(TBS_RTL)/mtd_defs.vh
 ETHERNET_TB     = $(TBS_ROOT)/tb/ethernet/tb_ethernet_top.v $(TBS_ROOT)/tb/ethernet/tb_ethernet.cpp \
                   $(TBS_ROOT)/tb/models/ecp5_sim.v

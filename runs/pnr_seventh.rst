@@ -1,0 +1,176 @@
+.. ---------------------------------------------------------------------------
+.. pnr_seventh.rst   seventh place-and-route pass, the row division
+.. ---------------------------------------------------------------------------
+
+==================================
+Seventh Place-and-Route Pass
+==================================
+
+1 Cause and Fix
+===============
+
+No seed of variant B routed in the release 1.0 run. On seed 2 the router's
+overuse gathered in columns 40 to 63 and rows 16 to 31, where channel 0's
+segmenter back end and fitter solver lay among the host and video units
+(``runs/release_1_0.rst`` section 4.2). Channel 0 took rows 0 to 68 and so
+needed block RAM row 22 and multiplier rows 10 and 34, which lie inside the
+shell's rows. The list port FIFOs that the segmenter back ends feed are held
+by the lock in row 22 at columns 58 to 71, in the middle of that block.
+
+The floorplan now divides the device in rows (``doc/floorplan.rst``
+sections 1 and 1.1). The host and video units take rows 0 to 20, beside the
+Ethernet and video banks. The channel cores take rows 23 to 95, which hold
+block RAM rows 46, 70 and 82 and multiplier rows 34 and 58, and the two
+channels of B take columns 0 to 70 and 56 to 126 of those rows. The lock was
+kept, because every block RAM it holds lies in or beside the region of its
+unit. Both variants are placed by the static placer.
+
+The routed runs of the new floorplan then missed the system and pixel
+clocks on paths of a few kinds, each mostly routing. Five of them were
+logic structures that the RTL could change without a change of function,
+and they were changed in commits 8a2b0be and a165465.
+
+=====================================  ==========================================  ==============================================
+Path                                   Cause                                       Change
+=====================================  ==========================================  ==============================================
+SDRAM write port level, frames-        synthesis shares the nested parities of a   each binary bit a parity of its own in a kept
+without-bank count (sys)               gray decode into a chain of one LUT a bit,  module (``mtd_gray_decode``), a tree of two
+                                       9 to 10 levels                              LUT levels
+First-use record crossing (sys)        the handshake's destination load enable     the new request is registered first, so the
+                                       was a decode of the synchronizer and the    enable is a register (``mtd_handshake``)
+                                       acknowledge, 70 columns from its data
+Video I2C master (sys)                 the tick compares fed the sequencer, 10     each compare a register loaded from the next
+                                       LUT levels                                  tick (``mtd_i2c_master``)
+Good-frame crossing (pix)              both writers' tags compared and loaded in   the tags registered beside the crossing, and
+                                       one clock across 27 rows                    the load taken from a register
+Labeller climb (pix)                   the table address was selected by the       the climb flag a register loaded with stage 2
+                                       compare of stage 2, 7 LUT levels and a      (``mtd_seg_back_label``)
+                                       block RAM setup
+=====================================  ==========================================  ==============================================
+
+In set 3 the gray decode was a parity per bit inside the FIFO itself, and
+the frames-without-bank count, which was already written that way, still
+gave a chain of 9 LUTs, so the parities were moved into kept modules.
+
+Every change keeps each output of its unit in every clock, apart from the
+handshake and the good-frame crossing, which take one and two clocks longer
+to deliver. The unit testbenches of the camera, video, register bus, pair
+buffer, motion unit, control, SDRAM, Ethernet, segmenter back end and
+segmenter, and the top-level testbench's CI scenarios, passed on the changed
+RTL in the working tree. The crossing check's cases were made again from the
+changed ``rtl/mtd_cdc.v``, and its self-test passed.
+
+2 Sets of Runs
+==============
+
+Each set below was placed and routed on seeds 1 to 4 through the watch of
+``flow/pnr_watch.py`` with the command line of ``flow/flow.mk``, without its
+bitstream configuration and SDF outputs. Sets 1 and 2 used the netlists of
+release 1.0 and the later sets the netlists of their commits.
+
+=====  ==========================================================================
+Set    Floorplan and RTL
+=====  ==========================================================================
+1      first row division, host and video regions to row 22, release RTL; A by
+       the heap placer on seeds 1 to 4 and by the static placer on seeds 1 to 4
+2      host and video regions to row 20 with their block RAM sites of row 22
+       added to the same region
+3      the block RAM sites in a second region; the RTL changes of section 1 but
+       the labeller's, with the gray decode written as one parity a bit in one
+       module, a state of the working tree that was not committed
+4      regions of the transmitter and the receiver, first-use records in no
+       region, writer 0 from row 23
+5      set 4 without the transmitter and receiver regions (commit d772236)
+=====  ==========================================================================
+
+The outcome of each run is listed below with the achieved frequency of
+each clock in MHz, the target in the heading. A clock below its target is
+marked with an asterisk. Stopped runs are listed with their reason.
+
+=======  ======  ======  =======  ======  ======  ======  ======  ==========================================
+Run      pix     fit     sys      vid     cam0    cam1    eth_rx  Outcome
+         89.29   69.44   125.00   74.25   74.25   74.25   125.00
+=======  ======  ======  =======  ======  ======  ======  ======  ==========================================
+1 A s1   94.86   80.78   112.21*  110.74  112.36  107.22  195.12  static, routed at iteration 42
+1 A s2   89.44   75.15   128.72   114.22  106.81  114.65  185.94  static, routed at iteration 73, hold 0.000
+1 A s3   83.21*  83.08   120.96*  107.43  110.83  99.31   190.73  static, routed at iteration 59
+1 A s4   92.57   85.31   122.76*  115.21  115.15  93.32   197.51  static, routed at iteration 42
+1 B s1   -       -       -        -       -       -       -       legalised in about 13 minutes, stopped at
+                                                                  iteration 45, overuse 1,086, lowest 542 at
+                                                                  iteration 27
+1 B s2   -       -       -        -       -       -       -       stopped by hand after 15 minutes in
+                                                                  legalisation
+1 B s3   85.79*  85.59   98.36*   112.52  115.75  105.90  155.84  routed at iteration 52
+1 B s4   -       -       -        -       -       -       -       stopped by hand after 15 minutes in
+                                                                  legalisation
+3 A s1   100.43  76.46   95.65*   103.12  111.12  112.33  171.23  routed at iteration 61
+3 A s2   93.67   74.11   129.05   107.31  118.23  105.00  170.33  routed at iteration 88, every check passed
+3 A s3   99.34   81.00   112.44*  115.92  104.99  106.89  182.55  routed at iteration 63
+3 A s4   89.50   77.20   113.80*  102.88  107.99  115.89  193.99  routed at iteration 80
+3 B s1   -       -       -        -       -       -       -       stopped by hand after 30 minutes in
+                                                                  legalisation
+3 B s2   -       -       -        -       -       -       -       the same
+3 B s3   68.22*  89.94   108.90*  108.72  98.18   80.41   184.77  routed at iteration 76
+3 B s4   91.41   95.65   121.20*  109.51  117.87  94.07   175.59  routed at iteration 42, hold 0.000
+5 A s1   99.02   75.39   116.67*  109.40  111.05  117.47  170.79  routed at iteration 92
+5 A s2   89.26*  81.18   110.74*  104.72  115.26  107.86  184.26  routed at iteration 55
+5 A s3   80.99*  99.28   129.13   103.97  99.48   94.96   188.47  routed
+5 A s4   104.25  81.34   126.77   103.52  99.58   109.83  186.53  routed at iteration 37, every check passed
+5 B s3   82.73*  84.90   101.35*  116.27  110.49  100.53  140.69  routed at iteration 47
+=======  ======  ======  =======  ======  ======  ======  ======  ==========================================
+
+The heap placer of set 1 took 150 to 200 s an iteration to legalise A,
+against 5 to 10 s in the release, and was stopped after 10 to 18
+iterations. The static placer placed and routed A in 7 to 13 minutes, and
+its wire length after legalisation was 344,135 to 377,659 against 423,889 to
+470,076 of the heap placer in the release, so A moved to the static placer.
+In set 2 the annealer after legalisation took ten minutes an iteration on
+every run, with the block RAM sites added to the logic region, and the set
+was stopped. In set 4 every placement of both variants stayed in
+legalisation without output and was stopped (``doc/floorplan.rst`` section
+5.1).
+
+Variant B routed on 4 of the 9 runs that reached the router, against none
+of 4 in the release, and the routed runs reached zero overuse at iteration
+42 to 76. The release runs of B fell to a lowest overuse of 167 to 1,666
+before they diverged. B's legalisation took under 6 minutes on 4 seeds and
+13 to over 30 minutes on the others.
+
+3 Worst Paths
+=============
+
+The worst paths of the misses are listed below from nextpnr's report. Each
+is mostly routing.
+
+=======  =====  ========  ===============================================================
+Run      Clock  Path      From and to
+=======  =====  ========  ===============================================================
+1 A s1   sys    8.91 ns   write port 0 FIFO pointer to its decode, 10 LUTs (fixed)
+1 A s3   sys    8.27 ns   video I2C master tick to its step register, 10 LUTs (fixed)
+1 A s3   pix    12.02 ns  motion unit's pixel reset stage to the record crossing's 300
+                          data registers, 11.20 ns of routing
+1 B s3   sys    10.17 ns  first-use crossing acknowledge to its data enable (fixed)
+1 B s3   pix    11.66 ns  labeller climb of channel 1 (fixed)
+3 A s1   sys    10.46 ns  transmitter flags to the enable of the 336-bit header register
+3 A s3   sys    8.89 ns   the same
+3 A s4   sys    8.79 ns   frames-without-bank decode chain (fixed)
+3 B s3   pix    14.66 ns  first-use record of camera 1, placed in the host region at
+                          column 4 while its stream comes from column 81
+3 B s3   sys    9.18 ns   receiver reset stage at column 70 to a receiver register at
+                          column 7
+3 B s4   sys    8.25 ns   MDIO busy flag through one LUT 42 columns away
+5 A s1   sys    8.57 ns   receiver request logic spread over columns 28 to 53
+5 A s2   sys    9.03 ns   camera 1 capture reset stage to its heartbeat synchronizer,
+                          8.21 ns of routing
+5 A s3   pix    12.35 ns  labeller climb (fixed)
+5 B s3   sys    9.87 ns   register file's crossing to channel 1, source valid at
+                          column 5 and its LUT at column 75
+5 B s3   pix    12.09 ns  dilation filter register of channel 1 placed 40 tiles from its
+                          logic
+=======  =====  ========  ===============================================================
+
+The paths marked as fixed were changed in the RTL, as section 1 lists. The
+others are cells that the static placer left far from the rest of their
+logic, a reset stage or a wide enable whose loads spread, and the
+transmitter's header enable, which a region could not hold (``doc/floorplan.rst``
+section 5.1).

@@ -63,8 +63,10 @@ floorplan of release 1.0, passed 28 of 29 in 680 seconds: the planted-fault
 stage failed because fault F2 no longer found the nextpnr line that the
 watch had moved, which 0a8c19b corrects. aea452e, release 1.0, passed all
 29 stages in 930 seconds the same way, on a machine shared with the
-release run's simulations (section Release 1.0). The CI host has not run
-these commits.
+release run's simulations (section Release 1.0). 344ba15, with the row
+floorplan and the timing changes of the seventh place-and-route pass,
+passed all 29 stages in 955 seconds the same way, on a machine shared with
+eight place-and-route runs. The CI host has not run these commits.
 
 The top-level testbench runs the RTL in two reduced geometries, S (one
 channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x
@@ -119,13 +121,48 @@ The results of release 1.0 are summarised below.
 
 Timing closure and the routing of B are open, as the known issues say.
 
+## Place and Route at 344ba15
+
+The floorplan now divides the device in rows. The host and video units
+take the rows above block RAM row 22, the channel cores the rows below it,
+and the two channels of B take the left and right part of those rows
+(`doc/floorplan.rst` sections 1 and 1.1). Both variants are placed by the
+static placer. Six kinds of long path were changed in the RTL without a
+change of function: the gray decodes, the handshake's load enable, the
+video I2C master's tick compares, the good-frame crossing, the labeller's
+climb flag and the transmitter's header controls
+(`runs/pnr_seventh.rst`).
+
+Commits a165465 and 344ba15 were each built with `make pnr-all` from a
+fresh clone. Every one of their 16 runs routed, against 2 of 8 in the
+release. The results are summarised below.
+
+| Result | a165465 | 344ba15 |
+|---|---|---|
+| Place and route of A, seeds 1 to 4 | 4 routed; seed 2 meets every clock (sys 125.33, pix 102.66 MHz); the others miss sys at 105.55 to 117.22 MHz | 4 routed, none meets every clock; sys 111.11 to 121.82 MHz, pix missed on seeds 2 and 4 |
+| Place and route of B, seeds 1 to 4 | 4 routed, none meets every clock; sys 95.44 to 104.24, pix 83.51 to 90.33 MHz | 4 routed, none meets every clock; sys 108.85 to 113.29, pix 75.05 to 93.63 MHz |
+| Region check | passed on 7 of 8 (A seed 1: one register one column outside the host region) | passed on 7 of 8 (B seed 3: the same register one row outside) |
+| Crossing check | passed on 5 of 8 (X55 camera 1 SDA synchronizer 8.110 and 8.139 ns of 8.000, X15 receiver parse reset 8.807 ns) | passed on 8 of 8, smallest margin 0.111 ns (X55) |
+| Hold | passed on 7 of 8 (B seed 1 at 0.000 ns on an SDRAM port FIFO address) | passed on 7 of 8 (A seed 4 at -0.225 ns on a pair memory data input) |
+| I/O timing | every margin positive, smallest 0.150 ns (RGMII transmit, assumed) | the same |
+| Shell check | passed on seeds 2, 3 and 4, with the 287 hard cells on one site in both images; seed 1 failed on the register outside its region | passed on seeds 1, 2 and 4; seed 3 failed on the register outside its region |
+| Bitstreams | packed for all 8 | packed for all 8 |
+
+No run of B meets every clock, so both images have not been closed on one
+commit and seed. The misses are listed in the known issues.
+
 ## Status
 
 The figures below come from the runs named in each row. Commit numbers refer
 to this repository's history. Release 1.0 is commit aea452e, and most
-figures come from its run of `make full` (section Release 1.0,
-`runs/release_1_0.rst`). The RTL of the newest commit is that of the
-release.
+simulation figures come from its run of `make full` (section Release 1.0,
+`runs/release_1_0.rst`). The place-and-route figures come from the runs of
+a165465 and 344ba15 (section Place and Route at 344ba15). The RTL of the
+newest commit, 344ba15, differs from the release in the timing changes of
+`runs/pnr_seventh.rst` section 1. Its CI run, slow scenarios and four-state
+runs are listed in the rows below. The full-length runs, the line coverage,
+the netlist smoke test and the per-unit utilization were not repeated on
+it.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -137,7 +174,7 @@ release.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
-| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI run of aea452e); slow scenarios S 4 of 4 and T 6 of 6 in the release run |
+| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI run of 344ba15); slow scenarios S 4 of 4 and T 6 of 6 in the release run, and on 344ba15 as the row of the slow scenarios below says |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
 | Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.3 % (5,803 of 5,964 lines, 24 runs of S), B 97.4 % (5,809 of 5,964, 15 runs of T) in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 |
 | Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
@@ -148,24 +185,24 @@ release.
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
 | Unit timing out of context, a third above each clock | met | every changed unit on both seeds (`runs/unit_timing.rst` section 5); the segmenter's back end at 134.07 and 128.06 MHz (B) and 126.71 and 125.57 MHz (A) against 119 MHz (`runs/seg_back_paths.rst`) |
 | Per-unit utilization beside the estimates | recorded | `make utilization` in the release run: the Ethernet host port and register bus 5,279 logic cells against 3,800 estimated, the segmenter 7,834 (A) and 7,735 (B) against 8,000 and 6,500; earlier table in `runs/utilization_third.rst` |
-| Place and route of variant A, seeds 1 to 4 | timing not met | release run: seeds 1 and 2 routed, seed 2 at pix 89.19 of 89.29 MHz and sys 121.52 of 125 MHz with every other clock met, seed 1 at pix 80.59 and sys 97.68 MHz; seeds 3 and 4 stopped by the divergence rule (`runs/release_1_0.rst` section 2) |
-| Place and route of variant B, seeds 1 to 4 | not routed | release run: every seed stopped by the divergence rule, lowest overuse 167 to 1,666 wires; the congestion lies where channel 0 overlaps the host and video regions (`runs/release_1_0.rst` section 4.2); the best routed B of earlier passes is seed 3 of 62d21fe (sys 125.75, pix 83.40, fit 65.62 MHz, `runs/pnr_sixth.rst`) |
-| One shell placement in both images | not checked on the release | no routed B design in the release run, so the shell check failed on every seed; it last passed on seeds 2 and 4 of set 3 of the sixth pass, with the 287 hard cells on one site in both images (`runs/pnr_sixth.rst` section 4) |
-| Floorplan regions honoured | met on the routed runs | region check passes on A seeds 1 and 2 of the release; every placement of the release passed legalisation once the camera regions were removed (`doc/floorplan.rst` section 5.1) |
-| Clock-crossing bounds on a routed design | met | every row within its bound on A seeds 1 and 2 of the release, with the reset depth and tree rules of review rows B2 and B3; smallest margin 1.839 ns (`runs/release_1_0.rst` section 3); the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
-| Hold on a routed design | met on 1 of 2 routed runs | A seed 1 of the release passes with 0.009 ns; A seed 2 fails at -0.025 ns on a block RAM data input of the transmit buffer driven from the band above it (`runs/release_1_0.rst` section 3) |
-| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on A seeds 1 and 2 of the release, smallest 0.150 ns (RGMII transmit, assumed); the interface timing documents give the routed figures of 62d21fe |
-| Bitstream | packed, not kept | both routed runs of the release |
+| Place and route of variant A, seeds 1 to 4 | every clock met on 1 of 8 runs | seed 2 of a165465 meets every clock (pix 102.66, fit 87.08, sys 125.33 MHz) and passes the region, crossing, hold and I/O checks; the other seeds of a165465 and all four of 344ba15 miss the system clock at 105.55 to 121.82 MHz and two of 344ba15 the pixel clock (`runs/pnr_seventh.rst` section 4) |
+| Place and route of variant B, seeds 1 to 4 | routed, timing not met | every seed of a165465 and 344ba15 routed, at router iteration 53 to 117; no run meets the system clock (95.44 to 113.29 MHz), and 6 of 8 miss the pixel clock (75.05 to 93.63 MHz) (`runs/pnr_seventh.rst` section 4) |
+| One shell placement in both images | met on 3 of 4 seeds of each commit | the shell check passes on seeds 2, 3 and 4 of a165465 and 1, 2 and 4 of 344ba15, with the 287 hard cells on one site in both images; the 13,479 logic cells and 12,919 flip-flops of the shell in B keep their regions but not their sites; the other seed of each fails on one register just outside its region (`runs/pnr_seventh.rst` section 4) |
+| Floorplan regions honoured | met on 14 of 16 routed runs | the region check fails on A seed 1 of a165465 and B seed 3 of 344ba15, where the pre-route repair found no valid bel for the register bus's request flag (`doc/floorplan.rst` section 5) |
+| Clock-crossing bounds on a routed design | met on 13 of 16 routed runs | every row within its bound on every run of 344ba15 (smallest margin 0.111 ns, X55, the camera 1 SDA synchronizer from its pin) and on A seed 2 of a165465 (1.158 ns); X55 exceeds one system period on A seed 1 and B seed 3 of a165465 and X15 (receiver parse reset) on B seed 2; the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
+| Hold on a routed design | met on 14 of 16 routed runs | worst 0.002 to 0.009 ns on the others; B seed 1 of a165465 fails at 0.000 ns and A seed 4 of 344ba15 at -0.225 ns, each on a block RAM input driven from the band above it (`doc/floorplan.rst` section 5.2) |
+| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on all 16 runs of a165465 and 344ba15, smallest 0.150 ns (RGMII transmit, assumed); the interface timing documents give the routed figures of 62d21fe |
+| Bitstream | packed, not kept | every routed run of a165465 and 344ba15 |
 | Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 789 and 1,254 s (release run, `make -f tb/tb.mk tb-netlist`); the first release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
-| Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (release run) |
+| Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on 344ba15, and the release run) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The packed designs of
-the release take 37,611 logic cells and 33,536 flip-flops in A and 57,532
-and 49,971 in B, with 102 and 151 EBR and 67 and 74 multipliers (the
-nextpnr logs of A seed 2 and B seed 1). The design is neither padded nor cut
-to reach the estimate.
+344ba15 take 37,738 logic cells and 33,654 flip-flops in A and 57,607 and
+50,092 in B, with 102 and 151 EBR and 67 and 74 multipliers (the nextpnr
+reports of seed 1). The design is neither padded nor cut to reach the
+estimate.
 
 ## Known issues
 
@@ -188,38 +225,37 @@ to reach the estimate.
   is neither the old nor the new one. The RTL was left as it is.
   `register_access_rules` runs in CI for S only, and T passes it when run
   by name.
-- Timing is not closed in either image with the shell lock. In the
-  release run, A seed 2 misses only the pixel clock (89.19 of 89.29 MHz)
-  and the system clock (121.52 of 125 MHz), and A seed 1 reaches 80.59 and
-  97.68 MHz. No run of B routed. Without a lock, A seed 1 of 2b86c45 met
-  every clock. The attempts of the sixth pass (the lock reduced to hard
-  cells, the reset branches, the segmenter back-end paths of B, the unit
-  stages in their regions) and of the release (the camera regions removed,
-  three router and placer options on the release netlists) left misses on
-  diverse paths, each more than 80 percent routing: a unit reset stage far
-  from its loads, the good-frame crossing, the list port, the register
-  file's threshold compares (`runs/release_1_0.rst` section 4,
-  `runs/pnr_sixth.rst` section 6).
-- Variant B does not route on seeds 1 to 4 of the release. Each run fell to
-  a lowest overuse of 167 to 1,666 wires and then rose until the divergence
-  rule stopped it. On seed 2 the overuse lies in columns 40 to 63 and rows
-  16 to 31, where channel 0's segmenter back end and fitter solver sit
-  among the host and video units, because channel 0 needs block RAM row 22
-  inside the shell's rows. The alternate router weights level out above
-  zero, and timing-driven ripup diverges as well (`runs/release_1_0.rst`
-  sections 4.2 and 5). No seed is committed as the closure seed beyond the
-  default of the flow.
-- The heap placer leaves rows 72 to 95 of variant A almost empty (78 of
-  72,126 placed cells on A seed 2 of the release), so A is packed into three
-  quarters of the device. `--placer-heap-beta 0.6` left the placement
-  unchanged.
+- Timing is not closed in both images. Of the 16 closure runs of a165465
+  and 344ba15, only A seed 2 of a165465 meets every clock. The other runs
+  of A miss the system clock at 105.55 to 121.82 MHz, and every run of B
+  misses it at 95.44 to 113.29 MHz and most the pixel clock at 75.05 to
+  90.33 MHz. The worst paths are more than 80 percent routing. Their
+  causes are cells that the static placer leaves far from the rest of their
+  logic (the register file's configuration crossing with its source flag
+  70 to 80 columns from its LUT, an SDRAM port FIFO flag 57 rows from its
+  logic, a matcher line buffer 34 columns from its driver), unit reset
+  stages far from some loads (the transmitter's, the camera captures', the
+  register file's, up to 8.99 ns of routing), and the receiver's request
+  logic spread over 25 columns (`runs/pnr_seventh.rst`
+  sections 3 and 4). The six RTL changes of the seventh pass removed the
+  paths that were logic chains or decoded enables, and a commit that
+  changes the netlist draws a new placement, so a seed that closes at one
+  commit does not close at the next: A seed 2 closed at a165465 and missed
+  at 344ba15. The committed seed of the flow is 1, which closes no image
+  at 344ba15.
+- Variant B routes on every seed of the closure runs, at router iteration
+  53 to 117. Its static legalisation took 4.5 to 28 minutes, against the
+  30 minutes of silence after which the watch stops a run, and in the
+  earlier sets some seeds stayed in it for over 30 minutes and were stopped
+  (`runs/pnr_seventh.rst` section 2). The cells it placed again are not
+  logged, so the cause is not known.
 - Routing depends on the seed, and the watch stops a run on the evidence of
   the sixth pass's trends (`doc/floorplan.rst` section 7). A run that the
   rule stops might still have routed after a late recovery, which none of
   the 22 routed runs of that pass showed.
-- The shell lock holds the hard cells alone. The shell's 13,374 LUTs and
-  12,799 registers of B are kept only to their regions, and their sites
-  differ between the images. Holding the registers whose names are stable
+- The shell lock holds the hard cells alone. The shell's 13,479 logic
+  cells and 12,919 registers of B at a165465 are kept only to their
+  regions, and their sites differ between the images. Holding the registers whose names are stable
   without their LUTs, whose names synthesis generates, cost B 8 to 20 MHz
   of system clock and left A unrouted (`runs/pnr_sixth.rst` section 4).
 - A unit reset stage can lie far from some loads of its unit, because the
@@ -229,9 +265,11 @@ to reach the estimate.
   over the video region, and was taken back. The crossing check bounds the
   hops of the reset tree, not the paths from a stage to its unit.
 - The pre-route hold spacing moves a macro whole, and a counter whose carry
-  chain spans two tiles finds no free pair of tiles in the dense B: 2 to
-  12 registers a run stay in the band, and B seed 2 of 62d21fe fails hold
-  at 0.000 ns on a write port FIFO's address input. The check charges the
+  chain spans two tiles often finds no free pair of tiles, even when it may
+  move single cells aside. B seed 1 of a165465 fails hold at 0.000 ns on an
+  SDRAM segment port FIFO's address input and A seed 4 of 344ba15 at
+  -0.225 ns on a pair memory data input, each from a register left in the
+  band (`doc/floorplan.rst` section 5.2). The check charges the
   data sheet's full primary skew of 0.462 ns to every path, because no
   smaller bound for nearby leaves can be defended (`doc/verification.rst`
   section 3.4), and fabric register paths pass with 0.009 ns under that
@@ -245,10 +283,24 @@ to reach the estimate.
   system clocks before the system stages as the one listed exception
   (`doc/crossings.rst` sections 1.1 and 4.3, review rows B2, B3 and B7 of
   `doc/design_review.rst`).
-- The transmitter's 336-bit header register takes its load, shift and
-  field enables from four flag registers, and the path to its enables was
-  among the worst system paths of three runs of set 3 (8.81 to 8.99 ns).
-  It was not changed.
+- The transmitter's 336-bit header register takes its controls from four
+  copies of its flags since 344ba15, one a quarter, because its enables
+  and set/reset nets set the worst system path of five runs. A region of
+  the transmitter, tried first, stopped the static legaliser
+  (`doc/floorplan.rst` section 5.1). The transmitter still spreads over
+  the host region, and its reset stage at column 77 reached a flag copy at
+  column 8 in 8.18 ns of routing on A seed 4 of 344ba15.
+- The pre-route repair moves a single cell that lies outside its region to
+  the nearest free bel inside, and gives up after 2,000 bels whose slice
+  the cell cannot join. The register bus's request flag
+  (`shell.bus_request_stage.valid`) stayed one tile outside the host
+  region on A seed 1 of a165465 and B seed 3 of 344ba15, so the region and
+  shell checks fail on those seeds.
+- The camera 1 SDA synchronizer (row X55 of the crossing check) takes its
+  pin across the device in 6.8 to 8.1 ns of the 8 ns bound, because the
+  camera I2C masters take no region. It exceeded the bound on two runs of
+  a165465, and its margin was 0.111 to 1.363 ns on the runs of 344ba15.
+
 - The PHY reset pin `eth_reset_n` is low only for the length of a system
   reset, about 0.65 us, which a PHY may find too short. The testbench runs
   the SDRAM clock 6.4 ns behind the system clock while the RTL sets 3.4 ns

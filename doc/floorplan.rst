@@ -288,7 +288,10 @@ procedure of the Makefile is listed below, for seed 1 and the commit
 
 The lock is committed with the RTL that it was made from. A change of the
 shell RTL or of the regions needs a new lock when its entries then resolve
-only in part. The lock holds no logic cell, so the removal of the camera
+only in part. The row division of section 1 kept the lock of 2b86c45,
+because every block RAM it holds lies in or beside the region of its unit
+and every entry resolved in the runs of that division. The lock was not
+made again from a run of the row division. The lock holds no logic cell, so the removal of the camera
 regions left it whole. Every placement without routing of seeds 1 to 4 of
 both variants with the floorplan of commit 4adfd25 held all 287 cells, with
 no entry unresolved and no held cell off its site before placement.
@@ -469,9 +472,12 @@ once its overuse had fallen below that, so the divergence rule stops none of
 them. Of the 20 that did not route, the rule stops 16, 10 to 32 iterations
 after their lowest. The other four, of the full lock of set 2, were stopped
 by hand within 8 iterations of their lowest, before the rule could act. The
-slowest legalisation step of a routed run
-took 76 s and the slowest router iteration about 4 minutes on a loaded
-machine. The self-test of the watch (``make congestion-test``) runs a
+slowest legalisation step of a routed run of that pass took 76 s and the
+slowest router iteration about 4 minutes on a loaded machine. With the row
+division, the static legalisation of B ends 4.5 to 28 minutes after the
+start of a run in the closure runs, within the silence limit, and some runs
+of earlier sets stayed in it for over 30 minutes (seventh place-and-route
+record, section 2). The self-test of the watch (``make congestion-test``) runs a
 converging trend, which must end normally, and a diverging trend, a silent
 command and a failing command, which must each fail. A stop of the watch
 itself, as when make is interrupted, stops nextpnr too, and the self-test

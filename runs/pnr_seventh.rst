@@ -187,8 +187,8 @@ synthesis, place and route of both variants on seeds 1 to 4 side by side,
 the report, region, crossing, hold and I/O checks and the packing of each
 run, and the shell check of each seed. Commit 344ba15 adds the transmitter
 change of section 5 and takes the configuration crossings out of the host
-region. The synthesized netlist of A at a165465 is the one of the set 6
-runs in the working tree (SHA-256 0c87a67c...).
+region. The netlist of A synthesized in the clean clone of a165465 equals
+that of the same RTL in the working tree (SHA-256 0c87a67c...).
 
 The outcome of each run is listed below in the form of section 2.
 
@@ -209,11 +209,118 @@ Run      pix     fit     sys      vid     cam0    cam1    eth_rx  Outcome
 7 A s3   93.16   86.39   118.50*  107.02  103.75  103.84  185.43  routed at iteration 59
 7 A s4   87.99*  82.41   111.11*  96.79   118.08  116.93  199.08  routed at iteration 44
 7 B s1   75.05*  87.44   113.29*  107.79  109.61  95.16   181.16  routed at iteration 117
+7 B s2   89.77   76.53   109.79*  115.42  104.25  95.65   177.05  routed at iteration 75
 7 B s3   83.10*  85.96   108.85*  115.19  98.13   92.77   183.82  routed at iteration 76
+7 B s4   93.63   88.87   113.03*  103.77  106.80  87.64   185.91  routed at iteration 61
 =======  ======  ======  =======  ======  ======  ======  ======  ==========================================
 
 Every run of both sets routed. A seed 2 of set 6 met every clock, and no
 other run met every clock. Variant B missed the system clock by 12 to 30
-MHz and the pixel clock by up to 14 MHz on every routed run. The packed
+MHz on every run and the pixel clock by up to 14 MHz on six of eight. The
+static legalisation of B ended 4.5 to 28 minutes after the start of each
+run, against the watch's limit of 30 minutes without output. The packed
 designs of set 6 take 37,731 logic cells and 33,642 flip-flops in A and
 57,620 and 50,080 in B, with 102 and 151 EBR and 67 and 74 multipliers.
+
+4.2 Checks
+----------
+
+The checks of each run are listed below. A dash marks a check that passed.
+
+=======  ===============================  ======================  ===========  ================
+Run      Region                           Crossing                Hold (ns)    Shell (seed)
+=======  ===============================  ======================  ===========  ================
+6 A s1   request flag at X91/Y4           X55 a 8.139 of 8.000    0.009        failed
+6 A s2   -                                - (1.158)               0.009        passed
+6 A s3   -                                - (1.528)               0.009        passed
+6 A s4   -                                - (1.171)               0.009        passed
+6 B s1   -                                - (0.145)               0.000 fail   see A s1
+6 B s2   -                                X15 a 8.807 of 8.000    0.009        see A s2
+6 B s3   -                                X55 a 8.110 of 8.000    0.009        see A s3
+6 B s4   -                                - (0.156)               0.002        see A s4
+7 A s1   -                                - (1.329)               0.009        passed
+7 A s2   -                                - (1.363)               0.009        passed
+7 A s3   -                                - (1.335)               0.009        failed
+7 A s4   -                                - (0.961)               -0.225 fail  passed
+7 B s1   -                                - (0.111)               0.009        see A s1
+7 B s2   -                                - (0.146)               0.009        see A s2
+7 B s3   request flag at X88/Y21          - (0.619)               0.009        see A s3
+7 B s4   -                                - (0.797)               0.009        see A s4
+=======  ===============================  ======================  ===========  ================
+
+The crossing column gives the smallest margin in ns where every row is
+within its bound. It is that of X55, the camera 1 SDA synchronizer, on
+every run. The I/O timing check passed on all 16 runs with every margin
+positive and the smallest, 0.150 ns, on the RGMII transmit data, which
+rests on assumed figures. Every run was packed. The shell check held the
+287 hard cells on one site in both images on every seed, and it failed on
+seed 1 of set 6 and seed 3 of set 7 only because the register bus's request
+flag lay one tile outside the host region in one image. The report lines
+of the shell check of seed 4 of set 6 begin as below.
+
+::
+
+    Shell cells of build/A/pnr_seed4.json (A) and build/B/pnr_seed4.json (B) by name
+    Type              identical  different     only A     only B
+    DCCA                      8          0          0          0
+    DP16KD                   19          0          0          0
+    EHXPLLL                   1          0          0          0
+    IOLOGIC                  76          0          0          0
+    SIOLOGIC                 39          0          0          0
+    TRELLIS_COMB              7       7861       5584       5611
+    TRELLIS_FF               12      10924       1983       1983
+    TRELLIS_IO              144          0          0          0
+    TRELLIS_RAMW              0         95          0          0
+
+The worst system paths of set 7 were the SDRAM arbiter's request choice
+(A s1, 8.21 ns, and B s1, 8.83 ns), the reset stage of a camera capture to
+a synchronizer of its system side (A s2, 8.60 ns, 7.78 ns of routing), a
+camera health reset stage (A s3, 8.44 ns), the transmitter's reset stage to
+a flag copy at column 8 (A s4, 9.00 ns) and the receiver's window register
+to its write address 51 columns away (B s3, 9.19 ns). The transmitter's
+header enables, the worst system path of three runs of set 6, are no
+longer among them.
+
+5 Before and After
+==================
+
+The figures of the release and of the closure runs are compared below.
+
+===========================================  ======================  ======================  ======================
+Figure                                       Release 1.0 (aea452e)   Set 6 (a165465)         Set 7 (344ba15)
+===========================================  ======================  ======================  ======================
+Runs routed of 8                             2                       8                       8
+B runs routed of 4                           0                       4                       4
+B lowest overuse, iteration                  167 to 1,666, 20 to 36  0, 53 to 74             0, 61 to 117
+Runs meeting every clock                     0                       1 (A s2)                0
+Best system clock, A / B (MHz)               121.52 / -              125.33 / 104.24         121.82 / 113.29
+Best pixel clock, A / B (MHz)                89.19 / -               102.66 / 90.33          93.16 / 93.63
+Wire length after legalisation, A            423,889 to 470,076      339,121 to 377,015      not recorded
+Wire length after legalisation, B            583,568 to 600,676      582,863 to 610,926      not recorded
+Logic cells and flip-flops, A                37,611 / 33,536         37,731 / 33,642         37,738 / 33,654
+Logic cells and flip-flops, B                57,532 / 49,971         57,620 / 50,080         57,607 / 50,092
+Shell check passing, of 4 seeds              0                       3                       3
+===========================================  ======================  ======================  ======================
+
+The wire length of A in the release is the heap placer's last legal figure.
+
+6 What Failed or Went Unchecked
+===============================
+
+No commit closes both images, and only one run of the 16 closure runs meets
+every clock. The committed seed of the flow stays 1, which closes neither
+image at 344ba15. The sets 1 to 5 were run in the working tree with the
+netlists named in section 2 and without bitstream configuration and SDF
+outputs, so only their clock figures and some check results are recorded.
+The cells that the static legaliser placed again in the stalled runs were
+not identified. The RTL changes were checked by the unit testbenches, the
+top-level CI scenarios, the slow scenarios and the four-state runs of
+344ba15, and the transmitter change also by a differential run of 200,000
+clocks against the old transmitter with random requests, in which no pin
+and no ready output differed. The full-length runs, the line coverage, the
+netlist smoke test and the per-unit utilization were not repeated on the
+changed RTL. No router or placer option was changed.
+
+The placement pictures ``runs/placement_A.png`` and ``runs/placement_B.png``
+show A seed 2 of set 6 and B seed 4 of set 7, drawn by
+``tools/placement_png.py`` with the region outlines of ``flow/floorplan.py``.

@@ -93,7 +93,7 @@ def check(netlist_path, variant, out=sys.stdout):
 # The cases are built from the region table, one cell a region at a corner
 # of its rectangle, so they follow the table when a region moves.
 
-def case_netlist(variant, move=None, unplace=None, drop=None, carry=None, lock=None):
+def case_netlist(variant, move=None, unplace=None, drop=None, carry=None, lock=None, ram=None, ram_offset=0):
     floorplan = load_floorplan()
     regions = floorplan.regions_of(variant)
     cells = {}
@@ -109,6 +109,14 @@ def case_netlist(variant, move=None, unplace=None, drop=None, carry=None, lock=N
                 attributes["MTD_LOCK"] = "X%d/Y%d/SLICEA.K0" % (x1 + 4, y1)
         cells[prefixes[0] + "cell_q"] = {"type": "TRELLIS_COMB", "attributes": attributes,
                                          "port_directions": {"FCI": "input"}, "connections": {}}
+
+    # block RAM of a region in its block RAM row, or offset from it
+    if ram is not None:
+        region = [region for region in regions if region[0] == ram][0]
+        row = floorplan.BLOCK_RAM_ROWS[ram] + ram_offset
+        cells[region[6][0] + "memory"] = {"type": "DP16KD",
+                                          "attributes": {"NEXTPNR_BEL": "X%d/Y%d/EBR0" % (region[2] + 10, row)},
+                                          "port_directions": {}, "connections": {}}
 
     # packer-named carry cell chained into the first region's cell
     if carry is not None:
@@ -134,6 +142,8 @@ def self_test():
         ("carry cell off its chain",    "A", {"carry": "outside"},                1),
         ("locked cell on its site",     "B", {"lock": "host"},                    0),
         ("locked cell off its site",    "B", {"lock": "host", "move": "host"},    1),
+        ("block RAM in its row",        "A", {"ram": "host"},                     0),
+        ("block RAM below its row",     "A", {"ram": "host", "ram_offset": 1},    1),
     ]
     failures = 0
     for title, variant, change, expected in cases:

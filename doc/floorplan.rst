@@ -332,9 +332,13 @@ The pre-route step of ``flow/floorplan.py`` repairs both. Before routing it
 moves every locked cell that is off its site back to it, first moving the
 cell that took the site to the nearest free bel of that cell's region, and
 it moves every single cell that lies outside its region to the nearest free
-bel inside, keeping each move only when the slice stays valid. A cell of a
-macro is never moved by this step. It reports every cell it moved and every
-cell it could not move.
+bel inside, keeping each move only when the slice stays valid. A single
+register with a clock, enable and set/reset of its own may join no
+half-used slice nearby, so after 2,000 such bels the step takes the nearest
+slice that is wholly free. Before that fallback, the register bus's request
+flag stayed one tile outside the host region on A seed 1 of a165465 and B
+seed 3 of 344ba15. A cell of a macro is never moved by this step. It reports
+every cell it moved and every cell it could not move.
 
 5.1 Legaliser Stalls
 --------------------

@@ -582,7 +582,22 @@ def move_to_nearest(context, tiles, cell, x, y, region, strength):
                 return True
             tried += 1
             if tried == 2000:
-                return False
+                break
+        if tried == 2000:
+            break
+
+    # A single register with a clock, enable and set/reset of its own joins
+    # no half-used slice nearby in a dense region, so a slice that is wholly
+    # free is taken next, however far.
+    for _, tile_x, tile_y in candidates:
+        bels = tiles[(tile_x, tile_y)]
+        for bel, bel_type in bels:
+            if bel_type != str(cell.type) or not context.checkBelAvail(bel):
+                continue
+            slice_name = bel.split(".")[0]
+            if all(context.checkBelAvail(other) for other, _ in bels if other.split(".")[0] == slice_name):
+                if move_cell(context, cell, bel, strength):
+                    return True
     return False
 
 

@@ -66,7 +66,9 @@ watch had moved, which 0a8c19b corrects. aea452e, release 1.0, passed all
 release run's simulations (section Release 1.0). 344ba15, with the row
 floorplan and the timing changes of the seventh place-and-route pass,
 passed all 29 stages in 955 seconds the same way, on a machine shared with
-eight place-and-route runs. The CI host has not run these commits.
+eight place-and-route runs, and 4cc9873, which adds documents and a
+region-check case to it, in 844 seconds on a machine shared with the
+simulations of 344ba15. The CI host has not run these commits.
 
 The top-level testbench runs the RTL in two reduced geometries, S (one
 channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x
@@ -161,8 +163,8 @@ a165465 and 344ba15 (section Place and Route at 344ba15). The RTL of the
 newest commit, 344ba15, differs from the release in the timing changes of
 `runs/pnr_seventh.rst` section 1. Its CI run, slow scenarios and four-state
 runs are listed in the rows below. The full-length runs, the line coverage,
-the netlist smoke test and the per-unit utilization were not repeated on
-it.
+the netlist smoke test and the per-unit utilization are those of the
+release unless a row names 344ba15.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -174,7 +176,7 @@ it.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
-| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI run of 344ba15); slow scenarios S 4 of 4 and T 6 of 6 in the release run, and on 344ba15 as the row of the slow scenarios below says |
+| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI run of 344ba15); slow scenarios S 4 of 4 and T 6 of 6 on 344ba15 (`make -f tb/tb.mk tb-top-slow`) and in the release run |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
 | Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.3 % (5,803 of 5,964 lines, 24 runs of S), B 97.4 % (5,809 of 5,964, 15 runs of T) in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 |
 | Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
@@ -290,12 +292,16 @@ estimate.
   (`doc/floorplan.rst` section 5.1). The transmitter still spreads over
   the host region, and its reset stage at column 77 reached a flag copy at
   column 8 in 8.18 ns of routing on A seed 4 of 344ba15.
-- The pre-route repair moves a single cell that lies outside its region to
-  the nearest free bel inside, and gives up after 2,000 bels whose slice
-  the cell cannot join. The register bus's request flag
-  (`shell.bus_request_stage.valid`) stayed one tile outside the host
-  region on A seed 1 of a165465 and B seed 3 of 344ba15, so the region and
-  shell checks fail on those seeds.
+- In the closure runs the pre-route repair gave up after 2,000 free bels
+  whose slice a stranded register could not join, and the register bus's
+  request flag (`shell.bus_request_stage.valid`) stayed one tile outside
+  the host region on A seed 1 of a165465 and B seed 3 of 344ba15, so the
+  region and shell checks fail on those seeds. The repair now takes the
+  nearest wholly free slice after that (`doc/floorplan.rst` section 5). B
+  seed 3 of the 344ba15 netlist, placed again with it, left no cell outside
+  its region and passed the region check, and its routing changed: pix
+  89.05 and sys 111.27 MHz, and X55 at 8.449 ns of 8.000. The closure runs
+  were not repeated with it.
 - The camera 1 SDA synchronizer (row X55 of the crossing check) takes its
   pin across the device in 6.8 to 8.1 ns of the 8 ns bound, because the
   camera I2C masters take no region. It exceeded the bound on two runs of

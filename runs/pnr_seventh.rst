@@ -321,6 +321,13 @@ and no ready output differed. The full-length runs, the line coverage, the
 netlist smoke test and the per-unit utilization were not repeated on the
 changed RTL. No router or placer option was changed.
 
+After the closure runs, the pre-route repair was given a fallback to the
+nearest wholly free slice (``doc/floorplan.rst`` section 5). B seed 3 of the
+344ba15 netlist was placed again with it through the watch, with the same
+placement up to the repair. It left no cell outside its region, and the
+region check passed. Its routing changed with the one register: pix 89.05
+and sys 111.27 MHz, and X55 at 8.449 ns of its 8.000 ns bound.
+
 The placement pictures ``runs/placement_A.png`` and ``runs/placement_B.png``
 show A seed 2 of set 6 and B seed 4 of set 7, drawn by
 ``tools/placement_png.py`` with the region outlines of ``flow/floorplan.py``.

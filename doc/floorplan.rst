@@ -78,19 +78,20 @@ cells fill what the shell leaves free there, but no core cell is placed in
 the rows of the host and video units.
 
 The following shell cells are in no region: the PLL, the global buffers, the
-domain synchronizers and reset stages of the shell, the first-use records of
-the configuration, whose pixel side follows the camera stream and whose
-system side the register file reads, the register file's configuration
-crossings to the channels (``shell.registers.crossing[``), which stretched
-across the whole host region between the register file and the channel,
-the capture, reset
+domain synchronizers and reset stages of the shell, the capture, reset
 synchronizer, reset branches and sensor I2C master of each camera, the four
 capture stream stages and the two word and burst slice stages of each
 camera, the time base, the geometry and time-out copies, the underflow count
-and the board status counter. A cell in no region can be placed anywhere,
-and a shell cell of them with a stable name is still held by the shell lock
-(section 4). The I/O cells and I/O registers are placed at their balls by
-the constraint file.
+and the board status counter. The first-use records of the configuration
+take no region either, because their pixel side follows the camera stream
+and the register file reads their system side. The register file's
+configuration crossings to the channels (``shell.registers.crossing[``)
+take no region although the host prefix starts their name, because in the
+host region they stretched from the register file to the channel's side of
+the host region. A cell in no region can be placed anywhere, and a shell
+cell of them with a stable name is still held by the shell lock (section
+4). The I/O cells and I/O registers are placed at their balls by the
+constraint file.
 
 1.1 Reason for the Division in Rows
 -----------------------------------
@@ -107,7 +108,8 @@ The channels now take the block RAM rows 46, 70 and 82 and the multiplier
 rows 34 and 58, which hold 156 block RAMs and 104 multipliers against the
 132 and 74 of the two channels of B. Each channel of B takes about half of
 each of these rows. The shell's rows hold no core cell, and the channels of B
-meet in columns 56 to 70 only. The runs of this floorplan are in the
+meet in columns 56 to 70 only. Every one of the 16 closure runs of this
+floorplan routed, against 2 of 8 in the release. The runs are in the
 seventh place-and-route record.
 
 2 Region Sizes

@@ -295,11 +295,11 @@ B lowest overuse, iteration                  167 to 1,666, 20 to 36  0, 53 to 74
 Runs meeting every clock                     0                       1 (A s2)                0
 Best system clock, A / B (MHz)               121.52 / -              125.33 / 104.24         121.82 / 113.29
 Best pixel clock, A / B (MHz)                89.19 / -               102.66 / 90.33          93.16 / 93.63
-Wire length after legalisation, A            423,889 to 470,076      339,121 to 377,015      not recorded
-Wire length after legalisation, B            583,568 to 600,676      582,863 to 610,926      not recorded
+Wire length after legalisation, A            423,889 to 470,076      339,121 to 377,015      346,907 to 357,532
+Wire length after legalisation, B            583,568 to 600,676      582,863 to 610,926      557,706 to 570,648
 Logic cells and flip-flops, A                37,611 / 33,536         37,731 / 33,642         37,738 / 33,654
 Logic cells and flip-flops, B                57,532 / 49,971         57,620 / 50,080         57,607 / 50,092
-Shell check passing, of 4 seeds              0                       3                       3
+Shell check passing, of 4 seeds              0                       3                       3 (4 at 015015b)
 ===========================================  ======================  ======================  ======================
 
 The wire length of A in the release is the heap placer's last legal figure.
@@ -307,9 +307,9 @@ The wire length of A in the release is the heap placer's last legal figure.
 6 What Failed or Went Unchecked
 ===============================
 
-No commit closes both images, and only one run of the 16 closure runs meets
+No commit closes both images, and only one run of the 24 closure runs meets
 every clock. The committed seed of the flow stays 1, which closes neither
-image at 344ba15. The sets 1 to 5 were run in the working tree with the
+image at 344ba15 or 015015b. The sets 1 to 5 were run in the working tree with the
 netlists named in section 2 and without bitstream configuration and SDF
 outputs, so only their clock figures and some check results are recorded.
 The cells that the static legaliser placed again in the stalled runs were
@@ -324,9 +324,21 @@ changed RTL. No router or placer option was changed.
 After the closure runs, the pre-route repair was given a fallback to the
 nearest wholly free slice (``doc/floorplan.rst`` section 5). B seed 3 of the
 344ba15 netlist was placed again with it through the watch, with the same
-placement up to the repair. It left no cell outside its region, and the
-region check passed. Its routing changed with the one register: pix 89.05
-and sys 111.27 MHz, and X55 at 8.449 ns of its 8.000 ns bound.
+wire length after legalisation (568,625) and so the same placement up to
+the repair. It left no cell outside its region, and the region check
+passed.
+
+4.3 Runs of 015015b
+-------------------
+
+Commit 015015b, which holds the fallback, was built with ``make pnr-all``
+from a fresh clone as set 8. Its netlists equal those of 344ba15, and seven
+of its eight runs repeated those of set 7 to every clock figure and check.
+B seed 3 routed at iteration 90 with pix 89.05, fit 83.79 and sys 111.27
+MHz, no cell outside its region, and X55 at 8.449 ns of its 8.000 ns bound.
+The region check passed on all 8 runs, the shell check on seeds 1 to 4,
+the crossing check on 7 (not B seed 3), the hold check on 7 (not A seed 4,
+-0.225 ns) and the I/O check on all 8. Every run was packed.
 
 The placement pictures ``runs/placement_A.png`` and ``runs/placement_B.png``
 show A seed 2 of set 6 and B seed 4 of set 7, drawn by

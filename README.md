@@ -123,7 +123,7 @@ The results of release 1.0 are summarised below.
 
 Timing closure and the routing of B are open, as the known issues say.
 
-## Place and Route at 344ba15
+## Place and Route at 015015b
 
 The floorplan now divides the device in rows. The host and video units
 take the rows above block RAM row 22, the channel cores the rows below it,
@@ -135,19 +135,22 @@ video I2C master's tick compares, the good-frame crossing, the labeller's
 climb flag and the transmitter's header controls
 (`runs/pnr_seventh.rst`).
 
-Commits a165465 and 344ba15 were each built with `make pnr-all` from a
-fresh clone. Every one of their 16 runs routed, against 2 of 8 in the
-release. The results are summarised below.
+Commits a165465, 344ba15 and 015015b were each built with `make pnr-all`
+from a fresh clone. Every one of their 24 runs routed, against 2 of 8 in
+the release. 015015b adds to 344ba15 only a fallback of the pre-route
+repair, and its runs repeat those of 344ba15 to the last figure except B
+seed 3, whose stranded register the fallback moved back into its region.
+The results are summarised below.
 
-| Result | a165465 | 344ba15 |
+| Result | a165465 | 015015b |
 |---|---|---|
 | Place and route of A, seeds 1 to 4 | 4 routed; seed 2 meets every clock (sys 125.33, pix 102.66 MHz); the others miss sys at 105.55 to 117.22 MHz | 4 routed, none meets every clock; sys 111.11 to 121.82 MHz, pix missed on seeds 2 and 4 |
-| Place and route of B, seeds 1 to 4 | 4 routed, none meets every clock; sys 95.44 to 104.24, pix 83.51 to 90.33 MHz | 4 routed, none meets every clock; sys 108.85 to 113.29, pix 75.05 to 93.63 MHz |
-| Region check | passed on 7 of 8 (A seed 1: one register one column outside the host region) | passed on 7 of 8 (B seed 3: the same register one row outside) |
-| Crossing check | passed on 5 of 8 (X55 camera 1 SDA synchronizer 8.110 and 8.139 ns of 8.000, X15 receiver parse reset 8.807 ns) | passed on 8 of 8, smallest margin 0.111 ns (X55) |
+| Place and route of B, seeds 1 to 4 | 4 routed, none meets every clock; sys 95.44 to 104.24, pix 83.51 to 90.33 MHz | 4 routed, none meets every clock; sys 109.79 to 113.29, pix 75.05 to 93.63 MHz, pix met on seeds 2 and 4 |
+| Region check | passed on 7 of 8 (A seed 1: one register one column outside the host region) | passed on 8 of 8 |
+| Crossing check | passed on 5 of 8 (X55 camera 1 SDA synchronizer 8.110 and 8.139 ns of 8.000, X15 receiver parse reset 8.807 ns) | passed on 7 of 8 (B seed 3: X55 at 8.449 ns), smallest margin of the others 0.111 ns (X55) |
 | Hold | passed on 7 of 8 (B seed 1 at 0.000 ns on an SDRAM port FIFO address) | passed on 7 of 8 (A seed 4 at -0.225 ns on a pair memory data input) |
 | I/O timing | every margin positive, smallest 0.150 ns (RGMII transmit, assumed) | the same |
-| Shell check | passed on seeds 2, 3 and 4, with the 287 hard cells on one site in both images; seed 1 failed on the register outside its region | passed on seeds 1, 2 and 4; seed 3 failed on the register outside its region |
+| Shell check | passed on seeds 2, 3 and 4, with the 287 hard cells on one site in both images; seed 1 failed on the register outside its region | passed on seeds 1 to 4, with the 287 hard cells on one site in both images |
 | Bitstreams | packed for all 8 | packed for all 8 |
 
 No run of B meets every clock, so both images have not been closed on one
@@ -159,9 +162,9 @@ The figures below come from the runs named in each row. Commit numbers refer
 to this repository's history. Release 1.0 is commit aea452e, and most
 simulation figures come from its run of `make full` (section Release 1.0,
 `runs/release_1_0.rst`). The place-and-route figures come from the runs of
-a165465 and 344ba15 (section Place and Route at 344ba15). The RTL of the
-newest commit, 344ba15, differs from the release in the timing changes of
-`runs/pnr_seventh.rst` section 1. Its CI run, slow scenarios and four-state
+a165465 and 015015b (section Place and Route at 015015b). The RTL of the
+newest commits, 344ba15 and later, differs from the release in the timing
+changes of `runs/pnr_seventh.rst` section 1. Its CI run, slow scenarios and four-state
 runs are listed in the rows below. The full-length runs, the line coverage,
 the netlist smoke test and the per-unit utilization are those of the
 release unless a row names 344ba15.
@@ -187,14 +190,14 @@ release unless a row names 344ba15.
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
 | Unit timing out of context, a third above each clock | met | every changed unit on both seeds (`runs/unit_timing.rst` section 5); the segmenter's back end at 134.07 and 128.06 MHz (B) and 126.71 and 125.57 MHz (A) against 119 MHz (`runs/seg_back_paths.rst`) |
 | Per-unit utilization beside the estimates | recorded | `make utilization` in the release run: the Ethernet host port and register bus 5,279 logic cells against 3,800 estimated, the segmenter 7,834 (A) and 7,735 (B) against 8,000 and 6,500; earlier table in `runs/utilization_third.rst` |
-| Place and route of variant A, seeds 1 to 4 | every clock met on 1 of 8 runs | seed 2 of a165465 meets every clock (pix 102.66, fit 87.08, sys 125.33 MHz) and passes the region, crossing, hold and I/O checks; the other seeds of a165465 and all four of 344ba15 miss the system clock at 105.55 to 121.82 MHz and two of 344ba15 the pixel clock (`runs/pnr_seventh.rst` section 4) |
-| Place and route of variant B, seeds 1 to 4 | routed, timing not met | every seed of a165465 and 344ba15 routed, at router iteration 53 to 117; no run meets the system clock (95.44 to 113.29 MHz), and 6 of 8 miss the pixel clock (75.05 to 93.63 MHz) (`runs/pnr_seventh.rst` section 4) |
-| One shell placement in both images | met on 3 of 4 seeds of each commit | the shell check passes on seeds 2, 3 and 4 of a165465 and 1, 2 and 4 of 344ba15, with the 287 hard cells on one site in both images; the 13,479 logic cells and 12,919 flip-flops of the shell in B keep their regions but not their sites; the other seed of each fails on one register just outside its region (`runs/pnr_seventh.rst` section 4) |
-| Floorplan regions honoured | met on 14 of 16 routed runs | the region check fails on A seed 1 of a165465 and B seed 3 of 344ba15, where the pre-route repair found no valid bel for the register bus's request flag (`doc/floorplan.rst` section 5) |
-| Clock-crossing bounds on a routed design | met on 13 of 16 routed runs | every row within its bound on every run of 344ba15 (smallest margin 0.111 ns, X55, the camera 1 SDA synchronizer from its pin) and on A seed 2 of a165465 (1.158 ns); X55 exceeds one system period on A seed 1 and B seed 3 of a165465 and X15 (receiver parse reset) on B seed 2; the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
-| Hold on a routed design | met on 14 of 16 routed runs | worst 0.002 to 0.009 ns on the others; B seed 1 of a165465 fails at 0.000 ns and A seed 4 of 344ba15 at -0.225 ns, each on a block RAM input driven from the band above it (`doc/floorplan.rst` section 5.2) |
-| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on all 16 runs of a165465 and 344ba15, smallest 0.150 ns (RGMII transmit, assumed); the interface timing documents give the routed figures of 62d21fe |
-| Bitstream | packed, not kept | every routed run of a165465 and 344ba15 |
+| Place and route of variant A, seeds 1 to 4 | every clock met on 1 of 8 runs | seed 2 of a165465 meets every clock (pix 102.66, fit 87.08, sys 125.33 MHz) and passes the region, crossing, hold and I/O checks; the other seeds of a165465 and all four of 015015b miss the system clock at 105.55 to 121.82 MHz and two of 015015b the pixel clock (`runs/pnr_seventh.rst` section 4) |
+| Place and route of variant B, seeds 1 to 4 | routed, timing not met | every seed of a165465 and 015015b routed, at router iteration 53 to 117; no run meets the system clock (95.44 to 113.29 MHz), and 5 of 8 miss the pixel clock (75.05 to 89.05 MHz) (`runs/pnr_seventh.rst` section 4) |
+| One shell placement in both images | met on every seed of 015015b | the shell check passes on seeds 1 to 4 of 015015b and 2 to 4 of a165465, with the 287 hard cells on one site in both images; the 13,479 logic cells and 12,919 flip-flops of the shell in B keep their regions but not their sites (`runs/pnr_seventh.rst` section 4) |
+| Floorplan regions honoured | met on every run of 015015b | the region check passes on all 8 runs of 015015b; it failed on A seed 1 of a165465 and B seed 3 of 344ba15, before the pre-route repair took a wholly free slice for a stranded register (`doc/floorplan.rst` section 5) |
+| Clock-crossing bounds on a routed design | met on 7 of 8 runs of 015015b | every row within its bound on the other runs, smallest margin 0.111 ns (X55, the camera 1 SDA synchronizer from its pin), and on A seed 2 of a165465 (1.158 ns); X55 exceeds one system period on B seed 3 of 015015b (8.449 ns) and on two runs of a165465, and X15 (receiver parse reset) on one; the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
+| Hold on a routed design | met on 7 of 8 runs of each commit | worst 0.002 to 0.009 ns on the others; B seed 1 of a165465 fails at 0.000 ns and A seed 4 of 015015b at -0.225 ns, each on a block RAM input driven from the band above it (`doc/floorplan.rst` section 5.2) |
+| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on all 24 runs of a165465, 344ba15 and 015015b, smallest 0.150 ns (RGMII transmit, assumed); the interface timing documents give the routed figures of 62d21fe |
+| Bitstream | packed, not kept | every run of a165465, 344ba15 and 015015b |
 | Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 789 and 1,254 s (release run, `make -f tb/tb.mk tb-netlist`); the first release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
 | Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on 344ba15, and the release run) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
@@ -227,11 +230,11 @@ estimate.
   is neither the old nor the new one. The RTL was left as it is.
   `register_access_rules` runs in CI for S only, and T passes it when run
   by name.
-- Timing is not closed in both images. Of the 16 closure runs of a165465
-  and 344ba15, only A seed 2 of a165465 meets every clock. The other runs
+- Timing is not closed in both images. Of the 24 closure runs of a165465,
+  344ba15 and 015015b, only A seed 2 of a165465 meets every clock. The other runs
   of A miss the system clock at 105.55 to 121.82 MHz, and every run of B
-  misses it at 95.44 to 113.29 MHz and most the pixel clock at 75.05 to
-  90.33 MHz. The worst paths are more than 80 percent routing. Their
+  misses it at 95.44 to 113.29 MHz, and 5 of 8 runs of B miss the pixel
+  clock at 75.05 to 89.05 MHz. 015015b repeats 344ba15. The worst paths are more than 80 percent routing. Their
   causes are cells that the static placer leaves far from the rest of their
   logic (the register file's configuration crossing with its source flag
   70 to 80 columns from its LUT, an SDRAM port FIFO flag 57 rows from its
@@ -243,8 +246,8 @@ estimate.
   paths that were logic chains or decoded enables, and a commit that
   changes the netlist draws a new placement, so a seed that closes at one
   commit does not close at the next: A seed 2 closed at a165465 and missed
-  at 344ba15. The committed seed of the flow is 1, which closes no image
-  at 344ba15.
+  at 344ba15 and 015015b. The committed seed of the flow is 1, which
+  closes no image at 015015b.
 - Variant B routes on every seed of the closure runs, at router iteration
   53 to 117. Its static legalisation took 4.5 to 28 minutes, against the
   30 minutes of silence after which the watch stops a run, and in the
@@ -269,7 +272,7 @@ estimate.
 - The pre-route hold spacing moves a macro whole, and a counter whose carry
   chain spans two tiles often finds no free pair of tiles, even when it may
   move single cells aside. B seed 1 of a165465 fails hold at 0.000 ns on an
-  SDRAM segment port FIFO's address input and A seed 4 of 344ba15 at
+  SDRAM segment port FIFO's address input and A seed 4 of 344ba15 and 015015b at
   -0.225 ns on a pair memory data input, each from a register left in the
   band (`doc/floorplan.rst` section 5.2). The check charges the
   data sheet's full primary skew of 0.462 ns to every path, because no
@@ -297,15 +300,14 @@ estimate.
   request flag (`shell.bus_request_stage.valid`) stayed one tile outside
   the host region on A seed 1 of a165465 and B seed 3 of 344ba15, so the
   region and shell checks fail on those seeds. The repair now takes the
-  nearest wholly free slice after that (`doc/floorplan.rst` section 5). B
-  seed 3 of the 344ba15 netlist, placed again with it, left no cell outside
-  its region and passed the region check, and its routing changed: pix
-  89.05 and sys 111.27 MHz, and X55 at 8.449 ns of 8.000. The closure runs
-  were not repeated with it.
+  nearest wholly free slice after that (`doc/floorplan.rst` section 5), and
+  every run of 015015b passes the region check. On B seed 3 the moved
+  register changed the routing, and X55 rose to 8.449 ns of 8.000.
 - The camera 1 SDA synchronizer (row X55 of the crossing check) takes its
   pin across the device in 6.8 to 8.1 ns of the 8 ns bound, because the
   camera I2C masters take no region. It exceeded the bound on two runs of
-  a165465, and its margin was 0.111 to 1.363 ns on the runs of 344ba15.
+  a165465 and on B seed 3 of 015015b (8.449 ns), and its margin was 0.111
+  to 1.363 ns on the other runs of 015015b.
 
 - The PHY reset pin `eth_reset_n` is low only for the length of a system
   reset, about 0.65 us, which a PHY may find too short. The testbench runs

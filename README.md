@@ -165,8 +165,8 @@ simulation figures come from its run of `make full` (section Release 1.0,
 a165465 and 015015b (section Place and Route at 015015b). The RTL of the
 newest commits, 344ba15 and later, differs from the release in the timing
 changes of `runs/pnr_seventh.rst` section 1. Its CI run, slow scenarios and four-state
-runs are listed in the rows below. The full-length runs, the line coverage,
-the netlist smoke test and the per-unit utilization are those of the
+runs, line coverage, netlist smoke test and per-unit utilization were made
+on 344ba15 as the rows below say. The full-length runs are those of the
 release unless a row names 344ba15.
 
 | Item | State | Figure and source |
@@ -181,7 +181,7 @@ release unless a row names 344ba15.
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
 | Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI run of 344ba15); slow scenarios S 4 of 4 and T 6 of 6 on 344ba15 (`make -f tb/tb.mk tb-top-slow`) and in the release run |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
-| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.3 % (5,803 of 5,964 lines, 24 runs of S), B 97.4 % (5,809 of 5,964, 15 runs of T) in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 |
+| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.3 % (5,812 of 5,973 lines, 24 runs of S), B 97.4 % (5,818 of 5,973, 15 runs of T) on 344ba15 (`make coverage`), and 97.3 % and 97.4 % in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 |
 | Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
 | Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
@@ -189,7 +189,7 @@ release unless a row names 344ba15.
 | Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `mdio_control`, `registers_all`; `tb-control` |
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
 | Unit timing out of context, a third above each clock | met | every changed unit on both seeds (`runs/unit_timing.rst` section 5); the segmenter's back end at 134.07 and 128.06 MHz (B) and 126.71 and 125.57 MHz (A) against 119 MHz (`runs/seg_back_paths.rst`) |
-| Per-unit utilization beside the estimates | recorded | `make utilization` in the release run: the Ethernet host port and register bus 5,279 logic cells against 3,800 estimated, the segmenter 7,834 (A) and 7,735 (B) against 8,000 and 6,500; earlier table in `runs/utilization_third.rst` |
+| Per-unit utilization beside the estimates | recorded | `make utilization` on 344ba15: the Ethernet host port and register bus 5,311 logic cells against 3,800 estimated, the segmenter 7,806 (A) and 7,783 (B) against 8,000 and 6,500; earlier table in `runs/utilization_third.rst` |
 | Place and route of variant A, seeds 1 to 4 | every clock met on 1 of 8 runs | seed 2 of a165465 meets every clock (pix 102.66, fit 87.08, sys 125.33 MHz) and passes the region, crossing, hold and I/O checks; the other seeds of a165465 and all four of 015015b miss the system clock at 105.55 to 121.82 MHz and two of 015015b the pixel clock (`runs/pnr_seventh.rst` section 4) |
 | Place and route of variant B, seeds 1 to 4 | routed, timing not met | every seed of a165465 and 015015b routed, at router iteration 53 to 117; no run meets the system clock (95.44 to 113.29 MHz), and 5 of 8 miss the pixel clock (75.05 to 89.05 MHz) (`runs/pnr_seventh.rst` section 4) |
 | One shell placement in both images | met on every seed of 015015b | the shell check passes on seeds 1 to 4 of 015015b and 2 to 4 of a165465, with the 287 hard cells on one site in both images; the 13,479 logic cells and 12,919 flip-flops of the shell in B keep their regions but not their sites (`runs/pnr_seventh.rst` section 4) |
@@ -198,7 +198,7 @@ release unless a row names 344ba15.
 | Hold on a routed design | met on 7 of 8 runs of each commit | worst 0.002 to 0.009 ns on the others; B seed 1 of a165465 fails at 0.000 ns and A seed 4 of 015015b at -0.225 ns, each on a block RAM input driven from the band above it (`doc/floorplan.rst` section 5.2) |
 | I/O timing of every interface on a routed design | met with assumed figures | every margin positive on all 24 runs of a165465, 344ba15 and 015015b, smallest 0.150 ns (RGMII transmit, assumed); the interface timing documents give the routed figures of 62d21fe |
 | Bitstream | packed, not kept | every run of a165465, 344ba15 and 015015b |
-| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 789 and 1,254 s (release run, `make -f tb/tb.mk tb-netlist`); the first release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
+| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 921 and 1,229 s on 344ba15 (`make -f tb/tb.mk tb-netlist`), and in the release run; the first release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
 | Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on 344ba15, and the release run) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
@@ -317,9 +317,9 @@ estimate.
   skew, input register window, DDR output window, centred DDR input window)
   was quoted without a copy of the data sheet and must be checked against
   it. The 39 steps of SCLK_CENTERED are nextpnr's mapping of that mode.
-- The Ethernet host port and register bus takes 5,235 logic cells against
-  the 3,800 LUTs of the requirements' estimate, and the segmenter of B 7,795
-  against 6,500 with 26 EBR against 9 (`runs/utilization_third.rst`). The
+- The Ethernet host port and register bus takes 5,311 logic cells against
+  the 3,800 LUTs of the requirements' estimate, and the segmenter of B 7,783
+  against 6,500 with 26 EBR against 9 (`make utilization` on 344ba15). The
   largest parts are the register read multiplexer and the transmitter's
   header register, and the back end of the segmenter was not reduced.
 - The model test `matcher_subpixel_shift` fails and is listed as a known

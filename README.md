@@ -166,8 +166,8 @@ a165465 and 015015b (section Place and Route at 015015b). The RTL of the
 newest commits, 344ba15 and later, differs from the release in the timing
 changes of `runs/pnr_seventh.rst` section 1. Its CI run, slow scenarios and four-state
 runs, line coverage, netlist smoke test and per-unit utilization were made
-on 344ba15 as the rows below say. The full-length runs are those of the
-release unless a row names 344ba15.
+on 344ba15 as the rows below say. Of the full-length runs only `full_a12`
+was made again on 344ba15. The runs of B are those of the release.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -182,7 +182,7 @@ release unless a row names 344ba15.
 | Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI run of 344ba15); slow scenarios S 4 of 4 and T 6 of 6 on 344ba15 (`make -f tb/tb.mk tb-top-slow`) and in the release run |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
 | Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.3 % (5,812 of 5,973 lines, 24 runs of S), B 97.4 % (5,818 of 5,973, 15 runs of T) on 344ba15 (`make coverage`), and 97.3 % and 97.4 % in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 |
-| Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
+| Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames) passed again on 344ba15 with 500 checks and a worst latency of 29.726 ms (`make full-long`, stopped after A); in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
 | Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |

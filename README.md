@@ -68,7 +68,9 @@ floorplan and the timing changes of the seventh place-and-route pass,
 passed all 29 stages in 955 seconds the same way, on a machine shared with
 eight place-and-route runs, and 4cc9873, which adds documents and a
 region-check case to it, in 844 seconds on a machine shared with the
-simulations of 344ba15. The CI host has not run these commits.
+simulations of 344ba15. 879f683, with the pre-route repair fallback of
+015015b and documents, passed all 29 in 685 seconds the same way. The CI
+host has not run these commits.
 
 The top-level testbench runs the RTL in two reduced geometries, S (one
 channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x

@@ -123,7 +123,9 @@ The results of release 1.0 are summarised below.
 | Shell check | failed on every seed, no routed B |
 | Bitstreams | packed for both routed runs |
 
-Timing closure and the routing of B are open, as the known issues say.
+At the release, timing closure and the routing of B were open. Every run of
+B has routed since (section Place and Route at 015015b), and timing closure
+is open, as the known issues say.
 
 ## Place and Route at 015015b
 

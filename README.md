@@ -235,10 +235,11 @@ estimate.
   `register_access_rules` runs in CI for S only, and T passes it when run
   by name.
 - Timing is not closed in both images. Of the 24 closure runs of a165465,
-  344ba15 and 015015b, only A seed 2 of a165465 meets every clock. The other runs
-  of A miss the system clock at 105.55 to 121.82 MHz, and every run of B
-  misses it at 95.44 to 113.29 MHz, and 5 of 8 runs of B miss the pixel
-  clock at 75.05 to 89.05 MHz. 015015b repeats 344ba15. The worst paths are more than 80 percent routing. Their
+  344ba15 and 015015b, only A seed 2 of a165465 meets every clock. The
+  other runs of A miss the system clock at 105.55 to 121.82 MHz. Every run
+  of B misses it at 95.44 to 113.29 MHz, and 7 of the 12 runs of B miss
+  the pixel clock at 75.05 to 89.05 MHz. 015015b repeats 344ba15 but for
+  B seed 3. The worst paths are more than 80 percent routing. Their
   causes are cells that the static placer leaves far from the rest of their
   logic (the register file's configuration crossing with its source flag
   70 to 80 columns from its LUT, an SDRAM port FIFO flag 57 rows from its

@@ -414,7 +414,12 @@ arrival of 0.465 ns then fails the hold check with the skew bound of
 ``doc/verification.rst`` section 3.4 on most block RAM inputs, and the next
 shortest arrival, 0.692 ns, passes. The pre-route step of
 ``flow/floorplan.py`` therefore moves every register that drives a block RAM
-input of its own clock from that band, together with the cells of its macro.
+input from that band, together with the cells of its macro, when its clock
+is either clock of the block RAM. The port letter of the input does not give
+its clock, because in the 36-bit mode the upper write data of port A enter
+on the DIB pins. A register of the pair buffer that fed such a pin from the
+band was left there on A seed 4 of 015015b, which failed the hold check by
+0.225 ns.
 It moves the macro whole by the nearest offset of up to 12 tiles at which
 every target bel is free, legal, inside the region and out of the band. It
 lists the macros that it moved and the registers that it left in a band.
@@ -429,6 +434,35 @@ buffer's read index were left in row 21, and A seed 2 failed hold by 0.000
 ns on a list port block RAM address input. The regions of the top rows now
 end at row 20 and writer 0 starts at row 23, so no register of their units
 can be placed in the band of row 22.
+
+5.3 Fan-out Centring
+--------------------
+
+A wire length placer leaves the driver of a wide net anywhere inside the box
+of its loads, because every position there costs the same. The routed delay
+to the farthest load then decides the path. In the closure runs of 015015b
+the reset stages and wide enables lay 45 to 104 tiles from their farthest
+load, and their paths took 8 to 9 ns of routing with no logic cell, the
+worst system path of four of the eight runs.
+
+The pre-route step therefore moves each register whose output has 24 loads
+or more, alone or with the LUTs of its macro of up to 4 slice cells, toward
+the point that minimizes its largest Manhattan distance to the loads of its
+output and the drivers of its inputs. The clock and constant nets are left
+out. A lone register takes any free register bel of the nearest tiles at
+which the slice stays valid, and a macro moves whole by one offset, as in
+section 5.2. The step tries the tiles within 20 of that point, best first,
+and keeps a move only when it shortens the largest distance by 4 tiles or
+more. Locked cells are never moved, and every move stays inside the cell's
+region and out of the hold bands.
+
+The first stage of an input synchronizer, fed straight from a ball, is moved
+the same way. On B seed 3 of 015015b the placer had pulled camera 1's SDA
+stage 148 tiles from its ball, and its arrival of 8.449 ns failed the
+crossing check.
+
+The figures of the runs with this step are in the eighth place-and-route
+record (``runs/pnr_eighth.rst``).
 
 6 Checks
 ========
@@ -459,16 +493,29 @@ The runs of this floorplan and their figures are in the floorplan run
 record (``runs/floorplan_lock.rst``) and the place-and-route run records,
 the row division in the seventh (``runs/pnr_seventh.rst``).
 
+Router2 runs with its timing-driven rip-up (``--tmg-ripup``), which lets it
+take back the wires of a failing connection once the overuse is gone. On the
+placements of 015015b it raised the system clock of B by 10 to 14 MHz, to
+123.69, 124.94 and 125.41 MHz on seeds 1, 3 and 4. Router2 of nextpnr 0.11
+goes on with the rip-up while any arc fails its slack, with no limit on the
+iterations. B seed 2 reached zero overuse with 10 failing arcs and then
+repeated the same iteration from 66 to 515, when it was stopped.
+
 Every run of ``flow/flow.mk`` goes through ``flow/pnr_watch.py``, which
 passes nextpnr's output on, writes the router's overuse at each iteration to
-``build/<variant>/trend_seed<seed>.txt`` and stops the run by one of the two
-rules below. A stopped run writes no routed design, and its target fails.
+``build/<variant>/trend_seed<seed>.txt`` and stops the run by one of the
+rules below. A stopped run writes no routed design, and its target fails,
+except that a stalled router is run again without the rip-up, as the command
+asks with ``--retry-without=--tmg-ripup``. The placement is deterministic, so
+the second run places the design as the first did and routes it as the runs
+before the rip-up did.
 
 ==========================  ================================================================
 Rule                        Stop when
 ==========================  ================================================================
 Router divergence           the overuse is at least 1,000 wires and twice the run's lowest,
                             10 or more iterations after the lowest
+Router stall                the overuse has been zero for 20 iterations
 Silence                     nextpnr writes no line for 30 minutes
 ==========================  ================================================================
 
@@ -483,9 +530,12 @@ slowest router iteration about 4 minutes on a loaded machine. With the row
 division, the static legalisation of B ends 4.5 to 28 minutes after the
 start of a run in the closure runs, within the silence limit, and some runs
 of earlier sets stayed in it for over 30 minutes (seventh place-and-route
-record, section 2). The self-test of the watch (``make congestion-test``) runs a
-converging trend, which must end normally, and a diverging trend, a silent
-command and a failing command, which must each fail. A stop of the watch
+record, section 2). A run without the rip-up ends at the first iteration
+with zero overuse, so only a stalled rip-up reaches the stall rule. The
+self-test of the watch (``make congestion-test``) runs a converging trend,
+which must end normally, and a diverging trend, a silent command, a failing
+command and a stalled router, which must each fail. A stalled router with
+``--retry-without`` must be run again without the option and end normally. A stop of the watch
 itself, as when make is interrupted, stops nextpnr too, and the self-test
 checks that the command's process has ended after the watch was stopped.
 

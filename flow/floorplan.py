@@ -660,19 +660,190 @@ def repair(context, variant):
 
 
 # ---------------------------------------------------------------------------
+# Fan-out centring
+# ---------------------------------------------------------------------------
+# A wire length placer leaves the driver of a wide net anywhere inside the
+# box of its loads, because every position there costs the same, and the
+# routed delay to the far corner then decides the path. Reset stages and
+# wide enables ended 45 to 70 tiles from their farthest load, 8 to 9 ns of
+# routing. Each register of FANOUT_MINIMUM loads or more, alone or in a small
+# macro of slice cells, is moved to the free site nearest the point that
+# minimizes its largest Manhattan distance to the cells of its nets, when
+# that shortens the distance by CENTRE_GAIN tiles or more. The first stage
+# of an input synchronizer, fed straight from a ball, is moved the same way,
+# because the placer pulled camera 1's SDA stage 148 tiles from its ball.
+
+FANOUT_MINIMUM = 24
+CENTRE_GAIN    = 4
+CENTRE_RADIUS  = 20
+GROUP_MAXIMUM  = 4
+
+
+def far_points(cells, group):
+    """Locations of the loads of the group's outputs and the drivers of its inputs, clocks and constants aside."""
+    members = set(group)
+    points = set()
+    for name in group:
+        for _, port in cells[name].ports:
+            net = port.net
+            if net is None or net.driver.cell is None:
+                continue
+            if str(net.driver.cell.type) in ("DCCA", "VCC", "GND") or str(net.name).startswith("$PACKER_"):
+                continue
+            # an explicit loop, because nextpnr's user list fails in a comprehension
+            others = [net.driver.cell]
+            if str(net.driver.cell.name) == name:
+                others = []
+                for user in net.users:
+                    others.append(user.cell)
+            for other in others:
+                if other is None or str(other.name) in members or not other.bel:
+                    continue
+                points.add(bel_location(str(other.bel)))
+    points.discard(None)
+    return points
+
+
+# The largest Manhattan distance to a set of points is the largest of four
+# distances to its corners in rotated coordinates u = x + y and v = x - y.
+
+class Spread:
+    def __init__(self, points):
+        u = [px + py for px, py in points]
+        v = [px - py for px, py in points]
+        self.u = (min(u), max(u))
+        self.v = (min(v), max(v))
+
+    def reach(self, x, y):
+        u, v = x + y, x - y
+        return max(u - self.u[0], self.u[1] - u, v - self.v[0], self.v[1] - v)
+
+
+def centre(spread, region):
+    middle_u = (spread.u[0] + spread.u[1]) / 2.0
+    middle_v = (spread.v[0] + spread.v[1]) / 2.0
+    x = int(round((middle_u + middle_v) / 2.0))
+    y = int(round((middle_u - middle_v) / 2.0))
+    if region is not None:
+        left, bottom, right, top = region[2:6]
+        x = min(max(x, left), right)
+        y = min(max(y, bottom), top)
+    return x, y
+
+
+def from_ball(cell):
+    for port_name, port in cell.ports:
+        net = port.net
+        if str(port_name) in ("CLK", "Q") or net is None or net.driver.cell is None:
+            continue
+        if str(net.driver.cell.type) == "TRELLIS_IO":
+            return True
+    return False
+
+
+def wide_drivers(cells, roots, groups):
+    drivers = []
+    seen = set()
+    for name, cell in sorted(cells.items()):
+        if str(cell.type) != "TRELLIS_FF" or not cell.bel or "MTD_LOCK" in cell.attrs:
+            continue
+        net = port_net(cell, "Q")
+        if net is None or roots[name] in seen:
+            continue
+        if len(net.users) < FANOUT_MINIMUM and not from_ball(cell):
+            continue
+        group = groups[roots[name]]
+        if len(group) > GROUP_MAXIMUM or any(str(cells[member].type) not in ("TRELLIS_FF", "TRELLIS_COMB")
+                                             for member in group):
+            continue
+        if any("MTD_LOCK" in cells[member].attrs for member in group):
+            continue
+        seen.add(roots[name])
+        drivers.append((len(net.users), name, group))
+    drivers.sort(key=lambda entry: (-entry[0], entry[1]))
+    return drivers
+
+
+def move_single(context, tiles, cell, x, y, band, region, offsets):
+    """A lone register to any free register bel of the first tiles of the list that take it."""
+    tried = 0
+    for _, _, dx, dy in offsets:
+        tile = (x + dx, y + dy)
+        if tile not in tiles or (region is not None and not inside(region, *tile)):
+            continue
+        if band and in_hold_band(tile[0], tile[1], band):
+            continue
+        for bel, bel_type in tiles[tile][0]:
+            if bel_type != "TRELLIS_FF" or not context.checkBelAvail(bel):
+                continue
+            if move_cell(context, cell, bel, STRENGTH_WEAK):  # noqa: F821
+                return True
+            tried += 1
+            if tried == 3000:
+                return False
+    return False
+
+
+def centre_fanouts(context, variant):
+    regions = {region[0]: region for region in regions_of(variant)}
+    netlist = netlist_from_context(context)
+    roots, groups = groups_of(netlist)
+    tiles = {tile: (bels, {bel for bel, _ in bels}) for tile, bels in bels_by_tile(context).items()}
+    cells = cells_of(context)
+    bands = ram_bands(context, cells)
+
+    moved = []
+    kept = 0
+    for fanout, name, group in wide_drivers(cells, roots, groups):
+        points = far_points(cells, group)
+        if not points:
+            continue
+        spread = Spread(points)
+        x, y = bel_location(str(cells[name].bel))
+        before = spread.reach(x, y)
+        region = regions.get(cells[name].attrs["MTD_REGION"]) if "MTD_REGION" in cells[name].attrs else None
+        target_x, target_y = centre(spread, region)
+        if before - spread.reach(target_x, target_y) < CENTRE_GAIN:
+            continue
+
+        # offsets nearest the centre first, each kept only where it gains
+        offsets = []
+        for dx in range(target_x - x - CENTRE_RADIUS, target_x - x + CENTRE_RADIUS + 1):
+            for dy in range(target_y - y - CENTRE_RADIUS, target_y - y + CENTRE_RADIUS + 1):
+                after = spread.reach(x + dx, y + dy)
+                if before - after >= CENTRE_GAIN:
+                    offsets.append((after, abs(dx - target_x + x) + abs(dy - target_y + y), dx, dy))
+        offsets.sort()
+        done = len(group) == 1 and move_single(context, tiles, cells[name], x, y, bands.get(name, ()), region, offsets)
+        if not done:
+            done = move_group(context, tiles, group, cells, bands, region, offsets=[(0, dx, dy) for _, _, dx, dy in offsets])
+        if done:
+            new_x, new_y = bel_location(str(cells[name].bel))
+            moved.append((before, spread.reach(new_x, new_y), fanout, name))
+        else:
+            kept += 1
+
+    print("floorplan: wide drivers and input stages moved toward the centre of their nets: %d" % len(moved))
+    for before, after, fanout, name in moved[:40]:
+        print("floorplan:     %3d -> %3d tiles, %4d loads  %s" % (before, after, fanout, name))
+    print("floorplan: wide drivers and input stages left, no free site that gains: %d" % kept)
+
+
+# ---------------------------------------------------------------------------
 # Hold spacing
 # ---------------------------------------------------------------------------
 # A register in the row just above a block RAM, from one column left of it to
 # three right, reaches the block RAM's inputs over a single pip, 0.465 ns
 # after its clock, which is below the hold time of most block RAM inputs with
 # the skew bound of the hold check. The next shortest arrival seen is 0.692
-# ns. Such a register, when it drives a block RAM input of its own clock, is
-# moved out of that band with the LUTs of its slice macro before routing.
+# ns. Such a register, when it drives a block RAM input of either of the
+# block RAM's clocks, is moved out of that band with the LUTs of its slice
+# macro before routing. The port letter does not give the clock, because in
+# the 36-bit mode the upper write data of port A enter on the DIB pins.
 
 HOLD_BAND_DX = range(-1, 4)
 HOLD_BAND_DY = -1
-BLOCK_RAM_CLOCKS = {"A": "CLKA", "B": "CLKB"}
-BLOCK_RAM_PORT   = re.compile(r"^[A-Z]+?([AB])\d*$")
+BLOCK_RAM_CLOCKS = ("CLKA", "CLKB")
 
 
 def port_net(cell, port):
@@ -687,13 +858,13 @@ def in_hold_band(x, y, bands):
 
 
 def ram_bands(context, cells):
-    """Sites of the block RAMs that each register feeds on their own clock."""
+    """Sites of the block RAMs that each register feeds on one of their clocks."""
     bands = {}
     for name, cell in cells.items():
         if str(cell.type) != "DP16KD" or not cell.bel:
             continue
         location = bel_location(str(cell.bel))
-        clocks = {side: port_net(cell, port) for side, port in BLOCK_RAM_CLOCKS.items()}
+        clocks = {str(port_net(cell, port).name) for port in BLOCK_RAM_CLOCKS if port_net(cell, port) is not None}
         for port_name, port in cell.ports:
             port_name = str(port_name)
             net = port.net
@@ -702,10 +873,8 @@ def ram_bands(context, cells):
             driver = net.driver.cell
             if str(driver.type) != "TRELLIS_FF" or not driver.bel:
                 continue
-            match = BLOCK_RAM_PORT.match(port_name)
-            side = clocks.get(match.group(1)) if match else None
             clock = port_net(driver, "CLK")
-            if side is None or clock is None or str(side.name) != str(clock.name):
+            if clock is None or str(clock.name) not in clocks:
                 continue
             bands.setdefault(str(driver.name), set()).add(location)
     return bands
@@ -725,7 +894,7 @@ def close_registers(context, cells, bands):
 # offsets are tried nearest first, and one is taken when every target bel is
 # free, legal, inside the region and out of the bands of its registers.
 
-def move_group(context, tiles, group, cells, bands, region, displace=None):
+def move_group(context, tiles, group, cells, bands, region, displace=None, offsets=None):
     sites = {}
     for name in group:
         match = SLICE_BEL.match(str(cells[name].bel))
@@ -734,8 +903,9 @@ def move_group(context, tiles, group, cells, bands, region, displace=None):
         x, y, slice_name, kind, index = match.groups()
         sites[name] = (int(x), int(y), slice_name, kind, index)
 
-    offsets = sorted(((abs(dx) + abs(dy), dx, dy) for dx in range(-12, 13) for dy in range(-12, 13)
-                      if (dx, dy) != (0, 0)))
+    if offsets is None:
+        offsets = sorted(((abs(dx) + abs(dy), dx, dy) for dx in range(-12, 13) for dy in range(-12, 13)
+                          if (dx, dy) != (0, 0)))
     old = {name: str(cells[name].bel) for name in group}
     attempts = 0
     for _, dx, dy in offsets:
@@ -857,6 +1027,7 @@ if "ctx" in globals():
         sys.exit(1)
     if placed(ctx):  # noqa: F821
         repair(ctx, variant)  # noqa: F821
+        centre_fanouts(ctx, variant)  # noqa: F821
         space_for_hold(ctx, variant)  # noqa: F821
     else:
         apply(ctx, variant, os.environ.get("MTD_SHELL_LOCK", LOCK_DEFAULT))  # noqa: F821

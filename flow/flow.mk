@@ -80,10 +80,15 @@ PLACER   ?= $(PLACER_$(VARIANT))
 export MTD_VARIANT    = $(VARIANT)
 export MTD_SHELL_LOCK = $(LOCK)
 
-# The watch stops a run whose router overuse diverges or whose placer falls
-# silent, by the rules in its header, and writes the trend of every run.
+# The watch stops a run whose router overuse diverges, whose placer falls
+# silent or whose timing-driven router stalls, by the rules in its header,
+# and writes the trend of every run. Timing-driven rip-up lets the router
+# take back the wires of a failing connection once the overuse is gone,
+# which raised the system clock of B by 10 to 14 MHz on the placements of
+# 015015b. When it stalls with arcs still failing, the watch runs the same
+# command again without it, which places the design again in the same way.
 $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_seed$(SEED).json &: $(BUILD)/pnr_seed$(SEED).stamp
-	python3 flow/pnr_watch.py --trend $(BUILD)/trend_seed$(SEED).txt -- \
+	python3 flow/pnr_watch.py --trend $(BUILD)/trend_seed$(SEED).txt --retry-without=--tmg-ripup -- \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 	    --lpf constraints/mtd.lpf \
 	    --json $(BUILD)/synth.json \
@@ -93,7 +98,7 @@ $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_se
 	    --textcfg $(BUILD)/mtd_seed$(SEED).config \
 	    --report $(BUILD)/report_seed$(SEED).json --detailed-timing-report \
 	    --sdf $(BUILD)/pnr_seed$(SEED).sdf \
-	    --placer $(PLACER) --router router2 --seed $(SEED) --ignore-rel-clk \
+	    --placer $(PLACER) --router router2 --tmg-ripup --seed $(SEED) --ignore-rel-clk \
 	    --log $(BUILD)/pnr_seed$(SEED).log
 
 pnr: $(BUILD)/pnr_seed$(SEED).json

@@ -23,14 +23,23 @@ import time
 # slowest legalisation step of a routed run took 76 s and the slowest router
 # iteration 4 minutes on a loaded machine, so 30 minutes without a line of
 # output is a stalled placer.
+#
+# With timing-driven rip-up, router2 of nextpnr 0.11 goes on while any arc
+# fails its slack, with no limit on the iterations. A run that reaches zero
+# overuse with failing arcs then repeats the same iteration without end, as
+# B seed 2 of 015015b did from iteration 66 to 515 with 10 arcs failing.
+# Such a run is stopped after STALL_ITERATIONS iterations at zero overuse,
+# and with --retry-without the same command is run again without the named
+# option, which routes it without timing-driven rip-up.
 
 DIVERGE_FLOOR      = 1000
 DIVERGE_RATIO      = 2.0
 DIVERGE_ITERATIONS = 10
+STALL_ITERATIONS   = 20
 SILENCE_SECONDS    = 1800
 EXIT_STOPPED       = 3
 
-ROUTER_LINE = re.compile(r"iter=(\d+) wires=(\d+) overused=(\d+) overuse=(\d+)")
+ROUTER_LINE = re.compile(r"iter=(\d+) wires=(\d+) overused=(\d+) overuse=(\d+)(?: tmgfail=(\d+))?")
 STEP_LINES  = [
     ("pack",     re.compile(r"Packing IOs")),
     ("place",    re.compile(r"Running (main analytical placer|Static placer|simulated annealing)")),
@@ -48,6 +57,8 @@ class Trend:
         self.lowest_iteration = None
         self.steps = []
         self.stop = None
+        self.stalled = False
+        self.zero_overuse = 0
 
     def elapsed(self):
         return time.monotonic() - self.start
@@ -62,7 +73,13 @@ class Trend:
         if not match:
             return None
         iteration, overuse = int(match.group(1)), int(match.group(4))
+        failing = int(match.group(5) or 0)
         self.iterations.append((iteration, overuse, self.elapsed()))
+        self.zero_overuse = self.zero_overuse + 1 if overuse == 0 else 0
+        if self.zero_overuse >= STALL_ITERATIONS:
+            self.stalled = True
+            return ("timing-driven rip-up stalled at router iteration %d, zero overuse for %d iterations "
+                    "with %d arcs failing" % (iteration, self.zero_overuse, failing))
         if self.lowest is None or overuse < self.lowest:
             self.lowest = overuse
             self.lowest_iteration = iteration
@@ -72,6 +89,13 @@ class Trend:
             return ("diverged at router iteration %d with overuse %d, lowest %d at iteration %d"
                     % (iteration, overuse, self.lowest, self.lowest_iteration))
         return None
+
+    def outcome(self, status):
+        if self.stop:
+            return "stopped, " + self.stop
+        if status == 0:
+            return "completed"
+        return "exit %d" % self.code
 
     def write(self, path, outcome):
         with open(path, "w") as out:
@@ -89,7 +113,21 @@ class Trend:
 # Run
 # ---------------------------------------------------------------------------
 
-def run(command, trend_path, silence):
+def run(command, trend_path, silence, retry_without=None):
+    status, trend = run_once(command, silence)
+    outcome = trend.outcome(status)
+    if trend.stalled and retry_without and retry_without in command:
+        trend.write(trend_path, outcome)
+        sys.stdout.write("pnr_watch: %s, running again without %s\n" % (outcome, retry_without))
+        first = outcome
+        status, trend = run_once([word for word in command if word != retry_without], silence)
+        outcome = "%s; again without %s: %s" % (first, retry_without, trend.outcome(status))
+    trend.write(trend_path, outcome)
+    sys.stdout.write("pnr_watch: %s (%s)\n" % (outcome, trend_path))
+    return status
+
+
+def run_once(command, silence):
     trend = Trend()
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                start_new_session=True)
@@ -140,17 +178,13 @@ def run(command, trend_path, silence):
     code = process.wait()
 
     if trend.stop:
-        outcome = "stopped, " + trend.stop
         status = EXIT_STOPPED
     elif code == 0:
-        outcome = "completed"
         status = 0
     else:
-        outcome = "exit %d" % code
         status = code if code > 0 else 1
-    trend.write(trend_path, outcome)
-    sys.stdout.write("pnr_watch: %s (%s)\n" % (outcome, trend_path))
-    return status
+    trend.code = code
+    return status, trend
 
 
 # ---------------------------------------------------------------------------
@@ -158,32 +192,43 @@ def run(command, trend_path, silence):
 # ---------------------------------------------------------------------------
 # A converging trend with an early bump must run to its end, a diverging one
 # must be stopped, and a silent command must be stopped by the silence rule.
+# A stalled router must be stopped, and with --retry-without run again.
 
-def fake_router(trend):
+def fake_router(trend, failing=None):
     lines = ["Info: Running router2..."]
     for iteration, overuse in enumerate(trend, 1):
-        lines.append("Info:     iter=%d wires=1000000 overused=%d overuse=%d archfail=NA"
-                     % (iteration, overuse, overuse))
+        tmgfail = "" if failing is None else " tmgfail=%d" % failing
+        lines.append("Info:     iter=%d wires=1000000 overused=%d overuse=%d%s archfail=NA"
+                     % (iteration, overuse, overuse, tmgfail))
     return "printf '%s\\n'" % "\\n".join(lines)
+
+
+# The stand-in stalls when given the option and converges without it.
+def fake_stall(converging):
+    stalling = [80000, 9000, 900, 40] + [0] * 40
+    return ["sh", "-c", 'if [ "$1" = --tmg-ripup ]; then %s; sleep 30; else %s; fi'
+            % (fake_router(stalling, failing=10), fake_router(converging, failing=0)), "sh", "--tmg-ripup"]
 
 
 def self_test():
     converging = [80000, 40000, 20000, 9000, 9500, 4000, 1200, 900] + [700 - 10 * i for i in range(30)] + [0]
     diverging = [80000, 40000, 5000, 1500, 800, 600] + [700 + 150 * i for i in range(30)]
     cases = [
-        ("converging", ["sh", "-c", fake_router(converging)], 60, 0),
-        ("diverging",  ["sh", "-c", fake_router(diverging) + "; sleep 30"], 60, EXIT_STOPPED),
-        ("silent",     ["sh", "-c", "echo Info: Running main analytical placer; sleep 30"], 2, EXIT_STOPPED),
-        ("failing",    ["sh", "-c", "echo ERROR: Failed to route; exit 1"], 60, 1),
+        ("converging", ["sh", "-c", fake_router(converging)], 60, None, 0),
+        ("diverging",  ["sh", "-c", fake_router(diverging) + "; sleep 30"], 60, None, EXIT_STOPPED),
+        ("silent",     ["sh", "-c", "echo Info: Running main analytical placer; sleep 30"], 2, None, EXIT_STOPPED),
+        ("failing",    ["sh", "-c", "echo ERROR: Failed to route; exit 1"], 60, None, 1),
+        ("stalled",    fake_stall(converging), 60, None, EXIT_STOPPED),
+        ("retried",    fake_stall(converging), 60, "--tmg-ripup", 0),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, command, silence, expected in cases:
+        for name, command, silence, retry_without, expected in cases:
             trend_path = os.path.join(folder, name + ".txt")
             saved = sys.stdout
             sys.stdout = open(os.devnull, "w")
             try:
-                status = run(command, trend_path, silence)
+                status = run(command, trend_path, silence, retry_without)
             finally:
                 sys.stdout.close()
                 sys.stdout = saved
@@ -200,7 +245,7 @@ def self_test_forward():
     with tempfile.TemporaryDirectory() as folder:
         marker = os.path.join(folder, "child.pid")
         watch = subprocess.Popen([sys.executable, os.path.abspath(__file__), "--trend",
-                                  os.path.join(folder, "trend.txt"), "--", "sh", "-c",
+                                  os.path.join(folder, "trend.txt"), "--retry-without=--tmg-ripup", "--", "sh", "-c",
                                   "echo $$ > %s; exec sleep 60" % marker],
                                  stdout=subprocess.DEVNULL)
         deadline = time.monotonic() + 10
@@ -229,6 +274,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--trend")
     parser.add_argument("--silence", type=float, default=SILENCE_SECONDS)
+    parser.add_argument("--retry-without", help="option to leave out in a second run after a stalled router")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
@@ -237,7 +283,7 @@ def main():
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command or not args.trend:
         parser.error("--trend and a command after -- are required")
-    return run(command, args.trend, args.silence)
+    return run(command, args.trend, args.silence, args.retry_without)
 
 
 if __name__ == "__main__":

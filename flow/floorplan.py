@@ -718,6 +718,9 @@ class Spread:
         u, v = x + y, x - y
         return max(u - self.u[0], self.u[1] - u, v - self.v[0], self.v[1] - v)
 
+    def radius(self):
+        return (max(self.u[1] - self.u[0], self.v[1] - self.v[0]) + 1) // 2
+
 
 def centre(spread, region):
     middle_u = (spread.u[0] + spread.u[1]) / 2.0
@@ -731,37 +734,46 @@ def centre(spread, region):
     return x, y
 
 
-def from_ball(cell):
-    for port_name, port in cell.ports:
-        net = port.net
-        if str(port_name) in ("CLK", "Q") or net is None or net.driver.cell is None:
-            continue
-        if str(net.driver.cell.type) == "TRELLIS_IO":
-            return True
+def from_ball(cells, group):
+    """A group fed straight from an I/O buffer, the packer's feed-through LUT counted in."""
+    for name in group:
+        for _, port in cells[name].ports:
+            net = port.net
+            if net is None or net.driver.cell is None or str(net.driver.cell.name) in group:
+                continue
+            if str(net.driver.cell.type) == "TRELLIS_IO":
+                return True
     return False
 
 
-def wide_drivers(cells, roots, groups):
-    drivers = []
+def candidates(cells, roots, groups):
+    """Wide drivers and input stages to centre, largest possible gain first."""
+    found = []
     seen = set()
     for name, cell in sorted(cells.items()):
-        if str(cell.type) != "TRELLIS_FF" or not cell.bel or "MTD_LOCK" in cell.attrs:
+        if str(cell.type) != "TRELLIS_FF" or not cell.bel or roots[name] in seen:
             continue
-        net = port_net(cell, "Q")
-        if net is None or roots[name] in seen:
-            continue
-        if len(net.users) < FANOUT_MINIMUM and not from_ball(cell):
-            continue
+        seen.add(roots[name])
         group = groups[roots[name]]
         if len(group) > GROUP_MAXIMUM or any(str(cells[member].type) not in ("TRELLIS_FF", "TRELLIS_COMB")
                                              for member in group):
             continue
         if any("MTD_LOCK" in cells[member].attrs for member in group):
             continue
-        seen.add(roots[name])
-        drivers.append((len(net.users), name, group))
-    drivers.sort(key=lambda entry: (-entry[0], entry[1]))
-    return drivers
+        net = port_net(cell, "Q")
+        fanout = len(net.users) if net is not None else 0
+        if fanout < FANOUT_MINIMUM and not from_ball(cells, group):
+            continue
+        points = far_points(cells, group)
+        if not points:
+            continue
+        spread = Spread(points)
+        x, y = bel_location(str(cell.bel))
+        gain = spread.reach(x, y) - spread.radius()
+        if gain >= CENTRE_GAIN:
+            found.append((gain, name, group, fanout))
+    found.sort(key=lambda entry: (-entry[0], entry[1]))
+    return found
 
 
 def move_single(context, tiles, cell, x, y, band, region, offsets):
@@ -794,11 +806,8 @@ def centre_fanouts(context, variant):
 
     moved = []
     kept = 0
-    for fanout, name, group in wide_drivers(cells, roots, groups):
-        points = far_points(cells, group)
-        if not points:
-            continue
-        spread = Spread(points)
+    for _, name, group, fanout in candidates(cells, roots, groups):
+        spread = Spread(far_points(cells, group))
         x, y = bel_location(str(cells[name].bel))
         before = spread.reach(x, y)
         region = regions.get(cells[name].attrs["MTD_REGION"]) if "MTD_REGION" in cells[name].attrs else None
@@ -823,10 +832,11 @@ def centre_fanouts(context, variant):
         else:
             kept += 1
 
-    print("floorplan: wide drivers and input stages moved toward the centre of their nets: %d" % len(moved))
-    for before, after, fanout, name in moved[:40]:
+    wide = [entry for entry in moved if entry[2] >= FANOUT_MINIMUM]
+    print("floorplan: registers moved toward the centre of their nets: %d, %d of them wide drivers" % (len(moved), len(wide)))
+    for before, after, fanout, name in sorted(moved, key=lambda entry: entry[1] - entry[0])[:40]:
         print("floorplan:     %3d -> %3d tiles, %4d loads  %s" % (before, after, fanout, name))
-    print("floorplan: wide drivers and input stages left, no free site that gains: %d" % kept)
+    print("floorplan: registers left, no free site that gains: %d" % kept)
 
 
 # ---------------------------------------------------------------------------

@@ -505,10 +505,13 @@ Every run of ``flow/flow.mk`` goes through ``flow/pnr_watch.py``, which
 passes nextpnr's output on, writes the router's overuse at each iteration to
 ``build/<variant>/trend_seed<seed>.txt`` and stops the run by one of the
 rules below. A stopped run writes no routed design, and its target fails,
-except that a stalled router is run again without the rip-up, as the command
-asks with ``--retry-without=--tmg-ripup``. The placement is deterministic, so
-the second run places the design as the first did and routes it as the runs
-before the rip-up did.
+except that a stalled router is run again without the rip-up and without
+the fan-out centring of section 5.3, as the command asks with
+``--retry-without=--tmg-ripup --retry-set=MTD_CENTRING=off``. The placement
+is deterministic, so the second run places the design as the first did and
+routes it as the flow of 015015b did, which routed every seed of both
+variants. Without the rip-up but with the centring, the placements of B
+seeds 2 and 3 of set 9 diverged (eighth place-and-route record, section 2).
 
 ==========================  ================================================================
 Rule                        Stop when
@@ -535,7 +538,9 @@ with zero overuse, so only a stalled rip-up reaches the stall rule. The
 self-test of the watch (``make congestion-test``) runs a converging trend,
 which must end normally, and a diverging trend, a silent command, a failing
 command and a stalled router, which must each fail. A stalled router with
-``--retry-without`` must be run again without the option and end normally. A stop of the watch
+``--retry-without`` and ``--retry-set`` must be run again without the
+option and with the setting, and end normally, while without the setting
+the stand-in diverges and the run fails. A stop of the watch
 itself, as when make is interrupted, stops nextpnr too, and the self-test
 checks that the command's process has ended after the watch was stopped.
 

@@ -672,6 +672,7 @@ def repair(context, variant):
 # that shortens the distance by CENTRE_GAIN tiles or more. The first stage
 # of an input synchronizer, fed straight from a ball, is moved the same way,
 # because the placer pulled camera 1's SDA stage 148 tiles from its ball.
+# MTD_CENTRING=off leaves the step out, for the retry of a stalled router.
 
 FANOUT_MINIMUM = 24
 CENTRE_GAIN    = 4
@@ -1037,7 +1038,10 @@ if "ctx" in globals():
         sys.exit(1)
     if placed(ctx):  # noqa: F821
         repair(ctx, variant)  # noqa: F821
-        centre_fanouts(ctx, variant)  # noqa: F821
+        if os.environ.get("MTD_CENTRING", "on") == "off":
+            print("floorplan: fan-out centring off")
+        else:
+            centre_fanouts(ctx, variant)  # noqa: F821
         space_for_hold(ctx, variant)  # noqa: F821
     else:
         apply(ctx, variant, os.environ.get("MTD_SHELL_LOCK", LOCK_DEFAULT))  # noqa: F821

@@ -86,9 +86,11 @@ export MTD_SHELL_LOCK = $(LOCK)
 # take back the wires of a failing connection once the overuse is gone,
 # which raised the system clock of B by 10 to 14 MHz on the placements of
 # 015015b. When it stalls with arcs still failing, the watch runs the same
-# command again without it, which places the design again in the same way.
+# command again without it and without the fan-out centring, which places
+# the design again in the same way and routes it as the flow of 015015b did.
+# Without the rip-up, the centred placements of B seeds 2 and 3 diverged.
 $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_seed$(SEED).json &: $(BUILD)/pnr_seed$(SEED).stamp
-	python3 flow/pnr_watch.py --trend $(BUILD)/trend_seed$(SEED).txt --retry-without=--tmg-ripup -- \
+	python3 flow/pnr_watch.py --trend $(BUILD)/trend_seed$(SEED).txt --retry-without=--tmg-ripup --retry-set=MTD_CENTRING=off -- \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 	    --lpf constraints/mtd.lpf \
 	    --json $(BUILD)/synth.json \

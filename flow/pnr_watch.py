@@ -113,24 +113,29 @@ class Trend:
 # Run
 # ---------------------------------------------------------------------------
 
-def run(command, trend_path, silence, retry_without=None):
+def run(command, trend_path, silence, retry_without=None, retry_settings=()):
     status, trend = run_once(command, silence)
     outcome = trend.outcome(status)
     if trend.stalled and retry_without and retry_without in command:
         trend.write(trend_path, outcome)
-        sys.stdout.write("pnr_watch: %s, running again without %s\n" % (outcome, retry_without))
+        change = " ".join(["without %s" % retry_without] + list(retry_settings))
+        sys.stdout.write("pnr_watch: %s, running again %s\n" % (outcome, change))
         first = outcome
-        status, trend = run_once([word for word in command if word != retry_without], silence)
-        outcome = "%s; again without %s: %s" % (first, retry_without, trend.outcome(status))
+        environment = dict(os.environ)
+        for setting in retry_settings:
+            name, value = setting.split("=", 1)
+            environment[name] = value
+        status, trend = run_once([word for word in command if word != retry_without], silence, environment)
+        outcome = "%s; again %s: %s" % (first, change, trend.outcome(status))
     trend.write(trend_path, outcome)
     sys.stdout.write("pnr_watch: %s (%s)\n" % (outcome, trend_path))
     return status
 
 
-def run_once(command, silence):
+def run_once(command, silence, environment=None):
     trend = Trend()
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                               start_new_session=True)
+                               start_new_session=True, env=environment)
     last_line = [time.monotonic(), ""]
     lock = threading.Lock()
 
@@ -192,7 +197,8 @@ def run_once(command, silence):
 # ---------------------------------------------------------------------------
 # A converging trend with an early bump must run to its end, a diverging one
 # must be stopped, and a silent command must be stopped by the silence rule.
-# A stalled router must be stopped, and with --retry-without run again.
+# A stalled router must be stopped, and with --retry-without run again with
+# the settings of --retry-set, which the stand-in needs to converge.
 
 def fake_router(trend, failing=None):
     lines = ["Info: Running router2..."]
@@ -203,11 +209,14 @@ def fake_router(trend, failing=None):
     return "printf '%s\\n'" % "\\n".join(lines)
 
 
-# The stand-in stalls when given the option and converges without it.
-def fake_stall(converging):
+# The stand-in stalls when given the option, and converges without it only
+# when the retry's setting is in its environment.
+def fake_stall(converging, diverging):
     stalling = [80000, 9000, 900, 40] + [0] * 40
-    return ["sh", "-c", 'if [ "$1" = --tmg-ripup ]; then %s; sleep 30; else %s; fi'
-            % (fake_router(stalling, failing=10), fake_router(converging, failing=0)), "sh", "--tmg-ripup"]
+    return ["sh", "-c", 'if [ "$1" = --tmg-ripup ]; then %s; sleep 30; elif [ "$MTD_CENTRING" = off ]; '
+            'then %s; else %s; sleep 30; fi'
+            % (fake_router(stalling, failing=10), fake_router(converging), fake_router(diverging)),
+            "sh", "--tmg-ripup"]
 
 
 def self_test():
@@ -218,17 +227,21 @@ def self_test():
         ("diverging",  ["sh", "-c", fake_router(diverging) + "; sleep 30"], 60, None, EXIT_STOPPED),
         ("silent",     ["sh", "-c", "echo Info: Running main analytical placer; sleep 30"], 2, None, EXIT_STOPPED),
         ("failing",    ["sh", "-c", "echo ERROR: Failed to route; exit 1"], 60, None, 1),
-        ("stalled",    fake_stall(converging), 60, None, EXIT_STOPPED),
-        ("retried",    fake_stall(converging), 60, "--tmg-ripup", 0),
+        ("stalled",    fake_stall(converging, diverging), 60, None, EXIT_STOPPED),
+        ("retried",    fake_stall(converging, diverging), 60, ("--tmg-ripup", "MTD_CENTRING=off"), 0),
+        ("retry unset", fake_stall(converging, diverging), 60, ("--tmg-ripup",), EXIT_STOPPED),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, command, silence, retry_without, expected in cases:
-            trend_path = os.path.join(folder, name + ".txt")
+        for name, command, silence, retry, expected in cases:
+            trend_path = os.path.join(folder, name.replace(" ", "_") + ".txt")
             saved = sys.stdout
             sys.stdout = open(os.devnull, "w")
             try:
-                status = run(command, trend_path, silence, retry_without)
+                if retry:
+                    status = run(command, trend_path, silence, retry[0], retry[1:])
+                else:
+                    status = run(command, trend_path, silence)
             finally:
                 sys.stdout.close()
                 sys.stdout = saved
@@ -245,7 +258,8 @@ def self_test_forward():
     with tempfile.TemporaryDirectory() as folder:
         marker = os.path.join(folder, "child.pid")
         watch = subprocess.Popen([sys.executable, os.path.abspath(__file__), "--trend",
-                                  os.path.join(folder, "trend.txt"), "--retry-without=--tmg-ripup", "--", "sh", "-c",
+                                  os.path.join(folder, "trend.txt"), "--retry-without=--tmg-ripup",
+                                  "--retry-set=MTD_CENTRING=off", "--", "sh", "-c",
                                   "echo $$ > %s; exec sleep 60" % marker],
                                  stdout=subprocess.DEVNULL)
         deadline = time.monotonic() + 10
@@ -275,6 +289,8 @@ def main():
     parser.add_argument("--trend")
     parser.add_argument("--silence", type=float, default=SILENCE_SECONDS)
     parser.add_argument("--retry-without", help="option to leave out in a second run after a stalled router")
+    parser.add_argument("--retry-set", action="append", default=[], metavar="NAME=VALUE",
+                        help="environment setting of that second run")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
@@ -283,7 +299,10 @@ def main():
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command or not args.trend:
         parser.error("--trend and a command after -- are required")
-    return run(command, args.trend, args.silence, args.retry_without)
+    for setting in args.retry_set:
+        if "=" not in setting:
+            parser.error("--retry-set takes NAME=VALUE, not '%s'" % setting)
+    return run(command, args.trend, args.silence, args.retry_without, args.retry_set)
 
 
 if __name__ == "__main__":

@@ -71,9 +71,18 @@ module mtd_list_port (
     // start only if it carries the detection header, because the core may
     // be halfway through a payload. A payload longer than 140 words is cut
     // and its 140th word is stored as the last.
+    //
+    // Each word is first held in a register beside the FIFO, with its
+    // header compare, so the write decision starts from flip-flops here and
+    // not from the core's boundary register. The room and cut flags are
+    // registered from the next values of their counts. Room sees the read
+    // count one clock later than a direct compare would, which can only
+    // drop a payload that arrives within that clock of a slot freeing.
     reg  [1:0]  pix_state;
     reg  [7:0]  pix_words;
+    reg         at_cut;
     reg  [3:0]  accepted;
+    reg         room;
     reg  [3:0]  complete;
     reg  [3:0]  complete_gray;
     reg  [3:0]  dropped;
@@ -82,25 +91,46 @@ module mtd_list_port (
     wire [3:0]  read_gray_pix;
     wire        fifo_full;
 
+    reg         word_valid;
+    reg  [31:0] word_data;
+    reg         word_last;
+    reg         word_header;
+
     wire [3:0]  held       = accepted - to_binary(read_gray_pix);
-    wire        room       = (held != PAYLOADS);
     wire        discarding = (pix_state == DISCARD) || (pix_state == RESYNC);
-    wire        take       = list_valid && list_ready;
+    wire        take       = word_valid && (discarding || !fifo_full);
     wire        starting   = (pix_state == IDLE)
-                          || ((pix_state == RESYNC) && (list_data == HEADER));
+                          || ((pix_state == RESYNC) && word_header);
+    wire        opening    = take && starting && room;
     wire        store      = take && ((pix_state == STORE) || (starting && room));
-    wire        cut        = (pix_state == STORE) && (pix_words == MAX_WORDS - 8'd1);
-    wire        store_last = list_last || cut;
+    wire        cut        = (pix_state == STORE) && at_cut;
+    wire        store_last = word_last || cut;
     reg         pix_open;
 
-    assign list_ready = pix_open && (discarding || !fifo_full);
+    assign list_ready = pix_open && (!word_valid || take);
+
+    // input word
+    always @(posedge pix_clk or posedge pix_side_reset)
+        if (pix_side_reset)
+            word_valid <= 1'b0;
+        else if (list_ready)
+            word_valid <= list_valid;
+
+    always @(posedge pix_clk)
+        if (list_ready) begin
+            word_data   <= list_data;
+            word_last   <= list_last;
+            word_header <= list_data == HEADER;
+        end
 
     always @(posedge pix_clk or posedge pix_side_reset)
         if (pix_side_reset) begin
             pix_open       <= 1'b0;
             pix_state      <= RESYNC;
             pix_words      <= 8'd0;
+            at_cut         <= 1'b0;
             accepted       <= 4'd0;
+            room           <= 1'b0;
             complete       <= 4'd0;
             complete_gray  <= 4'd0;
             dropped        <= 4'd0;
@@ -108,6 +138,7 @@ module mtd_list_port (
             complete_delay <= 3'd0;
         end else begin
             pix_open <= 1'b1;
+            room     <= opening ? (held != PAYLOADS - 4'd1) : (held != PAYLOADS);
 
             // whole payload count
             // The count moves three clocks after the last word, so the sys
@@ -125,24 +156,26 @@ module mtd_list_port (
                         if (starting && room) begin
                             accepted  <= accepted + 4'd1;
                             pix_words <= 8'd1;
-                            pix_state <= list_last ? IDLE : STORE;
+                            at_cut    <= 1'b0;
+                            pix_state <= word_last ? IDLE : STORE;
                         end else begin
                             dropped      <= dropped + 4'd1;
                             dropped_gray <= to_gray(dropped + 4'd1);
-                            pix_state    <= list_last ? IDLE : DISCARD;
+                            pix_state    <= word_last ? IDLE : DISCARD;
                         end
                     end
 
                     STORE: begin
                         pix_words <= pix_words + 8'd1;
-                        if (list_last)
+                        at_cut    <= pix_words == MAX_WORDS - 8'd2;
+                        if (word_last)
                             pix_state <= IDLE;
                         else if (cut)
                             pix_state <= DISCARD;
                     end
 
                     default:
-                        if (list_last)
+                        if (word_last)
                             pix_state <= IDLE;
                 endcase
         end
@@ -167,7 +200,7 @@ module mtd_list_port (
         .write_clk    (pix_clk),
         .write_reset  (pix_side_reset),
         .write_enable (store),
-        .write_data   ({store_last, list_data}),
+        .write_data   ({store_last, word_data}),
         .write_full   (fifo_full),
         .write_level  (),
         .read_clk     (sys_clk),

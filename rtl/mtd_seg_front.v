@@ -425,34 +425,53 @@ module mtd_seg_front #(
     // Row y is issued once the scout has finished it under both maps and
     // every fetch allocated up to then has returned. Allocation and return counts
     // wrap, and their difference stays far below 2^15.
+    //
+    // The return counts move in the clock that a fetch's last word reaches
+    // the router, so the test of each count against the head marker that
+    // the gate will hold next clock is registered. A head that the open
+    // row itself moves is not seen for one clock, which the open row
+    // covers.
     reg  [15:0] completed1, completed2;
     reg  [15:0] marker1_head, marker1_tail, marker2_head, marker2_tail;
     reg  [1:0]  marker1_count, marker2_count;
+    reg         returned1, returned2;
     reg         row_open;
+    reg         rows_left;
     reg  [10:0] main_x, main_y;
 
+    wire        first_marker1 = scout1_row_done && marker1_count == 2'd0;
+    wire        first_marker2 = scout2_row_done && marker2_count == 2'd0;
+    wire [15:0] gate_head1    = first_marker1 ? allocated1 : marker1_head;
+    wire [15:0] gate_head2    = first_marker2 ? allocated2 : marker2_head;
+
     /* verilator lint_off UNUSEDSIGNAL */ // only the sign of a wrapped difference matters
-    wire [15:0] lag1 = completed1 - marker1_head;
-    wire [15:0] lag2 = completed2 - marker2_head;
+    wire [15:0] lag1 = completed1 - gate_head1;
+    wire [15:0] lag2 = completed2 - gate_head2;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        open_row = state == RUN && !row_open && {21'd0, main_y} != HEIGHT &&
+    wire        open_row = state == RUN && !row_open && rows_left &&
                            marker1_count != 2'd0 && marker2_count != 2'd0 &&
-                           !lag1[15] && !lag2[15];
+                           returned1 && returned2;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             completed1      <= 16'd0;
             completed2      <= 16'd0;
+            returned1       <= 1'b1;
+            returned2       <= 1'b1;
             rows_read       <= 12'd0;
             scout_row_limit <= 12'd1;
         end else if (state == SETUP) begin
             completed1      <= 16'd0;
             completed2      <= 16'd0;
+            returned1       <= 1'b1;
+            returned2       <= 1'b1;
             rows_read       <= 12'd0;
             scout_row_limit <= 12'd1;
         end else begin
             completed1      <= completed1 + {15'd0, fetch1_done};
             completed2      <= completed2 + {15'd0, fetch2_done};
+            returned1       <= !lag1[15];
+            returned2       <= !lag2[15];
             rows_read       <= rows_read + {11'd0, row_read};
             scout_row_limit <= rows_read + 12'd1;
         end
@@ -472,14 +491,14 @@ module mtd_seg_front #(
     always @(posedge clk) begin
         if (open_row)
             marker1_head <= scout1_row_done && marker1_count == 2'd1 ? allocated1 : marker1_tail;
-        else if (scout1_row_done && marker1_count == 2'd0)
+        else if (first_marker1)
             marker1_head <= allocated1;
         if (scout1_row_done)
             marker1_tail <= allocated1;
 
         if (open_row)
             marker2_head <= scout2_row_done && marker2_count == 2'd1 ? allocated2 : marker2_tail;
-        else if (scout2_row_done && marker2_count == 2'd0)
+        else if (first_marker2)
             marker2_head <= allocated2;
         if (scout2_row_done)
             marker2_tail <= allocated2;
@@ -503,11 +522,12 @@ module mtd_seg_front #(
     assign issue = state == RUN && row_open && !job_valid && frame_out_valid && mask_room;
 
     assign frame_pop = issue && main_x[1:0] == 2'd3;
-    assign run_done  = {21'd0, main_y} == HEIGHT && outstanding == {(MASK_LOG2 + 1){1'b0}};
+    assign run_done  = !rows_left && outstanding == {(MASK_LOG2 + 1){1'b0}};
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             row_open    <= 1'b0;
+            rows_left   <= 1'b1;
             main_x      <= 11'd0;
             main_y      <= 11'd0;
             issue_last  <= 1'b0;
@@ -528,6 +548,7 @@ module mtd_seg_front #(
             endcase
             if (state == SETUP) begin
                 row_open   <= 1'b0;
+                rows_left  <= 1'b1;
                 main_x     <= 11'd0;
                 main_y     <= 11'd0;
                 issue_last <= 1'b0;
@@ -537,8 +558,9 @@ module mtd_seg_front #(
                 main_x     <= issue_last ? 11'd0 : main_x + 11'd1;
                 issue_last <= !issue_last && {21'd0, main_x} == WIDTH - 2;
                 if (issue_last) begin
-                    row_open <= 1'b0;
-                    main_y   <= main_y + 11'd1;
+                    row_open  <= 1'b0;
+                    rows_left <= {21'd0, main_y} != HEIGHT - 1;
+                    main_y    <= main_y + 11'd1;
                 end
             end
         end

@@ -3,23 +3,28 @@
 // ---------------------------------------------------------------------------
 `default_nettype none
 
+// The hierarchy is kept so that each lane has its own step registers and
+// map copy beside its accumulators. Merged with those of another lane they
+// would drive both lanes from one place.
+(* keep_hierarchy *)
 module mtd_seg_front_coord #(
     parameter LANES = 1,
     parameter LANE  = 0,
     parameter PW    = 24
 ) (
     input  wire                 clk,
+    input  wire                 reset,
 
     input  wire                 begin_frame,
-    input  wire                 advance,
-    input  wire                 next_row,
+    input  wire                 issue,
+    input  wire                 issue_last,
 
-    input  wire signed [17:0]   m11,
-    input  wire signed [17:0]   m12,
-    input  wire signed [17:0]   m21,
-    input  wire signed [17:0]   m22,
-    input  wire signed [19:0]   t1,
-    input  wire signed [19:0]   t2,
+    input  wire signed [17:0]   m11_job,
+    input  wire signed [17:0]   m12_job,
+    input  wire signed [17:0]   m21_job,
+    input  wire signed [17:0]   m22_job,
+    input  wire signed [19:0]   t1_job,
+    input  wire signed [19:0]   t2_job,
     input  wire signed [PW-1:0] origin_p,
     input  wire signed [PW-1:0] origin_q,
 
@@ -29,6 +34,36 @@ module mtd_seg_front_coord #(
     // ======================================================================
     // Steps
     // ======================================================================
+    // The issue is registered first because it fans out to every
+    // accumulator bit of the lane.
+    reg step, step_last;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            step      <= 1'b0;
+            step_last <= 1'b0;
+        end else begin
+            step      <= issue;
+            step_last <= issue && issue_last;
+        end
+
+    wire advance  = step && !step_last;
+    wire next_row = step_last;
+
+    // The map is loaded with the job and holds through the setup phases,
+    // so a copy one clock behind it is exact from the first begin_frame.
+    reg signed [17:0] m11, m12, m21, m22;
+    reg signed [19:0] t1, t2;
+
+    always @(posedge clk) begin
+        m11 <= m11_job;
+        m12 <= m12_job;
+        m21 <= m21_job;
+        m22 <= m22_job;
+        t1  <= t1_job;
+        t2  <= t2_job;
+    end
+
     // p and q hold m11 X + m12 Y and m21 X + m22 Y of the lane's pixel in
     // full precision, so the floor of p / 256 equals the direct product's.
     wire signed [PW-1:0] m11_wide    = {{(PW - 18){m11[17]}}, m11};

@@ -26,13 +26,13 @@ module mtd_seg_front_fifo #(
     reg  [DEPTH_LOG2:0]   write_pointer;
     reg  [DEPTH_LOG2:0]   read_pointer;
     reg  [DEPTH_LOG2:0]   read_pointer_next;
+    reg  [DEPTH_LOG2:0]   read_pointer_after;
     reg  [DEPTH_LOG2:0]   count;
     reg                   readable;
 
-    // Every flag is prepared for each push and pop combination, so the
-    // pop of a reader reaches the RAM address and the flags through a
-    // multiplexer only.
-    wire [DEPTH_LOG2:0]   read_next = pop ? read_pointer_next : read_pointer;
+    // Every flag and pointer is prepared for each push and pop combination,
+    // so the pop of a reader reaches the RAM address and the flags through a
+    // multiplexer only, and the pointers as an enable.
     wire [31:0]           count_wide  = {{(31 - DEPTH_LOG2){1'b0}}, count};
     wire [DEPTH_LOG2:0]   count_more  = count + {{DEPTH_LOG2{1'b0}}, 1'b1};
     wire [DEPTH_LOG2:0]   count_fewer = count - {{DEPTH_LOG2{1'b0}}, 1'b1};
@@ -54,10 +54,12 @@ module mtd_seg_front_fifo #(
             reg [WIDTH-1:0] memory [0:(1 << DEPTH_LOG2) - 1];
             reg [WIDTH-1:0] read_data;
 
+            wire [DEPTH_LOG2-1:0] read_next = pop ? read_pointer_next[DEPTH_LOG2-1:0] : read_pointer[DEPTH_LOG2-1:0];
+
             always @(posedge clk) begin
                 if (push)
                     memory[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
-                read_data <= memory[read_next[DEPTH_LOG2-1:0]];
+                read_data <= memory[read_next];
             end
 
             assign out_data = read_data;
@@ -77,17 +79,22 @@ module mtd_seg_front_fifo #(
     // SPARE - 1 words in flight can decide from a register.
     always @(posedge clk or posedge reset)
         if (reset) begin
-            write_pointer     <= {(DEPTH_LOG2 + 1){1'b0}};
-            read_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
-            read_pointer_next <= {{DEPTH_LOG2{1'b0}}, 1'b1};
-            count             <= {(DEPTH_LOG2 + 1){1'b0}};
-            readable          <= 1'b0;
-            room              <= 1'b0;
+            write_pointer      <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_pointer       <= {(DEPTH_LOG2 + 1){1'b0}};
+            read_pointer_next  <= {{DEPTH_LOG2{1'b0}}, 1'b1};
+            read_pointer_after <= {{(DEPTH_LOG2 - 1){1'b0}}, 2'd2};
+            count              <= {(DEPTH_LOG2 + 1){1'b0}};
+            readable           <= 1'b0;
+            room               <= 1'b0;
         end else begin
-            write_pointer     <= write_pointer + {{DEPTH_LOG2{1'b0}}, push};
-            read_pointer      <= read_next;
-            read_pointer_next <= read_next + {{DEPTH_LOG2{1'b0}}, 1'b1};
-            readable          <= pop ? readable_pop : readable_stay;
+            if (push)
+                write_pointer <= write_pointer + {{DEPTH_LOG2{1'b0}}, 1'b1};
+            if (pop) begin
+                read_pointer       <= read_pointer_next;
+                read_pointer_next  <= read_pointer_after;
+                read_pointer_after <= read_pointer_after + {{DEPTH_LOG2{1'b0}}, 1'b1};
+            end
+            readable           <= pop ? readable_pop : readable_stay;
             case ({push, pop})
                 2'b10: begin
                     count <= count_more;

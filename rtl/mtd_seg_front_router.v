@@ -44,8 +44,8 @@ module mtd_seg_front_router (
     output reg  [4:0]  cache_strip,
     output reg  [10:0] cache_row,
     output reg  [3:0]  cache_word,
-    output reg         fetch1_done,
-    output reg         fetch2_done
+    output wire        fetch1_done,
+    output wire        fetch2_done
 );
     localparam KINDS_LOG2 = 5;
     localparam FRAME      = 2'd0;
@@ -73,7 +73,9 @@ module mtd_seg_front_router (
     assign fetch1_ready = slot_free && fetch1_first;
     assign fetch2_ready = slot_free && fetch2_first;
 
-    wire grant = frame_ready || fetch1_ready || fetch2_ready;
+    // Round robin always picks one of the requesters that are valid, so the
+    // grant needs only their valid bits and not the choice.
+    wire grant = slot_free && (frame_valid || fetch1_valid || fetch2_valid);
 
     reg  [17:0] kind_entry;
 
@@ -134,22 +136,23 @@ module mtd_seg_front_router (
     // ======================================================================
     wire [1:0] kind = kinds_data[17:16];
 
+    // A fetch is done in the clock that its last word arrives here, one
+    // clock before that word is written to the cache.
+    assign fetch1_done = read_data_valid && kind == REFERENCE1 && word == 4'd15;
+    assign fetch2_done = read_data_valid && kind == REFERENCE2 && word == 4'd15;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
             word             <= 4'd0;
             frame_word_valid <= 1'b0;
             cache1_write     <= 1'b0;
             cache2_write     <= 1'b0;
-            fetch1_done      <= 1'b0;
-            fetch2_done      <= 1'b0;
         end else begin
             if (read_data_valid)
                 word <= word + 4'd1;
             frame_word_valid <= read_data_valid && kind == FRAME;
             cache1_write     <= read_data_valid && kind == REFERENCE1;
             cache2_write     <= read_data_valid && kind == REFERENCE2;
-            fetch1_done      <= read_data_valid && kind == REFERENCE1 && word == 4'd15;
-            fetch2_done      <= read_data_valid && kind == REFERENCE2 && word == 4'd15;
         end
 
     always @(posedge clk) begin

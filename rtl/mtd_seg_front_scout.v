@@ -180,19 +180,31 @@ module mtd_seg_front_scout #(
         wide = {{(PW - 18){entry[17]}}, entry};
     endfunction
 
-    wire signed [17:0]   m11 = pass ? map2_m11 : map1_m11;
-    wire signed [17:0]   m12 = pass ? map2_m12 : map1_m12;
-    wire signed [17:0]   m21 = pass ? map2_m21 : map1_m21;
-    wire signed [17:0]   m22 = pass ? map2_m22 : map1_m22;
-
+    //
+    // The map and row start of the pass are registered, so the pass bit
+    // reaches no adder. The pass changes only while the scan is drained,
+    // and the first step under the new pass comes three clocks later, when
+    // the registered copies already follow it. A row start changes at the
+    // end of its pass and is next used at the end of its next pass.
     reg  signed [PW-1:0] row1_p, row1_q, row2_p, row2_q;
     reg  signed [21:0]   row1_v, row2_v;
     reg  signed [PW-1:0] p, q;
     reg  signed [21:0]   u_base, v_base;
 
-    wire signed [PW-1:0] row_p      = pass ? row2_p : row1_p;
-    wire signed [PW-1:0] row_q      = pass ? row2_q : row1_q;
-    wire signed [21:0]   row_v      = pass ? row2_v : row1_v;
+    reg  signed [17:0]   m11, m12, m21, m22;
+    reg  signed [PW-1:0] row_p, row_q;
+    reg  signed [21:0]   row_v;
+
+    always @(posedge clk) begin
+        m11   <= pass ? map2_m11 : map1_m11;
+        m12   <= pass ? map2_m12 : map1_m12;
+        m21   <= pass ? map2_m21 : map1_m21;
+        m22   <= pass ? map2_m22 : map1_m22;
+        row_p <= pass ? row2_p : row1_p;
+        row_q <= pass ? row2_q : row1_q;
+        row_v <= pass ? row2_v : row1_v;
+    end
+
     wire signed [PW-1:0] row_p_next = row_p + wide(m12);
     wire signed [PW-1:0] row_q_next = row_q + wide(m22);
     wire signed [21:0]   row_v_next = row_v + 22'sd256;
@@ -342,6 +354,8 @@ module mtd_seg_front_scout #(
     reg  [3:0]  straddle_2;
     reg  [10:0] row_2      [0:3];
     reg  [10:0] below_2    [0:3];
+    reg  [1:0]  same_strip_2;
+    reg  [1:0]  odd_above_2;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -361,6 +375,13 @@ module mtd_seg_front_scout #(
             straddle_2[k] <= &pixel_column[k][5:0];
             row_2[k]      <= pixel_row[k][10:0];
             below_2[k]    <= pixel_row[k][10:0] + 11'd1;
+        end
+
+    // Strip and row order within each pair, for the pair stage
+    always @(posedge clk)
+        for (k = 0; k < 2; k = k + 1) begin
+            same_strip_2[k] <= pixel_column[2 * k + 1][10:6] == pixel_column[2 * k][10:6];
+            odd_above_2[k]  <= pixel_row[2 * k + 1][10:0] < pixel_row[2 * k][10:0];
         end
 
     // ======================================================================
@@ -391,13 +412,15 @@ module mtd_seg_front_scout #(
             localparam EVEN = 2 * pair;
             localparam ODD  = 2 * pair + 1;
 
+            // The odd pixel lies in the base strip when the even one is
+            // outside or shares its strip
             wire [4:0]  base_strip   = inside_2[EVEN] ? strip_2[EVEN] : strip_2[ODD];
-            wire        odd_in_base  = inside_2[ODD] && strip_2[ODD] == base_strip;
+            wire        odd_in_base  = inside_2[ODD] && (!inside_2[EVEN] || same_strip_2[pair]);
             wire        even_in_next = inside_2[EVEN] && straddle_2[EVEN];
-            wire        odd_in_next  = inside_2[ODD] && (strip_2[ODD] != base_strip || straddle_2[ODD]);
+            wire        odd_in_next  = inside_2[ODD] && ((inside_2[EVEN] && !same_strip_2[pair]) || straddle_2[ODD]);
 
             // High ends are the lower row of the bilinear pair
-            wire        odd_above    = row_2[ODD] < row_2[EVEN];
+            wire        odd_above    = odd_above_2[pair];
             wire [10:0] row_low      = odd_above ? row_2[ODD]     : row_2[EVEN];
             wire [10:0] row_high     = odd_above ? below_2[EVEN]  : below_2[ODD];
 

@@ -44,8 +44,6 @@ module mtd_seg_front_warp #(
     // ======================================================================
     // Source position
     // ======================================================================
-    // The issue is registered first because it fans out to every
-    // accumulator bit of the lane.
     reg step, step_last;
 
     always @(posedge clk or posedge reset)
@@ -63,15 +61,16 @@ module mtd_seg_front_warp #(
 
     mtd_seg_front_coord #(.LANES(1), .LANE(0), .PW(PW)) coord (
         .clk         (clk),
+        .reset       (reset),
         .begin_frame (begin_frame),
-        .advance     (step && !step_last),
-        .next_row    (step_last),
-        .m11         (m11),
-        .m12         (m12),
-        .m21         (m21),
-        .m22         (m22),
-        .t1          (t1),
-        .t2          (t2),
+        .issue       (issue),
+        .issue_last  (issue_last),
+        .m11_job     (m11),
+        .m12_job     (m12),
+        .m21_job     (m21),
+        .m22_job     (m22),
+        .t1_job      (t1),
+        .t2_job      (t2),
         .origin_p    (origin_p),
         .origin_q    (origin_q),
         .u_value     (u_value),

@@ -101,10 +101,25 @@ module mtd_seg_back #(
 
     assign job_ready = awake && state == IDLE;
 
+    // The job fields load in every idle clock, from a register of the idle
+    // state, so their wide enable is a flip-flop and not the handshake.
+    // While no job is offered the front end holds the record of the last
+    // accepted job, so the fields only change at an accept, as before.
+    reg idle;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
             state <= IDLE;
+            idle  <= 1'b1;
         end else begin
+            case (state)
+                IDLE:    idle <= !accept;
+                RUN:     idle <= 1'b0;
+                DRAIN:   idle <= 1'b0;
+                SEND:    idle <= 1'b0;
+                default: idle <= !sending;
+            endcase
+
             case (state)
                 IDLE:
                     if (accept)
@@ -124,7 +139,7 @@ module mtd_seg_back #(
         end
 
     always @(posedge clk)
-        if (accept) begin
+        if (idle) begin
             segmented     <= job_segmented;
             tag           <= job_motion[`MOTION_TAG];
             frame_time    <= job_motion[`MOTION_TIME];

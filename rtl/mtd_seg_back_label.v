@@ -272,8 +272,11 @@ module mtd_seg_back_label #(
                      SEARCH_READY = 3'd3,
                      SEARCH_EMPTY = 3'd4;
 
+    localparam [GROUP_BITS-1:0] SECOND_GROUP = 1;
+
     reg  [2:0]            search_state;
     reg  [GROUP_BITS-1:0] search_group;
+    reg  [GROUP_BITS-1:0] search_group_after;
     reg  [15:0]           search_word;
     reg  [3:0]            search_bit;
     reg                   search_restart;
@@ -289,21 +292,25 @@ module mtd_seg_back_label #(
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            search_state <= SEARCH_IDLE;
-            search_group <= {GROUP_BITS{1'b0}};
-            search_word  <= 16'h0000;
-            search_bit   <= 4'd0;
+            search_state       <= SEARCH_IDLE;
+            search_group       <= {GROUP_BITS{1'b0}};
+            search_group_after <= SECOND_GROUP;
+            search_word        <= 16'h0000;
+            search_bit         <= 4'd0;
         end else if (search_restart) begin
-            search_state <= SEARCH_FETCH;
-            search_group <= {GROUP_BITS{1'b0}};
+            search_state       <= SEARCH_FETCH;
+            search_group       <= {GROUP_BITS{1'b0}};
+            search_group_after <= SECOND_GROUP;
         end else begin
             case (search_state)
                 SEARCH_FETCH:
                     if (&search_fetched) begin
                         if (search_last_group)
                             search_state <= SEARCH_EMPTY;
-                        else
-                            search_group <= search_group + 1'b1;
+                        else begin
+                            search_group       <= search_group_after;
+                            search_group_after <= search_group_after + 1'b1;
+                        end
                     end else begin
                         search_word  <= search_fetched;
                         search_state <= SEARCH_FIND;
@@ -320,8 +327,9 @@ module mtd_seg_back_label #(
                         else if (search_last_group)
                             search_state <= SEARCH_EMPTY;
                         else begin
-                            search_group <= search_group + 1'b1;
-                            search_state <= SEARCH_FETCH;
+                            search_group       <= search_group_after;
+                            search_group_after <= search_group_after + 1'b1;
+                            search_state       <= SEARCH_FETCH;
                         end
                     end
                 default: ;
@@ -335,8 +343,10 @@ module mtd_seg_back_label #(
                                                !search_last_group) ||
                                               (search_state == SEARCH_READY && search_take &&
                                                &search_word_next && !search_last_group);
+    // The group after the current one is held in a register, so the read
+    // address needs no adder
     wire [GROUP_BITS-1:0] search_read_group = search_restart ? {GROUP_BITS{1'b0}}
-                                                             : search_group + 1'b1;
+                                                             : search_group_after;
 
     // =======================================================================
     // Root pipeline

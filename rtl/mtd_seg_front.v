@@ -468,8 +468,10 @@ module mtd_seg_front #(
             rows_read       <= 12'd0;
             scout_row_limit <= 12'd1;
         end else begin
-            completed1      <= completed1 + {15'd0, fetch1_done};
-            completed2      <= completed2 + {15'd0, fetch2_done};
+            if (fetch1_done)
+                completed1 <= completed1 + 16'd1;
+            if (fetch2_done)
+                completed2 <= completed2 + 16'd1;
             returned1       <= !lag1[15];
             returned2       <= !lag2[15];
             rows_read       <= rows_read + {11'd0, row_read};

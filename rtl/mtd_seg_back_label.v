@@ -112,13 +112,19 @@ module mtd_seg_back_label #(
     wire                     label_read;
     wire [LABEL_BITS-1:0]    label_read_address;
     wire [LABEL_BITS-1:0]    parent_read_data;
+    wire                     parent_read_root;
 
     // Parent writes reach the table a clock after the decision. Only a token
     // of the same run can read the old parent in that clock, and for it a
     // stale root only repeats a merge that has already been made.
+    //
+    // Each entry also stores whether the label is its own parent, compared
+    // when the entry is written, so the climb decision after the table's
+    // read is one gate instead of a label compare.
     reg                      parent_store;
     reg  [LABEL_BITS-1:0]    parent_store_address;
     reg  [LABEL_BITS-1:0]    parent_store_data;
+    reg                      parent_store_root;
 
     always @(posedge clk or posedge reset)
         if (reset)
@@ -129,10 +135,11 @@ module mtd_seg_back_label #(
     always @(posedge clk) begin
         parent_store_address <= parent_write_address;
         parent_store_data    <= parent_write_data;
+        parent_store_root    <= parent_write_data == parent_write_address;
     end
 
     mtd_seg_back_ram #(
-        .WIDTH        (LABEL_BITS),
+        .WIDTH        (LABEL_BITS + 1),
         .DEPTH        (LABELS),
         .ADDRESS_BITS (LABEL_BITS),
         .BYPASS       (1)
@@ -140,10 +147,10 @@ module mtd_seg_back_label #(
         .clk           (clk),
         .write_enable  (parent_store),
         .write_address (parent_store_address),
-        .write_data    (parent_store_data),
+        .write_data    ({parent_store_root, parent_store_data}),
         .read_enable   (label_read),
         .read_address  (label_read_address),
-        .read_data     (parent_read_data)
+        .read_data     ({parent_read_root, parent_read_data})
     );
 
     reg                      box_write;
@@ -410,7 +417,7 @@ module mtd_seg_back_label #(
         end else begin
             stage1_valid <= issue_valid;
             stage2_valid <= stage1_valid;
-            climb        <= stage1_valid && parent_read_data != stage1_label;
+            climb        <= stage1_valid && !parent_read_root;
         end
 
     always @(posedge clk) begin

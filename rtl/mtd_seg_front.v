@@ -150,16 +150,22 @@ module mtd_seg_front #(
     wire        scouts_ready;
     wire        run_done;
 
-    // The job record has no reset. It is loaded with the job and read only
-    // from then on, here and by the back end at its handshake.
+    // The job record has no reset. It is read here from the job on and by
+    // the back end at its handshake. It loads in every idle clock, from a
+    // register of the idle state, so its wide enable is a flip-flop. While
+    // idle with no record waiting, the waiting record is the one last taken,
+    // so the job record only changes when a record is taken, as before.
+    reg idle;
+
     always @(posedge clk)
-        if (take)
+        if (idle)
             job_motion <= pending_motion;
 
     // Setup phases: subtract the X terms, subtract the Y terms, start
     always @(posedge clk or posedge reset)
         if (reset) begin
             state         <= IDLE;
+            idle          <= 1'b1;
             job_valid     <= 1'b0;
             job_segmented <= 1'b0;
             setup_count   <= 11'd0;
@@ -175,6 +181,7 @@ module mtd_seg_front #(
             case (state)
                 IDLE:
                     if (pending_valid) begin
+                        idle          <= 1'b0;
                         job_valid     <= 1'b1;
                         job_segmented <= pending_segmented;
                         setup_count   <= 11'd0;
@@ -183,8 +190,10 @@ module mtd_seg_front #(
                         state         <= pending_segmented ? SETUP : HANDOFF;
                     end
                 HANDOFF:
-                    if (job_valid && job_ready)
+                    if (job_valid && job_ready) begin
+                        idle  <= 1'b1;
                         state <= IDLE;
+                    end
                 SETUP:
                     if (setup_phase == 2'd2) begin
                         if (scouts_ready) begin
@@ -198,8 +207,10 @@ module mtd_seg_front #(
                         setup_count <= setup_count + 11'd1;
                     end
                 default:
-                    if (run_done)
+                    if (run_done) begin
+                        idle  <= 1'b1;
                         state <= IDLE;
+                    end
             endcase
         end
 

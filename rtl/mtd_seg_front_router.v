@@ -135,11 +135,18 @@ module mtd_seg_front_router (
     // Returned words
     // ======================================================================
     wire [1:0] kind = kinds_data[17:16];
+    reg  [1:0] kind_held;
 
     // A fetch is done in the clock that its last word arrives here, one
-    // clock before that word is written to the cache.
-    assign fetch1_done = read_data_valid && kind == REFERENCE1 && word == 4'd15;
-    assign fetch2_done = read_data_valid && kind == REFERENCE2 && word == 4'd15;
+    // clock before that word is written to the cache. Its kind is taken from
+    // a copy of the queue head one clock behind, which keeps the queue's RAM
+    // off the done path. The head only moves after a last word, and the next
+    // last word comes fifteen words later, when the copy has caught up.
+    always @(posedge clk)
+        kind_held <= kind;
+
+    assign fetch1_done = read_data_valid && kind_held == REFERENCE1 && word == 4'd15;
+    assign fetch2_done = read_data_valid && kind_held == REFERENCE2 && word == 4'd15;
 
     always @(posedge clk or posedge reset)
         if (reset) begin

@@ -396,6 +396,7 @@ module mtd_seg_front_scout #(
     reg  [10:0] pair_base_high  [0:1];
     reg  [10:0] pair_next_low   [0:1];
     reg  [10:0] pair_next_high  [0:1];
+    reg         pair_same_base;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -436,6 +437,13 @@ module mtd_seg_front_scout #(
         end
     endgenerate
 
+    // Whether both pairs have the same base strip, for the group stage
+    wire [4:0] first_base_strip  = inside_2[0] ? strip_2[0] : strip_2[1];
+    wire [4:0] second_base_strip = inside_2[2] ? strip_2[2] : strip_2[3];
+
+    always @(posedge clk)
+        pair_same_base <= first_base_strip == second_base_strip;
+
     // ======================================================================
     // Group contribution
     // ======================================================================
@@ -451,19 +459,30 @@ module mtd_seg_front_scout #(
     endfunction
 
     wire        both_touch  = pair_base_touch[0] && pair_base_touch[1];
-    wire        same_base   = pair_base_strip[1] == pair_base_strip[0];
+    wire        same_base   = pair_same_base;
     wire        first_leads = pair_base_touch[0];
 
     // Second pair's rows that fall in the strip after the first pair's base.
-    // Both candidate bounds are compared with the first pair's at once, so
-    // every compare starts from flip-flops.
+    // Each bound of the group is one of three pair bounds. The choice is
+    // made from flags and from compares of the candidates with the first
+    // pair's bound, all of which start from flip-flops, and the bound is
+    // then an AND-OR of the three.
     wire        late_touch  = same_base ? pair_next_touch[1] : 1'b1;
-    wire [10:0] late_low    = same_base ? pair_next_low[1]  : pair_base_low[1];
-    wire [10:0] late_high   = same_base ? pair_next_high[1] : pair_base_high[1];
-    wire [10:0] joint_low   = same_base ? lower(pair_next_low[0], pair_next_low[1])    :
-                                          lower(pair_next_low[0], pair_base_low[1]);
-    wire [10:0] joint_high  = same_base ? higher(pair_next_high[0], pair_next_high[1]) :
-                                          higher(pair_next_high[0], pair_base_high[1]);
+    wire        next_lower  = pair_next_low[1]  < pair_next_low[0];
+    wire        base_lower  = pair_base_low[1]  < pair_next_low[0];
+    wire        next_higher = pair_next_high[1] > pair_next_high[0];
+    wire        base_higher = pair_base_high[1] > pair_next_high[0];
+
+    wire        low_first   = !both_touch ? first_leads :
+                              pair_next_touch[0] && (!late_touch || (same_base ? !next_lower : !base_lower));
+    wire        low_second  = !both_touch ? !first_leads :
+                              same_base && (!pair_next_touch[0] || (late_touch && next_lower));
+    wire        low_base    = both_touch && !same_base && (!pair_next_touch[0] || base_lower);
+    wire        high_first  = !both_touch ? first_leads :
+                              pair_next_touch[0] && (!late_touch || (same_base ? !next_higher : !base_higher));
+    wire        high_second = !both_touch ? !first_leads :
+                              same_base && (!pair_next_touch[0] || (late_touch && next_higher));
+    wire        high_base   = both_touch && !same_base && (!pair_next_touch[0] || base_higher);
 
     reg         valid_3, last_3;
     reg         base_touch_3, next_touch_3;
@@ -486,15 +505,16 @@ module mtd_seg_front_scout #(
             next_touch_3 <= first_leads ? pair_next_touch[0] : pair_next_touch[1];
             base_low_3   <= first_leads ? pair_base_low[0]   : pair_base_low[1];
             base_high_3  <= first_leads ? pair_base_high[0]  : pair_base_high[1];
-            next_low_3   <= first_leads ? pair_next_low[0]   : pair_next_low[1];
-            next_high_3  <= first_leads ? pair_next_high[0]  : pair_next_high[1];
         end else begin
             next_touch_3 <= pair_next_touch[0] || late_touch;
             base_low_3   <= same_base ? lower(pair_base_low[0], pair_base_low[1])    : pair_base_low[0];
             base_high_3  <= same_base ? higher(pair_base_high[0], pair_base_high[1]) : pair_base_high[0];
-            next_low_3   <= !pair_next_touch[0] ? late_low  : !late_touch ? pair_next_low[0]  : joint_low;
-            next_high_3  <= !pair_next_touch[0] ? late_high : !late_touch ? pair_next_high[0] : joint_high;
         end
+
+        next_low_3  <= ({11{low_first}}   & pair_next_low[0])  | ({11{low_second}}  & pair_next_low[1]) |
+                       ({11{low_base}}    & pair_base_low[1]);
+        next_high_3 <= ({11{high_first}}  & pair_next_high[0]) | ({11{high_second}} & pair_next_high[1]) |
+                       ({11{high_base}}   & pair_base_high[1]);
     end
 
     // ======================================================================

@@ -118,9 +118,11 @@ module mtd_seg_back_label #(
     // of the same run can read the old parent in that clock, and for it a
     // stale root only repeats a merge that has already been made.
     //
-    // Each entry also stores whether the label is its own parent, compared
+    // Each entry also stores whether the label is its own parent, found
     // when the entry is written, so the climb decision after the table's
-    // read is one gate instead of a label compare.
+    // read is one gate instead of a label compare. The flag follows the
+    // choice of write below: a path split compares its two labels, a merge
+    // joins two different roots, and a new label is its own parent.
     reg                      parent_store;
     reg  [LABEL_BITS-1:0]    parent_store_address;
     reg  [LABEL_BITS-1:0]    parent_store_data;
@@ -135,7 +137,6 @@ module mtd_seg_back_label #(
     always @(posedge clk) begin
         parent_store_address <= parent_write_address;
         parent_store_data    <= parent_write_data;
-        parent_store_root    <= parent_write_data == parent_write_address;
     end
 
     mtd_seg_back_ram #(
@@ -488,6 +489,17 @@ module mtd_seg_back_label #(
     wire                  merge     = join_root && root_valid && stage2_label != root;
     wire [LABEL_BITS-1:0] merge_low  = stage2_label < root ? stage2_label : root;
     wire [LABEL_BITS-1:0] merge_high = stage2_label < root ? root : stage2_label;
+
+    // Root flag of the parent write, in the write's order of choice
+    always @(posedge clk)
+        parent_store_root <= climb && stage2_climbed ? stage2_parent == stage2_previous : !merge;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (parent_store && parent_store_root != (parent_store_data == parent_store_address))
+            $display("ERROR %m: root flag of label %0d disagrees with its parent %0d at %0t",
+                     parent_store_address, parent_store_data, $time);
+`endif
 
     // =======================================================================
     // Sequencer

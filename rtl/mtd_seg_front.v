@@ -578,7 +578,24 @@ module mtd_seg_front #(
             end
         end
 
-    wire [7:0] pixel = frame_out_data[8 * main_x[1:0] +: 8];
+    // The first pixel of a word comes straight from the FIFO and the other
+    // three from a copy of the word one clock behind, so the byte select
+    // runs beside the FIFO's block RAM and not after it. The word is held
+    // until its fourth pixel is issued, at least one clock after its first.
+    reg  [31:8] word_copy;
+    reg  [7:0]  later_pixel;
+
+    always @(posedge clk)
+        word_copy <= frame_out_data[31:8];
+
+    always @(*)
+        case (main_x[1:0])
+            2'd1:    later_pixel = word_copy[15:8];
+            2'd2:    later_pixel = word_copy[23:16];
+            default: later_pixel = word_copy[31:24];
+        endcase
+
+    wire [7:0] pixel = main_x[1:0] == 2'd0 ? frame_out_data[7:0] : later_pixel;
 
     // ======================================================================
     // Warps

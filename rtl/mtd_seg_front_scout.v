@@ -9,7 +9,9 @@ module mtd_seg_front_scout #(
     parameter PW     = 24
 ) (
     input  wire                 clk,
+    /* verilator lint_off SYNCASYNCNET */ // also sampled by the drain check in simulation
     input  wire                 reset,
+    /* verilator lint_on SYNCASYNCNET */
 
     // Job
     input  wire                 clear,
@@ -779,8 +781,26 @@ module mtd_seg_front_scout #(
     assign fetch_strip  = head_data[15:11];
     assign fetch_row    = head_data[10:0];
 
-    assign drained = !step && !valid_1 && !valid_group && !valid_2 && !valid_pairs && !valid_3 && !flushing &&
-                     interval_level == 0 && !generating && !probe_valid &&
+    // Two terms of the drain test are registered from next values. Each
+    // stage of the group pipeline takes the one before it, so all of them
+    // are clear next clock when the issue and every stage but the last are
+    // clear now. The interval flag follows the FIFO's pushes and pops.
+    reg scan_quiet;
+    reg intervals_empty;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            scan_quiet      <= 1'b1;
+            intervals_empty <= 1'b1;
+        end else begin
+            scan_quiet <= !issue && !step && !valid_1 && !valid_group && !valid_2 && !valid_pairs;
+            if (emit && !interval_pop)
+                intervals_empty <= 1'b0;
+            else if (!emit && interval_pop)
+                intervals_empty <= interval_level == 1;
+        end
+
+    assign drained = scan_quiet && intervals_empty && !flushing && !generating && !probe_valid &&
                      !lookup_valid && !compare_valid && !push_valid;
 
 `ifndef SYNTHESIS
@@ -798,6 +818,9 @@ module mtd_seg_front_scout #(
     end
 
     always @(posedge clk) begin
+        if (!reset && (scan_quiet != (!step && !valid_1 && !valid_group && !valid_2 && !valid_pairs && !valid_3) ||
+                       intervals_empty != (interval_level == 0)))
+            $display("ERROR %m: registered drain terms disagree with the pipeline at %0t", $time);
         if (pair_touches && current_valid && !flushing &&
             base_strip_3 != current_strip && base_strip_3 != current_strip + 5'd1)
             $display("ERROR %m: strip %0d follows strip %0d at %0t",

@@ -82,7 +82,9 @@ module mtd_seg_front #(
 
     reg                      pending_valid;
     reg [`MOTION_WIDTH-1:0]  pending_motion;
-    reg                      pending_segmented;
+    reg                      pending_fresh;
+    reg                      envelope_checked;
+    reg                      envelope_held;
     reg [1:0]                state;
 
     wire take = state == IDLE && pending_valid;
@@ -93,15 +95,30 @@ module mtd_seg_front #(
     wire pending_load = motion_valid && (!pending_valid || take);
 
     always @(posedge clk or posedge reset)
-        if (reset) begin
-            pending_valid     <= 1'b0;
-            pending_segmented <= 1'b0;
-        end else if (pending_load) begin
-            pending_valid     <= 1'b1;
-            pending_segmented <= record_segmented;
-        end else if (take) begin
+        if (reset)
             pending_valid <= 1'b0;
+        else if (pending_load)
+            pending_valid <= 1'b1;
+        else if (take)
+            pending_valid <= 1'b0;
+
+    // The envelope test of the incoming record is registered in every clock,
+    // so its depth lies beside the motion input. The record is first read in
+    // the clock after its load, from that register, and from a held copy
+    // after that.
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            pending_fresh    <= 1'b0;
+            envelope_checked <= 1'b0;
+            envelope_held    <= 1'b0;
+        end else begin
+            pending_fresh    <= pending_load;
+            envelope_checked <= record_segmented;
+            if (pending_fresh)
+                envelope_held <= envelope_checked;
         end
+
+    wire pending_segmented = pending_fresh ? envelope_checked : envelope_held;
 
     always @(posedge clk)
         if (pending_load)
@@ -532,7 +549,9 @@ module mtd_seg_front #(
 
     reg                issue_last;
 
-    assign issue = state == RUN && row_open && !job_valid && frame_out_valid && mask_room;
+    // A row is open only in RUN, because it opens in RUN and the run ends
+    // only after its last row has closed, so the issue needs no state decode
+    assign issue = row_open && !job_valid && frame_out_valid && mask_room;
 
     assign frame_pop = issue && main_x[1:0] == 2'd3;
     assign run_done  = !rows_left && outstanding == {(MASK_LOG2 + 1){1'b0}};
@@ -738,6 +757,10 @@ module mtd_seg_front #(
     always @(posedge clk)
         if ((warp1_valid != valid_line[WARP_LATENCY-1] || warp2_valid != warp1_valid))
             $display("ERROR %m: warp latency differs from the pixel delay at %0t", $time);
+
+    always @(posedge clk)
+        if (row_open && state != RUN)
+            $display("ERROR %m: row open outside RUN at %0t", $time);
 `endif
 endmodule
 

@@ -531,21 +531,56 @@ module mtd_seg_back_label #(
     wire        scan_load      = state == SCAN_BITS && scan_single && !scan_loaded;
     wire        scan_over      = state == SCAN_BITS && scan_single && scan_loaded;
 
+    // Both counts are sums of products over the nibbles of the word, since
+    // adders or a subtract on the carry chain put a chain in the scan path.
+    // A word has three or more bits set when a nibble has three, when a
+    // nibble has two and another has one, or when three nibbles have one.
+    function [3:0] nibbles_with_one(input [15:0] bits);
+        integer n;
+        for (n = 0; n < 4; n = n + 1)
+            nibbles_with_one[n] = |bits[4*n +: 4];
+    endfunction
+
+    function [3:0] nibbles_with_two(input [15:0] bits);
+        integer n;
+        reg [3:0] b;
+        for (n = 0; n < 4; n = n + 1) begin
+            b                   = bits[4*n +: 4];
+            nibbles_with_two[n] = (b[0] & b[1]) | (b[0] & b[2]) | (b[0] & b[3]) |
+                                  (b[1] & b[2]) | (b[1] & b[3]) | (b[2] & b[3]);
+        end
+    endfunction
+
+    function [3:0] nibbles_with_three(input [15:0] bits);
+        integer n;
+        reg [3:0] b;
+        for (n = 0; n < 4; n = n + 1) begin
+            b                     = bits[4*n +: 4];
+            nibbles_with_three[n] = (b[0] & b[1] & b[2]) | (b[0] & b[1] & b[3]) |
+                                    (b[0] & b[2] & b[3]) | (b[1] & b[2] & b[3]);
+        end
+    endfunction
+
     function single(input [15:0] bits);
-        single = (bits & (bits - 16'd1)) == 16'h0000;
+        reg [3:0] any;
+        begin
+            any    = nibbles_with_one(bits);
+            single = ~|nibbles_with_two(bits) &&
+                     !((any[0] & any[1]) | (any[0] & any[2]) | (any[0] & any[3]) |
+                       (any[1] & any[2]) | (any[1] & any[3]) | (any[2] & any[3]));
+        end
     endfunction
 
     function at_most_two(input [15:0] bits);
-        reg [2:0] nibble [0:3];
-        reg [4:0] total;
-        integer   n;
+        reg [3:0] any, two;
         begin
-            for (n = 0; n < 4; n = n + 1)
-                nibble[n] = {2'b00, bits[4*n]} + {2'b00, bits[4*n+1]} +
-                            {2'b00, bits[4*n+2]} + {2'b00, bits[4*n+3]};
-            total = ({2'b00, nibble[0]} + {2'b00, nibble[1]}) +
-                    ({2'b00, nibble[2]} + {2'b00, nibble[3]});
-            at_most_two = total <= 5'd2;
+            any         = nibbles_with_one(bits);
+            two         = nibbles_with_two(bits);
+            at_most_two = ~|nibbles_with_three(bits) &&
+                          !((any[0] & any[1] & any[2]) | (any[0] & any[1] & any[3]) |
+                            (any[0] & any[2] & any[3]) | (any[1] & any[2] & any[3])) &&
+                          !((two[0] & (any[1] | any[2] | any[3])) | (two[1] & (any[0] | any[2] | any[3])) |
+                            (two[2] & (any[0] | any[1] | any[3])) | (two[3] & (any[0] | any[1] | any[2])));
         end
     endfunction
 

@@ -146,7 +146,6 @@ module mtd_seg_front #(
     wire signed [17:0] map2_m22 = map2[`AFFINE_M22];
     wire signed [19:0] map2_t1  = map2[`AFFINE_T1];
     wire signed [19:0] map2_t2  = map2[`AFFINE_T2];
-    wire        [7:0]  threshold = job_config[`CFG_SEG_THRESHOLD];
 
     wire [2:0]  distance        = job_motion[`MOTION_DISTANCE];
     wire [3:0]  frame_slot      = job_tag[3:0];
@@ -706,7 +705,10 @@ module mtd_seg_front #(
     endfunction
 
     // Each reference's test is registered before the two are joined, because
-    // a test is an add and a compare in series.
+    // a test is an add and a compare in series. The threshold is copied
+    // beside the tests. It changes only when a job is taken, and the setup
+    // phases of the job pass before its first pixel is compared.
+    reg [7:0] threshold;
     reg compared;
     reg change1, change2, compared_line_end, compared_frame_end;
     reg mask_push;
@@ -722,6 +724,7 @@ module mtd_seg_front #(
         end
 
     always @(posedge clk) begin
+        threshold          <= job_config[`CFG_SEG_THRESHOLD];
         change1            <= inside1 && differs(current, value1, threshold);
         change2            <= inside2 && differs(current, value2, threshold);
         compared_line_end  <= delayed[9];

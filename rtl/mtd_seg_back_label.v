@@ -112,13 +112,21 @@ module mtd_seg_back_label #(
     wire                     label_read;
     wire [LABEL_BITS-1:0]    label_read_address;
     wire [LABEL_BITS-1:0]    parent_read_data;
+    wire                     parent_read_root;
 
     // Parent writes reach the table a clock after the decision. Only a token
     // of the same run can read the old parent in that clock, and for it a
     // stale root only repeats a merge that has already been made.
+    //
+    // Each entry also stores whether the label is its own parent, found
+    // when the entry is written, so the climb decision after the table's
+    // read is one gate instead of a label compare. The flag follows the
+    // choice of write below: a path split compares its two labels, a merge
+    // joins two different roots, and a new label is its own parent.
     reg                      parent_store;
     reg  [LABEL_BITS-1:0]    parent_store_address;
     reg  [LABEL_BITS-1:0]    parent_store_data;
+    reg                      parent_store_root;
 
     always @(posedge clk or posedge reset)
         if (reset)
@@ -132,7 +140,7 @@ module mtd_seg_back_label #(
     end
 
     mtd_seg_back_ram #(
-        .WIDTH        (LABEL_BITS),
+        .WIDTH        (LABEL_BITS + 1),
         .DEPTH        (LABELS),
         .ADDRESS_BITS (LABEL_BITS),
         .BYPASS       (1)
@@ -140,10 +148,10 @@ module mtd_seg_back_label #(
         .clk           (clk),
         .write_enable  (parent_store),
         .write_address (parent_store_address),
-        .write_data    (parent_store_data),
+        .write_data    ({parent_store_root, parent_store_data}),
         .read_enable   (label_read),
         .read_address  (label_read_address),
-        .read_data     (parent_read_data)
+        .read_data     ({parent_read_root, parent_read_data})
     );
 
     reg                      box_write;
@@ -272,8 +280,11 @@ module mtd_seg_back_label #(
                      SEARCH_READY = 3'd3,
                      SEARCH_EMPTY = 3'd4;
 
+    localparam [GROUP_BITS-1:0] SECOND_GROUP = 1;
+
     reg  [2:0]            search_state;
     reg  [GROUP_BITS-1:0] search_group;
+    reg  [GROUP_BITS-1:0] search_group_after;
     reg  [15:0]           search_word;
     reg  [3:0]            search_bit;
     reg                   search_restart;
@@ -289,21 +300,25 @@ module mtd_seg_back_label #(
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            search_state <= SEARCH_IDLE;
-            search_group <= {GROUP_BITS{1'b0}};
-            search_word  <= 16'h0000;
-            search_bit   <= 4'd0;
+            search_state       <= SEARCH_IDLE;
+            search_group       <= {GROUP_BITS{1'b0}};
+            search_group_after <= SECOND_GROUP;
+            search_word        <= 16'h0000;
+            search_bit         <= 4'd0;
         end else if (search_restart) begin
-            search_state <= SEARCH_FETCH;
-            search_group <= {GROUP_BITS{1'b0}};
+            search_state       <= SEARCH_FETCH;
+            search_group       <= {GROUP_BITS{1'b0}};
+            search_group_after <= SECOND_GROUP;
         end else begin
             case (search_state)
                 SEARCH_FETCH:
                     if (&search_fetched) begin
                         if (search_last_group)
                             search_state <= SEARCH_EMPTY;
-                        else
-                            search_group <= search_group + 1'b1;
+                        else begin
+                            search_group       <= search_group_after;
+                            search_group_after <= search_group_after + 1'b1;
+                        end
                     end else begin
                         search_word  <= search_fetched;
                         search_state <= SEARCH_FIND;
@@ -320,8 +335,9 @@ module mtd_seg_back_label #(
                         else if (search_last_group)
                             search_state <= SEARCH_EMPTY;
                         else begin
-                            search_group <= search_group + 1'b1;
-                            search_state <= SEARCH_FETCH;
+                            search_group       <= search_group_after;
+                            search_group_after <= search_group_after + 1'b1;
+                            search_state       <= SEARCH_FETCH;
                         end
                     end
                 default: ;
@@ -335,8 +351,10 @@ module mtd_seg_back_label #(
                                                !search_last_group) ||
                                               (search_state == SEARCH_READY && search_take &&
                                                &search_word_next && !search_last_group);
+    // The group after the current one is held in a register, so the read
+    // address needs no adder
     wire [GROUP_BITS-1:0] search_read_group = search_restart ? {GROUP_BITS{1'b0}}
-                                                             : search_group + 1'b1;
+                                                             : search_group_after;
 
     // =======================================================================
     // Root pipeline
@@ -400,7 +418,7 @@ module mtd_seg_back_label #(
         end else begin
             stage1_valid <= issue_valid;
             stage2_valid <= stage1_valid;
-            climb        <= stage1_valid && parent_read_data != stage1_label;
+            climb        <= stage1_valid && !parent_read_root;
         end
 
     always @(posedge clk) begin
@@ -472,6 +490,17 @@ module mtd_seg_back_label #(
     wire [LABEL_BITS-1:0] merge_low  = stage2_label < root ? stage2_label : root;
     wire [LABEL_BITS-1:0] merge_high = stage2_label < root ? root : stage2_label;
 
+    // Root flag of the parent write, in the write's order of choice
+    always @(posedge clk)
+        parent_store_root <= climb && stage2_climbed ? stage2_parent == stage2_previous : !merge;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (parent_store && parent_store_root != (parent_store_data == parent_store_address))
+            $display("ERROR %m: root flag of label %0d disagrees with its parent %0d at %0t",
+                     parent_store_address, parent_store_data, $time);
+`endif
+
     // =======================================================================
     // Sequencer
     // =======================================================================
@@ -502,21 +531,56 @@ module mtd_seg_back_label #(
     wire        scan_load      = state == SCAN_BITS && scan_single && !scan_loaded;
     wire        scan_over      = state == SCAN_BITS && scan_single && scan_loaded;
 
+    // Both counts are sums of products over the nibbles of the word, since
+    // adders or a subtract on the carry chain put a chain in the scan path.
+    // A word has three or more bits set when a nibble has three, when a
+    // nibble has two and another has one, or when three nibbles have one.
+    function [3:0] nibbles_with_one(input [15:0] bits);
+        integer n;
+        for (n = 0; n < 4; n = n + 1)
+            nibbles_with_one[n] = |bits[4*n +: 4];
+    endfunction
+
+    function [3:0] nibbles_with_two(input [15:0] bits);
+        integer n;
+        reg [3:0] b;
+        for (n = 0; n < 4; n = n + 1) begin
+            b                   = bits[4*n +: 4];
+            nibbles_with_two[n] = (b[0] & b[1]) | (b[0] & b[2]) | (b[0] & b[3]) |
+                                  (b[1] & b[2]) | (b[1] & b[3]) | (b[2] & b[3]);
+        end
+    endfunction
+
+    function [3:0] nibbles_with_three(input [15:0] bits);
+        integer n;
+        reg [3:0] b;
+        for (n = 0; n < 4; n = n + 1) begin
+            b                     = bits[4*n +: 4];
+            nibbles_with_three[n] = (b[0] & b[1] & b[2]) | (b[0] & b[1] & b[3]) |
+                                    (b[0] & b[2] & b[3]) | (b[1] & b[2] & b[3]);
+        end
+    endfunction
+
     function single(input [15:0] bits);
-        single = (bits & (bits - 16'd1)) == 16'h0000;
+        reg [3:0] any;
+        begin
+            any    = nibbles_with_one(bits);
+            single = ~|nibbles_with_two(bits) &&
+                     !((any[0] & any[1]) | (any[0] & any[2]) | (any[0] & any[3]) |
+                       (any[1] & any[2]) | (any[1] & any[3]) | (any[2] & any[3]));
+        end
     endfunction
 
     function at_most_two(input [15:0] bits);
-        reg [2:0] nibble [0:3];
-        reg [4:0] total;
-        integer   n;
+        reg [3:0] any, two;
         begin
-            for (n = 0; n < 4; n = n + 1)
-                nibble[n] = {2'b00, bits[4*n]} + {2'b00, bits[4*n+1]} +
-                            {2'b00, bits[4*n+2]} + {2'b00, bits[4*n+3]};
-            total = ({2'b00, nibble[0]} + {2'b00, nibble[1]}) +
-                    ({2'b00, nibble[2]} + {2'b00, nibble[3]});
-            at_most_two = total <= 5'd2;
+            any         = nibbles_with_one(bits);
+            two         = nibbles_with_two(bits);
+            at_most_two = ~|nibbles_with_three(bits) &&
+                          !((any[0] & any[1] & any[2]) | (any[0] & any[1] & any[3]) |
+                            (any[0] & any[2] & any[3]) | (any[1] & any[2] & any[3])) &&
+                          !((two[0] & (any[1] | any[2] | any[3])) | (two[1] & (any[0] | any[2] | any[3])) |
+                            (two[2] & (any[0] | any[1] | any[3])) | (two[3] & (any[0] | any[1] | any[2])));
         end
     endfunction
 

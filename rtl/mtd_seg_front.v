@@ -82,7 +82,9 @@ module mtd_seg_front #(
 
     reg                      pending_valid;
     reg [`MOTION_WIDTH-1:0]  pending_motion;
-    reg                      pending_segmented;
+    reg                      pending_fresh;
+    reg                      envelope_checked;
+    reg                      envelope_held;
     reg [1:0]                state;
 
     wire take = state == IDLE && pending_valid;
@@ -93,15 +95,30 @@ module mtd_seg_front #(
     wire pending_load = motion_valid && (!pending_valid || take);
 
     always @(posedge clk or posedge reset)
-        if (reset) begin
-            pending_valid     <= 1'b0;
-            pending_segmented <= 1'b0;
-        end else if (pending_load) begin
-            pending_valid     <= 1'b1;
-            pending_segmented <= record_segmented;
-        end else if (take) begin
+        if (reset)
             pending_valid <= 1'b0;
+        else if (pending_load)
+            pending_valid <= 1'b1;
+        else if (take)
+            pending_valid <= 1'b0;
+
+    // The envelope test of the incoming record is registered in every clock,
+    // so its depth lies beside the motion input. The record is first read in
+    // the clock after its load, from that register, and from a held copy
+    // after that.
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            pending_fresh    <= 1'b0;
+            envelope_checked <= 1'b0;
+            envelope_held    <= 1'b0;
+        end else begin
+            pending_fresh    <= pending_load;
+            envelope_checked <= record_segmented;
+            if (pending_fresh)
+                envelope_held <= envelope_checked;
         end
+
+    wire pending_segmented = pending_fresh ? envelope_checked : envelope_held;
 
     always @(posedge clk)
         if (pending_load)
@@ -129,7 +146,6 @@ module mtd_seg_front #(
     wire signed [17:0] map2_m22 = map2[`AFFINE_M22];
     wire signed [19:0] map2_t1  = map2[`AFFINE_T1];
     wire signed [19:0] map2_t2  = map2[`AFFINE_T2];
-    wire        [7:0]  threshold = job_config[`CFG_SEG_THRESHOLD];
 
     wire [2:0]  distance        = job_motion[`MOTION_DISTANCE];
     wire [3:0]  frame_slot      = job_tag[3:0];
@@ -150,16 +166,22 @@ module mtd_seg_front #(
     wire        scouts_ready;
     wire        run_done;
 
-    // The job record has no reset. It is loaded with the job and read only
-    // from then on, here and by the back end at its handshake.
+    // The job record has no reset. It is read here from the job on and by
+    // the back end at its handshake. It loads in every idle clock, from a
+    // register of the idle state, so its wide enable is a flip-flop. While
+    // idle with no record waiting, the waiting record is the one last taken,
+    // so the job record only changes when a record is taken, as before.
+    reg idle;
+
     always @(posedge clk)
-        if (take)
+        if (idle)
             job_motion <= pending_motion;
 
     // Setup phases: subtract the X terms, subtract the Y terms, start
     always @(posedge clk or posedge reset)
         if (reset) begin
             state         <= IDLE;
+            idle          <= 1'b1;
             job_valid     <= 1'b0;
             job_segmented <= 1'b0;
             setup_count   <= 11'd0;
@@ -175,6 +197,7 @@ module mtd_seg_front #(
             case (state)
                 IDLE:
                     if (pending_valid) begin
+                        idle          <= 1'b0;
                         job_valid     <= 1'b1;
                         job_segmented <= pending_segmented;
                         setup_count   <= 11'd0;
@@ -183,8 +206,10 @@ module mtd_seg_front #(
                         state         <= pending_segmented ? SETUP : HANDOFF;
                     end
                 HANDOFF:
-                    if (job_valid && job_ready)
+                    if (job_valid && job_ready) begin
+                        idle  <= 1'b1;
                         state <= IDLE;
+                    end
                 SETUP:
                     if (setup_phase == 2'd2) begin
                         if (scouts_ready) begin
@@ -198,8 +223,10 @@ module mtd_seg_front #(
                         setup_count <= setup_count + 11'd1;
                     end
                 default:
-                    if (run_done)
+                    if (run_done) begin
+                        idle  <= 1'b1;
                         state <= IDLE;
+                    end
             endcase
         end
 
@@ -425,34 +452,55 @@ module mtd_seg_front #(
     // Row y is issued once the scout has finished it under both maps and
     // every fetch allocated up to then has returned. Allocation and return counts
     // wrap, and their difference stays far below 2^15.
+    //
+    // The return counts move in the clock that a fetch's last word reaches
+    // the router, so the test of each count against the head marker that
+    // the gate will hold next clock is registered. A head that the open
+    // row itself moves is not seen for one clock, which the open row
+    // covers.
     reg  [15:0] completed1, completed2;
     reg  [15:0] marker1_head, marker1_tail, marker2_head, marker2_tail;
     reg  [1:0]  marker1_count, marker2_count;
+    reg         returned1, returned2;
     reg         row_open;
+    reg         rows_left;
     reg  [10:0] main_x, main_y;
 
+    wire        first_marker1 = scout1_row_done && marker1_count == 2'd0;
+    wire        first_marker2 = scout2_row_done && marker2_count == 2'd0;
+    wire [15:0] gate_head1    = first_marker1 ? allocated1 : marker1_head;
+    wire [15:0] gate_head2    = first_marker2 ? allocated2 : marker2_head;
+
     /* verilator lint_off UNUSEDSIGNAL */ // only the sign of a wrapped difference matters
-    wire [15:0] lag1 = completed1 - marker1_head;
-    wire [15:0] lag2 = completed2 - marker2_head;
+    wire [15:0] lag1 = completed1 - gate_head1;
+    wire [15:0] lag2 = completed2 - gate_head2;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        open_row = state == RUN && !row_open && {21'd0, main_y} != HEIGHT &&
+    wire        open_row = state == RUN && !row_open && rows_left &&
                            marker1_count != 2'd0 && marker2_count != 2'd0 &&
-                           !lag1[15] && !lag2[15];
+                           returned1 && returned2;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             completed1      <= 16'd0;
             completed2      <= 16'd0;
+            returned1       <= 1'b1;
+            returned2       <= 1'b1;
             rows_read       <= 12'd0;
             scout_row_limit <= 12'd1;
         end else if (state == SETUP) begin
             completed1      <= 16'd0;
             completed2      <= 16'd0;
+            returned1       <= 1'b1;
+            returned2       <= 1'b1;
             rows_read       <= 12'd0;
             scout_row_limit <= 12'd1;
         end else begin
-            completed1      <= completed1 + {15'd0, fetch1_done};
-            completed2      <= completed2 + {15'd0, fetch2_done};
+            if (fetch1_done)
+                completed1 <= completed1 + 16'd1;
+            if (fetch2_done)
+                completed2 <= completed2 + 16'd1;
+            returned1       <= !lag1[15];
+            returned2       <= !lag2[15];
             rows_read       <= rows_read + {11'd0, row_read};
             scout_row_limit <= rows_read + 12'd1;
         end
@@ -472,14 +520,14 @@ module mtd_seg_front #(
     always @(posedge clk) begin
         if (open_row)
             marker1_head <= scout1_row_done && marker1_count == 2'd1 ? allocated1 : marker1_tail;
-        else if (scout1_row_done && marker1_count == 2'd0)
+        else if (first_marker1)
             marker1_head <= allocated1;
         if (scout1_row_done)
             marker1_tail <= allocated1;
 
         if (open_row)
             marker2_head <= scout2_row_done && marker2_count == 2'd1 ? allocated2 : marker2_tail;
-        else if (scout2_row_done && marker2_count == 2'd0)
+        else if (first_marker2)
             marker2_head <= allocated2;
         if (scout2_row_done)
             marker2_tail <= allocated2;
@@ -500,14 +548,17 @@ module mtd_seg_front #(
 
     reg                issue_last;
 
-    assign issue = state == RUN && row_open && !job_valid && frame_out_valid && mask_room;
+    // A row is open only in RUN, because it opens in RUN and the run ends
+    // only after its last row has closed, so the issue needs no state decode
+    assign issue = row_open && !job_valid && frame_out_valid && mask_room;
 
     assign frame_pop = issue && main_x[1:0] == 2'd3;
-    assign run_done  = {21'd0, main_y} == HEIGHT && outstanding == {(MASK_LOG2 + 1){1'b0}};
+    assign run_done  = !rows_left && outstanding == {(MASK_LOG2 + 1){1'b0}};
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             row_open    <= 1'b0;
+            rows_left   <= 1'b1;
             main_x      <= 11'd0;
             main_y      <= 11'd0;
             issue_last  <= 1'b0;
@@ -528,6 +579,7 @@ module mtd_seg_front #(
             endcase
             if (state == SETUP) begin
                 row_open   <= 1'b0;
+                rows_left  <= 1'b1;
                 main_x     <= 11'd0;
                 main_y     <= 11'd0;
                 issue_last <= 1'b0;
@@ -537,13 +589,31 @@ module mtd_seg_front #(
                 main_x     <= issue_last ? 11'd0 : main_x + 11'd1;
                 issue_last <= !issue_last && {21'd0, main_x} == WIDTH - 2;
                 if (issue_last) begin
-                    row_open <= 1'b0;
-                    main_y   <= main_y + 11'd1;
+                    row_open  <= 1'b0;
+                    rows_left <= {21'd0, main_y} != HEIGHT - 1;
+                    main_y    <= main_y + 11'd1;
                 end
             end
         end
 
-    wire [7:0] pixel = frame_out_data[8 * main_x[1:0] +: 8];
+    // The first pixel of a word comes straight from the FIFO and the other
+    // three from a copy of the word one clock behind, so the byte select
+    // runs beside the FIFO's block RAM and not after it. The word is held
+    // until its fourth pixel is issued, at least one clock after its first.
+    reg  [31:8] word_copy;
+    reg  [7:0]  later_pixel;
+
+    always @(posedge clk)
+        word_copy <= frame_out_data[31:8];
+
+    always @(*)
+        case (main_x[1:0])
+            2'd1:    later_pixel = word_copy[15:8];
+            2'd2:    later_pixel = word_copy[23:16];
+            default: later_pixel = word_copy[31:24];
+        endcase
+
+    wire [7:0] pixel = main_x[1:0] == 2'd0 ? frame_out_data[7:0] : later_pixel;
 
     // ======================================================================
     // Warps
@@ -635,7 +705,10 @@ module mtd_seg_front #(
     endfunction
 
     // Each reference's test is registered before the two are joined, because
-    // a test is an add and a compare in series.
+    // a test is an add and a compare in series. The threshold is copied
+    // beside the tests. It changes only when a job is taken, and the setup
+    // phases of the job pass before its first pixel is compared.
+    reg [7:0] threshold;
     reg compared;
     reg change1, change2, compared_line_end, compared_frame_end;
     reg mask_push;
@@ -651,6 +724,7 @@ module mtd_seg_front #(
         end
 
     always @(posedge clk) begin
+        threshold          <= job_config[`CFG_SEG_THRESHOLD];
         change1            <= inside1 && differs(current, value1, threshold);
         change2            <= inside2 && differs(current, value2, threshold);
         compared_line_end  <= delayed[9];
@@ -686,6 +760,10 @@ module mtd_seg_front #(
     always @(posedge clk)
         if ((warp1_valid != valid_line[WARP_LATENCY-1] || warp2_valid != warp1_valid))
             $display("ERROR %m: warp latency differs from the pixel delay at %0t", $time);
+
+    always @(posedge clk)
+        if (row_open && state != RUN)
+            $display("ERROR %m: row open outside RUN at %0t", $time);
 `endif
 endmodule
 

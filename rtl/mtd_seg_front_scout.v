@@ -9,7 +9,9 @@ module mtd_seg_front_scout #(
     parameter PW     = 24
 ) (
     input  wire                 clk,
+    /* verilator lint_off SYNCASYNCNET */ // also sampled by the drain check in simulation
     input  wire                 reset,
+    /* verilator lint_on SYNCASYNCNET */
 
     // Job
     input  wire                 clear,
@@ -180,19 +182,31 @@ module mtd_seg_front_scout #(
         wide = {{(PW - 18){entry[17]}}, entry};
     endfunction
 
-    wire signed [17:0]   m11 = pass ? map2_m11 : map1_m11;
-    wire signed [17:0]   m12 = pass ? map2_m12 : map1_m12;
-    wire signed [17:0]   m21 = pass ? map2_m21 : map1_m21;
-    wire signed [17:0]   m22 = pass ? map2_m22 : map1_m22;
-
+    //
+    // The map and row start of the pass are registered, so the pass bit
+    // reaches no adder. The pass changes only while the scan is drained,
+    // and the first step under the new pass comes three clocks later, when
+    // the registered copies already follow it. A row start changes at the
+    // end of its pass and is next used at the end of its next pass.
     reg  signed [PW-1:0] row1_p, row1_q, row2_p, row2_q;
     reg  signed [21:0]   row1_v, row2_v;
     reg  signed [PW-1:0] p, q;
     reg  signed [21:0]   u_base, v_base;
 
-    wire signed [PW-1:0] row_p      = pass ? row2_p : row1_p;
-    wire signed [PW-1:0] row_q      = pass ? row2_q : row1_q;
-    wire signed [21:0]   row_v      = pass ? row2_v : row1_v;
+    reg  signed [17:0]   m11, m12, m21, m22;
+    reg  signed [PW-1:0] row_p, row_q;
+    reg  signed [21:0]   row_v;
+
+    always @(posedge clk) begin
+        m11   <= pass ? map2_m11 : map1_m11;
+        m12   <= pass ? map2_m12 : map1_m12;
+        m21   <= pass ? map2_m21 : map1_m21;
+        m22   <= pass ? map2_m22 : map1_m22;
+        row_p <= pass ? row2_p : row1_p;
+        row_q <= pass ? row2_q : row1_q;
+        row_v <= pass ? row2_v : row1_v;
+    end
+
     wire signed [PW-1:0] row_p_next = row_p + wide(m12);
     wire signed [PW-1:0] row_q_next = row_q + wide(m22);
     wire signed [21:0]   row_v_next = row_v + 22'sd256;
@@ -342,6 +356,8 @@ module mtd_seg_front_scout #(
     reg  [3:0]  straddle_2;
     reg  [10:0] row_2      [0:3];
     reg  [10:0] below_2    [0:3];
+    reg  [1:0]  same_strip_2;
+    reg  [1:0]  odd_above_2;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -363,6 +379,13 @@ module mtd_seg_front_scout #(
             below_2[k]    <= pixel_row[k][10:0] + 11'd1;
         end
 
+    // Strip and row order within each pair, for the pair stage
+    always @(posedge clk)
+        for (k = 0; k < 2; k = k + 1) begin
+            same_strip_2[k] <= pixel_column[2 * k + 1][10:6] == pixel_column[2 * k][10:6];
+            odd_above_2[k]  <= pixel_row[2 * k + 1][10:0] < pixel_row[2 * k][10:0];
+        end
+
     // ======================================================================
     // Contributions of the two pairs to a base strip and the one after it
     // ======================================================================
@@ -375,6 +398,7 @@ module mtd_seg_front_scout #(
     reg  [10:0] pair_base_high  [0:1];
     reg  [10:0] pair_next_low   [0:1];
     reg  [10:0] pair_next_high  [0:1];
+    reg         pair_same_base;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -391,13 +415,15 @@ module mtd_seg_front_scout #(
             localparam EVEN = 2 * pair;
             localparam ODD  = 2 * pair + 1;
 
+            // The odd pixel lies in the base strip when the even one is
+            // outside or shares its strip
             wire [4:0]  base_strip   = inside_2[EVEN] ? strip_2[EVEN] : strip_2[ODD];
-            wire        odd_in_base  = inside_2[ODD] && strip_2[ODD] == base_strip;
+            wire        odd_in_base  = inside_2[ODD] && (!inside_2[EVEN] || same_strip_2[pair]);
             wire        even_in_next = inside_2[EVEN] && straddle_2[EVEN];
-            wire        odd_in_next  = inside_2[ODD] && (strip_2[ODD] != base_strip || straddle_2[ODD]);
+            wire        odd_in_next  = inside_2[ODD] && ((inside_2[EVEN] && !same_strip_2[pair]) || straddle_2[ODD]);
 
             // High ends are the lower row of the bilinear pair
-            wire        odd_above    = row_2[ODD] < row_2[EVEN];
+            wire        odd_above    = odd_above_2[pair];
             wire [10:0] row_low      = odd_above ? row_2[ODD]     : row_2[EVEN];
             wire [10:0] row_high     = odd_above ? below_2[EVEN]  : below_2[ODD];
 
@@ -412,6 +438,13 @@ module mtd_seg_front_scout #(
             end
         end
     endgenerate
+
+    // Whether both pairs have the same base strip, for the group stage
+    wire [4:0] first_base_strip  = inside_2[0] ? strip_2[0] : strip_2[1];
+    wire [4:0] second_base_strip = inside_2[2] ? strip_2[2] : strip_2[3];
+
+    always @(posedge clk)
+        pair_same_base <= first_base_strip == second_base_strip;
 
     // ======================================================================
     // Group contribution
@@ -428,19 +461,30 @@ module mtd_seg_front_scout #(
     endfunction
 
     wire        both_touch  = pair_base_touch[0] && pair_base_touch[1];
-    wire        same_base   = pair_base_strip[1] == pair_base_strip[0];
+    wire        same_base   = pair_same_base;
     wire        first_leads = pair_base_touch[0];
 
     // Second pair's rows that fall in the strip after the first pair's base.
-    // Both candidate bounds are compared with the first pair's at once, so
-    // every compare starts from flip-flops.
+    // Each bound of the group is one of three pair bounds. The choice is
+    // made from flags and from compares of the candidates with the first
+    // pair's bound, all of which start from flip-flops, and the bound is
+    // then an AND-OR of the three.
     wire        late_touch  = same_base ? pair_next_touch[1] : 1'b1;
-    wire [10:0] late_low    = same_base ? pair_next_low[1]  : pair_base_low[1];
-    wire [10:0] late_high   = same_base ? pair_next_high[1] : pair_base_high[1];
-    wire [10:0] joint_low   = same_base ? lower(pair_next_low[0], pair_next_low[1])    :
-                                          lower(pair_next_low[0], pair_base_low[1]);
-    wire [10:0] joint_high  = same_base ? higher(pair_next_high[0], pair_next_high[1]) :
-                                          higher(pair_next_high[0], pair_base_high[1]);
+    wire        next_lower  = pair_next_low[1]  < pair_next_low[0];
+    wire        base_lower  = pair_base_low[1]  < pair_next_low[0];
+    wire        next_higher = pair_next_high[1] > pair_next_high[0];
+    wire        base_higher = pair_base_high[1] > pair_next_high[0];
+
+    wire        low_first   = !both_touch ? first_leads :
+                              pair_next_touch[0] && (!late_touch || (same_base ? !next_lower : !base_lower));
+    wire        low_second  = !both_touch ? !first_leads :
+                              same_base && (!pair_next_touch[0] || (late_touch && next_lower));
+    wire        low_base    = both_touch && !same_base && (!pair_next_touch[0] || base_lower);
+    wire        high_first  = !both_touch ? first_leads :
+                              pair_next_touch[0] && (!late_touch || (same_base ? !next_higher : !base_higher));
+    wire        high_second = !both_touch ? !first_leads :
+                              same_base && (!pair_next_touch[0] || (late_touch && next_higher));
+    wire        high_base   = both_touch && !same_base && (!pair_next_touch[0] || base_higher);
 
     reg         valid_3, last_3;
     reg         base_touch_3, next_touch_3;
@@ -463,15 +507,16 @@ module mtd_seg_front_scout #(
             next_touch_3 <= first_leads ? pair_next_touch[0] : pair_next_touch[1];
             base_low_3   <= first_leads ? pair_base_low[0]   : pair_base_low[1];
             base_high_3  <= first_leads ? pair_base_high[0]  : pair_base_high[1];
-            next_low_3   <= first_leads ? pair_next_low[0]   : pair_next_low[1];
-            next_high_3  <= first_leads ? pair_next_high[0]  : pair_next_high[1];
         end else begin
             next_touch_3 <= pair_next_touch[0] || late_touch;
             base_low_3   <= same_base ? lower(pair_base_low[0], pair_base_low[1])    : pair_base_low[0];
             base_high_3  <= same_base ? higher(pair_base_high[0], pair_base_high[1]) : pair_base_high[0];
-            next_low_3   <= !pair_next_touch[0] ? late_low  : !late_touch ? pair_next_low[0]  : joint_low;
-            next_high_3  <= !pair_next_touch[0] ? late_high : !late_touch ? pair_next_high[0] : joint_high;
         end
+
+        next_low_3  <= ({11{low_first}}   & pair_next_low[0])  | ({11{low_second}}  & pair_next_low[1]) |
+                       ({11{low_base}}    & pair_base_low[1]);
+        next_high_3 <= ({11{high_first}}  & pair_next_high[0]) | ({11{high_second}} & pair_next_high[1]) |
+                       ({11{high_base}}   & pair_base_high[1]);
     end
 
     // ======================================================================
@@ -736,8 +781,26 @@ module mtd_seg_front_scout #(
     assign fetch_strip  = head_data[15:11];
     assign fetch_row    = head_data[10:0];
 
-    assign drained = !step && !valid_1 && !valid_group && !valid_2 && !valid_pairs && !valid_3 && !flushing &&
-                     interval_level == 0 && !generating && !probe_valid &&
+    // Two terms of the drain test are registered from next values. Each
+    // stage of the group pipeline takes the one before it, so all of them
+    // are clear next clock when the issue and every stage but the last are
+    // clear now. The interval flag follows the FIFO's pushes and pops.
+    reg scan_quiet;
+    reg intervals_empty;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            scan_quiet      <= 1'b1;
+            intervals_empty <= 1'b1;
+        end else begin
+            scan_quiet <= !issue && !step && !valid_1 && !valid_group && !valid_2 && !valid_pairs;
+            if (emit && !interval_pop)
+                intervals_empty <= 1'b0;
+            else if (!emit && interval_pop)
+                intervals_empty <= interval_level == 1;
+        end
+
+    assign drained = scan_quiet && intervals_empty && !flushing && !generating && !probe_valid &&
                      !lookup_valid && !compare_valid && !push_valid;
 
 `ifndef SYNTHESIS
@@ -755,6 +818,9 @@ module mtd_seg_front_scout #(
     end
 
     always @(posedge clk) begin
+        if (!reset && (scan_quiet != (!step && !valid_1 && !valid_group && !valid_2 && !valid_pairs && !valid_3) ||
+                       intervals_empty != (interval_level == 0)))
+            $display("ERROR %m: registered drain terms disagree with the pipeline at %0t", $time);
         if (pair_touches && current_valid && !flushing &&
             base_strip_3 != current_strip && base_strip_3 != current_strip + 5'd1)
             $display("ERROR %m: strip %0d follows strip %0d at %0t",

@@ -39,14 +39,13 @@ module mtd_matcher_tracker #(
     output wire [14:0]           result_down
 );
     localparam [14:0] SCORE_MAX  = 15'h7FFF;
-    localparam        STATE_BITS = 6*15 + 12;
 
     // =======================================================================
     // Candidate pipeline, aligned with the SAD
     // =======================================================================
     // The score is registered once more on arrival. Stage STAGES meets it,
-    // STAGES - 1 loads the tile state and STAGES - 2 addresses the score
-    // line and the tile state memory.
+    // STAGES - 1 loads the tile state, STAGES - 2 addresses the score line
+    // and the tile state memory, and STAGES - 3 the address copies.
 
     localparam INDEX_LSB  = 0;
     localparam TILE_Y_LSB = INDEX_BITS;
@@ -61,6 +60,7 @@ module mtd_matcher_tracker #(
 
     // stage n of the pipeline sits in bits META_BITS n - 1 to META_BITS (n - 1)
     localparam STAGES = LATENCY + 1;
+    localparam BEFORE = (STAGES - 4) * META_BITS;
     localparam AHEAD  = (STAGES - 3) * META_BITS;
     localparam EARLY  = (STAGES - 2) * META_BITS;
     localparam NOW    = (STAGES - 1) * META_BITS;
@@ -85,10 +85,6 @@ module mtd_matcher_tracker #(
                  candidate_index};
 
     wire [INDEX_BITS-1:0] ahead_index = meta[AHEAD + INDEX_LSB +: INDEX_BITS];
-    wire [5:0]            ahead_tile  = meta[AHEAD + TILE_X_LSB +: 6];
-
-    wire                  early_load  = meta_valid[STAGES-1] && meta[EARLY + FIRST];
-    wire                  early_fresh = meta[EARLY + Y_LSB +: 6] == 6'd0;
 
     wire                  now_valid   = meta_valid[STAGES];
     wire                  now_last    = meta[NOW + LAST];
@@ -126,12 +122,11 @@ module mtd_matcher_tracker #(
     // =======================================================================
     // Tile state, one entry per tile column
     // =======================================================================
+    // The state is kept in three parts, each with its own copies of the
+    // read and write addresses, so no address net spans all the slices.
 
-    (* ram_style = "distributed", no_rw_check *)
-    reg  [STATE_BITS-1:0] tile_state [0:TILES_X-1];
-    reg  [STATE_BITS-1:0] state_read;
-    reg                   state_write;
-    reg  [5:0]            state_address;
+    localparam FIRST_BITS  = 2*15 + 12;
+    localparam SIDE_BITS   = 2*15;
 
     reg  [14:0]           best;
     reg  [14:0]           second;
@@ -142,57 +137,299 @@ module mtd_matcher_tracker #(
     reg  [14:0]           up;
     reg  [14:0]           down;
 
-    wire [STATE_BITS-1:0] state_now = {best, second, best_x, best_y, left, right, up, down};
+    wire [FIRST_BITS-1:0] best_now  = {best, second, best_x, best_y};
+    wire [SIDE_BITS-1:0]  sides_now = {left, right};
+    wire [SIDE_BITS-1:0]  rows_now  = {up, down};
+
+    wire [5:0]            before_tile = meta[BEFORE + TILE_X_LSB +: 6];
+
+    reg  [14:0]           read_best;
+    reg  [14:0]           read_second;
+    reg  [5:0]            read_best_x;
+    reg  [5:0]            read_best_y;
+    reg  [14:0]           read_left;
+    reg  [14:0]           read_right;
+    reg  [14:0]           read_up;
+    reg  [14:0]           read_down;
+
+    // best, second and best offset
+    (* ram_style = "distributed", no_rw_check *)
+    reg  [FIRST_BITS-1:0] best_state [0:TILES_X-1];
+    (* keep *) reg [5:0]  best_read_tile;
+    (* keep *) reg [5:0]  best_write_tile;
+    (* keep *) reg        best_write;
+
+    (* keep *)
+    always @(posedge clk)
+        best_read_tile <= before_tile;
 
     always @(posedge clk)
-        state_read <= tile_state[ahead_tile];
+        {read_best, read_second, read_best_x, read_best_y} <= best_state[best_read_tile];
 
     always @(posedge clk)
-        if (state_write)
-            tile_state[state_address] <= state_now;
+        if (best_write)
+            best_state[best_write_tile] <= best_now;
+
+    // left and right neighbours
+    (* ram_style = "distributed", no_rw_check *)
+    reg  [SIDE_BITS-1:0]  side_state [0:TILES_X-1];
+    (* keep *) reg [5:0]  side_read_tile;
+    (* keep *) reg [5:0]  side_write_tile;
+    (* keep *) reg        side_write;
+
+    (* keep *)
+    always @(posedge clk)
+        side_read_tile <= before_tile;
+
+    always @(posedge clk)
+        {read_left, read_right} <= side_state[side_read_tile];
+
+    always @(posedge clk)
+        if (side_write)
+            side_state[side_write_tile] <= sides_now;
+
+    // upper and lower neighbours
+    (* ram_style = "distributed", no_rw_check *)
+    reg  [SIDE_BITS-1:0]  row_state [0:TILES_X-1];
+    (* keep *) reg [5:0]  row_read_tile;
+    (* keep *) reg [5:0]  row_write_tile;
+    (* keep *) reg        row_write;
+
+    (* keep *)
+    always @(posedge clk)
+        row_read_tile <= before_tile;
+
+    always @(posedge clk)
+        {read_up, read_down} <= row_state[row_read_tile];
+
+    always @(posedge clk)
+        if (row_write)
+            row_state[row_write_tile] <= rows_now;
+
+    // =======================================================================
+    // Update flags
+    // =======================================================================
+    // Every comparison that steers the update is made one clock ahead,
+    // against the values that the registers will hold for the next
+    // candidate, and kept as a flag. The registers then only combine flags,
+    // because the score compare and the enables of about a hundred
+    // registers do not fit one clock together.
+
+    reg         load;
+    reg         fresh;
+    reg         improves;
+    reg         has_best;
+    reg         best_first;
+    reg         under_second;
+    reg         near_x;
+    reg         near_y;
+    reg         zero_x;
+    reg         zero_y;
+    reg         plus_x;
+    reg         plus_y;
+    reg         has_left;
+    reg         has_up;
+    reg  [14:0] score_before;
+
+    // the old best becomes second, or the score does
+    wire        near    = near_x && near_y;
+    wire        beside  = plus_x && zero_y;
+    wire        below   = zero_x && plus_y;
+    wire        demote  = has_best && !near && best_first;
+    wire        promote = !near && under_second;
+
+    function [2:0] offset_class(input [5:0] position, input [5:0] reference);
+        reg [6:0] difference;
+        begin
+            difference   = {1'b0, position} - {1'b0, reference};
+            offset_class = {difference == 7'h7F, difference == 7'd1, difference == 7'd0};
+        end
+    endfunction
+
+    wire        load_next  = meta_valid[STAGES-2] && meta[AHEAD + FIRST];
+    wire        fresh_next = meta[AHEAD + Y_LSB +: 6] == 6'd0;
+    wire        valid_next = meta_valid[STAGES-1];
+    wire [5:0]  next_x     = meta[EARLY + X_LSB +: 6];
+    wire [5:0]  next_y     = meta[EARLY + Y_LSB +: 6];
+
+    // the score against every value that best and second can take
+    wire        score_below_max         = score < SCORE_MAX;
+    wire        score_below_read_best   = score < read_best;
+    wire        score_below_read_second = score < read_second;
+    wire        score_below_now         = score < score_now;
+    wire        score_below_best        = score < best;
+    wire        score_below_second      = score < second;
+
+    reg         improves_next;
+    reg         under_second_next;
+    reg         has_best_next;
+    reg         best_first_next;
+    reg  [2:0]  class_x;
+    reg  [2:0]  class_y;
+
+    always @(*) begin
+        if (load) begin
+            improves_next     = fresh ? score_below_max : score_below_read_best;
+            under_second_next = fresh ? score_below_max : score_below_read_second;
+            has_best_next     = !fresh && (read_best != SCORE_MAX);
+            best_first_next   = !fresh && (read_best < read_second);
+            class_x           = offset_class(next_x, fresh ? 6'd0 : read_best_x);
+            class_y           = offset_class(next_y, fresh ? 6'd0 : read_best_y);
+        end else if (now_valid) begin
+            if (improves) begin
+                improves_next     = score_below_now;
+                under_second_next = demote ? score_below_best : score_below_second;
+                has_best_next     = score_now != SCORE_MAX;
+                best_first_next   = demote || under_second;
+                class_x           = offset_class(next_x, now_x);
+                class_y           = offset_class(next_y, now_y);
+            end else begin
+                improves_next     = score_below_best;
+                under_second_next = promote ? score_below_now : score_below_second;
+                has_best_next     = has_best;
+                best_first_next   = promote ? (best < score_now) : best_first;
+                class_x           = offset_class(next_x, best_x);
+                class_y           = offset_class(next_y, best_y);
+            end
+        end else begin
+            improves_next     = score_below_best;
+            under_second_next = score_below_second;
+            has_best_next     = has_best;
+            best_first_next   = best_first;
+            class_x           = offset_class(next_x, best_x);
+            class_y           = offset_class(next_y, best_y);
+        end
+    end
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            load <= 1'b0;
+        else
+            load <= load_next;
+
+    always @(posedge clk) begin
+        fresh        <= fresh_next;
+        improves     <= improves_next;
+        under_second <= under_second_next;
+        has_best     <= has_best_next;
+        best_first   <= best_first_next;
+        near_x       <= |class_x;
+        near_y       <= |class_y;
+        zero_x       <= class_x[0];
+        zero_y       <= class_y[0];
+        plus_x       <= class_x[1];
+        plus_y       <= class_y[1];
+        has_left     <= next_x != 6'd0;
+        has_up       <= next_y != 6'd0;
+    end
 
     // =======================================================================
     // Update
     // =======================================================================
+    // Each register group has its own copies of the load and enable terms.
+    // The enable of a new best is registered, the others are decoded from
+    // flags.
 
-    reg  [14:0] score_before;
+    localparam BEST_GROUP   = 0,
+               LEFT_GROUP   = 1,
+               UP_GROUP     = 2,
+               RIGHT_GROUP  = 3,
+               DOWN_GROUP   = 4,
+               SECOND_GROUP = 5,
+               GROUPS       = 6,
+               TAKERS       = 3;
 
-    wire [6:0] offset_x = {1'b0, now_x} - {1'b0, best_x};
-    wire [6:0] offset_y = {1'b0, now_y} - {1'b0, best_y};
-    wire       near_x   = (offset_x == 7'd0) || (offset_x == 7'd1) || (offset_x == 7'h7F);
-    wire       near_y   = (offset_y == 7'd0) || (offset_y == 7'd1) || (offset_y == 7'h7F);
-    wire       near     = near_x && near_y;
-    wire       beside   = (offset_x == 7'd1) && (offset_y == 7'd0);
-    wire       below    = (offset_x == 7'd0) && (offset_y == 7'd1);
-    wire       improves = score_now < best;
-    wire       has_best = best != SCORE_MAX;
+    wire [GROUPS-1:0] group_load;
+    wire [GROUPS-1:0] group_fresh;
+    wire [TAKERS-1:0] group_take;
+    wire              take_next = load_next || (valid_next && improves_next);
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : group
+            (* keep *) reg load_copy;
+            (* keep *) reg fresh_copy;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    load_copy <= 1'b0;
+                else
+                    load_copy <= load_next;
+
+            (* keep *)
+            always @(posedge clk)
+                fresh_copy <= fresh_next;
+
+            assign group_load[g]  = load_copy;
+            assign group_fresh[g] = fresh_copy;
+        end
+
+        // best, left and up all change with a new best
+        for (g = 0; g < TAKERS; g = g + 1) begin : taker
+            (* keep *) reg take_copy;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    take_copy <= 1'b0;
+                else
+                    take_copy <= take_next;
+
+            assign group_take[g] = take_copy;
+        end
+    endgenerate
+
+    wire enable_right  = group_load[RIGHT_GROUP]  || (now_valid && (improves || beside));
+    wire enable_down   = group_load[DOWN_GROUP]   || (now_valid && (improves || below));
+    wire enable_second = group_load[SECOND_GROUP] || (now_valid && (improves ? demote : promote));
 
     always @(posedge clk) begin
-        if (early_load) begin
-            if (early_fresh)
-                {best, second, best_x, best_y, left, right, up, down} <=
-                    {SCORE_MAX, SCORE_MAX, 6'd0, 6'd0, SCORE_MAX, SCORE_MAX, SCORE_MAX, SCORE_MAX};
-            else
-                {best, second, best_x, best_y, left, right, up, down} <= state_read;
-        end else if (now_valid) begin
-            if (improves) begin
-                if (has_best && !near && best < second)
-                    second <= best;
+        if (group_take[BEST_GROUP]) begin
+            if (group_load[BEST_GROUP]) begin
+                best   <= group_fresh[BEST_GROUP] ? SCORE_MAX : read_best;
+                best_x <= group_fresh[BEST_GROUP] ? 6'd0      : read_best_x;
+                best_y <= group_fresh[BEST_GROUP] ? 6'd0      : read_best_y;
+            end else begin
                 best   <= score_now;
                 best_x <= now_x;
                 best_y <= now_y;
-                left   <= (now_x != 6'd0) ? score_before : SCORE_MAX;
-                up     <= (now_y != 6'd0) ? score_above  : SCORE_MAX;
-                right  <= SCORE_MAX;
-                down   <= SCORE_MAX;
-            end else begin
-                if (!near && score_now < second)
-                    second <= score_now;
-                if (beside)
-                    right <= score_now;
-                if (below)
-                    down <= score_now;
             end
+        end
+
+        if (group_take[LEFT_GROUP]) begin
+            if (group_load[LEFT_GROUP])
+                left <= group_fresh[LEFT_GROUP] ? SCORE_MAX : read_left;
+            else
+                left <= has_left ? score_before : SCORE_MAX;
+        end
+
+        if (group_take[UP_GROUP]) begin
+            if (group_load[UP_GROUP])
+                up <= group_fresh[UP_GROUP] ? SCORE_MAX : read_up;
+            else
+                up <= has_up ? score_above : SCORE_MAX;
+        end
+
+        if (enable_right) begin
+            if (group_load[RIGHT_GROUP])
+                right <= group_fresh[RIGHT_GROUP] ? SCORE_MAX : read_right;
+            else
+                right <= improves ? SCORE_MAX : score_now;
+        end
+
+        if (enable_down) begin
+            if (group_load[DOWN_GROUP])
+                down <= group_fresh[DOWN_GROUP] ? SCORE_MAX : read_down;
+            else
+                down <= improves ? SCORE_MAX : score_now;
+        end
+
+        if (enable_second) begin
+            if (group_load[SECOND_GROUP])
+                second <= group_fresh[SECOND_GROUP] ? SCORE_MAX : read_second;
+            else
+                second <= improves ? best : score_now;
         end
 
         if (now_valid)
@@ -206,18 +443,34 @@ module mtd_matcher_tracker #(
     always @(posedge clk or posedge reset)
         if (reset) begin
             line_write   <= 1'b0;
-            state_write  <= 1'b0;
             result_valid <= 1'b0;
         end else begin
             line_write   <= now_valid;
-            state_write  <= now_valid && now_last;
             result_valid <= now_valid && now_final;
         end
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            best_write <= 1'b0;
+            side_write <= 1'b0;
+            row_write  <= 1'b0;
+        end else begin
+            best_write <= now_valid && now_last;
+            side_write <= now_valid && now_last;
+            row_write  <= now_valid && now_last;
+        end
+
+    (* keep *)
+    always @(posedge clk) begin
+        best_write_tile <= now_tile_x;
+        side_write_tile <= now_tile_x;
+        row_write_tile  <= now_tile_x;
+    end
 
     always @(posedge clk) begin
         line_address  <= now_index;
         line_data     <= score_now;
-        state_address <= now_tile_x;
         if (now_valid && now_final) begin
             result_textured <= now_texture;
             result_tile_x   <= now_tile_x;

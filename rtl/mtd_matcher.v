@@ -107,40 +107,56 @@ module mtd_matcher #(
     reg                     in_valid;
     reg                     in_sof;
     reg                     in_eof;
-    reg                     in_carries_pixel;
+    reg                     in_open;
+    reg                     in_close;
+    reg                     in_pixel;
+    reg                     column_step;
+    reg                     row_step;
     reg [7:0]               in_data;
-    reg                     in_eol;
     reg                     in_good;
     reg [15:0]              in_tag;
     reg [31:0]              in_time;
 
-    // a bad frame ends with a word that carries no pixel
+    reg                     frame_open;
+
+    // A word is open from its frame's sof to its eof. Whether the next word
+    // is open, and which position register it steps, is decided as it is
+    // registered, so the position logic starts from flags. A bad frame ends
+    // with a word that carries no pixel.
+    wire next_sof   = stream_valid && stream_data[`STREAM_SOF];
+    wire next_eof   = stream_valid && stream_data[`STREAM_EOF];
+    wire open_after = (in_valid && in_open) ? !in_eof : frame_open;
+    wire next_open  = next_sof || open_after;
+    wire next_pixel = stream_valid && !(stream_data[`STREAM_EOF] && !stream_data[`STREAM_GOOD]) && next_open;
+    wire next_inner = stream_valid && !stream_data[`STREAM_EOF] && next_open;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            in_valid         <= 1'b0;
-            in_sof           <= 1'b0;
-            in_eof           <= 1'b0;
-            in_carries_pixel <= 1'b0;
+            in_valid    <= 1'b0;
+            in_sof      <= 1'b0;
+            in_eof      <= 1'b0;
+            in_open     <= 1'b0;
+            in_close    <= 1'b0;
+            in_pixel    <= 1'b0;
+            column_step <= 1'b0;
+            row_step    <= 1'b0;
         end else begin
-            in_valid         <= stream_valid;
-            in_sof           <= stream_valid && stream_data[`STREAM_SOF];
-            in_eof           <= stream_valid && stream_data[`STREAM_EOF];
-            in_carries_pixel <= stream_valid && !(stream_data[`STREAM_EOF] && !stream_data[`STREAM_GOOD]);
+            in_valid    <= stream_valid;
+            in_sof      <= next_sof;
+            in_eof      <= next_eof;
+            in_open     <= next_open;
+            in_close    <= next_eof && next_open;
+            in_pixel    <= next_pixel;
+            column_step <= next_inner && !stream_data[`STREAM_EOL];
+            row_step    <= next_inner && stream_data[`STREAM_EOL];
         end
 
     always @(posedge clk) begin
         in_data <= stream_data[`STREAM_PIXEL];
-        in_eol  <= stream_data[`STREAM_EOL];
         in_good <= stream_data[`STREAM_GOOD];
         in_tag  <= stream_tag;
         in_time <= time_us;
     end
-
-    reg  frame_open;
-
-    wire in_open  = in_sof || frame_open;
-    wire in_close = in_eof && in_open;
-    wire in_pixel = in_carries_pixel && in_open;
 
     // =======================================================================
     // Frame control
@@ -173,8 +189,7 @@ module mtd_matcher #(
             texture_min       <= 16'd0;
             uniqueness        <= 5'd0;
         end else begin
-            if (in_valid && in_open)
-                frame_open <= !in_eof;
+            frame_open <= open_after;
 
             // A start of frame inside an open frame finds the position
             // registers mid-frame, so that frame neither matches nor cuts.
@@ -324,9 +339,6 @@ module mtd_matcher #(
     wire                  tile_done = last && row_last;
     wire                  cut       = in_grid && column_cut && row_cut;
 
-    wire                  column_step = in_pixel && !in_eol && !in_close;
-    wire                  row_step    = in_pixel && in_eol && !in_close;
-
     wire [5:0]            column_next = (column_start || column_wrap) ? 6'd0 : column_offset + 1'b1;
     wire [5:0]            row_next    = (row_start || row_wrap) ? 6'd0 : row_offset + 1'b1;
     wire [5:0]            tile_next   = column_start ? 6'd0 : column_tile + 1'b1;
@@ -410,9 +422,11 @@ module mtd_matcher #(
     // Pixel pipeline, stage B
     // =======================================================================
 
-    reg                   b_valid;
     reg                   b_candidate;
     reg                   b_first;
+    reg                   b_next_tile;
+    reg                   b_next_pass;
+    reg                   b_next_row;
     reg                   b_last;
     reg                   b_final;
     reg                   b_cut;
@@ -429,14 +443,18 @@ module mtd_matcher #(
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            b_valid     <= 1'b0;
             b_candidate <= 1'b0;
             b_first     <= 1'b0;
+            b_next_tile <= 1'b0;
+            b_next_pass <= 1'b0;
+            b_next_row  <= 1'b0;
             b_cut       <= 1'b0;
         end else begin
-            b_valid     <= in_pixel;
             b_candidate <= in_pixel && candidate;
             b_first     <= in_pixel && first;
+            b_next_tile <= in_pixel && first && !column_last_tile;
+            b_next_pass <= in_pixel && first && column_last_tile && !row_last;
+            b_next_row  <= in_pixel && first && column_last_tile && row_last && !row_last_tile;
             b_cut       <= in_pixel && cut;
         end
 
@@ -461,7 +479,9 @@ module mtd_matcher #(
     // Buffer k holds line y - 1 - k. Each pixel moves every buffer's word at
     // its column one buffer down, so no output rotation is needed. A read
     // and a write meet on one address only inside a broken frame, so the
-    // collision bypass is left out.
+    // collision bypass is left out. Every buffer and every window column
+    // has its own copy of the pixel valid, which keeps each enable net
+    // local.
 
     wire [63:0] lines;
 
@@ -472,12 +492,21 @@ module mtd_matcher #(
             reg  [7:0] memory [0:WIDTH-1];
             reg  [7:0] read_pixel;
             wire [7:0] write_pixel;
+            (* keep *)
+            reg        write_enable;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    write_enable <= 1'b0;
+                else
+                    write_enable <= in_pixel;
 
             always @(posedge clk)
                 read_pixel <= memory[column];
 
             always @(posedge clk)
-                if (b_valid)
+                if (write_enable)
                     memory[b_x] <= write_pixel;
 
             if (k == 0) begin : live
@@ -498,14 +527,50 @@ module mtd_matcher #(
     // its top row in the low byte. The high half of the column that last
     // left the window is kept for the template cut.
 
-    reg [647:0] window;
-    reg [35:0]  departed;
+    wire [647:0] window;
+    reg  [35:0]  departed;
+    (* keep *)
+    reg          departed_enable;
+
+    genvar c;
+    generate
+        for (c = 0; c < 9; c = c + 1) begin : window_column
+            reg  [71:0] pixels;
+            wire [71:0] entering;
+            (* keep *)
+            reg         shift;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    shift <= 1'b0;
+                else
+                    shift <= in_pixel;
+
+            always @(posedge clk)
+                if (shift)
+                    pixels <= entering;
+
+            if (c == 8) begin : newest
+                assign entering = {b_pixel, lines};
+            end else begin : older
+                assign entering = window[72*(c + 1) +: 72];
+            end
+
+            assign window[72*c +: 72] = pixels;
+        end
+    endgenerate
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset)
+            departed_enable <= 1'b0;
+        else
+            departed_enable <= in_pixel;
 
     always @(posedge clk)
-        if (b_valid) begin
-            window   <= {b_pixel, lines, window[647:72]};
+        if (departed_enable)
             departed <= window[71:36];
-        end
 
     // stage C, the window of the candidate
     reg                   c_valid;
@@ -564,7 +629,8 @@ module mtd_matcher #(
 
     // The template of the next tile is read while the window crosses the
     // current one. After the last tile of a candidate row the first tile of
-    // the next candidate row follows.
+    // the next candidate row follows. The three cases are decoded in stage
+    // A from the position flags.
     reg  [STORE_BITS-1:0] load_row;
     reg  [STORE_BITS-1:0] load_tile;
     reg                   load_start;
@@ -586,21 +652,19 @@ module mtd_matcher #(
                 load_tile  <= ring_write;
                 load_start <= 1'b1;
                 load_base  <= ring_write;
-            end else if (swap) begin
-                if (b_tile != LAST_TILE_X) begin
-                    load_tile  <= load_tile + TILE_STEP;
-                    load_start <= 1'b1;
-                    load_base  <= load_tile + TILE_STEP;
-                end else if (b_row_offset != LAST_WINDOW) begin
-                    load_tile  <= load_row;
-                    load_start <= 1'b1;
-                    load_base  <= load_row;
-                end else if (b_row_tile != LAST_TILE_Y) begin
-                    load_row   <= load_next;
-                    load_tile  <= load_next;
-                    load_start <= 1'b1;
-                    load_base  <= load_next;
-                end
+            end else if (b_next_tile) begin
+                load_tile  <= load_tile + TILE_STEP;
+                load_start <= 1'b1;
+                load_base  <= load_tile + TILE_STEP;
+            end else if (b_next_pass) begin
+                load_tile  <= load_row;
+                load_start <= 1'b1;
+                load_base  <= load_row;
+            end else if (b_next_row) begin
+                load_row   <= load_next;
+                load_tile  <= load_next;
+                load_start <= 1'b1;
+                load_base  <= load_next;
             end
         end
 

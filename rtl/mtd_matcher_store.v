@@ -37,7 +37,8 @@ module mtd_matcher_store #(
     // room for a select in the same clock. Unselected bank registers are
     // cleared, so the banks combine by OR. Reads address the previous
     // frame's tile rows and writes the current frame's, so they never meet
-    // and the collision bypass is left out.
+    // and the collision bypass is left out. Every bank has its own read
+    // address register and bank select, so no address net spans the banks.
 
     localparam BANK_BITS = 10;
     localparam BANKS     = (WORDS + (1 << BANK_BITS) - 1) >> BANK_BITS;
@@ -46,11 +47,10 @@ module mtd_matcher_store #(
     localparam SELECT    = (ADDRESS_BITS > BANK_BITS) ? ADDRESS_BITS - BANK_BITS : 1;
     localparam FULL_BITS = BANK_BITS + SELECT;
 
-    wire [ADDRESS_BITS-1:0] read_address;
+    wire [ADDRESS_BITS-1:0] read_next;
     wire [FULL_BITS-1:0]    write_full = write_address;
-    wire [FULL_BITS-1:0]    read_full  = read_address;
+    wire [FULL_BITS-1:0]    read_full  = read_next;
     wire [36*BANKS-1:0]     bank_words;
-    reg  [SELECT-1:0]       read_select;
     reg  [35:0]             combined;
     reg  [35:0]             read_word;
 
@@ -58,17 +58,27 @@ module mtd_matcher_store #(
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : bank
             (* no_rw_check *)
-            reg [35:0] memory [0:(1 << BANK_BITS)-1];
-            reg [35:0] read_data;
-            reg [35:0] held;
+            reg [35:0]          memory [0:(1 << BANK_BITS)-1];
+            reg [35:0]          read_data;
+            reg [35:0]          held;
+            (* keep *)
+            reg [FULL_BITS-1:0] address;
+            (* keep *)
+            reg                 chosen;
 
             always @(posedge clk)
                 if (write_enable && write_full[FULL_BITS-1:BANK_BITS] == b)
                     memory[write_full[BANK_BITS-1:0]] <= write_data;
 
+            (* keep *)
             always @(posedge clk) begin
-                read_data <= memory[read_full[BANK_BITS-1:0]];
-                held      <= (read_select == b) ? read_data : 36'd0;
+                address <= read_full;
+                chosen  <= address[FULL_BITS-1:BANK_BITS] == b;
+            end
+
+            always @(posedge clk) begin
+                read_data <= memory[address[BANK_BITS-1:0]];
+                held      <= chosen ? read_data : 36'd0;
             end
 
             assign bank_words[36*b +: 36] = held;
@@ -83,23 +93,24 @@ module mtd_matcher_store #(
             combined = combined | bank_words[36*bank_index +: 36];
     end
 
-    always @(posedge clk) begin
-        read_select <= read_full[FULL_BITS-1:BANK_BITS];
-        read_word   <= combined;
-    end
+    always @(posedge clk)
+        read_word <= combined;
 
     // =======================================================================
     // Read sequencer
     // =======================================================================
     // Reads alternate between the low and the high half of each column, so
     // a column is whole every second word and its texture terms can start.
+    // The bank address registers take the address of the next step.
 
     reg                     loading;
     reg  [4:0]              step;
     reg  [ADDRESS_BITS-1:0] low_address;
     reg  [ADDRESS_BITS-1:0] high_address;
 
-    assign read_address = step[0] ? high_address : low_address;
+    assign read_next = load_start ? load_base :
+                       loading    ? (step[0] ? low_address + 1'b1 : high_address) :
+                                    (step[0] ? high_address : low_address);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -126,26 +137,28 @@ module mtd_matcher_store #(
     // Read data
     // =======================================================================
     // A word arrives three clocks after its address, through the memory,
-    // the bank register and the combining register.
+    // the bank register and the combining register. The word enables are
+    // decoded a clock ahead, from the step before.
 
     localparam READ_LATENCY = 3;
+    localparam AHEAD        = READ_LATENCY - 1;
 
-    reg  [READ_LATENCY:1]     read_valid;
-    reg  [5*READ_LATENCY-1:0] read_step;
-    wire                      word_valid = read_valid[READ_LATENCY];
-    wire [4:0]                word_step  = read_step[5*READ_LATENCY-1 -: 5];
-    wire [35:0]               word       = read_word;
+    reg  [AHEAD:1]     read_valid;
+    reg  [5*AHEAD-1:0] read_step;
+    wire [35:0]        word        = read_word;
+    wire               valid_ahead = read_valid[AHEAD] && !load_start;
+    wire [4:0]         step_ahead  = read_step[5*AHEAD-1 -: 5];
 
     always @(posedge clk or posedge reset)
         if (reset)
-            read_valid <= {READ_LATENCY{1'b0}};
+            read_valid <= {AHEAD{1'b0}};
         else if (load_start)
-            read_valid <= {READ_LATENCY{1'b0}};
+            read_valid <= {AHEAD{1'b0}};
         else
-            read_valid <= {read_valid[READ_LATENCY-1:1], loading};
+            read_valid <= {read_valid[AHEAD-1:1], loading};
 
     always @(posedge clk)
-        read_step <= {read_step[5*READ_LATENCY-6:0], step};
+        read_step <= {read_step[5*AHEAD-6:0], step};
 
     // =======================================================================
     // Next template
@@ -156,12 +169,24 @@ module mtd_matcher_store #(
     genvar j;
     generate
         for (j = 0; j < 9; j = j + 1) begin : column
+            reg take_low;
+            reg take_high;
+
+            always @(posedge clk or posedge reset)
+                if (reset) begin
+                    take_low  <= 1'b0;
+                    take_high <= 1'b0;
+                end else begin
+                    take_low  <= valid_ahead && step_ahead == 2*j;
+                    take_high <= valid_ahead && step_ahead == 2*j + 1;
+                end
+
             always @(posedge clk)
-                if (word_valid && word_step == 2*j)
+                if (take_low)
                     upcoming[72*j +: 36] <= word;
 
             always @(posedge clk)
-                if (word_valid && word_step == 2*j + 1)
+                if (take_high)
                     upcoming[72*j + 36 +: 36] <= word;
         end
     endgenerate
@@ -178,13 +203,28 @@ module mtd_matcher_store #(
     reg [71:0] column_now;
     reg [71:0] column_before;
     reg        column_valid;
+    reg        take_half;
+    reg        take_column;
+    reg        first_column;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            take_half   <= 1'b0;
+            take_column <= 1'b0;
+        end else begin
+            take_half   <= valid_ahead && !step_ahead[0];
+            take_column <= valid_ahead && step_ahead[0];
+        end
+
+    always @(posedge clk)
+        first_column <= step_ahead == 5'd1;
 
     always @(posedge clk) begin
-        if (word_valid && !word_step[0])
+        if (take_half)
             low_half <= word;
-        if (word_valid && word_step[0]) begin
+        if (take_column) begin
             column_now    <= {word, low_half};
-            column_before <= (word_step == 5'd1) ? {word, low_half} : column_now;
+            column_before <= first_column ? {word, low_half} : column_now;
         end
     end
 
@@ -192,7 +232,7 @@ module mtd_matcher_store #(
         if (reset)
             column_valid <= 1'b0;
         else
-            column_valid <= word_valid && word_step[0] && !load_start;
+            column_valid <= take_column && !load_start;
 
     wire [8*TEXTURE_TERMS-1:0] texture_first  = {column_now,    column_now[63:0]};
     wire [8*TEXTURE_TERMS-1:0] texture_second = {column_before, column_now[71:8]};

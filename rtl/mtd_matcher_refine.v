@@ -193,15 +193,16 @@ module mtd_matcher_refine #(
             multiplier   <= {1'b0, multiplier[4:1]};
         end
 
-        // n = lower - upper and e = lower + upper - 2 best
+        // n = lower - upper and e = lower + upper - 2 best, e in two steps
         if (state == SPREAD) begin
             spread    <= $signed({1'b0, lower}) - $signed({1'b0, upper});
-            curvature <= {2'b0, lower} + {2'b0, upper} - {1'b0, held_best, 1'b0};
+            curvature <= {2'b0, lower} + {2'b0, upper};
         end
 
         if (state == MAGNIFY) begin
             magnitude <= spread[15] ? 15'd0 - spread[14:0] : spread[14:0];
             negative  <= spread[15];
+            curvature <= curvature - {1'b0, held_best, 1'b0};
         end
 
         // floor((16 |n| + e) / (2 e)) lies in 0 to 8. The case e = 0 needs

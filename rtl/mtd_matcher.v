@@ -79,14 +79,15 @@ module mtd_matcher #(
     localparam [STORE_BITS-1:0] ROW_STEP     = ROW_WORDS[STORE_BITS-1:0];
     localparam [STORE_BITS-1:0] BACK_STEP    = BACK_WORDS[STORE_BITS-1:0];
 
-    // address in the template ring
+    // Address in the template ring. The wrap is found by comparing the
+    // address with a constant, and both sums add a constant, so the three
+    // carry chains run side by side.
     function [STORE_BITS-1:0] ring_add(input [STORE_BITS-1:0] address, input [STORE_BITS-1:0] step);
-        reg [STORE_BITS:0]   total;
-        reg [STORE_BITS-1:0] wrapped;
         begin
-            total    = {1'b0, address} + {1'b0, step};
-            wrapped  = total[STORE_BITS-1:0] - STORE_END[STORE_BITS-1:0];
-            ring_add = (total >= STORE_END) ? wrapped : total[STORE_BITS-1:0];
+            if ({1'b0, address} >= STORE_END - {1'b0, step})
+                ring_add = address + (step - STORE_END[STORE_BITS-1:0]);
+            else
+                ring_add = address + step;
         end
     endfunction
 
@@ -636,7 +637,6 @@ module mtd_matcher #(
     reg                   load_start;
     reg  [STORE_BITS-1:0] load_base;
 
-    wire                  swap      = b_first;
     wire [STORE_BITS-1:0] load_next = ring_add(load_row, ROW_STEP);
 
     always @(posedge clk or posedge reset)
@@ -668,8 +668,27 @@ module mtd_matcher #(
             end
         end
 
+    // The template swaps with b_first. Each template column and the
+    // texture have their own copy of it.
+    wire [9:0]   swap;
     wire [647:0] template;
     wire [15:0]  texture;
+
+    generate
+        for (c = 0; c < 10; c = c + 1) begin : swap_copy
+            (* keep *)
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    copy <= 1'b0;
+                else
+                    copy <= in_pixel && first;
+
+            assign swap[c] = copy;
+        end
+    endgenerate
 
     mtd_matcher_store #(
         .WORDS        (STORE_WORDS),

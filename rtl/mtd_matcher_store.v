@@ -17,7 +17,7 @@ module mtd_matcher_store #(
     input  wire                    load_start,
     input  wire [ADDRESS_BITS-1:0] load_base,
 
-    input  wire                    swap,
+    input  wire [9:0]              swap,
     output reg  [647:0]            template,
     output reg  [15:0]             texture
 );
@@ -268,11 +268,18 @@ module mtd_matcher_store #(
     // Current template
     // =======================================================================
 
-    always @(posedge clk)
-        if (swap) begin
-            template <= upcoming;
-            texture  <= upcoming_texture;
+    // one swap copy for each column and one for the texture
+    generate
+        for (j = 0; j < 9; j = j + 1) begin : current
+            always @(posedge clk)
+                if (swap[j])
+                    template[72*j +: 72] <= upcoming[72*j +: 72];
         end
+    endgenerate
+
+    always @(posedge clk)
+        if (swap[9])
+            texture <= upcoming_texture;
 
 endmodule
 

@@ -260,46 +260,49 @@ module mtd_matcher_tracker #(
     wire        score_below_best        = score < best;
     wire        score_below_second      = score < second;
 
-    reg         improves_next;
-    reg         under_second_next;
-    reg         has_best_next;
-    reg         best_first_next;
-    reg  [2:0]  class_x;
-    reg  [2:0]  class_y;
+    // offsets of the next candidate from zero and from the current one
+    reg  [2:0]  zero_class_x;
+    reg  [2:0]  zero_class_y;
+    reg  [2:0]  step_class_x;
+    reg  [2:0]  step_class_y;
 
-    always @(*) begin
-        if (load) begin
-            improves_next     = fresh ? score_below_max : score_below_read_best;
-            under_second_next = fresh ? score_below_max : score_below_read_second;
-            has_best_next     = !fresh && (read_best != SCORE_MAX);
-            best_first_next   = !fresh && (read_best < read_second);
-            class_x           = offset_class(next_x, fresh ? 6'd0 : read_best_x);
-            class_y           = offset_class(next_y, fresh ? 6'd0 : read_best_y);
-        end else if (now_valid) begin
-            if (improves) begin
-                improves_next     = score_below_now;
-                under_second_next = demote ? score_below_best : score_below_second;
-                has_best_next     = score_now != SCORE_MAX;
-                best_first_next   = demote || under_second;
-                class_x           = offset_class(next_x, now_x);
-                class_y           = offset_class(next_y, now_y);
-            end else begin
-                improves_next     = score_below_best;
-                under_second_next = promote ? score_below_now : score_below_second;
-                has_best_next     = has_best;
-                best_first_next   = promote ? (best < score_now) : best_first;
-                class_x           = offset_class(next_x, best_x);
-                class_y           = offset_class(next_y, best_y);
-            end
-        end else begin
-            improves_next     = score_below_best;
-            under_second_next = score_below_second;
-            has_best_next     = has_best;
-            best_first_next   = best_first;
-            class_x           = offset_class(next_x, best_x);
-            class_y           = offset_class(next_y, best_y);
-        end
+    always @(posedge clk) begin
+        zero_class_x <= offset_class(meta[AHEAD + X_LSB +: 6], 6'd0);
+        zero_class_y <= offset_class(meta[AHEAD + Y_LSB +: 6], 6'd0);
+        step_class_x <= offset_class(meta[AHEAD + X_LSB +: 6], meta[EARLY + X_LSB +: 6]);
+        step_class_y <= offset_class(meta[AHEAD + Y_LSB +: 6], meta[EARLY + Y_LSB +: 6]);
     end
+
+    // The next values of best and best offset come from exactly one of
+    // these sources. The selects are ready early, and every flag is an
+    // AND-OR of a select and a compare.
+    wire        from_zero = load && fresh;
+    wire        from_read = load && !fresh;
+    wire        from_now  = !load && now_valid && improves;
+    wire        from_kept = !load && !(now_valid && improves);
+
+    // the next value of second is best or the score only through these
+    wire        second_best = !load && now_valid && improves && demote;
+    wire        second_now  = !load && now_valid && !improves && promote;
+    wire        second_kept = !load && !second_best && !second_now;
+
+    wire        improves_next = (from_zero && score_below_max)       || (from_read && score_below_read_best) ||
+                                (from_now  && score_below_now)       || (from_kept && score_below_best);
+
+    wire        under_second_next = (from_zero   && score_below_max)  || (from_read   && score_below_read_second) ||
+                                    (second_best && score_below_best) || (second_now  && score_below_now) ||
+                                    (second_kept && score_below_second);
+
+    wire        has_best_next = (from_read && read_best != SCORE_MAX) || (from_now && score_now != SCORE_MAX) ||
+                                (from_kept && has_best);
+
+    wire        best_first_next = (from_read   && read_best < read_second) || (from_now && (demote || under_second)) ||
+                                  (second_now  && best < score_now)        || (from_kept && !second_now && best_first);
+
+    wire [2:0]  class_x = ({3{from_zero}} & zero_class_x) | ({3{from_read}} & offset_class(next_x, read_best_x)) |
+                          ({3{from_now}}  & step_class_x) | ({3{from_kept}} & offset_class(next_x, best_x));
+    wire [2:0]  class_y = ({3{from_zero}} & zero_class_y) | ({3{from_read}} & offset_class(next_y, read_best_y)) |
+                          ({3{from_now}}  & step_class_y) | ({3{from_kept}} & offset_class(next_y, best_y));
 
     always @(posedge clk or posedge reset)
         if (reset)

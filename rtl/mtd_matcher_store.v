@@ -37,8 +37,9 @@ module mtd_matcher_store #(
     // room for a select in the same clock. Unselected bank registers are
     // cleared, so the banks combine by OR. Reads address the previous
     // frame's tile rows and writes the current frame's, so they never meet
-    // and the collision bypass is left out. Every bank has its own read
-    // address register and bank select, so no address net spans the banks.
+    // and the collision bypass is left out. Every group of four banks has
+    // its own read address register and every bank its own bank select, so
+    // no address net spans the store.
 
     localparam BANK_BITS = 10;
     localparam BANKS     = (WORDS + (1 << BANK_BITS) - 1) >> BANK_BITS;
@@ -47,6 +48,9 @@ module mtd_matcher_store #(
     localparam SELECT    = (ADDRESS_BITS > BANK_BITS) ? ADDRESS_BITS - BANK_BITS : 1;
     localparam FULL_BITS = BANK_BITS + SELECT;
 
+    localparam GROUP_BANKS = 4;
+    localparam GROUPS      = (BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
+
     wire [ADDRESS_BITS-1:0] read_next;
     wire [FULL_BITS-1:0]    write_full = write_address;
     wire [FULL_BITS-1:0]    read_full  = read_next;
@@ -54,27 +58,37 @@ module mtd_matcher_store #(
     reg  [35:0]             combined;
     reg  [35:0]             read_word;
 
+    wire [FULL_BITS*GROUPS-1:0] group_address;
+
     genvar b;
     generate
-        for (b = 0; b < BANKS; b = b + 1) begin : bank
-            (* no_rw_check *)
-            reg [35:0]          memory [0:(1 << BANK_BITS)-1];
-            reg [35:0]          read_data;
-            reg [35:0]          held;
+        for (b = 0; b < GROUPS; b = b + 1) begin : address_group
             (* keep *)
             reg [FULL_BITS-1:0] address;
+
             (* keep *)
-            reg                 chosen;
+            always @(posedge clk)
+                address <= read_full;
+
+            assign group_address[FULL_BITS*b +: FULL_BITS] = address;
+        end
+
+        for (b = 0; b < BANKS; b = b + 1) begin : bank
+            (* no_rw_check *)
+            reg  [35:0]          memory [0:(1 << BANK_BITS)-1];
+            reg  [35:0]          read_data;
+            reg  [35:0]          held;
+            wire [FULL_BITS-1:0] address = group_address[FULL_BITS*(b / GROUP_BANKS) +: FULL_BITS];
+            (* keep *)
+            reg                  chosen;
 
             always @(posedge clk)
                 if (write_enable && write_full[FULL_BITS-1:BANK_BITS] == b)
                     memory[write_full[BANK_BITS-1:0]] <= write_data;
 
             (* keep *)
-            always @(posedge clk) begin
-                address <= read_full;
-                chosen  <= address[FULL_BITS-1:BANK_BITS] == b;
-            end
+            always @(posedge clk)
+                chosen <= address[FULL_BITS-1:BANK_BITS] == b;
 
             always @(posedge clk) begin
                 read_data <= memory[address[BANK_BITS-1:0]];

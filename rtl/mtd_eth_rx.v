@@ -313,17 +313,37 @@ module mtd_eth_rx (
     // and the executor state settle before the next frame starts.
 
     // popped entry
+    // The entry is read only under entry_valid and needs no reset. The first
+    // entry of a frame is flagged from the FIFO output as it is popped, so
+    // the clear of the field checks starts at a register. The flag is kept
+    // in two copies, one for the checks and one for the header sum.
     reg         entry_valid;
     reg  [11:0] entry_held;
+    wire        frame_start;
+    wire        sum_start;
 
     always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset) begin
+        if (parse_reset)
             entry_valid <= 1'b0;
-            entry_held  <= 12'd0;
-        end else begin
+        else
             entry_valid <= pop;
-            entry_held  <= fifo_entry;
-        end
+
+    always @(posedge sys_clk)
+        entry_held <= fifo_entry;
+
+    mtd_copy start_checks (
+        .clk   (sys_clk),
+        .reset (parse_reset),
+        .d     (pop && fifo_entry[11]),
+        .q     (frame_start)
+    );
+
+    mtd_copy start_sum (
+        .clk   (sys_clk),
+        .reset (parse_reset),
+        .d     (pop && fifo_entry[11]),
+        .q     (sum_start)
+    );
 
     wire        entry_first = entry_held[11];
     wire        entry_last  = entry_held[10];
@@ -361,7 +381,6 @@ module mtd_eth_rx (
             pause       <= 1'b0;
             index       <= 11'd0;
             byte_number <= 11'd0;
-            window      <= 48'd0;
             shifted     <= 1'b0;
             sum_word    <= 1'b0;
             ended       <= 1'b0;
@@ -389,12 +408,6 @@ module mtd_eth_rx (
             sum_word   <= accepted && !entry_first && index[0]
                        && (index >= 11'd15) && (index <= 11'd33);
 
-            // The window shifts with every popped entry, so its enable is a
-            // register. Entries outside a frame never reach a checked field,
-            // because every field lies within the frame's first bytes.
-            if (entry_valid)
-                window <= {window[39:0], entry_byte};
-
             if (accepted) begin
                 in_frame <= !entry_last;
                 if (entry_first) begin
@@ -408,6 +421,14 @@ module mtd_eth_rx (
                 end
             end
         end
+
+    // The window shifts with every popped entry, so its enable is a
+    // register. Entries outside a frame never reach a checked field,
+    // because every field lies within the frame's first bytes. For the same
+    // reason the window needs no reset.
+    always @(posedge sys_clk)
+        if (entry_valid)
+            window <= {window[39:0], entry_byte};
 
     // field checks
     reg         destination_ok;
@@ -441,8 +462,37 @@ module mtd_eth_rx (
     always @(posedge sys_clk)
         op_bound <= {3'd0, operations, 1'b0} + 9'd13;
 
-    wire [8:0]  word_number  = index[10:2];
-    wire        payload_end  = check && (index >= 11'd46) && (index[1:0] == 2'b10);
+    wire [8:0]  word_number = index[10:2];
+    wire        next_byte   = accepted && !entry_first;
+
+    // word positions
+    // The last byte of a word and the word it ends are decoded in the clock
+    // in which that byte is accepted. Index then names that byte, and its
+    // bits 10 to 2 already hold the word number of the check clock, because
+    // a word's last byte has bits 1 to 0 equal to 1. The operation bound is
+    // valid from the third clock after the count word's check, which is the
+    // earliest clock in which the last byte of the first operation word can
+    // be accepted.
+    reg         payload_end;
+    reg         word_is_magic;
+    reg         word_is_count;
+    reg         word_is_operation;
+    reg         word_in_buffer;
+
+    always @(posedge sys_clk or posedge parse_reset)
+        if (parse_reset) begin
+            payload_end       <= 1'b0;
+            word_is_magic     <= 1'b0;
+            word_is_count     <= 1'b0;
+            word_is_operation <= 1'b0;
+            word_in_buffer    <= 1'b0;
+        end else begin
+            payload_end       <= next_byte && (index >= 11'd45) && (index[1:0] == 2'b01);
+            word_is_magic     <= word_number == 9'd11;
+            word_is_count     <= word_number == 9'd12;
+            word_is_operation <= word_number[0] && (word_number >= 9'd13) && (word_number < op_bound);
+            word_in_buffer    <= word_number < 9'd11 + {3'd0, BUFFER_WORDS};
+        end
 
     // payload words
     // The word decode is registered, and the word is checked and stored one
@@ -460,18 +510,18 @@ module mtd_eth_rx (
             word_count     <= 1'b0;
             word_operation <= 1'b0;
             word_store     <= 1'b0;
-            word_address   <= 6'd0;
-            word_value     <= 32'd0;
         end else begin
-            word_magic     <= payload_end && (word_number == 9'd11);
-            word_count     <= payload_end && (word_number == 9'd12);
-            word_operation <= payload_end && word_number[0] && (word_number >= 9'd13)
-                           && (word_number < op_bound);
-            word_store     <= payload_end && may_request
-                           && (word_number < 9'd11 + {3'd0, BUFFER_WORDS});
-            word_address   <= word_number[5:0] - 6'd11;
-            word_value     <= window[31:0];
+            word_magic     <= payload_end && word_is_magic;
+            word_count     <= payload_end && word_is_count;
+            word_operation <= payload_end && word_is_operation;
+            word_store     <= payload_end && may_request && word_in_buffer;
         end
+
+    // The address and value are taken only under the flags above.
+    always @(posedge sys_clk) begin
+        word_address <= word_number[5:0] - 6'd11;
+        word_value   <= window[31:0];
+    end
 
     // field positions
     // The bytes at which a field is loaded are decoded from index in the
@@ -485,8 +535,6 @@ module mtd_eth_rx (
     reg at_byte35;
     reg at_byte36;
     reg at_byte39;
-
-    wire next_byte = accepted && !entry_first;
 
     always @(posedge sys_clk or posedge parse_reset)
         if (parse_reset) begin
@@ -591,8 +639,6 @@ module mtd_eth_rx (
             ip_whole        <= 1'b0;
             ip_udp          <= 1'b0;
             ip_target_ok    <= 1'b0;
-            ip_sum          <= 20'd0;
-            ip_sum_folded   <= 17'd0;
             ip_sum_ok       <= 1'b0;
             port_ok         <= 1'b0;
             udp_length      <= 16'd0;
@@ -603,7 +649,7 @@ module mtd_eth_rx (
             operations      <= 5'd0;
             operations_ok   <= 1'b0;
             operation_bad   <= 1'b0;
-        end else if (accepted && entry_first) begin
+        end else if (frame_start) begin
             destination_ok <= 1'b0;
             type_ip        <= 1'b0;
             type_arp       <= 1'b0;
@@ -611,7 +657,6 @@ module mtd_eth_rx (
             ip_whole       <= 1'b0;
             ip_udp         <= 1'b0;
             ip_target_ok   <= 1'b0;
-            ip_sum         <= 20'd0;
             ip_sum_ok      <= 1'b0;
             port_ok        <= 1'b0;
             arp_format_ok  <= 1'b0;
@@ -622,7 +667,6 @@ module mtd_eth_rx (
             operation_bad  <= 1'b0;
         end else begin
             if (at_byte17) ip_length     <= window[15:0];
-            if (at_byte35) ip_sum_folded <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
             if (at_byte36) ip_sum_ok     <= ((ip_sum_folded[15:0] + {15'd0, ip_sum_folded[16]}) == 16'hFFFF);
             if (at_byte39) udp_length    <= window[15:0];
 
@@ -647,10 +691,6 @@ module mtd_eth_rx (
             if (check_at[8]) port_ok       <= &port_equal;
             if (check_at[9]) arp_target_ok <= &ip_equal;
 
-            // header checksum
-            if (sum_word)
-                ip_sum <= ip_sum + {4'd0, window[15:0]};
-
             // request payload
             if (word_magic)
                 magic_ok <= (word_value == REQUEST_HEADER);
@@ -662,27 +702,49 @@ module mtd_eth_rx (
                 operation_bad <= 1'b1;
         end
 
+    // header sum
+    // Each header word is added a clock after its check, from a register of
+    // its own, so the adder is not fed by the window's spread nets. The last
+    // word ends at byte 33 and is in the sum by the earliest clock in which
+    // the fold at byte 35 reads it. A word in flight when the next frame
+    // starts is dropped with its frame. The sum is cleared at every frame
+    // start before it is read and needs no reset.
+    reg  [15:0] sum_operand;
+    reg         sum_add;
+
+    always @(posedge sys_clk or posedge parse_reset)
+        if (parse_reset)
+            sum_add <= 1'b0;
+        else
+            sum_add <= sum_word && !sum_start;
+
+    always @(posedge sys_clk) begin
+        sum_operand <= window[15:0];
+
+        if (sum_start)
+            ip_sum <= 20'd0;
+        else if (sum_add)
+            ip_sum <= ip_sum + {4'd0, sum_operand};
+
+        if (at_byte35)
+            ip_sum_folded <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
+    end
+
     // addresses of a possible reply, written only while they are free
-    always @(posedge sys_clk or posedge sys_reset)
-        if (sys_reset) begin
-            reply_mac       <= 48'd0;
-            reply_ip        <= 32'd0;
-            reply_port      <= 16'd0;
-            arp_mac         <= 48'd0;
-            arp_ip          <= 32'd0;
-            sequence_number <= 16'd0;
-        end else begin
-            if (may_request) begin
-                if (at_byte11)  reply_mac       <= window;
-                if (at_byte29)  reply_ip        <= window[31:0];
-                if (at_byte35)  reply_port      <= window[15:0];
-                if (word_count) sequence_number <= word_value[31:16];
-            end
-            if (may_arp) begin
-                if (at_byte27) arp_mac <= window;
-                if (at_byte31) arp_ip  <= window[31:0];
-            end
+    // They are read only after a frame has written them, under arp_valid or
+    // reply_valid, so they need no reset.
+    always @(posedge sys_clk) begin
+        if (may_request) begin
+            if (at_byte11)  reply_mac       <= window;
+            if (at_byte29)  reply_ip        <= window[31:0];
+            if (at_byte35)  reply_port      <= window[15:0];
+            if (word_count) sequence_number <= word_value[31:16];
         end
+        if (may_arp) begin
+            if (at_byte27) arp_mac <= window;
+            if (at_byte31) arp_ip  <= window[31:0];
+        end
+    end
 
     // ========================================================================
     // Verdict
@@ -712,8 +774,27 @@ module mtd_eth_rx (
     wire arp_frame = type_arp && destination_ok && arp_format_ok && arp_request
                   && arp_target_ok;
 
-    wire udp_frame = type_ip && destination_ok && ip_version_ok && ip_whole && ip_udp
-                  && ip_target_ok && ip_sum_ok && port_ok && lengths_match && long_enough;
+    // The header checks and the length match of a datagram are joined in
+    // registers, once alone and once with the refusal of a request, which
+    // the overrun count takes. The registers hold the checks of the frame
+    // from the fifth clock after byte 39 is accepted, and a frame with a
+    // good end has at least 64 bytes, so only the frame length is taken in
+    // the clock of the verdict.
+    reg udp_checked;
+    reg udp_unwanted;
+
+    always @(posedge sys_clk or posedge parse_reset)
+        if (parse_reset) begin
+            udp_checked  <= 1'b0;
+            udp_unwanted <= 1'b0;
+        end else begin
+            udp_checked  <= type_ip && destination_ok && ip_version_ok && ip_whole && ip_udp
+                         && ip_target_ok && ip_sum_ok && port_ok && lengths_match;
+            udp_unwanted <= type_ip && destination_ok && ip_version_ok && ip_whole && ip_udp
+                         && ip_target_ok && ip_sum_ok && port_ok && lengths_match && !may_request;
+        end
+
+    wire udp_frame = udp_checked && long_enough;
 
     wire request_ok = magic_ok && operations_ok && !operation_bad && request_fits;
 
@@ -790,7 +871,7 @@ module mtd_eth_rx (
                 frame_error_count <= frame_error_count + 16'd1;
 
             overrun_step  <= {4'd0, closed_lost} + {4'd0, end_missing} + {4'd0, frame_cut_sys}
-                           + {4'd0, ended && ended_good && udp_frame && !may_request} + {1'b0, ends_dropped};
+                           + {4'd0, ended && ended_good && long_enough && udp_unwanted} + {1'b0, ends_dropped};
             overrun_count <= overrun_count + {11'd0, overrun_step};
 
             if (ended && ended_good && arp_frame && may_arp)

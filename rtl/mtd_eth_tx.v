@@ -77,7 +77,6 @@ module mtd_eth_tx (
     localparam [1:0] KIND_FCS      = 2'd3;
 
     reg  [3:0]   state;
-    reg  [2:0]   source;
     reg          list_turn;
     reg  [335:0] header;
     reg  [15:0]  identification;
@@ -105,13 +104,18 @@ module mtd_eth_tx (
     wire pick_list1 = list_valid[1] && ( list_turn || !list_valid[0]);
     wire pick_any   = arp_valid || reply_valid || status_valid || pick_list0 || pick_list1;
 
+    // An ARP reply has the first choice, so next_arp is arp_valid of the
+    // clock before. idle is state equal to IDLE, held in a register.
     reg       next_valid;
     reg [2:0] next_source;
+    reg       next_arp;
+    reg       idle;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             next_valid  <= 1'b0;
             next_source <= SOURCE_ARP;
+            next_arp    <= 1'b0;
         end else begin
             next_valid  <= pick_any;
             next_source <= arp_valid    ? SOURCE_ARP
@@ -119,10 +123,10 @@ module mtd_eth_tx (
                          : status_valid ? SOURCE_STATUS
                          : pick_list0   ? SOURCE_LIST0
                          :                SOURCE_LIST1;
+            next_arp    <= arp_valid;
         end
 
-    wire next_arp = next_valid && (next_source == SOURCE_ARP);
-    wire loading  = (state == LOAD);
+    wire loading = (state == LOAD);
 
     // ready
     // Every ready is a register. An ARP reply is taken in the clock in which
@@ -138,42 +142,54 @@ module mtd_eth_tx (
     assign list_ready[0] = ready[2];
     assign list_ready[1] = ready[3];
 
-    wire [3:0] source_ready = {source == SOURCE_LIST1, source == SOURCE_LIST0,
-                               source == SOURCE_STATUS, source == SOURCE_REPLY};
-
-    reg        source_valid;
-    reg [31:0] source_data;
-    reg        source_last;
-
     // source in load
-    always @(*)
-        case (source)
-            SOURCE_REPLY: begin
-                source_valid = reply_valid;
-                source_data  = reply_data;
-                source_last  = reply_last;
-            end
-            SOURCE_STATUS: begin
-                source_valid = status_valid;
-                source_data  = status_data;
-                source_last  = status_last;
-            end
-            SOURCE_LIST0: begin
-                source_valid = list_valid[0];
-                source_data  = list_data[31:0];
-                source_last  = list_last[0];
-            end
-            SOURCE_LIST1: begin
-                source_valid = list_valid[1];
-                source_data  = list_data[63:32];
-                source_last  = list_last[1];
-            end
-            default: begin
-                source_valid = 1'b0;
-                source_data  = 32'd0;
-                source_last  = 1'b0;
-            end
-        endcase
+    // The chosen source is held one-hot in three kept copies, loaded when
+    // its datagram starts: one for valid, last and the readies and one for
+    // each half of the word. Each select bit then drives at most 16
+    // multiplexers, and each multiplexer is an AND-OR of two LUT levels.
+    // An ARP reply has no payload and selects nothing.
+    wire       load_next;
+    wire [3:0] next_hot = {next_source == SOURCE_LIST1, next_source == SOURCE_LIST0,
+                           next_source == SOURCE_STATUS, next_source == SOURCE_REPLY};
+    wire [3:0] source_ready;
+    wire [3:0] select_low;
+    wire [3:0] select_high;
+
+    mtd_copy #(.WIDTH(4)) select_control (
+        .clk   (clk),
+        .reset (reset),
+        .d     (load_next ? next_hot : source_ready),
+        .q     (source_ready)
+    );
+
+    mtd_copy #(.WIDTH(4)) select_word_low (
+        .clk   (clk),
+        .reset (reset),
+        .d     (load_next ? next_hot : select_low),
+        .q     (select_low)
+    );
+
+    mtd_copy #(.WIDTH(4)) select_word_high (
+        .clk   (clk),
+        .reset (reset),
+        .d     (load_next ? next_hot : select_high),
+        .q     (select_high)
+    );
+
+    wire source_valid = (source_ready[0] && reply_valid)   || (source_ready[1] && status_valid)
+                     || (source_ready[2] && list_valid[0]) || (source_ready[3] && list_valid[1]);
+
+    wire source_last  = (source_ready[0] && reply_last)    || (source_ready[1] && status_last)
+                     || (source_ready[2] && list_last[0])  || (source_ready[3] && list_last[1]);
+
+    wire [31:0] source_data = {({16{select_high[0]}} & reply_data[31:16])
+                             | ({16{select_high[1]}} & status_data[31:16])
+                             | ({16{select_high[2]}} & list_data[31:16])
+                             | ({16{select_high[3]}} & list_data[63:48]),
+                               ({16{select_low[0]}}  & reply_data[15:0])
+                             | ({16{select_low[1]}}  & status_data[15:0])
+                             | ({16{select_low[2]}}  & list_data[15:0])
+                             | ({16{select_low[3]}}  & list_data[47:32])};
 
     // sampled word
     reg        sampled;
@@ -230,7 +246,7 @@ module mtd_eth_tx (
     reg  [15:0] target_port;
 
     always @(posedge clk)
-        if (state == IDLE) begin
+        if (idle) begin
             target_mac  <= (next_source == SOURCE_REPLY) ? reply_mac  : host_mac_copy;
             target_ip   <= (next_source == SOURCE_REPLY) ? reply_ip   : host_ip_copy;
             target_port <= (next_source == SOURCE_REPLY) ? reply_port : host_port_copy;
@@ -324,11 +340,13 @@ module mtd_eth_tx (
     // Frame sequencer
     // ========================================================================
     // The header register takes its load, shift and field writes from flags
-    // that are set one clock ahead. Each quarter of the register takes them
+    // that are set one clock ahead. Each sixth of the register takes them
     // from a copy of its own in a kept module, loaded from the flags' next
     // values, because one set of flags spread its enables and set/reset
     // nets over 30 columns and set the worst system path of three routed
-    // runs.
+    // runs. The load flag comes in two kinds, ARP and UDP, so the template
+    // choice is a flag of the same copy and not one register driving all
+    // 336 bits.
     reg  [7:0] a_byte;
     reg  [1:0] a_kind;
     reg  [1:0] a_fcs_index;
@@ -338,30 +356,32 @@ module mtd_eth_tx (
     wire       header_shift;
     reg        header_end;
 
-    wire       load_next     = (state == IDLE) && next_valid && (!next_arp || arp_valid);
+    assign     load_next     = idle && next_valid && (!next_arp || arp_valid);
     wire       lengths_next  = (state == LOAD) && sampled && sampled_valid && sampled_last;
     wire       checksum_next = (state == CHECKSUM) && (count == 6'd3);
     wire       shift_next    = (state == PREAMBLE && count == 6'd7) ? 1'b1 :
                                (state == HEADER && header_end)     ? 1'b0 : header_shift;
 
     wire [335:0] header_fields = {128'd0, ip_length, identification, 32'd0, checksum, 96'd0, udp_length, 16'd0};
-    wire [335:0] header_loaded = start_arp ? arp_header : udp_header;
     wire [335:0] header_next   = {header[327:0], 8'h00};
-    wire [3:0]   quarter_load;
-    wire [3:0]   quarter_shift;
-    wire [3:0]   quarter_lengths;
-    wire [3:0]   quarter_checksum;
+    wire [5:0]   section_arp;
+    wire [5:0]   section_udp;
+    wire [5:0]   section_shift;
+    wire [5:0]   section_lengths;
+    wire [5:0]   section_checksum;
 
-    assign header_shift = quarter_shift[0];
+    assign header_shift = section_shift[0];
 
     genvar q;
     generate
-        for (q = 0; q < 4; q = q + 1) begin : quarter
-            mtd_copy #(.WIDTH(4)) flags (
+        for (q = 0; q < 6; q = q + 1) begin : section
+            mtd_copy #(.WIDTH(5)) flags (
                 .clk   (clk),
                 .reset (reset),
-                .d     ({load_next, shift_next, lengths_next, checksum_next}),
-                .q     ({quarter_load[q], quarter_shift[q], quarter_lengths[q], quarter_checksum[q]})
+                .d     ({load_next && next_arp, load_next && !next_arp, shift_next, lengths_next,
+                         checksum_next}),
+                .q     ({section_arp[q], section_udp[q], section_shift[q], section_lengths[q],
+                         section_checksum[q]})
             );
         end
     endgenerate
@@ -370,13 +390,15 @@ module mtd_eth_tx (
 
     always @(posedge clk)
         for (b = 0; b < 336; b = b + 1)
-            if (quarter_load[b / 84])
-                header[b] <= header_loaded[b];
-            else if (quarter_shift[b / 84])
+            if (section_arp[b / 56])
+                header[b] <= arp_header[b];
+            else if (section_udp[b / 56])
+                header[b] <= udp_header[b];
+            else if (section_shift[b / 56])
                 header[b] <= header_next[b];
-            else if (((b >= 176 && b < 208) || (b >= 16 && b < 32)) && quarter_lengths[b / 84])
+            else if (((b >= 176 && b < 208) || (b >= 16 && b < 32)) && section_lengths[b / 56])
                 header[b] <= header_fields[b];
-            else if (b >= 128 && b < 144 && quarter_checksum[b / 84])
+            else if (b >= 128 && b < 144 && section_checksum[b / 56])
                 header[b] <= header_fields[b];
 
     // The last word and the minimum length are compared a clock ahead of the
@@ -403,22 +425,17 @@ module mtd_eth_tx (
     always @(posedge clk or posedge reset)
         if (reset) begin
             state           <= IDLE;
-            source          <= SOURCE_ARP;
+            idle            <= 1'b1;
             list_turn       <= 1'b0;
             start_arp       <= 1'b0;
             arp_take        <= 1'b0;
             ready           <= 4'd0;
             identification  <= 16'd0;
             word_count      <= 8'd0;
-            word_last       <= 8'd0;
             count           <= 6'd0;
             lane            <= 2'd0;
-            word_index      <= 8'd0;
-            read_index      <= 8'd0;
-            payload_word    <= 32'd0;
             a_byte          <= 8'd0;
             a_kind          <= KIND_IDLE;
-            a_fcs_index     <= 2'd0;
         end else begin
             a_kind          <= KIND_IDLE;
             a_byte          <= 8'd0;
@@ -429,12 +446,11 @@ module mtd_eth_tx (
                 IDLE: begin
                     word_count <= 8'd0;
                     count      <= 6'd0;
-                    read_index <= 8'd0;
-                    if (next_valid && (!next_arp || arp_valid)) begin
-                        source      <= next_source;
+                    if (load_next) begin
                         start_arp   <= next_arp;
                         arp_take    <= next_arp;
                         state       <= START;
+                        idle        <= 1'b0;
                         if (next_source == SOURCE_LIST0)
                             list_turn <= 1'b1;
                         else if (next_source == SOURCE_LIST1)
@@ -452,9 +468,10 @@ module mtd_eth_tx (
 
                 LOAD:
                     if (sampled) begin
-                        if (!sampled_valid)
+                        if (!sampled_valid) begin
                             state <= IDLE;
-                        else begin
+                            idle  <= 1'b1;
+                        end else begin
                             if (word_count != MAX_WORDS)
                                 word_count <= word_count + 8'd1;
                             if (sampled_last) begin
@@ -465,7 +482,6 @@ module mtd_eth_tx (
                     end
 
                 LENGTH: begin
-                    word_last      <= word_count - 8'd1;
                     identification <= identification + 16'd1;
                     state          <= CHECKSUM;
                 end
@@ -494,25 +510,18 @@ module mtd_eth_tx (
                     a_byte <= header[335:328];
                     count  <= count + 6'd1;
                     if (header_end) begin
-                        payload_word <= buffer_held;
-                        read_index   <= 8'd1;
-                        lane         <= 2'd0;
-                        word_index   <= 8'd0;
-                        state        <= start_arp ? PAD : PAYLOAD;
+                        lane  <= 2'd0;
+                        state <= start_arp ? PAD : PAYLOAD;
                     end
                 end
 
                 PAYLOAD: begin
-                    a_kind       <= KIND_DATA;
-                    a_byte       <= payload_word[31:24];
-                    payload_word <= {payload_word[23:0], 8'h00};
-                    lane         <= lane + 2'd1;
+                    a_kind <= KIND_DATA;
+                    a_byte <= payload_word[31:24];
+                    lane   <= lane + 2'd1;
                     if (count != 6'd63)
                         count <= count + 6'd1;
                     if (word_end) begin
-                        payload_word <= buffer_held;
-                        read_index   <= read_index + 8'd1;
-                        word_index   <= word_index + 8'd1;
                         // pad to 60 bytes
                         if (last_word) begin
                             if (short_frame)
@@ -535,9 +544,8 @@ module mtd_eth_tx (
                 end
 
                 FCS: begin
-                    a_kind      <= KIND_FCS;
-                    a_fcs_index <= count[1:0];
-                    count       <= count + 6'd1;
+                    a_kind <= KIND_FCS;
+                    count  <= count + 6'd1;
                     if (count == 6'd3) begin
                         count <= 6'd0;
                         state <= GAP;
@@ -547,14 +555,46 @@ module mtd_eth_tx (
                 // the clock spent in IDLE completes the 12-byte gap
                 GAP: begin
                     count <= count + 6'd1;
-                    if (count == GAP_LAST)
+                    if (count == GAP_LAST) begin
                         state <= IDLE;
+                        idle  <= 1'b1;
+                    end
                 end
 
-                default:
+                default: begin
                     state <= IDLE;
+                    idle  <= 1'b1;
+                end
             endcase
         end
+
+    // payload words
+    // These registers are set on the way to every state that reads them,
+    // and every datagram starts from IDLE after a reset, so none of them
+    // needs a reset.
+    always @(posedge clk) begin
+        if (idle)
+            read_index <= 8'd0;
+        if (state == LENGTH)
+            word_last <= word_count - 8'd1;
+        if (state == FCS)
+            a_fcs_index <= count[1:0];
+
+        if (state == HEADER && header_end) begin
+            payload_word <= buffer_held;
+            read_index   <= 8'd1;
+            word_index   <= 8'd0;
+        end
+
+        if (state == PAYLOAD) begin
+            if (word_end) begin
+                payload_word <= buffer_held;
+                read_index   <= read_index + 8'd1;
+                word_index   <= word_index + 8'd1;
+            end else
+                payload_word <= {payload_word[23:0], 8'h00};
+        end
+    end
 
     // ========================================================================
     // CRC and output stage
@@ -577,17 +617,19 @@ module mtd_eth_tx (
     wire [31:0] fcs      = ~crc;
     wire [7:0]  fcs_byte = fcs[{a_fcs_index, 3'b000} +: 8];
 
+    // The CRC is preset by every preamble before its first data byte, so it
+    // needs no reset.
+    always @(posedge clk)
+        if (a_kind == KIND_PREAMBLE)
+            crc <= 32'hFFFFFFFF;
+        else if (a_kind == KIND_DATA)
+            crc <= crc_next;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            crc      <= 32'hFFFFFFFF;
             b_byte   <= 8'd0;
             b_enable <= 1'b0;
         end else begin
-            if (a_kind == KIND_PREAMBLE)
-                crc <= 32'hFFFFFFFF;
-            else if (a_kind == KIND_DATA)
-                crc <= crc_next;
-
             b_byte   <= (a_kind == KIND_FCS) ? fcs_byte : a_byte;
             b_enable <= (a_kind != KIND_IDLE);
         end

@@ -273,7 +273,9 @@ module mtd_eth_tx (
     // ========================================================================
     // IPv4 header checksum
     // ========================================================================
-    // The constant words 0x4500, 0x4000 and 0x4011 add up to 0xC511.
+    // The constant words 0x4500, 0x4000 and 0x4011 add up to 0xC511. The
+    // folded sum is also kept plus one, so the end-around carry only
+    // chooses between two registers.
     reg [16:0] sum_length;
     reg [16:0] sum_source;
     reg [16:0] sum_target;
@@ -281,18 +283,20 @@ module mtd_eth_tx (
     reg [17:0] sum_right;
     reg [18:0] sum_total;
     reg [16:0] sum_folded;
+    reg [15:0] sum_folded_plus;
 
     always @(posedge clk) begin
-        sum_length <= {1'b0, header[207:192]} + {1'b0, header[191:176]};
-        sum_source <= {1'b0, header[127:112]} + {1'b0, header[111:96]};
-        sum_target <= {1'b0, header[95:80]}   + {1'b0, header[79:64]};
-        sum_left   <= {1'b0, sum_length} + {1'b0, sum_source};
-        sum_right  <= {1'b0, sum_target} + 18'h0C511;
-        sum_total  <= {1'b0, sum_left} + {1'b0, sum_right};
-        sum_folded <= {1'b0, sum_total[15:0]} + {14'd0, sum_total[18:16]};
+        sum_length      <= {1'b0, header[207:192]} + {1'b0, header[191:176]};
+        sum_source      <= {1'b0, header[127:112]} + {1'b0, header[111:96]};
+        sum_target      <= {1'b0, header[95:80]}   + {1'b0, header[79:64]};
+        sum_left        <= {1'b0, sum_length} + {1'b0, sum_source};
+        sum_right       <= {1'b0, sum_target} + 18'h0C511;
+        sum_total       <= {1'b0, sum_left} + {1'b0, sum_right};
+        sum_folded      <= {1'b0, sum_total[15:0]} + {14'd0, sum_total[18:16]};
+        sum_folded_plus <= sum_total[15:0] + {13'd0, sum_total[18:16]} + 16'd1;
     end
 
-    wire [15:0] checksum = ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
+    wire [15:0] checksum = ~(sum_folded[16] ? sum_folded_plus : sum_folded[15:0]);
 
     // ========================================================================
     // Payload buffer
@@ -571,28 +575,27 @@ module mtd_eth_tx (
     // payload words
     // These registers are set on the way to every state that reads them,
     // and every datagram starts from IDLE after a reset, so none of them
-    // needs a reset.
+    // needs a reset. header_end is high only in HEADER and word_end only
+    // in PAYLOAD, so they enable the loads without a state decode.
     always @(posedge clk) begin
-        if (idle)
-            read_index <= 8'd0;
         if (state == LENGTH)
             word_last <= word_count - 8'd1;
         if (state == FCS)
             a_fcs_index <= count[1:0];
 
-        if (state == HEADER && header_end) begin
+        if (header_end) begin
             payload_word <= buffer_held;
             read_index   <= 8'd1;
             word_index   <= 8'd0;
-        end
-
-        if (state == PAYLOAD) begin
-            if (word_end) begin
-                payload_word <= buffer_held;
-                read_index   <= read_index + 8'd1;
-                word_index   <= word_index + 8'd1;
-            end else
+        end else if (word_end) begin
+            payload_word <= buffer_held;
+            read_index   <= read_index + 8'd1;
+            word_index   <= word_index + 8'd1;
+        end else begin
+            if (state == PAYLOAD)
                 payload_word <= {payload_word[23:0], 8'h00};
+            if (idle)
+                read_index <= 8'd0;
         end
     end
 

@@ -350,7 +350,8 @@ tb-camera          capture, frame writer and health with faulty cameras,
 tb-regbus          every register, clamping, events, configuration crossing
 tb-ethernet        datagram framing and checksums, priorities, drops,
                    register requests and replies, ARP, receive resets in and
-                   around a frame, each request answered or counted once
+                   around a frame, each request answered or counted once, no
+                   use of a register without reset before it is written
 tb-video           every active pixel against the picture rule, outlines of up
                    to 64 boxes, lists near the video start of frame, three
                    lists back to back, loss, channel choice, video off, a
@@ -1220,7 +1221,7 @@ The RTL runs of section 2 are two-state and use the inferred memories of the
 RTL. Three further checks cover what they cannot see: the top-level
 testbench on the synthesized netlist, a four-state run of the whole design
 from power-up through a reset of every domain, and a written-flag shadow of
-the fitter registers that have no reset.
+the fitter and Ethernet registers that have no reset.
 
 5.1 Netlist Smoke Test
 ----------------------
@@ -1350,7 +1351,43 @@ the solver and the refit are not covered. ``make -f tb/tb.mk
 tb-fitter-written-fault`` drops the load of lane 0, so the first compare
 reads a copy that was never written, and the testbench must fail.
 
-5.4 Placement and Run Times
+5.4 Ethernet Registers without Reset
+------------------------------------
+
+Several registers of the Ethernet receiver and transmitter have no reset,
+because every read of them is qualified by a flag or a state that keeps its
+reset and only follows a write. The Ethernet testbench keeps a written flag
+per register in ``tb/ethernet/tb_ethernet_top.v``, set by the register's
+write enable, and checks the flag at every qualified read, as listed below.
+The testbench fails when a read comes before the first write.
+
+=================================  ==================================  =====================================
+Register                           Written                             Read
+=================================  ==================================  =====================================
+window (receiver)                  every popped entry, flagged after   field checks and loads, payload word
+                                   six                                 ends
+ip_sum                             frame start                         fold at byte 35
+ip_sum_folded                      byte 35                             check at byte 36
+reply_mac, reply_ip, reply_port    bytes 11, 29 and 35 of a frame      reply_valid
+                                   that may carry a request
+sequence_number                    count word of such a frame          EXEC_WRITE_SEQ
+arp_mac, arp_ip                    bytes 27 and 31 of a frame that     arp_valid
+                                   may carry an ARP request
+crc (transmitter)                  preamble                            FCS bytes
+a_fcs_index                        FCS                                 FCS bytes
+payload_word                       last header byte, word end          PAYLOAD
+read_index                         IDLE                                last header byte, word end
+word_index, word_last              last header byte, LENGTH            word end
+=================================  ==================================  =====================================
+
+The receiver's popped entry, word address, word value and sum operand are
+written every clock and are not listed. A flag is never cleared, because a
+reset leaves a stored value known. ``make -f tb/ethernet/ethernet.mk
+written-fault`` moves the fold of the header sum from byte 35 to byte 36,
+where its check reads it, so the first check reads a fold that was never
+written, and the testbench must fail.
+
+5.5 Placement and Run Times
 ---------------------------
 
 The CI total must stay at or under 20 minutes, and the last CI run from a
@@ -1373,10 +1410,11 @@ tb-fitter with the shadow  61 s warm for S and T, 62 s without it       CI stage
 =========================  ===========================================  ==============
 
 The planted faults of these checks (``tb-netlist-fault``,
-``tb-fourstate-fault``, ``tb-fitter-written-fault``, ``tb-cells-fault``)
-run by hand, as the faults of the other unit testbenches do.
+``tb-fourstate-fault``, ``tb-fitter-written-fault``, ``tb-cells-fault`` and
+the ``written-fault`` target of ``tb/ethernet/ethernet.mk``) run by hand, as
+the faults of the other unit testbenches do.
 
-5.5 Limits
+5.6 Limits
 ----------
 
 The full-size netlists of A and B are not simulated, and S and T stand for
@@ -1391,7 +1429,8 @@ made known by that branch at its first clock in simulation, so an unknown
 value of such a register after reset can pass unseen. The written-flag
 shadow leaves out the registers inside the solver and the refit, and it
 follows the write enables of the RTL, so a write that the RTL loses
-altogether is not seen by it.
+altogether is not seen by it. The Ethernet shadow flags the window after six
+popped entries and not byte by byte.
 
 6 Scenario Files of the Top-Level Testbench
 ===========================================

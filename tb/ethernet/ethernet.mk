@@ -19,7 +19,7 @@ ETHERNET_SEED_T := 2
 ETHERNET_SEED_A := 3
 ETHERNET_SEED_B := 4
 
-.PHONY: run fault
+.PHONY: run fault written-fault
 
 run: $(foreach v,$(TBS_VARIANTS),run-$(v))
 
@@ -48,3 +48,13 @@ fault:
 	    --file mtd_eth_tx.v --find "18'h0C511" --replace "18'h08511" \
 	    -- $(MAKE) --no-print-directory -f tb/ethernet/ethernet.mk TBS_RTL_DIR=$(ETHERNET_BUILD)/fault/rtl \
 	       ETHERNET_BUILD=$(ETHERNET_BUILD)/fault run-$(ETHERNET_FAULT_VARIANT)
+
+# The second fault moves the fold of the receiver's header sum, which has no
+# reset, from byte 35 to byte 36, where its check reads it, so the first
+# check reads a fold that was never written.
+
+written-fault:
+	python3 tb/core_common/plant_fault.py --rtl $(TBS_RTL) --copy $(ETHERNET_BUILD)/written-fault/rtl \
+	    --file mtd_eth_rx.v --find "index == 11'd35;" --replace "index == 11'd36;" \
+	    -- $(MAKE) --no-print-directory -f tb/ethernet/ethernet.mk TBS_RTL_DIR=$(ETHERNET_BUILD)/written-fault/rtl \
+	       ETHERNET_BUILD=$(ETHERNET_BUILD)/written-fault run-$(ETHERNET_FAULT_VARIANT)

@@ -140,6 +140,7 @@ private:
     tbs::Clock        sys_, pix_, rx_;
     uint64_t          now_ = 0;
     uint64_t          sim_errors_ = 0;
+    bool              unwritten_seen_ = false;
 
     // transmit decoder
     bool     tx_low_valid_ = false;
@@ -228,6 +229,11 @@ void Bench::step()
     if (rx_edge_kind >= 0)
         rx_edge(rx_edge_kind == 1);
     dut_->eval();
+
+    if (dut_->unwritten_read && !unwritten_seen_) {
+        unwritten_seen_ = true;
+        results_.fail("a register without reset was read before its first write at %.3f us", t / 1e6);
+    }
 
     if (context_->errorCount() != sim_errors_) {
         sim_errors_ = context_->errorCount();
@@ -1088,6 +1094,8 @@ void Bench::final_checks()
                            e & 0xFFFF, c, dropped);
         }
     }
+    results_.check(!dut_->unwritten_read, "a register without reset was read before its first write");
+
     int missing = 0;
     for (const Sent &s : sent_)
         missing += !s.received;

@@ -44,7 +44,8 @@ module tb_ethernet_top (
     output wire [15:0]  frame_error_count,
     output wire [15:0]  overrun_count,
     output wire         reset_sys,
-    output wire         reset_pix
+    output wire         reset_pix,
+    output wire         unwritten_read
 );
 
     // =======================================================================
@@ -339,6 +340,111 @@ module tb_ethernet_top (
         .bad_request_count (bad_request_count),
         .event_set         (event_set)
     );
+
+    // =======================================================================
+    // Registers without reset
+    // =======================================================================
+    // Each register of the receiver and the transmitter that has no reset
+    // and is not written every clock is marked at its first write. A read
+    // under its qualifier before the mark raises unwritten_read, which stays
+    // raised. A mark is never cleared, because a reset leaves a stored value
+    // known. The window is marked once six entries have been popped, which
+    // fill every byte that a field check reads.
+    reg  [2:0] window_bytes;
+    reg        sum_written;
+    reg        folded_written;
+    reg        reply_mac_written;
+    reg        reply_ip_written;
+    reg        reply_port_written;
+    reg        sequence_written;
+    reg        arp_mac_written;
+    reg        arp_ip_written;
+    reg        crc_written;
+    reg        payload_written;
+    reg        read_index_written;
+    reg        word_index_written;
+    reg        word_last_written;
+    reg        fcs_index_written;
+    reg        raised;
+
+    initial begin
+        window_bytes       = 3'd0;
+        sum_written        = 1'b0;
+        folded_written     = 1'b0;
+        reply_mac_written  = 1'b0;
+        reply_ip_written   = 1'b0;
+        reply_port_written = 1'b0;
+        sequence_written   = 1'b0;
+        arp_mac_written    = 1'b0;
+        arp_ip_written     = 1'b0;
+        crc_written        = 1'b0;
+        payload_written    = 1'b0;
+        read_index_written = 1'b0;
+        word_index_written = 1'b0;
+        word_last_written  = 1'b0;
+        fcs_index_written  = 1'b0;
+        raised             = 1'b0;
+    end
+
+    // receiver
+    wire window_read = (|receive.check_at) || receive.at_byte11 || receive.at_byte17 || receive.at_byte27
+                    || receive.at_byte29 || receive.at_byte31 || receive.at_byte35 || receive.at_byte39
+                    || receive.payload_end;
+
+    wire receive_unwritten = (window_read && window_bytes != 3'd6)
+                          || (receive.at_byte35 && !sum_written)
+                          || (receive.at_byte36 && !folded_written)
+                          || (reply_valid && !(reply_mac_written && reply_ip_written && reply_port_written))
+                          || (receive.exec_state == receive.EXEC_WRITE_SEQ && !sequence_written)
+                          || (arp_valid && !(arp_mac_written && arp_ip_written));
+
+    always @(posedge sys_clk) begin
+        if (receive.entry_valid && window_bytes != 3'd6)
+            window_bytes <= window_bytes + 3'd1;
+        if (receive.sum_start)
+            sum_written <= 1'b1;
+        if (receive.at_byte35)
+            folded_written <= 1'b1;
+        if (receive.may_request && receive.at_byte11)
+            reply_mac_written <= 1'b1;
+        if (receive.may_request && receive.at_byte29)
+            reply_ip_written <= 1'b1;
+        if (receive.may_request && receive.at_byte35)
+            reply_port_written <= 1'b1;
+        if (receive.may_request && receive.word_count)
+            sequence_written <= 1'b1;
+        if (receive.may_arp && receive.at_byte27)
+            arp_mac_written <= 1'b1;
+        if (receive.may_arp && receive.at_byte31)
+            arp_ip_written <= 1'b1;
+    end
+
+    // transmitter
+    wire transmit_unwritten = (transmit.a_kind == transmit.KIND_FCS && !(crc_written && fcs_index_written))
+                           || (transmit.state == transmit.PAYLOAD && !payload_written)
+                           || ((transmit.header_end || transmit.word_end) && !read_index_written)
+                           || (transmit.word_end && !(word_index_written && word_last_written));
+
+    always @(posedge sys_clk) begin
+        if (transmit.a_kind == transmit.KIND_PREAMBLE)
+            crc_written <= 1'b1;
+        if (transmit.header_end || transmit.word_end)
+            payload_written <= 1'b1;
+        if (transmit.idle)
+            read_index_written <= 1'b1;
+        if (transmit.header_end)
+            word_index_written <= 1'b1;
+        if (transmit.state == transmit.LENGTH)
+            word_last_written <= 1'b1;
+        if (transmit.state == transmit.FCS)
+            fcs_index_written <= 1'b1;
+    end
+
+    always @(posedge sys_clk)
+        if (receive_unwritten || transmit_unwritten)
+            raised <= 1'b1;
+
+    assign unwritten_read = raised;
 
 endmodule
 

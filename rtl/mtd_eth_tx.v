@@ -239,18 +239,35 @@ module mtd_eth_tx (
     // checksum are filled in once the payload length is known.
 
     // destination
-    // The destination is taken when the datagram is chosen, so the header
-    // load selects only between the two templates.
+    // The destination is taken in every clock from the choice of the clock
+    // before, and the header load in START reads the one taken in the last
+    // clock of IDLE, so the load selects only between the two templates and
+    // the destination needs no enable. The choice of a reply is held in two
+    // kept copies, one for each half of the destination.
     reg  [47:0] target_mac;
     reg  [31:0] target_ip;
     reg  [15:0] target_port;
+    wire [1:0]  next_reply;
 
-    always @(posedge clk)
-        if (idle) begin
-            target_mac  <= (next_source == SOURCE_REPLY) ? reply_mac  : host_mac_copy;
-            target_ip   <= (next_source == SOURCE_REPLY) ? reply_ip   : host_ip_copy;
-            target_port <= (next_source == SOURCE_REPLY) ? reply_port : host_port_copy;
-        end
+    mtd_copy next_reply_mac (
+        .clk   (clk),
+        .reset (reset),
+        .d     (reply_valid && !arp_valid),
+        .q     (next_reply[1])
+    );
+
+    mtd_copy next_reply_address (
+        .clk   (clk),
+        .reset (reset),
+        .d     (reply_valid && !arp_valid),
+        .q     (next_reply[0])
+    );
+
+    always @(posedge clk) begin
+        target_mac  <= next_reply[1] ? reply_mac  : host_mac_copy;
+        target_ip   <= next_reply[0] ? reply_ip   : host_ip_copy;
+        target_port <= next_reply[0] ? reply_port : host_port_copy;
+    end
 
     wire [335:0] udp_header = {
         target_mac, local_mac_copy, 16'h0800,

@@ -304,7 +304,12 @@ endmodule
 // transfer in progress. The compare is made on gray codes, the synchronized
 // far pointer against the own pointer and its successor held in gray, so the
 // flags equal those of a compare of the converted pointers and no gray
-// decode lies in their path.
+// decode lies in their path. Both outcomes are kept nets, so the transfer
+// enable meets them only in the last LUT of the flag.
+//
+// Each pointer is held with its successor, so a transfer loads registers
+// without an adder in between, and the RAM address is one LUT from the
+// read enable.
 
 module mtd_async_fifo #(
     parameter WIDTH           = 32,
@@ -349,14 +354,15 @@ module mtd_async_fifo #(
     // write side
     // Full is the write pointer one lap ahead of the read pointer, which in
     // gray code differs in the two top bits.
-    wire [DEPTH_LOG2:0] write_next   = write_binary + 1'b1;
+    reg  [DEPTH_LOG2:0] write_next;
     wire [DEPTH_LOG2:0] write_after  = write_next + 1'b1;
     reg  [DEPTH_LOG2:0] read_seen_w;
 
     wire [DEPTH_LOG2:0] read_wrapped = read_gray_w ^ WRAP_GRAY;
     wire                write_take   = write_enable && !full;
-    wire                full_if_take = (write_gray_after == read_wrapped);
-    wire                full_if_hold = (write_gray == read_wrapped);
+
+    (* keep *) wire     full_if_take = (write_gray_after == read_wrapped);
+    (* keep *) wire     full_if_hold = (write_gray == read_wrapped);
 
     always @(posedge write_clk or posedge write_reset)
         if (write_reset) begin
@@ -373,11 +379,13 @@ module mtd_async_fifo #(
     always @(posedge write_clk or posedge write_reset)
         if (write_reset) begin
             write_binary     <= 0;
+            write_next       <= 1;
             write_gray       <= 0;
             write_gray_after <= ONE_GRAY;
         end else if (write_take) begin
             write_binary     <= write_next;
-            write_gray       <= write_next ^ (write_next >> 1);
+            write_next       <= write_after;
+            write_gray       <= write_gray_after;
             write_gray_after <= write_after ^ (write_after >> 1);
         end
 
@@ -389,14 +397,15 @@ module mtd_async_fifo #(
     );
 
     // read side
-    wire [DEPTH_LOG2:0] read_next    = read_binary + 1'b1;
+    reg  [DEPTH_LOG2:0] read_next;
     wire [DEPTH_LOG2:0] read_after   = read_next + 1'b1;
     reg  [DEPTH_LOG2:0] write_seen_r;
 
     wire                read_take     = read_enable && !empty;
     wire [DEPTH_LOG2:0] read_address  = read_take ? read_next : read_binary;
-    wire                empty_if_take = (write_gray_r == read_gray_after);
-    wire                empty_if_hold = (write_gray_r == read_gray);
+
+    (* keep *) wire     empty_if_take = (write_gray_r == read_gray_after);
+    (* keep *) wire     empty_if_hold = (write_gray_r == read_gray);
 
     always @(posedge read_clk or posedge read_reset)
         if (read_reset) begin
@@ -415,11 +424,13 @@ module mtd_async_fifo #(
     always @(posedge read_clk or posedge read_reset)
         if (read_reset) begin
             read_binary     <= 0;
+            read_next       <= 1;
             read_gray       <= 0;
             read_gray_after <= ONE_GRAY;
         end else if (read_take) begin
             read_binary     <= read_next;
-            read_gray       <= read_next ^ (read_next >> 1);
+            read_next       <= read_after;
+            read_gray       <= read_gray_after;
             read_gray_after <= read_after ^ (read_after >> 1);
         end
 
@@ -460,6 +471,71 @@ module mtd_async_fifo #(
                 .read_address  (read_address[9:0]),
                 .read_data     (read_data)
             );
+
+        // Words of up to 36 bits in 512 take one block RAM in its 36-bit
+        // mode, written on port A and read on port B, with the pins used as
+        // Yosys maps an inferred memory of that shape. Both REGMODE values
+        // are set, as for the pseudo dual-port primitive, because the
+        // output register of the 36-bit read spans both halves.
+        end else if (DEPTH_LOG2 == 9 && WIDTH <= 36) begin : block_wide
+            wire [35:0] data_in = {{(36-WIDTH){1'b0}}, write_data};
+            wire [35:0] data_out;
+            wire [13:0] address_a = {write_binary[8:0], 1'b0, {4{write_take}}};
+            wire [13:0] address_b = {read_address[8:0], 5'b00000};
+
+            DP16KD #(
+                .DATA_WIDTH_A        (36),
+                .DATA_WIDTH_B        (36),
+                .REGMODE_A           ("OUTREG"),
+                .REGMODE_B           ("OUTREG"),
+                .RESETMODE           ("SYNC"),
+                .ASYNC_RESET_RELEASE ("SYNC"),
+                .CSDECODE_A          ("0b000"),
+                .CSDECODE_B          ("0b000"),
+                .WRITEMODE_A         ("NORMAL"),
+                .WRITEMODE_B         ("NORMAL"),
+                .GSR                 ("DISABLED")
+            ) ram (
+                .CLKA  (write_clk),  .CEA   (1'b1),          .OCEA  (1'b1),
+                .WEA   (1'b1),       .RSTA  (1'b0),
+                .CSA0  (1'b0),       .CSA1  (1'b0),          .CSA2  (1'b0),
+                .ADA0  (address_a[0]),  .ADA1  (address_a[1]),  .ADA2  (address_a[2]),
+                .ADA3  (address_a[3]),  .ADA4  (address_a[4]),  .ADA5  (address_a[5]),
+                .ADA6  (address_a[6]),  .ADA7  (address_a[7]),  .ADA8  (address_a[8]),
+                .ADA9  (address_a[9]),  .ADA10 (address_a[10]), .ADA11 (address_a[11]),
+                .ADA12 (address_a[12]), .ADA13 (address_a[13]),
+                .DIA0  (data_in[0]),  .DIA1  (data_in[1]),  .DIA2  (data_in[2]),  .DIA3  (data_in[3]),
+                .DIA4  (data_in[4]),  .DIA5  (data_in[5]),  .DIA6  (data_in[6]),  .DIA7  (data_in[7]),
+                .DIA8  (data_in[8]),  .DIA9  (data_in[9]),  .DIA10 (data_in[10]), .DIA11 (data_in[11]),
+                .DIA12 (data_in[12]), .DIA13 (data_in[13]), .DIA14 (data_in[14]), .DIA15 (data_in[15]),
+                .DIA16 (data_in[16]), .DIA17 (data_in[17]),
+                .DOA0  (data_out[0]),  .DOA1  (data_out[1]),  .DOA2  (data_out[2]),  .DOA3  (data_out[3]),
+                .DOA4  (data_out[4]),  .DOA5  (data_out[5]),  .DOA6  (data_out[6]),  .DOA7  (data_out[7]),
+                .DOA8  (data_out[8]),  .DOA9  (data_out[9]),  .DOA10 (data_out[10]), .DOA11 (data_out[11]),
+                .DOA12 (data_out[12]), .DOA13 (data_out[13]), .DOA14 (data_out[14]), .DOA15 (data_out[15]),
+                .DOA16 (data_out[16]), .DOA17 (data_out[17]),
+
+                .CLKB  (read_clk),   .CEB   (1'b1),          .OCEB  (1'b1),
+                .WEB   (1'b0),       .RSTB  (1'b0),
+                .CSB0  (1'b0),       .CSB1  (1'b0),          .CSB2  (1'b0),
+                .ADB0  (address_b[0]),  .ADB1  (address_b[1]),  .ADB2  (address_b[2]),
+                .ADB3  (address_b[3]),  .ADB4  (address_b[4]),  .ADB5  (address_b[5]),
+                .ADB6  (address_b[6]),  .ADB7  (address_b[7]),  .ADB8  (address_b[8]),
+                .ADB9  (address_b[9]),  .ADB10 (address_b[10]), .ADB11 (address_b[11]),
+                .ADB12 (address_b[12]), .ADB13 (address_b[13]),
+                .DIB0  (data_in[18]), .DIB1  (data_in[19]), .DIB2  (data_in[20]), .DIB3  (data_in[21]),
+                .DIB4  (data_in[22]), .DIB5  (data_in[23]), .DIB6  (data_in[24]), .DIB7  (data_in[25]),
+                .DIB8  (data_in[26]), .DIB9  (data_in[27]), .DIB10 (data_in[28]), .DIB11 (data_in[29]),
+                .DIB12 (data_in[30]), .DIB13 (data_in[31]), .DIB14 (data_in[32]), .DIB15 (data_in[33]),
+                .DIB16 (data_in[34]), .DIB17 (data_in[35]),
+                .DOB0  (data_out[18]), .DOB1  (data_out[19]), .DOB2  (data_out[20]), .DOB3  (data_out[21]),
+                .DOB4  (data_out[22]), .DOB5  (data_out[23]), .DOB6  (data_out[24]), .DOB7  (data_out[25]),
+                .DOB8  (data_out[26]), .DOB9  (data_out[27]), .DOB10 (data_out[28]), .DOB11 (data_out[29]),
+                .DOB12 (data_out[30]), .DOB13 (data_out[31]), .DOB14 (data_out[32]), .DOB15 (data_out[33]),
+                .DOB16 (data_out[34]), .DOB17 (data_out[35])
+            );
+
+            assign read_data = data_out[WIDTH-1:0];
 `endif
         end else begin : output_stage
             reg [WIDTH-1:0] read_held;

@@ -48,60 +48,18 @@ module mtd_sdram_arbiter #(
 
     integer i;
 
-    function [TAG_WIDTH-1:0] lowest_set;
-        input [7:0] bits;
-        integer n;
-        begin
-            lowest_set = {TAG_WIDTH{1'b0}};
-            for (n = 7; n >= 0; n = n - 1)
-                if (bits[n])
-                    lowest_set = n[TAG_WIDTH-1:0];
-        end
-    endfunction
-
     // ========================================================================
-    // Per-port decode
+    // Round-robin state
     // ========================================================================
-    localparam integer         WRITE_TOP  = NUM_WRITE - 1;
-    localparam integer         READ_TOP   = NUM_READ - 1;
-    localparam [TAG_WIDTH-1:0] LAST_WRITE = WRITE_TOP[TAG_WIDTH-1:0];
-    localparam [TAG_WIDTH-1:0] LAST_READ  = READ_TOP[TAG_WIDTH-1:0];
-    localparam [TAG_WIDTH-1:0] READ_BASE  = NUM_WRITE[TAG_WIDTH-1:0];
+    // A port is after the last served one of its group when its index is
+    // higher. The flags are kept per port, so no compare of the last index
+    // lies in the choice. Read port 0 has the fixed priority and never
+    // becomes the last served one.
+    localparam integer         READ_BASE_VALUE = NUM_WRITE;
+    localparam [TAG_WIDTH-1:0] READ_BASE       = READ_BASE_VALUE[TAG_WIDTH-1:0];
 
-    // write_last is not read when there is a single write port
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg  [TAG_WIDTH-1:0] write_last;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg  [TAG_WIDTH-1:0] read_last_served;
-
-    wire [NUM_WRITE-1:0] write_after;
-    wire [NUM_READ-1:0]  read_after;
-    wire [NUM_READ-1:0]  read_hit;
-
-    genvar g;
-    generate
-        for (g = 0; g < NUM_WRITE; g = g + 1) begin : write_decode
-            localparam integer         TAG_VALUE = g;
-            localparam [TAG_WIDTH-1:0] PORT_TAG  = TAG_VALUE[TAG_WIDTH-1:0];
-            if (g == 0) begin : first
-                assign write_after[g] = 1'b0;
-            end else begin : later
-                assign write_after[g] = (write_last < PORT_TAG);
-            end
-        end
-        for (g = 0; g < NUM_READ; g = g + 1) begin : read_decode
-            localparam integer         INDEX_VALUE = g;
-            localparam integer         TAG_VALUE   = g + NUM_WRITE;
-            localparam [TAG_WIDTH-1:0] PORT_INDEX  = INDEX_VALUE[TAG_WIDTH-1:0];
-            localparam [TAG_WIDTH-1:0] PORT_TAG    = TAG_VALUE[TAG_WIDTH-1:0];
-            if (g == 0) begin : first
-                assign read_after[g] = 1'b0;
-            end else begin : later
-                assign read_after[g] = (read_last_served < PORT_INDEX);
-            end
-            assign read_hit[g] = (read_tag == PORT_TAG);
-        end
-    endgenerate
+    reg  [NUM_WRITE-1:0] write_after;
+    reg  [NUM_READ-1:0]  read_after;
 
     // ========================================================================
     // Port choice
@@ -111,33 +69,90 @@ module mtd_sdram_arbiter #(
     // register is empty, so the registered valids of the ports have already
     // dropped for a port popped by the previous choice.
     wire [NUM_WRITE-1:0] write_later  = write_burst_valid & write_after;
-    wire [NUM_WRITE-1:0] write_pick   = (write_later != 0) ? write_later : write_burst_valid;
     wire [NUM_READ-1:0]  read_others  = read_request_valid & ~{{(NUM_READ-1){1'b0}}, 1'b1};
     wire [NUM_READ-1:0]  read_later   = read_others & read_after;
-    wire [NUM_READ-1:0]  read_pick    = (read_later != 0) ? read_later : read_others;
 
     wire                 choice_write = (write_burst_valid != 0);
     wire                 choice_valid = choice_write || (read_request_valid != 0);
-    wire [NUM_WRITE-1:0] write_grant  = write_pick & (~write_pick + 1'b1);
-    wire [NUM_READ-1:0]  read_grant   = read_request_valid[0] ? {{(NUM_READ-1){1'b0}}, 1'b1}
-                                                              : read_pick & (~read_pick + 1'b1);
-    wire [TAG_WIDTH-1:0] choice_port  = choice_write          ? lowest_set({{(8-NUM_WRITE){1'b0}}, write_pick})
-                                      : read_request_valid[0] ? {TAG_WIDTH{1'b0}}
-                                      :                         lowest_set({{(8-NUM_READ){1'b0}}, read_pick});
+
+    // One-hot grants, the lowest port of the later ones or else of all
+    reg  [NUM_WRITE-1:0] write_grant;
+    reg  [NUM_READ-1:0]  read_grant;
+    reg  [NUM_WRITE-1:0] write_below;
+    reg  [NUM_READ-1:0]  read_below;
+    reg  [NUM_WRITE-1:0] write_granted_below;
+    reg  [NUM_READ-1:0]  read_granted_below;
+
+    always @(*) begin
+        write_below[0] = 1'b0;
+        for (i = 1; i < NUM_WRITE; i = i + 1)
+            write_below[i] = write_below[i-1] || write_burst_valid[i-1];
+        for (i = 0; i < NUM_WRITE; i = i + 1)
+            write_grant[i] = write_burst_valid[i]
+                          && ((write_later != 0) ? (write_after[i] && !(|(write_later & ((1 << i) - 1))))
+                                                 : !write_below[i]);
+
+        read_below[0] = 1'b0;
+        read_grant[0] = read_request_valid[0];
+        for (i = 1; i < NUM_READ; i = i + 1) begin
+            read_below[i] = read_below[i-1] || (i > 1 && read_request_valid[i-1]);
+            read_grant[i] = read_request_valid[i] && !read_request_valid[0]
+                         && ((read_later != 0) ? (read_after[i] && !(|(read_later & ((1 << i) - 1))))
+                                               : !read_below[i]);
+        end
+
+        for (i = 0; i < NUM_WRITE; i = i + 1)
+            write_granted_below[i] = |(write_grant & ((1 << i) - 1));
+        for (i = 0; i < NUM_READ; i = i + 1)
+            read_granted_below[i] = |(read_grant & ((1 << i) - 1));
+    end
+
+    // Both groups have a command address register of their own, loaded
+    // from an AND-OR of the grants, and the command flag picks one. This
+    // leaves the choice of the group out of the address registers.
+    reg  [18:0]          write_choice_address;
+    reg  [18:0]          read_choice_address;
+    reg  [TAG_WIDTH-1:0] choice_tag;
+
+    always @(*) begin
+        write_choice_address = 19'd0;
+        read_choice_address  = 19'd0;
+        choice_tag           = {TAG_WIDTH{1'b0}};
+        for (i = 0; i < NUM_WRITE; i = i + 1)
+            if (write_grant[i]) begin
+                write_choice_address = write_choice_address | write_burst_address[i*19 +: 19];
+                choice_tag           = choice_tag | i[TAG_WIDTH-1:0];
+            end
+        for (i = 0; i < NUM_READ; i = i + 1)
+            if (read_grant[i]) begin
+                read_choice_address = read_choice_address | read_request_address[i*19 +: 19];
+                if (!choice_write)
+                    choice_tag = choice_tag | (i[TAG_WIDTH-1:0] + READ_BASE);
+            end
+    end
 
     // ========================================================================
     // Command register
     // ========================================================================
+    reg  [18:0] write_address_held;
+    reg  [18:0] read_address_held;
+
+    wire        choose = !cmd_valid && choice_valid;
+
+    always @(*)
+        cmd_address = cmd_write ? write_address_held : read_address_held;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            cmd_valid        <= 1'b0;
-            cmd_write        <= 1'b0;
-            cmd_address      <= 19'd0;
-            cmd_tag          <= {TAG_WIDTH{1'b0}};
-            write_last       <= LAST_WRITE;
-            read_last_served <= LAST_READ;
-            write_burst_pop  <= {NUM_WRITE{1'b0}};
-            read_request_pop <= {NUM_READ{1'b0}};
+            cmd_valid          <= 1'b0;
+            cmd_write          <= 1'b0;
+            write_address_held <= 19'd0;
+            read_address_held  <= 19'd0;
+            cmd_tag            <= {TAG_WIDTH{1'b0}};
+            write_after        <= {NUM_WRITE{1'b0}};
+            read_after         <= {NUM_READ{1'b0}};
+            write_burst_pop    <= {NUM_WRITE{1'b0}};
+            read_request_pop   <= {NUM_READ{1'b0}};
         end else begin
             write_burst_pop  <= {NUM_WRITE{1'b0}};
             read_request_pop <= {NUM_READ{1'b0}};
@@ -145,23 +160,36 @@ module mtd_sdram_arbiter #(
             if (cmd_valid && cmd_ready)
                 cmd_valid <= 1'b0;
 
-            if (!cmd_valid && choice_valid) begin
+            if (choose) begin
                 cmd_valid <= 1'b1;
                 cmd_write <= choice_write;
+                cmd_tag   <= choice_tag;
                 if (choice_write) begin
-                    cmd_address                  <= write_burst_address[choice_port*19 +: 19];
-                    cmd_tag                      <= choice_port;
-                    write_last                   <= choice_port;
-                    write_burst_pop              <= write_grant;
+                    write_address_held <= write_choice_address;
+                    write_burst_pop    <= write_grant;
+                    write_after        <= write_granted_below;
                 end else begin
-                    cmd_address                   <= read_request_address[choice_port*19 +: 19];
-                    cmd_tag                       <= choice_port + READ_BASE;
-                    read_request_pop              <= read_grant;
-                    if (choice_port != {TAG_WIDTH{1'b0}})
-                        read_last_served <= choice_port;
+                    read_address_held  <= read_choice_address;
+                    read_request_pop   <= read_grant;
+                    if (!read_grant[0])
+                        read_after     <= read_granted_below;
                 end
             end
         end
+
+    // ========================================================================
+    // Read tags
+    // ========================================================================
+    wire [NUM_READ-1:0] read_hit;
+
+    genvar g;
+    generate
+        for (g = 0; g < NUM_READ; g = g + 1) begin : read_decode
+            localparam integer         TAG_VALUE = g + NUM_WRITE;
+            localparam [TAG_WIDTH-1:0] PORT_TAG  = TAG_VALUE[TAG_WIDTH-1:0];
+            assign read_hit[g] = (read_tag == PORT_TAG);
+        end
+    endgenerate
 
     // ========================================================================
     // Read bursts in flight
@@ -200,10 +228,10 @@ module mtd_sdram_arbiter #(
     // Write data
     // ========================================================================
     // The 16 words of a granted burst are in the FIFO from its grant on, so
-    // the pop does not wait for the FIFO flag. The head words leave the
-    // block RAMs straight into registers and are selected one cycle after
-    // the pull, so no logic follows the RAM outputs.
-    reg  [NUM_WRITE*32-1:0] write_word_held;
+    // the pop does not wait for the FIFO flag. Each port shows the word
+    // popped in the clock before from the output register of its block RAM,
+    // so the select of the pull is registered to meet it and no register
+    // lies between the RAM and the PHY output register.
     reg  [NUM_WRITE-1:0]    write_select_held;
     reg                     write_mask_held;
 
@@ -214,11 +242,9 @@ module mtd_sdram_arbiter #(
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            write_word_held   <= {(NUM_WRITE*32){1'b0}};
             write_select_held <= {NUM_WRITE{1'b0}};
             write_mask_held   <= 1'b1;
         end else begin
-            write_word_held   <= write_word_data;
             write_select_held <= write_select;
             write_mask_held   <= !(|(write_select & write_word_valid));
         end
@@ -227,7 +253,7 @@ module mtd_sdram_arbiter #(
         write_data = 32'd0;
         for (i = 0; i < NUM_WRITE; i = i + 1)
             if (write_select_held[i])
-                write_data = write_data | write_word_held[i*32 +: 32];
+                write_data = write_data | write_word_data[i*32 +: 32];
         write_mask = write_mask_held;
     end
 

@@ -62,8 +62,13 @@ module mtd_sdram_write_port #(
     wire [3:0] phase_next = (phase == OPEN)                   ? OPEN
                           : (phase <= SETTLE_LAST && !drained) ? 4'd0
                           :                                      phase + 4'd1;
-    wire       clear_next = (phase_next >= CLEAR_FIRST) && (phase_next <= CLEAR_LAST);
     wire       clear_new  = (phase == SETTLE_LAST) && drained;
+
+    // The flags of the next phase are decoded from the phase alone where
+    // the drain cannot change them, which keeps the FIFO levels out of the
+    // reset of the user side.
+    wire       open_next  = (phase == OPEN) || (phase == OPEN - 4'd1);
+    wire       clear_next = clear_new || ((phase >= CLEAR_FIRST) && (phase < CLEAR_LAST));
 
     // started bursts in the FIFO, rounding up
     // The count is registered every clock and taken at the start of the
@@ -82,8 +87,8 @@ module mtd_sdram_write_port #(
             open_sys <= 1'b0;
         end else begin
             phase    <= phase_next;
-            hold_sys <= (phase_next != OPEN);
-            open_sys <= (phase_next == OPEN);
+            hold_sys <= !open_next;
+            open_sys <= open_next;
         end
 
     always @(posedge sys_clk or posedge sys_memory_reset)
@@ -149,8 +154,9 @@ module mtd_sdram_write_port #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_async_fifo #(
-        .WIDTH      (32),
-        .DEPTH_LOG2 (DATA_DEPTH_LOG2)
+        .WIDTH           (32),
+        .DEPTH_LOG2      (DATA_DEPTH_LOG2),
+        .OUTPUT_REGISTER (1)
     ) data_fifo (
         .write_clk    (user_clk),
         .write_reset  (user_clear),
@@ -197,6 +203,9 @@ module mtd_sdram_write_port #(
     // The words beyond those owed are registered, which keeps the level
     // arithmetic out of the valid flag. A pop changes them only after two
     // clocks, so the flag stays low for the two clocks after a pop.
+    //
+    // The word data passes the output register of the block RAM, so it
+    // shows the word that was popped in the clock before.
     reg  [LEVEL_BITS-1:0] words_spare;
     reg                   popped;
 

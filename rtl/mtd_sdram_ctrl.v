@@ -102,9 +102,14 @@ module mtd_sdram_ctrl #(
     // A later reset of the domain may leave a row open, so the sequence
     // then starts after a short wait for the command in flight instead of
     // the power-up wait, which would exceed the maximum row open time.
+    // Both ends of the wait are flags taken from the count as it is
+    // decremented, so no compare of the count lies in the state decode.
+    localparam [INIT_BITS-1:0] WARM_LAST = INIT_WAIT - WARM_WAIT;
+
     reg                     initialized_once;
-    wire                    warm_done = initialized_once
-                                     && (init_count <= INIT_WAIT - WARM_WAIT);
+    reg                     count_zero;
+    reg                     count_warm;
+    wire                    warm_done = initialized_once && count_warm;
 
     reg  [REFRESH_BITS-1:0] refresh_count;
     reg                     refresh_pending;
@@ -149,9 +154,11 @@ module mtd_sdram_ctrl #(
     // ========================================================================
     // Decision
     // ========================================================================
+    // A row of the look-ahead burst is open only while the burst is valid,
+    // so the open flag stands for both.
     wire second_due   = current_busy && second_done;
 
-    wire first_due    = next_valid && next_open && rcd_done
+    wire first_due    = next_open && rcd_done
                      && (next_write ? write_column_done : read_column_done);
 
     wire activate_due = next_valid && !next_open && !refresh_pending
@@ -160,7 +167,7 @@ module mtd_sdram_ctrl #(
     wire refresh_due  = refresh_pending && !next_open && !current_busy
                      && banks_idle && hold_done;
 
-    wire running      = (init_state == INIT_DONE);
+    wire running      = ready;
 
     assign cmd_ready  = running && !next_valid;
 
@@ -170,6 +177,21 @@ module mtd_sdram_ctrl #(
     reg  [3:0]  stage_command;
     reg  [1:0]  stage_bank;
     reg  [11:0] stage_address;
+
+    // Decisions of the running controller, one-hot, with copies of their
+    // operands. The delay register builds the command from them, so the
+    // decision feeds only single flags and not the command fields.
+    reg         stage_second;
+    reg         stage_first;
+    reg         stage_activate;
+    reg         stage_refresh;
+    reg         stage_current_write;
+    reg  [1:0]  stage_current_bank;
+    reg  [4:0]  stage_current_column;
+    reg         stage_next_write;
+    reg  [1:0]  stage_next_bank;
+    reg  [4:0]  stage_next_column;
+    reg  [11:0] stage_next_row;
     reg  [4:0]  pull_count;
     reg         write_pull;
     reg  [3:0]  delay_command;
@@ -186,6 +208,8 @@ module mtd_sdram_ctrl #(
             ready             <= 1'b0;
             init_state        <= INIT_POWER;
             init_count        <= INIT_WAIT[INIT_BITS-1:0];
+            count_zero        <= (INIT_WAIT == 0);
+            count_warm        <= (INIT_WAIT <= INIT_WAIT - WARM_WAIT);
             refresh_count     <= REFRESH_INTERVAL[REFRESH_BITS-1:0] - 1'b1;
             refresh_pending   <= 1'b0;
             next_valid        <= 1'b0;
@@ -219,6 +243,10 @@ module mtd_sdram_ctrl #(
             stage_bank        <= 2'd0;
             stage_address     <= 12'd0;
             stage_mask_all    <= 1'b1;
+            stage_second      <= 1'b0;
+            stage_first       <= 1'b0;
+            stage_activate    <= 1'b0;
+            stage_refresh     <= 1'b0;
         end else begin
             // timers, overridden below where a command loads them
             if (hold_wait != 4'd0)         hold_wait         <= hold_wait - 1'b1;
@@ -259,69 +287,30 @@ module mtd_sdram_ctrl #(
                 next_tag    <= cmd_tag;
             end
 
-            stage_command <= CMD_NOP;
-            stage_bank    <= 2'd0;
-            stage_address <= 12'd0;
+            stage_command  <= CMD_NOP;
+            stage_bank     <= 2'd0;
+            stage_address  <= 12'd0;
+            stage_second   <= 1'b0;
+            stage_first    <= 1'b0;
+            stage_activate <= 1'b0;
+            stage_refresh  <= 1'b0;
 
-            case (init_state)
-                // power-up wait with command inhibit
-                INIT_POWER: begin
-                    stage_command <= CMD_INHIBIT;
-                    if (init_count == {INIT_BITS{1'b0}} || warm_done)
-                        init_state <= INIT_PRECHARGE;
-                    else
-                        init_count <= init_count - 1'b1;
-                end
-
-                INIT_PRECHARGE: begin
-                    stage_command     <= CMD_PRECHARGE;
-                    stage_address[10] <= 1'b1;
-                    hold_wait         <= T_RP - 1;
-                    hold_done         <= (T_RP <= 1);
-                    init_state        <= INIT_REFRESH1;
-                end
-
-                INIT_REFRESH1, INIT_REFRESH2:
-                    if (hold_done) begin
-                        stage_command <= CMD_REFRESH;
-                        hold_wait     <= T_RFC - 1;
-                        hold_done     <= (T_RFC <= 1);
-                        init_state    <= init_state + 1'b1;
-                    end
-
-                INIT_MODE:
-                    if (hold_done) begin
-                        stage_command <= CMD_MODE;
-                        stage_address <= MODE_WORD;
-                        hold_wait     <= T_MRD - 1;
-                        hold_done     <= (T_MRD <= 1);
-                        init_state    <= INIT_SETTLE;
-                    end
-
-                INIT_SETTLE:
-                    if (hold_done) begin
-                        init_state     <= INIT_DONE;
-                        ready          <= 1'b1;
-                        stage_mask_all <= 1'b0;
-                    end
-
-                default: begin
+            if (running) begin
                     // second column command of the burst in transfer
                     if (second_due) begin
-                        stage_command     <= current_write ? CMD_WRITE : CMD_READ;
-                        stage_bank        <= current_bank;
-                        stage_address     <= {1'b0, 1'b1, 1'b0, current_column, 4'b1000};
+                        stage_second      <= 1'b1;
                         current_busy      <= 1'b0;
-                        bank_open[current_bank]        <= 1'b0;
-                        bank_wait[current_bank*4 +: 4] <= current_write ? WRITE_REOPEN - 1
-                                                                        : READ_REOPEN - 1;
-                        bank_done[current_bank]        <= 1'b0;
+                        for (b = 0; b < 4; b = b + 1)
+                            if (current_bank == b[1:0]) begin
+                                bank_open[b]         <= 1'b0;
+                                bank_wait[b*4 +: 4]  <= current_write ? WRITE_REOPEN - 1
+                                                                      : READ_REOPEN - 1;
+                                bank_done[b]         <= 1'b0;
+                            end
 
                     // first column command of the look-ahead burst
                     end else if (first_due) begin
-                        stage_command     <= next_write ? CMD_WRITE : CMD_READ;
-                        stage_bank        <= next_bank;
-                        stage_address     <= {1'b0, 1'b0, 1'b0, next_column, 4'b0000};
+                        stage_first       <= 1'b1;
                         next_valid        <= 1'b0;
                         next_open         <= 1'b0;
                         current_busy      <= 1'b1;
@@ -338,25 +327,83 @@ module mtd_sdram_ctrl #(
 
                     // row activation ahead of the data phase
                     end else if (activate_due) begin
-                        stage_command     <= CMD_ACTIVE;
-                        stage_bank        <= next_bank;
-                        stage_address     <= next_row;
+                        stage_activate    <= 1'b1;
                         next_open         <= 1'b1;
-                        bank_open[next_bank] <= 1'b1;
+                        for (b = 0; b < 4; b = b + 1)
+                            if (next_bank == b[1:0])
+                                bank_open[b] <= 1'b1;
                         activate_wait     <= T_RRD - 1;
                         activate_done     <= (T_RRD <= 1);
                         rcd_wait          <= T_RCD - 1;
                         rcd_done          <= (T_RCD <= 1);
 
                     end else if (refresh_due) begin
-                        stage_command     <= CMD_REFRESH;
+                        stage_refresh     <= 1'b1;
                         refresh_pending   <= 1'b0;
                         hold_wait         <= T_RFC - 1;
                         hold_done         <= (T_RFC <= 1);
                     end
-                end
-            endcase
+            end else begin
+                case (init_state)
+                    // power-up wait with command inhibit
+                    INIT_POWER: begin
+                        stage_command <= CMD_INHIBIT;
+                        if (count_zero || warm_done)
+                            init_state <= INIT_PRECHARGE;
+                        else begin
+                            init_count <= init_count - 1'b1;
+                            count_zero <= (init_count == 1);
+                            count_warm <= (init_count <= WARM_LAST + 1'b1);
+                        end
+                    end
+
+                    INIT_PRECHARGE: begin
+                        stage_command     <= CMD_PRECHARGE;
+                        stage_address[10] <= 1'b1;
+                        hold_wait         <= T_RP - 1;
+                        hold_done         <= (T_RP <= 1);
+                        init_state        <= INIT_REFRESH1;
+                    end
+
+                    INIT_REFRESH1, INIT_REFRESH2:
+                        if (hold_done) begin
+                            stage_command <= CMD_REFRESH;
+                            hold_wait     <= T_RFC - 1;
+                            hold_done     <= (T_RFC <= 1);
+                            init_state    <= init_state + 1'b1;
+                        end
+
+                    INIT_MODE:
+                        if (hold_done) begin
+                            stage_command <= CMD_MODE;
+                            stage_address <= MODE_WORD;
+                            hold_wait     <= T_MRD - 1;
+                            hold_done     <= (T_MRD <= 1);
+                            init_state    <= INIT_SETTLE;
+                        end
+
+                    INIT_SETTLE:
+                        if (hold_done) begin
+                            init_state     <= INIT_DONE;
+                            ready          <= 1'b1;
+                            stage_mask_all <= 1'b0;
+                        end
+
+                    default: ;
+                endcase
+            end
         end
+
+    // operands of the staged decision
+    always @(posedge clk) begin
+        stage_current_write  <= current_write;
+        stage_current_bank   <= current_bank;
+        stage_current_column <= current_column;
+        stage_next_write     <= next_write;
+        stage_next_bank      <= next_bank;
+        stage_next_column    <= next_column;
+        stage_next_row       <= next_row;
+    end
 
     // first initialization, no reset
     initial
@@ -426,9 +473,18 @@ module mtd_sdram_ctrl #(
             phy_dq_out     <= 32'd0;
             phy_dq_oe      <= 1'b0;
         end else begin
-            delay_command  <= stage_command;
-            delay_bank     <= stage_bank;
-            delay_address  <= stage_address;
+            delay_command  <= stage_second   ? (stage_current_write ? CMD_WRITE : CMD_READ)
+                            : stage_first    ? (stage_next_write ? CMD_WRITE : CMD_READ)
+                            : stage_activate ? CMD_ACTIVE
+                            : stage_refresh  ? CMD_REFRESH
+                            :                  stage_command;
+            delay_bank     <= stage_second                  ? stage_current_bank
+                            : stage_first || stage_activate ? stage_next_bank
+                            :                                 stage_bank;
+            delay_address  <= stage_second   ? {1'b0, 1'b1, 1'b0, stage_current_column, 4'b1000}
+                            : stage_first    ? {1'b0, 1'b0, 1'b0, stage_next_column, 4'b0000}
+                            : stage_activate ? stage_next_row
+                            :                  stage_address;
             delay_pull     <= write_pull;
             delay_mask_all <= stage_mask_all;
 

@@ -457,29 +457,21 @@ module mtd_async_fifo #(
     always @(posedge read_clk)
         read_word <= memory[read_address[DEPTH_LOG2-1:0]];
 
-    generate
-        if (OUTPUT_REGISTER == 0) begin : direct
-            assign read_data = read_word;
+    // Words of up to 36 bits in 512 take one block RAM in its 36-bit mode,
+    // written on port A and read on port B, with the pins used as Yosys maps
+    // an inferred memory of that shape. Both REGMODE values are set, as for
+    // the pseudo dual-port primitive, because the output register of the
+    // 36-bit read spans both halves. The block and the cell are named so
+    // that the cell takes the name of the inferred memory, memory.0.0, and
+    // keeps its entry in the placement lock of the shell.
 `ifdef SYNTHESIS
-        end else if (DEPTH_LOG2 == 10) begin : block
-            mtd_block_ram_outreg #(.WIDTH(WIDTH)) ram (
-                .write_clk     (write_clk),
-                .write_enable  (write_take),
-                .write_address (write_binary[9:0]),
-                .write_data    (write_data),
-                .read_clk      (read_clk),
-                .read_address  (read_address[9:0]),
-                .read_data     (read_data)
-            );
+    localparam WIDE_BLOCK = (OUTPUT_REGISTER != 0) && (DEPTH_LOG2 == 9) && (WIDTH <= 36);
 
-        // Words of up to 36 bits in 512 take one block RAM in its 36-bit
-        // mode, written on port A and read on port B, with the pins used as
-        // Yosys maps an inferred memory of that shape. Both REGMODE values
-        // are set, as for the pseudo dual-port primitive, because the
-        // output register of the 36-bit read spans both halves.
-        end else if (DEPTH_LOG2 == 9 && WIDTH <= 36) begin : block_wide
+    wire [35:0] wide_data;
+
+    generate
+        if (WIDE_BLOCK) begin : \memory.0
             wire [35:0] data_in = {{(36-WIDTH){1'b0}}, write_data};
-            wire [35:0] data_out;
             wire [13:0] address_a = {write_binary[8:0], 1'b0, {4{write_take}}};
             wire [13:0] address_b = {read_address[8:0], 5'b00000};
 
@@ -495,7 +487,7 @@ module mtd_async_fifo #(
                 .WRITEMODE_A         ("NORMAL"),
                 .WRITEMODE_B         ("NORMAL"),
                 .GSR                 ("DISABLED")
-            ) ram (
+            ) \0 (
                 .CLKA  (write_clk),  .CEA   (1'b1),          .OCEA  (1'b1),
                 .WEA   (1'b1),       .RSTA  (1'b0),
                 .CSA0  (1'b0),       .CSA1  (1'b0),          .CSA2  (1'b0),
@@ -509,11 +501,11 @@ module mtd_async_fifo #(
                 .DIA8  (data_in[8]),  .DIA9  (data_in[9]),  .DIA10 (data_in[10]), .DIA11 (data_in[11]),
                 .DIA12 (data_in[12]), .DIA13 (data_in[13]), .DIA14 (data_in[14]), .DIA15 (data_in[15]),
                 .DIA16 (data_in[16]), .DIA17 (data_in[17]),
-                .DOA0  (data_out[0]),  .DOA1  (data_out[1]),  .DOA2  (data_out[2]),  .DOA3  (data_out[3]),
-                .DOA4  (data_out[4]),  .DOA5  (data_out[5]),  .DOA6  (data_out[6]),  .DOA7  (data_out[7]),
-                .DOA8  (data_out[8]),  .DOA9  (data_out[9]),  .DOA10 (data_out[10]), .DOA11 (data_out[11]),
-                .DOA12 (data_out[12]), .DOA13 (data_out[13]), .DOA14 (data_out[14]), .DOA15 (data_out[15]),
-                .DOA16 (data_out[16]), .DOA17 (data_out[17]),
+                .DOA0  (wide_data[0]),  .DOA1  (wide_data[1]),  .DOA2  (wide_data[2]),  .DOA3  (wide_data[3]),
+                .DOA4  (wide_data[4]),  .DOA5  (wide_data[5]),  .DOA6  (wide_data[6]),  .DOA7  (wide_data[7]),
+                .DOA8  (wide_data[8]),  .DOA9  (wide_data[9]),  .DOA10 (wide_data[10]), .DOA11 (wide_data[11]),
+                .DOA12 (wide_data[12]), .DOA13 (wide_data[13]), .DOA14 (wide_data[14]), .DOA15 (wide_data[15]),
+                .DOA16 (wide_data[16]), .DOA17 (wide_data[17]),
 
                 .CLKB  (read_clk),   .CEB   (1'b1),          .OCEB  (1'b1),
                 .WEB   (1'b0),       .RSTB  (1'b0),
@@ -528,14 +520,33 @@ module mtd_async_fifo #(
                 .DIB8  (data_in[26]), .DIB9  (data_in[27]), .DIB10 (data_in[28]), .DIB11 (data_in[29]),
                 .DIB12 (data_in[30]), .DIB13 (data_in[31]), .DIB14 (data_in[32]), .DIB15 (data_in[33]),
                 .DIB16 (data_in[34]), .DIB17 (data_in[35]),
-                .DOB0  (data_out[18]), .DOB1  (data_out[19]), .DOB2  (data_out[20]), .DOB3  (data_out[21]),
-                .DOB4  (data_out[22]), .DOB5  (data_out[23]), .DOB6  (data_out[24]), .DOB7  (data_out[25]),
-                .DOB8  (data_out[26]), .DOB9  (data_out[27]), .DOB10 (data_out[28]), .DOB11 (data_out[29]),
-                .DOB12 (data_out[30]), .DOB13 (data_out[31]), .DOB14 (data_out[32]), .DOB15 (data_out[33]),
-                .DOB16 (data_out[34]), .DOB17 (data_out[35])
+                .DOB0  (wide_data[18]), .DOB1  (wide_data[19]), .DOB2  (wide_data[20]), .DOB3  (wide_data[21]),
+                .DOB4  (wide_data[22]), .DOB5  (wide_data[23]), .DOB6  (wide_data[24]), .DOB7  (wide_data[25]),
+                .DOB8  (wide_data[26]), .DOB9  (wide_data[27]), .DOB10 (wide_data[28]), .DOB11 (wide_data[29]),
+                .DOB12 (wide_data[30]), .DOB13 (wide_data[31]), .DOB14 (wide_data[32]), .DOB15 (wide_data[33]),
+                .DOB16 (wide_data[34]), .DOB17 (wide_data[35])
+            );
+        end
+    endgenerate
+`endif
+
+    generate
+        if (OUTPUT_REGISTER == 0) begin : direct
+            assign read_data = read_word;
+`ifdef SYNTHESIS
+        end else if (DEPTH_LOG2 == 10) begin : block
+            mtd_block_ram_outreg #(.WIDTH(WIDTH)) ram (
+                .write_clk     (write_clk),
+                .write_enable  (write_take),
+                .write_address (write_binary[9:0]),
+                .write_data    (write_data),
+                .read_clk      (read_clk),
+                .read_address  (read_address[9:0]),
+                .read_data     (read_data)
             );
 
-            assign read_data = data_out[WIDTH-1:0];
+        end else if (WIDE_BLOCK) begin : block_wide
+            assign read_data = wide_data[WIDTH-1:0];
 `endif
         end else begin : output_stage
             reg [WIDTH-1:0] read_held;

@@ -47,6 +47,8 @@ module mtd_sdram_arbiter #(
 );
 
     integer i;
+    integer j;
+    integer k;
 
     // ========================================================================
     // Round-robin state
@@ -118,16 +120,16 @@ module mtd_sdram_arbiter #(
         write_choice_address = 19'd0;
         read_choice_address  = 19'd0;
         choice_tag           = {TAG_WIDTH{1'b0}};
-        for (i = 0; i < NUM_WRITE; i = i + 1)
-            if (write_grant[i]) begin
-                write_choice_address = write_choice_address | write_burst_address[i*19 +: 19];
-                choice_tag           = choice_tag | i[TAG_WIDTH-1:0];
+        for (j = 0; j < NUM_WRITE; j = j + 1)
+            if (write_grant[j]) begin
+                write_choice_address = write_choice_address | write_burst_address[j*19 +: 19];
+                choice_tag           = choice_tag | j[TAG_WIDTH-1:0];
             end
-        for (i = 0; i < NUM_READ; i = i + 1)
-            if (read_grant[i]) begin
-                read_choice_address = read_choice_address | read_request_address[i*19 +: 19];
+        for (j = 0; j < NUM_READ; j = j + 1)
+            if (read_grant[j]) begin
+                read_choice_address = read_choice_address | read_request_address[j*19 +: 19];
                 if (!choice_write)
-                    choice_tag = choice_tag | (i[TAG_WIDTH-1:0] + READ_BASE);
+                    choice_tag = choice_tag | (j[TAG_WIDTH-1:0] + READ_BASE);
             end
     end
 
@@ -251,9 +253,9 @@ module mtd_sdram_arbiter #(
 
     always @(*) begin
         write_data = 32'd0;
-        for (i = 0; i < NUM_WRITE; i = i + 1)
-            if (write_select_held[i])
-                write_data = write_data | write_word_data[i*32 +: 32];
+        for (k = 0; k < NUM_WRITE; k = k + 1)
+            if (write_select_held[k])
+                write_data = write_data | write_word_data[k*32 +: 32];
         write_mask = write_mask_held;
     end
 

@@ -85,14 +85,15 @@ module mtd_status_builder (
     // period itself and needs no subtractor for the reload value. Its
     // compares and its decrement are registered, the compares in halves,
     // because the remaining time only moves at a tick and the ticks are 125
-    // clocks apart.
+    // clocks apart. The time is compared with its last value in pairs of
+    // bits, and the tick is the OR of the pair flags.
     //
     // A datagram is decided one clock before it starts. The decision keeps
     // the loss state and the reason, so a change in the clock between is
     // reported by the next datagram.
     reg  [31:0] time_seen;
     reg  [31:0] last_time;
-    reg  [1:0]  time_changed;
+    reg  [15:0] time_step;
     reg         tick;
     reg  [31:0] remaining;
     reg  [31:0] remaining_less;
@@ -114,6 +115,7 @@ module mtd_status_builder (
     reg  [7:0]  reason;
     reg  [31:0] snapshot_time;
     reg  [1:0]  snapshot_lost;
+    integer     k;
 
     wire       change       = (lost_seen != reported_lost);
     wire       start_change = enabled && !sending && !decided && change;
@@ -129,11 +131,9 @@ module mtd_status_builder (
     always @(posedge clk or posedge reset)
         if (reset) begin
             last_time        <= 32'd0;
-            time_changed     <= 2'b00;
+            time_step        <= 16'd0;
             tick             <= 1'b0;
             remaining        <= 32'd1;
-            remaining_less   <= 32'd0;
-            period_seen      <= 32'd0;
             period_zero      <= 1'b1;
             one_parts        <= 2'b00;
             above_high       <= 1'b0;
@@ -143,30 +143,23 @@ module mtd_status_builder (
             periodic_pending <= 1'b0;
             reported_lost    <= 2'b00;
             decided          <= 1'b0;
-            decided_reason   <= PERIODIC;
-            decided_lost     <= 2'b00;
             sending          <= 1'b0;
             word             <= 4'd0;
             sequence_number  <= 16'd0;
-            reason           <= PERIODIC;
-            snapshot_time    <= 32'd0;
-            snapshot_lost    <= 2'b00;
         end else begin
             // period timer
             // Ticks are 125 clocks apart, so the reload decision is taken
             // from registers that settled since the last tick.
             last_time    <= time_seen;
-            time_changed <= {time_seen[31:16] != last_time[31:16], time_seen[15:0] != last_time[15:0]};
-            tick         <= time_changed != 2'b00;
-            period_seen  <= status_period;
+            for (k = 0; k < 16; k = k + 1)
+                time_step[k] <= |(time_seen[2*k +: 2] ^ last_time[2*k +: 2]);
+            tick         <= |time_step;
             period_zero  <= status_period == 32'd0;
             one_parts    <= {remaining[31:16] == 16'd0, remaining[15:0] == 16'd1};
             above_high   <= remaining[31:16] >  period_seen[31:16];
             equal_high   <= remaining[31:16] == period_seen[31:16];
             above_low    <= remaining[15:0]  >  period_seen[15:0];
             expired      <= (one_parts == 2'b11) || above_high || (equal_high && above_low);
-
-            remaining_less <= remaining - 32'd1;
 
             // A zero period reloads one, as period_seen with its low bit set.
             if (tick) begin
@@ -185,10 +178,6 @@ module mtd_status_builder (
 
             // decision
             decided <= start_change || start_period;
-            if (start_change || start_period) begin
-                decided_reason <= start_change ? LOSS_CHANGE : PERIODIC;
-                decided_lost   <= lost_seen;
-            end
             if (start_period)
                 periodic_pending <= 1'b0;
 
@@ -196,9 +185,6 @@ module mtd_status_builder (
             if (decided) begin
                 sending       <= 1'b1;
                 word          <= 4'd0;
-                reason        <= decided_reason;
-                snapshot_time <= time_seen;
-                snapshot_lost <= decided_lost;
                 reported_lost <= decided_lost;
             end
 
@@ -211,6 +197,27 @@ module mtd_status_builder (
                 end
             end
         end
+
+    // The period, the decrement and the fields of the decision and the
+    // snapshot have no reset. The period and the decrement load in every
+    // clock, reset included. The first expiry after a reset follows from
+    // the remaining time of one alone, and the decrement is read only at a
+    // tick. The other fields are read only after decided, which loads them.
+    always @(posedge clk) begin
+        period_seen    <= status_period;
+        remaining_less <= remaining - 32'd1;
+
+        if (start_change || start_period) begin
+            decided_reason <= start_change ? LOSS_CHANGE : PERIODIC;
+            decided_lost   <= lost_seen;
+        end
+
+        if (decided) begin
+            reason        <= decided_reason;
+            snapshot_time <= time_seen;
+            snapshot_lost <= decided_lost;
+        end
+    end
 
     // ========================================================================
     // Payload words

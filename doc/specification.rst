@@ -852,9 +852,10 @@ frame it is capturing. A clock that stops inside a frame and restarts later
 therefore ends that frame as bad, and the capture waits for the next VSYNC,
 so two frames are never spliced.
 
-The health logic registers the mirrored counters on arrival, registers the
-compare of each timer with its time-out and registers the causes ahead of
-the loss state, so none of its paths reaches across the device. A timer
+The health logic registers the mirrored counters on arrival, together with
+the compare of each pair of counter bits with its registered copy, registers
+the compare of each timer with its time-out and registers the causes ahead
+of the loss state, so a path across the device passes at most one LUT. A timer
 therefore restarts three system clocks after the counter change that
 restarts it, and a time-out is flagged four system clocks after its timer
 has counted the time-out. A cause from the camera domain is flagged four

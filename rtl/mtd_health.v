@@ -39,8 +39,9 @@ module mtd_health #(
     // =======================================================================
     // Every input is registered on arrival, because the status mirrors sit
     // in the capture by the camera pins and this unit by the host port.
-    // The registers load in reset as well, so they hold the inputs when
-    // the change detection primes.
+    // Only the pair compares of the change detection take an input through
+    // a LUT. The registers load in reset as well, so they hold the inputs
+    // when the change detection primes.
     reg  [15:0] frame_in;
     reg  [15:0] lines_in;
     reg  [15:0] heartbeat_in;
@@ -66,14 +67,20 @@ module mtd_health #(
     // =======================================================================
     // Change detection
     // =======================================================================
-    // The first clock after reset only loads the last values, so no step is
-    // seen against the reset values.
+    // Each count is compared in pairs of bits with its registered copy as
+    // it arrives, so a change flag is the OR of eight registered pair flags.
+    // The pair flags equal the compare of the registered copy with its value
+    // of the clock before. The first clock after reset only loads them, so
+    // no step is seen against the values held in reset. The pair flags and
+    // the last values of the toggles have no reset, because they load in
+    // every clock, reset included, and every change flag is gated by
+    // primed.
     reg         primed;
-    reg  [15:0] last_frame;
-    reg  [15:0] last_lines;
-    reg  [15:0] last_heartbeat;
-    reg  [15:0] last_good;
-    reg  [15:0] last_bad;
+    reg  [7:0]  frame_pairs;
+    reg  [7:0]  lines_pairs;
+    reg  [7:0]  heartbeat_pairs;
+    reg  [7:0]  good_pairs;
+    reg  [7:0]  bad_pairs;
     reg  [2:0]  last_toggle;
     reg         last_overrun;
     reg         frame_seen;
@@ -83,17 +90,23 @@ module mtd_health #(
     reg         bad_seen;
     reg  [2:0]  fault_seen;
     reg         overrun_seen;
+    integer     k;
+
+    always @(posedge clk) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            frame_pairs[k]     <= |(status_frame[2*k +: 2]     ^ frame_in[2*k +: 2]);
+            lines_pairs[k]     <= |(status_lines[2*k +: 2]     ^ lines_in[2*k +: 2]);
+            heartbeat_pairs[k] <= |(status_heartbeat[2*k +: 2] ^ heartbeat_in[2*k +: 2]);
+            good_pairs[k]      <= |(status_good[2*k +: 2]      ^ good_in[2*k +: 2]);
+            bad_pairs[k]       <= |(status_bad[2*k +: 2]       ^ bad_in[2*k +: 2]);
+        end
+        last_toggle  <= toggle_in;
+        last_overrun <= overrun_in;
+    end
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             primed         <= 1'b0;
-            last_frame     <= 16'd0;
-            last_lines     <= 16'd0;
-            last_heartbeat <= 16'd0;
-            last_good      <= 16'd0;
-            last_bad       <= 16'd0;
-            last_toggle    <= 3'b000;
-            last_overrun   <= 1'b0;
             frame_seen     <= 1'b0;
             lines_seen     <= 1'b0;
             heartbeat_seen <= 1'b0;
@@ -103,18 +116,11 @@ module mtd_health #(
             overrun_seen   <= 1'b0;
         end else begin
             primed         <= 1'b1;
-            last_frame     <= frame_in;
-            last_lines     <= lines_in;
-            last_heartbeat <= heartbeat_in;
-            last_good      <= good_in;
-            last_bad       <= bad_in;
-            last_toggle    <= toggle_in;
-            last_overrun   <= overrun_in;
-            frame_seen     <= primed & (frame_in     != last_frame);
-            lines_seen     <= primed & (lines_in     != last_lines);
-            heartbeat_seen <= primed & (heartbeat_in != last_heartbeat);
-            good_seen      <= primed & (good_in      != last_good);
-            bad_seen       <= primed & (bad_in       != last_bad);
+            frame_seen     <= primed & (|frame_pairs);
+            lines_seen     <= primed & (|lines_pairs);
+            heartbeat_seen <= primed & (|heartbeat_pairs);
+            good_seen      <= primed & (|good_pairs);
+            bad_seen       <= primed & (|bad_pairs);
             fault_seen     <= {3{primed}} & (toggle_in ^ last_toggle);
             overrun_seen   <= primed & (overrun_in ^ last_overrun);
         end
@@ -127,7 +133,8 @@ module mtd_health #(
     // the expiry and cleared in a restart, so a compare of the count before
     // a restart is never used. A timer has one bit more than its time-out,
     // so the clocks that it counts on before its expiry stops it can never
-    // wrap it.
+    // wrap it. The timers have no reset, because primed holds every restart
+    // from reset to the first clock after it.
     reg  [32:0] clock_timer;
     reg  [32:0] line_timer;
     reg  [32:0] frame_timer;
@@ -150,11 +157,25 @@ module mtd_health #(
     wire line_due  = ~line_restart  & timeout_set[1] & reached[1];
     wire frame_due = ~frame_restart & timeout_set[2] & reached[2];
 
+    always @(posedge clk) begin
+        if (clock_restart)
+            clock_timer <= 33'd0;
+        else if (tick && !clock_expired)
+            clock_timer <= clock_timer + 33'd1;
+
+        if (line_restart)
+            line_timer <= 33'd0;
+        else if (!line_expired)
+            line_timer <= line_timer + 33'd1;
+
+        if (frame_restart)
+            frame_timer <= 33'd0;
+        else if (tick && !frame_expired)
+            frame_timer <= frame_timer + 33'd1;
+    end
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            clock_timer   <= 33'd0;
-            line_timer    <= 33'd0;
-            frame_timer   <= 33'd0;
             timeout_set   <= 3'b000;
             reached       <= 3'b000;
             clock_expired <= 1'b0;
@@ -164,21 +185,6 @@ module mtd_health #(
             line_event    <= 1'b0;
             frame_event   <= 1'b0;
         end else begin
-            if (clock_restart)
-                clock_timer <= 33'd0;
-            else if (tick && !clock_expired)
-                clock_timer <= clock_timer + 33'd1;
-
-            if (line_restart)
-                line_timer <= 33'd0;
-            else if (!line_expired)
-                line_timer <= line_timer + 33'd1;
-
-            if (frame_restart)
-                frame_timer <= 33'd0;
-            else if (tick && !frame_expired)
-                frame_timer <= frame_timer + 33'd1;
-
             // compares
             timeout_set <= {frame_timeout != 32'd0, line_timeout != 32'd0, clock_timeout != 32'd0};
             reached[0]  <= ~clock_restart & (clock_timer >= {1'b0, clock_timeout});
@@ -200,36 +206,32 @@ module mtd_health #(
     // Abort and its outcome
     // =======================================================================
     // An abort is taken as done when the frame it names is counted bad
-    // before the frame number moves on or a good frame ends. The frame
-    // compare is registered beside the change flags, so both describe the
-    // same sample of the inputs.
-    reg        abort_watch;
-    reg [15:0] watch_frame;
-    reg        watch_equal;
+    // before the frame number moves on or a good frame ends. While the
+    // watch is open the frame number has not moved since the abort, so the
+    // named frame is still current unless frame_seen shows a step in the
+    // same sample as the bad count. The clock right after the abort is the
+    // exception, because that step may be the one that the abort took.
+    // The frame number has no reset and is read only with abort_valid.
+    reg abort_watch;
 
-    wire abort_landed = abort_watch & bad_seen & watch_equal;
+    wire abort_landed = abort_watch & bad_seen & (abort_valid | ~frame_seen);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             abort_valid <= 1'b0;
-            abort_frame <= 16'd0;
             abort_watch <= 1'b0;
-            watch_frame <= 16'd0;
-            watch_equal <= 1'b0;
         end else begin
             abort_valid <= abort_issue;
+
             if (abort_issue)
-                abort_frame <= frame_in;
-
-            if (abort_issue) begin
                 abort_watch <= 1'b1;
-                watch_frame <= frame_in;
-            end else if (good_seen || bad_seen || frame_seen) begin
+            else if (good_seen || bad_seen || frame_seen)
                 abort_watch <= 1'b0;
-            end
-
-            watch_equal <= abort_issue || (frame_in == watch_frame);
         end
+
+    always @(posedge clk)
+        if (abort_issue)
+            abort_frame <= frame_in;
 
     // =======================================================================
     // Loss state

@@ -65,10 +65,39 @@ module mtd_mdio_master (
     reg  [31:0] frame;
     reg  [15:0] shift_in;
 
-    wire bit_end  = tick == BIT_END;
-    wire released = frame_read && bit_index >= 6'd46;
+    // Tick and bit compares
+    // Each compare is registered from the count of the clock before, so it
+    // equals the compare of the count itself at every clock of a frame.
+    reg         at_change;
+    reg         at_rise;
+    reg         bit_end;
+    reg         in_data;
+    reg         last_bit;
+
+    wire released = frame_read && in_data;
 
     assign busy = active;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            at_change <= 1'b0;
+            at_rise   <= 1'b0;
+            bit_end   <= 1'b0;
+            in_data   <= 1'b0;
+            last_bit  <= 1'b0;
+        end else begin
+            at_change <= active && tick == CHANGE_AT - 6'd1;
+            at_rise   <= active && tick == RISE_AT - 6'd1;
+            bit_end   <= active && tick == BIT_END - 6'd1;
+
+            if (!active) begin
+                in_data  <= 1'b0;
+                last_bit <= 1'b0;
+            end else if (bit_end) begin
+                in_data  <= bit_index >= 6'd45 && bit_index != 6'd63;
+                last_bit <= bit_index == 6'd62;
+            end
+        end
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -100,9 +129,9 @@ module mtd_mdio_master (
 
                 // MDIO after the falling edge; the preamble is the first
                 // 32 bits and the frame word the rest
-                if (tick == CHANGE_AT) begin
+                if (at_change) begin
                     mdio_enable <= !released;
-                    if (bit_index < 6'd32)
+                    if (!bit_index[5])
                         mdio_out <= 1'b1;
                     else begin
                         mdio_out <= frame[31];
@@ -110,7 +139,7 @@ module mtd_mdio_master (
                     end
                 end
 
-                if (tick == RISE_AT) begin
+                if (at_rise) begin
                     mdc      <= 1'b1;
                     shift_in <= {shift_in[14:0], mdio};
                 end
@@ -118,7 +147,7 @@ module mtd_mdio_master (
                 if (bit_end) begin
                     mdc       <= 1'b0;
                     bit_index <= bit_index + 6'd1;
-                    if (bit_index == 6'd63) begin
+                    if (last_bit) begin
                         active      <= 1'b0;
                         done        <= 1'b1;
                         mdio_enable <= 1'b0;

@@ -596,17 +596,14 @@ module mtd_regbus (
             end
 
             // MDIO frames
-            mdio_start <= 1'b0;
-            if (mdio_done) begin
-                mdio_busy <= 1'b0;
-                if (mdio_command_register[28])
-                    mdio_data <= mdio_read_data;
-            end
-            if (global_write[16] && !mdio_busy) begin
+            // The busy flag decodes its own next value, so it does not
+            // share a LUT with the enable of the command register.
+            if (mdio_done && mdio_command_register[28])
+                mdio_data <= mdio_read_data;
+            if (global_write[16] && !mdio_busy)
                 mdio_command_register <= write_data & 32'h13FFFFFF;
-                mdio_busy             <= 1'b1;
-                mdio_start            <= 1'b1;
-            end
+            mdio_start <= global_write[16] && !mdio_busy;
+            mdio_busy  <= mdio_busy ? !mdio_done : global_write[16];
 
             for (c = 0; c < 2; c = c + 1) begin
                 if (channel_write[c][0])  width[c]                <= write_size;

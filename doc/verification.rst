@@ -536,9 +536,8 @@ uncovered fall into the classes below.
   ``ifndef SYNTHESIS`` run only on a design error, and a run in which one
   prints fails. The geometry check of ``mtd_seg_front`` runs once at start.
 * Default arms of state machines in ``mtd_eth_rx``, ``mtd_eth_tx``,
-  ``mtd_fitter_refit``, ``mtd_fitter_solver``, ``mtd_i2c_master``,
-  ``mtd_matcher_refine``, ``mtd_motion``, ``mtd_seg_back_list`` and
-  ``mtd_video_overlay``. Their state registers take only the listed states
+  ``mtd_fitter_refit``, ``mtd_fitter_solver``, ``mtd_matcher_refine``,
+  ``mtd_motion``, ``mtd_seg_back_list`` and ``mtd_video_overlay``. Their state registers take only the listed states
   after reset.
 * Lines of another variant or geometry. In A the transmitter's source and
   turn flag for the list of channel 1 never run, and in B the one-channel

@@ -43,22 +43,16 @@ module mtd_i2c_master (
     localparam [8:0] STOP_AT   = 9'd336;
     localparam [8:0] STOP_END  = 9'd511;
 
-    localparam [3:0] CLEAR_CLOCKS = 4'd9;
+    // The bus clear sends at most nine SCL pulses, as many as a byte and
+    // its acknowledge, so both end at the same bit count.
+    localparam [3:0] LAST_BIT = 4'd8;
 
-    localparam [2:0] STATE_IDLE    = 3'd0;
-    localparam [2:0] STATE_START   = 3'd1;
-    localparam [2:0] STATE_BYTE    = 3'd2;
-    localparam [2:0] STATE_RELEASE = 3'd3;
-    localparam [2:0] STATE_STOP    = 3'd4;
-    localparam [2:0] STATE_SETTLE  = 3'd5;
-    localparam [2:0] STATE_CLEAR   = 3'd6;
-
-    localparam [2:0] STEP_ADDRESS_WRITE = 3'd0;
-    localparam [2:0] STEP_REGISTER_HIGH = 3'd1;
-    localparam [2:0] STEP_REGISTER_LOW  = 3'd2;
-    localparam [2:0] STEP_WRITE_DATA    = 3'd3;
-    localparam [2:0] STEP_ADDRESS_READ  = 3'd4;
-    localparam [2:0] STEP_READ_DATA     = 3'd5;
+    localparam STEP_ADDRESS_WRITE = 0;
+    localparam STEP_REGISTER_HIGH = 1;
+    localparam STEP_REGISTER_LOW  = 2;
+    localparam STEP_WRITE_DATA    = 3;
+    localparam STEP_ADDRESS_READ  = 4;
+    localparam STEP_READ_DATA     = 5;
 
     // =======================================================================
     // SDA input synchronizer
@@ -88,80 +82,103 @@ module mtd_i2c_master (
     // =======================================================================
     // Sequencer
     // =======================================================================
+    // The state and the step are one-hot. The bit count, the step and the
+    // tick carry registered flags for the values that the transitions
+    // decode, so every transition decodes a few registers.
 
-    reg  [2:0] state;
-    reg  [2:0] step;
+    reg        in_idle;
+    reg        in_start;
+    reg        in_byte;
+    reg        in_release;
+    reg        in_stop;
+    reg        in_settle;
+    reg        in_clear;
+    reg  [5:0] step;
+    reg        step_final;
+    reg        step_turn;
     reg  [8:0] tick;
     reg  [3:0] bit_count;
+    reg        first_bit;
+    reg        last_bit;
+    reg        byte_done;
     reg  [8:0] shift;
-    reg  [8:0] received;
+    reg        shift_load;
     reg  [7:0] step_byte;
-    reg  [2:0] next_step;
+    reg  [8:0] received;
+    reg  [5:0] next_step;
     reg        transaction;
     reg        waiting;
 
     // Tick compares
-    // Each compare of the tick is a register loaded from the tick's next
-    // value, so it equals the compare of the tick itself at every clock and
-    // the sequencer decodes registers and not the counter.
+    // Each compare is registered from the tick of the clock before. A
+    // compared value other than zero is never the value at which the tick
+    // clears, so the compare of the tick before the increment equals the
+    // compare of the tick itself at every clock.
     reg  at_zero;
     reg  at_start;
     reg  at_data;
     reg  at_high;
     reg  at_sample;
     reg  at_stop;
+    reg  before_end;
     reg  cell_end;
     reg  stop_end;
 
-    wire       tick_clear = state == STATE_IDLE || (state == STATE_STOP ? stop_end : cell_end);
-    wire [8:0] tick_next  = tick_clear ? 9'd0 : tick + 9'd1;
+    wire tick_clear = in_idle || (in_stop ? stop_end : cell_end);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            at_zero   <= 1'b1;
-            at_start  <= 1'b0;
-            at_data   <= 1'b0;
-            at_high   <= 1'b0;
-            at_sample <= 1'b0;
-            at_stop   <= 1'b0;
-            cell_end  <= 1'b0;
-            stop_end  <= 1'b0;
+            at_zero    <= 1'b1;
+            at_start   <= 1'b0;
+            at_data    <= 1'b0;
+            at_high    <= 1'b0;
+            at_sample  <= 1'b0;
+            at_stop    <= 1'b0;
+            before_end <= 1'b0;
+            cell_end   <= 1'b0;
+            stop_end   <= 1'b0;
         end else begin
-            at_zero   <= tick_next == 9'd0;
-            at_start  <= tick_next == START_AT;
-            at_data   <= tick_next == DATA_AT;
-            at_high   <= tick_next == HIGH_AT;
-            at_sample <= tick_next == SAMPLE_AT;
-            at_stop   <= tick_next == STOP_AT;
-            cell_end  <= tick_next == CELL_END;
-            stop_end  <= tick_next == STOP_END;
+            at_zero    <= tick_clear;
+            at_start   <= tick == START_AT - 9'd1;
+            at_data    <= tick == DATA_AT - 9'd1;
+            at_high    <= tick == HIGH_AT - 9'd1;
+            at_sample  <= tick == SAMPLE_AT - 9'd1;
+            at_stop    <= tick == STOP_AT - 9'd1;
+            before_end <= tick == CELL_END - 9'd2;
+            cell_end   <= tick == CELL_END - 9'd1;
+            stop_end   <= tick == STOP_END - 9'd1;
         end
 
-    wire byte_end     = cell_end && bit_count == 4'd8;
     wire acknowledged = !received[0];
     wire sda_high     = received[0];
     wire launch       = start || waiting;
 
-    assign busy = state != STATE_IDLE;
+    assign busy = !in_idle;
 
-    // byte sent in each step; a read byte leaves SDA released
-    always @(*)
-        case (step)
-            STEP_ADDRESS_WRITE: step_byte = {command_target, 1'b0};
-            STEP_REGISTER_HIGH: step_byte = command_register[15:8];
-            STEP_REGISTER_LOW:  step_byte = command_register[7:0];
-            STEP_WRITE_DATA:    step_byte = command_data;
-            STEP_ADDRESS_READ:  step_byte = {command_target, 1'b1};
-            default:            step_byte = 8'hFF;
-        endcase
+    // step after each byte
+    always @(*) begin
+        next_step = 6'd0;
+        next_step[STEP_REGISTER_HIGH] = step[STEP_ADDRESS_WRITE] && command_wide;
+        next_step[STEP_REGISTER_LOW]  = (step[STEP_ADDRESS_WRITE] && !command_wide) || step[STEP_REGISTER_HIGH];
+        next_step[STEP_WRITE_DATA]    = step[STEP_REGISTER_LOW] && !command_read;
+        next_step[STEP_ADDRESS_READ]  = step[STEP_REGISTER_LOW] && command_read;
+        next_step[STEP_READ_DATA]     = step[STEP_WRITE_DATA] || step[STEP_ADDRESS_READ] || step[STEP_READ_DATA];
+    end
 
-    always @(*)
-        case (step)
-            STEP_ADDRESS_WRITE: next_step = command_wide ? STEP_REGISTER_HIGH : STEP_REGISTER_LOW;
-            STEP_REGISTER_HIGH: next_step = STEP_REGISTER_LOW;
-            STEP_REGISTER_LOW:  next_step = command_read ? STEP_ADDRESS_READ : STEP_WRITE_DATA;
-            default:            next_step = STEP_READ_DATA;
-        endcase
+    // transitions
+    // A byte is done at the end of its last bit cell. The step flags name
+    // the bytes after which the transaction stops and the one after which
+    // it turns to the read address.
+    wire begin_stop  = in_stop && stop_end && launch && !transaction;
+    wire begin_frame = (in_idle && start) || begin_stop;
+    wire byte_stop   = byte_done && (step_final || !acknowledged);
+    wire advance     = byte_done && !step_final && acknowledged;
+    wire to_release  = advance && step_turn;
+    wire clear_end   = in_clear && cell_end && (sda_high || last_bit);
+    wire frame_end   = in_stop && stop_end;
+    wire bit_clear   = frame_end || byte_done || (in_settle && cell_end);
+    wire bit_step    = (in_byte && cell_end && !last_bit) || (in_clear && cell_end);
+    wire on_bus      = in_byte || in_release || in_stop || in_clear;
 
     // A reset can cut a transaction while a target drives SDA low, so the
     // master leaves every reset through a bus clear: one cell with both
@@ -170,11 +187,23 @@ module mtd_i2c_master (
     // end.
     always @(posedge clk or posedge reset)
         if (reset) begin
-            state          <= STATE_SETTLE;
-            step           <= STEP_ADDRESS_WRITE;
+            in_idle        <= 1'b0;
+            in_start       <= 1'b0;
+            in_byte        <= 1'b0;
+            in_release     <= 1'b0;
+            in_stop        <= 1'b0;
+            in_settle      <= 1'b1;
+            in_clear       <= 1'b0;
+            step           <= 6'd1 << STEP_ADDRESS_WRITE;
+            step_final     <= 1'b0;
+            step_turn      <= 1'b0;
             tick           <= 9'd0;
             bit_count      <= 4'd0;
+            first_bit      <= 1'b1;
+            last_bit       <= 1'b0;
+            byte_done      <= 1'b0;
             shift          <= 9'h1FF;
+            shift_load     <= 1'b0;
             received       <= 9'd0;
             transaction    <= 1'b0;
             waiting        <= 1'b0;
@@ -184,127 +213,109 @@ module mtd_i2c_master (
             scl_low        <= 1'b0;
             sda_low        <= 1'b0;
         end else begin
-            done <= 1'b0;
+            tick <= tick_clear ? 9'd0 : tick + 9'd1;
 
-            tick <= tick_next;
+            // state
+            // Start or repeated start, then bytes of eight bits and the
+            // acknowledge, a release cell before a repeated start, and the
+            // stop with the bus free time. A new start cell can follow the
+            // stop cell at once.
+            in_idle    <= (in_idle && !start) || (in_stop && stop_end && !begin_stop);
+            in_start   <= begin_frame || (in_release && cell_end) || (in_start && !cell_end);
+            in_byte    <= (in_start && cell_end) || (in_byte && !byte_stop && !to_release);
+            in_release <= to_release || (in_release && !cell_end);
+            in_stop    <= byte_stop || (in_settle && cell_end && sda_high) || clear_end || (in_stop && !stop_end);
+            in_settle  <= in_settle && !cell_end;
+            in_clear   <= (in_settle && cell_end && !sda_high) || (in_clear && !clear_end);
 
-            if (start && state != STATE_IDLE)
+            // The step and the bit count return to the first byte at the end
+            // of every stop cell, ahead of the next start.
+            if (frame_end) begin
+                step       <= 6'd1 << STEP_ADDRESS_WRITE;
+                step_final <= 1'b0;
+                step_turn  <= 1'b0;
+            end else if (advance) begin
+                step       <= next_step;
+                step_final <= next_step[STEP_WRITE_DATA] || next_step[STEP_READ_DATA];
+                step_turn  <= next_step[STEP_REGISTER_LOW] && command_read;
+            end
+
+            // bit count and its flags
+            // The tick before the end of a bit cell is not a clear, so the
+            // state and the bit count hold into the cell end.
+            if (bit_clear) begin
+                bit_count <= 4'd0;
+                first_bit <= 1'b1;
+                last_bit  <= 1'b0;
+            end else if (bit_step) begin
+                bit_count <= bit_count + 4'd1;
+                first_bit <= bit_count == 4'd15;
+                last_bit  <= bit_count == LAST_BIT - 4'd1;
+            end
+
+            byte_done <= in_byte && last_bit && before_end;
+
+            // transaction
+            done <= in_stop && stop_end && transaction;
+
+            if (begin_frame)
+                transaction <= 1'b1;
+            else if (in_stop && stop_end)
+                transaction <= 1'b0;
+
+            if (begin_stop)
+                waiting <= 1'b0;
+            else if (start && !in_idle)
                 waiting <= 1'b1;
 
-            case (state)
-                STATE_IDLE:
-                    if (start) begin
-                        state          <= STATE_START;
-                        step           <= STEP_ADDRESS_WRITE;
-                        bit_count      <= 4'd0;
-                        no_acknowledge <= 1'b0;
-                        transaction    <= 1'b1;
-                    end
+            if (begin_frame)
+                no_acknowledge <= 1'b0;
+            else if (byte_done && !step[STEP_READ_DATA] && !acknowledged)
+                no_acknowledge <= 1'b1;
 
-                // Start or repeated start. SCL stays high for the whole
-                // cell and SDA falls in its middle.
-                STATE_START: begin
-                    if (at_start)
-                        sda_low <= 1'b1;
-                    if (cell_end)
-                        state <= STATE_BYTE;
-                end
+            if (byte_done && step[STEP_READ_DATA])
+                read_byte <= received[8:1];
 
-                // Eight bits and the acknowledge, MSB first. SDA changes
-                // well after SCL falls and is sampled in the high phase.
-                // The release cell before a repeated start leaves SDA high.
-                STATE_BYTE, STATE_RELEASE: begin
-                    if (at_zero)
-                        scl_low <= 1'b1;
-                    if (at_data)
-                        sda_low <= state == STATE_BYTE && !shift[8];
-                    if (at_high)
-                        scl_low <= 1'b0;
-                    if (at_sample)
-                        received <= {received[7:0], sda};
+            // bus lines
+            // SCL stays high for the whole start cell and SDA falls in its
+            // middle. In a byte SDA changes well after SCL falls and is
+            // sampled in the high phase, and the release cell leaves SDA
+            // high.
+            if (on_bus && at_zero)
+                scl_low <= 1'b1;
+            if (on_bus && at_high)
+                scl_low <= 1'b0;
 
-                    if (state == STATE_BYTE && at_zero && bit_count == 4'd0)
-                        shift <= {step_byte, 1'b1};
-                    else if (cell_end)
-                        shift <= {shift[7:0], 1'b1};
+            if (in_start && at_start)
+                sda_low <= 1'b1;
+            if ((in_byte || in_release) && at_data)
+                sda_low <= in_byte && !shift[8];
+            if (in_stop && at_data)
+                sda_low <= 1'b1;
+            if (in_stop && at_stop)
+                sda_low <= 1'b0;
 
-                    if (state == STATE_RELEASE) begin
-                        if (cell_end)
-                            state <= STATE_START;
-                    end else if (byte_end) begin
-                        bit_count <= 4'd0;
-                        if (step == STEP_READ_DATA) begin
-                            read_byte <= received[8:1];
-                            state     <= STATE_STOP;
-                        end else if (!acknowledged) begin
-                            no_acknowledge <= 1'b1;
-                            state          <= STATE_STOP;
-                        end else if (step == STEP_WRITE_DATA) begin
-                            state <= STATE_STOP;
-                        end else begin
-                            step <= next_step;
-                            if (next_step == STEP_ADDRESS_READ)
-                                state <= STATE_RELEASE;
-                        end
-                    end else if (cell_end) begin
-                        bit_count <= bit_count + 4'd1;
-                    end
-                end
+            if ((on_bus || in_settle) && !in_stop && at_sample)
+                received <= {received[7:0], sda};
 
-                // Stop, then the bus free time. The next start cell can
-                // follow at once, so the free time is kept inside this cell.
-                STATE_STOP: begin
-                    if (at_zero)
-                        scl_low <= 1'b1;
-                    if (at_data)
-                        sda_low <= 1'b1;
-                    if (at_high)
-                        scl_low <= 1'b0;
-                    if (at_stop)
-                        sda_low <= 1'b0;
-                    if (stop_end) begin
-                        done        <= transaction;
-                        transaction <= 1'b0;
-                        state       <= STATE_IDLE;
-                        if (launch && !transaction) begin
-                            state          <= STATE_START;
-                            step           <= STEP_ADDRESS_WRITE;
-                            bit_count      <= 4'd0;
-                            no_acknowledge <= 1'b0;
-                            transaction    <= 1'b1;
-                            waiting        <= 1'b0;
-                        end
-                    end
-                end
-
-                // bus clear after a reset, both lines released first
-                STATE_SETTLE: begin
-                    if (at_sample)
-                        received <= {received[7:0], sda};
-                    if (cell_end) begin
-                        bit_count <= 4'd0;
-                        state     <= sda_high ? STATE_STOP : STATE_CLEAR;
-                    end
-                end
-
-                STATE_CLEAR: begin
-                    if (at_zero)
-                        scl_low <= 1'b1;
-                    if (at_high)
-                        scl_low <= 1'b0;
-                    if (at_sample)
-                        received <= {received[7:0], sda};
-                    if (cell_end) begin
-                        bit_count <= bit_count + 4'd1;
-                        if (sda_high || bit_count == CLEAR_CLOCKS - 4'd1)
-                            state <= STATE_STOP;
-                    end
-                end
-
-                default:
-                    state <= STATE_IDLE;
-            endcase
+            // The byte is loaded one clock into its first bit cell, from the
+            // byte of the step registered in the clock before. Its first bit
+            // is read at at_data, and the step changes only at a cell end.
+            shift_load <= in_byte && at_zero && first_bit;
+            if (shift_load)
+                shift <= {step_byte, 1'b1};
+            else if ((in_byte || in_release) && cell_end)
+                shift <= {shift[7:0], 1'b1};
         end
+
+    // byte sent in each step; a read byte leaves SDA released
+    always @(posedge clk)
+        step_byte <= ({8{step[STEP_ADDRESS_WRITE]}} & {command_target, 1'b0})
+                   | ({8{step[STEP_REGISTER_HIGH]}} & command_register[15:8])
+                   | ({8{step[STEP_REGISTER_LOW]}}  & command_register[7:0])
+                   | ({8{step[STEP_WRITE_DATA]}}    & command_data)
+                   | ({8{step[STEP_ADDRESS_READ]}}  & {command_target, 1'b1})
+                   | ({8{step[STEP_READ_DATA]}}     & 8'hFF);
 
 endmodule
 

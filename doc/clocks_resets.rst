@@ -354,6 +354,46 @@ registers that the reset sets and that are recomputed one clock after it.
 A domain whose clock is stopped stays in reset until its clock runs, and
 every crossing to it stays held on its side.
 
+2.6 Registers without Reset
+---------------------------
+
+A register that only carries data has no reset where every read of it is
+qualified by a flag that keeps its reset, or where it loads in every clock,
+reset included, and its first read comes after that load. This keeps the
+reset stages of the system-clock units small. The registers of the camera
+health, status datagram and event units that follow this rule are listed
+below.
+
+==================  ================================  ======================================================
+Unit                Registers                         Why no reset is needed
+==================  ================================  ======================================================
+mtd_health          change pair flags,                loaded in every clock, reset included, and every change
+                    ``last_toggle``,                  flag made from them is gated by ``primed``, which is
+                    ``last_overrun``                  clear in the first clock after the reset
+mtd_health          ``clock_timer``, ``line_timer``,  cleared by their restarts, which ``primed`` holds from
+                    ``frame_timer``                   the reset to the first clock after it, and compared
+                                                      only outside a restart
+mtd_health          ``abort_frame``                   read only with ``abort_valid``
+mtd_status_builder  ``period_seen``                   loaded in every clock, reset included, and the first
+                                                      expiry after the reset follows from the remaining time
+                                                      of one alone
+mtd_status_builder  ``remaining_less``                loaded in every clock, reset included, and read only at
+                                                      a microsecond tick, which comes three clocks after the
+                                                      reset at the earliest
+mtd_status_builder  ``decided_reason``,               loaded with a datagram decision and read only after
+                    ``decided_lost``, ``reason``,     ``decided``
+                    ``snapshot_time``,
+                    ``snapshot_lost``
+mtd_events          pair change flags                 loaded in every clock from the counts, which the same
+                                                      host branch holds at zero during the reset
+==================  ================================  ======================================================
+
+The change flags of ``mtd_events`` load during the reset as well, so an
+event in the first clock after the reset marks a count that changed in the
+last clock of the reset. The drop and bad-request counts are reset by stages
+of the same branch, which release in the same clock (section 2.4), so they
+hold zero then and no such event occurs.
+
 3 Reset of One Domain
 =====================
 

@@ -92,10 +92,21 @@ module mtd_video_select (
     // A list becomes a header record at word 11 and one record per box
     // corner from word 12 on. The record that carries the last word is
     // marked, which completes the list on the video side.
+    //
+    // The watched channel is a register loaded from the next capture state,
+    // with a copy for the word multiplexer, and the word index carries
+    // registered flags for the words that it decodes, so every load starts
+    // from a few registers. The index and its flags are kept at zero between
+    // lists. The layout input is fixed for an image.
 
     reg         capturing;
-    reg         engine_channel;
+    reg         watched;
+    wire        watched_word;
     reg  [7:0]  word_index;
+    reg         at_first;
+    reg         at_tag;
+    reg         at_header;
+    reg         at_corner;
     reg         skip;
     reg  [15:0] list_tag;
     reg         list_segmented;
@@ -105,57 +116,80 @@ module mtd_video_select (
     wire        fifo_full;
     wire [7:0]  write_level;
 
-    wire        wanted   = layout_b & select_in;
-    wire        watched  = capturing ? engine_channel : wanted;
-    wire [31:0] word     = watched ? in_data[63:32] : in_data[31:0];
-    wire        last     = in_last[watched];
-    wire        accept   = in_take[watched] && (capturing || !in_payload[watched]);
-    wire [7:0]  index    = capturing ? word_index : 8'd0;
-    wire        header   = (index == 8'd11);
-    wire        corner   = (index >= 8'd12);
-    wire        aborted  = capturing && !in_valid[engine_channel];
-    wire        refused  = (header || corner) && (skip || nearly_full);
+    wire        wanted      = layout_b & select_in;
+    wire        wanted_next = layout_b & channel_select;
+    wire [31:0] word        = watched_word ? in_data[63:32] : in_data[31:0];
+    wire        last        = in_last[watched];
+    wire        listed      = at_header || at_corner;
+    wire        refused     = listed && (skip || nearly_full);
+
+    // A word is accepted when its channel hands it on and, outside a list,
+    // when it starts one, and taken unless its list is aborted, which is
+    // when its channel drops valid.
+    wire        accept      = in_take[watched] && (capturing || !in_payload[watched]);
+    wire        take_word   = in_take[watched] && (capturing ? in_valid[watched] : !in_payload[watched]);
+    wire        holding     = capturing && in_valid[watched];
+    wire        capture_on  = take_word ? !last : holding;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            capturing      <= 1'b0;
-            engine_channel <= 1'b0;
-            word_index     <= 8'd0;
-            skip           <= 1'b0;
-            push           <= 1'b0;
+            capturing    <= 1'b0;
+            watched      <= 1'b0;
+            word_index   <= 8'd0;
+            at_first     <= 1'b1;
+            at_tag       <= 1'b0;
+            at_header    <= 1'b0;
+            at_corner    <= 1'b0;
+            skip         <= 1'b0;
+            push         <= 1'b0;
         end else begin
-            push <= 1'b0;
+            capturing    <= capture_on;
+            watched      <= capture_on ? watched : wanted_next;
+            push         <= take_word && listed && !refused;
 
-            if (aborted) begin
-                capturing <= 1'b0;
-            end else if (accept) begin
-                capturing      <= !last;
-                engine_channel <= watched;
-                word_index     <= (index == 8'd255) ? index : index + 8'd1;
-                push           <= (header || corner) && !refused;
+            if (!capture_on) begin
+                word_index <= 8'd0;
+                at_first   <= 1'b1;
+                at_tag     <= 1'b0;
+                at_header  <= 1'b0;
+                at_corner  <= 1'b0;
+            end else if (take_word) begin
+                word_index <= (word_index == 8'd255) ? word_index : word_index + 8'd1;
+                at_first   <= 1'b0;
+                at_tag     <= at_first;
+                at_header  <= word_index == 8'd10;
+                at_corner  <= listed;
             end
 
             // A record that finds the FIFO nearly full ends the list's
             // records, so the list is never completed on the video side.
             // The level is registered, and the margin of four records
             // covers its lag at one record a clock.
-            if (accept && index == 8'd0)
+            if (accept && at_first)
                 skip <= 1'b0;
             else if (accept && refused)
                 skip <= 1'b1;
         end
 
+    // copy of the watched channel for the word multiplexer
+    mtd_copy #(.WIDTH(1)) word_select (
+        .clk   (clk),
+        .reset (reset),
+        .d     (capture_on ? watched : wanted_next),
+        .q     (watched_word)
+    );
+
     // The list fields and the record have no reset. A list's tag is taken
     // at its word 1, before its header at word 11, and the record is read
     // only with push.
     always @(posedge clk)
-        if (!aborted && accept) begin
-            if (index == 8'd1) begin
+        if (take_word) begin
+            if (at_tag) begin
                 list_tag       <= word[15:0];
                 list_segmented <= word[17];
             end
 
-            if (header)
+            if (at_header)
                 record <= {last, 1'b1, 1'b0, watched, list_segmented, 4'd0, list_tag};
             else
                 record <= {last, 1'b0, 1'b0, word[26:16], word[10:0]};

@@ -6,7 +6,7 @@
 include tb/shell_common/shell_tb.mk
 
 VIDEO_BUILD ?= $(TBS_BUILD)/video
-VIDEO_RTL    = $(TBS_RTL)/mtd_cdc.v $(TBS_RTL)/mtd_video_select.v $(TBS_RTL)/mtd_video.v \
+VIDEO_RTL    = $(TBS_RTL)/mtd_cdc.v $(TBS_RTL)/mtd_copy.v $(TBS_RTL)/mtd_video_select.v $(TBS_RTL)/mtd_video.v \
                $(TBS_RTL)/mtd_video_overlay.v
 VIDEO_TB     = $(TBS_ROOT)/tb/video/tb_video_top.v $(TBS_ROOT)/tb/video/tb_video.cpp
 

@@ -469,6 +469,40 @@ module mtd_async_fifo #(
 
     wire [35:0] wide_data;
 
+`endif
+
+    generate
+        if (OUTPUT_REGISTER == 0) begin : direct
+            assign read_data = read_word;
+`ifdef SYNTHESIS
+        end else if (DEPTH_LOG2 == 10) begin : block
+            mtd_block_ram_outreg #(.WIDTH(WIDTH)) ram (
+                .write_clk     (write_clk),
+                .write_enable  (write_take),
+                .write_address (write_binary[9:0]),
+                .write_data    (write_data),
+                .read_clk      (read_clk),
+                .read_address  (read_address[9:0]),
+                .read_data     (read_data)
+            );
+
+        end else if (WIDE_BLOCK) begin : block_wide
+            assign read_data = wide_data[WIDTH-1:0];
+`endif
+        end else begin : output_stage
+            reg [WIDTH-1:0] read_held;
+
+            always @(posedge read_clk)
+                read_held <= read_word;
+
+            assign read_data = read_held;
+        end
+    endgenerate
+
+    // The block RAM's generate comes after the read data's, so that the
+    // unnamed block of the latter keeps the name genblk1 in the netlist, and
+    // the list port FIFOs keep their entries in the placement lock.
+`ifdef SYNTHESIS
     generate
         if (WIDE_BLOCK) begin : \memory.0
             wire [35:0] data_in = {{(36-WIDTH){1'b0}}, write_data};
@@ -529,34 +563,6 @@ module mtd_async_fifo #(
         end
     endgenerate
 `endif
-
-    generate
-        if (OUTPUT_REGISTER == 0) begin : direct
-            assign read_data = read_word;
-`ifdef SYNTHESIS
-        end else if (DEPTH_LOG2 == 10) begin : block
-            mtd_block_ram_outreg #(.WIDTH(WIDTH)) ram (
-                .write_clk     (write_clk),
-                .write_enable  (write_take),
-                .write_address (write_binary[9:0]),
-                .write_data    (write_data),
-                .read_clk      (read_clk),
-                .read_address  (read_address[9:0]),
-                .read_data     (read_data)
-            );
-
-        end else if (WIDE_BLOCK) begin : block_wide
-            assign read_data = wide_data[WIDTH-1:0];
-`endif
-        end else begin : output_stage
-            reg [WIDTH-1:0] read_held;
-
-            always @(posedge read_clk)
-                read_held <= read_word;
-
-            assign read_data = read_held;
-        end
-    endgenerate
 endmodule
 
 // ===========================================================================

@@ -73,10 +73,29 @@ iterations.
 Set 9 placed and routed the netlists of 344ba15, which are those of
 015015b, with the flow of adaa27a, seeds 1 to 4 of both variants, through
 ``make -f flow/flow.mk pnr`` with the synthesized netlists copied in. The
-outcome of each run is listed below in the form of the seventh record. B
-seeds 2 and 3 stalled in the rip-up and were routed again without it.
+outcome of each run is listed below in the form of the seventh record, the
+target in the heading and a miss marked with an asterisk. B seeds 2 and 3
+stalled in the rip-up and were run again without it, with the centring, and
+both diverged. The retry of the flow has since left the centring out as
+well (commit deeef61), so that it repeats the flow of 015015b.
 
-.. SET9TABLE
+=======  ======  ======  =======  ======  ======  ======  ======  ==========================================
+Run      pix     fit     sys      vid     cam0    cam1    eth_rx  Outcome
+         89.29   69.44   125.00   74.25   74.25   74.25   125.00
+=======  ======  ======  =======  ======  ======  ======  ======  ==========================================
+9 A s1   89.89   87.59   125.14   107.35  99.96   90.41   180.86  routed at iteration 50, every check passed
+9 A s2   89.07*  76.85   127.44   110.28  99.40   95.10   186.08  routed at iteration 44
+9 A s3   89.09*  73.51   134.81   103.76  91.58   101.66  174.13  routed at iteration 150
+9 A s4   89.90   77.40   126.06   98.25   89.50   100.10  194.33  routed at iteration 73, every check passed
+9 B s1   90.41   88.61   124.89*  113.16  110.47  93.85   165.29  routed at iteration 159
+9 B s2   -       -       -        -       -       -       -       rip-up stalled at iteration 108 with 7
+                                                                  arcs failing; again without it, diverged
+                                                                  at iteration 31, lowest 2,121 at 20
+9 B s3   -       -       -        -       -       -       -       rip-up stalled at iteration 93 with 11
+                                                                  arcs failing; again without it, diverged
+                                                                  at iteration 22, lowest 11,189 at 10
+9 B s4   89.86   88.93   133.19   97.52   81.10   91.96   178.13  routed at iteration 69, every check passed
+=======  ======  ======  =======  ======  ======  ======  ======  ==========================================
 
 The report, region, crossing, hold and I/O checks passed on A seeds 1 and 4
 and B seed 4, and the shell check passed on seeds 1 and 4. So with no change
@@ -91,3 +110,70 @@ A seed 2. Its router had 117 to 141 arcs failing at iterations 18 to 46,
 where the runs of set 9 had none, because the step lengthens a short
 critical input of a register to shorten a long connection that has slack.
 Its runs were stopped and the form was not kept.
+
+3 RTL Changes
+=============
+
+The worst paths of the 015015b runs that remained after the flow changes
+were logic between registers, and the units were changed at their causes
+without a change of function. Each change keeps every output of its unit
+in every clock, apart from the list port, whose words spend one more pixel
+clock inside it (section 6). The changes and the out-of-context timing of
+each unit are listed below, by the method of the unit timing record (section
+1) against 167 MHz for the system clock and 119 MHz for the pixel clock, on
+seeds 1 and 2, in MHz. "Before" is the RTL of 6a387a1.
+
+==========================  =====================================================  ================  ================
+Unit                        Change                                                 Before            After
+==========================  =====================================================  ================  ================
+SDRAM arbiter               one round-robin flag per port, one-hot grants,         259.5, 245.6      306.1, 350.3
+                            separate write and read address registers
+SDRAM controller            staged one-hot decisions, registered wait ends,        206.1, 213.3      221.6, 218.2
+                            per-bank timer updates
+SDRAM write port            FIFO with successor registers, block RAM output        196.7, 192.8      206.7, 217.7
+                            register, hold flags from the phase alone
+SDRAM segment port          the same FIFO, full flag one LUT after the enable      198.9, 190.1      230.4, 234.1
+Ethernet receiver (sys)     frame-start clear and word flags from registers,       194.97, 192.53    217.30, 209.12
+                            header sum from its own operand register
+Ethernet transmitter        one-hot source selects in kept copies, header load     224.11, 218.39    232.02, 225.78
+                            flags of six sections, checksum from two registers
+Event unit                  count changes as registered bit-pair flags             285, 246          393, 400
+Status builder              microsecond tick from registered pair flags            240, 259          266, 236
+Camera health               abort landing without the frame compare                242, 251          249, 253
+MDIO master                 tick and bit compares registered                       246, 244          304, 318
+I2C master                  one-hot state and step, registered tick compares       202, 213          293, 287
+Video select                watched channel registered, word-index flags           194, 187          200, 199
+Matcher, A                  tracker flags a clock early, registered enables per    134.08, 139.22    133.39, 128.09
+                            group, stream flags and template loads registered,
+                            per-buffer valid copies, bank selects per bank group
+Matcher, B                  the same                                               132.89, 131.82    129.67, 135.15
+Segmenter back end, B       labeller root bit, one- and two-label tests without    113.55, 115.18    139.68, 137.40
+                            carry chains, next search group registered
+Segmenter front end, B      FIFO read pointers pre-incremented, pass and map       137.57, 136.74    142.11, 127.50
+                            registered, record enables from the idle register
+Segmenter front end, A      the same                                               138.47, 138.91    142.21, 148.46
+List port (pix)             word and header compare registered beside the FIFO,    186.71, 192.05    191.98, 192.60
+                            room and cut from next-state counts
+==========================  =====================================================  ================  ================
+
+The matcher's figure out of context is set by block RAM paths without logic
+both before and after, and its tracker paths change little there because
+the compact placement hides the enable spread that gave 13.32 ns on B seed
+1 of 015015b. The worst arrival of its tracker class went from 6.69 and
+7.13 ns to 6.35 and 6.96 ns on A. The front end's figure of B seed 2 after
+the change comes from the scout's strip-interval tracker, which was not
+changed.
+
+The receiver, transmitter, camera health, status builder and event unit
+took the reset off pure data registers, each read only under a valid that
+keeps its reset. They are listed in ``doc/clocks_resets.rst`` section 2.6,
+and the Ethernet testbench checks each of its registers at every qualified
+read against a written flag. The reset loads of the receiver's system stage
+fell from 421 to 229 and of the transmitter's stage from 175 to 92 in the
+synthesized netlists.
+
+Each unit's testbench passed on its changed RTL, and ``make -j2 -f
+tb/tb.mk tb-top`` passed on each branch. The arbiter, controller, Ethernet
+units, host units and matcher were each run beside the RTL of 6a387a1 in
+simulation with random traffic and resets, clock by clock, and no output
+differed. Those side-by-side benches are not committed.

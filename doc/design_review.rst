@@ -272,3 +272,204 @@ covers it or the state of that test.
      - note
      - The branch register starts at one with an asynchronous set.
      - Four-state run ``make -f tb/tb.mk tb-fourstate``.
+
+3 Review of the Data Register Resets and Fan-out Centring
+=========================================================
+
+The change that took the reset off data registers of the Ethernet receiver
+and transmitter and of the camera health, status datagram and event units,
+the fan-out centring step of the floorplan script and the retry of a
+stalled router were reviewed from the RTL and flow of commits adaa27a to
+aec6453, the clock and reset plan (section 2.6), the verification document
+(section 5.4), the floorplan document (sections 5.3 and 7), the crossing
+document (sections 1 and 4) and the eighth place-and-route record. Every
+register of the receiver, transmitter, health, status builder and event
+units whose reset was removed was traced from its write to each read, at
+power-up and after a reset of its own unit in mid-traffic. The retimed
+matcher tracker, template store and window copies and the I2C master were
+read for registers added with or without reset. The segmenter, SDRAM,
+list port, video select, MDIO, register file and crossing primitive
+changes were only searched for a removed reset, and none was found that is
+not kept in a register of the same unit. The retimed logic was not
+checked for function beyond these reads, and no place and route was run.
+At aec6453 the target ``make -f tb/ethernet/ethernet.mk written-fault`` was
+run, and the planted fault was caught with 12 new failures, the unchanged
+copy passing 2,951 checks. ``python3 flow/pnr_watch.py --self-test``
+passed at the same commit. The review
+found no fault in the RTL and one in the candidate choice of the centring
+step (D8). The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The reply and ARP fields of the receiver are written per frame at
+       bytes 11 to 35 and at the count word. A receive reset after byte 29
+       of a request leaves ``reply_mac`` and ``reply_ip`` of a frame that
+       never reaches a verdict. They are not read before the next request
+       writes them again, because ``may_request`` is taken at the first
+       entry of a frame and held for it, and a verdict needs bytes 11 to
+       39 and the count word of the same frame. The written-flag shadow of the Ethernet testbench never
+       clears a mark, so it shows only that each register was written once
+       since the start of the simulation, not that a read takes a value of
+       its own frame or one written after the last reset.
+     - risk
+     - Clear the marks of the receiver fields at every frame start and
+       parser reset, and those of the transmitter at every transmit
+       reset, so the check holds the rule of section 2.6 after each reset.
+     - Not built. The receive-reset cases of the Ethernet testbench cut
+       requests, but whether the request that follows comes from another
+       address than the cut one was not checked.
+   * - D2
+     - The registers of the health, status builder and event units listed
+       in section 2.6 have no written-flag check. Each read was traced and
+       holds. The pair flags and timers are gated by ``primed`` or a
+       restart that ``primed`` holds through the first clock after reset,
+       ``abort_frame`` loads in the clock that sets ``abort_valid``, the
+       decision fields load with ``decided``, the first tick reads
+       ``remaining_less`` in the third clock after reset at the earliest,
+       and the drop and bad-request counts are reset from
+       ``branch_host_sys`` like the event unit.
+     - risk
+     - A written-flag shadow of these registers, cleared at each reset of
+       their stages.
+     - Not built. The four-state run covers the power-up reset only.
+       Whether scenario ``reset_sys`` cuts a status datagram or an abort
+       was not checked.
+   * - D3
+     - The abort landing of ``mtd_health`` now takes ``abort_valid`` or no
+       frame step in place of the compare with the frame number held at the
+       abort. Traced clock by clock from the abort, the two terms are equal
+       in every clock in which the watch is open, because the watch closes
+       at the first frame step.
+     - note
+     - None needed.
+     - Not built as a case. A camera unit testbench abort with a frame
+       step in the clock after the abort was not looked for.
+   * - D4
+     - The tracker flags ``improves``, ``under_second``, ``has_best``,
+       ``best_first``, the offset classes and the six ``fresh_copy``
+       registers have no reset and load in every clock, and ``has_best``
+       and ``best_first`` feed back through the kept source. They steer the
+       enables of the best, second and neighbour registers, so they are
+       control, not data, and are right only when every run of
+       ``now_valid`` after a reset starts with a load. The former best and
+       second registers relied on the same order, so no new case follows.
+       The matcher's copies of the pixel valid and the template swap each
+       keep the unit reset and leave reset together.
+     - note
+     - List these flags in section 2.6 with the load that qualifies them.
+     - Not built as a case. Whether scenario ``reset_pix`` resets the
+       matcher inside the candidates of a tile was not checked.
+   * - D5
+     - The I2C master keeps every one-hot state bit, the step and the tick
+       flags in one reset block, with ``in_settle`` set and ``at_zero``
+       set to match the tick of zero. ``step_byte`` has no reset and is
+       read only through ``shift_load``, which needs ``in_byte`` and so a
+       start cell after the bus clear. No case was found.
+     - note
+     - None needed.
+     - Scenario ``i2c_control``. A command in the first clock after an
+       I2C reset is not tested (row B7).
+   * - D6
+     - Section 2.6 says that it lists the registers of the three units that
+       follow the rule, but the input registers of the same units
+       (``frame_in``, ``causes_seen``, ``time_seen``, ``dropped_now0`` and
+       others) have no reset either and are not listed. The Ethernet
+       registers are listed only in the verification document.
+     - note
+     - One list in section 2.6, with the qualifying read of each register.
+     - Document only.
+   * - D7
+     - The step moves a reset stage toward the least largest distance to
+       its loads and to the driver of its reset, its branch, weighted
+       alike. A stage whose loads lie within about 10 tiles and whose
+       branch lies 80 tiles away reaches 80 and is moved to about 45 tiles
+       from both, so its net of hundreds of loads is lengthened to shorten
+       a net of one load. Both hops are paths of one clock and the crossing
+       check bounds the branch hop, so no rule fails, but the stage no
+       longer lies beside its unit. In the routed B seed 1 of set 9
+       (eighth place-and-route record, section 2), 11 of the 76 reset
+       registers of 24 loads or more lie farther from their reset driver
+       than from their farthest load, and 49 reach their farthest load 10
+       tiles or more beyond the least radius of their loads. The PHY reset
+       stage lies 56 tiles from its branch and from its farthest load,
+       where 36 would reach every load. A seed 1 gives 19 and 34 of 68.
+       The placement before the step was not kept, so the share of the
+       step in these figures is not known.
+     - risk
+     - Leave the reset driver out of the far points of a reset stage, or
+       keep the stage inside the box of its loads. Print the point that
+       sets the reach.
+     - Not built. The figures come from a scratch script that reads the
+       routed netlists and is not committed.
+   * - D8
+     - ``candidates`` marks a macro as seen at its first register by name
+       and then drops it when that register has fewer than 24 loads and
+       the macro is not fed from a ball. A wide register later in the same
+       macro is never centred, while the form of adaa27a marked a macro
+       only once it qualified. In a stub netlist of one macro holding a
+       register of 1 load named first and one of 30 loads, no candidate is
+       found. With the names swapped, the wide register is found with a
+       gain of 73 tiles.
+     - minor
+     - Take a macro when any of its registers qualifies, with the widest
+       one as its fanout and gain, and mark it seen after that.
+     - Not built. The stub case was run once from a scratch script at
+       aec6453 and is not committed.
+   * - D9
+     - The first stage of an input synchronizer is moved to the least
+       largest distance to its ball and its second stage. On B seed 3 of
+       015015b camera 1's SDA first stage lay 148 tiles from its ball.
+       With its second stage as far from the ball, the step puts it about
+       75 tiles from each. The ball arrival then meets its bound of one
+       system period, but the first stage's settling time is spent on 75
+       tiles of routing. The crossing check bounds no stage-to-stage path
+       beyond the setup of its clock.
+     - risk
+     - Move both stages of an input synchronizer together beside the
+       ball, since the second stage has few loads. State a stage-to-stage
+       bound in the crossing document.
+     - Not built. A stage-to-stage arrival in the crossing check on the
+       routed runs.
+   * - D10
+     - A stalled router is run again without ``--tmg-ripup`` and with
+       ``MTD_CENTRING=off``, which drops the input-stage centring too,
+       the fix for the SDA arrival of 8.449 ns on B seed 3 of 015015b.
+       The retried run still goes through the crossing check, so such a
+       failure is not hidden. The retry is written only to the trend file,
+       which no report or summary reads, while the flow table requires
+       ``--tmg-ripup`` for every run.
+     - risk
+     - Keep the input-stage centring in the retry. Carry the retry into
+       the run's report, so each seed of a release says whether it ran
+       the fallback.
+     - The self-test of ``flow/pnr_watch.py``, part of ``make
+       congestion-test``, checks that the retry runs without the option
+       and with the setting, and passed at aec6453. A report of the
+       fallback is not built.
+   * - D11
+     - ``MTD_CENTRING`` is taken from the environment, the first run does
+       not set it, and any value other than ``off`` means on. An
+       ``MTD_CENTRING=off`` in the calling shell turns the step off for
+       every run without a change to ``flow/flow.mk``, so the check of the
+       command lines against the flow table does not see it.
+     - minor
+     - Set ``MTD_CENTRING=on`` for the first run in ``flow/flow.mk``, and
+       stop with an error on any value other than ``on`` or ``off``.
+     - Not built.
+   * - D12
+     - The eighth place-and-route record says that the outcome of each run
+       of set 9 is listed, but holds only the comment ``SET9TABLE`` there.
+       No run of the step as changed in 474e8f4 or of the retry of deeef61
+       is recorded.
+     - minor
+     - Fill the table from the reports of set 9 and record the runs of the
+       current flow with their commit and command.
+     - Run record only.

@@ -323,9 +323,10 @@ step (D8). The findings are listed below.
      - Clear the marks of the receiver fields at every frame start and
        parser reset, and those of the transmitter at every transmit
        reset, so the check holds the rule of section 2.6 after each reset.
-     - Not built. The receive-reset cases of the Ethernet testbench cut
-       requests, but whether the request that follows comes from another
-       address than the cut one was not checked.
+     - Not built. The receive-reset cases of the Ethernet testbench cut a
+       request 400 ns into its frame, after byte 35, and then send the same
+       frame from the same address, so a field left by the cut frame would
+       not be seen.
    * - D2
      - The registers of the health, status builder and event units listed
        in section 2.6 have no written-flag check. Each read was traced and

@@ -61,6 +61,7 @@ congestion-test:
 	python3 tools/unit_control_sets.py --self-test
 	python3 tools/congestion_map.py --self-test
 	python3 flow/pnr_watch.py --self-test
+	python3 flow/floorplan.py --self-test
 
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI

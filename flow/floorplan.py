@@ -672,7 +672,11 @@ def repair(context, variant):
 # that shortens the distance by CENTRE_GAIN tiles or more. The first stage
 # of an input synchronizer, fed straight from a ball, is moved the same way,
 # because the placer pulled camera 1's SDA stage 148 tiles from its ball.
-# MTD_CENTRING=off leaves the step out, for the retry of a stalled router.
+# MTD_CENTRING is on for the first run. The retry of a stalled or diverged
+# router sets inputs, which moves the input stages alone, because the wide
+# drivers moved without the rip-up left B seeds 2 and 3 of set 9 unrouted
+# while a camera SDA stage left beside its far load missed its bound. Any
+# other value stops the run.
 
 FANOUT_MINIMUM = 24
 CENTRE_GAIN    = 4
@@ -747,32 +751,41 @@ def from_ball(cells, group):
     return False
 
 
-def candidates(cells, roots, groups):
+def candidates(cells, roots, groups, inputs_only=False):
     """Wide drivers and input stages to centre, largest possible gain first."""
     found = []
-    seen = set()
-    for name, cell in sorted(cells.items()):
-        if str(cell.type) != "TRELLIS_FF" or not cell.bel or roots[name] in seen:
+    for root in sorted(groups):
+        group = groups[root]
+        registers = [name for name in group if str(cells[name].type) == "TRELLIS_FF" and cells[name].bel]
+        if not registers:
             continue
-        seen.add(roots[name])
-        group = groups[roots[name]]
         if len(group) > GROUP_MAXIMUM or any(str(cells[member].type) not in ("TRELLIS_FF", "TRELLIS_COMB")
                                              for member in group):
             continue
         if any("MTD_LOCK" in cells[member].attrs for member in group):
             continue
-        net = port_net(cell, "Q")
-        fanout = len(net.users) if net is not None else 0
-        if fanout < FANOUT_MINIMUM and not from_ball(cells, group):
+
+        # a macro qualifies by any of its registers, named by the first that does
+        fanouts = {}
+        for name in registers:
+            net = port_net(cells[name], "Q")
+            fanouts[name] = len(net.users) if net is not None else 0
+        wide = [name for name in sorted(registers) if fanouts[name] >= FANOUT_MINIMUM and not inputs_only]
+        if wide:
+            name = wide[0]
+        elif from_ball(cells, group):
+            name = sorted(registers)[0]
+        else:
             continue
+
         points = far_points(cells, group)
         if not points:
             continue
         spread = Spread(points)
-        x, y = bel_location(str(cell.bel))
+        x, y = bel_location(str(cells[name].bel))
         gain = spread.reach(x, y) - spread.radius()
         if gain >= CENTRE_GAIN:
-            found.append((gain, name, group, fanout))
+            found.append((gain, name, group, fanouts[name]))
     found.sort(key=lambda entry: (-entry[0], entry[1]))
     return found
 
@@ -797,7 +810,7 @@ def move_single(context, tiles, cell, x, y, band, region, offsets):
     return False
 
 
-def centre_fanouts(context, variant):
+def centre_fanouts(context, variant, inputs_only=False):
     regions = {region[0]: region for region in regions_of(variant)}
     netlist = netlist_from_context(context)
     roots, groups = groups_of(netlist)
@@ -807,7 +820,7 @@ def centre_fanouts(context, variant):
 
     moved = []
     kept = 0
-    for _, name, group, fanout in candidates(cells, roots, groups):
+    for _, name, group, fanout in candidates(cells, roots, groups, inputs_only):
         spread = Spread(far_points(cells, group))
         x, y = bel_location(str(cells[name].bel))
         before = spread.reach(x, y)
@@ -903,9 +916,20 @@ def close_registers(context, cells, bands):
 
 # A macro moves whole by one offset, so a carry chain keeps its shape. The
 # offsets are tried nearest first, and one is taken when every target bel is
-# free, legal, inside the region and out of the bands of its registers.
+# free, legal, inside the region and out of the bands of its registers. A
+# macro inside one slice, such as a LUT and the register it feeds, may also
+# take another slice letter and the other half of the slice, when asked.
 
-def move_group(context, tiles, group, cells, bands, region, displace=None, offsets=None):
+def slot_choices(sites, other_slots):
+    same = {(x, y, slice_name) for x, y, slice_name, _, _ in sites.values()}
+    if not other_slots:
+        return [(None, False)]
+    if len(same) != 1 or any(kind not in ("K", "FF") for _, _, _, kind, _ in sites.values()):
+        return []
+    return [(letter, swap) for letter in "ABCD" for swap in (False, True)]
+
+
+def move_group(context, tiles, group, cells, bands, region, displace=None, offsets=None, other_slots=False):
     sites = {}
     for name in group:
         match = SLICE_BEL.match(str(cells[name].bel))
@@ -917,13 +941,17 @@ def move_group(context, tiles, group, cells, bands, region, displace=None, offse
     if offsets is None:
         offsets = sorted(((abs(dx) + abs(dy), dx, dy) for dx in range(-12, 13) for dy in range(-12, 13)
                           if (dx, dy) != (0, 0)))
+    choices = slot_choices(sites, other_slots)
     old = {name: str(cells[name].bel) for name in group}
     attempts = 0
-    for _, dx, dy in offsets:
+    for (_, dx, dy), (letter, swap) in ((offset, choice) for offset in offsets for choice in choices):
         targets = {}
         fits = True
         for name, (x, y, slice_name, kind, index) in sites.items():
             tile = (x + dx, y + dy)
+            if letter is not None:
+                slice_name = letter
+                index = {"0": "1", "1": "0"}.get(index, index) if swap else index
             bel = "X%d/Y%d/SLICE%s.%s%s" % (tile[0], tile[1], slice_name, kind, index)
             if tile not in tiles or (region is not None and not inside(region, *tile)):
                 fits = False
@@ -990,6 +1018,7 @@ def space_for_hold(context, variant):
 
     moved = []
     displaced = []
+    reslotted = []
     kept = []
     done = set()
     for name in close_registers(context, cells, bands):
@@ -1005,6 +1034,8 @@ def space_for_hold(context, variant):
             moved.append(name)
         elif move_group(context, tiles, group, cells, bands, region, displacer(context, tiles, cells, roots, groups, regions)):
             displaced.append(name)
+        elif move_group(context, tiles, group, cells, bands, region, other_slots=True):
+            reslotted.append(name)
         else:
             kept.append(name)
 
@@ -1014,6 +1045,9 @@ def space_for_hold(context, variant):
         print("floorplan:     %s" % name)
     print("floorplan: macros moved out of a block RAM hold band onto cells moved aside: %d" % len(displaced))
     for name in displaced[:20]:
+        print("floorplan:     %s" % name)
+    print("floorplan: slice macros moved out of a block RAM hold band to another slot: %d" % len(reslotted))
+    for name in reslotted[:20]:
         print("floorplan:     %s" % name)
     print("floorplan: registers left in a block RAM hold band: %d" % len(left))
     for name in left:
@@ -1031,6 +1065,75 @@ def placed(context):
     return False
 
 
+# ---------------------------------------------------------------------------
+# Self-test
+# ---------------------------------------------------------------------------
+
+class StubCell:
+    def __init__(self, name, cell_type, bel):
+        self.name, self.type, self.bel, self.attrs, self.ports = name, cell_type, bel, {}, []
+
+
+class StubNet:
+    def __init__(self, name, driver, port):
+        self.name = name
+        self.driver = type("Driver", (), {"cell": driver, "port": port})()
+        self.users = []
+
+
+def stub_connect(net_name, driver, loads):
+    net = StubNet(net_name, driver, "Q" if driver.type == "TRELLIS_FF" else "O")
+    driver.ports.append(("Q" if driver.type == "TRELLIS_FF" else "O", type("Port", (), {"net": net})()))
+    for load in loads:
+        net.users.append(type("User", (), {"cell": load, "port": "DI"})())
+        load.ports.append(("DI", type("Port", (), {"net": net})()))
+
+
+def stub_macro(first_loads, second_loads, ball):
+    cells = {}
+    first = cells["macro_a"] = StubCell("macro_a", "TRELLIS_FF", "X10/Y10/SLICEA.FF0")
+    second = cells["macro_b"] = StubCell("macro_b", "TRELLIS_FF", "X10/Y10/SLICEA.FF1")
+    for register, count in ((first, first_loads), (second, second_loads)):
+        loads = []
+        for i in range(count):
+            load = cells["%s_load%d" % (register.name, i)] = StubCell("%s_load%d" % (register.name, i), "TRELLIS_COMB",
+                                                                      "X%d/Y%d/SLICEB.LUT0" % (60 + i, 40 + i % 7))
+            loads.append(load)
+        stub_connect(register.name + "_q", register, loads)
+    if ball:
+        pad = cells["pad"] = StubCell("pad", "TRELLIS_IO", "X0/Y50/PIOA")
+        stub_connect("pad_o", pad, [first])
+    roots = {name: name for name in cells}
+    roots["macro_b"] = "macro_a"
+    groups = {name: [name] for name in cells if name != "macro_b"}
+    groups["macro_a"] = ["macro_a", "macro_b"]
+    return cells, roots, groups
+
+
+def self_test():
+    cases = [
+        ("wide register named second",  stub_macro(1, 30, False),  "macro_b"),
+        ("wide register named first",   stub_macro(30, 1, False),  "macro_a"),
+        ("no wide register",            stub_macro(1, 2, False),   None),
+        ("input stage from a ball",     stub_macro(1, 2, True),    "macro_a"),
+        ("inputs only, wide register",  stub_macro(1, 30, False),  None),
+        ("inputs only, input stage",    stub_macro(1, 30, True),   "macro_a"),
+    ]
+    failures = 0
+    for title, (cells, roots, groups), expected in cases:
+        found = [entry[1] for entry in candidates(cells, roots, groups, title.startswith("inputs only"))]
+        got = found[0] if found else None
+        status = "pass" if got == expected and len(found) <= 1 else "FAIL"
+        failures += status == "FAIL"
+        print("%-28s %-4s candidates %s, expected %s" % (title, status, found, expected))
+    print("%d of %d cases failed" % (failures, len(cases)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__" and "--self-test" in sys.argv:
+    sys.exit(self_test())
+
+
 if "ctx" in globals():
     variant = os.environ.get("MTD_VARIANT", "")
     if variant not in ("A", "B"):
@@ -1038,10 +1141,14 @@ if "ctx" in globals():
         sys.exit(1)
     if placed(ctx):  # noqa: F821
         repair(ctx, variant)  # noqa: F821
-        if os.environ.get("MTD_CENTRING", "on") == "off":
+        centring = os.environ.get("MTD_CENTRING", "")
+        if centring not in ("on", "inputs", "off"):
+            print("floorplan: MTD_CENTRING must be on, inputs or off, not '%s'" % centring)
+            sys.exit(1)
+        if centring == "off":
             print("floorplan: fan-out centring off")
         else:
-            centre_fanouts(ctx, variant)  # noqa: F821
+            centre_fanouts(ctx, variant, centring == "inputs")  # noqa: F821
         space_for_hold(ctx, variant)  # noqa: F821
     else:
         apply(ctx, variant, os.environ.get("MTD_SHELL_LOCK", LOCK_DEFAULT))  # noqa: F821

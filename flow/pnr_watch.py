@@ -30,7 +30,11 @@ import time
 # B seed 2 of 015015b did from iteration 66 to 515 with 10 arcs failing.
 # Such a run is stopped after STALL_ITERATIONS iterations at zero overuse,
 # and with --retry-without the same command is run again without the named
-# option, which routes it without timing-driven rip-up.
+# option, which routes it without timing-driven rip-up. A run with the
+# option whose overuse diverges is run again the same way, because the
+# rip-up of failing arcs before the overuse is gone held A seed 2 of
+# e0f3e27 between 30 and 100 overused wires from iteration 52 to 123, after
+# which it diverged. The first run's trend and log are kept beside the second's.
 
 DIVERGE_FLOOR      = 1000
 DIVERGE_RATIO      = 2.0
@@ -58,6 +62,7 @@ class Trend:
         self.steps = []
         self.stop = None
         self.stalled = False
+        self.diverged = False
         self.zero_overuse = 0
 
     def elapsed(self):
@@ -86,6 +91,7 @@ class Trend:
             return None
         if (overuse >= DIVERGE_FLOOR and overuse >= DIVERGE_RATIO * self.lowest
                 and iteration - self.lowest_iteration >= DIVERGE_ITERATIONS):
+            self.diverged = True
             return ("diverged at router iteration %d with overuse %d, lowest %d at iteration %d"
                     % (iteration, overuse, self.lowest, self.lowest_iteration))
         return None
@@ -113,11 +119,19 @@ class Trend:
 # Run
 # ---------------------------------------------------------------------------
 
+def first_path(path):
+    stem, extension = os.path.splitext(path)
+    return stem + "_first" + extension
+
+
 def run(command, trend_path, silence, retry_without=None, retry_settings=()):
     status, trend = run_once(command, silence)
     outcome = trend.outcome(status)
-    if trend.stalled and retry_without and retry_without in command:
-        trend.write(trend_path, outcome)
+    if (trend.stalled or trend.diverged) and retry_without and retry_without in command:
+        trend.write(first_path(trend_path), outcome)
+        if "--log" in command and os.path.exists(command[command.index("--log") + 1]):
+            log = command[command.index("--log") + 1]
+            os.replace(log, first_path(log))
         change = " ".join(["without %s" % retry_without] + list(retry_settings))
         sys.stdout.write("pnr_watch: %s, running again %s\n" % (outcome, change))
         first = outcome
@@ -209,13 +223,13 @@ def fake_router(trend, failing=None):
     return "printf '%s\\n'" % "\\n".join(lines)
 
 
-# The stand-in stalls when given the option, and converges without it only
-# when the retry's setting is in its environment.
-def fake_stall(converging, diverging):
-    stalling = [80000, 9000, 900, 40] + [0] * 40
-    return ["sh", "-c", 'if [ "$1" = --tmg-ripup ]; then %s; sleep 30; elif [ "$MTD_CENTRING" = off ]; '
+# The stand-in stalls or diverges when given the option, and converges
+# without it only when the retry's setting is in its environment.
+def fake_stall(converging, diverging, first=None):
+    first = first or [80000, 9000, 900, 40] + [0] * 40
+    return ["sh", "-c", 'if [ "$1" = --tmg-ripup ]; then %s; sleep 30; elif [ "$MTD_CENTRING" = inputs ]; '
             'then %s; else %s; sleep 30; fi'
-            % (fake_router(stalling, failing=10), fake_router(converging), fake_router(diverging)),
+            % (fake_router(first, failing=10), fake_router(converging), fake_router(diverging)),
             "sh", "--tmg-ripup"]
 
 
@@ -228,8 +242,9 @@ def self_test():
         ("silent",     ["sh", "-c", "echo Info: Running main analytical placer; sleep 30"], 2, None, EXIT_STOPPED),
         ("failing",    ["sh", "-c", "echo ERROR: Failed to route; exit 1"], 60, None, 1),
         ("stalled",    fake_stall(converging, diverging), 60, None, EXIT_STOPPED),
-        ("retried",    fake_stall(converging, diverging), 60, ("--tmg-ripup", "MTD_CENTRING=off"), 0),
+        ("retried",    fake_stall(converging, diverging), 60, ("--tmg-ripup", "MTD_CENTRING=inputs"), 0),
         ("retry unset", fake_stall(converging, diverging), 60, ("--tmg-ripup",), EXIT_STOPPED),
+        ("diverged",   fake_stall(converging, diverging, diverging), 60, ("--tmg-ripup", "MTD_CENTRING=inputs"), 0),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
@@ -247,6 +262,9 @@ def self_test():
                 sys.stdout = saved
             outcome = open(trend_path).readline().strip()
             verdict = "pass" if status == expected else "FAIL"
+            if retry and len(retry) > 1 and not os.path.exists(first_path(trend_path)):
+                verdict = "FAIL"
+                outcome += ", no trend of the first run"
             failures += verdict == "FAIL"
             print("%-4s %-11s exit %d, expected %d, %s" % (verdict, name, status, expected, outcome))
     failures += self_test_forward()
@@ -259,7 +277,7 @@ def self_test_forward():
         marker = os.path.join(folder, "child.pid")
         watch = subprocess.Popen([sys.executable, os.path.abspath(__file__), "--trend",
                                   os.path.join(folder, "trend.txt"), "--retry-without=--tmg-ripup",
-                                  "--retry-set=MTD_CENTRING=off", "--", "sh", "-c",
+                                  "--retry-set=MTD_CENTRING=inputs", "--", "sh", "-c",
                                   "echo $$ > %s; exec sleep 60" % marker],
                                  stdout=subprocess.DEVNULL)
         deadline = time.monotonic() + 10
@@ -288,7 +306,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--trend")
     parser.add_argument("--silence", type=float, default=SILENCE_SECONDS)
-    parser.add_argument("--retry-without", help="option to leave out in a second run after a stalled router")
+    parser.add_argument("--retry-without", help="option to leave out in a second run after a stalled or diverged router")
     parser.add_argument("--retry-set", action="append", default=[], metavar="NAME=VALUE",
                         help="environment setting of that second run")
     parser.add_argument("--self-test", action="store_true")

@@ -709,7 +709,7 @@ def check_flow(makefile_path, table):
 
     # make variables with committed defaults
     for row in table:
-        if row["rule"] != "default":
+        if row["rule"] not in ("default", "fixed"):
             continue
         assignments = [(line, match) for line, text, is_recipe in logical if not is_recipe
                        for match in [re.match(rf"^\s*(?:override\s+|export\s+)?{re.escape(row['option'])}"
@@ -718,13 +718,14 @@ def check_flow(makefile_path, table):
             errors.append(f"flow.mk: {row['option']} assigned {len(assignments)} times, expected once")
             continue
         line, match = assignments[0]
-        if match.group(1) != "?=" or match.group(2) != row["value"]:
+        operator = "?=" if row["rule"] == "default" else ":="
+        if match.group(1) != operator or match.group(2) != row["value"]:
             errors.append(f"flow.mk:{line}: {row['option']} {match.group(1)} {match.group(2)}, "
-                          f"flow.csv requires {row['option']} ?= {row['value']}")
+                          f"flow.csv requires {row['option']} {operator} {row['value']}")
 
     for row in table:
-        if row["rule"] not in ("require", "forbid", "target", "default"):
-            errors.append(f"flow.csv:{row['line']}: rule {row['rule']} is not require, forbid, target or default")
+        if row["rule"] not in ("require", "forbid", "target", "default", "fixed"):
+            errors.append(f"flow.csv:{row['line']}: rule {row['rule']} is not require, forbid, target, default or fixed")
     stages = sorted(stage for stage, rows in stage_rows.items() if any(r["rule"] == "target" for r in rows))
     return errors, f"{len(stages)} stages ({', '.join(stages)}) match flow.csv"
 

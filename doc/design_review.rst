@@ -420,10 +420,14 @@ step (D8). The findings are listed below.
        found. With the names swapped, the wide register is found with a
        gain of 73 tiles.
      - minor
-     - Take a macro when any of its registers qualifies, with the widest
-       one as its fanout and gain, and mark it seen after that.
-     - Not built. The stub case was run once from a scratch script at
-       aec6453 and is not committed.
+     - Built. A macro is taken when any of its registers has 24 loads or
+       more, and it is named by the first such register
+       (``doc/floorplan.rst`` section 5.3).
+     - Self-test of the candidate choice in ``make congestion-test``,
+       whose case of the wide register named second fails with the former
+       choice. The packed netlists of A and B of the closure runs hold no
+       macro that the fix adds (eighth place-and-route record, section
+       5).
    * - D9
      - The first stage of an input synchronizer is moved to the least
        largest distance to its ball and its second stage. On B seed 3 of
@@ -453,8 +457,13 @@ step (D8). The findings are listed below.
        the fallback.
      - The self-test of ``flow/pnr_watch.py``, part of ``make
        congestion-test``, checks that the retry runs without the option
-       and with the setting, and passed at aec6453. A report of the
-       fallback is not built.
+       and with the setting, and passed at aec6453. The first run's trend
+       and log are now kept beside the second's (``doc/floorplan.rst``
+       section 7), and the self-test fails when the trend of the first run
+       is missing. The retry keeps the input-stage centring since a8fdbb4
+       (``MTD_CENTRING=inputs``), after B seed 4 of e0f3e27 failed row X55
+       at 8.131 ns in a retry without it. No report but the trend says that
+       a run was retried.
    * - D11
      - ``MTD_CENTRING`` is taken from the environment, the first run does
        not set it, and any value other than ``off`` means on. An
@@ -462,9 +471,12 @@ step (D8). The findings are listed below.
        every run without a change to ``flow/flow.mk``, so the check of the
        command lines against the flow table does not see it.
      - minor
-     - Set ``MTD_CENTRING=on`` for the first run in ``flow/flow.mk``, and
-       stop with an error on any value other than ``on`` or ``off``.
-     - Not built.
+     - Built. ``flow/flow.mk`` sets ``override export MTD_CENTRING := on``
+       over the environment and the make command line, and the floorplan
+       script stops on any value other than ``on``, ``inputs`` or ``off``.
+     - Constraint check row ``MTD_CENTRING`` of rule ``fixed`` and its
+       cases ``centring_from_environment``, ``centring_without_export``
+       and ``centring_target_specific``, each of which fails.
    * - D12
      - The eighth place-and-route record says that the outcome of each run
        of set 9 is listed, but holds only the comment ``SET9TABLE`` there.
@@ -473,4 +485,114 @@ step (D8). The findings are listed below.
      - minor
      - Fill the table from the reports of set 9 and record the runs of the
        current flow with their commit and command.
-     - Run record only.
+     - Run record only. Sets 9, 10 and 11 are recorded in sections 2, 4
+       and 5 of the eighth place-and-route record.
+
+4 Review of the Flow Retry and Hold Slot Change
+===============================================
+
+Commit a8fdbb4 changed the candidate choice of the fan-out centring, set
+``MTD_CENTRING`` in ``flow/flow.mk``, retried a diverged rip-up run with the
+input stages still centred, kept the first run's trend and log, and let a
+one-slice macro left in a hold band take another slot. It was reviewed
+against its parent e0f3e27 from the diff, the floorplan document (sections
+5.2, 5.3 and 7) and rows D8, D10 and D11. The self-tests of the floorplan
+script, the watch and the constraint check were run, the watch's retry was
+run against the parent's code, broken copies of the changed code were run
+against the self-tests, and the slot move was run in nextpnr 0.11.1 on a
+design of seven cells. The old and new candidate choices gave the same list
+on a routed netlist of each variant. nextpnr was not run on the full
+design. The findings are listed below with the changes made after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The watch found the log only in the form ``--log path``, so
+       ``--log=path`` let the second run overwrite the first log, and a
+       trailing ``--log`` stopped the watch with an exception.
+     - minor
+     - Built. Both forms are read and a trailing option is ignored.
+     - Case ``logs`` of the watch's self-test.
+   * - E2
+     - No self-test covered the first run's log, and a copy of the watch
+       without the rename passed.
+     - minor
+     - Built. The stand-in writes its own line to its log in each run.
+     - Case ``logs`` checks the first and second logs. Writing it showed
+       that a stand-in whose log was ``/dev/null`` had the device renamed,
+       so the watch now renames regular files only.
+   * - E3
+     - The ``_first`` files of a retried run stayed beside the files of a
+       later run of the same seed that was not retried.
+     - minor
+     - Built. A run removes both ``_first`` files before it starts.
+     - Case ``logs`` runs a converging stand-in after a retried one.
+   * - E4
+     - The ``fixed`` rule accepted ``MTD_CENTRING := on`` without
+       ``export``, with which nextpnr would see no setting and the run would
+       stop at its pre-route step.
+     - minor
+     - Built. A fixed row requires ``override export`` and ``:=``.
+     - Case ``centring_without_export``.
+   * - E5
+     - A make command line, ``make -e`` or a target-specific assignment
+       still changed the setting.
+     - note
+     - Built for the command line and a second assignment with
+       ``override``. ``make -e`` is not guarded.
+     - Case ``centring_target_specific``.
+   * - E6
+     - Row D11, two comments and the self-test description named the
+       values and cases of the parent commit.
+     - minor
+     - Corrected.
+     - Document only.
+   * - E7
+     - The slot choice and the swap of the slice halves had no test.
+     - minor
+     - Cases of the slot choice in the floorplan self-test.
+     - ``python3 flow/floorplan.py --self-test``. The swap of the bel
+       index inside ``move_group`` needs a nextpnr context and is tested
+       only by the runs of set 11.
+   * - E8
+     - A carry pair inside one slice would pass nextpnr's slice check with
+       its halves swapped and its carry reversed.
+     - risk
+     - Built. A macro with a carry port gets no other slot.
+     - Case ``carry pair in one slice``. The three macros that took
+       another slot in set 11 were LUT and register pairs.
+   * - E9
+     - The own slot is tried again in the third search, where the first
+       search rejected it at every offset.
+     - note
+     - None. The second search may have freed bels, so the own slot can
+       succeed there.
+     - None.
+   * - E10
+     - In ``inputs`` mode an input stage of 24 loads or more was counted as
+       a wide driver in the step's summary line.
+     - note
+     - Built. The fanout of a candidate is counted only in ``on`` mode.
+     - Summary line only.
+   * - E11
+     - No rule stops a retried run whose overuse stays below 1,000 wires
+       without converging. A retry of A seed 2 without centring fell to 2
+       overused wires at iteration 235 and rose to 829 at 374.
+     - risk
+     - None built. The retry costs a second full run.
+     - None.
+   * - E12
+     - The watch's ``--retry-without`` and ``--retry-set`` values are not
+       in the flow table, so a wrong value passes every check and stops
+       only the retry.
+     - minor
+     - None built.
+     - None.
+

@@ -435,6 +435,14 @@ ns on a list port block RAM address input. The regions of the top rows now
 end at row 20 and writer 0 starts at row 23, so no register of their units
 can be placed in the band of row 22.
 
+A macro of one slice, such as a LUT and the register that it feeds, can
+still find no free offset on its own slot in the dense core rows of B. On
+B seed 4 of e0f3e27 two median filter registers of channel 1 were left in
+the band of their block RAM, and one reached its address input over one
+pip and failed the hold check by 0.090 ns. After both searches above, such
+a macro therefore also tries the other three slice letters and the other
+half of the slice at each offset.
+
 5.3 Fan-out Centring
 --------------------
 
@@ -454,7 +462,16 @@ which the slice stays valid, and a macro moves whole by one offset, as in
 section 5.2. The step tries the tiles within 20 of that point, best first,
 and keeps a move only when it shortens the largest distance by 4 tiles or
 more. Locked cells are never moved, and every move stays inside the cell's
-region and out of the hold bands.
+region and out of the hold bands. A macro is taken when any of its
+registers has 24 loads or more, and it is named by the first such register.
+
+The step runs when ``MTD_CENTRING`` is ``on``, which ``flow/flow.mk`` sets
+over any value in the environment. For the retry of section 7 the watch
+sets ``inputs``, which moves the first stages of the input synchronizers
+alone. ``off`` leaves the step out, and any other value stops the run. The
+self-test of the candidate choice (``python3 flow/floorplan.py
+--self-test``, part of ``make congestion-test``) builds a macro of two
+registers and expects the wide one to be taken whichever name comes first.
 
 The first stage of an input synchronizer, fed straight from a ball, is moved
 the same way. On B seed 3 of 015015b the placer had pulled camera 1's SDA
@@ -505,13 +522,17 @@ Every run of ``flow/flow.mk`` goes through ``flow/pnr_watch.py``, which
 passes nextpnr's output on, writes the router's overuse at each iteration to
 ``build/<variant>/trend_seed<seed>.txt`` and stops the run by one of the
 rules below. A stopped run writes no routed design, and its target fails,
-except that a stalled router is run again without the rip-up and without
-the fan-out centring of section 5.3, as the command asks with
-``--retry-without=--tmg-ripup --retry-set=MTD_CENTRING=off``. The placement
-is deterministic, so the second run places the design as the first did and
-routes it as the flow of 015015b did, which routed every seed of both
-variants. Without the rip-up but with the centring, the placements of B
-seeds 2 and 3 of set 9 diverged (eighth place-and-route record, section 2).
+except that a run with the rip-up whose router stalled or diverged is run
+again without the rip-up and with only the input stages centred (section
+5.3), as the command asks with ``--retry-without=--tmg-ripup
+--retry-set=MTD_CENTRING=inputs``. The placement is deterministic, so the
+second run places the design as the first did. Without the rip-up but with
+every wide driver centred, the placements of B seeds 2 and 3 of set 9
+diverged (eighth place-and-route record, section 2). A retry without any
+centring left camera 1's SDA stage far from its ball on B seed 4 of
+e0f3e27, where its arrival of 8.131 ns failed the crossing check. The first run's trend and log
+are kept as ``trend_seed<seed>_first.txt`` and ``pnr_seed<seed>_first.log``,
+and the outcome line of the second run's trend names both runs.
 
 ==========================  ================================================================
 Rule                        Stop when
@@ -540,7 +561,10 @@ which must end normally, and a diverging trend, a silent command, a failing
 command and a stalled router, which must each fail. A stalled router with
 ``--retry-without`` and ``--retry-set`` must be run again without the
 option and with the setting, and end normally, while without the setting
-the stand-in diverges and the run fails. A stop of the watch
+the stand-in diverges and the run fails. A diverged run with the option is
+run again the same way. A retried run must leave the first run's trend and
+log beside the second's, and a later run that is not retried must remove
+them. A stop of the watch
 itself, as when make is interrupted, stops nextpnr too, and the self-test
 checks that the command's process has ended after the watch was stopped.
 

@@ -675,8 +675,8 @@ def repair(context, variant):
 # MTD_CENTRING is on for the first run. The retry of a stalled or diverged
 # router sets inputs, which moves the input stages alone, because the wide
 # drivers moved without the rip-up left B seeds 2 and 3 of set 9 unrouted
-# while a camera SDA stage left beside its far load missed its bound. Any
-# other value stops the run.
+# while a camera SDA stage left beside its far load missed its bound. off
+# leaves the step out, and any other value stops the run.
 
 FANOUT_MINIMUM = 24
 CENTRE_GAIN    = 4
@@ -765,7 +765,8 @@ def candidates(cells, roots, groups, inputs_only=False):
         if any("MTD_LOCK" in cells[member].attrs for member in group):
             continue
 
-        # a macro qualifies by any of its registers, named by the first that does
+        # a macro qualifies by its first register of 24 loads or more, or
+        # else by its first register when fed from a ball
         fanouts = {}
         for name in registers:
             net = port_net(cells[name], "Q")
@@ -785,7 +786,7 @@ def candidates(cells, roots, groups, inputs_only=False):
         x, y = bel_location(str(cells[name].bel))
         gain = spread.reach(x, y) - spread.radius()
         if gain >= CENTRE_GAIN:
-            found.append((gain, name, group, fanouts[name]))
+            found.append((gain, name, group, 0 if inputs_only else fanouts[name]))
     found.sort(key=lambda entry: (-entry[0], entry[1]))
     return found
 
@@ -920,11 +921,14 @@ def close_registers(context, cells, bands):
 # macro inside one slice, such as a LUT and the register it feeds, may also
 # take another slice letter and the other half of the slice, when asked.
 
-def slot_choices(sites, other_slots):
+# A carry pair inside one slice would pass the slice check with its halves
+# swapped and its carry reversed, so a macro with a carry port gets no choice.
+
+def slot_choices(sites, other_slots, carry=False):
     same = {(x, y, slice_name) for x, y, slice_name, _, _ in sites.values()}
     if not other_slots:
         return [(None, False)]
-    if len(same) != 1 or any(kind not in ("K", "FF") for _, _, _, kind, _ in sites.values()):
+    if carry or len(same) != 1 or any(kind not in ("K", "FF") for _, _, _, kind, _ in sites.values()):
         return []
     return [(letter, swap) for letter in "ABCD" for swap in (False, True)]
 
@@ -941,7 +945,8 @@ def move_group(context, tiles, group, cells, bands, region, displace=None, offse
     if offsets is None:
         offsets = sorted(((abs(dx) + abs(dy), dx, dy) for dx in range(-12, 13) for dy in range(-12, 13)
                           if (dx, dy) != (0, 0)))
-    choices = slot_choices(sites, other_slots)
+    carry = any(port_net(cells[name], port) is not None for name in group for port in ("FCI", "FCO"))
+    choices = slot_choices(sites, other_slots, carry)
     old = {name: str(cells[name].bel) for name in group}
     attempts = 0
     for (_, dx, dy), (letter, swap) in ((offset, choice) for offset in offsets for choice in choices):
@@ -1126,7 +1131,19 @@ def self_test():
         status = "pass" if got == expected and len(found) <= 1 else "FAIL"
         failures += status == "FAIL"
         print("%-28s %-4s candidates %s, expected %s" % (title, status, found, expected))
-    print("%d of %d cases failed" % (failures, len(cases)))
+    slots = [
+        ("LUT and register in one slice",  {"l": (5, 5, "B", "K", "0"), "r": (5, 5, "B", "FF", "0")}, False, 8),
+        ("macro over two slices",          {"l": (5, 5, "B", "K", "0"), "r": (5, 5, "C", "FF", "0")}, False, 0),
+        ("distributed RAM write port",     {"w": (5, 5, "C", "RAMW", "")},                              False, 0),
+        ("carry pair in one slice",        {"a": (5, 5, "A", "K", "0"), "b": (5, 5, "A", "K", "1")},    True,  0),
+    ]
+    for title, sites, carry, expected in slots:
+        choices = slot_choices(sites, True, carry)
+        swapped = {("B", True)} <= set(choices) if expected else True
+        status = "pass" if len(choices) == expected and swapped and slot_choices(sites, False) == [(None, False)] else "FAIL"
+        failures += status == "FAIL"
+        print("%-32s %-4s %d slot choices, expected %d" % (title, status, len(choices), expected))
+    print("%d of %d cases failed" % (failures, len(cases) + len(slots)))
     return 1 if failures else 0
 
 

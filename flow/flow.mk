@@ -80,9 +80,9 @@ PLACER   ?= $(PLACER_$(VARIANT))
 export MTD_VARIANT    = $(VARIANT)
 export MTD_SHELL_LOCK = $(LOCK)
 
-# The centring is set here, over any value in the calling shell, so that
-# only the watch's retry runs without it.
-export MTD_CENTRING   := on
+# The centring is set here, over the calling shell and the make command
+# line, so that only the watch's retry changes it.
+override export MTD_CENTRING := on
 
 # The watch stops a run whose router overuse diverges, whose placer falls
 # silent or whose timing-driven router stalls, by the rules in its header,

@@ -124,13 +124,27 @@ def first_path(path):
     return stem + "_first" + extension
 
 
+def log_path(command):
+    for index, word in enumerate(command):
+        if word == "--log" and index + 1 < len(command):
+            return command[index + 1]
+        if word.startswith("--log="):
+            return word[len("--log="):]
+    return None
+
+
 def run(command, trend_path, silence, retry_without=None, retry_settings=()):
+    # files of an earlier retried run would pair with this one
+    log = log_path(command)
+    for path in (trend_path, log):
+        if path and os.path.isfile(first_path(path)):
+            os.remove(first_path(path))
+
     status, trend = run_once(command, silence)
     outcome = trend.outcome(status)
     if (trend.stalled or trend.diverged) and retry_without and retry_without in command:
         trend.write(first_path(trend_path), outcome)
-        if "--log" in command and os.path.exists(command[command.index("--log") + 1]):
-            log = command[command.index("--log") + 1]
+        if log and os.path.isfile(log):
             os.replace(log, first_path(log))
         change = " ".join(["without %s" % retry_without] + list(retry_settings))
         sys.stdout.write("pnr_watch: %s, running again %s\n" % (outcome, change))
@@ -212,7 +226,10 @@ def run_once(command, silence, environment=None):
 # A converging trend with an early bump must run to its end, a diverging one
 # must be stopped, and a silent command must be stopped by the silence rule.
 # A stalled router must be stopped, and with --retry-without run again with
-# the settings of --retry-set, which the stand-in needs to converge.
+# the settings of --retry-set, which the stand-in needs to converge. A
+# diverged run with the option is run again the same way. A retried run must
+# leave the first run's trend and log, and a later run that is not retried
+# must remove them.
 
 def fake_router(trend, failing=None):
     lines = ["Info: Running router2..."]
@@ -224,13 +241,16 @@ def fake_router(trend, failing=None):
 
 
 # The stand-in stalls or diverges when given the option, and converges
-# without it only when the retry's setting is in its environment.
-def fake_stall(converging, diverging, first=None):
+# without it only when the retry's setting is in its environment. Each run
+# writes its own line to the log named last on its command line.
+def fake_stall(converging, diverging, first=None, log=None):
     first = first or [80000, 9000, 900, 40] + [0] * 40
-    return ["sh", "-c", 'if [ "$1" = --tmg-ripup ]; then %s; sleep 30; elif [ "$MTD_CENTRING" = inputs ]; '
-            'then %s; else %s; sleep 30; fi'
-            % (fake_router(first, failing=10), fake_router(converging), fake_router(diverging)),
-            "sh", "--tmg-ripup"]
+    write = (lambda text: "echo %s > %s; " % (text, log)) if log else (lambda text: "")
+    return ["sh", "-c", 'if [ "$1" = --tmg-ripup ]; then %s%s; sleep 30; '
+            'elif [ "$MTD_CENTRING" = inputs ]; then %s%s; else %s; sleep 30; fi'
+            % (write("first"), fake_router(first, failing=10), write("second"), fake_router(converging),
+               fake_router(diverging)),
+            "sh", "--tmg-ripup"] + (["--log", log] if log else [])
 
 
 def self_test():
@@ -267,9 +287,32 @@ def self_test():
                 outcome += ", no trend of the first run"
             failures += verdict == "FAIL"
             print("%-4s %-11s exit %d, expected %d, %s" % (verdict, name, status, expected, outcome))
+    failures += self_test_logs(converging, diverging)
     failures += self_test_forward()
     print("pnr_watch self-test: %s" % ("passed" if failures == 0 else "%d failed" % failures))
     return 1 if failures else 0
+
+
+def self_test_logs(converging, diverging):
+    with tempfile.TemporaryDirectory() as folder:
+        trend_path = os.path.join(folder, "trend.txt")
+        log = os.path.join(folder, "pnr.log")
+        saved = sys.stdout
+        sys.stdout = open(os.devnull, "w")
+        try:
+            run(fake_stall(converging, diverging, diverging, log), trend_path, 60, "--tmg-ripup", ["MTD_CENTRING=inputs"])
+            kept = [open(first_path(log)).read().strip() if os.path.exists(first_path(log)) else None,
+                    open(log).read().strip() if os.path.exists(log) else None,
+                    "again" not in open(first_path(trend_path)).readline()]
+            run(["sh", "-c", fake_router(converging), "sh", "--log", log], trend_path, 60, "--tmg-ripup", ["MTD_CENTRING=inputs"])
+            removed = not os.path.exists(first_path(log)) and not os.path.exists(first_path(trend_path))
+        finally:
+            sys.stdout.close()
+            sys.stdout = saved
+    good = kept == ["first", "second", True] and removed
+    print("%-4s %-11s first log %s, second log %s, first trend alone %s, removed by the next run %s"
+          % ("pass" if good else "FAIL", "logs", kept[0], kept[1], kept[2], removed))
+    return 0 if good else 1
 
 
 def self_test_forward():

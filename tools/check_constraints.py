@@ -712,16 +712,19 @@ def check_flow(makefile_path, table):
         if row["rule"] not in ("default", "fixed"):
             continue
         assignments = [(line, match) for line, text, is_recipe in logical if not is_recipe
-                       for match in [re.match(rf"^\s*(?:override\s+|export\s+)?{re.escape(row['option'])}"
-                                              rf"\s*([:?+!]?=)\s*(.*?)\s*$", text)] if match]
+                       for match in [re.match(rf"^\s*(?:\S+\s*:\s*)?((?:override\s+|export\s+)*){re.escape(row['option'])}"
+                                              rf"\s*([:?+!]*=)\s*(.*?)\s*$", text)] if match]
         if len(assignments) != 1:
             errors.append(f"flow.mk: {row['option']} assigned {len(assignments)} times, expected once")
             continue
         line, match = assignments[0]
+        prefix = " ".join(match.group(1).split())
         operator = "?=" if row["rule"] == "default" else ":="
-        if match.group(1) != operator or match.group(2) != row["value"]:
-            errors.append(f"flow.mk:{line}: {row['option']} {match.group(1)} {match.group(2)}, "
-                          f"flow.csv requires {row['option']} {operator} {row['value']}")
+        wanted = "" if row["rule"] == "default" else "override export"
+        if match.group(2) != operator or match.group(3) != row["value"] or (wanted and prefix != wanted):
+            errors.append(f"flow.mk:{line}: {(prefix + ' ') if prefix else ''}{row['option']} {match.group(2)} "
+                          f"{match.group(3)}, flow.csv requires {(wanted + ' ') if wanted else ''}{row['option']} "
+                          f"{operator} {row['value']}")
 
     for row in table:
         if row["rule"] not in ("require", "forbid", "target", "default", "fixed"):

@@ -40,7 +40,7 @@ def read_case(path):
             if not line.strip() or line.lstrip().startswith("#"):
                 continue
             keyword, _, argument = line.strip().partition(" ")
-            steps.append((number, keyword, argument.strip().replace("\\t", "\t")))
+            steps.append((number, keyword, argument.strip().replace("\\t", "\t").replace("\\n", "\n")))
     return steps
 
 

@@ -460,10 +460,13 @@ step (D8). The findings are listed below.
        and with the setting, and passed at aec6453. The first run's trend
        and log are now kept beside the second's (``doc/floorplan.rst``
        section 7), and the self-test fails when the trend of the first run
-       is missing. The retry keeps the input-stage centring since a8fdbb4
-       (``MTD_CENTRING=inputs``), after B seed 4 of e0f3e27 failed row X55
-       at 8.131 ns in a retry without it. No report but the trend says that
-       a run was retried.
+       is missing. The retry of a diverged run keeps the input-stage
+       centring (``MTD_CENTRING=inputs``). The retry of a stalled run leaves
+       all centring out again, because B seed 3 missed the system clock with
+       the input stages centred in set 11. Row X55 of a stalled run's retry
+       is therefore held only by the crossing check, and B seed 4 of
+       e0f3e27 failed it at 8.131 ns. No report but the trend says that a
+       run was retried.
    * - D11
      - ``MTD_CENTRING`` is taken from the environment, the first run does
        not set it, and any value other than ``off`` means on. An

@@ -466,9 +466,10 @@ region and out of the hold bands. A macro is taken when any of its
 registers has 24 loads or more, and it is named by the first such register.
 
 The step runs when ``MTD_CENTRING`` is ``on``, which ``flow/flow.mk`` sets
-over any value in the environment. For the retry of section 7 the watch
-sets ``inputs``, which moves the first stages of the input synchronizers
-alone. ``off`` leaves the step out, and any other value stops the run. The
+over the environment and the make command line. For the retry of a stalled
+router (section 7) the watch sets ``off``, which leaves the step out, and
+for the retry of a diverged router ``inputs``, which moves the first stages
+of the input synchronizers alone. Any other value stops the run. The
 self-test of the candidate choice (``python3 flow/floorplan.py
 --self-test``, part of ``make congestion-test``) builds a macro of two
 registers and expects the wide one to be taken whichever name comes first.
@@ -523,14 +524,20 @@ passes nextpnr's output on, writes the router's overuse at each iteration to
 ``build/<variant>/trend_seed<seed>.txt`` and stops the run by one of the
 rules below. A stopped run writes no routed design, and its target fails,
 except that a run with the rip-up whose router stalled or diverged is run
-again without the rip-up and with only the input stages centred (section
-5.3), as the command asks with ``--retry-without=--tmg-ripup
---retry-set=MTD_CENTRING=inputs``. The placement is deterministic, so the
-second run places the design as the first did. Without the rip-up but with
-every wide driver centred, the placements of B seeds 2 and 3 of set 9
-diverged (eighth place-and-route record, section 2). A retry without any
-centring left camera 1's SDA stage far from its ball on B seed 4 of
-e0f3e27, where its arrival of 8.131 ns failed the crossing check. The first run's trend and log
+again without the rip-up, as the command asks with
+``--retry-without=--tmg-ripup --retry-set=MTD_CENTRING=off
+--retry-set-diverged=MTD_CENTRING=inputs``. The placement is deterministic,
+so the second run places the design as the first did. A stalled run had
+reached zero overuse, and its retry leaves the centring out and routes as
+the flow of 015015b did, which routed every seed of both variants. A
+diverged run keeps the input stages centred in its retry. The settings
+were chosen from the runs of sets 10 and 11 (eighth place-and-route
+record, sections 4 and 5). Without the rip-up but with every wide driver
+centred, the placements of B seeds 2 and 3 of set 9 diverged. The retry of
+A seed 2 diverged again without any centring and routed with the input
+stages centred. The stalled B seed 3 routed and met every clock in its
+retry without centring, and missed the system clock at 108.65 MHz with the
+input stages centred. The first run's trend and log
 are kept as ``trend_seed<seed>_first.txt`` and ``pnr_seed<seed>_first.log``,
 and the outcome line of the second run's trend names both runs.
 

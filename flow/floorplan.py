@@ -672,11 +672,10 @@ def repair(context, variant):
 # that shortens the distance by CENTRE_GAIN tiles or more. The first stage
 # of an input synchronizer, fed straight from a ball, is moved the same way,
 # because the placer pulled camera 1's SDA stage 148 tiles from its ball.
-# MTD_CENTRING is on for the first run. The retry of a stalled or diverged
-# router sets inputs, which moves the input stages alone, because the wide
-# drivers moved without the rip-up left B seeds 2 and 3 of set 9 unrouted
-# while a camera SDA stage left beside its far load missed its bound. off
-# leaves the step out, and any other value stops the run.
+# MTD_CENTRING is on for the first run. The retry of a stalled router sets
+# off, and the retry of a diverged one inputs, which moves the input stages
+# alone, because the wide drivers moved without the rip-up left B seeds 2
+# and 3 of set 9 unrouted. Any other value stops the run.
 
 FANOUT_MINIMUM = 24
 CENTRE_GAIN    = 4

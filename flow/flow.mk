@@ -89,12 +89,14 @@ override export MTD_CENTRING := on
 # and writes the trend of every run. Timing-driven rip-up lets the router
 # take back the wires of a failing connection once the overuse is gone,
 # which raised the system clock of B by 10 to 14 MHz on the placements of
-# 015015b. When it stalls with arcs still failing, or diverges, the watch
-# runs the same command again without it and with the input stages alone
-# centred. Without the rip-up, the placements of B seeds 2 and 3 of set 9
-# with every wide driver centred diverged.
+# 015015b. When it stalls with arcs still failing, the watch runs the same
+# command again without it and without the centring, as the flow of 015015b
+# routed. When it diverges, the retry keeps the input stages centred, without
+# which A seed 2 of e0f3e27 diverged again. Without the rip-up, the
+# placements of B seeds 2 and 3 of set 9 with every wide driver centred
+# diverged.
 $(BUILD)/pnr_seed$(SEED).json $(BUILD)/mtd_seed$(SEED).config $(BUILD)/report_seed$(SEED).json &: $(BUILD)/pnr_seed$(SEED).stamp
-	python3 flow/pnr_watch.py --trend $(BUILD)/trend_seed$(SEED).txt --retry-without=--tmg-ripup --retry-set=MTD_CENTRING=inputs -- \
+	python3 flow/pnr_watch.py --trend $(BUILD)/trend_seed$(SEED).txt --retry-without=--tmg-ripup --retry-set=MTD_CENTRING=off --retry-set-diverged=MTD_CENTRING=inputs -- \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 	    --lpf constraints/mtd.lpf \
 	    --json $(BUILD)/synth.json \

@@ -31,10 +31,11 @@ import time
 # Such a run is stopped after STALL_ITERATIONS iterations at zero overuse,
 # and with --retry-without the same command is run again without the named
 # option, which routes it without timing-driven rip-up. A run with the
-# option whose overuse diverges is run again the same way, because the
-# rip-up of failing arcs before the overuse is gone held A seed 2 of
-# e0f3e27 between 30 and 100 overused wires from iteration 52 to 123, after
-# which it diverged. The first run's trend and log are kept beside the second's.
+# option whose overuse diverges is run again the same way, with the
+# settings of --retry-set-diverged added, because the rip-up of failing arcs
+# before the overuse is gone held A seed 2 of e0f3e27 between 30 and 100
+# overused wires from iteration 52 to 123, after which it diverged. The
+# first run's trend and log are kept beside the second's.
 
 DIVERGE_FLOOR      = 1000
 DIVERGE_RATIO      = 2.0
@@ -133,7 +134,7 @@ def log_path(command):
     return None
 
 
-def run(command, trend_path, silence, retry_without=None, retry_settings=()):
+def run(command, trend_path, silence, retry_without=None, retry_settings=(), diverged_settings=()):
     # files of an earlier retried run would pair with this one
     log = log_path(command)
     for path in (trend_path, log):
@@ -146,11 +147,15 @@ def run(command, trend_path, silence, retry_without=None, retry_settings=()):
         trend.write(first_path(trend_path), outcome)
         if log and os.path.isfile(log):
             os.replace(log, first_path(log))
-        change = " ".join(["without %s" % retry_without] + list(retry_settings))
+        chosen = {}
+        for setting in list(retry_settings) + (list(diverged_settings) if trend.diverged else []):
+            chosen[setting.split("=", 1)[0]] = setting
+        settings = list(chosen.values())
+        change = " ".join(["without %s" % retry_without] + settings)
         sys.stdout.write("pnr_watch: %s, running again %s\n" % (outcome, change))
         first = outcome
         environment = dict(os.environ)
-        for setting in retry_settings:
+        for setting in settings:
             name, value = setting.split("=", 1)
             environment[name] = value
         status, trend = run_once([word for word in command if word != retry_without], silence, environment)
@@ -227,9 +232,9 @@ def run_once(command, silence, environment=None):
 # must be stopped, and a silent command must be stopped by the silence rule.
 # A stalled router must be stopped, and with --retry-without run again with
 # the settings of --retry-set, which the stand-in needs to converge. A
-# diverged run with the option is run again the same way. A retried run must
-# leave the first run's trend and log, and a later run that is not retried
-# must remove them.
+# diverged run with the option is run again with --retry-set-diverged added,
+# which its stand-in needs. A retried run must leave the first run's trend
+# and log, and a later run that is not retried must remove them.
 
 def fake_router(trend, failing=None):
     lines = ["Info: Running router2..."]
@@ -243,14 +248,17 @@ def fake_router(trend, failing=None):
 # The stand-in stalls or diverges when given the option, and converges
 # without it only when the retry's setting is in its environment. Each run
 # writes its own line to the log named last on its command line.
-def fake_stall(converging, diverging, first=None, log=None):
+def fake_stall(converging, diverging, first=None, log=None, needs="off"):
     first = first or [80000, 9000, 900, 40] + [0] * 40
     write = (lambda text: "echo %s > %s; " % (text, log)) if log else (lambda text: "")
     return ["sh", "-c", 'if [ "$1" = --tmg-ripup ]; then %s%s; sleep 30; '
-            'elif [ "$MTD_CENTRING" = inputs ]; then %s%s; else %s; sleep 30; fi'
-            % (write("first"), fake_router(first, failing=10), write("second"), fake_router(converging),
+            'elif [ "$MTD_CENTRING" = %s ]; then %s%s; else %s; sleep 30; fi'
+            % (write("first"), fake_router(first, failing=10), needs, write("second"), fake_router(converging),
                fake_router(diverging)),
             "sh", "--tmg-ripup"] + (["--log", log] if log else [])
+
+
+RETRY = ("--tmg-ripup", ["MTD_CENTRING=off"], ["MTD_CENTRING=inputs"])
 
 
 def self_test():
@@ -262,9 +270,11 @@ def self_test():
         ("silent",     ["sh", "-c", "echo Info: Running main analytical placer; sleep 30"], 2, None, EXIT_STOPPED),
         ("failing",    ["sh", "-c", "echo ERROR: Failed to route; exit 1"], 60, None, 1),
         ("stalled",    fake_stall(converging, diverging), 60, None, EXIT_STOPPED),
-        ("retried",    fake_stall(converging, diverging), 60, ("--tmg-ripup", "MTD_CENTRING=inputs"), 0),
-        ("retry unset", fake_stall(converging, diverging), 60, ("--tmg-ripup",), EXIT_STOPPED),
-        ("diverged",   fake_stall(converging, diverging, diverging), 60, ("--tmg-ripup", "MTD_CENTRING=inputs"), 0),
+        ("retried",    fake_stall(converging, diverging), 60, RETRY, 0),
+        ("retry unset", fake_stall(converging, diverging), 60, ("--tmg-ripup", [], []), EXIT_STOPPED),
+        ("diverged",   fake_stall(converging, diverging, diverging, needs="inputs"), 60, RETRY, 0),
+        ("diverged, setting unset", fake_stall(converging, diverging, diverging, needs="inputs"), 60,
+         ("--tmg-ripup", ["MTD_CENTRING=off"], []), EXIT_STOPPED),
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
@@ -274,7 +284,7 @@ def self_test():
             sys.stdout = open(os.devnull, "w")
             try:
                 if retry:
-                    status = run(command, trend_path, silence, retry[0], retry[1:])
+                    status = run(command, trend_path, silence, *retry)
                 else:
                     status = run(command, trend_path, silence)
             finally:
@@ -300,11 +310,11 @@ def self_test_logs(converging, diverging):
         saved = sys.stdout
         sys.stdout = open(os.devnull, "w")
         try:
-            run(fake_stall(converging, diverging, diverging, log), trend_path, 60, "--tmg-ripup", ["MTD_CENTRING=inputs"])
+            run(fake_stall(converging, diverging, diverging, log, "inputs"), trend_path, 60, *RETRY)
             kept = [open(first_path(log)).read().strip() if os.path.exists(first_path(log)) else None,
                     open(log).read().strip() if os.path.exists(log) else None,
                     "again" not in open(first_path(trend_path)).readline()]
-            run(["sh", "-c", fake_router(converging), "sh", "--log", log], trend_path, 60, "--tmg-ripup", ["MTD_CENTRING=inputs"])
+            run(["sh", "-c", fake_router(converging), "sh", "--log", log], trend_path, 60, *RETRY)
             removed = not os.path.exists(first_path(log)) and not os.path.exists(first_path(trend_path))
         finally:
             sys.stdout.close()
@@ -320,7 +330,7 @@ def self_test_forward():
         marker = os.path.join(folder, "child.pid")
         watch = subprocess.Popen([sys.executable, os.path.abspath(__file__), "--trend",
                                   os.path.join(folder, "trend.txt"), "--retry-without=--tmg-ripup",
-                                  "--retry-set=MTD_CENTRING=inputs", "--", "sh", "-c",
+                                  "--retry-set=MTD_CENTRING=off", "--retry-set-diverged=MTD_CENTRING=inputs", "--", "sh", "-c",
                                   "echo $$ > %s; exec sleep 60" % marker],
                                  stdout=subprocess.DEVNULL)
         deadline = time.monotonic() + 10
@@ -352,6 +362,8 @@ def main():
     parser.add_argument("--retry-without", help="option to leave out in a second run after a stalled or diverged router")
     parser.add_argument("--retry-set", action="append", default=[], metavar="NAME=VALUE",
                         help="environment setting of that second run")
+    parser.add_argument("--retry-set-diverged", action="append", default=[], metavar="NAME=VALUE",
+                        help="setting added to the second run after a diverged router")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
@@ -360,10 +372,10 @@ def main():
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command or not args.trend:
         parser.error("--trend and a command after -- are required")
-    for setting in args.retry_set:
+    for setting in args.retry_set + args.retry_set_diverged:
         if "=" not in setting:
             parser.error("--retry-set takes NAME=VALUE, not '%s'" % setting)
-    return run(command, args.trend, args.silence, args.retry_without, args.retry_set)
+    return run(command, args.trend, args.silence, args.retry_without, args.retry_set, args.retry_set_diverged)
 
 
 if __name__ == "__main__":

@@ -55,22 +55,15 @@ A CI run from a fresh clone with an empty `build/` and an empty `HOME`
 (`sh .ci/run` at 2e6f401) passed all 24 stages in 1,161 seconds (19.4
 minutes), and the CI run of 2b86c45 passed all 29 in 1,428 seconds. The
 top-level testbench was then compiled with a gcc profile and moved beside the
-other background stages (`runs/ci_time.rst`). From a fresh clone on a
-development machine restricted to six cores (`sh .ci/run` with an empty
-`HOME`, `taskset -c 0-5`), 688555e passed all 29 stages in 743 seconds on
-an otherwise idle machine. 4adfd25, with the place-and-route watch and the
-floorplan of release 1.0, passed 28 of 29 in 680 seconds: the planted-fault
-stage failed because fault F2 no longer found the nextpnr line that the
-watch had moved, which 0a8c19b corrects. aea452e, release 1.0, passed all
-29 stages in 930 seconds the same way, on a machine shared with the
-release run's simulations (section Release 1.0). 344ba15, with the row
-floorplan and the timing changes of the seventh place-and-route pass,
-passed all 29 stages in 955 seconds the same way, on a machine shared with
-eight place-and-route runs, and 4cc9873, which adds documents and a
-region-check case to it, in 844 seconds on a machine shared with the
-simulations of 344ba15. 879f683, with the pre-route repair fallback of
-015015b and documents, passed all 29 in 685 seconds the same way. The CI
-host has not run these commits.
+other background stages (`runs/ci_time.rst`). The later commits were run the
+same way on a development machine, restricted to a few cores with `taskset`
+and an empty `HOME`. e0f3e27 passed all 29 stages in 1,194 seconds on five
+cores, on a machine shared with the eight place-and-route runs of its
+closure set. 740e4c1 passed all 29 in 1,360 seconds on five cores beside ten
+place-and-route runs, and in 1,108 seconds on six cores beside one
+place-and-route run that ended after nine minutes. The run beside ten
+place-and-route runs exceeded the 20 minutes aimed at. The CI host has not
+run these commits.
 
 The top-level testbench runs the RTL in two reduced geometries, S (one
 channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x
@@ -124,54 +117,61 @@ The results of release 1.0 are summarised below.
 | Bitstreams | packed for both routed runs |
 
 At the release, timing closure and the routing of B were open. Every run of
-B has routed since (section Place and Route at 015015b), and timing closure
-is open, as the known issues say.
+B has routed since, and both images close on seeds 1 and 3 of 740e4c1
+(section Place and Route at 740e4c1).
 
-## Place and Route at 015015b
+## Place and Route at 740e4c1
 
-The floorplan now divides the device in rows. The host and video units
-take the rows above block RAM row 22, the channel cores the rows below it,
-and the two channels of B take the left and right part of those rows
-(`doc/floorplan.rst` sections 1 and 1.1). Both variants are placed by the
-static placer. Six kinds of long path were changed in the RTL without a
-change of function: the gray decodes, the handshake's load enable, the
-video I2C master's tick compares, the good-frame crossing, the labeller's
-climb flag and the transmitter's header controls
-(`runs/pnr_seventh.rst`).
+The floorplan divides the device in rows. The host and video units take the
+rows above block RAM row 22, the channel cores the rows below it, and the
+two channels of B take the left and right part of those rows
+(`doc/floorplan.rst` section 1). Both variants are placed by the static
+placer and routed by router2 with its timing-driven rip-up. Before routing,
+the floorplan script moves each register of 24 loads or more and the first
+stage of each input synchronizer toward the centre of its nets, and moves
+registers out of the hold band of the block RAMs that they feed
+(`doc/floorplan.rst` sections 5.2 and 5.3). A run whose rip-up stalls or
+diverges is run again without it (`doc/floorplan.rst` section 7). The
+units whose paths set the misses of 015015b were retimed without a change
+of function (`runs/pnr_eighth.rst` section 3).
 
-Commits a165465, 344ba15 and 015015b were each built with `make pnr-all`
-from a fresh clone. Every one of their 24 runs routed, against 2 of 8 in
-the release. 015015b adds to 344ba15 only a fallback of the pre-route
-repair, and its runs repeat those of 344ba15 to the last figure except B
-seed 3, whose stranded register the fallback moved back into its region.
-The results are summarised below.
+Commits e0f3e27 (set 10), a8fdbb4 (set 11), 717d0cd (set 12) and 740e4c1
+(set 13) were each built with `make pnr-all` from a fresh clone, with the
+committed LPF and floorplan and no allow-fail option. They share one RTL
+and one netlist per variant, and differ in the flow
+(`runs/pnr_eighth.rst` sections 4 and 5). The results of the newest commit
+are summarised below, with those of 015015b beside them.
 
-| Result | a165465 | 015015b |
+| Result | 015015b | 740e4c1 (set 13) |
 |---|---|---|
-| Place and route of A, seeds 1 to 4 | 4 routed; seed 2 meets every clock (sys 125.33, pix 102.66 MHz); the others miss sys at 105.55 to 117.22 MHz | 4 routed, none meets every clock; sys 111.11 to 121.82 MHz, pix missed on seeds 2 and 4 |
-| Place and route of B, seeds 1 to 4 | 4 routed, none meets every clock; sys 95.44 to 104.24, pix 83.51 to 90.33 MHz | 4 routed, none meets every clock; sys 109.79 to 113.29, pix 75.05 to 93.63 MHz, pix met on seeds 2 and 4 |
-| Region check | passed on 7 of 8 (A seed 1: one register one column outside the host region) | passed on 8 of 8 |
-| Crossing check | passed on 5 of 8 (X55 camera 1 SDA synchronizer 8.110 and 8.139 ns of 8.000, X15 receiver parse reset 8.807 ns) | passed on 7 of 8 (B seed 3: X55 at 8.449 ns), smallest margin of the others 0.111 ns (X55) |
-| Hold | passed on 7 of 8 (B seed 1 at 0.000 ns on an SDRAM port FIFO address) | passed on 7 of 8 (A seed 4 at -0.225 ns on a pair memory data input) |
+| Place and route of A, seeds 1 to 4 | 4 routed, none meets every clock; sys 111.11 to 121.82 MHz | 4 routed, each meets every clock and passes every check; pix 91.89 to 102.01, fit 69.58 to 88.98, sys 136.59 to 141.88 MHz; seed 2 routed in the retry after its rip-up diverged |
+| Place and route of B, seeds 1 to 4 | 4 routed, none meets every clock; sys 109.79 to 113.29 MHz | 4 routed; seeds 1 and 3 meet every clock and pass every check (sys 132.29 and 130.40, pix 91.58 and 94.97 MHz); seed 2 misses pix at 88.74 MHz, seed 4 sys at 124.39 and cam1 at 73.71 MHz; seed 3 routed in the retry after its rip-up stalled |
+| Both images closed on one seed | none | seeds 1 (committed) and 3 |
+| Region check | passed on 8 of 8 | passed on 8 of 8 |
+| Crossing check | passed on 7 of 8, X55 at 8.449 ns on B seed 3 | passed on 8 of 8, smallest margin 0.120 ns (X55, camera 1 SDA, B seed 3) |
+| Hold | passed on 7 of 8, A seed 4 at -0.225 ns | passed on 8 of 8, worst 0.002 ns |
 | I/O timing | every margin positive, smallest 0.150 ns (RGMII transmit, assumed) | the same |
-| Shell check | passed on seeds 2, 3 and 4, with the 287 hard cells on one site in both images; seed 1 failed on the register outside its region | passed on seeds 1 to 4, with the 287 hard cells on one site in both images |
+| Shell check | passed on seeds 1 to 4, 287 hard cells on one site in both images | passed on seeds 1 to 4, 287 hard cells on one site in both images |
 | Bitstreams | packed for all 8 | packed for all 8 |
 
-No run of B meets every clock, so both images have not been closed on one
-commit and seed. The misses are listed in the known issues.
+The committed seed of the flow is 1. `make pnr-all` ends with an error for
+the timing misses of B seeds 2 and 4. The misses are listed in the known
+issues. One placement picture of each variant, seed 1 of set 13, is in
+`runs/placement_A.png` and `runs/placement_B.png`.
 
 ## Status
 
 The figures below come from the runs named in each row. Commit numbers refer
 to this repository's history. Release 1.0 is commit aea452e, and most
 simulation figures come from its run of `make full` (section Release 1.0,
-`runs/release_1_0.rst`). The place-and-route figures come from the runs of
-a165465 and 015015b (section Place and Route at 015015b). The RTL of the
-newest commits, 344ba15 and later, differs from the release in the timing
-changes of `runs/pnr_seventh.rst` section 1. Its CI run, slow scenarios and four-state
-runs, line coverage, netlist smoke test and per-unit utilization were made
-on 344ba15 as the rows below say. Of the full-length runs only `full_a12`
-was made again on 344ba15. The runs of B are those of the release.
+`runs/release_1_0.rst`). The place-and-route figures come from set 13 of
+740e4c1 (section Place and Route at 740e4c1). The RTL of the newest
+commits, e0f3e27 and later, differs from the release in the timing changes
+of `runs/pnr_seventh.rst` section 1 and `runs/pnr_eighth.rst` section 3. Its
+CI run, slow scenarios, four-state runs, netlist smoke test and per-unit
+utilization were made on e0f3e27 or later as the rows below say. The line
+coverage was last measured on 344ba15, and the full-length runs on 344ba15
+(`full_a12`) and in the release (B).
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -183,34 +183,35 @@ was made again on 344ba15. The runs of B are those of the release.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
-| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI run of 344ba15); slow scenarios S 4 of 4 and T 6 of 6 on 344ba15 (`make -f tb/tb.mk tb-top-slow`) and in the release run |
+| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI runs of e0f3e27 and 740e4c1); slow scenarios S 4 of 4 and T 6 of 6 on e0f3e27 (`make -f tb/tb.mk tb-top-slow`, 1,717 s), on 344ba15 and in the release run |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
-| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation | A 97.3 % (5,812 of 5,973 lines, 24 runs of S), B 97.4 % (5,818 of 5,973, 15 runs of T) on 344ba15 (`make coverage`), and 97.3 % and 97.4 % in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 |
-| Full-length runs at the stated rates | passed | `full_a12` (A, 20 frames) passed again on 344ba15 with 500 checks and a worst latency of 29.726 ms (`make full-long`, stopped after A); in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
+| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on 344ba15, not measured on e0f3e27 | A 97.3 % (5,812 of 5,973 lines, 24 runs of S), B 97.4 % (5,818 of 5,973, 15 runs of T) on 344ba15 (`make coverage`), and 97.3 % and 97.4 % in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398; the retimed RTL of e0f3e27 was not measured |
+| Full-length runs at the stated rates | passed on 344ba15 and the release, not run on e0f3e27 | `full_a12` (A, 20 frames) passed again on 344ba15 with 500 checks and a worst latency of 29.726 ms (`make full-long`, stopped after A); in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
 | Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
 | Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `mdio_control`, `registers_all`; `tb-control` |
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
-| Unit timing out of context, a third above each clock | met | every changed unit on both seeds (`runs/unit_timing.rst` section 5); the segmenter's back end at 134.07 and 128.06 MHz (B) and 126.71 and 125.57 MHz (A) against 119 MHz (`runs/seg_back_paths.rst`) |
-| Per-unit utilization beside the estimates | recorded | `make utilization` on 344ba15: the Ethernet host port and register bus 5,311 logic cells against 3,800 estimated, the segmenter 7,806 (A) and 7,783 (B) against 8,000 and 6,500; earlier table in `runs/utilization_third.rst` |
-| Place and route of variant A, seeds 1 to 4 | every clock met on 1 of 8 runs | seed 2 of a165465 meets every clock (pix 102.66, fit 87.08, sys 125.33 MHz) and passes the region, crossing, hold and I/O checks; the other seeds of a165465 and all four of 015015b miss the system clock at 105.55 to 121.82 MHz and two of 015015b the pixel clock (`runs/pnr_seventh.rst` section 4) |
-| Place and route of variant B, seeds 1 to 4 | routed, timing not met | every seed of a165465 and 015015b routed, at router iteration 53 to 117; no run meets the system clock (95.44 to 113.29 MHz), and 5 of 8 miss the pixel clock (75.05 to 89.05 MHz) (`runs/pnr_seventh.rst` section 4) |
-| One shell placement in both images | met on every seed of 015015b | the shell check passes on seeds 1 to 4 of 015015b and 2 to 4 of a165465, with the 287 hard cells on one site in both images; the 13,479 logic cells and 12,919 flip-flops of the shell in B keep their regions but not their sites (`runs/pnr_seventh.rst` section 4) |
-| Floorplan regions honoured | met on every run of 015015b | the region check passes on all 8 runs of 015015b; it failed on A seed 1 of a165465 and B seed 3 of 344ba15, before the pre-route repair took a wholly free slice for a stranded register (`doc/floorplan.rst` section 5) |
-| Clock-crossing bounds on a routed design | met on 7 of 8 runs of 015015b | every row within its bound on the other runs, smallest margin 0.111 ns (X55, the camera 1 SDA synchronizer from its pin), and on A seed 2 of a165465 (1.158 ns); X55 exceeds one system period on B seed 3 of 015015b (8.449 ns) and on two runs of a165465, and X15 (receiver parse reset) on one; the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
-| Hold on a routed design | met on 7 of 8 runs of each commit | worst 0.002 to 0.009 ns on the others; B seed 1 of a165465 fails at 0.000 ns and A seed 4 of 015015b at -0.225 ns, each on a block RAM input driven from the band above it (`doc/floorplan.rst` section 5.2) |
-| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on all 24 runs of a165465, 344ba15 and 015015b, smallest 0.150 ns (RGMII transmit, assumed); the interface timing documents give the routed figures of 62d21fe |
-| Bitstream | packed, not kept | every run of a165465, 344ba15 and 015015b |
-| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 921 and 1,229 s on 344ba15 (`make -f tb/tb.mk tb-netlist`), and in the release run; the first release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
-| Four-state run after reset | passing on S and T | 560 and 745 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on 344ba15, and the release run) |
+| Unit timing out of context, a third above each clock | met | every unit retimed for e0f3e27 on seeds 1 and 2 against 167 MHz (system) and 119 MHz (pixel), lowest the matcher of A at 128.09 MHz and the segmenter front end of B at 127.50 MHz (`runs/pnr_eighth.rst` section 3); the earlier units in `runs/unit_timing.rst` section 5 |
+| Per-unit utilization beside the estimates | recorded | `make utilization` on e0f3e27: the Ethernet host port and register bus 5,199 logic cells against 3,800 estimated, the segmenter 7,711 (A) and 7,659 (B) against 8,000 and 6,500, the matcher 5,327 (A) and 5,234 (B) against 16,000 and 10,000; earlier table in `runs/utilization_third.rst` |
+| Place and route of variant A, seeds 1 to 4 | every clock met on 4 of 4 runs of set 13 | seeds 1 to 4 of 740e4c1 meet every clock and pass the region, crossing, hold and I/O checks; lowest margins pix 91.89, fit 69.58 and sys 136.59 MHz, all on seed 2, which routed in the retry without rip-up after its rip-up diverged at router iteration 166 (`runs/pnr_eighth.rst` section 5.3) |
+| Place and route of variant B, seeds 1 to 4 | every clock met on 2 of 4 runs of set 13 | seeds 1 and 3 of 740e4c1 meet every clock (pix 91.58 and 94.97, fit 84.53 and 86.25, sys 132.29 and 130.40 MHz) and pass every check; seed 2 misses pix at 88.74 MHz on camera 0's frame writer, seed 4 sys at 124.39 MHz on the register read and cam1 at 73.71 MHz on camera 1's capture (`runs/pnr_eighth.rst` sections 4.3 and 5.2) |
+| Both images on one seed | met on seeds 1 and 3 | the committed seed 1 and seed 3 of 740e4c1 close both images with every clock, hold, region, crossing, I/O and shell check; seeds 1 and 3 of e0f3e27 did as well (set 10) |
+| One shell placement in both images | met on every seed of set 13 | the shell check passes on seeds 1 to 4 of set 13, with the 287 hard cells (I/O cells, I/O registers, PLL, global buffers, block RAMs) on one site in both images; of the shell logic with the same name in both images, 8,697 LUT cells and 12,258 registers of seed 1 take different sites inside their regions, and 2,455 LUT cells and 4,004 registers take no region (`runs/pnr_eighth.rst` section 4.2, set 10, and the same counts in set 13) |
+| Floorplan regions honoured | met on every run of set 13 | the region check passes on every routed run of sets 10 to 13 |
+| Clock-crossing bounds on a routed design | met on every run of set 13 | every row within its bound on all 8 runs of set 13, smallest margin 0.120 ns (X55, camera 1 SDA synchronizer, B seed 3, a retry without centring); X55 failed at 8.131 ns on B seed 4 of set 10; the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
+| Hold on a routed design | met on every run of set 13 | worst 0.002 to 0.009 ns on all 8 runs of set 13; B seed 4 of set 10 failed at -0.090 ns on a median register left one pip from its block RAM address input, which the slot move of a8fdbb4 fixed (`doc/floorplan.rst` section 5.2) |
+| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of sets 10 to 13, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
+| Bitstream | packed, not kept | every routed run of sets 10 to 13 |
+| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 884 and 1,528 s on e0f3e27 (`make -f tb/tb.mk tb-netlist`), and on 344ba15 and in the release run; the first release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
+| Four-state run after reset | passing on S and T | 570 and 766 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on e0f3e27, 649 s), 560 and 745 on 344ba15 and in the release run |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The packed designs of
-344ba15 take 37,738 logic cells and 33,654 flip-flops in A and 57,607 and
-50,092 in B, with 102 and 151 EBR and 67 and 74 multipliers (the nextpnr
-reports of seed 1). The design is neither padded nor cut to reach the
+e0f3e27 and later take 37,053 logic cells and 34,626 flip-flops in A and
+57,195 and 51,664 in B, with 102 and 151 EBR and 67 and 74 multipliers (the
+nextpnr reports of seed 1 of set 13). The design is neither padded nor cut to reach the
 estimate.
 
 ## Known issues
@@ -234,57 +235,66 @@ estimate.
   is neither the old nor the new one. The RTL was left as it is.
   `register_access_rules` runs in CI for S only, and T passes it when run
   by name.
-- Timing is not closed in both images. Of the 24 closure runs of a165465,
-  344ba15 and 015015b, only A seed 2 of a165465 meets every clock. The
-  other runs of A miss the system clock at 105.55 to 121.82 MHz. Every run
-  of B misses it at 95.44 to 113.29 MHz, and 7 of the 12 runs of B miss
-  the pixel clock at 75.05 to 89.05 MHz. 015015b repeats 344ba15 but for
-  B seed 3. The worst paths are more than 80 percent routing. Their
-  causes are cells that the static placer leaves far from the rest of their
-  logic (the register file's configuration crossing with its source flag
-  70 to 80 columns from its LUT, an SDRAM port FIFO flag 57 rows from its
-  logic, a matcher line buffer 34 columns from its driver), unit reset
-  stages far from some loads (the transmitter's, the camera captures', the
-  register file's, up to 8.99 ns of routing), and the receiver's request
-  logic spread over 25 columns (`runs/pnr_seventh.rst`
-  sections 3 and 4). The six RTL changes of the seventh pass removed the
-  paths that were logic chains or decoded enables, and a commit that
-  changes the netlist draws a new placement, so a seed that closes at one
-  commit does not close at the next: A seed 2 closed at a165465 and missed
-  at 344ba15 and 015015b. The committed seed of the flow is 1, which
-  closes no image at 015015b.
-- Variant B routes on every seed of the closure runs, at router iteration
-  53 to 117. Its static legalisation took 4.5 to 28 minutes, against the
-  30 minutes of silence after which the watch stops a run, and in the
-  earlier sets some seeds stayed in it for over 30 minutes and were stopped
-  (`runs/pnr_seventh.rst` section 2). The cells it placed again are not
-  logged, so the cause is not known.
-- Routing depends on the seed, and the watch stops a run on the evidence of
-  the sixth pass's trends (`doc/floorplan.rst` section 7). A run that the
-  rule stops might still have routed after a late recovery, which none of
-  the 22 routed runs of that pass showed.
-- The shell lock holds the hard cells alone. The shell's 13,479 logic
-  cells and 12,919 registers of B at a165465 are kept only to their
-  regions, and their sites differ between the images. Holding the registers whose names are stable
-  without their LUTs, whose names synthesis generates, cost B 8 to 20 MHz
-  of system clock and left A unrouted (`runs/pnr_sixth.rst` section 4).
-- A unit reset stage can lie far from some loads of its unit, because the
-  stages take no region: `reset_select_sys` reached the video selector in
-  9.06 ns of 8.00 on A seed 2 of 67fcb76. Putting the stages in their
-  units' regions (set 7) left it at 10.44 ns, because the selector spreads
-  over the video region, and was taken back. The crossing check bounds the
-  hops of the reset tree, not the paths from a stage to its unit.
-- The pre-route hold spacing moves a macro whole, and a counter whose carry
-  chain spans two tiles often finds no free pair of tiles, even when it may
-  move single cells aside. B seed 1 of a165465 fails hold at 0.000 ns on an
-  SDRAM segment port FIFO's address input and A seed 4 of 344ba15 and 015015b at
-  -0.225 ns on a pair memory data input, each from a register left in the
-  band (`doc/floorplan.rst` section 5.2). The check charges the
-  data sheet's full primary skew of 0.462 ns to every path, because no
-  smaller bound for nearby leaves can be defended (`doc/verification.rst`
-  section 3.4), and fabric register paths pass with 0.009 ns under that
-  bound. The earliest arrivals carry no fast-corner routing. The ODDRX1F
-  hold is the database's OREG figure, assumed.
+- Timing closes on some seeds only. In set 13 of 740e4c1 both images meet
+  every clock and pass every check on seeds 1 and 3, and A on all four
+  seeds. B seed 2 misses the pixel clock at 88.74 MHz, and B seed 4 the
+  system clock at 124.39 MHz and camera 1's clock at 73.71 MHz. Routing
+  takes 77 to 92 percent of the worst paths listed in `runs/pnr_eighth.rst`
+  section 4.3, and a change of one pre-route move redraws the routing of
+  the whole design. In set 11 the input stages centred in the retry of B
+  seed 3 changed its system clock from 130.40 to 108.65 MHz, and three
+  macros moved out of a hold band changed B seed 4 from a stalled run to
+  one that missed two clocks (`runs/pnr_eighth.rst` sections 4 and 5). A
+  commit that changes the netlist draws new placements, so a seed that
+  closes at one commit may not close at the next.
+- The retry settings of the watch were chosen from the outcomes of sets 10
+  and 11 on this netlist. A stalled run is retried without any centring,
+  because B seed 3 met every clock that way and missed the system clock
+  with the input stages centred. A diverged run is retried with the input
+  stages centred, because A seed 2 diverged again without them. The retry
+  of a stalled run therefore does not centre the SDA synchronizer of
+  camera 1, whose arrival in such a retry was 7.880 ns on B seed 3 and
+  8.131 ns, a failure, on B seed 4 of set 10 against the 8 ns bound (row
+  X55). No rule stops a retry whose overuse stays below 1,000 wires without
+  converging (review row E11), and no report but the trend file says that
+  a run was retried (row D10).
+- The fan-out centring weighs the driver of a reset stage's own reset like
+  its loads, so a stage whose branch lies far away can be moved away from
+  its unit (review row D7), and the first stage of an input synchronizer is
+  moved halfway between its ball and its second stage, so part of its
+  settling time is spent on routing (row D9). Neither was changed.
+- B seed 2 misses the pixel clock at 88.74 MHz in sets 10 to 13, on six LUT
+  levels of camera 0's frame writer from its input end of frame to the
+  guard slot enable, which the placer spread over 33 columns of the
+  writer's region (9.56 of 11.27 ns routing). The writer's logic was not
+  changed.
+- Variant B's static legalisation took 14 to 17 minutes in the runs of set
+  10, against the 30 minutes of silence after which the watch stops a run.
+  The cells it placed again are not logged.
+- The shell lock holds the hard cells alone. Of the shell logic with the
+  same name in both images, 8,697 LUT cells and 12,258 registers take
+  different sites inside their regions on seed 1 of sets 10 and 13, and
+  2,455 LUT cells and 4,004 registers take no region. Holding the
+  registers whose names are stable without their LUTs, whose names
+  synthesis generates, cost B 8 to 20 MHz of system clock and left A
+  unrouted (`runs/pnr_sixth.rst` section 4).
+- The camera captures take no region. On B seed 4 of sets 11 to 13 the
+  line end decode of camera 1 lay 81 columns from its balls, and camera 1's
+  clock missed at 73.71 MHz (13.57 ns, 11.61 ns of routing).
+- The pre-route hold spacing moves a macro whole. A counter whose carry
+  chain spans two tiles can still find no free offset. The eight write
+  pointer registers of a segmenter frame-word FIFO stayed in the band on A
+  seed 4 and B seed 2 of sets 10 to 13, and passed hold because their
+  routes were longer than one pip. A one-slice macro may take another slot
+  since a8fdbb4, after a median register left in the band of B seed 4 of
+  set 10 failed hold by 0.090 ns (`doc/floorplan.rst` section 5.2). The
+  swap of the slice halves inside nextpnr is tested only by the runs of
+  sets 11 to 13 and a design of seven cells. The check charges the data
+  sheet's full primary skew of 0.462 ns to every path, because no smaller
+  bound for nearby leaves can be defended (`doc/verification.rst` section
+  3.4), and fabric register paths pass with 0.009 ns under that bound. The
+  earliest arrivals carry no fast-corner routing. The ODDRX1F hold is the
+  database's OREG figure, assumed.
 - The crossing check counts each reset stage from the registers that reach
   its domain synchronizer through logic, so a register added between a raw
   reset and one synchronizer would become that synchronizer's raw reset and
@@ -294,25 +304,18 @@ estimate.
   (`doc/crossings.rst` sections 1.1 and 4.3, review rows B2, B3 and B7 of
   `doc/design_review.rst`).
 - The transmitter's 336-bit header register takes its controls from four
-  copies of its flags since 344ba15, one a quarter, because its enables
-  and set/reset nets set the worst system path of five runs. A region of
-  the transmitter, tried first, stopped the static legaliser
-  (`doc/floorplan.rst` section 5.1). The transmitter still spreads over
-  the host region, and its reset stage at column 77 reached a flag copy at
-  column 8 in 8.18 ns of routing on A seed 4 of 344ba15.
-- In the closure runs the pre-route repair gave up after 2,000 free bels
-  whose slice a stranded register could not join, and the register bus's
-  request flag (`shell.bus_request_stage.valid`) stayed one tile outside
-  the host region on A seed 1 of a165465 and B seed 3 of 344ba15, so the
-  region and shell checks fail on those seeds. The repair now takes the
-  nearest wholly free slice after that (`doc/floorplan.rst` section 5), and
-  every run of 015015b passes the region check. On B seed 3 the moved
-  register changed the routing, and X55 rose to 8.449 ns of 8.000.
-- The camera 1 SDA synchronizer (row X55 of the crossing check) takes its
-  pin across the device in 6.8 to 8.1 ns of the 8 ns bound, because the
-  camera I2C masters take no region. It exceeded the bound on two runs of
-  a165465 and on B seed 3 of 015015b (8.449 ns), and its margin was 0.111
-  to 1.363 ns on the other runs of 015015b.
+  copies of its flags, one a quarter, because its enables and set/reset
+  nets set the worst system path of five runs of 344ba15. A region of the
+  transmitter stopped the static legaliser (`doc/floorplan.rst` section
+  5.1), so the transmitter still spreads over the host region.
+- The list port's room flag sees the read count one clock later than a
+  direct compare would, since e0f3e27, so a payload that arrives within
+  that clock of a slot freeing is dropped whole and counted. No scenario
+  makes a payload arrive in that clock.
+- The watch's `--retry-without` and `--retry-set` values are not in the
+  flow table, so a wrong value passes every check and stops only the retry
+  (review row E12). `make -e` still lets the environment change
+  `MTD_CENTRING`.
 
 - The PHY reset pin `eth_reset_n` is low only for the length of a system
   reset, about 0.65 us, which a PHY may find too short. The testbench runs
@@ -322,9 +325,9 @@ estimate.
   skew, input register window, DDR output window, centred DDR input window)
   was quoted without a copy of the data sheet and must be checked against
   it. The 39 steps of SCLK_CENTERED are nextpnr's mapping of that mode.
-- The Ethernet host port and register bus takes 5,311 logic cells against
-  the 3,800 LUTs of the requirements' estimate, and the segmenter of B 7,783
-  against 6,500 with 26 EBR against 9 (`make utilization` on 344ba15). The
+- The Ethernet host port and register bus takes 5,199 logic cells against
+  the 3,800 LUTs of the requirements' estimate, and the segmenter of B 7,659
+  against 6,500 with 26 EBR against 9 (`make utilization` on e0f3e27). The
   largest parts are the register read multiplexer and the transmitter's
   header register, and the back end of the segmenter was not reduced.
 - The model test `matcher_subpixel_shift` fails and is listed as a known

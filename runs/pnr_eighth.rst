@@ -427,10 +427,34 @@ Run       Region  Crossing                          Hold (ns)         I/O (ns)  
 ========  ======  ================================  ================  ===========  ======
 
 So both images meet every clock and pass every check on the committed
-seed 1 and on seed 3, and A does on all four seeds. The worst system path
-of B seed 3 and A seed 2 is the read enable of SDRAM write port 1's data
-FIFO to its block RAM, 7.67 and 7.32 ns with 6.60 and 6.26 ns of routing.
-The report lines of the committed seed of B are shown below.
+seed 1 and on seed 3, and A does on all four seeds. The runs of set 13
+whose placement differs from set 10 are A seed 2, B seed 1 and B seed 4,
+and B seed 3 is that of set 10 with new worst paths read. Their worst
+paths are listed below in the form of section 4.3.
+
+========  =====  ========  ========  ==========================================================
+Run       Clock  Path      Routing   From and to
+========  =====  ========  ========  ==========================================================
+13 A s2   fit    14.37 ns  11.77 ns  fitter solver's translation reject through a carry chain,
+                                     17 LUTs, 0.03 ns inside the 14.40 ns period
+13 A s2   pix    10.88 ns  9.17 ns   segmenter front end's frame start to the scout's fetch
+                                     pop, 6 LUTs
+13 A s2   sys    7.32 ns   6.26 ns   SDRAM write port 1's data FIFO read enable to its block
+                                     RAM
+13 B s1   pix    10.92 ns  10.04 ns  channel 0 matcher input start of frame to a tracker
+                                     counter, 2 LUTs over columns 4 to 29
+13 B s1   sys    7.56 ns   5.85 ns   transmitter state to its count, 6 LUTs
+13 B s3   sys    7.67 ns   6.60 ns   SDRAM write port 1's data FIFO read enable to its block
+                                     RAM
+13 B s4   sys    8.04 ns   6.33 ns   register file's capture address to a read word, 6 LUTs,
+                                     miss
+13 B s4   cam1   13.57 ns  11.61 ns  camera 1 capture's hsync register at its ball to the
+                                     line end decode 81 columns away, 7 LUTs, miss
+========  =====  ========  ========  ==========================================================
+
+The fit clock of A seed 2 passes with the smallest margin of any clock of
+the closed runs. The report lines of the committed seed of B are shown
+below.
 
 ::
 

@@ -238,7 +238,9 @@ estimate.
 - Timing closes on some seeds only. In set 13 of 740e4c1 both images meet
   every clock and pass every check on seeds 1 and 3, and A on all four
   seeds. B seed 2 misses the pixel clock at 88.74 MHz, and B seed 4 the
-  system clock at 124.39 MHz and camera 1's clock at 73.71 MHz. Routing
+  system clock at 124.39 MHz and camera 1's clock at 73.71 MHz. A seed 2
+  meets the fit clock by 0.03 ns, on a fitter solver path of 17 LUTs.
+  Routing
   takes 77 to 92 percent of the worst paths listed in `runs/pnr_eighth.rst`
   section 4.3, and a change of one pre-route move redraws the routing of
   the whole design. In set 11 the input stages centred in the retry of B

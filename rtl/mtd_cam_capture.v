@@ -96,24 +96,33 @@ module mtd_cam_capture (
     reg [7:0] sample_pixel;
     reg       sample_hsync;
     reg       sample_vsync;
-    reg       previous_hsync;
     reg       previous_vsync;
+    reg [7:0] line_data;
+    reg       line_hsync;
+    reg       previous_hsync;
 
-    always @(posedge cam_clk)
+    // The line stage runs one clock behind VSYNC, so a line that starts in
+    // the clock of the VSYNC edge reaches the checks one clock after the
+    // frame has started and is taken as the new frame's first line.
+    always @(posedge cam_clk) begin
         sample_pixel <= pin_pixel;
+        line_data    <= sample_pixel;
+    end
 
     // A sync already high when reset ends is not taken as an edge.
     always @(posedge cam_clk or posedge cam_pix_reset_cam)
         if (cam_pix_reset_cam) begin
             sample_hsync   <= 1'b1;
             sample_vsync   <= 1'b1;
-            previous_hsync <= 1'b1;
             previous_vsync <= 1'b1;
+            line_hsync     <= 1'b1;
+            previous_hsync <= 1'b1;
         end else begin
             sample_hsync   <= pin_hsync;
             sample_vsync   <= pin_vsync;
-            previous_hsync <= sample_hsync;
             previous_vsync <= sample_vsync;
+            line_hsync     <= sample_hsync;
+            previous_hsync <= line_hsync;
         end
 
     // =======================================================================
@@ -218,27 +227,32 @@ module mtd_cam_capture (
     reg         after_good;
 
     // sync edges
-    wire line_start = sample_hsync & ~previous_hsync;
-    wire line_end   = sample_hsync & ~pin_hsync;
+    wire line_start = line_hsync & ~previous_hsync;
+    wire line_end   = line_hsync & ~sample_hsync;
     wire frame_sync = sample_vsync & ~previous_vsync;
 
     // geometry checks
+    // A pixel at the line stage in the clock of frame_sync was sampled a
+    // clock before the VSYNC edge, so it still belongs to the old frame.
+    // It is written only when it completes that frame.
     wire [10:0] pixel_index = line_start ? 11'd0 : pixel_count;
 
-    wire line_pixel  = frame_active & sample_hsync & (line_start | line_open);
+    wire line_pixel  = frame_active & line_hsync & (line_start | line_open);
     wire width_end   = pixel_index == last_pixel;
     wire last_row    = line_count == last_line;
     wire short_line  = line_pixel &  line_end & ~width_end;
     wire long_line   = line_pixel & ~line_end &  width_end;
-    wire short_frame = frame_active & frame_sync;
+    wire pixel_ok    = line_pixel & ~short_line & ~long_line & ~abort_hit;
+    wire completing  = pixel_ok & line_end & last_row;
+    wire short_frame = frame_active & frame_sync & ~completing;
     wire aborted     = frame_active & abort_hit;
-    wire pixel_write = line_pixel & ~short_line & ~long_line & ~frame_sync & ~abort_hit;
+    wire pixel_write = pixel_ok & (~frame_sync | completing);
     wire overflow    = pixel_write & fifo_busy;
     wire frame_done  = pixel_write & ~fifo_busy & line_end & last_row;
     wire frame_bad   = short_frame | aborted | short_line | long_line | overflow;
 
     // lines between a good frame and the next VSYNC
-    wire line_ignored = line_start & after_good & ~frame_sync;
+    wire line_ignored = line_start & after_good;
 
     // A frame that ends bad owes the pixel side its closing word. A frame
     // that ends bad before its first pixel is sent as one empty word with
@@ -252,7 +266,7 @@ module mtd_cam_capture (
     wire                     fifo_write = ~fifo_busy & (pixel_write | close_owed);
     wire [`STREAM_WIDTH-1:0] fifo_word  = close_owed ? (close_empty ? EMPTY_WORD : CLOSE_WORD)
                                         : {line_end & last_row, line_end & last_row,
-                                           line_end, ~sof_sent, sample_pixel};
+                                           line_end, ~sof_sent, line_data};
 
     // The frame number is kept here as well as in its gray counter, whose
     // count runs a clock late, so the compare sees the current frame.

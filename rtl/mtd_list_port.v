@@ -47,7 +47,7 @@ module mtd_list_port (
     // while the sys counters keep their own reset and survive a pix reset.
     wire crossing_reset = pix_reset | sys_reset;
     wire pix_side_reset;
-    /* verilator lint_off SYNCASYNCNET */ // also sampled to count the payloads a reset drops
+    /* verilator lint_off SYNCASYNCNET */ // also sampled to clear the sys side at a clock edge
     wire sys_side_reset;
     /* verilator lint_on SYNCASYNCNET */
 
@@ -236,6 +236,19 @@ module mtd_list_port (
     // ========================================================================
     // Sys side
     // ========================================================================
+    // The transmitter, the detection gate and the counters run on through a
+    // pix reset. The sys side therefore takes the crossing reset in one
+    // sampling flip-flop and clears its registers synchronously, so every
+    // output changes only at a clock edge. Only the FIFO's read side and
+    // the count synchronizers take the reset asynchronously.
+    reg side_reset_seen;
+
+    initial
+        side_reset_seen = 1'b1;
+
+    always @(posedge sys_clk)
+        side_reset_seen <= sys_side_reset;
+
     // The FIFO output passes the output register of the block RAM and is
     // then queued. A word is popped only while a whole payload is in the
     // FIFO and the queue has room for it, which keeps valid high from the
@@ -259,16 +272,19 @@ module mtd_list_port (
     wire [3:0] count_plus1     = read_count + 4'd1;
     wire [3:0] complete_next   = to_binary(complete_gray_sys);
 
+    // A payload in the queue is not handed on in the clock in which the
+    // reset is first seen, because its count has already been taken as
+    // dropped.
     assign fifo_pop      = !fifo_empty && whole && !popped && (queue_count != 2'd3);
-    assign payload_valid = (queue_count != 2'd0);
+    assign payload_valid = (queue_count != 2'd0) && !side_reset_seen;
 
     wire       handed      = payload_valid && payload_ready;
     wire       handed_last = handed && payload_last;
     wire [1:0] remaining   = queue_count - {1'b0, handed};
 
     // whole payload available
-    always @(posedge sys_clk or posedge sys_side_reset)
-        if (sys_side_reset) begin
+    always @(posedge sys_clk)
+        if (side_reset_seen) begin
             complete_sys <= 4'd0;
             whole <= 1'b0;
         end else begin
@@ -290,8 +306,8 @@ module mtd_list_port (
         if (popped)
             queue[queue_write] <= popped_word;
 
-    always @(posedge sys_clk or posedge sys_side_reset)
-        if (sys_side_reset) begin
+    always @(posedge sys_clk)
+        if (side_reset_seen) begin
             popped        <= 1'b0;
             queue_count   <= 2'd0;
             queue_write   <= 2'd0;
@@ -318,8 +334,8 @@ module mtd_list_port (
         end
 
     // counters
-    // Whole payloads not yet handed on when the crossing resets are counted
-    // as dropped, from the value of the clock before the reset. Payloads
+    // Whole payloads not yet handed on when the crossing reset is seen are
+    // counted as dropped, from the value of the clock before. Payloads
     // dropped on the pixel side arrive as a gray count, which is decoded
     // and differenced in registers before it is added.
     reg  [3:0] dropped_now;
@@ -327,10 +343,10 @@ module mtd_list_port (
     reg  [3:0] dropped_step;
     reg  [3:0] held_before;
     reg        side_reset_before;
-    wire       reset_edge  = sys_side_reset && !side_reset_before;
+    wire       reset_edge  = side_reset_seen && !side_reset_before;
 
-    always @(posedge sys_clk or posedge sys_side_reset)
-        if (sys_side_reset) begin
+    always @(posedge sys_clk)
+        if (side_reset_seen) begin
             dropped_now  <= 4'd0;
             dropped_seen <= 4'd0;
             dropped_step <= 4'd0;
@@ -347,15 +363,16 @@ module mtd_list_port (
             held_before       <= 4'd0;
             side_reset_before <= 1'b1;
         end else begin
-            side_reset_before <= sys_side_reset;
-            held_before       <= sys_side_reset ? 4'd0 : complete_sys - sent_payloads;
+            side_reset_before <= side_reset_seen;
+            held_before       <= side_reset_seen ? 4'd0
+                               : complete_sys - sent_payloads - {3'd0, handed_last};
 
             if (handed_last)
                 sent_count <= sent_count + 16'd1;
 
             if (reset_edge)
                 dropped_count <= dropped_count + {12'd0, held_before};
-            else if (!sys_side_reset)
+            else if (!side_reset_seen)
                 dropped_count <= dropped_count + {12'd0, dropped_step};
         end
 

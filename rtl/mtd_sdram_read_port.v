@@ -19,7 +19,9 @@ module mtd_sdram_read_port #(
 
     // sys side
     input  wire        sys_clk,
+    /* verilator lint_off SYNCASYNCNET */ // also sampled for the arbiter
     input  wire        sys_reset,
+    /* verilator lint_on SYNCASYNCNET */
     output reg         sys_request_valid,
     output wire [18:0] sys_request_address,
     input  wire        sys_request_pop,
@@ -108,17 +110,22 @@ module mtd_sdram_read_port #(
     // ========================================================================
     // Sys side
     // ========================================================================
-    // The arbiter sees the port reset from a register, which keeps the
-    // reset net out of its read data logic. The flag asserts with the reset
-    // and holds one clock beyond it.
-    always @(posedge sys_clk or posedge sys_reset)
-        if (sys_reset) begin
-            sys_request_valid <= 1'b0;
-            sys_port_reset    <= 1'b1;
-        end else begin
-            sys_request_valid <= !request_empty && !sys_request_pop;
-            sys_port_reset    <= 1'b0;
-        end
+    // The arbiter runs on through a reset of the port, so both of its
+    // inputs are registers without the port reset. Each samples the
+    // reset's assertion in one flip-flop, and the arbiter's decode never
+    // sees a reset net change between clock edges. The flag asserts a clock
+    // after the reset and holds one clock beyond it. A valid sampled in the
+    // clock of the assertion can still win a grant, whose burst the flag
+    // then marks as stale.
+    initial begin
+        sys_request_valid = 1'b0;
+        sys_port_reset    = 1'b1;
+    end
+
+    always @(posedge sys_clk) begin
+        sys_request_valid <= !request_empty && !sys_request_pop;
+        sys_port_reset    <= sys_reset;
+    end
 
 endmodule
 

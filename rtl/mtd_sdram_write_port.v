@@ -220,14 +220,21 @@ module mtd_sdram_write_port #(
         words_spare <= data_level - words_owed;
 
     always @(posedge sys_clk or posedge sys_reset)
-        if (sys_reset) begin
-            popped          <= 1'b0;
-            sys_burst_valid <= 1'b0;
-        end else begin
-            popped          <= sys_burst_pop;
-            sys_burst_valid <= open_sys && !request_empty && !sys_burst_pop && !popped
-                            && (words_spare >= BURST_WORDS);
-        end
+        if (sys_reset)
+            popped <= 1'b0;
+        else
+            popped <= sys_burst_pop;
+
+    // The arbiter runs on through a reset of the port, so the valid flag
+    // has no port reset and samples its assertion through open_sys in one
+    // flip-flop. A burst granted in the clock of the assertion is owed and
+    // drained like any other.
+    initial
+        sys_burst_valid = 1'b0;
+
+    always @(posedge sys_clk)
+        sys_burst_valid <= open_sys && !request_empty && !sys_burst_pop && !popped
+                        && (words_spare >= BURST_WORDS);
 
     assign sys_word_valid = !data_empty;
 

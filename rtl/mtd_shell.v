@@ -808,10 +808,10 @@ module mtd_shell (
 
     assign cam0_reset_n = cam_control[0][0];
     assign cam0_pwdn    = cam_control[0][1];
-    assign cam0_fsin    = 1'b0;
+    assign cam0_fsin    = cam_control[0][2];
     assign cam1_reset_n = cam_control[1][0];
     assign cam1_pwdn    = cam_control[1][1];
-    assign cam1_fsin    = 1'b0;
+    assign cam1_fsin    = cam_control[1][2];
 
     // =======================================================================
     // Configuration first use

@@ -340,9 +340,10 @@ Step   Release
        after that
 6      the register file sends each channel's configuration block and each capture's
        geometry again, because their crossings were reset
-7      the SDRAM controller waits 25,000 system clocks (200 us) after the board reset, or
-       32 clocks after a later system reset, then precharges, refreshes twice and sets
-       the mode register before the first burst
+7      the SDRAM controller waits 25,000 system clocks (200 us) before its first
+       initialization after configuration, and 32 clocks after every later board or
+       system reset, then precharges, refreshes twice and sets the mode register before
+       the first burst
 8      each camera capture starts its first frame at the first VSYNC after its geometry
        has arrived, and video out starts its timing at h = 0 of line 0
 =====  ======================================================================================
@@ -479,7 +480,7 @@ state it. Every stored value not named is kept.
      - The matcher runs on. The pair buffer takes pairs only of frames whose
        start it has seen since the reset. A frame that the matcher began
        before the reset is discarded whole at its end and counted in
-       ``dropped_frames``, also when the next frame starts within the 50
+       ``frames_unfitted``, also when the next frame starts within the 50
        pixel clocks of the matcher's drain. The segmenter finishes the record
        it holds. The system side of the frames-without-bank count follows the
        pixel side back to its new value.

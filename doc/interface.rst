@@ -43,7 +43,12 @@ datagrams wait for an ARP reply.
 ----------------------
 
 One detection datagram is sent for every good frame of a channel, whether or
-not the frame was segmented. Its payload is listed below.
+not the frame was segmented, except for a frame in flight at a fit reset,
+which is discarded whole (specification, sections 3.2 and 8.4), a frame met
+by a pixel reset, a frame whose datagram finds the detection FIFO full
+(specification, section 10), a frame handed on while control bit 0 is clear
+and a frame whose geometry is not W x H (section 3.3). Its payload is listed
+below.
 
 ========  ========  ==================================================================
 Word      Bits      Field
@@ -99,8 +104,10 @@ Word    Bits      Field
 3 + 3c  15:0      frame tag of the first frame that used that generation
 4 + 3c  31:16     good frames of channel c, modulo 2^16
 4 + 3c  15:0      bad frames of channel c, modulo 2^16
-5 + 3c  31:16     detection datagrams of channel c, modulo 2^16
-5 + 3c  15:0      detection datagrams of channel c dropped, modulo 2^16
+5 + 3c  31:16     detection payloads that channel c handed on, also those
+                  discarded because control bit 0 is clear, modulo 2^16
+5 + 3c  15:0      detection payloads of channel c dropped for a full FIFO or
+                  at a pixel reset, modulo 2^16
 9       31:2      reserved, zero
 9       c         channel c loss cause 7, as ``cam_status`` bit 8
 ======  ========  ==================================================================
@@ -157,8 +164,9 @@ status 2. A write to a read-only register is ignored and answered with status
 same clock as the host clears it, the bit stays set.
 
 A register with a stated range is clamped into that range from the whole
-32-bit value written, before the value is stored in its bits, and a read
-returns the clamped value. For example, 0x20 written to ``uniqueness`` reads
+32-bit value written, taken as an unsigned number, before the value is
+stored in its bits, and a read returns the clamped value (0xFFFFFFFF written
+to ``cam_width`` reads 2,047). For example, 0x20 written to ``uniqueness`` reads
 16, and 0x00010005 written to ``seg_distance`` reads 4, although its low three
 bits are 5. ``fit_hypotheses`` reads back the clamped value, not the multiple
 of the scoring lanes that the fitter runs. The clamped registers are listed
@@ -287,14 +295,24 @@ Address  Name                Access  Bits       Reset         Description
 The registers of channel c are at 0x0100 + 0x0100 c and are listed below. The
 defaults of W, H and ``line_timeout`` follow the variant, and the other
 timeouts are the same in every variant. The registers of channel 1 exist
-only in variant B. In a build with one channel, offsets of channel 1 answer
-with status 0 and carry no meaning.
+only in variant B. In a build with one channel, channel 1's ``cam_control``,
+``i2c_command``, ``i2c_data`` and ``i2c_status`` act on camera 1's pins, as
+in variant B, and its other offsets answer with status 0 and carry no
+meaning.
+
+Detection needs frames of W x H, the size for which the core is built. A
+frame of another geometry within the range of ``cam_width`` and
+``cam_height`` is judged by the capture and counted in ``frames_good`` or
+``frames_bad`` like any other, but it sends no detection datagram. The
+channel goes on with detection once the geometry is W x H again.
 
 =======  =====================  ======  =========  ==========  ============================================
 Offset   Name                   Access  Bits       Reset       Description
 =======  =====================  ======  =========  ==========  ============================================
-0x00     cam_width              RW      10:0       W           pixels a line, clamped to 64 to 2,047
-0x04     cam_height             RW      10:0       H           lines a frame, clamped to 64 to 2,047
+0x00     cam_width              RW      10:0       W           pixels a line, clamped to 64 to 2,047,
+                                                               detection needs W
+0x04     cam_height             RW      10:0       H           lines a frame, clamped to 64 to 2,047,
+                                                               detection needs H
 0x08     cam_control            RW      2:0        0x1         bit 0 sensor reset_n, bit 1 power-down,
                                                                bit 2 frame sync output
 0x0C     cam_status             RO      8:0        0           bit 7 lost, bits 8 and 6:0 causes since
@@ -460,9 +478,10 @@ Bits      Meaning
 ========  ===================================================================
 
 Each frame starts with a preamble of 32 ones. MDC runs at 1.953 MHz, 64
-system clocks a period, low for the first 32. MDIO changes one system clock
-after the falling edge of MDC and the master samples read data at the
-rising edge. A PHY that drives MDIO within 300 ns of a rising edge
+system clocks a period. In each bit MDC rises at tick 32 and falls at tick
+63, so it is high for 31 clocks (248 ns) and low for 33 clocks (264 ns).
+MDIO changes at tick 1, two system clocks after MDC falls, and the master
+samples read data at the rising edge. A PHY that drives MDIO within 300 ns of a rising edge
 therefore has 196 ns of setup at the pin, after the two clocks of the
 input synchronizer. In a read the master releases MDIO from the first
 turnaround bit to the end of the frame, and between frames MDIO is

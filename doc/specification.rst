@@ -117,7 +117,8 @@ following cases, and the capture then waits for the next VSYNC.
 
 A line that starts after the last line of a good frame and before the next
 VSYNC is ignored and counted in ``lines_ignored``. A line that starts in the
-clock of the VSYNC edge belongs to the new frame and is not counted. Lines
+clock of the VSYNC edge belongs to the new frame and is not counted in
+``lines_ignored``. Lines
 after a bad frame are not counted. The count is kept in the camera domain and
 mirrored into the system clock in gray code, like the frame counts.
 
@@ -793,7 +794,7 @@ its reset. It keeps the tag of the first such frame, and until it has taken
 one frame_end, a frame_end whose tag is older than that tag belongs to a frame
 in flight at the reset. Such a frame_end hands over no bank, discards the
 pairs collected since the last frame_end and is counted in
-``dropped_frames``. The tags are compared in their low four bits, which is
+``frames_unfitted``. The tags are compared in their low four bits, which is
 exact because at most two frames can be in flight.
 
 8.5 Motion Record
@@ -862,7 +863,10 @@ has counted the time-out. A cause from the camera domain is flagged four
 system clocks after its counter changes at the health logic, and the loss
 count steps one system clock after the lost state is set. These delays add
 at most 56 ns to a time-out, which is negligible against the two frame
-periods of section 9.2.
+periods of section 9.2. ``frame_timeout`` and ``clock_timeout`` count ticks
+of the microsecond time base from a restart that can fall anywhere inside a
+microsecond, so these two time-outs are flagged between one microsecond
+before their value and their value, plus those delays.
 
 9.2 Reporting
 -------------

@@ -714,7 +714,7 @@ and the report of placed resets added, where every one passed.
        reset in the clock of the matcher's frame_end of the frame in flight.
        In 6 of the 10 the frame_end came in that clock and was not taken.
      - The frame in flight at the reset hands over no bank and gets no fit,
-       is counted in ``dropped_frames``, and the next frame, whose start the
+       is counted in ``frames_unfitted``, and the next frame, whose start the
        pair buffer saw, starts the chain and is fitted (section 8.4).
    * - sys
      - ``reset_sys`` (S)

@@ -12,7 +12,9 @@ module mtd_cam_capture (
     input  wire                     cam_vsync,
 
     input  wire                     pix_clk,
+    /* verilator lint_off SYNCASYNCNET */ // also sampled by the stream
     input  wire                     pix_reset,
+    /* verilator lint_on SYNCASYNCNET */
     output reg                      stream_valid,
     output reg  [`STREAM_WIDTH-1:0] stream_data,
 
@@ -572,25 +574,36 @@ module mtd_cam_capture (
     // =======================================================================
     // Pixel-side stream
     // =======================================================================
-    always @(posedge pix_clk or posedge pix_reset)
-        if (pix_reset) begin
+    // The stream runs on through a camera-side reset, which empties the
+    // FIFO between clock edges. The stream therefore takes its own reset
+    // from one sampling register and clears synchronously, and the word is
+    // loaded in every clock, so only the valid flag and the open flag
+    // sample the FIFO's empty flag.
+    reg stream_reset;
+
+    initial
+        stream_reset = 1'b1;
+
+    always @(posedge pix_clk)
+        stream_reset <= pix_reset;
+
+    always @(posedge pix_clk)
+        if (stream_reset) begin
             stream_valid <= 1'b0;
-            stream_data  <= {`STREAM_WIDTH{1'b0}};
             frame_open   <= 1'b0;
         end else if (closing) begin
             stream_valid <= 1'b1;
-            stream_data  <= CLOSE_WORD;
             frame_open   <= 1'b0;
         end else begin
             stream_valid <= ~fifo_empty;
-            if (~fifo_empty) begin
-                stream_data <= fifo_read_word;
-                if (fifo_read_word[`STREAM_SOF])
-                    frame_open <= 1'b1;
-                if (fifo_read_word[`STREAM_EOF])
-                    frame_open <= 1'b0;
-            end
+            if (~fifo_empty & fifo_read_word[`STREAM_SOF])
+                frame_open <= 1'b1;
+            if (~fifo_empty & fifo_read_word[`STREAM_EOF])
+                frame_open <= 1'b0;
         end
+
+    always @(posedge pix_clk)
+        stream_data <= closing ? CLOSE_WORD : fifo_read_word;
 
 endmodule
 
@@ -652,7 +665,17 @@ module mtd_cam_mirror #(
     wire [WIDTH-1:0] gray_seen;
     reg  [WIDTH-1:0] gray_last;
     reg              step;
-    wire [WIDTH-1:0] increment = step ? ONE : {WIDTH{1'b0}};
+    reg              step_seen;
+    wire [WIDTH-1:0] increment = step_seen ? ONE : {WIDTH{1'b0}};
+
+    // The held value runs on through a crossing reset, which clears step
+    // between clock edges, so both counts take the step from a register
+    // without that reset.
+    initial
+        step_seen = 1'b0;
+
+    always @(posedge clk)
+        step_seen <= step;
 
     mtd_sync #(.WIDTH(WIDTH)) sync_gray (
         .clk   (clk),

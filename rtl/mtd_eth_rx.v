@@ -60,7 +60,7 @@ module mtd_eth_rx (
     // eth_rx alone only drops the frame in flight.
     wire crossing_reset = eth_rx_reset | sys_reset;
     wire rx_reset;
-    /* verilator lint_off SYNCASYNCNET */ // also sampled to count the frames a reset drops
+    /* verilator lint_off SYNCASYNCNET */ // also sampled to clear the parser
     wire parse_reset;
     /* verilator lint_on SYNCASYNCNET */
 
@@ -156,6 +156,7 @@ module mtd_eth_rx (
     wire        frame_end   = (rx_state == RX_FRAME) && !rx_dv;
     wire        entry_write = pending && (frame_byte || frame_end);
     wire        lost_entry  = entry_write && fifo_full;
+    wire        end_stored  = entry_write && frame_end && !fifo_full;
     wire        frame_good  = (rx_crc == CRC_RESIDUE) && (rx_length >= MINIMUM_FRAME)
                            && !frame_spoilt;
     wire [11:0] entry       = {pending_first, frame_end, frame_end && frame_good, frame_end && frame_lost,
@@ -219,19 +220,37 @@ module mtd_eth_rx (
     // A frame whose RX_DV is seen in any clock of a reset of the receive
     // FIFO, or in the two clocks before it while its end is not yet
     // written, is dropped and counted once. These registers are reset by
-    // the system reset alone, so they follow RX_DV through the reset.
+    // the system reset alone, so they follow RX_DV through the reset. They
+    // take the receive reset, and the end writes of the FIFO, from sampling
+    // registers without reset, because the receive reset asserts between
+    // clock edges. The RX_DV window is delayed with it.
+    reg  rx_reset_seen;
+    reg  end_stored_seen;
     reg  dv_before;
+    reg  dv_before_2;
     reg  dropping;
-    wire dv_seen   = dv_before || rx_dv || rise[4];
-    wire frame_cut = rx_reset && dv_seen && !dropping;
+    wire dv_seen   = dv_before_2 || dv_before || rx_dv;
+    wire frame_cut = rx_reset_seen && dv_seen && !dropping;
     wire frame_cut_sys;
+
+    initial begin
+        rx_reset_seen   = 1'b1;
+        end_stored_seen = 1'b0;
+    end
+
+    always @(posedge eth_rx_clk) begin
+        rx_reset_seen   <= rx_reset;
+        end_stored_seen <= end_stored;
+    end
 
     always @(posedge eth_rx_clk or posedge drop_reset)
         if (drop_reset) begin
-            dv_before <= 1'b0;
-            dropping  <= 1'b0;
+            dv_before   <= 1'b0;
+            dv_before_2 <= 1'b0;
+            dropping    <= 1'b0;
         end else begin
-            dv_before <= rx_dv;
+            dv_before   <= rx_dv;
+            dv_before_2 <= dv_before;
             if (frame_cut)
                 dropping <= 1'b1;
             else if (!dv_seen)
@@ -255,14 +274,13 @@ module mtd_eth_rx (
     reg  [3:0] ends_written;
     reg  [3:0] ends_gray;
     wire [3:0] ends_next  = ends_written + 4'd1;
-    wire       end_stored = entry_write && frame_end && !fifo_full;
     wire [3:0] ends_gray_sys;
 
     always @(posedge eth_rx_clk or posedge drop_reset)
         if (drop_reset) begin
             ends_written <= 4'd0;
             ends_gray    <= 4'd0;
-        end else if (end_stored) begin
+        end else if (end_stored_seen) begin
             ends_written <= ends_next;
             ends_gray    <= ends_next ^ {1'b0, ends_next[3:1]};
         end
@@ -307,6 +325,21 @@ module mtd_eth_rx (
     // ========================================================================
     // Frame parser (sys_clk)
     // ========================================================================
+    // The executor, the reply buffer and the counters run on through a
+    // receive reset, which clears the FIFO's read side between clock edges.
+    // The parser therefore takes the reset from one sampling register and
+    // clears synchronously, so its verdicts change only at clock edges. A
+    // frame that the parser closes in the first clock of the clear is
+    // counted as dropped by the reset and is neither executed nor counted
+    // as an error.
+    reg parse_clear;
+
+    initial
+        parse_clear = 1'b1;
+
+    always @(posedge sys_clk)
+        parse_clear <= parse_reset;
+
     // Each field is checked in the clock after its last byte has entered
     // the window, when byte_number names that byte and index is one past
     // it. Popping pauses for one clock after an end entry, so the verdict
@@ -322,8 +355,8 @@ module mtd_eth_rx (
     wire        frame_start;
     wire        sum_start;
 
-    always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset)
+    always @(posedge sys_clk)
+        if (parse_clear)
             entry_valid <= 1'b0;
         else
             entry_valid <= pop;
@@ -333,15 +366,15 @@ module mtd_eth_rx (
 
     mtd_copy start_checks (
         .clk   (sys_clk),
-        .reset (parse_reset),
-        .d     (pop && fifo_entry[11]),
+        .reset (1'b0),
+        .d     (pop && fifo_entry[11] && !parse_clear),
         .q     (frame_start)
     );
 
     mtd_copy start_sum (
         .clk   (sys_clk),
-        .reset (parse_reset),
-        .d     (pop && fifo_entry[11]),
+        .reset (1'b0),
+        .d     (pop && fifo_entry[11] && !parse_clear),
         .q     (sum_start)
     );
 
@@ -375,8 +408,8 @@ module mtd_eth_rx (
 
     wire accepted = entry_valid && (entry_first || in_frame);
 
-    always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset) begin
+    always @(posedge sys_clk)
+        if (parse_clear) begin
             in_frame    <= 1'b0;
             pause       <= 1'b0;
             index       <= 11'd0;
@@ -479,8 +512,8 @@ module mtd_eth_rx (
     reg         word_is_operation;
     reg         word_in_buffer;
 
-    always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset) begin
+    always @(posedge sys_clk)
+        if (parse_clear) begin
             payload_end       <= 1'b0;
             word_is_magic     <= 1'b0;
             word_is_count     <= 1'b0;
@@ -504,8 +537,8 @@ module mtd_eth_rx (
     reg  [5:0]  word_address;
     reg  [31:0] word_value;
 
-    always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset) begin
+    always @(posedge sys_clk)
+        if (parse_clear) begin
             word_magic     <= 1'b0;
             word_count     <= 1'b0;
             word_operation <= 1'b0;
@@ -536,8 +569,8 @@ module mtd_eth_rx (
     reg at_byte36;
     reg at_byte39;
 
-    always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset) begin
+    always @(posedge sys_clk)
+        if (parse_clear) begin
             at_byte11 <= 1'b0;
             at_byte17 <= 1'b0;
             at_byte27 <= 1'b0;
@@ -621,16 +654,16 @@ module mtd_eth_rx (
 
     reg  [CHECKS-1:0] check_at;
 
-    always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset)
+    always @(posedge sys_clk)
+        if (parse_clear)
             check_at <= {CHECKS{1'b0}};
         else
             for (position = 0; position < CHECKS; position = position + 1)
                 check_at[position] <= check && byte_number == CHECK_BYTES[position*11 +: 11];
 
     // header and request checks
-    always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset) begin
+    always @(posedge sys_clk)
+        if (parse_clear) begin
             destination_ok  <= 1'b0;
             type_ip         <= 1'b0;
             type_arp        <= 1'b0;
@@ -712,8 +745,8 @@ module mtd_eth_rx (
     reg  [15:0] sum_operand;
     reg         sum_add;
 
-    always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset)
+    always @(posedge sys_clk)
+        if (parse_clear)
             sum_add <= 1'b0;
         else
             sum_add <= sum_word && !sum_start;
@@ -783,8 +816,8 @@ module mtd_eth_rx (
     reg udp_checked;
     reg udp_unwanted;
 
-    always @(posedge sys_clk or posedge parse_reset)
-        if (parse_reset) begin
+    always @(posedge sys_clk)
+        if (parse_clear) begin
             udp_checked  <= 1'b0;
             udp_unwanted <= 1'b0;
         end else begin
@@ -800,18 +833,24 @@ module mtd_eth_rx (
 
     // The start is registered. A frame that begins meanwhile sees it
     // through start_pending and is not taken as a request.
-    wire start_request = ended && ended_good && udp_frame && may_request && request_ok;
+    wire start_request = ended && ended_good && udp_frame && may_request && request_ok && !parse_clear;
+
+    // verdicts that the counters take
+    wire counted_bad    = closed_bad && !parse_clear;
+    wire counted_lost   = closed_lost && !parse_clear;
+    wire counted_split  = end_missing && !parse_clear;
+    wire counted_refuse = ended && ended_good && long_enough && udp_unwanted && !parse_clear;
+    wire arp_request_in = ended && ended_good && arp_frame && may_arp && !parse_clear;
+    wire request_bad    = ended && ended_good && udp_frame && may_request && !request_ok && !parse_clear;
 
     // Frames cleared from the FIFO by a reset
     // The parser closes a frame in the clock in which the counters and the
-    // executor take its verdict. While the FIFO is in reset, every end that
-    // the FIFO took and the parser did not close is a frame dropped by the
-    // reset. The reset is registered before it steers the count, because it
-    // asserts between clock edges.
+    // executor take its verdict. While the parser is cleared, every end that
+    // the FIFO took and the parser did not close before the clear is a frame
+    // dropped by the reset.
     reg  [3:0] ends_arrived;
     reg  [3:0] ends_closed;
     reg  [3:0] ends_dropped;
-    reg        parse_reset_seen;
     integer    e;
     wire [3:0] ends_open = ends_arrived - ends_closed;
 
@@ -820,16 +859,14 @@ module mtd_eth_rx (
             ends_arrived     <= 4'd0;
             ends_closed      <= 4'd0;
             ends_dropped     <= 4'd0;
-            parse_reset_seen <= 1'b1;
         end else begin
             for (e = 0; e < 4; e = e + 1)
                 ends_arrived[e] <= ^(ends_gray_sys >> e);
-            parse_reset_seen <= parse_reset;
             ends_dropped     <= 4'd0;
 
             // An open count above 7 can only be a close seen before its end
             // count arrived, so the count is awaited instead of taken.
-            if (parse_reset_seen) begin
+            if (parse_clear) begin
                 if (!ends_open[3]) begin
                     ends_dropped <= ends_open;
                     ends_closed  <= ends_arrived;
@@ -867,17 +904,17 @@ module mtd_eth_rx (
             if (arp_valid && arp_ready)
                 arp_valid <= 1'b0;
 
-            if (closed_bad)
+            if (counted_bad)
                 frame_error_count <= frame_error_count + 16'd1;
 
-            overrun_step  <= {4'd0, closed_lost} + {4'd0, end_missing} + {4'd0, frame_cut_sys}
-                           + {4'd0, ended && ended_good && long_enough && udp_unwanted} + {1'b0, ends_dropped};
+            overrun_step  <= {4'd0, counted_lost} + {4'd0, counted_split} + {4'd0, frame_cut_sys}
+                           + {4'd0, counted_refuse} + {1'b0, ends_dropped};
             overrun_count <= overrun_count + {11'd0, overrun_step};
 
-            if (ended && ended_good && arp_frame && may_arp)
+            if (arp_request_in)
                 arp_valid <= 1'b1;
 
-            request_refused <= ended && ended_good && udp_frame && may_request && !request_ok;
+            request_refused <= request_bad;
             if (request_refused)
                 bad_request_count <= bad_request_count + 16'd1;
         end

@@ -364,12 +364,14 @@ module mtd_regbus (
     end
 
     // The port resets are registered, so a command is refused from the clock
-    // after a reset reaches its master until the clock after it leaves.
-    always @(posedge clk or posedge reset)
-        if (reset)
-            i2c_port_reset_read <= 3'd0;
-        else
-            i2c_port_reset_read <= i2c_port_reset;
+    // after a reset reaches its master until the clock after it leaves. The
+    // register has no reset of its own, because the port resets assert
+    // between clock edges and it is the one register that samples them.
+    initial
+        i2c_port_reset_read = 3'b111;
+
+    always @(posedge clk)
+        i2c_port_reset_read <= i2c_port_reset;
 
     assign bus_ready = !reset;
 

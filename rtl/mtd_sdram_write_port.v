@@ -20,12 +20,14 @@ module mtd_sdram_write_port #(
 
     // sys side
     input  wire        sys_clk,
+    /* verilator lint_off SYNCASYNCNET */ // also sampled for the phases
     input  wire        sys_reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire        sys_memory_reset,
     output reg         sys_burst_valid,
     output wire [18:0] sys_burst_address,
     input  wire        sys_burst_pop,
-    output wire        sys_word_valid,
+    output reg         sys_word_valid,
     output wire [31:0] sys_word_data,
     input  wire        sys_word_pop,
     output reg  [15:0] sys_bursts_discarded
@@ -80,8 +82,24 @@ module mtd_sdram_write_port #(
     always @(posedge sys_clk)
         bursts_left <= level_round[LEVEL_BITS-1:4];
 
-    always @(posedge sys_clk or posedge sys_reset)
-        if (sys_reset) begin
+    // The phases take the crossing reset from one sampling register and
+    // clear synchronously, so the clear and the discarded count, which
+    // keep the SDRAM reset, and the arbiter's valid flag see them change
+    // only at clock edges.
+    reg reset_seen;
+
+    initial begin
+        reset_seen = 1'b1;
+        phase      = 4'd0;
+        hold_sys   = 1'b1;
+        open_sys   = 1'b0;
+    end
+
+    always @(posedge sys_clk)
+        reset_seen <= sys_reset;
+
+    always @(posedge sys_clk)
+        if (reset_seen) begin
             phase    <= 4'd0;
             hold_sys <= 1'b1;
             open_sys <= 1'b0;
@@ -105,7 +123,9 @@ module mtd_sdram_write_port #(
                 memory_was_reset <= 1'b0;
         end
 
+    /* verilator lint_off SYNCASYNCNET */ // sampled by the user side
     wire user_side_reset;
+    /* verilator lint_on SYNCASYNCNET */
     wire user_clear;
 
     mtd_reset_sync user_side_reset_sync (
@@ -136,8 +156,23 @@ module mtd_sdram_write_port #(
     assign word_ready  = user_open && !data_full;
     assign burst_ready = user_open && !request_full && (words_pending >= BURST_WORDS);
 
-    always @(posedge user_clk or posedge user_side_reset)
-        if (user_side_reset) begin
+    // The FIFO write side runs on through a reset of the user side, so the
+    // user side takes its reset from one sampling register and clears
+    // synchronously. A word or burst taken in the clock of the assertion is
+    // written whole into the FIFOs.
+    reg user_reset_seen;
+
+    initial begin
+        user_reset_seen = 1'b1;
+        user_open       = 1'b0;
+        words_pending   = {LEVEL_BITS{1'b0}};
+    end
+
+    always @(posedge user_clk)
+        user_reset_seen <= user_side_reset;
+
+    always @(posedge user_clk)
+        if (user_reset_seen) begin
             user_open     <= 1'b0;
             words_pending <= {LEVEL_BITS{1'b0}};
         end else begin
@@ -236,7 +271,16 @@ module mtd_sdram_write_port #(
         sys_burst_valid <= open_sys && !request_empty && !sys_burst_pop && !popped
                         && (words_spare >= BURST_WORDS);
 
-    assign sys_word_valid = !data_empty;
+    // The word flag reaches the arbiter from a register, because a clear
+    // of the FIFOs sets the empty flag between clock edges. The arbiter
+    // pulls only words of granted bursts, which are in the FIFO a clock
+    // before the first pull, and a clear starts only after they have all
+    // been pulled.
+    initial
+        sys_word_valid = 1'b0;
+
+    always @(posedge sys_clk)
+        sys_word_valid <= !data_empty;
 
 endmodule
 

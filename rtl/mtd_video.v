@@ -265,7 +265,8 @@ module mtd_video (
 
     mtd_video_fifo #(.LOG2(FIFO_LOG2)) line_fifo (
         .clk        (clk),
-        .reset      (reset || frame_end),
+        .reset      (reset),
+        .clear      (frame_end),
         .write      (arrival),
         .write_data (read_data),
         .read       (pop),
@@ -376,6 +377,7 @@ module mtd_video_fifo #(
 ) (
     input  wire        clk,
     input  wire        reset,
+    input  wire        clear,
     input  wire        write,
     input  wire [31:0] write_data,
     input  wire        read,
@@ -406,6 +408,9 @@ module mtd_video_fifo #(
 
     always @(posedge clk or posedge reset)
         if (reset) begin
+            write_pointer <= 0;
+            read_pointer  <= 0;
+        end else if (clear) begin
             write_pointer <= 0;
             read_pointer  <= 0;
         end else begin

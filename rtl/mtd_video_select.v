@@ -414,7 +414,9 @@ module mtd_video_good_crossing (
     input  wire [1:0]  valid,
     input  wire [31:0] tag,
     input  wire        sys_clk,
+    /* verilator lint_off SYNCASYNCNET */ // also sampled for the outputs
     input  wire        sys_reset,
+    /* verilator lint_on SYNCASYNCNET */
     output reg  [1:0]  sys_valid,
     output reg  [31:0] sys_tag
 );
@@ -451,14 +453,33 @@ module mtd_video_good_crossing (
         .dst_data  (arrived_data)
     );
 
-    always @(posedge sys_clk or posedge sys_reset)
-        if (sys_reset) begin
-            sys_valid <= 2'b00;
-            sys_tag   <= 32'd0;
+    // The selector runs on through a pixel reset, which clears the crossing
+    // between clock edges. The newest good frames therefore take that reset
+    // from one sampling register and clear synchronously, and the valid
+    // flags are masked in the clock in which it is first seen.
+    reg  [1:0] valid_held;
+    reg        reset_seen;
+
+    initial begin
+        reset_seen = 1'b1;
+        valid_held = 2'b00;
+        sys_tag    = 32'd0;
+    end
+
+    always @(posedge sys_clk)
+        reset_seen <= sys_reset;
+
+    always @(posedge sys_clk)
+        if (reset_seen) begin
+            valid_held <= 2'b00;
+            sys_tag    <= 32'd0;
         end else if (arrived) begin
-            sys_valid <= arrived_data[33:32];
-            sys_tag   <= arrived_data[31:0];
+            valid_held <= arrived_data[33:32];
+            sys_tag    <= arrived_data[31:0];
         end
+
+    always @(*)
+        sys_valid = valid_held & {2{!reset_seen}};
 endmodule
 
 `default_nettype wire

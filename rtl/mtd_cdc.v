@@ -156,7 +156,8 @@ endmodule
 
 module mtd_handshake #(
     parameter WIDTH      = 32,
-    parameter LOAD_STAGE = 0
+    parameter LOAD_STAGE = 0,
+    parameter DATA_RESET = 1
 ) (
     input  wire             src_clk,
     input  wire             src_reset,
@@ -245,15 +246,32 @@ module mtd_handshake #(
             acknowledge <= 1'b0;
             dst_load    <= 1'b0;
             dst_valid   <= 1'b0;
-            dst_data    <= {WIDTH{1'b0}};
         end else begin
             dst_load  <= (request_dst != acknowledge) && !dst_load;
             dst_valid <= dst_load;
-            if (dst_load) begin
-                dst_data    <= held;
+            if (dst_load)
                 acknowledge <= request_dst;
-            end
         end
+
+    // Without DATA_RESET the data is kept through a destination reset, for
+    // a consumer that runs on through that reset and samples dst_valid a
+    // clock late.
+    generate
+        if (DATA_RESET) begin : data_reset
+            always @(posedge dst_clk or posedge dst_reset)
+                if (dst_reset)
+                    dst_data <= {WIDTH{1'b0}};
+                else if (dst_load)
+                    dst_data <= held;
+        end else begin : data_kept
+            initial
+                dst_data = {WIDTH{1'b0}};
+
+            always @(posedge dst_clk)
+                if (dst_load)
+                    dst_data <= held;
+        end
+    endgenerate
 endmodule
 
 // ===========================================================================

@@ -368,7 +368,7 @@ module mtd_motion (
     // =======================================================================
     wire [`MOTION_WIDTH-1:0] record = {composed, near_map, distance, fit, frame_config, timestamp, tag};
 
-    mtd_handshake #(.WIDTH(`MOTION_WIDTH)) record_cross (
+    mtd_handshake #(.WIDTH(`MOTION_WIDTH), .DATA_RESET(0)) record_cross (
         .src_clk   (fit_clk),
         .src_reset (fit_reset),
         .src_valid (state == SEND),

@@ -10,7 +10,9 @@ module mtd_pair_buffer #(
     parameter RANGE  = 16
 ) (
     input  wire                   pix_clk,
+    /* verilator lint_off SYNCASYNCNET */ // also sampled for the drop count
     input  wire                   pix_reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire                   frame_start,
     input  wire [3:0]             frame_tag,
     input  wire                   pair_valid,
@@ -233,17 +235,31 @@ module mtd_pair_buffer #(
     // The drop is registered before the count, because the counter sits by
     // the register file and the handover decision by the buffer, so the
     // count lags the frame_end by one clock.
+    //
+    // The count crosses to the system clock from the shell, whose register
+    // runs on through a fit reset. The count therefore takes that reset
+    // from one sampling register and clears synchronously, so it changes
+    // only at clock edges. The drop flag needs no reset, because the
+    // cleared count ignores it until the clock after the reset.
     reg dropped;
+    reg count_clear;
 
-    always @(posedge pix_clk or posedge pix_reset)
-        if (pix_reset) begin
-            dropped        <= 1'b0;
+    initial begin
+        count_clear    = 1'b1;
+        dropped        = 1'b0;
+        dropped_frames = 16'd0;
+    end
+
+    always @(posedge pix_clk) begin
+        count_clear <= pix_reset;
+        dropped     <= frame_end && !hand_over;
+    end
+
+    always @(posedge pix_clk)
+        if (count_clear)
             dropped_frames <= 16'd0;
-        end else begin
-            dropped <= frame_end && !hand_over;
-            if (dropped && dropped_frames != 16'hFFFF)
-                dropped_frames <= dropped_frames + 16'd1;
-        end
+        else if (dropped && dropped_frames != 16'hFFFF)
+            dropped_frames <= dropped_frames + 16'd1;
 
     // =======================================================================
     // Crossings

@@ -123,9 +123,7 @@ module mtd_sdram_write_port #(
                 memory_was_reset <= 1'b0;
         end
 
-    /* verilator lint_off SYNCASYNCNET */ // sampled by the user side
     wire user_side_reset;
-    /* verilator lint_on SYNCASYNCNET */
     wire user_clear;
 
     mtd_reset_sync user_side_reset_sync (
@@ -156,23 +154,8 @@ module mtd_sdram_write_port #(
     assign word_ready  = user_open && !data_full;
     assign burst_ready = user_open && !request_full && (words_pending >= BURST_WORDS);
 
-    // The FIFO write side runs on through a reset of the user side, so the
-    // user side takes its reset from one sampling register and clears
-    // synchronously. A word or burst taken in the clock of the assertion is
-    // written whole into the FIFOs.
-    reg user_reset_seen;
-
-    initial begin
-        user_reset_seen = 1'b1;
-        user_open       = 1'b0;
-        words_pending   = {LEVEL_BITS{1'b0}};
-    end
-
-    always @(posedge user_clk)
-        user_reset_seen <= user_side_reset;
-
-    always @(posedge user_clk)
-        if (user_reset_seen) begin
+    always @(posedge user_clk or posedge user_side_reset)
+        if (user_side_reset) begin
             user_open     <= 1'b0;
             words_pending <= {LEVEL_BITS{1'b0}};
         end else begin

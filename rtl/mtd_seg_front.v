@@ -92,7 +92,20 @@ module mtd_seg_front #(
     // One record can wait while a frame is segmented. A further record
     // before that one is taken is dropped. The record itself has no reset,
     // because it is read only while pending_valid is set.
-    wire pending_load = motion_valid && (!pending_valid || take);
+    //
+    // The front runs on through a fit reset, which clears the record's
+    // valid flag between clock edges. The flag is therefore sampled in one
+    // register without reset, and the record, which the crossing keeps
+    // through that reset, is read a clock after its arrival.
+    reg motion_arrived;
+
+    initial
+        motion_arrived = 1'b0;
+
+    always @(posedge clk)
+        motion_arrived <= motion_valid;
+
+    wire pending_load = motion_arrived && (!pending_valid || take);
 
     always @(posedge clk or posedge reset)
         if (reset)
@@ -126,7 +139,7 @@ module mtd_seg_front #(
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (motion_valid && pending_valid && !take)
+        if (motion_arrived && pending_valid && !take)
             $display("ERROR %m: motion record for tag %0d dropped, one is already waiting, at %0t",
                      motion[`MOTION_TAG], $time);
 `endif

@@ -65,16 +65,19 @@ module mtd_seg_front #(
         in_envelope = &entry[17:12] || ~|entry[17:12] || entry == ENVELOPE;
     endfunction
 
+    reg                      motion_arrived;
+    reg [`MOTION_WIDTH-1:0]  motion_held;
+
     /* verilator lint_off UNUSEDSIGNAL */ // a record carries fields that other units use
-    wire [`AFFINE_WIDTH-1:0] record_map1  = motion[`MOTION_MAP1];
-    wire [`AFFINE_WIDTH-1:0] record_map2  = motion[`MOTION_MAP2];
+    wire [`AFFINE_WIDTH-1:0] record_map1  = motion_held[`MOTION_MAP1];
+    wire [`AFFINE_WIDTH-1:0] record_map2  = motion_held[`MOTION_MAP2];
     wire [`AFFINE_WIDTH-1:0] map1         = job_motion[`MOTION_MAP1];
     wire [`AFFINE_WIDTH-1:0] map2         = job_motion[`MOTION_MAP2];
     wire [`CFG_WIDTH-1:0]    job_config   = job_motion[`MOTION_CONFIG];
     wire [15:0]              job_tag      = job_motion[`MOTION_TAG];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire record_segmented = motion[`MOTION_DISTANCE] != 3'd0 &&
+    wire record_segmented = motion_held[`MOTION_DISTANCE] != 3'd0 &&
                             in_envelope(record_map1[`AFFINE_M11]) && in_envelope(record_map1[`AFFINE_M12]) &&
                             in_envelope(record_map1[`AFFINE_M21]) && in_envelope(record_map1[`AFFINE_M22]) &&
                             in_envelope(record_map2[`AFFINE_M11]) && in_envelope(record_map2[`AFFINE_M12]) &&
@@ -95,15 +98,16 @@ module mtd_seg_front #(
     //
     // The front runs on through a fit reset, which clears the record's
     // valid flag between clock edges. The flag is therefore sampled in one
-    // register without reset, and the record, which the crossing keeps
-    // through that reset, is read a clock after its arrival.
-    reg motion_arrived;
-
+    // register without reset, and the record is registered beside it. The
+    // crossing keeps the record through that reset, so the registered
+    // record is whole.
     initial
         motion_arrived = 1'b0;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         motion_arrived <= motion_valid;
+        motion_held    <= motion;
+    end
 
     wire pending_load = motion_arrived && (!pending_valid || take);
 
@@ -135,13 +139,13 @@ module mtd_seg_front #(
 
     always @(posedge clk)
         if (pending_load)
-            pending_motion <= motion;
+            pending_motion <= motion_held;
 
 `ifndef SYNTHESIS
     always @(posedge clk)
         if (motion_arrived && pending_valid && !take)
             $display("ERROR %m: motion record for tag %0d dropped, one is already waiting, at %0t",
-                     motion[`MOTION_TAG], $time);
+                     motion_held[`MOTION_TAG], $time);
 `endif
 
     // ======================================================================

@@ -18,40 +18,59 @@ the transmitter balls LVCMOS33 in bank 1, all with slow slew and a pull-up.
 SCL is never read back, so a target cannot stretch the clock.
 
 Every transaction is a sequence of cells of 8 ns clocks. A START, data,
-acknowledge or release cell takes 320 clocks (2.56 us) and a STOP cell 512
-clocks (4.096 us). The events of the cells are listed below. A tick is
-counted from the clock edge that starts the cell.
+acknowledge, release or settle cell takes 320 clocks (2.56 us) and a STOP
+or clear cell 512 clocks (4.096 us). The events of the cells are listed
+below. A tick is counted from the clock edge that starts the cell, and the
+settle cell has none, with both lines released for the whole cell.
 
 ============  =====  =========================================================
 Event         Tick   In which cells
 ============  =====  =========================================================
-SCL low       0      data, acknowledge, release, clear and STOP cells
-SDA change    48     data and acknowledge cells, SDA low in the STOP cell,
-                     SDA released in the release cell
-SCL release   204    data, acknowledge, release, clear and STOP cells
+SCL low       0      data, acknowledge, release, STOP and clear cells
+SDA change    48     data and acknowledge cells, SDA low in the STOP and
+                     clear cells, SDA released in the release cell
+SCL release   204    data, acknowledge, release, STOP and clear cells
 SDA fall      160    START cell, with SCL high for the whole cell
-SDA sample    248    data, acknowledge, settle and clear cells, ball sampled
-                     at tick 246
-SDA release   336    STOP cell
-Cell end      319    every cell but the STOP cell
-Cell end      511    STOP cell
+SDA sample    248    data and acknowledge cells, ball sampled at tick 246
+SDA release   336    STOP and clear cells
+SDA sample    511    clear cell, ball sampled at tick 509
+Cell end      319    START, data, acknowledge, release and settle cells
+Cell end      511    STOP and clear cells
 ============  =====  =========================================================
 
 A repeated START is a release cell followed by a START cell. The master
 gives done when the STOP cell ends, so the next START cell can follow the
-STOP cell at once and never earlier. It follows at once when a command has
-waited for the bus clear after a reset, and three clocks later or more when
-the register file passes a new command.
+STOP cell at once and never earlier. A command that has waited for the bus
+clear after a reset starts at once after the last clear cell, and a new
+command from the register file three clocks or more after a STOP cell.
 
 After every reset the master clears the bus before its first START, as the
 I2C-bus specification and user manual describes in section 3.1.16 (bus
-clear). It sends a settle cell with both lines released, then clear cells,
-each an SCL pulse with SDA released, while SDA is sampled low, at most
-nine, then a STOP cell. A target that a reset left in the middle of a byte,
-driving SDA low, is clocked to the end of its byte and released, and the
-STOP returns every target to idle. The bus clear takes 832 clocks
-(6.656 us) when SDA is high in the settle cell and at most 3,712 clocks
-(29.696 us).
+clear). It sends a settle cell, then clear cells until SDA is sampled high
+at the end of one. A clear cell has the events of a STOP cell, so the
+master holds SDA low while SCL rises and releases it in the SCL high phase.
+A target that a reset left in the middle of a byte, driving SDA low, is
+clocked one bit a clear cell. In the first clear cell in which it releases
+SDA, the release by the master is a STOP in the same SCL high phase, and
+the STOP returns every target to idle. A target left inside a byte with
+SDA released is stopped by the first clear cell in the same way. SDA
+sampled high at tick 511 shows that the STOP has taken place, because SDA
+was low at the SCL rise of the cell. An SCL low phase between a high sample
+and the STOP would clock a transmitting target on to its next bit, which
+can be a zero that blocks the STOP.
+
+A target holding its acknowledge lets SDA go in the first clear cell, and a
+transmitting target by the acknowledge of its byte, within nine clear
+cells. The bus clear lasts 320 + 512n clocks from the end of the reset with
+n clear cells. It takes 832 clocks (6.656 us) with one clear cell, which is
+the case when no target holds SDA, and at most 4,928 clocks (39.424 us)
+with nine.
+
+While SDA stays low at the end of a clear cell, the master repeats clear
+cells without limit, one every 4.096 us. A target that never releases SDA
+therefore holds the master in the bus clear, and a command that waits for
+the clear stays busy until the target lets go. Such a target must be reset
+through its own reset line or power.
 
 2 Figures
 =========
@@ -75,8 +94,8 @@ t_SU;STO     STOP setup                                            600 ns       
 t_BUF        bus free time between STOP and START                  1300 ns           S
 t_r          rise time of SDA and SCL                                       300 ns   S
 t_f          fall time of SDA and SCL                                       300 ns   S
-Gap          clocks from the end of a STOP cell to the next        0                 D
-             START cell
+Gap          clocks from the end of a STOP or clear cell to the    0                 D
+             next START cell
 Stages       synchronizer stages on SDA                            2                 D
 ===========  ====================================================  =======  =======  ======
 
@@ -109,15 +128,27 @@ Read data setup             246 clocks - t_f - t_VD;DAT            768 ns
 Read data hold              74 clocks + t_HD;DAT                   592 ns
 ==========================  =====================================  =========
 
-The bus free time runs from the SDA release at tick 336 of the STOP cell to
-the SDA fall at tick 160 of the next START cell, 175 + 1 + 160 = 336 clocks
-with no gap. It needs 200 clocks, 1.3 us and a rise of 300 ns.
+The bus free time runs from the SDA release at tick 336 of the STOP cell, or
+of the last clear cell, to the SDA fall at tick 160 of the next START cell,
+175 + 1 + 160 = 336 clocks with no gap. It needs 200 clocks, 1.3 us and a
+rise of 300 ns.
 
 The SCL low time needs 200 clocks, 1.3 us and a fall of 300 ns, and the
 SCL high time 112.5 clocks, 0.6 us and a rise. The release at tick 204
 gives both, with margins of 32 ns and 28 ns. The STOP release must follow
 the SCL release by at least 112.5 clocks as well, which is why the STOP
 cell is longer than a bit.
+
+A clear cell has the ticks of a STOP cell, so the rows of SCL low and high,
+data setup and hold, STOP setup and bus free hold for it with the same
+margins. Its SCL high phase is 308 clocks, and after the settle cell SCL
+has been high for 320 clocks before the first clear cell pulls it low. A
+clear cell contains no START. The START cell that follows the last clear
+cell lets SDA fall 308 + 160 = 468 clocks after the SCL release, more than
+the 276 clocks of the repeated START setup row. The SDA sample of a clear
+cell takes the ball at tick 509, 173 clocks
+(1.384 us) after the SDA release, which leaves 1.084 us after a rise of
+300 ns.
 
 4 Check on the Routed Designs
 =============================
@@ -191,5 +222,5 @@ the bus free time by 104.738 ns.
 
 The slow-slew balls take the database's single pad buffer figure of their
 I/O type. The masters support neither clock stretching nor arbitration. The
-bus clear does not detect a target that still holds SDA after nine clear
-cells. No target part or board is chosen.
+bus clear has no time limit, as section 1 describes. No target part or
+board is chosen.

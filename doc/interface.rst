@@ -402,10 +402,9 @@ data            SCL low at 0, SDA set at 48, SCL released at 204, SDA
 start           SCL stays released, SDA falls at 160, 320 clocks
 stop            SCL low at 0, SDA low at 48, SCL released at 204, SDA
                 released at 336, 512 clocks
-settle          SCL and SDA stay released, SDA sampled at 248, 320
-                clocks
-clear           SCL low at 0, SCL released at 204, SDA released and
-                sampled at 248, 320 clocks
+settle          SCL and SDA stay released, 320 clocks
+clear           SCL low at 0, SDA low at 48, SCL released at 204, SDA
+                released at 336, SDA sampled at 511, 512 clocks
 ==============  =====================================================
 
 SCL is low for 1.632 us and high for 0.928 us of each bit. Each phase
@@ -415,7 +414,7 @@ that fast mode allows for a fall or a rise. In the stop cell SDA rises
 a rise. The cell then keeps the bus free for 175 more clocks, so the bus is
 free for at least 336 clocks (2.688 us) between a stop and the next start,
 against the 1.3 us of fast mode plus a rise. The next start cell can follow
-a stop cell at once.
+a stop or clear cell at once.
 
 A repeated start is one data cell with SDA released followed by a start.
 A transaction therefore takes 28 cells and a stop cell for a write with a
@@ -434,18 +433,29 @@ The video transmitter's master is reset by the system reset alone.
 
 A reset can end a transaction while a target drives SDA low, in a zero bit
 of a read byte or in an acknowledge, and such a target holds SDA until it
-has been clocked to the end of its byte. The master therefore clears the
-bus after every reset, as the I2C-bus specification and user manual
+has been clocked on to a bit in which it releases SDA. A reset can also
+leave a target inside a byte with SDA released. The master therefore clears
+the bus after every reset, as the I2C-bus specification and user manual
 describes in section 3.1.16 (bus clear). When the reset ends, the master
-sends a settle cell. While SDA is sampled low, it sends clear cells, at
-most nine, each an SCL pulse with SDA released. Once SDA is sampled high,
-or after the ninth clear cell, it sends a stop cell. The bus clear takes
-832 clocks (6.656 us) when SDA is high from the start and at most 3,712
-clocks (29.696 us) with nine clear cells. A command written during the bus
-clear is taken and shows busy, and its transaction starts in the clock
-after the stop cell ends. The master does not detect a target that still
-holds SDA after the ninth clear cell. Such a target is reset through its
-own reset line (``cam_control`` bit 0 for a sensor).
+sends a settle cell, then clear cells until SDA is sampled high at the end
+of one. Each clear cell is an SCL pulse that ends in a stop, so a target
+that releases SDA in that pulse sees the stop in the same SCL high phase,
+and every target returns to idle. SDA sampled high at 511 shows that the
+stop has taken place. A target holding its acknowledge lets go in the first
+clear cell, and a transmitting target by the acknowledge of its byte,
+within nine clear cells. The bus clear takes 832 clocks (6.656 us) with one
+clear cell, which is the case when no target holds SDA, and at most 4,928
+clocks (39.424 us) with nine. A command written during the bus clear is
+taken and shows busy, and its transaction starts in the clock after the
+last clear cell ends.
+
+A target that never releases SDA keeps the master in the bus clear, which
+then repeats its clear cells without limit. A command written meanwhile
+stays busy and does not start. The clear ends, and the command starts, at
+the end of the first clear cell that samples SDA high. Such a target is
+released through its own reset line (``cam_control`` bit 0 for a sensor),
+and a camera domain reset ends the waiting command with bit 2 of
+``i2c_status``.
 
 The MDIO master sends clause 22 frames to the PHY. A write of
 ``mdio_command`` starts one frame, and its fields are listed below.
@@ -654,6 +664,10 @@ The cases of commands that meet a busy port or a reset are listed below.
    * - An I2C command arrives while the master clears the bus after a reset
      - The command is taken and shows busy, and its transaction starts in
        the clock after the bus clear ends.
+   * - An I2C command arrives while a target holds SDA low through the bus
+       clear
+     - The command is taken and stays busy while the bus clear repeats its
+       clear cells. It starts once a clear cell has ended with SDA high.
    * - A camera domain reset meets an I2C command to that camera's port
      - The transaction is not started, or is ended at once, and bit 2 of
        ``i2c_status`` is set. The first command after the reset ends is

@@ -31,9 +31,10 @@ module mtd_i2c_master (
     // A bit takes 320 clocks. SCL is low for 204 clocks and high for 116,
     // so both phases keep the fast-mode minimums of 1.3 us and 0.6 us at
     // 125 MHz even with the 300 ns fall and rise that fast mode allows. The
-    // stop cell is longer. SDA rises for the stop 132 clocks after SCL is
-    // released, and the bus then stays free for 175 clocks before done, so
-    // no command can start the next transaction inside the bus free time.
+    // stop and clear cells are longer. SDA rises for the stop 132 clocks
+    // after SCL is released, and the bus then stays free for 175 clocks
+    // before done, so no command can start the next transaction inside the
+    // bus free time.
 
     localparam [8:0] CELL_END  = 9'd319;
     localparam [8:0] DATA_AT   = 9'd48;
@@ -43,8 +44,7 @@ module mtd_i2c_master (
     localparam [8:0] STOP_AT   = 9'd336;
     localparam [8:0] STOP_END  = 9'd511;
 
-    // The bus clear sends at most nine SCL pulses, as many as a byte and
-    // its acknowledge, so both end at the same bit count.
+    // eight bits and the acknowledge
     localparam [3:0] LAST_BIT = 4'd8;
 
     localparam STEP_ADDRESS_WRITE = 0;
@@ -106,7 +106,6 @@ module mtd_i2c_master (
     reg  [7:0] step_byte;
     reg  [8:0] received;
     reg  [5:0] next_step;
-    reg        transaction;
     reg        waiting;
 
     // Tick compares
@@ -124,7 +123,7 @@ module mtd_i2c_master (
     reg  cell_end;
     reg  stop_end;
 
-    wire tick_clear = in_idle || (in_stop ? stop_end : cell_end);
+    wire tick_clear = in_idle || ((in_stop || in_clear) ? stop_end : cell_end);
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -150,7 +149,6 @@ module mtd_i2c_master (
         end
 
     wire acknowledged = !received[0];
-    wire sda_high     = received[0];
     wire launch       = start || waiting;
 
     assign busy = !in_idle;
@@ -169,22 +167,26 @@ module mtd_i2c_master (
     // A byte is done at the end of its last bit cell. The step flags name
     // the bytes after which the transaction stops and the one after which
     // it turns to the read address.
-    wire begin_stop  = in_stop && stop_end && launch && !transaction;
-    wire begin_frame = (in_idle && start) || begin_stop;
-    wire byte_stop   = byte_done && (step_final || !acknowledged);
-    wire advance     = byte_done && !step_final && acknowledged;
-    wire to_release  = advance && step_turn;
-    wire clear_end   = in_clear && cell_end && (sda_high || last_bit);
-    wire frame_end   = in_stop && stop_end;
-    wire bit_clear   = frame_end || byte_done || (in_settle && cell_end);
-    wire bit_step    = (in_byte && cell_end && !last_bit) || (in_clear && cell_end);
-    wire on_bus      = in_byte || in_release || in_stop || in_clear;
+    wire clear_end     = in_clear && stop_end && sda;
+    wire begin_waiting = clear_end && launch;
+    wire begin_frame   = (in_idle && start) || begin_waiting;
+    wire byte_stop     = byte_done && (step_final || !acknowledged);
+    wire advance       = byte_done && !step_final && acknowledged;
+    wire to_release    = advance && step_turn;
+    wire frame_end     = in_stop && stop_end;
+    wire bit_clear     = frame_end || byte_done || (in_settle && cell_end);
+    wire bit_step      = in_byte && cell_end && !last_bit;
+    wire on_bus        = in_byte || in_release || in_stop || in_clear;
 
     // A reset can cut a transaction while a target drives SDA low, so the
     // master leaves every reset through a bus clear: one cell with both
-    // lines released, then up to nine SCL pulses until SDA reads high, then
-    // a stop. A command that arrives meanwhile waits for the stop cell to
-    // end.
+    // lines released, then clear cells until SDA reads high at the end of
+    // one. A clear cell has the events of a stop cell, so a target that
+    // lets SDA go is stopped in the same SCL high phase. An SCL pulse
+    // between a high sample and the stop would clock a transmitting target
+    // on to its next bit, which can hold SDA low through the stop. A target
+    // that never lets go keeps the master in the clear, and a command that
+    // arrives meanwhile waits with it.
     always @(posedge clk or posedge reset)
         if (reset) begin
             in_idle        <= 1'b0;
@@ -205,7 +207,6 @@ module mtd_i2c_master (
             shift          <= 9'h1FF;
             shift_load     <= 1'b0;
             received       <= 9'd0;
-            transaction    <= 1'b0;
             waiting        <= 1'b0;
             done           <= 1'b0;
             no_acknowledge <= 1'b0;
@@ -219,14 +220,14 @@ module mtd_i2c_master (
             // Start or repeated start, then bytes of eight bits and the
             // acknowledge, a release cell before a repeated start, and the
             // stop with the bus free time. A new start cell can follow the
-            // stop cell at once.
-            in_idle    <= (in_idle && !start) || (in_stop && stop_end && !begin_stop);
+            // stop cell or the last clear cell at once.
+            in_idle    <= (in_idle && !start) || frame_end || (clear_end && !launch);
             in_start   <= begin_frame || (in_release && cell_end) || (in_start && !cell_end);
             in_byte    <= (in_start && cell_end) || (in_byte && !byte_stop && !to_release);
             in_release <= to_release || (in_release && !cell_end);
-            in_stop    <= byte_stop || (in_settle && cell_end && sda_high) || clear_end || (in_stop && !stop_end);
+            in_stop    <= byte_stop || (in_stop && !stop_end);
             in_settle  <= in_settle && !cell_end;
-            in_clear   <= (in_settle && cell_end && !sda_high) || (in_clear && !clear_end);
+            in_clear   <= (in_settle && cell_end) || (in_clear && !clear_end);
 
             // The step and the bit count return to the first byte at the end
             // of every stop cell, ahead of the next start.
@@ -256,14 +257,9 @@ module mtd_i2c_master (
             byte_done <= in_byte && last_bit && before_end;
 
             // transaction
-            done <= in_stop && stop_end && transaction;
+            done <= frame_end;
 
-            if (begin_frame)
-                transaction <= 1'b1;
-            else if (in_stop && stop_end)
-                transaction <= 1'b0;
-
-            if (begin_stop)
+            if (begin_waiting)
                 waiting <= 1'b0;
             else if (start && !in_idle)
                 waiting <= 1'b1;
@@ -290,12 +286,12 @@ module mtd_i2c_master (
                 sda_low <= 1'b1;
             if ((in_byte || in_release) && at_data)
                 sda_low <= in_byte && !shift[8];
-            if (in_stop && at_data)
+            if ((in_stop || in_clear) && at_data)
                 sda_low <= 1'b1;
-            if (in_stop && at_stop)
+            if ((in_stop || in_clear) && at_stop)
                 sda_low <= 1'b0;
 
-            if ((on_bus || in_settle) && !in_stop && at_sample)
+            if ((in_byte || in_release) && at_sample)
                 received <= {received[7:0], sda};
 
             // The byte is loaded one clock into its first bit cell, from the

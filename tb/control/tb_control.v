@@ -73,7 +73,9 @@ module tb_control;
     // =======================================================================
     // Answers address 0x3C. It takes one or two register address bytes, as
     // target_wide says, then stores written bytes or returns bytes from the
-    // register pointer. It drives SDA low 300 ns after SCL falls.
+    // register pointer. It drives SDA low 300 ns after SCL falls. It sees
+    // only the bus, so a reset of the master leaves it where it was inside
+    // its byte, and only a START or a STOP returns it to idle.
 
     localparam [6:0] TARGET = 7'h3C;
 
@@ -88,6 +90,8 @@ module tb_control;
     reg  [15:0] target_pointer;
     reg  [7:0]  target_out;
     reg         master_acknowledged;
+    reg         target_in_frame = 1'b0;
+    reg         target_stuck = 1'b0;
     integer     starts_seen = 0;
     integer     scl_rises = 0;
     integer     stops_seen = 0;
@@ -96,14 +100,19 @@ module tb_control;
 
     assign sda = target_drive ? 1'b0 : 1'bz;
 
+    // a second target that never lets go of SDA
+    assign sda = target_stuck ? 1'b0 : 1'bz;
+
     // start and stop
     always @(negedge sda)
         if (scl === 1'b1) begin
             starts_seen     = starts_seen + 1;
+            target_in_frame = 1'b1;
             target_bits     = 0;
             target_bytes    = 0;
             target_selected = 1'b0;
             target_reading  = 1'b0;
+            target_drive    <= 1'b0;
             bits_since_start = 0;
         end
 
@@ -111,6 +120,7 @@ module tb_control;
         if (scl === 1'b1) begin
             stops_seen      = stops_seen + 1;
             bits_at_stop    = bits_since_start;
+            target_in_frame = 1'b0;
             target_selected = 1'b0;
             target_reading  = 1'b0;
             target_drive    <= 1'b0;
@@ -375,6 +385,33 @@ module tb_control;
         end
     endtask
 
+    realtime reset_fell = 0.0;
+
+    always @(negedge reset)
+        reset_fell = $realtime;
+
+    // Waits for the bus clear that follows a reset, with no command waiting,
+    // and reports its length from the end of the reset to idle.
+    task bus_clear(output integer rises, output realtime reset_end);
+        begin
+            rises     = scl_rises;
+            reset_end = reset_fell;
+            monitor   = 1'b1;
+            fork
+                wait (!i2c_busy);
+                #60000;
+            join_any
+            disable fork;
+            check(!i2c_busy, "bus clear not ended within 60 us");
+            $display("bus clear: %0d SCL pulses, %0.3f us", scl_rises - rises, ($realtime - reset_end) / 1000.0);
+        end
+    endtask
+
+    integer dones_seen = 0;
+
+    always @(posedge i2c_done)
+        dones_seen = dones_seen + 1;
+
     realtime mdc_rise;
     realtime mdc_period_low = 1.0e9;
     realtime mdc_period_high = 0.0;
@@ -395,6 +432,9 @@ module tb_control;
 
     integer  k;
     integer  stops_before;
+    integer  starts_before;
+    integer  dones_before;
+    integer  rises_held;
     integer  rises_before;
     realtime reset_end;
     realtime scl_period_rise;
@@ -502,9 +542,9 @@ module tb_control;
         $display("bus free between back-to-back transactions: %0.1f ns", bus_free_min);
         check(bus_free_min >= 1600.0, "bus free time between back-to-back transactions");
 
-        // A reset while the target drives a zero bit of a read byte. The
-        // target keeps SDA low after the reset, so the master must clock
-        // it out and then send a stop before the bus can be used.
+        // A reset while the target drives a zero bit of a read byte of 0x00.
+        // The target keeps SDA low after the reset, so the master must clock
+        // it out to its acknowledge before a STOP can take place.
         monitor      = 1'b0;
         stops_before = stops_seen;
         fork
@@ -528,16 +568,16 @@ module tb_control;
         monitor      = 1'b1;
         fork
             wait (stops_seen == stops_before + 1);
-            #40000;
+            #50000;
         join_any
         disable fork;
-        $display("bus clear: %0d SCL pulses and the stop after %0.2f us", scl_rises - rises_before,
-                 ($realtime - reset_end) / 1000.0);
-        check(stops_seen == stops_before + 1, "no stop within 40 us of the reset that cut a read");
-        check(scl_rises - rises_before >= 2 && scl_rises - rises_before <= 10,
-              "bus clear is not one to nine SCL pulses and the stop");
+        $display("bus clear after a reset in a zero bit of 0x00: %0d SCL pulses and the stop after %0.2f us",
+                 scl_rises - rises_before, ($realtime - reset_end) / 1000.0);
+        check(stops_seen == stops_before + 1, "no stop within 50 us of the reset that cut a read");
+        check(scl_rises - rises_before >= 1 && scl_rises - rises_before <= 9,
+              "bus clear is not one to nine clear cells");
         check(sda === 1'b1 && target_drive === 1'b0, "target still holds SDA after the bus clear");
-        check($realtime - reset_end <= 29800.0, "bus clear takes longer than 3,712 clocks");
+        check($realtime - reset_end <= 39500.0, "bus clear takes longer than 4,928 clocks");
         i2c_transaction(1'b1, 1'b0, TARGET, 16'h0016, 8'h00);
         check(!i2c_no_acknowledge && i2c_read_byte === 8'h81, "read in the first transaction after a bus clear");
 
@@ -550,6 +590,137 @@ module tb_control;
         check(!i2c_no_acknowledge && memory[10'h017] === 8'h66, "write given during a bus clear");
         check(stops_seen == stops_before + 2, "no stop of the bus clear before a waiting command");
         check(timing_errors == 0, "I2C bus timing of the bus clear");
+
+        // A reset while the target drives bit 7 of 0x55, with a zero, a one
+        // and a zero still ahead. The clear must end in a STOP that the
+        // target sees, not at the first SDA sample that reads high, after
+        // which one more SCL pulse would clock the target on to bit 5.
+        monitor = 1'b0;
+        fork
+            i2c_transaction(1'b1, 1'b0, TARGET, 16'h000F, 8'h00);
+            begin
+                wait (target_selected && target_reading && target_bytes == 1 && target_bits == 0);
+                repeat (100) @(posedge clk);
+                check(target_drive === 1'b1 && sda === 1'b0 && scl === 1'b0,
+                      "target not driving bit 7 of 0x55 low when the reset comes");
+                #1 reset = 1'b1;
+                repeat (3) @(posedge clk);
+                #1 reset = 1'b0;
+                cut = 1'b1;
+                force i2c_done = 1'b1;
+                @(posedge clk);
+                release i2c_done;
+            end
+        join
+        bus_clear(rises_before, reset_end);
+        check(sda === 1'b1 && !target_drive && !target_in_frame,
+              "transmitting target not idle after the bus clear");
+        check(timing_errors == 0, "I2C bus timing of the bus clear of a transmitting target");
+        i2c_transaction(1'b1, 1'b0, TARGET, 16'h0006, 8'h00);
+        $display("read of 0x5C after the bus clear: 0x%02h, no acknowledge %0d", i2c_read_byte, i2c_no_acknowledge);
+        check(!i2c_no_acknowledge && i2c_read_byte === 8'h5C,
+              "read of 0x5C after the bus clear of a transmitting target");
+
+        // The longest clear of a transmitting target, from bit 7 of 0x00
+        monitor = 1'b0;
+        fork
+            i2c_transaction(1'b1, 1'b0, TARGET, 16'h005A, 8'h00);
+            begin
+                wait (target_selected && target_reading && target_bytes == 1 && target_bits == 0);
+                repeat (100) @(posedge clk);
+                check(target_drive === 1'b1 && scl === 1'b0, "target not driving bit 7 of 0x00 when the reset comes");
+                #1 reset = 1'b1;
+                repeat (3) @(posedge clk);
+                #1 reset = 1'b0;
+                cut = 1'b1;
+                force i2c_done = 1'b1;
+                @(posedge clk);
+                release i2c_done;
+            end
+        join
+        bus_clear(rises_before, reset_end);
+        check(scl_rises - rises_before <= 9 && $realtime - reset_end <= 4928 * 8.0 + 16.0,
+              "bus clear of a transmitting target longer than nine clear cells");
+        check(sda === 1'b1 && !target_drive && !target_in_frame,
+              "transmitting target not idle after the longest bus clear");
+        check(timing_errors == 0, "I2C bus timing of the longest bus clear");
+
+        // A reset while the target holds its acknowledge of the register
+        // address low. One SCL pulse releases it.
+        monitor = 1'b0;
+        fork
+            i2c_transaction(1'b0, 1'b0, TARGET, 16'h0018, 8'hA5);
+            begin
+                wait (target_selected && !target_reading && target_bytes == 1 && target_bits == 8 &&
+                      target_drive === 1'b1);
+                repeat (100) @(posedge clk);
+                check(sda === 1'b0 && scl === 1'b0, "target not holding its acknowledge when the reset comes");
+                #1 reset = 1'b1;
+                repeat (3) @(posedge clk);
+                #1 reset = 1'b0;
+                cut = 1'b1;
+                force i2c_done = 1'b1;
+                @(posedge clk);
+                release i2c_done;
+            end
+        join
+        bus_clear(rises_before, reset_end);
+        check(scl_rises - rises_before == 1, "bus clear of a held acknowledge is not one clear cell");
+        check(sda === 1'b1 && !target_drive && !target_in_frame,
+              "receiving target not idle after the bus clear");
+        check(memory[10'h018] === (8'h18 ^ 8'h5A), "a write cut in its register address stored a byte");
+        check(timing_errors == 0, "I2C bus timing of the bus clear of a receiving target");
+        i2c_transaction(1'b0, 1'b0, TARGET, 16'h0018, 8'hA5);
+        i2c_transaction(1'b1, 1'b0, TARGET, 16'h0018, 8'h00);
+        check(!i2c_no_acknowledge && i2c_read_byte === 8'hA5,
+              "write and read after the bus clear of a receiving target");
+
+        // A second target holds SDA low from a reset on. The master keeps
+        // sending clear cells and a command given meanwhile waits, until
+        // the target lets go.
+        monitor = 1'b0;
+        fork
+            i2c_transaction(1'b0, 1'b0, TARGET, 16'h0019, 8'h00);
+            begin
+                wait (target_selected && !target_reading && target_bytes == 1 && target_bits == 0);
+                repeat (100) @(posedge clk);
+                target_stuck = 1'b1;
+                #1 reset = 1'b1;
+                repeat (3) @(posedge clk);
+                #1 reset = 1'b0;
+                cut = 1'b1;
+                force i2c_done = 1'b1;
+                @(posedge clk);
+                release i2c_done;
+            end
+        join
+        rises_before  = scl_rises;
+        starts_before = starts_seen;
+        dones_before  = dones_seen;
+        monitor       = 1'b1;
+        fork
+            i2c_transaction(1'b0, 1'b0, TARGET, 16'h0019, 8'h7E);
+            begin
+                fork
+                    wait (scl_rises == rises_before + 40);
+                    wait (dones_seen != dones_before);
+                join_any
+                disable fork;
+                check(i2c_busy && dones_seen == dones_before && starts_seen == starts_before,
+                      "command started while SDA was held low");
+                fork
+                    @(negedge scl);
+                    #5000;
+                join_any
+                disable fork;
+                repeat (100) @(posedge clk);
+                target_stuck = 1'b0;
+                rises_held   = scl_rises - rises_before;
+            end
+        join
+        $display("bus clear with SDA held low: %0d SCL pulses until SDA was let go", rises_held);
+        check(!i2c_no_acknowledge && memory[10'h019] === 8'h7E, "write after a held SDA was let go");
+        check(timing_errors == 0, "I2C bus timing of a bus clear with SDA held low");
 
         // MDIO write and read
         mdio_frame(1'b0, PHY, 5'd4, 16'hBEEF);

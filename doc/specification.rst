@@ -941,8 +941,8 @@ cell carries a written bit, a read bit or an acknowledge. A byte without
 acknowledge is followed by a stop at once, and a repeated start is one data
 cell with SDA released followed by a start. After every reset the master
 clears the bus before it starts a transaction. It sends one cell with both
-lines released, then SCL pulses with SDA released, at most nine, until SDA
-is sampled high, then a stop (interface document, section 3.4). The lines
+lines released, then clear cells, each an SCL pulse that ends in a stop,
+until SDA is sampled high after the stop (interface document, section 3.4). The lines
 are driven low or released in the shell, with OPENDRAIN set on their balls,
 and SCL is never read back. The MDIO master shifts a 64-bit frame, preamble included, with
 one bit every 64 clocks, and drives MDIO except during the turnaround and

@@ -126,9 +126,11 @@ module mtd_sdram_write_port #(
     wire user_side_reset;
     wire user_clear;
 
+    // clear_sys lies within hold_sys, and is in the reset as well so that
+    // the user side is cleared by every reset of the FIFOs' write side.
     mtd_reset_sync user_side_reset_sync (
         .clk         (user_clk),
-        .async_reset (user_reset || hold_sys),
+        .async_reset (user_reset || hold_sys || clear_sys),
         .reset       (user_side_reset)
     );
 
@@ -143,23 +145,57 @@ module mtd_sdram_write_port #(
     // ========================================================================
     // A burst request is taken only once its 16 words are in the FIFO, so
     // every request in the sys domain has its own 16 words ahead of it.
-    wire                  data_full;
-    wire                  request_full;
-    reg  [LEVEL_BITS-1:0] words_pending;
-    reg                   user_open;
+    //
+    // The FIFOs' write side runs on through a reset of the user side, whose
+    // readies drop between clock edges. Every word and request taken is
+    // therefore registered before it is written, so the FIFO pointers see
+    // the take from one flip-flop. The readies keep room for the word in
+    // that register. The room flags are registered from the FIFO levels, so
+    // a level is seen a clock late, and the flags leave three words free:
+    // the word written in that clock, the registered one and the new one.
+    localparam [LEVEL_BITS-1:0]       DATA_ROOM    = (1 << DATA_DEPTH_LOG2) - 3;
+    localparam [REQUEST_DEPTH_LOG2:0] REQUEST_ROOM = (1 << REQUEST_DEPTH_LOG2) - 3;
+
+    wire [LEVEL_BITS-1:0]         data_write_level;
+    wire [REQUEST_DEPTH_LOG2:0]   request_write_level;
+    reg  [LEVEL_BITS-1:0]         words_pending;
+    reg                           user_open;
+    reg                           data_room;
+    reg                           request_room;
 
     wire word_take  = word_valid && word_ready;
     wire burst_take = burst_valid && burst_ready;
 
-    assign word_ready  = user_open && !data_full;
-    assign burst_ready = user_open && !request_full && (words_pending >= BURST_WORDS);
+    assign word_ready  = user_open && data_room;
+    assign burst_ready = user_open && request_room && (words_pending >= BURST_WORDS);
+
+    reg        word_write;
+    reg [31:0] word_written;
+    reg        burst_write;
+    reg [18:0] burst_written;
+
+    initial begin
+        word_write  = 1'b0;
+        burst_write = 1'b0;
+    end
+
+    always @(posedge user_clk) begin
+        word_write    <= word_take;
+        word_written  <= word_data;
+        burst_write   <= burst_take;
+        burst_written <= burst_address;
+    end
 
     always @(posedge user_clk or posedge user_side_reset)
         if (user_side_reset) begin
             user_open     <= 1'b0;
+            data_room     <= 1'b0;
+            request_room  <= 1'b0;
             words_pending <= {LEVEL_BITS{1'b0}};
         end else begin
             user_open     <= 1'b1;
+            data_room     <= data_write_level <= DATA_ROOM;
+            request_room  <= request_write_level <= REQUEST_ROOM;
             words_pending <= words_pending + {{(LEVEL_BITS-1){1'b0}}, word_take}
                                            - (burst_take ? BURST_WORDS : {LEVEL_BITS{1'b0}});
         end
@@ -178,10 +214,10 @@ module mtd_sdram_write_port #(
     ) data_fifo (
         .write_clk    (user_clk),
         .write_reset  (user_clear),
-        .write_enable (word_take),
-        .write_data   (word_data),
-        .write_full   (data_full),
-        .write_level  (),
+        .write_enable (word_write),
+        .write_data   (word_written),
+        .write_full   (),
+        .write_level  (data_write_level),
         .read_clk     (sys_clk),
         .read_reset   (clear_sys),
         .read_enable  (sys_word_pop),
@@ -196,10 +232,10 @@ module mtd_sdram_write_port #(
     ) request_fifo (
         .write_clk    (user_clk),
         .write_reset  (user_clear),
-        .write_enable (burst_take),
-        .write_data   (burst_address),
-        .write_full   (request_full),
-        .write_level  (),
+        .write_enable (burst_write),
+        .write_data   (burst_written),
+        .write_full   (),
+        .write_level  (request_write_level),
         .read_clk     (sys_clk),
         .read_reset   (clear_sys),
         .read_enable  (sys_burst_pop),

@@ -176,6 +176,7 @@ private:
 
     std::vector<uint32_t> shadow_;
     PinBurst              pin_;
+    bool                  cut_command_     = false;
     uint64_t              sdram_edges_     = 0;
     uint64_t              last_refresh_    = 0;
     bool                  refresh_seen_    = false;
@@ -350,6 +351,11 @@ void Bench::port_reset(int kinds)
 {
     if ((kinds & 1) && pin_.active && pin_.write)
         pin_.cut_allowed = true;
+    // The PHY's registers take the reset at the next system clock edge, so a
+    // column command registered before the assertion can still be on the
+    // pins at the next SDRAM edge. Its burst is cut like one already begun.
+    if (kinds & 1)
+        cut_command_ = true;
     if (kinds & 2) {
         for (int c = 0; c < 2; c++) {
             WritePort &w = write_[c];
@@ -826,7 +832,10 @@ void Bench::sdram_edge()
             results_.fail("column command at %06x is not on an 8-word boundary", word);
 
         int owners = 0;
-        if (pin_.write) {
+        if (cut_command_ && pin_.write) {
+            pin_.cut_allowed = true;
+            owners           = 1;
+        } else if (pin_.write) {
             for (int c = 0; c < 2; c++) {
                 WritePort &w = write_[c];
                 if (!w.orphans.empty() && w.orphans.front().address == burst) {
@@ -887,6 +896,7 @@ void Bench::sdram_edge()
         if (owners > 1)
             results_.fail("burst %05x at the pins matches %d ports", burst, owners);
     }
+    cut_command_ = false;
     beat();
 }
 

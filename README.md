@@ -359,10 +359,10 @@ estimate.
   is guarded against the writer, so an older frame that video out holds
   could be overwritten if lists stopped for about 14 frames. The camera
   clock cause 7 was tested only with camera clocks below the system clock.
-- The I2C masters do not support clock stretching or arbitration. The bus
-  clear after a reset does not detect a target that still holds SDA after
-  nine SCL pulses, and a transaction that follows then takes every
-  acknowledge as given and reads zero.
+- The I2C masters do not support clock stretching or arbitration. A target
+  that never releases SDA keeps its master in the bus clear after a reset,
+  and a command written meanwhile stays busy until the target lets go or
+  the port is reset.
 - Yosys ships no simulation model of the block RAM, multiplier, DDR and
   delay cells, so the netlist runs use the project's own models
   (`tb/models/ecp5_cells.v`). The block RAM with its output register and

@@ -192,6 +192,44 @@ pix_clk         89.286 MHz    11.20
 fit_clk         69.444 MHz    14.40
 ==============  ============  ===========
 
+1.4 Reset Assertion
+-------------------
+
+Every domain reset asserts asynchronously and releases synchronously. The
+release is timed by nextpnr and bounded by the crossing check. The assertion
+is not timed. It passes through the asynchronous resets of the synchronizer,
+the branch and the stage with no clock edge between them, and nextpnr times
+only paths that start at a clock pin. A register that a reset clears
+therefore changes at an unbounded time in the clock period in which the
+reset asserts.
+
+Logic that keeps running through a reset takes that reset's assertion only
+through one register of its own clock, which samples it. A register that a
+reset clears must not feed the data, clock enable or synchronous reset input
+of a register of the same clock that the reset does not clear, through logic
+alone. Several such registers could otherwise take different decodes of the
+changing value in one clock. A path that breaks this rule for a known reason
+is listed in section 2.8.
+
+The origins of a reset are the registers and pins from which it is formed.
+They are found by following the reset input back through logic, through the
+reset synchronizers, branches and stages, and through the asynchronous reset
+of any other register on the way. A register that drives a reset from
+ordinary logic is an origin of its own, for example the FIFO clear flag
+``clear_sys`` of an SDRAM write port. The origins of the system reset are the
+reset_n pin, the PLL lock and the system reset stretch, and each domain adds
+its ``domain_reset`` register bit. A destination is cleared by the source's
+reset when its own reset has every origin of the source's reset. A unit on
+a crossing reset can therefore take data from a register on the system reset
+of its clock.
+
+Registers and memory write ports without an asynchronous reset are not
+judged by this rule. The design treats their content as undefined until a
+register with a reset qualifies it. A register whose only reset is
+synchronous is not judged either. The check prints how many of them it
+skipped. The reset synchronizers, branches and stages and the first stages
+of the structures of section 1.1 are left to the rules of section 4.2.
+
 2 Crossing List
 ===============
 
@@ -792,6 +830,35 @@ buffer. Port ``<i>`` is camera 0, camera 1 and the video transmitter.
      - MDIO
      - a < 8.00
 
+2.8 Reset Assertion Paths
+-------------------------
+
+The paths that are allowed to break the rule of section 1.4 are listed below.
+A row names the source and the destination register by their paths in the
+routed netlist, the clock and the variants that hold the path, and gives the
+reason. In a path, ``*`` stands for any text and ``<c>`` stands for the
+values of section 2. A row covers every path whose source and destination
+it matches, and a row that matches no path fails the check. No path is
+allowed at present, so the table holds one row numbered ``-``, which stands
+for an empty list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 9 8 18
+
+   * - No.
+     - Source
+     - Destination
+     - Clock
+     - Variants
+     - Reason
+   * - -
+     - none
+     - none
+     - -
+     - -
+     - No path is allowed.
+
 3 Paths Through Memory
 ======================
 
@@ -841,6 +908,10 @@ Synthesized netlist                        Every name of each net. Synthesis mer
                                            leaves a kept hierarchy level, such as a reset stage, is one net
                                            with the names of both sides.
 =========================================  ==================================================================
+
+The reset assertion rule (section 1.4) needs no delays. It can also run on
+the synthesized netlist alone, before place and route, and then runs without
+the other rules.
 
 Per-net routed delays therefore come only from the detailed timing report.
 The report names the launching clock of the first arrival at each register
@@ -902,6 +973,24 @@ The check fails on each of the following.
   domain nor a unit reset synchronizer. A unit reset synchronizer releases
   its unit at depth 2 and is the one exception to the depth rule. The check
   prints the depth of the stages of its clock that it is excepted from.
+* A register with an asynchronous reset whose data, clock enable or
+  synchronous reset input is fed through logic alone from a register of the
+  same clock whose reset has an origin that its own reset lacks (section
+  1.4), unless a row of section 2.8 matches the path.
+* A row of section 2.8 that matches no path of the variants it names, or a
+  row without a reason.
+* A block RAM, multiplier or DDR register with a connected reset, or a
+  multiplier registered on part of its inputs, because the reset assertion
+  rule does not follow them.
+
+For the reset assertion rule the check prints every path that it finds,
+grouped by source register. A group gives the clock, the source, the net at
+its reset and its origins, and each destination register with its origins.
+The same paths follow once more, grouped by the source's reset and the
+destination's RTL file. Synthesis drops the name of some registers and names
+their outputs after the cells around them. The check names such a register
+by the file and line of its always block and the net at its reset, and a row
+of section 2.8 must then match the synthesis name.
 
 4.3 Limits
 ----------
@@ -912,9 +1001,13 @@ The following are not checked.
 * Clock skew. The arrivals are counted from the clock pin of the source
   register and include no delay of the clock network, so the skew between the
   bits of a gray-coded bus is the routing and clock-to-out skew alone.
-* A reset that is asserted from another clock and is then read as data by a
-  register that it does not reset. Such a path is seen as a path within one
-  clock.
+* Registers without an asynchronous reset and memory write ports that are
+  fed from a register with a reset (section 1.4). The check prints how many
+  it skipped. A register whose only reset is synchronous and is taken from a
+  reset stage is among them, although it samples the assertion of that
+  stage.
+* The order in which the resets of a source and its destination release.
+  The reset assertion rule compares their origins only.
 * A pulse that is shorter than two periods of the clock that samples it
   through a two-stage synchronizer. The structure of the source logic is not
   examined.
@@ -940,6 +1033,12 @@ seed 1 it is run as below, and the second command runs the cases.
         --report build/A/report_seed1.json --netlist build/A/pnr_seed1.json \
         --synth build/A/synth.json
     python3 tools/check_crossings.py --self-test
+
+The reset assertion rule alone runs on a synthesized netlist as below.
+
+::
+
+    python3 tools/check_crossings.py --variant A --synth build/A/synth.json
 
 The cases are generated from a small two-clock design by the script beside
 them, which runs yosys and nextpnr. Each bad case must fail with the failure

@@ -47,6 +47,16 @@ class CheckError(Exception):
     """Input that cannot be read, parsed or matched."""
 
 
+def read_json(path):
+    try:
+        with open(path, encoding="utf-8") as handle:
+            return json.load(handle)
+    except OSError as error:
+        raise CheckError(f"{path}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{path}: not JSON ({error})")
+
+
 # ---------------------------------------------------------------------------
 # Clock table
 # ---------------------------------------------------------------------------
@@ -308,14 +318,9 @@ def check_list(crossings, clock_map):
 # ---------------------------------------------------------------------------
 
 class Netlist:
-    def __init__(self, path, clock_map, report=None, aliases=None, connects=()):
-        try:
-            with open(path, encoding="utf-8") as handle:
-                data = json.load(handle)
-        except OSError as error:
-            raise CheckError(f"{path}: {error.strerror}")
-        except json.JSONDecodeError as error:
-            raise CheckError(f"{path}: not JSON ({error})")
+    def __init__(self, path, clock_map, report=None, aliases=None, connects=(), data=None):
+        if data is None:
+            data = read_json(path)
 
         modules = data.get("modules") if isinstance(data, dict) else None
         if not modules or len(modules) != 1:
@@ -357,6 +362,8 @@ class Netlist:
 
         self.tags = {}
         self.domains = {}
+        self.ports = set()
+        self.declared = {}
 
     # connections
     def net(self, cell_name, port):
@@ -566,7 +573,7 @@ class Netlist:
         return found
 
 
-def read_aliases(path):
+def read_aliases(path, ports=None, declared=None):
     """Every name of each net of the synthesized netlist, under its routed name.
 
     Synthesis merges registers with the same function, for example the held
@@ -607,6 +614,10 @@ def read_aliases(path):
                 if isinstance(bit, int):
                     full = prefix + (name if len(bits) == 1 else f"{name}[{index}]")
                     groups.setdefault(number(bit), []).append(full)
+                    if ports is not None and name in module.get("ports", {}):
+                        ports.add(full)
+                    if declared is not None:
+                        declared[full] = entry.get("attributes", {}).get("src", "")
         for cell_name, cell in module.get("cells", {}).items():
             child = modules.get(cell["type"])
             if child is None or "blackbox" in child.get("attributes", {}) or not child.get("netnames"):
@@ -1321,6 +1332,585 @@ def cross_domain_endpoints(netlist):
 
 
 # ---------------------------------------------------------------------------
+# Reset assertion
+# ---------------------------------------------------------------------------
+
+ALLOWED_COLUMNS = ["No.", "Source", "Destination", "Clock", "Variants", "Reason"]
+
+TREE_REGISTER = re.compile(r"\.(stages\[[01]\]|tree_stage|branch_stage)$")
+BIT_INDEX     = re.compile(r"\[\d+\]$")
+AUTO_NAME     = re.compile(r"_(TRELLIS_FF|TRELLIS_COMB|LUT4|CCU2C|PFUMX|L6MUX21|DP16KD|TRELLIS_DPR16X4|MULT18X18D)_")
+
+COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW", "DCCA", "LUT4", "CCU2C", "PFUMX", "L6MUX21", "DELAYG",
+                 "TRELLIS_DPR16X4", "$_TBUF_"}
+EXTERNAL      = {"TRELLIS_IO", "EHXPLLL", "DCSC", "CLKDIVF", "ECLKSYNCB", "OSCG"}
+INPUT_OUTPUT  = {"IOLOGIC", "SIOLOGIC", "ODDRX1F", "IDDRX1F"}
+ARITHMETIC    = {"MULT18X18D", "ALU54B"}
+CLOCK_PINS    = {"CLK", "CLK0", "CLK1", "CLK2", "CLK3", "CLKA", "CLKB", "WCK", "SCLK"}
+MEMORY_WRITE  = {"WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE", "WAD", "DI"}
+
+CARRY_FANIN = {
+    "S0":   ("A0", "B0", "C0", "D0", "CIN"),
+    "S1":   ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"),
+    "COUT": ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"),
+}
+
+
+def flatten_synth(path):
+    """The synthesized netlist as one flat module, with every name of each net."""
+    data = read_json(path)
+    modules = data.get("modules", {}) if isinstance(data, dict) else {}
+    tops = [name for name, module in modules.items() if "top" in module.get("attributes", {})]
+    if len(tops) != 1:
+        raise CheckError(f"{path}: expected one top module in the synthesized netlist")
+
+    cells = {}
+    netnames = {}
+    ports = set()
+    declared = {}
+    numbers = iter(range(1, 1 << 62))
+    pending = [(tops[0], "", {})]
+    while pending:
+        module_name, prefix, outer = pending.pop()
+        module = modules[module_name]
+        local = {}
+
+        def number(bit):
+            if not isinstance(bit, int):
+                return bit
+            if bit not in local:
+                local[bit] = outer[bit] if bit in outer else next(numbers)
+            return local[bit]
+
+        for name, entry in module.get("netnames", {}).items():
+            bits = entry.get("bits", [])
+            for index, bit in enumerate(bits):
+                full = prefix + (name if len(bits) == 1 else f"{name}[{index}]")
+                netnames[full] = {"bits": [number(bit)]}
+                if name in module.get("ports", {}):
+                    ports.add(full)
+                declared[full] = entry.get("attributes", {}).get("src", "")
+        for cell_name, cell in module.get("cells", {}).items():
+            if cell["type"] == "$scopeinfo":
+                continue
+            child = modules.get(cell["type"])
+            if child is not None and "blackbox" not in child.get("attributes", {}) \
+                    and (child.get("cells") or child.get("netnames")):
+                mapping = {}
+                for port, bits in cell.get("connections", {}).items():
+                    inner = child.get("ports", {}).get(port, {}).get("bits", [])
+                    for inside, outside in zip(inner, bits):
+                        if isinstance(inside, int):
+                            mapping[inside] = number(outside)
+                pending.append((cell["type"], f"{prefix}{cell_name}.", mapping))
+                continue
+            cells[prefix + cell_name] = {
+                "type":            cell["type"],
+                "port_directions": cell.get("port_directions", {}),
+                "connections":     {port: [number(bit) for bit in bits]
+                                    for port, bits in cell.get("connections", {}).items()},
+                "parameters":      cell.get("parameters", {}),
+                "attributes":      {key: value for key, value in cell.get("attributes", {}).items() if key == "src"},
+            }
+
+    groups = {}
+    for name, entry in netnames.items():
+        if isinstance(entry["bits"][0], int):
+            groups.setdefault(entry["bits"][0], []).append(name)
+    aliases = {}
+    for names in groups.values():
+        if len(names) > 1:
+            for name in names:
+                aliases[name] = tuple(names)
+    return {"modules": {tops[0]: {"cells": cells, "netnames": netnames}}}, aliases, ports, declared
+
+
+def read_allowed(path, variant, spec_path):
+    """Rows of the allowed reset assertion paths, expanded for the variant."""
+    tables = [(start, table) for start, table in parse_list_tables(path)
+              if table and "Destination" in table[0]]
+    if not tables:
+        raise CheckError(f"{path}: no table with the columns {', '.join(ALLOWED_COLUMNS)}")
+    if len(tables) > 1:
+        raise CheckError(f"{path}:{tables[1][0]}: a second table of allowed reset assertion paths")
+    start, table = tables[0]
+    if table[0] != ALLOWED_COLUMNS:
+        raise CheckError(f"{path}:{start}: allowed path table header is {table[0]}, expected {ALLOWED_COLUMNS}")
+
+    rows = [dict(zip(ALLOWED_COLUMNS, (cell.replace("``", "") for cell in cells))) for cells in table[1:]]
+    for cells, row in zip(table[1:], rows):
+        if len(cells) != len(ALLOWED_COLUMNS):
+            raise CheckError(f"{path}:{start}: row '{cells[0]}' has {len(cells)} cells, expected {len(ALLOWED_COLUMNS)}")
+    # A table without paths holds one row numbered '-', because a list-table
+    # needs a body row.
+    if len(rows) == 1 and rows[0]["No."] == "-":
+        return []
+    counts = None
+    allowed = []
+    for row in rows:
+        if not re.match(r"^R\d+$", row["No."]):
+            raise CheckError(f"{path}: allowed path row '{row['No.']}' is not numbered R1, R2 and so on")
+        variants = [name.strip() for name in row["Variants"].split(",")]
+        if not variants or any(name not in ("A", "B") for name in variants):
+            raise CheckError(f"{path}: row {row['No.']}: variants '{row['Variants']}' are not A, B or both")
+        if not row["Reason"].strip():
+            raise CheckError(f"{path}: row {row['No.']}: no reason")
+        if variant not in variants:
+            continue
+        patterns = (row["Source"], row["Destination"])
+        for pattern in patterns:
+            if not re.match(r"^[\w.\[\]<>*]+$", pattern):
+                raise CheckError(f"{path}: row {row['No.']}: '{pattern}' is not an instance pattern")
+        values = [None]
+        if any("<c>" in pattern for pattern in patterns):
+            if any(pattern.startswith("channel[<c>]") for pattern in patterns):
+                if counts is None:
+                    counts = channel_counts(spec_path)
+                values = [str(c) for c in range(counts[variant])]
+            else:
+                values = ["0", "1"]
+        for value in values:
+            source, dest = (pattern.replace("<c>", value) if value is not None else pattern for pattern in patterns)
+            allowed.append({
+                "row":    row["No."],
+                "text":   f"{source} -> {dest} in {row['Clock'].strip()}",
+                "source": re.compile(re.escape(source).replace(r"\*", ".*") + r"$"),
+                "dest":   re.compile(re.escape(dest).replace(r"\*", ".*") + r"$"),
+                "clock":  row["Clock"].strip(),
+            })
+    return allowed
+
+
+class ResetAssertion:
+    """Registers that take a reset's assertion as data in their own clock.
+
+    A reset asserts through asynchronous sets and clears with no clock edge
+    between them, and nextpnr times no path that starts there. A register
+    cleared by a reset that feeds, through logic alone, the data, enable or
+    synchronous reset of a register of the same clock that the reset does
+    not clear therefore hands that register an input that changes at an
+    unbounded time. The origins of a reset are the ordinary registers and
+    pins behind it, followed back through the reset synchronizers, branches
+    and stages and through any logic. A destination is cleared by the
+    source's reset when it takes every origin of it.
+    """
+
+    def __init__(self, netlist, allowed):
+        self.netlist = netlist
+        self.allowed = allowed
+        self.kinds = {}
+        self.origin_memo = {}
+        self.key_memo = {}
+        self.interned = {}
+        self.names_memo = {}
+
+    # cells
+    def clock(self, bit):
+        found = {clock for name in self.netlist.all_names(bit) for clock in [self.netlist.clock_map.name(name)] if clock}
+        if len(found) != 1:
+            names = ", ".join(self.netlist.all_names(bit)[:3])
+            raise CheckError(f"{self.netlist.path}: clock net {names} is not one clock of the clock table")
+        return found.pop()
+
+    def parameter(self, cell_name, key, default=""):
+        return str(self.netlist.cells[cell_name].get("parameters", {}).get(key, default)).strip()
+
+    def connected(self, cell_name, pins):
+        return [pin for pin in pins if not self.netlist.is_constant(self.netlist.net(cell_name, pin))]
+
+    def kind(self, cell_name):
+        """('comb',), ('external',), ('register', clock, reset) or ('clocked', None) for a cell without a reset."""
+        if cell_name in self.kinds:
+            return self.kinds[cell_name]
+        cell = self.netlist.cells[cell_name]
+        kind = cell["type"]
+        if kind == "TRELLIS_FF":
+            connected = not self.netlist.is_constant(self.netlist.net(cell_name, "LSR"))
+            mode = self.parameter(cell_name, "SRMODE", None if connected else "ASYNC")
+            if mode not in ("ASYNC", "LSR_OVER_CE"):
+                raise CheckError(f"{self.netlist.path}: register {cell_name} has a set/reset without a known SRMODE")
+            reset = self.netlist.net(cell_name, "LSR") if connected and mode == "ASYNC" else None
+            result = ("register", self.clock(self.netlist.net(cell_name, "CLK")), reset)
+        elif kind in COMBINATIONAL:
+            result = ("comb",)
+        elif kind in EXTERNAL:
+            result = ("external",)
+        elif kind == "DP16KD":
+            if self.connected(cell_name, ("RSTA", "RSTB")):
+                raise CheckError(f"{self.netlist.path}: block RAM {cell_name} has a connected reset, which the reset "
+                                 "assertion rule does not support")
+            result = ("clocked", None)
+        elif kind in ARITHMETIC:
+            clocked = {key for key, value in cell.get("parameters", {}).items()
+                       if key.startswith("REG_") and key.endswith("_CLK") and str(value).strip() != "NONE"}
+            used = {bus for bus in ("A", "B", "C")
+                    if self.connected(cell_name, [pin for pin in cell["connections"] if re.match(rf"^{bus}\d+$", pin)])}
+            if not clocked:
+                result = ("comb",)
+            elif kind == "MULT18X18D" and ("REG_OUTPUT_CLK" in clocked
+                                           or all(f"REG_INPUT{bus}_CLK" in clocked for bus in used)):
+                if self.connected(cell_name, ("RST0", "RST1", "RST2", "RST3")):
+                    raise CheckError(f"{self.netlist.path}: multiplier {cell_name} has a connected reset, which the "
+                                     "reset assertion rule does not support")
+                result = ("clocked", None)
+            else:
+                raise CheckError(f"{self.netlist.path}: {kind} {cell_name} is registered on part of its paths, "
+                                 "which the reset assertion rule does not support")
+        elif kind in INPUT_OUTPUT:
+            clock_pin = "SCLK" if kind in ("ODDRX1F", "IDDRX1F") else "CLK"
+            if self.netlist.is_constant(self.netlist.net(cell_name, clock_pin)):
+                result = ("external",)
+            elif kind in ("ODDRX1F", "IDDRX1F"):
+                if self.connected(cell_name, ("RST",)):
+                    raise CheckError(f"{self.netlist.path}: DDR register {cell_name} has a connected reset, which "
+                                     "the reset assertion rule does not support")
+                result = ("clocked", None)
+            else:
+                # The placer packs I/O registers here, with the set/reset mode of the register.
+                connected = bool(self.connected(cell_name, ("LSR",)))
+                mode = self.parameter(cell_name, "SRMODE", None if connected else "ASYNC")
+                if mode not in ("ASYNC", "LSR_OVER_CE"):
+                    raise CheckError(f"{self.netlist.path}: I/O register {cell_name} has a set/reset without a known SRMODE")
+                reset = self.netlist.net(cell_name, "LSR") if connected and mode == "ASYNC" else None
+                result = ("register", self.clock(self.netlist.net(cell_name, clock_pin)), reset)
+        else:
+            raise CheckError(f"{self.netlist.path}: cell {cell_name} of type {kind} is not supported by the check")
+        self.kinds[cell_name] = result
+        return result
+
+    def fanin(self, cell_name, port):
+        cell = self.netlist.cells[cell_name]
+        kind = cell["type"]
+        if kind == "CCU2C":
+            pins = CARRY_FANIN.get(port, ())
+        elif kind == "TRELLIS_DPR16X4":
+            pins = ("RAD",)
+        elif kind == "PFUMX":
+            pins = ("ALUT", "BLUT", "C0")
+        elif kind == "TRELLIS_COMB":
+            pins = self.netlist.comb_inputs(cell_name, port)
+        else:
+            pins = [pin for pin, direction in cell.get("port_directions", {}).items()
+                    if direction != "output" and pin not in CLOCK_PINS]
+        return [bit for pin in pins for bit in cell["connections"].get(pin, []) if isinstance(bit, int)]
+
+    def is_tree(self, cell_name):
+        bit = self.netlist.net(cell_name, "Q")
+        return bit is not None and any(TREE_REGISTER.search(name) for name in self.netlist.all_names(bit))
+
+    def is_first_stage(self, cell_name):
+        bit = self.netlist.net(cell_name, "Q")
+        return bit is not None and any(FIRST_STAGE.match(name) for name in self.netlist.all_names(bit))
+
+    def name(self, cell_name):
+        """Name of a register's output, preferring its own name in the module that holds it.
+
+        Ports of the levels above and below carry the same net, and synthesis
+        names a net that lost its own name after the cells around it.
+        """
+        if cell_name not in self.names_memo:
+            bit = self.netlist.net(cell_name, "Q")
+            names = [name for name in (self.netlist.all_names(bit) if bit is not None else ()) if "$" not in name]
+            block = self.source_line(cell_name).split(":")
+
+            # The register's own declaration is the last one above its always
+            # block in the same file.
+            def line(name):
+                match = re.match(r"^(?:.*/)?([\w.]+\.s?v):(\d+)", self.netlist.declared.get(name, ""))
+                if match and len(block) == 2 and match.group(1) == block[0] and int(match.group(2)) <= int(block[1]):
+                    return int(match.group(2))
+                return 0
+
+            def score(name):
+                return (bool(AUTO_NAME.search(name)), name in self.netlist.ports, -line(name), len(name), name)
+
+            self.names_memo[cell_name] = min(names, key=score) if names else cell_name
+        return self.names_memo[cell_name]
+
+    def source_line(self, cell_name):
+        source = self.netlist.cells[cell_name].get("attributes", {}).get("src", "")
+        for entry in source.split("|"):
+            match = re.match(r"^(?:.*/)?([\w.]+\.s?v):(\d+)", entry)
+            if match and "/share/yosys/" not in entry:
+                return f"{match.group(1)}:{match.group(2)}"
+        return "-"
+
+    def module(self, cell_name):
+        return self.source_line(cell_name).split(":")[0]
+
+    # reset origins
+    def frontier(self, bit):
+        """Cells other than logic that reach the net through logic alone."""
+        found = set()
+        seen = set()
+        stack = [bit]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            # A top-level input of the synthesized netlist has no buffer yet.
+            if current not in self.netlist.driver and self.netlist.net_name(current) not in CONSTANT_NETS:
+                found.add((None, self.netlist.net_name(current)))
+                continue
+            if self.netlist.is_constant(current):
+                continue
+            cell_name, port = self.netlist.driver[current]
+            if self.kind(cell_name)[0] == "comb":
+                stack.extend(self.fanin(cell_name, port))
+            else:
+                found.add((cell_name, port))
+        return found
+
+    def origins(self, bit):
+        if bit in self.origin_memo:
+            return self.origin_memo[bit]
+        self.origin_memo[bit] = frozenset()
+        found = set()
+        for cell_name, port in self.frontier(bit):
+            if cell_name is None:
+                found.add(f"pin {port}")
+                continue
+            kind = self.kind(cell_name)
+            if kind[0] == "external":
+                found.add(f"pin {cell_name.replace('$tr_io', '')}" if self.netlist.cells[cell_name]["type"] == "TRELLIS_IO"
+                          else f"{cell_name}.{port}")
+                continue
+            reset = kind[2] if kind[0] == "register" else None
+            if not (reset is not None and self.is_tree(cell_name)):
+                name = self.name(cell_name)
+                line = self.source_line(cell_name)
+                found.add(f"{name} ({line})" if AUTO_NAME.search(name) and line != "-" else name)
+            if reset is not None:
+                found |= self.origins(reset)
+        result = frozenset(found)
+        self.origin_memo[bit] = self.interned.setdefault(result, result)
+        return self.origin_memo[bit]
+
+    def source_key(self, cell_name):
+        kind = self.kind(cell_name)
+        if kind[0] != "register" or kind[2] is None:
+            return None
+        return (kind[1], self.origins(kind[2]))
+
+    def keys(self, bit):
+        """Clock and origins of every reset register that reaches the net through logic."""
+        if bit in self.key_memo:
+            return self.key_memo[bit]
+        path = set()
+        stack = [(bit, None)]
+        while stack:
+            current, inputs = stack[-1]
+            if inputs is None:
+                if current in self.key_memo:
+                    stack.pop()
+                    continue
+                if self.netlist.is_constant(current):
+                    self.key_memo[current] = frozenset()
+                    stack.pop()
+                    continue
+                cell_name, port = self.netlist.driver[current]
+                if self.kind(cell_name)[0] != "comb":
+                    key = self.source_key(cell_name)
+                    self.key_memo[current] = frozenset([key]) if key else frozenset()
+                    stack.pop()
+                    continue
+                inputs = self.fanin(cell_name, port)
+                stack[-1] = (current, inputs)
+                path.add(current)
+            pending = next((net for net in inputs if net not in self.key_memo), None)
+            if pending is not None:
+                if pending in path:
+                    raise CheckError(f"{self.netlist.path}: combinational loop through {self.netlist.net_name(pending)}")
+                stack.append((pending, None))
+                continue
+            result = frozenset().union(*(self.key_memo[net] for net in inputs))
+            self.key_memo[current] = self.interned.setdefault(result, result)
+            path.discard(current)
+            stack.pop()
+        return self.key_memo[bit]
+
+    def sources(self, bit, clock, taken):
+        """Reset registers of the clock behind the net whose origins are not all taken."""
+        found = set()
+        seen = set()
+        stack = [bit]
+        while stack:
+            current = stack.pop()
+            if current in seen or self.netlist.is_constant(current):
+                continue
+            seen.add(current)
+            if not any(key[0] == clock and not key[1] <= taken for key in self.keys(current)):
+                continue
+            cell_name, port = self.netlist.driver[current]
+            if self.kind(cell_name)[0] == "comb":
+                stack.extend(self.fanin(cell_name, port))
+            else:
+                found.add(cell_name)
+        return found
+
+    # destinations
+    def destination_pins(self, cell_name):
+        """Clock and judged input pins of a register, or the clock and pins of a memory write port."""
+        cell = self.netlist.cells[cell_name]
+        kind = cell["type"]
+        if kind == "TRELLIS_FF":
+            return [(self.kind(cell_name)[1], self.netlist.data_pins(cell_name))]
+        if kind in ("IOLOGIC", "SIOLOGIC") and self.kind(cell_name)[0] == "register":
+            reset = self.kind(cell_name)[2]
+            pins = [pin for pin, direction in cell.get("port_directions", {}).items()
+                    if direction != "output" and pin not in CLOCK_PINS and (pin != "LSR" or reset is None)]
+            return [(self.kind(cell_name)[1], pins)]
+        if kind in ("TRELLIS_COMB", "TRELLIS_DPR16X4"):
+            if kind == "TRELLIS_COMB" and self.parameter(cell_name, "MODE") != "DPRAM":
+                return []
+            pins = [pin for pin in cell["connections"] if pin in MEMORY_WRITE]
+            return [(self.clock(self.netlist.net(cell_name, "WCK")), pins)]
+        if kind == "DP16KD":
+            ports = {}
+            for pin, direction in cell.get("port_directions", {}).items():
+                if direction == "output" or pin in CLOCK_PINS or self.netlist.is_constant(self.netlist.net(cell_name, pin)):
+                    continue
+                side = "CLKA" if re.search(r"A\d*$", pin) else "CLKB"
+                ports.setdefault(self.clock(self.netlist.net(cell_name, side)), []).append(pin)
+            return list(ports.items())
+        if self.kind(cell_name)[0] == "clocked":
+            clock_pins = [pin for pin in ("CLK0", "SCLK", "CLK") if not self.netlist.is_constant(self.netlist.net(cell_name, pin))]
+            if not clock_pins:
+                return []
+            pins = [pin for pin, direction in cell.get("port_directions", {}).items()
+                    if direction != "output" and pin not in CLOCK_PINS]
+            return [(self.clock(self.netlist.net(cell_name, clock_pins[0])), pins)]
+        return []
+
+    def run(self):
+        self.flagged = []
+        self.skipped = set()
+        self.excluded = 0
+        self.judged = 0
+        self.covered = 0
+        for cell_name in sorted(self.netlist.cells):
+            kind = self.kind(cell_name)
+            for clock, pins in self.destination_pins(cell_name):
+                bits = [bit for pin in pins for bit in self.netlist.cells[cell_name]["connections"].get(pin, [])
+                        if isinstance(bit, int)]
+                keys = set().union(*(self.keys(bit) for bit in bits)) if bits else set()
+                own = [key for key in keys if key[0] == clock]
+                if kind[0] != "register" or kind[2] is None:
+                    if own:
+                        self.skipped.add(cell_name)
+                    continue
+                if self.is_tree(cell_name) or self.is_first_stage(cell_name):
+                    self.excluded += 1
+                    continue
+                self.judged += 1
+                taken = self.origins(kind[2])
+                if not any(not key[1] <= taken for key in own):
+                    if any(key[1] != taken for key in own):
+                        self.covered += 1
+                    continue
+                sources = set()
+                for bit in bits:
+                    sources |= self.sources(bit, clock, taken)
+                for source in sources:
+                    self.flagged.append((clock, source, cell_name))
+        return self.flagged
+
+    # report
+    def match_names(self, cell_name):
+        bit = self.netlist.net(cell_name, "Q")
+        names = {name for name in (self.netlist.all_names(bit) if bit is not None else ()) if "$" not in name}
+        names.add(self.name(cell_name))
+        return names | {BIT_INDEX.sub("", name) for name in names}
+
+    def reset_name(self, cell_name):
+        bit = self.kind(cell_name)[2]
+        driver, _ = self.netlist.driver.get(bit, (None, None))
+        if driver is not None and self.netlist.cells[driver]["type"] == "TRELLIS_FF":
+            return self.name(driver)
+        names = [name for name in self.netlist.all_names(bit) if "$" not in name]
+        return min(names, key=len) if names else self.netlist.net_name(bit)
+
+    def label(self, cell_name):
+        """Register group and its printed name.
+
+        Synthesis drops the name of some registers and names their output
+        after the cells around it. Such a register is named by the line of its
+        always block and its reset instead.
+        """
+        name = self.name(cell_name)
+        line = self.source_line(cell_name)
+        if self.kind(cell_name)[0] == "register" and self.kind(cell_name)[2] is not None:
+            reset = self.reset_name(cell_name)
+        else:
+            reset = "-"
+        if AUTO_NAME.search(name) or "$" in name:
+            return (line, reset), f"{line if line != '-' else name} under {reset}"
+        bus = BIT_INDEX.sub("", name)
+        return (bus, reset), bus if line == "-" else f"{bus} ({line})"
+
+    def report(self, fail):
+        """Print the paths grouped by source register and return the rows that matched."""
+        used = {row["row"]: 0 for row in self.allowed}
+        unlisted = []
+        for clock, source, dest in self.flagged:
+            rows = [row for row in self.allowed if row["clock"] == clock
+                    and any(row["source"].match(name) for name in self.match_names(source))
+                    and any(row["dest"].match(name) for name in self.match_names(dest))]
+            for row in rows:
+                used[row["row"]] += 1
+            if not rows:
+                unlisted.append((clock, source, dest))
+
+        labels = {}
+        for origins in sorted({self.origins(self.kind(cell)[2]) for path in unlisted for cell in path[1:]},
+                              key=lambda origins: (len(origins), sorted(origins))):
+            labels[origins] = f"O{len(labels) + 1}"
+        if labels:
+            print()
+            print("Reset origins of the unlisted reset assertion paths")
+            for origins, label in labels.items():
+                print(f"  {label:<4} {', '.join(sorted(origins))}")
+
+        def origin(cell_name):
+            return labels[self.origins(self.kind(cell_name)[2])]
+
+        groups = {}
+        for clock, source, dest in unlisted:
+            key, text = self.label(source)
+            group = groups.setdefault((clock, key), {"text": text, "sources": set(), "dests": {}})
+            group["sources"].add(source)
+            dest_key, dest_text = self.label(dest)
+            group["dests"].setdefault(dest_key, (dest_text, set()))[1].add(dest)
+        for (clock, _), group in sorted(groups.items(), key=lambda item: (item[0][0], item[1]["text"])):
+            bits = len(group["sources"])
+            count = sum(len(cells) for _, cells in group["dests"].values())
+            origin_labels = ", ".join(sorted({origin(cell) for cell in group["sources"]}))
+            fail(f"reset assertion path in {clock}: {group['text']}, {bits} bit{'s' if bits != 1 else ''}, "
+                 f"origins {origin_labels}, reaches {count} register{'s' if count != 1 else ''} that its reset does not clear")
+            for text, cells in sorted(group["dests"].values()):
+                origin_labels = ", ".join(sorted({origin(cell) for cell in cells}))
+                print(f"      {len(cells):>3} bit{'s' if len(cells) != 1 else ' '} {text}, origins {origin_labels}")
+
+        if unlisted:
+            print()
+            print("Unlisted reset assertion paths by source reset and destination module")
+            by_reset = {}
+            for clock, source, dest in unlisted:
+                entry = by_reset.setdefault((clock, self.reset_name(source), origin(source)), {})
+                entry.setdefault(self.module(dest), {}).setdefault(self.label(source)[1], set()).add(self.label(dest)[1])
+            for (clock, reset, label), modules in sorted(by_reset.items()):
+                print(f"  {clock}: reset {reset} (origins {label})")
+                for module, sources in sorted(modules.items()):
+                    print(f"    into {module}")
+                    for source, dests in sorted(sources.items()):
+                        print(f"      from {source}")
+                        for dest in sorted(dests):
+                            print(f"        to {dest}")
+        return used, unlisted
+
+
+# ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
 
@@ -1341,6 +1931,46 @@ def summary(checker):
 # Main
 # ---------------------------------------------------------------------------
 
+def reset_assertion(netlist, args, fail):
+    allowed = read_allowed(args.list, args.variant, args.spec)
+    rule = ResetAssertion(netlist, allowed)
+    rule.run()
+    print()
+    print(f"Reset assertion in variant {args.variant}")
+    print(f"  {rule.judged:>6} registers with an asynchronous reset judged")
+    print(f"  {rule.covered:>6} of them fed from a register of their clock with another reset, all of whose origins they take")
+    print(f"  {len(rule.skipped):>6} registers and memory ports without an asynchronous reset, fed from a reset register "
+          "of their clock, not judged")
+    print(f"  {rule.excluded:>6} reset-tree and first-stage registers left to the crossing rules")
+    used, unlisted = rule.report(fail)
+    for row in allowed:
+        count = used[row["row"]]
+        print(f"  {row['row']:<5} {row['text']}: {count} path{'s' if count != 1 else ''}")
+    for number in sorted({row["row"] for row in allowed if used[row["row"]] == 0}):
+        fail(f"allowed reset assertion path {number} matches no path")
+    print(f"{len(rule.flagged)} reset assertion paths, {len(rule.flagged) - len(unlisted)} of them listed")
+
+
+def check_synthesized(args):
+    """The reset assertion rule alone, on the synthesized netlist."""
+    failures = []
+
+    def fail(text):
+        failures.append(text)
+        print(f"FAIL  {text}")
+
+    try:
+        clock_map = ClockMap(read_clocks(args.clocks))
+        data, aliases, ports, declared = flatten_synth(args.synth)
+        netlist = Netlist(args.synth, clock_map, None, aliases, data=data)
+        netlist.ports, netlist.declared = ports, declared
+        reset_assertion(netlist, args, fail)
+    except CheckError as error:
+        print(f"FAIL  {error}")
+        return 1
+    return len(failures)
+
+
 def check(args, delays=(), connects=()):
     synth = getattr(args, "synth", None)
     try:
@@ -1353,11 +1983,14 @@ def check(args, delays=(), connects=()):
         if errors:
             return len(errors)
         report = Report(args.report, clock_map, delays)
-        aliases = read_aliases(synth) if synth else {}
+        ports, declared = set(), {}
+        aliases = read_aliases(synth, ports, declared) if synth else {}
         netlist = Netlist(args.netlist, clock_map, report, aliases, connects)
+        netlist.ports, netlist.declared = ports, declared
         checker = Checker(crossings, netlist, report, clock_map)
         endpoints = cross_domain_endpoints(netlist)
         results = checker.run(endpoints)
+        reset_assertion(netlist, args, checker.fail)
     except CheckError as error:
         print(f"FAIL  {error}")
         return 1
@@ -1472,8 +2105,12 @@ def main():
 
     if args.self_test:
         return 1 if self_test() else 0
+    if args.synth and not args.report and not args.netlist:
+        failures = check_synthesized(args)
+        print("PASS  reset assertion rule alone" if failures == 0 else f"FAIL  {failures} failures")
+        return 0 if failures == 0 else 1
     if not args.report or not args.netlist or not args.synth:
-        print("FAIL  --report, --netlist and --synth are all required")
+        print("FAIL  --report, --netlist and --synth are all required, or --synth alone for the reset assertion rule")
         return 1
     failures = check(args)
     print("PASS" if failures == 0 else f"FAIL  {failures} failures")

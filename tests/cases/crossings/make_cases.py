@@ -430,4 +430,57 @@ write_case("reset_stage_below_plain_synchronizer",
            {"crossings.rst": edited("     - domain reset synchronizer\n     - ``reset_a_sync``\n",
                                      "     - reset synchronizer\n     - ``reset_a_sync``\n")})
 
+# ---------------------------------------------------------------------------
+# Reset assertion cases
+# ---------------------------------------------------------------------------
+# The clk_a registers behind the reset stage take the board reset and the
+# stretch, while the unit toggle takes the stretch alone. Synthesis names the
+# toggle's output after its reset, so it is found from there.
+
+count_7 = register_of("count_a[7]")
+unit = next(cell_name for cell_name, port in users_of("unit_reset_a") if port == "LSR")
+stretch = register_of("stretching")
+count_6 = register_of("count_a[6]")
+count_net = names[cells[count_7]["connections"]["Q"][0]]
+unit_net = names[cells[unit]["connections"]["Q"][0]]
+stretch_net = names[cells[stretch]["connections"]["Q"][0]]
+
+allowed_empty = ("   * - -\n     - none\n     - none\n     - -\n     - -\n     - No path is allowed.\n")
+allowed_row = ("   * - R1\n     - ``count_a[*]``\n     - ``unit_reset_a_*``\n     - clk_a\n     - A, B\n"
+               "     - The toggle is a test register.\n")
+
+write_case("reset_assertion_path",
+           ["A register cleared by the clk_a reset stage feeds a clk_a register that the",
+            "unit reset alone clears, so the toggle samples the stage's assertion."],
+           ["result fail", f"connect {unit} {data_pin(unit)} {count_net}",
+            "match reset assertion path in clk_a: count_a, 1 bit",
+            "match reaches 1 register that its reset does not clear",
+            "match 1 reset assertion paths, 0 of them listed"])
+
+write_case("reset_assertion_listed",
+           ["The path of reset_assertion_path is listed as allowed."],
+           ["result pass", f"connect {unit} {data_pin(unit)} {count_net}",
+            "match R1    count_a[*] -> unit_reset_a_* in clk_a: 1 path",
+            "match 1 reset assertion paths, 1 of them listed"],
+           {"crossings.rst": edited(allowed_empty, allowed_row)})
+
+write_case("reset_assertion_through_register",
+           ["The register cleared by the reset stage reaches the unit toggle through the",
+            "stretch register, which has no asynchronous reset and samples it first."],
+           ["result pass", f"connect {stretch} {data_pin(stretch)} {count_net}",
+            f"connect {unit} {data_pin(unit)} {stretch_net}",
+            "match 0 reset assertion paths"])
+
+write_case("reset_assertion_superset",
+           ["The unit toggle feeds a register behind the clk_a reset stage, which takes",
+            "the stretch as well, so the destination is cleared by the source's reset."],
+           ["result pass", f"connect {count_6} {data_pin(count_6)} {unit_net}",
+            "match 2 of them fed from a register of their clock with another reset",
+            "match 0 reset assertion paths"])
+
+write_case("reset_assertion_row_stale",
+           ["The list allows a path that the routed design does not hold."],
+           ["result fail", "match allowed reset assertion path R1 matches no path"],
+           {"crossings.rst": edited(allowed_empty, allowed_row)})
+
 print(f"cases written under {HERE}")

@@ -305,6 +305,12 @@ estimate.
   system clocks before the system stages as the one listed exception
   (`doc/crossings.rst` sections 1.1 and 4.3, review rows B2, B3 and B7 of
   `doc/design_review.rst`).
+- The reset assertion rule of the crossing check (`doc/crossings.rst`
+  sections 1.4 and 2.8) fails on the RTL of this commit. Variant A has 2481
+  register paths in 47 source groups on its routed netlist, and variant B
+  2661 paths in 50 groups on its synthesized netlist. The list of allowed
+  paths is empty. Registers without an asynchronous reset, including those
+  with a synchronous reset alone, are counted but not judged by the rule.
 - The transmitter's 336-bit header register takes its controls from four
   copies of its flags, one a quarter, because its enables and set/reset
   nets set the worst system path of five runs of 344ba15. A region of the

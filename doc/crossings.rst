@@ -208,8 +208,13 @@ through one register of its own clock, which samples it. A register that a
 reset clears must not feed the data, clock enable or synchronous reset input
 of a register of the same clock that the reset does not clear, through logic
 alone. Several such registers could otherwise take different decodes of the
-changing value in one clock. A path that breaks this rule for a known reason
-is listed in section 2.8.
+changing value in one clock. The one register that takes a reset
+synchronizer, branch or stage straight at its data input is the sampling
+register and is allowed. Two such registers of one reset are not, because
+they can take the assertion in different clocks, and neither is a register
+that samples a register which the reset clears, because a word of several
+bits can tear. A path that breaks this rule for a known reason is listed in
+section 2.8.
 
 The origins of a reset are the registers and pins from which it is formed.
 They are found by following the reset input back through logic, through the
@@ -976,7 +981,9 @@ The check fails on each of the following.
 * A register with an asynchronous reset whose data, clock enable or
   synchronous reset input is fed through logic alone from a register of the
   same clock whose reset has an origin that its own reset lacks (section
-  1.4), unless a row of section 2.8 matches the path.
+  1.4), unless a row of section 2.8 matches the path. The one register that
+  takes a reset synchronizer, branch or stage straight at its data input is
+  excepted, and the check prints how many it excepted.
 * A row of section 2.8 that matches no path of the variants it names, or a
   row without a reason.
 * A block RAM, multiplier or DDR register with a connected reset, or a

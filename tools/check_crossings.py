@@ -1784,7 +1784,7 @@ class ResetAssertion:
         return []
 
     def run(self):
-        self.flagged = []
+        candidates = []
         self.skipped = set()
         self.excluded = 0
         self.judged = 0
@@ -1809,11 +1809,30 @@ class ResetAssertion:
                     if any(key[1] != taken for key in own):
                         self.covered += 1
                     continue
-                sources = set()
-                for bit in bits:
-                    sources |= self.sources(bit, clock, taken)
-                for source in sources:
-                    self.flagged.append((clock, source, cell_name))
+                routes = {}
+                for pin in pins:
+                    for bit in self.netlist.cells[cell_name]["connections"].get(pin, []):
+                        if not isinstance(bit, int):
+                            continue
+                        driver, _ = self.netlist.driver.get(bit, (None, None))
+                        for source in self.sources(bit, clock, taken):
+                            direct = pin in ("DI", "M") and source == driver and self.is_tree(source)
+                            routes.setdefault(source, set()).add("data" if direct else "logic")
+                for source, kinds in routes.items():
+                    candidates.append((clock, source, cell_name, kinds == {"data"}))
+
+        # One register that samples a reset synchronizer, branch or stage
+        # straight at its data input is how the design takes a reset's
+        # assertion, so it is not reported. Two such registers of one reset
+        # can disagree in one clock, and a register that a reset clears is
+        # data of several bits that can tear, so neither is excepted.
+        samplers = {}
+        for clock, source, dest, direct in candidates:
+            if direct:
+                samplers.setdefault(source, []).append(dest)
+        self.sampled = sum(1 for dests in samplers.values() if len(dests) == 1)
+        self.flagged = [(clock, source, dest) for clock, source, dest, direct in candidates
+                        if not (direct and len(samplers[source]) == 1)]
         return self.flagged
 
     # report
@@ -1939,6 +1958,7 @@ def reset_assertion(netlist, args, fail):
     print(f"Reset assertion in variant {args.variant}")
     print(f"  {rule.judged:>6} registers with an asynchronous reset judged")
     print(f"  {rule.covered:>6} of them fed from a register of their clock with another reset, all of whose origins they take")
+    print(f"  {rule.sampled:>6} of them the one register that samples a reset of their clock straight at its data input")
     print(f"  {len(rule.skipped):>6} registers and memory ports without an asynchronous reset, fed from a reset register "
           "of their clock, not judged")
     print(f"  {rule.excluded:>6} reset-tree and first-stage registers left to the crossing rules")

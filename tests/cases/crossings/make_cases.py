@@ -457,6 +457,28 @@ write_case("reset_assertion_path",
             "match reaches 1 register that its reset does not clear",
             "match 1 reset assertion paths, 0 of them listed"])
 
+write_case("reset_assertion_through_logic",
+           ["The unit toggle takes a LUT output of the event counter, which the clk_a",
+            "reset stage clears, in place of its own next value."],
+           ["result fail", f"connect {unit} {data_pin(unit)} {logic_net}",
+            "match under logic_reset_a, 1 bit, origins O2, reaches 1 register",
+            "match that its reset does not clear"])
+
+write_case("reset_assertion_sampled",
+           ["The unit toggle samples the clk_a reset stage straight at its data input,",
+            "which is the one register through which a reset's assertion may be taken."],
+           ["result pass", f"connect {unit} {data_pin(unit)} {stage_net_a}",
+            "match 1 of them the one register that samples a reset of their clock",
+            "match 0 reset assertion paths"])
+
+write_case("reset_assertion_sampled_twice",
+           ["Two registers on the unit reset sample the clk_a reset stage straight at",
+            "their data inputs, so they can take the assertion in different clocks."],
+           ["result fail", f"connect {unit} {data_pin(unit)} {stage_net_a}",
+            f"connect {count_6} LSR unit_reset_a", f"connect {count_6} {data_pin(count_6)} {stage_net_a}",
+            "match reaches 2 registers that its reset does not clear",
+            "match 0 of them the one register that samples a reset of their clock"])
+
 write_case("reset_assertion_listed",
            ["The path of reset_assertion_path is listed as allowed."],
            ["result pass", f"connect {unit} {data_pin(unit)} {count_net}",

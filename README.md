@@ -306,9 +306,10 @@ estimate.
   (`doc/crossings.rst` sections 1.1 and 4.3, review rows B2, B3 and B7 of
   `doc/design_review.rst`).
 - The reset assertion rule of the crossing check (`doc/crossings.rst`
-  sections 1.4 and 2.8) fails on the RTL of this commit. Variant A has 2476
-  register paths in 44 source groups on its routed netlist, and variant B
-  2656 paths in 47 groups on its synthesized netlist. The list of allowed
+  sections 1.4 and 2.8) fails on the RTL of this commit. On the routed
+  netlists of seed 1, variant A has 2476 register paths in 44 source groups
+  and variant B 2656 paths in 47 groups, and the synthesized netlists give
+  the same paths. The other crossing rules pass on both. The list of allowed
   paths is empty. Registers without an asynchronous reset, including those
   with a synchronous reset alone, are counted but not judged by the rule.
 - The transmitter's 336-bit header register takes its controls from four

@@ -305,6 +305,13 @@ estimate.
   system clocks before the system stages as the one listed exception
   (`doc/crossings.rst` sections 1.1 and 4.3, review rows B2, B3 and B7 of
   `doc/design_review.rst`).
+- The reset assertion rule of the crossing check (`doc/crossings.rst`
+  sections 1.4 and 2.8) fails on the RTL of this commit. On the routed
+  netlists of seed 1, variant A has 2476 register paths in 44 source groups
+  and variant B 2656 paths in 47 groups, and the synthesized netlists give
+  the same paths. The other crossing rules pass on both. The list of allowed
+  paths is empty. Registers without an asynchronous reset, including those
+  with a synchronous reset alone, are counted but not judged by the rule.
 - The transmitter's 336-bit header register takes its controls from four
   copies of its flags, one a quarter, because its enables and set/reset
   nets set the worst system path of five runs of 344ba15. A region of the

@@ -309,7 +309,8 @@ mtd_eth_rx              rx_reset_sync, parse_reset_sync     receive stage or sys
                         drop_reset_sync                     system stage alone, for the receive-side
                                                             drop count
 mtd_sdram_write_port    user_side_reset_sync                pixel stage, or the system side's hold
-                                                            flag until its drain and clear are done
+                                                            flag until its drain and clear are
+                                                            done, or its clear flag
                         user_clear_sync                     the system side's clear flag
 ======================  ==================================  ========================================
 

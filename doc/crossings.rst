@@ -235,6 +235,39 @@ synchronous is not judged either. The check prints how many of them it
 skipped. The reset synchronizers, branches and stages and the first stages
 of the structures of section 1.1 are left to the rules of section 4.2.
 
+A unit whose outputs feed logic that runs on through the unit's reset
+samples that reset in one register without reset of its own and clears the
+registers that face that logic synchronously. Their outputs then change
+only at clock edges. Only the single-bit flags of such a unit sample a
+register that the reset clears, and a word that runs on is kept through the
+reset or registered beside its flag. The units that do so are listed below.
+
+========================  ========================  ======================================================
+Unit                      Sampling register         Registers cleared synchronously, and what runs on
+========================  ========================  ======================================================
+``mtd_sdram_read_port``   ``sys_port_reset``        ``sys_request_valid``, for the arbiter
+``mtd_sdram_write_port``  ``reset_seen``            the drain and clear phases, for the FIFO clear, the
+                                                    discarded count and the arbiter. The burst valid and
+                                                    word valid flags are registers without reset, and the
+                                                    takes of the user side are registered before the FIFO
+                                                    writes
+``mtd_list_port``         ``side_reset_seen``       the queue, pointers and payload counts of the system
+                                                    side, for the transmitter, the detection gate, video
+                                                    out and the sent and dropped counts
+``mtd_cam_capture``       ``stream_reset``          the pixel stream, for the frame writer. The counter
+                                                    mirrors take their steps through ``step_seen``
+``mtd_eth_rx``            ``parse_clear``,          the parser, for the executor, the reply buffer and
+                          ``rx_reset_seen``         the counters, and the receive-side cut and end counts
+``mtd_video_select``      ``reset_seen``            the newest good frames, for the channel selection
+``mtd_seg_front``         ``motion_arrived``        the motion record of the fit domain, which its
+                                                    crossing keeps through a fit reset
+``mtd_pair_buffer``       ``count_clear``           the count of unfitted frames, for its gray register
+``mtd_regbus``            ``i2c_port_reset_read``   none, this register samples the I2C port resets
+========================  ========================  ======================================================
+
+The line FIFO of video out is cleared at each frame end by a synchronous
+clear instead of its reset pin, for the same reason.
+
 2 Crossing List
 ===============
 

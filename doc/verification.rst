@@ -386,7 +386,12 @@ The top-level testbench holds an I2C target on each of the three I2C ports
 MDIO, and a decoder of the write bursts at the SDRAM pins. The I2C target
 acknowledges only its own 7-bit address, keeps a register array with one-
 or two-byte register addresses, and checks start, stop and repeated-start
-framing, the acknowledge of the read byte and the SCL timing. The PHY
+framing, the acknowledge of the read byte and the SCL timing. It behaves as
+a standard target. It changes SDA only after SCL falls, it takes a start or
+a stop whenever SDA changes while SCL is high, and a reset of the master
+does not reach it, so a reset inside a byte leaves it driving SDA until the
+bus clear has clocked it to the end of its byte. The SCL timing is not
+measured from such a reset to the next start or stop. The PHY
 checks the preamble, the turnaround and the MDC period. A scenario drives
 them through register scripts, which send register datagrams in order,
 wait, poll a register and compare read data, status codes and counter
@@ -436,6 +441,23 @@ register_access_rules   S     reset values, stored bits and clamps of the interf
                               without a count or an event, the new address and the broadcast
                               MAC address are answered, and only the new IP address gets an
                               ARP reply
+vsync_first_line        S, T  frames whose VSYNC of three clocks rises in the clock of HSYNC of
+                              row 0, and one or two clocks before it: each frame is good with
+                              all its lines and has its list, compared with the model, no status
+                              datagram reports a loss, and ``frames_good``, ``frames_bad``,
+                              ``loss_events``, ``lines_ignored`` and ``cam_status`` agree, on
+                              camera 0 and in T on camera 1 as well
+i2c_bus_clear           S, T  a reset written when the target starts to drive the acknowledge
+                              of the data byte of a write, or bit 7, a zero, of a read byte, a
+                              camera reset on camera 0 and in T on camera 1 and a system reset
+                              on the video transmitter, with the landing checked at the raw
+                              reset: both lines released, bit 2 set after a camera reset, the
+                              target idle after the bus clear, a command sent at once after the
+                              reset that waits for the clear, and the next write and read done
+                              with the right bytes
+cam_control_pins        S, T  RESET_N, PWDN and FSIN of both cameras for every value of
+                              ``cam_control`` with frames streaming, and FSIN held high for
+                              2 ms
 reset_pix_fitting       S, T  pixel resets 100 and 700 us after a frame's last pixel, inside
                               the fit and the segmenter's reference reads: read bursts in
                               flight at the reset never reach the segmenter, and the frames
@@ -1473,6 +1495,7 @@ Argument                                    Unit
 ``camera`` ``ppm`` and ``wander``           parts per million
 ``camera`` ``hblank``                       camera clocks
 ``camera`` ``vback`` and ``vfront``         lines
+``vsync_lead`` lead and length              camera clocks
 ``camera_rate``                             MHz
 ``clock_stop``, ``sync_stop`` durations     microseconds
 ``reset`` hold                              microseconds
@@ -1506,6 +1529,9 @@ Directive and arguments       Meaning
                               amplitude of its sinusoidal wander (``wander``, 25 and 40),
                               horizontal blanking (``hblank``) and vertical porches
                               (``vback``, ``vfront``) of camera c
+``vsync_lead`` c f last l n   frames f to last of camera c have a VSYNC of n clocks in place
+                              of the VSYNC lines, which rises l clocks before the first pixel
+                              of row 0, in the clock of that pixel for l = 0
 ``register`` name value       written before the cameras start
 ``random_init``               the registers of the design start from random values instead
                               of zero
@@ -1599,6 +1625,9 @@ Directive and arguments              Meaning
 ``check_pan`` c                      every frame pair inside one pan of channel c has a valid fit
                                      within 0.5 pixel of the generator's truth over the frame
 ``expect_backpressure``              the SDRAM held back a segmenter read at least once
+``expect_no_loss`` c                 no status datagram sent before a frame period after the last
+                                     VSYNC of camera c reports channel c lost, a loss cause or a bad
+                                     frame
 ``expect_seed`` c tag seed           the frame of channel c with that tag took the seed and has a
                                      valid fit
 ``check_bursts``                     every SDRAM write burst is whole and holds 64 pixels of a
@@ -1679,6 +1708,16 @@ Step                                          Action
                                               or an address without acknowledge for kind ``nack``
 ``i2c_released`` port                         the last reset of the port's owner met a transaction and
                                               released SCL and SDA within one system clock
+``i2c_reset_on`` port read_bit b              writes the reset of the port's owner, the camera domain of
+                                              port 0 or 1 or the system domain for port 2, when its target
+                                              starts to drive bit b of a read byte, and checks at the raw
+                                              reset that the target still drives that bit. The script goes on
+                                              with the reply, or 2 us later after a system reset.
+``i2c_reset_on`` port ack n                   as above, when the target starts to acknowledge byte n of the
+                                              transaction, 0 being the address byte
+``i2c_idle`` port                             the target is idle and releases SDA, and SCL and SDA are high
+``cam_pins`` c value                          RESET_N, PWDN and FSIN of camera c equal bits 0, 1 and 2 of the
+                                              value
 ``mdio_set`` register value                   sets a register of the PHY
 ``mdio_expect`` register value                the PHY register holds the value, or was never written for
                                               ``none``

@@ -748,6 +748,20 @@ private:
     std::set<std::pair<int, int>> settling_frames_;     // first frame back at the nominal rate
     struct RateStep { int channel, frame; double mhz; };
     std::vector<RateStep> rate_steps_;
+    struct VsyncLead { int frame, lead, clocks; };
+    std::vector<VsyncLead> vsync_leads_[2];
+    bool     expect_no_loss_[2] = {false, false};
+    struct I2cArm {
+        int      port = 0, byte = 0, bit = 0;
+        Script  *script = nullptr;
+        int      line = 0;
+        bool     sent = false, landed = false;
+        uint64_t fired = 0;
+    };
+    std::vector<I2cArm> i2c_arms_;
+    void     i2c_drive(int port, int byte, int bit);
+    void     i2c_arm_landed(int port);
+    void     loss_checks();
     struct QuickCheck { int channel, frame; };
     std::vector<QuickCheck> quick_checks_;
     struct BadRun { int channel, first, last; };
@@ -3203,6 +3217,7 @@ void Bench::finish_checks()
     results_.check(dut_->sdram_errors == 0, "SDRAM model reported %u violations", dut_->sdram_errors);
     control_checks();
     sdram_checks();
+    loss_checks();
     first_cycle_checks();
     video_checks();
 
@@ -3303,6 +3318,8 @@ int Bench::run()
         camera_[ch]->set_frames(frames_);
         for (const cam::FaultSpec &f : faults_[ch])
             camera_[ch]->add_fault(f);
+        for (const VsyncLead &v : vsync_leads_[ch])
+            camera_[ch]->set_vsync_lead(v.frame, v.lead, v.clocks);
         camera_[ch]->on_row = [this, ch](int f, int row) { trigger(ch, f, row); };
         camera_[ch]->on_fault = [this, ch](const cam::FaultSpec &spec) {
             if (repeated_fault(ch, spec.frame))

@@ -22,6 +22,7 @@ module tb_top (
     input  wire [9:0]  cam1_data,
     output wire [1:0]  cam_reset_n,
     output wire [1:0]  cam_pwdn,
+    output wire [1:0]  cam_fsin,
 
     // RGMII
     input  wire        eth_rxc,
@@ -130,7 +131,6 @@ module tb_top (
     wire        vid_scl;
     wire        vid_sda;
 
-    /* verilator lint_off PINCONNECTEMPTY */
     mtd_top dut (
         .clk_25m      (clk_25m),
         .reset_n      (reset_n),
@@ -144,7 +144,7 @@ module tb_top (
         .cam0_sda     (cam0_sda),
         .cam0_reset_n (cam_reset_n[0]),
         .cam0_pwdn    (cam_pwdn[0]),
-        .cam0_fsin    (),
+        .cam0_fsin    (cam_fsin[0]),
 
         .cam1_data    (cam1_data),
         .cam1_pclk    (cam1_pclk),
@@ -154,7 +154,7 @@ module tb_top (
         .cam1_sda     (cam1_sda),
         .cam1_reset_n (cam_reset_n[1]),
         .cam1_pwdn    (cam_pwdn[1]),
-        .cam1_fsin    (),
+        .cam1_fsin    (cam_fsin[1]),
 
         .sdram_clk    (sdram_clk),
         .sdram_cke    (sdram_cke),
@@ -190,7 +190,6 @@ module tb_top (
         .vid_sda      (vid_sda),
         .vid_int_n    (1'b1)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     sdram_model sdram (
         .clk   (sdram_clk),

@@ -144,6 +144,10 @@ public:
 
     void set_images(std::vector<const Image *> images) { images_ = std::move(images); }
     void add_fault(const FaultSpec &fault) { faults_[fault.frame] = fault; }
+
+    // VSYNC of frame `frame` rises `lead` clocks before the first pixel of
+    // row 0 and lasts `clocks` clocks, in place of the VSYNC lines.
+    void set_vsync_lead(int frame, int lead, int clocks) { leads_[frame] = {lead, clocks}; }
     void set_frames(int count) { frame_limit_ = count; }
     const Timing &timing() const { return timing_; }
     int channel() const { return channel_; }
@@ -226,6 +230,12 @@ private:
                          ? timing_.vsync_lines + timing_.vback + rows_ + fault_.gap
                          : timing_.frame_lines();
         quick_     = fault_.kind == Fault::quick_start;
+        auto lead   = leads_.find(index);
+        lead_given_ = lead != leads_.end() && !quick_;
+        if (lead_given_) {
+            lead_        = lead->second.first;
+            lead_clocks_ = lead->second.second;
+        }
         if (fault_.kind == Fault::extra_lines) {
             rows_  += fault_.amount;
             lines_ += fault_.amount;
@@ -266,6 +276,10 @@ private:
         SentFrame &frame = sent_.back();
         int        row   = active_row();
         vsync = quick_ ? line_ == 0 : line_ < timing_.vsync_lines;
+        if (lead_given_) {
+            long position = (long)(line_ - timing_.vsync_lines - timing_.vback) * timing_.line_clocks() + clock_;
+            vsync         = position >= -lead_ && position < lead_clocks_ - lead_;
+        }
         hsync = false;
         uint16_t low = (uint16_t)(random_() & 3u);
         data  = low;
@@ -364,6 +378,9 @@ private:
     FaultSpec                fault_;
     bool                     fault_done_ = false;
     bool                     quick_ = false;
+    std::map<int, std::pair<int, int>> leads_;
+    bool                     lead_given_ = false;
+    int                      lead_ = 0, lead_clocks_ = 0;
     int                      frame_limit_ = -1;
     int                      frame_index_ = -1;
     int                      line_  = 0;

@@ -160,6 +160,21 @@ int Bench::control_directive(const scn::Line &line)
             quick_checks_.push_back({(int)a, (int)b});
         return 1;
     }
+    // vsync_lead <channel> <first frame> <last frame> <lead clocks> <VSYNC clocks>
+    if (kind == "vsync_lead" && w.size() == 6 && number(1, a) && number(2, b) && number(3, c) && a >= 0
+        && a < channels_ && b >= 0 && c >= b) {
+        long lead, clocks;
+        if (!number(4, lead) || !number(5, clocks) || lead < 0 || lead > timing_[a].line_clocks() || clocks < 1
+            || clocks > timing_[a].line_clocks())
+            return fail("vsync_lead <channel> <first frame> <last frame> <lead clocks> <VSYNC clocks>");
+        for (long f = b; f <= c; f++)
+            vsync_leads_[a].push_back({(int)f, (int)lead, (int)clocks});
+        return 1;
+    }
+    if (kind == "expect_no_loss" && w.size() == 2 && number(1, a) && a >= 0 && a < channels_) {
+        expect_no_loss_[a] = true;
+        return 1;
+    }
     if (kind == "camera_rate" && w.size() == 4 && number(1, a) && number(2, b) && a >= 0 && a < 2) {
         char  *end;
         double mhz = std::strtod(w[3].c_str(), &end);
@@ -296,8 +311,94 @@ void Bench::control_reset(int raw_bit)
         bool owner = raw_bit == 6 || (port < 2 && raw_bit == port);
         if (!owner)
             continue;
+        i2c_arm_landed(port);
         release_checks_.push_back({port, now_, i2c_[port].in_transaction()});
         i2c_[port].cut(now_);
+    }
+}
+
+// The target of an armed port started to drive a bit: the reset of the
+// port's owner, its camera domain or the system domain for the video
+// transmitter, is requested at once. The request reaches the register file
+// about a microsecond later, well inside the bit cell of 2.56 us, and the
+// landing is checked at the raw reset.
+void Bench::i2c_drive(int port, int byte, int bit)
+{
+    for (I2cArm &arm : i2c_arms_) {
+        if (arm.sent || arm.port != port || arm.bit != bit || (bit < 0 && arm.byte != byte))
+            continue;
+        arm.sent  = true;
+        arm.fired = now_;
+        Request request;
+        request.purpose = std::string(i2c_port_name[port]) + " reset on the I2C bus";
+        Script *script  = arm.script;
+        if (port < 2) {
+            request.operations.push_back(write_op("domain_reset", 1u << port));
+            request.done = [script](const std::vector<uint32_t> &) { script->waiting = false; };
+        } else {
+            request.operations.push_back(write_op("domain_reset", 0x100));
+            request.may_be_lost = true;
+            script->waiting     = false;
+            script->wait_until  = now_ + 2 * US;
+        }
+        send_request(request);
+        if (bit >= 0)
+            results_.note("%s target drives bit %d of read byte %d at %.3f us, reset requested", i2c_port_name[port],
+                          bit, byte, now_ / 1e6);
+        else
+            results_.note("%s target acknowledges byte %d at %.3f us, reset requested", i2c_port_name[port], byte,
+                          now_ / 1e6);
+        return;
+    }
+}
+
+void Bench::i2c_arm_landed(int port)
+{
+    for (I2cArm &arm : i2c_arms_) {
+        if (!arm.sent || arm.landed || arm.port != port)
+            continue;
+        arm.landed = true;
+        int  byte = -1, bit = -2;
+        bool driving = i2c_[port].driving(byte, bit);
+        bool hit     = driving && bit == arm.bit && (arm.bit >= 0 || byte == arm.byte);
+        char aim[64];
+        if (arm.bit >= 0)
+            std::snprintf(aim, sizeof aim, "bit %d of a read byte", arm.bit);
+        else
+            std::snprintf(aim, sizeof aim, "the acknowledge of byte %d", arm.byte);
+        results_.check(hit, "%s:%d: the reset %.1f ns after the trigger met the %s target in %s, aimed at %s",
+                       scenario_.path.c_str(), arm.line, (now_ - arm.fired) / 1e3, i2c_port_name[port],
+                       i2c_[port].state_text().c_str(), aim);
+        results_.note("%s reset at %.3f us, %.1f ns after the trigger, met the target in %s", i2c_port_name[port],
+                      now_ / 1e6, (now_ - arm.fired) / 1e3, i2c_[port].state_text().c_str());
+    }
+}
+
+// ===========================================================================
+// Loss state
+// ===========================================================================
+
+void Bench::loss_checks()
+{
+    for (int ch = 0; ch < channels_; ch++) {
+        if (!expect_no_loss_[ch])
+            continue;
+        // The frame time-out flags the camera once its last frame has been
+        // sent, so the datagrams from a frame period after its VSYNC on are
+        // not taken.
+        const auto &sent = camera_[ch]->sent();
+        uint64_t    end  = sent.empty() ? 0 : sent.back().vsync_time + (uint64_t)frame_period_ps();
+        int checked = 0;
+        for (const Status &st : statuses_) {
+            if (st.start >= end)
+                continue;
+            const ChannelStatus &cs = st.channel[ch];
+            checked++;
+            results_.check(!cs.lost && cs.causes == 0 && cs.bad == 0,
+                           "status %d at %.3f us: channel %d lost %d, causes 0x%02x, %d bad frames, where no loss is "
+                           "expected", st.sequence, st.end / 1e6, ch, cs.lost, cs.causes, cs.bad);
+        }
+        results_.check(checked > 0, "channel %d: no status datagram to check for a loss", ch);
     }
 }
 
@@ -656,6 +757,45 @@ bool Bench::script_step(Script &script, size_t index)
                        "%s: %s bus released %.1f ns after the reset at %.3f us, allowed one system clock",
                        where().c_str(), i2c_port_name[a], after / 1e3, last->asserted / 1e6);
         results_.note("%s: %s bus released %.1f ns after the reset", where().c_str(), i2c_port_name[a], after / 1e3);
+        return true;
+    }
+    // i2c_reset_on <port> read_bit <bit> | ack <byte>: the reset of the
+    // port's owner is written when the target starts to drive that bit of a
+    // read byte, or the acknowledge of that byte of the transaction (0 the
+    // address byte). The script goes on with the reply, or 2 us after a
+    // system reset, whose reply is lost.
+    if (kind == "i2c_reset_on" && w.size() == 4 && value_at(1, a) && a < (uint32_t)I2C_PORTS && value_at(3, b)
+        && ((w[2] == "read_bit" && b < 8) || (w[2] == "ack" && b < 8))) {
+        I2cArm arm;
+        arm.port   = (int)a;
+        arm.bit    = w[2] == "read_bit" ? (int)b : -1;
+        arm.byte   = w[2] == "ack" ? (int)b : -1;
+        arm.script = scripts_[index].get();
+        arm.line   = line.number;
+        i2c_arms_.push_back(arm);
+        i2c_[a].on_drive = [this, a](int byte, int bit) { i2c_drive((int)a, byte, bit); };
+        script.waiting = true;
+        return true;
+    }
+    if (kind == "i2c_reset_on")
+        return fail("i2c_reset_on <port> read_bit <bit> | ack <byte>");
+    // i2c_idle <port>: the target is idle and both lines are high
+    if (kind == "i2c_idle" && w.size() == 2 && value_at(1, a) && a < (uint32_t)I2C_PORTS) {
+        const i2c::Target &t = i2c_[a];
+        bool scl = (dut_->i2c_scl_level >> a) & 1, sda = (dut_->i2c_sda_level >> a) & 1;
+        results_.check(!t.in_transaction() && !t.pulling() && scl && sda,
+                       "%s: %s target not idle after the bus clear: %s, SCL %d, SDA %d", where().c_str(),
+                       i2c_port_name[a], t.state_text().c_str(), scl, sda);
+        return true;
+    }
+    // cam_pins <camera> <cam_control value>: RESET_N, PWDN and FSIN of the
+    // camera equal bits 0, 1 and 2 of the value
+    if (kind == "cam_pins" && w.size() == 3 && value_at(1, a) && a < 2 && value_at(2, b) && b < 8) {
+        int reset_n = (dut_->cam_reset_n >> a) & 1, pwdn = (dut_->cam_pwdn >> a) & 1;
+        int fsin = (dut_->cam_fsin >> a) & 1;
+        results_.check(reset_n == (int)(b & 1) && pwdn == (int)((b >> 1) & 1) && fsin == (int)((b >> 2) & 1),
+                       "%s: camera %u RESET_N %d, PWDN %d, FSIN %d, expected %u, %u, %u from cam_control %u",
+                       where().c_str(), a, reset_n, pwdn, fsin, b & 1, (b >> 1) & 1, (b >> 2) & 1, b);
         return true;
     }
     // mdio_idle: MDC held low and MDIO released by the master

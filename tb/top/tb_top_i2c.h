@@ -6,6 +6,7 @@
 
 #include <cstdint>
 #include <cstdio>
+#include <functional>
 #include <map>
 #include <string>
 #include <vector>
@@ -38,9 +39,9 @@ struct Transaction {
 // SCL falling edges, as a real target does. A repeated start and a stop
 // each follow one SCL pulse of their own, so a start or stop after the
 // first bit of a byte is a framing error and one after no bit or one bit
-// is not. The target releases SDA when
-// SCL stays high for 20 us, so a master reset inside an acknowledge cannot
-// hold the bus for the rest of the run.
+// is not. A reset of the master does not reach the target, which keeps
+// its state and goes on driving SDA until the bus brings it to the end of
+// its byte, a start or a stop.
 
 class Target {
 public:
@@ -57,16 +58,57 @@ public:
     int  address() const { return address_; }
     bool in_transaction() const { return state_ != State::idle; }
 
-    // The master was reset. The transaction in progress is closed as cut.
+    // Called when the target starts to put a bit on SDA after an SCL
+    // falling edge: bit 7 to 0 of a read byte, or -1 for the acknowledge
+    // of byte `byte`, counted from 0 at the address byte after each start.
+    std::function<void(int byte, int bit)> on_drive;
+
+    // The bit that the target puts on SDA now, as on_drive names it.
+    bool driving(int &byte, int &bit) const
+    {
+        byte = byte_count_;
+        if (state_ == State::read_byte) {
+            bit = 7 - bits_;
+            return true;
+        }
+        if (state_ == State::address_ack || state_ == State::write_ack) {
+            byte = byte_count_ - 1;
+            bit  = -1;
+            return true;
+        }
+        return false;
+    }
+
+    std::string state_text() const
+    {
+        static const char *const names[] = {"idle", "address", "address acknowledge", "write byte",
+                                            "write acknowledge", "read byte", "read acknowledge", "ignore"};
+        int  byte = 0, bit = 0;
+        bool on   = driving(byte, bit);
+        char text[160];
+        if (on && bit >= 0)
+            std::snprintf(text, sizeof text, "%s, driving bit %d of byte %d, SDA %s", names[(int)state_], bit, byte,
+                          pull_ ? "pulled low" : "released");
+        else if (on)
+            std::snprintf(text, sizeof text, "%s of byte %d, SDA %s", names[(int)state_], byte,
+                          pull_ ? "pulled low" : "released");
+        else
+            std::snprintf(text, sizeof text, "%s, byte %d, %d bits, SDA %s", names[(int)state_], byte_count_, bits_,
+                          pull_ ? "pulled low" : "released");
+        return text;
+    }
+
+    // The master was reset. The transaction in progress is marked as cut
+    // and closed by the next start or stop that the target sees. The SCL
+    // timing is not measured until then, because the reset and the bus
+    // clear cut the bit cells short or stretch them.
     void cut(uint64_t now)
     {
+        timing_paused_ = true;
         if (state_ == State::idle)
             return;
         current_.cut = true;
         current_.end = now;
-        done.push_back(current_);
-        state_ = State::idle;
-        pull_  = false;
     }
 
     // SCL rate, from rising edge to rising edge inside a byte
@@ -82,10 +124,6 @@ public:
             scl_     = scl;
             sda_     = sda;
             return;
-        }
-        if (scl && pull_ && scl_ && now > scl_rise_ + 20000000ull) {
-            pull_ = false;
-            sda   = true;
         }
         if (scl && scl_ && sda != sda_) {
             if (!sda)
@@ -104,6 +142,12 @@ public:
 private:
     enum class State { idle, address, address_ack, write_byte, write_ack, read_byte, read_ack, ignore };
 
+    void drive(int byte, int bit)
+    {
+        if (on_drive)
+            on_drive(byte, bit);
+    }
+
     void error(const char *text)
     {
         if (!current_.errors.empty())
@@ -113,6 +157,11 @@ private:
 
     void start_condition(uint64_t now)
     {
+        timing_paused_ = false;
+        if (state_ != State::idle && current_.cut) {
+            done.push_back(current_);
+            state_ = State::idle;
+        }
         if (state_ != State::idle) {
             if (bits_ > 1 && state_ != State::ignore)
                 error("start inside a byte");
@@ -128,11 +177,13 @@ private:
         state_        = State::address;
         bits_         = 0;
         shift_        = 0;
+        byte_count_   = 0;
         pull_         = false;
     }
 
     void stop_condition(uint64_t now)
     {
+        timing_paused_ = false;
         if (state_ == State::idle)
             return;
         if (bits_ > 1 && state_ != State::ignore && state_ != State::address)
@@ -146,13 +197,13 @@ private:
 
     void rising(bool sda, uint64_t now)
     {
-        if (scl_rise_ != 0 && bits_ > 0 && state_ != State::idle) {
+        if (scl_rise_ != 0 && bits_ > 0 && state_ != State::idle && !timing_paused_) {
             double period = (double)(now - scl_rise_);
             period_min_ps = std::min(period_min_ps, period);
             period_max_ps = std::max(period_max_ps, period);
             periods++;
         }
-        if (scl_fall_ != 0 && state_ != State::idle && now - scl_fall_ < 100000000ull)
+        if (scl_fall_ != 0 && state_ != State::idle && !timing_paused_ && now - scl_fall_ < 100000000ull)
             low_min_ps = std::min(low_min_ps, (double)(now - scl_fall_));
         scl_rise_ = now;
         switch (state_) {
@@ -171,7 +222,7 @@ private:
 
     void falling(uint64_t now)
     {
-        if (scl_rise_ != 0 && state_ != State::idle && now - scl_rise_ < 100000000ull)
+        if (scl_rise_ != 0 && state_ != State::idle && !timing_paused_ && now - scl_rise_ < 100000000ull)
             high_min_ps = std::min(high_min_ps, (double)(now - scl_rise_));
         scl_fall_ = now;
         switch (state_) {
@@ -183,6 +234,7 @@ private:
                     current_.address = target;
                 else if (target != current_.address)
                     error("repeated start to another address");
+                byte_count_++;
                 if (target == address_) {
                     if (!current_.repeated_start)
                         current_.acked = true;
@@ -192,6 +244,7 @@ private:
                     pull_  = true;
                     state_ = State::address_ack;
                     read_  = read;
+                    drive(byte_count_ - 1, -1);
                 } else {
                     state_ = State::ignore;
                 }
@@ -207,6 +260,7 @@ private:
                 state_ = State::read_byte;
                 bits_  = 0;
                 pull_  = !((out_ >> 7) & 1);
+                drive(byte_count_, 7);
             } else {
                 pull_  = false;
                 state_ = State::write_byte;
@@ -231,9 +285,11 @@ private:
                     current_.data = value;
                     pointer_ = (pointer_ + 1) & (wide_ ? 0xFFFF : 0xFF);
                 }
+                byte_count_++;
                 pull_  = true;
                 state_ = State::write_ack;
                 bits_  = 0;
+                drive(byte_count_ - 1, -1);
             }
             break;
         case State::write_ack:
@@ -245,10 +301,12 @@ private:
         case State::read_byte:
             bits_++;
             if (bits_ == 8) {
+                byte_count_++;
                 pull_  = false;
                 state_ = State::read_ack;
             } else {
                 pull_ = !((out_ >> (7 - bits_)) & 1);
+                drive(byte_count_, 7 - bits_);
             }
             break;
         case State::read_ack:
@@ -273,6 +331,8 @@ private:
     int      bits_  = 0;
     int      shift_ = 0;
     int      byte_index_ = 0;
+    int      byte_count_ = 0;
+    bool     timing_paused_ = false;
     int      pointer_ = 0;
     uint8_t  out_ = 0;
     uint64_t scl_rise_ = 0, scl_fall_ = 0;

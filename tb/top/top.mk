@@ -45,6 +45,11 @@ TOP_SLOW_S      += reset_pix_fitting
 # Register access rules of the interface document
 TOP_SCENARIOS_S += register_access_rules
 
+# VSYNC with the first line, the I2C bus clear after a reset inside a
+# byte, and the sensor control pins
+TOP_SCENARIOS_S += vsync_first_line i2c_bus_clear cam_control_pins
+TOP_SCENARIOS_T += vsync_first_line i2c_bus_clear cam_control_pins
+
 # A frame_end in the pair buffer's first clock after a fit reset
 TOP_SLOW_S      += reset_fit_first_cycle
 TOP_SLOW_T      += video_boxes_channel1 fast_clock_channel1 reset_pix_fitting

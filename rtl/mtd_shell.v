@@ -229,7 +229,6 @@ module mtd_shell (
     reg  [31:0] time_gray;
     wire [31:0] time_gray_pix;
     reg  [31:0] time_pix;
-    integer     i;
     wire        time_reset_sys;
     wire        time_reset_pix;
 
@@ -260,12 +259,15 @@ module mtd_shell (
         .out   (time_gray_pix)
     );
 
+    wire [31:0] time_decoded;
+
+    mtd_gray_decode #(.WIDTH(32)) time_decode (.gray(time_gray_pix), .binary(time_decoded));
+
     always @(posedge pix_clk or posedge time_reset_pix)
         if (time_reset_pix)
             time_pix <= 32'd0;
         else
-            for (i = 31; i >= 0; i = i - 1)
-                time_pix[i] <= ^(time_gray_pix >> i);
+            time_pix <= time_decoded;
 
     assign time_us = time_pix;
 
@@ -1540,9 +1542,9 @@ module mtd_shell (
     wire [15:0] underflow_gray_sys;
     reg  [15:0] underflow_gray_last;
     reg  [15:0] underflow_sys;
+    wire [15:0] underflow_decoded;
     wire        underflow_reset_vid;
     wire        underflow_reset_sys;
-    integer     u;
 
     mtd_reset_stage reset_underflow_vid (.clk(vid_clk), .domain_reset(reset_vid),            .reset(underflow_reset_vid));
     mtd_reset_stage reset_underflow_sys (.clk(sys_clk), .domain_reset(branch_video_vid_sys), .reset(underflow_reset_sys));
@@ -1567,9 +1569,12 @@ module mtd_shell (
         end else begin
             underflow_gray_last <= underflow_gray_sys;
             if (underflow_gray_sys == underflow_gray_last)
-                for (u = 15; u >= 0; u = u - 1)
-                    underflow_sys[u] <= ^(underflow_gray_sys >> u);
+                underflow_sys <= underflow_decoded;
         end
+
+    // The decode keeps one parity tree a bit, because synthesis otherwise
+    // shares the parities in a chain of ten LUTs.
+    mtd_gray_decode #(.WIDTH(16)) underflow_decode (.gray(underflow_gray_sys), .binary(underflow_decoded));
 
     assign underflow_count_sys = underflow_sys;
 

@@ -539,9 +539,14 @@ module mtd_cam_capture (
     wire                     fifo_reset_seen;
     reg                      frame_open;
 
+    // open frame after the word of the stream register
+    wire open_now = (stream_valid & stream_data[`STREAM_EOF]) ? 1'b0
+                  : (stream_valid & stream_data[`STREAM_SOF]) ? 1'b1
+                  :                                             frame_open;
+
     // A camera-side reset empties the FIFO, so the pixel side closes the
     // frame it has open. The FIFO is not read in that clock.
-    wire closing = fifo_reset_seen & frame_open;
+    wire closing = fifo_reset_seen & open_now;
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_async_fifo #(
@@ -577,8 +582,9 @@ module mtd_cam_capture (
     // The stream runs on through a camera-side reset, which empties the
     // FIFO between clock edges. The stream therefore takes its own reset
     // from one sampling register and clears synchronously, and the word is
-    // loaded in every clock, so only the valid flag and the open flag
-    // sample the FIFO's empty flag.
+    // loaded in every clock, so the valid flag is the one register that
+    // samples the FIFO's empty flag. The open frame follows the words in
+    // the stream register.
     reg stream_reset;
 
     initial
@@ -591,15 +597,9 @@ module mtd_cam_capture (
         if (stream_reset) begin
             stream_valid <= 1'b0;
             frame_open   <= 1'b0;
-        end else if (closing) begin
-            stream_valid <= 1'b1;
-            frame_open   <= 1'b0;
         end else begin
-            stream_valid <= ~fifo_empty;
-            if (~fifo_empty & fifo_read_word[`STREAM_SOF])
-                frame_open <= 1'b1;
-            if (~fifo_empty & fifo_read_word[`STREAM_EOF])
-                frame_open <= 1'b0;
+            stream_valid <= closing | ~fifo_empty;
+            frame_open   <= open_now & ~closing;
         end
 
     always @(posedge pix_clk)

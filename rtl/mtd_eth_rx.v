@@ -223,14 +223,16 @@ module mtd_eth_rx (
     // the system reset alone, so they follow RX_DV through the reset. They
     // take the receive reset, and the end writes of the FIFO, from sampling
     // registers without reset, because the receive reset asserts between
-    // clock edges. The RX_DV window is delayed with it.
+    // clock edges. The RX_DV window is delayed with it. A frame whose end
+    // write is counted in the clock in which the reset is seen is not cut
+    // as well.
     reg  rx_reset_seen;
     reg  end_stored_seen;
     reg  dv_before;
     reg  dv_before_2;
     reg  dropping;
     wire dv_seen   = dv_before_2 || dv_before || rx_dv;
-    wire frame_cut = rx_reset_seen && dv_seen && !dropping;
+    wire frame_cut = rx_reset_seen && dv_seen && !dropping && !end_stored_seen;
     wire frame_cut_sys;
 
     initial begin

@@ -370,8 +370,10 @@ module mtd_list_port (
             if (handed_last)
                 sent_count <= sent_count + 16'd1;
 
+            // A drop of the pixel side that reaches the step in the clock
+            // of the reset edge is added with the held payloads.
             if (reset_edge)
-                dropped_count <= dropped_count + {12'd0, held_before};
+                dropped_count <= dropped_count + {12'd0, held_before} + {12'd0, dropped_step};
             else if (!side_reset_seen)
                 dropped_count <= dropped_count + {12'd0, dropped_step};
         end

@@ -24,7 +24,7 @@ module mtd_sdram_write_port #(
     input  wire        sys_reset,
     /* verilator lint_on SYNCASYNCNET */
     input  wire        sys_memory_reset,
-    output reg         sys_burst_valid,
+    output wire        sys_burst_valid,
     output wire [18:0] sys_burst_address,
     input  wire        sys_burst_pop,
     output reg         sys_word_valid,
@@ -279,16 +279,20 @@ module mtd_sdram_write_port #(
         else
             popped <= sys_burst_pop;
 
-    // The arbiter runs on through a reset of the port, so the valid flag
-    // has no port reset and samples its assertion through open_sys in one
-    // flip-flop. A burst granted in the clock of the assertion is owed and
-    // drained like any other.
+    // The arbiter runs on through a reset of the port, so the offer has no
+    // port reset and is masked from the clock in which the sampled reset
+    // is seen. Only a burst granted in the clock of the assertion is then
+    // owed and drained like any other.
+    reg burst_offer;
+
     initial
-        sys_burst_valid = 1'b0;
+        burst_offer = 1'b0;
 
     always @(posedge sys_clk)
-        sys_burst_valid <= open_sys && !request_empty && !sys_burst_pop && !popped
-                        && (words_spare >= BURST_WORDS);
+        burst_offer <= open_sys && !reset_seen && !request_empty && !sys_burst_pop && !popped
+                    && (words_spare >= BURST_WORDS);
+
+    assign sys_burst_valid = burst_offer && !reset_seen;
 
     // The word flag reaches the arbiter from a register, because a clear
     // of the FIFOs sets the empty flag between clock edges. The arbiter

@@ -232,15 +232,19 @@ Registers and memory write ports without an asynchronous reset are not
 judged by this rule. The design treats their content as undefined until a
 register with a reset qualifies it. A register whose only reset is
 synchronous is not judged either. The check prints how many of them it
-skipped. The reset synchronizers, branches and stages and the first stages
-of the structures of section 1.1 are left to the rules of section 4.2.
+skipped. It therefore does not find two registers without reset that take
+one reset's assertion in different clocks, which the next paragraph rules
+out by design. The reset synchronizers, branches and stages and the first
+stages of the structures of section 1.1 are left to the rules of section
+4.2.
 
 A unit whose outputs feed logic that runs on through the unit's reset
 samples that reset in one register without reset of its own and clears the
 registers that face that logic synchronously. Their outputs then change
-only at clock edges. Only the single-bit flags of such a unit sample a
-register that the reset clears, and a word that runs on is kept through the
-reset or registered beside its flag. The units that do so are listed below.
+only at clock edges. A word of such a unit that samples a register which
+the reset clears is cleared again before the logic that runs on reads it,
+and a word that runs on is kept through the reset or registered beside its
+flag. The units that do so are listed below.
 
 ========================  ========================  ======================================================
 Unit                      Sampling register         Registers cleared synchronously, and what runs on

@@ -599,3 +599,76 @@ design. The findings are listed below with the changes made after it.
      - None built.
      - None.
 
+
+5 Review of the Reset Sampling Change
+=====================================
+
+Commit f40821d made every unit whose outputs feed logic that runs on
+through the unit's reset sample that reset in one register and clear the
+registers facing that logic synchronously (crossing document, section 1.4).
+It was reviewed against 59c291c from the RTL diff, the crossing, interface,
+specification and clocks and resets documents, clock by clock. The SDRAM
+write port was simulated alone in Icarus with a reset 1 ns after a system
+clock edge. No timing-annotated simulation was run. The findings are listed
+below with the changes of 93ff4c6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The crossing check does not judge registers without an asynchronous
+       reset, and the change added such registers that sample logic a
+       reset clears. Two of them could sample one reset (F2, F3), which
+       section 1.4 of the crossing document forbids, and the check passed
+       them.
+     - medium
+     - None built in the check. F2 and F3 were changed by hand, and the
+       gap is stated in the crossing document and the known issues.
+     - None.
+   * - F2
+     - At a camera reset the capture's ``stream_valid`` and ``frame_open``
+       both sampled the FIFO's empty flag. With the start of a frame at the
+       FIFO head they could take different values, so the start passed
+       without the closing word, or a good end of frame got a second, bad
+       end.
+     - medium
+     - Built. ``frame_open`` follows the word in the stream register, so
+       ``stream_valid`` is the one register that samples the empty flag.
+     - ``tb-camera`` and the reset scenarios pass; a torn sample is not
+       simulated.
+   * - F3
+     - The receive side's ``rx_reset_seen`` and ``end_stored_seen`` sample
+       the receive reset in two registers. A reset that meets the end write
+       of a frame could count it both as an end written and as cut, or as
+       neither.
+     - low
+     - Built for the double count. A frame whose end is counted in the
+       clock in which the reset is seen is not cut. The count of neither
+       remains when the two samples fall on different clocks.
+     - ``tb-ethernet`` passes; the remaining window is in the known issues.
+   * - F4
+     - The write port offered bursts for three clocks after a pixel reset
+       asserted, so a burst granted in the third clock was drained and
+       written, although the reset had met it ungranted, and
+       ``bursts_discarded`` counted one less (simulated).
+     - low
+     - Built. The offer is masked from the clock in which the sampled
+       reset is seen, so only a grant from the clock of the assertion is
+       drained.
+     - ``tb-sdram`` passes.
+   * - F5
+     - The list port lost a pixel-side drop that reached its step in the
+       clock of the reset edge. A payload whose last word was stored within
+       about three pixel and three system clocks before a reset is in
+       neither the sent nor the dropped count.
+     - low
+     - Built for the drop step, which is added with the held payloads. The
+       payload in transit to the count remains, as before the change.
+     - ``tb-ethernet`` passes; the payload in transit is in the known
+       issues.

@@ -62,7 +62,8 @@ register each word and request taken before the FIFO write, so that their
 readies can still drop at once with the reset.
 
 The path counts of the intermediate commits and of the final RTL are
-listed below, from the synthesized netlists.
+listed below, from the synthesized netlists. 1b9712d gave the same counts
+as 93ff4c6.
 
 =======  =======  =====  ======  ==================================================
 Commit   Variant  Paths  Groups  Remaining sources
@@ -70,8 +71,8 @@ Commit   Variant  Paths  Groups  Remaining sources
 fa78faa  A        180    3       motion record crossing, unfitted count
 96cf1a2  A, B     376    4       the write ports' user sides into their FIFO
                                  pointers, and the FIFO flags into the user sides
-1b9712d  A        0      0       none, 8,749 registers judged, 14,937 not judged
-1b9712d  B        0      0       none, 11,201 registers judged, 24,150 not judged
+93ff4c6  A        0      0       none, 8,749 registers judged, 14,937 not judged
+93ff4c6  B        0      0       none, 11,201 registers judged, 24,150 not judged
 =======  =======  =====  ======  ==================================================
 
 4 What Failed on the Way

@@ -335,13 +335,16 @@ module mtd_list_port (
 
     // counters
     // Whole payloads not yet handed on when the crossing reset is seen are
-    // counted as dropped, from the value of the clock before. Payloads
-    // dropped on the pixel side arrive as a gray count, which is decoded
-    // and differenced in registers before it is added.
+    // counted as dropped, from the values of the clock before. A payload
+    // handed on in that clock is taken off at the edge, so the last hand-off
+    // stays out of the held count's logic. Payloads dropped on the pixel
+    // side arrive as a gray count, which is decoded and differenced in
+    // registers before it is added.
     reg  [3:0] dropped_now;
     reg  [3:0] dropped_seen;
     reg  [3:0] dropped_step;
     reg  [3:0] held_before;
+    reg        handed_before;
     reg        side_reset_before;
     wire       reset_edge  = side_reset_seen && !side_reset_before;
 
@@ -361,11 +364,12 @@ module mtd_list_port (
             sent_count        <= 16'd0;
             dropped_count     <= 16'd0;
             held_before       <= 4'd0;
+            handed_before     <= 1'b0;
             side_reset_before <= 1'b1;
         end else begin
             side_reset_before <= side_reset_seen;
-            held_before       <= side_reset_seen ? 4'd0
-                               : complete_sys - sent_payloads - {3'd0, handed_last};
+            held_before       <= side_reset_seen ? 4'd0 : complete_sys - sent_payloads;
+            handed_before     <= handed_last;
 
             if (handed_last)
                 sent_count <= sent_count + 16'd1;
@@ -373,7 +377,8 @@ module mtd_list_port (
             // A drop of the pixel side that reaches the step in the clock
             // of the reset edge is added with the held payloads.
             if (reset_edge)
-                dropped_count <= dropped_count + {12'd0, held_before} + {12'd0, dropped_step};
+                dropped_count <= dropped_count + {12'd0, held_before - {3'd0, handed_before}}
+                                               + {12'd0, dropped_step};
             else if (!side_reset_seen)
                 dropped_count <= dropped_count + {12'd0, dropped_step};
         end

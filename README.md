@@ -62,8 +62,12 @@ cores, on a machine shared with the eight place-and-route runs of its
 closure set. 740e4c1 passed all 29 in 1,360 seconds on five cores beside ten
 place-and-route runs, and in 1,108 seconds on six cores beside one
 place-and-route run that ended after nine minutes. The run beside ten
-place-and-route runs exceeded the 20 minutes aimed at. The CI host has not
-run these commits.
+place-and-route runs exceeded the 20 minutes aimed at. The CI list of the
+top-level testbench then gained three scenarios in S and in T. bdf8a54
+passed all 29 stages in 1,684 seconds on six cores beside a layout run, the
+netlist runs and the coverage run, and in 2,508 seconds beside eight layout
+runs; its top-level testbench stage set both times and exceeded the 20
+minutes aimed at. The CI host has not run these commits.
 
 The top-level testbench runs the RTL in two reduced geometries, S (one
 channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x
@@ -120,7 +124,7 @@ At the release, timing closure and the routing of B were open. Every run of
 B has routed since, and both images close on seeds 1 and 3 of 740e4c1
 (section Place and Route at 740e4c1).
 
-## Place and Route at 740e4c1
+## Place and Route at bdf8a54
 
 The floorplan divides the device in rows. The host and video units take the
 rows above block RAM row 22, the channel cores the rows below it, and the
@@ -131,47 +135,47 @@ the floorplan script moves each register of 24 loads or more and the first
 stage of each input synchronizer toward the centre of its nets, and moves
 registers out of the hold band of the block RAMs that they feed
 (`doc/floorplan.rst` sections 5.2 and 5.3). A run whose rip-up stalls or
-diverges is run again without it (`doc/floorplan.rst` section 7). The
-units whose paths set the misses of 015015b were retimed without a change
-of function (`runs/pnr_eighth.rst` section 3).
+diverges is run again (`doc/floorplan.rst` section 7).
 
-Commits e0f3e27 (set 10), a8fdbb4 (set 11), 717d0cd (set 12) and 740e4c1
-(set 13) were each built with `make pnr-all` from a fresh clone, with the
-committed LPF and floorplan and no allow-fail option. They share one RTL
-and one netlist per variant, and differ in the flow
-(`runs/pnr_eighth.rst` sections 4 and 5). The results of the newest commit
-are summarised below, with those of 015015b beside them.
+The mends of the first line in the VSYNC clock, the I2C bus clear, FSIN and
+the reset assertions changed the netlist, so both variants were laid out
+again. Commit bdf8a54 (set 17) was built with `make pnr-all` from a fresh
+clone, with the committed LPF, floorplan and shell lock and no allow-fail
+option. Sets 14 to 16 of the commits before it were stopped when a fault of
+the RTL showed (`runs/pnr_ninth.rst` section 1). The layout uses no ECO
+script or patch. The results are summarised below, with those of set 13
+(740e4c1, the RTL before the mends) beside them.
 
-| Result | 015015b | 740e4c1 (set 13) |
+| Result | 740e4c1 (set 13) | bdf8a54 (set 17) |
 |---|---|---|
-| Place and route of A, seeds 1 to 4 | 4 routed, none meets every clock; sys 111.11 to 121.82 MHz | 4 routed, each meets every clock and passes every check; pix 91.89 to 102.01, fit 69.58 to 88.98, sys 136.59 to 141.88 MHz; seed 2 routed in the retry after its rip-up diverged |
-| Place and route of B, seeds 1 to 4 | 4 routed, none meets every clock; sys 109.79 to 113.29 MHz | 4 routed; seeds 1 and 3 meet every clock and pass every check (sys 132.29 and 130.40, pix 91.58 and 94.97 MHz); seed 2 misses pix at 88.74 MHz, seed 4 sys at 124.39 and cam1 at 73.71 MHz; seed 3 routed in the retry after its rip-up stalled |
-| Both images closed on one seed | none | seeds 1 (committed) and 3 |
-| Region check | passed on 8 of 8 | passed on 8 of 8 |
-| Crossing check | passed on 7 of 8, X55 at 8.449 ns on B seed 3 | passed on 8 of 8, smallest margin 0.120 ns (X55, camera 1 SDA, B seed 3) |
-| Hold | passed on 7 of 8, A seed 4 at -0.225 ns | passed on 8 of 8, worst 0.002 ns |
-| I/O timing | every margin positive, smallest 0.150 ns (RGMII transmit, assumed) | the same |
-| Shell check | passed on seeds 1 to 4, 287 hard cells on one site in both images | passed on seeds 1 to 4, 287 hard cells on one site in both images |
-| Bitstreams | packed for all 8 | packed for all 8 |
+| Place and route of A, seeds 1 to 4 | 4 routed, each meets every clock and passes every check; pix 91.89 to 102.01, fit 69.58 to 88.98, sys 136.59 to 141.88 MHz | 4 routed; seeds 1, 3 and 4 meet every clock and pass every check (sys 125.74, 126.41 and 131.06 MHz); seed 2 misses sys at 123.14 MHz |
+| Place and route of B, seeds 1 to 4 | 4 routed; seeds 1 and 3 meet every clock and pass every check; seed 2 misses pix at 88.74 MHz, seed 4 sys at 124.39 and cam1 at 73.71 MHz | 3 routed; seed 1 meets every clock and passes every check (sys 125.68, pix 97.17 MHz); seed 3 misses pix at 88.83 MHz, seed 4 cam0 at 72.71 MHz; seed 2 diverged in its run and its retry and did not route |
+| Both images closed on one seed | seeds 1 (committed) and 3 | seed 1 (committed) only |
+| Region check | passed on 8 of 8 | passed on 7 of 7 routed runs |
+| Crossing check, reset assertion rule included | passed on 8 of 8 (rule not yet written; 2,476 and 2,656 paths on 59c291c) | passed on 7 of 7, no reset assertion path, smallest margin 0.442 ns (video reset in the system clock, B seed 1) |
+| Hold | passed on 8 of 8, worst 0.002 ns | passed on 7 of 7, worst 0.002 ns |
+| I/O timing | every margin positive, smallest 0.150 ns (RGMII transmit, assumed) | every margin positive, smallest 0.150 ns (the same) |
+| Shell check | passed on seeds 1 to 4, 287 hard cells on one site in both images | passed on seeds 1, 3 and 4; seed 2 not run, B seed 2 unrouted |
+| Bitstreams | packed for all 8 | packed for every routed run |
 
 The committed seed of the flow is 1. `make pnr-all` ends with an error for
-the timing misses of B seeds 2 and 4. The misses are listed in the known
-issues. One placement picture of each variant, seed 1 of set 13, is in
-`runs/placement_A.png` and `runs/placement_B.png`.
+the timing misses, which are listed in the known issues. One placement
+picture of each variant, seed 1 of set 17, is in `runs/placement_A.png` and
+`runs/placement_B.png`.
 
 ## Status
 
 The figures below come from the runs named in each row. Commit numbers refer
 to this repository's history. Release 1.0 is commit aea452e, and most
 simulation figures come from its run of `make full` (section Release 1.0,
-`runs/release_1_0.rst`). The place-and-route figures come from set 13 of
-740e4c1 (section Place and Route at 740e4c1). The RTL of the newest
-commits, e0f3e27 and later, differs from the release in the timing changes
-of `runs/pnr_seventh.rst` section 1 and `runs/pnr_eighth.rst` section 3. Its
-CI run, slow scenarios, four-state runs, netlist smoke test and per-unit
-utilization were made on e0f3e27 or later as the rows below say. The line
-coverage was last measured on 344ba15, and the full-length runs on 344ba15
-(`full_a12`) and in the release (B).
+`runs/release_1_0.rst`). The place-and-route figures come from set 17 of
+bdf8a54 (section Place and Route at bdf8a54). The RTL of bdf8a54 differs
+from that of 59c291c in the mends of `runs/camera_i2c_fsin.rst` and
+`runs/reset_assertion.rst`. Its CI run, four-state runs, netlist smoke test
+and line coverage were made on bdf8a54 as the rows below say. The slow
+scenarios and the per-unit utilization were last made on e0f3e27, and the
+full-length runs on 344ba15 (`full_a12`) and in the release (B), and were
+not repeated on bdf8a54.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -183,35 +187,36 @@ coverage was last measured on 344ba15, and the full-length runs on 344ba15
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
-| Top-level testbench against the model | passing | CI scenarios S 20 of 20 and T 9 of 9 (tb-top stage of the fresh-clone CI runs of e0f3e27 and 740e4c1); slow scenarios S 4 of 4 and T 6 of 6 on e0f3e27 (`make -f tb/tb.mk tb-top-slow`, 1,717 s), on 344ba15 and in the release run |
+| Top-level testbench against the model | passing | CI scenarios S 23 of 23 and T 12 of 12, among them `vsync_first_line`, `i2c_bus_clear` and `cam_control_pins`, each of which failed on 59c291c (tb-top stage of the fresh-clone CI run of bdf8a54, `runs/camera_i2c_fsin.rst`); slow scenarios S 4 of 4 and T 6 of 6 on e0f3e27 (`make -f tb/tb.mk tb-top-slow`, 1,717 s), not repeated on bdf8a54 |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
-| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on 344ba15, not measured on e0f3e27 | A 97.3 % (5,812 of 5,973 lines, 24 runs of S), B 97.4 % (5,818 of 5,973, 15 runs of T) on 344ba15 (`make coverage`), and 97.3 % and 97.4 % in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398; the retimed RTL of e0f3e27 was not measured |
-| Full-length runs at the stated rates | passed on 344ba15 and the release, not run on e0f3e27 | `full_a12` (A, 20 frames) passed again on 344ba15 with 500 checks and a worst latency of 29.726 ms (`make full-long`, stopped after A); in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
+| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on 344ba15; the run of bdf8a54 had not ended when this README was written | A 97.3 % (5,812 of 5,973 lines, 24 runs of S), B 97.4 % (5,818 of 5,973, 15 runs of T) on 344ba15 (`make coverage`), and 97.3 % and 97.4 % in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398; on bdf8a54 the 44 scenario runs that had ended had passed |
+| Full-length runs at the stated rates | passed on 344ba15 and the release, not run on bdf8a54 | `full_a12` (A, 20 frames) passed again on 344ba15 with 500 checks and a worst latency of 29.726 ms (`make full-long`, stopped after A); in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
 | Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
-| Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `mdio_control`, `registers_all`; `tb-control` |
+| Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `i2c_bus_clear`, `mdio_control`, `registers_all`, `cam_control_pins`; `tb-control` with a target left inside its byte by a reset (107 checks) |
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
 | Unit timing out of context, a third above each clock | met | every unit retimed for e0f3e27 on seeds 1 and 2 against 167 MHz (system) and 119 MHz (pixel), lowest the matcher of A at 128.09 MHz and the segmenter front end of B at 127.50 MHz (`runs/pnr_eighth.rst` section 3); the earlier units in `runs/unit_timing.rst` section 5 |
 | Per-unit utilization beside the estimates | recorded | `make utilization` on e0f3e27: the Ethernet host port and register bus 5,199 logic cells against 3,800 estimated, the segmenter 7,711 (A) and 7,659 (B) against 8,000 and 6,500, the matcher 5,327 (A) and 5,234 (B) against 16,000 and 10,000; earlier table in `runs/utilization_third.rst` |
-| Place and route of variant A, seeds 1 to 4 | every clock met on 4 of 4 runs of set 13 | seeds 1 to 4 of 740e4c1 meet every clock and pass the region, crossing, hold and I/O checks; lowest margins pix 91.89, fit 69.58 and sys 136.59 MHz, all on seed 2, which routed in the retry without rip-up after its rip-up diverged at router iteration 166 (`runs/pnr_eighth.rst` section 5.3) |
-| Place and route of variant B, seeds 1 to 4 | every clock met on 2 of 4 runs of set 13 | seeds 1 and 3 of 740e4c1 meet every clock (pix 91.58 and 94.97, fit 84.53 and 86.25, sys 132.29 and 130.40 MHz) and pass every check; seed 2 misses pix at 88.74 MHz on camera 0's frame writer, seed 4 sys at 124.39 MHz on the register read and cam1 at 73.71 MHz on camera 1's capture (`runs/pnr_eighth.rst` sections 4.3 and 5.2) |
-| Both images on one seed | met on seeds 1 and 3 | the committed seed 1 and seed 3 of 740e4c1 close both images with every clock, hold, region, crossing, I/O and shell check; seeds 1 and 3 of e0f3e27 did as well (set 10) |
-| One shell placement in both images | met on every seed of set 13 | the shell check passes on seeds 1 to 4 of set 13, with the 287 hard cells (I/O cells, I/O registers, PLL, global buffers, block RAMs) on one site in both images; of the shell logic with the same name in both images, 8,697 LUT cells and 12,258 registers of seed 1 take different sites inside their regions, and 2,455 LUT cells and 4,004 registers take no region (`runs/pnr_eighth.rst` section 4.2, set 10, and the same counts in set 13) |
-| Floorplan regions honoured | met on every run of set 13 | the region check passes on every routed run of sets 10 to 13 |
-| Clock-crossing bounds on a routed design | met on every run of set 13 | every row within its bound on all 8 runs of set 13, smallest margin 0.120 ns (X55, camera 1 SDA synchronizer, B seed 3, a retry without centring); X55 failed at 8.131 ns on B seed 4 of set 10; the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
-| Hold on a routed design | met on every run of set 13 | worst 0.002 to 0.009 ns on all 8 runs of set 13; B seed 4 of set 10 failed at -0.090 ns on a median register left one pip from its block RAM address input, which the slot move of a8fdbb4 fixed (`doc/floorplan.rst` section 5.2) |
-| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of sets 10 to 13, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
-| Bitstream | packed, not kept | every routed run of sets 10 to 13 |
-| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 884 and 1,528 s on e0f3e27 (`make -f tb/tb.mk tb-netlist`), and on 344ba15 and in the release run; the first release run of 0a8c19b stopped both netlists at time zero on the registered multipliers, which its cell model refused |
-| Four-state run after reset | passing on S and T | 570 and 766 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on e0f3e27, 649 s), 560 and 745 on 344ba15 and in the release run |
+| Place and route of variant A, seeds 1 to 4 | every clock met on 3 of 4 runs of set 17 | seeds 1, 3 and 4 of bdf8a54 meet every clock and pass the region, crossing, hold and I/O checks (sys 125.74, 126.41 and 131.06 MHz); seed 2 misses sys at 123.14 MHz on list port 1's drop count (`runs/pnr_ninth.rst` sections 2 and 4) |
+| Place and route of variant B, seeds 1 to 4 | every clock met on 1 of 4 runs of set 17 | seed 1 of bdf8a54 meets every clock (pix 97.17, fit 77.39, sys 125.68 MHz) and passes every check; seed 3 misses pix at 88.83 MHz on channel 0's labeller, seed 4 cam0 at 72.71 MHz on camera 0's capture, and seed 2 diverged in its run and in its retry and wrote no design (`runs/pnr_ninth.rst` sections 2 and 4) |
+| Both images on one seed | met on the committed seed 1 only | seed 1 of bdf8a54 closes both images with every clock, hold, region, crossing, I/O and shell check; no second seed closes B, so the requirement of the committed seed and one other is met by A (seeds 3 and 4) and missed by B; set 13 of 740e4c1 had closed seeds 1 and 3 |
+| One shell placement in both images | met on every seed with both images routed | the shell check passes on seeds 1, 3 and 4 of set 17, with the 287 hard cells (I/O cells, I/O registers, PLL, global buffers, block RAMs) on one site in both images; of the shell logic with the same name in both images, 8,937 LUT cells and 12,483 registers of seed 1 take different sites inside their regions, and 2,548 LUT cells and 4,032 registers of A take no region (`runs/pnr_ninth.rst` section 3) |
+| Floorplan regions honoured | met on every routed run of set 17 | the region check passes on every routed run of set 17 |
+| Clock-crossing bounds on a routed design | met on every routed run of set 17 | every row within its bound, smallest margin 0.442 ns (video reset in the system clock, B seed 1); the reset assertion rule finds no path on any run and on the synthesized netlists (8,749 registers judged in A, 11,201 in B; `runs/reset_assertion.rst`); the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
+| Hold on a routed design | met on every routed run of set 17 | worst 0.002 to 0.009 ns on all 7 routed runs of set 17 |
+| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of set 17, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
+| Bitstream | packed, not kept | every routed run of set 17 |
+| Netlist smoke test | passing on S, T running | `basic_drift` S 125 checks, 0 failed, in 1,292 s on bdf8a54 (`make -f tb/tb.mk tb-netlist`, beside the layout runs); T had not ended when this README was written; S 125 and T 185 on e0f3e27, on 344ba15 and in the release run |
+| Four-state run after reset | passing on S and T | 575 and 771 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on bdf8a54, 552 and 1,287 s beside the layout runs) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The packed designs of
-e0f3e27 and later take 37,053 logic cells and 34,626 flip-flops in A and
-57,195 and 51,664 in B, with 102 and 151 EBR and 67 and 74 multipliers (the
-nextpnr reports of seed 1 of set 13). The design is neither padded nor cut to reach the
+bdf8a54 take 33,881 LUT4 and 35,437 flip-flops in A and 51,907 and 52,925 in
+B, with 102 and 151 EBR and 67 and 74 multipliers (nextpnr's utilisation
+report of seed 1 of set 17, against 33,580 and 34,792 in A and 51,614 and
+51,830 in B for 59c291c). The design is neither padded nor cut to reach the
 estimate.
 
 ## Known issues
@@ -235,20 +240,24 @@ estimate.
   is neither the old nor the new one. The RTL was left as it is.
   `register_access_rules` runs in CI for S only, and T passes it when run
   by name.
-- Timing closes on some seeds only. In set 13 of 740e4c1 both images meet
-  every clock and pass every check on seeds 1 and 3, and A on all four
-  seeds. B seed 2 misses the pixel clock at 88.74 MHz, and B seed 4 the
-  system clock at 124.39 MHz and camera 1's clock at 73.71 MHz. A seed 2
-  meets the fit clock by 0.03 ns, on a fitter solver path of 17 LUTs.
-  Routing
-  takes 77 to 92 percent of the worst paths listed in `runs/pnr_eighth.rst`
-  section 4.3, and a change of one pre-route move redraws the routing of
-  the whole design. In set 11 the input stages centred in the retry of B
-  seed 3 changed its system clock from 130.40 to 108.65 MHz, and three
-  macros moved out of a hold band changed B seed 4 from a stalled run to
-  one that missed two clocks (`runs/pnr_eighth.rst` sections 4 and 5). A
-  commit that changes the netlist draws new placements, so a seed that
-  closes at one commit may not close at the next.
+- Timing closes on some seeds only. In set 17 of bdf8a54 the committed seed
+  1 meets every clock and passes every check in both images, A also on
+  seeds 3 and 4. B closes on no other seed, so it misses the requirement of a
+  second seed: seed 2 diverged in its run and its retry. A seed 2 misses the system clock at 123.14 MHz on
+  list port 1's drop count, B seed 3 the pixel clock at 88.83 MHz on
+  channel 0's labeller (9.97 of 11.26 ns routing) and B seed 4 camera 0's
+  clock at 72.71 MHz on its capture. The system clock of A seed 1 and B
+  seed 1 closes by 0.05 and 0.04 ns. Routing takes most of every worst path
+  (`runs/pnr_ninth.rst` section 4), and a commit that changes the netlist
+  draws new placements, so a seed that closes at one commit may not close
+  at the next. Set 13 of 740e4c1 had closed both images on seeds 1 and 3,
+  and set 16 of 93ff4c6 closed A seeds 2 and 4 and B seed 2.
+- The list port's drop count adds the held payloads, the registered
+  hand-off and the drop step to its 16-bit count in one clock since
+  bdf8a54, and this path sets the system margin of A seeds 1 and 2 of set
+  17 (7.95 and 8.12 ns). A register between the summed drops and the adder
+  would take the sum out of that clock. It was not made, because it
+  changes the netlist again.
 - The retry settings of the watch were chosen from the outcomes of sets 10
   and 11 on this netlist. A stalled run is retried without any centring,
   because B seed 3 met every clock that way and missed the system clock
@@ -265,24 +274,21 @@ estimate.
   its unit (review row D7), and the first stage of an input synchronizer is
   moved halfway between its ball and its second stage, so part of its
   settling time is spent on routing (row D9). Neither was changed.
-- B seed 2 misses the pixel clock at 88.74 MHz in sets 10 to 13, on six LUT
-  levels of camera 0's frame writer from its input end of frame to the
-  guard slot enable, which the placer spread over 33 columns of the
-  writer's region (9.56 of 11.27 ns routing). The writer's logic was not
-  changed.
 - Variant B's static legalisation took 14 to 17 minutes in the runs of set
   10, against the 30 minutes of silence after which the watch stops a run.
   The cells it placed again are not logged.
 - The shell lock holds the hard cells alone. Of the shell logic with the
-  same name in both images, 8,697 LUT cells and 12,258 registers take
-  different sites inside their regions on seed 1 of sets 10 and 13, and
-  2,455 LUT cells and 4,004 registers take no region. Holding the
+  same name in both images, 8,937 LUT cells and 12,483 registers take
+  different sites on seed 1 of set 17 (8,697 and 12,258 in sets 10 and 13),
+  and 2,548 LUT cells and 4,032 registers of A take no region. Holding the
   registers whose names are stable without their LUTs, whose names
   synthesis generates, cost B 8 to 20 MHz of system clock and left A
   unrouted (`runs/pnr_sixth.rst` section 4).
-- The camera captures take no region. On B seed 4 of sets 11 to 13 the
-  line end decode of camera 1 lay 81 columns from its balls, and camera 1's
-  clock missed at 73.71 MHz (13.57 ns, 11.61 ns of routing).
+- The camera captures take no region. On B seed 4 of set 17 camera 0's
+  capture, from its line stage through the line and frame decode to the
+  in-frame enable, took 13.75 ns with 11.42 ns of routing, and camera 0's
+  clock missed at 72.71 MHz. Camera 1's capture missed the same way on B
+  seed 4 of sets 11 to 13.
 - The pre-route hold spacing moves a macro whole. A counter whose carry
   chain spans two tiles can still find no free offset. The eight write
   pointer registers of a segmenter frame-word FIFO stayed in the band on A
@@ -306,12 +312,27 @@ estimate.
   (`doc/crossings.rst` sections 1.1 and 4.3, review rows B2, B3 and B7 of
   `doc/design_review.rst`).
 - The reset assertion rule of the crossing check (`doc/crossings.rst`
-  sections 1.4 and 2.8) fails on the RTL of this commit. On the routed
-  netlists of seed 1, variant A has 2476 register paths in 44 source groups
-  and variant B 2656 paths in 47 groups, and the synthesized netlists give
-  the same paths. The other crossing rules pass on both. The list of allowed
-  paths is empty. Registers without an asynchronous reset, including those
-  with a synchronous reset alone, are counted but not judged by the rule.
+  sections 1.4 and 2.8) finds no path on bdf8a54, with no path listed. It
+  does not judge registers without an asynchronous reset, and the mends
+  took the asynchronous reset off 705 registers in A and 1,170 in B, mostly
+  sampling registers, synchronously cleared registers and the motion
+  record's data, which moved them out of its view. Two registers without
+  reset that sample one reset are therefore not found by the check; the
+  review of the change found two such cases, which were changed by hand
+  (`doc/design_review.rst` section 5, rows F1 to F3).
+- A receive reset whose assertion falls between the sampling of the
+  receive-side reset and of the frame end write can leave a frame counted
+  neither as an end written nor as cut (review row F3). A payload whose last
+  word is stored within about three pixel and three system clocks before a
+  pixel reset is counted neither as sent nor as dropped by the list port
+  (row F5). No simulation shows either, because the RTL runs have no
+  delays.
+- CI exceeds the 20 minutes aimed at. bdf8a54 took 1,684 seconds on six
+  cores of a machine shared with other runs, set by the top-level testbench
+  stage, which runs 35 scenarios since `vsync_first_line`, `i2c_bus_clear`
+  and `cam_control_pins` joined the S and T lists (40 to 160 seconds each).
+  740e4c1 had taken 1,108 seconds under a lighter load. No quiet machine
+  ran bdf8a54.
 - The transmitter's 336-bit header register takes its controls from four
   copies of its flags, one a quarter, because its enables and set/reset
   nets set the worst system path of five runs of 344ba15. A region of the

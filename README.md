@@ -189,7 +189,7 @@ not repeated on bdf8a54.
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
 | Top-level testbench against the model | passing | CI scenarios S 23 of 23 and T 12 of 12, among them `vsync_first_line`, `i2c_bus_clear` and `cam_control_pins`, each of which failed on 59c291c (tb-top stage of the fresh-clone CI run of bdf8a54, `runs/camera_i2c_fsin.rst`); slow scenarios S 4 of 4 and T 6 of 6 on e0f3e27 (`make -f tb/tb.mk tb-top-slow`, 1,717 s), not repeated on bdf8a54 |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
-| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on 344ba15; the run of bdf8a54 had not ended when this README was written | A 97.3 % (5,812 of 5,973 lines, 24 runs of S), B 97.4 % (5,818 of 5,973, 15 runs of T) on 344ba15 (`make coverage`), and 97.3 % and 97.4 % in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398; on bdf8a54 the 44 scenario runs that had ended had passed |
+| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on bdf8a54 | A 97.7 % (6,181 of 6,326 lines, 27 runs of S), B 97.7 % (6,183 of 6,326, 18 runs of T), every run passed (`make coverage` on bdf8a54, 124 minutes beside the layout runs); 97.3 % and 97.4 % on 344ba15 and in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 and were not classed again |
 | Full-length runs at the stated rates | passed on 344ba15 and the release, not run on bdf8a54 | `full_a12` (A, 20 frames) passed again on 344ba15 with 500 checks and a worst latency of 29.726 ms (`make full-long`, stopped after A); in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
 | Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
@@ -207,7 +207,7 @@ not repeated on bdf8a54.
 | Hold on a routed design | met on every routed run of set 17 | worst 0.002 to 0.009 ns on all 7 routed runs of set 17 |
 | I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of set 17, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
 | Bitstream | packed, not kept | every routed run of set 17 |
-| Netlist smoke test | passing on S, T running | `basic_drift` S 125 checks, 0 failed, in 1,292 s on bdf8a54 (`make -f tb/tb.mk tb-netlist`, beside the layout runs); T had not ended when this README was written; S 125 and T 185 on e0f3e27, on 344ba15 and in the release run |
+| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 1,292 and 2,115 s on bdf8a54 (`make -f tb/tb.mk tb-netlist`, beside the layout runs), and on e0f3e27, 344ba15 and in the release run |
 | Four-state run after reset | passing on S and T | 575 and 771 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on bdf8a54, 552 and 1,287 s beside the layout runs) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |

@@ -332,7 +332,9 @@ endmodule
 module mtd_async_fifo #(
     parameter WIDTH           = 32,
     parameter DEPTH_LOG2      = 9,
-    parameter OUTPUT_REGISTER = 0
+    parameter OUTPUT_REGISTER = 0,
+    parameter WRITE_CLEAR     = 0,
+    parameter READ_CLEAR      = 0
 ) (
     input  wire                  write_clk,
     input  wire                  write_reset,
@@ -369,6 +371,17 @@ module mtd_async_fifo #(
     mtd_gray_decode #(.WIDTH(DEPTH_LOG2 + 1)) decode_read_w  (.gray(read_gray_w),  .binary(read_decoded_w));
     mtd_gray_decode #(.WIDTH(DEPTH_LOG2 + 1)) decode_write_r (.gray(write_gray_r), .binary(write_decoded_r));
 
+    // side resets
+    // With WRITE_CLEAR or READ_CLEAR the reset of that side is a synchronous
+    // clear from a register of its clock, and the pointer synchronizer of the
+    // side has no reset. The clear must come from the same reset as the
+    // other side, whose pointer is then cleared more than two clocks before
+    // the clear ends, so that the synchronizer holds it when the clear ends.
+    wire write_async = WRITE_CLEAR ? 1'b0 : write_reset;
+    wire write_clear = WRITE_CLEAR ? write_reset : 1'b0;
+    wire read_async  = READ_CLEAR  ? 1'b0 : read_reset;
+    wire read_clear  = READ_CLEAR  ? read_reset  : 1'b0;
+
     // write side
     // Full is the write pointer one lap ahead of the read pointer, which in
     // gray code differs in the two top bits.
@@ -382,8 +395,8 @@ module mtd_async_fifo #(
     (* keep *) wire     full_if_take = (write_gray_after == read_wrapped);
     (* keep *) wire     full_if_hold = (write_gray == read_wrapped);
 
-    always @(posedge write_clk or posedge write_reset)
-        if (write_reset) begin
+    always @(posedge write_clk or posedge write_async)
+        if (write_async || write_clear) begin
             read_seen_w <= 0;
             full        <= 1'b1;
         end else begin
@@ -394,8 +407,8 @@ module mtd_async_fifo #(
     assign write_level = write_binary - read_seen_w;
     assign write_full  = full;
 
-    always @(posedge write_clk or posedge write_reset)
-        if (write_reset) begin
+    always @(posedge write_clk or posedge write_async)
+        if (write_async || write_clear) begin
             write_binary     <= 0;
             write_next       <= 1;
             write_gray       <= 0;
@@ -409,7 +422,7 @@ module mtd_async_fifo #(
 
     mtd_sync #(.WIDTH(DEPTH_LOG2 + 1)) sync_read_pointer (
         .clk   (write_clk),
-        .reset (write_reset),
+        .reset (write_async),
         .in    (read_gray),
         .out   (read_gray_w)
     );
@@ -425,8 +438,8 @@ module mtd_async_fifo #(
     (* keep *) wire     empty_if_take = (write_gray_r == read_gray_after);
     (* keep *) wire     empty_if_hold = (write_gray_r == read_gray);
 
-    always @(posedge read_clk or posedge read_reset)
-        if (read_reset) begin
+    always @(posedge read_clk or posedge read_async)
+        if (read_async || read_clear) begin
             write_seen_r <= 0;
             empty        <= 1'b1;
         end else begin
@@ -439,8 +452,8 @@ module mtd_async_fifo #(
 
     wire unused_address = read_address[DEPTH_LOG2];
 
-    always @(posedge read_clk or posedge read_reset)
-        if (read_reset) begin
+    always @(posedge read_clk or posedge read_async)
+        if (read_async || read_clear) begin
             read_binary     <= 0;
             read_next       <= 1;
             read_gray       <= 0;
@@ -454,7 +467,7 @@ module mtd_async_fifo #(
 
     mtd_sync #(.WIDTH(DEPTH_LOG2 + 1)) sync_write_pointer (
         .clk   (read_clk),
-        .reset (read_reset),
+        .reset (read_async),
         .in    (write_gray),
         .out   (write_gray_r)
     );

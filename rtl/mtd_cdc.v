@@ -396,7 +396,10 @@ module mtd_async_fifo #(
     (* keep *) wire     full_if_hold = (write_gray == read_wrapped);
 
     always @(posedge write_clk or posedge write_async)
-        if (write_async || write_clear) begin
+        if (write_async) begin
+            read_seen_w <= 0;
+            full        <= 1'b1;
+        end else if (write_clear) begin
             read_seen_w <= 0;
             full        <= 1'b1;
         end else begin
@@ -408,7 +411,12 @@ module mtd_async_fifo #(
     assign write_full  = full;
 
     always @(posedge write_clk or posedge write_async)
-        if (write_async || write_clear) begin
+        if (write_async) begin
+            write_binary     <= 0;
+            write_next       <= 1;
+            write_gray       <= 0;
+            write_gray_after <= ONE_GRAY;
+        end else if (write_clear) begin
             write_binary     <= 0;
             write_next       <= 1;
             write_gray       <= 0;
@@ -439,7 +447,10 @@ module mtd_async_fifo #(
     (* keep *) wire     empty_if_hold = (write_gray_r == read_gray);
 
     always @(posedge read_clk or posedge read_async)
-        if (read_async || read_clear) begin
+        if (read_async) begin
+            write_seen_r <= 0;
+            empty        <= 1'b1;
+        end else if (read_clear) begin
             write_seen_r <= 0;
             empty        <= 1'b1;
         end else begin
@@ -453,7 +464,12 @@ module mtd_async_fifo #(
     wire unused_address = read_address[DEPTH_LOG2];
 
     always @(posedge read_clk or posedge read_async)
-        if (read_async || read_clear) begin
+        if (read_async) begin
+            read_binary     <= 0;
+            read_next       <= 1;
+            read_gray       <= 0;
+            read_gray_after <= ONE_GRAY;
+        end else if (read_clear) begin
             read_binary     <= 0;
             read_next       <= 1;
             read_gray       <= 0;

@@ -60,9 +60,7 @@ module mtd_eth_rx (
     // eth_rx alone only drops the frame in flight.
     wire crossing_reset = eth_rx_reset | sys_reset;
     wire rx_reset;
-    /* verilator lint_off SYNCASYNCNET */ // also sampled to clear the parser
     wire parse_reset;
-    /* verilator lint_on SYNCASYNCNET */
 
     mtd_reset_sync rx_reset_sync (
         .clk         (eth_rx_clk),
@@ -75,6 +73,26 @@ module mtd_eth_rx (
         .async_reset (crossing_reset),
         .reset       (parse_reset)
     );
+
+    // sampling registers
+    // The cut count and the executor, the reply buffer and the counters run
+    // on through a receive reset, which asserts between clock edges. Each
+    // side therefore takes the reset's assertion through one register of
+    // its clock and clears its logic and its side of the FIFO synchronously
+    // from it, so that every decision on the reset changes at a clock edge.
+    reg rx_reset_seen;
+    reg parse_clear;
+
+    initial begin
+        rx_reset_seen = 1'b1;
+        parse_clear   = 1'b1;
+    end
+
+    always @(posedge eth_rx_clk)
+        rx_reset_seen <= rx_reset;
+
+    always @(posedge sys_clk)
+        parse_clear <= parse_reset;
 
     // The drop count keeps the system reset alone
     wire drop_reset;
@@ -104,15 +122,13 @@ module mtd_eth_rx (
 
     // byte, RX_DV and RX_ER
     // RX_DV follows the pins through a reset, so a frame that overlaps the
-    // reset is still seen after it and discarded whole.
-    always @(posedge eth_rx_clk or posedge rx_reset)
-        if (rx_reset) begin
-            rx_byte <= 8'd0;
-            rx_er   <= 1'b0;
-        end else begin
-            rx_byte <= {fall[3:0], rise[3:0]};
-            rx_er   <= rise[4] ^ fall[4];
-        end
+    // reset is still seen after it and discarded whole. The byte and RX_ER
+    // are read only together with RX_DV and need no reset, so the first
+    // byte after a clear is the byte at the pins.
+    always @(posedge eth_rx_clk) begin
+        rx_byte <= {fall[3:0], rise[3:0]};
+        rx_er   <= rise[4] ^ fall[4];
+    end
 
     always @(posedge eth_rx_clk or posedge drop_reset)
         if (drop_reset)
@@ -154,7 +170,7 @@ module mtd_eth_rx (
     // the lost mark, so the frame counts as an overrun and not an error.
     wire        frame_byte  = (rx_state == RX_FRAME) && rx_dv;
     wire        frame_end   = (rx_state == RX_FRAME) && !rx_dv;
-    wire        entry_write = pending && (frame_byte || frame_end);
+    wire        entry_write = pending && (frame_byte || frame_end) && !rx_reset_seen;
     wire        lost_entry  = entry_write && fifo_full;
     wire        end_stored  = entry_write && frame_end && !fifo_full;
     wire        frame_good  = (rx_crc == CRC_RESIDUE) && (rx_length >= MINIMUM_FRAME)
@@ -162,9 +178,11 @@ module mtd_eth_rx (
     wire [11:0] entry       = {pending_first, frame_end, frame_end && frame_good, frame_end && frame_lost,
                                pending_byte};
 
-    always @(posedge eth_rx_clk or posedge rx_reset)
-        if (rx_reset) begin
-            rx_state      <= RX_DISCARD;
+    // The clear steps the state as the discard state does, so a frame that
+    // starts in the first clock after the clear is received whole.
+    always @(posedge eth_rx_clk)
+        if (rx_reset_seen) begin
+            rx_state      <= rx_dv ? RX_DISCARD : RX_IDLE;
             rx_crc        <= 32'hFFFFFFFF;
             rx_length     <= 12'd0;
             pending_byte  <= 8'd0;
@@ -220,13 +238,10 @@ module mtd_eth_rx (
     // A frame whose RX_DV is seen in any clock of a reset of the receive
     // FIFO, or in the two clocks before it while its end is not yet
     // written, is dropped and counted once. These registers are reset by
-    // the system reset alone, so they follow RX_DV through the reset. They
-    // take the receive reset, and the end writes of the FIFO, from sampling
-    // registers without reset, because the receive reset asserts between
-    // clock edges. The RX_DV window is delayed with it. A frame whose end
-    // write is counted in the clock in which the reset is seen is not cut
-    // as well.
-    reg  rx_reset_seen;
+    // the system reset alone, so they follow RX_DV through the reset. The
+    // end writes are registered beside rx_reset_seen, and the RX_DV window
+    // is delayed with them. A frame whose end entry is written at the edge
+    // at which the reset is seen is counted by its end and not cut as well.
     reg  end_stored_seen;
     reg  dv_before;
     reg  dv_before_2;
@@ -235,15 +250,11 @@ module mtd_eth_rx (
     wire frame_cut = rx_reset_seen && dv_seen && !dropping && !end_stored_seen;
     wire frame_cut_sys;
 
-    initial begin
-        rx_reset_seen   = 1'b1;
+    initial
         end_stored_seen = 1'b0;
-    end
 
-    always @(posedge eth_rx_clk) begin
-        rx_reset_seen   <= rx_reset;
+    always @(posedge eth_rx_clk)
         end_stored_seen <= end_stored;
-    end
 
     always @(posedge eth_rx_clk or posedge drop_reset)
         if (drop_reset) begin
@@ -306,17 +317,19 @@ module mtd_eth_rx (
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_async_fifo #(
-        .WIDTH      (12),
-        .DEPTH_LOG2 (4)
+        .WIDTH       (12),
+        .DEPTH_LOG2  (4),
+        .WRITE_CLEAR (1),
+        .READ_CLEAR  (1)
     ) fifo (
         .write_clk    (eth_rx_clk),
-        .write_reset  (rx_reset),
+        .write_reset  (rx_reset_seen),
         .write_enable (entry_write),
         .write_data   (entry),
         .write_full   (fifo_full),
         .write_level  (),
         .read_clk     (sys_clk),
-        .read_reset   (parse_reset),
+        .read_reset   (parse_clear),
         .read_enable  (pop),
         .read_data    (fifo_entry),
         .read_empty   (fifo_empty),
@@ -327,20 +340,10 @@ module mtd_eth_rx (
     // ========================================================================
     // Frame parser (sys_clk)
     // ========================================================================
-    // The executor, the reply buffer and the counters run on through a
-    // receive reset, which clears the FIFO's read side between clock edges.
-    // The parser therefore takes the reset from one sampling register and
-    // clears synchronously, so its verdicts change only at clock edges. A
-    // frame that the parser closes in the first clock of the clear is
-    // counted as dropped by the reset and is neither executed nor counted
-    // as an error.
-    reg parse_clear;
-
-    initial
-        parse_clear = 1'b1;
-
-    always @(posedge sys_clk)
-        parse_clear <= parse_reset;
+    // The parser clears synchronously from parse_clear, so its verdicts
+    // change only at clock edges. A frame that the parser closes in the
+    // first clock of the clear is counted as dropped by the reset and is
+    // neither executed nor counted as an error.
 
     // Each field is checked in the clock after its last byte has entered
     // the window, when byte_number names that byte and index is one past

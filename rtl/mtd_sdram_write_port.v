@@ -20,9 +20,7 @@ module mtd_sdram_write_port #(
 
     // sys side
     input  wire        sys_clk,
-    /* verilator lint_off SYNCASYNCNET */ // also sampled for the phases
     input  wire        sys_reset,
-    /* verilator lint_on SYNCASYNCNET */
     input  wire        sys_memory_reset,
     output wire        sys_burst_valid,
     output wire [18:0] sys_burst_address,
@@ -47,14 +45,21 @@ module mtd_sdram_write_port #(
     // clear. A reset of the SDRAM (sys_memory_reset) drops the granted
     // bursts too, and its clear is not counted. As at every crossing, both
     // sides must be reset from the OR of the raw resets of both domains.
+    //
+    // The clear lasts eight clocks. The user side clears its FIFO pointers
+    // synchronously, up to two user clocks after clear_sys rises, and the
+    // cleared pointer must then pass the two synchronizer stages of the sys
+    // side before its clear ends.
     localparam [3:0] SETTLE_LAST = 4'd3;
     localparam [3:0] CLEAR_FIRST = 4'd4;
-    localparam [3:0] CLEAR_LAST  = 4'd7;
-    localparam [3:0] OPEN        = 4'd9;
+    localparam [3:0] CLEAR_LAST  = 4'd11;
+    localparam [3:0] OPEN        = 4'd13;
 
     reg  [LEVEL_BITS-1:0] words_owed;
     reg  [3:0]            phase;
+    /* verilator lint_off SYNCASYNCNET */ // also the FIFOs' synchronous read clear
     reg                   clear_sys;
+    /* verilator lint_on SYNCASYNCNET */
     reg                   hold_sys;
     reg                   open_sys;
     reg                   memory_was_reset;
@@ -128,6 +133,10 @@ module mtd_sdram_write_port #(
 
     // clear_sys lies within hold_sys, and is in the reset as well so that
     // the user side is cleared by every reset of the FIFOs' write side.
+    // sys_memory_reset sets clear_sys between clock edges, so the read
+    // sides of the FIFOs, which take it as a synchronous clear, can take it
+    // a clock apart. The SDRAM reset holds the arbiter in that clock, and
+    // the arbiter ignores their flags.
     mtd_reset_sync user_side_reset_sync (
         .clk         (user_clk),
         .async_reset (user_reset || hold_sys || clear_sys),
@@ -146,13 +155,18 @@ module mtd_sdram_write_port #(
     // A burst request is taken only once its 16 words are in the FIFO, so
     // every request in the sys domain has its own 16 words ahead of it.
     //
-    // The FIFOs' write side runs on through a reset of the user side, whose
-    // readies drop between clock edges. Every word and request taken is
-    // therefore registered before it is written, so the FIFO pointers see
-    // the take from one flip-flop. The readies keep room for the word in
-    // that register. The room flags are registered from the FIFO levels, so
-    // a level is seen a clock late, and the flags leave three words free:
-    // the word written in that clock, the registered one and the new one.
+    // The FIFOs' write side runs on through a reset of the user side, and
+    // its pointers are cleared synchronously from a sampling register of
+    // the FIFO clear. The user reset clears the readies at once, so a reset
+    // of the user domain refuses transfers from its start. The hold and
+    // clear of the sys side reach the readies only through the sampling
+    // register of the side's reset, because the writer ahead of the port
+    // does not take them. Every word and request taken is registered before
+    // it is written, so the FIFO pointers see the take from one flip-flop.
+    // The readies keep room for the word in that register. The room flags
+    // are registered from the FIFO levels, so a level is seen a clock late,
+    // and the flags leave three words free: the word written in that clock,
+    // the registered one and the new one.
     localparam [LEVEL_BITS-1:0]       DATA_ROOM    = (1 << DATA_DEPTH_LOG2) - 3;
     localparam [REQUEST_DEPTH_LOG2:0] REQUEST_ROOM = (1 << REQUEST_DEPTH_LOG2) - 3;
 
@@ -163,11 +177,24 @@ module mtd_sdram_write_port #(
     reg                           data_room;
     reg                           request_room;
 
+    reg user_reset_seen;
+    reg user_clear_seen;
+
+    initial begin
+        user_reset_seen = 1'b1;
+        user_clear_seen = 1'b1;
+    end
+
+    always @(posedge user_clk) begin
+        user_reset_seen <= user_side_reset;
+        user_clear_seen <= user_clear;
+    end
+
     wire word_take  = word_valid && word_ready;
     wire burst_take = burst_valid && burst_ready;
 
-    assign word_ready  = user_open && data_room;
-    assign burst_ready = user_open && request_room && (words_pending >= BURST_WORDS);
+    assign word_ready  = user_open && !user_reset_seen && data_room;
+    assign burst_ready = user_open && !user_reset_seen && request_room && (words_pending >= BURST_WORDS);
 
     reg        word_write;
     reg [31:0] word_written;
@@ -186,8 +213,13 @@ module mtd_sdram_write_port #(
         burst_written <= burst_address;
     end
 
-    always @(posedge user_clk or posedge user_side_reset)
-        if (user_side_reset) begin
+    always @(posedge user_clk or posedge user_reset)
+        if (user_reset) begin
+            user_open     <= 1'b0;
+            data_room     <= 1'b0;
+            request_room  <= 1'b0;
+            words_pending <= {LEVEL_BITS{1'b0}};
+        end else if (user_reset_seen) begin
             user_open     <= 1'b0;
             data_room     <= 1'b0;
             request_room  <= 1'b0;
@@ -210,10 +242,12 @@ module mtd_sdram_write_port #(
     mtd_async_fifo #(
         .WIDTH           (32),
         .DEPTH_LOG2      (DATA_DEPTH_LOG2),
-        .OUTPUT_REGISTER (1)
+        .OUTPUT_REGISTER (1),
+        .WRITE_CLEAR     (1),
+        .READ_CLEAR      (1)
     ) data_fifo (
         .write_clk    (user_clk),
-        .write_reset  (user_clear),
+        .write_reset  (user_clear_seen),
         .write_enable (word_write),
         .write_data   (word_written),
         .write_full   (),
@@ -227,11 +261,13 @@ module mtd_sdram_write_port #(
     );
 
     mtd_async_fifo #(
-        .WIDTH      (19),
-        .DEPTH_LOG2 (REQUEST_DEPTH_LOG2)
+        .WIDTH       (19),
+        .DEPTH_LOG2  (REQUEST_DEPTH_LOG2),
+        .WRITE_CLEAR (1),
+        .READ_CLEAR  (1)
     ) request_fifo (
         .write_clk    (user_clk),
-        .write_reset  (user_clear),
+        .write_reset  (user_clear_seen),
         .write_enable (burst_write),
         .write_data   (burst_written),
         .write_full   (),
@@ -273,11 +309,11 @@ module mtd_sdram_write_port #(
     always @(posedge sys_clk)
         words_spare <= data_level - words_owed;
 
-    always @(posedge sys_clk or posedge sys_reset)
-        if (sys_reset)
-            popped <= 1'b0;
-        else
-            popped <= sys_burst_pop;
+    initial
+        popped = 1'b0;
+
+    always @(posedge sys_clk)
+        popped <= sys_burst_pop;
 
     // The arbiter runs on through a reset of the port, so the offer has no
     // port reset and is masked from the clock in which the sampled reset

@@ -70,9 +70,13 @@ module mtd_sdram_read_port #(
     wire request_empty;
 
     /* verilator lint_off PINCONNECTEMPTY */
+    // The request FIFO's read side faces the arbiter, which runs on through
+    // a reset of the port, so it is cleared synchronously from the sampled
+    // reset.
     mtd_async_fifo #(
         .WIDTH      (19),
-        .DEPTH_LOG2 (REQUEST_DEPTH_LOG2)
+        .DEPTH_LOG2 (REQUEST_DEPTH_LOG2),
+        .READ_CLEAR (1)
     ) request_fifo (
         .write_clk    (user_clk),
         .write_reset  (user_reset),
@@ -81,7 +85,7 @@ module mtd_sdram_read_port #(
         .write_full   (request_full),
         .write_level  (),
         .read_clk     (sys_clk),
-        .read_reset   (sys_reset),
+        .read_reset   (sys_port_reset),
         .read_enable  (sys_request_pop),
         .read_data    (sys_request_address),
         .read_empty   (request_empty),
@@ -110,20 +114,20 @@ module mtd_sdram_read_port #(
     // ========================================================================
     // Sys side
     // ========================================================================
-    // The arbiter runs on through a reset of the port, so both of its
-    // inputs are registers without the port reset. Each samples the
-    // reset's assertion in one flip-flop, and the arbiter's decode never
-    // sees a reset net change between clock edges. The flag asserts a clock
-    // after the reset and holds one clock beyond it. A valid sampled in the
-    // clock of the assertion can still win a grant, whose burst the flag
-    // then marks as stale.
+    // The arbiter runs on through a reset of the port, so its inputs are
+    // registers without the port reset. The port reset is sampled in one
+    // flip-flop, which clears the request side synchronously, and the
+    // arbiter's decode never sees a reset net change between clock edges.
+    // The flag asserts a clock after the reset and holds one clock beyond
+    // it. A valid registered in the clock in which the flag asserts can
+    // still win a grant, whose burst the flag then marks as stale.
     initial begin
         sys_request_valid = 1'b0;
         sys_port_reset    = 1'b1;
     end
 
     always @(posedge sys_clk) begin
-        sys_request_valid <= !request_empty && !sys_request_pop;
+        sys_request_valid <= !request_empty && !sys_request_pop && !sys_port_reset;
         sys_port_reset    <= sys_reset;
     end
 

@@ -720,6 +720,7 @@ module mtd_shell (
             wire [15:0] count_decoded;
             wire        count_reset_pix;
             wire        count_reset_sys;
+            reg         count_clear;
 
             mtd_reset_stage reset_count_pix (.clk(pix_clk), .domain_reset(branch_host_pix),      .reset(count_reset_pix));
             mtd_reset_stage reset_count_sys (.clk(sys_clk), .domain_reset(branch_host_core_sys), .reset(count_reset_sys));
@@ -730,15 +731,27 @@ module mtd_shell (
                 else
                     gray <= count_pix ^ (count_pix >> 1);
 
+            // The register file reads the count through a pixel reset, so the
+            // count takes that reset from one sampling register and clears
+            // synchronously, and its synchronizer runs on without reset.
+            initial begin
+                count_clear = 1'b1;
+                gray_last   = 16'd0;
+                count_sys   = 16'd0;
+            end
+
+            always @(posedge sys_clk)
+                count_clear <= count_reset_sys;
+
             mtd_sync #(.WIDTH(16)) sync_gray (
                 .clk   (sys_clk),
-                .reset (count_reset_sys),
+                .reset (1'b0),
                 .in    (gray),
                 .out   (gray_sys)
             );
 
-            always @(posedge sys_clk or posedge count_reset_sys)
-                if (count_reset_sys) begin
+            always @(posedge sys_clk)
+                if (count_clear) begin
                     gray_last <= 16'd0;
                     count_sys <= 16'd0;
                 end else begin

@@ -1555,6 +1555,7 @@ module mtd_shell (
     wire [15:0] underflow_gray_sys;
     reg  [15:0] underflow_gray_last;
     reg  [15:0] underflow_sys;
+    reg         underflow_clear;
     wire [15:0] underflow_decoded;
     wire        underflow_reset_vid;
     wire        underflow_reset_sys;
@@ -1568,15 +1569,27 @@ module mtd_shell (
         else
             underflow_gray <= underflow_count ^ (underflow_count >> 1);
 
+    // The register file reads the count through a video reset, so the
+    // count takes that reset from one sampling register and clears
+    // synchronously, and its synchronizer runs on without reset.
+    initial begin
+        underflow_clear     = 1'b1;
+        underflow_gray_last = 16'd0;
+        underflow_sys       = 16'd0;
+    end
+
+    always @(posedge sys_clk)
+        underflow_clear <= underflow_reset_sys;
+
     mtd_sync #(.WIDTH(16)) sync_underflows (
         .clk   (sys_clk),
-        .reset (underflow_reset_sys),
+        .reset (1'b0),
         .in    (underflow_gray),
         .out   (underflow_gray_sys)
     );
 
-    always @(posedge sys_clk or posedge underflow_reset_sys)
-        if (underflow_reset_sys) begin
+    always @(posedge sys_clk)
+        if (underflow_clear) begin
             underflow_gray_last <= 16'd0;
             underflow_sys       <= 16'd0;
         end else begin

@@ -119,12 +119,15 @@ module mtd_clocks (
     // A register write asks for a reset of the system domain, which clears
     // the request itself. The request is therefore stretched to 80 system
     // clocks (640 ns). These registers take only the board reset, and the
-    // PLL keeps the system clock running through a system reset.
+    // PLL keeps the system clock running through a system reset. The board
+    // reset clears them asynchronously, so no bit of the count can take its
+    // assertion a clock after another. The raw system reset stays high
+    // meanwhile, because the held board reset is in the same OR.
 
     reg  [6:0] stretch;
     reg        stretching;
 
-    always @(posedge sys_clk)
+    always @(posedge sys_clk or posedge board_reset_held)
         if (board_reset_held) begin
             stretch    <= 7'd0;
             stretching <= 1'b0;

@@ -373,6 +373,36 @@ module mtd_regbus (
     always @(posedge clk)
         i2c_port_reset_read <= i2c_port_reset;
 
+    // I2C results
+    // A port reset clears its master between clock edges, so a result can
+    // tear in the register that first takes it. The results are therefore
+    // registered twice and taken only while i2c_port_reset_read is clear. A
+    // reset that asserts before the first register takes a result has set
+    // i2c_port_reset_read by the time the second one hands it on, so the
+    // result is dropped and the command reports the abort.
+    reg  [2:0]  i2c_done_sample;
+    reg  [2:0]  i2c_no_acknowledge_sample;
+    reg  [23:0] i2c_read_sample;
+    reg  [2:0]  i2c_done_delayed;
+    reg  [2:0]  i2c_no_acknowledge_delayed;
+    reg  [23:0] i2c_read_delayed;
+
+    initial begin
+        i2c_done_sample  = 3'd0;
+        i2c_done_delayed = 3'd0;
+    end
+
+    always @(posedge clk) begin
+        i2c_done_sample            <= i2c_done;
+        i2c_no_acknowledge_sample  <= i2c_no_acknowledge;
+        i2c_read_sample            <= i2c_read_byte;
+        i2c_done_delayed           <= i2c_done_sample;
+        i2c_no_acknowledge_delayed <= i2c_no_acknowledge_sample;
+        i2c_read_delayed           <= i2c_read_sample;
+    end
+
+    wire [2:0] i2c_result = i2c_done_delayed & ~i2c_port_reset_read;
+
     assign bus_ready = !reset;
 
     wire [1:0]  config_ready;
@@ -573,11 +603,11 @@ module mtd_regbus (
             // reports the abort at once.
             i2c_start <= 3'd0;
             for (p = 0; p < 3; p = p + 1) begin
-                if (i2c_done[p]) begin
+                if (i2c_result[p]) begin
                     i2c_busy[p]   <= 1'b0;
-                    i2c_failed[p] <= i2c_no_acknowledge[p];
-                    if (i2c_command_register[p][31] && !i2c_no_acknowledge[p])
-                        i2c_data_register[p] <= i2c_read_byte[p*8 +: 8];
+                    i2c_failed[p] <= i2c_no_acknowledge_delayed[p];
+                    if (i2c_command_register[p][31] && !i2c_no_acknowledge_delayed[p])
+                        i2c_data_register[p] <= i2c_read_delayed[p*8 +: 8];
                 end
 
                 if (i2c_port_reset_read[p] && i2c_busy[p]) begin

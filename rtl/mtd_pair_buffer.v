@@ -233,32 +233,42 @@ module mtd_pair_buffer #(
 
     // dropped frames
     // The drop is registered before the count, because the counter sits by
-    // the register file and the handover decision by the buffer, so the
-    // count lags the frame_end by one clock.
+    // the register file and the handover decision by the buffer.
     //
     // The count crosses to the system clock from the shell, whose register
     // runs on through a fit reset. The count therefore takes that reset
     // from one sampling register and clears synchronously, so it changes
-    // only at clock edges. The drop flag needs no reset, because the
-    // cleared count ignores it until the clock after the reset.
+    // only at clock edges.
+    //
+    // The drop flag samples frame_end and the handover decision, which the
+    // matcher and pair resets clear between clock edges, so the flag taken
+    // in the clock in which a reset asserts can be wrong or metastable. It
+    // passes a second register before the count, and count_clear, which
+    // takes the assertion in that clock or the next, has cleared the count
+    // before that flag reaches it. A drop is counted only when count_clear
+    // was low as it was taken, as with one register, and the count lags the
+    // frame_end by two clocks. Neither drop flag needs a reset.
     reg dropped;
+    reg dropped_delayed;
     reg count_clear;
 
     initial begin
-        count_clear    = 1'b1;
-        dropped        = 1'b0;
-        dropped_frames = 16'd0;
+        count_clear     = 1'b1;
+        dropped         = 1'b0;
+        dropped_delayed = 1'b0;
+        dropped_frames  = 16'd0;
     end
 
     always @(posedge pix_clk) begin
-        count_clear <= pix_reset;
-        dropped     <= frame_end && !hand_over;
+        count_clear     <= pix_reset;
+        dropped         <= frame_end && !hand_over;
+        dropped_delayed <= dropped && !count_clear;
     end
 
     always @(posedge pix_clk)
         if (count_clear)
             dropped_frames <= 16'd0;
-        else if (dropped && dropped_frames != 16'hFFFF)
+        else if (dropped_delayed && dropped_frames != 16'hFFFF)
             dropped_frames <= dropped_frames + 16'd1;
 
     // =======================================================================

@@ -203,19 +203,6 @@ only paths that start at a clock pin. A register that a reset clears
 therefore changes at an unbounded time in the clock period in which the
 reset asserts.
 
-Logic that keeps running through a reset takes that reset's assertion only
-through one register of its own clock, which samples it. A register that a
-reset clears must not feed the data, clock enable or synchronous reset input
-of a register of the same clock that the reset does not clear, through logic
-alone. Several such registers could otherwise take different decodes of the
-changing value in one clock. The one register that takes a reset
-synchronizer, branch or stage straight at its data input is the sampling
-register and is allowed. Two such registers of one reset are not, because
-they can take the assertion in different clocks, and neither is a register
-that samples a register which the reset clears, because a word of several
-bits can tear. A path that breaks this rule for a known reason is listed in
-section 2.8.
-
 The origins of a reset are the registers and pins from which it is formed.
 They are found by following the reset input back through logic, through the
 reset synchronizers, branches and stages, and through the asynchronous reset
@@ -223,28 +210,57 @@ of any other register on the way. A register that drives a reset from
 ordinary logic is an origin of its own, for example the FIFO clear flag
 ``clear_sys`` of an SDRAM write port. The origins of the system reset are the
 reset_n pin, the PLL lock and the system reset stretch, and each domain adds
-its ``domain_reset`` register bit. A destination is cleared by the source's
-reset when its own reset has every origin of the source's reset. A unit on
-a crossing reset can therefore take data from a register on the system reset
-of its clock.
+its ``domain_reset`` register bit. A register is cleared by a reset when its
+own asynchronous reset has every origin of that reset. A unit on a crossing
+reset can therefore take data from a register on the system reset of its
+clock. A register without an asynchronous reset, including one whose only
+reset is synchronous, is cleared by no reset.
 
-Registers and memory write ports without an asynchronous reset are not
-judged by this rule. The design treats their content as undefined until a
-register with a reset qualifies it. A register whose only reset is
-synchronous is not judged either. The check prints how many of them it
-skipped. It therefore does not find two registers without reset that take
-one reset's assertion in different clocks, which the next paragraph rules
-out by design. The reset synchronizers, branches and stages and the first
-stages of the structures of section 1.1 are left to the rules of section
-4.2.
+A source is a register with an asynchronous reset. A destination is any
+register, clocked I/O register or memory write port, judged in its own
+clock. A register is judged on its data, clock enable and synchronous reset
+inputs. A memory write port is judged on the write pins of a distributed
+RAM, the pins of a block RAM port or the inputs of a clocked multiplier. A
+reset assertion path is a destination fed through logic alone from a source
+of the same clock whose reset has an origin that the destination's own
+asynchronous reset lacks. Several destinations could otherwise take
+different decodes of the changing value in one clock. Every path must be
+mended or listed in section 2.8, unless it is allowed as a sampling register
+or by containment.
+
+Logic that keeps running through a reset takes that reset's assertion
+through a sampling register. This is the one register that takes a reset
+synchronizer, branch or stage straight at its data input. It is allowed when
+it is the only register that does so for that reset stage and the table
+below names it. Two such registers of one reset stage can take the
+assertion in different clocks, so both fail, named or not. A register that
+the reset clears, or one that is contained as described below, is not
+counted as a second one. A register that samples a register which the reset
+clears is not a sampling register, because a word of several bits can tear.
+
+A destination without an asynchronous reset, or a memory write port, is
+contained when its value reaches only registers whose asynchronous reset has
+every origin of the source's reset. The value is followed forward within the
+destination's clock through logic, through registers without an asynchronous
+reset and through memories. It must reach no pin and no asynchronous reset
+input of a register. A contained destination is allowed. Its content is undefined after the reset like any content
+without reset, and no logic that runs on through the reset reads it. The
+walk stops at a register or memory port of another clock. A value that
+leaves the clock through a crossing is left to the crossing rules, because a
+crossing reset (section 2.1) resets both sides.
+
+The reset synchronizers, branches and stages and the first stages of the
+structures of section 1.1 are not judged by this rule. They are left to the
+rules of section 4.2.
 
 A unit whose outputs feed logic that runs on through the unit's reset
-samples that reset in one register without reset of its own and clears the
-registers that face that logic synchronously. Their outputs then change
-only at clock edges. A word of such a unit that samples a register which
-the reset clears is cleared again before the logic that runs on reads it,
-and a word that runs on is kept through the reset or registered beside its
-flag. The units that do so are listed below.
+samples that reset in its sampling register and clears the registers that
+face that logic synchronously. Their outputs then change only at clock
+edges. A word of such a unit that samples a register which the reset clears
+is cleared again before the logic that runs on reads it, and a word that
+runs on is kept through the reset or registered beside its flag. The units
+that do so are listed below. A sampling register is named as in the unit's
+RTL file, and several names in one cell are separated by commas.
 
 ========================  ========================  ======================================================
 Unit                      Sampling register         Registers cleared synchronously, and what runs on
@@ -1015,26 +1031,48 @@ The check fails on each of the following.
   domain nor a unit reset synchronizer. A unit reset synchronizer releases
   its unit at depth 2 and is the one exception to the depth rule. The check
   prints the depth of the stages of its clock that it is excepted from.
-* A register with an asynchronous reset whose data, clock enable or
-  synchronous reset input is fed through logic alone from a register of the
-  same clock whose reset has an origin that its own reset lacks (section
-  1.4), unless a row of section 2.8 matches the path. The one register that
-  takes a reset synchronizer, branch or stage straight at its data input is
-  excepted, and the check prints how many it excepted.
+* A reset assertion path of section 1.4 that is allowed there neither as a
+  named sampling register nor by containment, and that no row of section 2.8
+  matches. A sampling register that the table does not name for the
+  unit of its always block fails with a message that says so. Two registers
+  that take one reset stage straight at their data inputs both fail as
+  paths.
+* A sampling unit table that cannot be parsed, a second such table, or a
+  cell that does not hold names separated by commas. A crossing list without
+  the table names no sampling register.
 * A row of section 2.8 that matches no path of the variants it names, or a
   row without a reason.
 * A block RAM, multiplier or DDR register with a connected reset, or a
   multiplier registered on part of its inputs, because the reset assertion
   rule does not follow them.
 
-For the reset assertion rule the check prints every path that it finds,
-grouped by source register. A group gives the clock, the source, the net at
-its reset and its origins, and each destination register with its origins.
-The same paths follow once more, grouped by the source's reset and the
-destination's RTL file. Synthesis drops the name of some registers and names
-their outputs after the cells around them. The check names such a register
-by the file and line of its always block and the net at its reset, and a row
-of section 2.8 must then match the synthesis name.
+For the reset assertion rule the check prints the counts below, then every
+path that it fails on.
+
+================================================  ==================================================
+Count                                             Holds
+================================================  ==================================================
+Registers with an asynchronous reset judged       Every such register outside the reset trees and
+                                                  first stages
+Of them fed from another reset of their clock     Destinations that take every origin of it
+Registers without an asynchronous reset and       Every other register, clocked I/O register and
+memory write ports judged                         memory write port
+Of them contained                                 Destinations fed from a reset register of their
+                                                  clock whose value stays within its reset
+Registers that alone take a reset stage           Candidates for the sampling register
+Of them named as a sampling register              Sampling registers allowed
+Reset-tree and first-stage registers              Registers left to the crossing rules
+Reset assertion paths, and of them listed         Paths that need a row, and those that have one
+================================================  ==================================================
+
+The paths are grouped by source register. A group gives the clock, the
+source, the net at its reset and its origins, and each destination with its
+origins. A destination without an asynchronous reset has the origins
+``none``. The same paths follow once more, grouped by the source's reset and
+the destination's RTL file. Synthesis drops the name of some registers and
+names their outputs after the cells around them. The check names such a
+register by the file and line of its always block and the net at its reset,
+and a row of section 2.8 must then match the synthesis name.
 
 4.3 Limits
 ----------
@@ -1045,11 +1083,6 @@ The following are not checked.
 * Clock skew. The arrivals are counted from the clock pin of the source
   register and include no delay of the clock network, so the skew between the
   bits of a gray-coded bus is the routing and clock-to-out skew alone.
-* Registers without an asynchronous reset and memory write ports that are
-  fed from a register with a reset (section 1.4). The check prints how many
-  it skipped. A register whose only reset is synchronous and is taken from a
-  reset stage is among them, although it samples the assertion of that
-  stage.
 * The order in which the resets of a source and its destination release.
   The reset assertion rule compares their origins only.
 * A pulse that is shorter than two periods of the clock that samples it
@@ -1063,6 +1096,19 @@ The following are not checked.
 * The release of the units behind a crossing reset (section 2.1), which
   follows the later of its two stages by two clocks and is not held to a
   depth.
+* Whether the logic that runs on through a reset qualifies a data word by a
+  flag. The reset assertion rule does not examine it, so such a data path is
+  found and must be mended or listed in section 2.8.
+* A value of a contained destination beyond a clock boundary. The
+  containment walk stops at a register or memory port of another clock.
+* A synchronous clear from a sampling register. It is not proven, and the
+  register that it clears is judged as a register without reset.
+
+The containment walk takes every input of a logic cell to reach every
+output of it, and it takes a memory's write pins to reach its read data. It
+can therefore report a path that the packed logic does not hold, but it
+does not miss one. The synthesized netlist holds I/O buffers only where the
+RTL places them, so there a top-level output counts as a pin as well.
 
 4.4 Running
 -----------

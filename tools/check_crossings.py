@@ -364,6 +364,7 @@ class Netlist:
         self.domains = {}
         self.ports = set()
         self.declared = {}
+        self.outputs = set()
 
     # connections
     def net(self, cell_name, port):
@@ -420,14 +421,19 @@ class Netlist:
                 raise CheckError(f"{self.path}: {cell_name}.{port} is timed on {event}, which is not in the clock table")
             return clock
 
+        return self.clock_of(cell_name, self.block_ram_side(cell_name, port))
+
+    def block_ram_side(self, cell_name, port):
+        """Clock pin of the block RAM port that a pin belongs to."""
+        cell = self.cells[cell_name]
+        output = cell["port_directions"].get(port) == "output"
+
         # In the 36-bit mode port A writes through both data buses and port B reads both.
         width = str(cell.get("parameters", {}).get("DATA_WIDTH_A", "0")).strip()
         wide = (int(width, 2) if set(width) <= {"0", "1"} and len(width) > 8 else int(width or 0)) == 36
         if output:
-            side = "CLKB" if wide or port.startswith("DOB") else "CLKA"
-        else:
-            side = "CLKA" if re.search(r"A\d*$", port) or (wide and port.startswith("DI")) else "CLKB"
-        return self.clock_of(cell_name, side)
+            return "CLKB" if wide or port.startswith("DOB") else "CLKA"
+        return "CLKA" if re.search(r"A\d*$", port) or (wide and port.startswith("DI")) else "CLKB"
 
     def data_pins(self, cell_name):
         cell = self.cells[cell_name]
@@ -1335,7 +1341,8 @@ def cross_domain_endpoints(netlist):
 # Reset assertion
 # ---------------------------------------------------------------------------
 
-ALLOWED_COLUMNS = ["No.", "Source", "Destination", "Clock", "Variants", "Reason"]
+ALLOWED_COLUMNS  = ["No.", "Source", "Destination", "Clock", "Variants", "Reason"]
+SAMPLING_COLUMNS = ["Unit", "Sampling register"]
 
 TREE_REGISTER = re.compile(r"\.(stages\[[01]\]|tree_stage|branch_stage)$")
 BIT_INDEX     = re.compile(r"\[\d+\]$")
@@ -1348,6 +1355,7 @@ INPUT_OUTPUT  = {"IOLOGIC", "SIOLOGIC", "ODDRX1F", "IDDRX1F"}
 ARITHMETIC    = {"MULT18X18D", "ALU54B"}
 CLOCK_PINS    = {"CLK", "CLK0", "CLK1", "CLK2", "CLK3", "CLKA", "CLKB", "WCK", "SCLK"}
 MEMORY_WRITE  = {"WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE", "WAD", "DI"}
+TABLE_RULE    = re.compile(r"^=+( +=+)+ *$")
 
 CARRY_FANIN = {
     "S0":   ("A0", "B0", "C0", "D0", "CIN"),
@@ -1357,7 +1365,7 @@ CARRY_FANIN = {
 
 
 def flatten_synth(path):
-    """The synthesized netlist as one flat module, with every name of each net."""
+    """The synthesized netlist as one flat module, with every name of each net and its top-level outputs."""
     data = read_json(path)
     modules = data.get("modules", {}) if isinstance(data, dict) else {}
     tops = [name for name, module in modules.items() if "top" in module.get("attributes", {})]
@@ -1368,6 +1376,7 @@ def flatten_synth(path):
     netnames = {}
     ports = set()
     declared = {}
+    outputs = set()
     numbers = iter(range(1, 1 << 62))
     pending = [(tops[0], "", {})]
     while pending:
@@ -1389,6 +1398,8 @@ def flatten_synth(path):
                 netnames[full] = {"bits": [number(bit)]}
                 if name in module.get("ports", {}):
                     ports.add(full)
+                    if not prefix and module["ports"][name].get("direction") != "input" and isinstance(bit, int):
+                        outputs.add(number(bit))
                 declared[full] = entry.get("attributes", {}).get("src", "")
         for cell_name, cell in module.get("cells", {}).items():
             if cell["type"] == "$scopeinfo":
@@ -1422,7 +1433,7 @@ def flatten_synth(path):
         if len(names) > 1:
             for name in names:
                 aliases[name] = tuple(names)
-    return {"modules": {tops[0]: {"cells": cells, "netnames": netnames}}}, aliases, ports, declared
+    return {"modules": {tops[0]: {"cells": cells, "netnames": netnames}}}, aliases, ports, declared, outputs
 
 
 def read_allowed(path, variant, spec_path):
@@ -1481,6 +1492,84 @@ def read_allowed(path, variant, spec_path):
     return allowed
 
 
+def read_samplers(path):
+    """Sampling registers by unit, from the simple table with the columns Unit and Sampling register.
+
+    A simple table opens at a rule below a blank line and closes at a rule
+    above one, and a row whose first cell is empty continues the row above.
+    A document without the table names no sampling register.
+    """
+    try:
+        with open(path, encoding="utf-8") as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise CheckError(f"{path}: {error.strerror}")
+
+    def blank(index):
+        return index < 0 or index >= len(lines) or not lines[index].strip()
+
+    named = None
+    index = 0
+    while index < len(lines):
+        if not (TABLE_RULE.match(lines[index]) and blank(index - 1)):
+            index += 1
+            continue
+        start = index
+        rules = [index]
+        index += 1
+        while index < len(lines) and not (TABLE_RULE.match(lines[index]) and blank(index + 1)):
+            if TABLE_RULE.match(lines[index]):
+                rules.append(index)
+            index += 1
+        if index == len(lines):
+            raise CheckError(f"{path}:{start + 1}: table without its closing rule")
+        rules.append(index)
+        index += 1
+        if len(rules) != 3:
+            continue
+
+        spans = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[start])]
+
+        def cells(number):
+            line = lines[number]
+            for (_, end), (begin, _) in zip(spans, spans[1:]):
+                if line[end:begin].strip():
+                    raise CheckError(f"{path}:{number + 1}: text across a column boundary: '{line.strip()}'")
+            bounds = [begin for begin, _ in spans[1:]] + [len(line)]
+            return [line[begin:bound].strip() for (begin, _), bound in zip(spans, bounds)]
+
+        header = cells(rules[0] + 1)
+        if header[:2] != SAMPLING_COLUMNS:
+            continue
+        if named is not None:
+            raise CheckError(f"{path}:{start + 1}: a second table of sampling units")
+        if rules[1] != rules[0] + 2:
+            raise CheckError(f"{path}:{start + 1}: the header of the sampling unit table is not one line")
+
+        rows = []
+        for number in range(rules[1] + 1, rules[2]):
+            if not lines[number].strip():
+                continue
+            row = cells(number)
+            if row[0]:
+                rows.append((number, [[cell] for cell in row]))
+            elif rows:
+                for parts, cell in zip(rows[-1][1], row):
+                    parts.append(cell)
+            else:
+                raise CheckError(f"{path}:{number + 1}: sampling unit table starts without a unit")
+
+        named = {}
+        for number, row in rows:
+            unit, names = (" ".join(part for part in parts if part).replace("``", "") for parts in row[:2])
+            entries = [name.strip() for name in names.split(",")]
+            if not re.match(r"^\w+$", unit) or not all(re.match(r"^\w+$", name) for name in entries):
+                raise CheckError(f"{path}:{number + 1}: sampling unit row '{unit}' does not name a unit and its "
+                                 "registers, separated by commas")
+            named.setdefault(unit, set()).update(entries)
+    return named or {}
+
+
 class ResetAssertion:
     """Registers that take a reset's assertion as data in their own clock.
 
@@ -1492,17 +1581,22 @@ class ResetAssertion:
     unbounded time. The origins of a reset are the ordinary registers and
     pins behind it, followed back through the reset synchronizers, branches
     and stages and through any logic. A destination is cleared by the
-    source's reset when it takes every origin of it.
+    source's reset when it takes every origin of it. A register without an
+    asynchronous reset, or a memory write port, takes no origin and is
+    allowed when its value is contained within the source's reset.
     """
 
-    def __init__(self, netlist, allowed):
+    def __init__(self, netlist, allowed, samplers=None):
         self.netlist = netlist
         self.allowed = allowed
+        self.samplers = samplers or {}
         self.kinds = {}
         self.origin_memo = {}
         self.key_memo = {}
         self.interned = {}
         self.names_memo = {}
+        self.reach_memo = {}
+        self.origin_bits = {}
 
     # cells
     def clock(self, bit):
@@ -1730,8 +1824,8 @@ class ResetAssertion:
             stack.pop()
         return self.key_memo[bit]
 
-    def sources(self, bit, clock, taken):
-        """Reset registers of the clock behind the net whose origins are not all taken."""
+    def sources(self, bit, wanted):
+        """Reset registers behind the net whose clock and origins are one of the wanted keys."""
         found = set()
         seen = set()
         stack = [bit]
@@ -1740,7 +1834,7 @@ class ResetAssertion:
             if current in seen or self.netlist.is_constant(current):
                 continue
             seen.add(current)
-            if not any(key[0] == clock and not key[1] <= taken for key in self.keys(current)):
+            if not self.keys(current) & wanted:
                 continue
             cell_name, port = self.netlist.driver[current]
             if self.kind(cell_name)[0] == "comb":
@@ -1750,6 +1844,9 @@ class ResetAssertion:
         return found
 
     # destinations
+    def clock_pins(self, cell_name):
+        return [pin for pin in ("CLK0", "SCLK", "CLK") if not self.netlist.is_constant(self.netlist.net(cell_name, pin))]
+
     def destination_pins(self, cell_name):
         """Clock and judged input pins of a register, or the clock and pins of a memory write port."""
         cell = self.netlist.cells[cell_name]
@@ -1775,7 +1872,7 @@ class ResetAssertion:
                 ports.setdefault(self.clock(self.netlist.net(cell_name, side)), []).append(pin)
             return list(ports.items())
         if self.kind(cell_name)[0] == "clocked":
-            clock_pins = [pin for pin in ("CLK0", "SCLK", "CLK") if not self.netlist.is_constant(self.netlist.net(cell_name, pin))]
+            clock_pins = self.clock_pins(cell_name)
             if not clock_pins:
                 return []
             pins = [pin for pin, direction in cell.get("port_directions", {}).items()
@@ -1783,39 +1880,194 @@ class ResetAssertion:
             return [(self.clock(self.netlist.net(cell_name, clock_pins[0])), pins)]
         return []
 
+    # containment
+    def memory_write(self, cell_name):
+        cell = self.netlist.cells[cell_name]
+        return cell["type"] == "TRELLIS_DPR16X4" or (cell["type"] == "TRELLIS_COMB"
+                                                     and self.parameter(cell_name, "MODE") == "DPRAM")
+
+    def input_clock(self, cell_name, pin):
+        """Clock in which a cell takes an input pin, or None where the pin feeds logic."""
+        cell = self.netlist.cells[cell_name]
+        kind = self.kind(cell_name)
+        if cell["type"] == "DP16KD":
+            return self.clock(self.netlist.net(cell_name, self.netlist.block_ram_side(cell_name, pin)))
+        if self.memory_write(cell_name):
+            return self.clock(self.netlist.net(cell_name, "WCK")) if pin in MEMORY_WRITE else None
+        if kind[0] == "register":
+            return kind[1]
+        if kind[0] == "clocked":
+            clock_pins = self.clock_pins(cell_name)
+            return self.clock(self.netlist.net(cell_name, clock_pins[0])) if clock_pins else None
+        return None
+
+    def origin_bit(self, origins):
+        if origins not in self.origin_bits:
+            self.origin_bits[origins] = 1 << (len(self.origin_bits) + 1)
+        return self.origin_bits[origins]
+
+    def next_cells(self, node):
+        """What a value of the clock reaches next from a cell's outputs.
+
+        The mask holds bit 0 for a pin or an asynchronous reset pin and one bit
+        for the origins of each reset register of the clock. The value runs on
+        through logic, memories and registers without an asynchronous reset of
+        the clock, and stops at any cell of another clock.
+        """
+        cell_name, clock = node
+        cell = self.netlist.cells[cell_name]
+        mask = 0
+        onward = []
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) != "output":
+                continue
+            if cell["type"] == "DP16KD" and self.input_clock(cell_name, port) != clock:
+                continue
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if bit in self.netlist.outputs:
+                    mask |= 1
+                for user, pin in self.netlist.users.get(bit, []):
+                    if pin in CLOCK_PINS:
+                        continue
+                    kind = self.kind(user)
+                    if kind[0] == "external":
+                        mask |= 1
+                        continue
+                    taken = self.input_clock(user, pin)
+                    if taken is not None and taken != clock:
+                        continue
+                    if kind[0] == "register" and kind[2] is not None:
+                        mask |= 1 if pin == "LSR" else self.origin_bit(self.origins(kind[2]))
+                    else:
+                        onward.append((user, clock))
+        return mask, onward
+
+    def reach(self, start):
+        """Mask of everything that a cell's value reaches in its clock.
+
+        The cells form loops, so the mask is gathered over each strongly
+        connected set of cells at once, depth first without recursion.
+        """
+        memo = self.reach_memo
+        if start in memo:
+            return memo[start]
+        order, low, direct, onward = {}, {}, {}, {}
+        stack, on_stack = [], set()
+
+        def enter(node):
+            order[node] = low[node] = len(order)
+            stack.append(node)
+            on_stack.add(node)
+            direct[node], onward[node] = self.next_cells(node)
+            return node, iter(onward[node])
+
+        work = [enter(start)]
+        while work:
+            node, pending = work[-1]
+            descended = False
+            for following in pending:
+                if following in memo:
+                    continue
+                if following not in order:
+                    work.append(enter(following))
+                    descended = True
+                    break
+                if following in on_stack:
+                    low[node] = min(low[node], order[following])
+            if descended:
+                continue
+            work.pop()
+            if work:
+                parent = work[-1][0]
+                low[parent] = min(low[parent], low[node])
+            if low[node] != order[node]:
+                continue
+
+            members = []
+            while True:
+                member = stack.pop()
+                on_stack.discard(member)
+                members.append(member)
+                if member == node:
+                    break
+            mask = 0
+            for member in members:
+                mask |= direct[member]
+                for following in onward[member]:
+                    mask |= memo.get(following, 0)
+            for member in members:
+                memo[member] = mask
+        return memo[start]
+
+    def is_contained(self, cell_name, clock, origins):
+        """Whether a value reaches only registers whose reset has every one of the origins, and no pin."""
+        mask = self.reach((cell_name, clock))
+        escape = 1
+        for other, bit in self.origin_bits.items():
+            if not origins <= other:
+                escape |= bit
+        return not mask & escape
+
+    # sampling registers
+    def units(self, cell_name):
+        """RTL files, without extension, of a register's always block and of the declarations of its names.
+
+        The routed netlist keeps no source line on some cells, and the
+        synthesized netlist still gives the file that declares each name.
+        """
+        files = {self.module(cell_name)}
+        for name in self.match_names(cell_name):
+            match = re.match(r"^(?:.*/)?([\w.]+\.s?v):", self.netlist.declared.get(name, ""))
+            if match:
+                files.add(match.group(1))
+        return {re.sub(r"\.s?v$", "", name) for name in files if name != "-"}
+
+    def sampler_named(self, cell_name):
+        names = {BIT_INDEX.sub("", name).rsplit(".", 1)[-1] for name in self.match_names(cell_name)}
+        return any(names & self.samplers.get(unit, set()) for unit in self.units(cell_name))
+
     def run(self):
         candidates = []
-        self.skipped = set()
         self.excluded = 0
         self.judged = 0
         self.covered = 0
+        self.judged_plain = 0
+        self.contained = 0
         for cell_name in sorted(self.netlist.cells):
             kind = self.kind(cell_name)
             for clock, pins in self.destination_pins(cell_name):
-                bits = [bit for pin in pins for bit in self.netlist.cells[cell_name]["connections"].get(pin, [])
-                        if isinstance(bit, int)]
-                keys = set().union(*(self.keys(bit) for bit in bits)) if bits else set()
-                own = [key for key in keys if key[0] == clock]
-                if kind[0] != "register" or kind[2] is None:
-                    if own:
-                        self.skipped.add(cell_name)
-                    continue
                 if self.is_tree(cell_name) or self.is_first_stage(cell_name):
                     self.excluded += 1
                     continue
-                self.judged += 1
-                taken = self.origins(kind[2])
-                if not any(not key[1] <= taken for key in own):
-                    if any(key[1] != taken for key in own):
+                bits = [bit for pin in pins for bit in self.netlist.cells[cell_name]["connections"].get(pin, [])
+                        if isinstance(bit, int)]
+                keys = set().union(*(self.keys(bit) for bit in bits)) if bits else set()
+                own = {key for key in keys if key[0] == clock}
+
+                # with and without an asynchronous reset
+                if kind[0] == "register" and kind[2] is not None:
+                    self.judged += 1
+                    taken = self.origins(kind[2])
+                    wanted = {key for key in own if not key[1] <= taken}
+                    if not wanted and any(key[1] != taken for key in own):
                         self.covered += 1
+                else:
+                    self.judged_plain += 1
+                    wanted = {key for key in own if not self.is_contained(cell_name, clock, key[1])}
+                    if own and not wanted:
+                        self.contained += 1
+                if not wanted:
                     continue
+
                 routes = {}
                 for pin in pins:
                     for bit in self.netlist.cells[cell_name]["connections"].get(pin, []):
                         if not isinstance(bit, int):
                             continue
                         driver, _ = self.netlist.driver.get(bit, (None, None))
-                        for source in self.sources(bit, clock, taken):
+                        for source in self.sources(bit, wanted):
                             direct = pin in ("DI", "M") and source == driver and self.is_tree(source)
                             routes.setdefault(source, set()).add("data" if direct else "logic")
                 for source, kinds in routes.items():
@@ -1823,16 +2075,27 @@ class ResetAssertion:
 
         # One register that samples a reset synchronizer, branch or stage
         # straight at its data input is how the design takes a reset's
-        # assertion, so it is not reported. Two such registers of one reset
-        # can disagree in one clock, and a register that a reset clears is
-        # data of several bits that can tear, so neither is excepted.
+        # assertion, and the unit's table names it. Two such registers of one
+        # reset can disagree in one clock, and a register that a reset clears
+        # is data of several bits that can tear, so neither is excepted. A
+        # contained register is no candidate, so it does not count as the
+        # second one.
         samplers = {}
         for clock, source, dest, direct in candidates:
             if direct:
                 samplers.setdefault(source, []).append(dest)
-        self.sampled = sum(1 for dests in samplers.values() if len(dests) == 1)
-        self.flagged = [(clock, source, dest) for clock, source, dest, direct in candidates
-                        if not (direct and len(samplers[source]) == 1)]
+        self.sole = 0
+        self.sampled = 0
+        self.unnamed = set()
+        self.flagged = []
+        for clock, source, dest, direct in candidates:
+            if direct and len(samplers[source]) == 1:
+                self.sole += 1
+                if self.sampler_named(dest):
+                    self.sampled += 1
+                    continue
+                self.unnamed.add((source, dest))
+            self.flagged.append((clock, source, dest))
         return self.flagged
 
     # report
@@ -1882,7 +2145,8 @@ class ResetAssertion:
                 unlisted.append((clock, source, dest))
 
         labels = {}
-        for origins in sorted({self.origins(self.kind(cell)[2]) for path in unlisted for cell in path[1:]},
+        for origins in sorted({self.origins(self.kind(cell)[2]) for path in unlisted for cell in path[1:]
+                               if self.kind(cell)[0] == "register" and self.kind(cell)[2] is not None},
                               key=lambda origins: (len(origins), sorted(origins))):
             labels[origins] = f"O{len(labels) + 1}"
         if labels:
@@ -1892,10 +2156,20 @@ class ResetAssertion:
                 print(f"  {label:<4} {', '.join(sorted(origins))}")
 
         def origin(cell_name):
-            return labels[self.origins(self.kind(cell_name)[2])]
+            kind = self.kind(cell_name)
+            return labels[self.origins(kind[2])] if kind[0] == "register" and kind[2] is not None else "none"
+
+        for clock, source, dest in unlisted:
+            if (source, dest) in self.unnamed:
+                units = " or ".join(sorted(self.units(dest)))
+                fail(f"reset assertion sampler in {clock}: {self.label(dest)[1]} takes {self.label(source)[1]} "
+                     f"straight at its data input and is not named as a sampling register "
+                     + (f"of {units}" if units else "(the netlist gives no RTL file for it)"))
 
         groups = {}
         for clock, source, dest in unlisted:
+            if (source, dest) in self.unnamed:
+                continue
             key, text = self.label(source)
             group = groups.setdefault((clock, key), {"text": text, "sources": set(), "dests": {}})
             group["sources"].add(source)
@@ -1952,15 +2226,16 @@ def summary(checker):
 
 def reset_assertion(netlist, args, fail):
     allowed = read_allowed(args.list, args.variant, args.spec)
-    rule = ResetAssertion(netlist, allowed)
+    rule = ResetAssertion(netlist, allowed, read_samplers(args.list))
     rule.run()
     print()
     print(f"Reset assertion in variant {args.variant}")
     print(f"  {rule.judged:>6} registers with an asynchronous reset judged")
     print(f"  {rule.covered:>6} of them fed from a register of their clock with another reset, all of whose origins they take")
-    print(f"  {rule.sampled:>6} of them the one register that samples a reset of their clock straight at its data input")
-    print(f"  {len(rule.skipped):>6} registers and memory ports without an asynchronous reset, fed from a reset register "
-          "of their clock, not judged")
+    print(f"  {rule.judged_plain:>6} registers without an asynchronous reset and memory write ports judged")
+    print(f"  {rule.contained:>6} of them fed from a reset register of their clock and contained within its reset")
+    print(f"  {rule.sole:>6} registers that alone take a reset synchronizer, branch or stage of their clock at their data input")
+    print(f"  {rule.sampled:>6} of them the one register that samples a reset of their clock, named as a sampling register")
     print(f"  {rule.excluded:>6} reset-tree and first-stage registers left to the crossing rules")
     used, unlisted = rule.report(fail)
     for row in allowed:
@@ -1981,9 +2256,9 @@ def check_synthesized(args):
 
     try:
         clock_map = ClockMap(read_clocks(args.clocks))
-        data, aliases, ports, declared = flatten_synth(args.synth)
+        data, aliases, ports, declared, outputs = flatten_synth(args.synth)
         netlist = Netlist(args.synth, clock_map, None, aliases, data=data)
-        netlist.ports, netlist.declared = ports, declared
+        netlist.ports, netlist.declared, netlist.outputs = ports, declared, outputs
         reset_assertion(netlist, args, fail)
     except CheckError as error:
         print(f"FAIL  {error}")

@@ -8,7 +8,8 @@ module crossing_case (
     input  wire clk_b,
     input  wire reset_n,
     input  wire sense,
-    output reg  led
+    output reg  led,
+    output wire frame_parity
 );
 
     // =======================================================================
@@ -26,18 +27,19 @@ module crossing_case (
     wire reset_c;
     wire logic_reset_c;
     wire unit_reset_a;
-    reg  stretching;
-    reg  [7:0] count_a;
+    reg        stretching    = 1'b0;
+    reg  [7:0] stretch_count = 8'd0;
 
     // The clk_a reset starts at clk_a registers, as the raw domain resets of
     // the detector start at system clock registers.
     mtd_reset_sync board_sync (.clk(clk_a), .async_reset(!reset_n), .reset(board_reset_held));
 
-    always @(posedge clk_a)
-        if (board_reset_held)
-            stretching <= 1'b0;
-        else
-            stretching <= count_a == 8'hFF;
+    // The stretch runs free from configuration without a reset, so no
+    // register without a reset takes the assertion of a clk_a reset.
+    always @(posedge clk_a) begin
+        stretch_count <= stretch_count + 8'd1;
+        stretching    <= stretch_count == 8'hFF;
+    end
 
     // The clk_a tree has one level and the clk_b tree two, with two branches.
     mtd_reset_sync   reset_a_sync     (.clk(clk_a), .async_reset(board_reset_held || stretching), .reset(reset_a));
@@ -59,6 +61,7 @@ module crossing_case (
     // Stimulus in clk_a
     // =======================================================================
 
+    reg  [7:0] count_a;
     reg  [3:0] events_a;
     reg  [3:0] events_gray;
     reg        level_a;
@@ -146,6 +149,31 @@ module crossing_case (
     );
 
     // =======================================================================
+    // Receive unit in clk_b
+    // =======================================================================
+
+    // The receive unit is restarted while the sensed pin is low, so its
+    // reset has an origin that the clk_b system reset lacks.
+    reg  receive_restart;
+    wire receive_reset;
+
+    always @(posedge clk_b or posedge observe_reset_b)
+        if (observe_reset_b)
+            receive_restart <= 1'b0;
+        else
+            receive_restart <= !sense_b;
+
+    mtd_reset_sync receive_sync (.clk(clk_b), .async_reset(observe_reset_b || receive_restart), .reset(receive_reset));
+
+    case_receive receive (
+        .clk    (clk_b),
+        .reset  (receive_reset),
+        .valid  (handshake_valid),
+        .data   (handshake_data),
+        .parity (frame_parity)
+    );
+
+    // =======================================================================
     // Observation in clk_b
     // =======================================================================
 
@@ -164,6 +192,94 @@ module crossing_case (
             led     <= ^{fifo_data, fifo_empty, fifo_level, handshake_valid, handshake_data,
                          events_gray_b, level_b, pulse_b, sense_b, count_b, count_c};
         end
+
+endmodule
+
+// ===========================================================================
+// Receive unit
+// ===========================================================================
+
+module case_receive (
+    input  wire       clk,
+    input  wire       reset,
+    input  wire       valid,
+    input  wire [7:0] data,
+    output wire       parity
+);
+
+    localparam [1:0] IDLE   = 2'd0;
+    localparam [1:0] HEADER = 2'd1;
+    localparam [1:0] BODY   = 2'd2;
+
+    // The registers are kept by name, because the cases address them by
+    // their RTL names and synthesis would otherwise name them after their cells.
+    (* keep *) reg        reset_seen;
+    (* keep *) reg        frame_end_seen;
+    (* keep *) reg  [1:0] state;
+    (* keep *) reg        pending;
+    (* keep *) reg        full;
+    (* keep *) reg  [3:0] write_address;
+    (* keep *) reg  [3:0] read_address;
+    (* keep *) reg  [7:0] read_word;
+    (* keep *) reg  [7:0] frame_count;
+               reg  [7:0] buffer [0:15];
+
+    wire       frame_end   = valid && state == BODY && data == 8'hFF;
+    wire       take        = valid && state == BODY && !full;
+    wire [7:0] buffer_word = buffer[read_address];
+
+    // Sampling register
+    always @(posedge clk)
+        reset_seen <= reset;
+
+    // Frame logic
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            state         <= IDLE;
+            pending       <= 1'b0;
+            full          <= 1'b0;
+            write_address <= 4'd0;
+        end else begin
+            case (state)
+                IDLE:    if (valid && data == 8'hA5) state <= HEADER;
+                HEADER:  if (valid) state <= BODY;
+                default: if (frame_end) state <= IDLE;
+            endcase
+            if (state == HEADER && valid)
+                pending <= 1'b1;
+            else if (frame_end)
+                pending <= 1'b0;
+            if (take)
+                write_address <= write_address + 4'd1;
+            full <= write_address + 4'd2 == read_address;
+        end
+
+    always @(posedge clk)
+        if (take)
+            buffer[write_address] <= data;
+
+    // The end flag has no reset of its own and is cleared from the sampling
+    // register one clock after the reset asserts.
+    always @(posedge clk)
+        if (reset_seen)
+            frame_end_seen <= 1'b0;
+        else
+            frame_end_seen <= pending && frame_end && !full;
+
+    // Frame count and read-out
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            frame_count  <= 8'd0;
+            read_address <= 4'd0;
+            read_word    <= 8'd0;
+        end else begin
+            if (frame_end_seen)
+                frame_count <= frame_count + 8'd1;
+            read_address <= read_address + 4'd1;
+            read_word    <= buffer_word;
+        end
+
+    assign parity = ^{frame_count, read_word};
 
 endmodule
 

@@ -238,7 +238,7 @@ spare_row = ("   * - T9\n     - clk_a\n     - clk_b\n     - two-stage synchroniz
 write_case("listed_crossing_missing",
            ["The crossing list names a synchronizer that the routed design does not hold."],
            ["result fail", "match listed two-stage synchronizer spare_sync not found"],
-           {"crossings.rst": listing.rstrip("\n") + "\n" + spare_row})
+           {"crossings.rst": edited("\n2.8 Reset Assertion Paths", spare_row + "\n2.8 Reset Assertion Paths")})
 
 write_case("empty_report",
            ["The timing report is an empty file."],
@@ -464,20 +464,23 @@ write_case("reset_assertion_through_logic",
             "match under logic_reset_a, 1 bit, origins O2, reaches 1 register",
             "match that its reset does not clear"])
 
+sampling_table = "``case_receive``          ``reset_seen``            the end flag, for the frame count\n"
+toggle_row = ("``crossing_case``         ``unit_toggle``           none, the toggle is a test register\n")
+
 write_case("reset_assertion_sampled",
            ["The unit toggle samples the clk_a reset stage straight at its data input,",
-            "which is the one register through which a reset's assertion may be taken."],
+            "which is the one register through which a reset's assertion may be taken,",
+            "and the list names it as a sampling register."],
            ["result pass", f"connect {unit} {data_pin(unit)} {stage_net_a}",
-            "match 1 of them the one register that samples a reset of their clock",
-            "match 0 reset assertion paths"])
+            "match 0 reset assertion paths"],
+           {"crossings.rst": edited(sampling_table, sampling_table + toggle_row)})
 
-write_case("reset_assertion_sampled_twice",
-           ["Two registers on the unit reset sample the clk_a reset stage straight at",
-            "their data inputs, so they can take the assertion in different clocks."],
+write_case("reset_assertion_sampler_unnamed",
+           ["The unit toggle samples the clk_a reset stage straight at its data input and",
+            "runs on through that reset, but the list does not name it as a sampling",
+            "register."],
            ["result fail", f"connect {unit} {data_pin(unit)} {stage_net_a}",
-            f"connect {count_6} LSR unit_reset_a", f"connect {count_6} {data_pin(count_6)} {stage_net_a}",
-            "match reaches 2 registers that its reset does not clear",
-            "match 0 of them the one register that samples a reset of their clock"])
+            "match takes logic_reset_a straight at its data input", "match not named"])
 
 write_case("reset_assertion_listed",
            ["The path of reset_assertion_path is listed as allowed."],
@@ -486,23 +489,80 @@ write_case("reset_assertion_listed",
             "match 1 reset assertion paths, 1 of them listed"],
            {"crossings.rst": edited(allowed_empty, allowed_row)})
 
-write_case("reset_assertion_through_register",
-           ["The register cleared by the reset stage reaches the unit toggle through the",
-            "stretch register, which has no asynchronous reset and samples it first."],
-           ["result pass", f"connect {stretch} {data_pin(stretch)} {count_net}",
-            f"connect {unit} {data_pin(unit)} {stretch_net}",
-            "match 0 reset assertion paths"])
-
 write_case("reset_assertion_superset",
            ["The unit toggle feeds a register behind the clk_a reset stage, which takes",
             "the stretch as well, so the destination is cleared by the source's reset."],
            ["result pass", f"connect {count_6} {data_pin(count_6)} {unit_net}",
-            "match 2 of them fed from a register of their clock with another reset",
             "match 0 reset assertion paths"])
 
 write_case("reset_assertion_row_stale",
            ["The list allows a path that the routed design does not hold."],
            ["result fail", "match allowed reset assertion path R1 matches no path"],
            {"crossings.rst": edited(allowed_empty, allowed_row)})
+
+
+# ---------------------------------------------------------------------------
+# Receive unit cases
+# ---------------------------------------------------------------------------
+# The receive unit's frame logic is cleared by its own reset synchronizer,
+# which takes the clk_b system reset and a restart register. Moving the frame
+# count or the read side onto the system reset alone lets them run on through
+# the receive reset.
+
+observe_net = names[cells[observe_b]["connections"]["Q"][0]]
+frame_count = [register_of(f"receive.frame_count[{bit}]") for bit in range(8)]
+read_side = ([register_of(f"receive.read_address[{bit}]") for bit in range(4)]
+             + [register_of(f"receive.read_word[{bit}]") for bit in range(8)])
+end_flag = register_of("receive.frame_end_seen")
+read_word_0 = register_of("receive.read_word[0]")
+count_on_system = [f"connect {cell_name} LSR {observe_net}" for cell_name in frame_count]
+
+write_case("reset_assertion_second_sampler",
+           ["The frame count is moved onto the clk_b system reset, so it runs on through",
+            "the receive reset. The end flag has no reset and takes the pending flag, the",
+            "state and the full flag, which the receive reset clears, so it is a second",
+            "register that samples the assertion beside the sampling register, and its",
+            "value enables the count."],
+           ["result fail"] + count_on_system
+           + ["match reset assertion path in clk_b: receive.pending, 1 bit",
+              "match reset assertion path in clk_b: receive.full, 1 bit",
+              "match receive.frame_end_seen"])
+
+write_case("reset_assertion_listed_second",
+           ["The path of reset_assertion_second_sampler is listed as allowed."],
+           ["result pass"] + count_on_system
+           + ["match R1    receive.* -> receive.frame_end_seen in clk_b:",
+              "match of them listed"],
+           {"crossings.rst": edited(allowed_empty,
+                                    "   * - R1\n     - ``receive.*``\n     - ``receive.frame_end_seen``\n"
+                                    "     - clk_b\n     - A, B\n"
+                                    "     - The frame count of the case design is a test register.\n")})
+
+write_case("reset_assertion_sampled_twice",
+           ["The end flag samples the receive reset straight at its data input beside the",
+            "sampling register, and the frame count that both reach runs on through the",
+            "receive reset. Both registers fail, although the list names both."],
+           ["result fail", f"connect {end_flag} {data_pin(end_flag)} receive_reset"] + count_on_system
+           + ["match reaches 2 registers that its reset does not clear",
+              "match receive.frame_end_seen", "match receive.reset_seen"],
+           {"crossings.rst": edited(sampling_table, sampling_table.replace("``reset_seen``            ",
+                                                                           "``reset_seen``,".ljust(26))
+                                    + "                          ``frame_end_seen``\n")})
+
+write_case("reset_assertion_memory_write",
+           ["The read address and the read word of the receive buffer are moved onto the",
+            "clk_b system reset. The buffer's write port takes its enable and address",
+            "from the frame logic, which the receive reset clears, and its read data",
+            "reaches the read word in the same clock."],
+           ["result fail"] + [f"connect {cell_name} LSR {observe_net}" for cell_name in read_side]
+           + ["match reset assertion path in clk_b: receive.write_address, 4 bits",
+              "match receive.buffer"])
+
+write_case("reset_assertion_contained",
+           ["The end flag, which has no reset and takes the frame logic, also feeds the",
+            "read word. The read word and the frame count are cleared by the receive",
+            "reset, so its value stays inside that reset."],
+           ["result pass", f"connect {read_word_0} {data_pin(read_word_0)} receive.frame_end_seen",
+            "match 0 reset assertion paths"])
 
 print(f"cases written under {HERE}")

@@ -157,7 +157,8 @@ endmodule
 module mtd_handshake #(
     parameter WIDTH      = 32,
     parameter LOAD_STAGE = 0,
-    parameter DATA_RESET = 1
+    parameter DATA_RESET = 1,
+    parameter DST_CLEAR  = 0
 ) (
     input  wire             src_clk,
     input  wire             src_reset,
@@ -227,9 +228,17 @@ module mtd_handshake #(
     );
 
     // destination side
+    // With DST_CLEAR the destination reset is a synchronous clear from a
+    // register of the destination clock, and the request synchronizer has
+    // no reset. The clear must come from the same reset as the source side
+    // and outlast the source clear by more than two destination clocks, so
+    // that the synchronizer holds the cleared request when the clear ends.
+    wire dst_async = DST_CLEAR ? 1'b0 : dst_reset;
+    wire dst_clear = DST_CLEAR ? dst_reset : 1'b0;
+
     mtd_sync sync_request (
         .clk   (dst_clk),
-        .reset (dst_reset),
+        .reset (dst_async),
         .in    (request),
         .out   (request_dst)
     );
@@ -241,8 +250,12 @@ module mtd_handshake #(
     // the acknowledge changes with it.
     reg dst_load;
 
-    always @(posedge dst_clk or posedge dst_reset)
-        if (dst_reset) begin
+    always @(posedge dst_clk or posedge dst_async)
+        if (dst_async) begin
+            acknowledge <= 1'b0;
+            dst_load    <= 1'b0;
+            dst_valid   <= 1'b0;
+        end else if (dst_clear) begin
             acknowledge <= 1'b0;
             dst_load    <= 1'b0;
             dst_valid   <= 1'b0;
@@ -258,8 +271,10 @@ module mtd_handshake #(
     // clock late.
     generate
         if (DATA_RESET) begin : data_reset
-            always @(posedge dst_clk or posedge dst_reset)
-                if (dst_reset)
+            always @(posedge dst_clk or posedge dst_async)
+                if (dst_async)
+                    dst_data <= {WIDTH{1'b0}};
+                else if (dst_clear)
                     dst_data <= {WIDTH{1'b0}};
                 else if (dst_load)
                     dst_data <= held;

@@ -846,6 +846,7 @@ module mtd_shell (
             wire [7:0]  generation;
             wire        record_reset_pix;
             wire        record_reset_sys;
+            reg         record_seen;
 
             mtd_reset_stage reset_record_pix (.clk(pix_clk), .domain_reset(branch_host_pix),      .reset(record_reset_pix));
             mtd_reset_stage reset_record_sys (.clk(sys_clk), .domain_reset(branch_host_core_sys), .reset(record_reset_sys));
@@ -868,20 +869,31 @@ module mtd_shell (
                     end
                 end
 
-            mtd_handshake #(.WIDTH(24)) crossing (
+            // The status builder and the register file read the record through
+            // a pixel reset, so the system side takes that reset from one
+            // sampling register and clears synchronously.
+            initial begin
+                record_seen = 1'b1;
+                held        = 24'd0;
+            end
+
+            always @(posedge sys_clk)
+                record_seen <= record_reset_sys;
+
+            mtd_handshake #(.WIDTH(24), .DST_CLEAR(1)) crossing (
                 .src_clk   (pix_clk),
                 .src_reset (record_reset_pix),
                 .src_valid (record_valid),
                 .src_ready (record_ready),
                 .src_data  (record),
                 .dst_clk   (sys_clk),
-                .dst_reset (record_reset_sys),
+                .dst_reset (record_seen),
                 .dst_valid (arrived),
                 .dst_data  (arrived_data)
             );
 
-            always @(posedge sys_clk or posedge record_reset_sys)
-                if (record_reset_sys)
+            always @(posedge sys_clk)
+                if (record_seen)
                     held <= 24'd0;
                 else if (arrived)
                     held <= arrived_data;

@@ -414,9 +414,7 @@ module mtd_video_good_crossing (
     input  wire [1:0]  valid,
     input  wire [31:0] tag,
     input  wire        sys_clk,
-    /* verilator lint_off SYNCASYNCNET */ // also sampled for the outputs
     input  wire        sys_reset,
-    /* verilator lint_on SYNCASYNCNET */
     output reg  [1:0]  sys_valid,
     output reg  [31:0] sys_tag
 );
@@ -426,6 +424,7 @@ module mtd_video_good_crossing (
     wire        arrived;
     wire [33:0] arrived_data;
     wire        send = (staged != sent);
+    reg         reset_seen;
 
     // The two frame writers lie in regions of their own, so their tags are
     // registered here before the compare and the load.
@@ -441,24 +440,24 @@ module mtd_video_good_crossing (
         else if (send && ready)
             sent <= staged;
 
-    mtd_handshake #(.WIDTH(34), .LOAD_STAGE(1)) crossing (
+    mtd_handshake #(.WIDTH(34), .LOAD_STAGE(1), .DST_CLEAR(1)) crossing (
         .src_clk   (pix_clk),
         .src_reset (pix_reset),
         .src_valid (send),
         .src_ready (ready),
         .src_data  (staged),
         .dst_clk   (sys_clk),
-        .dst_reset (sys_reset),
+        .dst_reset (reset_seen),
         .dst_valid (arrived),
         .dst_data  (arrived_data)
     );
 
-    // The selector runs on through a pixel reset, which clears the crossing
-    // between clock edges. The newest good frames therefore take that reset
-    // from one sampling register and clear synchronously, and the valid
-    // flags are masked in the clock in which it is first seen.
+    // The selector runs on through a pixel reset, which would clear the
+    // crossing between clock edges. The destination side of the crossing
+    // and the newest good frames therefore take that reset from one
+    // sampling register and clear synchronously, and the valid flags are
+    // masked in the clock in which it is first seen.
     reg  [1:0] valid_held;
-    reg        reset_seen;
 
     initial begin
         reset_seen = 1'b1;

@@ -2026,7 +2026,12 @@ class ResetAssertion:
 
     def sampler_named(self, cell_name):
         names = {BIT_INDEX.sub("", name).rsplit(".", 1)[-1] for name in self.match_names(cell_name)}
-        return any(names & self.samplers.get(unit, set()) for unit in self.units(cell_name))
+        units = self.units(cell_name)
+        # A netlist without source lines, as in the self-test cases, gives no
+        # unit, so the name is matched against the names of every unit.
+        if not units:
+            return bool(names & set().union(*self.samplers.values())) if self.samplers else False
+        return any(names & self.samplers.get(unit, set()) for unit in units)
 
     def run(self):
         candidates = []

@@ -65,7 +65,7 @@ module crossing_case (
     reg  [3:0] events_a;
     reg  [3:0] events_gray;
     reg        level_a;
-    reg        unit_toggle;
+    (* keep *) reg unit_toggle;
     wire [3:0] events_next = events_a + 4'd1;
 
     always @(posedge clk_a or posedge unit_reset_a)

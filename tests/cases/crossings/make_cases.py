@@ -446,7 +446,7 @@ unit_net = names[cells[unit]["connections"]["Q"][0]]
 stretch_net = names[cells[stretch]["connections"]["Q"][0]]
 
 allowed_empty = ("   * - -\n     - none\n     - none\n     - -\n     - -\n     - No path is allowed.\n")
-allowed_row = ("   * - R1\n     - ``count_a[*]``\n     - ``unit_reset_a_*``\n     - clk_a\n     - A, B\n"
+allowed_row = ("   * - R1\n     - ``count_a[*]``\n     - ``unit_toggle``\n     - clk_a\n     - A, B\n"
                "     - The toggle is a test register.\n")
 
 write_case("reset_assertion_path",
@@ -485,7 +485,7 @@ write_case("reset_assertion_sampler_unnamed",
 write_case("reset_assertion_listed",
            ["The path of reset_assertion_path is listed as allowed."],
            ["result pass", f"connect {unit} {data_pin(unit)} {count_net}",
-            "match R1    count_a[*] -> unit_reset_a_* in clk_a: 1 path",
+            "match R1    count_a[*] -> unit_toggle in clk_a: 1 path",
             "match 1 reset assertion paths, 1 of them listed"],
            {"crossings.rst": edited(allowed_empty, allowed_row)})
 

@@ -47,9 +47,7 @@ module mtd_list_port (
     // while the sys counters keep their own reset and survive a pix reset.
     wire crossing_reset = pix_reset | sys_reset;
     wire pix_side_reset;
-    /* verilator lint_off SYNCASYNCNET */ // also sampled to clear the sys side at a clock edge
     wire sys_side_reset;
-    /* verilator lint_on SYNCASYNCNET */
 
     mtd_reset_sync pix_side_reset_sync (
         .clk         (pix_clk),
@@ -185,7 +183,8 @@ module mtd_list_port (
     // ========================================================================
     wire        fifo_empty;
     wire [32:0] fifo_data;
-    wire        fifo_pop;
+    reg         fifo_pop;
+    reg         side_reset_seen;
     reg  [3:0]  read_count;
     reg  [3:0]  read_gray;
     wire [3:0]  complete_gray_sys;
@@ -195,7 +194,8 @@ module mtd_list_port (
     mtd_async_fifo #(
         .WIDTH           (33),
         .DEPTH_LOG2      (DEPTH_LOG2),
-        .OUTPUT_REGISTER (1)
+        .OUTPUT_REGISTER (1),
+        .READ_CLEAR      (1)
     ) fifo (
         .write_clk    (pix_clk),
         .write_reset  (pix_side_reset),
@@ -204,7 +204,7 @@ module mtd_list_port (
         .write_full   (fifo_full),
         .write_level  (),
         .read_clk     (sys_clk),
-        .read_reset   (sys_side_reset),
+        .read_reset   (side_reset_seen),
         .read_enable  (fifo_pop),
         .read_data    (fifo_data),
         .read_empty   (fifo_empty),
@@ -219,16 +219,18 @@ module mtd_list_port (
         .out   (read_gray_pix)
     );
 
+    // The count synchronizers have no reset. Their outputs are read only
+    // outside side_reset_seen, which lasts until they hold the cleared counts.
     mtd_sync #(.WIDTH(4)) sync_complete_count (
         .clk   (sys_clk),
-        .reset (sys_side_reset),
+        .reset (1'b0),
         .in    (complete_gray),
         .out   (complete_gray_sys)
     );
 
     mtd_sync #(.WIDTH(4)) sync_dropped_count (
         .clk   (sys_clk),
-        .reset (sys_side_reset),
+        .reset (1'b0),
         .in    (dropped_gray),
         .out   (dropped_gray_sys)
     );
@@ -238,11 +240,8 @@ module mtd_list_port (
     // ========================================================================
     // The transmitter, the detection gate and the counters run on through a
     // pix reset. The sys side therefore takes the crossing reset in one
-    // sampling flip-flop and clears its registers synchronously, so every
-    // output changes only at a clock edge. Only the FIFO's read side and
-    // the count synchronizers take the reset asynchronously.
-    reg side_reset_seen;
-
+    // sampling flip-flop and clears its registers synchronously, the FIFO's
+    // read side included, so every output changes only at a clock edge.
     initial
         side_reset_seen = 1'b1;
 
@@ -256,6 +255,11 @@ module mtd_list_port (
     // after a pop, so the last mark of the popped word reaches the pop
     // decision through a register instead of running from the block RAM to
     // its address. The transmitter takes a word every other clock anyway.
+    //
+    // The pop request is a register, decided a clock ahead from the next
+    // values of the whole flag and the queue count, so the block RAM read
+    // address starts at flip-flops. The FIFO takes the request only when it
+    // is not empty, and popped follows the take.
     wire [32:0] popped_word = fifo_data;
     reg         popped;
     reg  [1:0]  queue_count;
@@ -263,11 +267,10 @@ module mtd_list_port (
     reg  [1:0]  queue_read;
     reg  [3:0]  sent_payloads;
     reg  [3:0]  complete_sys;
-    reg         whole;
 
     // The last mark of a popped word is seen from its register one clock
-    // after the pop, and whether a whole payload remains is registered with
-    // the count that the mark moves on.
+    // after the pop, and the next pop request is decided with the count
+    // that the mark moves on.
     wire       last_popped     = popped && popped_word[32];
     wire [3:0] count_plus1     = read_count + 4'd1;
     wire [3:0] complete_next   = to_binary(complete_gray_sys);
@@ -275,21 +278,25 @@ module mtd_list_port (
     // A payload in the queue is not handed on in the clock in which the
     // reset is first seen, because its count has already been taken as
     // dropped.
-    assign fifo_pop      = !fifo_empty && whole && !popped && (queue_count != 2'd3);
     assign payload_valid = (queue_count != 2'd0) && !side_reset_seen;
 
     wire       handed      = payload_valid && payload_ready;
     wire       handed_last = handed && payload_last;
     wire [1:0] remaining   = queue_count - {1'b0, handed};
+    wire       taken       = fifo_pop && !fifo_empty;
 
-    // whole payload available
+    // whole payload and queue count of the next clock
+    wire       whole_next  = last_popped ? (complete_next != count_plus1) : (complete_next != read_count);
+    wire [1:0] queue_next  = remaining + {1'b0, popped};
+
+    // payload count and pop request
     always @(posedge sys_clk)
         if (side_reset_seen) begin
             complete_sys <= 4'd0;
-            whole <= 1'b0;
+            fifo_pop     <= 1'b0;
         end else begin
             complete_sys <= complete_next;
-            whole <= last_popped ? (complete_next != count_plus1) : (complete_next != read_count);
+            fifo_pop     <= whole_next && !taken && (queue_next != 2'd3);
         end
 
     // output queue
@@ -316,7 +323,7 @@ module mtd_list_port (
             read_gray     <= 4'd0;
             sent_payloads <= 4'd0;
         end else begin
-            popped <= fifo_pop;
+            popped <= taken;
 
             if (last_popped) begin
                 read_count <= count_plus1;
@@ -327,7 +334,7 @@ module mtd_list_port (
                 queue_read <= queue_read + 2'd1;
             if (popped)
                 queue_write <= queue_write + 2'd1;
-            queue_count <= remaining + {1'b0, popped};
+            queue_count <= queue_next;
 
             if (handed_last)
                 sent_payloads <= sent_payloads + 4'd1;
@@ -345,6 +352,7 @@ module mtd_list_port (
     reg  [3:0] dropped_step;
     reg  [3:0] held_before;
     reg        handed_before;
+    reg  [4:0] drops_added;
     reg        side_reset_before;
     wire       reset_edge  = side_reset_seen && !side_reset_before;
 
@@ -365,6 +373,7 @@ module mtd_list_port (
             dropped_count     <= 16'd0;
             held_before       <= 4'd0;
             handed_before     <= 1'b0;
+            drops_added       <= 5'd0;
             side_reset_before <= 1'b1;
         end else begin
             side_reset_before <= side_reset_seen;
@@ -374,13 +383,18 @@ module mtd_list_port (
             if (handed_last)
                 sent_count <= sent_count + 16'd1;
 
-            // A drop of the pixel side that reaches the step in the clock
-            // of the reset edge is added with the held payloads.
+            // The drops of each clock are summed in a register and added a
+            // clock later, so the count's adder takes one operand of five
+            // bits. A drop of the pixel side that reaches the step in the
+            // clock of the reset edge is added with the held payloads.
             if (reset_edge)
-                dropped_count <= dropped_count + {12'd0, held_before - {3'd0, handed_before}}
-                                               + {12'd0, dropped_step};
+                drops_added <= {1'b0, held_before - {3'd0, handed_before}} + {1'b0, dropped_step};
             else if (!side_reset_seen)
-                dropped_count <= dropped_count + {12'd0, dropped_step};
+                drops_added <= {1'b0, dropped_step};
+            else
+                drops_added <= 5'd0;
+
+            dropped_count <= dropped_count + {11'd0, drops_added};
         end
 
 endmodule

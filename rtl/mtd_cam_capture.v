@@ -48,11 +48,11 @@ module mtd_cam_capture (
     // Crossing resets
     // =======================================================================
     wire cam_pix_reset_cam;
-    /* verilator lint_off SYNCASYNCNET */ // the pixel side also samples it to close an open frame
     wire cam_pix_reset_pix;
-    /* verilator lint_on SYNCASYNCNET */
     wire cam_sys_reset_cam;
+    /* verilator lint_off SYNCASYNCNET */ // also sampled by the status mirrors
     wire cam_sys_reset_sys;
+    /* verilator lint_on SYNCASYNCNET */
 
     mtd_reset_sync reset_cam_pix_cam (
         .clk         (cam_clk),
@@ -224,6 +224,9 @@ module mtd_cam_capture (
     reg  [10:0] line_count;
     reg  [10:0] last_pixel;
     reg  [10:0] last_line;
+    reg         count_at_end;
+    reg         first_is_last;
+    reg         last_row;
 
     reg         abort_hit;
     reg         after_good;
@@ -237,11 +240,16 @@ module mtd_cam_capture (
     // A pixel at the line stage in the clock of frame_sync was sampled a
     // clock before the VSYNC edge, so it still belongs to the old frame.
     // It is written only when it completes that frame.
+    //
+    // The compares with the frame's last pixel and line are flags that are
+    // registered with the counts and limits that they compare, so the line
+    // and frame decisions start from flip-flops. count_at_end holds
+    // pixel_count == last_pixel, first_is_last holds last_pixel == 0 and
+    // last_row holds line_count == last_line.
     wire [10:0] pixel_index = line_start ? 11'd0 : pixel_count;
 
     wire line_pixel  = frame_active & line_hsync & (line_start | line_open);
-    wire width_end   = pixel_index == last_pixel;
-    wire last_row    = line_count == last_line;
+    wire width_end   = line_start ? first_is_last : count_at_end;
     wire short_line  = line_pixel &  line_end & ~width_end;
     wire long_line   = line_pixel & ~line_end &  width_end;
     wire pixel_ok    = line_pixel & ~short_line & ~long_line & ~abort_hit;
@@ -301,6 +309,9 @@ module mtd_cam_capture (
             line_count    <= 11'd0;
             last_pixel    <= 11'd0;
             last_line     <= 11'd0;
+            count_at_end  <= 1'b1;
+            first_is_last <= 1'b1;
+            last_row      <= 1'b1;
         end else begin
             close_pending <= close_owed & fifo_busy;
             if (close_owed & fifo_busy & ~close_pending)
@@ -312,24 +323,30 @@ module mtd_cam_capture (
                 after_good <= 1'b1;
 
             if (frame_start) begin
-                frame_active <= 1'b1;
-                in_frame     <= 1'b0;
-                line_open    <= 1'b0;
-                sof_sent     <= 1'b0;
-                line_count   <= 11'd0;
-                last_pixel   <= next_last_pixel;
-                last_line    <= next_last_line;
+                frame_active  <= 1'b1;
+                in_frame      <= 1'b0;
+                line_open     <= 1'b0;
+                sof_sent      <= 1'b0;
+                line_count    <= 11'd0;
+                last_pixel    <= next_last_pixel;
+                last_line     <= next_last_line;
+                count_at_end  <= pixel_count == next_last_pixel;
+                first_is_last <= next_last_pixel == 11'd0;
+                last_row      <= next_last_line == 11'd0;
             end else if (frame_bad | frame_done) begin
                 frame_active <= 1'b0;
                 in_frame     <= 1'b0;
                 line_open    <= 1'b0;
             end else if (line_pixel) begin
-                in_frame    <= 1'b1;
-                line_open   <= ~line_end;
-                sof_sent    <= 1'b1;
-                pixel_count <= pixel_index + 11'd1;
-                if (line_end)
+                in_frame     <= 1'b1;
+                line_open    <= ~line_end;
+                sof_sent     <= 1'b1;
+                pixel_count  <= pixel_index + 11'd1;
+                count_at_end <= pixel_index + 11'd1 == last_pixel;
+                if (line_end) begin
                     line_count <= line_count + 11'd1;
+                    last_row   <= line_count + 11'd1 == last_line;
+                end
             end
         end
 
@@ -421,11 +438,22 @@ module mtd_cam_capture (
     // =======================================================================
     // Status mirrors in the system clock
     // =======================================================================
+    // The health unit runs on through a crossing reset and reads the
+    // mirrors, so they take that reset from one sampling register and clear
+    // synchronously.
+    reg status_reset;
+
+    initial
+        status_reset = 1'b1;
+
+    always @(posedge sys_clk)
+        status_reset <= cam_sys_reset_sys;
+
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_cam_mirror #(.WIDTH(16)) frame_mirror (
         .clk            (sys_clk),
         .reset          (sys_reset),
-        .crossing_reset (cam_sys_reset_sys),
+        .crossing_clear (status_reset),
         .gray           (frame_gray),
         .value          (status_frame),
         .seen           (frame_mirror_seen)
@@ -434,7 +462,7 @@ module mtd_cam_capture (
     mtd_cam_mirror #(.WIDTH(16), .HOLD(0)) lines_mirror (
         .clk            (sys_clk),
         .reset          (sys_reset),
-        .crossing_reset (cam_sys_reset_sys),
+        .crossing_clear (status_reset),
         .gray           (lines_gray),
         .value          (status_lines),
         .seen           ()
@@ -443,7 +471,7 @@ module mtd_cam_capture (
     mtd_cam_mirror #(.WIDTH(16), .HOLD(0)) heartbeat_mirror (
         .clk            (sys_clk),
         .reset          (sys_reset),
-        .crossing_reset (cam_sys_reset_sys),
+        .crossing_clear (status_reset),
         .gray           (heartbeat_gray),
         .value          (status_heartbeat),
         .seen           ()
@@ -452,7 +480,7 @@ module mtd_cam_capture (
     mtd_cam_mirror #(.WIDTH(16)) good_mirror (
         .clk            (sys_clk),
         .reset          (sys_reset),
-        .crossing_reset (cam_sys_reset_sys),
+        .crossing_clear (status_reset),
         .gray           (good_gray),
         .value          (status_good),
         .seen           ()
@@ -461,7 +489,7 @@ module mtd_cam_capture (
     mtd_cam_mirror #(.WIDTH(16)) bad_mirror (
         .clk            (sys_clk),
         .reset          (sys_reset),
-        .crossing_reset (cam_sys_reset_sys),
+        .crossing_clear (status_reset),
         .gray           (bad_gray),
         .value          (status_bad),
         .seen           ()
@@ -470,7 +498,7 @@ module mtd_cam_capture (
     mtd_cam_mirror #(.WIDTH(16)) lines_ignored_mirror (
         .clk            (sys_clk),
         .reset          (sys_reset),
-        .crossing_reset (cam_sys_reset_sys),
+        .crossing_clear (status_reset),
         .gray           (lines_ignored_gray),
         .value          (status_lines_ignored),
         .seen           ()
@@ -479,7 +507,7 @@ module mtd_cam_capture (
     mtd_cam_mirror #(.WIDTH(1)) overrun_mirror (
         .clk            (sys_clk),
         .reset          (sys_reset),
-        .crossing_reset (cam_sys_reset_sys),
+        .crossing_clear (status_reset),
         .gray           (overrun_toggle),
         .value          (status_overrun_toggle),
         .seen           ()
@@ -491,7 +519,7 @@ module mtd_cam_capture (
             mtd_cam_mirror #(.WIDTH(1)) toggle_mirror (
                 .clk            (sys_clk),
                 .reset          (sys_reset),
-                .crossing_reset (cam_sys_reset_sys),
+                .crossing_clear (status_reset),
                 .gray           (fault_toggle[i]),
                 .value          (status_fault_event_toggle[i]),
                 .seen           ()
@@ -501,9 +529,11 @@ module mtd_cam_capture (
     /* verilator lint_on PINCONNECTEMPTY */
 
     // in-frame level
+    // The synchronizer has no reset. A camera reset clears the level on the
+    // camera side, and the synchronizer carries it over two clocks later.
     mtd_sync in_frame_sync (
         .clk   (sys_clk),
-        .reset (cam_sys_reset_sys),
+        .reset (1'b0),
         .in    (in_frame_level),
         .out   (status_in_frame)
     );
@@ -545,13 +575,15 @@ module mtd_cam_capture (
                   :                                             frame_open;
 
     // A camera-side reset empties the FIFO, so the pixel side closes the
-    // frame it has open. The FIFO is not read in that clock.
+    // frame it has open. The read side of the FIFO is cleared synchronously
+    // from the synchronized reset and is not read while it is seen.
     wire closing = fifo_reset_seen & open_now;
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_async_fifo #(
         .WIDTH      (`STREAM_WIDTH),
-        .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
+        .DEPTH_LOG2 (FIFO_DEPTH_LOG2),
+        .READ_CLEAR (1)
     ) camera_fifo (
         .write_clk    (cam_clk),
         .write_reset  (cam_pix_reset_cam),
@@ -560,8 +592,8 @@ module mtd_cam_capture (
         .write_full   (),
         .write_level  (fifo_level),
         .read_clk     (pix_clk),
-        .read_reset   (cam_pix_reset_pix),
-        .read_enable  (~closing),
+        .read_reset   (fifo_reset_seen),
+        .read_enable  (~fifo_reset_seen),
         .read_data    (fifo_read_word),
         .read_empty   (fifo_empty),
         .read_level   ()
@@ -569,9 +601,11 @@ module mtd_cam_capture (
     /* verilator lint_on PINCONNECTEMPTY */
 
     // camera-side reset seen
+    // The first stage is the one register that samples the FIFO reset in
+    // the pixel clock, so the synchronizer has no reset.
     mtd_sync fifo_reset_sync (
         .clk   (pix_clk),
-        .reset (pix_reset),
+        .reset (1'b0),
         .in    (cam_pix_reset_pix),
         .out   (fifo_reset_seen)
     );
@@ -579,12 +613,11 @@ module mtd_cam_capture (
     // =======================================================================
     // Pixel-side stream
     // =======================================================================
-    // The stream runs on through a camera-side reset, which empties the
-    // FIFO between clock edges. The stream therefore takes its own reset
-    // from one sampling register and clears synchronously, and the word is
-    // loaded in every clock, so the valid flag is the one register that
-    // samples the FIFO's empty flag. The open frame follows the words in
-    // the stream register.
+    // The stream runs on through a camera-side reset. It takes its own
+    // reset from one sampling register and clears synchronously, and the
+    // word is loaded in every clock, so the valid flag is the one register
+    // that samples the FIFO's empty flag. The open frame follows the words
+    // in the stream register.
     reg stream_reset;
 
     initial
@@ -598,7 +631,7 @@ module mtd_cam_capture (
             stream_valid <= 1'b0;
             frame_open   <= 1'b0;
         end else begin
-            stream_valid <= closing | ~fifo_empty;
+            stream_valid <= closing | (~fifo_empty & ~fifo_reset_seen);
             frame_open   <= open_now & ~closing;
         end
 
@@ -647,7 +680,8 @@ endmodule
 // the synchronized gray code is exactly one step. seen counts the steps
 // since the crossing left reset. With HOLD, value is reset only by its own
 // domain, so it runs on across a crossing reset and value - seen stays fixed
-// between crossing resets.
+// between crossing resets. The crossing reset arrives as a synchronous clear
+// from the sampling register of the unit.
 
 module mtd_cam_mirror #(
     parameter WIDTH = 16,
@@ -655,7 +689,7 @@ module mtd_cam_mirror #(
 ) (
     input  wire             clk,
     input  wire             reset,
-    input  wire             crossing_reset,
+    input  wire             crossing_clear,
     input  wire [WIDTH-1:0] gray,
     output reg  [WIDTH-1:0] value,
     output reg  [WIDTH-1:0] seen
@@ -665,27 +699,19 @@ module mtd_cam_mirror #(
     wire [WIDTH-1:0] gray_seen;
     reg  [WIDTH-1:0] gray_last;
     reg              step;
-    reg              step_seen;
-    wire [WIDTH-1:0] increment = step_seen ? ONE : {WIDTH{1'b0}};
+    wire [WIDTH-1:0] increment = step ? ONE : {WIDTH{1'b0}};
 
-    // The held value runs on through a crossing reset, which clears step
-    // between clock edges, so both counts take the step from a register
-    // without that reset.
-    initial
-        step_seen = 1'b0;
-
-    always @(posedge clk)
-        step_seen <= step;
-
+    // The synchronizer has no reset. Its output is read only after the
+    // clear, which lasts until it holds the cleared gray code.
     mtd_sync #(.WIDTH(WIDTH)) sync_gray (
         .clk   (clk),
-        .reset (crossing_reset),
+        .reset (1'b0),
         .in    (gray),
         .out   (gray_seen)
     );
 
-    always @(posedge clk or posedge crossing_reset)
-        if (crossing_reset) begin
+    always @(posedge clk)
+        if (crossing_clear) begin
             gray_last <= {WIDTH{1'b0}};
             step      <= 1'b0;
             seen      <= {WIDTH{1'b0}};

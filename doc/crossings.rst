@@ -265,24 +265,45 @@ RTL file, and several names in one cell are separated by commas.
 ========================  ========================  ======================================================
 Unit                      Sampling register         Registers cleared synchronously, and what runs on
 ========================  ========================  ======================================================
-``mtd_sdram_read_port``   ``sys_port_reset``        ``sys_request_valid``, for the arbiter
-``mtd_sdram_write_port``  ``reset_seen``            the drain and clear phases, for the FIFO clear, the
-                                                    discarded count and the arbiter. The burst valid and
-                                                    word valid flags are registers without reset, and the
-                                                    takes of the user side are registered before the FIFO
-                                                    writes
-``mtd_list_port``         ``side_reset_seen``       the queue, pointers and payload counts of the system
-                                                    side, for the transmitter, the detection gate, video
-                                                    out and the sent and dropped counts
-``mtd_cam_capture``       ``stream_reset``          the pixel stream, for the frame writer. The counter
-                                                    mirrors take their steps through ``step_seen``
-``mtd_eth_rx``            ``parse_clear``,          the parser, for the executor, the reply buffer and
-                          ``rx_reset_seen``         the counters, and the receive-side cut and end counts
-``mtd_video_select``      ``reset_seen``            the newest good frames, for the channel selection
+``mtd_sdram_read_port``   ``sys_port_reset``        ``sys_request_valid`` and the read side of the request
+                                                    FIFO, for the arbiter
+``mtd_sdram_write_port``  ``reset_seen``,           the drain and clear phases, for the FIFO clear, the
+                          ``user_reset_seen``,      discarded count and the arbiter. The readies and the
+                          ``user_clear_seen``       pending count of the pixel side, for the slices and
+                                                    the frame writer, and the write sides of both FIFOs.
+                                                    The read sides of the FIFOs take ``clear_sys`` as a
+                                                    synchronous clear
+``mtd_list_port``         ``side_reset_seen``       the queue, pointers, pop request and payload counts of
+                                                    the system side and the read side of the FIFO, for
+                                                    the transmitter, the detection gate, video out and
+                                                    the sent and dropped counts. The count synchronizers
+                                                    have no reset
+``mtd_cam_capture``       ``stream_reset``,         the pixel stream, for the frame writer. The read side
+                          ``status_reset``          of the camera FIFO clears from the first stage of
+                                                    ``fifo_reset_sync``, which has no reset. The counter
+                                                    mirrors clear from ``status_reset``, for the health
+                                                    unit
+``mtd_eth_rx``            ``parse_clear``,          the frame delimiting and the write side of the
+                          ``rx_reset_seen``         receive FIFO, for the cut and end counts of the
+                                                    receive side, and the parser and the read side of the
+                                                    FIFO, for the executor, the reply buffer and the
+                                                    counters
+``mtd_video_select``      ``reset_seen``            the destination side of the newest good frame
+                                                    crossing and the newest good frames, for the channel
+                                                    selection
 ``mtd_seg_front``         ``motion_arrived``        the motion record of the fit domain, which its
                                                     crossing keeps through a fit reset
-``mtd_pair_buffer``       ``count_clear``           the count of unfitted frames, for its gray register
-``mtd_regbus``            ``i2c_port_reset_read``   none, this register samples the I2C port resets
+``mtd_pair_buffer``       ``count_clear``           the count of unfitted frames, for its gray register.
+                                                    The drop flag passes a second register that
+                                                    ``count_clear`` masks
+``mtd_shell``             ``record_seen``,          the destination side of the first-use crossing and
+                          ``count_clear``,          the held record, for the status builder and the
+                          ``underflow_clear``       register file, and the system sides of the unfitted
+                                                    frame counts and the underflow count, for the
+                                                    register file. Their gray synchronizers have no reset
+``mtd_regbus``            ``i2c_port_reset_read``   none. The I2C results are registered twice and taken
+                                                    only while this register, which samples the I2C port
+                                                    resets, is clear
 ========================  ========================  ======================================================
 
 The line FIFO of video out is cleared at each frame end by a synchronous
@@ -896,9 +917,9 @@ A row names the source and the destination register by their paths in the
 routed netlist, the clock and the variants that hold the path, and gives the
 reason. In a path, ``*`` stands for any text and ``<c>`` stands for the
 values of section 2. A row covers every path whose source and destination
-it matches, and a row that matches no path fails the check. No path is
-allowed at present, so the table holds one row numbered ``-``, which stands
-for an empty list.
+it matches, and a row that matches no path fails the check. Rows R10 to R12
+cover registers at the pins, whose value leaves the device and is judged by
+what the part at the other end takes from it.
 
 .. list-table::
    :header-rows: 1
@@ -910,12 +931,78 @@ for an empty list.
      - Clock
      - Variants
      - Reason
-   * - -
-     - none
-     - none
-     - -
-     - -
-     - No path is allowed.
+   * - R1
+     - ``channel[<c>].core.core.*``
+     - ``channel[<c>].core.core.pairs.dropped``
+     - pix_clk
+     - A, B
+     - The drop flag samples the frame end and the handover decision, which the matcher and pair resets clear. It reaches the count of unfitted frames only through a second register that ``count_clear`` masks, so a flag taken in the clock of the assertion is never counted.
+   * - R2
+     - ``channel[<c>].core.core.motion_history.record_cross.dst_load``
+     - ``channel[<c>].core.core.motion_history.record_cross.dst_data``
+     - pix_clk
+     - A, B
+     - A load that a fit reset cuts can leave the held record torn. The record is taken only with ``dst_valid``, which the same reset clears in that clock, and the next valid follows a whole load.
+   * - R3
+     - ``channel[<c>].core.core.motion_history.record_cross.dst_valid``
+     - ``channel[<c>].core.core.segmenter.front.motion_arrived``
+     - pix_clk
+     - A, B
+     - ``motion_arrived`` is the one register of the segmenter front that takes the record's valid flag, which a fit reset clears while the front runs on. The crossing keeps the record through that reset, so the front takes a whole record or none.
+   * - R4
+     - ``shell.*registers*``
+     - ``shell.registers.hold``
+     - sys_clk
+     - A, B
+     - Each hold bit drives one raw domain reset. A bit that takes the register file reset a clock late, or a write that the reset cuts, gives at most one more clock of that domain reset, which is then a whole reset of the domain.
+   * - R5
+     - ``shell.*registers*``
+     - ``shell.registers.reset_timer``
+     - sys_clk
+     - A, B
+     - The timer only ends the hold bits, and the register file reset clears the bits and the timer in the clock after its assertion at the latest.
+   * - R6
+     - ``shell.*registers*``
+     - ``shell.registers.sys_reset_request``
+     - sys_clk
+     - A, B
+     - The request is one bit that forms the system reset. While the system reset that clears it is asserted, the stretch is already counting, so a request that clears a clock later lengthens the stretch by one clock.
+   * - R7
+     - ``shell.*registers*``
+     - ``shell.registers.cam_control[<c>]``
+     - sys_clk
+     - A, B
+     - The camera control bits return to their reset value in the first clock in which the register file reset is seen. A write that the reset cuts can reach the pins for at most one clock before that.
+   * - R8
+     - ``shell.i2c[<c>].master.*``
+     - ``shell.registers.i2c_*_sample``
+     - sys_clk
+     - A, B
+     - The register file takes an I2C result two clocks after this register and only while ``i2c_port_reset_read`` is clear, which it is not after a port reset that asserted before this register took the result.
+   * - R9
+     - ``shell.receive.bus_write_data*``
+     - ``shell.bus_request_stage.data_next*``
+     - sys_clk
+     - A, B
+     - The request data reaches the domain reset bits and the system reset request only through a register write, which needs ``capture_valid`` of the register file. The system reset clears ``capture_valid`` in the clock in which it clears the data, so a word torn in that clock is never written.
+   * - R10
+     - ``shell.*``
+     - ``shell.phy.*``
+     - sys_clk
+     - A, B
+     - The SDRAM pins are registered once more and clear to the deselect state, the idle data and released drivers. A command torn in the clock of the system reset can only be the old command with some of its low bits raised, or a data word or drive that the SDRAM does not take without a write command. The controller then restarts its initialization, whose precharge of all banks comes before any access.
+   * - R11
+     - ``shell.transmit.*``
+     - ``shell.transmit.ddr_out.*``
+     - sys_clk
+     - A, B
+     - In the clock in which the system reset asserts, TX_EN and TXD can carry a mix of the frame byte and the idle value. A frame that the reset cuts is already sent short and fails its frame check at the host.
+   * - R12
+     - ``shell.video.*``
+     - ``shell.video_phy.*``
+     - vid_clk
+     - A, B
+     - In the clock in which a video reset asserts, the video pins can carry a mix of the last pixel and the blanking values. The reset ends the picture in any case, and the display locks again at the next VSYNC.
 
 3 Paths Through Memory
 ======================

@@ -194,8 +194,8 @@ file. While the request is high, the stretch counter of ``mtd_clocks`` is
 loaded with 80, and it counts down once the request has dropped, so the raw
 system reset lasts about 81 system clocks. The reset_sys scenario of the
 top-level testbench measured 648 ns from its rise to its fall. The
-stretch registers take only the board reset, and the PLL keeps sys_clk
-running through a system reset.
+stretch registers take only the board reset, which clears them
+asynchronously, and the PLL keeps sys_clk running through a system reset.
 
 2.2 Raw Domain Resets
 ---------------------
@@ -304,8 +304,11 @@ mtd_cam_capture         reset_cam_pix_cam, _pix_pix         camera stage or pixe
                                                             counters and their mirrors
 mtd_list_port           pix_side_reset_sync,                pixel stage or system stage
                         sys_side_reset_sync
-mtd_eth_rx              rx_reset_sync, parse_reset_sync     receive stage or system stage, for the
-                                                            receive FIFO and the parser
+mtd_eth_rx              rx_reset_sync, parse_reset_sync     receive stage or system stage, sampled by
+                                                            ``rx_reset_seen`` and ``parse_clear``,
+                                                            which clear the frame delimiting, both
+                                                            sides of the receive FIFO and the parser
+                                                            synchronously
                         drop_reset_sync                     system stage alone, for the receive-side
                                                             drop count
 mtd_sdram_write_port    user_side_reset_sync                pixel stage, or the system side's hold
@@ -314,9 +317,10 @@ mtd_sdram_write_port    user_side_reset_sync                pixel stage, or the 
                         user_clear_sync                     the system side's clear flag
 ======================  ==================================  ========================================
 
-The capture's pixel side also watches its FIFO reset through a two-stage
-synchronizer (``fifo_reset_sync``), so that it can close a frame that a
-camera reset cut off.
+The capture's pixel side watches its FIFO reset through a two-stage
+synchronizer without reset (``fifo_reset_sync``). Its output clears the
+read side of the camera FIFO synchronously and closes a frame that a camera
+reset cut off.
 
 2.5 Order of Release
 --------------------
@@ -335,10 +339,11 @@ Step   Release
        reset stages one clock after their feeding register, so the units of a domain
        leave reset in one clock
 4      the crossing synchronizers inside the capture, list ports and receiver release two
-       clocks of their side after the later of their two stages
+       clocks of their side after the later of their two stages, and the sides that take
+       them through a sampling register one clock later
 5      each SDRAM write port's system side settles for four clocks, clears both FIFOs for
-       four clocks and opens at the ninth, and its pixel side leaves reset two pixel clocks
-       after that
+       eight clocks and opens at the thirteenth, and its pixel side leaves reset three
+       pixel clocks after that
 6      the register file sends each channel's configuration block and each capture's
        geometry again, because their crossings were reset
 7      the SDRAM controller waits 25,000 system clocks (200 us) before its first
@@ -364,7 +369,8 @@ qualified by a flag that keeps its reset, or where it loads in every clock,
 reset included, and its first read comes after that load. This keeps the
 reset stages of the system-clock units small. The registers of the camera
 health, status datagram and event units that follow this rule are listed
-below.
+below, with the synchronizers and input registers that run without reset
+because the side that reads them clears synchronously.
 
 ==================  ================================  ======================================================
 Unit                Registers                         Why no reset is needed
@@ -388,6 +394,22 @@ mtd_status_builder  ``decided_reason``,               loaded with a datagram dec
                     ``snapshot_lost``
 mtd_events          pair change flags                 loaded in every clock from the counts, which the same
                                                       host branch holds at zero during the reset
+mtd_cam_capture     stages of each mirror's gray      loaded in every clock. The mirrors and the FIFO read
+                    synchronizer,                     side read them only after their synchronous clear,
+                    ``fifo_reset_sync``,              which lasts until the stages hold the cleared value.
+                    ``in_frame_sync``                 ``in_frame_sync`` follows the camera side's cleared
+                                                      level two clocks later
+mtd_list_port       ``sync_complete_count``,          read only outside ``side_reset_seen``, which lasts
+                    ``sync_dropped_count``            until they hold the cleared counts
+mtd_shell           gray synchronizers of the         read only outside ``count_clear`` and
+                    unfitted frame counts and the     ``underflow_clear``, which last until they hold the
+                    underflow count                   cleared counts
+mtd_async_fifo      pointer synchronizer of a side    read only after the side's synchronous clear, which
+                    cleared with ``WRITE_CLEAR`` or   ends more than two clocks after the other side's
+                    ``READ_CLEAR``                    pointer is cleared
+mtd_eth_rx          ``rx_byte``, ``rx_er``            loaded in every clock and read only by the frame
+                                                      delimiting, which leaves its clear in the idle or
+                                                      discard state
 ==================  ================================  ======================================================
 
 The change flags of ``mtd_events`` load during the reset as well, so an
@@ -446,7 +468,8 @@ state it. Every stored value not named is kept.
    * - cam0, cam1
      - The frame in capture, the camera FIFO contents, a pending geometry and
        abort, the camera-side counts, and an I2C transaction of that port,
-       which ends with ``i2c_status`` bit 2.
+       also one that ended in the two system clocks before the reset reached
+       the register file, which ends with ``i2c_status`` bit 2.
      - The pixel side closes the open frame with an eof word without the good
        mark, so the core takes it as a bad frame. The mirrored good, bad,
        frame and ignored-line counts keep their values, and the line and

@@ -674,8 +674,10 @@ The crossings of the register file and of the time base are listed below.
 
 Each SDRAM port crosses between its user clock and sys_clk through a request
 FIFO of 16 words and a data FIFO of 512 words. Both FIFOs of a write port are
-reset from the register ``clear_sys`` of its system side, directly there and
-through X60 on the pixel side.
+cleared synchronously from the register ``clear_sys`` of its system side,
+directly there and through X60 and the register ``user_clear_seen`` on the
+pixel side. The request FIFO of a read port is cleared on its system side
+from ``sys_port_reset``.
 
 .. list-table::
    :header-rows: 1

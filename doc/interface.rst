@@ -402,7 +402,9 @@ no acknowledge and sends a stop. The byte read is placed in ``i2c_data``.
 When the target does not acknowledge a byte, the master sends a stop at
 once, ends the transaction and sets bit 1 of ``i2c_status``, and
 ``i2c_data`` keeps its value. Busy is set from the write of
-``i2c_command`` until the stop cell has ended, and a read of ``i2c_status``
+``i2c_command`` until two system clocks after the stop cell has ended,
+because the register file takes the result of the master through two
+registers, and a read of ``i2c_status``
 taken in the clock after that write already shows it. A write of
 ``i2c_command`` or ``i2c_data`` while busy is ignored. Bits 1 and 2 of
 ``i2c_status`` are cleared when a transaction starts.
@@ -689,9 +691,11 @@ The cases of commands that meet a busy port or a reset are listed below.
        clear cells. It starts once a clear cell has ended with SDA high.
    * - A camera domain reset meets an I2C command to that camera's port
      - The transaction is not started, or is ended at once, and bit 2 of
-       ``i2c_status`` is set. The first command after the reset ends is
-       taken, and its transaction starts once the bus clear of section 3.4
-       has ended.
+       ``i2c_status`` is set. A transaction that ended in the two system
+       clocks before the reset reached the register file is reported the
+       same way, and ``i2c_data`` keeps its value. The first command after
+       the reset ends is taken, and its transaction starts once the bus
+       clear of section 3.4 has ended.
    * - A system reset meets an I2C or MDIO transaction
      - The lines are released within one system clock, the registers return
        to their reset values and no result is reported.

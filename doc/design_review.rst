@@ -628,9 +628,14 @@ below with the changes of 93ff4c6.
        section 1.4 of the crossing document forbids, and the check passed
        them.
      - medium
-     - None built in the check. F2 and F3 were changed by hand, and the
-       gap is stated in the crossing document and the known issues.
-     - None.
+     - Built in the check. The rule judges registers without reset and
+       memory write ports, allows only the sampling registers named in
+       section 1.4 of the crossing document, and lists the remaining paths
+       in its section 2.8.
+     - Crossing self-test cases ``reset_assertion_second_sampler``,
+       ``reset_assertion_sampler_unnamed`` and
+       ``reset_assertion_memory_write`` fail as they must; the first passes
+       the check of bdf8a54.
    * - F2
      - At a camera reset the capture's ``stream_valid`` and ``frame_open``
        both sampled the FIFO's empty flag. With the start of a frame at the
@@ -648,10 +653,12 @@ below with the changes of 93ff4c6.
        of a frame could count it both as an end written and as cut, or as
        neither.
      - low
-     - Built for the double count. A frame whose end is counted in the
-       clock in which the reset is seen is not cut. The count of neither
-       remains when the two samples fall on different clocks.
-     - ``tb-ethernet`` passes; the remaining window is in the known issues.
+     - Built. The receive side takes the receive reset only in
+       ``rx_reset_seen``, and the frame delimiting and the write side of the
+       receive FIFO clear synchronously from it, so the end write and the
+       cut are decided from one register.
+     - ``tb-ethernet`` passes; the crossing check finds no second sampler
+       of the receive reset.
    * - F4
      - The write port offered bursts for three clocks after a pixel reset
        asserted, so a burst granted in the third clock was drained and

@@ -42,6 +42,38 @@ module mtd_pair_buffer #(
     localparam [ADDRESS_BITS-1:0] BANK1_BASE = CAPACITY[ADDRESS_BITS-1:0];
     localparam [10:0]             FULL       = CAPACITY[10:0];
 
+
+    // =======================================================================
+    // Input stage
+    // =======================================================================
+    // Every input from the core passes one register before the handover
+    // decision, so the end tag compare, the bank choice and the fill pointer
+    // start at flip-flops beside the buffer and not at the matcher. All
+    // inputs are delayed alike, which keeps their order.
+    reg                    start_in;
+    reg  [3:0]             tag_in;
+    reg                    pair_in;
+    reg  [31:0]            pair_word_in;
+    reg                    end_in;
+    reg  [`BANK_WIDTH-1:0] descriptor_in;
+
+    always @(posedge pix_clk or posedge pix_reset)
+        if (pix_reset) begin
+            start_in <= 1'b0;
+            pair_in  <= 1'b0;
+            end_in   <= 1'b0;
+        end else begin
+            start_in <= frame_start;
+            pair_in  <= pair_valid;
+            end_in   <= frame_end;
+        end
+
+    always @(posedge pix_clk) begin
+        tag_in        <= frame_tag;
+        pair_word_in  <= pair_data;
+        descriptor_in <= frame_descriptor;
+    end
+
     // =======================================================================
     // Pair memory, written in pix_clk and read in fit_clk
     // =======================================================================
@@ -107,14 +139,14 @@ module mtd_pair_buffer #(
     reg        first_seen;
     reg        first_closed;
     reg  [3:0] first_tag;
-    wire [3:0] end_tag    = frame_descriptor[3:0];
+    wire [3:0] end_tag    = descriptor_in[3:0];
     wire [3:0] oldest_tag = first_seen ? first_tag : start_tag;
     wire [3:0] tag_age    = end_tag - oldest_tag;
     wire       end_older  = tag_age[3];
     wire       unused_age = &{1'b0, tag_age[2:0]};
     wire       stale_end  = !(first_seen || start_seen) || (!first_closed && end_older);
     wire       frame_open = start_seen || (open_frames != 2'd0);
-    wire       closing    = frame_end && frame_open && !stale_end;
+    wire       closing    = end_in && frame_open && !stale_end;
 
     always @(posedge pix_clk or posedge pix_reset)
         if (pix_reset) begin
@@ -124,8 +156,8 @@ module mtd_pair_buffer #(
             first_closed <= 1'b0;
             first_tag    <= 4'd0;
         end else begin
-            start_seen <= frame_start;
-            start_tag  <= frame_tag;
+            start_seen <= start_in;
+            start_tag  <= tag_in;
             if (start_seen && !first_seen) begin
                 first_seen <= 1'b1;
                 first_tag  <= start_tag;
@@ -134,7 +166,7 @@ module mtd_pair_buffer #(
                 first_closed <= 1'b1;
         end
     wire fill_free   = !bank_held[fill_bank];
-    wire accept_pair = pair_valid && frame_open && fill_free && (fill_count != FULL);
+    wire accept_pair = pair_in && frame_open && fill_free && (fill_count != FULL);
     wire [10:0] final_count = fill_count + {10'd0, accept_pair};
 
     // The bank goes over only when the handshake is idle; otherwise the
@@ -151,7 +183,7 @@ module mtd_pair_buffer #(
 
     always @(posedge pix_clk) begin
         write_address <= fill_pointer;
-        write_data    <= pair_data;
+        write_data    <= pair_word_in;
     end
 
     // fill state
@@ -163,7 +195,7 @@ module mtd_pair_buffer #(
             fill_lost     <= 1'b0;
             fill_overflow <= 1'b0;
             mark_bad      <= 1'b0;
-        end else if (frame_end) begin
+        end else if (end_in) begin
             fill_count    <= 11'd0;
             fill_lost     <= 1'b0;
             fill_overflow <= 1'b0;
@@ -176,7 +208,7 @@ module mtd_pair_buffer #(
                 if (closing)
                     mark_bad <= 1'b1;
             end
-        end else if (pair_valid && frame_open) begin
+        end else if (pair_in && frame_open) begin
             if (!fill_free)
                 fill_lost <= 1'b1;
             else if (fill_count == FULL)
@@ -208,12 +240,12 @@ module mtd_pair_buffer #(
             handover_data  <= {HANDOVER_BITS{1'b0}};
         end else begin
             handover_valid <= hand_over;
-            if (frame_end) begin
-                handover_data                  <= {fill_bank, frame_descriptor};
+            if (end_in) begin
+                handover_data                  <= {fill_bank, descriptor_in};
                 handover_data[`BANK_COUNT]     <= final_count;
-                handover_data[`BANK_GOOD]      <= frame_descriptor[`BANK_GOOD]
+                handover_data[`BANK_GOOD]      <= descriptor_in[`BANK_GOOD]
                                                   && !fill_overflow && !mark_bad
-                                                  && !(pair_valid && fill_count == FULL);
+                                                  && !(pair_in && fill_count == FULL);
             end
         end
 
@@ -247,7 +279,7 @@ module mtd_pair_buffer #(
     // takes the assertion in that clock or the next, has cleared the count
     // before that flag reaches it. A drop is counted only when count_clear
     // was low as it was taken, as with one register, and the count lags the
-    // frame_end by two clocks. Neither drop flag needs a reset.
+    // frame_end by three clocks. Neither drop flag needs a reset.
     reg dropped;
     reg dropped_delayed;
     reg count_clear;
@@ -261,7 +293,7 @@ module mtd_pair_buffer #(
 
     always @(posedge pix_clk) begin
         count_clear     <= pix_reset;
-        dropped         <= frame_end && !hand_over;
+        dropped         <= end_in && !hand_over;
         dropped_delayed <= dropped && !count_clear;
     end
 

@@ -919,7 +919,9 @@ A row names the source and the destination register by their paths in the
 routed netlist, the clock and the variants that hold the path, and gives the
 reason. In a path, ``*`` stands for any text and ``<c>`` stands for the
 values of section 2. A row covers every path whose source and destination
-it matches, and a row that matches no path fails the check. Rows R10 to R12
+it matches, and a row that matches no path fails the check. A register that
+drives a pin straight is also matched by the pin's name, because nextpnr
+packs it into the pin's I/O cell under that name. Rows R7 and R10 to R12
 cover registers at the pins, whose value leaves the device and is judged by
 what the part at the other end takes from it.
 
@@ -971,7 +973,7 @@ what the part at the other end takes from it.
      - The request is one bit that forms the system reset. While the system reset that clears it is asserted, the stretch is already counting, so a request that clears a clock later lengthens the stretch by one clock.
    * - R7
      - ``shell.*registers*``
-     - ``shell.registers.cam_control[<c>]``
+     - ``cam<c>_*``
      - sys_clk
      - A, B
      - The camera control bits return to their reset value in the first clock in which the register file reset is seen. A write that the reset cuts can reach the pins for at most one clock before that.
@@ -989,19 +991,19 @@ what the part at the other end takes from it.
      - The request data reaches the domain reset bits and the system reset request only through a register write, which needs ``capture_valid`` of the register file. The system reset clears ``capture_valid`` in the clock in which it clears the data, so a word torn in that clock is never written.
    * - R10
      - ``shell.*``
-     - ``shell.phy.*``
+     - ``sdram_*``
      - sys_clk
      - A, B
      - The SDRAM pins are registered once more and clear to the deselect state, the idle data and released drivers. A command torn in the clock of the system reset can only be the old command with some of its low bits raised, or a data word or drive that the SDRAM does not take without a write command. The controller then restarts its initialization, whose precharge of all banks comes before any access.
    * - R11
      - ``shell.transmit.*``
-     - ``shell.transmit.ddr_out.*``
+     - ``eth_tx*``
      - sys_clk
      - A, B
      - In the clock in which the system reset asserts, TX_EN and TXD can carry a mix of the frame byte and the idle value. A frame that the reset cuts is already sent short and fails its frame check at the host.
    * - R12
      - ``shell.video.*``
-     - ``shell.video_phy.*``
+     - ``vid_*``
      - vid_clk
      - A, B
      - In the clock in which a video reset asserts, the video pins can carry a mix of the last pixel and the blanking values. The reset ends the picture in any case, and the display locks again at the next VSYNC.

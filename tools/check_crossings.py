@@ -2108,7 +2108,35 @@ class ResetAssertion:
         bit = self.netlist.net(cell_name, "Q")
         names = {name for name in (self.netlist.all_names(bit) if bit is not None else ()) if "$" not in name}
         names.add(self.name(cell_name))
+        names |= self.pin_names(cell_name)
         return names | {BIT_INDEX.sub("", name) for name in names}
+
+    def pin_names(self, cell_name):
+        """Top-level pins that a register drives straight, named alike in both netlists.
+
+        nextpnr packs an output register into the I/O cell of its pin and
+        names it after the pin, while the synthesized netlist keeps the
+        register's own name, so a row of section 2.8 names such a
+        destination by its pin.
+        """
+        cell = self.netlist.cells[cell_name]
+        names = set()
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+            names.add(cell_name.split("$")[0])
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) != "output":
+                continue
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                names |= {name for name in self.netlist.all_names(bit) if name in self.netlist.ports and "." not in name}
+                for user, _ in self.netlist.users.get(bit, []):
+                    if self.netlist.cells[user]["type"] != "TRELLIS_IO":
+                        continue
+                    pad = self.netlist.net(user, "B")
+                    top = [name for name in (self.netlist.all_names(pad) if pad is not None else ()) if "." not in name and "$" not in name]
+                    names |= set(top) if top else {user.split("$")[0]}
+        return names
 
     def reset_name(self, cell_name):
         bit = self.kind(cell_name)[2]
@@ -2146,6 +2174,7 @@ class ResetAssertion:
                     and any(row["dest"].match(name) for name in self.match_names(dest))]
             for row in rows:
                 used[row["row"]] += 1
+                used[row["text"]] = used.get(row["text"], 0) + 1
             if not rows:
                 unlisted.append((clock, source, dest))
 
@@ -2244,7 +2273,7 @@ def reset_assertion(netlist, args, fail):
     print(f"  {rule.excluded:>6} reset-tree and first-stage registers left to the crossing rules")
     used, unlisted = rule.report(fail)
     for row in allowed:
-        count = used[row["row"]]
+        count = used.get(row["text"], 0)
         print(f"  {row['row']:<5} {row['text']}: {count} path{'s' if count != 1 else ''}")
     for number in sorted({row["row"] for row in allowed if used[row["row"]] == 0}):
         fail(f"allowed reset assertion path {number} matches no path")

@@ -252,12 +252,6 @@ estimate.
   draws new placements, so a seed that closes at one commit may not close
   at the next. Set 13 of 740e4c1 had closed both images on seeds 1 and 3,
   and set 16 of 93ff4c6 closed A seeds 2 and 4 and B seed 2.
-- The list port's drop count adds the held payloads, the registered
-  hand-off and the drop step to its 16-bit count in one clock since
-  bdf8a54, and this path sets the system margin of A seeds 1 and 2 of set
-  17 (7.95 and 8.12 ns). A register between the summed drops and the adder
-  would take the sum out of that clock. It was not made, because it
-  changes the netlist again.
 - The retry settings of the watch were chosen from the outcomes of sets 10
   and 11 on this netlist. A stalled run is retried without any centring,
   because B seed 3 met every clock that way and missed the system clock
@@ -284,11 +278,10 @@ estimate.
   registers whose names are stable without their LUTs, whose names
   synthesis generates, cost B 8 to 20 MHz of system clock and left A
   unrouted (`runs/pnr_sixth.rst` section 4).
-- The camera captures take no region. On B seed 4 of set 17 camera 0's
-  capture, from its line stage through the line and frame decode to the
-  in-frame enable, took 13.75 ns with 11.42 ns of routing, and camera 0's
-  clock missed at 72.71 MHz. Camera 1's capture missed the same way on B
-  seed 4 of sets 11 to 13.
+- The camera captures take no region. Their line and frame decisions start
+  from registered width and row flags since 3c8ff20, after camera 0's
+  capture missed its clock at 72.71 MHz on B seed 4 of set 17, and camera 1's
+  the same way on B seed 4 of sets 11 to 13.
 - The pre-route hold spacing moves a macro whole. A counter whose carry
   chain spans two tiles can still find no free offset. The eight write
   pointer registers of a segmenter frame-word FIFO stayed in the band on A
@@ -311,22 +304,27 @@ estimate.
   system clocks before the system stages as the one listed exception
   (`doc/crossings.rst` sections 1.1 and 4.3, review rows B2, B3 and B7 of
   `doc/design_review.rst`).
-- The reset assertion rule of the crossing check (`doc/crossings.rst`
-  sections 1.4 and 2.8) finds no path on bdf8a54, with no path listed. It
-  does not judge registers without an asynchronous reset, and the mends
-  took the asynchronous reset off 705 registers in A and 1,170 in B, mostly
-  sampling registers, synchronously cleared registers and the motion
-  record's data, which moved them out of its view. Two registers without
-  reset that sample one reset are therefore not found by the check; the
-  review of the change found two such cases, which were changed by hand
-  (`doc/design_review.rst` section 5, rows F1 to F3).
-- A receive reset whose assertion falls between the sampling of the
-  receive-side reset and of the frame end write can leave a frame counted
-  neither as an end written nor as cut (review row F3). A payload whose last
-  word is stored within about three pixel and three system clocks before a
-  pixel reset is counted neither as sent nor as dropped by the list port
-  (row F5). No simulation shows either, because the RTL runs have no
-  delays.
+- The reset assertion rule of the crossing check judges registers without
+  reset and memory write ports since 24e637d, and 12 groups of paths are
+  listed in `doc/crossings.rst` section 2.8 with their reasons rather than
+  mended: the registers at the SDRAM, RGMII transmit, video and camera
+  control pins, the register file's hold, timer and reset request bits, its
+  I2C result registers, the request data of the Ethernet executor, the pair
+  buffer's drop flag and the motion record of each channel. The rule does
+  not examine whether logic that runs on qualifies a data word by a flag,
+  does not follow a value across a clock boundary, and takes a synchronous
+  clear from a sampling register on trust (`doc/crossings.rst` section 4.3).
+  A register that drives a pin is matched by the pin's name, because
+  nextpnr renames it after the pin. No simulation shows a torn sample,
+  because the RTL runs have no delays.
+- A payload whose last word is stored within about three pixel and three
+  system clocks before a pixel reset is counted neither as sent nor as
+  dropped by the list port (review row F5).
+- The receive-side mend was swept in simulation alone, with a receive reset
+  0 to 240 ns after a frame end and a request 0 to 200 ns after the reset,
+  and every frame was answered or counted once; the sweep is not committed,
+  and the committed Ethernet testbench never sends a frame in the first
+  clock after the clear (`runs/reset_sampling.rst` section 5).
 - CI exceeds the 20 minutes aimed at. bdf8a54 took 1,684 seconds on six
   cores of a machine shared with other runs, set by the top-level testbench
   stage, which runs 35 scenarios since `vsync_first_line`, `i2c_bus_clear`

@@ -67,7 +67,9 @@ top-level testbench then gained three scenarios in S and in T. bdf8a54
 passed all 29 stages in 1,684 seconds on six cores beside a layout run, the
 netlist runs and the coverage run, and in 2,508 seconds beside eight layout
 runs; its top-level testbench stage set both times and exceeded the 20
-minutes aimed at. The CI host has not run these commits.
+minutes aimed at. The CI host has not run these commits. For e10f510 the
+top-level testbench stage alone was run from a fresh clone, and its 35
+scenarios passed.
 
 The top-level testbench runs the RTL in two reduced geometries, S (one
 channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x
@@ -124,7 +126,7 @@ At the release, timing closure and the routing of B were open. Every run of
 B has routed since, and both images close on seeds 1 and 3 of 740e4c1
 (section Place and Route at 740e4c1).
 
-## Place and Route at bdf8a54
+## Place and Route at e10f510
 
 The floorplan divides the device in rows. The host and video units take the
 rows above block RAM row 22, the channel cores the rows below it, and the
@@ -137,45 +139,46 @@ registers out of the hold band of the block RAMs that they feed
 (`doc/floorplan.rst` sections 5.2 and 5.3). A run whose rip-up stalls or
 diverges is run again (`doc/floorplan.rst` section 7).
 
-The mends of the first line in the VSYNC clock, the I2C bus clear, FSIN and
-the reset assertions changed the netlist, so both variants were laid out
-again. Commit bdf8a54 (set 17) was built with `make pnr-all` from a fresh
-clone, with the committed LPF, floorplan and shell lock and no allow-fail
-option. Sets 14 to 16 of the commits before it were stopped when a fault of
-the RTL showed (`runs/pnr_ninth.rst` section 1). The layout uses no ECO
-script or patch. The results are summarised below, with those of set 13
-(740e4c1, the RTL before the mends) beside them.
+The mends of the second samplers of one reset (`runs/reset_sampling.rst`)
+and of the list port and capture paths that set the margins of set 17
+changed the netlist, so both variants were laid out again. Commit e10f510
+(set 19) was built with `make pnr-all` from a fresh clone, with the
+committed LPF, floorplan and shell lock and no allow-fail option. Set 18 of
+c4ca49f was stopped when A seed 1 missed the pixel clock through the pair
+buffer's handover decision, which e10f510 takes off behind an input
+register (`runs/pnr_tenth.rst` section 1). The layout uses no ECO script or
+patch. The results are summarised below, with those of set 17 (bdf8a54)
+beside them.
 
-| Result | 740e4c1 (set 13) | bdf8a54 (set 17) |
+| Result | bdf8a54 (set 17) | e10f510 (set 19) |
 |---|---|---|
-| Place and route of A, seeds 1 to 4 | 4 routed, each meets every clock and passes every check; pix 91.89 to 102.01, fit 69.58 to 88.98, sys 136.59 to 141.88 MHz | 4 routed; seeds 1, 3 and 4 meet every clock and pass every check (sys 125.74, 126.41 and 131.06 MHz); seed 2 misses sys at 123.14 MHz |
-| Place and route of B, seeds 1 to 4 | 4 routed; seeds 1 and 3 meet every clock and pass every check; seed 2 misses pix at 88.74 MHz, seed 4 sys at 124.39 and cam1 at 73.71 MHz | 3 routed; seed 1 meets every clock and passes every check (sys 125.68, pix 97.17 MHz); seed 3 misses pix at 88.83 MHz, seed 4 cam0 at 72.71 MHz; seed 2 diverged in its run and its retry and did not route |
-| Both images closed on one seed | seeds 1 (committed) and 3 | seed 1 (committed) only |
-| Region check | passed on 8 of 8 | passed on 7 of 7 routed runs |
-| Crossing check, reset assertion rule included | passed on 8 of 8 (rule not yet written; 2,476 and 2,656 paths on 59c291c) | passed on 7 of 7, no reset assertion path, smallest margin 0.442 ns (video reset in the system clock, B seed 1) |
-| Hold | passed on 8 of 8, worst 0.002 ns | passed on 7 of 7, worst 0.002 ns |
-| I/O timing | every margin positive, smallest 0.150 ns (RGMII transmit, assumed) | every margin positive, smallest 0.150 ns (the same) |
-| Shell check | passed on seeds 1 to 4, 287 hard cells on one site in both images | passed on seeds 1, 3 and 4; seed 2 not run, B seed 2 unrouted |
-| Bitstreams | packed for all 8 | packed for every routed run |
+| Place and route of A, seeds 1 to 4 | 4 routed; seeds 1, 3 and 4 meet every clock and pass every check (sys 125.74, 126.41 and 131.06 MHz); seed 2 misses sys at 123.14 MHz | 2 routed; seeds 1 and 2 meet every clock and pass every check (pix 93.54 and 92.04, fit 83.86 and 71.21, sys 130.36 and 138.58 MHz); seeds 3 and 4 diverged in their run and their retry and did not route |
+| Place and route of B, seeds 1 to 4 | 3 routed; seed 1 meets every clock and passes every check (sys 125.68, pix 97.17 MHz); seed 3 misses pix at 88.83 MHz, seed 4 cam0 at 72.71 MHz; seed 2 did not route | 3 routed; seeds 1 and 4 meet every clock and pass every check (pix 93.73 and 94.36, fit 82.01 and 83.92, sys 125.93 and 128.92 MHz); seed 2 misses sys at 121.89 MHz and crossing row X55 after a stalled rip-up; seed 3 diverged in its run and its retry |
+| Both images closed on the committed seed and one other | committed seed 1 only | seed 1 in both, A also on seed 2 and B on seed 4 |
+| Region check | passed on 7 of 7 routed runs | passed on 5 of 5 routed runs |
+| Crossing check, reset assertion rule included | passed on 7 of 7 (rule without registers lacking a reset) | passed on 4 of 5; every reset assertion path listed (717 in A, 1,188 in B); smallest margin 0.732 ns (SDA synchronizer of camera 1, B seed 1); B seed 2 fails row X55 at 8.212 ns |
+| Hold | passed on 7 of 7, worst 0.002 ns | passed on 5 of 5, worst 0.002 ns |
+| I/O timing | every margin positive, smallest 0.150 ns (RGMII transmit, assumed) | the same on 5 of 5 |
+| Shell check | passed on seeds 1, 3 and 4 | passed on seeds 1 and 2; not run on seeds 3 and 4, where A wrote no design |
+| Bitstreams | packed for every routed run | packed for every routed run |
 
 The committed seed of the flow is 1. `make pnr-all` ends with an error for
-the timing misses, which are listed in the known issues. One placement
-picture of each variant, seed 1 of set 17, is in `runs/placement_A.png` and
-`runs/placement_B.png`.
+the runs that missed or did not route, which are listed in the known
+issues. One placement picture of each variant, seed 1 of set 19, is in
+`runs/placement_A.png` and `runs/placement_B.png`.
 
 ## Status
 
 The figures below come from the runs named in each row. Commit numbers refer
 to this repository's history. Release 1.0 is commit aea452e, and most
 simulation figures come from its run of `make full` (section Release 1.0,
-`runs/release_1_0.rst`). The place-and-route figures come from set 17 of
-bdf8a54 (section Place and Route at bdf8a54). The RTL of bdf8a54 differs
-from that of 59c291c in the mends of `runs/camera_i2c_fsin.rst` and
-`runs/reset_assertion.rst`. Its CI run, four-state runs, netlist smoke test
-and line coverage were made on bdf8a54 as the rows below say. The slow
-scenarios and the per-unit utilization were last made on e0f3e27, and the
-full-length runs on 344ba15 (`full_a12`) and in the release (B), and were
-not repeated on bdf8a54.
+`runs/release_1_0.rst`). The place-and-route figures come from set 19 of
+e10f510 (section Place and Route at e10f510). The RTL of e10f510 differs
+from that of bdf8a54 in the mends of `runs/reset_sampling.rst` and
+`runs/pnr_tenth.rst` section 1. Its top-level testbench, slow scenarios,
+four-state runs, netlist smoke test, line coverage and full-length runs
+were made on e10f510, each from a fresh clone with an empty `build/`, as the
+rows below say. The per-unit utilization was last made on e0f3e27.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -187,36 +190,36 @@ not repeated on bdf8a54.
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
-| Top-level testbench against the model | passing | CI scenarios S 23 of 23 and T 12 of 12, among them `vsync_first_line`, `i2c_bus_clear` and `cam_control_pins`, each of which failed on 59c291c (tb-top stage of the fresh-clone CI run of bdf8a54, `runs/camera_i2c_fsin.rst`); slow scenarios S 4 of 4 and T 6 of 6 on e0f3e27 (`make -f tb/tb.mk tb-top-slow`, 1,717 s), not repeated on bdf8a54 |
+| Top-level testbench against the model | passing | CI scenarios S 23 of 23 and T 12 of 12 on e10f510 (`make -j4 -f tb/tb.mk tb-top` in a fresh clone); slow scenarios S 4 of 4 and T 6 of 6 on e10f510 (`make -f tb/tb.mk tb-top-slow`) |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
-| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on bdf8a54 | A 97.7 % (6,181 of 6,326 lines, 27 runs of S), B 97.7 % (6,183 of 6,326, 18 runs of T), every run passed (`make coverage` on bdf8a54, 124 minutes beside the layout runs); 97.3 % and 97.4 % on 344ba15 and in the release run; the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 and were not classed again |
+| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on e10f510 | A 97.7 % (6,271 of 6,416 lines, 27 runs of S), B 97.8 % (6,273 of 6,416, 18 runs of T), every run passed (`make coverage` on e10f510 beside the layout runs); the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 and were not classed again |
 | Full-length runs at the stated rates | passed on 344ba15 and the release, not run on bdf8a54 | `full_a12` (A, 20 frames) passed again on 344ba15 with 500 checks and a worst latency of 29.726 ms (`make full-long`, stopped after A); in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
 | Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
 | Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `i2c_bus_clear`, `mdio_control`, `registers_all`, `cam_control_pins`; `tb-control` with a target left inside its byte by a reset (107 checks) |
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
-| Unit timing out of context, a third above each clock | met | every unit retimed for e0f3e27 on seeds 1 and 2 against 167 MHz (system) and 119 MHz (pixel), lowest the matcher of A at 128.09 MHz and the segmenter front end of B at 127.50 MHz (`runs/pnr_eighth.rst` section 3); the earlier units in `runs/unit_timing.rst` section 5 |
+| Unit timing out of context, a third above each clock | met | the units changed for e10f510 on seeds 1 and 2, lowest the read port's user clock at 166.67 MHz against 119 (`runs/pnr_tenth.rst` section 4); the other units on e0f3e27 (`runs/pnr_eighth.rst` section 3) and earlier in `runs/unit_timing.rst` section 5 |
 | Per-unit utilization beside the estimates | recorded | `make utilization` on e0f3e27: the Ethernet host port and register bus 5,199 logic cells against 3,800 estimated, the segmenter 7,711 (A) and 7,659 (B) against 8,000 and 6,500, the matcher 5,327 (A) and 5,234 (B) against 16,000 and 10,000; earlier table in `runs/utilization_third.rst` |
-| Place and route of variant A, seeds 1 to 4 | every clock met on 3 of 4 runs of set 17 | seeds 1, 3 and 4 of bdf8a54 meet every clock and pass the region, crossing, hold and I/O checks (sys 125.74, 126.41 and 131.06 MHz); seed 2 misses sys at 123.14 MHz on list port 1's drop count (`runs/pnr_ninth.rst` sections 2 and 4) |
-| Place and route of variant B, seeds 1 to 4 | every clock met on 1 of 4 runs of set 17 | seed 1 of bdf8a54 meets every clock (pix 97.17, fit 77.39, sys 125.68 MHz) and passes every check; seed 3 misses pix at 88.83 MHz on channel 0's labeller, seed 4 cam0 at 72.71 MHz on camera 0's capture, and seed 2 diverged in its run and in its retry and wrote no design (`runs/pnr_ninth.rst` sections 2 and 4) |
-| Both images on one seed | met on the committed seed 1 only | seed 1 of bdf8a54 closes both images with every clock, hold, region, crossing, I/O and shell check; no second seed closes B, so the requirement of the committed seed and one other is met by A (seeds 3 and 4) and missed by B; set 13 of 740e4c1 had closed seeds 1 and 3 |
-| One shell placement in both images | met on every seed with both images routed | the shell check passes on seeds 1, 3 and 4 of set 17, with the 287 hard cells (I/O cells, I/O registers, PLL, global buffers, block RAMs) on one site in both images; of the shell logic with the same name in both images, 8,937 LUT cells and 12,483 registers of seed 1 take different sites inside their regions, and 2,548 LUT cells and 4,032 registers of A take no region (`runs/pnr_ninth.rst` section 3) |
-| Floorplan regions honoured | met on every routed run of set 17 | the region check passes on every routed run of set 17 |
-| Clock-crossing bounds on a routed design | met on every routed run of set 17 | every row within its bound, smallest margin 0.442 ns (video reset in the system clock, B seed 1); the reset assertion rule finds no path on any run and on the synthesized netlists (8,749 registers judged in A, 11,201 in B; `runs/reset_assertion.rst`); the distributed-RAM FIFO paths are not timed (`doc/crossings.rst` section 4.3) |
-| Hold on a routed design | met on every routed run of set 17 | worst 0.002 to 0.009 ns on all 7 routed runs of set 17 |
-| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of set 17, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
-| Bitstream | packed, not kept | every routed run of set 17 |
+| Place and route of variant A, seeds 1 to 4 | every clock met on 2 of 4 runs of set 19 | seeds 1 and 2 of e10f510 meet every clock and pass the region, crossing, hold and I/O checks (sys 130.36 and 138.58 MHz); seeds 3 and 4 diverged in their run and their retry and wrote no design (`runs/pnr_tenth.rst` section 2) |
+| Place and route of variant B, seeds 1 to 4 | every clock met on 2 of 4 runs of set 19 | seeds 1 and 4 of e10f510 meet every clock and pass every check (sys 125.93 and 128.92 MHz); seed 2 misses sys at 121.89 MHz on list port 1's pop request and fails crossing row X55; seed 3 diverged in its run and its retry (`runs/pnr_tenth.rst` section 2) |
+| Both images on the committed seed and one other | met | seed 1 of e10f510 closes both images with every clock, hold, region, crossing, I/O and shell check; A closes also on seed 2 and B on seed 4 |
+| One shell placement in both images | met on every seed with both images routed | the shell check passes on seeds 1 and 2 of set 19, with the 287 hard cells on one site in both images; seeds 3 and 4 have no routed A |
+| Floorplan regions honoured | met on every routed run of set 19 | the region check passes on all 5 routed runs |
+| Clock-crossing bounds on a routed design | met on the four closed runs of set 19 | every row within its bound, smallest margin 0.732 ns (SDA synchronizer of camera 1, B seed 1); the reset assertion rule judges registers without reset and memory write ports and lists every path it finds in `doc/crossings.rst` section 2.8 (717 in A, 1,188 in B); B seed 2 fails row X55 (`runs/reset_sampling.rst`, `runs/pnr_tenth.rst` section 3) |
+| Hold on a routed design | met on every routed run of set 19 | worst 0.002 to 0.009 ns on all 5 routed runs |
+| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of set 19, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
+| Bitstream | packed, not kept | every routed run of set 19 |
 | Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 1,292 and 2,115 s on bdf8a54 (`make -f tb/tb.mk tb-netlist`, beside the layout runs), and on e0f3e27, 344ba15 and in the release run |
-| Four-state run after reset | passing on S and T | 575 and 771 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on bdf8a54, 552 and 1,287 s beside the layout runs) |
+| Four-state run after reset | passing on S and T | 575 and 771 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on e10f510) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The packed designs of
-bdf8a54 take 33,881 LUT4 and 35,437 flip-flops in A and 51,907 and 52,925 in
+e10f510 take 34,105 LUT4 and 35,563 flip-flops in A and 51,744 and 53,276 in
 B, with 102 and 151 EBR and 67 and 74 multipliers (nextpnr's utilisation
-report of seed 1 of set 17, against 33,580 and 34,792 in A and 51,614 and
-51,830 in B for 59c291c). The design is neither padded nor cut to reach the
+report of seed 1 of set 19, against 33,881 and 35,437 in A and 51,907 and
+52,925 in B for bdf8a54). The design is neither padded nor cut to reach the
 estimate.
 
 ## Known issues
@@ -240,18 +243,20 @@ estimate.
   is neither the old nor the new one. The RTL was left as it is.
   `register_access_rules` runs in CI for S only, and T passes it when run
   by name.
-- Timing closes on some seeds only. In set 17 of bdf8a54 the committed seed
-  1 meets every clock and passes every check in both images, A also on
-  seeds 3 and 4. B closes on no other seed, so it misses the requirement of a
-  second seed: seed 2 diverged in its run and its retry. A seed 2 misses the system clock at 123.14 MHz on
-  list port 1's drop count, B seed 3 the pixel clock at 88.83 MHz on
-  channel 0's labeller (9.97 of 11.26 ns routing) and B seed 4 camera 0's
-  clock at 72.71 MHz on its capture. The system clock of A seed 1 and B
-  seed 1 closes by 0.05 and 0.04 ns. Routing takes most of every worst path
-  (`runs/pnr_ninth.rst` section 4), and a commit that changes the netlist
-  draws new placements, so a seed that closes at one commit may not close
-  at the next. Set 13 of 740e4c1 had closed both images on seeds 1 and 3,
-  and set 16 of 93ff4c6 closed A seeds 2 and 4 and B seed 2.
+- Timing closes on some seeds only. In set 19 of e10f510 the committed
+  seed 1 meets every clock and passes every check in both images, A also on
+  seed 2 and B on seed 4. A seeds 3 and 4 and B seed 3 diverged in their run
+  and in their retry and wrote no design, three of eight runs against one
+  in set 17. B seed 2 misses the system clock at 121.89 MHz on list port 1,
+  from the last mark of the block RAM output through the count compare into
+  the registered pop request (8.20 ns, 6.75 ns of routing), the list port's
+  longest path since its pop decision was registered, and its retry without
+  centring put the SDA synchronizer of camera 1 8.212 ns from its ball
+  against the 8 ns bound of row X55. The system clock of seed 1 closes by
+  0.33 ns in A and 0.06 ns in B. Routing takes most of every worst path,
+  and a commit that changes the netlist draws new placements, so a seed
+  that closes at one commit may not close at the next
+  (`runs/pnr_tenth.rst`).
 - The retry settings of the watch were chosen from the outcomes of sets 10
   and 11 on this netlist. A stalled run is retried without any centring,
   because B seed 3 met every clock that way and missed the system clock
@@ -330,7 +335,9 @@ estimate.
   stage, which runs 35 scenarios since `vsync_first_line`, `i2c_bus_clear`
   and `cam_control_pins` joined the S and T lists (40 to 160 seconds each).
   740e4c1 had taken 1,108 seconds under a lighter load. No quiet machine
-  ran bdf8a54.
+  ran bdf8a54, and the whole suite was not run on e10f510 on this machine,
+  only its top-level testbench stage and the unit testbenches of the
+  changed units.
 - The transmitter's 336-bit header register takes its controls from four
   copies of its flags, one a quarter, because its enables and set/reset
   nets set the worst system path of five runs of 344ba15. A region of the

@@ -122,9 +122,9 @@ The results of release 1.0 are summarised below.
 | Shell check | failed on every seed, no routed B |
 | Bitstreams | packed for both routed runs |
 
-At the release, timing closure and the routing of B were open. Every run of
-B has routed since, and both images close on seeds 1 and 3 of 740e4c1
-(section Place and Route at 740e4c1).
+At the release, timing closure and the routing of B were open. Both images
+close on the committed seed and one other at e10f510 (section Place and
+Route at e10f510).
 
 ## Place and Route at e10f510
 

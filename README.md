@@ -193,7 +193,7 @@ rows below say. The per-unit utilization was last made on e0f3e27.
 | Top-level testbench against the model | passing | CI scenarios S 23 of 23 and T 12 of 12 on e10f510 (`make -j4 -f tb/tb.mk tb-top` in a fresh clone); slow scenarios S 4 of 4 and T 6 of 6 on e10f510 (`make -f tb/tb.mk tb-top-slow`) |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
 | Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on e10f510 | A 97.7 % (6,271 of 6,416 lines, 27 runs of S), B 97.8 % (6,273 of 6,416, 18 runs of T), every run passed (`make coverage` on e10f510 beside the layout runs); the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 and were not classed again |
-| Full-length runs at the stated rates | passed on 344ba15 and the release, not run on bdf8a54 | `full_a12` (A, 20 frames) passed again on 344ba15 with 500 checks and a worst latency of 29.726 ms (`make full-long`, stopped after A); in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop`: 500, 792 and 628 checks, 0 failed; A SDRAM 309.5 MB/s in the steady window against the 342.2 MB/s derived, busy efficiency 0.868, worst overfetch 0.998; no FIFO lost a word and video never underflowed (release run, `make -f tb/tb.mk tb-top-long`; `runs/full_length.rst` describes the statistics) |
+| Full-length runs at the stated rates | A passed on e10f510, B running at this commit | `full_a12` (A, 20 frames) passed on e10f510 from a fresh clone with 500 checks, worst latency 25.06 ms at 1,024 hypotheses and 29.73 ms at 4,096, SDRAM 309.5 MB/s in the steady window, busy efficiency 0.868, no FIFO overrun and no video underflow (`make full-long`, 9,834 s beside the layout runs); `full_b12` and `full_b_camera_stop` had not ended when this commit was made; in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop` passed with 500, 792 and 628 checks (`runs/full_length.rst` describes the statistics) |
 | Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
@@ -210,7 +210,7 @@ rows below say. The per-unit utilization was last made on e0f3e27.
 | Hold on a routed design | met on every routed run of set 19 | worst 0.002 to 0.009 ns on all 5 routed runs |
 | I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of set 19, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
 | Bitstream | packed, not kept | every routed run of set 19 |
-| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 1,292 and 2,115 s on bdf8a54 (`make -f tb/tb.mk tb-netlist`, beside the layout runs), and on e0f3e27, 344ba15 and in the release run |
+| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 1,226 and 1,878 s on e10f510 (`make -f tb/tb.mk tb-netlist` from a fresh clone, beside the layout runs), and on bdf8a54, e0f3e27, 344ba15 and in the release run |
 | Four-state run after reset | passing on S and T | 575 and 771 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on e10f510) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |

@@ -67,9 +67,10 @@ top-level testbench then gained three scenarios in S and in T. bdf8a54
 passed all 29 stages in 1,684 seconds on six cores beside a layout run, the
 netlist runs and the coverage run, and in 2,508 seconds beside eight layout
 runs; its top-level testbench stage set both times and exceeded the 20
-minutes aimed at. The CI host has not run these commits. For e10f510 the
-top-level testbench stage alone was run from a fresh clone, and its 35
-scenarios passed.
+minutes aimed at. The CI host has not run these commits. 55fa517, whose
+RTL is that of e10f510, passed all 29 stages in 1,398 seconds (`sh .ci/run`
+from a fresh clone with an empty `HOME`, on six cores beside two
+full-length runs), again over the 20 minutes aimed at.
 
 The top-level testbench runs the RTL in two reduced geometries, S (one
 channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x
@@ -335,9 +336,8 @@ estimate.
   stage, which runs 35 scenarios since `vsync_first_line`, `i2c_bus_clear`
   and `cam_control_pins` joined the S and T lists (40 to 160 seconds each).
   740e4c1 had taken 1,108 seconds under a lighter load. No quiet machine
-  ran bdf8a54, and the whole suite was not run on e10f510 on this machine,
-  only its top-level testbench stage and the unit testbenches of the
-  changed units.
+  ran bdf8a54. 55fa517, with the RTL of e10f510, took 1,398 seconds on six
+  cores beside two full-length runs.
 - The transmitter's 336-bit header register takes its controls from four
   copies of its flags, one a quarter, because its enables and set/reset
   nets set the worst system path of five runs of 344ba15. A region of the

@@ -217,7 +217,38 @@ at k_e = 3 at tag 14. Camera 0 kept all 16 of its lists. The runs took 176 s a f
 for A and 259 and 267 s a frame for B, with place-and-route runs on the same
 machine.
 
-8 Notes
+8 Runs of e10f510
+=================
+
+The three runs were repeated with ``make full-long`` on e10f510 from a fresh
+clone, whose RTL is that of the tenth place-and-route pass. It holds the
+reset sampling mends and the pair buffer's input register, which delays
+the handover by one pixel clock. The runs went beside the layout runs, the
+coverage run and the netlist runs. Every run passed, and the summary closes
+with ``3 runs, 0 with misses``. The main figures are listed below, with the
+two channels of B side by side where they differ.
+
+=====================================  ==============  ==============  ==============
+Figure                                 A               B               B, stop
+=====================================  ==============  ==============  ==============
+Checks passed, failed                  500, 0          792, 0          628, 0
+Worst latency, 1,024 hypotheses (ms)   25.06           17.75, 17.80    17.56, 17.58
+Worst latency, 4,096 hypotheses (ms)   29.73           23.25, 23.29    -
+SDRAM total, steady window (MB/s)      309.5           246.5           -
+Busy efficiency, steady window         0.868           0.888           -
+Busy efficiency, saturated bins        0.855           0.880           -
+Reference overfetch, worst             0.998           0.998           0.998
+FIFO overruns                          0               0               0
+Video underflows                       0               0               0
+Loss flagged after (ms)                -               -               0.073, 0.046
+Wall time (s)                          9,834           13,031          10,906
+=====================================  ==============  ==============  ==============
+
+Every figure is within the 50 ms limit and matches the runs of section 7
+within 0.4 ms. The wall time per frame was about three times that of
+section 6, because the runs shared the machine with eight layout runs.
+
+9 Notes
 =======
 
 A 720p camera timing of 1,650 x 750 clocks at 74.25 MHz gives 60 frames a

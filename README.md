@@ -194,8 +194,8 @@ rows below say. The per-unit utilization was last made on e0f3e27.
 | Top-level testbench against the model | passing | CI scenarios S 23 of 23 and T 12 of 12 on e10f510 (`make -j4 -f tb/tb.mk tb-top` in a fresh clone); slow scenarios S 4 of 4 and T 6 of 6 on e10f510 (`make -f tb/tb.mk tb-top-slow`) |
 | Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
 | Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on e10f510 | A 97.7 % (6,271 of 6,416 lines, 27 runs of S), B 97.8 % (6,273 of 6,416, 18 runs of T), every run passed (`make coverage` on e10f510 beside the layout runs); the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 and were not classed again |
-| Full-length runs at the stated rates | A passed on e10f510, B running at this commit | `full_a12` (A, 20 frames) passed on e10f510 from a fresh clone with 500 checks, worst latency 25.06 ms at 1,024 hypotheses and 29.73 ms at 4,096, SDRAM 309.5 MB/s in the steady window, busy efficiency 0.868, no FIFO overrun and no video underflow (`make full-long`, 9,834 s beside the layout runs); `full_b12` and `full_b_camera_stop` had not ended when this commit was made; in the release run `full_a12`, `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop` passed with 500, 792 and 628 checks (`runs/full_length.rst` describes the statistics) |
-| Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.81 ms (B) at 1,024 hypotheses, 29.73 and 23.31 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (same runs) |
+| Full-length runs at the stated rates | passed on e10f510 | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop` passed on e10f510 from a fresh clone with 500, 792 and 628 checks, 0 failed (`make full-long`, beside the layout runs); worst latency 25.06 and 29.73 ms in A, 17.80 and 23.29 ms in B at 1,024 and 4,096 hypotheses; SDRAM 309.5 MB/s (A) and 246.5 MB/s (B) in the steady window, busy efficiency 0.868 and 0.888, worst overfetch 0.998; no FIFO overrun and no video underflow; camera loss flagged after 0.073 and 0.046 ms (`runs/full_length.rst` section 8) |
+| Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.80 ms (B) at 1,024 hypotheses, 29.73 and 23.29 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (full-length runs of e10f510) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
 | Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `i2c_bus_clear`, `mdio_control`, `registers_all`, `cam_control_pins`; `tb-control` with a target left inside its byte by a reset (107 checks) |

@@ -351,7 +351,10 @@ tb-regbus          every register, clamping, events, configuration crossing
 tb-ethernet        datagram framing and checksums, priorities, drops,
                    register requests and replies, ARP, receive resets in and
                    around a frame, each request answered or counted once, no
-                   use of a register without reset before it is written
+                   use of a register without reset before it is written,
+                   pixel resets 1 to 200 pixel clocks after the last word of a
+                   held payload or of one dropped for a full FIFO, each
+                   payload counted as dropped once
 tb-video           every active pixel against the picture rule, outlines of up
                    to 64 boxes, lists near the video start of frame, three
                    lists back to back, loss, channel choice, video off, a

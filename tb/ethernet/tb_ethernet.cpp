@@ -131,7 +131,12 @@ private:
     void test_drop();
     void test_priority();
     void test_status();
+    void test_pixel_reset_counts();
     void final_checks();
+
+    // ---- pixel reset helpers
+    void pixel_reset_after_last(int channel, uint64_t clocks);
+    bool status_counts(uint64_t after_ps, uint32_t counts[2]);
 
     VerilatedContext *context_;
     Vtb_ethernet_top *dut_;
@@ -1074,6 +1079,123 @@ void Bench::test_status()
     period_us_ = 33333;
 }
 
+// Payloads held in the list port while a pixel reset asserts are counted
+// as dropped, once each, whatever the pixel clock of the reset. The
+// transmitter takes none of them, because the hand-off is held.
+void Bench::test_pixel_reset_counts()
+{
+    request({{true, 0x10, 10}}, nullptr, 0x7C00);
+    period_us_         = 10;
+    last_periodic_     = 0;
+    dut_->handoff_hold = 3;
+    dut_->eval();
+
+    uint32_t before[2] = {0, 0}, after[2] = {0, 0};
+    uint16_t sent = 0, dropped = 0;
+    results_.check(status_counts(now_, before), "no status datagram before the pixel reset tests");
+    auto counted = [&](int channel) {
+        sent      = (uint16_t)((after[channel] >> 16) - (before[channel] >> 16));
+        dropped   = (uint16_t)(after[channel] - before[channel]);
+        before[0] = after[0];
+        before[1] = after[1];
+    };
+
+    // one whole payload held
+    for (uint64_t clocks : {1, 2, 3, 6, 200}) {
+        push_payload(0, detection_payload(0, 0));
+        pixel_reset_after_last(0, clocks);
+        if (!results_.check(status_counts(now_, after), "no status datagram after the pixel reset %llu pixel clocks "
+                            "after the last word", (unsigned long long)clocks))
+            continue;
+        counted(0);
+        results_.check(sent == 0 && dropped == 1,
+                       "pixel reset %llu pixel clocks after the last word of a held payload: channel 0 sent rose "
+                       "by %u and dropped by %u, expected 0 and 1",
+                       (unsigned long long)clocks, sent, dropped);
+    }
+
+    // Five payloads offered to a held port leave four in the FIFO and drop
+    // the fifth, which shows that the hand-off is held and the FIFO full.
+    for (int k = 0; k < 5; k++)
+        push_payload(1, detection_payload(1, 0));
+    wait_for([&]() { return list_words_[1].empty(); }, 10000000ull);
+    if (results_.check(status_counts(now_, after), "no status datagram after five payloads offered to a held port")) {
+        counted(1);
+        results_.check(sent == 0 && dropped == 1,
+                       "five payloads offered to a held port: channel 1 sent rose by %u and dropped by %u, expected "
+                       "0 and 1",
+                       sent, dropped);
+    }
+    pixel_reset_after_last(1, 0);
+    if (results_.check(status_counts(now_, after), "no status datagram after the pixel reset of four held payloads")) {
+        counted(1);
+        results_.check(sent == 0 && dropped == 4,
+                       "pixel reset with four payloads held: channel 1 sent rose by %u and dropped by %u, expected 0 "
+                       "and 4",
+                       sent, dropped);
+    }
+
+    // pixel reset just after the drop of the fifth
+    for (uint64_t clocks : {1, 2, 3}) {
+        for (int k = 0; k < 5; k++)
+            push_payload(1, detection_payload(1, 0));
+        pixel_reset_after_last(1, clocks);
+        if (!results_.check(status_counts(now_, after), "no status datagram after the pixel reset %llu pixel clocks "
+                            "after a drop for a full FIFO", (unsigned long long)clocks))
+            continue;
+        counted(1);
+        results_.check(sent == 0 && dropped == 5,
+                       "pixel reset %llu pixel clocks after the last word of a payload dropped for a full FIFO: "
+                       "channel 1 sent rose by %u and dropped by %u over five payloads, expected 0 and 5",
+                       (unsigned long long)clocks, sent, dropped);
+    }
+
+    dut_->handoff_hold = 0;
+    dut_->eval();
+    request({{true, 0x10, 33333}}, nullptr, 0x7C01);
+    period_us_ = 33333;
+}
+
+// The reset asserts just after the given pixel clock edge, counted from
+// the edge that took the channel's last word, and lasts 300 ns.
+void Bench::pixel_reset_after_last(int channel, uint64_t clocks)
+{
+    if (!results_.check(wait_for([&]() { return list_words_[channel].empty(); }, 10000000ull),
+                        "channel %d list port did not take the payloads within 10 us", channel))
+        return;
+    uint64_t taken = pix_.rises();
+    wait_for([&]() { return pix_.rises() >= taken + clocks; }, clocks * 12000ull);
+    dut_->raw_pix = 1;
+    dut_->eval();
+    run_for(300000);
+    dut_->raw_pix = 0;
+    dut_->eval();
+    run_for(2000000);
+}
+
+// Words 5 and 8 of the first status datagram that starts 2 us or more after
+// after_ps. The specification bounds neither the sampling of the counts
+// nor their crossing, so the margin keeps earlier counts out.
+bool Bench::status_counts(uint64_t after_ps, uint32_t counts[2])
+{
+    size_t first = log_.size();
+    size_t found = 0;
+    auto   seen  = [&]() {
+        for (size_t k = first; k < log_.size(); k++)
+            if (!log_[k].arp && log_[k].type == 0x02 && log_[k].words.size() == 10 &&
+                log_[k].start_ps >= after_ps + 2000000ull) {
+                found = k;
+                return true;
+            }
+        return false;
+    };
+    if (!wait_for(seen, 3000000ull * period_us_ + 2000000ull))
+        return false;
+    for (int c = 0; c < 2; c++)
+        counts[c] = log_[found].words[5 + 3 * c];
+    return true;
+}
+
 void Bench::final_checks()
 {
     // the counters of the status datagram match the traffic
@@ -1135,6 +1257,7 @@ int Bench::run()
     test_status();
     test_priority();
     test_drop();
+    test_pixel_reset_counts();
     final_checks();
     return results_.finish();
 }

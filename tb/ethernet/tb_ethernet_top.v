@@ -26,6 +26,7 @@ module tb_ethernet_top (
     output wire [1:0]   list_ready,
     input  wire [63:0]  list_data,
     input  wire [1:0]   list_last,
+    input  wire [1:0]   handoff_hold,
 
     // channel state, sys_clk
     input  wire [1:0]   lost,
@@ -193,7 +194,19 @@ module tb_ethernet_top (
     wire [1:0]  payload_ready;
     wire [63:0] payload_data;
     wire [1:0]  payload_last;
+    wire [1:0]  transmit_ready;
 
+    // The testbench holds a channel's payloads in its list port with
+    // handoff_hold, which hides payload_valid from the transmitter and
+    // forces payload_ready low at the port. It changes only while no
+    // payload is in transfer, so the transmitter never sees one cut.
+    wire [1:0]  handoff_open = ~handoff_hold;
+
+    assign payload_ready = transmit_ready & handoff_open;
+
+    // The system side of each list port takes the system reset alone, as
+    // in the shell, and builds its crossing reset from both sides itself, so
+    // a pixel reset keeps the sent and dropped counts.
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : list
@@ -205,7 +218,7 @@ module tb_ethernet_top (
                 .list_data     (list_data[c*32 +: 32]),
                 .list_last     (list_last[c]),
                 .sys_clk       (sys_clk),
-                .sys_reset     (reset_core_sys),
+                .sys_reset     (reset_sys),
                 .payload_valid (payload_valid[c]),
                 .payload_ready (payload_ready[c]),
                 .payload_data  (payload_data[c*32 +: 32]),
@@ -320,8 +333,8 @@ module tb_ethernet_top (
         .status_ready  (status_ready),
         .status_data   (status_data),
         .status_last   (status_last),
-        .list_valid    (payload_valid & {2{control[0]}}),
-        .list_ready    (payload_ready),
+        .list_valid    (payload_valid & {2{control[0]}} & handoff_open),
+        .list_ready    (transmit_ready),
         .list_data     (payload_data),
         .list_last     (payload_last),
         .eth_txc       (eth_txc),

@@ -325,7 +325,9 @@ estimate.
   because the RTL runs have no delays.
 - A payload whose last word is stored within about three pixel and three
   system clocks before a pixel reset is counted neither as sent nor as
-  dropped by the list port (review row F5).
+  dropped by the list port (review row F5). `tb-ethernet` fails on it for
+  pixel resets one to three pixel clocks after the last word of a held
+  payload, and its final check of the dropped count is then short by three.
 - The receive-side mend was swept in simulation alone, with a receive reset
   0 to 240 ns after a frame end and a request 0 to 200 ns after the reset,
   and every frame was answered or counted once; the sweep is not committed,

@@ -302,8 +302,10 @@ mtd_cam_capture         reset_cam_pix_cam, _pix_pix         camera stage or pixe
                         reset_cam_sys_cam, _sys_sys         camera stage or system stage, for the
                                                             geometry and abort handshakes, the
                                                             counters and their mirrors
-mtd_list_port           pix_side_reset_sync,                pixel stage or system stage
-                        sys_side_reset_sync
+mtd_list_port           pix_side_reset_sync,                pixel stage or system stage, sampled by
+                        sys_side_reset_sync                 ``pix_reset_seen`` and ``side_reset_seen``,
+                                                            which clear the payload logic and both
+                                                            sides of the FIFO synchronously
 mtd_eth_rx              rx_reset_sync, parse_reset_sync     receive stage or system stage, sampled by
                                                             ``rx_reset_seen`` and ``parse_clear``,
                                                             which clear the frame delimiting, both
@@ -399,8 +401,16 @@ mtd_cam_capture     stages of each mirror's gray      loaded in every clock. The
                     ``fifo_reset_sync``,              which lasts until the stages hold the cleared value.
                     ``in_frame_sync``                 ``in_frame_sync`` follows the camera side's cleared
                                                       level two clocks later
-mtd_list_port       ``sync_complete_count``,          read only outside ``side_reset_seen``, which lasts
-                    ``sync_dropped_count``            until they hold the cleared counts
+mtd_list_port       ``sync_read_count``               read only outside ``pix_reset_seen``, which lasts until
+                                                      it holds the cleared count
+mtd_list_port       ``complete``, ``dropped``, their  never cleared. They run on from their power-up values
+                    gray registers and their          through every reset, so that a payload in transit to
+                    synchronizers, the event          the system side at a reset is counted there. The
+                    registers before them,            system side's ``ended`` and ``popped_count`` follow the
+                    ``ended``, ``popped_count`` and   whole count through each flush
+                    the drop step registers
+mtd_list_port       ``pix_flush``, ``reset_trail``,   loaded in every clock from ``pix_reset_seen``, and read
+                    ``sync_flush``, ``flush_seen``    only as the flush flag of the system side
 mtd_shell           gray synchronizers of the         read only outside ``count_clear`` and
                     unfitted frame counts and the     ``underflow_clear``, which last until they hold the
                     underflow count                   cleared counts
@@ -491,8 +501,9 @@ state it. Every stored value not named is kept.
        system side then clears the write port FIFOs and adds the discarded
        bursts to ``bursts_discarded``. Read data of bursts in flight is
        dropped by the arbiter. Whole payloads not yet handed to the
-       transmitter are counted as dropped, and a payload that the transmitter
-       is loading ends its load, so no datagram is sent for it. Video out
+       transmitter are counted as dropped. A payload is whole when its last
+       word was stored before the reset asserted. A payload that the
+       transmitter is loading ends its load, so no datagram is sent for it. Video out
        forgets its list and shows no picture until a good frame exists.
      - The configuration block and the camera geometry are sent again. Each
        channel restarts as after a camera loss, from the first whole frame

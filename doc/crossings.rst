@@ -273,11 +273,14 @@ Unit                      Sampling register         Registers cleared synchronou
                                                     the frame writer, and the write sides of both FIFOs.
                                                     The read sides of the FIFOs take ``clear_sys`` as a
                                                     synchronous clear
-``mtd_list_port``         ``side_reset_seen``       the queue, pointers, pop request and payload counts of
-                                                    the system side and the read side of the FIFO, for
-                                                    the transmitter, the detection gate, video out and
-                                                    the sent and dropped counts. The count synchronizers
-                                                    have no reset
+``mtd_list_port``         ``side_reset_seen``,      the queue, pointers, pop request and read count of the
+                          ``pix_reset_seen``        system side and the read side of the FIFO, for the
+                                                    transmitter, the detection gate, video out and the
+                                                    sent and dropped counts. The payload logic of the
+                                                    pixel side and the write side of the FIFO, for the
+                                                    whole and dropped payload counts, which run on
+                                                    through the reset. The count synchronizers have no
+                                                    reset
 ``mtd_cam_capture``       ``stream_reset``,         the pixel stream, for the frame writer. The read side
                           ``status_reset``          of the camera FIFO clears from the first stage of
                                                     ``fifo_reset_sync``, which has no reset. The counter
@@ -778,6 +781,14 @@ below.
      - ``shell.list[<c>].port.sync_dropped_count``
      - payloads dropped, 4 bits
      - a < 8.00, s < 11.20
+   * - X64
+     - pix_clk
+     - sys_clk
+     - two-stage synchronizer
+     - ``shell.list[<c>].port.sync_flush``
+     - flush flag of the pixel side, which is high from the crossing reset
+       until three clocks after the pixel side leaves it
+     - a < 8.00
    * - X43
      - eth_rx_clk
      - sys_clk
@@ -835,6 +846,15 @@ below.
      - ``shell.sync_underflows``
      - video frames cut by a line FIFO underflow, 16 bits
      - a < 8.00, s < 13.47
+
+The flush flag of a list port (X64) and its whole payload count (X41) are
+ordered by time alone. The count takes its last step of a reset at least
+three pixel clocks (33.60 ns) before the flag falls and its first step after
+the reset at least three pixel clocks after it. Both arrive within one
+system clock (8.00 ns), and a first stage that samples a changing bit holds
+one value or the other one clock later. The output of X64 therefore falls
+in a system clock after the last step of the reset has left X41, and the
+first step after the reset leaves X41 in a later system clock.
 
 2.6 Channel Core
 ----------------

@@ -675,7 +675,9 @@ below with the changes of 93ff4c6.
        about three pixel and three system clocks before a reset is in
        neither the sent nor the dropped count.
      - low
-     - Built for the drop step, which is added with the held payloads. The
-       payload in transit to the count remains, as before the change.
-     - ``tb-ethernet`` passes; the payload in transit is in the known
-       issues.
+     - Built. The whole and dropped counts of the pixel side run on through
+       the reset, and the pixel side takes the reset in ``pix_reset_seen``
+       alone. The system side drops every payload that the whole count gains
+       until the pixel side's flush flag falls.
+     - ``tb-ethernet`` passes with resets one to three pixel clocks after a
+       payload's last word or a drop.

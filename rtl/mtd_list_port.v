@@ -76,11 +76,18 @@ module mtd_list_port (
     // registered from the next values of their counts. Room sees the read
     // count one clock later than a direct compare would, which can only
     // drop a payload that arrives within that clock of a slot freeing.
+    //
+    // The whole and dropped payload counts run on through every reset, so
+    // that a payload in transit to the system side is counted there. The
+    // pixel side therefore takes the crossing reset in pix_reset_seen alone
+    // and clears its payload logic and the write side of the FIFO
+    // synchronously.
     reg  [1:0]  pix_state;
     reg  [7:0]  pix_words;
     reg         at_cut;
     reg  [3:0]  accepted;
     reg         room;
+    reg         drop_event;
     reg  [3:0]  complete;
     reg  [3:0]  complete_gray;
     reg  [3:0]  dropped;
@@ -104,12 +111,20 @@ module mtd_list_port (
     wire        cut        = (pix_state == STORE) && at_cut;
     wire        store_last = word_last || cut;
     reg         pix_open;
+    reg         pix_reset_seen;
 
     assign list_ready = pix_open && (!word_valid || take);
 
+    // reset sampling
+    initial
+        pix_reset_seen = 1'b1;
+
+    always @(posedge pix_clk)
+        pix_reset_seen <= pix_side_reset;
+
     // input word
-    always @(posedge pix_clk or posedge pix_side_reset)
-        if (pix_side_reset)
+    always @(posedge pix_clk)
+        if (pix_reset_seen)
             word_valid <= 1'b0;
         else if (list_ready)
             word_valid <= list_valid;
@@ -121,33 +136,21 @@ module mtd_list_port (
             word_header <= list_data == HEADER;
         end
 
-    always @(posedge pix_clk or posedge pix_side_reset)
-        if (pix_side_reset) begin
-            pix_open       <= 1'b0;
-            pix_state      <= RESYNC;
-            pix_words      <= 8'd0;
-            at_cut         <= 1'b0;
-            accepted       <= 4'd0;
-            room           <= 1'b0;
-            complete       <= 4'd0;
-            complete_gray  <= 4'd0;
-            dropped        <= 4'd0;
-            dropped_gray   <= 4'd0;
-            complete_delay <= 3'd0;
+    // payload state
+    always @(posedge pix_clk)
+        if (pix_reset_seen) begin
+            pix_open   <= 1'b0;
+            pix_state  <= RESYNC;
+            pix_words  <= 8'd0;
+            at_cut     <= 1'b0;
+            accepted   <= 4'd0;
+            room       <= 1'b0;
+            drop_event <= 1'b0;
         end else begin
-            pix_open <= 1'b1;
-            room     <= opening ? (held != PAYLOADS - 4'd1) : (held != PAYLOADS);
+            pix_open   <= 1'b1;
+            room       <= opening ? (held != PAYLOADS - 4'd1) : (held != PAYLOADS);
+            drop_event <= 1'b0;
 
-            // whole payload count
-            // The count moves three clocks after the last word, so the sys
-            // side sees the FIFO pointer before the count.
-            complete_delay <= {complete_delay[1:0], store && store_last};
-            if (complete_delay[2]) begin
-                complete      <= complete + 4'd1;
-                complete_gray <= to_gray(complete + 4'd1);
-            end
-
-            // payload state
             if (take)
                 case (pix_state)
                     RESYNC, IDLE: begin
@@ -157,9 +160,8 @@ module mtd_list_port (
                             at_cut    <= 1'b0;
                             pix_state <= word_last ? IDLE : STORE;
                         end else begin
-                            dropped      <= dropped + 4'd1;
-                            dropped_gray <= to_gray(dropped + 4'd1);
-                            pix_state    <= word_last ? IDLE : DISCARD;
+                            drop_event <= 1'b1;
+                            pix_state  <= word_last ? IDLE : DISCARD;
                         end
                     end
 
@@ -178,6 +180,53 @@ module mtd_list_port (
                 endcase
         end
 
+    // whole and dropped payload counts
+    // An event is counted only when the clock after it is outside
+    // pix_reset_seen as well. A word taken in the clock in which the reset
+    // asserts can be torn, and pix_reset_seen may see the assertion one
+    // clock late, so the event that such a word makes is never counted. The
+    // whole count moves three clocks after the last word, so the system side
+    // sees the FIFO pointer before the count.
+    initial begin
+        complete_delay = 3'd0;
+        complete       = 4'd0;
+        complete_gray  = 4'd0;
+        dropped        = 4'd0;
+        dropped_gray   = 4'd0;
+    end
+
+    always @(posedge pix_clk) begin
+        complete_delay <= {complete_delay[1],
+                           complete_delay[0] && !pix_reset_seen,
+                           store && store_last && !pix_reset_seen};
+        if (complete_delay[2]) begin
+            complete      <= complete + 4'd1;
+            complete_gray <= to_gray(complete + 4'd1);
+        end
+
+        if (drop_event && !pix_reset_seen) begin
+            dropped      <= dropped + 4'd1;
+            dropped_gray <= to_gray(dropped + 4'd1);
+        end
+    end
+
+    // flush flag
+    // The flag covers pix_reset_seen and the two clocks after it. The last
+    // payload stored before the reset is counted by then, and the first
+    // payload after it is counted three clocks later.
+    reg  [1:0]  reset_trail;
+    reg         pix_flush;
+
+    initial begin
+        reset_trail = 2'b11;
+        pix_flush   = 1'b1;
+    end
+
+    always @(posedge pix_clk) begin
+        reset_trail <= {reset_trail[0], pix_reset_seen};
+        pix_flush   <= pix_reset_seen || (reset_trail != 2'b00);
+    end
+
     // ========================================================================
     // Crossing
     // ========================================================================
@@ -189,16 +238,18 @@ module mtd_list_port (
     reg  [3:0]  read_gray;
     wire [3:0]  complete_gray_sys;
     wire [3:0]  dropped_gray_sys;
+    wire        flush_sys;
 
     /* verilator lint_off PINCONNECTEMPTY */
     mtd_async_fifo #(
         .WIDTH           (33),
         .DEPTH_LOG2      (DEPTH_LOG2),
         .OUTPUT_REGISTER (1),
+        .WRITE_CLEAR     (1),
         .READ_CLEAR      (1)
     ) fifo (
         .write_clk    (pix_clk),
-        .write_reset  (pix_side_reset),
+        .write_reset  (pix_reset_seen),
         .write_enable (store),
         .write_data   ({store_last, word_data}),
         .write_full   (fifo_full),
@@ -212,15 +263,16 @@ module mtd_list_port (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // The synchronizers have no reset. The read count is read only outside
+    // pix_reset_seen, which lasts until it holds the cleared count. The
+    // whole and dropped counts are never cleared.
     mtd_sync #(.WIDTH(4)) sync_read_count (
         .clk   (pix_clk),
-        .reset (pix_side_reset),
+        .reset (1'b0),
         .in    (read_gray),
         .out   (read_gray_pix)
     );
 
-    // The count synchronizers have no reset. Their outputs are read only
-    // outside side_reset_seen, which lasts until they hold the cleared counts.
     mtd_sync #(.WIDTH(4)) sync_complete_count (
         .clk   (sys_clk),
         .reset (1'b0),
@@ -235,6 +287,13 @@ module mtd_list_port (
         .out   (dropped_gray_sys)
     );
 
+    mtd_sync #(.WIDTH(1)) sync_flush (
+        .clk   (sys_clk),
+        .reset (1'b0),
+        .in    (pix_flush),
+        .out   (flush_sys)
+    );
+
     // ========================================================================
     // Sys side
     // ========================================================================
@@ -247,6 +306,19 @@ module mtd_list_port (
 
     always @(posedge sys_clk)
         side_reset_seen <= sys_side_reset;
+
+    // The flush lasts from the crossing reset until the pixel side's flush
+    // flag has fallen. Every whole payload that the count gains in it was
+    // stored before the reset and is dropped, and the first payload stored
+    // after the reset reaches the count only after the flush.
+    reg        flush_seen;
+    wire       flushing = side_reset_seen || flush_seen;
+
+    initial
+        flush_seen = 1'b1;
+
+    always @(posedge sys_clk)
+        flush_seen <= flush_sys;
 
     // The FIFO output passes the output register of the block RAM and is
     // then queued. A word is popped only while a whole payload is in the
@@ -265,15 +337,15 @@ module mtd_list_port (
     reg  [1:0]  queue_count;
     reg  [1:0]  queue_write;
     reg  [1:0]  queue_read;
-    reg  [3:0]  sent_payloads;
-    reg  [3:0]  complete_sys;
+    reg  [3:0]  popped_count;
 
     // The last mark of a popped word is seen from its register one clock
     // after the pop, and the next pop request is decided with the count
     // that the mark moves on.
-    wire       last_popped     = popped && popped_word[32];
-    wire [3:0] count_plus1     = read_count + 4'd1;
-    wire [3:0] complete_next   = to_binary(complete_gray_sys);
+    wire       last_popped   = popped && popped_word[32];
+    wire [3:0] popped_plus1  = popped_count + 4'd1;
+    wire [3:0] count_plus1   = read_count + 4'd1;
+    wire [3:0] complete_next = to_binary(complete_gray_sys);
 
     // A payload in the queue is not handed on in the clock in which the
     // reset is first seen, because its count has already been taken as
@@ -286,17 +358,20 @@ module mtd_list_port (
     wire       taken       = fifo_pop && !fifo_empty;
 
     // whole payload and queue count of the next clock
-    wire       whole_next  = last_popped ? (complete_next != count_plus1) : (complete_next != read_count);
+    wire       whole_next  = last_popped ? (complete_next != popped_plus1) : (complete_next != popped_count);
     wire [1:0] queue_next  = remaining + {1'b0, popped};
 
-    // payload count and pop request
+    // popped payload count and pop request
+    // The popped count follows the whole count through the flush, so the
+    // payloads dropped there are never popped.
     always @(posedge sys_clk)
-        if (side_reset_seen) begin
-            complete_sys <= 4'd0;
+        if (flushing) begin
+            popped_count <= complete_next;
             fifo_pop     <= 1'b0;
         end else begin
-            complete_sys <= complete_next;
-            fifo_pop     <= whole_next && !taken && (queue_next != 2'd3);
+            if (last_popped)
+                popped_count <= popped_plus1;
+            fifo_pop <= whole_next && !taken && (queue_next != 2'd3);
         end
 
     // output queue
@@ -315,13 +390,12 @@ module mtd_list_port (
 
     always @(posedge sys_clk)
         if (side_reset_seen) begin
-            popped        <= 1'b0;
-            queue_count   <= 2'd0;
-            queue_write   <= 2'd0;
-            queue_read    <= 2'd0;
-            read_count    <= 4'd0;
-            read_gray     <= 4'd0;
-            sent_payloads <= 4'd0;
+            popped      <= 1'b0;
+            queue_count <= 2'd0;
+            queue_write <= 2'd0;
+            queue_read  <= 2'd0;
+            read_count  <= 4'd0;
+            read_gray   <= 4'd0;
         end else begin
             popped <= taken;
 
@@ -335,65 +409,53 @@ module mtd_list_port (
             if (popped)
                 queue_write <= queue_write + 2'd1;
             queue_count <= queue_next;
-
-            if (handed_last)
-                sent_payloads <= sent_payloads + 4'd1;
         end
 
     // counters
-    // Whole payloads not yet handed on when the crossing reset is seen are
-    // counted as dropped, from the values of the clock before. A payload
-    // handed on in that clock is taken off at the edge, so the last hand-off
-    // stays out of the held count's logic. Payloads dropped on the pixel
-    // side arrive as a gray count, which is decoded and differenced in
-    // registers before it is added.
+    // A payload ends when it is handed on or dropped in a flush. The ended
+    // count follows the whole count through the flush, and every payload
+    // that the whole count gains over it there is counted as dropped.
+    // Payloads dropped on the pixel side arrive as a gray count, which is
+    // decoded and differenced in registers before it is added. Both sums
+    // are taken a clock before they are added, so the count's adder takes
+    // one operand of five bits.
+    reg  [3:0] ended;
     reg  [3:0] dropped_now;
     reg  [3:0] dropped_seen;
     reg  [3:0] dropped_step;
-    reg  [3:0] held_before;
-    reg        handed_before;
+    reg  [3:0] flush_drops;
     reg  [4:0] drops_added;
-    reg        side_reset_before;
-    wire       reset_edge  = side_reset_seen && !side_reset_before;
 
-    always @(posedge sys_clk)
-        if (side_reset_seen) begin
-            dropped_now  <= 4'd0;
-            dropped_seen <= 4'd0;
-            dropped_step <= 4'd0;
-        end else begin
-            dropped_now  <= to_binary(dropped_gray_sys);
-            dropped_seen <= dropped_now;
-            dropped_step <= dropped_now - dropped_seen;
-        end
+    initial begin
+        ended        = 4'd0;
+        dropped_now  = 4'd0;
+        dropped_seen = 4'd0;
+        dropped_step = 4'd0;
+    end
+
+    always @(posedge sys_clk) begin
+        if (flushing)
+            ended <= complete_next;
+        else if (handed_last)
+            ended <= ended + 4'd1;
+
+        dropped_now  <= to_binary(dropped_gray_sys);
+        dropped_seen <= dropped_now;
+        dropped_step <= dropped_now - dropped_seen;
+    end
 
     always @(posedge sys_clk or posedge sys_reset)
         if (sys_reset) begin
-            sent_count        <= 16'd0;
-            dropped_count     <= 16'd0;
-            held_before       <= 4'd0;
-            handed_before     <= 1'b0;
-            drops_added       <= 5'd0;
-            side_reset_before <= 1'b1;
+            sent_count    <= 16'd0;
+            dropped_count <= 16'd0;
+            flush_drops   <= 4'd0;
+            drops_added   <= 5'd0;
         end else begin
-            side_reset_before <= side_reset_seen;
-            held_before       <= side_reset_seen ? 4'd0 : complete_sys - sent_payloads;
-            handed_before     <= handed_last;
-
             if (handed_last)
                 sent_count <= sent_count + 16'd1;
 
-            // The drops of each clock are summed in a register and added a
-            // clock later, so the count's adder takes one operand of five
-            // bits. A drop of the pixel side that reaches the step in the
-            // clock of the reset edge is added with the held payloads.
-            if (reset_edge)
-                drops_added <= {1'b0, held_before - {3'd0, handed_before}} + {1'b0, dropped_step};
-            else if (!side_reset_seen)
-                drops_added <= {1'b0, dropped_step};
-            else
-                drops_added <= 5'd0;
-
+            flush_drops   <= flushing ? complete_next - ended : 4'd0;
+            drops_added   <= {1'b0, flush_drops} + {1'b0, dropped_step};
             dropped_count <= dropped_count + {11'd0, drops_added};
         end
 

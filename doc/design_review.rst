@@ -680,4 +680,5 @@ below with the changes of 93ff4c6.
        alone. The system side drops every payload that the whole count gains
        until the pixel side's flush flag falls.
      - ``tb-ethernet`` passes with resets one to three pixel clocks after a
-       payload's last word or a drop.
+       payload's last word or a drop, and one to four after the first word
+       of a payload dropped for a full FIFO.

@@ -353,8 +353,9 @@ tb-ethernet        datagram framing and checksums, priorities, drops,
                    around a frame, each request answered or counted once, no
                    use of a register without reset before it is written,
                    pixel resets 1 to 200 pixel clocks after the last word of a
-                   held payload or of one dropped for a full FIFO, each
-                   payload counted as dropped once
+                   held payload or of one dropped for a full FIFO and 1 to 4
+                   after the first word of one dropped, each payload counted
+                   as dropped once
 tb-video           every active pixel against the picture rule, outlines of up
                    to 64 boxes, lists near the video start of frame, three
                    lists back to back, loss, channel choice, video off, a

@@ -136,6 +136,8 @@ private:
 
     // ---- pixel reset helpers
     void pixel_reset_after_last(int channel, uint64_t clocks);
+    void pixel_reset_after_first(int channel, size_t payload, uint64_t clocks);
+    void pixel_reset_pulse();
     bool status_counts(uint64_t after_ps, uint32_t counts[2]);
 
     VerilatedContext *context_;
@@ -1150,6 +1152,26 @@ void Bench::test_pixel_reset_counts()
                        (unsigned long long)clocks, sent, dropped);
     }
 
+    // The fifth is offered 1 us after the fourth was taken, so the reset
+    // meets its drop alone and no held payload is still in its crossing.
+    for (uint64_t clocks : {1, 2, 3, 4}) {
+        for (int k = 0; k < 4; k++)
+            push_payload(1, detection_payload(1, 0));
+        results_.check(wait_for([&]() { return list_words_[1].empty(); }, 10000000ull),
+                       "channel 1 list port did not take four payloads within 10 us");
+        run_for(1000000);
+        push_payload(1, detection_payload(1, 0));
+        pixel_reset_after_first(1, sent_.size() - 1, clocks);
+        if (!results_.check(status_counts(now_, after), "no status datagram after the pixel reset %llu pixel clocks "
+                            "after the first word of a payload dropped for a full FIFO", (unsigned long long)clocks))
+            continue;
+        counted(1);
+        results_.check(sent == 0 && dropped == 5,
+                       "pixel reset %llu pixel clocks after the first word of a payload dropped for a full FIFO: "
+                       "channel 1 sent rose by %u and dropped by %u over five payloads, expected 0 and 5",
+                       (unsigned long long)clocks, sent, dropped);
+    }
+
     dut_->handoff_hold = 0;
     dut_->eval();
     request({{true, 0x10, 33333}}, nullptr, 0x7C01);
@@ -1157,7 +1179,7 @@ void Bench::test_pixel_reset_counts()
 }
 
 // The reset asserts just after the given pixel clock edge, counted from
-// the edge that took the channel's last word, and lasts 300 ns.
+// the edge that took the channel's last word.
 void Bench::pixel_reset_after_last(int channel, uint64_t clocks)
 {
     if (!results_.check(wait_for([&]() { return list_words_[channel].empty(); }, 10000000ull),
@@ -1165,6 +1187,46 @@ void Bench::pixel_reset_after_last(int channel, uint64_t clocks)
         return;
     uint64_t taken = pix_.rises();
     wait_for([&]() { return pix_.rises() >= taken + clocks; }, clocks * 12000ull);
+    pixel_reset_pulse();
+}
+
+// The reset asserts just after the given pixel clock edge, counted from
+// the edge that took the payload's first word. The words of the payload not
+// yet taken are withdrawn as the reset asserts, because the pixel reset of
+// the shell stops the core that offers them.
+void Bench::pixel_reset_after_first(int channel, size_t payload, uint64_t clocks)
+{
+    if (!results_.check(wait_for([&]() { return sent_[payload].taken_ps != 0; }, 10000000ull),
+                        "channel %d list port did not take the first word of the payload within 10 us", channel))
+        return;
+    uint64_t taken = pix_.rises();
+    wait_for([&]() { return pix_.rises() >= taken + clocks; }, clocks * 12000ull);
+
+    bool   offered = !pending_sent_[channel].empty() && pending_sent_[channel].front() == payload;
+    size_t words   = offered ? words_taken_[channel] : sent_[payload].words.size();
+    results_.check(offered && words == clocks + 1,
+                   "channel %d list port took %zu words of the payload in the %llu pixel clocks from its first word, "
+                   "expected %llu and the rest still offered",
+                   channel, words, (unsigned long long)clocks, (unsigned long long)clocks + 1);
+
+    // rest of the payload withdrawn
+    if (offered) {
+        bool last = false;
+        while (!last) {
+            last = list_last_flags_[channel].front();
+            list_words_[channel].pop_front();
+            list_last_flags_[channel].pop_front();
+        }
+        pending_sent_[channel].pop_front();
+        words_taken_[channel] = 0;
+    }
+    pix_edge();
+    pixel_reset_pulse();
+}
+
+// pixel reset of 300 ns, then 2 us of run
+void Bench::pixel_reset_pulse()
+{
     dut_->raw_pix = 1;
     dut_->eval();
     run_for(300000);

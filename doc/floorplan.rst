@@ -547,7 +547,7 @@ Rule                        Stop when
 Router divergence           the overuse is at least 1,000 wires and twice the run's lowest,
                             10 or more iterations after the lowest
 Router stall                the overuse has been zero for 20 iterations
-Silence                     nextpnr writes no line for 30 minutes
+Silence                     nextpnr writes no line for 90 minutes
 ==========================  ================================================================
 
 The rules come from the 42 runs of the sixth pass whose router trend was
@@ -559,9 +559,11 @@ by hand within 8 iterations of their lowest, before the rule could act. The
 slowest legalisation step of a routed run of that pass took 76 s and the
 slowest router iteration about 4 minutes on a loaded machine. With the row
 division, the static legalisation of B ends 4.5 to 28 minutes after the
-start of a run in the closure runs, within the silence limit, and some runs
-of earlier sets stayed in it for over 30 minutes (seventh place-and-route
-record, section 2). A run without the rip-up ends at the first iteration
+start of a run in the closure runs, and some runs of earlier sets stayed in
+it for over 30 minutes (seventh place-and-route record, section 2). Seed 1
+of f2fbe57 was stopped twice in its final strict legalisation after 30
+minutes of silence (record of the payloads in transit at a pixel reset,
+section 5), so the limit is 90 minutes. A run without the rip-up ends at the first iteration
 with zero overuse, so only a stalled rip-up reaches the stall rule. The
 self-test of the watch (``make congestion-test``) runs a converging trend,
 which must end normally, and a diverging trend, a silent command, a failing

@@ -21,7 +21,9 @@ import time
 # 32 iterations of it. A run is therefore stopped when its overuse is at least 1,000
 # wires and twice its lowest, ten or more iterations after the lowest. The
 # slowest legalisation step of a routed run took 76 s and the slowest router
-# iteration 4 minutes on a loaded machine, so 30 minutes without a line of
+# iteration 4 minutes on a loaded machine. The final strict legalisation of
+# variant B is silent far longer, up to 28 minutes in the closure runs and
+# over 30 minutes on seed 1 of f2fbe57, so 90 minutes without a line of
 # output is a stalled placer.
 #
 # With timing-driven rip-up, router2 of nextpnr 0.11 goes on while any arc
@@ -41,7 +43,7 @@ DIVERGE_FLOOR      = 1000
 DIVERGE_RATIO      = 2.0
 DIVERGE_ITERATIONS = 10
 STALL_ITERATIONS   = 20
-SILENCE_SECONDS    = 1800
+SILENCE_SECONDS    = 5400
 EXIT_STOPPED       = 3
 
 ROUTER_LINE = re.compile(r"iter=(\d+) wires=(\d+) overused=(\d+) overuse=(\d+)(?: tmgfail=(\d+))?")

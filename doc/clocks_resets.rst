@@ -502,9 +502,12 @@ state it. Every stored value not named is kept.
        bursts to ``bursts_discarded``. Read data of bursts in flight is
        dropped by the arbiter. Whole payloads not yet handed to the
        transmitter are counted as dropped. A payload is whole when its last
-       word was stored before the reset asserted. A payload that the
-       transmitter is loading ends its load, so no datagram is sent for it. Video out
-       forgets its list and shows no picture until a good frame exists.
+       word was stored before the reset asserted. A payload that the reset
+       cuts before its last word is stored, and before a full FIFO drops it,
+       is lost without a count, like the core's list in progress. A payload
+       that the transmitter is loading ends its load, so no datagram is sent
+       for it. Video out forgets its list and shows no picture until a good
+       frame exists.
      - The configuration block and the camera geometry are sent again. Each
        channel restarts as after a camera loss, from the first whole frame
        after the captures restart. The first good frame refills the

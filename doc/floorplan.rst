@@ -560,11 +560,12 @@ slowest legalisation step of a routed run of that pass took 76 s and the
 slowest router iteration about 4 minutes on a loaded machine. With the row
 division, the static legalisation of B ends 4.5 to 28 minutes after the
 start of a run in the closure runs, and some runs of earlier sets stayed in
-it for over 30 minutes (seventh place-and-route record, section 2). Seed 1
+it for over 30 minutes (seventh place-and-route record, section 2). B seed 1
 of f2fbe57 was stopped twice in its final strict legalisation after 30
-minutes of silence (record of the payloads in transit at a pixel reset,
-section 5), so the limit is 90 minutes. A run without the rip-up ends at the first iteration
-with zero overuse, so only a stalled rip-up reaches the stall rule. The
+minutes of silence, so the limit is 90 minutes. In the next set the same
+run left the legaliser after 20.5 minutes (eleventh place-and-route record,
+section 2). A run without the rip-up ends at the first iteration with zero
+overuse, so only a stalled rip-up reaches the stall rule. The
 self-test of the watch (``make congestion-test``) runs a converging trend,
 which must end normally, and a diverging trend, a silent command, a failing
 command and a stalled router, which must each fail. A stalled router with

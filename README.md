@@ -124,10 +124,10 @@ The results of release 1.0 are summarised below.
 | Bitstreams | packed for both routed runs |
 
 At the release, timing closure and the routing of B were open. Both images
-close on the committed seed and one other at e10f510 (section Place and
-Route at e10f510).
+close on the committed seed and one other at f2fbe57 (section Place and
+Route at f2fbe57).
 
-## Place and Route at e10f510
+## Place and Route at f2fbe57
 
 The floorplan divides the device in rows. The host and video units take the
 rows above block RAM row 22, the channel cores the rows below it, and the
@@ -140,33 +140,32 @@ registers out of the hold band of the block RAMs that they feed
 (`doc/floorplan.rst` sections 5.2 and 5.3). A run whose rip-up stalls or
 diverges is run again (`doc/floorplan.rst` section 7).
 
-The mends of the second samplers of one reset (`runs/reset_sampling.rst`)
-and of the list port and capture paths that set the margins of set 17
-changed the netlist, so both variants were laid out again. Commit e10f510
-(set 19) was built with `make pnr-all` from a fresh clone, with the
-committed LPF, floorplan and shell lock and no allow-fail option. Set 18 of
-c4ca49f was stopped when A seed 1 missed the pixel clock through the pair
-buffer's handover decision, which e10f510 takes off behind an input
-register (`runs/pnr_tenth.rst` section 1). The layout uses no ECO script or
-patch. The results are summarised below, with those of set 17 (bdf8a54)
-beside them.
+The list port mend of f2fbe57 (`runs/list_port_reset.rst`) changed the
+netlist of both variants, so both were laid out again. Set 21 was built
+with `make pnr-all` from a fresh clone of 59fcbd3, whose RTL, constraints
+and floorplan are those of f2fbe57, with the committed LPF, floorplan and
+shell lock and no allow-fail option. 59fcbd3 raises the watch's silence
+limit to 90 minutes, after B seed 1 of set 20 was stopped twice in its
+strict legalisation (`runs/pnr_eleventh.rst` section 1). The layout uses no
+ECO script or patch, and the tree holds none. The results are summarised
+below, with those of set 19 (e10f510) beside them.
 
-| Result | bdf8a54 (set 17) | e10f510 (set 19) |
+| Result | e10f510 (set 19) | f2fbe57 (set 21) |
 |---|---|---|
-| Place and route of A, seeds 1 to 4 | 4 routed; seeds 1, 3 and 4 meet every clock and pass every check (sys 125.74, 126.41 and 131.06 MHz); seed 2 misses sys at 123.14 MHz | 2 routed; seeds 1 and 2 meet every clock and pass every check (pix 93.54 and 92.04, fit 83.86 and 71.21, sys 130.36 and 138.58 MHz); seeds 3 and 4 diverged in their run and their retry and did not route |
-| Place and route of B, seeds 1 to 4 | 3 routed; seed 1 meets every clock and passes every check (sys 125.68, pix 97.17 MHz); seed 3 misses pix at 88.83 MHz, seed 4 cam0 at 72.71 MHz; seed 2 did not route | 3 routed; seeds 1 and 4 meet every clock and pass every check (pix 93.73 and 94.36, fit 82.01 and 83.92, sys 125.93 and 128.92 MHz); seed 2 misses sys at 121.89 MHz and crossing row X55 after a stalled rip-up; seed 3 diverged in its run and its retry |
-| Both images closed on the committed seed and one other | committed seed 1 only | seed 1 in both, A also on seed 2 and B on seed 4 |
-| Region check | passed on 7 of 7 routed runs | passed on 5 of 5 routed runs |
-| Crossing check, reset assertion rule included | passed on 7 of 7 (rule without registers lacking a reset) | passed on 4 of 5; every reset assertion path listed (717 in A, 1,188 in B); smallest margin 0.732 ns (SDA synchronizer of camera 1, B seed 1); B seed 2 fails row X55 at 8.212 ns |
-| Hold | passed on 7 of 7, worst 0.002 ns | passed on 5 of 5, worst 0.002 ns |
-| I/O timing | every margin positive, smallest 0.150 ns (RGMII transmit, assumed) | the same on 5 of 5 |
-| Shell check | passed on seeds 1, 3 and 4 | passed on seeds 1 and 2; not run on seeds 3 and 4, where A wrote no design |
+| Place and route of A, seeds 1 to 4 | 2 routed; seeds 1 and 2 meet every clock and pass every check (pix 93.54 and 92.04, fit 83.86 and 71.21, sys 130.36 and 138.58 MHz); seeds 3 and 4 diverged in their run and their retry and did not route | 4 routed; seeds 1, 2 and 3 meet every clock and pass every check (pix 92.49, 104.20 and 100.09, fit 90.44, 71.31 and 85.87, sys 140.39, 130.55 and 136.39 MHz); seed 4 meets every clock and fails hold by a tie, 0.000 ns |
+| Place and route of B, seeds 1 to 4 | 3 routed; seeds 1 and 4 meet every clock and pass every check (pix 93.73 and 94.36, fit 82.01 and 83.92, sys 125.93 and 128.92 MHz); seed 2 misses sys at 121.89 MHz and crossing row X55 after a stalled rip-up; seed 3 diverged in its run and its retry | 4 routed; seeds 1 and 2 meet every clock and pass every check (pix 90.88 and 97.62, fit 71.55 and 70.97, sys 125.22 and 125.42 MHz); seed 3 misses sys at 124.75 MHz, seed 4 pix at 88.79 and sys at 123.11 MHz |
+| Both images closed on the committed seed and one other | seed 1 in both, A also on seed 2 and B on seed 4 | seed 1 in both, A also on seeds 2 and 3 and B on seed 2 |
+| Region check | passed on 5 of 5 routed runs | passed on 8 of 8 |
+| Crossing check, reset assertion rule included | passed on 4 of 5; every reset assertion path listed (717 in A, 1,188 in B); smallest margin 0.732 ns (SDA synchronizer of camera 1, B seed 1); B seed 2 fails row X55 at 8.212 ns | passed on 8 of 8; every reset assertion path listed (717 in A, 1,188 in B); smallest margin 1.539 ns (video domain reset synchronizer, system side, B seed 2) |
+| Hold | passed on 5 of 5, worst 0.002 ns | passed on 7 of 8, worst 0.002 ns; A seed 4 fails at 0.000 ns on a segmenter FIFO write pointer left in a block RAM hold band |
+| I/O timing | every margin positive, smallest 0.150 ns (RGMII transmit, assumed) | the same on 8 of 8 |
+| Shell check | passed on seeds 1 and 2; not run on seeds 3 and 4, where A wrote no design | passed on seeds 1 to 4 |
 | Bitstreams | packed for every routed run | packed for every routed run |
 
 The committed seed of the flow is 1. `make pnr-all` ends with an error for
-the runs that missed or did not route, which are listed in the known
-issues. One placement picture of each variant, seed 1 of set 19, is in
-`runs/placement_A.png` and `runs/placement_B.png`.
+the runs that missed, which are listed in the known issues. One placement
+picture of each variant, seed 1 of set 21, is in `runs/placement_A.png` and
+`runs/placement_B.png`.
 
 ## Status
 
@@ -200,27 +199,27 @@ rows below say. The per-unit utilization was last made on e0f3e27.
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
 | Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `i2c_bus_clear`, `mdio_control`, `registers_all`, `cam_control_pins`; `tb-control` with a target left inside its byte by a reset (107 checks) |
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
-| Unit timing out of context, a third above each clock | met | the units changed for e10f510 on seeds 1 and 2, lowest the read port's user clock at 166.67 MHz against 119 (`runs/pnr_tenth.rst` section 4); the other units on e0f3e27 (`runs/pnr_eighth.rst` section 3) and earlier in `runs/unit_timing.rst` section 5 |
+| Unit timing out of context, a third above each clock | met | the list port of f2fbe57 on seeds 1 and 2, pix 225.73 and 228.62 MHz against 120, sys 225.07 and 234.41 MHz against 166 (`runs/list_port_reset.rst` section 3); the units changed for e10f510, lowest the read port's user clock at 166.67 MHz against 119 (`runs/pnr_tenth.rst` section 4); the other units on e0f3e27 (`runs/pnr_eighth.rst` section 3) and earlier in `runs/unit_timing.rst` section 5 |
 | Per-unit utilization beside the estimates | recorded | `make utilization` on e0f3e27: the Ethernet host port and register bus 5,199 logic cells against 3,800 estimated, the segmenter 7,711 (A) and 7,659 (B) against 8,000 and 6,500, the matcher 5,327 (A) and 5,234 (B) against 16,000 and 10,000; earlier table in `runs/utilization_third.rst` |
-| Place and route of variant A, seeds 1 to 4 | every clock met on 2 of 4 runs of set 19 | seeds 1 and 2 of e10f510 meet every clock and pass the region, crossing, hold and I/O checks (sys 130.36 and 138.58 MHz); seeds 3 and 4 diverged in their run and their retry and wrote no design (`runs/pnr_tenth.rst` section 2) |
-| Place and route of variant B, seeds 1 to 4 | every clock met on 2 of 4 runs of set 19 | seeds 1 and 4 of e10f510 meet every clock and pass every check (sys 125.93 and 128.92 MHz); seed 2 misses sys at 121.89 MHz on list port 1's pop request and fails crossing row X55; seed 3 diverged in its run and its retry (`runs/pnr_tenth.rst` section 2) |
-| Both images on the committed seed and one other | met | seed 1 of e10f510 closes both images with every clock, hold, region, crossing, I/O and shell check; A closes also on seed 2 and B on seed 4 |
-| One shell placement in both images | met on every seed with both images routed | the shell check passes on seeds 1 and 2 of set 19, with the 287 hard cells on one site in both images; seeds 3 and 4 have no routed A |
-| Floorplan regions honoured | met on every routed run of set 19 | the region check passes on all 5 routed runs |
-| Clock-crossing bounds on a routed design | met on the four closed runs of set 19 | every row within its bound, smallest margin 0.732 ns (SDA synchronizer of camera 1, B seed 1); the reset assertion rule judges registers without reset and memory write ports and lists every path it finds in `doc/crossings.rst` section 2.8 (717 in A, 1,188 in B); B seed 2 fails row X55 (`runs/reset_sampling.rst`, `runs/pnr_tenth.rst` section 3) |
-| Hold on a routed design | met on every routed run of set 19 | worst 0.002 to 0.009 ns on all 5 routed runs |
-| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of set 19, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
-| Bitstream | packed, not kept | every routed run of set 19 |
+| Place and route of variant A, seeds 1 to 4 | every clock met on 4 of 4 runs of set 21, hold on 3 | seeds 1, 2 and 3 of f2fbe57 meet every clock and pass the region, crossing, hold and I/O checks (sys 140.39, 130.55 and 136.39 MHz); seed 4 meets every clock and fails hold by a tie, 0.000 ns (`runs/pnr_eleventh.rst` sections 2 and 3) |
+| Place and route of variant B, seeds 1 to 4 | every clock met on 2 of 4 runs of set 21 | seeds 1 and 2 of f2fbe57 meet every clock and pass every check (sys 125.22 and 125.42 MHz); seed 3 misses sys at 124.75 MHz on write port 0's data FIFO, seed 4 pix at 88.79 MHz on the segmenter labeller and sys at 123.11 MHz on the register read data (`runs/pnr_eleventh.rst` section 2) |
+| Both images on the committed seed and one other | met | seed 1 of f2fbe57 closes both images with every clock, hold, region, crossing, I/O and shell check; A closes also on seeds 2 and 3 and B on seed 2 |
+| One shell placement in both images | met on every seed | the shell check passes on seeds 1 to 4 of set 21, with the 287 hard cells on one site in both images |
+| Floorplan regions honoured | met on every routed run of set 21 | the region check passes on all 8 routed runs |
+| Clock-crossing bounds on a routed design | met on every routed run of set 21 | every row within its bound, smallest margin 1.539 ns (video domain reset synchronizer, system side, B seed 2); the reset assertion rule judges registers without reset and memory write ports and lists every path it finds in `doc/crossings.rst` section 2.8 (717 in A, 1,188 in B); the list port's flush flag (row X64) arrives within 2.054 ns of its 8 ns bound (`runs/pnr_eleventh.rst` section 3) |
+| Hold on a routed design | met on 7 of 8 routed runs of set 21 | worst 0.002 to 0.009 ns on the 7; A seed 4 fails at 0.000 ns, a FIFO write pointer left in a block RAM hold band (`runs/pnr_eleventh.rst` section 3) |
+| I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of set 21, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
+| Bitstream | packed, not kept | every routed run of set 21 |
 | Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 1,226 and 1,878 s on e10f510 (`make -f tb/tb.mk tb-netlist` from a fresh clone, beside the layout runs), and on bdf8a54, e0f3e27, 344ba15 and in the release run |
 | Four-state run after reset | passing on S and T | 575 and 771 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on e10f510) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
 The requirements estimated 42,000 and 55,000 LUTs. The packed designs of
-e10f510 take 34,105 LUT4 and 35,563 flip-flops in A and 51,744 and 53,276 in
+f2fbe57 take 34,098 LUT4 and 35,575 flip-flops in A and 51,729 and 53,288 in
 B, with 102 and 151 EBR and 67 and 74 multipliers (nextpnr's utilisation
-report of seed 1 of set 19, against 33,881 and 35,437 in A and 51,907 and
-52,925 in B for bdf8a54). The design is neither padded nor cut to reach the
+report of seed 1 of set 21, against 34,105 and 35,563 in A and 51,744 and
+53,276 in B for e10f510). The design is neither padded nor cut to reach the
 estimate.
 
 ## Known issues
@@ -244,20 +243,18 @@ estimate.
   is neither the old nor the new one. The RTL was left as it is.
   `register_access_rules` runs in CI for S only, and T passes it when run
   by name.
-- Timing closes on some seeds only. In set 19 of e10f510 the committed
+- Timing closes on some seeds only. In set 21 of f2fbe57 the committed
   seed 1 meets every clock and passes every check in both images, A also on
-  seed 2 and B on seed 4. A seeds 3 and 4 and B seed 3 diverged in their run
-  and in their retry and wrote no design, three of eight runs against one
-  in set 17. B seed 2 misses the system clock at 121.89 MHz on list port 1,
-  from the last mark of the block RAM output through the count compare into
-  the registered pop request (8.20 ns, 6.75 ns of routing), the list port's
-  longest path since its pop decision was registered, and its retry without
-  centring put the SDA synchronizer of camera 1 8.212 ns from its ball
-  against the 8 ns bound of row X55. The system clock of seed 1 closes by
-  0.33 ns in A and 0.06 ns in B. Routing takes most of every worst path,
-  and a commit that changes the netlist draws new placements, so a seed
-  that closes at one commit may not close at the next
-  (`runs/pnr_tenth.rst`).
+  seeds 2 and 3 and B on seed 2. B seed 3 misses the system clock at 124.75
+  MHz on write port 0's data FIFO, from its read enable to the block RAM's
+  read address (8.02 ns, 7.60 ns of routing). B seed 4 misses the pixel
+  clock at 88.79 MHz in channel 0's segmenter labeller (11.26 ns, 10.64 ns
+  of routing) and the system clock at 123.11 MHz on the register file's
+  read data (8.12 ns). The system clock of B seed 1 closes by 0.01 ns, on
+  the register file's second configuration handshake (7.99 ns, 7.57 ns of
+  routing). Routing takes most of every worst path, and a commit that
+  changes the netlist draws new placements, so a seed that closes at one
+  commit may not close at the next (`runs/pnr_eleventh.rst`).
 - The retry settings of the watch were chosen from the outcomes of sets 10
   and 11 on this netlist. A stalled run is retried without any centring,
   because B seed 3 met every clock that way and missed the system clock
@@ -274,9 +271,13 @@ estimate.
   its unit (review row D7), and the first stage of an input synchronizer is
   moved halfway between its ball and its second stage, so part of its
   settling time is spent on routing (row D9). Neither was changed.
-- Variant B's static legalisation took 14 to 17 minutes in the runs of set
-  10, against the 30 minutes of silence after which the watch stops a run.
-  The cells it placed again are not logged.
+- Variant B's static legalisation writes no line while it runs, and its
+  run time varies between runs of one netlist and seed. B seed 1 of
+  f2fbe57 stayed in it over 30 minutes in each of three runs of set 20,
+  two of which the watch stopped, and left it after 20.5 minutes in set 21.
+  The watch stops a run after 90 minutes of silence. The cells that the
+  legaliser places again are not logged, and the cause of the spread was
+  not found (`runs/pnr_eleventh.rst` section 2).
 - The shell lock holds the hard cells alone. Of the shell logic with the
   same name in both images, 8,937 LUT cells and 12,483 registers take
   different sites on seed 1 of set 17 (8,697 and 12,258 in sets 10 and 13),
@@ -290,9 +291,12 @@ estimate.
   the same way on B seed 4 of sets 11 to 13.
 - The pre-route hold spacing moves a macro whole. A counter whose carry
   chain spans two tiles can still find no free offset. The eight write
-  pointer registers of a segmenter frame-word FIFO stayed in the band on A
-  seed 4 and B seed 2 of sets 10 to 13, and passed hold because their
-  routes were longer than one pip. A one-slice macro may take another slot
+  pointer registers of channel 0's segmenter frame-word FIFO stayed in the
+  band of their block RAM on A seed 4 of set 21, and bit 6 fails hold by a
+  tie, 0.000 ns at ADA11 (`runs/pnr_eleventh.rst` section 3). A
+  frame-word FIFO pointer stayed in a band on A seed 4 and B seed 2 of sets
+  10 to 13 and passed hold, and two B runs of set 21 left 9 and 3 registers of other
+  counters in a band and passed. A one-slice macro may take another slot
   since a8fdbb4, after a median register left in the band of B seed 4 of
   set 10 failed hold by 0.090 ns (`doc/floorplan.rst` section 5.2). The
   swap of the slice halves inside nextpnr is tested only by the runs of
@@ -323,11 +327,31 @@ estimate.
   A register that drives a pin is matched by the pin's name, because
   nextpnr renames it after the pin. No simulation shows a torn sample,
   because the RTL runs have no delays.
-- A payload whose last word is stored within about three pixel and three
-  system clocks before a pixel reset is counted neither as sent nor as
-  dropped by the list port (review row F5). `tb-ethernet` fails on it for
-  pixel resets one to three pixel clocks after the last word of a held
-  payload, and its final check of the dropped count is then short by three.
+- The list port's flush flag and whole payload count cross in two
+  synchronizers and are ordered by time alone, three pixel clocks on each
+  side of the flag's fall against the 8 ns arrival bound of both
+  (`doc/crossings.rst` section 2.5). The crossing check compares each
+  arrival with its bound on the routed designs, but no simulation skews the
+  two arrivals, and the Ethernet testbench runs its pixel resets from one
+  phase of the two clocks (`runs/list_port_reset.rst` section 4).
+- The camera captures lose a count step in transit at a camera or pixel
+  reset, the fault that the list port had. The camera-side counts of good,
+  bad and whole frames and ignored lines, and the toggles of fault causes
+  3 to 5 and 7, are cleared at the reset's assertion, while the system-side
+  mirrors keep their totals. An event of about one camera clock and one to
+  two system clocks before the assertion is therefore in no mirror, and a
+  bad frame whose cause toggle is lost carries no cause. The mend would be
+  the list port's, with counts that run on through the reset and a camera
+  side that takes it in one sampling register. This was found by reading the
+  RTL and has not been simulated.
+- A frame whose end reaches the pair buffer while a fit reset holds it is
+  counted nowhere, although the fit row of `doc/clocks_resets.rst` section
+  3.2 counts every frame in flight at a fit reset in `frames_unfitted`. The
+  matcher runs on through a fit reset and the pair buffer's pixel side does
+  not see the frame end. A fit reset written through the registers lasts
+  8.18 us, far longer than the 50-clock drain after a frame's end. This was
+  found by reading the RTL, and no scenario places a frame end inside a fit
+  reset.
 - The receive-side mend was swept in simulation alone, with a receive reset
   0 to 240 ns after a frame end and a request 0 to 200 ns after the reset,
   and every frame was answered or counted once; the sweep is not committed,

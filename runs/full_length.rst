@@ -248,8 +248,38 @@ Every figure is within the 50 ms limit and matches the runs of section 7
 within 0.4 ms. The wall time per frame was about three times that of
 section 6, because the runs shared the machine with eight layout runs.
 
-9 Notes
-=======
+9 Runs of f2fbe57
+=================
+
+The three runs were repeated with ``make full-long`` from a fresh clone of
+59fcbd3, whose RTL and testbench are those of f2fbe57. It holds the list
+port mend of the record of the payloads in transit at a pixel reset. The
+runs went beside the layout runs of set 21, the coverage run and the
+simulation runs. Every run passed, and the summary closes with ``3 runs, 0
+with misses``. The main figures are listed below.
+
+=====================================  ==============  ==============  ==============
+Figure                                 A               B               B, stop
+=====================================  ==============  ==============  ==============
+Checks passed, failed                  500, 0          792, 0          628, 0
+Worst latency, 1,024 hypotheses (ms)   25.06           17.75, 17.80    17.56, 17.58
+Worst latency, 4,096 hypotheses (ms)   29.73           23.25, 23.29    -
+SDRAM total, steady window (MB/s)      309.5           246.5           -
+Busy efficiency, steady window         0.868           0.888           -
+Busy efficiency, saturated bins        0.855           0.880           -
+Reference overfetch, worst             0.998           0.998           0.998
+FIFO overruns                          0               0               0
+Video underflows                       0               0               0
+Loss flagged after (ms)                -               -               0.073, 0.046
+Wall time (s)                          5,794           8,103           6,445
+=====================================  ==============  ==============  ==============
+
+Every figure equals that of section 8 to the digits listed. The list port
+mend changes no figure of these runs, because no pixel reset is applied in
+them.
+
+10 Notes
+========
 
 A 720p camera timing of 1,650 x 750 clocks at 74.25 MHz gives 60 frames a
 second. Variant B keeps the required 30 frames a second with 3,300 x 750

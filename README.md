@@ -70,7 +70,10 @@ runs; its top-level testbench stage set both times and exceeded the 20
 minutes aimed at. The CI host has not run these commits. 55fa517, whose
 RTL is that of e10f510, passed all 29 stages in 1,398 seconds (`sh .ci/run`
 from a fresh clone with an empty `HOME`, on six cores beside two
-full-length runs), again over the 20 minutes aimed at.
+full-length runs), again over the 20 minutes aimed at. 13e3cc1, whose RTL
+and tests are those of f2fbe57 and 2782ea6, passed all 29 stages in 1,108
+seconds in the same way, beside the full-length, netlist and coverage runs
+of set 21's commit.
 
 The top-level testbench runs the RTL in two reduced geometries, S (one
 channel of 320 x 180, search plus or minus 16) and T (two channels of 256 x
@@ -172,13 +175,14 @@ picture of each variant, seed 1 of set 21, is in `runs/placement_A.png` and
 The figures below come from the runs named in each row. Commit numbers refer
 to this repository's history. Release 1.0 is commit aea452e, and most
 simulation figures come from its run of `make full` (section Release 1.0,
-`runs/release_1_0.rst`). The place-and-route figures come from set 19 of
-e10f510 (section Place and Route at e10f510). The RTL of e10f510 differs
-from that of bdf8a54 in the mends of `runs/reset_sampling.rst` and
-`runs/pnr_tenth.rst` section 1. Its top-level testbench, slow scenarios,
-four-state runs, netlist smoke test, line coverage and full-length runs
-were made on e10f510, each from a fresh clone with an empty `build/`, as the
-rows below say. The per-unit utilization was last made on e0f3e27.
+`runs/release_1_0.rst`). The place-and-route figures come from set 21 of
+f2fbe57 (section Place and Route at f2fbe57). The RTL of f2fbe57 differs
+from that of e10f510 in the list port mend of `runs/list_port_reset.rst`.
+Its top-level testbench, slow scenarios, quality runs, per-unit
+utilization, four-state runs, netlist smoke test, line coverage and
+full-length runs were made on 59fcbd3 or 13e3cc1, whose RTL and tests are
+those of f2fbe57, each from a fresh clone with an empty `build/`, as the
+rows below say.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -186,32 +190,32 @@ rows below say. The per-unit utilization was last made on e0f3e27.
 | Hand-off documents, a test written from them alone | 16 gaps found, all 16 closed in the documents | scenario `register_access_rules` (S, CI) written from the interface, clock and reset documents without the RTL found the gaps; its checks of the address rewrite were added from `doc/interface.rst` section 4.2 after reading the RTL: 311 checks pass in S and 330 in T (`make -f tb/top/top.mk top-scenario-S-register_access_rules TOP_SCENARIOS_S=register_access_rules` and the T equivalent at 06e2ec2); a reply expected from the old address, an answer expected from the old address and a drop expected at the broadcast address each fail it; the closing text was not tested again without the RTL |
 | Pin plan and LPF, one pinout for both variants | met | 144 of 259 pins; `tools/check_constraints.py` passes and fails on each of its bad inputs |
 | Bit-exact C model | written | 61 unit cases pass, 1 listed miss (`make model-test`) |
-| Detection rate >= 0.9 on the model | met | A 0.984, B 0.986 on the 12-sequence set (`tools/run_quality.sh -s all` at 8ac5b93, `runs/quality_third.rst`) |
+| Detection rate >= 0.9 on the model | met | A 0.984, B 0.986 on the 12-sequence set (`tools/run_quality.sh -s all` at 8ac5b93, `runs/quality_third.rst`), the same in `make quality` on 59fcbd3 |
 | False-alarm rate <= 0.1 on the model | met | A 0.009, B 0.002 (same run) |
 | Motion within 0.5 px on >= 95 % of frames | met | 100 % in A and B, worst 0.132 and 0.166 px (same run) |
 | RTL of both variants at full size | built | lint clean; a fitter and a pair buffer in each channel of B |
-| Top-level testbench against the model | passing | CI scenarios S 23 of 23 and T 12 of 12 on e10f510 (`make -j4 -f tb/tb.mk tb-top` in a fresh clone); slow scenarios S 4 of 4 and T 6 of 6 on e10f510 (`make -f tb/tb.mk tb-top-slow`) |
-| Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes in the release run; the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
-| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on e10f510 | A 97.7 % (6,271 of 6,416 lines, 27 runs of S), B 97.8 % (6,273 of 6,416, 18 runs of T), every run passed (`make coverage` on e10f510 beside the layout runs); the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 and were not classed again |
-| Full-length runs at the stated rates | passed on e10f510 | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop` passed on e10f510 from a fresh clone with 500, 792 and 628 checks, 0 failed (`make full-long`, beside the layout runs); worst latency 25.06 and 29.73 ms in A, 17.80 and 23.29 ms in B at 1,024 and 4,096 hypotheses; SDRAM 309.5 MB/s (A) and 246.5 MB/s (B) in the steady window, busy efficiency 0.868 and 0.888, worst overfetch 0.998; no FIFO overrun and no video underflow; camera loss flagged after 0.073 and 0.046 ms (`runs/full_length.rst` section 8) |
-| Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.80 ms (B) at 1,024 hypotheses, 29.73 and 23.29 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (full-length runs of e10f510) |
+| Top-level testbench against the model | passing | CI scenarios S 23 of 23 and T 12 of 12 (tb-top stage of the CI run of 13e3cc1); slow scenarios S 4 of 4 and T 6 of 6 on 59fcbd3 (`make full-sim` from a fresh clone) |
+| Reset of each domain alone, access in the first clock after it | passing, with listed misses | every reset scenario and placed reset reports what each port is offered and takes in its first clock after the reset, and no crossing side takes a transfer there; `reset_fit_first_cycle` (S, slow) passes on 59fcbd3; `tb-ethernet` asserts a pixel reset 1, 2, 3, 6 and 200 pixel clocks after a held payload and 1 to 4 after a payload dropped for a full FIFO, and checks the sent and dropped counts (`runs/list_port_reset.rst`); the accesses not made are in the known issues (`doc/verification.rst` section 2.7) |
+| Line coverage of the RTL by the top-level testbench >= 90 % | met in simulation on 59fcbd3 | A 97.7 % (6,286 of 6,432 lines, 27 runs of S), B 97.8 % (6,288 of 6,432, 18 runs of T), every run passed (`make coverage` from a fresh clone, beside the layout runs); the uncovered blocks are classed in `runs/coverage.rst` from the run of 204f398 and were not classed again |
+| Full-length runs at the stated rates | passed on 59fcbd3 | `full_a12` (A, 20 frames), `full_b12` (B, 20 frames, drifting cameras) and `full_b_camera_stop` passed from a fresh clone of 59fcbd3, whose RTL is that of f2fbe57, with 500, 792 and 628 checks, 0 failed (`make full-long`, beside the layout runs); worst latency 25.06 and 29.73 ms in A, 17.80 and 23.29 ms in B at 1,024 and 4,096 hypotheses; SDRAM 309.5 MB/s (A) and 246.5 MB/s (B) in the steady window, busy efficiency 0.868 and 0.888, worst overfetch 0.998; no FIFO overrun and no video underflow; camera loss flagged after 0.073 and 0.046 ms (`runs/full_length.rst` section 9) |
+| Latency <= 50 ms | met in simulation | worst 25.06 ms (A) and 17.80 ms (B) at 1,024 hypotheses, 29.73 and 23.29 ms at the clamp of 4,096, from the last pixel at the camera pins to the last bit of the datagram at the RGMII pins (full-length runs of 59fcbd3) |
 | Camera loss flagged within two frames, resume on the next whole frame | met in simulation | scenarios `camera_stop_line300`, `sync_stop_phases`, `short_frame_then_whole` and the full-length `full_b_camera_stop` (flagged after 0.073 and 0.046 ms, list of the first whole frame after each loss) |
 | Video out with every box of the list over its own frame | met in simulation | `tb-video` and top-level `video_picture` (S with 64 boxes, T with channel choice) |
 | Sensor I2C, PHY MDIO, every register at the top level | met in simulation | scenarios `i2c_control`, `i2c_bus_clear`, `mdio_control`, `registers_all`, `cam_control_pins`; `tb-control` with a target left inside its byte by a reset (107 checks) |
 | Four pixel-side faults of the last landing | fixed | scenarios `fault_quick_start`, `fault_bad_run`, `fault_fast_clock`, `fault_pix_burst`, each failing before its fix |
 | Unit timing out of context, a third above each clock | met | the list port of f2fbe57 on seeds 1 and 2, pix 225.73 and 228.62 MHz against 120, sys 225.07 and 234.41 MHz against 166 (`runs/list_port_reset.rst` section 3); the units changed for e10f510, lowest the read port's user clock at 166.67 MHz against 119 (`runs/pnr_tenth.rst` section 4); the other units on e0f3e27 (`runs/pnr_eighth.rst` section 3) and earlier in `runs/unit_timing.rst` section 5 |
-| Per-unit utilization beside the estimates | recorded | `make utilization` on e0f3e27: the Ethernet host port and register bus 5,199 logic cells against 3,800 estimated, the segmenter 7,711 (A) and 7,659 (B) against 8,000 and 6,500, the matcher 5,327 (A) and 5,234 (B) against 16,000 and 10,000; earlier table in `runs/utilization_third.rst` |
+| Per-unit utilization beside the estimates | recorded | `make utilization` on 59fcbd3: the Ethernet host port and register bus 5,171 logic cells against 3,800 estimated, the segmenter 7,706 (A) and 7,662 (B) against 8,000 and 6,500, the matcher 5,328 (A) and 5,232 (B) against 16,000 and 10,000; earlier table in `runs/utilization_third.rst` |
 | Place and route of variant A, seeds 1 to 4 | every clock met on 4 of 4 runs of set 21, hold on 3 | seeds 1, 2 and 3 of f2fbe57 meet every clock and pass the region, crossing, hold and I/O checks (sys 140.39, 130.55 and 136.39 MHz); seed 4 meets every clock and fails hold by a tie, 0.000 ns (`runs/pnr_eleventh.rst` sections 2 and 3) |
 | Place and route of variant B, seeds 1 to 4 | every clock met on 2 of 4 runs of set 21 | seeds 1 and 2 of f2fbe57 meet every clock and pass every check (sys 125.22 and 125.42 MHz); seed 3 misses sys at 124.75 MHz on write port 0's data FIFO, seed 4 pix at 88.79 MHz on the segmenter labeller and sys at 123.11 MHz on the register read data (`runs/pnr_eleventh.rst` section 2) |
 | Both images on the committed seed and one other | met | seed 1 of f2fbe57 closes both images with every clock, hold, region, crossing, I/O and shell check; A closes also on seeds 2 and 3 and B on seed 2 |
 | One shell placement in both images | met on every seed | the shell check passes on seeds 1 to 4 of set 21, with the 287 hard cells on one site in both images |
 | Floorplan regions honoured | met on every routed run of set 21 | the region check passes on all 8 routed runs |
-| Clock-crossing bounds on a routed design | met on every routed run of set 21 | every row within its bound, smallest margin 1.539 ns (video domain reset synchronizer, system side, B seed 2); the reset assertion rule judges registers without reset and memory write ports and lists every path it finds in `doc/crossings.rst` section 2.8 (717 in A, 1,188 in B); the list port's flush flag (row X64) arrives within 2.054 ns of its 8 ns bound (`runs/pnr_eleventh.rst` section 3) |
+| Clock-crossing bounds on a routed design | met on every routed run of set 21 | every row within its bound, smallest margin 1.539 ns (video domain reset synchronizer, system side, B seed 2); the reset assertion rule judges registers without reset and memory write ports and lists every path it finds in `doc/crossings.rst` section 2.8 (717 in A, 1,188 in B); the list port's flush flag (row X64) arrives in 1.058 to 2.054 ns against its 8 ns bound (`runs/pnr_eleventh.rst` section 3) |
 | Hold on a routed design | met on 7 of 8 routed runs of set 21 | worst 0.002 to 0.009 ns on the 7; A seed 4 fails at 0.000 ns, a FIFO write pointer left in a block RAM hold band (`runs/pnr_eleventh.rst` section 3) |
 | I/O timing of every interface on a routed design | met with assumed figures | every margin positive on every routed run of set 21, smallest 0.150 ns (RGMII transmit data after the clock edge at the PHY, assumed); the interface timing documents give the routed figures of 62d21fe |
 | Bitstream | packed, not kept | every routed run of set 21 |
-| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 1,226 and 1,878 s on e10f510 (`make -f tb/tb.mk tb-netlist` from a fresh clone, beside the layout runs), and on bdf8a54, e0f3e27, 344ba15 and in the release run |
-| Four-state run after reset | passing on S and T | 575 and 771 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` on e10f510) |
+| Netlist smoke test | passing on S and T | `basic_drift` S 125 and T 185 checks, 0 failed, in 936 and 1,482 s on 59fcbd3 (`make -f tb/tb.mk tb-netlist` in `make full-sim` from a fresh clone), and on e10f510, bdf8a54, e0f3e27, 344ba15 and in the release run |
+| Four-state run after reset | passing on S and T | 575 and 771 signals, none unknown after the power-up resets and a reset of every domain (`make -f tb/tb.mk tb-fourstate` in `make full-sim` on 59fcbd3) |
 | Planted faults | caught | 4 of 4 (`tests/faults/faults.csv`, faults stage of the fresh-clone CI run) |
 | Widened variant B (R = 13) | specified, not built | sizes in the specification; the matcher builds at R = 13 |
 
@@ -334,16 +338,16 @@ estimate.
   arrival with its bound on the routed designs, but no simulation skews the
   two arrivals, and the Ethernet testbench runs its pixel resets from one
   phase of the two clocks (`runs/list_port_reset.rst` section 4).
-- The camera captures lose a count step in transit at a camera or pixel
-  reset, the fault that the list port had. The camera-side counts of good,
-  bad and whole frames and ignored lines, and the toggles of fault causes
-  3 to 5 and 7, are cleared at the reset's assertion, while the system-side
-  mirrors keep their totals. An event of about one camera clock and one to
-  two system clocks before the assertion is therefore in no mirror, and a
-  bad frame whose cause toggle is lost carries no cause. The mend would be
-  the list port's, with counts that run on through the reset and a camera
-  side that takes it in one sampling register. This was found by reading the
-  RTL and has not been simulated.
+- The camera captures lose a count step in transit at a camera reset, the
+  fault that the list port had. The camera-side frame, good frame, bad
+  frame and ignored line counts and the toggles of fault causes 3 to 5 and
+  7 are cleared at the reset's assertion, while their system-side mirrors
+  keep their totals. An event of about one camera clock and one to two
+  system clocks before the assertion is therefore in no mirror, and a bad
+  frame whose cause toggle is lost carries no cause. The mend would be the
+  list port's, with counts that run on through the reset and a camera side
+  that takes it in one sampling register, and it was not made. This was
+  found by reading the RTL and has not been simulated.
 - A frame whose end reaches the pair buffer while a fit reset holds it is
   counted nowhere, although the fit row of `doc/clocks_resets.rst` section
   3.2 counts every frame in flight at a fit reset in `frames_unfitted`. The
@@ -357,13 +361,13 @@ estimate.
   and every frame was answered or counted once; the sweep is not committed,
   and the committed Ethernet testbench never sends a frame in the first
   clock after the clear (`runs/reset_sampling.rst` section 5).
-- CI exceeds the 20 minutes aimed at. bdf8a54 took 1,684 seconds on six
-  cores of a machine shared with other runs, set by the top-level testbench
-  stage, which runs 35 scenarios since `vsync_first_line`, `i2c_bus_clear`
-  and `cam_control_pins` joined the S and T lists (40 to 160 seconds each).
-  740e4c1 had taken 1,108 seconds under a lighter load. No quiet machine
-  ran bdf8a54. 55fa517, with the RTL of e10f510, took 1,398 seconds on six
-  cores beside two full-length runs.
+- CI exceeds the 20 minutes aimed at when its machine is loaded. Its time
+  is set by the top-level testbench stage, which runs 35 scenarios (40 to
+  160 seconds each). bdf8a54 took 1,684 seconds on six cores of a machine
+  shared with other runs, 55fa517 1,398 seconds beside two full-length runs
+  and 59fcbd3 1,404 seconds beside the layout, full-length, simulation and
+  coverage runs of f2fbe57. 13e3cc1 took 1,108 seconds beside the
+  full-length, netlist and coverage runs after the layout had ended.
 - The transmitter's 336-bit header register takes its controls from four
   copies of its flags, one a quarter, because its enables and set/reset
   nets set the worst system path of five runs of 344ba15. A region of the
@@ -386,9 +390,9 @@ estimate.
   skew, input register window, DDR output window, centred DDR input window)
   was quoted without a copy of the data sheet and must be checked against
   it. The 39 steps of SCLK_CENTERED are nextpnr's mapping of that mode.
-- The Ethernet host port and register bus takes 5,199 logic cells against
-  the 3,800 LUTs of the requirements' estimate, and the segmenter of B 7,659
-  against 6,500 with 26 EBR against 9 (`make utilization` on e0f3e27). The
+- The Ethernet host port and register bus takes 5,171 logic cells against
+  the 3,800 LUTs of the requirements' estimate, and the segmenter of B 7,662
+  against 6,500 with 26 EBR against 9 (`make utilization` on 59fcbd3). The
   largest parts are the register read multiplexer and the transmitter's
   header register, and the back end of the segmenter was not reduced.
 - The model test `matcher_subpixel_shift` fails and is listed as a known
